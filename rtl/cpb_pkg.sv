@@ -18,7 +18,7 @@ package cpb_pkg;
   // Ingress FIFO to PES parser: one packet beat, framing already checked
   typedef struct packed {
     logic valid;
-    logic [5:0] program;
+    logic [5:0] program_id;
     logic [3:0] index;
     logic [127:0] data;
   } ingress_beat_t;
@@ -26,7 +26,7 @@ package cpb_pkg;
   // PES parser to start-code scanner
   typedef struct packed {
     logic valid;
-    logic [5:0] program;
+    logic [5:0] program_id;
     logic [3:0] index;
     logic [127:0] data;
     logic payload_valid;
@@ -43,7 +43,7 @@ package cpb_pkg;
   // Start-code scanner to packer
   typedef struct packed {
     logic valid;
-    logic [5:0] program;
+    logic [5:0] program_id;
     logic [3:0] index;
     logic [127:0] data;
     logic payload_valid;
@@ -63,7 +63,7 @@ package cpb_pkg;
   // Packer to descriptor writer: stream events of one beat, in this order
   typedef struct packed {
     logic valid;
-    logic [5:0] program;
+    logic [5:0] program_id;
     logic discard;
     logic discard_overflow;
     logic [31:0] discard_end;
