@@ -109,8 +109,8 @@ module cpb_ingress
       next_stray = port_eop;
       next_count = 4'd1;
     end else if (accept && !packet_open) begin
-      // Only the first stray beat after a closed packet is counted, so a packet
-      // that lost its start is one framing drop, not eleven.
+      // A run of stray beats counts as one framing drop, and as none when it
+      // follows a framing error that already closed the packet.
       framing_error = !stray;
       next_stray = 1'b1;
     end else if (accept && (port_eop != last_beat)) begin
@@ -152,8 +152,8 @@ module cpb_ingress
   end
 
   // Ready with room for three beats in flight
-  // A beat offered while in_ready is high is written two cycles later, and the
-  // fill level seen here lags by one more, so we stop at 125 of 128 entries.
+  // A beat taken while in_ready is high reaches the FIFO two cycles later, and
+  // in_ready itself acts a cycle late, so we stop at 125 of 128 entries.
   logic [7:0] fill;
 
   assign fill = write_pointer - read_pointer;

@@ -21,12 +21,12 @@ module cpb_scanner
 
   // Carry lookup
   // A cleared carry holds 0xFF bytes, which can never be part of a start code.
-  logic [PROGRAMS-1:0] program_select;
+  logic [PROGRAMS-1:0]    program_select;
   logic [24*PROGRAMS-1:0] carry;
-  logic [23:0]         carry_read;
-  logic                codec;
-  logic                clear;
-  logic [23:0]         carry_in;
+  logic [23:0]            carry_read;
+  logic                   codec;
+  logic                   clear;
+  logic [23:0]            carry_in;
 
   always_comb begin
     carry_read = 24'd0;
