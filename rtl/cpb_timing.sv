@@ -1,0 +1,501 @@
+// Timing manager. Every cycle each program's head DTS is compared against its selected
+// STC, and one actionable program is picked round-robin and masked until its new head
+// is known. A sequencer then reads the head descriptor, checks it against the STC and
+// the drain, and issues decode-start, underflow or a waiting overflow record on the
+// event port, one event at a time.
+module cpb_timing
+  import cpb_pkg::*;
+#(
+  parameter int PROGRAMS = 32
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  input  logic [PROGRAMS-1:0]    cfg_enable,
+  input  logic [2*PROGRAMS-1:0]  cfg_stc_select,
+  input  logic [4*33-1:0]        stc_base,
+  input  logic [3:0]             stc_arrived,
+
+  input  logic                   acked_valid,
+  input  logic [5:0]             acked_program,
+  output logic [5:0]             acked_query_program,
+  input  logic [31:0]            acked_query_offset,
+
+  output logic                   evt_valid,
+  input  logic                   evt_ready,
+  output logic [1:0]             evt_kind,
+  output logic [5:0]             evt_program,
+  output logic [127:0]           evt_desc,
+
+  output logic                   underflow_valid,
+  output logic [5:0]             underflow_program,
+  output logic                   overflow_valid,
+  output logic [5:0]             overflow_program,
+
+  input  logic [PROGRAMS-1:0]    au_active,
+  input  logic [PROGRAMS-1:0]    au_late,
+  input  logic [PROGRAMS-1:0]    au_timed,
+  input  logic [PROGRAMS-1:0]    au_far,
+  input  logic [32*PROGRAMS-1:0] au_start,
+  input  logic [33*PROGRAMS-1:0] au_dts,
+  input  logic [20*PROGRAMS-1:0] au_pts_offset,
+  input  logic [PROGRAMS-1:0]    list_nonempty,
+  input  logic [PROGRAMS-1:0]    list_multiple,
+  input  logic [10*PROGRAMS-1:0] list_head,
+  input  logic [PROGRAMS-1:0]    overflow_pending,
+  input  logic                   au_change_valid,
+  input  logic [5:0]             au_change_program,
+  input  logic                   head_load_valid,
+  input  logic [5:0]             head_load_program,
+  input  logic [32:0]            head_load_dts,
+  input  logic                   head_load_late,
+  input  logic                   head_load_timed,
+  input  logic                   overflow_notice_valid,
+  input  logic [5:0]             overflow_notice_program,
+
+  output logic                   release_valid,
+  output logic [5:0]             release_program,
+  output logic [9:0]             release_link,
+  output logic                   late_valid,
+  output logic [5:0]             late_program,
+  output logic                   overflow_clear_valid,
+  output logic [5:0]             overflow_clear_program,
+  output logic                   free_valid,
+  output logic [9:0]             free_entry,
+  output logic                   read_valid,
+  output logic [9:0]             read_entry,
+  input  logic                   read_grant,
+  input  logic [127:0]           read_data
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SNAP,
+    READ,
+    CAPTURE,
+    CALC,
+    DRAIN,
+    DECIDE,
+    REFILL_READ,
+    REFILL_CAPTURE,
+    REFILL_LOAD,
+    FINISH
+  } step_t;
+
+  // List head of each program, loaded at its first descriptor or after a release
+  logic [32:0] head_dts [PROGRAMS];
+  logic        head_late [PROGRAMS];
+  logic        head_timed [PROGRAMS];
+  logic [PROGRAMS-1:0] head_clk;
+
+  logic        list_write_valid;
+  logic [5:0]  list_write_program;
+  logic [32:0] list_write_dts;
+  logic        list_write_late;
+  logic        list_write_timed;
+
+  // Compare and pick
+  logic [32:0] stc_value [4];
+  logic [32:0] difference [PROGRAMS];
+  logic [PROGRAMS-1:0] due;
+  logic [PROGRAMS-1:0] arrived;
+  logic [PROGRAMS-1:0] mask;
+  logic [PROGRAMS-1:0] wait_drain;
+  logic [PROGRAMS-1:0] candidate;
+
+  logic       pick_found;
+  logic [5:0] pick_choice;
+  logic       pick_valid;
+  logic [5:0] pick_program;
+  logic [5:0] pick_previous;
+
+  logic       overflow_found;
+  logic [5:0] overflow_choice;
+  logic       overflow_pick_valid;
+  logic [5:0] overflow_pick_program;
+  logic [5:0] overflow_previous;
+  logic       prefer_overflow;
+
+  // Sequencer
+  step_t        step;
+  logic [1:0]   seq_kind;
+  logic [5:0]   seq_program;
+  logic [9:0]   seq_entry;
+  // The far flag and spare bits of a stored descriptor reach no event field
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] seq_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]  seq_end;
+  logic [32:0]  seq_pts;
+  logic         seq_due;
+  logic         seq_drained;
+  logic         seq_changed;
+  logic         seq_moved;
+
+  logic         take_overflow;
+  logic         take_pick;
+  logic         change_hit;
+  logic         acked_hit;
+  logic         seq_enable;
+  logic         seq_pending;
+  logic         seq_multiple;
+  logic [1:0]   seq_select;
+  logic         seq_nonempty;
+  logic         seq_active;
+  logic [9:0]   seq_head;
+  logic [127:0] seq_snapshot;
+  logic [32:0]  seq_stc;
+  // Only the sign of each wrapped difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0]  seq_stc_difference;
+  logic [31:0]  seq_acked_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         ready;
+  logic         commit;
+  logic         abort;
+
+  // Event port payload
+  logic         evt_frees;
+  logic [9:0]   evt_entry;
+  logic         evt_clk;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stc
+    assign stc_value[s] = stc_base[33*s +: 33];
+  end
+
+  // Stage 1: due compare of every head against its STC
+  always_comb begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      difference[p] = stc_value[cfg_stc_select[2*p +: 2]] - (list_nonempty[p] ? head_dts[p] : au_dts[33*p +: 33]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      due[p] <= !difference[p][32];
+      arrived[p] <= stc_arrived[cfg_stc_select[2*p +: 2]];
+    end
+  end
+
+  // Stage 2: actionable heads and the round-robin pick
+  always_comb begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (list_nonempty[p]) begin
+        candidate[p] = !wait_drain[p] && (!head_timed[p] || head_late[p] || (due[p] && arrived[p]));
+      end else begin
+        candidate[p] = au_active[p] && au_timed[p] && !au_late[p] && due[p] && arrived[p];
+      end
+      candidate[p] = candidate[p] && cfg_enable[p] && !mask[p] && !overflow_pending[p];
+    end
+  end
+
+  cpb_timing_arbiter #(
+    .WIDTH(PROGRAMS)
+  ) u_pick (
+    .request(candidate),
+    .previous(pick_previous),
+    .found(pick_found),
+    .choice(pick_choice)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_previous <= '0;
+    end else if (!pick_valid) begin
+      pick_valid <= pick_found;
+      pick_previous <= pick_found ? pick_choice : pick_previous;
+    end else if (take_pick) begin
+      pick_valid <= 1'b0;
+    end
+    if (!pick_valid) begin
+      pick_program <= pick_choice;
+    end
+  end
+
+  // A program stays masked from its pick until its transaction ends
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        mask[p] <= 1'b0;
+      end else if (!pick_valid && pick_found && pick_choice == 6'(p)) begin
+        mask[p] <= 1'b1;
+      end else if (step == FINISH && seq_kind != EVT_OVERFLOW && seq_program == 6'(p)) begin
+        mask[p] <= 1'b0;
+      end
+    end
+  end
+
+  // A head found undrained sleeps until the drain reports progress on its program
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        wait_drain[p] <= 1'b0;
+      end else if (acked_valid && acked_program == 6'(p)) begin
+        wait_drain[p] <= 1'b0;
+      end else if (abort && seq_kind == EVT_DECODE && !seq_drained && !seq_moved && seq_program == 6'(p)) begin
+        wait_drain[p] <= 1'b1;
+      end
+    end
+  end
+
+  // Waiting overflow records
+  cpb_timing_arbiter #(
+    .WIDTH(PROGRAMS)
+  ) u_overflow_pick (
+    .request(overflow_pending),
+    .previous(overflow_previous),
+    .found(overflow_found),
+    .choice(overflow_choice)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_pick_valid <= 1'b0;
+    end else begin
+      overflow_pick_valid <= overflow_found;
+    end
+    overflow_pick_program <= overflow_choice;
+  end
+
+  // Sequencer selections of its program
+  always_comb begin
+    seq_enable = 1'b0;
+    seq_pending = 1'b0;
+    seq_multiple = 1'b0;
+    seq_select = '0;
+    seq_nonempty = 1'b0;
+    seq_active = 1'b0;
+    seq_head = '0;
+    seq_snapshot = '0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (seq_program == 6'(p)) begin
+        seq_enable = cfg_enable[p];
+        seq_pending = overflow_pending[p];
+        seq_multiple = list_multiple[p];
+        seq_select = cfg_stc_select[2*p +: 2];
+        seq_nonempty = list_nonempty[p];
+        seq_active = au_active[p];
+        seq_head = list_head[10*p +: 10];
+        seq_snapshot[31:0] = au_start[32*p +: 32];
+        seq_snapshot[92:60] = au_dts[33*p +: 33];
+        seq_snapshot[112:93] = au_pts_offset[20*p +: 20];
+        seq_snapshot[123] = !au_timed[p];
+        seq_snapshot[124] = au_late[p];
+        seq_snapshot[125] = au_far[p];
+      end
+    end
+  end
+
+  assign change_hit = au_change_valid && au_change_program == seq_program;
+  assign acked_hit = acked_valid && acked_program == seq_program;
+  assign take_overflow = step == IDLE && overflow_pick_valid && (!pick_valid || prefer_overflow);
+  assign take_pick = step == IDLE && pick_valid && !take_overflow;
+
+  // Checks of the head against the STC and the drain
+  always_comb begin
+    seq_stc = stc_value[seq_select];
+    seq_stc_difference = seq_stc - seq_record[92:60];
+    seq_acked_difference = acked_query_offset - seq_end;
+  end
+
+  always_comb begin
+    case (seq_kind)
+      EVT_DECODE: ready = seq_enable && !seq_pending && seq_drained && (seq_record[123] || seq_record[124] || seq_due);
+      EVT_UNDERFLOW: ready = seq_enable && !seq_pending && !seq_changed && !seq_record[123] && !seq_record[124] && seq_due;
+      default: ready = 1'b1;
+    endcase
+    commit = step == DECIDE && ready && !evt_valid;
+    abort = step == DECIDE && !ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= IDLE;
+      prefer_overflow <= 1'b0;
+      overflow_previous <= '0;
+    end else begin
+      case (step)
+        IDLE: begin
+          if (take_overflow) begin
+            step <= READ;
+            prefer_overflow <= 1'b0;
+            overflow_previous <= overflow_pick_program;
+          end else if (take_pick) begin
+            step <= SNAP;
+            prefer_overflow <= 1'b1;
+          end
+        end
+        SNAP: begin
+          if (seq_nonempty) begin
+            step <= READ;
+          end else if (seq_active) begin
+            step <= CALC;
+          end else begin
+            step <= FINISH;
+          end
+        end
+        READ: begin
+          if (read_grant) begin
+            step <= CAPTURE;
+          end
+        end
+        CAPTURE: step <= CALC;
+        CALC: step <= DRAIN;
+        DRAIN: step <= DECIDE;
+        DECIDE: begin
+          if (commit && seq_kind == EVT_DECODE && seq_multiple) begin
+            step <= REFILL_READ;
+          end else if (commit || abort) begin
+            step <= FINISH;
+          end
+        end
+        REFILL_READ: begin
+          if (read_grant) begin
+            step <= REFILL_CAPTURE;
+          end
+        end
+        REFILL_CAPTURE: step <= REFILL_LOAD;
+        REFILL_LOAD: begin
+          if (!head_load_valid) begin
+            step <= FINISH;
+          end
+        end
+        default: step <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (step)
+      IDLE: begin
+        if (take_overflow) begin
+          seq_kind <= EVT_OVERFLOW;
+          seq_program <= overflow_pick_program;
+          seq_entry <= 10'(PROGRAMS) + 10'(overflow_pick_program);
+        end else begin
+          seq_kind <= EVT_DECODE;
+          seq_program <= pick_program;
+        end
+      end
+      SNAP: begin
+        seq_kind <= seq_nonempty ? EVT_DECODE : EVT_UNDERFLOW;
+        seq_entry <= seq_head;
+        seq_record <= seq_snapshot;
+      end
+      CAPTURE: seq_record <= read_data;
+      CALC: begin
+        seq_end <= seq_record[31:0] + 32'(seq_record[59:32]);
+        seq_pts <= seq_record[92:60] + 33'(seq_record[112:93]);
+        seq_due <= !seq_stc_difference[32] && stc_arrived[seq_select];
+      end
+      DRAIN: seq_drained <= !seq_acked_difference[31];
+      DECIDE: begin
+        if (commit) begin
+          seq_entry <= seq_record[122:113];
+        end
+      end
+      REFILL_CAPTURE: seq_record <= read_data;
+      default: ;
+    endcase
+  end
+
+  // AU changes and drain progress seen while the transaction runs
+  always_ff @(posedge clk) begin
+    if (step == SNAP) begin
+      seq_changed <= change_hit;
+      seq_moved <= acked_hit;
+    end else begin
+      seq_changed <= seq_changed || change_hit;
+      seq_moved <= seq_moved || acked_hit;
+    end
+  end
+
+  assign acked_query_program = seq_program;
+  assign read_valid = step == READ || step == REFILL_READ;
+  assign read_entry = seq_entry;
+
+  // Commit to the descriptor writer
+  assign release_valid = commit && seq_kind == EVT_DECODE;
+  assign release_program = seq_program;
+  assign release_link = seq_record[122:113];
+  assign late_valid = commit && seq_kind == EVT_UNDERFLOW;
+  assign late_program = seq_program;
+  assign overflow_clear_valid = commit && seq_kind == EVT_OVERFLOW;
+  assign overflow_clear_program = seq_program;
+
+  // Head loads: the descriptor writer's first descriptor wins over a refill
+  always_comb begin
+    list_write_valid = head_load_valid || step == REFILL_LOAD;
+    list_write_program = head_load_valid ? head_load_program : seq_program;
+    list_write_dts = head_load_valid ? head_load_dts : seq_record[92:60];
+    list_write_late = head_load_valid ? head_load_late : seq_record[124];
+    list_write_timed = head_load_valid ? head_load_timed : !seq_record[123];
+  end
+
+  for (genvar p = 0; p < PROGRAMS; p++) begin : g_head
+    cpb_clock_gate u_gate (
+      .clk(clk),
+      .enable(list_write_valid && list_write_program == 6'(p)),
+      .scan_en(scan_en),
+      .in_reset(reset),
+      .gated_clk(head_clk[p])
+    );
+
+    logic [34:0] head_group;
+
+    always_ff @(posedge head_clk[p]) begin
+      head_group <= {list_write_dts, list_write_late, list_write_timed};
+    end
+
+    assign {head_dts[p], head_late[p], head_timed[p]} = head_group;
+  end
+
+  // Event port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evt_valid <= 1'b0;
+    end else if (commit) begin
+      evt_valid <= 1'b1;
+    end else if (evt_ready) begin
+      evt_valid <= 1'b0;
+    end
+  end
+
+  cpb_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(commit),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(evt_clk)
+  );
+
+  always_ff @(posedge evt_clk) begin
+    evt_kind <= seq_kind;
+    evt_program <= seq_program;
+    evt_desc[92:0] <= seq_record[92:0];
+    evt_desc[125:93] <= seq_pts;
+    evt_desc[126] <= seq_record[123];
+    evt_desc[127] <= seq_kind == EVT_UNDERFLOW || seq_record[124];
+    evt_frees <= seq_kind == EVT_DECODE;
+    evt_entry <= seq_entry;
+  end
+
+  // Entry free on acceptance, and counter pulses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_valid <= 1'b0;
+      underflow_valid <= 1'b0;
+      overflow_valid <= 1'b0;
+    end else begin
+      free_valid <= evt_valid && evt_ready && evt_frees;
+      underflow_valid <= commit && seq_kind == EVT_UNDERFLOW;
+      overflow_valid <= overflow_notice_valid;
+    end
+    free_entry <= evt_entry;
+    underflow_program <= seq_program;
+    overflow_program <= overflow_notice_program;
+  end
+
+endmodule
