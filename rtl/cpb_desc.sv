@@ -56,6 +56,25 @@ module cpb_desc
   output logic [127:0]           read_data
 );
 
+  // Unit event with its timestamps already reduced to DTS and PTS offset
+  typedef struct packed {
+    logic [5:0]  program_id;
+    logic        discard;
+    logic        discard_overflow;
+    logic [31:0] discard_end;
+    logic        timestamps;
+    logic        timed;
+    logic [32:0] dts;
+    logic [19:0] offset;
+    logic        pts_far;
+    logic        boundary;
+    logic [31:0] boundary_offset;
+  } held_event_t;
+
+  logic        held_valid;
+  held_event_t held;
+  logic        held_clk;
+
   // Per-program state
   logic        pending_valid [PROGRAMS];
   logic [32:0] pending_dts [PROGRAMS];
@@ -74,6 +93,7 @@ module cpb_desc
   logic        overflow_valid [PROGRAMS];
 
   logic [PROGRAMS-1:0] event_hit;
+  logic [PROGRAMS-1:0] release_select;
   logic [PROGRAMS-1:0] release_hit;
   logic [PROGRAMS-1:0] late_hit;
   logic [PROGRAMS-1:0] clear_hit;
@@ -105,16 +125,12 @@ module cpb_desc
   logic        discard;
   logic        boundary;
   logic        complete;
-  logic [10:0] remaining;
   logic        room;
   logic        store;
   logic        lost;
   logic        overflow_new;
   logic        overflow_fresh;
   logic [32:0] stamp_difference;
-  logic        stamp_far;
-  logic [19:0] stamp_offset;
-  logic [32:0] stamp_dts;
   logic        bind_timed;
   logic [32:0] bind_dts;
   logic [19:0] bind_offset;
@@ -122,6 +138,8 @@ module cpb_desc
   logic [31:0] unit_end;
   logic [31:0] unit_length;
   logic [27:0] stored_length;
+  logic [10:0] count_up;
+  logic [10:0] count_down;
   logic [10:0] count_after_event;
   logic [10:0] count_after_release;
 
@@ -138,11 +156,47 @@ module cpb_desc
   logic [1:0]   read_bank;
   logic [127:0] bank_data [4];
 
+  // Event register, with the PTS offset from DTS worked out on the way in
+  always_comb begin
+    stamp_difference = unit_event.pts - unit_event.dts;
+  end
+
+  cpb_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(unit_event.valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held.program_id <= unit_event.program_id;
+    held.discard <= unit_event.discard;
+    held.discard_overflow <= unit_event.discard_overflow;
+    held.discard_end <= unit_event.discard_end;
+    held.timestamps <= unit_event.timestamps;
+    held.timed <= unit_event.dts_valid;
+    held.dts <= unit_event.dts_valid ? unit_event.dts : '0;
+    held.pts_far <= !(unit_event.pts_valid && unit_event.dts_valid) || stamp_difference[32:20] != '0;
+    held.offset <= (unit_event.pts_valid && unit_event.dts_valid && stamp_difference[32:20] == '0) ? stamp_difference[19:0] : '0;
+    held.boundary <= unit_event.boundary;
+    held.boundary_offset <= unit_event.boundary_offset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= unit_event.valid;
+    end
+  end
+
   // Program decode
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      event_hit[p] = unit_event.valid && unit_event.program_id == 6'(p);
-      release_hit[p] = release_valid && release_program == 6'(p);
+      event_hit[p] = held_valid && held.program_id == 6'(p);
+      release_select[p] = release_program == 6'(p);
+      release_hit[p] = release_valid && release_select[p];
       late_hit[p] = late_valid && late_program == 6'(p);
       clear_hit[p] = overflow_clear_valid && overflow_clear_program == 6'(p);
     end
@@ -189,27 +243,19 @@ module cpb_desc
         current_marked = late_hit[p];
         current_cleared = clear_hit[p];
       end
-      if (release_hit[p]) begin
+      if (release_select[p]) begin
         release_count = count[p];
       end
     end
   end
 
-  // New timestamps, kept as DTS and the PTS offset from it
-  always_comb begin
-    stamp_difference = unit_event.pts - unit_event.dts;
-    stamp_far = !(unit_event.pts_valid && unit_event.dts_valid) || stamp_difference[32:20] != '0;
-    stamp_offset = stamp_far ? '0 : stamp_difference[19:0];
-    stamp_dts = unit_event.dts_valid ? unit_event.dts : '0;
-  end
-
   // Timestamps bound by a boundary, after any PES header of the same beat
   always_comb begin
-    if (unit_event.timestamps) begin
-      bind_timed = unit_event.dts_valid;
-      bind_dts = stamp_dts;
-      bind_offset = stamp_offset;
-      bind_far = stamp_far;
+    if (held.timestamps) begin
+      bind_timed = held.timed;
+      bind_dts = held.dts;
+      bind_offset = held.offset;
+      bind_far = held.pts_far;
     end else begin
       bind_timed = current_pending_valid;
       bind_dts = current_pending_valid ? current_pending_dts : '0;
@@ -220,22 +266,31 @@ module cpb_desc
 
   // Discard, then timestamps, then boundary
   always_comb begin
-    discard = unit_event.valid && unit_event.discard;
-    boundary = unit_event.valid && unit_event.boundary;
+    discard = held_valid && held.discard;
+    boundary = held_valid && held.boundary;
     complete = boundary && current_active && !discard;
-    remaining = current_count - 11'(current_released);
-    room = alloc_available && (current_cap == '0 || remaining < current_cap);
+    room = alloc_available && (current_cap == '0 || current_count < current_cap);
     store = complete && room;
     lost = complete && !room;
-    overflow_new = (discard && unit_event.discard_overflow) || lost;
+    overflow_new = (discard && held.discard_overflow) || lost;
     overflow_fresh = overflow_new && (!current_overflow || current_cleared);
-    count_after_event = remaining + 11'(store);
     count_after_release = release_count - 11'd1;
+  end
+
+  // The release comes late in the cycle, so both counts are ready before it selects
+  always_comb begin
+    count_up = current_count + 11'd1;
+    count_down = current_count - 11'd1;
+    if (current_released) begin
+      count_after_event = store ? current_count : count_down;
+    end else begin
+      count_after_event = store ? count_up : current_count;
+    end
   end
 
   // Length of the completed or discarded AU, saturated at 28 bits
   always_comb begin
-    unit_end = discard ? unit_event.discard_end : unit_event.boundary_offset;
+    unit_end = discard ? held.discard_end : held.boundary_offset;
     unit_length = unit_end - current_start;
     stored_length = unit_length[31:28] != '0 ? '1 : unit_length[27:0];
   end
@@ -244,7 +299,7 @@ module cpb_desc
   for (genvar p = 0; p < PROGRAMS; p++) begin : g_program
     cpb_clock_gate u_pending_gate (
       .clk(clk),
-      .enable(event_hit[p] && unit_event.timestamps),
+      .enable(event_hit[p] && held.timestamps),
       .scan_en(scan_en),
       .in_reset(reset),
       .gated_clk(pending_clk[p])
@@ -253,7 +308,7 @@ module cpb_desc
     logic [53:0] pending_group;
 
     always_ff @(posedge pending_clk[p]) begin
-      pending_group <= {stamp_dts, stamp_offset, stamp_far};
+      pending_group <= {held.dts, held.offset, held.pts_far};
     end
 
     assign {pending_dts[p], pending_offset[p], pending_far[p]} = pending_group;
@@ -261,7 +316,7 @@ module cpb_desc
     // AU in progress
     cpb_clock_gate u_unit_gate (
       .clk(clk),
-      .enable(event_hit[p] && unit_event.boundary),
+      .enable(event_hit[p] && held.boundary),
       .scan_en(scan_en),
       .in_reset(reset),
       .gated_clk(unit_clk[p])
@@ -270,7 +325,7 @@ module cpb_desc
     logic [86:0] unit_group;
 
     always_ff @(posedge unit_clk[p]) begin
-      unit_group <= {unit_event.boundary_offset, bind_timed, bind_dts, bind_offset, bind_far};
+      unit_group <= {held.boundary_offset, bind_timed, bind_dts, bind_offset, bind_far};
     end
 
     assign {unit_start[p], unit_timed[p], unit_dts[p], unit_offset[p], unit_far[p]} = unit_group;
@@ -284,8 +339,8 @@ module cpb_desc
       end else begin
         if (event_hit[p] && boundary) begin
           pending_valid[p] <= 1'b0;
-        end else if (event_hit[p] && unit_event.timestamps) begin
-          pending_valid[p] <= unit_event.dts_valid;
+        end else if (event_hit[p] && held.timestamps) begin
+          pending_valid[p] <= held.timed;
         end
         if (event_hit[p] && boundary) begin
           unit_active[p] <= 1'b1;
@@ -355,7 +410,7 @@ module cpb_desc
     end else begin
       write_valid <= store || overflow_fresh;
     end
-    write_entry <= store ? current_tail : 10'(PROGRAMS) + 10'(unit_event.program_id);
+    write_entry <= store ? current_tail : 10'(PROGRAMS) + 10'(held.program_id);
     write_data[31:0] <= current_start;
     write_data[59:32] <= stored_length;
     write_data[92:60] <= current_dts;
@@ -374,20 +429,20 @@ module cpb_desc
       au_done_valid <= 1'b0;
       overflow_notice_valid <= 1'b0;
     end else begin
-      head_load_valid <= store && remaining == '0;
+      head_load_valid <= store && current_count == 11'(current_released);
       au_done_valid <= store;
       overflow_notice_valid <= overflow_new;
     end
-    head_load_program <= unit_event.program_id;
+    head_load_program <= held.program_id;
     head_load_dts <= current_dts;
     head_load_late <= current_late || current_marked;
     head_load_timed <= current_timed;
-    au_done_program <= unit_event.program_id;
-    overflow_notice_program <= unit_event.program_id;
+    au_done_program <= held.program_id;
+    overflow_notice_program <= held.program_id;
   end
 
-  assign au_change_valid = unit_event.valid && (unit_event.boundary || unit_event.discard);
-  assign au_change_program = unit_event.program_id;
+  assign au_change_valid = held_valid && (held.boundary || held.discard);
+  assign au_change_program = held.program_id;
 
   always_ff @(posedge clk) begin
     held_query_value <= '0;

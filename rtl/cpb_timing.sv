@@ -97,7 +97,18 @@ module cpb_timing
 
   // Compare and pick
   logic [32:0] stc_value [4];
-  logic [32:0] difference [PROGRAMS];
+  logic [32:0] compare_dts [PROGRAMS];
+  logic [PROGRAMS-1:0] low_borrow;
+  logic [PROGRAMS-1:0] middle_borrow;
+  logic [PROGRAMS-1:0] middle_borrow_carried;
+  logic [PROGRAMS-1:0] high_sign;
+  logic [PROGRAMS-1:0] high_sign_carried;
+  logic [PROGRAMS-1:0] due_low_borrow;
+  logic [PROGRAMS-1:0] due_middle_borrow;
+  logic [PROGRAMS-1:0] due_middle_borrow_carried;
+  logic [PROGRAMS-1:0] due_high_sign;
+  logic [PROGRAMS-1:0] due_high_sign_carried;
+  logic [PROGRAMS-1:0] middle_borrow_out;
   logic [PROGRAMS-1:0] due;
   logic [PROGRAMS-1:0] arrived;
   logic [PROGRAMS-1:0] mask;
@@ -128,7 +139,6 @@ module cpb_timing
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  seq_end;
   logic [32:0]  seq_pts;
-  logic         seq_due;
   logic         seq_drained;
   logic         seq_changed;
   logic         seq_moved;
@@ -140,15 +150,13 @@ module cpb_timing
   logic         seq_enable;
   logic         seq_pending;
   logic         seq_multiple;
-  logic [1:0]   seq_select;
+  logic         seq_due;
   logic         seq_nonempty;
   logic         seq_active;
   logic [9:0]   seq_head;
   logic [127:0] seq_snapshot;
-  logic [32:0]  seq_stc;
-  // Only the sign of each wrapped difference is used
+  // Only the sign of the wrapped difference is used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0]  seq_stc_difference;
   logic [31:0]  seq_acked_difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         ready;
@@ -164,19 +172,35 @@ module cpb_timing
     assign stc_value[s] = stc_base[33*s +: 33];
   end
 
-  // Stage 1: due compare of every head against its STC
+  // Stage 1: due compare of every head against its STC. The sign of the 33-bit
+  // difference is cut into three 11-bit parts, each worked out for both incoming
+  // borrows, and stage 2 chains the borrows, so the compare fits beside the STC select.
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      difference[p] = stc_value[cfg_stc_select[2*p +: 2]] - (list_nonempty[p] ? head_dts[p] : au_dts[33*p +: 33]);
+      logic [32:0] stc;
+      stc = stc_value[cfg_stc_select[2*p +: 2]];
+      compare_dts[p] = list_nonempty[p] ? head_dts[p] : au_dts[33*p +: 33];
+      low_borrow[p] = stc[10:0] < compare_dts[p][10:0];
+      middle_borrow[p] = stc[21:11] < compare_dts[p][21:11];
+      middle_borrow_carried[p] = stc[21:11] <= compare_dts[p][21:11];
+      high_sign[p] = stc[32] ^ compare_dts[p][32] ^ (stc[31:22] < compare_dts[p][31:22]);
+      high_sign_carried[p] = stc[32] ^ compare_dts[p][32] ^ (stc[31:22] <= compare_dts[p][31:22]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      due[p] <= !difference[p][32];
+      due_low_borrow[p] <= low_borrow[p];
+      due_middle_borrow[p] <= middle_borrow[p];
+      due_middle_borrow_carried[p] <= middle_borrow_carried[p];
+      due_high_sign[p] <= high_sign[p];
+      due_high_sign_carried[p] <= high_sign_carried[p];
       arrived[p] <= stc_arrived[cfg_stc_select[2*p +: 2]];
     end
   end
+
+  assign middle_borrow_out = (due_low_borrow & due_middle_borrow_carried) | (~due_low_borrow & due_middle_borrow);
+  assign due = ~((middle_borrow_out & due_high_sign_carried) | (~middle_borrow_out & due_high_sign));
 
   // Stage 2: actionable heads and the round-robin pick
   always_comb begin
@@ -264,7 +288,7 @@ module cpb_timing
     seq_enable = 1'b0;
     seq_pending = 1'b0;
     seq_multiple = 1'b0;
-    seq_select = '0;
+    seq_due = 1'b0;
     seq_nonempty = 1'b0;
     seq_active = 1'b0;
     seq_head = '0;
@@ -274,7 +298,7 @@ module cpb_timing
         seq_enable = cfg_enable[p];
         seq_pending = overflow_pending[p];
         seq_multiple = list_multiple[p];
-        seq_select = cfg_stc_select[2*p +: 2];
+        seq_due = due[p] && arrived[p];
         seq_nonempty = list_nonempty[p];
         seq_active = au_active[p];
         seq_head = list_head[10*p +: 10];
@@ -293,12 +317,10 @@ module cpb_timing
   assign take_overflow = step == IDLE && overflow_pick_valid && (!pick_valid || prefer_overflow);
   assign take_pick = step == IDLE && pick_valid && !take_overflow;
 
-  // Checks of the head against the STC and the drain
-  always_comb begin
-    seq_stc = stc_value[seq_select];
-    seq_stc_difference = seq_stc - seq_record[92:60];
-    seq_acked_difference = acked_query_offset - seq_end;
-  end
+  // The due bit of stage 1 serves the sequencer too. During a transaction the head DTS
+  // that stage 1 compares is the one in the sequencer, because only the sequencer moves
+  // a list head and an AU change aborts an underflow.
+  assign seq_acked_difference = acked_query_offset - seq_end;
 
   always_comb begin
     case (seq_kind)
@@ -388,7 +410,6 @@ module cpb_timing
       CALC: begin
         seq_end <= seq_record[31:0] + 32'(seq_record[59:32]);
         seq_pts <= seq_record[92:60] + 33'(seq_record[112:93]);
-        seq_due <= !seq_stc_difference[32] && stc_arrived[seq_select];
       end
       DRAIN: seq_drained <= !seq_acked_difference[31];
       DECIDE: begin
