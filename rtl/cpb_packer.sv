@@ -1,0 +1,663 @@
+// Packer of the buffer manager. Each beat's ES bytes are rotated into the
+// program's open word at WO mod 16; a word that fills goes out on write bus A
+// and the open word goes out on bus B at every packet end. Idle programs keep
+// their open word and AU start in the partial-word memory, while the program
+// in the merge stage keeps them in registers, so back-to-back packets of one
+// program never see the older copy in memory. A discard rewinds WO to the AU
+// start, reads back the word holding it and drops bytes up to the next boundary.
+module cpb_packer
+  import cpb_pkg::*;
+#(
+  parameter int PROGRAMS = 32
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  scan_beat_t   scan_beat,
+  output logic         front_advance,
+  output bank_write_t  write_a,
+  output bank_write_t  write_b,
+  output logic         wo_update_valid,
+  output logic [5:0]   wo_update_program,
+  output logic [31:0]  wo_update_offset,
+  output logic         rewind_valid,
+  output logic [5:0]   rewind_program,
+  output logic [31:0]  rewind_offset,
+  output logic         rewind_read_valid,
+  output logic [3:0]   rewind_read_bank,
+  output logic [7:0]   rewind_read_row,
+  input  logic         rewind_read_ready,
+  input  logic         rewind_data_valid,
+  input  logic [127:0] rewind_data,
+  input  logic         release_valid,
+  input  logic [5:0]   release_program,
+  input  logic [9:0]   release_word,
+  output unit_event_t  unit_event,
+  input  logic [5:0]   offset_query_program,
+  output logic [31:0]  offset_query_value
+);
+
+  localparam int ROWS_PER_PROGRAM = BANK_ROWS / PROGRAMS;
+  localparam int RING_WORDS = BANKS * ROWS_PER_PROGRAM;
+  localparam int ROW_BITS = 5;
+  localparam logic [3:0] LAST_BEAT = 4'(PACKET_BEATS - 1);
+
+  function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row);
+    return row == ROW_BITS'(ROWS_PER_PROGRAM - 1) ? '0 : row + 1'b1;
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] previous_row(input logic [ROW_BITS-1:0] row);
+    return row == '0 ? ROW_BITS'(ROWS_PER_PROGRAM - 1) : row - 1'b1;
+  endfunction
+
+  // Front hold and skid entry
+  logic       scan_taken;
+  logic       scan_available;
+  logic       skid_valid;
+  logic       skid_load;
+  logic       skid_valid_next;
+  logic       skid_clk;
+  scan_beat_t skid_beat;
+  logic       incoming_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  // The valid bit is replaced by the skid and taken flags
+  scan_beat_t incoming;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       incoming_bypass;
+
+  // Merge stage register
+  logic                stage_valid;
+  logic                stage_load;
+  logic                stage_clk;
+  logic                stage_bypass;
+  logic                stage_replay;
+  logic [5:0]          stage_program;
+  logic                stage_last;
+  logic                stage_discontinuity;
+  logic                stage_pes_start;
+  logic                stage_pts_valid;
+  logic [32:0]         stage_pts;
+  logic                stage_dts_valid;
+  logic [32:0]         stage_dts;
+  logic                stage_unit_start;
+  logic [1:0]          stage_unit_back;
+  logic [127:0]        stage_all_bytes;
+  logic [4:0]          stage_all_count;
+  logic [151:0]        stage_kept_bytes;
+  logic [4:0]          stage_kept_count;
+  logic [4:0]          stage_delta;
+  logic [7:0]          stage_row_base;
+  logic [31:0]         stage_wo;
+  logic                stage_discarding;
+  logic                stage_stored;
+
+  // Alignment of the incoming beat
+  logic [127:0] align_all_bytes;
+  logic [4:0]   align_all_count;
+  logic [151:0] align_kept_bytes;
+  logic [4:0]   align_kept_count;
+  logic [4:0]   align_delta;
+  logic [31:0]  fetch_offset;
+  logic         fetch_discarding;
+  logic         fetch_stored;
+
+  // Live program: the last one merged
+  logic                live_valid;
+  logic                live_update;
+  logic                live_clk;
+  logic                live_valid_next;
+  logic [5:0]          live_program_next;
+  logic [5:0]          live_program;
+  logic [31:0]         live_wo;
+  logic [31:0]         live_committed;
+  logic                live_discarding;
+  logic [127:0]        live_word;
+  logic [31:0]         live_s;
+  logic [ROW_BITS-1:0] live_s_row;
+  logic [ROW_BITS-1:0] live_wo_row;
+
+  // Partial-word memory
+  logic         memory_read;
+  logic [5:0]   memory_read_program;
+  logic [63:0]  memory_read_data [3];
+  logic [63:0]  memory_write_data [3];
+  logic         writeback;
+  logic         read_clean;
+  logic         read_clean_q;
+  logic [5:0]   read_program_q;
+
+  // Merge context
+  logic                merge_active;
+  logic                merge_hold;
+  logic                merge_done;
+  logic                waiting;
+  logic [31:0]         ctx_wo;
+  logic [31:0]         ctx_committed;
+  logic                ctx_discarding;
+  logic [127:0]        ctx_word;
+  logic [31:0]         ctx_s;
+  logic [ROW_BITS-1:0] ctx_s_row;
+  logic [ROW_BITS-1:0] ctx_wo_row;
+  logic [9:0]          ctx_released;
+
+  // Merge results
+  logic [3:0]          fill;
+  logic                discard_now;
+  logic                two_word;
+  logic [4:0]          count;
+  logic [5:0]          fill_sum;
+  logic                full;
+  logic                spills;
+  logic [151:0]        merge_bytes;
+  logic [127:0]        low_word;
+  logic [127:0]        high_word;
+  logic [31:0]         offset_sum;
+  logic [9:0]          ring_used;
+  logic                overflow;
+  logic                rewind;
+  logic                read_back;
+  logic                final_pass;
+  logic [31:0]         boundary_offset;
+  logic signed [6:0]   boundary_lane;
+  logic [ROW_BITS-1:0] boundary_row;
+  logic [31:0]         committed_distance;
+  logic                committed_ahead;
+  logic [31:0]         next_wo;
+  logic [ROW_BITS-1:0] next_wo_row;
+  logic                next_discarding;
+  logic [31:0]         next_s;
+  logic [ROW_BITS-1:0] next_s_row;
+  logic [127:0]        next_word;
+  logic [31:0]         committed_middle;
+  logic [31:0]         next_committed;
+  logic                block_write;
+
+  // Output staging
+  bank_write_t write_a_next;
+  bank_write_t write_b_next;
+  unit_event_t event_next;
+  logic        write_a_valid;
+  logic        write_b_valid;
+  logic        event_valid;
+  bank_write_t write_a_word;
+  bank_write_t write_b_word;
+  unit_event_t event_payload;
+  logic        write_a_clk;
+  logic        write_b_clk;
+  logic        event_clk;
+  logic        update_next;
+  logic        update_clk;
+  logic        rewind_next;
+  logic        rewind_clk;
+
+  // Front hold and skid entry. front_advance is a flop, so the scanner moves
+  // one more beat after the merge stage stops; that beat waits in the skid
+  // entry, and front_advance stays low while the entry is full.
+  assign scan_available = scan_beat.valid && !scan_taken;
+  assign incoming_valid = skid_valid || scan_available;
+  assign incoming = skid_valid ? skid_beat : scan_beat;
+  assign merge_active = stage_valid && !waiting;
+  assign merge_done = merge_active && !merge_hold;
+  assign stage_load = incoming_valid && (!stage_valid || merge_done);
+  assign skid_load = !skid_valid && scan_available && front_advance && !stage_load;
+  assign skid_valid_next = skid_valid ? !stage_load : skid_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+      scan_taken <= 1'b0;
+      front_advance <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      scan_taken <= !front_advance && (scan_taken || (scan_available && !skid_valid && stage_load));
+      front_advance <= !skid_valid_next;
+      stage_valid <= stage_load || (stage_valid && !merge_done);
+    end
+  end
+
+  cpb_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= scan_beat;
+  end
+
+  // Alignment
+  cpb_packer_align u_align (
+    .data(incoming.data),
+    .payload_valid(incoming.payload_valid),
+    .payload_first(incoming.payload_first),
+    .payload_last(incoming.payload_last),
+    .unit_start(incoming.unit_start),
+    .unit_back(incoming.unit_back),
+    .unit_lane(incoming.unit_lane),
+    .all_bytes(align_all_bytes),
+    .all_count(align_all_count),
+    .kept_bytes(align_kept_bytes),
+    .kept_count(align_kept_count),
+    .boundary_delta(align_delta)
+  );
+
+  // Merge stage register
+  assign live_valid_next = live_valid || merge_active;
+  assign live_program_next = merge_active ? stage_program : live_program;
+  assign incoming_bypass = live_valid_next && live_program_next == incoming.program_id;
+
+  cpb_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_program <= incoming.program_id;
+    stage_last <= incoming.index == LAST_BEAT;
+    stage_discontinuity <= incoming.discontinuity;
+    stage_pes_start <= incoming.pes_start;
+    stage_pts_valid <= incoming.pts_valid;
+    stage_pts <= incoming.pts;
+    stage_dts_valid <= incoming.dts_valid;
+    stage_dts <= incoming.dts;
+    stage_unit_start <= incoming.unit_start;
+    stage_unit_back <= incoming.unit_back;
+    stage_all_bytes <= align_all_bytes;
+    stage_all_count <= align_all_count;
+    stage_kept_bytes <= align_kept_bytes;
+    stage_kept_count <= align_kept_count;
+    stage_delta <= align_delta;
+    stage_row_base <= 8'(incoming.program_id * ROWS_PER_PROGRAM);
+    stage_wo <= fetch_offset;
+    stage_discarding <= fetch_discarding;
+    stage_stored <= fetch_stored;
+  end
+
+  // A beat held for another pass belongs to the live program by then
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_bypass <= incoming_bypass;
+      stage_replay <= 1'b0;
+    end else if (merge_active) begin
+      stage_bypass <= 1'b1;
+      stage_replay <= 1'b1;
+    end
+  end
+
+  // Partial-word memory: open word, AU start and the rows of both
+  assign memory_read_program = stage_valid && !merge_active ? stage_program : incoming.program_id;
+  assign memory_read = stage_valid && !merge_active ? !stage_bypass : incoming_valid && !incoming_bypass;
+
+  assign memory_write_data[0] = live_word[63:0];
+  assign memory_write_data[1] = live_word[127:64];
+  assign memory_write_data[2] = {22'd0, live_wo_row, live_s_row, live_s};
+
+  for (genvar k = 0; k < 3; k++) begin : g_ram
+    cpb_rf_64x64 u_ram (
+      .clk(clk),
+      .read_enable(memory_read),
+      .read_address(memory_read_program),
+      .read_data(memory_read_data[k]),
+      .write_enable(writeback),
+      .write_address(live_program),
+      .write_data(memory_write_data[k])
+    );
+  end
+
+  // Merge context: the live registers, or the flops and memory of an idle program
+  always_comb begin
+    if (stage_bypass) begin
+      ctx_wo = live_wo;
+      ctx_committed = live_committed;
+      ctx_discarding = live_discarding;
+      ctx_word = live_word;
+      ctx_s = live_s;
+      ctx_s_row = live_s_row;
+      ctx_wo_row = live_wo_row;
+    end else if (stage_stored) begin
+      ctx_wo = stage_wo;
+      ctx_committed = stage_wo;
+      ctx_discarding = stage_discarding;
+      ctx_word = {memory_read_data[1], memory_read_data[0]};
+      ctx_s = memory_read_data[2][31:0];
+      ctx_s_row = memory_read_data[2][32 +: ROW_BITS];
+      ctx_wo_row = memory_read_data[2][32 + ROW_BITS +: ROW_BITS];
+    end else begin
+      ctx_wo = stage_wo;
+      ctx_committed = stage_wo;
+      ctx_discarding = stage_discarding;
+      ctx_word = '0;
+      ctx_s = '0;
+      ctx_s_row = '0;
+      ctx_wo_row = '0;
+    end
+  end
+
+  // Byte count of this pass
+  assign fill = ctx_wo[3:0];
+  assign discard_now = stage_discontinuity && !stage_replay && !ctx_discarding;
+  assign two_word = ctx_discarding && stage_unit_back != 2'd0 && 6'(fill) + 6'(stage_kept_count) >= 6'd32;
+
+  always_comb begin
+    if (ctx_discarding) begin
+      count = two_word ? 5'(stage_unit_back) : stage_kept_count;
+    end else if (discard_now) begin
+      count = 5'd0;
+    end else begin
+      count = stage_all_count;
+    end
+  end
+
+  assign fill_sum = 6'(fill) + 6'(count);
+  assign full = fill_sum >= 6'd16;
+  assign spills = fill_sum > 6'd16;
+  assign merge_bytes = ctx_discarding ? stage_kept_bytes : {24'd0, stage_all_bytes};
+  assign offset_sum = ctx_wo + 32'(count);
+
+  cpb_packer_merge u_merge (
+    .open_word(ctx_word),
+    .fill(fill),
+    .bytes(merge_bytes),
+    .low_word(low_word),
+    .high_word(high_word)
+  );
+
+  // Ring full, checked on the word of the pass's last byte
+  assign ring_used = ctx_wo[13:4] - ctx_released;
+  assign overflow = count != 5'd0 && (spills ? ring_used >= 10'(RING_WORDS - 1) : ring_used >= 10'(RING_WORDS));
+
+  assign rewind = discard_now || (overflow && !ctx_discarding);
+  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_s[31:4] != ctx_wo[31:4];
+  assign merge_hold = discard_now || (two_word && !overflow);
+  assign final_pass = !merge_hold;
+
+  // Boundary offset and the ring row of its word
+  assign boundary_offset = ctx_discarding ? ctx_wo : ctx_wo + {{27{stage_delta[4]}}, stage_delta};
+  assign boundary_lane = 7'(fill) + 7'(signed'(stage_delta));
+
+  always_comb begin
+    if (ctx_discarding) begin
+      boundary_row = ctx_wo_row;
+    end else if (boundary_lane >= 7'sd16 && ctx_wo[7:4] == 4'd15) begin
+      boundary_row = next_row(ctx_wo_row);
+    end else if (boundary_lane < 7'sd0 && ctx_wo[7:4] == 4'd0) begin
+      boundary_row = previous_row(ctx_wo_row);
+    end else begin
+      boundary_row = ctx_wo_row;
+    end
+  end
+
+  assign committed_distance = ctx_committed - ctx_s;
+  assign committed_ahead = committed_distance != '0 && !committed_distance[31];
+
+  // Next state of the program
+  always_comb begin
+    next_wo = ctx_wo;
+    next_wo_row = ctx_wo_row;
+    next_discarding = ctx_discarding;
+    next_s = ctx_s;
+    next_s_row = ctx_s_row;
+    next_word = ctx_word;
+    committed_middle = ctx_committed;
+    if (rewind) begin
+      next_wo = ctx_s;
+      next_wo_row = ctx_s_row;
+      next_discarding = 1'b1;
+      committed_middle = committed_ahead ? ctx_s : ctx_committed;
+    end else if (!overflow) begin
+      next_wo = offset_sum;
+      if (full && ctx_wo[7:4] == 4'd15) begin
+        next_wo_row = next_row(ctx_wo_row);
+      end
+      if (stage_unit_start) begin
+        next_discarding = 1'b0;
+        next_s = boundary_offset;
+        next_s_row = boundary_row;
+      end
+      next_word = full ? high_word : low_word;
+      if (full) begin
+        committed_middle = {offset_sum[31:4], 4'd0};
+      end
+    end
+  end
+
+  // The open word goes to its bank at a packet end unless it is still being read back
+  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !read_back;
+  assign next_committed = block_write ? next_wo : committed_middle;
+
+  // Bus words and stream events of this pass
+  always_comb begin
+    write_a_next.valid = merge_active && full && !overflow;
+    write_a_next.bank = ctx_wo[7:4];
+    write_a_next.row = stage_row_base + 8'(ctx_wo_row);
+    write_a_next.data = low_word;
+
+    write_b_next.valid = merge_active && block_write;
+    write_b_next.bank = next_wo[7:4];
+    write_b_next.row = stage_row_base + 8'(next_wo_row);
+    write_b_next.data = next_word;
+
+    event_next.valid = merge_active && (rewind || overflow || (final_pass && (stage_pes_start || stage_unit_start)));
+    event_next.program_id = stage_program;
+    event_next.discard = rewind || overflow;
+    event_next.discard_overflow = overflow;
+    event_next.discard_end = ctx_wo;
+    event_next.timestamps = final_pass && stage_pes_start;
+    event_next.pts_valid = stage_pts_valid;
+    event_next.pts = stage_pts;
+    event_next.dts_valid = stage_dts_valid;
+    event_next.dts = stage_dts;
+    event_next.boundary = final_pass && !overflow && stage_unit_start;
+    event_next.boundary_offset = boundary_offset;
+  end
+
+  assign update_next = merge_active && (rewind || write_a_next.valid || block_write);
+  assign rewind_next = merge_active && rewind;
+
+  // Output registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_a_valid <= 1'b0;
+      write_b_valid <= 1'b0;
+      event_valid <= 1'b0;
+      wo_update_valid <= 1'b0;
+      rewind_valid <= 1'b0;
+    end else begin
+      write_a_valid <= write_a_next.valid;
+      write_b_valid <= write_b_next.valid;
+      event_valid <= event_next.valid;
+      wo_update_valid <= update_next;
+      rewind_valid <= rewind_next;
+    end
+  end
+
+  cpb_clock_gate u_write_a_gate (
+    .clk(clk),
+    .enable(write_a_next.valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(write_a_clk)
+  );
+
+  always_ff @(posedge write_a_clk) begin
+    write_a_word <= write_a_next;
+  end
+
+  cpb_clock_gate u_write_b_gate (
+    .clk(clk),
+    .enable(write_b_next.valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(write_b_clk)
+  );
+
+  always_ff @(posedge write_b_clk) begin
+    write_b_word <= write_b_next;
+  end
+
+  cpb_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_next.valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_payload <= event_next;
+  end
+
+  always_comb begin
+    write_a = write_a_word;
+    write_a.valid = write_a_valid;
+    write_b = write_b_word;
+    write_b.valid = write_b_valid;
+    unit_event = event_payload;
+    unit_event.valid = event_valid;
+  end
+
+  cpb_clock_gate u_update_gate (
+    .clk(clk),
+    .enable(update_next),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    wo_update_program <= stage_program;
+    wo_update_offset <= next_committed;
+  end
+
+  cpb_clock_gate u_rewind_gate (
+    .clk(clk),
+    .enable(rewind_next),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(rewind_clk)
+  );
+
+  always_ff @(posedge rewind_clk) begin
+    rewind_program <= stage_program;
+    rewind_offset <= ctx_s;
+  end
+
+  // Rewind read, held until the drain takes it, then a wait for its word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewind_read_valid <= 1'b0;
+      waiting <= 1'b0;
+    end else begin
+      if (merge_active && read_back) begin
+        rewind_read_valid <= 1'b1;
+        waiting <= 1'b1;
+      end else begin
+        if (rewind_read_ready) begin
+          rewind_read_valid <= 1'b0;
+        end
+        if (rewind_data_valid) begin
+          waiting <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_active && read_back) begin
+      rewind_read_bank <= ctx_s[7:4];
+      rewind_read_row <= stage_row_base + 8'(ctx_s_row);
+    end
+  end
+
+  // Live program registers
+  assign live_update = merge_active || (waiting && rewind_data_valid);
+
+  cpb_clock_gate u_live_gate (
+    .clk(clk),
+    .enable(live_update),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    if (merge_active) begin
+      live_program <= stage_program;
+      live_wo <= next_wo;
+      live_committed <= next_committed;
+      live_discarding <= next_discarding;
+      live_word <= next_word;
+      live_s <= next_s;
+      live_s_row <= next_s_row;
+      live_wo_row <= next_wo_row;
+    end else begin
+      live_word <= rewind_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live_valid <= 1'b0;
+    end else begin
+      live_valid <= live_valid_next;
+    end
+  end
+
+  // The live state goes back to memory when another program takes its place
+  assign writeback = merge_active && !stage_bypass && live_valid;
+
+  // Per-program flops
+  cpb_packer_programs #(
+    .PROGRAMS(PROGRAMS)
+  ) u_programs (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .update_valid(merge_active),
+    .update_program(stage_program),
+    .update_offset(next_wo),
+    .update_discarding(next_discarding),
+    .store_valid(writeback),
+    .store_program(live_program),
+    .release_valid(release_valid),
+    .release_program(release_program),
+    .release_word(release_word),
+    .clamp_valid(merge_active && rewind),
+    .clamp_program(stage_program),
+    .clamp_word(ctx_s[13:4]),
+    .rewound_valid(rewind_valid),
+    .rewound_program(rewind_program),
+    .rewound_word(rewind_offset[13:4]),
+    .fetch_program(incoming.program_id),
+    .fetch_offset(fetch_offset),
+    .fetch_discarding(fetch_discarding),
+    .fetch_stored(fetch_stored),
+    .released_program(stage_program),
+    .released_word(ctx_released),
+    .query_program(offset_query_program),
+    .query_offset(offset_query_value)
+  );
+
+  // Memory data is used only when it was read the cycle before, for this
+  // program, with no write to the same word in that cycle. This holds while
+  // packets of another program between two of one program last two beats or more.
+  assign read_clean = memory_read && !(writeback && live_program == memory_read_program);
+
+  always_ff @(posedge clk) begin
+    read_clean_q <= read_clean;
+    read_program_q <= memory_read_program;
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+    merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
+
+  assert property (@(posedge clk) disable iff (reset)
+    rewind_data_valid |-> waiting && !rewind_read_valid);
+
+endmodule

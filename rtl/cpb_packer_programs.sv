@@ -1,0 +1,140 @@
+// Per-program packing state held in flops: write offset, dropping flag, released drain word
+module cpb_packer_programs #(
+  parameter int PROGRAMS = 32
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        update_valid,
+  input  logic [5:0]  update_program,
+  input  logic [31:0] update_offset,
+  input  logic        update_discarding,
+  input  logic        store_valid,
+  input  logic [5:0]  store_program,
+  input  logic        release_valid,
+  input  logic [5:0]  release_program,
+  input  logic [9:0]  release_word,
+  input  logic        clamp_valid,
+  input  logic [5:0]  clamp_program,
+  input  logic [9:0]  clamp_word,
+  input  logic        rewound_valid,
+  input  logic [5:0]  rewound_program,
+  input  logic [9:0]  rewound_word,
+  input  logic [5:0]  fetch_program,
+  output logic [31:0] fetch_offset,
+  output logic        fetch_discarding,
+  output logic        fetch_stored,
+  input  logic [5:0]  released_program,
+  output logic [9:0]  released_word,
+  input  logic [5:0]  query_program,
+  output logic [31:0] query_offset
+);
+
+  logic [32*PROGRAMS-1:0] offset;
+  logic [PROGRAMS-1:0]    discarding;
+  logic [PROGRAMS-1:0]    stored;
+  logic [9:0]             released [PROGRAMS];
+  logic [9:0]             released_next [PROGRAMS];
+
+  // Earlier of two word indices, in a window of half the 10-bit range
+  function automatic logic [9:0] earlier(input logic [9:0] first, input logic [9:0] second);
+    return first - second >= 10'd512 ? first : second;
+  endfunction
+
+  // Offset and dropping flag, written by the merge stage
+  for (genvar p = 0; p < PROGRAMS; p++) begin : g_program
+    logic        gated_clk;
+    logic [31:0] program_offset;
+    logic        program_discarding;
+
+    cpb_clock_gate u_gate (
+      .clk(clk),
+      .enable(update_valid && update_program == 6'(p)),
+      .scan_en(scan_en),
+      .in_reset(reset),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        program_offset <= '0;
+        program_discarding <= 1'b1;
+      end else begin
+        program_offset <= update_offset;
+        program_discarding <= update_discarding;
+      end
+    end
+
+    assign offset[32*p +: 32] = program_offset;
+    assign discarding[p] = program_discarding;
+  end
+
+  // Partial-word memory holds this program's state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stored <= '0;
+    end else if (store_valid) begin
+      for (int p = 0; p < PROGRAMS; p++) begin
+        if (store_program == 6'(p)) begin
+          stored[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Released drain word. A rewind pulls it back to the AU start, and a
+  // release that crosses the rewind on its way from the drain is pulled
+  // back as well, because the drain sent it before it saw the rewind.
+  always_comb begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      released_next[p] = released[p];
+      if (release_valid && release_program == 6'(p)) begin
+        released_next[p] = release_word;
+        if (rewound_valid && rewound_program == 6'(p)) begin
+          released_next[p] = earlier(release_word, rewound_word);
+        end
+      end
+      if (clamp_valid && clamp_program == 6'(p)) begin
+        released_next[p] = earlier(released_next[p], clamp_word);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        released[p] <= '0;
+      end else begin
+        released[p] <= released_next[p];
+      end
+    end
+  end
+
+  // Lookups
+  always_comb begin
+    fetch_offset = '0;
+    fetch_discarding = 1'b1;
+    fetch_stored = 1'b0;
+    released_word = '0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (fetch_program == 6'(p)) begin
+        fetch_offset = offset[32*p +: 32];
+        fetch_discarding = discarding[p];
+        fetch_stored = stored[p];
+      end
+      if (released_program == 6'(p)) begin
+        released_word = released[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_offset <= '0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (query_program == 6'(p)) begin
+        query_offset <= offset[32*p +: 32];
+      end
+    end
+  end
+
+endmodule
