@@ -1,8 +1,8 @@
-// Descriptor writer. Each program keeps its pending PES timestamps, the access unit in
-// progress and a linked list of descriptors in a shared pool of 1,024 entries. At an AU
-// end the descriptor goes to the entry reserved one AU ahead, with a link to a newly
-// allocated entry, so no entry is ever written twice; the timing manager reads the
-// entries back through a read port that yields to writes bank by bank.
+// Descriptor writer. Each program keeps its pending PES timestamps, its AU in progress
+// and a linked list of descriptors in a shared pool of 1,024 entries. At an AU end the
+// descriptor goes to the entry reserved one AU ahead, with a link to a newly allocated
+// entry, so no entry is written twice. The timing manager reads entries back through a
+// port that yields to writes bank by bank.
 module cpb_desc
   import cpb_pkg::*;
 #(
@@ -269,6 +269,7 @@ module cpb_desc
     discard = held_valid && held.discard;
     boundary = held_valid && held.boundary;
     complete = boundary && current_active && !discard;
+    // The cap is held against the count at the start of the cycle, before a release
     room = alloc_available && (current_cap == '0 || current_count < current_cap);
     store = complete && room;
     lost = complete && !room;
@@ -403,7 +404,9 @@ module cpb_desc
     .entry(alloc_entry)
   );
 
-  // Descriptor or overflow record to its entry
+  // Descriptor or overflow record to its entry. Entry PROGRAMS + p holds the overflow
+  // record of program p until it is sent, and an overflow that arises while it waits is
+  // counted and announced but leaves the record as it is.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;

@@ -322,6 +322,8 @@ module cpb_timing
   // a list head and an AU change aborts an underflow.
   assign seq_acked_difference = acked_query_offset - seq_end;
 
+  // A program with a waiting overflow record gets no timing event, so its events leave
+  // in the order they arose
   always_comb begin
     case (seq_kind)
       EVT_DECODE: ready = seq_enable && !seq_pending && seq_drained && (seq_record[123] || seq_record[124] || seq_due);
