@@ -1,0 +1,70 @@
+# Build of the cpb block. The commands of the synthesis, layout and simulation tools stand in tools/*.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+export SYNTH_DIR FLOW_DIR
+
+# RTL files in the order that design.json gives
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include $(wildcard tools/*.mk)
+-include model/model.mk
+
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/cpb_common.sdc
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl \
+  flow/keepout.tcl flow/power_grid.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: synth floorplan place early check-floorplan picture clean-flow
+
+synth: $(SYNTH_DIR)/cpb.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+place: $(FLOW_DIR)/place.def
+
+# A stage reruns only when the content of its inputs changes: each stage hangs on a file of input sums that is
+# rewritten only when a sum differs.
+define input_sums
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(CONSTRAINTS) design.json $(SYNTH_SCRIPT) FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/cpb.v $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl) FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.odb $(CONSTRAINTS) $(PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place_*.tcl) FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	$(ROUTER_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
+	$(ROUTER_RUN) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
+
+# Constraints and taps of the placed layout, by the sign-off command
+early: $(FLOW_DIR)/place.def
+	signoff run signoff/cpb.toml --early $(FLOW_DIR)/place.def
+
+# Floorplan and scan targets, on the floorplan and on the placed layout
+check-floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+	CHECK_DEF=$(FLOW_DIR)/floorplan.def $(VIEWER_RUN) flow/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/place.def $(VIEWER_RUN) flow/check_floorplan.tcl
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb
+
+# Small picture of the placed layout
+picture: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(VIEWER_RUN) flow/picture.tcl
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

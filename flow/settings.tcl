@@ -1,0 +1,72 @@
+# Settings shared by the layout stages of cpb
+
+# Run folders, from the environment that make sets
+set synth_dir $::env(SYNTH_DIR)
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir
+
+set_thread_count 8
+
+# Platform files
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_names {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
+set macro_lefs [lmap name $macro_names { string cat $platform/lef/$name.lef }]
+
+# Liberty by corner, macros last (their views are typical only and serve both corners)
+proc corner_libraries {corner} {
+  global platform macro_names
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_*.lib.gz]]
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach name $macro_names {
+    lappend files $platform/lib/NLDM/$name.lib
+  }
+  return $files
+}
+
+# Cells
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set scan_flop_vt L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Floorplan targets
+set target_utilization 0.66
+set aspect_ratio 0.5
+set tier_height 84.0
+set least_strip 10.0
+set descriptor_channel 8.0
+set payload_channel 12.0
+set plan_width 356.0
+set plan_east_zone 24.0
+set macro_halo 1.0
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set edge_layer_east_west M4
+set edge_layer_north_south M5
+
+# Scan: chains 0 to 13 on core_clk, 14 on hclk, 15 on stc_clk
+set core_chains 14
+set chain_of_clock(core_clk) {0 13}
+set chain_of_clock(hclk) {14 14}
+set chain_of_clock(stc_clk) {15 15}
+
+# Placement
+set place_density 0.70
+set setup_margin 0
+
+# Steps that a tool adds of its own stand in FLOW_HOOKS/NAME.tcl, sourced where the stage names them
+proc source_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
