@@ -54,6 +54,7 @@ module cpb_packer
   logic       scan_taken;
   logic       scan_available;
   logic       skid_valid;
+  logic [3:0] skid_select;
   logic       skid_load;
   logic       skid_valid_next;
   logic       skid_clk;
@@ -70,6 +71,7 @@ module cpb_packer
   logic                stage_load;
   logic                stage_clk;
   logic                stage_bypass;
+  logic [3:0]          bypass_select;
   logic                stage_replay;
   logic [5:0]          stage_program;
   logic                stage_last;
@@ -103,6 +105,7 @@ module cpb_packer
 
   // Live program: the last one merged
   logic                live_valid;
+  logic                live_changed;
   logic                live_update;
   logic                live_clk;
   logic                live_valid_next;
@@ -127,6 +130,11 @@ module cpb_packer
   logic [5:0]   read_program_q;
 
   // Merge context
+  localparam int CONTEXT_BITS = 128 + 3 * 32 + 1 + 2 * ROW_BITS;
+  logic [CONTEXT_BITS-1:0] live_context;
+  logic [CONTEXT_BITS-1:0] idle_context;
+  logic [CONTEXT_BITS-1:0] merge_context;
+  logic [ROW_BITS-1:0]     idle_row;
   logic                merge_active;
   logic                merge_hold;
   logic                merge_done;
@@ -153,6 +161,7 @@ module cpb_packer
   logic [127:0]        high_word;
   logic [31:0]         offset_sum;
   logic [9:0]          ring_used;
+  logic                ring_full;
   logic                overflow;
   logic                rewind;
   logic                read_back;
@@ -195,7 +204,13 @@ module cpb_packer
   // entry, and front_advance stays low while the entry is full.
   assign scan_available = scan_beat.valid && !scan_taken;
   assign incoming_valid = skid_valid || scan_available;
-  assign incoming = skid_valid ? skid_beat : scan_beat;
+
+  // The skid and bypass selects drive a few hundred mux bits each, so every
+  // one has four equal flops with a quarter of the load.
+  for (genvar i = 0; i < $bits(scan_beat_t); i++) begin : g_incoming
+    assign incoming[i] = skid_select[i % 4] ? skid_beat[i] : scan_beat[i];
+  end
+
   assign merge_active = stage_valid && !waiting;
   assign merge_done = merge_active && !merge_hold;
   assign stage_load = incoming_valid && (!stage_valid || merge_done);
@@ -205,11 +220,13 @@ module cpb_packer
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
+      skid_select <= '0;
       scan_taken <= 1'b0;
       front_advance <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
+      skid_select <= {4{skid_valid_next}};
       scan_taken <= !front_advance && (scan_taken || (scan_available && !skid_valid && stage_load));
       front_advance <= !skid_valid_next;
       stage_valid <= stage_load || (stage_valid && !merge_done);
@@ -283,9 +300,11 @@ module cpb_packer
   always_ff @(posedge clk) begin
     if (stage_load) begin
       stage_bypass <= incoming_bypass;
+      bypass_select <= {4{incoming_bypass}};
       stage_replay <= 1'b0;
     end else if (merge_active) begin
       stage_bypass <= 1'b1;
+      bypass_select <= '1;
       stage_replay <= 1'b1;
     end
   end
@@ -310,34 +329,19 @@ module cpb_packer
     );
   end
 
-  // Merge context: the live registers, or the flops and memory of an idle program
-  always_comb begin
-    if (stage_bypass) begin
-      ctx_wo = live_wo;
-      ctx_committed = live_committed;
-      ctx_discarding = live_discarding;
-      ctx_word = live_word;
-      ctx_s = live_s;
-      ctx_s_row = live_s_row;
-      ctx_wo_row = live_wo_row;
-    end else if (stage_stored) begin
-      ctx_wo = stage_wo;
-      ctx_committed = stage_wo;
-      ctx_discarding = stage_discarding;
-      ctx_word = {memory_read_data[1], memory_read_data[0]};
-      ctx_s = memory_read_data[2][31:0];
-      ctx_s_row = memory_read_data[2][32 +: ROW_BITS];
-      ctx_wo_row = memory_read_data[2][32 + ROW_BITS +: ROW_BITS];
-    end else begin
-      ctx_wo = stage_wo;
-      ctx_committed = stage_wo;
-      ctx_discarding = stage_discarding;
-      ctx_word = '0;
-      ctx_s = '0;
-      ctx_s_row = '0;
-      ctx_wo_row = '0;
-    end
+  // Merge context: the live registers, or the flops and memory of an idle
+  // program. A program never stored is still at offset 0 and dropping, so
+  // only its row needs a known value.
+  assign live_context = {live_word, live_s, live_wo, live_committed, live_discarding, live_s_row, live_wo_row};
+  assign idle_row = stage_stored ? memory_read_data[2][32 + ROW_BITS +: ROW_BITS] : '0;
+  assign idle_context = {memory_read_data[1], memory_read_data[0], memory_read_data[2][31:0], stage_wo, stage_wo,
+                         stage_discarding, memory_read_data[2][32 +: ROW_BITS], idle_row};
+
+  for (genvar i = 0; i < CONTEXT_BITS; i++) begin : g_context
+    assign merge_context[i] = bypass_select[i % 4] ? live_context[i] : idle_context[i];
   end
+
+  assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row} = merge_context;
 
   // Byte count of this pass
   assign fill = ctx_wo[3:0];
@@ -368,9 +372,12 @@ module cpb_packer
     .high_word(high_word)
   );
 
-  // Ring full, checked on the word of the pass's last byte
+  // Ring full, checked on the word of the pass's last byte. The released
+  // word is pulled back one cycle after a rewind, so until then it can lie
+  // ahead of the open word; that reads as a negative count, never as full.
   assign ring_used = ctx_wo[13:4] - ctx_released;
-  assign overflow = count != 5'd0 && (spills ? ring_used >= 10'(RING_WORDS - 1) : ring_used >= 10'(RING_WORDS));
+  assign ring_full = !ring_used[9] && (spills ? ring_used >= 10'(RING_WORDS - 1) : ring_used >= 10'(RING_WORDS));
+  assign overflow = count != 5'd0 && ring_full;
 
   assign rewind = discard_now || (overflow && !ctx_discarding);
   assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_s[31:4] != ctx_wo[31:4];
@@ -604,33 +611,32 @@ module cpb_packer
   always_ff @(posedge clk) begin
     if (reset) begin
       live_valid <= 1'b0;
+      live_changed <= 1'b0;
     end else begin
       live_valid <= live_valid_next;
+      live_changed <= merge_active;
     end
   end
 
   // The live state goes back to memory when another program takes its place
   assign writeback = merge_active && !stage_bypass && live_valid;
 
-  // Per-program flops
+  // Per-program flops, written from the live registers a cycle after each pass
   cpb_packer_programs #(
     .PROGRAMS(PROGRAMS)
   ) u_programs (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .update_valid(merge_active),
-    .update_program(stage_program),
-    .update_offset(next_wo),
-    .update_discarding(next_discarding),
+    .update_valid(live_changed),
+    .update_program(live_program),
+    .update_offset(live_wo),
+    .update_discarding(live_discarding),
     .store_valid(writeback),
     .store_program(live_program),
     .release_valid(release_valid),
     .release_program(release_program),
     .release_word(release_word),
-    .clamp_valid(merge_active && rewind),
-    .clamp_program(stage_program),
-    .clamp_word(ctx_s[13:4]),
     .rewound_valid(rewind_valid),
     .rewound_program(rewind_program),
     .rewound_word(rewind_offset[13:4]),
@@ -638,7 +644,9 @@ module cpb_packer
     .fetch_offset(fetch_offset),
     .fetch_discarding(fetch_discarding),
     .fetch_stored(fetch_stored),
-    .released_program(stage_program),
+    .released_load(stage_load),
+    .released_incoming(incoming.program_id),
+    .released_held(stage_program),
     .released_word(ctx_released),
     .query_program(offset_query_program),
     .query_offset(offset_query_value)

@@ -14,9 +14,6 @@ module cpb_packer_programs #(
   input  logic        release_valid,
   input  logic [5:0]  release_program,
   input  logic [9:0]  release_word,
-  input  logic        clamp_valid,
-  input  logic [5:0]  clamp_program,
-  input  logic [9:0]  clamp_word,
   input  logic        rewound_valid,
   input  logic [5:0]  rewound_program,
   input  logic [9:0]  rewound_word,
@@ -24,7 +21,9 @@ module cpb_packer_programs #(
   output logic [31:0] fetch_offset,
   output logic        fetch_discarding,
   output logic        fetch_stored,
-  input  logic [5:0]  released_program,
+  input  logic        released_load,
+  input  logic [5:0]  released_incoming,
+  input  logic [5:0]  released_held,
   output logic [9:0]  released_word,
   input  logic [5:0]  query_program,
   output logic [31:0] query_offset
@@ -35,6 +34,11 @@ module cpb_packer_programs #(
   logic [PROGRAMS-1:0]    stored;
   logic [9:0]             released [PROGRAMS];
   logic [9:0]             released_next [PROGRAMS];
+  logic [9:0]             rewound_held;
+  logic [9:0]             clamped_release;
+  logic [9:0]             clamped_held;
+  logic [9:0]             released_for_incoming;
+  logic [9:0]             released_for_held;
 
   // Earlier of two word indices, in a window of half the 10-bit range
   function automatic logic [9:0] earlier(input logic [9:0] first, input logic [9:0] second);
@@ -82,20 +86,29 @@ module cpb_packer_programs #(
     end
   end
 
-  // Released drain word. A rewind pulls it back to the AU start, and a
-  // release that crosses the rewind on its way from the drain is pulled
-  // back as well, because the drain sent it before it saw the rewind.
+  // Released drain word. A rewind pulls it back to the AU start one cycle
+  // after the merge stage saw it, together with any release that crosses the
+  // rewind on its way from the drain. Only the rewound program is compared,
+  // so both candidates are formed once and not per program.
+  always_comb begin
+    rewound_held = '0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (rewound_program == 6'(p)) begin
+        rewound_held = released[p];
+      end
+    end
+    clamped_release = earlier(release_word, rewound_word);
+    clamped_held = earlier(rewound_held, rewound_word);
+  end
+
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      released_next[p] = released[p];
-      if (release_valid && release_program == 6'(p)) begin
+      if (rewound_valid && rewound_program == 6'(p)) begin
+        released_next[p] = release_valid && release_program == 6'(p) ? clamped_release : clamped_held;
+      end else if (release_valid && release_program == 6'(p)) begin
         released_next[p] = release_word;
-        if (rewound_valid && rewound_program == 6'(p)) begin
-          released_next[p] = earlier(release_word, rewound_word);
-        end
-      end
-      if (clamp_valid && clamp_program == 6'(p)) begin
-        released_next[p] = earlier(released_next[p], clamp_word);
+      end else begin
+        released_next[p] = released[p];
       end
     end
   end
@@ -115,17 +128,32 @@ module cpb_packer_programs #(
     fetch_offset = '0;
     fetch_discarding = 1'b1;
     fetch_stored = 1'b0;
-    released_word = '0;
     for (int p = 0; p < PROGRAMS; p++) begin
       if (fetch_program == 6'(p)) begin
         fetch_offset = offset[32*p +: 32];
         fetch_discarding = discarding[p];
         fetch_stored = stored[p];
       end
-      if (released_program == 6'(p)) begin
-        released_word = released[p];
+    end
+  end
+
+  // Released word of the beat in the merge stage next cycle, one lookup for
+  // a new beat and one for a held beat, so the late load decision only picks
+  always_comb begin
+    released_for_incoming = '0;
+    released_for_held = '0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (released_incoming == 6'(p)) begin
+        released_for_incoming = released_next[p];
+      end
+      if (released_held == 6'(p)) begin
+        released_for_held = released_next[p];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    released_word <= released_load ? released_for_incoming : released_for_held;
   end
 
   always_ff @(posedge clk) begin
