@@ -120,10 +120,15 @@ module cpb_counters #(
       logic        overflow_hit;
       logic        underflow_hit;
       logic        count_clk;
-      logic [15:0] aus;
+      logic [7:0]  aus_low;
+      logic [7:0]  aus_high;
+      logic        aus_low_full;
       logic [7:0]  cc_errors;
       logic [7:0]  overflows;
       logic [7:0]  underflows;
+      logic [8:0]  cc_errors_next;
+      logic [8:0]  overflows_next;
+      logic [8:0]  underflows_next;
 
       assign au_hit = au_done_pulse & (au_done_index == 6'(p));
       assign cc_error_hit = cc_error_pulse & (cc_error_index == 6'(p));
@@ -138,29 +143,42 @@ module cpb_counters #(
         .gated_clk(count_clk)
       );
 
+      // The carry out of each increment marks a full counter, so one chain serves both.
+      assign cc_errors_next = {1'b0, cc_errors} + 9'd1;
+      assign overflows_next = {1'b0, overflows} + 9'd1;
+      assign underflows_next = {1'b0, underflows} + 9'd1;
+
       always_ff @(posedge count_clk) begin
         if (reset) begin
-          aus <= '0;
+          aus_low <= '0;
+          aus_high <= '0;
+          aus_low_full <= 1'b0;
           cc_errors <= '0;
           overflows <= '0;
           underflows <= '0;
         end else begin
-          if (au_hit && aus != '1) begin
-            aus <= aus + 16'd1;
+          // AUs count in two bytes with a registered carry, to keep the chain short at 851 ps.
+          if (au_hit && !aus_low_full) begin
+            aus_low <= aus_low + 8'd1;
+            aus_low_full <= aus_low == 8'hFE;
+          end else if (au_hit && aus_high != 8'hFF) begin
+            aus_low <= '0;
+            aus_high <= aus_high + 8'd1;
+            aus_low_full <= 1'b0;
           end
-          if (cc_error_hit && cc_errors != '1) begin
-            cc_errors <= cc_errors + 8'd1;
+          if (cc_error_hit && !cc_errors_next[8]) begin
+            cc_errors <= cc_errors_next[7:0];
           end
-          if (overflow_hit && overflows != '1) begin
-            overflows <= overflows + 8'd1;
+          if (overflow_hit && !overflows_next[8]) begin
+            overflows <= overflows_next[7:0];
           end
-          if (underflow_hit && underflows != '1) begin
-            underflows <= underflows + 8'd1;
+          if (underflow_hit && !underflows_next[8]) begin
+            underflows <= underflows_next[7:0];
           end
         end
       end
 
-      assign program_counts[40*p +: 40] = {underflows, overflows, cc_errors, aus};
+      assign program_counts[40*p +: 40] = {underflows, overflows, cc_errors, aus_high, aus_low};
     end
   endgenerate
 
@@ -174,7 +192,9 @@ module cpb_counters #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (reset) begin
+      address <= '0;
+    end else if (read_valid) begin
       address <= read_address;
     end
   end
