@@ -1,10 +1,10 @@
-// Packer of the buffer manager. Each beat's ES bytes are rotated into the
-// program's open word at WO mod 16; a word that fills goes out on write bus A
-// and the open word goes out on bus B at every packet end. Idle programs keep
-// their open word and AU start in the partial-word memory, while the program
-// in the merge stage keeps them in registers, so back-to-back packets of one
-// program never see the older copy in memory. A discard rewinds WO to the AU
-// start, reads back the word holding it and drops bytes up to the next boundary.
+// The packer merges each beat's ES bytes into the program's open word at
+// WO mod 16, sends a word that fills on write bus A and sends the open word on
+// bus B at every packet end. Idle programs keep their open word and AU start
+// in the partial-word memory, while the program in the merge stage keeps them
+// in registers, so back-to-back packets of one program never read an older
+// copy. A discard rewinds WO to the AU start, reads back the word that holds
+// it and drops bytes up to the next boundary.
 module cpb_packer
   import cpb_pkg::*;
 #(
@@ -205,8 +205,9 @@ module cpb_packer
   assign scan_available = scan_beat.valid && !scan_taken;
   assign incoming_valid = skid_valid || scan_available;
 
-  // The skid and bypass selects drive a few hundred mux bits each, so every
-  // one has four equal flops with a quarter of the load.
+  // The skid and bypass selects each come from four equal flops, every one
+  // driving a quarter of the mux, because a single flop would drive a few
+  // hundred loads in the alignment and merge paths.
   for (genvar i = 0; i < $bits(scan_beat_t); i++) begin : g_incoming
     assign incoming[i] = skid_select[i % 4] ? skid_beat[i] : scan_beat[i];
   end
@@ -343,7 +344,9 @@ module cpb_packer
 
   assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row} = merge_context;
 
-  // Byte count of this pass
+  // Byte count of this pass. A beat that discards the AU in progress is
+  // merged again after the discard, and a beat whose restored start code
+  // would fill two words takes the start code in a pass of its own.
   assign fill = ctx_wo[3:0];
   assign discard_now = stage_discontinuity && !stage_replay && !ctx_discarding;
   assign two_word = ctx_discarding && stage_unit_back != 2'd0 && 6'(fill) + 6'(stage_kept_count) >= 6'd32;
@@ -374,7 +377,7 @@ module cpb_packer
 
   // Ring full, checked on the word of the pass's last byte. The released
   // word is pulled back one cycle after a rewind, so until then it can lie
-  // ahead of the open word; that reads as a negative count, never as full.
+  // ahead of the open word. That reads as a negative count and never as full.
   assign ring_used = ctx_wo[13:4] - ctx_released;
   assign ring_full = !ring_used[9] && (spills ? ring_used >= 10'(RING_WORDS - 1) : ring_used >= 10'(RING_WORDS));
   assign overflow = count != 5'd0 && ring_full;
