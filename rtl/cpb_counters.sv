@@ -90,7 +90,9 @@ module cpb_counters #(
   generate
     for (genvar i = 0; i < 4; i++) begin : g_drop
       logic        count_clk;
-      logic [15:0] count;
+      logic [7:0]  count_low;
+      logic [7:0]  count_high;
+      logic        count_low_full;
 
       cpb_clock_gate u_gate (
         .clk(clk),
@@ -100,15 +102,23 @@ module cpb_counters #(
         .gated_clk(count_clk)
       );
 
+      // Two bytes with a registered carry keep the increment chain short at 851 ps.
       always_ff @(posedge count_clk) begin
         if (reset) begin
-          count <= '0;
-        end else if (drop_pulse[i] && count != '1) begin
-          count <= count + 16'd1;
+          count_low <= '0;
+          count_high <= '0;
+          count_low_full <= 1'b0;
+        end else if (drop_pulse[i] && !count_low_full) begin
+          count_low <= count_low + 8'd1;
+          count_low_full <= count_low == 8'hFE;
+        end else if (drop_pulse[i] && count_high != 8'hFF) begin
+          count_low <= '0;
+          count_high <= count_high + 8'd1;
+          count_low_full <= 1'b0;
         end
       end
 
-      assign drop_count[i] = count;
+      assign drop_count[i] = {count_high, count_low};
     end
   endgenerate
 
@@ -157,7 +167,7 @@ module cpb_counters #(
           overflows <= '0;
           underflows <= '0;
         end else begin
-          // AUs count in two bytes with a registered carry, to keep the chain short at 851 ps.
+          // AUs count in two bytes as the drops do.
           if (au_hit && !aus_low_full) begin
             aus_low <= aus_low + 8'd1;
             aus_low_full <= aus_low == 8'hFE;
