@@ -118,6 +118,9 @@ module cpb_packer
   logic [31:0]         live_s;
   logic [ROW_BITS-1:0] live_s_row;
   logic [ROW_BITS-1:0] live_wo_row;
+  logic [31:0]         live_distance;
+  logic                live_start_behind;
+  logic                live_start_split;
 
   // Partial-word memory
   logic         memory_read;
@@ -130,7 +133,7 @@ module cpb_packer
   logic [5:0]   read_program_q;
 
   // Merge context
-  localparam int CONTEXT_BITS = 128 + 3 * 32 + 1 + 2 * ROW_BITS;
+  localparam int CONTEXT_BITS = 128 + 3 * 32 + 1 + 2 * ROW_BITS + 2;
   logic [CONTEXT_BITS-1:0] live_context;
   logic [CONTEXT_BITS-1:0] idle_context;
   logic [CONTEXT_BITS-1:0] merge_context;
@@ -146,6 +149,8 @@ module cpb_packer
   logic [31:0]         ctx_s;
   logic [ROW_BITS-1:0] ctx_s_row;
   logic [ROW_BITS-1:0] ctx_wo_row;
+  logic                ctx_start_split;
+  logic                ctx_start_behind;
   logic [9:0]          ctx_released;
 
   // Merge results
@@ -169,8 +174,6 @@ module cpb_packer
   logic [31:0]         boundary_offset;
   logic signed [6:0]   boundary_lane;
   logic [ROW_BITS-1:0] boundary_row;
-  logic [31:0]         committed_distance;
-  logic                committed_ahead;
   logic [31:0]         next_wo;
   logic [ROW_BITS-1:0] next_wo_row;
   logic                next_discarding;
@@ -310,13 +313,20 @@ module cpb_packer
     end
   end
 
-  // Partial-word memory: open word, AU start and the rows of both
+  // Partial-word memory: open word, AU start, the rows of both and two
+  // compares of the AU start. The compares are made here from the live
+  // registers, because the memory's read data arrives too late in the cycle
+  // for a 32-bit compare behind it.
+  assign live_distance = live_committed - live_s;
+  assign live_start_behind = live_distance != '0 && !live_distance[31];
+  assign live_start_split = live_s[31:4] != live_wo[31:4];
+
   assign memory_read_program = stage_valid && !merge_active ? stage_program : incoming.program_id;
   assign memory_read = stage_valid && !merge_active ? !stage_bypass : incoming_valid && !incoming_bypass;
 
   assign memory_write_data[0] = live_word[63:0];
   assign memory_write_data[1] = live_word[127:64];
-  assign memory_write_data[2] = {22'd0, live_wo_row, live_s_row, live_s};
+  assign memory_write_data[2] = {20'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
     cpb_rf_64x64 u_ram (
@@ -333,16 +343,19 @@ module cpb_packer
   // Merge context: the live registers, or the flops and memory of an idle
   // program. A program never stored is still at offset 0 and dropping, so
   // only its row needs a known value.
-  assign live_context = {live_word, live_s, live_wo, live_committed, live_discarding, live_s_row, live_wo_row};
+  assign live_context = {live_word, live_s, live_wo, live_committed, live_discarding, live_s_row, live_wo_row,
+                         live_start_split, live_start_behind};
   assign idle_row = stage_stored ? memory_read_data[2][32 + ROW_BITS +: ROW_BITS] : '0;
   assign idle_context = {memory_read_data[1], memory_read_data[0], memory_read_data[2][31:0], stage_wo, stage_wo,
-                         stage_discarding, memory_read_data[2][32 +: ROW_BITS], idle_row};
+                         stage_discarding, memory_read_data[2][32 +: ROW_BITS], idle_row,
+                         memory_read_data[2][32 + 2 * ROW_BITS +: 2]};
 
   for (genvar i = 0; i < CONTEXT_BITS; i++) begin : g_context
     assign merge_context[i] = bypass_select[i % 4] ? live_context[i] : idle_context[i];
   end
 
-  assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row} = merge_context;
+  assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
+          ctx_start_behind} = merge_context;
 
   // Byte count of this pass. A beat that discards the AU in progress is
   // merged again after the discard, and a beat whose restored start code
@@ -383,7 +396,7 @@ module cpb_packer
   assign overflow = count != 5'd0 && ring_full;
 
   assign rewind = discard_now || (overflow && !ctx_discarding);
-  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_s[31:4] != ctx_wo[31:4];
+  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split;
   assign merge_hold = discard_now || (two_word && !overflow);
   assign final_pass = !merge_hold;
 
@@ -403,8 +416,6 @@ module cpb_packer
     end
   end
 
-  assign committed_distance = ctx_committed - ctx_s;
-  assign committed_ahead = committed_distance != '0 && !committed_distance[31];
 
   // Next state of the program
   always_comb begin
@@ -419,7 +430,7 @@ module cpb_packer
       next_wo = ctx_s;
       next_wo_row = ctx_s_row;
       next_discarding = 1'b1;
-      committed_middle = committed_ahead ? ctx_s : ctx_committed;
+      committed_middle = ctx_start_behind ? ctx_s : ctx_committed;
     end else if (!overflow) begin
       next_wo = offset_sum;
       if (full && ctx_wo[7:4] == 4'd15) begin

@@ -138,16 +138,17 @@ module cpb_packer_programs #(
   end
 
   // Released word of the beat in the merge stage next cycle, one lookup for
-  // a new beat and one for a held beat, so the late load decision only picks
+  // a new beat and one for a held beat, so the late load decision only picks.
+  // It lags the drain by a cycle, which only makes the ring look fuller.
   always_comb begin
     released_for_incoming = '0;
     released_for_held = '0;
     for (int p = 0; p < PROGRAMS; p++) begin
       if (released_incoming == 6'(p)) begin
-        released_for_incoming = released_next[p];
+        released_for_incoming = released[p];
       end
       if (released_held == 6'(p)) begin
-        released_for_held = released_next[p];
+        released_for_held = released[p];
       end
     end
   end
