@@ -6,7 +6,32 @@
     "rtl/cpb_clock_gate.sv",
     "rtl/cpb_ram_256x128.sv",
     "rtl/cpb_rf_64x64.sv",
-    "rtl/cpb_rf_128x64.sv"
+    "rtl/cpb_rf_128x64.sv",
+    "rtl/cpb_reset_sync.sv",
+    "rtl/cpb_cross_reset.sv",
+    "rtl/cpb_cross_word.sv",
+    "rtl/cpb_ingress.sv",
+    "rtl/cpb_pes_parser.sv",
+    "rtl/cpb_scanner.sv",
+    "rtl/cpb_packer_align.sv",
+    "rtl/cpb_packer_merge.sv",
+    "rtl/cpb_packer_programs.sv",
+    "rtl/cpb_packer.sv",
+    "rtl/cpb_bank.sv",
+    "rtl/cpb_drain_arbiter.sv",
+    "rtl/cpb_drain_fifo.sv",
+    "rtl/cpb_drain_acked.sv",
+    "rtl/cpb_drain_recover.sv",
+    "rtl/cpb_drain.sv",
+    "rtl/cpb_desc_alloc.sv",
+    "rtl/cpb_desc.sv",
+    "rtl/cpb_timing_arbiter.sv",
+    "rtl/cpb_timing.sv",
+    "rtl/cpb_ahb.sv",
+    "rtl/cpb_regs.sv",
+    "rtl/cpb_stc.sv",
+    "rtl/cpb_counters.sv",
+    "rtl/cpb.sv"
   ],
   "inc": [],
   "clocks": [
