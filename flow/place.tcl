@@ -15,8 +15,10 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The flow leaves scan_en free, so that its buffer tree is built and timed like any other net
+# The flow leaves scan_en free, so that its buffer tree is built and the scan inputs get hold repair. Its setup
+# counts only in shift mode, at the tester's 10 ns, so it is not timed against core_clk here.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook place_start

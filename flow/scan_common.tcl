@@ -43,7 +43,7 @@ proc loads_through_buffers {net} {
           continue
         }
         set inst [$load getInst]
-        if {[regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(INV|BUF|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -91,7 +91,7 @@ proc driver_through_buffers {term} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^(INV|BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(INV|BUF|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       return $driver
     }
     set net [[[$driver getInst] findITerm A] getNet]

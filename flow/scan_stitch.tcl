@@ -91,13 +91,18 @@ foreach clock [lsort [dict keys $flops_of]] {
     }
   }
 
-  # Slices of equal size from west to east, one for each chain
+  # Slices of equal flop count from west to east, one for each chain
   set units [lsort -command {apply {{a b} {expr {[lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0]}}}} $units]
   set chains [expr {$last_chain - $first_chain + 1}]
+  set total [dict size $flops]
+  set slices {}
+  set count 0
+  foreach unit $units {
+    dict lappend slices [expr {min($chains - 1, $count * $chains / $total)}] $unit
+    incr count [llength $unit]
+  }
   for {set slice 0} {$slice < $chains} {incr slice} {
-    set begin [expr {$slice * [llength $units] / $chains}]
-    set end [expr {($slice + 1) * [llength $units] / $chains - 1}]
-    set order [u_order [lrange $units $begin $end]]
+    set order [u_order [dict get $slices $slice]]
     set chain [expr {$first_chain + $slice}]
 
     # scan_in to the first flop, each flop's QN to the next SI, the last QN to scan_out
