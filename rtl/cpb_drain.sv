@@ -148,7 +148,9 @@ module cpb_drain
   logic [31:0]         offset_issue_next;
   logic [ROW_BITS-1:0] row_issue_next;
   logic [PROGRAMS-1:0] current;
-  logic                rewind_move;
+  logic                moving;
+  logic [PROGRAMS-1:0] moving_program;
+  logic [31:0]         moving_offset;
   logic [ROW_BITS-1:0] recover_row;
 
   for (genvar p = 0; p < PROGRAMS; p++) begin : g_program
@@ -160,8 +162,9 @@ module cpb_drain
     logic [31:0]         offset;
     logic [ROW_BITS-1:0] row;
 
-    // WO copy. An update made with a rewind already counts the rewind.
-    assign wo_enable = (wo_update_valid && wo_update_program == 6'(p)) || (rewind_valid && rewind_program == 6'(p));
+    // WO copy. The packer sends a rewind together with a WO update that
+    // already counts it, so the rewind itself leaves WO alone.
+    assign wo_enable = wo_update_valid && wo_update_program == 6'(p);
 
     cpb_clock_gate u_wo_gate (
       .clk(clk),
@@ -174,17 +177,15 @@ module cpb_drain
     always_ff @(posedge wo_clk) begin
       if (reset) begin
         written <= '0;
-      end else if (wo_update_valid && wo_update_program == 6'(p)) begin
-        written <= wo_update_offset;
       end else begin
-        written <= rewind_offset;
+        written <= wo_update_offset;
       end
     end
 
     assign write_offset[p] = written;
 
     // D and its ring row
-    assign move_hit[p] = rewind_move && rewind_taken_program[p];
+    assign move_hit[p] = moving && moving_program[p];
     assign read_enable = move_hit[p] || recover_hit[p] || (issue && current[p]);
 
     cpb_clock_gate u_read_gate (
@@ -200,9 +201,9 @@ module cpb_drain
         offset <= '0;
         row <= '0;
       end else if (move_hit[p]) begin
-        offset <= rewind_taken_offset;
+        offset <= moving_offset;
         if (ROWS_POWER2) begin
-          row <= rewind_taken_offset[8 +: ROW_BITS];
+          row <= moving_offset[8 +: ROW_BITS];
         end
       end else if (recover_hit[p]) begin
         row <= recover_row;
@@ -301,13 +302,15 @@ module cpb_drain
 
   // The D multiplexer serves, in order, a rewind, a row recovery and the burst
   logic                recover_start;
+  logic                recover_go;
   logic [PROGRAMS-1:0] recover_pick;
   logic [PROGRAMS-1:0] offset_select;
   logic [31:0]         offset_selected;
   logic                borrow;
 
   assign borrow = rewind_taken || recover_start;
-  assign offset_select = rewind_taken ? rewind_taken_program : (recover_start ? recover_pick : current);
+  assign recover_start = recover_go && !rewind_taken;
+  assign offset_select = rewind_taken ? rewind_taken_program : (recover_go ? recover_pick : current);
 
   always_comb begin
     offset_selected = '0;
@@ -339,11 +342,37 @@ module cpb_drain
   assign current_eligible = (current & eligible) != '0;
   assign current_same_word = (current & same_word) != '0;
 
-  // Rewind: D moves back to S if it was ahead
+  // Rewind: D moves back to S if it was ahead. The move is registered and
+  // made a cycle later, and a rewind right behind it compares against it.
+  logic [31:0] move_base;
   logic [31:0] move_distance;
+  logic        move;
+  logic        moving_clk;
 
-  assign move_distance = offset_selected - rewind_taken_offset;
-  assign rewind_move = rewind_taken && move_distance != '0 && !move_distance[31];
+  assign move_base = moving && (moving_program & rewind_taken_program) != '0 ? moving_offset : offset_selected;
+  assign move_distance = move_base - rewind_taken_offset;
+  assign move = rewind_taken && move_distance != '0 && !move_distance[31];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      moving <= 1'b0;
+    end else begin
+      moving <= move;
+    end
+  end
+
+  cpb_clock_gate u_moving_gate (
+    .clk(clk),
+    .enable(move),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(moving_clk)
+  );
+
+  always_ff @(posedge moving_clk) begin
+    moving_program <= rewind_taken_program;
+    moving_offset <= rewind_taken_offset;
+  end
 
   // Rewind reads wait here for the request register
   logic       rewind_read_pending;
@@ -380,7 +409,8 @@ module cpb_drain
 
   assign space_used = 5'(pipe_words) + bursts_queued;
   assign space = !outstanding[6] && space_used < 5'(ENTRIES);
-  assign issue = current_valid && current_eligible && !borrow && !rewind_read_go && !request2_valid && space;
+  assign issue = current_valid && current_eligible && !borrow && !(moving && (current & moving_program) != '0)
+                 && !rewind_read_go && !request2_valid && space;
   assign last_lane = current_same_word ? current_wo_lane - 4'd1 : 4'd15;
   assign last_word = last_lane != 4'd15 || current_count == 3'(BURST - 1);
   assign burst_end = current_valid && (!current_eligible || (issue && last_word));
@@ -579,7 +609,7 @@ module cpb_drain
     gather_stale = 1'b0;
     for (int p = 0; p < PROGRAMS; p++) begin
       if (gather_side.program_id == 6'(p)) begin
-        gather_stale = held[p] || (rewind_valid && rewind_program == 6'(p)) || (rewind_taken && rewind_taken_program[p]);
+        gather_stale = held[p] || (rewind_valid && rewind_program == 6'(p)) || (rewind_taken && rewind_taken_program[p]) || move_hit[p];
       end
     end
   end
@@ -661,9 +691,9 @@ module cpb_drain
     .held(held),
     .hold_end(hold_end),
     .drain_offsets(read_offsets),
-    .rewind_move(rewind_move),
-    .rewind_program(rewind_taken_program),
-    .rewind_offset(rewind_taken_offset),
+    .rewind_move(moving),
+    .rewind_program(moving_program),
+    .rewind_offset(moving_offset),
     .acked_valid(acked_valid),
     .acked_program(acked_program),
     .query_program(acked_query_program),
@@ -674,7 +704,7 @@ module cpb_drain
   // offset; otherwise a divider finds it while the program waits.
   if (ROWS_POWER2) begin : g_row_field
     assign row_stale = '0;
-    assign recover_start = 1'b0;
+    assign recover_go = 1'b0;
     assign recover_pick = '0;
     assign recover_hit = '0;
     assign recover_row = '0;
@@ -685,8 +715,17 @@ module cpb_drain
     logic [5:0]          recover_pick_program;
     logic [PROGRAMS-1:0] stale;
 
-    assign recover_pick = row_stale & (~row_stale + PROGRAMS'(1));
-    assign recover_start = !rewind_taken && !recover_busy && row_stale != '0;
+    // The start is decided a cycle ahead, so that the D multiplexer's select
+    // comes from flops. A rewind in that cycle defers it.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        recover_go <= 1'b0;
+        recover_pick <= '0;
+      end else begin
+        recover_go <= !recover_busy && !recover_start && row_stale != '0;
+        recover_pick <= row_stale & (~row_stale + PROGRAMS'(1));
+      end
+    end
 
     always_comb begin
       recover_pick_program = '0;
@@ -724,6 +763,7 @@ module cpb_drain
   end
 
   // Checks
+  assert property (@(posedge clk) disable iff (reset) rewind_valid |-> wo_update_valid && wo_update_program == rewind_program);
   assert property (@(posedge clk) disable iff (reset) (read_data_valid != '0) == (stage2_drain || stage2_rewind));
   assert property (@(posedge clk) disable iff (reset) $onehot0(read_data_valid));
   assert property (@(posedge clk) disable iff (reset) !(gather_drain && gather_side.cont && gather_side.first != 4'd0));
