@@ -1,10 +1,10 @@
-// Drain engine. Each program's drain offset D follows its copy of the write
-// offset WO: a round-robin pick chooses a program with bytes beyond D, and the
-// issue stage reads up to eight words of it in a burst, one bank read a cycle,
-// with the packer's rewind reads first. Read data comes back a fixed four cycles
-// after the request is taken, is gathered into one register at the east end,
-// and goes to the drain FIFO and port. A rewind that moves D back holds the
-// program until every word issued before it has left the port.
+// Drain engine. A round-robin pick chooses a program whose copy of the write
+// offset WO shows bytes beyond its drain offset D, and the issue stage reads up
+// to eight words of it, one bank read a cycle, with the packer's rewind reads
+// first. Read data is gathered into one register at the east end three cycles
+// after a bank takes the request, then goes through the drain FIFO, or past it
+// when it is empty, to the port. A rewind that moves D back holds the program
+// until every word issued before it has left the port.
 module cpb_drain
   import cpb_pkg::BANKS;
 #(
