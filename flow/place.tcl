@@ -48,7 +48,6 @@ source_hook place_end
 
 # Reports at the slow corner
 estimate_parasitics -placement
-file mkdir $flow_dir/reports
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $flow_dir/reports/place_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $flow_dir/reports/place_hold.txt

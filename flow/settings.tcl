@@ -3,7 +3,7 @@
 # Run folders, from the environment that make sets
 set synth_dir $::env(SYNTH_DIR)
 set flow_dir $::env(FLOW_DIR)
-file mkdir $flow_dir
+file mkdir $flow_dir/reports
 
 set_thread_count 8
 
