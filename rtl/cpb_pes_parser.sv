@@ -69,8 +69,9 @@ module cpb_pes_parser
   assign first_beat = front_advance & ingress_beat.valid & (ingress_beat.index == 4'd0);
 
   // Continuity state per program
-  // A packet with TEI set makes the counter unknown, so the next packet with
-  // payload sets it again without a check.
+  // A packet with TEI set makes the counter unknown, as do reset and a disabled
+  // program. The next packet with payload sets it without a check and counts as a
+  // discontinuity, so bytes from before a disable never join those after it.
   for (genvar p = 0; p < PROGRAMS; p++) begin : g_program
     logic update;
 
@@ -150,7 +151,7 @@ module cpb_pes_parser
       packet_payload <= has_payload & !error_indicator;
       packet_pusi <= pusi;
       packet_start <= payload_start;
-      packet_discontinuity <= error_indicator | cc_error;
+      packet_discontinuity <= error_indicator | cc_error | (enabled & has_payload & !known);
     end
   end
 
