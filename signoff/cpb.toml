@@ -43,7 +43,17 @@ modes = ["func"]
 reason = "Each reset pin is asynchronous and feeds only the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn", "stc_rst_n"]
-modes = ["shift"]
-reason = "In shift mode every flop takes its scan input, so the reset pins reach no register"
+scheme = "reset"
+from = ["u_core_reset.u_sync.q", "u_hclk_reset.u_sync.q", "u_stc_reset.u_sync.q", "u_regs.u_request_reset.u_sender_seen.q", "u_stc.u_core_reset_flags.u_sender_seen.q", "u_stc.u_load_reset.u_sender_seen.q"]
+reason = "Each domain's synchronized reset, and the sender's reset as the receiver sees it, reach the other side of a crossing through a two-flop synchronizer that sets that side's in-reset flag and its echo"
+
+# Word crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_request_cross.toggle", "u_regs.u_request_cross.acknowledge_toggle", "u_stc.u_load_cross.toggle", "u_stc.u_load_cross.acknowledge_toggle", "u_stc.g_stc[*].u_value_cross.toggle", "u_stc.g_stc[*].u_value_cross.acknowledge_toggle"]
+reason = "Request and acknowledge toggles of the held-word crossings (AHB requests to the core, STC loads to stc_clk, STC values to the core), each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_request_cross.word", "u_stc.u_load_cross.word", "u_stc.g_stc[*].u_value_cross.word", "u_regs.g_stc_base[*].base_low", "u_regs.g_stc_base[*].base_high", "u_regs.g_stc_base[*].extension", "u_counters.read_data"]
+reason = "Words held in the sender's registers until the receiver acknowledges: they are read only on the synchronized request toggle (request, load select, STC value, and the STC base and extension words of a load) or, for a counter read, only after the synchronized acknowledge"
