@@ -1,0 +1,8 @@
+run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+synth-p32,4466f13+,synthesis,-64,not run,not run,not run,not run,45500.8,103064,first_synthesis.rst
+place-p32-scan-en,c01dd6e+,placement,-160.8,-884525.6,-12.3,not run,not run,50537.6,125595,scan_enable_setup.rst
+place-p32,c01dd6e+,placement,24.4,0.0,-11.3,not run,not run,49755.9,118820,scan_enable_setup.rst
+synth-p12,6047d0d,synthesis,-25,not run,not run,not run,not run,40234.4,70873,placement_p12.rst
+place-p12,6047d0d,placement,-23.7,-29.4,-11.6,not run,not run,43282.8,80144,placement_p12.rst
+synth-p12b,6e907c1,synthesis,-98,not run,not run,not run,not run,40217.9,70478,placement_p12.rst
+place-p12b,6e907c1,placement,25.9,0.0,-11.3,not run,not run,43312.9,80119,placement_p12.rst
