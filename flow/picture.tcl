@@ -9,16 +9,16 @@ foreach name {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only: the grid and the rails would hide them at this size
+# Macros over a map of cell density on a 4 um grid: single cells are too small to show at this size
 set width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Misc/Instances/Pins" visible true
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_heatmap Placement GridX 4
+  gui::set_heatmap Placement GridY 4
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 append view "save_image -resolution [expr {$width / 900}] $::env(PICTURE_PNG)"
 gui::show $view false

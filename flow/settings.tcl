@@ -1,8 +1,8 @@
 # Settings shared by the layout stages of cpb
 
 # Run folders, from the environment that make sets
-set synth_dir $::env(SYNTH_DIR)
-set flow_dir $::env(FLOW_DIR)
+set synth_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 file mkdir $flow_dir/reports
 
 set_thread_count 8
