@@ -6,7 +6,10 @@ set_thread_count 8
 
 # Slow-corner libraries, LVT first
 foreach vt {LVT RVT SLVT} {
-  read_liberty [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]]
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] kind release
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_SS_nldm_$release.lib.gz
+  }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
