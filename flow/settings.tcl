@@ -19,7 +19,10 @@ proc corner_libraries {corner} {
   global platform macro_names
   set files {}
   foreach vt {LVT RVT SLVT} {
-    lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_*.lib.gz]]
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] kind release
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$release.lib.gz
+    }
     lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach name $macro_names {
