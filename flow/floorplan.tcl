@@ -61,8 +61,8 @@ set descriptor_width [expr {2 * $ram_width + $descriptor_channel}]
 set payload_pair_width [expr {2 * $ram_width + $payload_channel}]
 set east_zone [expr {round($plan_east_zone * $core_width / $plan_width / $site_width) * $site_width}]
 set payload_right [expr {$core_width - $east_zone}]
-set payload_left [expr {$payload_right - 4 * $payload_pair_width}]
-set descriptor_left [expr {$payload_left - $descriptor_width}]
+set payload_left [expr {$payload_right - 4 * $payload_pair_width - 3 * $back_gap}]
+set descriptor_left [expr {$payload_left - $back_gap - $descriptor_width}]
 # The north tier sits a little below the top edge, since put_on_track may raise a macro by one M4 pitch
 set north_tier [expr {$core_height - $tier_height - 0.05}]
 set strip_bottom $tier_height

@@ -45,7 +45,7 @@ place_column $descriptor_rams $descriptor_left $descriptor_channel
 # Payload block: four columns of four banks, bank controllers in the channels
 for {set column 0} {$column < 4} {incr column} {
   set banks [lmap row {0 1 2 3} { string cat "g_bank\[[expr {4 * $column + $row}]\].u_bank.u_ram.u_macro" }]
-  place_column $banks [expr {$payload_left + $column * $payload_pair_width}] $payload_channel
+  place_column $banks [expr {$payload_left + $column * ($payload_pair_width + $back_gap)}] $payload_channel
 }
 
 # Partial words: a stack in the south tier, backed against the descriptor column, pins west to the packer

@@ -51,6 +51,9 @@ set plan_width 356.0
 set plan_east_zone 24.0
 set macro_halo 1.0
 
+# Pairs stand back to back with a small gap, because the banks' obstructions cover them up to M4 and must not touch
+set back_gap 0.2
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
