@@ -6,3 +6,5 @@ synth-p12,6047d0d,synthesis,-25,not run,not run,not run,not run,40234.4,70873,pl
 place-p12,6047d0d,placement,-23.7,-29.4,-11.6,not run,not run,43282.8,80144,placement_p12.rst
 synth-p12b,6e907c1,synthesis,-98,not run,not run,not run,not run,40217.9,70478,placement_p12.rst
 place-p12b,6e907c1,placement,25.9,0.0,-11.3,not run,not run,43312.9,80119,placement_p12.rst
+place-p12-gap,6e907c1,placement,-5.3,-10.3,-13.6,not run,not run,43249.0,79817,bank_gap.rst
+place-p12-gap-margin15,6e907c1,placement,-10.7,-20.1,-13.6,not run,not run,43258.8,79970,bank_gap.rst
