@@ -15,8 +15,8 @@ include $(wildcard tools/*.mk)
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/cpb_common.sdc
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl \
-  flow/keepout.tcl flow/power_grid.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+  flow/regions.tcl flow/keepout.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/scan_common.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 
 .PHONY: synth floorplan place early check-floorplan picture clean-flow
 

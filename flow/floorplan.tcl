@@ -59,7 +59,6 @@ source $platform/openRoad/make_tracks.tcl
 set ram_width 16.72
 set descriptor_width [expr {2 * $ram_width + $descriptor_channel}]
 set payload_pair_width [expr {2 * $ram_width + $payload_channel}]
-set east_zone [expr {round($plan_east_zone * $core_width / $plan_width / $site_width) * $site_width}]
 set payload_right [expr {$core_width - $east_zone}]
 set payload_left [expr {$payload_right - 4 * $payload_pair_width - 3 * $back_gap}]
 set descriptor_left [expr {$payload_left - $back_gap - $descriptor_width}]
@@ -77,6 +76,7 @@ source flow/pin_place.tcl
 source flow/keepout.tcl
 source flow/power_grid.tcl
 source flow/scan_swap.tcl
+source flow/regions.tcl
 
 write_db $flow_dir/floorplan.odb
 write_def $flow_dir/floorplan.def

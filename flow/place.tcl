@@ -29,6 +29,14 @@ source flow/scan_stitch.tcl
 
 # Timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven -skip_initial_place
+
+# The drain corner's density limit has served the global placer. It goes now, because the legalizer would
+# treat it as a hard blockage, and the placement check would count the fixed taps under it against it.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -36,13 +44,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# The drain corner's density limit has served the placer. It goes now, because the fixed taps under it would
-# count against it in the placement check.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 check_placement
 source_hook place_end
 

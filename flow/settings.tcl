@@ -47,8 +47,7 @@ set tier_height 84.0
 set least_strip 10.0
 set descriptor_channel 8.0
 set payload_channel 12.0
-set plan_width 356.0
-set plan_east_zone 24.0
+set east_zone 24.0
 set macro_halo 1.0
 
 # Pairs stand back to back with a small gap, because the banks' obstructions cover them up to M4 and must not touch
