@@ -35,6 +35,6 @@ WNS hold, FF (ps)          -11.3           -13.6           -13.6
 The swing of 31 ps between the first two columns comes from the placement alone, which repeats to
 the byte for a given floorplan. It is about 4% of the period, so a slack of that size is noise.
 
-``place_p12.png`` shows this layout with the gap. The early sign-off run passed again on it (lock,
+The early sign-off run passed again on this layout (lock,
 placement, constrained, exceptions and sdc; SIGNOFF PARTIAL), and so did the floorplan check (56 and
 59 checks).

@@ -47,9 +47,8 @@ worst path now runs inside the drain's row recovery::
 
 Every hold miss is at the payload banks' write-data pins, which need 50 ps of hold against a flop
 that the ideal clock reaches at the same time. The clock tree is to clock the macros about 40 ps
-early, so hold is not repaired here. Of the placed cells, taps aside, 35% are LVT, 55% RVT and 10% SLVT, within the 35% SLVT bound.
-The limits report (slew, capacitance, fanout) lists no violator. ``place_p12.png`` shows the cell
-density on a 4 um grid, with the north-east corner kept near half full.
+early, so hold is not repaired here. Of the placed cells, taps aside, 35% are LVT, 55% RVT and 10%
+SLVT, within the 35% SLVT bound. The limits report (slew, capacitance, fanout) lists no violator.
 
 The early sign-off run passed every check it makes::
 
