@@ -38,7 +38,9 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set scan_flop_vt L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# Every flop is a scan flop by now, so repair may size flops and clock gates only within LVT SDFH and ICGx
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL ICG*DC*}
 
 # Floorplan targets
 set target_utilization 0.66
