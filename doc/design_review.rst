@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who worked
+concrete cases through it. Rows R1 to R12 are their findings. A second review of the plan, before the
+RTL was written, gave cases C1 to C6, and rows N1 to N7 are faults found while the RTL and the
+interface specification were written. Each row names the testbench run (``+test=NAME``) or the flow
+run that covers it. A run marked "not yet run" has not passed on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - The drain read only committed AUs, but a ring holds 2,048 bytes at 32 programs and a video AU
+       is 20 to 50 KB. After about 11 packets the ring filled with uncommitted bytes, overflowed and
+       rewound, so no video AU ever left the block.
+     - high
+     - The drain follows the bytes written to the banks. Each drain word carries a byte range, a
+       partial word is sent again once more of it is written, and a rewind moves the drain offset
+       back to the AU start so that the memory writer overwrites the discarded bytes.
+     - ``workload`` with AUs many times the ring size, ``discontinuity`` with the drain ahead of and
+       behind the AU start (not yet run). The bank port models, ``make model`` (not yet run).
+   * - R2
+     - A due program was picked, but its head DTS was refilled 3 to 4 cycles later, so it was
+       picked again. That gave a second decode-start for one entry and sent the next entry 20 ms
+       early.
+     - high
+     - A program is masked from its pick until its new head DTS is read back.
+     - ``stc`` with one due program alone and many due at once, event count and order against the
+       model (not yet run)
+   * - R3
+     - Back-to-back packets of one program: the second packet's partial-word read left the 1R1W
+       memory before the first packet's write-back landed, and up to 15 bytes were lost.
+     - high
+     - The packer keeps the live partial word and state in registers while the next packet has the
+       same tag.
+     - ``workload``, ``FIGURE in_beats_per_cycle`` of 1.0 over at least 20,000 line-rate cycles
+       with same-program bursts (not yet run)
+   * - R4
+     - A PES header's DTS reached the descriptor writer two stages before the scanner marked the end
+       of the previous AU, so every descriptor carried the next AU's timestamps.
+     - high
+     - Timestamps are held per program as pending and bound to the first AU that starts after the
+       header.
+     - ``descriptors`` with the PES header and the delimiter in one packet and in different packets
+       (not yet run)
+   * - R5
+     - A static split of 1,024 descriptors gave 32 per program at 32 programs. A 1080p50 program
+       arriving 0.8 s early holds 40 AUs and overflowed while most of the pool was idle.
+     - medium
+     - One shared pool with a free bitmap and per-program linked lists, the link allocated one AU
+       ahead, and an optional cap per program.
+     - ``descriptors`` with one program holding 100 or more entries while others run (not yet run)
+   * - R6
+     - The FIFO macros are 128 bits wide, but an ingress beat is 136 bits with its framing and tag,
+       and a drain word about 170 bits with its sideband.
+     - medium
+     - The tag replaces the checked sync byte, and the framing and drain sideband ride in small flop
+       queues.
+     - ``malformed`` (not yet run). The cell counts of ``runs/first_synthesis.rst`` include the
+       queues.
+   * - R7
+     - The sign-off size bar is 1.5 times the cell figure, so a ceiling of twice the estimate needs a
+       figure of about 109,000 cells, which is not the planned size, and 164,000 cells would not fit
+       one sign-off level on this machine.
+     - medium
+     - The limit stays a ceiling, and ``PROGRAMS`` goes down if synthesis exceeds about 110,000
+       cells.
+     - First synthesis: 103,064 cells at 32 programs, 70,873 at 12, so ``PROGRAMS`` is 12
+       (``runs/first_synthesis.rst``)
+   * - R8
+     - The stage budget took 50 ps of clock-to-output, but SDFHx1 at SS gives about 87 ps with
+       derate, so 690 ps of logic per stage would fail.
+     - medium
+     - Stages are sized to about 650 ps of logic and wire.
+     - Placement at SS, +36.9 ps on ideal clocks (``runs/flop_sizing.rst``). Routed timing not yet
+       run.
+   * - R9
+     - A core reset alone left the core's configuration at its defaults and its STC copies at 0 for
+       up to 11.1 us, so a head with DTS above 2^32 fell due half a second early.
+     - high
+     - On core release the configuration and all four STC values are sent again, and a program's
+       compares wait for its STC to arrive.
+     - ``reset_core`` in mid-traffic with a non-default configuration and an STC above 2^32 (not
+       yet run)
+   * - R10
+     - An AHB reset alone cleared the load toggle and the STC side loaded 0. An STC reset alone later
+       reloaded a stale value. AHB writes to a domain in reset completed OKAY.
+     - high
+     - Both halves of a crossing clear while either side is in reset, the receiver reloads its edge
+       detector on release without capturing, and accesses to a domain in reset get ERROR. C5
+       replaces the plan's flags.
+     - ``reset_ahb``, ``reset_stc``, ``reset_all``, each reset in each cycle of a crossing and an
+       access in the first cycle after release (not yet run)
+   * - R11
+     - Two AHB writes 2 to 8 ns apart toggled a crossing twice between two ``stc_clk`` edges, and the
+       load was lost. A word could cross half-written.
+     - medium
+     - Every crossing returns an acknowledge, and a write waits with ``hreadyout`` low while the
+       previous transfer is unacknowledged. A load crosses once.
+     - ``stc`` with back-to-back writes to ``STC_BASE``, ``STC_LOAD`` and ``PROG_CFG`` (not yet run)
+   * - R12
+     - Synchronous reset never reached flops behind a clock gate that stayed closed in reset, so they
+       kept their power-up values.
+     - medium
+     - The clock-gate wrapper opens while its domain is in reset.
+     - ``reset_all`` from a random start state (not yet run). The four-state reset simulation is not
+       yet written.
+   * - C1
+     - The open word at a packet end is a thirteenth write in 12 cycles, which one write bus cannot
+       carry at line rate.
+     - high
+     - A second write bus carries the packet-end word, never to the bank of the first bus in the
+       same cycle. A word holding a packet end is written twice, and the later write wins.
+     - ``workload``, both throughput figures at 1.0 (not yet run)
+   * - C2
+     - A decode-start could leave before the AU's bytes had reached memory, so the decoder read
+       stale bytes.
+     - high
+     - A due complete head waits until the drain link has accepted its last byte.
+     - ``backpressure`` with ``drain_ready`` held low while AUs fall due (not yet run)
+   * - C3
+     - With the descriptor pool empty, a completed AU had no entry for its descriptor nor for the
+       overflow record that reports it.
+     - medium
+     - The AU keeps its bytes and loses only its descriptor, with an overflow of cause 1 and no
+       rewind. Each program keeps one reserved entry and one entry for its overflow record, so
+       1,024 - 2 * ``PROGRAMS`` entries (1,000 at 12 programs) serve descriptors.
+     - ``descriptors`` with pool exhaustion and with a cap (not yet run)
+   * - C4
+     - A descriptor with a 32-bit offset, a 28-bit length, two 33-bit timestamps, a 10-bit link and
+       its flags needs at least 139 bits, more than the 128 of a pool entry.
+     - medium
+     - PTS is stored as a 20-bit difference from DTS. A larger difference is stored as 0 with the
+       ``pts_far`` flag, and the events show PTS equal to DTS.
+     - ``descriptors`` (not yet run)
+   * - C5
+     - The plan's reset flags, set asynchronously from a neighbour's reset pin, need flops with an
+       asynchronous set, which have no scan twin in the library.
+     - medium
+     - Each domain synchronizes each neighbour's synchronized reset, and a sender clears its toggle
+       only when the receiver is known to be frozen, echoed back for its own reset. The minimum
+       reset length is 1.0 us.
+     - ``reset_core``, ``reset_ahb``, ``reset_stc``, ``reset_all`` at 1.0 us (not yet run)
+   * - C6
+     - With ``drain_ready`` and ``evt_ready`` registered before use, a port register learned of a
+       transfer a cycle late and offered the same word twice. With the AHB address phase registered
+       before decode, ``hreadyout`` could not fall in the first cycle of the data phase, so a wait
+       state came too late.
+     - medium
+     - Those inputs feed the next-state logic of their port registers directly, within their input
+       delay budgets.
+     - ``backpressure`` with random ready patterns, ``latency``, and the AHB checks of ``stc`` (not
+       yet run)
+   * - N1
+     - A program disabled with an AU in progress and enabled again joined the old AU's bytes to the
+       new ones, because its first new packet passed the continuity check.
+     - medium
+     - A disable makes the CC unknown, and the first packet with payload afterwards is a
+       discontinuity. A TEI packet and a reset do the same.
+     - ``discontinuity`` (not yet run)
+   * - N2
+     - The plan writes the open word to the partial-word memory at every packet end, which the live
+       registers of R3 make stale at once, and it gives an idle program's AU start no home.
+     - low
+     - The open word, the AU start and their ring rows go to the memory only when another program
+       takes the merge stage. A memory read is used only when no write of the same program meets
+       it, which holds while packets of another program between two of one program last two beats
+       or more, as every 12-beat packet does.
+     - ``workload`` with interleaved and back-to-back programs (not yet run)
+   * - N3
+     - The plan leaves open what happens to a boundary in a beat that finds its ring full. Keeping
+       it would start an AU without its first bytes.
+     - low
+     - The beat is dropped whole, boundary included, and the program drops bytes up to the next
+       boundary.
+     - ``overflow`` (not yet run)
+   * - N4
+     - After a rewind moved the drain offset back, a word read before the rewind could leave the port
+       after the first word sent again and could move the acked offset past S.
+     - high
+     - The program is held until every word issued before the rewind has left the port. Those words
+       release no ring space and leave the acked offset alone, which is set to the drain offset when
+       the last of them leaves.
+     - ``discontinuity`` and ``backpressure`` (not yet run)
+   * - N5
+     - A second overflow while a program's overflow record still waits had nowhere to go.
+     - low
+     - It is counted in ``PROG_ERRORS`` and makes no event, so with ``evt_ready`` held low the event
+       count can fall short of the counter.
+     - ``overflow`` with ``evt_ready`` held low (not yet run)
+   * - N6
+     - An overflow at a boundary while the program is already dropping bytes reports length 0 with S
+       and timestamps of the last AU the program started.
+     - low
+     - None. No stored byte is lost, and the event still names the program and its stream position.
+       The interface specification states it.
+     - ``overflow`` (not yet run)
+   * - N7
+     - In an RTL simulation, flops behind clock gates saw an input that changed at a rising edge at
+       that same edge, in both simulators.
+     - medium
+     - The testbench drives every input, reset releases included, away from the rising edge.
+     - every run (not yet run)
