@@ -648,13 +648,14 @@ Wait states are:
        ``STC_LOAD``, unmapped)
      - 0, or 1 when its address phase is the data phase of a write
    * - Write of ``STC_BASE``
-     - 0, or until the load in flight is acknowledged
+     - 0, or until the load in flight is acknowledged, about 150 ns after its ``STC_LOAD`` write
    * - Write of ``PROG_CFG``
      - at least 1, and until the previous transfer to the core is acknowledged
    * - Write of ``STC_LOAD``
      - at least 1, and until the previous load is acknowledged
    * - Read of a core register
-     - the round trip to the core, about 7 hclk cycles at the nominal clocks
+     - the round trip to the core, which depends on the clock phases (6 in an RTL simulation at the
+       nominal clocks)
    * - Write of a read-only or unmapped address
      - 0
 
