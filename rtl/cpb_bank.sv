@@ -164,6 +164,6 @@ module cpb_bank
   end
 
   // The packer never addresses one bank from both buses in a cycle
-  assert property (@(posedge clk) disable iff (reset) !(hit_a && hit_b));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(hit_a && hit_b));
 
 endmodule

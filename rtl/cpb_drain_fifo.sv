@@ -324,8 +324,8 @@ module cpb_drain_fifo #(
   assign drain_data = port_word.data;
 
   // Space checks
-  assert property (@(posedge clk) disable iff (reset) !(incoming_valid && held == 2'd3 && !drain_ready));
-  assert property (@(posedge clk) disable iff (reset) !(store && stored == 7'd64));
-  assert property (@(posedge clk) disable iff (reset) !(store && !merge && queue_used == (INDEX_BITS + 1)'(ENTRIES)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(incoming_valid && held == 2'd3 && !drain_ready));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store && stored == 7'd64));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store && !merge && queue_used == (INDEX_BITS + 1)'(ENTRIES)));
 
 endmodule

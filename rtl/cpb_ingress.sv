@@ -236,7 +236,7 @@ module cpb_ingress
   assign ingress_beat.data = beat_data;
 
   // FIFO bounds
-  assert property (@(posedge clk) disable iff (reset) fill <= 8'd128);
-  assert property (@(posedge clk) disable iff (reset) (commit_pointer - read_pointer) <= fill);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill <= 8'd128);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (commit_pointer - read_pointer) <= fill);
 
 endmodule

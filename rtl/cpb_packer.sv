@@ -676,10 +676,10 @@ module cpb_packer
     read_program_q <= memory_read_program;
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     rewind_data_valid |-> waiting && !rewind_read_valid);
 
 endmodule
