@@ -34,6 +34,5 @@ WNS hold, FF (ps)          -13.6        -11.1
 Distances are the mean and the largest, in um, measured along x and y from each pin to its flop.
 The worst setup paths are now several deep cones within a few ps of each other (19 to 33 gates, in
 the descriptor allocator, the timing manager's sequencer and the packer), so the slack is at the
-noise of the placement. ``place.png`` shows this layout as cell density on a 4 um grid. The floorplan
-check passed (56 and 59 checks), and so did the early sign-off run (lock, placement, constrained,
-exceptions and sdc; SIGNOFF PARTIAL).
+noise of the placement. The floorplan check passed (56 and 59 checks), and so did the early
+sign-off run (lock, placement, constrained, exceptions and sdc; SIGNOFF PARTIAL).

@@ -9,3 +9,4 @@ place-p12b,6e907c1,placement,25.9,0.0,-11.3,not run,not run,43312.9,80119,placem
 place-p12-gap,6e907c1,placement,-5.3,-10.3,-13.6,not run,not run,43249.0,79817,bank_gap.rst
 place-p12-gap-margin15,6e907c1,placement,-10.7,-20.1,-13.6,not run,not run,43258.8,79970,bank_gap.rst
 place-p12-regions,6e907c1,placement,-1.5,-2.7,-11.1,not run,not run,43397.3,81527,port_regions.rst
+place-p12-flop-sizing,6e907c1,placement,36.9,0.0,-10.9,not run,not run,43394.7,80943,flop_sizing.rst
