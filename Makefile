@@ -12,6 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include $(wildcard tools/*.mk)
 -include model/model.mk
+-include flow/route.mk
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/cpb_common.sdc
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl \
@@ -68,3 +69,30 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# Landing checks, as .ci/run calls them one by one
+SIGNOFF_CONFIG := signoff/cpb.toml
+CI_CHECKS := lock,design,bench
+
+.PHONY: ci ci-function ci-layout ci-slack
+
+ci: ci-function place early check-floorplan ci-layout scan-shift equiv-place ci-slack
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+
+# Macros and supplies of the placed layout
+ci-layout: $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid --out $(BUILD)/signoff/ci-layout
+
+# Negative placed slack must stand in signoff/pending
+ci-slack: $(FLOW_DIR)/place.def
+	@summary=$(FLOW_DIR)/reports/place_summary.txt; \
+	setup=$$(awk '/^worst slack max/ {print $$4}' $$summary); \
+	hold=$$(awk '/^worst slack min/ {print $$4}' $$summary); \
+	test -n "$$setup" -a -n "$$hold" || { echo "ci-slack: no slack in $$summary"; exit 1; }; \
+	echo "ci-slack: placed setup $$setup ps, hold $$hold ps"; \
+	if awk -v s=$$setup -v h=$$hold 'BEGIN {exit !(s < 0 || h < 0)}'; then \
+	  grep -q '^cpb:slack ' signoff/pending || { echo "ci-slack: negative slack that signoff/pending does not list"; exit 1; }; \
+	  echo "ci-slack: negative slack listed in signoff/pending"; \
+	fi
