@@ -1,7 +1,9 @@
 // Descriptor pool allocator. The free bitmap holds 32 rows of 32 entries. One stage
-// finds the two lowest rows with a free entry, and the next claims the lowest free
-// entry of those two rows into a short queue, so a row emptied by the previous claim
-// never costs a cycle.
+// finds the lowest row with a free entry, the next moves that row whole out of the
+// bitmap into a spare row register, and the claim stage takes the lowest entry of the
+// working row, or of the spare when the working row is empty, into a short queue.
+// Every free entry sits in exactly one place, so a free to a moved row simply lands
+// in the bitmap again.
 module cpb_desc_alloc #(
   parameter int RESERVED = 64
 ) (
@@ -23,88 +25,153 @@ module cpb_desc_alloc #(
   logic [ROWS-1:0] row_write;
   logic [ROWS-1:0] row_clk;
 
-  logic first_found;
-  logic [4:0] first_row;
-  logic second_found;
-  logic [4:0] second_row;
-  logic candidate_valid [2];
-  logic [4:0] candidate_row [2];
+  // Row search
+  logic [ROWS-1:0] row_open;
+  logic            found;
+  logic [ROWS-1:0] found_select;
+  logic [4:0]      found_row;
+  logic            pending_valid;
+  logic [ROWS-1:0] pending_select;
+  logic [4:0]      pending_row;
 
-  logic [63:0] window;
-  logic claim;
-  logic [4:0] claim_row;
-  logic [4:0] claim_column;
+  // Row move
+  logic        move;
+  logic [31:0] moved_bits;
+
+  // Working and spare rows
+  logic [31:0] working_bits;
+  logic [4:0]  working_row;
+  logic        working_empty;
+  logic [31:0] spare_bits;
+  logic [4:0]  spare_row;
+
+  // Claim
+  logic        working_found;
+  logic [4:0]  working_column;
+  logic [31:0] working_taken;
+  logic        spare_found;
+  logic [4:0]  spare_column;
+  logic [31:0] spare_taken;
+  logic        room;
+  logic        claim;
+  logic [4:0]  claim_row;
+  logic [4:0]  claim_column;
 
   logic [9:0] queue [DEPTH];
   logic [1:0] queue_read;
   logic [1:0] queue_write;
   logic [2:0] queue_count;
 
-  // Row summary
+  // Row summary, without the row already on its way out
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       row_free[r] = |free_map[r];
     end
+    row_open = row_free & ~pending_select;
   end
 
-  // Two lowest rows with a free entry
+  // Lowest open row
   always_comb begin
-    first_found = 1'b0;
-    first_row = '0;
-    second_found = 1'b0;
-    second_row = '0;
+    found = 1'b0;
+    found_select = '0;
+    found_row = '0;
     for (int r = ROWS - 1; r >= 0; r--) begin
-      if (row_free[r]) begin
-        second_found = first_found;
-        second_row = first_row;
-        first_found = 1'b1;
-        first_row = 5'(r);
+      if (row_open[r]) begin
+        found = 1'b1;
+        found_select = '0;
+        found_select[r] = 1'b1;
+        found_row = 5'(r);
+      end
+    end
+  end
+
+  // The pending row waits until the spare register can take it. Only a move takes bits
+  // out of the bitmap, so a waiting row never runs dry.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+      pending_select <= '0;
+    end else if (!pending_valid || move) begin
+      pending_valid <= found;
+      pending_select <= found_select;
+    end
+    if (!pending_valid || move) begin
+      pending_row <= found_row;
+    end
+  end
+
+  // Row move
+  assign working_empty = working_bits == '0;
+  assign move = pending_valid && (spare_bits == '0 || working_empty);
+
+  always_comb begin
+    moved_bits = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      moved_bits = moved_bits | (free_map[r] & {32{pending_select[r]}});
+    end
+  end
+
+  // Lowest free entry of the working and of the spare row
+  always_comb begin
+    working_found = 1'b0;
+    working_column = '0;
+    working_taken = '0;
+    spare_found = 1'b0;
+    spare_column = '0;
+    spare_taken = '0;
+    for (int c = 31; c >= 0; c--) begin
+      if (working_bits[c]) begin
+        working_found = 1'b1;
+        working_column = 5'(c);
+        working_taken = '0;
+        working_taken[c] = 1'b1;
+      end
+      if (spare_bits[c]) begin
+        spare_found = 1'b1;
+        spare_column = 5'(c);
+        spare_taken = '0;
+        spare_taken[c] = 1'b1;
+      end
+    end
+  end
+
+  assign room = queue_count != 3'(DEPTH);
+  assign claim = room && (working_found || spare_found);
+  assign claim_row = working_empty ? spare_row : working_row;
+  assign claim_column = working_empty ? spare_column : working_column;
+
+  // The spare row becomes the working row as soon as the working row is empty
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      working_bits <= '0;
+      spare_bits <= '0;
+    end else begin
+      if (working_empty) begin
+        working_bits <= spare_bits & ~(room ? spare_taken : '0);
+      end else if (room) begin
+        working_bits <= working_bits & ~working_taken;
+      end
+      if (move) begin
+        spare_bits <= moved_bits;
+      end else if (working_empty) begin
+        spare_bits <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      candidate_valid[0] <= 1'b0;
-      candidate_valid[1] <= 1'b0;
-    end else begin
-      candidate_valid[0] <= first_found;
-      candidate_valid[1] <= second_found;
+    if (working_empty) begin
+      working_row <= spare_row;
     end
-    candidate_row[0] <= first_row;
-    candidate_row[1] <= second_row;
-  end
-
-  // Claim the lowest free entry of the two candidate rows
-  always_comb begin
-    window = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (candidate_valid[0] && candidate_row[0] == 5'(r)) begin
-        window[31:0] = free_map[r];
-      end
-      if (candidate_valid[1] && candidate_row[1] == 5'(r)) begin
-        window[63:32] = free_map[r];
-      end
-    end
-  end
-
-  always_comb begin
-    claim = 1'b0;
-    claim_row = '0;
-    claim_column = '0;
-    for (int bit_index = 63; bit_index >= 0; bit_index--) begin
-      if (window[bit_index]) begin
-        claim = queue_count != 3'(DEPTH);
-        claim_row = bit_index >= 32 ? candidate_row[1] : candidate_row[0];
-        claim_column = 5'(bit_index % 32);
-      end
+    if (move) begin
+      spare_row <= pending_row;
     end
   end
 
   // Bitmap rows, each behind its own clock gate
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      row_write[r] = (claim && claim_row == 5'(r)) || (free_valid && free_entry[9:5] == 5'(r));
+      row_write[r] = (move && pending_select[r]) || (free_valid && free_entry[9:5] == 5'(r));
     end
   end
 
@@ -127,7 +194,7 @@ module cpb_desc_alloc #(
         end
       end else begin
         for (int c = 0; c < 32; c++) begin
-          if (claim && claim_row == 5'(r) && claim_column == 5'(c)) begin
+          if (move && pending_select[r]) begin
             row_bits[c] <= 1'b0;
           end
           if (free_valid && free_entry == 10'(32 * r + c)) begin
@@ -166,8 +233,10 @@ module cpb_desc_alloc #(
   assign available = queue_count != 3'd0;
   assign entry = queue[queue_read];
 
-  take_needs_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> available);
-  free_is_allocated: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    free_valid |-> !free_map[free_entry[9:5]][free_entry[4:0]]);
+  take_needs_entry: assert property (@(posedge clk) disable iff (reset) take |-> available);
+  free_is_allocated: assert property (@(posedge clk) disable iff (reset)
+    free_valid |-> !free_map[free_entry[9:5]][free_entry[4:0]]
+                   && !(working_row == free_entry[9:5] && working_bits[free_entry[4:0]])
+                   && !(spare_row == free_entry[9:5] && spare_bits[free_entry[4:0]]));
 
 endmodule
