@@ -23,6 +23,10 @@ EQUIV_LIBERTY_LIST := [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(patsubst
 equiv-synth: $(EQUIV_DIR)/synth/passed
 equiv-place: $(EQUIV_DIR)/place/passed
 
+# A later layout stage whose database is FLOW_DIR/STAGE.odb is checked by make equiv-STAGE
+equiv-%: $(EQUIV_DIR)/%/passed
+	@true
+
 # The checker refuses paths through a symbolic link and inputs in its own folder, so each job runs in the real
 # path of its folder and reads copies in in/ below it.
 define equiv_run

@@ -13,10 +13,10 @@ close $channel
 set verdict [dict get $report verdict]
 set compared [dict get $report comparison compare_points_compared]
 set golden_points [dict get [lindex [dict get $report designs] 0] compare_points collected]
-set registers [dict get $report counted stores]
+set state_elements [dict get $report counted stores]
 set resources [dict get $report resources]
-puts [format "equiv %s: %s, %d of %d compare points, registers %d (RTL) and %d (netlist), wall %.0f s, cpu %.0f s, peak memory %.1f GB" \
-  $label $verdict $compared $golden_points {*}$registers \
+puts [format "equiv %s: %s, %d of %d compare points, state elements %d (RTL) and %d (netlist), wall %.0f s, cpu %.0f s, peak memory %.1f GB" \
+  $label $verdict $compared $golden_points {*}$state_elements \
   [dict get $resources wall_s] [dict get $resources cpu_s] [expr {[dict get $resources peak_rss_mb] / 1024.0}]]
 
 if {$verdict ne "EQUIVALENT"} {
