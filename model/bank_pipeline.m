@@ -1,0 +1,708 @@
+-- Cycle model of one program's bank pipeline: write buses, staging, forwarding,
+-- arbitration, the drain's read pipeline and the rewind read.
+-- Each rule firing is one core_clk cycle, with the design's registers. One bank
+-- slot is tracked, and each copy of its word is marked new or old.
+
+const
+  BANKS : 2;
+  ROWS : 2;
+  RING_WORDS : 4;
+  WORD_BYTES : 2;
+  OFFSETS : 32;
+  WORDS : 16;
+  HALF_OFFSETS : 16;
+  HALF_WORDS : 8;
+  MAX_UNIT : 10;
+  STREAM_END : 17;
+  REFUSAL_BOUND : 2;
+  REWIND_BOUND : 4;
+
+  -- 0 is the design; each other value breaks one rule (see model.mk)
+  VARIANT : 0;
+
+type
+  offset_t : 0..OFFSETS-1;
+  word_t : 0..WORDS-1;
+  bank_t : 0..BANKS-1;
+  row_t : 0..ROWS-1;
+  byte_count_t : 0..WORD_BYTES;
+  copy_t : enum { NEW, OLD };
+  packer_state_t : enum { DROPPING, IN_UNIT, REWIND_WAIT };
+  read_tag_t : enum { DRAIN_TAG, REWIND_TAG };
+
+  beat_t : record
+    valid : boolean;
+    discontinuity : boolean;
+    boundary : boolean;
+    bytes : byte_count_t;
+    packet_end : boolean;
+  end;
+
+  write_t : record
+    valid : boolean;
+    row : row_t;
+    word : word_t;
+  end;
+
+  entry_t : record
+    valid : boolean;
+    row : row_t;
+    data : copy_t;
+  end;
+
+  -- stale marks a drain read issued before a rewind whose whole word lies
+  -- at or past the rewind point, so that it carries only discarded bytes
+  read_t : record
+    valid : boolean;
+    tag : read_tag_t;
+    word : word_t;
+    stale : boolean;
+  end;
+
+var
+  tracked_bank : bank_t;
+  tracked_row : row_t;
+  shadow_word : word_t;
+
+  -- packer
+  packer_state : packer_state_t;
+  packed : offset_t;
+  written : offset_t;
+  unit_start : offset_t;
+  open_word : word_t;
+  released : word_t;
+  packer_epoch : boolean;
+  arrival_allowed : boolean;
+  skid : beat_t;
+  held_packet_end : boolean;
+  front_advance : boolean;
+  write_bus : array [bank_t] of write_t;
+  wo_update_valid : boolean;
+  wo_update_value : offset_t;
+  rewind_valid : boolean;
+  rewind_value : offset_t;
+  rewind_read : read_t;
+  recent_writes : array [bank_t] of array [0..1] of boolean;
+  rewind_wait : 0..REWIND_BOUND;
+
+  -- banks
+  staged : array [bank_t] of array [0..1] of entry_t;
+  sram_copy : copy_t;
+
+  -- drain engine
+  drain_offset : offset_t;
+  wo_seen : offset_t;
+  drain_epoch : boolean;
+  rewind_request : read_t;
+  rewind_needed : boolean;
+  request : read_t;
+  refusals : 0..REFUSAL_BOUND+1;
+  sram_stage : read_t;
+  output_stage : read_t;
+
+  -- outputs the packer builds during a cycle, undefined between cycles
+  next_write_bus : array [bank_t] of write_t;
+  next_rewind_read : read_t;
+  next_wo_update : boolean;
+  next_rewind : boolean;
+
+-- Offsets and words
+
+function offset_distance(a : offset_t; b : offset_t) : offset_t;
+begin
+  return (a + OFFSETS - b) % OFFSETS;
+end;
+
+function offset_ahead(a : offset_t; b : offset_t) : boolean;
+begin
+  return offset_distance(a, b) >= 1 & offset_distance(a, b) < HALF_OFFSETS;
+end;
+
+function offset_min(a : offset_t; b : offset_t) : offset_t;
+begin
+  if offset_ahead(a, b) then
+    return b;
+  end;
+  return a;
+end;
+
+function word_of(a : offset_t) : word_t;
+begin
+  return (a / WORD_BYTES) % WORDS;
+end;
+
+function word_ahead(a : word_t; b : word_t) : boolean;
+begin
+  return (a + WORDS - b) % WORDS >= 1 & (a + WORDS - b) % WORDS < HALF_WORDS;
+end;
+
+function word_min(a : word_t; b : word_t) : word_t;
+begin
+  if word_ahead(a, b) then
+    return b;
+  end;
+  return a;
+end;
+
+function bank_of(w : word_t) : bank_t;
+begin
+  return w % BANKS;
+end;
+
+function row_of(w : word_t) : row_t;
+begin
+  return (w / BANKS) % ROWS;
+end;
+
+function tracked_word(w : word_t) : boolean;
+begin
+  return bank_of(w) = tracked_bank & row_of(w) = tracked_row;
+end;
+
+function fits(w : word_t) : boolean;
+begin
+  return (w + WORDS - released) % WORDS < RING_WORDS;
+end;
+
+-- Release register: the drain word, lowered to any read not yet captured
+function release() : word_t;
+var
+  value : word_t;
+begin
+  value := word_of(drain_offset);
+  if VARIANT != 4 then
+    if request.valid & request.tag = DRAIN_TAG then
+      value := word_min(value, request.word);
+    end;
+    if sram_stage.valid & sram_stage.tag = DRAIN_TAG then
+      value := word_min(value, sram_stage.word);
+    end;
+    if output_stage.valid & output_stage.tag = DRAIN_TAG then
+      value := word_min(value, output_stage.word);
+    end;
+  end;
+  return value;
+end;
+
+procedure clear_beat(var beat : beat_t);
+begin
+  beat.valid := false;
+  undefine beat.discontinuity;
+  undefine beat.boundary;
+  undefine beat.bytes;
+  undefine beat.packet_end;
+end;
+
+procedure clear_read(var read : read_t);
+begin
+  read.valid := false;
+  undefine read.tag;
+  undefine read.word;
+  undefine read.stale;
+end;
+
+procedure mark_stale(var read : read_t; start : offset_t);
+begin
+  if read.valid then
+    if read.tag = DRAIN_TAG
+       & !offset_ahead(start, (read.word * WORD_BYTES) % OFFSETS) then
+      read.stale := true;
+      cover "stale read in flight at a rewind" true;
+    end;
+  end;
+end;
+
+procedure clear_write(var write : write_t);
+begin
+  write.valid := false;
+  undefine write.row;
+  undefine write.word;
+end;
+
+procedure clear_entry(var entry : entry_t);
+begin
+  entry.valid := false;
+  undefine entry.row;
+  undefine entry.data;
+end;
+
+procedure commit_oldest(b : bank_t);
+begin
+  if b = tracked_bank & staged[b][0].row = tracked_row then
+    sram_copy := staged[b][0].data;
+  end;
+  staged[b][0] := staged[b][1];
+  clear_entry(staged[b][1]);
+end;
+
+-- Bank port of one bank for one cycle. Returns true when the read is refused.
+function bank_cycle(b : bank_t) : boolean;
+var
+  refused : boolean;
+  forwarded : copy_t;
+  slot : boolean;
+begin
+  refused := false;
+
+  -- A write to the tracked slot makes every older copy old.
+  if write_bus[b].valid & b = tracked_bank & write_bus[b].row = tracked_row then
+    for i : 0..1 do
+      if staged[b][i].valid then
+        if staged[b][i].row = tracked_row then
+          staged[b][i].data := OLD;
+        end;
+      end;
+    end;
+    if !isundefined(sram_copy) then
+      sram_copy := OLD;
+    end;
+    if !isundefined(shadow_word) then
+      if word_ahead(write_bus[b].word, shadow_word) then
+        assert word_ahead(word_of(drain_offset), shadow_word)
+          & !(request.valid & request.tag = DRAIN_TAG & request.word = shadow_word)
+          "packer overwrites a word the drain has not read";
+      end;
+    end;
+    shadow_word := write_bus[b].word;
+  end;
+
+  if request.valid & bank_of(request.word) = b then
+    if staged[b][1].valid & write_bus[b].valid & VARIANT != 3 then
+      -- Both entries full and a write arriving: commit, refuse the read
+      refused := true;
+      cover "read refused" true;
+      commit_oldest(b);
+    else
+      slot := tracked_word(request.word);
+      if slot then
+        if write_bus[b].valid & write_bus[b].row = tracked_row & VARIANT != 2 then
+          forwarded := NEW;
+          cover "read takes the arriving write" true;
+        elsif VARIANT = 1 & staged[b][0].valid & staged[b][0].row = tracked_row then
+          forwarded := staged[b][0].data;
+        elsif staged[b][1].valid & staged[b][1].row = tracked_row then
+          forwarded := staged[b][1].data;
+          if staged[b][0].valid & staged[b][0].row = tracked_row then
+            cover "both entries hold the read's word" true;
+          end;
+        elsif staged[b][0].valid & staged[b][0].row = tracked_row then
+          forwarded := staged[b][0].data;
+        elsif isundefined(sram_copy) then
+          forwarded := OLD;
+        else
+          forwarded := sram_copy;
+        end;
+        if request.tag = DRAIN_TAG & !request.stale | request.tag = REWIND_TAG & rewind_needed then
+          assert !isundefined(shadow_word) & shadow_word = request.word
+            "read finds another word in the slot";
+          assert forwarded = NEW "read returns an older write";
+          cover "tracked slot read" true;
+          if request.tag = REWIND_TAG then
+            cover "rewind read of the tracked slot" true;
+          end;
+        end;
+      end;
+    end;
+  elsif staged[b][0].valid then
+    commit_oldest(b);
+  end;
+
+  if write_bus[b].valid then
+    if !staged[b][0].valid then
+      staged[b][0].valid := true;
+      staged[b][0].row := write_bus[b].row;
+      if b = tracked_bank & write_bus[b].row = tracked_row then
+        staged[b][0].data := NEW;
+      end;
+    else
+      assert !staged[b][1].valid "staging overflows";
+      staged[b][1].valid := true;
+      staged[b][1].row := write_bus[b].row;
+      if b = tracked_bank & write_bus[b].row = tracked_row then
+        staged[b][1].data := NEW;
+      end;
+    end;
+  end;
+
+  return refused;
+end;
+
+-- Packer actions
+
+procedure issue_write(w : word_t; limit : offset_t);
+begin
+  assert !next_write_bus[bank_of(w)].valid "two writes to one bank in a cycle";
+  next_write_bus[bank_of(w)].valid := true;
+  next_write_bus[bank_of(w)].row := row_of(w);
+  if tracked_word(w) then
+    next_write_bus[bank_of(w)].word := w;
+  end;
+  written := limit;
+  next_wo_update := true;
+end;
+
+-- Discard the unit in progress. The word holding its start is read back only
+-- when the open word has moved past it.
+procedure rewind();
+var
+  start : offset_t;
+begin
+  start := unit_start;
+  next_rewind := true;
+  rewind_value := start;
+  mark_stale(request, start);
+  mark_stale(sram_stage, start);
+  mark_stale(output_stage, start);
+  if open_word = word_of(start) then
+    packer_state := DROPPING;
+  elsif start % WORD_BYTES = 0 then
+    open_word := word_of(start);
+    packer_state := DROPPING;
+  else
+    open_word := word_of(start);
+    next_rewind_read.valid := true;
+    next_rewind_read.tag := REWIND_TAG;
+    next_rewind_read.word := word_of(start);
+    next_rewind_read.stale := false;
+    packer_state := REWIND_WAIT;
+    rewind_wait := 0;
+  end;
+  written := offset_min(written, start);
+  packed := start;
+  packer_epoch := !packer_epoch;
+  released := word_min(released, word_of(start));
+end;
+
+procedure packer_beat(beat : beat_t);
+var
+  done : boolean;
+  count : byte_count_t;
+begin
+  done := false;
+  if beat.discontinuity & packer_state = IN_UNIT then
+    rewind();
+    done := true;
+  end;
+
+  if !done & beat.boundary then
+    unit_start := packed;
+    packer_state := IN_UNIT;
+  end;
+
+  if !done & packer_state = IN_UNIT then
+    count := beat.bytes;
+    while count > 0 do
+      packed := (packed + 1) % OFFSETS;
+      count := count - 1;
+      if packed % WORD_BYTES = 0 then
+        if fits(open_word) then
+          issue_write(open_word, packed);
+          open_word := (open_word + 1) % WORDS;
+        else
+          cover "overflow" true;
+          rewind();
+          count := 0;
+          if packer_state = REWIND_WAIT then
+            -- The packet end waits for the rewind data.
+            held_packet_end := beat.packet_end;
+            done := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  if !done & beat.packet_end & packed % WORD_BYTES != 0 & written != packed then
+    if fits(open_word) then
+      issue_write(open_word, packed);
+      cover "packet end writes the open word" true;
+    elsif packer_state = IN_UNIT then
+      cover "overflow at packet end" true;
+      rewind();
+    end;
+  end;
+end;
+
+-- One core_clk cycle. The environment offers the next scanner beat, taken only
+-- while front_advance is high, and says whether the drain FIFO has room.
+procedure cycle(offered : beat_t; drain_room : boolean);
+var
+  refused : boolean;
+  rewind_data : boolean;
+  old_release : word_t;
+  old_release_epoch : boolean;
+  arrival : beat_t;
+  beat : beat_t;
+  last : offset_t;
+begin
+  -- Banks
+  refused := false;
+  for b : bank_t do
+    if bank_cycle(b) then
+      refused := true;
+    end;
+  end;
+  if refused then
+    refusals := refusals + 1;
+    assert refusals <= REFUSAL_BOUND "read refused too often";
+    if refusals = REFUSAL_BOUND then
+      cover "read refused twice in a row" true;
+    end;
+  else
+    refusals := 0;
+  end;
+
+  -- Drain engine: messages registered by the packer last cycle
+  rewind_data := output_stage.valid & output_stage.tag = REWIND_TAG;
+  old_release := release();
+  old_release_epoch := drain_epoch;
+  if wo_update_valid & VARIANT = 6 then
+    assert !offset_ahead(wo_seen, wo_update_value) "write offset update moves back";
+    wo_seen := wo_update_value;
+  end;
+  if rewind_valid then
+    drain_epoch := !drain_epoch;
+    wo_seen := offset_min(wo_seen, rewind_value);
+    rewind_needed := offset_ahead(rewind_value, drain_offset);
+    if offset_ahead(drain_offset, rewind_value) then
+      drain_offset := rewind_value;
+    end;
+  end;
+  if wo_update_valid & VARIANT != 6 then
+    assert !offset_ahead(wo_seen, wo_update_value) "write offset update moves back";
+    wo_seen := wo_update_value;
+  end;
+  if rewind_read.valid then
+    assert !rewind_request.valid "second rewind read";
+    rewind_request := rewind_read;
+  end;
+
+  -- Read pipeline: request register, SRAM, output register
+  output_stage := sram_stage;
+  if request.valid & !refused then
+    sram_stage := request;
+  else
+    clear_read(sram_stage);
+  end;
+  if !(request.valid & refused) then
+    if rewind_request.valid & !(VARIANT = 8 & drain_room & offset_ahead(wo_seen, drain_offset)) then
+      request := rewind_request;
+      clear_read(rewind_request);
+    elsif drain_room & (offset_ahead(wo_seen, drain_offset)
+                        | VARIANT = 9 & offset_ahead((wo_seen + WORD_BYTES) % OFFSETS, drain_offset)) then
+      request.valid := true;
+      request.tag := DRAIN_TAG;
+      request.word := word_of(drain_offset);
+      request.stale := false;
+      last := (word_of(drain_offset) * WORD_BYTES + WORD_BYTES) % OFFSETS;
+      if offset_ahead(last, wo_seen) then
+        last := wo_seen;
+        cover "drain reads part of a word" true;
+      end;
+      drain_offset := last;
+    else
+      clear_read(request);
+    end;
+  end;
+
+  -- Packer: rewind data, release, then at most one beat
+  for b : bank_t do
+    recent_writes[b][1] := recent_writes[b][0];
+    recent_writes[b][0] := write_bus[b].valid;
+    clear_write(next_write_bus[b]);
+  end;
+  next_wo_update := false;
+  next_rewind := false;
+  clear_read(next_rewind_read);
+
+  if old_release_epoch = packer_epoch then
+    released := old_release;
+  end;
+
+  if arrival_allowed & offered.valid then
+    arrival := offered;
+  else
+    clear_beat(arrival);
+  end;
+
+  clear_beat(beat);
+  if rewind_data then
+    assert packer_state = REWIND_WAIT "rewind data while no rewind is waiting";
+    packer_state := DROPPING;
+    undefine rewind_wait;
+    if arrival.valid then
+      assert !skid.valid "skid entry overflows";
+      skid := arrival;
+    end;
+  elsif packer_state = REWIND_WAIT then
+    assert rewind_wait < REWIND_BOUND "rewind read takes too long";
+    rewind_wait := rewind_wait + 1;
+    if arrival.valid then
+      assert !skid.valid "skid entry overflows";
+      skid := arrival;
+    end;
+  elsif held_packet_end then
+    cover "packet end held behind a rewind read" true;
+    beat.valid := true;
+    beat.discontinuity := false;
+    beat.boundary := false;
+    beat.bytes := 0;
+    beat.packet_end := true;
+    held_packet_end := false;
+    if arrival.valid then
+      assert !skid.valid "skid entry overflows";
+      skid := arrival;
+    end;
+  elsif skid.valid then
+    beat := skid;
+    clear_beat(skid);
+    if arrival.valid then
+      skid := arrival;
+    end;
+  elsif arrival.valid then
+    beat := arrival;
+  end;
+  if beat.valid then
+    packer_beat(beat);
+  end;
+
+  for b : bank_t do
+    if next_write_bus[b].valid & recent_writes[b][0] then
+      cover "bank written in consecutive cycles" true;
+    end;
+  end;
+
+  -- Registers the packer drives into the next cycle
+  write_bus := next_write_bus;
+  undefine next_write_bus;
+  -- The update carries the write offset at the end of the cycle, after any
+  -- rewind, and the drain applies a rewind of the same cycle first.
+  wo_update_valid := next_wo_update | next_rewind;
+  if wo_update_valid then
+    wo_update_value := written;
+  else
+    undefine wo_update_value;
+  end;
+  rewind_valid := next_rewind;
+  if !rewind_valid then
+    undefine rewind_value;
+  end;
+  rewind_read := next_rewind_read;
+  undefine next_rewind_read;
+  undefine next_wo_update;
+  undefine next_rewind;
+  if !rewind_request.valid & !(request.valid & request.tag = REWIND_TAG)
+     & !(sram_stage.valid & sram_stage.tag = REWIND_TAG) & !rewind_read.valid then
+    undefine rewind_needed;
+  end;
+
+  -- The scanner register loads only while front_advance is high, so the
+  -- next cycle brings a beat only if it is high now.
+  arrival_allowed := front_advance;
+  -- Hold the front while a rewind read is open or the skid entry is in use,
+  -- so that the one beat in flight always finds the skid entry free.
+  front_advance := packer_state != REWIND_WAIT & (!skid.valid | VARIANT = 5);
+end;
+
+-- Reset. The tracked slot is bank 0 row 0, which words 0, 4 and 8 share, so it
+-- is reused twice within the stream bound. The other slots differ only by a
+-- shift of the stream and were left out to keep the run short.
+ruleset bank : 0..0; row : 0..0 do
+  startstate "reset"
+  begin
+    tracked_bank := bank;
+    tracked_row := row;
+    undefine shadow_word;
+    packer_state := DROPPING;
+    packed := 0;
+    written := 0;
+    unit_start := 0;
+    open_word := 0;
+    released := 0;
+    packer_epoch := false;
+    arrival_allowed := false;
+    clear_beat(skid);
+    held_packet_end := false;
+    front_advance := true;
+    for b : bank_t do
+      clear_write(write_bus[b]);
+      recent_writes[b][0] := false;
+      recent_writes[b][1] := false;
+      clear_entry(staged[b][0]);
+      clear_entry(staged[b][1]);
+    end;
+    wo_update_valid := false;
+    undefine wo_update_value;
+    rewind_valid := false;
+    undefine rewind_value;
+    clear_read(rewind_read);
+    undefine sram_copy;
+    undefine rewind_wait;
+    drain_offset := 0;
+    wo_seen := 0;
+    drain_epoch := false;
+    clear_read(rewind_request);
+    undefine rewind_needed;
+    clear_read(request);
+    refusals := 0;
+    clear_read(sram_stage);
+    clear_read(output_stage);
+    undefine next_write_bus;
+    undefine next_rewind_read;
+    undefine next_wo_update;
+    undefine next_rewind;
+  end;
+end;
+
+-- Bytes the packer has still to take, counted against the model's bounds
+function pending_bytes() : 0..2*WORD_BYTES;
+begin
+  if skid.valid then
+    return skid.bytes;
+  end;
+  return 0;
+end;
+
+function bytes_allowed(bytes : byte_count_t) : boolean;
+begin
+  return bytes = 0
+    | packed + pending_bytes() + bytes <= STREAM_END
+      & offset_distance(packed, unit_start) + pending_bytes() + bytes <= MAX_UNIT;
+end;
+
+-- One rule firing is one cycle, for every beat the scanner may offer and for
+-- a drain FIFO with and without room. A discontinuity comes on a beat of its
+-- own, and choices that cannot matter are left out.
+ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean do
+  rule "cycle"
+    (valid & arrival_allowed & bytes_allowed(bytes)
+       & (event != 1 | bytes = 0 & !packet_end)
+     | !valid & event = 0 & bytes = 0 & !packet_end)
+    & (drain_room | offset_ahead(wo_seen, drain_offset) | wo_update_valid)
+  ==>
+  var
+    offered : beat_t;
+  begin
+    offered.valid := valid;
+    if valid then
+      offered.discontinuity := event = 1;
+      offered.boundary := event = 2;
+      offered.bytes := bytes;
+      offered.packet_end := packet_end;
+    else
+      undefine offered.discontinuity;
+      undefine offered.boundary;
+      undefine offered.bytes;
+      undefine offered.packet_end;
+    end;
+    cycle(offered, drain_room);
+  end;
+end;
+
+-- Environment: the packer writes a bank at most twice in any three cycles.
+assume "at most two writes to a bank in three cycles"
+  VARIANT = 7
+  | forall b : bank_t do
+      !(write_bus[b].valid & recent_writes[b][0] & recent_writes[b][1])
+    end;
+
