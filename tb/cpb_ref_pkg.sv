@@ -1,0 +1,853 @@
+// Reference model and scoreboard of the coded picture buffer, at transaction level
+package cpb_ref_pkg;
+  import cpb_stim_pkg::*;
+
+  localparam int MAX_PROGRAMS = 48;
+  localparam int POOL_ENTRIES = 1024;
+  localparam int IMAGE_BYTES = 65536;
+
+  localparam bit [1:0] KIND_DECODE = 2'd0;
+  localparam bit [1:0] KIND_UNDERFLOW = 2'd1;
+  localparam bit [1:0] KIND_OVERFLOW = 2'd2;
+
+  localparam int PTS_NEAR = 1 << 20;
+
+  typedef enum {UNIT_OPEN, UNIT_DONE, UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST} unit_state_e;
+
+  function automatic bit [32:0] timestamp_at(packet_t packet, int position);
+    return {packet[position][3:1], packet[position + 1], packet[position + 2][7:1],
+            packet[position + 3], packet[position + 4][7:1]};
+  endfunction
+
+  // A head is due when bit 32 of (STC - DTS) mod 2^33 is clear
+  function automatic bit is_due(bit [32:0] stc, bit [32:0] dts);
+    bit [32:0] difference;
+    difference = stc - dts;
+    return !difference[32];
+  endfunction
+
+  function automatic bit is_delimiter(byte unsigned value, bit codec);
+    if (codec == CODEC_HEVC)
+      return ((value >> 1) & 8'h3F) == 35;
+    return (value & 8'h1F) == 9;
+  endfunction
+
+  class access_unit;
+    int program_id;
+    int serial;
+    byte unsigned bytes[$];
+    bit has_timestamps;
+    bit [32:0] pts;
+    bit [32:0] dts;
+    unit_state_e state;
+    bit stream_discard;
+    bit ring_discard;
+    bit may_vanish;
+    bit underflow_seen;
+    longint done_cycle;
+  endclass
+
+  // Core view of one program's configuration
+  typedef struct {
+    bit enable;
+    bit codec;
+    bit [1:0] stc_select;
+    int cap;
+  } program_config_t;
+
+  class program_state;
+    bit continuity_known;
+    bit [3:0] continuity;
+    bit pending;
+    bit [32:0] pending_pts;
+    bit [32:0] pending_dts;
+    byte unsigned carry[$];
+    bit dropping;
+    access_unit open_unit;
+    access_unit units[$];
+    bit [31:0] front_offset;
+    int serials;
+
+    int continuity_errors;
+    int units_done;
+    int units_lost;
+    int overflows;
+    int underflows;
+    int decodes;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      continuity_known = 0;
+      continuity = 0;
+      pending = 0;
+      carry.delete();
+      dropping = 1;
+      open_unit = null;
+      units.delete();
+      front_offset = 0;
+      serials = 0;
+      continuity_errors = 0;
+      units_done = 0;
+      units_lost = 0;
+      overflows = 0;
+      underflows = 0;
+      decodes = 0;
+    endfunction
+  endclass
+
+  // STC as the bench loaded it: a value that holds after some stc_clk edge in a known window
+  typedef struct {
+    bit valid;
+    bit optional;
+    bit [32:0] base;
+    int extension;
+    longint edge_low;
+    longint edge_high;
+  } stc_start_t;
+
+  // A run of possible STC base values, low to low + span
+  typedef struct {
+    bit [32:0] low;
+    longint span;
+  } stc_range_t;
+
+  class stc_tracker;
+    longint edges;
+    stc_start_t current[4];
+    stc_start_t previous[4];
+
+    function new();
+      edges = 0;
+      for (int n = 0; n < 4; n++) begin
+        current[n].valid = 0;
+        previous[n].valid = 0;
+      end
+    endfunction
+
+    // A load or a reset release makes the new value hold after an edge within the window.
+    // An optional load may also never happen, so the older value stays possible.
+    function void start(int n, bit [32:0] base, int extension, int delay_low, int delay_high, bit optional = 0);
+      previous[n] = current[n];
+      current[n].valid = 1;
+      current[n].optional = optional;
+      current[n].base = base;
+      current[n].extension = extension;
+      current[n].edge_low = edges + delay_low;
+      current[n].edge_high = edges + delay_high;
+    endfunction
+
+    function void add_range(ref stc_range_t ranges[$], input stc_start_t from, input longint at);
+      longint last_edge;
+      stc_range_t range;
+      bit [32:0] high;
+      if (!from.valid || at < from.edge_low)
+        return;
+      last_edge = from.edge_high < at ? from.edge_high : at;
+      range.low = from.base + 33'((longint'(from.extension) + at - last_edge) / 300);
+      high = from.base + 33'((longint'(from.extension) + at - from.edge_low) / 300);
+      range.span = longint'(33'(high - range.low));
+      ranges.push_back(range);
+    endfunction
+
+    // Every base value the core copy of STC n can hold within the last lag edges
+    function void candidates(int n, int lag, ref stc_range_t ranges[$]);
+      ranges.delete();
+      for (longint at = edges - lag; at <= edges; at++) begin
+        add_range(ranges, current[n], at);
+        if (at < current[n].edge_high || current[n].optional)
+          add_range(ranges, previous[n], at);
+      end
+    endfunction
+
+    function bit may_be_due(int n, bit [32:0] dts);
+      stc_range_t ranges[$];
+      candidates(n, 2, ranges);
+      foreach (ranges[i]) begin
+        if (ranges[i].span > 64)
+          return 1;
+        for (longint k = 0; k <= ranges[i].span; k++)
+          if (is_due(ranges[i].low + 33'(k), dts))
+            return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit surely_due(int n, bit [32:0] dts);
+      stc_range_t ranges[$];
+      candidates(n, 8, ranges);
+      if (ranges.size() == 0)
+        return 0;
+      foreach (ranges[i]) begin
+        if (ranges[i].span > 64)
+          return 0;
+        for (longint k = 0; k <= ranges[i].span; k++)
+          if (!is_due(ranges[i].low + 33'(k), dts))
+            return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit may_read(int n, bit [32:0] value, int lag);
+      stc_range_t ranges[$];
+      candidates(n, lag, ranges);
+      foreach (ranges[i])
+        if (longint'(33'(value - ranges[i].low)) <= ranges[i].span)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit [32:0] estimate(int n);
+      stc_range_t ranges[$];
+      candidates(n, 0, ranges);
+      if (ranges.size() == 0)
+        return 0;
+      return ranges[0].low;
+    endfunction
+  endclass
+
+  class cpb_model;
+    int program_count = 12;
+    program_state programs[MAX_PROGRAMS];
+    program_config_t settings[MAX_PROGRAMS];
+    stc_tracker stc;
+    random_source random;
+
+    // Ingress framing
+    bit packet_open;
+    bit quiet_run;
+    int beat_index;
+    int packet_tag;
+    packet_t packet;
+
+    // Counters the bench expects
+    int drop_tag;
+    int drop_sync;
+    int drop_framing;
+    int drop_disabled;
+
+    // What the run has seen
+    longint cycle;
+    int errors;
+    int error_limit = 30;
+    int packets_parsed;
+    int beats_accepted;
+    longint drain_bytes;
+    int drain_beats;
+    int events_seen[3];
+    int pool_overflows;
+    int ring_overflows;
+    int vanished;
+    bit allow_ring_overflow;
+    bit allow_pool_overflow;
+    int held_floor;
+
+    // Coverage of stream cases
+    int boundaries_back[4];
+    int boundaries_across_packets;
+    int boundaries_ignored;
+    int pes_alone;
+    int pes_with_delimiter;
+    int stream_discards;
+    int continuity_jumps_accepted;
+    int error_indicators;
+    int header_errors;
+    int packets_without_payload;
+    int far_pts;
+    int units_without_timestamps;
+
+    bit [31:0] drain_next[MAX_PROGRAMS];
+
+    // Drain image: tag (offset bits 31:16), written flag and byte per program and offset
+    int unsigned image[MAX_PROGRAMS][IMAGE_BYTES];
+
+    function new();
+      stc = new();
+      random = new(64'd1);
+      for (int p = 0; p < MAX_PROGRAMS; p++) begin
+        programs[p] = new();
+        settings[p].enable = 0;
+        settings[p].codec = 0;
+        settings[p].stc_select = 0;
+        settings[p].cap = 0;
+      end
+      reset_core();
+    endfunction
+
+    function void error(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("BENCH ERROR at cycle %0d: %s", cycle, message);
+    endfunction
+
+    // Core reset: streams, counters, descriptors and the drain image start again
+    function void reset_core();
+      packet_open = 0;
+      quiet_run = 0;
+      beat_index = 0;
+      drop_tag = 0;
+      drop_sync = 0;
+      drop_framing = 0;
+      drop_disabled = 0;
+      for (int p = 0; p < MAX_PROGRAMS; p++) begin
+        programs[p].clear();
+        settings[p].enable = 0;
+        settings[p].codec = 0;
+        settings[p].stc_select = 0;
+        settings[p].cap = 0;
+        drain_next[p] = 0;
+        for (int i = 0; i < IMAGE_BYTES; i++)
+          image[p][i] = 0;
+      end
+    endfunction
+
+    function void set_program_count(int count);
+      program_count = count;
+      held_floor = POOL_ENTRIES - 2 * count - 40;
+    endfunction
+
+    // The core's copy of a program's configuration; a disabled program forgets its counter
+    function void apply_settings(int p, program_config_t value);
+      settings[p] = value;
+      if (!value.enable)
+        programs[p].continuity_known = 0;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // Ingress
+    // ---------------------------------------------------------------
+
+    // Framing: at most one count a beat, and a run of stray beats counts once unless an error closed a packet
+    function void accept_beat(bit sop, bit eop, int tag, bit [127:0] data);
+      beats_accepted++;
+      if (sop) begin
+        if (packet_open || eop)
+          drop_framing++;
+        packet_open = 0;
+        quiet_run = 0;
+        if (eop) begin
+          quiet_run = 1;
+          return;
+        end
+        if (tag >= program_count)
+          drop_tag++;
+        else if (data[7:0] != 8'h47)
+          drop_sync++;
+        packet_open = 1;
+        beat_index = 0;
+        packet_tag = tag;
+      end else if (!packet_open) begin
+        if (!quiet_run)
+          drop_framing++;
+        quiet_run = 1;
+        return;
+      end else begin
+        beat_index++;
+      end
+
+      for (int lane = 0; lane < 16; lane++)
+        if (beat_index * 16 + lane < PACKET_BYTES)
+          packet[beat_index * 16 + lane] = data[8 * lane +: 8];
+
+      if (eop != (beat_index == PACKET_BEATS - 1)) begin
+        drop_framing++;
+        packet_open = 0;
+        quiet_run = 1;
+        return;
+      end
+      if (eop) begin
+        packet_open = 0;
+        accept_packet(packet_tag, packet);
+      end
+    endfunction
+
+    function void accept_packet(int tag, packet_t data);
+      if (tag >= program_count || data[0] != 8'h47)
+        return;
+      if (!settings[tag].enable) begin
+        drop_disabled++;
+        programs[tag].continuity_known = 0;
+        return;
+      end
+      packets_parsed++;
+      parse_packet(tag, data);
+    endfunction
+
+    // ---------------------------------------------------------------
+    // TS and PES parsing, start codes and access units
+    // ---------------------------------------------------------------
+
+    function void discard(int p);
+      program_state state;
+      state = programs[p];
+      stream_discards++;
+      if (state.open_unit != null) begin
+        state.open_unit.state = UNIT_DISCARDED;
+        state.open_unit.stream_discard = 1;
+        state.open_unit = null;
+      end
+      state.dropping = 1;
+      state.carry.delete();
+    endfunction
+
+    function void boundary(int p, int back, bit across_packet);
+      program_state state;
+      access_unit unit;
+      state = programs[p];
+      boundaries_back[back]++;
+      if (across_packet)
+        boundaries_across_packets++;
+
+      if (!state.dropping && state.open_unit != null) begin
+        repeat (3)
+          void'(state.open_unit.bytes.pop_back());
+        state.open_unit.state = UNIT_DONE;
+        state.open_unit.done_cycle = cycle;
+        state.units_done++;
+      end
+      state.dropping = 0;
+
+      unit = new();
+      unit.program_id = p;
+      unit.serial = state.serials++;
+      unit.state = UNIT_OPEN;
+      unit.bytes.push_back(8'h00);
+      unit.bytes.push_back(8'h00);
+      unit.bytes.push_back(8'h01);
+      unit.has_timestamps = state.pending;
+      unit.pts = state.pending_pts;
+      unit.dts = state.pending_dts;
+      if (!state.pending)
+        units_without_timestamps++;
+      else if (33'(unit.pts - unit.dts) >= PTS_NEAR)
+        far_pts++;
+      state.pending = 0;
+      state.open_unit = unit;
+      state.units.push_back(unit);
+    endfunction
+
+    function void parse_packet(int p, packet_t data);
+      program_state state;
+      bit error_indicator;
+      bit unit_start;
+      bit [1:0] adaptation_control;
+      bit [3:0] continuity;
+      bit discontinuity_indicator;
+      int payload_start;
+      int es_start;
+      int carry_from_packet;
+
+      state = programs[p];
+      error_indicator = data[1][7];
+      unit_start = data[1][6];
+      adaptation_control = data[3][5:4];
+      continuity = data[3][3:0];
+      discontinuity_indicator = 0;
+
+      case (adaptation_control)
+        2'b01: payload_start = 4;
+        2'b11: begin
+          payload_start = 5 + int'(data[4]);
+          if (data[4] > 0)
+            discontinuity_indicator = data[5][7];
+        end
+        default: payload_start = PACKET_BYTES;
+      endcase
+      if (payload_start >= PACKET_BYTES) begin
+        packets_without_payload++;
+        return;
+      end
+
+      // Continuity; an unknown counter is set by the packet, which is a discontinuity
+      if (error_indicator) begin
+        error_indicators++;
+        discard(p);
+        state.continuity_known = 0;
+        return;
+      end
+      if (!state.continuity_known) begin
+        discard(p);
+      end else if (continuity != 4'(state.continuity + 1)) begin
+        if (discontinuity_indicator) begin
+          continuity_jumps_accepted++;
+        end else begin
+          state.continuity_errors++;
+          discard(p);
+        end
+      end
+      state.continuity = continuity;
+      state.continuity_known = 1;
+
+      // PES header
+      es_start = payload_start;
+      if (unit_start) begin
+        int header_length;
+        bit [1:0] flags;
+        if (payload_start + 9 > PACKET_BYTES || data[payload_start] != 0 || data[payload_start + 1] != 0 ||
+            data[payload_start + 2] != 1) begin
+          header_errors++;
+          discard(p);
+          return;
+        end
+        header_length = int'(data[payload_start + 8]);
+        flags = data[payload_start + 7][7:6];
+        if (payload_start + 9 + header_length > PACKET_BYTES || (flags == 2'b10 && header_length < 5) ||
+            (flags == 2'b11 && header_length < 10)) begin
+          header_errors++;
+          discard(p);
+          return;
+        end
+        state.carry.delete();
+        state.pending = flags[1];
+        if (flags[1]) begin
+          state.pending_pts = timestamp_at(data, payload_start + 9);
+          state.pending_dts = flags[0] ? timestamp_at(data, payload_start + 14) : state.pending_pts;
+        end
+        es_start = payload_start + 9 + header_length;
+        if (es_start >= PACKET_BYTES)
+          pes_alone++;
+      end
+
+      // ES bytes, beat by beat, with at most one boundary a beat
+      carry_from_packet = state.carry.size();
+      for (int beat = 0; beat < PACKET_BEATS; beat++) begin
+        bit found;
+        int first;
+        int last;
+        int in_beat;
+        found = 0;
+        in_beat = 0;
+        first = beat * 16 > es_start ? beat * 16 : es_start;
+        last = beat * 16 + 15 < PACKET_BYTES - 1 ? beat * 16 + 15 : PACKET_BYTES - 1;
+        for (int position = first; position <= last; position++) begin
+          byte unsigned value;
+          value = data[position];
+          if (state.carry.size() == 3 && state.carry[0] == 0 && state.carry[1] == 0 && state.carry[2] == 1 &&
+              is_delimiter(value, settings[p].codec)) begin
+            if (found) begin
+              boundaries_ignored++;
+            end else begin
+              int back;
+              found = 1;
+              back = in_beat < 3 ? 3 - in_beat : 0;
+              boundary(p, back, position - es_start < 3 && carry_from_packet >= 3 - (position - es_start));
+              if (unit_start && position - es_start == 3)
+                pes_with_delimiter++;
+            end
+          end
+          if (!state.dropping)
+            state.open_unit.bytes.push_back(value);
+          state.carry.push_back(value);
+          if (state.carry.size() > 3)
+            void'(state.carry.pop_front());
+          in_beat++;
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------
+    // Drain link and events
+    // ---------------------------------------------------------------
+
+    function void drain_word(int p, bit [27:0] offset, bit [3:0] first, bit [3:0] last, bit [127:0] data);
+      bit [31:0] word_start;
+      drain_beats++;
+      if (p >= program_count) begin
+        error($sformatf("drain word for program %0d", p));
+        return;
+      end
+      if (first > last) begin
+        error($sformatf("drain word of program %0d with first lane %0d above last lane %0d", p, first, last));
+        return;
+      end
+
+      // Each word starts no later than just past the previous one, so no byte is skipped
+      word_start = {offset, first};
+      if ($signed(word_start - drain_next[p]) > 0)
+        error($sformatf("program %0d: drain word starts at 0x%08h, past the previous end 0x%08h", p, word_start,
+                        drain_next[p]));
+      drain_next[p] = {offset, last} + 32'd1;
+      for (int lane = first; lane <= last; lane++) begin
+        bit [31:0] byte_offset;
+        byte_offset = {offset, 4'(lane)};
+        image[p][byte_offset[15:0]] = {byte_offset[31:16], 7'd0, 1'b1, data[8 * lane +: 8]};
+        drain_bytes++;
+      end
+    endfunction
+
+    function bit image_holds(int p, bit [31:0] start, access_unit unit, output string reason);
+      foreach (unit.bytes[i]) begin
+        bit [31:0] byte_offset;
+        int unsigned entry;
+        byte_offset = start + 32'(i);
+        entry = image[p][byte_offset[15:0]];
+        if (entry[8] == 0 || entry[31:16] != byte_offset[31:16]) begin
+          reason = $sformatf("byte %0d of %0d (offset 0x%08h) never drained", i, unit.bytes.size(), byte_offset);
+          return 0;
+        end
+        if (entry[7:0] != unit.bytes[i]) begin
+          reason = $sformatf("byte %0d of %0d (offset 0x%08h) drained as 0x%02h, expected 0x%02h", i,
+                             unit.bytes.size(), byte_offset, entry[7:0], unit.bytes[i]);
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Offset of each queued unit, from the units ahead of it
+    function bit [31:0] unit_start(int p, int index);
+      bit [31:0] offset;
+      offset = programs[p].front_offset;
+      for (int i = 0; i < index; i++)
+        if (programs[p].units[i].state != UNIT_DISCARDED)
+          offset += 32'(programs[p].units[i].bytes.size());
+      return offset;
+    endfunction
+
+    // Drop every unit ahead of index, once an event of a later unit shows they are finished
+    function void retire_before(int p, int index);
+      program_state state;
+      state = programs[p];
+      for (int i = 0; i < index; i++) begin
+        access_unit unit;
+        unit = state.units.pop_front();
+        if (unit.state == UNIT_OPEN || unit.state == UNIT_DONE)
+          error($sformatf("program %0d unit %0d passed over while it still stands", p, unit.serial));
+        if (unit.state != UNIT_DISCARDED)
+          state.front_offset += 32'(unit.bytes.size());
+      end
+    endfunction
+
+    function bit [32:0] expected_pts(access_unit unit);
+      if (33'(unit.pts - unit.dts) >= PTS_NEAR)
+        return unit.dts;
+      return unit.pts;
+    endfunction
+
+    function bit skippable(access_unit unit);
+      return unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST} || unit.may_vanish;
+    endfunction
+
+    function string describe(int p, int index);
+      access_unit unit;
+      unit = programs[p].units[index];
+      return $sformatf("unit %0d at 0x%08h, %0d bytes, DTS 0x%09h%s", unit.serial, unit_start(p, index),
+                       unit.bytes.size(), unit.dts, unit.has_timestamps ? "" : " (no timestamps)");
+    endfunction
+
+    function void take_event(bit [1:0] kind, int p, bit [127:0] desc);
+      bit [31:0] start;
+      bit [27:0] length;
+      bit [32:0] dts;
+      bit [32:0] pts;
+      bit flag_ts_missing;
+      bit flag_top;
+      program_state state;
+      int index;
+      string reason;
+
+      start = desc[31:0];
+      length = desc[59:32];
+      dts = desc[92:60];
+      pts = desc[125:93];
+      flag_ts_missing = desc[126];
+      flag_top = desc[127];
+
+      if (kind > KIND_OVERFLOW) begin
+        error($sformatf("event of kind %0d", kind));
+        return;
+      end
+      events_seen[kind]++;
+      if (p >= program_count) begin
+        error($sformatf("event for program %0d", p));
+        return;
+      end
+      state = programs[p];
+
+      // Find the unit the event names
+      index = -1;
+      for (int i = 0; i < state.units.size(); i++) begin
+        access_unit unit;
+        bit found;
+        unit = state.units[i];
+        if (unit.state == UNIT_RELEASED)
+          continue;
+        found = unit_start(p, i) == start && unit.has_timestamps == !flag_ts_missing &&
+                  (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0);
+        if (kind == KIND_DECODE)
+          found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
+        if (found) begin
+          index = i;
+          break;
+        end
+        if (!skippable(unit)) begin
+          error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it",
+                          p, kind == KIND_DECODE ? "decode-start" : kind == KIND_UNDERFLOW ? "underflow" : "overflow",
+                          start, dts, describe(p, i)));
+          return;
+        end
+      end
+      if (index < 0) begin
+        error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h, length %0d) found no unit", p,
+                        kind == KIND_DECODE ? "decode-start" : kind == KIND_UNDERFLOW ? "underflow" : "overflow",
+                        start, dts, length));
+        return;
+      end
+
+      // Units passed over must have been able to vanish
+      for (int i = 0; i < index; i++)
+        if (state.units[i].may_vanish && state.units[i].state inside {UNIT_OPEN, UNIT_DONE}) begin
+          state.units[i].state = UNIT_DISCARDED;
+          vanished++;
+        end
+
+      case (kind)
+        KIND_DECODE: begin
+          access_unit unit;
+          unit = state.units[index];
+          if (unit.state != UNIT_DONE)
+            error($sformatf("program %0d: decode-start for %s, which is not complete", p, describe(p, index)));
+          if (length != 28'(unit.bytes.size()))
+            error($sformatf("program %0d: decode-start length %0d for %s", p, length, describe(p, index)));
+          if (unit.has_timestamps && pts != expected_pts(unit))
+            error($sformatf("program %0d: decode-start PTS 0x%09h, expected 0x%09h, for %s", p, pts,
+                            expected_pts(unit), describe(p, index)));
+          if (flag_top != unit.underflow_seen)
+            error($sformatf("program %0d: decode-start late flag %0d after %0d underflows, for %s", p, flag_top,
+                            unit.underflow_seen, describe(p, index)));
+          if (unit.has_timestamps && !stc.may_be_due(settings[p].stc_select, unit.dts))
+            error($sformatf("program %0d: decode-start before its DTS 0x%09h is due (STC %0d near 0x%09h)", p,
+                            unit.dts, settings[p].stc_select, stc.estimate(settings[p].stc_select)));
+          if (!image_holds(p, start, unit, reason))
+            error($sformatf("program %0d: decode-start for %s before the drain delivered it: %s", p,
+                            describe(p, index), reason));
+          unit.state = UNIT_RELEASED;
+          state.decodes++;
+          retire_before(p, index + 1);
+        end
+
+        KIND_UNDERFLOW: begin
+          access_unit unit;
+          unit = state.units[index];
+          if (!unit.has_timestamps)
+            error($sformatf("program %0d: underflow for %s", p, describe(p, index)));
+          else if (!stc.may_be_due(settings[p].stc_select, unit.dts))
+            error($sformatf("program %0d: underflow before its DTS 0x%09h is due", p, unit.dts));
+          if (unit.underflow_seen)
+            error($sformatf("program %0d: second underflow for %s", p, describe(p, index)));
+          if (!flag_top || flag_ts_missing)
+            error($sformatf("program %0d: underflow with late flag %0d and ts_missing %0d", p, flag_top,
+                            flag_ts_missing));
+          if (length != 0)
+            error($sformatf("program %0d: underflow with length %0d", p, length));
+          if (unit.has_timestamps && pts != unit.pts && pts != expected_pts(unit))
+            error($sformatf("program %0d: underflow PTS 0x%09h for %s", p, pts, describe(p, index)));
+          unit.underflow_seen = 1;
+          state.underflows++;
+          retire_before(p, index);
+        end
+
+        KIND_OVERFLOW: begin
+          access_unit unit;
+          unit = state.units[index];
+          state.overflows++;
+          if (unit.has_timestamps && pts != unit.pts && pts != expected_pts(unit))
+            error($sformatf("program %0d: overflow PTS 0x%09h for %s", p, pts, describe(p, index)));
+          if (flag_top == 0) begin
+            ring_overflows++;
+            if (!allow_ring_overflow)
+              error($sformatf("program %0d: ring overflow of %s, which this run never fills", p, describe(p, index)));
+            if (length > 28'(unit.bytes.size() + 16))
+              error($sformatf("program %0d: ring overflow discards %0d bytes of %s", p, length, describe(p, index)));
+            if (unit.state == UNIT_LOST || unit.state == UNIT_RELEASED)
+              error($sformatf("program %0d: ring overflow of %s, which already left", p, describe(p, index)));
+            if (unit.state != UNIT_DISCARDED) begin
+              unit.state = UNIT_DISCARDED;
+              if (unit == state.open_unit) begin
+                state.open_unit = null;
+                state.dropping = 1;
+                state.carry.delete();
+              end else if (!unit.stream_discard) begin
+                state.units_done--;
+              end
+            end
+            unit.ring_discard = 1;
+            if (index + 1 < state.units.size())
+              state.units[index + 1].may_vanish = 1;
+          end else begin
+            pool_overflows++;
+            state.units_lost++;
+            if (!allow_pool_overflow)
+              error($sformatf("program %0d: descriptor pool overflow of %s in a run that never fills it", p,
+                              describe(p, index)));
+            if (unit.state != UNIT_DONE)
+              error($sformatf("program %0d: descriptor overflow of %s, which is not complete", p, describe(p, index)));
+            if (length != 28'(unit.bytes.size()))
+              error($sformatf("program %0d: descriptor overflow reports %0d bytes for %s", p, length,
+                              describe(p, index)));
+            if (settings[p].cap == 0 && held_total() < held_floor)
+              error($sformatf("program %0d: descriptor overflow with only %0d descriptors held", p, held_total()));
+            unit.state = UNIT_LOST;
+          end
+          retire_before(p, index);
+        end
+      endcase
+    endfunction
+
+    // Complete units still waiting for decode-start
+    function int held(int p);
+      int count;
+      count = 0;
+      foreach (programs[p].units[i])
+        if (programs[p].units[i].state == UNIT_DONE)
+          count++;
+      return count;
+    endfunction
+
+    function int held_total();
+      int count;
+      count = 0;
+      for (int p = 0; p < MAX_PROGRAMS; p++)
+        count += held(p);
+      return count;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // Checks at the end of a quiet period
+    // ---------------------------------------------------------------
+
+    // Everything kept is in the image, and no due head is left waiting
+    function void check_settled(bit events_flow);
+      for (int p = 0; p < MAX_PROGRAMS; p++) begin
+        program_state state;
+        bit head_found;
+        state = programs[p];
+        head_found = 0;
+        for (int i = 0; i < state.units.size(); i++) begin
+          access_unit unit;
+          string reason;
+          unit = state.units[i];
+          if (unit.state inside {UNIT_RELEASED, UNIT_DISCARDED})
+            continue;
+          if (!image_holds(p, unit_start(p, i), unit, reason))
+            error($sformatf("program %0d: %s not drained after the traffic ended: %s", p, describe(p, i), reason));
+          if (unit.state == UNIT_LOST || head_found || !events_flow)
+            continue;
+          head_found = 1;
+          if (unit.state == UNIT_DONE && (!unit.has_timestamps || stc.surely_due(settings[p].stc_select, unit.dts)))
+            error($sformatf("program %0d: no decode-start for %s, complete, drained and due", p, describe(p, i)));
+          if (unit.state == UNIT_OPEN && unit.has_timestamps && !unit.underflow_seen &&
+              stc.surely_due(settings[p].stc_select, unit.dts))
+            error($sformatf("program %0d: no underflow for %s, due and incomplete", p, describe(p, i)));
+        end
+      end
+    endfunction
+
+    function bit [31:0] write_offset(int p);
+      return unit_start(p, programs[p].units.size());
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1356 @@
+// Test sequences of the coded picture buffer testbench, one task a run
+
+// ---------------------------------------------------------------
+// Common steps
+// ---------------------------------------------------------------
+
+localparam bit [32:0] STC_START = 33'h1_0000_0000 - 33'd3000;
+
+bit [32:0] stc_origin[4];
+
+// Power-up: every reset held for its minimum length, then configuration and STC loads
+task automatic start_up(bit [MAX_PROGRAMS-1:0] enabled, bit [32:0] stc_start = STC_START);
+  bit [32:0] bases[4];
+  int extensions[4];
+  bit [31:0] value;
+  #(RESET_MIN_NS);
+  fork
+    release_core_reset();
+    release_ahb_reset();
+    release_stc_reset();
+  join
+  wait_core(8);
+  wait_out_of_reset();
+  expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+  read_register(REG_PROGRAMS, value);
+  programs = int'(value[5:0]);
+  if (programs < 12 || programs > MAX_PROGRAMS) begin
+    fail($sformatf("PROGRAMS reads %0d", programs));
+    finish_run();
+  end
+  model.set_program_count(programs);
+
+  for (int p = 0; p < programs; p++)
+    if (enabled[p])
+      configure(p, 1, sources[p].codec, p % 4, 0);
+
+  for (int n = 0; n < 4; n++) begin
+    bases[n] = stc_start + 33'(1000 * n);
+    extensions[n] = 0;
+    stc_origin[n] = bases[n];
+  end
+  load_stc(4'hF, bases, extensions);
+  wait_stc_arrived();
+  for (int p = 0; p < programs; p++)
+    sources[p].next_dts = stc_origin[p % 4] + 33'(100 + random.below(200));
+  wait_resend();
+  wait_core(50);
+endtask
+
+// Move every STC forward now and then, so heads fall due through the run
+bit stc_advancing;
+
+task automatic advance_stc(int ticks);
+  bit [32:0] bases[4];
+  int extensions[4];
+  for (int n = 0; n < 4; n++) begin
+    bases[n] = model.stc.estimate(n) + 33'(ticks);
+    extensions[n] = random.below(300);
+  end
+  load_stc(4'hF, bases, extensions);
+endtask
+
+task automatic start_stc_advance(int period, int ticks);
+  stc_advancing = 1;
+  fork
+    begin
+      while (stc_advancing) begin
+        wait_core(period);
+        if (stc_advancing)
+          advance_stc(ticks);
+      end
+    end
+  join_none
+endtask
+
+// Release every held unit: all STCs well past every DTS, then wait for the events
+task automatic release_all(int ticks = 200000);
+  stc_advancing = 0;
+  wait_core(20);
+  advance_stc(ticks);
+  wait_quiet();
+endtask
+
+// Packets from a set of programs at line rate or with gaps, some in bursts of one program
+task automatic mixed_traffic(int packets, int first, int last, int heavy_last = -1, int heavy_percent = 0,
+                             int burst_percent = 30, int gap_max = 0);
+  int current;
+  int burst;
+  current = first;
+  burst = 0;
+  for (int i = 0; i < packets; i++) begin
+    keep_fed(36);
+    if (burst == 0) begin
+      if (heavy_last >= first && random.chance(heavy_percent))
+        current = random.range(first, heavy_last);
+      else
+        current = random.range(first, last);
+      burst = random.chance(burst_percent) ? random.range(2, 6) : 1;
+    end
+    send_packet(current, gap_max > 0 ? random.range(0, gap_max) : 0);
+    burst--;
+  end
+endtask
+
+task automatic round_robin_traffic(int packets, int first, int last);
+  for (int i = 0; i < packets; i++) begin
+    keep_fed(36);
+    send_packet(first + i % (last - first + 1));
+  end
+endtask
+
+task automatic send_packets(int p, int count, int gap = 0);
+  for (int i = 0; i < count; i++) begin
+    keep_fed(36);
+    send_packet(p, gap);
+  end
+endtask
+
+function automatic int payload_start(packet_t packet);
+  case (packet[3][5:4])
+    2'b01: return 4;
+    2'b11: return 5 + int'(packet[4]);
+    default: return PACKET_BYTES;
+  endcase
+endfunction
+
+// Require a stream case to have been exercised
+function automatic void require(string what, int count, int minimum = 1);
+  if (count < minimum)
+    fail($sformatf("the run exercised %s %0d times, it needs %0d", what, count, minimum));
+  else
+    $display("covered: %s %0d", what, count);
+endfunction
+
+// ---------------------------------------------------------------
+// Sustained workload and throughput
+// ---------------------------------------------------------------
+
+longint backlog_first;
+longint backlog_last;
+longint backlog_beats;
+bit backlog_measure;
+
+always @(posedge core_clk)
+  if (backlog_measure && core_rst_n && drain_valid && drain_ready) begin
+    if (backlog_beats == 0)
+      backlog_first = core_cycles;
+    backlog_last = core_cycles;
+    backlog_beats++;
+  end
+
+task automatic wait_first_backlog_beat();
+  for (int waited = 0; backlog_beats == 0; waited++) begin
+    if (waited > 1000) begin
+      fail("no drain beat after the drain was released");
+      return;
+    end
+    @(posedge core_clk);
+  end
+endtask
+
+task automatic test_workload();
+  longint traffic_start;
+  real in_rate;
+  real out_rate;
+
+  start_up('1);
+  for (int p = 0; p < programs; p++) begin
+    sources[p].au_min = p < 4 ? 15000 : 200;
+    sources[p].au_max = p < 4 ? 30000 : 4000;
+    sources[p].dts_step = p < 4 ? 600 : 120;
+    sources[p].pes_percent = 80;
+    sources[p].alone_percent = 5;
+  end
+  minimum_packets = 1990;
+  minimum_decodes = 60;
+  minimum_drain_beats = 20000;
+
+  // Line rate, with bursts of one program among interleaved packets
+  start_stc_advance(1000, 40);
+  traffic_start = core_cycles;
+  in_count_enable = 1;
+  mixed_traffic(1880, 0, programs - 1, 3, 50, 40);
+
+  // Drain held while the last packets arrive, then the backlog goes out
+  keep_fed(12);
+  drain_hold = 1;
+  round_robin_traffic(120, 0, programs - 1);
+  wait_ingress();
+  in_count_enable = 0;
+  $display("FIGURE cycles %0d", core_cycles - traffic_start);
+  wait_core(200);
+  backlog_beats = 0;
+  backlog_measure = 1;
+  drain_hold = 0;
+  wait_first_backlog_beat();
+  wait_quiet(100);
+  backlog_measure = 0;
+
+  in_rate = real'(in_accepted) / real'(in_valid_cycles);
+  out_rate = real'(backlog_beats) / real'(backlog_last - backlog_first + 1);
+  $display("FIGURE in_beats_per_cycle %0.4f", in_rate);
+  $display("FIGURE out_beats_per_cycle %0.4f", out_rate);
+  $display("backlog of %0d beats from cycle %0d to %0d, %0d beats in over %0d cycles with in_valid", backlog_beats,
+           backlog_first, backlog_last, in_accepted, in_valid_cycles);
+  if (backlog_beats < 500)
+    fail($sformatf("backlog of only %0d beats", backlog_beats));
+  if (in_accepted < 20000 || in_rate < 1.0)
+    fail($sformatf("ingress took %0d beats in %0d cycles of in_valid", in_accepted, in_valid_cycles));
+  if (out_rate < 1.0)
+    fail($sformatf("drain delivered %0d beats in %0d cycles", backlog_beats, backlog_last - backlog_first + 1));
+
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------
+// Drain and event backpressure, AHB traffic beside the stream
+// ---------------------------------------------------------------
+
+bit background_reads;
+
+task automatic background_ahb();
+  background_reads = 1;
+  fork
+    begin
+      while (background_reads) begin
+        bit [31:0] value;
+        bit response;
+        case (random.below(4))
+          0: ahb_access(0, REG_STATUS, 0, value, response);
+          1: ahb_access(0, reg_program_offset(random.below(programs)), 0, value, response);
+          2: begin
+            ahb_result_t result;
+            ahb_wait(ahb_push(random.below(2), 12'(random.next()), random.next(), 3'd2, 1), result);
+          end
+          default: ahb_access(0, reg_stc_now_low(random.below(4)), 0, value, response);
+        endcase
+        repeat (random.below(8))
+          @(posedge hclk);
+      end
+    end
+  join_none
+endtask
+
+task automatic test_backpressure();
+  start_up(32'h0000_0FFC);
+  for (int p = 2; p < 12; p++) begin
+    sources[p].au_min = 200;
+    sources[p].au_max = 2000;
+    sources[p].dts_step = 30;
+    sources[p].next_dts = stc_origin[p % 4] + 33'(random.below(40));
+  end
+  minimum_packets = 600;
+  minimum_decodes = 60;
+  minimum_drain_beats = 5000;
+
+  drain_ready_percent = 80;
+  evt_ready_percent = 40;
+  start_stc_advance(800, 40);
+  background_ahb();
+  mixed_traffic(250, 2, 11, -1, 0, 30, 6);
+
+  // Ready toggling every cycle, and events held back until many programs wait
+  drain_alternate = 1;
+  evt_hold = 1;
+  mixed_traffic(100, 2, 11, -1, 0, 30, 8);
+  drain_alternate = 0;
+  evt_hold = 0;
+  mixed_traffic(250, 2, 11, -1, 0, 30, 6);
+
+  // Valid and ready both random, including gaps inside packets
+  for (int i = 0; i < 40; i++) begin
+    packet_t packet;
+    int p;
+    p = random.range(2, 11);
+    sources[p].next_packet(packet);
+    for (int beat = 0; beat < PACKET_BEATS; beat++) begin
+      bit [127:0] data;
+      for (int lane = 0; lane < 16; lane++)
+        data[8 * lane +: 8] = beat * 16 + lane < PACKET_BYTES ? packet[beat * 16 + lane] : 8'(random.next());
+      queue_beat(beat == 0, beat == PACKET_BEATS - 1, p, data, random.chance(30) ? random.range(1, 3) : 0);
+    end
+  end
+  wait_ingress();
+
+  background_reads = 0;
+  drain_ready_percent = 100;
+  evt_ready_percent = 100;
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------
+// Continuity errors, discontinuity indicators, TEI and PES header errors
+// ---------------------------------------------------------------
+
+task automatic send_raw(int p, packet_t packet, int gap = 0);
+  keep_fed(36);
+  queue_packet(p, packet, gap);
+endtask
+
+// Lose packets of p until the next one starts a PES packet, then lose one more ahead of it
+task automatic lose_before_header(int p);
+  packet_t packets[$];
+  packet_t packet;
+  do begin
+    sources[p].next_packet(packet);
+    packets.push_back(packet);
+  end while (!(packet[1][6] && packets.size() > 2));
+  for (int i = 0; i + 2 < packets.size(); i++)
+    send_raw(p, packets[i]);
+  send_raw(p, packets[packets.size() - 1]);
+endtask
+
+task automatic test_discontinuity();
+  packet_t packet;
+  int start;
+
+  start_up(32'h0000_01FF);
+  for (int p = 0; p < 9; p++) begin
+    sources[p].au_min = 1500;
+    sources[p].au_max = 4000;
+    sources[p].dts_step = 60;
+  end
+  minimum_packets = 700;
+  minimum_decodes = 20;
+  minimum_drain_beats = 5000;
+  start_stc_advance(1000, 60);
+
+  // Lost packet in mid-AU with the drain ahead of the AU start
+  send_packets(0, 25);
+  sources[0].next_packet(packet);
+  send_packets(0, 30);
+
+  // Lost packet in mid-AU with the drain held behind the AU start
+  wait_ingress();
+  sources[1].au_min = 300;
+  sources[1].au_max = 500;
+  wait_core(100);
+  drain_hold = 1;
+  send_packets(1, 4);
+  sources[1].next_packet(packet);
+  send_packets(1, 3);
+  wait_ingress();
+  wait_core(200);
+  drain_hold = 0;
+  send_packets(1, 20);
+
+  // Counter jump with the discontinuity indicator: accepted, no discard
+  send_packets(2, 12);
+  sources[2].continuity += 4'd5;
+  sources[2].set_indicator = 1;
+  send_packets(2, 20);
+
+  // Duplicate packet
+  send_packets(3, 12);
+  sources[3].next_packet(packet);
+  send_raw(3, packet);
+  send_raw(3, packet);
+  send_packets(3, 20);
+
+  // Transport error indicator, then a packet that flags the discontinuity
+  send_packets(4, 12);
+  sources[4].next_packet(packet);
+  packet[1][7] = 1'b1;
+  send_raw(4, packet);
+  sources[4].set_indicator = 1;
+  send_packets(4, 20);
+
+  // PES headers without their prefix, or longer than the packet
+  for (int round = 0; round < 2; round++) begin
+    send_packets(5, 6);
+    do
+      sources[5].next_packet(packet);
+    while (!packet[1][6]);
+    start = payload_start(packet);
+    if (round == 0)
+      packet[start + 2] = 8'h02;
+    else
+      packet[start + 8] = 8'(PACKET_BYTES - start - 8);
+    send_raw(5, packet);
+  end
+  send_packets(5, 20);
+
+  // Counter error on the packet that starts the next AU
+  sources[6].au_min = 200;
+  sources[6].au_max = 600;
+  send_packets(6, 6);
+  lose_before_header(6);
+  send_packets(6, 20);
+
+  // Packets without payload keep the counter
+  for (int i = 0; i < 12; i++) begin
+    send_packets(7, 2);
+    sources[7].empty_packet(packet, i % 2);
+    send_raw(7, packet);
+  end
+  send_packets(7, 10);
+
+  // Enough counter errors to saturate the count
+  sources[8].au_min = 100;
+  sources[8].au_max = 300;
+  for (int i = 0; i < 262; i++) begin
+    keep_fed(36);
+    sources[8].continuity += 4'd1;
+    send_packet(8);
+  end
+
+  // Background of interleaved traffic while the rewinds settle
+  mixed_traffic(150, 0, 7);
+  wait_ingress();
+  release_all();
+  model.check_settled(1);
+  check_counters();
+  require("stream discards", model.stream_discards, 8);
+  require("continuity jumps with the discontinuity indicator", model.continuity_jumps_accepted);
+  require("packets with the transport error indicator", model.error_indicators);
+  require("PES header errors", model.header_errors, 2);
+  require("packets without payload", model.packets_without_payload, 12);
+endtask
+
+// ---------------------------------------------------------------
+// Ring overflow and underflow
+// ---------------------------------------------------------------
+
+task automatic test_overflow();
+  packet_t packet;
+  int decodes_before;
+
+  start_up(32'h0000_00FF);
+  model.allow_ring_overflow = 1;
+  minimum_packets = 150;
+  minimum_decodes = 10;
+  minimum_drain_beats = 1000;
+  for (int p = 0; p < 8; p++) begin
+    sources[p].au_min = 300;
+    sources[p].au_max = 800;
+    sources[p].dts_step = 1;
+    sources[p].next_dts = stc_origin[p % 4] - 33'd1000;
+  end
+
+  // One AU far larger than the ring while the drain is held: exactly one overflow
+  sources[5].es.delete();
+  sources[5].marks.delete();
+  sources[5].add_unit(400);
+  sources[5].add_unit(12000);
+  sources[5].add_unit(300);
+  sources[5].add_unit(300);
+  sources[5].au_min = 300;
+  sources[5].au_max = 400;
+  drain_hold = 1;
+  send_packets(5, 72);
+  wait_ingress();
+  wait_core(300);
+  drain_hold = 0;
+  wait_quiet();
+  if (model.ring_overflows != 1)
+    fail($sformatf("%0d ring overflows for one AU of 12000 bytes with the drain held, expected 1",
+                   model.ring_overflows));
+  send_packets(5, 10);
+
+  // Underflow: the head is due and incomplete, and waits for the rest of its AU
+  wait_ingress();
+  sources[6].es.delete();
+  sources[6].marks.delete();
+  sources[6].next_dts = stc_origin[2] - 33'd10;
+  sources[6].pes_percent = 100;
+  sources[6].pts_only_percent = 0;
+  sources[6].add_unit(300);
+  sources[6].add_unit(3000);
+  sources[6].add_unit(300);
+  send_packets(6, 4);
+  wait_ingress();
+  evt_hold = 1;
+  wait_core(600);
+  evt_hold = 0;
+  wait_core(600);
+  if (model.programs[6].open_unit == null || !model.programs[6].open_unit.underflow_seen)
+    fail("no underflow for a due head that stays incomplete");
+  decodes_before = model.programs[6].decodes;
+  send_packets(6, 16);
+  wait_quiet();
+  if (model.programs[6].decodes <= decodes_before)
+    fail("no decode-start for the late AU once it completed");
+
+  // Slow drain beside line-rate packets: overflows come and go
+  sources[7].au_min = 8000;
+  sources[7].au_max = 12000;
+  drain_ready_percent = 4;
+  send_packets(7, 150);
+  mixed_traffic(60, 0, 4);
+  wait_ingress();
+  drain_ready_percent = 100;
+  send_packets(7, 20);
+
+  release_all();
+  model.check_settled(1);
+  check_counters();
+  require("ring overflows", model.ring_overflows, 2);
+  require("underflows", model.events_seen[KIND_UNDERFLOW]);
+endtask
+
+// ---------------------------------------------------------------
+// Descriptor pool, cap, timestamps and decode-start after the drain
+// ---------------------------------------------------------------
+
+task automatic test_descriptors();
+  bit [31:0] value;
+  int held_sum;
+  int lost_before;
+  int decodes_before;
+
+  start_up(32'h0000_0FFF);
+  minimum_packets = 300;
+  minimum_decodes = 900;
+  minimum_drain_beats = 2000;
+  model.allow_pool_overflow = 1;
+  start_stc_advance(800, 40);
+
+  // PES headers and delimiters in one packet and split across packets, start codes across packets,
+  // far and near PTS
+  for (int p = 1; p <= 4; p++) begin
+    sources[p].au_min = 20;
+    sources[p].au_max = 200;
+    sources[p].pes_percent = 60;
+    sources[p].alone_percent = 40;
+    sources[p].pts_only_percent = 20;
+    sources[p].no_timestamp_percent = 10;
+    sources[p].dts_step = 5;
+  end
+  sources[1].au_min = 37;
+  sources[1].au_max = 37;
+  sources[1].pes_percent = 0;
+  sources[2].pts_lead_max = 0;
+  sources[2].pts_extra = 33'(1 << 20);
+  sources[3].pts_lead_max = 0;
+  sources[3].pts_extra = 33'((1 << 20) - 1);
+  sources[4].au_min = 5;
+  sources[4].au_max = 14;
+  sources[4].pes_percent = 10;
+  mixed_traffic(120, 1, 4);
+  wait_quiet();
+  require("boundaries one start-code byte back", model.boundaries_back[1]);
+  require("boundaries two start-code bytes back", model.boundaries_back[2]);
+  require("boundaries three start-code bytes back", model.boundaries_back[3]);
+  require("boundaries across packets", model.boundaries_across_packets);
+  require("PES headers alone in their packet", model.pes_alone, 3);
+  require("PES headers with the delimiter in the same packet", model.pes_with_delimiter, 3);
+  require("far PTS", model.far_pts);
+  require("AUs without timestamps", model.units_without_timestamps);
+  require("second delimiters in one beat", model.boundaries_ignored);
+
+  // One program holds more than a hundred entries while others run
+  stc_advancing = 0;
+  wait_core(20);
+  configure(0, 1, sources[0].codec, 1, 0);
+  configure(9, 1, sources[9].codec, 1, 10);
+  configure(10, 1, sources[10].codec, 1, 0);
+  for (int p = 1; p <= 4; p++)
+    configure(p, 1, sources[p].codec, 1, 0);
+  wait_core(200);
+  for (int p = 0; p < programs; p++)
+    if (p <= 4 || p == 9 || p == 10) begin
+      sources[p].es.delete();
+      sources[p].marks.delete();
+      sources[p].aus_made = 0;
+      sources[p].next_dts = model.stc.estimate(1) + 33'd50000;
+      sources[p].au_min = 14;
+      sources[p].au_max = 30;
+      sources[p].pes_percent = 15;
+      sources[p].alone_percent = 0;
+      sources[p].dts_step = 1;
+    end
+  for (int i = 0; i < 30; i++) begin
+    send_packets(0, 1);
+    send_packets(5 + i % 4, 1);
+  end
+  wait_quiet();
+  read_register(reg_program_held(0), value);
+  $display("program 0 holds %0d descriptors", value[10:0]);
+  if (value[10:0] < 100 || value[10:0] != 11'(model.held(0)))
+    fail($sformatf("program 0 holds %0d descriptors, expected %0d and at least 100", value[10:0], model.held(0)));
+
+  // Cap of ten on one program
+  send_packets(9, 6);
+  wait_quiet();
+  read_register(reg_program_held(9), value);
+  if (value[10:0] != 10 || model.pool_overflows < 5)
+    fail($sformatf("program 9 with a cap of 10 holds %0d descriptors after %0d overflows", value[10:0],
+                   model.pool_overflows));
+
+  // Pool exhaustion across programs
+  lost_before = model.pool_overflows;
+  round_robin_traffic(130, 1, 4);
+  round_robin_traffic(40, 10, 10);
+  wait_quiet();
+  held_sum = 0;
+  for (int p = 0; p < programs; p++) begin
+    read_register(reg_program_held(p), value);
+    held_sum += value[10:0];
+  end
+  $display("%0d descriptors held with the pool exhausted, %0d AUs lost", held_sum, model.pool_overflows - lost_before);
+  if (held_sum > POOL_ENTRIES - 2 * programs || held_sum < POOL_ENTRIES - 2 * programs - 8)
+    fail($sformatf("%0d descriptors held with the pool exhausted", held_sum));
+  if (model.pool_overflows - lost_before < 10)
+    fail("the exhausted pool lost too few AUs");
+
+  // Decode-start waits until the drain has delivered the AU
+  decodes_before = model.programs[11].decodes;
+  sources[11].es.delete();
+  sources[11].marks.delete();
+  sources[11].next_dts = stc_origin[3] - 33'd100;
+  sources[11].pes_percent = 100;
+  sources[11].add_unit(900);
+  sources[11].add_unit(400);
+  drain_hold = 1;
+  send_packets(11, 8);
+  wait_ingress();
+  wait_core(800);
+  if (model.programs[11].decodes != decodes_before)
+    fail("decode-start while the drain was held");
+  drain_hold = 0;
+  wait_quiet();
+  if (model.programs[11].decodes == decodes_before)
+    fail("no decode-start once the drain delivered the AU");
+
+  // Everything due at once
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------
+// Malformed packets and disabled programs
+// ---------------------------------------------------------------
+
+task automatic queue_noise(bit sop, bit eop, int tag);
+  queue_beat(sop, eop, tag, {random.next(), random.next(), random.next(), random.next()});
+endtask
+
+task automatic test_malformed();
+  program_source junk;
+  packet_t packet;
+  int start;
+
+  junk = new(63, CODEC_H264, 99);
+  start_up(32'h0000_078F);
+  minimum_packets = 150;
+  minimum_decodes = 10;
+  minimum_drain_beats = 1000;
+  for (int p = 0; p < programs; p++) begin
+    sources[p].au_min = 200;
+    sources[p].au_max = 900;
+    sources[p].dts_step = 10;
+  end
+  start_stc_advance(800, 40);
+  mixed_traffic(30, 0, 3);
+
+  // Tags at or above PROGRAMS, and a bad sync byte
+  for (int i = 0; i < 3; i++) begin
+    junk.next_packet(packet);
+    queue_packet(i == 0 ? programs : i == 1 ? 47 : 63, packet);
+    send_packets(i, 2);
+  end
+  for (int i = 0; i < 2; i++) begin
+    junk.next_packet(packet);
+    packet[0] = i == 0 ? 8'h46 : 8'h00;
+    queue_packet(1, packet);
+    send_packets(1, 3);
+  end
+
+  // A run of beats with no packet open counts once
+  repeat (3)
+    queue_noise(0, 0, 2);
+  send_packets(2, 3);
+
+  // Start of packet inside a packet: the open packet is dropped, the new one stands
+  for (int beat = 0; beat < 5; beat++)
+    queue_noise(beat == 0, 0, 3);
+  send_packets(3, 3);
+
+  // End of packet early, and beat 11 without it; the stray beats after them are not counted
+  for (int beat = 0; beat < 6; beat++)
+    queue_noise(beat == 0, beat == 5, 0);
+  repeat (2)
+    queue_noise(0, 0, 0);
+  send_packets(0, 2);
+  for (int beat = 0; beat < PACKET_BEATS; beat++)
+    queue_noise(beat == 0, 0, 0);
+  queue_noise(0, 0, 0);
+  send_packets(0, 2);
+
+  // Start and end on one beat, alone and inside a packet
+  queue_noise(1, 1, 1);
+  send_packets(1, 2);
+  for (int beat = 0; beat < 4; beat++)
+    queue_noise(beat == 0, 0, 1);
+  queue_noise(1, 1, 1);
+  send_packets(1, 2);
+
+  // A bad tag cut short counts in both counters
+  junk.next_packet(packet);
+  for (int beat = 0; beat < 4; beat++) begin
+    bit [127:0] data;
+    for (int lane = 0; lane < 16; lane++)
+      data[8 * lane +: 8] = packet[16 * beat + lane];
+    queue_beat(beat == 0, 0, 50, data);
+  end
+  send_packets(2, 2);
+
+  // Disabled programs
+  for (int p = 4; p < 7; p++) begin
+    sources[p].next_packet(packet);
+    queue_packet(p, packet);
+  end
+  send_packets(2, 2);
+
+  // Adaptation field only, reserved control
+  sources[3].empty_packet(packet, 0);
+  queue_packet(3, packet);
+  sources[3].empty_packet(packet, 1);
+  queue_packet(3, packet);
+  send_packets(3, 4);
+
+  // PES header without its prefix, and one too short for its timestamps
+  for (int round = 0; round < 2; round++) begin
+    do
+      sources[2].next_packet(packet);
+    while (!packet[1][6]);
+    start = payload_start(packet);
+    if (round == 0)
+      packet[start] = 8'h01;
+    else
+      packet[start + 8] = 8'd9;
+    queue_packet(2, packet);
+    send_packets(2, 8);
+  end
+
+  // Enable a program in mid-stream, and disable and enable another in mid-AU
+  wait_ingress();
+  configure(5, 1, sources[5].codec, 1, 0);
+  wait_core(100);
+  send_packets(5, 12);
+  send_packets(3, 3);
+  wait_ingress();
+  configure(3, 0, sources[3].codec, 3, 0);
+  wait_core(100);
+  send_packets(3, 2);
+  wait_ingress();
+  configure(3, 1, sources[3].codec, 3, 0);
+  wait_core(100);
+  send_packets(3, 12);
+  mixed_traffic(60, 0, 5);
+  wait_ingress();
+
+  release_all();
+  model.check_settled(1);
+  check_counters();
+  require("dropped tags", model.drop_tag, 4);
+  require("bad sync bytes", model.drop_sync, 2);
+  require("framing errors", model.drop_framing, 7);
+  require("packets of disabled programs", model.drop_disabled, 5);
+  require("PES header errors", model.header_errors, 2);
+  require("packets without payload", model.packets_without_payload, 2);
+endtask
+
+// ---------------------------------------------------------------
+// STC loads, wraparound, due compares and the AHB slave
+// ---------------------------------------------------------------
+
+// One complete AU with one DTS, ready to be released when its STC passes it
+task automatic stage_unit(int p, bit [32:0] dts, int size = 200);
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  sources[p].next_dts = dts;
+  sources[p].pes_percent = 100;
+  sources[p].pts_only_percent = 0;
+  sources[p].no_timestamp_percent = 0;
+  sources[p].dts_step = 0;
+  sources[p].add_unit(size);
+  sources[p].next_dts = dts + 33'd100000;
+  sources[p].add_unit(size);
+  while (sources[p].es.size() > 0) begin
+    packet_t packet;
+    sources[p].next_packet(packet, 0);
+    queue_packet(p, packet);
+  end
+endtask
+
+task automatic test_stc();
+  bit [31:0] value;
+  bit response;
+  int ids[$];
+  int decodes[MAX_PROGRAMS];
+
+  start_up('1);
+  minimum_packets = 40;
+  minimum_decodes = 10;
+  minimum_drain_beats = 200;
+
+  // Status, unmapped addresses, programs past the last, sizes and alignment
+  expect_register(REG_STATUS, 0, 32'h7, "STATUS");
+  expect_register(12'h300, 0, 32'hFFFF_FFFF, "unmapped");
+  write_register(12'h0F0, 32'hDEAD_BEEF);
+  expect_register(12'h0F0, 0, 32'hFFFF_FFFF, "unmapped");
+  write_register(reg_program_config(programs), 32'h0000_0001);
+  expect_register(reg_program_config(programs), 0, 32'hFFFF_FFFF, "PROG_CFG past the last program");
+  expect_register(reg_program_offset(programs), 0, 32'hFFFF_FFFF, "PROG_OFFSET past the last program");
+  write_register(REG_ID, 32'h0);
+  expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+  for (int size = 0; size < 4; size++)
+    if (size != 2) begin
+      ahb_access(0, REG_ID, 0, value, response, 3'(size));
+      if (!response)
+        fail($sformatf("read of size %0d got OKAY", size));
+      ahb_access(1, reg_program_config(7), 32'h0, value, response, 3'(size));
+      if (!response)
+        fail($sformatf("write of size %0d got OKAY", size));
+    end
+  ahb_access(0, REG_ID + 12'h2, 0, value, response);
+  if (!response)
+    fail("unaligned read got OKAY");
+  ahb_access(1, reg_program_config(7) + 12'h1, 32'h0, value, response);
+  if (!response)
+    fail("unaligned write got OKAY");
+  expect_register(reg_program_config(7), config_word(hclk_config[7]), 32'hFFFF_FFFF, "PROG_CFG");
+
+  // Base words read back
+  for (int n = 0; n < 4; n++) begin
+    expect_register(reg_stc_base_low(n), stc_base_words[n][31:0], 32'hFFFF_FFFF, "STC_BASE_LO");
+    expect_register(reg_stc_base_high(n), {7'd0, 9'(stc_extension_words[n]), 15'd0, stc_base_words[n][32]},
+                    32'hFFFF_FFFF, "STC_BASE_HI");
+  end
+
+  // Back-to-back configuration writes: the last of each program counts
+  for (int p = 8; p < 12; p++) begin
+    program_config_t value;
+    value.enable = p < 10;
+    value.codec = sources[p].codec;
+    value.stc_select = 2'(p % 4);
+    value.cap = 0;
+    ids.push_back(ahb_push(1, reg_program_config(p), 32'h0));
+    ids.push_back(ahb_push(1, reg_program_config(p), config_word(value)));
+    hclk_config[p] = value;
+  end
+  foreach (ids[i]) begin
+    ahb_result_t result;
+    ahb_wait(ids[i], result);
+    if (result.response)
+      fail("back-to-back configuration write got ERROR");
+  end
+  ids.delete();
+  wait_resend();
+  for (int p = 8; p < 12; p++)
+    expect_register(reg_program_config(p), config_word(hclk_config[p]), 32'hFFFF_FFFF, "PROG_CFG");
+  for (int p = 8; p < 12; p++)
+    send_packets(p, 2);
+  wait_ingress();
+
+  // Back-to-back STC loads: the second must hold
+  for (int round = 0; round < 2; round++) begin
+    bit [32:0] base;
+    base = round == 0 ? 33'h0_1234_5678 : 33'h1_2000_0000;
+    ids.push_back(ahb_push(1, reg_stc_base_low(3), base[31:0]));
+    ids.push_back(ahb_push(1, reg_stc_base_high(3), {7'd0, 9'd17, 15'd0, base[32]}));
+    ids.push_back(ahb_push(1, REG_STC_LOAD, 32'h8));
+    stc_base_words[3] = base;
+    stc_extension_words[3] = 17;
+  end
+  foreach (ids[i]) begin
+    ahb_result_t result;
+    ahb_wait(ids[i], result);
+    if (result.response)
+      fail("back-to-back STC write got ERROR");
+  end
+  ids.delete();
+  model.stc.start(3, 33'h1_2000_0000, 17, 1, 12);
+  wait_core(1000);
+  check_stc_now(3);
+
+  // Wraparound at 2^33: heads on both sides of the wrap
+  for (int p = 0; p < 4; p++)
+    configure(p, 1, sources[p].codec, 0, 0);
+  load_one_stc(0, 33'h1_FFFF_FFF0, 0);
+  wait_core(400);
+  stage_unit(0, 33'h1_FFFF_FFF0);
+  stage_unit(1, 33'h0_0000_0000);
+  stage_unit(2, 33'h0_0000_0001);
+  stage_unit(3, 33'h1_FFFF_FF80);
+  wait_quiet();
+  for (int p = 0; p < 4; p++)
+    decodes[p] = model.programs[p].decodes;
+  if (decodes[0] != 1 || decodes[3] != 1 || decodes[1] != 0 || decodes[2] != 0)
+    fail($sformatf("before the wrap: decode-starts %0d %0d %0d %0d, expected 1 0 0 1", decodes[0], decodes[1],
+                   decodes[2], decodes[3]));
+  load_one_stc(0, 33'h1_FFFF_FFFF, 290);
+  wait_core(2000);
+  check_stc_now(0);
+  wait_quiet();
+  if (model.programs[1].decodes != 1 || model.programs[2].decodes != 0)
+    fail($sformatf("after the wrap: decode-starts %0d %0d, expected 1 0", model.programs[1].decodes,
+                   model.programs[2].decodes));
+
+  // One due program alone, then seven due in one cycle with one decode-start each
+  configure(4, 1, sources[4].codec, 1, 0);
+  for (int p = 5; p < 12; p++)
+    configure(p, 1, sources[p].codec, 2, 0);
+  load_one_stc(1, 33'h0_4000_0000, 0);
+  load_one_stc(2, 33'h0_5000_0000, 0);
+  wait_core(400);
+  stage_unit(4, 33'h0_4000_0800);
+  for (int p = 5; p < 12; p++)
+    stage_unit(p, 33'h0_5000_0800);
+  wait_quiet();
+  for (int p = 4; p < 12; p++)
+    decodes[p] = model.programs[p].decodes;
+  load_one_stc(1, 33'h0_4000_0800, 0);
+  wait_quiet();
+  if (model.programs[4].decodes != decodes[4] + 1)
+    fail("the lone due program gave no decode-start");
+  for (int p = 5; p < 12; p++)
+    if (model.programs[p].decodes != decodes[p])
+      fail($sformatf("program %0d released with its STC short of its DTS", p));
+  load_one_stc(2, 33'h0_5000_0800, 0);
+  wait_quiet();
+  for (int p = 5; p < 12; p++)
+    if (model.programs[p].decodes != decodes[p] + 1)
+      fail($sformatf("program %0d gave %0d decode-starts when due with six others", p,
+                     model.programs[p].decodes - decodes[p]));
+
+  model.check_settled(1);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------
+// Resets
+// ---------------------------------------------------------------
+
+// Non-default configuration and an STC above 2^32
+task automatic reset_scene(bit [32:0] stc_high = 33'h1_0000_4000);
+  start_up('1);
+  for (int p = 0; p < programs; p++) begin
+    sources[p].au_min = 150;
+    sources[p].au_max = 700;
+    sources[p].dts_step = 20;
+  end
+  configure(6, 0, 0, 0, 0);
+  configure(7, 1, CODEC_HEVC, 3, 300);
+  sources[7].codec = CODEC_HEVC;
+  configure(8, 1, CODEC_HEVC, 2, 0);
+  sources[8].codec = CODEC_HEVC;
+  sources[8].au_min = 20;
+  sources[8].au_max = 60;
+  sources[8].pes_percent = 100;
+  sources[8].dts_step = 1;
+  load_one_stc(2, stc_high, 0);
+  wait_core(300);
+  sources[8].next_dts = stc_high + 33'd30000;
+endtask
+
+// Send traffic until the reset, without waiting for it to drain
+task automatic traffic_for(int cycles, int first, int last);
+  longint end_cycle;
+  end_cycle = core_cycles + cycles;
+  while (core_cycles < end_cycle) begin
+    if (beat_queue.size() < 36)
+      send_packet(random.range(first, last));
+    @(posedge core_clk);
+  end
+endtask
+
+// After a core reset the offsets start again, so every source starts a new AU
+task automatic restart_sources(int first, int last);
+  for (int p = first; p <= last; p++) begin
+    sources[p].es.delete();
+    sources[p].marks.delete();
+    sources[p].aus_made = 0;
+  end
+endtask
+
+// Read a core register until it answers OKAY; the first tries may land while the core is still in reset
+task automatic read_when_ready(bit [11:0] address, output bit [31:0] value);
+  bit response;
+  int tries;
+  tries = 0;
+  do begin
+    ahb_access(0, address, 0, value, response);
+    tries++;
+    if (tries > 200) begin
+      fail($sformatf("register 0x%03h still gives ERROR long after the reset", address));
+      return;
+    end
+  end while (response);
+endtask
+
+// The core takes packets again and kept its configuration: a packet of the disabled program is counted
+task automatic check_core_alive(int disabled_program);
+  int dropped_before;
+  wait_ingress();
+  wait_core(100);
+  dropped_before = model.drop_disabled;
+  send_packet(disabled_program);
+  send_packets(9, 3);
+  wait_ingress();
+  wait_core(100);
+  expect_register(REG_DROP_DISABLED, 32'(dropped_before + 1), 32'hFFFF, "DROP_DISABLED after reset");
+endtask
+
+task automatic test_reset_core();
+  bit [31:0] value;
+  ahb_result_t result;
+  int id;
+
+  reset_scene();
+  minimum_packets = 300;
+  minimum_decodes = 10;
+  minimum_drain_beats = 2000;
+  start_stc_advance(900, 30);
+
+  // Core reset in mid-traffic, with an access in it and a beat and an access in the first cycle after it
+  for (int round = 0; round < 2; round++) begin
+    traffic_for(1500, 7, 11);
+    fork
+      core_reset_pulse();
+      begin
+        #(RESET_MIN_NS / 2.0);
+        ahb_wait(ahb_push(0, REG_DROP_TAG, 0), result);
+        if (!result.response)
+          fail("core register read in core reset got OKAY");
+        ahb_wait(ahb_push(1, reg_program_config(11), config_word(hclk_config[11])), result);
+        if (!result.response)
+          fail("PROG_CFG write in core reset got OKAY");
+      end
+    join
+    restart_sources(0, programs - 1);
+    send_packet(6);
+    ahb_wait(ahb_push(0, REG_DROP_SYNC, 0), result);
+    if (!result.response && result.data != 0)
+      fail($sformatf("DROP_SYNC reads 0x%08h in the first cycle after the core reset", result.data));
+    wait_resend();
+    wait_stc_arrived();
+    send_packets(8, 6);
+    traffic_for(1500, 7, 11);
+    check_core_alive(6);
+  end
+
+  // Core reset in each cycle of a configuration transfer
+  for (int offset = 0; offset < 12; offset++) begin
+    program_config_t value;
+    int dropped_before;
+    value = hclk_config[6];
+    value.enable = offset % 2;
+    id = ahb_push(1, reg_program_config(6), config_word(value));
+    repeat (offset)
+      @(posedge hclk);
+    core_reset_pulse();
+    ahb_wait(id, result);
+    if (!result.response)
+      hclk_config[6] = value;
+    wait_resend();
+    wait_core(50);
+    dropped_before = model.drop_disabled;
+    restart_sources(6, 9);
+    send_packet(6);
+    send_packets(9, 2);
+    wait_ingress();
+    wait_core(100);
+    expect_register(REG_DROP_DISABLED, 32'(dropped_before + (hclk_config[6].enable ? 0 : 1)), 32'hFFFF,
+                    "DROP_DISABLED");
+  end
+
+  // Core reset in each cycle of an STC value on its way to the core
+  for (int offset = 0; offset < 8; offset++) begin
+    load_one_stc(1, stc_origin[1] + 33'(offset * 100), 0);
+    repeat (offset)
+      @(posedge stc_clk);
+    core_reset_pulse();
+    wait_resend();
+    wait_stc_arrived();
+  end
+
+  // Core reset in each cycle of a status read
+  for (int offset = 0; offset < 6; offset++) begin
+    id = ahb_push(0, reg_program_offset(9), 0);
+    repeat (offset)
+      @(posedge hclk);
+    core_reset_pulse();
+    ahb_wait(id, result);
+    wait_resend();
+  end
+
+  restart_sources(0, programs - 1);
+  wait_stc_arrived();
+  send_packets(8, 6);
+  traffic_for(2000, 7, 11);
+  wait_ingress();
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+// After an AHB reset every program is disabled: a packet is counted as dropped
+task automatic check_core_default(int p);
+  int dropped_before;
+  wait_ingress();
+  wait_core(100);
+  dropped_before = model.drop_disabled;
+  send_packet(p);
+  wait_ingress();
+  wait_core(100);
+  expect_register(REG_DROP_DISABLED, 32'(dropped_before + 1), 32'hFFFF, "DROP_DISABLED after the AHB reset");
+endtask
+
+task automatic test_reset_ahb();
+  ahb_result_t result;
+  int id;
+
+  reset_scene();
+  minimum_packets = 200;
+  minimum_decodes = 10;
+  minimum_drain_beats = 2000;
+
+  // AHB reset while packets, drain and events flow; then a read at the first address phase it allows
+  traffic_for(1500, 9, 11);
+  ahb_reset_pulse();
+  ahb_wait(ahb_push(0, REG_ID, 0), result);
+  if (result.response || result.data != ID_VALUE)
+    fail($sformatf("ID read at the first address phase after the AHB reset gave 0x%08h, ERROR %0d",
+                   result.data, result.response));
+  wait_resend();
+  for (int p = 0; p < programs; p++)
+    expect_register(reg_program_config(p), 0, 32'hFFFF_FFFF, "PROG_CFG after the AHB reset");
+  check_core_default(9);
+
+  // AHB reset in each cycle of a configuration transfer, an STC load and a status read
+  for (int kind = 0; kind < 3; kind++)
+    for (int offset = 0; offset < (kind == 1 ? 8 : 10); offset++) begin
+      bit [32:0] stc_before;
+      stc_before = model.stc.estimate(2);
+      case (kind)
+        0: id = ahb_push(1, reg_program_config(9), 32'h1);
+        1: begin
+          void'(ahb_push(1, reg_stc_base_low(2), 32'h0000_5555));
+          void'(ahb_push(1, reg_stc_base_high(2), 32'h0));
+          ahb_wait(ahb_push(1, REG_STC_LOAD, 32'h4), result);
+          model.stc.start(2, 33'h0_0000_5555, 0, 1, 8, 1);
+        end
+        default: id = ahb_push(0, REG_DROP_TAG, 0);
+      endcase
+      repeat (offset)
+        if (kind == 1)
+          @(posedge stc_clk);
+        else
+          @(posedge hclk);
+      ahb_reset_pulse();
+      wait_resend();
+      expect_register(reg_program_config(9), 0, 32'hFFFF_FFFF, "PROG_CFG after the AHB reset");
+      if (kind == 0)
+        check_core_default(9);
+      if (kind == 1) begin
+        wait_core(1000);
+        check_stc_now(2);
+        load_one_stc(2, stc_before + 33'd5, 0);
+        wait_core(600);
+        check_stc_now(2);
+      end
+    end
+
+  for (int p = 0; p < programs; p++)
+    configure(p, 1, sources[p].codec, p % 4, 0);
+  wait_resend();
+  restart_sources(0, programs - 1);
+  traffic_for(2000, 0, 11);
+  wait_ingress();
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+task automatic test_reset_stc();
+  bit [31:0] value;
+  bit response;
+  ahb_result_t result;
+
+  reset_scene();
+  minimum_packets = 200;
+  minimum_decodes = 5;
+  minimum_drain_beats = 2000;
+
+  // STC reset in mid-traffic; the STCs restart from zero and the core hears of it
+  traffic_for(1500, 7, 11);
+  fork
+    begin
+      stc_reset_pulse();
+      ahb_wait(ahb_push(1, REG_STC_LOAD, 32'h0), result);
+    end
+    traffic_for(800, 7, 11);
+  join
+  wait_resend();
+  wait_core(600);
+  for (int n = 0; n < 4; n++)
+    check_stc_now(n);
+
+  // STC reset in each cycle of an STC load and of the value's way to the core
+  for (int offset = 0; offset < 10; offset++) begin
+    load_one_stc(1, 33'h0_0700_0000 + 33'(offset), 0);
+    repeat (offset)
+      @(posedge stc_clk);
+    stc_reset_pulse();
+    wait_resend();
+    wait_core(600);
+    check_stc_now(1);
+  end
+
+  // A load in the first cycle after the reset ends, repeated until the STC side takes it
+  write_register(reg_stc_base_low(1), 32'h0900_0000);
+  write_register(reg_stc_base_high(1), 32'h0);
+  stc_base_words[1] = 33'h0_0900_0000;
+  stc_extension_words[1] = 0;
+  stc_reset_pulse();
+  do
+    ahb_access(1, REG_STC_LOAD, 32'h2, value, response);
+  while (response);
+  model.stc.start(1, 33'h0_0900_0000, 0, 1, 8);
+  wait_core(600);
+  check_stc_now(1);
+
+  for (int n = 0; n < 4; n++)
+    load_one_stc(n, stc_origin[n], 0);
+  wait_core(300);
+  traffic_for(2000, 7, 11);
+  wait_ingress();
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+task automatic test_reset_all();
+  reset_scene();
+  minimum_packets = 200;
+  minimum_decodes = 10;
+  minimum_drain_beats = 2000;
+
+  // All resets together in mid-traffic, then staggered, each at the minimum length
+  for (int round = 0; round < 4; round++) begin
+    traffic_for(800 + random.below(800), 7, 11);
+    case (round)
+      0, 1: reset_everything();
+      2: fork
+        core_reset_pulse();
+        begin
+          #(RESET_MIN_NS / 3.0);
+          stc_reset_pulse();
+        end
+        begin
+          #(RESET_MIN_NS / 2.0);
+          ahb_reset_pulse();
+        end
+      join
+      default: fork
+        ahb_reset_pulse();
+        begin
+          #(core_period * 7);
+          core_reset_pulse();
+        end
+      join
+    endcase
+    wait_resend();
+    for (int p = 0; p < programs; p++)
+      configure(p, 1, sources[p].codec, p % 4, 0);
+    for (int n = 0; n < 4; n++)
+      load_one_stc(n, stc_origin[n], 0);
+    wait_stc_arrived();
+    wait_resend();
+    restart_sources(0, programs - 1);
+    wait_core(100);
+  end
+  traffic_for(2000, 0, 11);
+  wait_ingress();
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------
+// Latency from ingress to drain on an idle block
+// ---------------------------------------------------------------
+
+longint latency_in_cycle;
+longint latency_out_cycle;
+bit latency_armed;
+
+always @(posedge core_clk) begin
+  if (latency_armed && core_rst_n && in_valid && in_ready && in_eop)
+    latency_in_cycle = core_cycles;
+  if (latency_armed && core_rst_n && drain_valid && drain_ready)
+    latency_out_cycle = core_cycles;
+end
+
+task automatic test_latency();
+  int worst;
+  int best;
+
+  start_up(32'h0000_0003);
+  minimum_packets = 40;
+  minimum_decodes = 5;
+  minimum_drain_beats = 300;
+  sources[0].au_min = 300;
+  sources[0].au_max = 600;
+  sources[0].next_dts = stc_origin[0] - 33'd100;
+  sources[0].dts_step = 1;
+  send_packets(0, 4);
+  wait_quiet(100);
+
+  worst = 0;
+  best = 1 << 30;
+  for (int i = 0; i < 30; i++) begin
+    int latency;
+    latency_armed = 1;
+    send_packet(0);
+    wait_ingress();
+    wait_quiet(60);
+    latency_armed = 0;
+    latency = int'(latency_out_cycle - latency_in_cycle);
+    if (latency > worst)
+      worst = latency;
+    if (latency < best)
+      best = latency;
+  end
+  $display("FIGURE ingress_to_drain_cycles %0d", worst);
+  $display("ingress to drain from %0d to %0d cycles", best, worst);
+  release_all();
+  model.check_settled(1);
+  check_counters();
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "backpressure": test_backpressure();
+    "discontinuity": test_discontinuity();
+    "overflow": test_overflow();
+    "descriptors": test_descriptors();
+    "malformed": test_malformed();
+    "stc": test_stc();
+    "reset_core": test_reset_core();
+    "reset_ahb": test_reset_ahb();
+    "reset_stc": test_reset_stc();
+    "reset_all": test_reset_all();
+    "latency": test_latency();
+    default: fail($sformatf("no test named %s", test_name));
+  endcase
+endtask
