@@ -1,8 +1,10 @@
 // Descriptor writer. Each program keeps its pending PES timestamps, its AU in progress
 // and a linked list of descriptors in a shared pool of 1,024 entries. At an AU end the
 // descriptor goes to the entry reserved one AU ahead, with a link to a newly allocated
-// entry, so no entry is written twice. The timing manager reads entries back through a
-// port that yields to writes bank by bank.
+// entry, so no entry is written twice. A unit event waits one cycle in an arrival
+// register, where the PTS offset is begun and the AU start of its program is picked,
+// and is applied in the next. The timing manager reads entries back through a port
+// that yields to writes bank by bank.
 module cpb_desc
   import cpb_pkg::*;
 #(
@@ -61,7 +63,13 @@ module cpb_desc
     logic [5:0]  program_id;
     logic        discard;
     logic        discard_overflow;
-    logic [31:0] discard_end;
+    logic [11:0] low_length;
+    logic [10:0] middle_length;
+    logic [10:0] middle_length_borrowed;
+    logic        middle_length_borrow;
+    logic        middle_length_borrow_borrowed;
+    logic [9:0]  top_length;
+    logic [9:0]  top_length_borrowed;
     logic        timestamps;
     logic        timed;
     logic [32:0] dts;
@@ -69,11 +77,67 @@ module cpb_desc
     logic        pts_far;
     logic        boundary;
     logic [31:0] boundary_offset;
+    logic [31:0] start;
+    logic        below_cap;
   } held_event_t;
 
-  logic        held_valid;
-  held_event_t held;
-  logic        held_clk;
+  // Arrival register, with the AU start of its program already picked. The PTS offset
+  // is cut at bits 10 and 20 and the AU length at bits 11 and 22, and each upper part
+  // is worked out for both borrows, so no long subtraction sits in one stage.
+  typedef struct packed {
+    logic [5:0]  program_id;
+    logic        discard;
+    logic        discard_overflow;
+    logic [31:0] unit_end;
+    logic [31:0] start;
+    logic        timestamps;
+    logic        timed;
+    logic        both;
+    logic [32:0] dts;
+    logic [10:0] low_difference;
+    logic [9:0]  middle_difference;
+    logic [9:0]  middle_difference_borrowed;
+    logic        middle_borrow;
+    logic        middle_borrow_borrowed;
+    logic        top_equal;
+    logic        top_next;
+    logic        boundary;
+    logic [31:0] boundary_offset;
+  } arrival_event_t;
+
+  logic                arrival_valid;
+  logic [PROGRAMS-1:0] arrival_hit;
+  arrival_event_t      arrival;
+  logic                arrival_clk;
+  logic [31:0]         incoming_start;
+  logic [10:0]         arrival_count;
+  logic [10:0]         arrival_cap;
+  logic                arrival_released;
+  logic                arrival_stored;
+  logic                arrival_below_cap;
+
+  logic                held_valid;
+  logic [PROGRAMS-1:0] held_hit;
+  logic [PROGRAMS-1:0] held_select;
+  held_event_t         held;
+  logic                held_clk;
+  logic                low_borrow;
+  logic                offset_near;
+  logic [19:0]         offset_value;
+
+  // Steps by one through flat carry terms rather than a carry chain, so that a late
+  // store or release only selects among results
+  function automatic logic [12:0] increment(input logic [12:0] value);
+    for (int i = 0; i < 13; i++) begin
+      increment[i] = value[i] ^ &(value | ~13'((1 << i) - 1));
+    end
+  endfunction
+
+  function automatic logic [12:0] decrement(input logic [12:0] value);
+    for (int i = 0; i < 13; i++) begin
+      decrement[i] = value[i] ^ ~|(value & 13'((1 << i) - 1));
+    end
+  endfunction
 
   // Per-program state
   logic        pending_valid [PROGRAMS];
@@ -90,10 +154,11 @@ module cpb_desc
   logic [9:0]  head [PROGRAMS];
   logic [9:0]  tail [PROGRAMS];
   logic [10:0] count [PROGRAMS];
+  logic        nonempty [PROGRAMS];
+  logic        single [PROGRAMS];
   logic        overflow_valid [PROGRAMS];
 
   logic [PROGRAMS-1:0] event_hit;
-  logic [PROGRAMS-1:0] release_select;
   logic [PROGRAMS-1:0] release_hit;
   logic [PROGRAMS-1:0] late_hit;
   logic [PROGRAMS-1:0] clear_hit;
@@ -113,13 +178,12 @@ module cpb_desc
   logic [32:0] current_dts;
   logic [19:0] current_offset;
   logic [9:0]  current_tail;
-  logic [10:0] current_count;
-  logic [10:0] current_cap;
+  logic        current_nonempty;
+  logic        current_single;
   logic        current_overflow;
   logic        current_released;
   logic        current_marked;
   logic        current_cleared;
-  logic [10:0] release_count;
 
   // Unit event decode
   logic        discard;
@@ -130,18 +194,13 @@ module cpb_desc
   logic        lost;
   logic        overflow_new;
   logic        overflow_fresh;
-  logic [32:0] stamp_difference;
   logic        bind_timed;
   logic [32:0] bind_dts;
   logic [19:0] bind_offset;
   logic        bind_far;
-  logic [31:0] unit_end;
+  logic        length_borrow;
   logic [31:0] unit_length;
   logic [27:0] stored_length;
-  logic [10:0] count_up;
-  logic [10:0] count_down;
-  logic [10:0] count_after_event;
-  logic [10:0] count_after_release;
 
   // Allocator
   logic       alloc_available;
@@ -156,47 +215,151 @@ module cpb_desc
   logic [1:0]   read_bank;
   logic [127:0] bank_data [4];
 
-  // Event register, with the PTS offset from DTS worked out on the way in
-  always_comb begin
-    stamp_difference = unit_event.pts - unit_event.dts;
-  end
-
-  cpb_clock_gate u_held_gate (
+  // Arrival register
+  cpb_clock_gate u_arrival_gate (
     .clk(clk),
     .enable(unit_event.valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival.program_id <= unit_event.program_id;
+    arrival.discard <= unit_event.discard;
+    arrival.discard_overflow <= unit_event.discard_overflow;
+    arrival.unit_end <= unit_event.discard ? unit_event.discard_end : unit_event.boundary_offset;
+    arrival.start <= incoming_start;
+    arrival.timestamps <= unit_event.timestamps;
+    arrival.timed <= unit_event.dts_valid;
+    arrival.both <= unit_event.pts_valid && unit_event.dts_valid;
+    arrival.dts <= unit_event.dts_valid ? unit_event.dts : '0;
+    arrival.low_difference <= {1'b0, unit_event.pts[9:0]} - {1'b0, unit_event.dts[9:0]};
+    arrival.middle_difference <= unit_event.pts[19:10] - unit_event.dts[19:10];
+    arrival.middle_difference_borrowed <= unit_event.pts[19:10] - unit_event.dts[19:10] - 10'd1;
+    arrival.middle_borrow <= unit_event.pts[19:10] < unit_event.dts[19:10];
+    arrival.middle_borrow_borrowed <= unit_event.pts[19:10] <= unit_event.dts[19:10];
+    arrival.top_equal <= unit_event.pts[32:20] == unit_event.dts[32:20];
+    arrival.top_next <= unit_event.pts[32:20] == increment(unit_event.dts[32:20]);
+    arrival.boundary <= unit_event.boundary;
+    arrival.boundary_offset <= unit_event.boundary_offset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+      arrival_hit <= '0;
+    end else begin
+      arrival_valid <= unit_event.valid;
+      for (int p = 0; p < PROGRAMS; p++) begin
+        arrival_hit[p] <= unit_event.valid && unit_event.program_id == 6'(p);
+      end
+    end
+  end
+
+  // AU start of the incoming program as it will be when its event is applied, two
+  // cycles on. A boundary of the same program in the arrival or the held register
+  // comes first, the newer one before the older.
+  always_comb begin
+    incoming_start = '0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (unit_event.program_id == 6'(p)) begin
+        incoming_start = unit_start[p];
+      end
+    end
+    if (arrival_valid && arrival.boundary && arrival.program_id == unit_event.program_id) begin
+      incoming_start = arrival.boundary_offset;
+    end else if (held_valid && held.boundary && held.program_id == unit_event.program_id) begin
+      incoming_start = held.boundary_offset;
+    end
+  end
+
+  // Cap of the arriving program, held against its count at the start of the next cycle
+  // (before a release of that cycle), so the count is taken with the store and release
+  // of this cycle applied. A change of the cap takes effect one cycle late.
+  always_comb begin
+    arrival_count = '0;
+    arrival_cap = '0;
+    arrival_released = 1'b0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      arrival_count = arrival_count | (count[p] & {11{arrival_hit[p]}});
+      arrival_cap = arrival_cap | (cfg_cap[11*p +: 11] & {11{arrival_hit[p]}});
+      arrival_released = arrival_released | (release_hit[p] && arrival_hit[p]);
+    end
+    arrival_stored = store && held.program_id == arrival.program_id;
+    if (arrival_cap == '0) begin
+      arrival_below_cap = 1'b1;
+    end else if (arrival_stored && !arrival_released) begin
+      arrival_below_cap = 12'(arrival_count) + 12'd1 < 12'(arrival_cap);
+    end else if (arrival_released && !arrival_stored) begin
+      arrival_below_cap = arrival_count <= arrival_cap;
+    end else begin
+      arrival_below_cap = arrival_count < arrival_cap;
+    end
+  end
+
+  // PTS offset from DTS, 0 with the far flag when it needs more than 20 bits
+  always_comb begin
+    low_borrow = arrival.low_difference[10];
+    offset_value[9:0] = arrival.low_difference[9:0];
+    offset_value[19:10] = low_borrow ? arrival.middle_difference_borrowed : arrival.middle_difference;
+    if (low_borrow ? arrival.middle_borrow_borrowed : arrival.middle_borrow) begin
+      offset_near = arrival.top_next;
+    end else begin
+      offset_near = arrival.top_equal;
+    end
+  end
+
+  // Event register, one-hot by program
+  cpb_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(arrival_valid),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    held.program_id <= unit_event.program_id;
-    held.discard <= unit_event.discard;
-    held.discard_overflow <= unit_event.discard_overflow;
-    held.discard_end <= unit_event.discard_end;
-    held.timestamps <= unit_event.timestamps;
-    held.timed <= unit_event.dts_valid;
-    held.dts <= unit_event.dts_valid ? unit_event.dts : '0;
-    held.pts_far <= !(unit_event.pts_valid && unit_event.dts_valid) || stamp_difference[32:20] != '0;
-    held.offset <= (unit_event.pts_valid && unit_event.dts_valid && stamp_difference[32:20] == '0) ? stamp_difference[19:0] : '0;
-    held.boundary <= unit_event.boundary;
-    held.boundary_offset <= unit_event.boundary_offset;
+    held.program_id <= arrival.program_id;
+    held.discard <= arrival.discard;
+    held.discard_overflow <= arrival.discard_overflow;
+    held.low_length <= {1'b0, arrival.unit_end[10:0]} - {1'b0, arrival.start[10:0]};
+    held.middle_length <= arrival.unit_end[21:11] - arrival.start[21:11];
+    held.middle_length_borrowed <= arrival.unit_end[21:11] - arrival.start[21:11] - 11'd1;
+    held.middle_length_borrow <= arrival.unit_end[21:11] < arrival.start[21:11];
+    held.middle_length_borrow_borrowed <= arrival.unit_end[21:11] <= arrival.start[21:11];
+    held.top_length <= arrival.unit_end[31:22] - arrival.start[31:22];
+    held.top_length_borrowed <= arrival.unit_end[31:22] - arrival.start[31:22] - 10'd1;
+    held.timestamps <= arrival.timestamps;
+    held.timed <= arrival.timed;
+    held.dts <= arrival.dts;
+    held.pts_far <= !(arrival.both && offset_near);
+    held.offset <= arrival.both && offset_near ? offset_value : '0;
+    held.boundary <= arrival.boundary;
+    held.boundary_offset <= arrival.boundary_offset;
+    held.start <= arrival.start;
+    held.below_cap <= arrival_below_cap;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;
+      held_hit <= '0;
+      held_select <= '0;
     end else begin
-      held_valid <= unit_event.valid;
+      held_valid <= arrival_valid;
+      held_hit <= arrival_hit;
+      held_select <= arrival_hit;
     end
   end
 
-  // Program decode
+  // Program decode. The event's program comes in two equal one-hot copies: held_select
+  // picks the few bits that decide a store, and held_hit the wide fields, so the store
+  // decision does not wait for the buffers of a few hundred loads.
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      event_hit[p] = held_valid && held.program_id == 6'(p);
-      release_select[p] = release_program == 6'(p);
-      release_hit[p] = release_valid && release_select[p];
+      event_hit[p] = held_hit[p];
+      release_hit[p] = release_valid && release_program == 6'(p);
       late_hit[p] = late_valid && late_program == 6'(p);
       clear_hit[p] = overflow_clear_valid && overflow_clear_program == 6'(p);
     end
@@ -211,42 +374,35 @@ module cpb_desc
     current_late = 1'b0;
     current_timed = 1'b0;
     current_far = 1'b0;
-    current_start = '0;
     current_dts = '0;
     current_offset = '0;
     current_tail = '0;
-    current_count = '0;
-    current_cap = '0;
+    current_nonempty = 1'b0;
+    current_single = 1'b0;
     current_overflow = 1'b0;
     current_released = 1'b0;
     current_marked = 1'b0;
     current_cleared = 1'b0;
-    release_count = '0;
     for (int p = 0; p < PROGRAMS; p++) begin
-      if (event_hit[p]) begin
-        current_pending_valid = pending_valid[p];
-        current_pending_dts = pending_dts[p];
-        current_pending_offset = pending_offset[p];
-        current_pending_far = pending_far[p];
-        current_active = unit_active[p];
-        current_late = unit_late[p];
-        current_timed = unit_timed[p];
-        current_far = unit_far[p];
-        current_start = unit_start[p];
-        current_dts = unit_dts[p];
-        current_offset = unit_offset[p];
-        current_tail = tail[p];
-        current_count = count[p];
-        current_cap = cfg_cap[11*p +: 11];
-        current_overflow = overflow_valid[p];
-        current_released = release_hit[p];
-        current_marked = late_hit[p];
-        current_cleared = clear_hit[p];
-      end
-      if (release_select[p]) begin
-        release_count = count[p];
-      end
+      current_pending_valid = current_pending_valid | (pending_valid[p] && event_hit[p]);
+      current_pending_dts = current_pending_dts | (pending_dts[p] & {33{event_hit[p]}});
+      current_pending_offset = current_pending_offset | (pending_offset[p] & {20{event_hit[p]}});
+      current_pending_far = current_pending_far | (pending_far[p] && event_hit[p]);
+      current_late = current_late | (unit_late[p] && event_hit[p]);
+      current_timed = current_timed | (unit_timed[p] && event_hit[p]);
+      current_far = current_far | (unit_far[p] && event_hit[p]);
+      current_dts = current_dts | (unit_dts[p] & {33{event_hit[p]}});
+      current_offset = current_offset | (unit_offset[p] & {20{event_hit[p]}});
+      current_tail = current_tail | (tail[p] & {10{event_hit[p]}});
+      current_marked = current_marked | (late_hit[p] && event_hit[p]);
+      current_active = current_active | (unit_active[p] && held_select[p]);
+      current_nonempty = current_nonempty | (nonempty[p] && held_select[p]);
+      current_single = current_single | (single[p] && held_select[p]);
+      current_overflow = current_overflow | (overflow_valid[p] && held_select[p]);
+      current_released = current_released | (release_hit[p] && held_select[p]);
+      current_cleared = current_cleared | (clear_hit[p] && held_select[p]);
     end
+    current_start = held.start;
   end
 
   // Timestamps bound by a boundary, after any PES header of the same beat
@@ -269,30 +425,24 @@ module cpb_desc
     discard = held_valid && held.discard;
     boundary = held_valid && held.boundary;
     complete = boundary && current_active && !discard;
-    // The cap is held against the count at the start of the cycle, before a release
-    room = alloc_available && (current_cap == '0 || current_count < current_cap);
+    room = alloc_available && held.below_cap;
     store = complete && room;
     lost = complete && !room;
     overflow_new = (discard && held.discard_overflow) || lost;
     overflow_fresh = overflow_new && (!current_overflow || current_cleared);
-    count_after_release = release_count - 11'd1;
-  end
-
-  // The release comes late in the cycle, so both counts are ready before it selects
-  always_comb begin
-    count_up = current_count + 11'd1;
-    count_down = current_count - 11'd1;
-    if (current_released) begin
-      count_after_event = store ? current_count : count_down;
-    end else begin
-      count_after_event = store ? count_up : current_count;
-    end
   end
 
   // Length of the completed or discarded AU, saturated at 28 bits
   always_comb begin
-    unit_end = discard ? held.discard_end : held.boundary_offset;
-    unit_length = unit_end - current_start;
+    unit_length[10:0] = held.low_length[10:0];
+    if (held.low_length[11]) begin
+      unit_length[21:11] = held.middle_length_borrowed;
+      length_borrow = held.middle_length_borrow_borrowed;
+    end else begin
+      unit_length[21:11] = held.middle_length;
+      length_borrow = held.middle_length_borrow;
+    end
+    unit_length[31:22] = length_borrow ? held.top_length_borrowed : held.top_length;
     stored_length = unit_length[31:28] != '0 ? '1 : unit_length[27:0];
   end
 
@@ -370,13 +520,24 @@ module cpb_desc
         if (event_hit[p] && store) begin
           tail[p] <= alloc_entry;
         end
-        if (event_hit[p]) begin
-          count[p] <= count_after_event;
-        end else if (release_hit[p]) begin
-          count[p] <= count_after_release;
+        if (event_hit[p] && store && !release_hit[p]) begin
+          count[p] <= 11'(increment(13'(count[p])));
+        end else if (release_hit[p] && !(event_hit[p] && store)) begin
+          count[p] <= 11'(decrement(13'(count[p])));
         end
       end
     end
+
+    // A store always leaves a descriptor, and a release empties the list only from one
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        nonempty[p] <= 1'b0;
+      end else begin
+        nonempty[p] <= (event_hit[p] && store) || (nonempty[p] && !(single[p] && release_hit[p]));
+      end
+    end
+
+    assign single[p] = count[p] == 11'd1;
 
     assign au_active[p] = unit_active[p];
     assign au_late[p] = unit_late[p];
@@ -385,8 +546,8 @@ module cpb_desc
     assign au_start[32*p +: 32] = unit_start[p];
     assign au_dts[33*p +: 33] = unit_dts[p];
     assign au_pts_offset[20*p +: 20] = unit_offset[p];
-    assign list_nonempty[p] = count[p] != '0;
-    assign list_multiple[p] = count[p] > 11'd1;
+    assign list_nonempty[p] = nonempty[p];
+    assign list_multiple[p] = nonempty[p] && !single[p];
     assign list_head[10*p +: 10] = head[p];
     assign overflow_pending[p] = overflow_valid[p];
   end
@@ -432,7 +593,7 @@ module cpb_desc
       au_done_valid <= 1'b0;
       overflow_notice_valid <= 1'b0;
     end else begin
-      head_load_valid <= store && current_count == 11'(current_released);
+      head_load_valid <= store && (current_released ? current_single : !current_nonempty);
       au_done_valid <= store;
       overflow_notice_valid <= overflow_new;
     end
