@@ -32,8 +32,9 @@ equiv-%: $(EQUIV_DIR)/%/passed
 define equiv_run
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	  $(1) > $(@D)/job.yaml
-	cd $$(realpath $(@D)) && { eqcheck --config job.yaml 2>&1 | tee eqcheck.out; status=$$?; \
-	  tclsh $(CURDIR)/tools/equiv/summary.tcl report.json $(2) | tee summary.txt && exit $$status; }
+	cd $$(realpath $(@D)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; checker_status=$$?; cat eqcheck.out; \
+	  tclsh $(CURDIR)/tools/equiv/summary.tcl report.json $(2) > summary.txt; summary_status=$$?; cat summary.txt; \
+	  test $$checker_status -eq 0 -a $$summary_status -eq 0; }
 	touch $@
 endef
 
