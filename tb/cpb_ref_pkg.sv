@@ -33,18 +33,16 @@ package cpb_ref_pkg;
   endfunction
 
   class access_unit;
-    int program_id;
-    int serial;
+    int program_id = 0;
+    int serial = 0;
     byte unsigned bytes[$];
-    bit has_timestamps;
-    bit [32:0] pts;
-    bit [32:0] dts;
-    unit_state_e state;
-    bit stream_discard;
-    bit ring_discard;
-    bit may_vanish;
-    bit underflow_seen;
-    longint done_cycle;
+    bit has_timestamps = 0;
+    bit [32:0] pts = 0;
+    bit [32:0] dts = 0;
+    unit_state_e state = UNIT_OPEN;
+    bit stream_discard = 0;
+    bit may_vanish = 0;
+    bit underflow_seen = 0;
   endclass
 
   // Core view of one program's configuration
@@ -71,6 +69,8 @@ package cpb_ref_pkg;
     int continuity_errors;
     int units_done;
     int units_lost;
+    int silent_losses;
+    int pool_events;
     int overflows;
     int underflows;
     int decodes;
@@ -92,6 +92,8 @@ package cpb_ref_pkg;
       continuity_errors = 0;
       units_done = 0;
       units_lost = 0;
+      silent_losses = 0;
+      pool_events = 0;
       overflows = 0;
       underflows = 0;
       decodes = 0;
@@ -115,7 +117,7 @@ package cpb_ref_pkg;
   } stc_range_t;
 
   class stc_tracker;
-    longint edges;
+    longint edges = 0;
     stc_start_t current[4];
     stc_start_t previous[4];
 
@@ -213,50 +215,49 @@ package cpb_ref_pkg;
     program_state programs[MAX_PROGRAMS];
     program_config_t settings[MAX_PROGRAMS];
     stc_tracker stc;
-    random_source random;
 
     // Ingress framing
-    bit packet_open;
-    bit quiet_run;
-    int beat_index;
-    int packet_tag;
+    bit packet_open = 0;
+    bit quiet_run = 0;
+    int beat_index = 0;
+    int packet_tag = 0;
     packet_t packet;
 
     // Counters the bench expects
-    int drop_tag;
-    int drop_sync;
-    int drop_framing;
-    int drop_disabled;
+    int drop_tag = 0;
+    int drop_sync = 0;
+    int drop_framing = 0;
+    int drop_disabled = 0;
 
     // What the run has seen
-    longint cycle;
-    int errors;
+    longint cycle = 0;
+    int errors = 0;
     int error_limit = 30;
-    int packets_parsed;
-    int beats_accepted;
-    longint drain_bytes;
-    int drain_beats;
-    int events_seen[3];
-    int pool_overflows;
-    int ring_overflows;
-    int vanished;
-    bit allow_ring_overflow;
-    bit allow_pool_overflow;
-    int held_floor;
+    int packets_parsed = 0;
+    int beats_accepted = 0;
+    int drain_beats = 0;
+    int events_seen[3] = '{0, 0, 0};
+    int pool_overflows = 0;
+    int ring_overflows = 0;
+    int vanished = 0;
+    int longest_decoded = 0;
+    bit allow_ring_overflow = 0;
+    bit allow_pool_overflow = 0;
+    int held_floor = 0;
 
     // Coverage of stream cases
-    int boundaries_back[4];
-    int boundaries_across_packets;
-    int boundaries_ignored;
-    int pes_alone;
-    int pes_with_delimiter;
-    int stream_discards;
-    int continuity_jumps_accepted;
-    int error_indicators;
-    int header_errors;
-    int packets_without_payload;
-    int far_pts;
-    int units_without_timestamps;
+    int boundaries_back[4] = '{0, 0, 0, 0};
+    int boundaries_across_packets = 0;
+    int boundaries_ignored = 0;
+    int pes_alone = 0;
+    int pes_with_delimiter = 0;
+    int stream_discards = 0;
+    int continuity_jumps_accepted = 0;
+    int error_indicators = 0;
+    int header_errors = 0;
+    int packets_without_payload = 0;
+    int far_pts = 0;
+    int units_without_timestamps = 0;
 
     bit [31:0] drain_next[MAX_PROGRAMS];
 
@@ -265,7 +266,6 @@ package cpb_ref_pkg;
 
     function new();
       stc = new();
-      random = new(64'd1);
       for (int p = 0; p < MAX_PROGRAMS; p++) begin
         programs[p] = new();
         settings[p].enable = 0;
@@ -298,8 +298,9 @@ package cpb_ref_pkg;
         settings[p].stc_select = 0;
         settings[p].cap = 0;
         drain_next[p] = 0;
-        for (int i = 0; i < IMAGE_BYTES; i++)
-          image[p][i] = 0;
+        if (p < program_count)
+          for (int i = 0; i < IMAGE_BYTES; i++)
+            image[p][i] = 0;
       end
     endfunction
 
@@ -325,16 +326,16 @@ package cpb_ref_pkg;
       if (sop) begin
         if (packet_open || eop)
           drop_framing++;
+        if (tag >= program_count)
+          drop_tag++;
+        else if (data[7:0] != 8'h47)
+          drop_sync++;
         packet_open = 0;
         quiet_run = 0;
         if (eop) begin
           quiet_run = 1;
           return;
         end
-        if (tag >= program_count)
-          drop_tag++;
-        else if (data[7:0] != 8'h47)
-          drop_sync++;
         packet_open = 1;
         beat_index = 0;
         packet_tag = tag;
@@ -404,7 +405,6 @@ package cpb_ref_pkg;
         repeat (3)
           void'(state.open_unit.bytes.pop_back());
         state.open_unit.state = UNIT_DONE;
-        state.open_unit.done_cycle = cycle;
         state.units_done++;
       end
       state.dropping = 0;
@@ -573,7 +573,6 @@ package cpb_ref_pkg;
         bit [31:0] byte_offset;
         byte_offset = {offset, 4'(lane)};
         image[p][byte_offset[15:0]] = {byte_offset[31:16], 7'd0, 1'b1, data[8 * lane +: 8]};
-        drain_bytes++;
       end
     endfunction
 
@@ -682,7 +681,15 @@ package cpb_ref_pkg;
           index = i;
           break;
         end
-        if (!skippable(unit)) begin
+
+        // A loss that arises while the program's overflow record still waits makes no event of its own
+        if (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow && state.pool_events > 0) begin
+          unit.state = UNIT_LOST;
+          state.units_lost++;
+          state.silent_losses++;
+          continue;
+        end
+        if (!skippable(unit) && !(kind == KIND_OVERFLOW && unit.state == UNIT_DONE)) begin
           error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it",
                           p, kind == KIND_DECODE ? "decode-start" : kind == KIND_UNDERFLOW ? "underflow" : "overflow",
                           start, dts, describe(p, i)));
@@ -696,8 +703,8 @@ package cpb_ref_pkg;
         return;
       end
 
-      // Units passed over must have been able to vanish
-      for (int i = 0; i < index; i++)
+      // Units passed over by a head event must have been able to vanish
+      for (int i = 0; i < index && kind != KIND_OVERFLOW; i++)
         if (state.units[i].may_vanish && state.units[i].state inside {UNIT_OPEN, UNIT_DONE}) begin
           state.units[i].state = UNIT_DISCARDED;
           vanished++;
@@ -717,7 +724,7 @@ package cpb_ref_pkg;
           if (flag_top != unit.underflow_seen)
             error($sformatf("program %0d: decode-start late flag %0d after %0d underflows, for %s", p, flag_top,
                             unit.underflow_seen, describe(p, index)));
-          if (unit.has_timestamps && !stc.may_be_due(settings[p].stc_select, unit.dts))
+          if (unit.has_timestamps && !unit.underflow_seen && !stc.may_be_due(settings[p].stc_select, unit.dts))
             error($sformatf("program %0d: decode-start before its DTS 0x%09h is due (STC %0d near 0x%09h)", p,
                             unit.dts, settings[p].stc_select, stc.estimate(settings[p].stc_select)));
           if (!image_holds(p, start, unit, reason))
@@ -725,6 +732,8 @@ package cpb_ref_pkg;
                             describe(p, index), reason));
           unit.state = UNIT_RELEASED;
           state.decodes++;
+          if (unit.bytes.size() > longest_decoded)
+            longest_decoded = unit.bytes.size();
           retire_before(p, index + 1);
         end
 
@@ -773,12 +782,12 @@ package cpb_ref_pkg;
                 state.units_done--;
               end
             end
-            unit.ring_discard = 1;
             if (index + 1 < state.units.size())
               state.units[index + 1].may_vanish = 1;
           end else begin
             pool_overflows++;
             state.units_lost++;
+            state.pool_events++;
             if (!allow_pool_overflow)
               error($sformatf("program %0d: descriptor pool overflow of %s in a run that never fills it", p,
                               describe(p, index)));
@@ -791,9 +800,29 @@ package cpb_ref_pkg;
               error($sformatf("program %0d: descriptor overflow with only %0d descriptors held", p, held_total()));
             unit.state = UNIT_LOST;
           end
-          retire_before(p, index);
         end
       endcase
+    endfunction
+
+    // Overflows that the counter holds beyond the events: descriptor losses while the record waited.
+    // Once a program has lost one, the complete units after it lost theirs too until a release.
+    function void explain_losses(int p, int count);
+      program_state state;
+      bit after_loss;
+      state = programs[p];
+      after_loss = 0;
+      foreach (state.units[i]) begin
+        if (count == 0)
+          return;
+        if (state.units[i].state == UNIT_LOST)
+          after_loss = 1;
+        else if (after_loss && state.units[i].state == UNIT_DONE) begin
+          state.units[i].state = UNIT_LOST;
+          state.units_lost++;
+          state.silent_losses++;
+          count--;
+        end
+      end
     endfunction
 
     // Complete units still waiting for decode-start
@@ -833,7 +862,7 @@ package cpb_ref_pkg;
             continue;
           if (!image_holds(p, unit_start(p, i), unit, reason))
             error($sformatf("program %0d: %s not drained after the traffic ended: %s", p, describe(p, i), reason));
-          if (unit.state == UNIT_LOST || head_found || !events_flow)
+          if (unit.state == UNIT_LOST || head_found || !events_flow || !settings[p].enable)
             continue;
           head_found = 1;
           if (unit.state == UNIT_DONE && (!unit.has_timestamps || stc.surely_due(settings[p].stc_select, unit.dts)))

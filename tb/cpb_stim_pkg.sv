@@ -1,4 +1,4 @@
-// Stimulus for the coded picture buffer testbench: TS packets built from per-program ES streams
+// TS packets of the testbench, built from per-program ES streams
 package cpb_stim_pkg;
 
   localparam int PACKET_BYTES = 188;
@@ -92,7 +92,7 @@ package cpb_stim_pkg;
   class program_source;
     int program_id;
     bit codec;
-    bit [3:0] continuity;
+    bit [3:0] continuity = 0;
     random_source random;
 
     byte unsigned es[$];
@@ -107,24 +107,22 @@ package cpb_stim_pkg;
     int no_timestamp_percent = 0;
     int adaptation_percent = 10;
     int four_byte_percent = 20;
-    int decoy_percent = 30;
-    bit [32:0] next_dts;
+    int other_nal_percent = 30;
+    bit [32:0] next_dts = 0;
     int dts_step = 3600;
     int pts_lead_max = 3;
-    bit [32:0] pts_extra;
+    bit [32:0] pts_extra = 0;
 
-    bit set_indicator;
+    // Discontinuity indicator in the next packet
+    bit set_indicator = 0;
 
-    int aus_made;
-    int packets_made;
+    int aus_made = 0;
 
     function new(int program_id, bit codec, longint unsigned seed);
       this.program_id = program_id;
       this.codec = codec;
       random = new(seed + 64'(program_id) * 64'd7919);
       continuity = 4'(random.next());
-      next_dts = 0;
-      pts_extra = 0;
     endfunction
 
     // NAL header bytes
@@ -171,7 +169,7 @@ package cpb_stim_pkg;
       while (bytes.size() < size) begin
         int chunk;
         chunk = random.range(8, 160);
-        if (random.chance(decoy_percent) && bytes.size() + 8 < size) begin
+        if (random.chance(other_nal_percent) && bytes.size() + 8 < size) begin
           if (bytes[$] == 0)
             bytes.push_back(8'h80);
           if (random.chance(four_byte_percent))
@@ -184,7 +182,7 @@ package cpb_stim_pkg;
         push_filler(bytes, chunk < size - bytes.size() ? chunk : size - bytes.size());
       end
 
-      // A trailing zero would join the next start code as its fourth byte
+      // One trailing zero, only by choice, makes the next start code a four-byte one
       if (random.chance(four_byte_percent) && bytes[$] != 0)
         bytes.push_back(8'h00);
       else if (bytes[$] == 0)
@@ -294,7 +292,6 @@ package cpb_stim_pkg;
         position++;
       end
       set_indicator = 0;
-      packets_made++;
     endfunction
 
     // A packet with an adaptation field and no payload; it keeps the counter
@@ -309,14 +306,5 @@ package cpb_stim_pkg;
         packet[i] = 8'hFF;
     endfunction
   endclass
-
-  // Fields of a packet header, for tests that bend them
-  function automatic bit [3:0] packet_continuity(packet_t packet);
-    return packet[3][3:0];
-  endfunction
-
-  function automatic void set_continuity(ref packet_t packet, input bit [3:0] value);
-    packet[3][3:0] = value;
-  endfunction
 
 endpackage

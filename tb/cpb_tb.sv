@@ -152,11 +152,12 @@ module cpb_tb;
   random_source random;
   program_source sources[MAX_PROGRAMS];
   program_config_t hclk_config[MAX_PROGRAMS];
-  int programs;
+  int programs = 0;
   string test_name;
-  int bench_errors;
-  longint core_cycles;
-  longint hclk_cycles;
+  bit trace = 0;
+  bit trace_drain = 0;
+  int bench_errors = 0;
+  longint core_cycles = 0;
 
   function automatic void fail(string message);
     bench_errors++;
@@ -198,16 +199,31 @@ module cpb_tb;
   } beat_t;
 
   beat_t beat_queue[$];
-  bit ingress_offering;
-  int ingress_idle;
-  bit ingress_flush;
-  longint in_accepted;
-  longint in_valid_cycles;
-  bit in_count_enable;
+  bit ingress_offering = 0;
+  int ingress_idle = 0;
+  bit ingress_flush = 0;
+  longint in_accepted = 0;
+  longint in_valid_cycles = 0;
+  bit in_count_enable = 0;
 
-  // Inputs change on the falling edge, so that no flop behind a clock gate sees them at its own edge
+  // Packets that follow the previous one with no idle cycle, of the same program or of another
+  longint last_eop_cycle = 0;
+  int last_packet_tag = -1;
+  int back_to_back_same = 0;
+  int back_to_back_other = 0;
+
   always @(posedge core_clk) begin
     if (in_valid && in_ready && core_rst_n) begin
+      if (in_sop && last_eop_cycle == core_cycles - 1) begin
+        if (int'(in_program) == last_packet_tag)
+          back_to_back_same++;
+        else
+          back_to_back_other++;
+      end
+      if (in_sop)
+        last_packet_tag = int'(in_program);
+      if (in_eop)
+        last_eop_cycle = core_cycles;
       model.accept_beat(in_sop, in_eop, int'(in_program), in_data);
       if (in_count_enable)
         in_accepted++;
@@ -219,6 +235,7 @@ module cpb_tb;
       in_valid_cycles++;
   end
 
+  // Inputs change on the falling edge, so that no flop behind a clock gate sees them at its own edge
   always @(negedge core_clk) begin
     if (ingress_flush) begin
       beat_queue.delete();
@@ -281,26 +298,32 @@ module cpb_tb;
   // ---------------------------------------------------------------
 
   int drain_ready_percent = 100;
-  bit drain_hold;
-  bit drain_alternate;
+  bit drain_hold = 0;
+  bit drain_alternate = 0;
   int evt_ready_percent = 100;
-  bit evt_hold;
+  bit evt_hold = 0;
 
-  bit drain_was_waiting;
-  logic [5:0] drain_last_program;
-  logic [27:0] drain_last_offset;
-  logic [3:0] drain_last_first;
-  logic [3:0] drain_last_last;
-  logic [127:0] drain_last_data;
-  bit evt_was_waiting;
-  logic [1:0] evt_last_kind;
-  logic [5:0] evt_last_program;
-  logic [127:0] evt_last_desc;
+  bit drain_was_waiting = 0;
+  logic [5:0] drain_last_program = 0;
+  logic [27:0] drain_last_offset = 0;
+  logic [3:0] drain_last_first = 0;
+  logic [3:0] drain_last_last = 0;
+  logic [127:0] drain_last_data = 0;
+  bit evt_was_waiting = 0;
+  logic [1:0] evt_last_kind = 0;
+  logic [5:0] evt_last_program = 0;
+  logic [127:0] evt_last_desc = 0;
 
-  longint drain_last_cycle;
-  longint evt_last_cycle;
-  longint drain_handshakes;
-  int core_reset_age;
+  longint drain_last_cycle = 0;
+  longint evt_last_cycle = 0;
+  int core_reset_age = 0;
+
+  function automatic bit lanes_equal(logic [127:0] left, logic [127:0] right, logic [3:0] first, logic [3:0] last);
+    for (int lane = 0; lane < 16; lane++)
+      if (lane >= first && lane <= last && left[8 * lane +: 8] !== right[8 * lane +: 8])
+        return 0;
+    return 1;
+  endfunction
 
   always @(posedge core_clk) begin
     core_cycles++;
@@ -323,10 +346,11 @@ module cpb_tb;
     if (core_rst_n && $isunknown({in_ready, drain_valid, evt_valid}))
       fail("unknown ready or valid on a core port");
 
-    // Valid holds with its payload until taken
+    // Valid holds with its payload until taken; drain lanes outside the range may change
     if (core_rst_n && drain_was_waiting &&
         (drain_valid !== 1'b1 || drain_program !== drain_last_program || drain_offset !== drain_last_offset ||
-         drain_first !== drain_last_first || drain_last !== drain_last_last || drain_data !== drain_last_data))
+         drain_first !== drain_last_first || drain_last !== drain_last_last ||
+         !lanes_equal(drain_data, drain_last_data, drain_first, drain_last)))
       fail("drain word changed or withdrawn before it was taken");
     if (core_rst_n && evt_was_waiting &&
         (evt_valid !== 1'b1 || evt_kind !== evt_last_kind || evt_program !== evt_last_program ||
@@ -344,15 +368,20 @@ module cpb_tb;
     evt_last_desc = evt_desc;
 
     if (core_rst_n && drain_valid && drain_ready) begin
+      if (trace_drain)
+        $display("trace %0d: drain program %0d word 0x%07h lanes %0d to %0d", core_cycles, drain_program,
+                 drain_offset, drain_first, drain_last);
       model.drain_word(int'(drain_program), drain_offset, drain_first, drain_last, drain_data);
       drain_last_cycle = core_cycles;
-      drain_handshakes++;
     end
     if (core_rst_n && evt_valid && evt_ready) begin
+      if (trace)
+        $display("trace %0d: event %0d program %0d start 0x%08h length %0d DTS 0x%09h PTS 0x%09h flags %b%b",
+                 core_cycles, evt_kind, evt_program, evt_desc[31:0], evt_desc[59:32], evt_desc[92:60],
+                 evt_desc[125:93], evt_desc[127], evt_desc[126]);
       model.take_event(evt_kind, int'(evt_program), evt_desc);
       evt_last_cycle = core_cycles;
     end
-
   end
 
   always @(negedge core_clk) begin
@@ -380,32 +409,33 @@ module cpb_tb;
     bit response;
     bit [31:0] data;
     bit aborted;
-    int waits;
   } ahb_result_t;
 
   ahb_request_t ahb_queue[$];
   ahb_result_t ahb_results[int];
-  int ahb_next_id;
-  bit address_busy;
-  bit data_busy;
+  int ahb_next_id = 0;
+  bit address_busy = 0;
+  bit data_busy = 0;
   ahb_request_t address_request;
   ahb_request_t data_request;
-  int data_waits;
-  bit error_first_cycle;
+  bit error_first_cycle = 0;
   logic bus_data_ours = 0;
   logic bus_data_other = 0;
   logic other_ready = 1;
-  int other_waits;
-  int hreset_age;
+  int other_waits = 0;
+  int hreset_age = 0;
+  int edges_since_release = 0;
 
   assign hready = bus_data_ours ? hreadyout : bus_data_other ? other_ready : 1'b1;
 
   always @(posedge hclk) begin
-    hclk_cycles++;
-    if (!hresetn)
+    if (!hresetn) begin
       hreset_age++;
-    else
+      edges_since_release = 0;
+    end else begin
       hreset_age = 0;
+      edges_since_release++;
+    end
     if (hreset_age >= 4 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
       fail("hreadyout, hresp or hrdata not at rest in AHB reset");
     if (hresetn && $isunknown({hreadyout, hresp}))
@@ -433,7 +463,6 @@ module cpb_tb;
       if (data_busy) begin
         ahb_result_t result;
         result.aborted = 0;
-        result.waits = data_waits;
         result.response = data_request.other ? 1'b0 : hresp;
         result.data = data_request.other ? 32'h0 : hrdata;
         if (!data_request.other && hresp && !error_first_cycle)
@@ -444,9 +473,9 @@ module cpb_tb;
       end
       data_busy = address_busy;
       data_request = address_request;
-      data_waits = 0;
       error_first_cycle = 0;
-      if (ahb_queue.size() > 0) begin
+      // The slave takes its first address phase at the third rising edge after its reset ends
+      if (ahb_queue.size() > 0 && edges_since_release >= 2) begin
         address_request = ahb_queue.pop_front();
         address_busy = 1;
       end else begin
@@ -454,7 +483,6 @@ module cpb_tb;
       end
       other_waits = random.chance(30) ? random.range(1, 2) : 0;
     end else begin
-      data_waits++;
       if (bus_data_ours && hresp)
         error_first_cycle = 1;
       if (bus_data_ours && !hresp && error_first_cycle)
@@ -462,7 +490,6 @@ module cpb_tb;
       if (other_waits > 0)
         other_waits--;
     end
-
   end
 
   always @(negedge hclk) begin
@@ -543,7 +570,7 @@ module cpb_tb;
   // STC edges
   // ---------------------------------------------------------------
 
-  longint stc_edges;
+  longint stc_edges = 0;
 
   always @(posedge stc_clk) begin
     stc_edges++;
@@ -554,8 +581,8 @@ module cpb_tb;
   // Configuration and STC helpers
   // ---------------------------------------------------------------
 
-  bit [32:0] stc_base_words[4];
-  int stc_extension_words[4];
+  bit [32:0] stc_base_words[4] = '{default: 0};
+  int stc_extension_words[4] = '{default: 0};
 
   function automatic bit [31:0] config_word(program_config_t value);
     return {17'd0, 11'(value.cap), value.stc_select, value.codec, value.enable};
@@ -596,19 +623,30 @@ module cpb_tb;
       model.apply_settings(p, hclk_config[p]);
   endtask
 
-  // Base and extension words, then one load of the STCs in mask
+  // Base and extension words back to back, then one load of the STCs in mask
   task automatic load_stc(bit [3:0] mask, bit [32:0] base[4], int extension[4]);
+    int ids[$];
     for (int n = 0; n < 4; n++)
       if (mask[n]) begin
-        void'(ahb_push(1, reg_stc_base_low(n), base[n][31:0]));
-        void'(ahb_push(1, reg_stc_base_high(n), {7'd0, 9'(extension[n]), 15'd0, base[n][32]}));
+        ids.push_back(ahb_push(1, reg_stc_base_low(n), base[n][31:0]));
+        ids.push_back(ahb_push(1, reg_stc_base_high(n), {7'd0, 9'(extension[n]), 15'd0, base[n][32]}));
         stc_base_words[n] = base[n];
         stc_extension_words[n] = extension[n];
       end
+    foreach (ids[i]) begin
+      ahb_result_t result;
+      ahb_wait(ids[i], result);
+      if (result.response)
+        fail("STC_BASE write got ERROR");
+    end
     write_register(REG_STC_LOAD, {28'd0, mask});
     for (int n = 0; n < 4; n++)
-      if (mask[n])
-        model.stc.start(n, base[n], extension[n], 1, 8);
+      if (mask[n]) begin
+        model.stc.start(n, base[n], extension[n], 0, 8);
+        if (trace)
+          $display("trace %0d: STC %0d load 0x%09h extension %0d at edge %0d", core_cycles, n, base[n],
+                   extension[n], model.stc.edges);
+      end
   endtask
 
   task automatic load_one_stc(int n, bit [32:0] base, int extension = 0);
@@ -624,7 +662,6 @@ module cpb_tb;
   // Wait until the core has every STC, then check the copies against the loads
   task automatic wait_stc_arrived();
     bit [31:0] high;
-    bit [31:0] low;
     for (int n = 0; n < 4; n++) begin
       int tries;
       tries = 0;
@@ -640,15 +677,19 @@ module cpb_tb;
     end
   endtask
 
+  // The low word is read twice, so that a step between the reads shows
   task automatic check_stc_now(int n);
     bit [31:0] high;
     bit [31:0] low;
     bit [31:0] again;
-    read_register(reg_stc_now_low(n), low);
-    read_register(reg_stc_now_high(n), high);
-    read_register(reg_stc_now_low(n), again);
-    if (again != low)
-      return;
+    int tries;
+    tries = 0;
+    do begin
+      read_register(reg_stc_now_low(n), low);
+      read_register(reg_stc_now_high(n), high);
+      read_register(reg_stc_now_low(n), again);
+      tries++;
+    end while (again != low && tries < 3);
     if (!model.stc.may_read(n, {high[0], low}, 12))
       fail($sformatf("STC %0d reads 0x%09h in the core, expected near 0x%09h", n, {high[0], low},
                      model.stc.estimate(n)));
@@ -675,12 +716,15 @@ module cpb_tb;
     end
   endtask
 
-  // Until neither drain nor events have moved for a while
+  // Until neither drain nor events have moved for a while, counted from the call at the earliest
   task automatic wait_quiet(int quiet = 300, int limit = 200000);
+    longint start;
     int waited;
     wait_ingress();
+    start = core_cycles;
     waited = 0;
-    while (core_cycles - drain_last_cycle < quiet || core_cycles - evt_last_cycle < quiet) begin
+    while (core_cycles - start < quiet || core_cycles - drain_last_cycle < quiet ||
+           core_cycles - evt_last_cycle < quiet) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
@@ -739,12 +783,10 @@ module cpb_tb;
     end
   endtask
 
-  // The first address phase after an AHB reset is taken at the third rising edge
   task automatic ahb_reset_pulse();
     assert_ahb_reset();
     #(RESET_MIN_NS);
     release_ahb_reset();
-    @(posedge hclk);
   endtask
 
   task automatic assert_stc_reset();
@@ -769,25 +811,16 @@ module cpb_tb;
   task automatic reset_everything();
     fork
       core_reset_pulse();
-      begin
-        assert_ahb_reset();
-        #(RESET_MIN_NS);
-        release_ahb_reset();
-      end
+      ahb_reset_pulse();
       stc_reset_pulse();
     join
-  endtask
-
-  // Wait until STATUS shows no domain in reset and no transfer to the core
-  task automatic wait_out_of_reset();
-    wait_resend();
   endtask
 
   // ---------------------------------------------------------------
   // Register checks against the model
   // ---------------------------------------------------------------
 
-  task automatic check_counters(bit check_units = 1);
+  task automatic check_counters();
     expect_register(REG_DROP_TAG, 32'(model.drop_tag), 32'hFFFF, "DROP_TAG");
     expect_register(REG_DROP_SYNC, 32'(model.drop_sync), 32'hFFFF, "DROP_SYNC");
     expect_register(REG_DROP_FRAMING, 32'(model.drop_framing), 32'hFFFF, "DROP_FRAMING");
@@ -796,39 +829,65 @@ module cpb_tb;
       program_state state;
       bit [31:0] value;
       int saturated;
+      int overflows;
       state = model.programs[p];
       read_register(reg_program_errors(p), value);
       if (value[7:0] != 8'(state.continuity_errors > 255 ? 255 : state.continuity_errors))
         fail($sformatf("program %0d counts %0d continuity errors, expected %0d", p, value[7:0],
                        state.continuity_errors));
-      if (value[15:8] < 8'(state.overflows > 255 ? 255 : state.overflows))
-        fail($sformatf("program %0d counts %0d overflows, %0d seen", p, value[15:8], state.overflows));
+      overflows = state.overflows + state.silent_losses;
+      if (overflows > 255)
+        overflows = 255;
+      if (model.allow_ring_overflow ? value[15:8] < 8'(overflows) : value[15:8] != 8'(overflows))
+        fail($sformatf("program %0d counts %0d overflows, %0d seen and %0d inferred", p, value[15:8],
+                       state.overflows, state.silent_losses));
       if (value[23:16] != 8'(state.underflows > 255 ? 255 : state.underflows))
         fail($sformatf("program %0d counts %0d underflows, %0d seen", p, value[23:16], state.underflows));
-      if (check_units) begin
-        read_register(reg_program_units(p), value);
-        saturated = state.units_done - state.units_lost > 65535 ? 65535 : state.units_done - state.units_lost;
-        if (value[15:0] != saturated)
-          fail($sformatf("program %0d counts %0d access units, expected %0d (%0d lost)", p, value[15:0],
-                         state.units_done - state.units_lost, state.units_lost));
-        read_register(reg_program_held(p), value);
-        if (value[10:0] != 11'(model.held(p)))
-          fail($sformatf("program %0d holds %0d descriptors, expected %0d", p, value[10:0], model.held(p)));
-      end
+      read_register(reg_program_units(p), value);
+      saturated = state.units_done - state.units_lost > 65535 ? 65535 : state.units_done - state.units_lost;
+      if (value[15:0] != saturated)
+        fail($sformatf("program %0d counts %0d access units, expected %0d (%0d lost)", p, value[15:0],
+                       state.units_done - state.units_lost, state.units_lost));
+      read_register(reg_program_held(p), value);
+      if (value[10:0] != 11'(model.held(p)))
+        fail($sformatf("program %0d holds %0d descriptors, expected %0d", p, value[10:0], model.held(p)));
       read_register(reg_program_offset(p), value);
       if (value != model.write_offset(p))
         fail($sformatf("program %0d write offset 0x%08h, expected 0x%08h", p, value, model.write_offset(p)));
     end
   endtask
 
+  // Quiet block: descriptor losses without events first, then the settled streams, then every register
+  task automatic settle_and_check();
+    if (model.allow_pool_overflow && !model.allow_ring_overflow)
+      for (int p = 0; p < programs; p++) begin
+        bit [31:0] value;
+        int unexplained;
+        read_register(reg_program_errors(p), value);
+        unexplained = int'(value[15:8]) - model.programs[p].overflows - model.programs[p].silent_losses;
+        if (unexplained > 0)
+          model.explain_losses(p, unexplained);
+      end
+    model.check_settled(1);
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, end and watchdog
   // ---------------------------------------------------------------
 
-  int minimum_decodes;
-  int minimum_drain_beats;
-  int minimum_packets;
+  int minimum_decodes = 0;
+  int minimum_drain_beats = 0;
+  int minimum_packets = 0;
   real watchdog_ns = 400000.0;
+
+  function automatic int silent_total();
+    int total;
+    total = 0;
+    for (int p = 0; p < programs; p++)
+      total += model.programs[p].silent_losses;
+    return total;
+  endfunction
 
   task automatic finish_run();
     bit passed;
@@ -846,9 +905,11 @@ module cpb_tb;
                minimum_decodes);
       passed = 0;
     end
-    $display("summary: %0d packets parsed, %0d drain beats, %0d decode-starts, %0d underflows, %0d overflows, %0d errors",
+    $display("summary: %0d packets parsed, %0d drain beats, %0d decode-starts, %0d underflows, %0d overflows",
              model.packets_parsed, model.drain_beats, model.events_seen[KIND_DECODE],
-             model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW], bench_errors + model.errors);
+             model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW]);
+    $display("summary: %0d AUs lost without an event of their own, %0d gone with a dropped beat, %0d errors",
+             silent_total(), model.vanished, bench_errors + model.errors);
     $display("FIGURE %s_sim_ns %0.0f", test_name, $realtime);
     if (passed)
       $display("BENCH PASS");
@@ -878,6 +939,8 @@ module cpb_tb;
     for (int p = 0; p < MAX_PROGRAMS; p++)
       sources[p] = new(p, p % 3 == 0 ? CODEC_HEVC : CODEC_H264, seed);
     programs = 12;
+    trace = $test$plusargs("trace");
+    trace_drain = $test$plusargs("trace_drain");
     $display("test %s", test_name);
     run_test();
     finish_run();

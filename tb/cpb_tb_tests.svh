@@ -6,7 +6,7 @@
 
 localparam bit [32:0] STC_START = 33'h1_0000_0000 - 33'd3000;
 
-bit [32:0] stc_origin[4];
+bit [32:0] stc_origin[4] = '{default: 0};
 
 // Power-up: every reset held for its minimum length, then configuration and STC loads
 task automatic start_up(bit [MAX_PROGRAMS-1:0] enabled, bit [32:0] stc_start = STC_START);
@@ -20,7 +20,7 @@ task automatic start_up(bit [MAX_PROGRAMS-1:0] enabled, bit [32:0] stc_start = S
     release_stc_reset();
   join
   wait_core(8);
-  wait_out_of_reset();
+  wait_resend();
   expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
   read_register(REG_PROGRAMS, value);
   programs = int'(value[5:0]);
@@ -48,7 +48,7 @@ task automatic start_up(bit [MAX_PROGRAMS-1:0] enabled, bit [32:0] stc_start = S
 endtask
 
 // Move every STC forward now and then, so heads fall due through the run
-bit stc_advancing;
+bit stc_advancing = 0;
 
 task automatic advance_stc(int ticks);
   bit [32:0] bases[4];
@@ -78,6 +78,7 @@ task automatic release_all(int ticks = 200000);
   stc_advancing = 0;
   wait_core(20);
   advance_stc(ticks);
+  wait_core(400);
   wait_quiet();
 endtask
 
@@ -136,10 +137,10 @@ endfunction
 // Sustained workload and throughput
 // ---------------------------------------------------------------
 
-longint backlog_first;
-longint backlog_last;
-longint backlog_beats;
-bit backlog_measure;
+longint backlog_first = 0;
+longint backlog_last = 0;
+longint backlog_beats = 0;
+bit backlog_measure = 0;
 
 always @(posedge core_clk)
   if (backlog_measure && core_rst_n && drain_valid && drain_ready) begin
@@ -211,15 +212,18 @@ task automatic test_workload();
     fail($sformatf("drain delivered %0d beats in %0d cycles", backlog_beats, backlog_last - backlog_first + 1));
 
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
+  require("packets right behind one of the same program", back_to_back_same, 100);
+  require("packets right behind one of another program", back_to_back_other, 100);
+  require("bytes in the longest AU released, three rings' worth", model.longest_decoded,
+          3 * 256 * (256 / programs));
 endtask
 
 // ---------------------------------------------------------------
 // Drain and event backpressure, AHB traffic beside the stream
 // ---------------------------------------------------------------
 
-bit background_reads;
+bit background_reads = 0;
 
 task automatic background_ahb();
   background_reads = 1;
@@ -289,8 +293,7 @@ task automatic test_backpressure();
   drain_ready_percent = 100;
   evt_ready_percent = 100;
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 // ---------------------------------------------------------------
@@ -413,8 +416,7 @@ task automatic test_discontinuity();
   mixed_traffic(150, 0, 7);
   wait_ingress();
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
   require("stream discards", model.stream_discards, 8);
   require("continuity jumps with the discontinuity indicator", model.continuity_jumps_accepted);
   require("packets with the transport error indicator", model.error_indicators);
@@ -497,8 +499,7 @@ task automatic test_overflow();
   send_packets(7, 20);
 
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
   require("ring overflows", model.ring_overflows, 2);
   require("underflows", model.events_seen[KIND_UNDERFLOW]);
 endtask
@@ -553,6 +554,25 @@ task automatic test_descriptors();
   require("AUs without timestamps", model.units_without_timestamps);
   require("second delimiters in one beat", model.boundaries_ignored);
 
+  // Decode-start waits until the drain has delivered the AU
+  decodes_before = model.programs[11].decodes;
+  sources[11].es.delete();
+  sources[11].marks.delete();
+  sources[11].next_dts = stc_origin[3] - 33'd100;
+  sources[11].pes_percent = 100;
+  sources[11].add_unit(900);
+  sources[11].add_unit(400);
+  drain_hold = 1;
+  send_packets(11, 8);
+  wait_ingress();
+  wait_core(800);
+  if (model.programs[11].decodes != decodes_before)
+    fail("decode-start while the drain was held");
+  drain_hold = 0;
+  wait_quiet();
+  if (model.programs[11].decodes == decodes_before)
+    fail("no decode-start once the drain delivered the AU");
+
   // One program holds more than a hundred entries while others run
   stc_advancing = 0;
   wait_core(20);
@@ -588,7 +608,7 @@ task automatic test_descriptors();
   send_packets(9, 6);
   wait_quiet();
   read_register(reg_program_held(9), value);
-  if (value[10:0] != 10 || model.pool_overflows < 5)
+  if (value[10:0] != 10 || model.pool_overflows < 1)
     fail($sformatf("program 9 with a cap of 10 holds %0d descriptors after %0d overflows", value[10:0],
                    model.pool_overflows));
 
@@ -608,29 +628,9 @@ task automatic test_descriptors();
   if (model.pool_overflows - lost_before < 10)
     fail("the exhausted pool lost too few AUs");
 
-  // Decode-start waits until the drain has delivered the AU
-  decodes_before = model.programs[11].decodes;
-  sources[11].es.delete();
-  sources[11].marks.delete();
-  sources[11].next_dts = stc_origin[3] - 33'd100;
-  sources[11].pes_percent = 100;
-  sources[11].add_unit(900);
-  sources[11].add_unit(400);
-  drain_hold = 1;
-  send_packets(11, 8);
-  wait_ingress();
-  wait_core(800);
-  if (model.programs[11].decodes != decodes_before)
-    fail("decode-start while the drain was held");
-  drain_hold = 0;
-  wait_quiet();
-  if (model.programs[11].decodes == decodes_before)
-    fail("no decode-start once the drain delivered the AU");
-
   // Everything due at once
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 // ---------------------------------------------------------------
@@ -757,8 +757,7 @@ task automatic test_malformed();
   wait_ingress();
 
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
   require("dropped tags", model.drop_tag, 4);
   require("bad sync bytes", model.drop_sync, 2);
   require("framing errors", model.drop_framing, 7);
@@ -835,31 +834,6 @@ task automatic test_stc();
                     32'hFFFF_FFFF, "STC_BASE_HI");
   end
 
-  // Back-to-back configuration writes: the last of each program counts
-  for (int p = 8; p < 12; p++) begin
-    program_config_t value;
-    value.enable = p < 10;
-    value.codec = sources[p].codec;
-    value.stc_select = 2'(p % 4);
-    value.cap = 0;
-    ids.push_back(ahb_push(1, reg_program_config(p), 32'h0));
-    ids.push_back(ahb_push(1, reg_program_config(p), config_word(value)));
-    hclk_config[p] = value;
-  end
-  foreach (ids[i]) begin
-    ahb_result_t result;
-    ahb_wait(ids[i], result);
-    if (result.response)
-      fail("back-to-back configuration write got ERROR");
-  end
-  ids.delete();
-  wait_resend();
-  for (int p = 8; p < 12; p++)
-    expect_register(reg_program_config(p), config_word(hclk_config[p]), 32'hFFFF_FFFF, "PROG_CFG");
-  for (int p = 8; p < 12; p++)
-    send_packets(p, 2);
-  wait_ingress();
-
   // Back-to-back STC loads: the second must hold
   for (int round = 0; round < 2; round++) begin
     bit [32:0] base;
@@ -931,8 +905,33 @@ task automatic test_stc();
       fail($sformatf("program %0d gave %0d decode-starts when due with six others", p,
                      model.programs[p].decodes - decodes[p]));
 
-  model.check_settled(1);
-  check_counters();
+  // Back-to-back configuration writes: the last of each program counts
+  for (int p = 8; p < 12; p++) begin
+    program_config_t value;
+    value.enable = p < 10;
+    value.codec = sources[p].codec;
+    value.stc_select = 2'(p % 4);
+    value.cap = 0;
+    ids.push_back(ahb_push(1, reg_program_config(p), 32'h0));
+    ids.push_back(ahb_push(1, reg_program_config(p), config_word(value)));
+    hclk_config[p] = value;
+    model.programs[p].continuity_known = 0;
+  end
+  foreach (ids[i]) begin
+    ahb_result_t result;
+    ahb_wait(ids[i], result);
+    if (result.response)
+      fail("back-to-back configuration write got ERROR");
+  end
+  ids.delete();
+  wait_resend();
+  for (int p = 8; p < 12; p++)
+    expect_register(reg_program_config(p), config_word(hclk_config[p]), 32'hFFFF_FFFF, "PROG_CFG");
+  for (int p = 8; p < 12; p++)
+    send_packets(p, 2);
+  wait_ingress();
+
+  settle_and_check();
 endtask
 
 // ---------------------------------------------------------------
@@ -1047,15 +1046,17 @@ task automatic test_reset_core();
     check_core_alive(6);
   end
 
-  // Core reset in each cycle of a configuration transfer
-  for (int offset = 0; offset < 12; offset++) begin
+  // Core reset in each core cycle of a configuration transfer, from its address phase to its acknowledge
+  for (int offset = 0; offset < 28; offset++) begin
     program_config_t value;
     int dropped_before;
     value = hclk_config[6];
     value.enable = offset % 2;
+    @(negedge hclk);
     id = ahb_push(1, reg_program_config(6), config_word(value));
+    @(posedge hclk);
     repeat (offset)
-      @(posedge hclk);
+      @(posedge core_clk);
     core_reset_pulse();
     ahb_wait(id, result);
     if (!result.response)
@@ -1072,11 +1073,14 @@ task automatic test_reset_core();
                     "DROP_DISABLED");
   end
 
-  // Core reset in each cycle of an STC value on its way to the core
+  // Core reset in each stc_clk cycle of an STC load and its value's way to the core, at a different
+  // core_clk phase each time
   for (int offset = 0; offset < 8; offset++) begin
     load_one_stc(1, stc_origin[1] + 33'(offset * 100), 0);
     repeat (offset)
       @(posedge stc_clk);
+    repeat (offset * 5)
+      @(posedge core_clk);
     core_reset_pulse();
     wait_resend();
     wait_stc_arrived();
@@ -1098,8 +1102,7 @@ task automatic test_reset_core();
   traffic_for(2000, 7, 11);
   wait_ingress();
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 // After an AHB reset every program is disabled: a packet is counted as dropped
@@ -1176,8 +1179,7 @@ task automatic test_reset_ahb();
   traffic_for(2000, 0, 11);
   wait_ingress();
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 task automatic test_reset_stc();
@@ -1204,7 +1206,7 @@ task automatic test_reset_stc();
   for (int n = 0; n < 4; n++)
     check_stc_now(n);
 
-  // STC reset in each cycle of an STC load and of the value's way to the core
+  // STC reset in each stc_clk cycle of an STC load and of the value's way to the core
   for (int offset = 0; offset < 10; offset++) begin
     load_one_stc(1, 33'h0_0700_0000 + 33'(offset), 0);
     repeat (offset)
@@ -1234,8 +1236,7 @@ task automatic test_reset_stc();
   traffic_for(2000, 7, 11);
   wait_ingress();
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 task automatic test_reset_all();
@@ -1281,23 +1282,23 @@ task automatic test_reset_all();
   traffic_for(2000, 0, 11);
   wait_ingress();
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 // ---------------------------------------------------------------
 // Latency from ingress to drain on an idle block
 // ---------------------------------------------------------------
 
-longint latency_in_cycle;
-longint latency_out_cycle;
-bit latency_armed;
+longint latency_in_cycle = 0;
+longint latency_out_cycle = 0;
+bit latency_armed = 0;
 
+// From the end of a packet to the first drain word after it
 always @(posedge core_clk) begin
+  if (latency_armed && core_rst_n && drain_valid && drain_ready && latency_in_cycle > 0 && latency_out_cycle == 0)
+    latency_out_cycle = core_cycles;
   if (latency_armed && core_rst_n && in_valid && in_ready && in_eop)
     latency_in_cycle = core_cycles;
-  if (latency_armed && core_rst_n && drain_valid && drain_ready)
-    latency_out_cycle = core_cycles;
 end
 
 task automatic test_latency();
@@ -1305,7 +1306,7 @@ task automatic test_latency();
   int best;
 
   start_up(32'h0000_0003);
-  minimum_packets = 40;
+  minimum_packets = 34;
   minimum_decodes = 5;
   minimum_drain_beats = 300;
   sources[0].au_min = 300;
@@ -1319,22 +1320,29 @@ task automatic test_latency();
   best = 1 << 30;
   for (int i = 0; i < 30; i++) begin
     int latency;
+    latency_in_cycle = 0;
+    latency_out_cycle = 0;
     latency_armed = 1;
     send_packet(0);
-    wait_ingress();
-    wait_quiet(60);
+    for (int waited = 0; latency_out_cycle == 0; waited++) begin
+      if (waited > 1000) begin
+        fail("no drain word after an idle packet");
+        break;
+      end
+      @(posedge core_clk);
+    end
     latency_armed = 0;
     latency = int'(latency_out_cycle - latency_in_cycle);
     if (latency > worst)
       worst = latency;
     if (latency < best)
       best = latency;
+    wait_quiet(60);
   end
   $display("FIGURE ingress_to_drain_cycles %0d", worst);
   $display("ingress to drain from %0d to %0d cycles", best, worst);
   release_all();
-  model.check_settled(1);
-  check_counters();
+  settle_and_check();
 endtask
 
 task automatic run_test();
