@@ -15,7 +15,7 @@ const
   MAX_UNIT : 10;
   STREAM_END : 17;
   REFUSAL_BOUND : 2;
-  REWIND_BOUND : 4;
+  REWIND_BOUND : 5;
 
   -- 0 is the design; each other value breaks one rule (see model.mk)
   VARIANT : 0;
@@ -97,6 +97,7 @@ var
   rewind_needed : boolean;
   request : read_t;
   refusals : 0..REFUSAL_BOUND+1;
+  bank_stage : read_t;
   sram_stage : read_t;
   output_stage : read_t;
 
@@ -173,6 +174,9 @@ begin
   if VARIANT != 4 then
     if request.valid & request.tag = DRAIN_TAG then
       value := word_min(value, request.word);
+    end;
+    if bank_stage.valid & bank_stage.tag = DRAIN_TAG then
+      value := word_min(value, bank_stage.word);
     end;
     if sram_stage.valid & sram_stage.tag = DRAIN_TAG then
       value := word_min(value, sram_stage.word);
@@ -351,6 +355,7 @@ begin
   next_rewind := true;
   rewind_value := start;
   mark_stale(request, start);
+  mark_stale(bank_stage, start);
   mark_stale(sram_stage, start);
   mark_stale(output_stage, start);
   if open_word = word_of(start) then
@@ -477,12 +482,14 @@ begin
     rewind_request := rewind_read;
   end;
 
-  -- Read pipeline: request register, SRAM, output register
+  -- Read pipeline: grant on the drain's request register, then the bank's
+  -- request register, the SRAM and the bank's output register
   output_stage := sram_stage;
+  sram_stage := bank_stage;
   if request.valid & !refused then
-    sram_stage := request;
+    bank_stage := request;
   else
-    clear_read(sram_stage);
+    clear_read(bank_stage);
   end;
   if !(request.valid & refused) then
     if rewind_request.valid & !(VARIANT = 8 & drain_room & offset_ahead(wo_seen, drain_offset)) then
@@ -592,6 +599,7 @@ begin
   undefine next_wo_update;
   undefine next_rewind;
   if !rewind_request.valid & !(request.valid & request.tag = REWIND_TAG)
+     & !(bank_stage.valid & bank_stage.tag = REWIND_TAG)
      & !(sram_stage.valid & sram_stage.tag = REWIND_TAG) & !rewind_read.valid then
     undefine rewind_needed;
   end;
@@ -645,6 +653,7 @@ ruleset bank : 0..0; row : 0..0 do
     undefine rewind_needed;
     clear_read(request);
     refusals := 0;
+    clear_read(bank_stage);
     clear_read(sram_stage);
     clear_read(output_stage);
     undefine next_write_bus;
@@ -672,11 +681,13 @@ end;
 
 -- One rule firing is one cycle, for every beat the scanner may offer and for
 -- a drain FIFO with and without room. A discontinuity comes on a beat of its
--- own, and choices that cannot matter are left out.
+-- own, a beat without payload or flags counts as no beat, and choices that
+-- cannot matter are left out.
 ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean do
   rule "cycle"
     (valid & arrival_allowed & bytes_allowed(bytes)
        & (event != 1 | bytes = 0 & !packet_end)
+       & (event != 0 | bytes > 0 | packet_end)
      | !valid & event = 0 & bytes = 0 & !packet_end)
     & (drain_room | offset_ahead(wo_seen, drain_offset) | wo_update_valid)
   ==>

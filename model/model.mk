@@ -2,7 +2,7 @@
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= gcc
