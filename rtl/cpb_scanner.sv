@@ -46,13 +46,18 @@ module cpb_scanner
   logic [7:0]  byte_last;
   logic [7:0]  byte_before;
   logic [7:0]  byte_third;
+  logic [3:0]  lane_before;
+  logic [3:0]  lane_third;
   logic [23:0] carry_out;
 
   assign last = pes_beat.payload_last;
   assign span = pes_beat.payload_last - pes_beat.payload_first;
   assign byte_last = pes_beat.data[8*last +: 8];
-  assign byte_before = pes_beat.data[8*(last - 4'd1) +: 8];
-  assign byte_third = pes_beat.data[8*(last - 4'd2) +: 8];
+  // The lanes wrap within the beat, so a short span reads a defined byte that is not used
+  assign lane_before = last - 4'd1;
+  assign lane_third = last - 4'd2;
+  assign byte_before = pes_beat.data[8*lane_before +: 8];
+  assign byte_third = pes_beat.data[8*lane_third +: 8];
 
   always_comb begin
     if (!pes_beat.payload_valid) begin
