@@ -41,7 +41,7 @@ package cpb_ref_pkg;
     bit [32:0] dts = 0;
     unit_state_e state = UNIT_OPEN;
     bit stream_discard = 0;
-    bit may_vanish = 0;
+    bit ring_discard = 0;
     bit underflow_seen = 0;
   endclass
 
@@ -66,6 +66,9 @@ package cpb_ref_pkg;
     bit [31:0] front_offset;
     int serials;
 
+    // After a ring overflow, AUs whose boundary fell in a dropped beat never start
+    int vanish_after;
+
     int continuity_errors;
     int units_done;
     int units_lost;
@@ -89,6 +92,7 @@ package cpb_ref_pkg;
       units.delete();
       front_offset = 0;
       serials = 0;
+      vanish_after = -1;
       continuity_errors = 0;
       units_done = 0;
       units_lost = 0;
@@ -240,6 +244,7 @@ package cpb_ref_pkg;
     int pool_overflows = 0;
     int ring_overflows = 0;
     int vanished = 0;
+    int empty_ring_overflows = 0;
     int longest_decoded = 0;
     bit allow_ring_overflow = 0;
     bit allow_pool_overflow = 0;
@@ -625,8 +630,76 @@ package cpb_ref_pkg;
       return unit.pts;
     endfunction
 
+    function string kind_name(bit [1:0] kind);
+      return kind == KIND_DECODE ? "decode-start" : kind == KIND_UNDERFLOW ? "underflow" : "overflow";
+    endfunction
+
+    function bit may_vanish(program_state state, access_unit unit);
+      return state.vanish_after >= 0 && unit.serial > state.vanish_after && unit.state inside {UNIT_OPEN, UNIT_DONE};
+    endfunction
+
+    function void vanish(program_state state, access_unit unit);
+      if (unit.state == UNIT_DONE)
+        state.units_done--;
+      if (unit == state.open_unit) begin
+        state.open_unit = null;
+        state.dropping = 1;
+      end
+      unit.state = UNIT_DISCARDED;
+      vanished++;
+    endfunction
+
+    function int vanish_candidates(program_state state);
+      int count;
+      count = 0;
+      foreach (state.units[i])
+        if (may_vanish(state, state.units[i]))
+          count++;
+      return count;
+    endfunction
+
+    // Index of the unit an event names, taking the first vanish_count candidates after a ring overflow as
+    // never started; -1 if none, with blocked set to a unit that cannot be passed
+    function int search(int p, bit [1:0] kind, bit [31:0] start, bit [32:0] dts, bit [32:0] pts, bit ts_missing,
+                        bit flag_top, bit [27:0] length, int vanish_count, output int blocked);
+      program_state state;
+      bit [31:0] offset;
+      int vanishing;
+      state = programs[p];
+      offset = state.front_offset;
+      vanishing = vanish_count;
+      blocked = -1;
+      for (int i = 0; i < state.units.size(); i++) begin
+        access_unit unit;
+        bit found;
+        bit gone;
+        unit = state.units[i];
+        gone = vanishing > 0 && may_vanish(state, unit);
+        if (gone)
+          vanishing--;
+        if (unit.state != UNIT_RELEASED && !gone) begin
+          found = offset == start && unit.has_timestamps == !ts_missing &&
+                  (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0);
+          if (kind == KIND_DECODE)
+            found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
+          if (kind == KIND_OVERFLOW && !flag_top)
+            found = found && !unit.ring_discard;
+          if (found)
+            return i;
+          if (!(skippable(unit) || (kind == KIND_OVERFLOW && unit.state == UNIT_DONE) ||
+                (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow && state.pool_events > 0))) begin
+            blocked = i;
+            return -1;
+          end
+        end
+        if (!gone && unit.state != UNIT_DISCARDED)
+          offset += 32'(unit.bytes.size());
+      end
+      return -1;
+    endfunction
+
     function bit skippable(access_unit unit);
-      return unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST} || unit.may_vanish;
+      return unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST};
     endfunction
 
     function string describe(int p, int index);
@@ -645,6 +718,9 @@ package cpb_ref_pkg;
       bit flag_top;
       program_state state;
       int index;
+      bit repeated;
+      int vanish_count;
+      int blocked;
       string reason;
 
       start = desc[31:0];
@@ -665,50 +741,58 @@ package cpb_ref_pkg;
       end
       state = programs[p];
 
-      // Find the unit the event names
+      // Find the unit the event names. After a ring overflow the next AUs may never have started, because
+      // their boundary fell in a dropped beat, so the search takes the first none, one, two and so on of
+      // them as vanished until the event's start matches.
       index = -1;
-      for (int i = 0; i < state.units.size(); i++) begin
-        access_unit unit;
-        bit found;
-        unit = state.units[i];
-        if (unit.state == UNIT_RELEASED)
-          continue;
-        found = unit_start(p, i) == start && unit.has_timestamps == !flag_ts_missing &&
-                  (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0);
-        if (kind == KIND_DECODE)
-          found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
-        if (found) begin
-          index = i;
-          break;
-        end
-
-        // A loss that arises while the program's overflow record still waits makes no event of its own
-        if (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow && state.pool_events > 0) begin
-          unit.state = UNIT_LOST;
-          state.units_lost++;
-          state.silent_losses++;
-          continue;
-        end
-        if (!skippable(unit) && !(kind == KIND_OVERFLOW && unit.state == UNIT_DONE)) begin
-          error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it",
-                          p, kind == KIND_DECODE ? "decode-start" : kind == KIND_UNDERFLOW ? "underflow" : "overflow",
-                          start, dts, describe(p, i)));
-          return;
-        end
+      vanish_count = 0;
+      blocked = -1;
+      for (int count = 0; count <= vanish_candidates(state) && index < 0; count++) begin
+        index = search(p, kind, start, dts, pts, flag_ts_missing, flag_top, length, count, blocked);
+        vanish_count = count;
       end
+
+      // An overflow at a boundary while dropping names the last AU started again
+      repeated = 0;
+      if (index < 0 && kind == KIND_OVERFLOW && !flag_top)
+        for (int i = 0; i < state.units.size(); i++)
+          if (state.units[i].ring_discard && unit_start(p, i) == start &&
+              state.units[i].has_timestamps == !flag_ts_missing &&
+              (!state.units[i].has_timestamps || state.units[i].dts == dts)) begin
+            index = i;
+            repeated = 1;
+          end
       if (index < 0) begin
-        error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h, length %0d) found no unit", p,
-                        kind == KIND_DECODE ? "decode-start" : kind == KIND_UNDERFLOW ? "underflow" : "overflow",
-                        start, dts, length));
+        if (blocked >= 0)
+          error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it", p,
+                          kind_name(kind), start, dts, describe(p, blocked)));
+        else
+          error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h, length %0d) found no unit", p,
+                          kind_name(kind), start, dts, length));
         return;
       end
 
-      // Units passed over by a head event must have been able to vanish
-      for (int i = 0; i < index && kind != KIND_OVERFLOW; i++)
-        if (state.units[i].may_vanish && state.units[i].state inside {UNIT_OPEN, UNIT_DONE}) begin
-          state.units[i].state = UNIT_DISCARDED;
-          vanished++;
+      // Units passed over never started, or lost their descriptor while an overflow record waited
+      if (!repeated) begin
+        int vanishing;
+        vanishing = vanish_count;
+        for (int i = 0; i < index; i++) begin
+          access_unit unit;
+          unit = state.units[i];
+          if (vanishing > 0 && may_vanish(state, unit)) begin
+            vanish(state, unit);
+            vanishing--;
+          end else if (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow &&
+                       state.pool_events > 0) begin
+            unit.state = UNIT_LOST;
+            state.units_lost++;
+            state.silent_losses++;
+          end
         end
+      end
+
+      if (kind != KIND_OVERFLOW)
+        state.vanish_after = -1;
 
       case (kind)
         KIND_DECODE: begin
@@ -764,7 +848,19 @@ package cpb_ref_pkg;
           state.overflows++;
           if (unit.has_timestamps && pts != unit.pts && pts != expected_pts(unit))
             error($sformatf("program %0d: overflow PTS 0x%09h for %s", p, pts, describe(p, index)));
-          if (flag_top == 0) begin
+          if (flag_top == 0 && repeated) begin
+            ring_overflows++;
+            empty_ring_overflows++;
+            if (length != 0)
+              error($sformatf("program %0d: overflow at a boundary while dropping reports length %0d, not 0, for %s",
+                              p, length, describe(p, index)));
+            foreach (state.units[i])
+              if (may_vanish(state, state.units[i])) begin
+                vanish(state, state.units[i]);
+                state.vanish_after = state.units[i].serial;
+                break;
+              end
+          end else if (flag_top == 0) begin
             ring_overflows++;
             if (!allow_ring_overflow)
               error($sformatf("program %0d: ring overflow of %s, which this run never fills", p, describe(p, index)));
@@ -777,13 +873,12 @@ package cpb_ref_pkg;
               if (unit == state.open_unit) begin
                 state.open_unit = null;
                 state.dropping = 1;
-                state.carry.delete();
               end else if (!unit.stream_discard) begin
                 state.units_done--;
               end
             end
-            if (index + 1 < state.units.size())
-              state.units[index + 1].may_vanish = 1;
+            unit.ring_discard = 1;
+            state.vanish_after = unit.serial;
           end else begin
             pool_overflows++;
             state.units_lost++;
@@ -823,6 +918,24 @@ package cpb_ref_pkg;
           count--;
         end
       end
+    endfunction
+
+    // Programs whose head is complete and due, so that only the drain holds its decode-start back
+    function int due_heads();
+      int count;
+      count = 0;
+      for (int p = 0; p < program_count; p++)
+        foreach (programs[p].units[i]) begin
+          access_unit unit;
+          unit = programs[p].units[i];
+          if (unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST})
+            continue;
+          if (unit.state == UNIT_DONE && settings[p].enable &&
+              (!unit.has_timestamps || stc.surely_due(settings[p].stc_select, unit.dts)))
+            count++;
+          break;
+        end
+      return count;
     endfunction
 
     // Complete units still waiting for decode-start

@@ -272,7 +272,16 @@ task automatic test_backpressure();
   mixed_traffic(100, 2, 11, -1, 0, 30, 8);
   drain_alternate = 0;
   evt_hold = 0;
-  mixed_traffic(250, 2, 11, -1, 0, 30, 6);
+  mixed_traffic(150, 2, 11, -1, 0, 30, 6);
+
+  // Drain held while AUs fall due: no decode-start may leave before its bytes
+  drain_hold = 1;
+  mixed_traffic(50, 2, 11, -1, 0, 30, 6);
+  wait_ingress();
+  wait_core(200);
+  require("complete and due heads waiting for the held drain", model.due_heads());
+  drain_hold = 0;
+  mixed_traffic(100, 2, 11, -1, 0, 30, 6);
 
   // Valid and ready both random, including gaps inside packets
   for (int i = 0; i < 40; i++) begin
@@ -365,6 +374,17 @@ task automatic test_discontinuity();
   send_raw(3, packet);
   send_packets(3, 20);
 
+  // Disabled and enabled again in mid-AU: the first packet after is a discontinuity
+  send_packets(2, 6);
+  wait_ingress();
+  configure(2, 0, sources[2].codec, 2, 0);
+  wait_core(50);
+  send_packets(2, 2);
+  wait_ingress();
+  configure(2, 1, sources[2].codec, 2, 0);
+  wait_core(50);
+  send_packets(2, 12);
+
   // Transport error indicator, then a packet that flags the discontinuity
   send_packets(4, 12);
   sources[4].next_packet(packet);
@@ -429,8 +449,9 @@ endtask
 // ---------------------------------------------------------------
 
 task automatic test_overflow();
-  packet_t packet;
+  bit [31:0] value;
   int decodes_before;
+  int overflows_before;
 
   start_up(32'h0000_00FF);
   model.allow_ring_overflow = 1;
@@ -488,18 +509,52 @@ task automatic test_overflow();
   if (model.programs[6].decodes <= decodes_before)
     fail("no decode-start for the late AU once it completed");
 
-  // Slow drain beside line-rate packets: overflows come and go
+  // Ring full of complete AUs with the drain held: the AU in progress overflows, and so does every
+  // boundary after it, whose beat is dropped with the AU it would start
+  wait_quiet();
+  sources[3].es.delete();
+  sources[3].marks.delete();
+  sources[3].pes_percent = 100;
+  sources[3].pts_only_percent = 0;
+  sources[3].no_timestamp_percent = 0;
+  sources[3].au_min = 60;
+  sources[3].au_max = 120;
+  drain_hold = 1;
+  send_packets(3, 110);
+  wait_ingress();
+  wait_core(300);
+  drain_hold = 0;
+  send_packets(3, 10);
+  wait_quiet();
+
+  // Slow drain beside line-rate packets, with events held for a while: overflows come and go, and some
+  // are counted with no event of their own
   sources[7].au_min = 8000;
   sources[7].au_max = 12000;
   drain_ready_percent = 4;
-  send_packets(7, 150);
+  overflows_before = model.ring_overflows;
+  while (model.ring_overflows == overflows_before)
+    send_packets(7, 1);
+  sources[7].es.delete();
+  sources[7].marks.delete();
+  sources[7].au_min = 300;
+  sources[7].au_max = 600;
+  evt_hold = 1;
+  send_packets(7, 40);
+  wait_ingress();
+  evt_hold = 0;
   mixed_traffic(60, 0, 4);
   wait_ingress();
   drain_ready_percent = 100;
   send_packets(7, 20);
+  wait_quiet();
+  read_register(reg_program_errors(7), value);
+  require("overflows counted beyond their events", int'(value[15:8]) - model.programs[7].overflows);
 
   release_all();
   settle_and_check();
+  require("overflows at a boundary while dropping", model.empty_ring_overflows);
+  require("AUs lost with a dropped beat", model.vanished);
   require("ring overflows", model.ring_overflows, 2);
   require("underflows", model.events_seen[KIND_UNDERFLOW]);
 endtask
@@ -566,6 +621,7 @@ task automatic test_descriptors();
   send_packets(11, 8);
   wait_ingress();
   wait_core(800);
+  require("complete and due heads waiting for the held drain", model.due_heads());
   if (model.programs[11].decodes != decodes_before)
     fail("decode-start while the drain was held");
   drain_hold = 0;
