@@ -139,6 +139,16 @@ module cpb_desc
     end
   endfunction
 
+  // Compare from the top bit down, with each bit's term formed in parallel
+  function automatic logic less(input logic [10:0] first, input logic [10:0] second);
+    logic [10:0] above_equal;
+    less = 1'b0;
+    for (int i = 0; i < 11; i++) begin
+      above_equal[i] = &(~(first ^ second) | ~(11'h7FF << i + 1));
+      less = less | (!first[i] && second[i] && above_equal[i]);
+    end
+  endfunction
+
   // Per-program state
   logic        pending_valid [PROGRAMS];
   logic [32:0] pending_dts [PROGRAMS];
@@ -290,11 +300,11 @@ module cpb_desc
     if (arrival_cap == '0) begin
       arrival_below_cap = 1'b1;
     end else if (arrival_stored && !arrival_released) begin
-      arrival_below_cap = 12'(arrival_count) + 12'd1 < 12'(arrival_cap);
+      arrival_below_cap = less(arrival_count, arrival_cap) && 11'(increment(13'(arrival_count))) != arrival_cap;
     end else if (arrival_released && !arrival_stored) begin
-      arrival_below_cap = arrival_count <= arrival_cap;
+      arrival_below_cap = less(arrival_count, arrival_cap) || arrival_count == arrival_cap;
     end else begin
-      arrival_below_cap = arrival_count < arrival_cap;
+      arrival_below_cap = less(arrival_count, arrival_cap);
     end
   end
 
