@@ -2,7 +2,8 @@
 // STC, and one actionable program is picked round-robin and masked until its new head
 // is known. A sequencer then reads the head descriptor, checks it against the STC and
 // the drain, and issues decode-start, underflow or a waiting overflow record on the
-// event port, one event at a time.
+// event port, one event at a time. The AU end and the PTS are summed over two and
+// three steps, and the decision is made in the drain step and registered for the next.
 module cpb_timing
   import cpb_pkg::*;
 #(
@@ -75,6 +76,7 @@ module cpb_timing
     READ,
     CAPTURE,
     CALC,
+    CARRY,
     DRAIN,
     DECIDE,
     REFILL_READ,
@@ -139,7 +141,12 @@ module cpb_timing
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  seq_end;
   logic [32:0]  seq_pts;
+  logic         seq_end_carry;
+  logic         seq_pts_carry;
+  logic [15:0]  seq_acked_high;
+  logic         seq_acked_borrow;
   logic         seq_drained;
+  logic         seq_ready;
   logic         seq_changed;
   logic         seq_moved;
 
@@ -157,8 +164,9 @@ module cpb_timing
   logic [127:0] seq_snapshot;
   // Only the sign of the wrapped difference is used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]  seq_acked_difference;
+  logic [15:0]  seq_acked_difference;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         drained;
   logic         ready;
   logic         commit;
   logic         abort;
@@ -320,18 +328,27 @@ module cpb_timing
   // The due bit of stage 1 serves the sequencer too. During a transaction the head DTS
   // that stage 1 compares is the one in the sequencer, because only the sequencer moves
   // a list head and an AU change aborts an underflow.
-  assign seq_acked_difference = acked_query_offset - seq_end;
+  // Drained when the acked offset is at or past the AU end, in a window of 2^31. The
+  // acked offset is sampled once, in the carry step, and its low half compared there.
+  assign seq_acked_difference = seq_acked_high - seq_end[31:16] - 16'(seq_acked_borrow);
+  assign drained = !seq_acked_difference[15];
 
   // A program with a waiting overflow record gets no timing event, so its events leave
-  // in the order they arose
+  // in the order they arose. The decision is taken in the drain step, with the AU
+  // changes seen up to then, and acted on in the next.
   always_comb begin
     case (seq_kind)
-      EVT_DECODE: ready = seq_enable && !seq_pending && seq_drained && (seq_record[123] || seq_record[124] || seq_due);
-      EVT_UNDERFLOW: ready = seq_enable && !seq_pending && !seq_changed && !seq_record[123] && !seq_record[124] && seq_due;
+      EVT_DECODE: begin
+        ready = seq_enable && !seq_pending && drained && (seq_record[123] || seq_record[124] || seq_due);
+      end
+      EVT_UNDERFLOW: begin
+        ready = seq_enable && !seq_pending && !(seq_changed || change_hit) && !seq_record[123]
+                && !seq_record[124] && seq_due;
+      end
       default: ready = 1'b1;
     endcase
-    commit = step == DECIDE && ready && !evt_valid;
-    abort = step == DECIDE && !ready;
+    commit = step == DECIDE && seq_ready && !evt_valid;
+    abort = step == DECIDE && !seq_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -366,7 +383,8 @@ module cpb_timing
           end
         end
         CAPTURE: step <= CALC;
-        CALC: step <= DRAIN;
+        CALC: step <= CARRY;
+        CARRY: step <= DRAIN;
         DRAIN: step <= DECIDE;
         DECIDE: begin
           if (commit && seq_kind == EVT_DECODE && seq_multiple) begin
@@ -410,10 +428,20 @@ module cpb_timing
       end
       CAPTURE: seq_record <= read_data;
       CALC: begin
-        seq_end <= seq_record[31:0] + 32'(seq_record[59:32]);
-        seq_pts <= seq_record[92:60] + 33'(seq_record[112:93]);
+        {seq_end_carry, seq_end[15:0]} <= {1'b0, seq_record[15:0]} + {1'b0, seq_record[47:32]};
+        {seq_pts_carry, seq_pts[10:0]} <= {1'b0, seq_record[70:60]} + {1'b0, seq_record[103:93]};
       end
-      DRAIN: seq_drained <= !seq_acked_difference[31];
+      CARRY: begin
+        seq_end[31:16] <= seq_record[31:16] + 16'(seq_record[59:48]) + 16'(seq_end_carry);
+        {seq_pts_carry, seq_pts[21:11]} <= {1'b0, seq_record[81:71]} + 12'(seq_record[112:104]) + 12'(seq_pts_carry);
+        seq_acked_high <= acked_query_offset[31:16];
+        seq_acked_borrow <= acked_query_offset[15:0] < seq_end[15:0];
+      end
+      DRAIN: begin
+        seq_pts[32:22] <= seq_record[92:82] + 11'(seq_pts_carry);
+        seq_drained <= drained;
+        seq_ready <= ready;
+      end
       DECIDE: begin
         if (commit) begin
           seq_entry <= seq_record[122:113];
