@@ -121,7 +121,20 @@ module cpb_pes_parser
   logic         packet_pusi;
   logic [7:0]   packet_start;
   logic         packet_discontinuity;
+  logic [4:0]   packet_length_beat;
+  logic [15:0]  packet_length_lane;
+  logic [9:0]   packet_es_base;
+  logic [9:0]   packet_es_room;
+  logic [9:0]   packet_es_wrap;
   logic         stage1_clk;
+
+  // Where the PES header length byte lies, and the ES start before that length is
+  // added, worked out at beat 0 so that later beats only select and compare
+  logic [8:0] length_position;
+  logic [9:0] es_base;
+
+  assign length_position = {1'b0, payload_start} + 9'd8;
+  assign es_base = {2'b00, payload_start} + 10'd9;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -152,6 +165,11 @@ module cpb_pes_parser
       packet_pusi <= pusi;
       packet_start <= payload_start;
       packet_discontinuity <= error_indicator | cc_error | (enabled & has_payload & !known);
+      packet_length_beat <= length_position[8:4];
+      packet_length_lane <= 16'd1 << length_position[3:0];
+      packet_es_base <= es_base;
+      packet_es_room <= 10'd188 - es_base;
+      packet_es_wrap <= 10'd512 - es_base;
     end
   end
 
@@ -164,19 +182,50 @@ module cpb_pes_parser
   logic [7:0] field [FIELDS];
   logic [7:0] saved [FIELDS];
 
-  for (genvar m = 0; m < FIELDS; m++) begin : g_field
-    logic [8:0] position;
-    logic [3:0] lane;
+  logic [7:0] length_byte;
+  logic [7:0] header_length;
 
-    assign position = {1'b0, packet_start} + 9'(OFFSETS[m]);
-    assign lane = position[3:0];
-    assign field[m] = (position[8:4] == {1'b0, stage1_index}) ? stage1_data[8*lane +: 8] : saved[m];
+  always_comb begin
+    length_byte = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      length_byte = length_byte | (stage1_data[8*lane +: 8] & {8{packet_length_lane[lane]}});
+    end
   end
+
+  assign header_length = (packet_length_beat == {1'b0, stage1_index}) ? length_byte : saved[4];
+
+  for (genvar m = 0; m < FIELDS; m++) begin : g_field
+    if (m == 4) begin : g_length
+      assign field[m] = header_length;
+    end else begin : g_byte
+      logic [8:0] position;
+      logic [3:0] lane;
+
+      assign position = {1'b0, packet_start} + 9'(OFFSETS[m]);
+      assign lane = position[3:0];
+      assign field[m] = (position[8:4] == {1'b0, stage1_index}) ? stage1_data[8*lane +: 8] : saved[m];
+    end
+  end
+
+  // Compare from the top bit down, with each bit's term formed in parallel
+  function automatic logic less(input logic [9:0] first, input logic [9:0] second);
+    logic [9:0] above_equal;
+    less = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      above_equal[i] = &(~(first ^ second) | ~(10'h3FF << i + 1));
+      less = less | (!first[i] && second[i] && above_equal[i]);
+    end
+  endfunction
 
   logic        prefix_ok;
   logic [1:0]  timestamp_flags;
-  logic [7:0]  header_length;
-  logic [8:0]  es_start;
+  logic [9:0]  length_wide;
+  logic [9:0]  beat_low;
+  logic [9:0]  beat_high;
+  logic        wrapped;
+  logic        es_fits;
+  logic        es_at_end;
+  logic [3:0]  es_lane;
   logic        lengths_ok;
   logic        header_ok;
   logic        es_beat;
@@ -186,16 +235,33 @@ module cpb_pes_parser
 
   assign prefix_ok = (field[0] == 8'h00) & (field[1] == 8'h00) & (field[2] == 8'h01);
   assign timestamp_flags = field[3][7:6];
-  assign header_length = field[4];
-  assign es_start = {1'b0, packet_start} + 9'd9 + {1'b0, header_length};
   assign lengths_ok = !(timestamp_flags[1] & (header_length < 8'd5))
                     & !((timestamp_flags == 2'b11) & (header_length < 8'd10));
-  assign header_ok = prefix_ok & (es_start <= 9'd188) & lengths_ok;
+
+  // The ES start is the base plus the header length. Rather than adding, we compare
+  // the length with limits kept in flops: the first offset of this beat and of the
+  // next, 188, and 512. The start is a 9-bit sum, which wraps at 512 only in packets
+  // whose adaptation field leaves no payload.
+  assign length_wide = {2'b00, header_length};
+  assign beat_low = {2'b00, stage1_index, 4'b0000} - packet_es_base;
+  assign beat_high = {2'b00, stage1_index, 4'b0000} + 10'd16 - packet_es_base;
+  assign wrapped = !less(length_wide, packet_es_wrap);
+  assign es_fits = wrapped | (!packet_es_room[9] & !less(packet_es_room, length_wide));
+  assign es_at_end = !wrapped & (length_wide == packet_es_room);
+  assign es_lane = packet_es_base[3:0] + header_length[3:0];
+  assign header_ok = prefix_ok & es_fits & lengths_ok;
 
   // Before the header length byte has passed, the saved copy is stale, but any
   // value puts the ES start past the current beat, so no lane is marked early.
-  assign es_beat = es_start[8:4] == {1'b0, stage1_index};
-  assign after_es_beat = es_start[8:4] < {1'b0, stage1_index};
+  always_comb begin
+    if (wrapped) begin
+      after_es_beat = stage1_index != 4'd0;
+      es_beat = stage1_index == 4'd0;
+    end else begin
+      after_es_beat = !beat_low[9] & less(length_wide, beat_low);
+      es_beat = !after_es_beat & !beat_high[9] & less(length_wide, beat_high);
+    end
+  end
 
   assign pts = {field[5][3:1], field[6], field[7][7:1], field[8], field[9][7:1]};
   assign dts = {field[10][3:1], field[11], field[12][7:1], field[13], field[14][7:1]};
@@ -213,8 +279,8 @@ module cpb_pes_parser
 
   always_comb begin
     if (packet_pusi) begin
-      payload_valid = packet_payload & header_ok & (after_es_beat | (es_beat & (es_start != 9'd188)));
-      payload_first = es_beat ? es_start[3:0] : 4'd0;
+      payload_valid = packet_payload & header_ok & (after_es_beat | (es_beat & !es_at_end));
+      payload_first = es_beat ? es_lane : 4'd0;
     end else begin
       payload_valid = packet_payload & (stage1_index >= packet_start[7:4]);
       payload_first = payload_beat ? packet_start[3:0] : 4'd0;
