@@ -104,7 +104,7 @@ package cpb_ref_pkg;
     endfunction
   endclass
 
-  // STC as the bench loaded it: a value that holds after some stc_clk edge in a known window
+  // STC as the bench loaded it, a value that holds after some stc_clk edge in a known window
   typedef struct {
     bit valid;
     bit optional;
@@ -266,7 +266,7 @@ package cpb_ref_pkg;
 
     bit [31:0] drain_next[MAX_PROGRAMS];
 
-    // Drain image: tag (offset bits 31:16), written flag and byte per program and offset
+    // Drain image with the tag (offset bits 31:16), a written flag and the byte, per program and offset
     int unsigned image[MAX_PROGRAMS][IMAGE_BYTES];
 
     function new();
@@ -287,7 +287,7 @@ package cpb_ref_pkg;
         $display("BENCH ERROR at cycle %0d: %s", cycle, message);
     endfunction
 
-    // Core reset: streams, counters, descriptors and the drain image start again
+    // A core reset starts the streams, counters, descriptors and drain image again
     function void reset_core();
       packet_open = 0;
       quiet_run = 0;
@@ -314,7 +314,7 @@ package cpb_ref_pkg;
       held_floor = POOL_ENTRIES - 2 * count - 40;
     endfunction
 
-    // The core's copy of a program's configuration; a disabled program forgets its counter
+    // The core's copy of a program's configuration. A disabled program forgets its counter.
     function void apply_settings(int p, program_config_t value);
       settings[p] = value;
       if (!value.enable)
@@ -325,7 +325,7 @@ package cpb_ref_pkg;
     // Ingress
     // ---------------------------------------------------------------
 
-    // Framing: at most one count a beat, and a run of stray beats counts once unless an error closed a packet
+    // Framing counts at most one error a beat, and a run of stray beats once unless an error closed a packet
     function void accept_beat(bit sop, bit eop, int tag, bit [127:0] data);
       beats_accepted++;
       if (sop) begin
@@ -465,7 +465,7 @@ package cpb_ref_pkg;
         return;
       end
 
-      // Continuity; an unknown counter is set by the packet, which is a discontinuity
+      // Continuity, where a packet that sets an unknown counter is a discontinuity
       if (error_indicator) begin
         error_indicators++;
         discard(p);
@@ -659,7 +659,7 @@ package cpb_ref_pkg;
     endfunction
 
     // Index of the unit an event names, taking the first vanish_count candidates after a ring overflow as
-    // never started; -1 if none, with blocked set to a unit that cannot be passed
+    // never started. It is -1 if none matches, with blocked set to a unit that cannot be passed.
     function int search(int p, bit [1:0] kind, bit [31:0] start, bit [32:0] dts, bit [32:0] pts, bit ts_missing,
                         bit flag_top, bit [27:0] length, int vanish_count, output int blocked);
       program_state state;
@@ -899,7 +899,7 @@ package cpb_ref_pkg;
       endcase
     endfunction
 
-    // Overflows that the counter holds beyond the events: descriptor losses while the record waited.
+    // The counter's overflows beyond the events are descriptor losses while the record waited.
     // Once a program has lost one, the complete units after it lost theirs too until a release.
     function void explain_losses(int p, int count);
       program_state state;

@@ -294,7 +294,7 @@ package cpb_stim_pkg;
       set_indicator = 0;
     endfunction
 
-    // A packet with an adaptation field and no payload; it keeps the counter
+    // A packet with an adaptation field and no payload keeps the counter
     function void empty_packet(output packet_t packet, input bit reserved_control = 0);
       packet[0] = 8'h47;
       packet[1] = {3'b000, 5'((program_id + 256) >> 8)};

@@ -263,7 +263,7 @@ module cpb_tb;
     end
   end
 
-  // Twelve beats of one packet; lanes 12 to 15 of the last beat carry noise
+  // Twelve beats of one packet, with noise in lanes 12 to 15 of the last
   task automatic queue_packet(int tag, packet_t packet, int gap = 0);
     for (int beat = 0; beat < PACKET_BEATS; beat++) begin
       beat_t item;
@@ -346,7 +346,7 @@ module cpb_tb;
     if (core_rst_n && $isunknown({in_ready, drain_valid, evt_valid}))
       fail("unknown ready or valid on a core port");
 
-    // Valid holds with its payload until taken; drain lanes outside the range may change
+    // Valid holds with its payload until taken, except drain lanes outside the range
     if (core_rst_n && drain_was_waiting &&
         (drain_valid !== 1'b1 || drain_program !== drain_last_program || drain_offset !== drain_last_offset ||
          drain_first !== drain_last_first || drain_last !== drain_last_last ||
@@ -588,7 +588,7 @@ module cpb_tb;
     return {17'd0, 11'(value.cap), value.stc_select, value.codec, value.enable};
   endfunction
 
-  // A write that gets ERROR changes nothing; the core copy follows a few cycles after the write
+  // A write that gets ERROR changes nothing, and the core copy follows a few cycles after the write
   task automatic configure(int p, bit enable, bit codec = 0, int stc_select = 0, int cap = 0);
     program_config_t value;
     bit [31:0] unused;
@@ -857,7 +857,7 @@ module cpb_tb;
     end
   endtask
 
-  // Quiet block: descriptor losses without events first, then the settled streams, then every register
+  // On a quiet block, descriptor losses without events first, then the settled streams, then every register
   task automatic settle_and_check();
     if (model.allow_pool_overflow && !model.allow_ring_overflow)
       for (int p = 0; p < programs; p++) begin
@@ -910,7 +910,7 @@ module cpb_tb;
              model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW]);
     $display("summary: %0d AUs lost without an event of their own, %0d gone with a dropped beat, %0d errors",
              silent_total(), model.vanished, bench_errors + model.errors);
-    $display("FIGURE %s_sim_ns %0.0f", test_name, $realtime);
+    $display("%s simulated %0.0f ns", test_name, $realtime);
     if (passed)
       $display("BENCH PASS");
     else

@@ -8,7 +8,7 @@ localparam bit [32:0] STC_START = 33'h1_0000_0000 - 33'd3000;
 
 bit [32:0] stc_origin[4] = '{default: 0};
 
-// Power-up: every reset held for its minimum length, then configuration and STC loads
+// Power-up with every reset held for its minimum length, then configuration and STC loads
 task automatic start_up(bit [MAX_PROGRAMS-1:0] enabled, bit [32:0] stc_start = STC_START);
   bit [32:0] bases[4];
   int extensions[4];
@@ -73,7 +73,7 @@ task automatic start_stc_advance(int period, int ticks);
   join_none
 endtask
 
-// Release every held unit: all STCs well past every DTS, then wait for the events
+// Release every held unit by moving all STCs well past every DTS, then wait for the events
 task automatic release_all(int ticks = 200000);
   stc_advancing = 0;
   wait_core(20);
@@ -274,7 +274,7 @@ task automatic test_backpressure();
   evt_hold = 0;
   mixed_traffic(150, 2, 11, -1, 0, 30, 6);
 
-  // Drain held while AUs fall due: no decode-start may leave before its bytes
+  // Drain held while AUs fall due, so that no decode-start may leave before its bytes
   drain_hold = 1;
   mixed_traffic(50, 2, 11, -1, 0, 30, 6);
   wait_ingress();
@@ -314,7 +314,7 @@ task automatic send_raw(int p, packet_t packet, int gap = 0);
   queue_packet(p, packet, gap);
 endtask
 
-// Lose packets of p until the next one starts a PES packet, then lose one more ahead of it
+// Lose the packet right before the next PES header, so that the counter error falls on a packet that starts an AU
 task automatic lose_before_header(int p);
   packet_t packets[$];
   packet_t packet;
@@ -361,7 +361,7 @@ task automatic test_discontinuity();
   drain_hold = 0;
   send_packets(1, 20);
 
-  // Counter jump with the discontinuity indicator: accepted, no discard
+  // Counter jump with the discontinuity indicator, accepted without a discard
   send_packets(2, 12);
   sources[2].continuity += 4'd5;
   sources[2].set_indicator = 1;
@@ -374,7 +374,7 @@ task automatic test_discontinuity();
   send_raw(3, packet);
   send_packets(3, 20);
 
-  // Disabled and enabled again in mid-AU: the first packet after is a discontinuity
+  // Disabled and enabled again in mid-AU, so the first packet after is a discontinuity
   send_packets(2, 6);
   wait_ingress();
   configure(2, 0, sources[2].codec, 2, 0);
@@ -465,7 +465,7 @@ task automatic test_overflow();
     sources[p].next_dts = stc_origin[p % 4] - 33'd1000;
   end
 
-  // One AU far larger than the ring while the drain is held: exactly one overflow
+  // One AU far larger than the ring while the drain is held gives exactly one overflow
   sources[5].es.delete();
   sources[5].marks.delete();
   sources[5].add_unit(400);
@@ -485,7 +485,7 @@ task automatic test_overflow();
                    model.ring_overflows));
   send_packets(5, 10);
 
-  // Underflow: the head is due and incomplete, and waits for the rest of its AU
+  // Underflow of a due and incomplete head, which then waits for the rest of its AU
   wait_ingress();
   sources[6].es.delete();
   sources[6].marks.delete();
@@ -509,7 +509,7 @@ task automatic test_overflow();
   if (model.programs[6].decodes <= decodes_before)
     fail("no decode-start for the late AU once it completed");
 
-  // Ring full of complete AUs with the drain held: the AU in progress overflows, and so does every
+  // Ring full of complete AUs with the drain held. The AU in progress overflows, and so does every
   // boundary after it, whose beat is dropped with the AU it would start
   wait_quiet();
   sources[3].es.delete();
@@ -527,7 +527,7 @@ task automatic test_overflow();
   send_packets(3, 10);
   wait_quiet();
 
-  // Slow drain beside line-rate packets, with events held for a while: overflows come and go, and some
+  // Slow drain beside line-rate packets, with events held for a while. Overflows come and go, and some
   // are counted with no event of their own
   sources[7].au_min = 8000;
   sources[7].au_max = 12000;
@@ -733,12 +733,12 @@ task automatic test_malformed();
     queue_noise(0, 0, 2);
   send_packets(2, 3);
 
-  // Start of packet inside a packet: the open packet is dropped, the new one stands
+  // Start of packet inside a packet drops the open packet, and the new one stands
   for (int beat = 0; beat < 5; beat++)
     queue_noise(beat == 0, 0, 3);
   send_packets(3, 3);
 
-  // End of packet early, and beat 11 without it; the stray beats after them are not counted
+  // End of packet early, and beat 11 without it, with stray beats after them that are not counted
   for (int beat = 0; beat < 6; beat++)
     queue_noise(beat == 0, beat == 5, 0);
   repeat (2)
@@ -890,7 +890,7 @@ task automatic test_stc();
                     32'hFFFF_FFFF, "STC_BASE_HI");
   end
 
-  // Back-to-back STC loads: the second must hold
+  // Back-to-back STC loads, of which the second must hold
   for (int round = 0; round < 2; round++) begin
     bit [32:0] base;
     base = round == 0 ? 33'h0_1234_5678 : 33'h1_2000_0000;
@@ -911,7 +911,7 @@ task automatic test_stc();
   wait_core(1000);
   check_stc_now(3);
 
-  // Wraparound at 2^33: heads on both sides of the wrap
+  // Wraparound at 2^33 with heads on both sides of the wrap
   for (int p = 0; p < 4; p++)
     configure(p, 1, sources[p].codec, 0, 0);
   load_one_stc(0, 33'h1_FFFF_FFF0, 0);
@@ -961,7 +961,7 @@ task automatic test_stc();
       fail($sformatf("program %0d gave %0d decode-starts when due with six others", p,
                      model.programs[p].decodes - decodes[p]));
 
-  // Back-to-back configuration writes: the last of each program counts
+  // Back-to-back configuration writes, of which the last of each program counts
   for (int p = 8; p < 12; p++) begin
     program_config_t value;
     value.enable = p < 10;
@@ -1036,7 +1036,7 @@ task automatic restart_sources(int first, int last);
   end
 endtask
 
-// Read a core register until it answers OKAY; the first tries may land while the core is still in reset
+// Read a core register until it answers OKAY, since the first tries may land while the core is in reset
 task automatic read_when_ready(bit [11:0] address, output bit [31:0] value);
   bit response;
   int tries;
@@ -1051,7 +1051,7 @@ task automatic read_when_ready(bit [11:0] address, output bit [31:0] value);
   end while (response);
 endtask
 
-// The core takes packets again and kept its configuration: a packet of the disabled program is counted
+// The core takes packets again and kept its configuration, so a packet of the disabled program is counted
 task automatic check_core_alive(int disabled_program);
   int dropped_before;
   wait_ingress();
@@ -1161,7 +1161,7 @@ task automatic test_reset_core();
   settle_and_check();
 endtask
 
-// After an AHB reset every program is disabled: a packet is counted as dropped
+// After an AHB reset every program is disabled, and a packet is counted as dropped
 task automatic check_core_default(int p);
   int dropped_before;
   wait_ingress();
@@ -1182,7 +1182,7 @@ task automatic test_reset_ahb();
   minimum_decodes = 10;
   minimum_drain_beats = 2000;
 
-  // AHB reset while packets, drain and events flow; then a read at the first address phase it allows
+  // AHB reset while packets, drain and events flow, then a read at the first address phase it allows
   traffic_for(1500, 9, 11);
   ahb_reset_pulse();
   ahb_wait(ahb_push(0, REG_ID, 0), result);
@@ -1248,7 +1248,7 @@ task automatic test_reset_stc();
   minimum_decodes = 5;
   minimum_drain_beats = 2000;
 
-  // STC reset in mid-traffic; the STCs restart from zero and the core hears of it
+  // STC reset in mid-traffic, after which the STCs restart from zero and the core hears of it
   traffic_for(1500, 7, 11);
   fork
     begin

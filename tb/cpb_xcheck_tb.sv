@@ -1,4 +1,4 @@
-// Four-state check: no control output of cpb is unknown once the resets have acted
+// Four-state check that no control output of cpb is unknown once the resets have acted
 `timescale 1ns / 1ps
 
 module cpb_xcheck_tb;
@@ -151,7 +151,7 @@ module cpb_xcheck_tb;
       @(posedge hclk);
   endtask
 
-  // One TS packet of program 0: a PES header without timestamps, then a delimiter and filler
+  // One TS packet of program 0, with a PES header without timestamps, a delimiter and filler
   task automatic send_packet(bit [3:0] continuity);
     byte unsigned packet[188];
     byte unsigned header[17] = '{8'h47, 8'h40, 8'h00, 8'h10, 8'h00, 8'h00, 8'h01, 8'hE0, 8'h00, 8'h00, 8'h80,
