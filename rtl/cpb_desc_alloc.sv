@@ -233,8 +233,8 @@ module cpb_desc_alloc #(
   assign available = queue_count != 3'd0;
   assign entry = queue[queue_read];
 
-  take_needs_entry: assert property (@(posedge clk) disable iff (reset) take |-> available);
-  free_is_allocated: assert property (@(posedge clk) disable iff (reset)
+  take_needs_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> available);
+  free_is_allocated: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     free_valid |-> !free_map[free_entry[9:5]][free_entry[4:0]]
                    && !(working_row == free_entry[9:5] && working_bits[free_entry[4:0]])
                    && !(spare_row == free_entry[9:5] && spare_bits[free_entry[4:0]]));
