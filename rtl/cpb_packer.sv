@@ -50,6 +50,71 @@ module cpb_packer
     return row == '0 ? ROW_BITS'(ROWS_PER_PROGRAM - 1) : row - 1'b1;
   endfunction
 
+  // Decisions of a merge pass
+  typedef struct packed {
+    logic [3:0] fill_low;
+    logic       full;
+    logic       overflow;
+    logic       rewind;
+    logic       merge_hold;
+  } pass_control_t;
+
+  // Ring full is checked on the word of the pass's last byte. The released
+  // word is pulled back one cycle after a rewind, so until then it can lie
+  // ahead of the open word. That reads as a negative count and never as full.
+  function automatic pass_control_t pass_control(
+    input logic [3:0] fill,
+    input logic       discarding,
+    input logic [9:0] word,
+    input logic [9:0] released,
+    input logic       discontinuity,
+    input logic [1:0] unit_back,
+    input logic [4:0] kept_count,
+    input logic [4:0] all_count
+  );
+    logic       discard_now;
+    logic [5:0] kept_sum;
+    logic [5:0] back_sum;
+    logic [5:0] all_sum;
+    logic       two_word;
+    logic       bytes;
+    logic [5:0] fill_sum;
+    logic       spills;
+    logic [9:0] used;
+    logic       ring_full;
+
+    // The fill plus each byte count a pass can take, side by side, so that the
+    // choice of count comes after the sums
+    discard_now = discontinuity && !discarding;
+    kept_sum = 6'(fill) + 6'(kept_count);
+    back_sum = 6'(fill) + 6'(unit_back);
+    all_sum = 6'(fill) + 6'(all_count);
+    two_word = discarding && unit_back != 2'd0 && kept_sum >= 6'd32;
+    if (discarding && two_word) begin
+      fill_sum = back_sum;
+      bytes = 1'b1;
+    end else if (discarding) begin
+      fill_sum = kept_sum;
+      bytes = kept_count != 5'd0;
+    end else if (discard_now) begin
+      fill_sum = 6'(fill);
+      bytes = 1'b0;
+    end else begin
+      fill_sum = all_sum;
+      bytes = all_count != 5'd0;
+    end
+
+    spills = fill_sum > 6'd16;
+    used = word - released;
+    ring_full = !used[9] && (spills ? used >= 10'(RING_WORDS - 1) : used >= 10'(RING_WORDS));
+
+    pass_control.fill_low = fill_sum[3:0];
+    pass_control.full = fill_sum >= 6'd16;
+    pass_control.overflow = bytes && ring_full;
+    pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
+    pass_control.merge_hold = discard_now || (two_word && !pass_control.overflow);
+  endfunction
+
   // Front hold and skid entry
   logic       scan_taken;
   logic       scan_available;
@@ -139,7 +204,6 @@ module cpb_packer
   logic [CONTEXT_BITS-1:0] merge_context;
   logic [ROW_BITS-1:0]     idle_row;
   logic                merge_active;
-  logic                merge_hold;
   logic                merge_done;
   logic                waiting;
   logic [31:0]         ctx_wo;
@@ -154,19 +218,21 @@ module cpb_packer
   logic [9:0]          ctx_released;
 
   // Merge results
+  pass_control_t       control;
   logic [3:0]          fill;
-  logic                discard_now;
-  logic                two_word;
-  logic [4:0]          count;
-  logic [5:0]          fill_sum;
+  logic                merge_hold;
   logic                full;
-  logic                spills;
   logic [151:0]        merge_bytes;
   logic [127:0]        low_word;
   logic [127:0]        high_word;
+  logic [27:0]         word_here;
+  logic [27:0]         word_after;
+  logic [27:0]         word_before;
   logic [31:0]         offset_sum;
-  logic [9:0]          ring_used;
-  logic                ring_full;
+  logic [7:0]          row_here;
+  logic [7:0]          row_after;
+  logic [7:0]          row_start;
+  logic                row_turns;
   logic                overflow;
   logic                rewind;
   logic                read_back;
@@ -357,28 +423,19 @@ module cpb_packer
   assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
           ctx_start_behind} = merge_context;
 
-  // Byte count of this pass. A beat that discards the AU in progress is
-  // merged again after the discard, and a beat whose restored start code
-  // would fill two words takes the start code in a pass of its own.
+  // Byte count and decisions of this pass. A beat that discards the AU in
+  // progress is merged again after the discard, and a beat whose restored
+  // start code would fill two words takes the start code in a pass of its own.
+  assign control = pass_control(ctx_wo[3:0], ctx_discarding, ctx_wo[13:4], ctx_released,
+                                stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
+                                stage_all_count);
+
   assign fill = ctx_wo[3:0];
-  assign discard_now = stage_discontinuity && !stage_replay && !ctx_discarding;
-  assign two_word = ctx_discarding && stage_unit_back != 2'd0 && 6'(fill) + 6'(stage_kept_count) >= 6'd32;
-
-  always_comb begin
-    if (ctx_discarding) begin
-      count = two_word ? 5'(stage_unit_back) : stage_kept_count;
-    end else if (discard_now) begin
-      count = 5'd0;
-    end else begin
-      count = stage_all_count;
-    end
-  end
-
-  assign fill_sum = 6'(fill) + 6'(count);
-  assign full = fill_sum >= 6'd16;
-  assign spills = fill_sum > 6'd16;
+  assign full = control.full;
+  assign overflow = control.overflow;
+  assign rewind = control.rewind;
+  assign merge_hold = control.merge_hold;
   assign merge_bytes = ctx_discarding ? stage_kept_bytes : {24'd0, stage_all_bytes};
-  assign offset_sum = ctx_wo + 32'(count);
 
   cpb_packer_merge u_merge (
     .open_word(ctx_word),
@@ -388,21 +445,31 @@ module cpb_packer
     .high_word(high_word)
   );
 
-  // Ring full, checked on the word of the pass's last byte. The released
-  // word is pulled back one cycle after a rewind, so until then it can lie
-  // ahead of the open word. That reads as a negative count and never as full.
-  assign ring_used = ctx_wo[13:4] - ctx_released;
-  assign ring_full = !ring_used[9] && (spills ? ring_used >= 10'(RING_WORDS - 1) : ring_used >= 10'(RING_WORDS));
-  assign overflow = count != 5'd0 && ring_full;
-
-  assign rewind = discard_now || (overflow && !ctx_discarding);
   assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split;
-  assign merge_hold = discard_now || (two_word && !overflow);
   assign final_pass = !merge_hold;
 
-  // Boundary offset and the ring row of its word
-  assign boundary_offset = ctx_discarding ? ctx_wo : ctx_wo + {{27{stage_delta[4]}}, stage_delta};
+  // Index of the open word and of its neighbours, from the context alone, so
+  // that the offsets of a pass only pick among them
+  assign word_here = ctx_wo[31:4];
+  assign word_after = ctx_wo[31:4] + 28'd1;
+  assign word_before = ctx_wo[31:4] - 28'd1;
+  assign offset_sum = {full ? word_after : word_here, control.fill_low};
+
+  // Boundary offset and the ring row of its word. The boundary lies from three
+  // bytes before the open word to the end of the word after it.
   assign boundary_lane = 7'(fill) + 7'(signed'(stage_delta));
+
+  always_comb begin
+    if (ctx_discarding) begin
+      boundary_offset = ctx_wo;
+    end else if (boundary_lane >= 7'sd16) begin
+      boundary_offset = {word_after, boundary_lane[3:0]};
+    end else if (boundary_lane < 7'sd0) begin
+      boundary_offset = {word_before, boundary_lane[3:0]};
+    end else begin
+      boundary_offset = {word_here, boundary_lane[3:0]};
+    end
+  end
 
   always_comb begin
     if (ctx_discarding) begin
@@ -416,6 +483,11 @@ module cpb_packer
     end
   end
 
+  // Bank rows of the open word, of the word after it and of the AU start
+  assign row_here = stage_row_base + 8'(ctx_wo_row);
+  assign row_after = stage_row_base + 8'(next_row(ctx_wo_row));
+  assign row_start = stage_row_base + 8'(ctx_s_row);
+  assign row_turns = !rewind && !overflow && full && ctx_wo[7:4] == 4'd15;
 
   // Next state of the program
   always_comb begin
@@ -433,7 +505,7 @@ module cpb_packer
       committed_middle = ctx_start_behind ? ctx_s : ctx_committed;
     end else if (!overflow) begin
       next_wo = offset_sum;
-      if (full && ctx_wo[7:4] == 4'd15) begin
+      if (row_turns) begin
         next_wo_row = next_row(ctx_wo_row);
       end
       if (stage_unit_start) begin
@@ -443,7 +515,7 @@ module cpb_packer
       end
       next_word = full ? high_word : low_word;
       if (full) begin
-        committed_middle = {offset_sum[31:4], 4'd0};
+        committed_middle = {word_after, 4'd0};
       end
     end
   end
@@ -456,12 +528,18 @@ module cpb_packer
   always_comb begin
     write_a_next.valid = merge_active && full && !overflow;
     write_a_next.bank = ctx_wo[7:4];
-    write_a_next.row = stage_row_base + 8'(ctx_wo_row);
+    write_a_next.row = row_here;
     write_a_next.data = low_word;
 
     write_b_next.valid = merge_active && block_write;
     write_b_next.bank = next_wo[7:4];
-    write_b_next.row = stage_row_base + 8'(next_wo_row);
+    if (rewind) begin
+      write_b_next.row = row_start;
+    end else if (row_turns) begin
+      write_b_next.row = row_after;
+    end else begin
+      write_b_next.row = row_here;
+    end
     write_b_next.data = next_word;
 
     event_next.valid = merge_active && (rewind || overflow || (final_pass && (stage_pes_start || stage_unit_start)));
@@ -592,7 +670,7 @@ module cpb_packer
   always_ff @(posedge clk) begin
     if (merge_active && read_back) begin
       rewind_read_bank <= ctx_s[7:4];
-      rewind_read_row <= stage_row_base + 8'(ctx_s_row);
+      rewind_read_row <= row_start;
     end
   end
 
