@@ -532,15 +532,15 @@ task automatic test_overflow();
   sources[7].au_min = 8000;
   sources[7].au_max = 12000;
   drain_ready_percent = 4;
-  overflows_before = model.ring_overflows;
-  while (model.ring_overflows == overflows_before)
+  overflows_before = model.programs[7].overflows;
+  while (model.programs[7].overflows == overflows_before)
     send_packets(7, 1);
   sources[7].es.delete();
   sources[7].marks.delete();
   sources[7].au_min = 300;
   sources[7].au_max = 600;
   evt_hold = 1;
-  send_packets(7, 40);
+  send_packets(7, 100);
   wait_ingress();
   evt_hold = 0;
   mixed_traffic(60, 0, 4);
