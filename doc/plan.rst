@@ -1,0 +1,670 @@
+Plan of the cpb block
+=====================
+
+The cpb block is the coded picture buffer and decode timing manager of one 100GbE TS-over-IP ingest
+port. It takes demultiplexed TS packets at one 16-byte beat a cycle, keeps each program's elementary
+stream in an on-chip ring, writes one descriptor per access unit (AU), tells the decoder scheduler
+when each AU is due, and drains the rings to the memory writer. The chip carries four of them, so die
+area is the cost we watch. The block is hardened as one flat level, ``cpb``, in ASAP7 at 1.175 GHz
+(851 ps), with 27 SRAMs. What a testbench sees at the pins and registers is specified in
+``interface.rst``, and this document does not repeat it. The faults found in the plan and their
+fixes are listed in ``design_review.rst``. The commands of the synthesis, layout and simulation
+tools, and which tool runs each step, are in ``tools/README.rst``.
+
+Every figure below names the run behind it. Figures from runs with SRAMs in them rest on the
+macros' typical-only timing views and are estimates.
+
+Data flow
+---------
+
+All datapath units run on ``core_clk``. Every port is registered at the boundary, with no logic
+between a data pin and its first or last flop. A beat flows west to east: ingress, parser, scanner
+and packer in the west zone, then the write buses along the strip to the sixteen payload banks, then
+the drain's gather register and the drain port in the east zone. Descriptors and events branch off
+north of the packer.
+
+Ingress port and FIFO (``u_ingress``)
+   The beat is registered straight off the pins and checked for framing, tag and sync byte. It is
+   written to the ingress FIFO as it arrives, but the reader sees a packet only after its last beat
+   is in, and a dropped packet is undone by moving the write pointer back. The reader reads the head
+   entry every cycle, so a held front pipeline re-reads the same entry and costs no skid register.
+   Pipeline: port register, FIFO write, FIFO read.
+
+PES parser (``u_parser``)
+   The first stage decodes the TS header of beat 0, checks the program's continuity counter and keeps
+   the payload start for the other beats. The second stage picks the PES header bytes out of each beat
+   at their offsets, marks the ES payload lanes and reports the timestamps on the first ES beat.
+   Pipeline: two stages.
+
+Start-code scanner (``u_scanner``)
+   The first stage reads the program's last three ES bytes from flops and writes back the last three
+   of this beat, so the next beat of the program sees them at once. The second stage looks for
+   00 00 01 and an access unit delimiter in the carry and the 16 lanes, and marks the first one.
+   Pipeline: two stages.
+
+Packer (``u_packer``)
+   The packer merges a beat's ES bytes into the program's open word with a byte rotator, sends a word
+   that fills on write bus A and the open word on write bus B at every packet end. The program in the
+   merge stage keeps its open word and AU start in registers, and idle programs keep them in the
+   partial-word memory. A discard rewinds the write offset WO to the AU start S and reads back the
+   word that holds S through the bank port. The packer owns ``front_advance``, a flop that holds the
+   ingress read and the parser and scanner registers around a rewind or a beat that needs two words,
+   and one skid entry takes the beat already in flight. Pipeline: alignment, merge stage register,
+   write-bus registers.
+
+Bank controllers (``g_bank[b].u_bank``, sixteen)
+   Each controller owns one payload bank's single port. It stages up to two writes and forwards the
+   newest copy to a read. The protocol is given under `Bank port protocol`_. Pipeline: the drain's
+   request register addresses the SRAM, then the SRAM read, then the bank's output register.
+
+Drain engine (``u_drain``)
+   A round-robin pick chooses a program with bytes beyond its drain offset D, and the issue stage
+   reads up to eight words of it, one bank read a cycle, with the packer's rewind reads first. Read
+   data is ORed from the sixteen banks into one gather register at the east end, then goes through
+   the drain FIFO, or past it when the FIFO is empty, to the port register. A rewind that moves D back
+   holds the program until every word issued before it has left the port. The drain releases a ring
+   word to the packer only after its read data has been captured. Pipeline: pick, issue (request
+   register), SRAM, bank output, gather, port.
+
+Descriptor writer (``u_desc``)
+   Each program keeps its pending PES timestamps, its AU in progress and a linked list of
+   descriptors in the shared pool. An AU end writes the descriptor to the entry reserved one AU
+   ahead, with a link to a newly allocated one, so no entry is written twice. The allocator finds the
+   lowest free row of a 32 x 32 bitmap, moves that row out whole, and claims from it into a short
+   queue. Pipeline: an arrival register, where the PTS difference is begun, then the write, with the
+   allocator's row search, row move and claim beside them.
+
+Timing manager (``u_timing``)
+   Stage 1 compares every program's head DTS against its selected STC, with the 33-bit difference
+   cut into three 11-bit parts. Stage 2 chains the borrows and picks one actionable program
+   round-robin, which stays masked until its new head is known. A sequencer then reads the head
+   descriptor, checks it against the STC and the drain's acked offset, and sends decode-start,
+   underflow or a waiting overflow record. The AU end and the PTS are summed over two and three steps,
+   and the decision is registered before it acts. A decode-start takes about 12 cycles from pick to
+   the refill of the next head.
+
+AHB slave, register file and counters (``u_ahb``, ``u_regs``, ``u_counters``)
+   The AHB address phase is decoded straight into the data-phase state, so ``hreadyout``, ``hresp``
+   and ``hrdata`` come from flops. The register file keeps the hclk copies of ``PROG_CFG`` and
+   ``STC_BASE``, and one request crossing carries configuration writes and core register reads to the
+   core. The core's saturating counters answer a read in three cycles.
+
+STC counters (``u_stc``)
+   Four counters run on ``stc_clk``, each a 9-bit extension from 0 to 299 and a 33-bit base that
+   steps when the extension wraps. Each base crosses to the core copy after every step and load.
+
+Memories
+--------
+
+Every SRAM sits behind a project wrapper, with a model of the macro written by the project in
+``rtl/models``. The floorplan finds them by these instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 20 14 44
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Instances
+   * - Payload banks
+     - 16
+     - fakeram_256x128, 1RW
+     - 16.72 x 84.0
+     - ``g_bank[b].u_bank.u_ram.u_macro``
+   * - Descriptors
+     - 4
+     - fakeram_256x128, 1RW
+     - 16.72 x 84.0
+     - ``u_desc.g_ram[k].u_ram.u_macro``
+   * - Partial words
+     - 3
+     - fakeregfile_64x64, 1R1W
+     - 8.36 x 28.0
+     - ``u_packer.g_ram[k].u_ram.u_macro``
+   * - Ingress FIFO
+     - 2
+     - fakeregfile_128x64, 1R1W
+     - 8.36 x 33.6
+     - ``u_ingress.g_ram[k].u_ram.u_macro``
+   * - Drain FIFO
+     - 2
+     - fakeregfile_64x64, 1R1W
+     - 8.36 x 28.0
+     - ``u_drain.g_ram[k].u_ram.u_macro``
+
+The 27 macros cover 29,821.8 um2. The payload rings are mapped so that consecutive words of a ring
+go to consecutive banks. Each program gets R = floor(256 / ``PROGRAMS``) rows of every bank, and ring
+word w of program p lies in bank w mod 16, row p * R + ((w / 16) mod R). At 12 programs R is 21, a
+ring is 336 words (5,376 bytes), and rows 252 to 255 are unused. For example, byte offset 0x1234 of
+program 3 is in word 0x123, so it lies in bank 3, row 3 * 21 + (0x12 mod 21) = 81.
+
+Descriptor entry e lies in bank e mod 4, row e / 4, so the timing manager's reads and the writer's
+writes spread over four ports. Entries 0 to ``PROGRAMS`` - 1 start as each program's reserved entry,
+entries ``PROGRAMS`` to 2 * ``PROGRAMS`` - 1 hold each program's waiting overflow record, and the
+other 1,000 serve descriptors at 12 programs.
+
+The partial-word memory holds 192 bits per idle program at address p: the open word and the packing
+state with the AU start and their ring rows. It is written when another program takes the merge
+stage, and read only when no write of the same program meets the read, which every 12-beat packet
+of another program in between guarantees.
+
+The FIFO macros hold 128-bit words only. The ingress FIFO's 128 beats carry the program tag in place
+of the checked sync byte, and the beat index is kept by counting. The drain FIFO's 64 words keep
+their program, offset and byte range once per burst in a small flop queue.
+
+Per-program pointers, head and pending timestamps, list heads, counts and saturating counters stay in
+flops, because they are compared or selected in parallel.
+
+Sizing parameter
+----------------
+
+``PROGRAMS`` sets the number of programs per block. The requirements allow 12 to 48, with 32
+planned, and the program tag stays six bits wide at every value, so the pins never move. It is set
+once, from the first synthesis, to bring the placed count near the 82,000-cell estimate.
+
+========================== ============ ============
+Figure                     32 programs  12 programs
+========================== ============ ============
+Synthesized cells          103,064      70,873
+Registers                  29,180       19,794
+Placed cells               118,820      80,144
+========================== ============ ============
+
+The figures are from ``runs/first_synthesis.rst`` and ``runs/placement_p12.rst``. Of the two values
+measured, 12 is far nearer 82,000, and it is the lowest the requirements allow, so ``PROGRAMS`` is 12.
+Note that the measured slope, about 1,930 placed cells per program, puts 13 programs at about 82,100
+placed cells. That value was not synthesized, and the parameter is not changed now.
+
+Clocks and crossings
+--------------------
+
+============ =========== ============ ===========================================
+Clock        Period      Source       Domain
+============ =========== ============ ===========================================
+``core_clk`` 851 ps      pin          datapath, timing manager, drain, core copies
+``hclk``     2.0 ns      pin          AHB slave, register file
+``stc_clk``  37.037 ns   pin          STC counters
+============ =========== ============ ===========================================
+
+The three clocks are asynchronous. Every crossing is a word held in the sender's register and
+qualified by a toggle, which the receiver takes through a two-flop synchronizer and answers with an
+acknowledge toggle. The sender loads a new word only after the acknowledge, so the receiver never
+sees a word change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Configuration writes and core register reads (``u_regs.u_request_cross``, 25 bits)
+     - hclk to core
+     - Held word and toggle. The core acknowledges when it has applied a write or finished a read.
+   * - Core register read data (``u_counters.read_data``, 32 bits)
+     - core to hclk
+     - Held until the next read, and read on hclk only after the synchronized acknowledge.
+   * - STC load (``u_stc.u_load_cross``, 4-bit mask)
+     - hclk to stc
+     - Held word and toggle. The ``STC_BASE`` words are held in the register file until the load is
+       acknowledged.
+   * - STC values (``u_stc.g_stc[n].u_value_cross``, 33 bits, four)
+     - stc to core
+     - Held word and toggle, sent after every step and load, and again after either side leaves
+       reset.
+   * - Reset views (``u_regs.u_request_reset``, ``u_stc.u_load_reset``, ``u_stc.u_core_reset_flags``)
+     - both ways
+     - Each side's synchronized reset, synchronized on the other side, and the sender's echo. See
+       `Resets`_.
+   * - Reset pins
+     - pin to domain
+     - Two-flop synchronizer in the pin's own domain.
+
+The constraints bound every path between two clocks, in each direction, with
+``set_max_delay 851 -ignore_clock_latency`` and cut hold between them. The reset pins get the same
+851 ps bound to their first synchronizer stage. The bound is one period of the fastest receiver, so
+a held word is settled before the synchronized toggle that qualifies it can be seen. The sign-off's
+crossing check reads the schemes from ``signoff/cpb.toml``. It passed 6 of 6 items on the placed
+layout of ``runs/placement_p12.rst``.
+
+Resets
+------
+
+Each domain has one active-low reset pin, asynchronous at the pin and taken through a two-flop
+synchronizer of plain flops (``u_core_reset``, ``u_hclk_reset``, ``u_stc_reset``). Every other flop
+resets synchronously, because no ASAP7 scan flop has an asynchronous reset, so every clock must run
+during reset. The clock-gate wrapper opens its gate while its domain is in reset, so the reset reaches
+every gated flop. The port behaviour of each reset is given in ``interface.rst``, section Resets.
+Inside the block, a reset of one domain alone does this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect inside the block
+   * - ``core_rst_n``
+     - Clears every core flop: rings, pointers, descriptor lists and the free bitmap, heads, events,
+       counters, the configuration copies and the STC copies with their arrived flags. The request
+       receiver freezes, the STC value senders clear their toggles once they see the core in reset,
+       and ``STATUS[0]`` rises on hclk. On release the register file walks every ``PROG_CFG`` word
+       across again, and every STC sends its value again.
+   * - ``hresetn``
+     - Clears the AHB slave and the hclk copies of ``PROG_CFG`` and ``STC_BASE``. The request and load
+       senders keep their toggles until the echo shows that the receivers are frozen, then clear. The
+       core and STC keep running. On release the zeroed ``PROG_CFG`` words are walked across, which
+       disables every program.
+   * - ``stc_rst_n``
+     - Clears the four counters and the load receiver. The value senders clear once the echo shows the
+       core's receivers frozen. The core copies keep their arrived flags and take the zero values sent
+       on release.
+
+A sender clears its toggle only when the receiver is known to be frozen: by the receiver's reset as
+seen on the sender's clock, or by the sender's own reset once its echo has come back. On leaving the
+frozen state the receiver loads its edge detector from the synchronized toggle without capturing.
+So a cleared toggle is never taken for a transfer.
+
+The minimum length of each reset is the longest chain that must finish while the pin is low. A
+synchronizer passes a change in at most three edges of its clock (two stages and one edge for a
+metastable first stage), and the register that acts on it takes one more. After the pin rises, the
+domain's own synchronized reset stays asserted for at least one more period of its clock, which we
+take off. The latch of a clock gate adds one cycle of the gated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Reset
+     - Longest chain
+     - Length
+   * - ``stc_rst_n``
+     - STC reset (3 stc_clk), seen on core_clk (3 core_clk), echoed back (3 stc_clk), value toggle
+       cleared (1 stc_clk), less the release lag (1 stc_clk), and the core's gate latch and edge
+       detector (2 core_clk)
+     - 6 x 37.04 + 5 x 0.85 = 226.5 ns
+   * - ``hresetn``
+     - hclk reset (3 hclk), seen on stc_clk (3 stc_clk), echoed back (3 hclk), load toggle cleared
+       (1 hclk), less the release lag (1 hclk), and the gate latch (1 hclk)
+     - 3 x 37.04 + 7 x 2.0 = 125.1 ns
+   * - ``core_rst_n``
+     - core reset (3 core_clk), seen on stc_clk (3 stc_clk), value toggle cleared (1 stc_clk), less the
+       release lag of both synchronizers (1 core_clk and 1 stc_clk), and the gate latch (1 core_clk)
+     - 3 x 37.04 + 3 x 0.85 = 113.7 ns
+
+The longest sequence is the STC reset with a transfer to the core in flight, about 227 ns. Every
+reset must stay low for at least 1.0 us, which is 27 stc_clk periods and more than four times that
+sequence, and a reset may start in any cycle. The pipelines need no more than this, because a
+synchronous reset clears every register at its first edge once the gates are open. The testbench runs
+``reset_core``, ``reset_ahb``, ``reset_stc`` and ``reset_all`` at the minimum length, in each cycle of
+a crossing transfer and from random start states.
+
+Modes
+-----
+
+====== =================== ====================================== ==========================
+Mode   Case analysis       Clocks                                 Port budgets
+====== =================== ====================================== ==========================
+func   ``scan_en`` = 0     851 ps, 2.0 ns, 37.037 ns              as ``interface.rst`` gives
+shift  ``scan_en`` = 1     all three at 10 ns from the tester     20% of 10 ns (2 ns)
+====== =================== ====================================== ==========================
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` set the clocks, the case analysis and the
+budgets, and both source ``constraints/cpb_common.sdc`` for the uncertainty (25 ps setup, 8 ps hold),
+the 5% derate on cells and wires, the 10% derate on the SRAMs, the port drivers and loads, the
+budgets against the mean clock arrival, and the crossing bounds. In functional mode the budgets are
+340 ps on the ingress and drain link, 425 ps on the event channel and 0.9 ns on AHB. The scan ports
+have half a period.
+
+The layout stages lift the case analysis on ``scan_en`` in their own sessions, so that it gets a
+buffer tree and hold repair, and cut setup from it, because in use it is either held low or has 8 ns.
+The committed constraints stay as they are (``runs/scan_enable_setup.rst``).
+
+Bank port protocol
+------------------
+
+Each payload bank has one port, one read or one write a cycle. A cycle brings at most one write, from
+bus A or bus B, and at most one read request, a drain read or a rewind read that the drain's issue
+stage has chosen. The rules are:
+
+* Two staging entries hold writes in arrival order. The packer never sends both buses to one bank in
+  one cycle.
+* A read is served at once, unless both entries are full and a write arrives. Then the oldest staged
+  write goes to the SRAM and the read is refused, and the drain retries it the next cycle.
+* With no read, the oldest staged write goes to the SRAM.
+* A read returns the newest copy of its row: the write arriving in the same cycle, then the newer and
+  the older staged entry, then the SRAM word. This is the newest-first forwarding of "A Memory
+  Controller: One Symbolic Address", lesson F8.6.
+* The packer writes a bank at most twice in any three cycles, so a read waits at most two cycles.
+* Ring full is computed from the occupancy itself, the write word less the released drain word with
+  writes in flight counted, never from a registered flag. "Over-Constraint and Vacuity", lesson F3.2,
+  shows the one-cycle lag that a registered flag gives.
+
+Two Murphi models check the protocol at the smallest size where requests collide (``make model``,
+``model/model.mk``):
+
+``model/bank_messages.m``
+   One program's messages among packer, bank, drain engine and a rewind, in any order on ordered
+   links, with the bank as an atomic memory. One byte offset is tracked, and every copy of it is
+   marked good or stale. It checks that a byte that the acked offset covers is good at the memory
+   writer, that the packer never overwrites a word the drain has not read, that the release copy is
+   never ahead of the open word, that the drain is never ahead of the written bytes, and that a
+   rewind completes and the drain catches up (liveness).
+
+``model/bank_pipeline.m``
+   One program's bank pipeline cycle by cycle, with the design's registers: both write buses, the
+   staging entries, forwarding, arbitration, the drain's read pipeline, the rewind read, the skid
+   entry and ``front_advance``. Two banks of two rows carry a ring of four words, and one slot is
+   tracked. It checks that a read never returns an older write, that staging and the skid entry never
+   overflow, that a read is refused at most twice in a row, that a rewind read takes fewer than five
+   cycles, that the write offset update never moves back, and that the packer never overwrites an
+   unread word.
+
+``make model-variants`` breaks one rule at a time and requires each of the 17 variants in
+``model/variants.txt`` to fail on its named check, so the checks are not vacuous. Both models end with
+covers for the cases that matter (a refused read, both entries holding the read's word, a rewind
+behind reads in flight, a stale word sent after a rewind, a unit longer than the ring).
+
+Writing the models made us decide these points, which the RTL follows:
+
+* A rewind read goes ahead of every drain read, and the packer holds the front pipeline until its
+  word is back.
+* After a rewind that moves D back, the program is held until every word issued before it has left
+  the port. Those stale words release no ring space and leave the acked offset alone.
+* A rewind pulls the released word back to the word holding S one cycle later, together with any
+  release that crosses the rewind on its way. Until then the released word can lie ahead of the open
+  word, which ring full reads as a negative count and never as full.
+* The write offset update carries WO after the writes of the same cycle and after any rewind, and the
+  drain applies a rewind of the same cycle first.
+* A word is released only after its read data has been captured in the gather register.
+* ``front_advance`` is a flop, so one more beat arrives after the merge stage stops. It waits in the
+  skid entry, and the front stays held while that entry is full.
+
+The cases of these points are run by the testbench as ``discontinuity`` (rewind with the drain ahead
+of and behind S), ``backpressure`` (reads in flight at a rewind, random ready) and ``workload`` (AUs
+many times the ring size).
+
+Both models were run on four threads with the commands of ``make model`` (the pipeline model as
+committed at bf9efe4), and each ended with no error and every cover hit:
+
+====================== ============ ============= ======== ===============
+Model                  States       Rules fired   Time (s) Covers hit
+====================== ============ ============= ======== ===============
+``bank_messages``      7,316,590    26,346,120    87       11 of 11
+``bank_pipeline``      2,691,021    45,684,157    142      13 of 13
+====================== ============ ============= ======== ===============
+
+Both stay under the five-minute limit of ``make model``. ``make model-variants`` was not run for this
+table. The pipeline model tracks one bank slot, since the others differ only by a shift of the stream,
+and it models other programs only as reads that take a bank's port.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long east-west. Utilization counts the standard cells of the
+scan-mapped netlist and the macros over the core area, and starts at 66%. Macros must count, because
+twenty macros 84 um tall need two tiers, and a core sized for the cells alone would be too low to hold
+them. ``flow/floorplan.tcl`` derives the outline from the netlist in every run. The run of
+``runs/placement_p12.rst`` printed::
+
+   floorplan: cells 12445.1 um2 + macros 29821.8 um2 = 42266.9 um2
+   floorplan: core area 42266.9 / 0.66 = 64040.7 um2, height sqrt(64040.7 x 0.50) = 178.94 um
+   floorplan: core 358.020 x 179.010 um (663 rows), utilization 66.0%
+
+The height is rounded up to whole rows of 0.27 um, and the width is twice the height. The outline
+is to be fixed at RTL freeze, and moves by under 1 um between netlists of 12 programs until then.
+
+From west to east the core holds four zones. With the outline above and the settings in
+``flow/settings.tcl``, they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Zone
+     - x (um)
+     - Contents
+   * - West zone
+     - 0 to 110.0
+     - Ingress port registers at the west edge, ingress FIFO, parser and scanner in the middle, timing
+       manager and event registers in the north under the event pins, packer and partial-word
+       macros on the east side at the strip, AHB slave, STC counters and reset synchronizers in the
+       south-west at their pins
+   * - Descriptor column
+     - 110.0 to 151.5
+     - Four descriptor banks, a face-to-face pair in each tier around an 8 um channel. The descriptor
+       writer sits at the strip.
+   * - Payload block
+     - 151.7 to 334.0
+     - Sixteen payload banks as four columns of face-to-face pairs, two tiers each, around 12 um
+       channels that hold the bank controllers. Pairs stand back to back 0.2 um apart.
+   * - East zone
+     - 334.0 to 358.0
+     - Gather end of the drain, drain FIFO and drain port registers in the north-east corner
+
+The east zone is a fixed 24 um. Each pair column is 2 x 16.72 + 12 = 45.44 um wide and the descriptor
+column 2 x 16.72 + 8 = 41.44 um, and the west zone takes the rest.
+
+The south tier holds macros from y = 0 to 84 and the north tier from 94.96 to 179.01, 0.05 um below
+the top edge, because a macro may be raised by one M4 pitch to put its pins on track. The 10.96 um
+strip between them carries write buses A and B east from the packer, the gather bus east to the
+drain and the clock spine. The channels and the strip form the bank ring, where congestion and setup
+meet.
+
+Every macro's pins face its channel and its clock pin faces the strip:
+
+============================== ============== ================================================
+Macros                         Orientation    Place
+============================== ============== ================================================
+Bank pairs, south, west bank   MY             y = 0, pins east into the channel
+Bank pairs, south, east bank   R0             y = 0, pins west into the channel
+Bank pairs, north, west bank   R180           north tier
+Bank pairs, north, east bank   MX             north tier
+Partial words (3)              R0             stacked in the south tier against the
+                                              descriptor column, pins west to the packer
+Ingress FIFO (2)               MY, R180       x = 10, a pair about the strip, pins east
+Drain FIFO (2)                 R180, MY       north-east corner beside the payload block
+============================== ============== ================================================
+
+Rows stop 1 um short of every macro, and tap cells stand every 25 um. The router's checker found the
+bank pairs touching when they abutted, hence the 0.2 um gap (``runs/bank_gap.rst``).
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south edges, 2 um from the
+corners, each bus in ascending bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Edge
+     - Span
+     - Pins, in order
+   * - West
+     - whole edge
+     - ``in_valid``, ``in_ready``, ``in_sop``, ``in_eop``, ``in_program``, ``in_data``
+   * - East
+     - northern half, from the north-east corner down
+     - ``drain_valid``, ``drain_ready``, ``drain_program``, ``drain_offset``, ``drain_first``,
+       ``drain_last``, ``drain_data``. The pin move after routing keeps this order on the north edge.
+   * - North
+     - western half
+     - ``evt_valid``, ``evt_ready``, ``evt_kind``, ``evt_program``, ``evt_desc``
+   * - South
+     - west zone, first three quarters
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready``, ``hreadyout``, ``hrdata``, ``hresp``
+   * - South
+     - west zone, last quarter
+     - ``stc_clk``, ``stc_rst_n``, ``scan_in[14]``, ``scan_out[14]``, ``scan_in[15]``, ``scan_out[15]``
+   * - South
+     - middle of the descriptor channel
+     - ``core_rst_n``, ``core_clk``
+   * - South
+     - payload block
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for chains 0 to 13
+
+Port registers are kept beside their pins by placement regions, found by tracing each port through
+buffers to its flop (``flow/regions.tcl``, ``runs/port_regions.rst``): the ingress registers in the
+10 um band at the west edge, the event registers in a 20 um band along the north edge of the west
+zone, and the drain registers in the northern half of the east zone. The drain corner carries a
+placement blockage of 50% density for global placement only, to leave room for the buffers of the pin
+move. With regions the drain registers lie 28.3 um from their pins on average, against 99.4 um
+without.
+
+Clock structure
+---------------
+
+``core_clk`` enters on the south edge at the descriptor channel. ``flow/cts.tcl`` puts a root buffer
+on the pin, runs the riser straight up the channel with a buffer halfway, because 84 um of wire from
+one buffer gives over 60 ps of slew, and places a head buffer in the middle of the strip. The tree
+spreads from that head along the strip into the channels and both zones. ``hclk`` and ``stc_clk`` get a
+root buffer on their pins and small local trees in the south-west.
+
+The trees behind the clock gates are built first and the register tree after them, so that the
+builder balances each gated branch with the delay behind its gate. Edges at the registers are aimed
+at 35 ps with no tree wire over 40 um, to keep every pin of the tree under 60 ps at the slow corner.
+The root levels alone get the wider routing rule. A clock net of ten registers or fewer that the
+builder leaves without a tree gets a buffer.
+
+The SRAM clock pins are taken off their clocks before the tree is built, so that the builder makes no
+separate macro tree. Afterwards each pin gets a buffer of its own, 4 um out from the macro's edge,
+fed from the net of the ungated tree within 40 um that brings the macro's clock about 40 ps ahead of
+the registers within 30 um of it at the fast corner. The ten nearest feeds in time are each timed,
+and the best is kept. The advance lets the macros' 50 ps input hold be met with few hold buffers.
+It gives the SRAM read stage 40 ps and takes as much from the stage that drives the macro's address
+and data pins, which is short because the request register addresses the SRAM directly. The stage
+reports each pin's advance at both corners. Setup and hold are then repaired, hold with the kit's delay cells.
+
+Port registers must lie within 5% of the period (42 ps on ``core_clk``) of their clock's mean arrival,
+which ``flow/check_clock_tree.tcl`` checks at each corner. ``flow/check_clock_slew.tcl`` reads the
+slew at every pin of the trees, in each mode and corner, against the SDC's clock-path limit. These
+stages have no run record yet, so no figure of the built tree is given here.
+
+Power grid
+----------
+
+``flow/power_grid.tcl`` builds one grid for VDD and VSS.
+
+======== ========== =========== ============ ==========================================
+Layer    Direction  Width (um)  Pitch (um)   Use
+======== ========== =========== ============ ==========================================
+M1, M2   rails      0.018       row, 0.27    followpin rails of the standard cells
+M5       vertical   0.12        5.4          straps across everything, catching the
+                                             macros' M4 supply pins
+M6       horizontal 0.288       5.4          straps
+M7       none                                via stacks only, signals otherwise
+M8       horizontal 1.6         21.6         mesh
+M9       vertical   1.6         21.6         mesh, and the block's supply pins
+======== ========== =========== ============ ==========================================
+
+The pitch is per net, with VDD and VSS side by side. M6 runs parallel to M8, so it reaches the mesh
+by via stacks up to M9 where the two cross. The via arrays from M6 to M9 and M8 to M9 use a cut pitch
+of 0.114 um, because the default arrays break the kit's spacing for V6 to V8. Signals use M2 to M7,
+and the clock M4 to M7.
+
+The IR sources are bumps on the M9 straps at a 43.2 um pitch in both directions, VDD and VSS in a
+checkerboard offset by 21.6 um. A bump must land on a strap of its own net, so its pitch across the
+straps is a whole number of 21.6 um strap pitches. Two of them keep every point of the mesh within
+21.6 um of a bump of its net in each direction, at a pitch usual for micro-bumps. That gives about 8 x 4
+bumps per net over the 358 x 179 um block. ``signoff/cpb.toml`` does not list these sources yet, and
+without them the sign-off feeds each net over the whole of its M9 pins, which is kinder than bumps.
+
+Scan
+----
+
+Scan is full scan with 16 chains that never mix clocks, so no lockup latches are needed. Every flop is
+a plain positive-edge flop in the RTL. ``flow/scan_swap.tcl`` replaces each ``DFFHQNx`` with the LVT
+``SDFHx`` of the same size after the floorplan, and ``flow/scan_stitch.tcl`` stitches the chains by
+location after a first global placement. Each clock's flops are ordered up the western half of their
+spread and down the eastern half, in 5 um bands, and cut by flop count. The first stage of a
+synchronizer is always followed by its own second stage, so no chain ends on it. ``SDFH`` has only a
+``QN`` output, so a chain inverts at every stage. The clock gates are ``ICGx1`` cells behind
+``cpb_clock_gate``, with ``SE`` on ``scan_en``.
+
+Chain lengths from ``runs/scan_shift.rst``, on the placed database of 12 programs:
+
+========== ============ ================== ===========
+Chains     Clock        Flops per chain    Flops
+========== ============ ================== ===========
+0 to 13    core_clk     1,357 or 1,358     19,009
+14         hclk         452                452
+15         stc_clk      333                333
+Total                                      19,794
+========== ============ ================== ===========
+
+``make scan-shift`` traces every chain from its ``scan_out`` back to its ``scan_in`` and shifts random
+bits through all 16 chains in the simulator for 1,454 cycles of 10 ns. It passed on that database.
+
+Sizes and margins
+-----------------
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's 12,100 um2 of cells gave a core of (12,100 + 29,822) / 0.66 = 63,500 um2. The measured
+12,445.1 um2 gave 64,040.7 um2, and the outline of 358.02 x 179.01 um (64,089.6 um2). Placement then
+adds buffers, and the latest placed layout holds 43,394.7 um2 of cells, taps and macros, 67.7% of the
+core (``runs/flop_sizing.rst``). Its cells are 34% LVT, 56% RVT and 9% SLVT, within the 35% SLVT
+bound.
+
+Stage budget
+~~~~~~~~~~~~
+
+A ``core_clk`` stage is sized for about 650 ps of logic and wire:
+
+================================================= ===========
+Item                                              ps
+================================================= ===========
+Period                                            851
+Setup uncertainty                                 -25
+Clock to output, SDFHx1 LVT at SS with derate     -87
+Setup of the capturing flop                       -25
+Skew                                              -25
+5% late derate on the path's cells and wires      -40
+Logic and wire                                    about 650
+================================================= ===========
+
+An SRAM read stage starts about 240 ps late (218 ps of clock to output with the 10% derate), of
+which the clock's 40 ps advance at the macro wins back some, so only the forward mux and the channel
+wire follow the read. These figures rest on the macros' typical views and are estimates. At placement,
+on ideal clocks, the worst setup slack is +36.9 ps at SS (``runs/flop_sizing.rst``). The placement
+alone moves the slack by about 30 ps between floorplans (``runs/bank_gap.rst``), so stages of 20 or
+more levels in the timing manager and the descriptor allocator were split in the RTL.
+
+Drain latency
+~~~~~~~~~~~~~
+
+A drain read must reach the port within 9 cycles of its request, uncontended (no other request at
+that bank, an empty drain FIFO and ``drain_ready`` high). We built it in 5:
+
+===== ===========================================================
+Cycle Register
+===== ===========================================================
+1     drain request register, which addresses the SRAM
+2     SRAM read data
+3     bank output register, with the forward select
+4     gather register at the east end
+5     port register (the FIFO is bypassed when empty)
+===== ===========================================================
+
+The plan's separate bank input register was merged into the drain's request register, so the four
+cycles left over are for stages that later timing closure may add. An assertion in the RTL checks the
+bound, and the ``latency`` run measures it.
+
+IR budget
+~~~~~~~~~
+
+The limit is a 3% static drop per rail at the typical corner, 21 mV of 0.7 V on VDD and on VSS
+each. The macros alone draw 16 x 3 + 4 x 3 + 7 x 1 = 67 mW, about 96 mA, which spread over 32 bumps
+per net is 3 mA a bump. The cell power comes from the sign-off's power check on the workload run,
+which has not run on a routed layout yet, so the drop is not yet known. The grid puts the whole
+M8 and M9 mesh over every cell and macro, with M5 straps every 5.4 um, so the M1 rails carry current
+at most 2.7 um to a strap.
+
+What has not run
+----------------
+
+The clock tree, routing and the whole sign-off have no run record yet, and ``signoff/pending`` lists
+clocks, routing, parasitics, DRC, LVS and slack. So routed timing, hold, the clock tree's skew and
+slew, power and IR drop are not yet measured, and no figure here is a routed one.
