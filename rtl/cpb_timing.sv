@@ -99,6 +99,7 @@ module cpb_timing
 
   // Compare and pick
   logic [32:0] stc_value [4];
+  logic [3:0]  stc_choice [PROGRAMS];
   logic [32:0] compare_dts [PROGRAMS];
   logic [PROGRAMS-1:0] low_borrow;
   logic [PROGRAMS-1:0] middle_borrow;
@@ -180,13 +181,24 @@ module cpb_timing
     assign stc_value[s] = stc_base[33*s +: 33];
   end
 
+  // STC select of each program, one-hot in flops, so the compares need no decode. A
+  // change of the select reaches the compares and the arrived flags one cycle later.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      stc_choice[p] <= 4'd1 << cfg_stc_select[2*p +: 2];
+    end
+  end
+
   // Stage 1: due compare of every head against its STC. The sign of the 33-bit
   // difference is cut into three 11-bit parts, each worked out for both incoming
   // borrows, and stage 2 chains the borrows, so the compare fits beside the STC select.
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
       logic [32:0] stc;
-      stc = stc_value[cfg_stc_select[2*p +: 2]];
+      stc = '0;
+      for (int s = 0; s < 4; s++) begin
+        stc = stc | (stc_value[s] & {33{stc_choice[p][s]}});
+      end
       compare_dts[p] = list_nonempty[p] ? head_dts[p] : au_dts[33*p +: 33];
       low_borrow[p] = stc[10:0] < compare_dts[p][10:0];
       middle_borrow[p] = stc[21:11] < compare_dts[p][21:11];
@@ -203,7 +215,7 @@ module cpb_timing
       due_middle_borrow_carried[p] <= middle_borrow_carried[p];
       due_high_sign[p] <= high_sign[p];
       due_high_sign_carried[p] <= high_sign_carried[p];
-      arrived[p] <= stc_arrived[cfg_stc_select[2*p +: 2]];
+      arrived[p] <= |(stc_arrived & stc_choice[p]);
     end
   end
 
