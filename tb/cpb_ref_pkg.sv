@@ -1,4 +1,6 @@
 // Reference model and scoreboard of the coded picture buffer, at transaction level
+`timescale 1ns / 1ps
+
 package cpb_ref_pkg;
   import cpb_stim_pkg::*;
 

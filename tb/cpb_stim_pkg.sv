@@ -1,4 +1,6 @@
 // TS packets of the testbench, built from per-program ES streams
+`timescale 1ns / 1ps
+
 package cpb_stim_pkg;
 
   localparam int PACKET_BYTES = 188;
