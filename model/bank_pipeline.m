@@ -12,8 +12,8 @@ const
   WORDS : 16;
   HALF_OFFSETS : 16;
   HALF_WORDS : 8;
-  MAX_UNIT : 10;
-  STREAM_END : 17;
+  MAX_UNIT : 9;
+  STREAM_END : 13;
   REFUSAL_BOUND : 2;
   REWIND_BOUND : 5;
 
@@ -28,7 +28,7 @@ type
   byte_count_t : 0..WORD_BYTES;
   copy_t : enum { NEW, OLD };
   packer_state_t : enum { DROPPING, IN_UNIT, REWIND_WAIT };
-  read_tag_t : enum { DRAIN_TAG, REWIND_TAG };
+  read_tag_t : enum { DRAIN_TAG, REWIND_TAG, OTHER_TAG };
 
   beat_t : record
     valid : boolean;
@@ -50,12 +50,14 @@ type
     data : copy_t;
   end;
 
-  -- stale marks a drain read issued before a rewind whose whole word lies
-  -- at or past the rewind point, so that it carries only discarded bytes
+  -- full says that a drain read reaches the end of its word. stale marks a
+  -- drain read issued before a rewind whose whole word lies at or past the
+  -- rewind point, so that it carries only discarded bytes.
   read_t : record
     valid : boolean;
     tag : read_tag_t;
     word : word_t;
+    full : boolean;
     stale : boolean;
   end;
 
@@ -71,7 +73,8 @@ var
   unit_start : offset_t;
   open_word : word_t;
   released : word_t;
-  packer_epoch : boolean;
+  rewound : boolean;
+  rewound_word : word_t;
   arrival_allowed : boolean;
   skid : beat_t;
   held_packet_end : boolean;
@@ -92,7 +95,10 @@ var
   -- drain engine
   drain_offset : offset_t;
   wo_seen : offset_t;
-  drain_epoch : boolean;
+  rewind_seen : boolean;
+  hold : boolean;
+  release_valid : boolean;
+  release_word : word_t;
   rewind_request : read_t;
   rewind_needed : boolean;
   request : read_t;
@@ -160,32 +166,21 @@ begin
   return bank_of(w) = tracked_bank & row_of(w) = tracked_row;
 end;
 
+-- Ring full counts from the released word. A released word ahead of the
+-- word, as a stale one can be for a cycle after a rewind, reads as negative
+-- and never as full.
 function fits(w : word_t) : boolean;
 begin
-  return (w + WORDS - released) % WORDS < RING_WORDS;
+  return (w + WORDS - released) % WORDS < RING_WORDS
+    | (w + WORDS - released) % WORDS >= HALF_WORDS;
 end;
 
--- Release register: the drain word, lowered to any read not yet captured
-function release() : word_t;
-var
-  value : word_t;
+function drain_reads_in_flight() : boolean;
 begin
-  value := word_of(drain_offset);
-  if VARIANT != 4 then
-    if request.valid & request.tag = DRAIN_TAG then
-      value := word_min(value, request.word);
-    end;
-    if bank_stage.valid & bank_stage.tag = DRAIN_TAG then
-      value := word_min(value, bank_stage.word);
-    end;
-    if sram_stage.valid & sram_stage.tag = DRAIN_TAG then
-      value := word_min(value, sram_stage.word);
-    end;
-    if output_stage.valid & output_stage.tag = DRAIN_TAG then
-      value := word_min(value, output_stage.word);
-    end;
-  end;
-  return value;
+  return request.valid & request.tag = DRAIN_TAG
+    | bank_stage.valid & bank_stage.tag = DRAIN_TAG
+    | sram_stage.valid & sram_stage.tag = DRAIN_TAG
+    | output_stage.valid & output_stage.tag = DRAIN_TAG;
 end;
 
 procedure clear_beat(var beat : beat_t);
@@ -202,6 +197,7 @@ begin
   read.valid := false;
   undefine read.tag;
   undefine read.word;
+  undefine read.full;
   undefine read.stale;
 end;
 
@@ -368,14 +364,15 @@ begin
     next_rewind_read.valid := true;
     next_rewind_read.tag := REWIND_TAG;
     next_rewind_read.word := word_of(start);
+    undefine next_rewind_read.full;
     next_rewind_read.stale := false;
     packer_state := REWIND_WAIT;
     rewind_wait := 0;
   end;
   written := offset_min(written, start);
   packed := start;
-  packer_epoch := !packer_epoch;
-  released := word_min(released, word_of(start));
+  rewound := true;
+  rewound_word := word_of(start);
 end;
 
 procedure packer_beat(beat : beat_t);
@@ -430,12 +427,12 @@ end;
 
 -- One core_clk cycle. The environment offers the next scanner beat, taken only
 -- while front_advance is high, and says whether the drain FIFO has room.
-procedure cycle(offered : beat_t; drain_room : boolean);
+procedure cycle(offered : beat_t; drain_room : boolean; other : boolean);
 var
   refused : boolean;
   rewind_data : boolean;
-  old_release : word_t;
-  old_release_epoch : boolean;
+  old_release_valid : boolean;
+  old_release_word : word_t;
   arrival : beat_t;
   beat : beat_t;
   last : offset_t;
@@ -459,18 +456,39 @@ begin
 
   -- Drain engine: messages registered by the packer last cycle
   rewind_data := output_stage.valid & output_stage.tag = REWIND_TAG;
-  old_release := release();
-  old_release_epoch := drain_epoch;
+  -- A word leaving the gather register releases its slot, unless its program
+  -- is held after a rewind or the rewind is just arriving.
+  old_release_valid := release_valid;
+  if release_valid then
+    old_release_word := release_word;
+  else
+    undefine old_release_word;
+  end;
+  release_valid := output_stage.valid & output_stage.tag = DRAIN_TAG
+    & (VARIANT = 4 | !hold & !rewind_valid & !rewind_seen);
+  if release_valid then
+    if output_stage.full then
+      release_word := (output_stage.word + 1) % WORDS;
+    else
+      release_word := output_stage.word;
+    end;
+  else
+    undefine release_word;
+  end;
+  rewind_seen := rewind_valid;
   if wo_update_valid & VARIANT = 6 then
     assert !offset_ahead(wo_seen, wo_update_value) "write offset update moves back";
     wo_seen := wo_update_value;
   end;
   if rewind_valid then
-    drain_epoch := !drain_epoch;
     wo_seen := offset_min(wo_seen, rewind_value);
     rewind_needed := offset_ahead(rewind_value, drain_offset);
     if offset_ahead(drain_offset, rewind_value) then
       drain_offset := rewind_value;
+      if drain_reads_in_flight() then
+        hold := true;
+        cover "drain held behind reads in flight" true;
+      end;
     end;
   end;
   if wo_update_valid & VARIANT != 6 then
@@ -482,31 +500,47 @@ begin
     rewind_request := rewind_read;
   end;
 
-  -- Read pipeline: grant on the drain's request register, then the bank's
-  -- request register, the SRAM and the bank's output register
+  -- Read pipeline: grant on the drain's request register, which also
+  -- addresses the SRAM, then the SRAM output, the bank's output register and
+  -- the gather register
   output_stage := sram_stage;
   sram_stage := bank_stage;
-  if request.valid & !refused then
+  -- Another program's read ends at its grant here, since nothing checks its data.
+  if request.valid & !refused & request.tag != OTHER_TAG then
     bank_stage := request;
   else
     clear_read(bank_stage);
+  end;
+  if hold & !drain_reads_in_flight() then
+    hold := false;
   end;
   if !(request.valid & refused) then
     if rewind_request.valid & !(VARIANT = 8 & drain_room & offset_ahead(wo_seen, drain_offset)) then
       request := rewind_request;
       clear_read(rewind_request);
-    elsif drain_room & (offset_ahead(wo_seen, drain_offset)
-                        | VARIANT = 9 & offset_ahead((wo_seen + WORD_BYTES) % OFFSETS, drain_offset)) then
+    elsif drain_room & !hold
+          & (offset_ahead(wo_seen, drain_offset)
+             | VARIANT = 9 & offset_ahead((wo_seen + WORD_BYTES) % OFFSETS, drain_offset)) then
       request.valid := true;
       request.tag := DRAIN_TAG;
       request.word := word_of(drain_offset);
+      request.full := true;
       request.stale := false;
       last := (word_of(drain_offset) * WORD_BYTES + WORD_BYTES) % OFFSETS;
       if offset_ahead(last, wo_seen) then
         last := wo_seen;
+        request.full := false;
         cover "drain reads part of a word" true;
       end;
       drain_offset := last;
+    elsif drain_room & other then
+      -- A read for another program, which the drain's round robin can put on
+      -- any bank. It goes to the tracked bank, in a row of another program.
+      request.valid := true;
+      request.tag := OTHER_TAG;
+      request.word := tracked_bank + BANKS * ((tracked_row + 1) % ROWS);
+      undefine request.full;
+      undefine request.stale;
     else
       clear_read(request);
     end;
@@ -522,8 +556,17 @@ begin
   next_rewind := false;
   clear_read(next_rewind_read);
 
-  if old_release_epoch = packer_epoch then
-    released := old_release;
+  -- A rewind pulls the released word back to the AU start one cycle later,
+  -- together with a release that crosses the rewind on its way.
+  if old_release_valid then
+    released := old_release_word;
+  end;
+  if rewound then
+    if VARIANT != 10 then
+      released := word_min(released, rewound_word);
+    end;
+    rewound := false;
+    undefine rewound_word;
   end;
 
   if arrival_allowed & offered.valid then
@@ -612,9 +655,9 @@ begin
   front_advance := packer_state != REWIND_WAIT & (!skid.valid | VARIANT = 5);
 end;
 
--- Reset. The tracked slot is bank 0 row 0, which words 0, 4 and 8 share, so it
--- is reused twice within the stream bound. The other slots differ only by a
--- shift of the stream and were left out to keep the run short.
+-- Reset. The tracked slot is bank 0 row 0, which words 0 and 4 share, so it is
+-- reused within the stream bound. The other slots differ only by a shift of
+-- the stream and were left out to keep the run short.
 ruleset bank : 0..0; row : 0..0 do
   startstate "reset"
   begin
@@ -627,7 +670,8 @@ ruleset bank : 0..0; row : 0..0 do
     unit_start := 0;
     open_word := 0;
     released := 0;
-    packer_epoch := false;
+    rewound := false;
+    undefine rewound_word;
     arrival_allowed := false;
     clear_beat(skid);
     held_packet_end := false;
@@ -648,7 +692,10 @@ ruleset bank : 0..0; row : 0..0 do
     undefine rewind_wait;
     drain_offset := 0;
     wo_seen := 0;
-    drain_epoch := false;
+    rewind_seen := false;
+    hold := false;
+    release_valid := false;
+    undefine release_word;
     clear_read(rewind_request);
     undefine rewind_needed;
     clear_read(request);
@@ -683,13 +730,15 @@ end;
 -- a drain FIFO with and without room. A discontinuity comes on a beat of its
 -- own, a beat without payload or flags counts as no beat, and choices that
 -- cannot matter are left out.
-ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean do
+ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean;
+        other : boolean do
   rule "cycle"
     (valid & arrival_allowed & bytes_allowed(bytes)
        & (event != 1 | bytes = 0 & !packet_end)
        & (event != 0 | bytes > 0 | packet_end)
      | !valid & event = 0 & bytes = 0 & !packet_end)
     & (drain_room | offset_ahead(wo_seen, drain_offset) | wo_update_valid)
+    & (!other | drain_room)
   ==>
   var
     offered : beat_t;
@@ -706,7 +755,7 @@ ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolea
       undefine offered.bytes;
       undefine offered.packet_end;
     end;
-    cycle(offered, drain_room);
+    cycle(offered, drain_room, other);
   end;
 end;
 

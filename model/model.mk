@@ -46,7 +46,7 @@ model-variants:
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; \
 	  result=$$?; \
-	  if [ $$result -eq 1 ] && grep -qF "$$expected" $$base.log; then \
+	  if [ $$result -eq 1 ] && grep -qE "$$expected" $$base.log; then \
 	    echo "variant $$name $$variant: fails as expected ($$expected)"; \
 	  else \
 	    echo "variant $$name $$variant: WRONG (exit $$result, expected: $$expected)"; exit 1; \
