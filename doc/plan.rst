@@ -325,79 +325,243 @@ Bank port protocol
 ------------------
 
 Each payload bank has one port, one read or one write a cycle. A cycle brings at most one write, from
-bus A or bus B, and at most one read request, a drain read or a rewind read that the drain's issue
-stage has chosen. The rules are:
+bus A or bus B, and at most one read, a drain read or a rewind read that the drain's request register
+presents. Two staging entries hold writes in arrival order. In every cycle the bank does exactly one
+of these:
 
-* Two staging entries hold writes in arrival order. The packer never sends both buses to one bank in
-  one cycle.
-* A read is served at once, unless both entries are full and a write arrives. Then the oldest staged
-  write goes to the SRAM and the read is refused, and the drain retries it the next cycle.
-* With no read, the oldest staged write goes to the SRAM.
-* A read returns the newest copy of its row: the write arriving in the same cycle, then the newer and
-  the older staged entry, then the SRAM word. This is the newest-first forwarding of "A Memory
-  Controller: One Symbolic Address", lesson F8.6.
-* The packer writes a bank at most twice in any three cycles, so a read waits at most two cycles.
-* Ring full is computed from the occupancy itself, the write word less the released drain word with
-  writes in flight counted, never from a registered flag. "Over-Constraint and Vacuity", lesson F3.2,
-  shows the one-cycle lag that a registered flag gives.
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
 
-Two Murphi models check the protocol at the smallest size where requests collide (``make model``,
-``model/model.mk``):
+   * - Condition
+     - Action
+   * - A read is presented, and not both entries are full while a write arrives
+     - The read is granted and addresses the SRAM. An arriving write is staged.
+   * - A read is presented, both entries are full and a write arrives
+     - The read is refused (``read_ready`` low) and retried the next cycle. The oldest entry goes to
+       the SRAM, and the arriving write is staged.
+   * - No read is presented
+     - The oldest entry, if any, goes to the SRAM, and an arriving write is staged.
+
+A granted read returns the newest copy of its row: the write arriving in the grant cycle, then the
+newer and the older staged entry, then the SRAM word. A write that arrives in the grant cycle counts
+as older than the read. This is the newest-first forwarding of "A Memory Controller: One Symbolic
+Address", lesson F8.6. The forward choice is made in the grant cycle and the chosen entry is read one
+cycle later into the output register. That is safe, because in a grant cycle no entry is committed,
+and the only entry written is the one that the arriving write was named for.
+
+The packer never sends both buses to one bank in a cycle, and it writes a bank at most twice in any
+three cycles. Within a packet bus A writes consecutive banks, at most one word a cycle, and at a packet
+end bus B writes the bank that the program's next word will fill, so only the first beat of the next
+packet can write that bank again. A read is therefore refused at most twice in a row. The drain holds
+a refused read in its request register and takes the next request into a second register behind it.
+
+Ring full is computed from the occupancy itself, the write word less the released drain word, never
+from a registered flag. "Over-Constraint and Vacuity", lesson F3.2, shows the one-cycle lag that a
+registered flag gives. A drain read of word w is released only after its data has passed the gather
+register, and the release names the word after w when the read reached the word's last lane, else w
+itself.
+
+A discard (a discontinuity or an overflow) rewinds WO to the AU start S, and the rules around it are
+these:
+
+* The packer sends the rewind with a WO update that already counts it, and the drain applies the
+  rewind of a cycle before its update.
+* If D had passed S, D moves back to S and the program is held until every word issued before the
+  rewind has left the port. Those stale words release no ring space and leave the acked offset alone,
+  and when the last one leaves, acked is set to D.
+* A word captured in the cycle the rewind reaches the drain, or in the cycle after, releases nothing.
+  One cycle after the rewind the packer pulls its released word back to the word holding S, together
+  with any release already on its way. Until then the released word can lie ahead of the open word,
+  which ring full reads as a negative count and never as full.
+* The word holding S is read back through the bank port only when S is not word-aligned and the open
+  word has moved past S. When the open word still holds S, the bytes below S are in the packer's own
+  registers and may never have been written to the bank, because an overflow can come in the very
+  word where the AU started.
+* A rewind read goes ahead of every drain read, and only a refused drain read already in the request
+  register can delay it. In the cycle model its data reaches the packer 5 cycles after the cycle in
+  which the packer decides the rewind, or 6 behind a refused read. The RTL holds the rewind read in
+  one more register on its way into the drain, so it takes a cycle longer.
+* While the read is open the packer stops merging. ``front_advance`` is a flop, so the scanner moves one
+  more beat, which waits in the skid entry, and the front stays held while that entry is full. A
+  packet end that came in the beat of an overflow waits for the read and then writes the open word.
+* A packet end that finds the ring full while the program is dropping bytes skips its bank write and
+  raises no overflow, and the bytes stay in the open word.
+
+Model check
+~~~~~~~~~~~
+
+Two Murphi models check the protocol at the smallest size where requests collide. ``make model`` runs
+them (``model/model.mk``, outside CI), with rumur and its C compiled by ``gcc -O2 -mcx16``.
 
 ``model/bank_messages.m``
-   One program's messages among packer, bank, drain engine and a rewind, in any order on ordered
-   links, with the bank as an atomic memory. One byte offset is tracked, and every copy of it is
-   marked good or stale. It checks that a byte that the acked offset covers is good at the memory
-   writer, that the packer never overwrites a word the drain has not read, that the release copy is
-   never ahead of the open word, that the drain is never ahead of the written bytes, and that a
-   rewind completes and the drain catches up (liveness).
+   One program's messages among packer, bank, drain engine and memory writer, in any order on ordered
+   links, with the bank as an atomic memory. A message that the receiving state does not expect is an
+   error. One byte offset on the ring's second lap is tracked, and every copy of it is marked good or
+   stale. It checks that a byte of a complete AU that the acked offset covers is good at the memory
+   writer (data and order), that the packer never overwrites a word the drain has not read
+   (ownership), that the released word is never ahead of the open word and the drain never ahead of
+   the written bytes, and that a rewind completes and the drain can always catch up (liveness).
+   Because its links have no fixed latency, it states the release rule as "a release made before the
+   drain took the packer's rewind is not taken", which the RTL meets by the timing above.
 
 ``model/bank_pipeline.m``
    One program's bank pipeline cycle by cycle, with the design's registers: both write buses, the
-   staging entries, forwarding, arbitration, the drain's read pipeline, the rewind read, the skid
-   entry and ``front_advance``. Two banks of two rows carry a ring of four words, and one slot is
-   tracked. It checks that a read never returns an older write, that staging and the skid entry never
-   overflow, that a read is refused at most twice in a row, that a rewind read takes fewer than five
-   cycles, that the write offset update never moves back, and that the packer never overwrites an
-   unread word.
+   staging entries and the forward choice of two banks, the grant, the drain's request register and
+   the stages behind it up to the gather register, the release register, the rewind read, the skid
+   entry and ``front_advance``. A ring of four words lies in two banks of two rows, and one slot,
+   shared by words 0 and 4, is tracked with a shadow of its newest write. Other programs appear as
+   reads that take the tracked bank's port. It checks that a read returns the newest write of its own
+   word, that staging and the skid entry never overflow, that a read is refused at most twice in a
+   row, that the rewind data comes within the 6 cycles above, that the WO update never moves back,
+   and that the packer never overwrites an unread word.
 
-``make model-variants`` breaks one rule at a time and requires each of the 17 variants in
-``model/variants.txt`` to fail on its named check, so the checks are not vacuous. Both models end with
-covers for the cases that matter (a refused read, both entries holding the read's word, a rewind
-behind reads in flight, a stale word sent after a rewind, a unit longer than the ring).
+The environment is constrained only where a neighbour sees it: the stream's length bounds, a
+discontinuity on a beat of its own in the cycle model, and the packer's two writes per bank in three
+cycles. Covers show that the constrained behaviour still happens, among them an AU longer than the ring
+and one at the length bound, an overflow with S in the open word, a bank written in consecutive
+cycles, a read refused twice in a row, a rewind behind reads in flight and a stale word sent after a
+rewind. Both models ended with no error and every cover hit (``make model``, four threads):
 
-Writing the models made us decide these points, which the RTL follows:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 16 12
 
-* A rewind read goes ahead of every drain read, and the packer holds the front pipeline until its
-  word is back.
-* After a rewind that moves D back, the program is held until every word issued before it has left
-  the port. Those stale words release no ring space and leave the acked offset alone.
-* A rewind pulls the released word back to the word holding S one cycle later, together with any
-  release that crosses the rewind on its way. Until then the released word can lie ahead of the open
-  word, which ring full reads as a negative count and never as full.
-* The write offset update carries WO after the writes of the same cycle and after any rewind, and the
-  drain applies a rewind of the same cycle first.
-* A word is released only after its read data has been captured in the gather register.
-* ``front_advance`` is a flop, so one more beat arrives after the merge stage stops. It waits in the
-  skid entry, and the front stays held while that entry is full.
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``bank_messages``
+     - ring of 4 words of 2 bytes, stream up to 17 bytes, AUs up to 10, one drain read and one FIFO
+       word in flight
+     - 7,316,590
+     - 26,346,120
+     - 79
+   * - ``bank_pipeline``
+     - 2 banks of 2 rows, 2 entries each, stream up to 13 bytes, AUs up to 9
+     - 2,016,900
+     - 54,490,467
+     - 129
 
-The cases of these points are run by the testbench as ``discontinuity`` (rewind with the drain ahead
-of and behind S), ``backpressure`` (reads in flight at a rewind, random ready) and ``workload`` (AUs
-many times the ring size).
+``make model-variants`` breaks one rule at a time and requires each variant of ``model/variants.txt``
+to fail on its named check, so no check is vacuous. All 18 failed as required:
 
-Both models were run on four threads with the commands of ``make model`` (the pipeline model as
-committed at bf9efe4), and each ended with no error and every cover hit:
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 48 30
 
-====================== ============ ============= ======== ===============
-Model                  States       Rules fired   Time (s) Covers hit
-====================== ============ ============= ======== ===============
-``bank_messages``      7,316,590    26,346,120    87       11 of 11
-``bank_pipeline``      2,691,021    45,684,157    142      13 of 13
-====================== ============ ============= ======== ===============
+   * - Model
+     - Variant
+     - Rule broken
+     - Check that fails
+   * - bank_messages
+     - 1
+     - acked follows every word sent, stale ones too
+     - acked passes a stale byte
+   * - bank_messages
+     - 2
+     - every captured read releases its word
+     - released word ahead of the open word
+   * - bank_messages
+     - 3
+     - the word holding S is always read back from the bank
+     - acked passes a stale byte
+   * - bank_messages
+     - 4
+     - the packer keeps its released word at a rewind
+     - released word ahead of the open word
+   * - bank_messages
+     - 5
+     - the packer takes a release made before the drain took the rewind
+     - released word ahead of the open word
+   * - bank_messages
+     - 6
+     - the packer goes on without waiting for the rewind data
+     - unexpected message
+   * - bank_messages
+     - 7
+     - the drain holds after a rewind with nothing in flight
+     - drain never catches up
+   * - bank_messages
+     - 8
+     - ring full one word late
+     - ownership
+   * - bank_pipeline
+     - 1
+     - the older entry is forwarded first
+     - read returns an older write
+   * - bank_pipeline
+     - 2
+     - the arriving write is not forwarded
+     - read returns an older write
+   * - bank_pipeline
+     - 3
+     - a read is never refused
+     - staging overflows
+   * - bank_pipeline
+     - 4
+     - stale words release ring space
+     - ownership
+   * - bank_pipeline
+     - 5
+     - ``front_advance`` ignores the skid entry
+     - skid overflows
+   * - bank_pipeline
+     - 6
+     - the drain applies the update before the rewind
+     - WO update moves back
+   * - bank_pipeline
+     - 7
+     - the packer may write a bank three cycles running
+     - read refused three times
+   * - bank_pipeline
+     - 8
+     - drain reads go ahead of the rewind read
+     - rewind data too late
+   * - bank_pipeline
+     - 9
+     - the drain reads one word past WO
+     - read finds another word
+   * - bank_pipeline
+     - 10
+     - the packer does not pull its released word back
+     - ownership
 
-Both stay under the five-minute limit of ``make model``. ``make model-variants`` was not run for this
-table. The pipeline model tracks one bank slot, since the others differ only by a shift of the stream,
-and it models other programs only as reads that take a bank's port.
+The rules of the discard above are what the models made us decide. Variant 1 is the drain's first
+rule, under which a stale word could carry acked past S and release the next short AU before its own
+bytes were sent. Variant 3 is the first rebuild rule, which lost the previous AU's last
+bytes when an overflow came in the word where the AU started. Variant 7 shows that the refusal bound
+rests on the packer's write rule, which an assertion in the packer checks. The models leave out more
+than one program's ring, byte values (only good and stale copies are told apart), the descriptors and
+the timing manager, and the two-word beat after a discard. The cycle model tracks one bank slot, since
+the others differ only by a shift of the stream, and stops at the gather register.
+
+Each counterexample is a testbench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Case
+     - Run
+   * - A discontinuity while words of the discarded AU wait in the drain FIFO with ``drain_ready``
+       low, then a one-byte AU that completes before they leave. Its decode-start waits for its own
+       byte.
+     - ``discontinuity``, ``backpressure``
+   * - An overflow in the word where the AU started, in the same beat as the boundary. The previous
+       AU's last bytes reach the memory writer.
+     - ``overflow``
+   * - A rewind after the drain has read past S, then enough new bytes to fill the ring. No byte is
+       lost and no word overwritten before it is sent.
+     - ``discontinuity``
+   * - A discontinuity, a boundary, bytes and a packet end in consecutive beats, so that a WO update
+       and a rewind share a cycle.
+     - ``discontinuity``
+   * - A discard whose rewind read is open while the scanner has a beat in flight.
+     - ``discontinuity``
+   * - Packet ends of two programs on one bank while the drain reads it, so a read is refused twice.
+     - ``workload``
 
 Floorplan
 ---------
@@ -563,12 +727,15 @@ by via stacks up to M9 where the two cross. The via arrays from M6 to M9 and M8 
 of 0.114 um, because the default arrays break the kit's spacing for V6 to V8. Signals use M2 to M7,
 and the clock M4 to M7.
 
-The IR sources are bumps on the M9 straps at a 43.2 um pitch in both directions, VDD and VSS in a
+The chip's bumps land on the M9 straps at a 43.2 um pitch in both directions, VDD and VSS in a
 checkerboard offset by 21.6 um. A bump must land on a strap of its own net, so its pitch across the
-straps is a whole number of 21.6 um strap pitches. Two of them keep every point of the mesh within
-21.6 um of a bump of its net in each direction, at a pitch usual for micro-bumps. That gives about 8 x 4
-bumps per net over the 358 x 179 um block. ``signoff/cpb.toml`` does not list these sources yet, and
-without them the sign-off feeds each net over the whole of its M9 pins, which is kinder than bumps.
+straps is a whole number of 21.6 um strap pitches, and two of them keep every point of the mesh within
+21.6 um of a bump of its net in each direction, at a pitch usual for micro-bumps. The nearest VDD and
+VSS bumps are then 28 um apart. VDD bumps stand on the even straps of the 17 (k = 0, 2 to 16, strap
+centres at x = 2.8 + 21.6k um) in rows at y = 2.8, 46.0, 89.2, 132.4 and 175.6 um, 45 bumps. VSS
+bumps stand on the odd straps (x = 6.0 + 21.6k um, k = 1, 3 to 15) in rows at y = 24.4, 67.6, 110.8
+and 154.0 um, 32 bumps. ``signoff/cpb.toml`` does not list these sources yet, and without them the
+sign-off feeds each net over the whole of its M9 pins, which is kinder than bumps.
 
 Scan
 ----
@@ -632,6 +799,32 @@ on ideal clocks, the worst setup slack is +36.9 ps at SS (``runs/flop_sizing.rst
 alone moves the slack by about 30 ps between floorplans (``runs/bank_gap.rst``), so stages of 20 or
 more levels in the timing manager and the descriptor allocator were split in the RTL.
 
+Paths that touch an SRAM use the macro's derated timing and the clock's 40 ps advance at the macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Path
+     - Budget (ps)
+     - Logic and wire
+   * - flop to SRAM: grant, address and write data
+     - 851 - 25 - 87 - 55 (setup, derated) - 40 (advance) - 25 = 619, / 1.05
+     - 590 ps
+   * - SRAM to flop: forward mux and output register
+     - 851 - 25 - 240 (clock to output, derated) + 40 - 25 - 25 = 576, / 1.05
+     - 549 ps
+
+The bank's grant, its two staged-row compares and the forward choice close in the flop-to-SRAM
+stage, with the wire from the drain's request register, so that stage is the one to watch in the
+channels.
+
+Port registers sit at their pins. An input with 340 ps of input delay leaves
+851 - 340 - 25 - 25 - 42 = 419 ps from pin to flop, and an output with 340 ps of output delay leaves
+851 - 340 - 25 - 87 - 42 = 357 ps from flop to pin, where 42 ps is the allowed spread of the port
+registers' clock. The ECO's budgets, 425 ps on the ingress inputs and 443 ps on the drain outputs,
+leave 334 ps and 254 ps, so those registers stand at their pins from the first floorplan.
+
 Drain latency
 ~~~~~~~~~~~~~
 
@@ -655,12 +848,43 @@ bound, and the ``latency`` run measures it.
 IR budget
 ~~~~~~~~~
 
-The limit is a 3% static drop per rail at the typical corner, 21 mV of 0.7 V on VDD and on VSS
-each. The macros alone draw 16 x 3 + 4 x 3 + 7 x 1 = 67 mW, about 96 mA, which spread over 32 bumps
-per net is 3 mA a bump. The cell power comes from the sign-off's power check on the workload run,
-which has not run on a routed layout yet, so the drop is not yet known. The grid puts the whole
-M8 and M9 mesh over every cell and macro, with M5 straps every 5.4 um, so the M1 rails carry current
-at most 2.7 um to a strap.
+The limit is a 3% static drop per rail at the typical corner, 21 mV of 0.7 V on VDD and on VSS each.
+The macros draw 16 x 3 + 4 x 3 + 7 x 1 = 67 mW. We estimate the cells at 40 mW until the sign-off's
+power check on the workload run gives the figure, so each rail carries about 107 mW / 0.7 V = 153 mA,
+2.4 uA/um2 over the core on average. The payload block, where the macros sit, we take at 3.5 uA/um2.
+The kit's RC table gives no figure for M8 and M9, so we take 0.4 ohm per square, the figure of M6 and
+M7, which is 5.4 ohm for 21.6 um of a 1.6 um strap.
+
+A resistor-mesh estimate of one net's M8 and M9 straps (nodes at the strap crossings, each drawing its
+21.6 x 21.6 um share, bumps at the positions above) gives these drops. The M5 and M6 straps and the
+rails below them add about 2 mV, most of it along M6 between two M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bumps
+     - 2.4 uA/um2
+     - 3.5 uA/um2
+     - With 2 mV below M6
+   * - VDD, 45 on the even straps and rows
+     - 6.0 mV
+     - 8.8 mV
+     - 10.8 mV
+   * - VSS, 32 on the odd straps and rows
+     - 12.5 mV
+     - 18.2 mV
+     - 20.2 mV
+   * - either net, on every strap in three rows (fallback)
+     - 6.0 mV
+     - 8.8 mV
+     - 10.8 mV
+
+Both nets meet 21 mV, but VSS, whose bumps all stand at least 21.6 um in from the edges, keeps under
+1 mV of margin if the payload block's density held over the whole core. The sign-off's static IR run
+on the routed grid, fed at these bumps, decides. Should VSS fail it, the fallback puts each net's
+bumps on every strap of the net in three rows, which brings both to the VDD figure at the cost of a
+21.6 um bump pitch across the straps. These drops are estimates, and no IR run has been made.
 
 What has not run
 ----------------
