@@ -1,0 +1,75 @@
+# Layout stages after placement, the GDS, and the sign-off of cpb
+
+ROUTE_DIR := $(BUILD)/route
+SIGNOFF_CONFIG ?= signoff/cpb.toml
+SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_JOBS ?= 8
+export ROUTE_DIR
+
+ROUTE_CONSTRAINTS := $(wildcard constraints/*.sdc)
+CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl
+FINISH_SCRIPTS := flow/settings.tcl flow/finish.tcl
+CHECK_CORNERS := SS TT FF
+CHECK_MODES := func shift
+
+.PHONY: cts route final signoff checks
+
+cts: $(ROUTE_DIR)/cts.odb
+route: $(ROUTE_DIR)/route.odb
+final: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.png
+
+$(ROUTE_DIR)/cts.sha256: $(FLOW_DIR)/place.odb $(ROUTE_CONSTRAINTS) $(CTS_SCRIPTS) $(wildcard $(FLOW_HOOKS)/cts_*.tcl) FORCE
+	$(input_sums)
+
+$(ROUTE_DIR)/route.sha256: $(ROUTE_DIR)/cts.odb $(ROUTE_CONSTRAINTS) $(ROUTE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/route_*.tcl) FORCE
+	$(input_sums)
+
+$(ROUTE_DIR)/final.sha256: $(ROUTE_DIR)/route.odb $(ROUTE_CONSTRAINTS) $(FINISH_SCRIPTS) FORCE
+	$(input_sums)
+
+$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sha256
+	$(ROUTER_RUN) flow/cts.tcl 2>&1 | tee $(ROUTE_DIR)/cts.log
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sha256
+	$(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+$(ROUTE_DIR)/final.def: $(ROUTE_DIR)/final.sha256
+	$(ROUTER_RUN) flow/finish.tcl 2>&1 | tee $(ROUTE_DIR)/finish.log
+
+$(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.v: $(ROUTE_DIR)/final.def
+
+# GDS with the kit's cells placed as instances; the SRAMs ship no layout and stay empty
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def flow/stream.py
+	klayout -b -r flow/stream.py -rd def_file=$< -rd gds=$@ 2>&1 | tee $(ROUTE_DIR)/stream.log
+
+$(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.def flow/final_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(VIEWER_RUN) flow/final_picture.tcl
+
+# The project's own checks of the final layout: clock slew in each mode at each corner, the trees' skew and port
+# registers at each corner, and the cell shares. Every one runs, and any failure fails the target.
+define run_checks
+	@status=0; \
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(ROUTER_RUN) flow/check_clock_slew.tcl \
+	    > $(ROUTE_DIR)/check_clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(ROUTE_DIR)/check_clock_slew_$${mode}_$$corner.log; \
+	done; done; \
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner $(ROUTER_RUN) flow/check_clock_tree.tcl > $(ROUTE_DIR)/check_clock_tree_$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(ROUTE_DIR)/check_clock_tree_$$corner.log; \
+	done; \
+	$(ROUTER_RUN) flow/check_cells.tcl > $(ROUTE_DIR)/check_cells.log 2>&1 || status=1; \
+	tail -n 1 $(ROUTE_DIR)/check_cells.log; \
+	exit $$status
+endef
+
+checks: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
+	$(run_checks)
+
+# One whole sign-off run at a time, since it took an hour and up to 36 GB here. The checks run after it even when it
+# fails, and either failing fails the target.
+signoff: final
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); echo $$? > $(ROUTE_DIR)/signoff.status
+	$(run_checks)
+	@test "$$(cat $(ROUTE_DIR)/signoff.status)" = 0
