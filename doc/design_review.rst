@@ -2,10 +2,15 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and who worked
-concrete cases through it. Rows R1 to R12 are their findings. A second review of the plan, before the
-RTL was written, gave cases C1 to C6, and rows N1 to N7 are faults found while the RTL and the
-interface specification were written. Each row names the testbench run (``+test=NAME``) or the flow
-run that covers it. A run marked "not yet run" has not passed on the current RTL.
+concrete cases through it. Rows R1 to R12 are their findings. A second review of the plan, before
+the RTL was written, gave cases C1 to C6, and rows N1 to N13 are faults found while the RTL, the
+interface specification and the bank port models were written. Each row names the testbench run
+(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench of commit 0f8993c
+all twelve testbench runs were made in the simulator (``make sim``): eleven end in BENCH PASS, and
+``overflow`` fails with three errors, all on the case of N6. ``make xcheck`` passed (4,169 core
+cycles with known control outputs), and ``make model`` and ``make model-variants`` passed. A run
+named here has passed unless the row says otherwise, and whether it reaches the row's exact case was
+not checked row by row.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +30,7 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
        partial word is sent again once more of it is written, and a rewind moves the drain offset
        back to the AU start so that the memory writer overwrites the discarded bytes.
      - ``workload`` with AUs many times the ring size, ``discontinuity`` with the drain ahead of and
-       behind the AU start (not yet run). The bank port models, ``make model`` (not yet run).
+       behind the AU start, and the bank port models (``make model``).
    * - R2
      - A due program was picked, but its head DTS was refilled 3 to 4 cycles later, so it was
        picked again. That gave a second decode-start for one entry and sent the next entry 20 ms
@@ -33,7 +38,7 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
      - high
      - A program is masked from its pick until its new head DTS is read back.
      - ``stc`` with one due program alone and many due at once, event count and order against the
-       model (not yet run)
+       model
    * - R3
      - Back-to-back packets of one program: the second packet's partial-word read left the 1R1W
        memory before the first packet's write-back landed, and up to 15 bytes were lost.
@@ -41,7 +46,7 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
      - The packer keeps the live partial word and state in registers while the next packet has the
        same tag.
      - ``workload``, ``FIGURE in_beats_per_cycle`` of 1.0 over at least 20,000 line-rate cycles
-       with same-program bursts (not yet run)
+       with same-program bursts
    * - R4
      - A PES header's DTS reached the descriptor writer two stages before the scanner marked the end
        of the previous AU, so every descriptor carried the next AU's timestamps.
@@ -49,21 +54,21 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
      - Timestamps are held per program as pending and bound to the first AU that starts after the
        header.
      - ``descriptors`` with the PES header and the delimiter in one packet and in different packets
-       (not yet run)
+      
    * - R5
      - A static split of 1,024 descriptors gave 32 per program at 32 programs. A 1080p50 program
        arriving 0.8 s early holds 40 AUs and overflowed while most of the pool was idle.
      - medium
      - One shared pool with a free bitmap and per-program linked lists, the link allocated one AU
        ahead, and an optional cap per program.
-     - ``descriptors`` with one program holding 100 or more entries while others run (not yet run)
+     - ``descriptors`` with one program holding 100 or more entries while others run
    * - R6
      - The FIFO macros are 128 bits wide, but an ingress beat is 136 bits with its framing and tag,
        and a drain word about 170 bits with its sideband.
      - medium
      - The tag replaces the checked sync byte, and the framing and drain sideband ride in small flop
        queues.
-     - ``malformed`` (not yet run). The cell counts of ``runs/first_synthesis.rst`` include the
+     - ``malformed``. The cell counts of ``runs/first_synthesis.rst`` include the
        queues.
    * - R7
      - The sign-off size bar is 1.5 times the cell figure, so a ceiling of twice the estimate needs a
@@ -97,34 +102,35 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
        detector on release without capturing, and accesses to a domain in reset get ERROR. C5
        replaces the plan's flags.
      - ``reset_ahb``, ``reset_stc``, ``reset_all``, each reset in each cycle of a crossing and an
-       access in the first cycle after release (not yet run)
+       access in the first cycle after release
    * - R11
      - Two AHB writes 2 to 8 ns apart toggled a crossing twice between two ``stc_clk`` edges, and the
        load was lost. A word could cross half-written.
      - medium
      - Every crossing returns an acknowledge, and a write waits with ``hreadyout`` low while the
        previous transfer is unacknowledged. A load crosses once.
-     - ``stc`` with back-to-back writes to ``STC_BASE``, ``STC_LOAD`` and ``PROG_CFG`` (not yet run)
+     - ``stc`` with back-to-back writes to ``STC_BASE``, ``STC_LOAD`` and ``PROG_CFG``
    * - R12
      - Synchronous reset never reached flops behind a clock gate that stayed closed in reset, so they
        kept their power-up values.
      - medium
      - The clock-gate wrapper opens while its domain is in reset.
-     - ``reset_all`` from a random start state (not yet run). The four-state reset simulation is not
-       yet written.
+     - ``reset_all``, and ``make xcheck``, the four-state reset simulation. From a random start
+       state every reset run ends in BENCH PASS, but RTL assertions fire in the first cycle, before
+       the synchronized reset acts (``tb/pending``).
    * - C1
      - The open word at a packet end is a thirteenth write in 12 cycles, which one write bus cannot
        carry at line rate.
      - high
      - A second write bus carries the packet-end word, never to the bank of the first bus in the
        same cycle. A word holding a packet end is written twice, and the later write wins.
-     - ``workload``, both throughput figures at 1.0 (not yet run)
+     - ``workload``, both throughput figures at 1.0
    * - C2
      - A decode-start could leave before the AU's bytes had reached memory, so the decoder read
        stale bytes.
      - high
      - A due complete head waits until the drain link has accepted its last byte.
-     - ``backpressure`` with ``drain_ready`` held low while AUs fall due (not yet run)
+     - ``backpressure`` with ``drain_ready`` held low while AUs fall due
    * - C3
      - With the descriptor pool empty, a completed AU had no entry for its descriptor nor for the
        overflow record that reports it.
@@ -132,14 +138,14 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
      - The AU keeps its bytes and loses only its descriptor, with an overflow of cause 1 and no
        rewind. Each program keeps one reserved entry and one entry for its overflow record, so
        1,024 - 2 * ``PROGRAMS`` entries (1,000 at 12 programs) serve descriptors.
-     - ``descriptors`` with pool exhaustion and with a cap (not yet run)
+     - ``descriptors`` with pool exhaustion and with a cap
    * - C4
      - A descriptor with a 32-bit offset, a 28-bit length, two 33-bit timestamps, a 10-bit link and
        its flags needs at least 139 bits, more than the 128 of a pool entry.
      - medium
      - PTS is stored as a 20-bit difference from DTS. A larger difference is stored as 0 with the
        ``pts_far`` flag, and the events show PTS equal to DTS.
-     - ``descriptors`` (not yet run)
+     - ``descriptors``
    * - C5
      - The plan's reset flags, set asynchronously from a neighbour's reset pin, need flops with an
        asynchronous set, which have no scan twin in the library.
@@ -147,7 +153,7 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
      - Each domain synchronizes each neighbour's synchronized reset, and a sender clears its toggle
        only when the receiver is known to be frozen, echoed back for its own reset. The minimum
        reset length is 1.0 us.
-     - ``reset_core``, ``reset_ahb``, ``reset_stc``, ``reset_all`` at 1.0 us (not yet run)
+     - ``reset_core``, ``reset_ahb``, ``reset_stc``, ``reset_all`` at 1.0 us
    * - C6
      - With ``drain_ready`` and ``evt_ready`` registered before use, a port register learned of a
        transfer a cycle late and offered the same word twice. With the AHB address phase registered
@@ -164,7 +170,7 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
      - medium
      - A disable makes the CC unknown, and the first packet with payload afterwards is a
        discontinuity. A TEI packet and a reset do the same.
-     - ``discontinuity`` (not yet run)
+     - ``discontinuity``
    * - N2
      - The plan writes the open word to the partial-word memory at every packet end, which the live
        registers of R3 make stale at once, and it gives an idle program's AU start no home.
@@ -173,38 +179,86 @@ run that covers it. A run marked "not yet run" has not passed on the current RTL
        takes the merge stage. A memory read is used only when no write of the same program meets
        it, which holds while packets of another program between two of one program last two beats
        or more, as every 12-beat packet does.
-     - ``workload`` with interleaved and back-to-back programs (not yet run)
+     - ``workload`` with interleaved and back-to-back programs
    * - N3
      - The plan leaves open what happens to a boundary in a beat that finds its ring full. Keeping
        it would start an AU without its first bytes.
      - low
      - The beat is dropped whole, boundary included, and the program drops bytes up to the next
        boundary.
-     - ``overflow`` (not yet run)
+     - ``overflow``, which fails only on N6
    * - N4
      - After a rewind moved the drain offset back, a word read before the rewind could leave the port
-       after the first word sent again and could move the acked offset past S.
+       after it and move the acked offset past S. A one-byte AU that completed before the stale words
+       left then got its decode-start before its own byte was sent (bank message model, variant 1).
      - high
      - The program is held until every word issued before the rewind has left the port. Those words
        release no ring space and leave the acked offset alone, which is set to the drain offset when
        the last of them leaves.
-     - ``discontinuity`` and ``backpressure`` (not yet run)
+     - ``discontinuity`` and ``backpressure``, ``make model``
    * - N5
      - A second overflow while a program's overflow record still waits had nowhere to go.
      - low
      - It is counted in ``PROG_ERRORS`` and makes no event, so with ``evt_ready`` held low the event
        count can fall short of the counter.
-     - ``overflow`` with ``evt_ready`` held low (not yet run)
+     - ``overflow`` with ``evt_ready`` held low, which fails only on N6
    * - N6
      - An overflow at a boundary while the program is already dropping bytes reports length 0 with S
        and timestamps of the last AU the program started.
      - low
      - None. No stored byte is lost, and the event still names the program and its stream position.
        The interface specification states it.
-     - ``overflow`` (not yet run)
+     - ``overflow`` fails on it: the RTL reports a length of 2 or 3 bytes where this row gives 0
+       (``tb/pending``)
    * - N7
      - In an RTL simulation, flops behind clock gates saw an input that changed at a rising edge at
        that same edge, in both simulators.
      - medium
      - The testbench drives every input, reset releases included, away from the rising edge.
-     - every run (not yet run)
+     - every run
+   * - N8
+     - A release of a word read before a rewind reached the packer after the rewind, either as a stale
+       word captured later or as a release already on its way, and put the packer's released word
+       ahead of the drain. The packer could then overwrite a word that the drain had still to read
+       (bank message model, variants 2, 4 and 5, bank pipeline model, variants 4 and 10).
+     - high
+     - Stale words, and words captured in the cycle the rewind reaches the drain or the cycle after,
+       release nothing. One cycle after the rewind the packer pulls its released word back to the
+       word holding S, together with any release on its way.
+     - ``discontinuity``, ``make model``
+   * - N9
+     - An overflow in the very word where the discarded AU started read that word back from the bank
+       to rebuild the bytes below S. The word had never been written, so the previous AU's last bytes
+       were lost (bank message model, variant 3).
+     - high
+     - The word is read back only when S is not word-aligned and the open word has moved past it.
+       Otherwise the packer keeps its open word.
+     - ``overflow``, which fails only on N6, and ``make model``
+   * - N10
+     - A beat can discard an AU and then write new bytes, or write a word and then overflow, so a WO
+       update and a rewind of one program can share a cycle. Applied update first, the drain's WO
+       copy moved back (bank pipeline model, variant 6).
+     - medium
+     - The update carries WO after the cycle's writes and its rewind, and the drain applies the
+       rewind first.
+     - ``discontinuity``, ``make model``
+   * - N11
+     - ``front_advance`` is a flop, so a beat is in flight when the front stops. With the skid entry
+       still full after a rewind read, that beat had nowhere to go (bank pipeline model, variant 5).
+     - medium
+     - The front stays held while the skid entry is full.
+     - ``discontinuity``, ``make model``
+   * - N12
+     - The bound of two refusals for a bank read rests on the packer writing a bank at most twice in
+       three cycles, which nothing checked (bank pipeline model, variant 7).
+     - low
+     - The rule is to be checked by an assertion at the banks' write inputs. It is not in the RTL yet.
+     - not yet covered in the RTL, ``make model``
+   * - N13
+     - With the bumps in a 43.2 um checkerboard, every VSS bump stands at least 21.6 um in from the
+       edges, and a mesh estimate at the payload block's current density gives VSS 20 mV of the 21 mV
+       allowed.
+     - low
+     - None yet, because the estimate meets the limit and rests on an assumed sheet resistance. If the
+       routed IR run fails, each net's bumps go on every strap of the net in three rows.
+     - not yet covered (static IR of the routed grid)

@@ -678,11 +678,9 @@ Each domain has its own reset pin, asynchronous at the pin and taken through a t
 Every other flop resets synchronously, so every clock must run during reset. Each of ``core_rst_n``,
 ``hresetn`` and ``stc_rst_n`` must stay low for at least 1.0 us, and a reset may start in any cycle.
 
-The length comes from the longest chain that a reset must complete. An STC reset must reach the STC
-flops (up to three ``stc_clk`` periods, 111 ns), be seen on ``core_clk`` (up to three periods, 2.6 ns)
-and be echoed back to the STC side (another 111 ns) before the STC side may clear the word it is
-sending. That is about 227 ns, and 1.0 us leaves more than four times that. The clock gates open during
-reset, so their latch adds one cycle only.
+The length covers the longest chain that a reset must complete, an STC reset seen on ``core_clk`` and
+echoed back before the STC side clears the word it is sending, with room to spare. ``plan.rst``,
+section Resets, derives it.
 
 Edge counts below assume that the pin changes away from a rising edge of the clock in question. A
 change close to an edge can add one edge.

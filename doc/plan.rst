@@ -532,7 +532,8 @@ The rules of the discard above are what the models made us decide. Variant 1 is 
 rule, under which a stale word could carry acked past S and release the next short AU before its own
 bytes were sent. Variant 3 is the first rebuild rule, which lost the previous AU's last
 bytes when an overflow came in the word where the AU started. Variant 7 shows that the refusal bound
-rests on the packer's write rule, which an assertion in the packer checks. The models leave out more
+rests on the packer's write rule, which an assertion at the banks' write inputs is to check. That
+assertion is not in the RTL yet. The models leave out more
 than one program's ring, byte values (only good and stale copies are told apart), the descriptors and
 the timing manager, and the two-word beat after a discard. The cycle model tracks one bank slot, since
 the others differ only by a shift of the stream, and stops at the gather register.
