@@ -1,6 +1,6 @@
 // Coded picture buffer and decode timing manager of one ingest port
 module cpb #(
-  parameter int PROGRAMS = 12
+  parameter int PROGRAMS = 13
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

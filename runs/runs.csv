@@ -10,3 +10,5 @@ place-p12-gap,6e907c1,placement,-5.3,-10.3,-13.6,not run,not run,43249.0,79817,b
 place-p12-gap-margin15,6e907c1,placement,-10.7,-20.1,-13.6,not run,not run,43258.8,79970,bank_gap.rst
 place-p12-regions,6e907c1,placement,-1.5,-2.7,-11.1,not run,not run,43397.3,81527,port_regions.rst
 place-p12-flop-sizing,6e907c1,placement,36.9,0.0,-10.9,not run,not run,43394.7,80943,flop_sizing.rst
+sizing-p12,7fd3ea8,placement,63.5,0.0,-11.4,not run,not run,43375,79407,programs_sizing.rst
+sizing-p13,7fd3ea8,placement,27.8,0.0,-11.2,not run,not run,43746,81833,programs_sizing.rst
