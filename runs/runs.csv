@@ -12,3 +12,6 @@ place-p12-regions,6e907c1,placement,-1.5,-2.7,-11.1,not run,not run,43397.3,8152
 place-p12-flop-sizing,6e907c1,placement,36.9,0.0,-10.9,not run,not run,43394.7,80943,flop_sizing.rst
 sizing-p12,7fd3ea8,placement,63.5,0.0,-11.4,not run,not run,43375,79407,programs_sizing.rst
 sizing-p13,7fd3ea8,placement,27.8,0.0,-11.2,not run,not run,43746,81833,programs_sizing.rst
+route-r1,1930377,detailed route,-94.8,-719.1,2.8,709,889 router,44814.8,94348,clock_tree_and_routing.rst
+route-s1,c982f2e,signoff,40.2,0.0,3.9,253,8 router + 1468 deck,45001.2,94510,clock_tree_and_routing.rst
+route-r3,c982f2e,final,5.3,0.0,2.7,241,4 router (deck not run),44784.2,94179,clock_tree_and_routing.rst
