@@ -101,6 +101,22 @@ pending rows that no longer have a miss under them. Its own misses::
 Both deck rules fall on the grid's via stacks from M6 to M9, whose M7 pad is as wide as the M9
 strap. The slew miss led to the 10% margin of the repair in r3.
 
+Checks of the final layout
+--------------------------
+
+``make checks`` on r3 printed::
+
+   check_clock_slew: func SS FAILS        (and the five other modes and corners: no clock-path limit)
+   check_clock_tree: SS passes            core_clk: 19109 registers, insertion delay 520.2 to 602.2, mean 549.6, skew 82.1
+   check_clock_tree: FF passes            core_clk: 19109 registers, insertion delay 316.7 to 390.1, mean 339.7, skew 73.4
+   PASS SLVT share 8.4%, limit 35%
+
+Each check was also seen to fail on a bad input. The slew check with the 60 ps limit failed the
+layout before the feed bound at SS (24 pins over). The tree check failed a copy of an earlier
+final database in which six BUFx2 were put ahead of the clock pin of ``u_ingress.port_data[0]``
+(89.5 ps from the mean, against 42.6). The cell check failed the same copy with every RVT cell
+swapped to its SLVT twin (69.5%).
+
 What was not checked
 --------------------
 
