@@ -382,6 +382,9 @@ var
 begin
   done := false;
   if beat.discontinuity & packer_state = IN_UNIT then
+    if packed != unit_start then
+      cover "discontinuity discards stored bytes" true;
+    end;
     rewind();
     done := true;
   end;
@@ -396,6 +399,9 @@ begin
     while count > 0 do
       packed := (packed + 1) % OFFSETS;
       count := count - 1;
+      if offset_distance(packed, unit_start) > RING_WORDS * WORD_BYTES then
+        cover "unit longer than the ring" true;
+      end;
       if packed % WORD_BYTES = 0 then
         if fits(open_word) then
           issue_write(open_word, packed);
