@@ -5,12 +5,12 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 concrete cases through it. Rows R1 to R12 are their findings. A second review of the plan, before
 the RTL was written, gave cases C1 to C6, and rows N1 to N13 are faults found while the RTL, the
 interface specification and the bank port models were written. Each row names the testbench run
-(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench of commit 0f8993c
-all twelve testbench runs were made in the simulator (``make sim``): eleven end in BENCH PASS, and
-``overflow`` fails with three errors, all on the case of N6. ``make xcheck`` passed (4,169 core
-cycles with known control outputs), and ``make model`` and ``make model-variants`` passed. A run
-named here has passed unless the row says otherwise, and whether it reaches the row's exact case was
-not checked row by row.
+(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench of commit 0f8993c,
+at 12 programs, all twelve testbench runs were made in the simulator (``make sim``): eleven end in
+BENCH PASS, and ``overflow`` fails with three errors, all on the case of N6. ``make xcheck`` passed
+(4,169 core cycles with known control outputs), and ``make model`` and ``make model-variants``
+passed. A run named here has passed unless the row says otherwise, and whether it reaches the row's
+exact case was not checked row by row.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ not checked row by row.
      - medium
      - The limit stays a ceiling, and ``PROGRAMS`` goes down if synthesis exceeds about 110,000
        cells.
-     - First synthesis: 103,064 cells at 32 programs, 70,873 at 12, so ``PROGRAMS`` is 12
-       (``runs/first_synthesis.rst``)
+     - First synthesis: 103,064 cells at 32 programs, 70,873 at 12, so ``PROGRAMS`` went to 12, and to
+       13 once 12 placed at 79,407 cells (``runs/first_synthesis.rst``, ``runs/programs_sizing.rst``)
    * - R8
      - The stage budget took 50 ps of clock-to-output, but SDFHx1 at SS gives about 87 ps with
        derate, so 690 ps of logic per stage would fail.
@@ -137,7 +137,7 @@ not checked row by row.
      - medium
      - The AU keeps its bytes and loses only its descriptor, with an overflow of cause 1 and no
        rewind. Each program keeps one reserved entry and one entry for its overflow record, so
-       1,024 - 2 * ``PROGRAMS`` entries (1,000 at 12 programs) serve descriptors.
+       1,024 - 2 * ``PROGRAMS`` entries (998 at 13 programs) serve descriptors.
      - ``descriptors`` with pool exhaustion and with a cap
    * - C4
      - A descriptor with a 32-bit offset, a 28-bit length, two 33-bit timestamps, a 10-bit link and

@@ -8,9 +8,9 @@ decoder scheduler when each AU is due on the event channel. A 32-bit AHB-Lite sl
 per-program configuration, the four system time clocks (STC) and the status counters. This document
 gives everything a testbench sees at the pins. The architecture is in ``plan.rst``.
 
-``PROGRAMS`` is 12, so the AHB register ``PROGRAMS`` reads 12 and program tags 0 to 11 are valid. The
+``PROGRAMS`` is 13, so the AHB register ``PROGRAMS`` reads 13 and program tags 0 to 12 are valid. The
 tag is 6 bits wide at every value of the parameter. Where a figure below depends on ``PROGRAMS``, the
-rule is given with the value at 12.
+rule is given with the value at 13.
 
 Ports
 -----
@@ -353,15 +353,15 @@ the bytes up to the next boundary are dropped. A boundary that follows the disco
 beat starts a new AU at the rewound WO.
 
 Each program has its own ring of R = floor(256 / ``PROGRAMS``) rows in each of the 16 payload banks.
-At 12 programs R is 21, so a ring holds 21 * 16 = 336 words, or 5,376 bytes. Ring word w of program p
-(w = offset / 16) lies in bank w mod 16. Rows 252 to 255 of each bank are unused.
+At 13 programs R is 19, so a ring holds 19 * 16 = 304 words, or 4,864 bytes. Ring word w of program p
+(w = offset / 16) lies in bank w mod 16. Rows 247 to 255 of each bank are unused.
 
-A beat is stored only if its last byte lands in a word less than 336 words past the first word that
+A beat is stored only if its last byte lands in a word less than 304 words past the first word that
 the drain has not yet read out of the banks. That word is taken a cycle late, which can only make the
 ring look fuller. Otherwise the AU in progress is discarded as an overflow
 with cause 0 (ring full), and the beat is dropped whole, including any boundary in it. The drain keeps
 reading into its FIFO while ``drain_ready`` is low, up to 64 words for all programs together, so with
-the link stopped a program can hold at least 5,376 bytes before it overflows.
+the link stopped a program can hold at least 4,864 bytes before it overflows.
 
 Drain link
 ----------
@@ -425,7 +425,7 @@ loses only its descriptor, raises an overflow with cause 1 and causes no rewind.
 with the count at the start of the cycle, before a release in the same cycle. The pool has 1,024
 entries. Entries 0 to ``PROGRAMS`` - 1 start as each program's reserved entry for its next
 descriptor, and entries ``PROGRAMS`` to 2 * ``PROGRAMS`` - 1 each hold one program's waiting overflow
-record. That leaves 1,024 - 2 * ``PROGRAMS`` descriptors, 1,000 at 12 programs, held by all programs
+record. That leaves 1,024 - 2 * ``PROGRAMS`` descriptors, 998 at 13 programs, held by all programs
 together. A freed entry can be allocated again about four cycles after its decode-start is taken.
 
 An overflow record waits in its entry until its event is taken, and while it waits that program gets
@@ -547,7 +547,7 @@ clears only on a core reset, and every counter saturates.
      - ``PROGRAMS``
      - RO
      - hclk
-     - [5:0] ``PROGRAMS`` (12)
+     - [5:0] ``PROGRAMS`` (13)
    * - 0x008
      - ``STATUS``
      - RO

@@ -136,14 +136,14 @@ Every SRAM sits behind a project wrapper, with a model of the macro written by t
 
 The 27 macros cover 29,821.8 um2. The payload rings are mapped so that consecutive words of a ring
 go to consecutive banks. Each program gets R = floor(256 / ``PROGRAMS``) rows of every bank, and ring
-word w of program p lies in bank w mod 16, row p * R + ((w / 16) mod R). At 12 programs R is 21, a
-ring is 336 words (5,376 bytes), and rows 252 to 255 are unused. For example, byte offset 0x1234 of
-program 3 is in word 0x123, so it lies in bank 3, row 3 * 21 + (0x12 mod 21) = 81.
+word w of program p lies in bank w mod 16, row p * R + ((w / 16) mod R). At 13 programs R is 19, a
+ring is 304 words (4,864 bytes), and rows 247 to 255 are unused. For example, byte offset 0x1234 of
+program 3 is in word 0x123, so it lies in bank 3, row 3 * 19 + (0x12 mod 19) = 75.
 
 Descriptor entry e lies in bank e mod 4, row e / 4, so the timing manager's reads and the writer's
 writes spread over four ports. Entries 0 to ``PROGRAMS`` - 1 start as each program's reserved entry,
 entries ``PROGRAMS`` to 2 * ``PROGRAMS`` - 1 hold each program's waiting overflow record, and the
-other 1,000 serve descriptors at 12 programs.
+other 998 serve descriptors at 13 programs.
 
 The partial-word memory holds 192 bits per idle program at address p: the open word and the packing
 state with the AU start and their ring rows. It is written when another program takes the merge
@@ -162,20 +162,24 @@ Sizing parameter
 
 ``PROGRAMS`` sets the number of programs per block. The requirements allow 12 to 48, with 32
 planned, and the program tag stays six bits wide at every value, so the pins never move. It is set
-once, from the first synthesis, to bring the placed count near the 82,000-cell estimate.
+once, to bring the placed count nearest the 82,000-cell estimate.
+
+The first synthesis gave 103,064 cells and 118,820 placed cells at 32 programs
+(``runs/first_synthesis.rst``), so the value went to 12, the least allowed. Once the RTL had been
+shortened for timing, 12 programs placed at 79,407 cells, so the two lowest values were run side by
+side on the same RTL (``runs/programs_sizing.rst``):
 
 ========================== ============ ============
-Figure                     32 programs  12 programs
+Figure                     12 programs  13 programs
 ========================== ============ ============
-Synthesized cells          103,064      70,873
-Registers                  29,180       19,794
-Placed cells               118,820      80,144
+Synthesized cells          70,318       72,337
+Registers                  20,295       20,784
+Placed cells (no taps)     79,407       81,833
+Distance from 82,000       -2,593       -167
 ========================== ============ ============
 
-The figures are from ``runs/first_synthesis.rst`` and ``runs/placement_p12.rst``. Of the two values
-measured, 12 is far nearer 82,000, and it is the lowest the requirements allow, so ``PROGRAMS`` is 12.
-Note that the measured slope, about 1,930 placed cells per program, puts 13 programs at about 82,100
-placed cells. That value was not synthesized, and the parameter is not changed now.
+Each program costs about 2,400 placed cells, so ``PROGRAMS`` is 13. Figures below that were measured
+before that change say so.
 
 Clocks and crossings
 --------------------
@@ -578,7 +582,9 @@ them. ``flow/floorplan.tcl`` derives the outline from the netlist in every run. 
    floorplan: core 358.020 x 179.010 um (663 rows), utilization 66.0%
 
 The height is rounded up to whole rows of 0.27 um, and the width is twice the height. The outline
-is to be fixed at RTL freeze, and moves by under 1 um between netlists of 12 programs until then.
+is to be fixed at RTL freeze. The run above is at 12 programs. At 13 the synthesized area with macros
+is 309 um2 larger (``runs/programs_sizing.rst``), under 1% of the core, so the core grows by well
+under 2 um in each direction.
 
 From west to east the core holds four zones. With the outline above and the settings in
 ``flow/settings.tcl``, they are:
@@ -770,10 +776,12 @@ Sizes and margins
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's 12,100 um2 of cells gave a core of (12,100 + 29,822) / 0.66 = 63,500 um2. The measured
-12,445.1 um2 gave 64,040.7 um2, and the outline of 358.02 x 179.01 um (64,089.6 um2). Placement then
-adds buffers, and the latest placed layout holds 43,394.7 um2 of cells, taps and macros, 67.7% of the
-core (``runs/flop_sizing.rst``). Its cells are 34% LVT, 56% RVT and 9% SLVT, within the 35% SLVT
+The plan's 12,100 um2 of cells gave a core of (12,100 + 29,822) / 0.66 = 63,500 um2, or
+356 x 178 um. At 12 programs the measured 12,445.1 um2 gave 64,040.7 um2, and the outline of
+358.02 x 179.01 um (64,089.6 um2). The outline will be replaced by the one derived from the frozen
+RTL's measured area. Placement then adds buffers, and the placed layout at 12 programs held
+43,394.7 um2 of cells, taps and macros, 67.7% of the core (``runs/flop_sizing.rst``), and at 13
+programs 67% (``runs/programs_sizing.rst``). Its cells are 34% LVT, 56% RVT and 9% SLVT, within the 35% SLVT
 bound.
 
 Stage budget
