@@ -166,4 +166,7 @@ module cpb_bank
   // The packer never addresses one bank from both buses in a cycle
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(hit_a && hit_b));
 
+  // A refused read waits at most two cycles only while writes reach a bank at most twice in three cycles
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_arrives && $past(write_arrives) && $past(write_arrives, 2)));
+
 endmodule
