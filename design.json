@@ -44,9 +44,30 @@
     {"port": "hresetn", "active": "low", "sync": false},
     {"port": "stc_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "cpb_tb",
+    "files": ["tb/cpb_stim_pkg.sv", "tb/cpb_ref_pkg.sv", "tb/cpb_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=discontinuity",
+      "+test=overflow",
+      "+test=descriptors",
+      "+test=malformed",
+      "+test=stc",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_stc",
+      "+test=reset_all",
+      "+test=latency"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/cpb_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
