@@ -63,13 +63,8 @@ module cpb_desc
     logic [5:0]  program_id;
     logic        discard;
     logic        discard_overflow;
-    logic [11:0] low_length;
-    logic [10:0] middle_length;
-    logic [10:0] middle_length_borrowed;
-    logic        middle_length_borrow;
-    logic        middle_length_borrow_borrowed;
-    logic [9:0]  top_length;
-    logic [9:0]  top_length_borrowed;
+    logic [3:0][8:0] length_part;
+    logic [3:0][8:0] length_part_borrowed;
     logic        timestamps;
     logic        timed;
     logic [32:0] dts;
@@ -82,8 +77,9 @@ module cpb_desc
   } held_event_t;
 
   // Arrival register, with the AU start of its program already picked. The PTS offset
-  // is cut at bits 10 and 20 and the AU length at bits 11 and 22, and each upper part
-  // is worked out for both borrows, so no long subtraction sits in one stage.
+  // and the AU length are cut into parts of 7 and 8 bits, each upper part worked out
+  // for both borrows, because synthesis builds a subtraction as a chain of full adders
+  // and no long chain may sit in one stage.
   typedef struct packed {
     logic [5:0]  program_id;
     logic        discard;
@@ -94,11 +90,8 @@ module cpb_desc
     logic        timed;
     logic        both;
     logic [32:0] dts;
-    logic [10:0] low_difference;
-    logic [9:0]  middle_difference;
-    logic [9:0]  middle_difference_borrowed;
-    logic        middle_borrow;
-    logic        middle_borrow_borrowed;
+    logic [2:0][7:0] offset_part;
+    logic [2:0][7:0] offset_part_borrowed;
     logic        top_equal;
     logic        top_next;
     logic        boundary;
@@ -121,7 +114,8 @@ module cpb_desc
   logic [PROGRAMS-1:0] held_select;
   held_event_t         held;
   logic                held_clk;
-  logic                low_borrow;
+  logic [7:0]          offset_part [3];
+  logic                offset_borrow;
   logic                offset_near;
   logic [19:0]         offset_value;
 
@@ -209,6 +203,7 @@ module cpb_desc
   logic [19:0] bind_offset;
   logic        bind_far;
   logic        length_borrow;
+  logic [8:0]  length_part;
   logic [31:0] unit_length;
   logic [27:0] stored_length;
 
@@ -244,11 +239,12 @@ module cpb_desc
     arrival.timed <= unit_event.dts_valid;
     arrival.both <= unit_event.pts_valid && unit_event.dts_valid;
     arrival.dts <= unit_event.dts_valid ? unit_event.dts : '0;
-    arrival.low_difference <= {1'b0, unit_event.pts[9:0]} - {1'b0, unit_event.dts[9:0]};
-    arrival.middle_difference <= unit_event.pts[19:10] - unit_event.dts[19:10];
-    arrival.middle_difference_borrowed <= unit_event.pts[19:10] - unit_event.dts[19:10] - 10'd1;
-    arrival.middle_borrow <= unit_event.pts[19:10] < unit_event.dts[19:10];
-    arrival.middle_borrow_borrowed <= unit_event.pts[19:10] <= unit_event.dts[19:10];
+    for (int k = 0; k < 2; k++) begin
+      arrival.offset_part[k] <= {1'b0, unit_event.pts[7*k +: 7]} - {1'b0, unit_event.dts[7*k +: 7]};
+      arrival.offset_part_borrowed[k] <= {1'b0, unit_event.pts[7*k +: 7]} - {1'b0, unit_event.dts[7*k +: 7]} - 8'd1;
+    end
+    arrival.offset_part[2] <= {2'b00, unit_event.pts[19:14]} - {2'b00, unit_event.dts[19:14]};
+    arrival.offset_part_borrowed[2] <= {2'b00, unit_event.pts[19:14]} - {2'b00, unit_event.dts[19:14]} - 8'd1;
     arrival.top_equal <= unit_event.pts[32:20] == unit_event.dts[32:20];
     arrival.top_next <= unit_event.pts[32:20] == increment(unit_event.dts[32:20]);
     arrival.boundary <= unit_event.boundary;
@@ -308,16 +304,16 @@ module cpb_desc
     end
   end
 
-  // PTS offset from DTS, 0 with the far flag when it needs more than 20 bits
+  // PTS offset from DTS, 0 with the far flag when it needs more than 20 bits. The
+  // parts hold bits 0 to 6, 7 to 13 and 14 to 19, and bit 7 of each is its borrow.
   always_comb begin
-    low_borrow = arrival.low_difference[10];
-    offset_value[9:0] = arrival.low_difference[9:0];
-    offset_value[19:10] = low_borrow ? arrival.middle_difference_borrowed : arrival.middle_difference;
-    if (low_borrow ? arrival.middle_borrow_borrowed : arrival.middle_borrow) begin
-      offset_near = arrival.top_next;
-    end else begin
-      offset_near = arrival.top_equal;
+    offset_borrow = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      offset_part[k] = offset_borrow ? arrival.offset_part_borrowed[k] : arrival.offset_part[k];
+      offset_borrow = offset_part[k][7];
     end
+    offset_value = {offset_part[2][5:0], offset_part[1][6:0], offset_part[0][6:0]};
+    offset_near = offset_borrow ? arrival.top_next : arrival.top_equal;
   end
 
   // Event register, one-hot by program
@@ -333,13 +329,10 @@ module cpb_desc
     held.program_id <= arrival.program_id;
     held.discard <= arrival.discard;
     held.discard_overflow <= arrival.discard_overflow;
-    held.low_length <= {1'b0, arrival.unit_end[10:0]} - {1'b0, arrival.start[10:0]};
-    held.middle_length <= arrival.unit_end[21:11] - arrival.start[21:11];
-    held.middle_length_borrowed <= arrival.unit_end[21:11] - arrival.start[21:11] - 11'd1;
-    held.middle_length_borrow <= arrival.unit_end[21:11] < arrival.start[21:11];
-    held.middle_length_borrow_borrowed <= arrival.unit_end[21:11] <= arrival.start[21:11];
-    held.top_length <= arrival.unit_end[31:22] - arrival.start[31:22];
-    held.top_length_borrowed <= arrival.unit_end[31:22] - arrival.start[31:22] - 10'd1;
+    for (int k = 0; k < 4; k++) begin
+      held.length_part[k] <= {1'b0, arrival.unit_end[8*k +: 8]} - {1'b0, arrival.start[8*k +: 8]};
+      held.length_part_borrowed[k] <= {1'b0, arrival.unit_end[8*k +: 8]} - {1'b0, arrival.start[8*k +: 8]} - 9'd1;
+    end
     held.timestamps <= arrival.timestamps;
     held.timed <= arrival.timed;
     held.dts <= arrival.dts;
@@ -444,15 +437,12 @@ module cpb_desc
 
   // Length of the completed or discarded AU, saturated at 28 bits
   always_comb begin
-    unit_length[10:0] = held.low_length[10:0];
-    if (held.low_length[11]) begin
-      unit_length[21:11] = held.middle_length_borrowed;
-      length_borrow = held.middle_length_borrow_borrowed;
-    end else begin
-      unit_length[21:11] = held.middle_length;
-      length_borrow = held.middle_length_borrow;
+    length_borrow = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      length_part = length_borrow ? held.length_part_borrowed[k] : held.length_part[k];
+      unit_length[8*k +: 8] = length_part[7:0];
+      length_borrow = length_part[8];
     end
-    unit_length[31:22] = length_borrow ? held.top_length_borrowed : held.top_length;
     stored_length = unit_length[31:28] != '0 ? '1 : unit_length[27:0];
   end
 
