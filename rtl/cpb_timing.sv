@@ -104,14 +104,19 @@ module cpb_timing
   logic [PROGRAMS-1:0] low_borrow;
   logic [PROGRAMS-1:0] middle_borrow;
   logic [PROGRAMS-1:0] middle_borrow_carried;
+  logic [PROGRAMS-1:0] upper_borrow;
+  logic [PROGRAMS-1:0] upper_borrow_carried;
   logic [PROGRAMS-1:0] high_sign;
   logic [PROGRAMS-1:0] high_sign_carried;
   logic [PROGRAMS-1:0] due_low_borrow;
   logic [PROGRAMS-1:0] due_middle_borrow;
   logic [PROGRAMS-1:0] due_middle_borrow_carried;
+  logic [PROGRAMS-1:0] due_upper_borrow;
+  logic [PROGRAMS-1:0] due_upper_borrow_carried;
   logic [PROGRAMS-1:0] due_high_sign;
   logic [PROGRAMS-1:0] due_high_sign_carried;
   logic [PROGRAMS-1:0] middle_borrow_out;
+  logic [PROGRAMS-1:0] upper_borrow_out;
   logic [PROGRAMS-1:0] due;
   logic [PROGRAMS-1:0] arrived;
   logic [PROGRAMS-1:0] mask;
@@ -135,6 +140,7 @@ module cpb_timing
   step_t        step;
   logic [1:0]   seq_kind;
   logic [5:0]   seq_program;
+  logic [PROGRAMS-1:0] seq_select;
   logic [9:0]   seq_entry;
   // The far flag and spare bits of a stored descriptor reach no event field
   /* verilator lint_off UNUSEDSIGNAL */
@@ -190,8 +196,9 @@ module cpb_timing
   end
 
   // Stage 1: due compare of every head against its STC. The sign of the 33-bit
-  // difference is cut into three 11-bit parts, each worked out for both incoming
-  // borrows, and stage 2 chains the borrows, so the compare fits beside the STC select.
+  // difference is cut into parts of 8, 8, 8 and 9 bits, each worked out for both
+  // incoming borrows, and stage 2 chains the borrows, so the compare fits beside the
+  // STC select and the head select.
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
       logic [32:0] stc;
@@ -200,11 +207,13 @@ module cpb_timing
         stc = stc | (stc_value[s] & {33{stc_choice[p][s]}});
       end
       compare_dts[p] = list_nonempty[p] ? head_dts[p] : au_dts[33*p +: 33];
-      low_borrow[p] = stc[10:0] < compare_dts[p][10:0];
-      middle_borrow[p] = stc[21:11] < compare_dts[p][21:11];
-      middle_borrow_carried[p] = stc[21:11] <= compare_dts[p][21:11];
-      high_sign[p] = stc[32] ^ compare_dts[p][32] ^ (stc[31:22] < compare_dts[p][31:22]);
-      high_sign_carried[p] = stc[32] ^ compare_dts[p][32] ^ (stc[31:22] <= compare_dts[p][31:22]);
+      low_borrow[p] = stc[7:0] < compare_dts[p][7:0];
+      middle_borrow[p] = stc[15:8] < compare_dts[p][15:8];
+      middle_borrow_carried[p] = stc[15:8] <= compare_dts[p][15:8];
+      upper_borrow[p] = stc[23:16] < compare_dts[p][23:16];
+      upper_borrow_carried[p] = stc[23:16] <= compare_dts[p][23:16];
+      high_sign[p] = stc[32] ^ compare_dts[p][32] ^ (stc[31:24] < compare_dts[p][31:24]);
+      high_sign_carried[p] = stc[32] ^ compare_dts[p][32] ^ (stc[31:24] <= compare_dts[p][31:24]);
     end
   end
 
@@ -213,6 +222,8 @@ module cpb_timing
       due_low_borrow[p] <= low_borrow[p];
       due_middle_borrow[p] <= middle_borrow[p];
       due_middle_borrow_carried[p] <= middle_borrow_carried[p];
+      due_upper_borrow[p] <= upper_borrow[p];
+      due_upper_borrow_carried[p] <= upper_borrow_carried[p];
       due_high_sign[p] <= high_sign[p];
       due_high_sign_carried[p] <= high_sign_carried[p];
       arrived[p] <= |(stc_arrived & stc_choice[p]);
@@ -220,7 +231,8 @@ module cpb_timing
   end
 
   assign middle_borrow_out = (due_low_borrow & due_middle_borrow_carried) | (~due_low_borrow & due_middle_borrow);
-  assign due = ~((middle_borrow_out & due_high_sign_carried) | (~middle_borrow_out & due_high_sign));
+  assign upper_borrow_out = (middle_borrow_out & due_upper_borrow_carried) | (~middle_borrow_out & due_upper_borrow);
+  assign due = ~((upper_borrow_out & due_high_sign_carried) | (~upper_borrow_out & due_high_sign));
 
   // Stage 2: actionable heads and the round-robin pick
   always_comb begin
@@ -265,7 +277,7 @@ module cpb_timing
         mask[p] <= 1'b0;
       end else if (!pick_valid && pick_found && pick_choice == 6'(p)) begin
         mask[p] <= 1'b1;
-      end else if (step == FINISH && seq_kind != EVT_OVERFLOW && seq_program == 6'(p)) begin
+      end else if (step == FINISH && seq_kind != EVT_OVERFLOW && seq_select[p]) begin
         mask[p] <= 1'b0;
       end
     end
@@ -278,7 +290,7 @@ module cpb_timing
         wait_drain[p] <= 1'b0;
       end else if (acked_valid && acked_program == 6'(p)) begin
         wait_drain[p] <= 1'b0;
-      end else if (abort && seq_kind == EVT_DECODE && !seq_drained && !seq_moved && seq_program == 6'(p)) begin
+      end else if (abort && seq_kind == EVT_DECODE && !seq_drained && !seq_moved && seq_select[p]) begin
         wait_drain[p] <= 1'b1;
       end
     end
@@ -303,7 +315,7 @@ module cpb_timing
     overflow_pick_program <= overflow_choice;
   end
 
-  // Sequencer selections of its program
+  // Sequencer selections of its program, by a one-hot copy of seq_program
   always_comb begin
     seq_enable = 1'b0;
     seq_pending = 1'b0;
@@ -314,7 +326,7 @@ module cpb_timing
     seq_head = '0;
     seq_snapshot = '0;
     for (int p = 0; p < PROGRAMS; p++) begin
-      if (seq_program == 6'(p)) begin
+      if (seq_select[p]) begin
         seq_enable = cfg_enable[p];
         seq_pending = overflow_pending[p];
         seq_multiple = list_multiple[p];
@@ -427,10 +439,12 @@ module cpb_timing
         if (take_overflow) begin
           seq_kind <= EVT_OVERFLOW;
           seq_program <= overflow_pick_program;
+          seq_select <= PROGRAMS'(1) << overflow_pick_program;
           seq_entry <= 10'(PROGRAMS) + 10'(overflow_pick_program);
         end else begin
           seq_kind <= EVT_DECODE;
           seq_program <= pick_program;
+          seq_select <= PROGRAMS'(1) << pick_program;
         end
       end
       SNAP: begin
