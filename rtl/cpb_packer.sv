@@ -39,15 +39,20 @@ module cpb_packer
 
   localparam int ROWS_PER_PROGRAM = BANK_ROWS / PROGRAMS;
   localparam int RING_WORDS = BANKS * ROWS_PER_PROGRAM;
-  localparam int ROW_BITS = 5;
+  localparam int ROW_BITS = 8;
   localparam logic [3:0] LAST_BEAT = 4'(PACKET_BEATS - 1);
 
-  function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row);
-    return row == ROW_BITS'(ROWS_PER_PROGRAM - 1) ? '0 : row + 1'b1;
+  // Rows are bank rows, held whole so that a bus word needs no sum; each program's
+  // ring runs from its first to its last row and then wraps
+  function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row, input logic [ROW_BITS-1:0] first,
+                                                   input logic [ROW_BITS-1:0] last);
+    return row == last ? first : row + 1'b1;
   endfunction
 
-  function automatic logic [ROW_BITS-1:0] previous_row(input logic [ROW_BITS-1:0] row);
-    return row == '0 ? ROW_BITS'(ROWS_PER_PROGRAM - 1) : row - 1'b1;
+  function automatic logic [ROW_BITS-1:0] previous_row(input logic [ROW_BITS-1:0] row,
+                                                       input logic [ROW_BITS-1:0] first,
+                                                       input logic [ROW_BITS-1:0] last);
+    return row == first ? last : row - 1'b1;
   endfunction
 
   // Decisions of a merge pass
@@ -154,6 +159,7 @@ module cpb_packer
   logic [4:0]          stage_kept_count;
   logic [4:0]          stage_delta;
   logic [7:0]          stage_row_base;
+  logic [7:0]          stage_row_last;
   logic [31:0]         stage_wo;
   logic                stage_discarding;
   logic                stage_stored;
@@ -361,6 +367,7 @@ module cpb_packer
     stage_kept_count <= align_kept_count;
     stage_delta <= align_delta;
     stage_row_base <= 8'(incoming.program_id * ROWS_PER_PROGRAM);
+    stage_row_last <= 8'(incoming.program_id * ROWS_PER_PROGRAM + ROWS_PER_PROGRAM - 1);
     stage_wo <= fetch_offset;
     stage_discarding <= fetch_discarding;
     stage_stored <= fetch_stored;
@@ -392,7 +399,7 @@ module cpb_packer
 
   assign memory_write_data[0] = live_word[63:0];
   assign memory_write_data[1] = live_word[127:64];
-  assign memory_write_data[2] = {20'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
+  assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
     cpb_rf_64x64 u_ram (
@@ -408,10 +415,10 @@ module cpb_packer
 
   // Merge context: the live registers, or the flops and memory of an idle
   // program. A program never stored is still at offset 0 and dropping, so
-  // only its row needs a known value.
+  // only its row needs a known value, the first of its ring.
   assign live_context = {live_word, live_s, live_wo, live_committed, live_discarding, live_s_row, live_wo_row,
                          live_start_split, live_start_behind};
-  assign idle_row = stage_stored ? memory_read_data[2][32 + ROW_BITS +: ROW_BITS] : '0;
+  assign idle_row = stage_stored ? memory_read_data[2][32 + ROW_BITS +: ROW_BITS] : stage_row_base;
   assign idle_context = {memory_read_data[1], memory_read_data[0], memory_read_data[2][31:0], stage_wo, stage_wo,
                          stage_discarding, memory_read_data[2][32 +: ROW_BITS], idle_row,
                          memory_read_data[2][32 + 2 * ROW_BITS +: 2]};
@@ -475,18 +482,18 @@ module cpb_packer
     if (ctx_discarding) begin
       boundary_row = ctx_wo_row;
     end else if (boundary_lane >= 7'sd16 && ctx_wo[7:4] == 4'd15) begin
-      boundary_row = next_row(ctx_wo_row);
+      boundary_row = next_row(ctx_wo_row, stage_row_base, stage_row_last);
     end else if (boundary_lane < 7'sd0 && ctx_wo[7:4] == 4'd0) begin
-      boundary_row = previous_row(ctx_wo_row);
+      boundary_row = previous_row(ctx_wo_row, stage_row_base, stage_row_last);
     end else begin
       boundary_row = ctx_wo_row;
     end
   end
 
   // Bank rows of the open word, of the word after it and of the AU start
-  assign row_here = stage_row_base + 8'(ctx_wo_row);
-  assign row_after = stage_row_base + 8'(next_row(ctx_wo_row));
-  assign row_start = stage_row_base + 8'(ctx_s_row);
+  assign row_here = ctx_wo_row;
+  assign row_after = next_row(ctx_wo_row, stage_row_base, stage_row_last);
+  assign row_start = ctx_s_row;
   assign row_turns = !rewind && !overflow && full && ctx_wo[7:4] == 4'd15;
 
   // Next state of the program
@@ -506,7 +513,7 @@ module cpb_packer
     end else if (!overflow) begin
       next_wo = offset_sum;
       if (row_turns) begin
-        next_wo_row = next_row(ctx_wo_row);
+        next_wo_row = row_after;
       end
       if (stage_unit_start) begin
         next_discarding = 1'b0;
