@@ -2,8 +2,9 @@
 // STC, and one actionable program is picked round-robin and masked until its new head
 // is known. A sequencer then reads the head descriptor, checks it against the STC and
 // the drain, and issues decode-start, underflow or a waiting overflow record on the
-// event port, one event at a time. The AU end and the PTS are summed over two and
-// three steps, and the decision is made in the drain step and registered for the next.
+// event port, one event at a time. The AU end, the PTS and the drain check are
+// worked out in parts of about 11 bits over the steps after the descriptor is read,
+// and the decision is made in the drain step and registered for the next.
 module cpb_timing
   import cpb_pkg::*;
 #(
@@ -77,6 +78,7 @@ module cpb_timing
     CAPTURE,
     CALC,
     CARRY,
+    TOP,
     DRAIN,
     DECIDE,
     REFILL_READ,
@@ -150,7 +152,7 @@ module cpb_timing
   logic [32:0]  seq_pts;
   logic         seq_end_carry;
   logic         seq_pts_carry;
-  logic [15:0]  seq_acked_high;
+  logic [31:11] seq_acked;
   logic         seq_acked_borrow;
   logic         seq_drained;
   logic         seq_ready;
@@ -169,9 +171,10 @@ module cpb_timing
   logic         seq_active;
   logic [9:0]   seq_head;
   logic [127:0] seq_snapshot;
-  // Only the sign of the wrapped difference is used
+  // Only the borrow and the sign of the wrapped difference are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]  seq_acked_difference;
+  logic [11:0]  middle_acked_difference;
+  logic [9:0]   high_acked_difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         drained;
   logic         ready;
@@ -352,10 +355,13 @@ module cpb_timing
   // The due bit of stage 1 serves the sequencer too. During a transaction the head DTS
   // that stage 1 compares is the one in the sequencer, because only the sequencer moves
   // a list head and an AU change aborts an underflow.
+
   // Drained when the acked offset is at or past the AU end, in a window of 2^31. The
-  // acked offset is sampled once, in the carry step, and its low half compared there.
-  assign seq_acked_difference = seq_acked_high - seq_end[31:16] - 16'(seq_acked_borrow);
-  assign drained = !seq_acked_difference[15];
+  // acked offset is sampled once, in the carry step, and compared with the AU end
+  // part by part as the parts of the end are summed.
+  assign middle_acked_difference = {1'b0, seq_acked[21:11]} - {1'b0, seq_end[21:11]} - 12'(seq_acked_borrow);
+  assign high_acked_difference = seq_acked[31:22] - seq_end[31:22] - 10'(seq_acked_borrow);
+  assign drained = !high_acked_difference[9];
 
   // A program with a waiting overflow record gets no timing event, so its events leave
   // in the order they arose. The decision is taken in the drain step, with the AU
@@ -408,7 +414,8 @@ module cpb_timing
         end
         CAPTURE: step <= CALC;
         CALC: step <= CARRY;
-        CARRY: step <= DRAIN;
+        CARRY: step <= TOP;
+        TOP: step <= DRAIN;
         DRAIN: step <= DECIDE;
         DECIDE: begin
           if (commit && seq_kind == EVT_DECODE && seq_multiple) begin
@@ -454,17 +461,21 @@ module cpb_timing
       end
       CAPTURE: seq_record <= read_data;
       CALC: begin
-        {seq_end_carry, seq_end[15:0]} <= {1'b0, seq_record[15:0]} + {1'b0, seq_record[47:32]};
+        {seq_end_carry, seq_end[10:0]} <= {1'b0, seq_record[10:0]} + {1'b0, seq_record[42:32]};
         {seq_pts_carry, seq_pts[10:0]} <= {1'b0, seq_record[70:60]} + {1'b0, seq_record[103:93]};
       end
       CARRY: begin
-        seq_end[31:16] <= seq_record[31:16] + 16'(seq_record[59:48]) + 16'(seq_end_carry);
+        {seq_end_carry, seq_end[21:11]} <= {1'b0, seq_record[21:11]} + {1'b0, seq_record[53:43]} + 12'(seq_end_carry);
         {seq_pts_carry, seq_pts[21:11]} <= {1'b0, seq_record[81:71]} + 12'(seq_record[112:104]) + 12'(seq_pts_carry);
-        seq_acked_high <= acked_query_offset[31:16];
-        seq_acked_borrow <= acked_query_offset[15:0] < seq_end[15:0];
+        seq_acked <= acked_query_offset[31:11];
+        seq_acked_borrow <= acked_query_offset[10:0] < seq_end[10:0];
+      end
+      TOP: begin
+        seq_end[31:22] <= seq_record[31:22] + 10'(seq_record[59:54]) + 10'(seq_end_carry);
+        seq_pts[32:22] <= seq_record[92:82] + 11'(seq_pts_carry);
+        seq_acked_borrow <= middle_acked_difference[11];
       end
       DRAIN: begin
-        seq_pts[32:22] <= seq_record[92:82] + 11'(seq_pts_carry);
         seq_drained <= drained;
         seq_ready <= ready;
       end
