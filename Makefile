@@ -81,8 +81,8 @@ ci: ci-function place early check-floorplan ci-layout scan-shift equiv-place ci-
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-# Macros and supplies of the placed layout
-ci-layout: $(FLOW_DIR)/place.def
+# Macros and supplies of the routed layout, which the sign-off configuration names
+ci-layout: $(ROUTE_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid --out $(BUILD)/signoff/ci-layout
 
 # Negative placed slack must stand in signoff/pending

@@ -3,9 +3,13 @@
 # Clock margins
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# The tree is built for 60 ps at every pin at the slow corner, and make checks measures it against this limit.
+set_max_transition -clock_path 60 [all_clocks]
 
 # Drivers and loads on every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -4,6 +4,7 @@ ROUTE_DIR := $(BUILD)/route
 SIGNOFF_CONFIG ?= signoff/cpb.toml
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 export ROUTE_DIR
 
 ROUTE_CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -68,8 +69,8 @@ checks: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
 	$(run_checks)
 
 # One whole sign-off run at a time, since it took an hour and up to 36 GB here. The checks run after it even when it
-# fails, and either failing fails the target.
+# fails, and either failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); echo $$? > $(ROUTE_DIR)/signoff.status
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(ROUTE_DIR)/signoff.status
 	$(run_checks)
 	@test "$$(cat $(ROUTE_DIR)/signoff.status)" = 0
