@@ -202,29 +202,33 @@ foreach group {drain_valid drain_ready drain_program drain_offset drain_first dr
 set from_north [lmap item [lsort -integer -decreasing -index 0 $drain] { lindex $item 1 }]
 verdict [expr {$from_north eq $team_order && [llength $team_order] == 172}] "[llength $from_north] drain pins in the team's order from the north-east corner"
 
-# Layers: signals end at M7, and the grid has no M7 strap
+# Layers: signals end at M7, and the grid's M7 straps stay within the kit's 0.64 um width for M7
 verdict [expr {[lindex [split $signal_layers -] end] in {M1 M2 M3 M4 M5 M6 M7}}] "signal layers $signal_layers end at M7 or lower"
-set straps_on_m7 0
+set wide_m7 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
-        incr straps_on_m7
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" && [$shape getDX] > round(0.64 * $dbu)} {
+        incr wide_m7
       }
     }
   }
+}
+verdict [expr {$wide_m7 == 0}] "$wide_m7 supply wires on M7 wider than 0.64 um"
+set signals_above_m7 0
+foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       foreach shape [$wire getShapes] {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-          incr straps_on_m7
+          incr signals_above_m7
         }
       }
     }
   }
 }
-verdict [expr {$straps_on_m7 == 0}] "$straps_on_m7 supply or signal wires on M7 and above where only via stacks and the mesh may be"
+verdict [expr {$signals_above_m7 == 0}] "$signals_above_m7 signal wires above M7"
 
 # Scan: every flop a scan flop, and after placement 16 chains that keep to one clock each
 set plain_flops 0

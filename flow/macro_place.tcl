@@ -50,7 +50,15 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Partial words: a stack in the south tier, backed against the descriptor column, pins west to the packer
 # Three of them fill the 84 um tier, so the top one reaches a little into the strip to leave gaps between them.
+# Their pins on the west edge are moved to lie midway between two M5 tracks, as at the banks, because a track down
+# the middle of a pin column leaves the router no way onto the pins.
 set partial_x [expr {$descriptor_left - 8.36 - $macro_halo}]
+set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_first [expr {double([lindex $m5_grid 0]) / $dbu}]
+set m5_pitch [expr {double([lindex $m5_grid 1] - [lindex $m5_grid 0]) / $dbu}]
+set pin_centre [expr {$partial_x + 0.012}]
+set between [expr {$m5_first + $m5_pitch * (floor(($pin_centre - $m5_first) / $m5_pitch - 0.5) + 0.5)}]
+set partial_x [expr {$partial_x + $between - $pin_centre}]
 for {set k 0} {$k < 3} {incr k} {
   set name "u_packer.g_ram\[$k\].u_ram.u_macro"
   place_macro -macro_name $name -location [list $partial_x [expr {(2 - $k) * 28.3}]] -orientation R0 -exact
@@ -58,7 +66,9 @@ for {set k 0} {$k < 3} {incr k} {
 }
 
 # Ingress FIFO: a pair stacked about the strip near the west edge, pins east to the parser, clock pins to the middle
-set ingress_x 10.0
+# The odd 24 nm puts the pins between two M5 tracks, as at the other macros. At x = 10.0 a track ran down the middle
+# of the pin column, and the router could not reach the pins beside the macro's supply stripe.
+set ingress_x 10.024
 place_macro -macro_name "u_ingress.g_ram\[0\].u_ram.u_macro" -location [list $ingress_x [expr {$strip_middle - 33.6}]] -orientation MY -exact
 place_macro -macro_name "u_ingress.g_ram\[1\].u_ram.u_macro" -location [list $ingress_x [expr {$strip_middle + 0.1}]] -orientation R180 -exact
 put_on_track "u_ingress.g_ram\[0\].u_ram.u_macro"

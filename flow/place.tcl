@@ -27,11 +27,16 @@ source_hook place_start
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 
+# Port buffers
+# Every port but the clocks gets a buffer of its own at its pin, so that no port drives or loads logic directly.
+# The stitched scan ports are buffered too.
+buffer_ports -inputs -outputs
+
 # Timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven -skip_initial_place
 
-# The drain corner's density limit has served the global placer. It goes now, because the legalizer would
-# treat it as a hard blockage, and the placement check would count the fixed taps under it against it.
+# The density limits have served the global placer. They go now, because the legalizer would treat them as hard
+# blockages, and the placement check would count the fixed taps under them against them.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage

@@ -44,12 +44,21 @@ proc u_order {units} {
         set items [lreverse $items]
       }
       foreach item $items {
-        lappend ordered {*}[lindex $item 2]
+        lappend ordered [lindex $item 2]
       }
       set flip [expr {!$flip}]
     }
   }
   return $ordered
+}
+
+# Instance or port that drives a flop's clock net: its clock gate, or the clock port for an ungated flop
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return [[[$net getFirstOutput] getInst] getName]
 }
 
 # Scan flops by clock, with each synchronizer's first stage bound to its second
@@ -101,8 +110,15 @@ foreach clock [lsort [dict keys $flops_of]] {
     dict lappend slices [expr {min($chains - 1, $count * $chains / $total)}] $unit
     incr count [llength $unit]
   }
+  # Within a slice, the flops of one clock-gate branch follow each other in the order of the snake, placed where the
+  # branch first comes up on it. A hop between two branches is a hold race as wide as their skew, and hopping at every
+  # flop by location had taken 8,677 hold cells on the scan inputs.
   for {set slice 0} {$slice < $chains} {incr slice} {
-    set order [u_order [dict get $slices $slice]]
+    set branches {}
+    foreach unit [u_order [dict get $slices $slice]] {
+      dict lappend branches [clock_branch [lindex $unit 0]] $unit
+    }
+    set order [concat {*}[concat {*}[dict values $branches]]]
     set chain [expr {$first_chain + $slice}]
 
     # scan_in to the first flop, each flop's QN to the next SI, the last QN to scan_out
