@@ -113,6 +113,13 @@ module cpb_packer
     used = word - released;
     ring_full = !used[9] && (spills ? used >= 10'(RING_WORDS - 1) : used >= 10'(RING_WORDS));
 
+    // The start-code pass of a split beat is checked on the beat's last byte,
+    // up to two words on, so that a beat that cannot be stored is dropped whole
+    // and none of its bytes reach a bank ahead of the overflow.
+    if (two_word) begin
+      ring_full = !used[9] && (kept_sum > 6'd32 ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
+    end
+
     pass_control.fill_low = fill_sum[3:0];
     pass_control.full = fill_sum >= 6'd16;
     pass_control.overflow = bytes && ring_full;
