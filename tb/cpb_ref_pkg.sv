@@ -75,6 +75,7 @@ package cpb_ref_pkg;
     int units_done;
     int units_lost;
     int silent_losses;
+    int silent_discards;
     int pool_events;
     int overflows;
     int underflows;
@@ -99,6 +100,7 @@ package cpb_ref_pkg;
       units_done = 0;
       units_lost = 0;
       silent_losses = 0;
+      silent_discards = 0;
       pool_events = 0;
       overflows = 0;
       underflows = 0;
@@ -246,6 +248,7 @@ package cpb_ref_pkg;
     int pool_overflows = 0;
     int ring_overflows = 0;
     int vanished = 0;
+    int silent_discards = 0;
     int empty_ring_overflows = 0;
     int longest_decoded = 0;
     bit allow_ring_overflow = 0;
@@ -651,6 +654,15 @@ package cpb_ref_pkg;
       vanished++;
     endfunction
 
+    // A ring overflow while the program's overflow record waits has no event of its own
+    function void discard_silently(program_state state, access_unit unit);
+      vanish(state, unit);
+      vanished--;
+      silent_discards++;
+      state.silent_discards++;
+      unit.ring_discard = 1;
+    endfunction
+
     function int vanish_candidates(program_state state);
       int count;
       count = 0;
@@ -700,6 +712,75 @@ package cpb_ref_pkg;
       return -1;
     endfunction
 
+    // Search for an overflow event in which any AU after the last ring overflow may be gone, because
+    // the AUs that overflowed while the program's record waited left no event. The offsets reachable
+    // before each unit are kept, and the gone set is traced back from the match, keeping a unit where
+    // both choices reach the offset.
+    function int search_silent(int p, bit [31:0] start, bit [32:0] dts, bit [32:0] pts, bit ts_missing,
+                               output bit gone[$]);
+      program_state state;
+      bit reach[longint];
+      longint level[$];
+      longint target;
+      int index;
+      state = programs[p];
+      target = longint'(32'(start - state.front_offset));
+      gone.delete();
+      index = -1;
+      reach[0] = 1;
+      level.push_back(0);
+      for (int i = 0; i < state.units.size() && level.size() > 0; i++) begin
+        access_unit unit;
+        longint size;
+        bit optional;
+        longint next_level[$];
+        next_level.delete();
+        unit = state.units[i];
+        size = unit.bytes.size();
+        optional = may_vanish(state, unit);
+        if (reach.exists((longint'(i) << 32) | target) && unit.state != UNIT_RELEASED && !unit.ring_discard &&
+            unit.has_timestamps == !ts_missing && (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0)) begin
+          index = i;
+          break;
+        end
+        if (unit.state == UNIT_OPEN && !optional)
+          break;
+        foreach (level[k]) begin
+          longint offset;
+          offset = level[k];
+          if ((unit.state == UNIT_DISCARDED || optional) && !reach.exists((longint'(i + 1) << 32) | offset)) begin
+            reach[(longint'(i + 1) << 32) | offset] = 1;
+            next_level.push_back(offset);
+          end
+          offset += size;
+          if (unit.state != UNIT_DISCARDED && unit.state != UNIT_OPEN && offset <= target &&
+              !reach.exists((longint'(i + 1) << 32) | offset)) begin
+            reach[(longint'(i + 1) << 32) | offset] = 1;
+            next_level.push_back(offset);
+          end
+        end
+        level = next_level;
+      end
+      if (index < 0)
+        return -1;
+
+      for (int i = 0; i < index; i++)
+        gone.push_back(0);
+      for (int i = index - 1; i >= 0; i--) begin
+        access_unit unit;
+        longint size;
+        unit = state.units[i];
+        size = unit.bytes.size();
+        if (unit.state == UNIT_DISCARDED)
+          continue;
+        if (unit.state != UNIT_OPEN && target >= size && reach.exists((longint'(i) << 32) | (target - size)))
+          target -= size;
+        else
+          gone[i] = 1;
+      end
+      return index;
+    endfunction
+
     function bit skippable(access_unit unit);
       return unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST};
     endfunction
@@ -721,6 +802,8 @@ package cpb_ref_pkg;
       program_state state;
       int index;
       bit repeated;
+      bit silent;
+      bit gone[$];
       int vanish_count;
       int blocked;
       string reason;
@@ -764,6 +847,11 @@ package cpb_ref_pkg;
             index = i;
             repeated = 1;
           end
+      silent = 0;
+      if (index < 0 && kind == KIND_OVERFLOW && !flag_top) begin
+        index = search_silent(p, start, dts, pts, flag_ts_missing, gone);
+        silent = index >= 0;
+      end
       if (index < 0) begin
         if (blocked >= 0)
           error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it", p,
@@ -774,8 +862,13 @@ package cpb_ref_pkg;
         return;
       end
 
-      // Units passed over never started, or lost their descriptor while an overflow record waited
-      if (!repeated) begin
+      // Units passed over never started, overflowed while an overflow record waited, or lost their
+      // descriptor while it waited
+      if (silent) begin
+        foreach (gone[i])
+          if (gone[i])
+            discard_silently(state, state.units[i]);
+      end else if (!repeated) begin
         int vanishing;
         vanishing = vanish_count;
         for (int i = 0; i < index; i++) begin
@@ -793,8 +886,9 @@ package cpb_ref_pkg;
         end
       end
 
-      if (kind != KIND_OVERFLOW)
-        state.vanish_after = -1;
+      // AUs after the one named can still have overflowed while the record waited, before it was taken
+      if (kind != KIND_OVERFLOW && state.vanish_after >= 0 && state.units[index].serial > state.vanish_after)
+        state.vanish_after = state.units[index].serial;
 
       case (kind)
         KIND_DECODE: begin
@@ -850,12 +944,20 @@ package cpb_ref_pkg;
           state.overflows++;
           if (unit.has_timestamps && pts != unit.pts && pts != expected_pts(unit))
             error($sformatf("program %0d: overflow PTS 0x%09h for %s", p, pts, describe(p, index)));
-          if (flag_top == 0 && repeated) begin
+          // A ring overflow of length 0 is one at a boundary while dropping. It names the last AU started,
+          // which overflowed before, with an event or while the record waited.
+          if (flag_top == 0 && (repeated || length == 0)) begin
             ring_overflows++;
             empty_ring_overflows++;
             if (length != 0)
               error($sformatf("program %0d: overflow at a boundary while dropping reports length %0d, not 0, for %s",
                               p, length, describe(p, index)));
+            if (!unit.ring_discard) begin
+              if (unit.state == UNIT_LOST || unit.state == UNIT_RELEASED)
+                error($sformatf("program %0d: ring overflow of %s, which already left", p, describe(p, index)));
+              discard_silently(state, unit);
+              state.vanish_after = unit.serial;
+            end
             foreach (state.units[i])
               if (may_vanish(state, state.units[i])) begin
                 vanish(state, state.units[i]);
@@ -868,6 +970,10 @@ package cpb_ref_pkg;
               error($sformatf("program %0d: ring overflow of %s, which this run never fills", p, describe(p, index)));
             if (length > 28'(unit.bytes.size() + 16))
               error($sformatf("program %0d: ring overflow discards %0d bytes of %s", p, length, describe(p, index)));
+            // The beat that holds a boundary is stored whole or dropped, so a started AU holds at least its
+            // start code and the delimiter byte
+            if (length < 4)
+              error($sformatf("program %0d: ring overflow discards only %0d bytes of %s", p, length, describe(p, index)));
             if (unit.state == UNIT_LOST || unit.state == UNIT_RELEASED)
               error($sformatf("program %0d: ring overflow of %s, which already left", p, describe(p, index)));
             if (unit.state != UNIT_DISCARDED) begin

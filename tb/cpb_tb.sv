@@ -835,12 +835,12 @@ module cpb_tb;
       if (value[7:0] != 8'(state.continuity_errors > 255 ? 255 : state.continuity_errors))
         fail($sformatf("program %0d counts %0d continuity errors, expected %0d", p, value[7:0],
                        state.continuity_errors));
-      overflows = state.overflows + state.silent_losses;
+      overflows = state.overflows + state.silent_losses + state.silent_discards;
       if (overflows > 255)
         overflows = 255;
       if (model.allow_ring_overflow ? value[15:8] < 8'(overflows) : value[15:8] != 8'(overflows))
         fail($sformatf("program %0d counts %0d overflows, %0d seen and %0d inferred", p, value[15:8],
-                       state.overflows, state.silent_losses));
+                       state.overflows, state.silent_losses + state.silent_discards));
       if (value[23:16] != 8'(state.underflows > 255 ? 255 : state.underflows))
         fail($sformatf("program %0d counts %0d underflows, %0d seen", p, value[23:16], state.underflows));
       read_register(reg_program_units(p), value);
@@ -908,8 +908,8 @@ module cpb_tb;
     $display("summary: %0d packets parsed, %0d drain beats, %0d decode-starts, %0d underflows, %0d overflows",
              model.packets_parsed, model.drain_beats, model.events_seen[KIND_DECODE],
              model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW]);
-    $display("summary: %0d AUs lost without an event of their own, %0d gone with a dropped beat, %0d errors",
-             silent_total(), model.vanished, bench_errors + model.errors);
+    $display("summary: %0d AUs lost without an event of their own, %0d discarded without one, %0d gone with a dropped beat, %0d errors",
+             silent_total(), model.silent_discards, model.vanished, bench_errors + model.errors);
     $display("%s simulated %0.0f ns", test_name, $realtime);
     if (passed)
       $display("BENCH PASS");

@@ -521,9 +521,19 @@ task automatic test_overflow();
   sources[3].au_max = 120;
   drain_hold = 1;
   send_packets(3, 110);
+
+  // Small AUs then use up the room left behind the discarded AU's start, until a boundary finds the
+  // ring full while the program is already dropping bytes
+  sources[3].es.delete();
+  sources[3].marks.delete();
+  sources[3].au_min = 8;
+  sources[3].au_max = 24;
+  send_packets(3, 40);
   wait_ingress();
   wait_core(300);
   drain_hold = 0;
+  sources[3].au_min = 60;
+  sources[3].au_max = 120;
   send_packets(3, 10);
   wait_quiet();
 
