@@ -5,12 +5,13 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 concrete cases through it. Rows R1 to R12 are their findings. A second review of the plan, before
 the RTL was written, gave cases C1 to C6, and rows N1 to N13 are faults found while the RTL, the
 interface specification and the bank port models were written. Each row names the testbench run
-(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench of commit 0f8993c,
-at 12 programs, all twelve testbench runs were made in the simulator (``make sim``): eleven end in
-BENCH PASS, and ``overflow`` fails with three errors, all on the case of N6. ``make xcheck`` passed
-(4,169 core cycles with known control outputs), and ``make model`` and ``make model-variants``
-passed. A run named here has passed unless the row says otherwise, and whether it reaches the row's
-exact case was not checked row by row.
+(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench that carry the fix
+for N6, at 13 programs, all twelve testbench runs were made in the simulator (``make sim``) and in
+Verilator (``make sim-verilator``), and every one ends in BENCH PASS. ``make xcheck`` passed (4,169
+core cycles with known control outputs). ``make model`` and ``make model-variants`` passed on commit
+0f8993c and were not run again, because they read neither the RTL nor the testbench. A run named here
+has passed unless the row says otherwise, and whether it reaches the row's exact case was not checked
+row by row.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,7 @@ exact case was not checked row by row.
      - low
      - The beat is dropped whole, boundary included, and the program drops bytes up to the next
        boundary.
-     - ``overflow``, which fails only on N6
+     - ``overflow``
    * - N4
      - After a rewind moved the drain offset back, a word read before the rewind could leave the port
        after it and move the acked offset past S. A one-byte AU that completed before the stale words
@@ -201,15 +202,22 @@ exact case was not checked row by row.
      - low
      - It is counted in ``PROG_ERRORS`` and makes no event, so with ``evt_ready`` held low the event
        count can fall short of the counter.
-     - ``overflow`` with ``evt_ready`` held low, which fails only on N6
+     - ``overflow`` with ``evt_ready`` held low
    * - N6
-     - An overflow at a boundary while the program is already dropping bytes reports length 0 with S
-       and timestamps of the last AU the program started.
+     - An overflow at a boundary while the program is already dropping bytes stores nothing of the
+       new AU, so it has no AU of its own to report. Where the start code came in earlier dropped
+       beats, the packer wrote it back in a pass of its own, a bank word included, and only the rest
+       of the beat found the ring full. The event then gave 2 or 3 bytes under the DTS of the
+       previous AU.
      - low
-     - None. No stored byte is lost, and the event still names the program and its stream position.
-       The interface specification states it.
-     - ``overflow`` fails on it: the RTL reports a length of 2 or 3 bytes where this row gives 0
-       (``tb/pending``)
+     - The event reports length 0 with S and timestamps of the last AU the program started. No
+       stored byte is lost, and the event still names the program and its stream position. The
+       packer now checks the ring on the last byte of the whole beat before that first pass, so the
+       beat is dropped whole. The interface specification states the rule.
+     - ``overflow``, which checks that such an event gives length 0 and that a ring overflow of a
+       started AU gives at least 4 bytes. The earlier RTL failed that check with 3 bytes. Since
+       the timing manager gained a sequencer step, the run no longer reaches a split start code at
+       a full ring, so it passes on the earlier RTL too.
    * - N7
      - In an RTL simulation, flops behind clock gates saw an input that changed at a rising edge at
        that same edge, in both simulators.
@@ -233,7 +241,7 @@ exact case was not checked row by row.
      - high
      - The word is read back only when S is not word-aligned and the open word has moved past it.
        Otherwise the packer keeps its open word.
-     - ``overflow``, which fails only on N6, and ``make model``
+     - ``overflow`` and ``make model``
    * - N10
      - A beat can discard an AU and then write new bytes, or write a word and then overflow, so a WO
        update and a rewind of one program can share a cycle. Applied update first, the drain's WO

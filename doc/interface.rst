@@ -431,9 +431,22 @@ together. A freed entry can be allocated again about four cycles after its decod
 An overflow record waits in its entry until its event is taken, and while it waits that program gets
 no other event, so each program's events leave in the order they arose. An overflow that arises while
 the program's record still waits is counted in ``PROG_ERRORS`` but makes no second event, so with
-``evt_ready`` held low the event count can fall short of the counter. An overflow at a boundary while
-the program is already dropping bytes reports length 0, with S, DTS and PTS of the last AU that the
-program started.
+``evt_ready`` held low the event count can fall short of the counter. Its AU is discarded all the
+same, and the next event of the program can name an AU further on.
+
+The length of a ring overflow is the number of the AU's bytes that were stored and then discarded
+(WO - S at the discard), including any still in the open partial word. A beat that holds a boundary
+is stored whole or not at all, so a started AU always holds its start code and the delimiter byte, and
+the length is at least 4. This holds also where the start code came in earlier dropped beats and the
+packer puts it back in front of the beat. The ring check is made on the last byte of the whole beat
+before any of it is written.
+
+An overflow at a boundary while the program is already dropping bytes stores nothing of the new AU,
+so it reports length 0, with S, DTS and PTS of the last AU that the program started. That AU has
+already been discarded, by an overflow with its own event or by one that came while the record waited.
+For example, with the record of program 7 waiting, AU A starts at 0x12EE and overflows without an
+event. Once the record is taken, the next boundary finds the ring still full and reports an overflow
+at 0x12EE of length 0 with the DTS of A.
 
 The event fields on ``evt_desc`` are:
 
