@@ -851,8 +851,10 @@ Cycle Register
 ===== ===========================================================
 
 The plan's separate bank input register was merged into the drain's request register, so the four
-cycles left over are for stages that later timing closure may add. An assertion in the RTL checks the
-bound, and the ``latency`` run measures it.
+cycles left over are for stages that later timing closure may add. An assertion in ``cpb_drain``
+checks the 9-cycle bound in every simulation, and the 5-cycle figure rests on the table above. The
+read request is not visible at the ports, so the ``latency`` run cannot time it. That run measures
+ingress to drain instead, which took 18 to 28 cycles.
 
 IR budget
 ~~~~~~~~~
