@@ -72,7 +72,7 @@ clean-flow:
 
 # Landing checks, as .ci/run calls them one by one
 SIGNOFF_CONFIG := signoff/cpb.toml
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-layout ci-slack
 
@@ -81,18 +81,20 @@ ci: ci-function place early check-floorplan ci-layout scan-shift equiv-place ci-
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-# Macros and supplies of the routed layout, which the sign-off configuration names
+# Macros, supplies, router rules, opens, shorts and antennas of the routed layout, which the sign-off
+# configuration names
 ci-layout: $(ROUTE_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid --out $(BUILD)/signoff/ci-layout
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna --out $(BUILD)/signoff/ci-layout
 
-# Negative placed slack must stand in signoff/pending
+# Negative placed setup slack must stand in signoff/pending. Placed hold is on ideal clocks and is left to
+# the tree stage, whose slack the sign-off judges.
 ci-slack: $(FLOW_DIR)/place.def
 	@summary=$(FLOW_DIR)/reports/place_summary.txt; \
 	setup=$$(awk '/^worst slack max/ {print $$4}' $$summary); \
 	hold=$$(awk '/^worst slack min/ {print $$4}' $$summary); \
 	test -n "$$setup" -a -n "$$hold" || { echo "ci-slack: no slack in $$summary"; exit 1; }; \
-	echo "ci-slack: placed setup $$setup ps, hold $$hold ps"; \
-	if awk -v s=$$setup -v h=$$hold 'BEGIN {exit !(s < 0 || h < 0)}'; then \
-	  grep -q '^cpb:slack ' signoff/pending || { echo "ci-slack: negative slack that signoff/pending does not list"; exit 1; }; \
-	  echo "ci-slack: negative slack listed in signoff/pending"; \
+	echo "ci-slack: placed setup $$setup ps, hold $$hold ps before the clock tree"; \
+	if awk -v s=$$setup 'BEGIN {exit !(s < 0)}'; then \
+	  grep -q '^cpb:slack ' signoff/pending || { echo "ci-slack: negative setup slack that signoff/pending does not list"; exit 1; }; \
+	  echo "ci-slack: negative setup slack listed in signoff/pending"; \
 	fi

@@ -1,0 +1,91 @@
+# MarlowReach-CPB
+
+The coded picture buffer and decode timing manager of one 100GbE TS-over-IP ingest port of a broadcast
+headend transcoder. The block takes demultiplexed TS packets as 16-byte beats, parses PES headers and
+timestamps, finds access units by their delimiters, packs each program's elementary stream into a ring
+across sixteen payload SRAMs, records one descriptor per access unit in a shared pool of 1,024 entries,
+issues decode-start, underflow and overflow events against four STC counters, and drains the rings to the
+memory writer. It is one flat ASAP7 level, `cpb`, at 1.175 GHz, with 27 SRAMs and 13 programs.
+
+![Placed layout of cpb](runs/place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocks, resets, budgets) and
+[doc/interface.rst](doc/interface.rst) (ports, registers and behaviour at the ports). The review of the
+plan and its fixes are in [doc/design_review.rst](doc/design_review.rst). Run records are in
+[runs/](runs/), one table (`runs/runs.csv`) and a short record of each run that decided something.
+
+## Targets and results
+
+Figures come from the runs named in the last column (records in `runs/`), on the commit given there.
+Timing figures that pass through an SRAM rest on the kit's typical-only SRAM views with a 10% derate,
+so they are estimates.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | sign-off bench, workload run, df9c565 |
+| drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | sign-off bench, workload run, df9c565 |
+| testbench | every run passes | 12 of 12 runs pass in both simulators | `make sim`, `make sim-verilator`, c54a2ae |
+| uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
+| placed cells | about 82,000 | 81,772 at 13 programs | landing check, df9c565 (`programs_sizing.rst` for the choice) |
+| setup at SS, 851 ps, placed | within 5% of the period | +55.0 ps on ideal clocks | landing check, df9c565 |
+| setup at SS, routed and extracted | WNS >= 0 | +40.2 ps (12-program layout) | `clock_tree_and_routing.rst` (s1), c982f2e |
+| hold at FF | WNS >= 0 | +3.9 ps (12-program layout) | `clock_tree_and_routing.rst` (s1), c982f2e |
+| port registers near the mean clock arrival | 42.6 ps | 41.4 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
+| clock-pin slew at typical | 60 ps | 34.3 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
+| SLVT share | at most 35% of cells | 8.4% | `clock_tree_and_routing.rst` (r3), c982f2e |
+| starting utilization | 66% | 65.8% (360.18 x 180.09 um core, 2:1) | landing check, df9c565 |
+| equivalence with the RTL | proved | synthesized and placed netlists proved | landing check, df9c565 |
+| scan | 16 chains shift | 16 of 16 | landing check, df9c565 |
+| router DRC, KLayout DRC, IR drop | clean, 3% per rail | open (see Status) | |
+
+
+## Status
+
+The block is not signed off. The trial netlist milestone is closed: specification, model check, the whole
+RTL at full size, the testbench, constraints by mode, and the flow through placement on the designed
+floorplan, with placed timing inside 5% of the period and the landing checks below passing. The layout
+has also been taken through clock trees, routing and GDS, and one whole sign-off has run on an earlier
+12-program layout (`runs/clock_tree_and_routing.rst`); the RTL is not frozen yet.
+
+Closed:
+
+- Specification (`doc/plan.rst`, `doc/interface.rst`) and review table (`doc/design_review.rst`), with
+  every finding of the plan's review and of the second review covered by a run or an assertion.
+- Bank port protocol model-checked in Murphi before its RTL (`make model`: two models pass, and all 18
+  broken variants fail their check).
+- RTL of every unit at 13 programs, 27 SRAMs behind wrappers, clock gates and synchronizers behind wrappers.
+- Testbench: 12 of 12 runs pass in both simulators, throughput 1.0 in and out, four-state reset check.
+- Synthesis, floorplan, power grid, scan swap and stitching, placement: early sign-off, floorplan check,
+  scan shift through all 16 chains and equivalence of the placed netlist with the RTL all pass.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- Mutants: 20 of 30 caught against a bar of 26 (the control draw passes). Ten survivors need directed
+  tests; they are listed in the pending row.
+- The whole sign-off on the 13-program layout, with the deck DRC of the grid's via stacks, electrical
+  limits at the ports, power and IR drop against 3% per rail, and `runs/signoff.csv`.
+- Coverage in CI, RTL freeze with the outline fixed, and the post-route I/O ECO revision.
+- From a random start state the RTL assertions fire before the synchronized reset has acted
+  (`make sim-random-start`); the runs themselves pass.
+
+
+## Building and testing
+
+The project needs the tools installed on its machine: the sign-off command `signoff`, the synthesis,
+layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst) (all their commands
+and options stand in `tools/`), OpenROAD, KLayout, Verilator and Murphi's `rumur` (for `make model`
+only). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is
+never committed.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench, design and lock checks of the sign-off, the flow at full size through placement, the early sign-off on the placed layout, the floorplan and scan checks, macros and supplies, the scan shift through all 16 chains, equivalence of the placed netlist with the RTL, and placed slack against `signoff/pending` |
+| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
+| `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
+| `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
+| `make signoff` | the whole sign-off run on the final layout (about an hour and 36 GB) |
+| `make equiv-synth`, `make equiv-place` | equivalence of a netlist with the RTL |
+| `make scan-shift` | shift through every chain of the stitched netlist |
+| `make model` | the two Murphi models of the bank port (outside CI) |
+
+`.ci/run` runs the parts of `make ci` one by one and prints a summary line.
