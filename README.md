@@ -22,21 +22,23 @@ so they are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | sign-off bench, workload run, df9c565 |
-| drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | sign-off bench, workload run, df9c565 |
-| testbench | every run passes | 12 of 12 runs pass in both simulators | `make sim`, `make sim-verilator`, c54a2ae |
+| ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | sign-off bench, workload run, 41f5ea6 |
+| drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | sign-off bench, workload run, 41f5ea6 |
+| testbench | every run passes | 12 of 12 runs pass in both simulators; sign-off bench 17 of 17 items | `make sim`, `make sim-verilator`, c54a2ae; landing check, 41f5ea6 |
+| mutants | 26 of 30, and 14 of 20 in control | 20 of 30 (open), 20 of 20 in control | landing check, 41f5ea6 |
 | uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
-| placed cells | about 82,000 | 81,772 at 13 programs | landing check, df9c565 (`programs_sizing.rst` for the choice) |
+| placed cells | about 82,000 | 81,772 at 13 programs (89,433 after the trees and repair) | landing check, df9c565 (`programs_sizing.rst` for the choice) |
 | setup at SS, 851 ps, placed | within 5% of the period | +55.0 ps on ideal clocks | landing check, df9c565 |
-| setup at SS, routed and extracted | WNS >= 0 | +40.2 ps (12-program layout) | `clock_tree_and_routing.rst` (s1), c982f2e |
-| hold at FF | WNS >= 0 | +3.9 ps (12-program layout) | `clock_tree_and_routing.rst` (s1), c982f2e |
+| setup at SS, routed and extracted | WNS >= 0 | +28.8 ps (router's own extraction); +40.2 ps by the sign-off on the earlier 12-program layout | landing check, 41f5ea6; `clock_tree_and_routing.rst` (s1), c982f2e |
+| hold at FF, routed | WNS >= 0 | +8.3 ps (router's own extraction, 1,172 hold cells at the tree); +3.9 ps by the sign-off on the 12-program layout | landing check, 41f5ea6; s1, c982f2e |
 | port registers near the mean clock arrival | 42.6 ps | 41.4 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
 | clock-pin slew at typical | 60 ps | 34.3 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
 | SLVT share | at most 35% of cells | 8.4% | `clock_tree_and_routing.rst` (r3), c982f2e |
 | starting utilization | 66% | 65.8% (360.18 x 180.09 um core, 2:1) | landing check, df9c565 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved | landing check, df9c565 |
 | scan | 16 chains shift | 16 of 16 | landing check, df9c565 |
-| router DRC, KLayout DRC, IR drop | clean, 3% per rail | open (see Status) | |
+| router rule check, opens, shorts | none | 0 markers, 0 wiring faults; sign-off routing, grid and macros checks pass | landing check, 41f5ea6 and main build |
+| deck DRC, electrical, IR drop | clean, 3% per rail | open (see Status) | |
 
 
 ## Status
