@@ -33,3 +33,20 @@ report with -12.5 ps of setup slack and no ``cpb:slack`` row, and to pass on the
    ci-slack: negative setup slack that signoff/pending does not list
 
 Placed hold (-11.7 ps on ideal clocks) is left to the tree stage and is not held by this gate.
+
+The whole landing check then ran again on clean clones of commit 41f5ea6 (the function part in one
+clone, the rest in another, side by side to save time), and every part passed::
+
+   === ci: function: PASS (1389 s)     design 14 of 14, bench 17 of 17, mutants open (20 of 30)
+   === ci: flow: PASS (88 s)
+   === ci: early: PASS (340 s)
+   === ci: floorplan: PASS (38 s)
+   === ci: route: PASS (1028 s)        grid 7 of 7, macros 15 of 15, routing 6 of 6
+   === ci: scan: PASS (13 s)
+   === ci: equivalence: PASS (25 s)
+   === ci: slack: PASS (1 s)
+
+The lock check printed N/A there, since a clone outside the project's folder has no locked copy beside
+it. The routed layout of that run had 0 router markers and 0 wiring faults, +28.8 ps of setup and
++8.3 ps of hold by the router's own extraction, 117 gcells of global-route overflow before repair and
+1,172 hold cells at the tree stage.
