@@ -578,7 +578,7 @@ module cpb_tb;
   end
 
   // ---------------------------------------------------------------
-  // Configuration and STC helpers
+  // Configuration and STC tasks
   // ---------------------------------------------------------------
 
   bit [32:0] stc_base_words[4] = '{default: 0};
