@@ -16,3 +16,5 @@ route-r1,1930377,detailed route,-94.8,-719.1,2.8,709,889 router,44814.8,94348,cl
 route-s1,c982f2e,signoff,40.2,0.0,3.9,253,8 router + 1468 deck,45001.2,94510,clock_tree_and_routing.rst
 route-r3,c982f2e,final,5.3,0.0,2.7,241,4 router (deck not run),44784.2,94179,clock_tree_and_routing.rst
 ci-41f5ea6,41f5ea6,detailed route,28.8,0.0,8.3,117,0 router,44781,89433,ci_gates.rst
+route-p13-half,1812223,final,35.4,0.0,4.1,394,0 router (deck not run),44861,not kept,route_p13.rst
+route-p13,1812223,final,28.8,0.0,8.3,117,0 router (deck not run),44781,100288,route_p13.rst
