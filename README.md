@@ -7,7 +7,7 @@ across sixteen payload SRAMs, records one descriptor per access unit in a shared
 issues decode-start, underflow and overflow events against four STC counters, and drains the rings to the
 memory writer. It is one flat ASAP7 level, `cpb`, at 1.175 GHz, with 27 SRAMs and 13 programs.
 
-![Placed layout of cpb](runs/place.png)
+![Routed layout of cpb at 13 programs (runs/route_p13.rst)](runs/route_p13.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocks, resets, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers and behaviour at the ports). The review of the
