@@ -39,11 +39,10 @@ first three rows ran on an earlier synthesis of 13 programs and the rest on the 
 settings gave 27 gcells on 4 threads and 117 in the 8-thread flow, so differences of a few tens are noise.
 "Placement" is the global route of the placed database and "tree" that of the clock-tree stage:
 
-=========================================================== ===================
+=========================================================== =================
 Placement guidance                                          Gcells over
-=========================================================== ===================
-Bank read registers in channel regions near the strip,      1,001 (full flow)
-gather register in the east zone south of the drain link
+=========================================================== =================
+Bank read registers near the strip, gather in the east zone 1,001 (full flow)
 Gather register alone in the east zone at the strip         415 (placement)
 No regions on the read path                                 32 (placement)
 Gather register alone in the strip over column 3            1,112 (tree)
@@ -52,7 +51,7 @@ Drain corner at 25%                                         51 (tree)
 Drain corner at 35%, channel tops at 50%                    45 (tree)
 Drain corner at 25%, channel tops at 50%                    27 (tree)
 The same, with the channel crossings of the strip at 50%    67 (tree)
-=========================================================== ===================
+=========================================================== =================
 
 Every region on the read path made it worse: the 128-bit words then crossed the south tier to reach the
 regions. With the read path left free, the overflow gathers in the north-east, where the drain's words
@@ -79,10 +78,10 @@ Results
 Figure                      corner at 50%     final (flow)      sign-off
 =========================== ================= ================= =================
 Gcells over, GR / repaired  394 / 469         117 / 216
-Router markers              0                 0
-Wiring faults               0                 0
-WNS setup, SS (ps)          +35.4 own RC      +28.8 own RC
-WNS hold, FF (ps)           +4.1 own RC       +8.3 own RC
+Router markers              0                 0                 0
+Wiring faults               0                 0                 no open or short
+WNS setup, SS (ps)          +35.4 own RC      +28.8 own RC      +44.9
+WNS hold, FF (ps)           +4.1 own RC       +8.3 own RC       +8.0
 Hold cells at the tree      732               1,172
 Design area (um2)           44,861            44,781
 =========================== ================= ================= =================
@@ -95,11 +94,47 @@ Design area (um2)           44,861            44,781
    check_clock_tree: FF passes       core_clk: 20052 registers, insertion delay 310.6 to 361.8, mean 339.0, skew 51.2
    PASS SLVT share 6.8%, limit 35%
 
-``make equiv-route FLOW_DIR=build/route`` proved the routed netlist equal to the RTL (4,939 of 4,939
+A partial sign-off (``--only slack,electrical,clocks,structure,grid,macros,placement,antenna``) on this
+layout passed electrical (13 of 13, so every port has its buffer and no pin is over its slew limit),
+structure, grid, macros and placement. It was stopped in the clocks check at 14:48 to leave the machine to
+the whole run. ``make equiv-route FLOW_DIR=build/route`` proved the routed netlist equal to the RTL (4,939 of 4,939
 compare points, 35 s). ``make check-floorplan`` passed 57 and 60 items.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 14:50 on this layout with 8 pinned threads. By 16:20 it
+had printed::
+
+   PASS  lock, placement, size, design (14 of 14), structure, grid, crossings, rtl, equiv, bench (17 of 17),
+         corners, coverage, macros, power, gatesim (24 of 24), electrical (13 of 13)
+   FAIL  lvs          fail pending/*: nothing fails under the pending row cpb:lvs: remove the row
+   FAIL  parasitics   fail pending/*: nothing fails under the pending row cpb:parasitics: remove the row
+   FAIL  slack        fail pending/*: nothing fails under the pending row cpb:slack: remove the row
+   FAIL  routing      fail pending/*: nothing fails under the pending row cpb:routing: remove the row
+   FAIL  ir           fail drop/VDD: 4.9897 % (at most 3), 34.9 mV at u_drain.g_ram[0].u_ram.u_macro (341.36, 166.152)
+                      fail drop/VSS: 5.5099 % (at most 3), 38.6 mV at u_drain.g_ram[0].u_ram.u_macro (341.36, 166.152)
+
+Slack, routing, LVS and parasitics fail only on pending rows that have nothing left under them. The
+sign-off's worst setup slack is +44.9 ps (func, SS) and its worst hold slack +8.0 ps (func and shift,
+FF), on estimates for paths through the SRAMs.
+
+The static drop, fed at the bumps, misses the 3% limit on both nets. The worst nodes are the register-file
+macros (the drain FIFO at 34.9 and 34.5 mV, the partial-word stack at 30.6 to 32.0 mV). Each draws its
+1 mW at one point, and we think through the one or two M5 straps that cross its 8.36 um wide M4 supply
+pins, which has not been checked. The standard cells alone
+reach 21.5 mV on VDD (3.07%) and 23.7 mV on VSS (3.39%), against the plan's estimate of 10.8 and 20.2 mV,
+so the grid itself also needs more metal or bumps, and the small macros need a finer strap pitch over
+their pins.
 
 What was not checked
 --------------------
+
+The whole run had not ended when this record was written (16:20). DRC (89 of the deck's windows done),
+mutants, clocks, sdc, constrained, exceptions, goals, faults and record had printed no verdict, and the
+project's own checks that ``make signoff`` runs after the command had not started, so there is no verdict
+line and no ``runs/signoff.csv`` row from this run. The grid's new M7 straps and cut pitches are therefore
+not yet judged by the deck.
 
 The scan shift ran on a copy of the routed database without its 120,919 fill and decap cells, because
 the netlist written from the routed database names the LVT and SLVT fill cells, for which the shift
