@@ -103,39 +103,34 @@ compare points, 35 s). ``make check-floorplan`` passed 57 and 60 items.
 Whole sign-off
 --------------
 
-``make signoff SIGNOFF_FLAGS=--record`` started at 14:50 on this layout with 8 pinned threads. By 16:20 it
-had printed::
+``make signoff SIGNOFF_FLAGS=--record`` ran from 14:50 to 16:30 on this layout with 8 pinned threads and
+ended::
 
-   PASS  lock, placement, size, design (14 of 14), structure, grid, crossings, rtl, equiv, bench (17 of 17),
-         corners, coverage, macros, power, gatesim (24 of 24), electrical (13 of 13)
-   FAIL  lvs          fail pending/*: nothing fails under the pending row cpb:lvs: remove the row
-   FAIL  parasitics   fail pending/*: nothing fails under the pending row cpb:parasitics: remove the row
-   FAIL  slack        fail pending/*: nothing fails under the pending row cpb:slack: remove the row
-   FAIL  routing      fail pending/*: nothing fails under the pending row cpb:routing: remove the row
+   SIGNOFF FAIL cpb (not signed off): 20 passed; failed: mutants, routing, ir, drc, lvs, parasitics, slack, clocks
+   FAIL  mutants      fail all: 66.667 % (at least 85), 20 of 30 caught (1 others proved equivalent)
    FAIL  ir           fail drop/VDD: 4.9897 % (at most 3), 34.9 mV at u_drain.g_ram[0].u_ram.u_macro (341.36, 166.152)
                       fail drop/VSS: 5.5099 % (at most 3), 38.6 mV at u_drain.g_ram[0].u_ram.u_macro (341.36, 166.152)
+   FAIL  drc          fail pending/*: nothing fails under the pending row cpb:drc: remove the row
+           note: the deck ran on 141 of the die's 703 windows; --seed draws others
 
-Slack, routing, LVS and parasitics fail only on pending rows that have nothing left under them. The
-sign-off's worst setup slack is +44.9 ps (func, SS) and its worst hold slack +8.0 ps (func and shift,
-FF), on estimates for paths through the SRAMs.
+Routing, DRC, LVS, parasitics, slack and clocks fail only on pending rows that have nothing left under them.
+The deck found no M7.W.2 or V6.S.1-2-3 marker in its 141 windows, and the router's check none at all. The
+sign-off's worst setup slack is +44.9 ps (func, SS) and its worst hold slack +8.0 ps (FF), on estimates for
+paths through the SRAMs. Bench, coverage, gatesim, electrical (every port buffered, no slew miss), power,
+crossings, equiv and rtl passed, and the project's own checks after the command passed as well.
+``runs/signoff.csv`` holds the run's 17 figures.
 
 The static drop, fed at the bumps, misses the 3% limit on both nets. The worst nodes are the register-file
 macros (the drain FIFO at 34.9 and 34.5 mV, the partial-word stack at 30.6 to 32.0 mV). Each draws its
 1 mW at one point, and we think through the one or two M5 straps that cross its 8.36 um wide M4 supply
-pins, which has not been checked. The standard cells alone
-reach 21.5 mV on VDD (3.07%) and 23.7 mV on VSS (3.39%), against the plan's estimate of 10.8 and 20.2 mV,
-so the grid itself also needs more metal or bumps, and the small macros need a finer strap pitch over
-their pins.
+pins, which has not been checked. The standard cells alone reach 21.5 mV on VDD (3.07%) and 23.7 mV on
+VSS (3.39%), against the plan's estimate of 10.8 and 20.2 mV, so the grid itself also needs more metal or
+bumps. The mutant score belongs to the testbench.
 
 What was not checked
 --------------------
 
-The whole run had not ended when this record was written (16:20). DRC (89 of the deck's windows done),
-mutants, clocks, sdc, constrained, exceptions, goals, faults and record had printed no verdict, and the
-project's own checks that ``make signoff`` runs after the command had not started, so there is no verdict
-line and no ``runs/signoff.csv`` row from this run. The grid's new M7 straps and cut pitches are therefore
-not yet judged by the deck.
-
+The deck saw 141 of 703 windows, so the new M7 straps and cut pitches are judged on a fifth of the die.
 The scan shift ran on a copy of the routed database without its 120,919 fill and decap cells, because
 the netlist written from the routed database names the LVT and SLVT fill cells, for which the shift
 simulation has no model.

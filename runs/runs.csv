@@ -18,4 +18,4 @@ route-r3,c982f2e,final,5.3,0.0,2.7,241,4 router (deck not run),44784.2,94179,clo
 ci-41f5ea6,41f5ea6,detailed route,28.8,0.0,8.3,117,0 router,44781,89433,ci_gates.rst
 route-p13-half,1812223,final,35.4,0.0,4.1,394,0 router (deck not run),44861,not kept,route_p13.rst
 route-p13,1812223,final,28.8,0.0,8.3,117,0 router (deck not run),44781,100288,route_p13.rst
-signoff-p13,1812223,signoff (unfinished),44.9,0.0,8.0,117,0 router (deck unfinished),44781,100288,route_p13.rst
+signoff-p13,1812223,signoff,44.9,0.0,8.0,117,0 router + 0 deck,44781,100288,route_p13.rst
