@@ -38,7 +38,8 @@ so they are estimates.
 | equivalence with the RTL | proved | synthesized and placed netlists proved | landing check, df9c565 |
 | scan | 16 chains shift | 16 of 16 | landing check, df9c565 |
 | router rule check, opens, shorts | none | 0 markers, 0 wiring faults; sign-off routing, grid and macros checks pass | landing check, 41f5ea6 and main build |
-| deck DRC, electrical, IR drop | clean, 3% per rail | open (see Status) | |
+| whole sign-off, 13-program layout | SIGNOFF PASS | FAIL on IR drop and mutants only: setup +44.9 ps (SS), hold +8.0 ps (FF), deck DRC, LVS, electrical, clocks (port skew 20.2 ps, slew 29.9 ps) pass; 205.9 mW | `route_p13.rst`, layout of 1812223 |
+| static IR drop | 3% per rail | 4.99% VDD, 5.51% VSS (open) | `route_p13.rst`, layout of 1812223 |
 
 
 ## Status
@@ -64,8 +65,9 @@ Open (each stands in `signoff/pending` with its figure):
 
 - Mutants: 20 of 30 caught against a bar of 26 (the control draw passes). Ten survivors need directed
   tests; they are listed in the pending row.
-- The whole sign-off on the 13-program layout, with the deck DRC of the grid's via stacks, electrical
-  limits at the ports, power and IR drop against 3% per rail, and `runs/signoff.csv`.
+- IR drop: the whole sign-off of the 13-program layout fails only on static drop (4.99% VDD, 5.51% VSS
+  against 3%) and on mutants; the grid needs more metal or bumps near the small register files.
+- Global routing still overflows 117 gcells before repair, although detailed routing ends clean.
 - Coverage in CI, RTL freeze with the outline fixed, and the post-route I/O ECO revision.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
