@@ -47,8 +47,9 @@ so they are estimates.
 The block is not signed off. The trial netlist milestone is closed: specification, model check, the whole
 RTL at full size, the testbench, constraints by mode, and the flow through placement on the designed
 floorplan, with placed timing inside 5% of the period and the landing checks below passing. The layout
-has also been taken through clock trees, routing and GDS, and one whole sign-off has run on an earlier
-12-program layout (`runs/clock_tree_and_routing.rst`); the RTL is not frozen yet.
+has also been taken through clock trees, routing and GDS, and a whole sign-off of the 13-program layout
+(`runs/route_p13.rst`, `runs/signoff.csv`) fails only on static IR drop and the mutant score. The RTL is
+not frozen yet.
 
 Closed:
 
