@@ -1,5 +1,5 @@
 # Sign-off of the block cpb, as the flow builds it
-include = "signoff/cpb.limits.toml"
+include = ["signoff/cpb.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -64,27 +64,3 @@ reason = "Words held in the sender's registers until the receiver acknowledges: 
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "The AHB-Lite slave serves every access as a single word, so hburst and hprot carry nothing for it, and it tells a transfer by htrans[1] alone, because NONSEQ and SEQ are served alike and IDLE and BUSY start nothing"
-
-# Bumps on the M9 straps, 43.2 um apart for each rail in a checkerboard: VDD on the straps at x = 5.2 + 43.2k um
-# in rows at y = 2.8 + 43.2j um, VSS on the straps at x = 23.6 + 43.2k um in rows at y = 24.4 + 43.2j um
-[power]
-sources.VDD = [
-  ["M9", 5.2, 2.8], ["M9", 5.2, 46.0], ["M9", 5.2, 89.2], ["M9", 5.2, 132.4], ["M9", 5.2, 175.6],
-  ["M9", 48.4, 2.8], ["M9", 48.4, 46.0], ["M9", 48.4, 89.2], ["M9", 48.4, 132.4], ["M9", 48.4, 175.6],
-  ["M9", 91.6, 2.8], ["M9", 91.6, 46.0], ["M9", 91.6, 89.2], ["M9", 91.6, 132.4], ["M9", 91.6, 175.6],
-  ["M9", 134.8, 2.8], ["M9", 134.8, 46.0], ["M9", 134.8, 89.2], ["M9", 134.8, 132.4], ["M9", 134.8, 175.6],
-  ["M9", 178.0, 2.8], ["M9", 178.0, 46.0], ["M9", 178.0, 89.2], ["M9", 178.0, 132.4], ["M9", 178.0, 175.6],
-  ["M9", 221.2, 2.8], ["M9", 221.2, 46.0], ["M9", 221.2, 89.2], ["M9", 221.2, 132.4], ["M9", 221.2, 175.6],
-  ["M9", 264.4, 2.8], ["M9", 264.4, 46.0], ["M9", 264.4, 89.2], ["M9", 264.4, 132.4], ["M9", 264.4, 175.6],
-  ["M9", 307.6, 2.8], ["M9", 307.6, 46.0], ["M9", 307.6, 89.2], ["M9", 307.6, 132.4], ["M9", 307.6, 175.6],
-  ["M9", 350.8, 2.8], ["M9", 350.8, 46.0], ["M9", 350.8, 89.2], ["M9", 350.8, 132.4], ["M9", 350.8, 175.6],
-]
-sources.VSS = [
-  ["M9", 23.6, 24.4], ["M9", 23.6, 67.6], ["M9", 23.6, 110.8], ["M9", 23.6, 154.0], ["M9", 66.8, 24.4],
-  ["M9", 66.8, 67.6], ["M9", 66.8, 110.8], ["M9", 66.8, 154.0], ["M9", 110.0, 24.4], ["M9", 110.0, 67.6],
-  ["M9", 110.0, 110.8], ["M9", 110.0, 154.0], ["M9", 153.2, 24.4], ["M9", 153.2, 67.6], ["M9", 153.2, 110.8],
-  ["M9", 153.2, 154.0], ["M9", 196.4, 24.4], ["M9", 196.4, 67.6], ["M9", 196.4, 110.8], ["M9", 196.4, 154.0],
-  ["M9", 239.6, 24.4], ["M9", 239.6, 67.6], ["M9", 239.6, 110.8], ["M9", 239.6, 154.0], ["M9", 282.8, 24.4],
-  ["M9", 282.8, 67.6], ["M9", 282.8, 110.8], ["M9", 282.8, 154.0], ["M9", 326.0, 24.4], ["M9", 326.0, 67.6],
-  ["M9", 326.0, 110.8], ["M9", 326.0, 154.0],
-]
