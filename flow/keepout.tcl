@@ -22,3 +22,24 @@ for {set column 0} {$column < 4} {incr column} {
     [expr {round(($channel_left + $payload_channel) * $dbu)}] [expr {round($core_height * $dbu)}]]
   $channel_top setMaxDensity 50
 }
+
+# Every bank's pins face its channel on M4, and each pin leaves the macro sideways. Bands of 2 um along the pin
+# edges are held to half full, so that the channel logic leaves M2 and M4 room for those escapes. Without them,
+# global routing overflowed in the gcells at the pin edges of banks 9, 11, 13 and 15.
+set pin_band 2.0
+set channels [list [list [expr {$descriptor_left + $ram_width}] $descriptor_channel]]
+for {set column 0} {$column < 4} {incr column} {
+  lappend channels [list [expr {$payload_left + $column * ($payload_pair_width + $back_gap) + $ram_width}] $payload_channel]
+}
+foreach channel $channels {
+  lassign $channel channel_left channel_width
+  foreach band_left [list $channel_left [expr {$channel_left + $channel_width - $pin_band}]] {
+    foreach tier [list [list 0 $tier_height] [list $north_tier $core_height]] {
+      lassign $tier tier_bottom tier_top
+      set band [odb::dbBlockage_create $block \
+        [expr {round($band_left * $dbu)}] [expr {round($tier_bottom * $dbu)}] \
+        [expr {round(($band_left + $pin_band) * $dbu)}] [expr {round($tier_top * $dbu)}]]
+      $band setMaxDensity 50
+    }
+  }
+}
