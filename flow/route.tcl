@@ -89,9 +89,12 @@ report_tns -min -digits 1 >> $route_dir/reports/global_route_summary.txt
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
+# Hold is repaired to 2 ps, because the sign-off's extraction read hold up to 0.3 ps worse than these wires, and a
+# repair to 0 left the macro data inputs 0.9 ps from their limit.
+set hold_margin 2
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/reports/congestion_repaired.rpt
