@@ -581,12 +581,11 @@ them. ``flow/floorplan.tcl`` derives the outline from the netlist in every run. 
    floorplan: core area 42266.9 / 0.66 = 64040.7 um2, height sqrt(64040.7 x 0.50) = 178.94 um
    floorplan: core 358.020 x 179.010 um (663 rows), utilization 66.0%
 
-The height is rounded up to whole rows of 0.27 um, and the width is twice the height. The outline
-is to be fixed at RTL freeze. The run above is at 12 programs. At 13 the synthesized area with macros
-is 309 um2 larger (``runs/programs_sizing.rst``), under 1% of the core, so the core grows by well
-under 2 um in each direction.
+The height is rounded up to whole rows of 0.27 um, and the width is twice the height. The run above
+is at 12 programs. The outline was fixed at RTL freeze from the 13-program netlist, at 360.18 x 180.09 um
+(Utilization and outline, below).
 
-From west to east the core holds four zones. With the outline above and the settings in
+From west to east the core holds four zones. With the fixed outline and the settings in
 ``flow/settings.tcl``, they are:
 
 .. list-table::
@@ -597,28 +596,28 @@ From west to east the core holds four zones. With the outline above and the sett
      - x (um)
      - Contents
    * - West zone
-     - 0 to 110.0
+     - 0 to 112.2
      - Ingress port registers at the west edge, ingress FIFO, parser and scanner in the middle, timing
        manager and event registers in the north under the event pins, packer and partial-word
        macros on the east side at the strip, AHB slave, STC counters and reset synchronizers in the
        south-west at their pins
    * - Descriptor column
-     - 110.0 to 151.5
+     - 112.2 to 153.8
      - Four descriptor banks, a face-to-face pair in each tier around an 8 um channel. The descriptor
        writer sits at the strip.
    * - Payload block
-     - 151.7 to 334.0
+     - 154.0 to 336.2
      - Sixteen payload banks as four columns of face-to-face pairs, two tiers each, around 12 um
        channels that hold the bank controllers. Pairs stand back to back 0.2 um apart.
    * - East zone
-     - 334.0 to 358.0
+     - 336.2 to 360.2
      - Gather end of the drain, drain FIFO and drain port registers in the north-east corner
 
 The east zone is a fixed 24 um. Each pair column is 2 x 16.72 + 12 = 45.44 um wide and the descriptor
 column 2 x 16.72 + 8 = 41.44 um, and the west zone takes the rest.
 
-The south tier holds macros from y = 0 to 84 and the north tier from 94.96 to 179.01, 0.05 um below
-the top edge, because a macro may be raised by one M4 pitch to put its pins on track. The 10.96 um
+The south tier holds macros from y = 0 to 84 and the north tier from 96.04 to 180.04, 0.05 um below
+the top edge, because a macro may be raised by one M4 pitch to put its pins on track. The 12.04 um
 strip between them carries write buses A and B east from the packer, the gather bus east to the
 drain and the clock spine. The channels and the strip form the bank ring, where congestion and setup
 meet.
@@ -721,28 +720,36 @@ Power grid
 Layer    Direction  Width (um)  Pitch (um)   Use
 ======== ========== =========== ============ ==========================================
 M1, M2   rails      0.018       row, 0.27    followpin rails of the standard cells
-M5       vertical   0.12        5.4          straps across everything, catching the
-                                             macros' M4 supply pins
-M6       horizontal 0.288       5.4          straps
-M7       none                                via stacks only, signals otherwise
-M8       horizontal 1.6         21.6         mesh
-M9       vertical   1.6         21.6         mesh, and the block's supply pins
+M5       vertical   0.12        5.4          straps over the rows, up to the macros' edges
+M5       vertical   0.12        1.08         straps over each macro, catching its M4
+                                             supply pins, 1 um inside its long edges
+M6       horizontal 0.288       5.4          straps across everything
+M7       vertical   0.544       5.4          straps, the widest M7 that the kit allows
+M8       horizontal 2.0         10.8         mesh
+M9       vertical   2.0         10.8         mesh, and the block's supply pins
 ======== ========== =========== ============ ==========================================
 
-The pitch is per net, with VDD and VSS side by side. M6 runs parallel to M8, so it reaches the mesh
-by via stacks up to M9 where the two cross. The via arrays from M6 to M9 and M8 to M9 use a cut pitch
-of 0.114 um, because the default arrays break the kit's spacing for V6 to V8. Signals use M2 to M7,
-and the clock M4 to M7.
+The pitch is per net, with VDD and VSS side by side. The via arrays from M6 to M7 and from M8 to M9
+use cut pitches of 0.078 and 0.114 um, because the default arrays break the kit's spacing for V6 and
+V8. M8 and M9 carry only the grid, at the widest strap the kit allows. Signals use M2 to M7, and the
+clock M4 to M7.
 
-The chip's bumps land on the M9 straps at a 43.2 um pitch in both directions, VDD and VSS in a
-checkerboard offset by 21.6 um. A bump must land on a strap of its own net, so its pitch across the
-straps is a whole number of 21.6 um strap pitches, and two of them keep every point of the mesh within
-21.6 um of a bump of its net in each direction, at a pitch usual for micro-bumps. The nearest VDD and
-VSS bumps are then 28 um apart. VDD bumps stand on the even straps of the 17 (k = 0, 2 to 16, strap
-centres at x = 2.8 + 21.6k um) in rows at y = 2.8, 46.0, 89.2, 132.4 and 175.6 um, 45 bumps. VSS
-bumps stand on the odd straps (x = 6.0 + 21.6k um, k = 1, 3 to 15) in rows at y = 24.4, 67.6, 110.8
-and 154.0 um, 32 bumps. ``signoff/cpb.toml`` does not list these sources yet, and without them the
-sign-off feeds each net over the whole of its M9 pins, which is kinder than bumps.
+Two details of the grid carry most of its strength. The M7 straps stand every 5.4 um, because the
+climb from M6 to the mesh held most of the drop when they stood every 21.6 um. The macros' own M5
+straps cross their M4 supply pins every 1.08 um, because a macro draws its current through those pins
+alone and one core strap across an 8.36 um register file was not enough. Rows end 1 um short of every
+macro, and the core's M5 straps run up to the macros' north and south edges, so that the first row
+beyond a macro meets its straps. ``runs/ir_grid.rst`` gives the drop of each step.
+
+The chip's bumps land on the M9 straps at a 43.2 um pitch in both directions for each net, with VSS
+offset from VDD by 16.2 um in x and 21.6 um in y, so that each bump lands on a strap of its own net.
+VDD bumps stand on every fourth VDD strap, at x = 7.4 + 43.2i um, in rows at y = 2.8 + 43.2j um
+(45 bumps). VSS bumps stand on every fourth VSS strap, at x = 23.6 + 43.2i um, in rows at
+y = 24.4 + 43.2j um (32 bumps, since the die holds one column and one row fewer of them). The nearest
+VDD and VSS bumps are 27 um apart, a usual pitch for micro-bumps. A bump's pad is 16 um across and
+meets the strap under it along that length, so the static IR run feeds each bump at points 2 um apart
+along its strap, and leaves out the part of a pad that lies beyond the die. ``signoff/bumps.py``
+writes these points into ``signoff/bumps.toml``.
 
 Scan
 ----
@@ -776,13 +783,25 @@ Sizes and margins
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's 12,100 um2 of cells gave a core of (12,100 + 29,822) / 0.66 = 63,500 um2, or
-356 x 178 um. At 12 programs the measured 12,445.1 um2 gave 64,040.7 um2, and the outline of
-358.02 x 179.01 um (64,089.6 um2). The outline will be replaced by the one derived from the frozen
-RTL's measured area. Placement then adds buffers, and the placed layout at 12 programs held
-43,394.7 um2 of cells, taps and macros, 67.7% of the core (``runs/flop_sizing.rst``), and at 13
-programs 67% (``runs/programs_sizing.rst``). Its cells are 34% LVT, 56% RVT and 9% SLVT, within the 35% SLVT
-bound.
+The RTL was frozen at commit 1812223, and the outline with it. The scan-mapped netlist of the frozen RTL
+(20,852 flops counted as ``SDFH``) holds 12,934.3 um2 of standard cells, and the 27 macros hold
+29,821.8 um2. At 66% starting utilization and a 2:1 aspect:
+
+=========================================== ==========================
+Figure                                      Value
+=========================================== ==========================
+Cells and macros                            42,756.1 um2
+Core area at 66%                            64,781.9 um2
+Core height, rounded up to whole rows       667 rows of 0.27 um, 180.09 um
+Core width, twice the height                360.18 um
+Die (the core, with no margin)              360.18 x 180.09 um, 64,864.8 um2
+Starting utilization                        65.9%
+=========================================== ==========================
+
+``flow/floorplan.tcl`` still derives the row count from the netlist and prints it, but builds the fixed
+667 rows, so that an ECO netlist keeps the outline. The plan's 12,100 um2 of cells would have given
+356 x 178 um. Placement, the trees and repair add buffers, and the routed layout holds about 69% of the
+core (``runs/ir_grid.rst``). Its cells are about 9% SLVT, within the 35% bound.
 
 Stage budget
 ~~~~~~~~~~~~

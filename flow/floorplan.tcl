@@ -47,10 +47,16 @@ if {$core_height < $least_height} {
   set core_height $least_height
 }
 set rows [expr {int(ceil($core_height / $row_height))}]
+puts [format "floorplan: the netlist alone would give %d rows" $rows]
+
+# The outline was fixed at RTL freeze, from the frozen RTL's scan-mapped netlist (doc/plan.rst, Utilization and
+# outline), so later netlists keep it
+set frozen_rows 667
+set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$core_height / $aspect_ratio}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: core %.3f x %.3f um (%d rows), utilization %.1f%%" $core_width $core_height $rows [expr {100 * $utilization}]]
+puts [format "floorplan: core %.3f x %.3f um (%d rows, fixed), utilization %.1f%%" $core_width $core_height $rows [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height]
 source $platform/openRoad/make_tracks.tcl
