@@ -879,42 +879,17 @@ IR budget
 ~~~~~~~~~
 
 The limit is a 3% static drop per rail at the typical corner, 21 mV of 0.7 V on VDD and on VSS each.
-The macros draw 16 x 3 + 4 x 3 + 7 x 1 = 67 mW. We estimate the cells at 40 mW until the sign-off's
-power check on the workload run gives the figure, so each rail carries about 107 mW / 0.7 V = 153 mA,
-2.4 uA/um2 over the core on average. The payload block, where the macros sit, we take at 3.5 uA/um2.
-The kit's RC table gives no figure for M8 and M9, so we take 0.4 ohm per square, the figure of M6 and
-M7, which is 5.4 ohm for 21.6 um of a 1.6 um strap.
+The macros draw 16 x 3 + 4 x 3 + 7 x 1 = 67 mW. The sign-off's power check on the workload run gave
+about 206 mW in all (``runs/route_p13.rst``), so each rail carries about 0.29 A, 4.5 uA/um2 over the
+core on average. The kit gives M8 and M9 no resistance, and the sign-off takes 0.4 ohm per square
+for them, the figure of M6 and M7.
 
-A resistor-mesh estimate of one net's M8 and M9 straps (nodes at the strap crossings, each drawing its
-21.6 x 21.6 um share, bumps at the positions above) gives these drops. The M5 and M6 straps and the
-rails below them add about 2 mV, most of it along M6 between two M9 straps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Bumps
-     - 2.4 uA/um2
-     - 3.5 uA/um2
-     - With 2 mV below M6
-   * - VDD, 45 on the even straps and rows
-     - 6.0 mV
-     - 8.8 mV
-     - 10.8 mV
-   * - VSS, 32 on the odd straps and rows
-     - 12.5 mV
-     - 18.2 mV
-     - 20.2 mV
-   * - either net, on every strap in three rows (fallback)
-     - 6.0 mV
-     - 8.8 mV
-     - 10.8 mV
-
-Both nets meet 21 mV, but VSS, whose bumps all stand at least 21.6 um in from the edges, keeps under
-1 mV of margin if the payload block's density held over the whole core. The sign-off's static IR run
-on the routed grid, fed at these bumps, decides. Should VSS fail it, the fallback puts each net's
-bumps on every strap of the net in three rows, which brings both to the VDD figure at the cost of a
-21.6 um bump pitch across the straps. These drops are estimates, and no IR run has been made.
+The first grid, with M7 straps every 21.6 um and one core M5 strap across a register file, dropped
+4.99% on VDD and 5.51% on VSS in the sign-off. Most of that lay in the climb from M6 to the mesh and in
+the macros' own supply pins, and the grid above closes both (``runs/ir_grid.rst``). On that grid the
+sign-off's IR check read 1.53% on VDD and 2.00% on VSS, both worst at the drain FIFO's register file in
+the north-east corner. This leaves about a third of the limit for a
+level above the block, since the drops of the levels add.
 
 What has not run
 ----------------
