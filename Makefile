@@ -5,7 +5,8 @@ SHELL := /bin/bash
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-export SYNTH_DIR FLOW_DIR
+ROUTE_DIR := $(BUILD)/route
+export SYNTH_DIR FLOW_DIR ROUTE_DIR
 
 # RTL files in the order that design.json gives
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

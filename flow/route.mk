@@ -1,11 +1,9 @@
 # Layout stages after placement, the GDS, and the sign-off of cpb
 
-ROUTE_DIR := $(BUILD)/route
 SIGNOFF_CONFIG ?= signoff/cpb.toml
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-export ROUTE_DIR
 
 ROUTE_CONSTRAINTS := $(wildcard constraints/*.sdc)
 CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl
