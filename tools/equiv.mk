@@ -18,10 +18,11 @@ equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 EQUIV_LIBERTY_LIST := [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBERTY))))]
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-final
 
 equiv-synth: $(EQUIV_DIR)/synth/passed
 equiv-place: $(EQUIV_DIR)/place/passed
+equiv-final: $(EQUIV_DIR)/final/passed
 
 # A later layout stage whose database is FLOW_DIR/STAGE.odb is checked by make equiv-STAGE
 equiv-%: $(EQUIV_DIR)/%/passed
@@ -48,16 +49,27 @@ $(EQUIV_DIR)/synth/passed: $(SYNTH_DIR)/cpb.v $(RTL_FILES) tools/equiv/synth.yam
 	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_FILES) 2>&1 | tee $(@D)/ref.log
 	$(call equiv_run,tools/equiv/synth.yaml,synth)
 
-# Netlist of a layout stage (place, and later ones by the same rule), written from its database by the router.
-# scan_out leaves the reference and a copy of the netlist, and the job holds scan_en at 0.
-$(EQUIV_DIR)/%/passed: $(FLOW_DIR)/%.def $(SYNTH_DIR)/cpb.v $(RTL_FILES) tools/equiv/layout.yaml \
-  tools/equiv/write_netlist.tcl tools/equiv/drop_ports.tcl tools/equiv/summary.tcl tools/equiv.mk
+# Netlist of layout stage $(1), written from database $(2) by the router. scan_out leaves the reference and a copy
+# of the netlist, and the job holds scan_en at 0.
+define equiv_layout
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	EQUIV_DB=$(FLOW_DIR)/$*.odb EQUIV_NETLIST=$(@D)/cpb_$*.v $(ROUTER_RUN) tools/equiv/write_netlist.tcl 2>&1 \
+	EQUIV_DB=$(2) EQUIV_NETLIST=$(@D)/cpb_$(1).v $(ROUTER_RUN) tools/equiv/write_netlist.tcl 2>&1 \
 	  | tee $(@D)/write_netlist.log
-	tclsh tools/equiv/drop_ports.tcl $(@D)/cpb_$*.v $(@D)/in/cpb.v scan_out
+	tclsh tools/equiv/drop_ports.tcl $(@D)/cpb_$(1).v $(@D)/in/cpb.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	gatesyn ref --top cpb $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --threads $(EQUIV_THREADS) \
 	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_FILES) 2>&1 | tee $(@D)/ref.log
-	$(call equiv_run,tools/equiv/layout.yaml,$*)
+	$(call equiv_run,tools/equiv/layout.yaml,$(1))
+endef
+
+EQUIV_LAYOUT_INPUTS := $(SYNTH_DIR)/cpb.v $(RTL_FILES) tools/equiv/layout.yaml tools/equiv/write_netlist.tcl \
+  tools/equiv/drop_ports.tcl tools/equiv/summary.tcl tools/equiv.mk
+
+# Stages whose database lies in FLOW_DIR, placement among them
+$(EQUIV_DIR)/%/passed: $(FLOW_DIR)/%.def $(EQUIV_LAYOUT_INPUTS)
+	$(call equiv_layout,$*,$(FLOW_DIR)/$*.odb)
+
+# The routed database with fill, the last netlist of the flow
+$(EQUIV_DIR)/final/passed: $(ROUTE_DIR)/final.odb $(EQUIV_LAYOUT_INPUTS)
+	$(call equiv_layout,final,$(ROUTE_DIR)/final.odb)

@@ -9,14 +9,20 @@ SCAN_MODELS = $(wildcard $(SCAN_KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_KIT_MO
 SCAN_SIM = poppy sim --threads 4 --build-threads 4 -nospecify --top scan_shift_tb $(SCAN_MODELS)
 SCAN_BROKEN_CHAIN := 5
 
-.PHONY: scan-shift scan-shift-broken scan-shift-broken-input scan-shift-broken-enable
+.PHONY: scan-shift scan-shift-final scan-shift-broken scan-shift-broken-input scan-shift-broken-enable
 
 # The placement stage writes its database beside its DEF
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.def
 
-$(SCAN_DIR)/cpb.v: $(SCAN_DB) tests/scan/write_netlist.tcl
-	@mkdir -p $(SCAN_DIR)
-	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(ROUTER_RUN) tests/scan/write_netlist.tcl
+# Stitched netlists of the placed and the routed database
+SCAN_FINAL_DIR := $(BUILD)/scan-final
+
+$(SCAN_DIR)/cpb.v: $(SCAN_DB)
+$(SCAN_FINAL_DIR)/cpb.v: $(ROUTE_DIR)/final.odb
+
+$(SCAN_DIR)/cpb.v $(SCAN_FINAL_DIR)/cpb.v: tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$(filter %.odb,$^) SCAN_NETLIST=$@ $(ROUTER_RUN) tests/scan/write_netlist.tcl
 
 $(SCAN_CELLS) &: tests/scan/cell_models.tcl
 	tclsh tests/scan/cell_models.tcl $(SCAN_KIT_MODELS) $(SCAN_DIR)/cells
@@ -30,6 +36,9 @@ scan_check = tclsh tests/scan/trace_chains.tcl $(1) $(2)/chains.svh $(2)/chains.
 
 scan-shift: $(SCAN_DIR)/cpb.v $(SCAN_CELLS)
 	$(call scan_check,$(SCAN_DIR)/cpb.v,$(SCAN_DIR))
+
+scan-shift-final: $(SCAN_FINAL_DIR)/cpb.v $(SCAN_CELLS)
+	$(call scan_check,$(SCAN_FINAL_DIR)/cpb.v,$(SCAN_FINAL_DIR))
 
 # The same check on copies with one chain broken must fail on that chain and pass the others
 scan-shift-broken: scan-shift-broken-input scan-shift-broken-enable
