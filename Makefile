@@ -53,7 +53,7 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 
 # Constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW_DIR)/place.def
-	signoff run signoff/cpb.toml --early $(FLOW_DIR)/place.def
+	signoff run signoff/cpb.toml --early $(FLOW_DIR)/place.def -j $(FLOW_JOBS)
 
 # Floorplan and scan targets, on the floorplan and on the placed layout
 check-floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
@@ -71,21 +71,26 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
-# Landing checks, as .ci/run calls them one by one
+# Landing checks, as .ci/run calls them
 SIGNOFF_CONFIG := signoff/cpb.toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
+
+# The landing check runs the function checks beside the flow, so each gets its own share of the 15 cores: 6 for
+# the function checks, and 8 for the layout stages (flow/settings.tcl) and the sign-off checks between them.
+CI_FUNCTION_JOBS := 6
+FLOW_JOBS := 8
 
 .PHONY: ci ci-function ci-layout ci-slack
 
-ci: ci-function place early check-floorplan ci-layout scan-shift equiv-place ci-slack
+ci: ci-function place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
 
 # Macros, supplies, router rules, opens, shorts and antennas of the routed layout, which the sign-off
 # configuration names
 ci-layout: $(ROUTE_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna --out $(BUILD)/signoff/ci-layout
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna -j $(FLOW_JOBS) --out $(BUILD)/signoff/ci-layout
 
 # Negative placed setup slack must stand in signoff/pending. Placed hold is on ideal clocks and is left to
 # the tree stage, whose slack the sign-off judges.

@@ -66,9 +66,15 @@ endef
 checks: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
 	$(run_checks)
 
-# One whole sign-off run at a time, since it took an hour and up to 36 GB here. The checks run after it even when it
-# fails, and either failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# One whole sign-off run at a time, since it took an hour and up to 36 GB here. The project's own scripts run after
+# it even when it fails: the scan shift of the routed netlist, the four-state reset simulation and the layout checks
+# above. Every one runs, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_SCRIPTS := scan-shift-final xcheck checks
+
 signoff: final
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(ROUTE_DIR)/signoff.status
-	$(run_checks)
-	@test "$$(cat $(ROUTE_DIR)/signoff.status)" = 0
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	done; \
+	exit $$status
