@@ -73,19 +73,26 @@ clean-flow:
 
 # Landing checks, as .ci/run calls them
 SIGNOFF_CONFIG := signoff/cpb.toml
-CI_CHECKS := lock,design,bench,mutants,coverage
+CI_CHECKS := lock,design,bench,coverage
 
-# The landing check runs the function checks beside the flow, so each gets its own share of the 15 cores: 6 for
-# the function checks, and 8 for the layout stages (flow/settings.tcl) and the sign-off checks between them.
-CI_FUNCTION_JOBS := 6
+# The landing check runs the function checks and the mutants beside the flow, each on its own share of the 15
+# cores: 8 for the layout stages (flow/settings.tcl) and the sign-off checks between them, 2 for the function
+# checks and 5 for the mutants. The mutants run as a job of their own because every build of the bench spends
+# about 17 minutes on one large object file, on one core, and a single sign-off run builds the mutants' bench
+# only after the bench check has passed.
+CI_FUNCTION_JOBS := 2
+CI_MUTANT_JOBS := 5
 FLOW_JOBS := 8
 
-.PHONY: ci ci-function ci-layout ci-slack
+.PHONY: ci ci-function ci-mutants ci-layout ci-slack
 
-ci: ci-function place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
+ci: ci-function ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants
 
 # Macros, supplies, router rules, opens, shorts and antennas of the routed layout, which the sign-off
 # configuration names
