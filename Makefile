@@ -73,23 +73,27 @@ clean-flow:
 
 # Landing checks, as .ci/run calls them
 SIGNOFF_CONFIG := signoff/cpb.toml
-CI_CHECKS := lock,design,bench,coverage
 
-# The landing check runs the function checks and the mutants beside the flow, each on its own share of the 15
-# cores: 8 for the layout stages (flow/settings.tcl) and the sign-off checks between them, 2 for the function
-# checks and 5 for the mutants. The mutants run as a job of their own because every build of the bench spends
-# about 17 minutes on one large object file, on one core, and a single sign-off run builds the mutants' bench
-# only after the bench check has passed.
+# The function checks run beside the flow as three sign-off runs, each on its own share of the 15 cores: 2 for the
+# bench, 2 for coverage and 3 for the mutants, while the flow keeps 8 for its stages (flow/settings.tcl) and the
+# sign-off checks between them. Every build of the bench spends about 17 minutes on one object file on one core,
+# and a single sign-off run builds the coverage and mutant benches only when a bench build has given back its
+# cores, so the three builds have to start together.
+CI_CHECKS := lock,design,bench
 CI_FUNCTION_JOBS := 2
-CI_MUTANT_JOBS := 5
+CI_COVERAGE_JOBS := 2
+CI_MUTANT_JOBS := 3
 FLOW_JOBS := 8
 
-.PHONY: ci ci-function ci-mutants ci-layout ci-slack
+.PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack
 
-ci: ci-function ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
+ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
+
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CI_COVERAGE_JOBS) --out $(BUILD)/signoff/ci-coverage
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants
