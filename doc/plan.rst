@@ -769,6 +769,8 @@ Total                                      19,794
 
 ``make scan-shift`` traces every chain from its ``scan_out`` back to its ``scan_in`` and shifts random
 bits through all 16 chains in the simulator for 1,454 cycles of 10 ns. It passed on that database.
+The landing check and ``make signoff`` run the same check on the routed database (``make scan-shift-final``),
+where the 20,852 flops of the 13-program layout shift in 1,529 cycles.
 
 Sizes and margins
 -----------------

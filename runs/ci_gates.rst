@@ -50,3 +50,81 @@ The lock check printed N/A there, since a clone outside the project's folder has
 it. The routed layout of that run had 0 router markers and 0 wiring faults, +28.8 ps of setup and
 +8.3 ps of hold by the router's own extraction, 117 gcells of global-route overflow before repair and
 1,172 hold cells at the tree stage.
+
+Routed netlist and coverage
+---------------------------
+
+Since the landing check builds the layout through detailed routing, its scan shift and equivalence steps
+now run on the routed database (``make scan-shift-final`` and ``make equiv-final``), which holds the last
+netlist of the flow, and coverage has joined the function checks. Both new targets were first run on a
+copy of the routed 13-program layout of the main build (``route_p13.rst``)::
+
+   equiv final: EQUIVALENT, 4939 of 4939 compare points, state elements 21172 (RTL) and 21120 (netlist), wall 23 s, cpu 69 s, peak memory 2.3 GB
+   trace_chains: 20852 of 20852 scan flops on 16 chains
+   scan_shift: PASS, 16 chains shift in 1529 cycles of 10 ns
+
+``make equiv-final`` took 26 s in all, and ``make equiv-place`` still passed in 23 s. The scan netlist
+used to keep the fill, decap and tap cells, which have no simulation model, so the simulator stopped on
+the routed netlist::
+
+   build/scan-final-old/cpb.v:213233: error: no module, interface, program or primitive is named DECAPx10_ASAP7_75t_L
+
+The scan writer now leaves out every cell whose LEF class is a spacer, a well tap or an end cap, and the
+equivalence writer picks the same cells by class instead of by name. On the routed netlist
+``make scan-shift-broken`` still fails chain 5 alone, with its input moved (387 of 813 bits wrong) and
+with its enable tied low (69 of 97 bits wrong). ``make equiv-final`` was seen to fail on a copy of the
+routed database in which one ``AND2x2`` (``_076397_``) had become an ``OR2x2``::
+
+   equiv final: INCONCLUSIVE, 0 of 4939 compare points, state elements 21172 (RTL) and 21120 (netlist), wall 204 s, cpu 598 s, peak memory 2.6 GB
+
+The checker found no relation between the registers and ended with exit 2, which fails the target.
+
+With coverage added, the function checks ran in the background beside the flow (commit 9407bdf), and the
+whole landing check on a clean clone took 2,690 s. The function part was the long pole. Every build of the
+bench spends most of its time on one object file (``Vbench_cpb_tb__0.o``, 8.4 MB) on one core, and one
+sign-off run built the bench and coverage benches together (17:52 to 18:09), the mutants' bench only after
+the bench check (18:09 to 18:28), and then ran the mutants (to 18:36). The bench, coverage and mutants
+now run as three sign-off runs that start together, on 2, 2 and 3 cores, while the flow keeps 8. A try
+with the mutants split off but bench and coverage in one run on 2 cores (908d735) was stopped after ten
+minutes, because the sign-off command gives each build up to 4 cores and so built those two one after the
+other. On a clean clone of 8c8a840, with an empty home folder and ``CI=true``, every part passed::
+
+   === ci: flow: PASS (161 s)
+   === ci: early: PASS (487 s)
+   === ci: floorplan: PASS (51 s)
+   === ci: route: PASS (1088 s)
+   === ci: scan: PASS (26 s)
+   === ci: equivalence: PASS (35 s)
+   === ci: slack: PASS (0 s)
+   === ci: function: PASS (1483 s)
+   === ci: coverage: PASS (1572 s)
+   === ci: mutants: PASS (2282 s)
+   ci: 10 passed, 0 failed
+
+Coverage reached 98.9% of lines (1,865 of 1,886) and 97.4% of branches (710 of 729) against 90%. The
+mutants stay open at 20 of 30 and pass the control draw at 19 of 20. The routed layout of both clean
+builds had the same figures as ``route_p13.rst`` (+28.8 ps setup, +8.3 ps hold, 0 router markers).
+
+============ ================================ ========= =========
+Part (s)     41f5ea6, placed netlist          9407bdf   8c8a840
+============ ================================ ========= =========
+function     1389 (with mutants)              2685      1483
+coverage     not run                          in above  1572
+mutants      in function                      in above  2282
+flow         88                               92        161
+early        340                              308       487
+floorplan    38                               32        51
+route        1028                             799       1088
+scan         13                               19        26
+equivalence  25                               28        35
+slack        1                                1         0
+wall         2,922 one part after another     2,690     2,287
+============ ================================ ========= =========
+
+Both runs shared the machine with a whole sign-off run of the main build, and in the second the load
+average stood at 12 to 14, so the flow parts took 25 to 75% longer than in the first. The mutants
+(a 24-minute build, then 13 minutes of runs on 3 cores) set the wall time, and an idle machine was not
+tried. The lock check printed N/A in both clones, as before. ``make signoff`` was not run as a whole, since
+the sign-off command takes an hour and 36 GB. Its three scripts passed one by one on the copied layout:
+``make scan-shift-final`` as above, ``make xcheck`` (4,169 core cycles with known control outputs) and
+``make checks`` (clock slew in both modes and the trees at SS, TT and FF, SLVT share 6.8%).

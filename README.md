@@ -25,7 +25,8 @@ so they are estimates.
 | ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | sign-off bench, workload run, 41f5ea6 |
 | drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | sign-off bench, workload run, 41f5ea6 |
 | testbench | every run passes | 12 of 12 runs pass in both simulators; sign-off bench 17 of 17 items | `make sim`, `make sim-verilator`, c54a2ae; landing check, 41f5ea6 |
-| mutants | 26 of 30, and 14 of 20 in control | 20 of 30 (open), 20 of 20 in control | landing check, 41f5ea6 |
+| mutants | 26 of 30, and 14 of 20 in control | 20 of 30 (open), 19 of 20 in control | landing check, 8c8a840 |
+| coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | landing check, 8c8a840 |
 | uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
 | placed cells | about 82,000 | 81,772 at 13 programs (89,433 after the trees and repair) | landing check, df9c565 (`programs_sizing.rst` for the choice) |
 | setup at SS, 851 ps, placed | within 5% of the period | +55.0 ps on ideal clocks | landing check, df9c565 |
@@ -35,8 +36,8 @@ so they are estimates.
 | clock-pin slew at typical | 60 ps | 34.3 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
 | SLVT share | at most 35% of cells | 8.4% | `clock_tree_and_routing.rst` (r3), c982f2e |
 | starting utilization | 66% | 65.8% (360.18 x 180.09 um core, 2:1) | landing check, df9c565 |
-| equivalence with the RTL | proved | synthesized and placed netlists proved | landing check, df9c565 |
-| scan | 16 chains shift | 16 of 16 | landing check, df9c565 |
+| equivalence with the RTL | proved | synthesized and placed netlists proved; routed netlist proved (4,939 of 4,939 compare points) | landing check, df9c565; routed: landing check, 8c8a840 |
+| scan | 16 chains shift | 16 of 16 on the placed and on the routed netlist (20,852 flops) | landing check, df9c565; routed: landing check, 8c8a840 |
 | router rule check, opens, shorts | none | 0 markers, 0 wiring faults; sign-off routing, grid and macros checks pass | landing check, 41f5ea6 and main build |
 | whole sign-off, 13-program layout | SIGNOFF PASS | FAIL on IR drop and mutants only: setup +44.9 ps (SS), hold +8.0 ps (FF), deck DRC, LVS, electrical, clocks (port skew 20.2 ps, slew 29.9 ps) pass; 205.9 mW | `route_p13.rst`, layout of 1812223 |
 | static IR drop | 3% per rail | 4.99% VDD, 5.51% VSS (open) | `route_p13.rst`, layout of 1812223 |
@@ -61,6 +62,9 @@ Closed:
 - Testbench: 12 of 12 runs pass in both simulators, throughput 1.0 in and out, four-state reset check.
 - Synthesis, floorplan, power grid, scan swap and stitching, placement: early sign-off, floorplan check,
   scan shift through all 16 chains and equivalence of the placed netlist with the RTL all pass.
+- Landing check through detailed routing, with coverage: the routed netlist shifts through all 16 chains
+  and is proved equal to the RTL, and coverage reaches 98.9% of lines and 97.4% of branches
+  (`runs/ci_gates.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -69,7 +73,7 @@ Open (each stands in `signoff/pending` with its figure):
 - IR drop: the whole sign-off of the 13-program layout fails only on static drop (4.99% VDD, 5.51% VSS
   against 3%) and on mutants; the grid needs more metal or bumps near the small register files.
 - Global routing still overflows 117 gcells before repair, although detailed routing ends clean.
-- Coverage in CI, RTL freeze with the outline fixed, and the post-route I/O ECO revision.
+- RTL freeze with the outline fixed, and the post-route I/O ECO revision.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
 
@@ -84,13 +88,14 @@ never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design and lock checks of the sign-off, the flow at full size through placement, the early sign-off on the placed layout, the floorplan and scan checks, macros and supplies, the scan shift through all 16 chains, equivalence of the placed netlist with the RTL, and placed slack against `signoff/pending` |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, and placed slack against `signoff/pending` |
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
-| `make signoff` | the whole sign-off run on the final layout (about an hour and 36 GB) |
-| `make equiv-synth`, `make equiv-place` | equivalence of a netlist with the RTL |
-| `make scan-shift` | shift through every chain of the stitched netlist |
+| `make signoff` | the whole sign-off run on the final layout (about an hour and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
+| `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
+| `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
 | `make model` | the two Murphi models of the bank port (outside CI) |
 
-`.ci/run` runs the parts of `make ci` one by one and prints a summary line.
+`.ci/run` runs the bench, coverage and mutant checks in the background, on 2, 2 and 3 cores, while the flow and
+its checks run one by one on 8, and prints one summary line that counts every part.
