@@ -5,7 +5,8 @@ SHELL := /bin/bash
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-export SYNTH_DIR FLOW_DIR
+ROUTE_DIR := $(BUILD)/route
+export SYNTH_DIR FLOW_DIR ROUTE_DIR
 
 # RTL files in the order that design.json gives
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -52,7 +53,7 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 
 # Constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW_DIR)/place.def
-	signoff run signoff/cpb.toml --early $(FLOW_DIR)/place.def
+	signoff run signoff/cpb.toml --early $(FLOW_DIR)/place.def -j $(FLOW_JOBS)
 
 # Floorplan and scan targets, on the floorplan and on the placed layout
 check-floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
@@ -70,21 +71,37 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
-# Landing checks, as .ci/run calls them one by one
+# Landing checks, as .ci/run calls them
 SIGNOFF_CONFIG := signoff/cpb.toml
-CI_CHECKS := lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-layout ci-slack
+# The function checks run beside the flow as three sign-off runs, each on its own share of the 15 cores: 2 for the
+# bench, 2 for coverage and 3 for the mutants, while the flow keeps 8 for its stages (flow/settings.tcl) and the
+# sign-off checks between them. Every build of the bench spends about 17 minutes on one object file on one core,
+# and a single sign-off run builds the coverage and mutant benches only when a bench build has given back its
+# cores, so the three builds have to start together.
+CI_CHECKS := lock,design,bench
+CI_FUNCTION_JOBS := 2
+CI_COVERAGE_JOBS := 2
+CI_MUTANT_JOBS := 3
+FLOW_JOBS := 8
 
-ci: ci-function place early check-floorplan ci-layout scan-shift equiv-place ci-slack
+.PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack
+
+ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
+
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CI_COVERAGE_JOBS) --out $(BUILD)/signoff/ci-coverage
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants
 
 # Macros, supplies, router rules, opens, shorts and antennas of the routed layout, which the sign-off
 # configuration names
 ci-layout: $(ROUTE_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna --out $(BUILD)/signoff/ci-layout
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna -j $(FLOW_JOBS) --out $(BUILD)/signoff/ci-layout
 
 # Negative placed setup slack must stand in signoff/pending. Placed hold is on ideal clocks and is left to
 # the tree stage, whose slack the sign-off judges.
