@@ -1169,6 +1169,53 @@ task automatic test_reset_core();
   wait_ingress();
   release_all();
   settle_and_check();
+  check_select_after_core_reset();
+endtask
+
+// The resend after a core reset restores each program's STC select. Every program selects STC 0 or 2, each
+// 0x20000 ticks short of the program's DTS, while STC 1 and 3 already stand 0x20000 ticks past it.
+task automatic check_select_after_core_reset();
+  bit [32:0] bases[4];
+  int extensions[4];
+  int decodes[MAX_PROGRAMS];
+  bit [32:0] due_at[MAX_PROGRAMS];
+
+  for (int p = 0; p < programs; p++)
+    configure(p, 1, sources[p].codec, 2 * (p % 2), 0);
+  core_reset_pulse();
+  wait_resend();
+  wait_stc_arrived();
+  restart_sources(0, programs - 1);
+
+  for (int n = 0; n < 4; n++) begin
+    bases[n] = 33'h0_2000_0000 + 33'(n / 2) * 33'h0_1000_0000 + 33'(n % 2) * 33'h4_0000;
+    extensions[n] = 0;
+  end
+  load_stc(4'hF, bases, extensions);
+  wait_stc_arrived();
+  for (int p = 0; p < programs; p++) begin
+    due_at[p] = bases[2 * (p % 2)] + 33'h2_0000;
+    stage_unit(p, due_at[p]);
+  end
+  wait_quiet();
+  for (int p = 0; p < programs; p++) begin
+    decodes[p] = model.programs[p].decodes;
+    if (decodes[p] != 0)
+      fail($sformatf("program %0d gave a decode-start after the core reset with its own STC short of its DTS", p));
+  end
+
+  // Only STC 0 and 2 move up to the DTS, so each program now gives its one decode-start
+  bases[0] = due_at[0];
+  bases[2] = due_at[1];
+  load_stc(4'b0101, bases, extensions);
+  wait_core(600);
+  wait_quiet();
+  for (int p = 0; p < programs; p++)
+    if (model.programs[p].decodes != decodes[p] + 1)
+      fail($sformatf("program %0d gave %0d decode-starts after the core reset once its own STC reached its DTS",
+                     p, model.programs[p].decodes - decodes[p]));
+  release_all();
+  settle_and_check();
 endtask
 
 // After an AHB reset every program is disabled, and a packet is counted as dropped
