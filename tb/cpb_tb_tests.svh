@@ -997,7 +997,54 @@ task automatic test_stc();
     send_packets(p, 2);
   wait_ingress();
 
+  check_stc_steps_alike();
   settle_and_check();
+endtask
+
+// Four STCs loaded at one edge with extension 299 step at the next edge and then every 300 edges, so their
+// core copies always read alike. Reads of STC 1 and of the others in turn, from before the second step to
+// after it, must never go down. The base lies below every DTS still waiting, so no head falls due.
+task automatic check_stc_steps_alike();
+  localparam bit [32:0] BASE = 33'h0_0000_1000;
+  bit [32:0] bases[4];
+  int extensions[4];
+  longint load_edge;
+  bit [31:0] value;
+  bit [31:0] highest;
+  int reads;
+  bit seen_before;
+  bit seen_after;
+
+  bases = '{default: BASE};
+  extensions = '{default: 299};
+  load_stc(4'hF, bases, extensions);
+  load_edge = stc_edges;
+  while (stc_edges < load_edge + 290)
+    @(posedge stc_clk);
+
+  // The load takes effect within eight edges of the write, so the second step falls in this window
+  highest = 0;
+  reads = 0;
+  seen_before = 0;
+  seen_after = 0;
+  while (stc_edges < load_edge + 325) begin
+    int n;
+    n = reads % 2 == 1 ? 1 : reads % 4 == 0 ? 0 : 2 + reads / 4 % 2;
+    read_register(reg_stc_now_low(n), value);
+    if (value < highest)
+      fail($sformatf("STC %0d reads 0x%08h after another STC loaded at the same edge read 0x%08h", n, value,
+                     highest));
+    if (value == BASE[31:0] + 1)
+      seen_before = 1;
+    if (value == BASE[31:0] + 2)
+      seen_after = 1;
+    if (value > highest)
+      highest = value;
+    reads++;
+  end
+  if (!seen_before || !seen_after)
+    fail($sformatf("the STC reads around the second step after the load missed it (last 0x%08h)", value));
+  $display("covered: %0d STC reads across a step", reads);
 endtask
 
 // ---------------------------------------------------------------
