@@ -678,9 +678,22 @@ task automatic test_descriptors();
     fail($sformatf("program 9 with a cap of 10 holds %0d descriptors after %0d overflows", value[10:0],
                    model.pool_overflows));
 
-  // Pool exhaustion across programs
+  // Pool exhaustion across programs. While the first half of the pool fills, the last program keeps taking
+  // entries and giving them back, since its AUs have no timestamps and leave as soon as they have drained.
+  configure(programs - 1, 1, sources[programs - 1].codec, 0, 0);
+  sources[programs - 1].au_min = 14;
+  sources[programs - 1].au_max = 40;
+  sources[programs - 1].pes_percent = 15;
+  sources[programs - 1].no_timestamp_percent = 100;
+  wait_core(100);
   lost_before = model.pool_overflows;
-  round_robin_traffic(130, 1, 4);
+  for (int i = 0; i < 60; i++) begin
+    keep_fed(36);
+    send_packet(1 + i % 4);
+    send_packet(programs - 1);
+  end
+  wait_quiet();
+  round_robin_traffic(70, 1, 4);
   round_robin_traffic(40, 10, 10);
   wait_quiet();
   held_sum = 0;
