@@ -300,6 +300,12 @@ module cpb_tb;
   int drain_ready_percent = 100;
   bit drain_hold = 0;
   bit drain_alternate = 0;
+
+  // A memory writer that pauses once at the first word of one program that goes back, as after a rewind
+  int drain_pause_program = -1;
+  int drain_pause_cycles = 0;
+  longint drain_pause_until = 0;
+  logic [27:0] drain_pause_last = 0;
   int evt_ready_percent = 100;
   bit evt_hold = 0;
 
@@ -373,6 +379,8 @@ module cpb_tb;
                  drain_offset, drain_first, drain_last);
       model.drain_word(int'(drain_program), drain_offset, drain_first, drain_last, drain_data);
       drain_last_cycle = core_cycles;
+      if (int'(drain_program) == drain_pause_program)
+        drain_pause_last = drain_offset;
     end
     if (core_rst_n && evt_valid && evt_ready) begin
       if (trace)
@@ -385,10 +393,17 @@ module cpb_tb;
   end
 
   always @(negedge core_clk) begin
+    if (drain_pause_program >= 0 && core_rst_n && drain_valid && int'(drain_program) == drain_pause_program &&
+        drain_offset < drain_pause_last) begin
+      drain_pause_until = core_cycles + drain_pause_cycles;
+      drain_pause_program = -1;
+    end
     if (drain_alternate)
       drain_ready = !drain_ready;
     else
       drain_ready = !drain_hold && random.chance(drain_ready_percent);
+    if (core_cycles < drain_pause_until)
+      drain_ready = 0;
     evt_ready = !evt_hold && random.chance(evt_ready_percent);
   end
 

@@ -361,6 +361,39 @@ task automatic test_discontinuity();
   drain_hold = 0;
   send_packets(1, 20);
 
+  // Lost packet right behind the previous one, in mid-AU, with the drain held. The drain is still reading
+  // the program's words when the rewind comes. Once it runs again, the memory writer takes every word up to
+  // the first one that goes back to the AU start, and then pauses. The short AUs after the discard have no
+  // timestamps, so their decode-starts wait only for their own bytes, which are not sent yet.
+  wait_quiet(100);
+  configure(9, 1, sources[9].codec, 1, 0);
+  sources[9].es.delete();
+  sources[9].marks.delete();
+  sources[9].aus_made = 0;
+  sources[9].pes_percent = 0;
+  sources[9].no_timestamp_percent = 100;
+  sources[9].adaptation_percent = 0;
+  sources[9].au_min = 40;
+  sources[9].au_max = 40;
+  sources[9].add_unit(200);
+  sources[9].add_unit(700);
+  wait_core(100);
+  drain_hold = 1;
+  send_packets(9, 3);
+  sources[9].next_packet(packet);
+  send_packets(9, 3);
+  wait_ingress();
+  wait_core(200);
+  drain_pause_program = 9;
+  drain_pause_last = 0;
+  drain_pause_cycles = 400;
+  drain_hold = 0;
+  wait_core(600);
+  if (drain_pause_program >= 0)
+    fail("no word of program 9 went back to the AU start after the lost packet");
+  drain_pause_program = -1;
+  wait_quiet(100);
+
   // Counter jump with the discontinuity indicator, accepted without a discard
   send_packets(2, 12);
   sources[2].continuity += 4'd5;
