@@ -300,14 +300,14 @@ module cpb_tb;
   int drain_ready_percent = 100;
   bit drain_hold = 0;
   bit drain_alternate = 0;
+  int evt_ready_percent = 100;
+  bit evt_hold = 0;
 
   // A memory writer that pauses once at the first word of one program that goes back, as after a rewind
   int drain_pause_program = -1;
   int drain_pause_cycles = 0;
   longint drain_pause_until = 0;
   logic [27:0] drain_pause_last = 0;
-  int evt_ready_percent = 100;
-  bit evt_hold = 0;
 
   bit drain_was_waiting = 0;
   logic [5:0] drain_last_program = 0;
