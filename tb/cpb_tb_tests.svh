@@ -713,6 +713,8 @@ task automatic test_descriptors();
 
   // Pool exhaustion across programs. While the first half of the pool fills, the last program keeps taking
   // entries and giving them back, since its AUs have no timestamps and leave as soon as they have drained.
+  // Overflow records of several programs then wait at once. Their order between programs is free, so only
+  // each program's own order of events is checked.
   configure(programs - 1, 1, sources[programs - 1].codec, 0, 0);
   sources[programs - 1].au_min = 14;
   sources[programs - 1].au_max = 40;
