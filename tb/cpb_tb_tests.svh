@@ -611,6 +611,7 @@ task automatic test_descriptors();
   int held_sum;
   int lost_before;
   int decodes_before;
+  int churn_packets;
 
   start_up(32'h0000_0FFF);
   minimum_packets = 300;
@@ -722,13 +723,18 @@ task automatic test_descriptors();
   sources[programs - 1].no_timestamp_percent = 100;
   wait_core(100);
   lost_before = model.pool_overflows;
-  for (int i = 0; i < 60; i++) begin
+  churn_packets = 0;
+  while (model.held_total() - model.held(programs - 1) < 640 && churn_packets < 120) begin
     keep_fed(36);
-    send_packet(1 + i % 4);
+    send_packet(1 + churn_packets % 4);
     send_packet(programs - 1);
+    churn_packets++;
   end
   wait_quiet();
-  round_robin_traffic(70, 1, 4);
+  $display("%0d descriptors held after %0d packets with entries coming back", model.held_total(), churn_packets);
+  if (model.held_total() < 640)
+    fail("the pool never held 640 descriptors while entries came back");
+  round_robin_traffic(churn_packets < 70 ? 130 - churn_packets : 60, 1, 4);
   round_robin_traffic(40, 10, 10);
   wait_quiet();
   held_sum = 0;
