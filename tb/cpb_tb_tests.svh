@@ -361,6 +361,39 @@ task automatic test_discontinuity();
   drain_hold = 0;
   send_packets(1, 20);
 
+  // Lost packet right behind the previous one, in mid-AU, with the drain held. The drain is still reading
+  // the program's words when the rewind comes. Once it runs again, the memory writer takes every word up to
+  // the first one that goes back to the AU start, and then pauses. The short AUs after the discard have no
+  // timestamps, so their decode-starts wait only for their own bytes, which are not sent yet.
+  wait_quiet(100);
+  configure(9, 1, sources[9].codec, 1, 0);
+  sources[9].es.delete();
+  sources[9].marks.delete();
+  sources[9].aus_made = 0;
+  sources[9].pes_percent = 0;
+  sources[9].no_timestamp_percent = 100;
+  sources[9].adaptation_percent = 0;
+  sources[9].au_min = 40;
+  sources[9].au_max = 40;
+  sources[9].add_unit(200);
+  sources[9].add_unit(700);
+  wait_core(100);
+  drain_hold = 1;
+  send_packets(9, 3);
+  sources[9].next_packet(packet);
+  send_packets(9, 3);
+  wait_ingress();
+  wait_core(200);
+  drain_pause_program = 9;
+  drain_pause_last = 0;
+  drain_pause_cycles = 400;
+  drain_hold = 0;
+  wait_core(600);
+  if (drain_pause_program >= 0)
+    fail("no word of program 9 went back to the AU start after the lost packet");
+  drain_pause_program = -1;
+  wait_quiet(100);
+
   // Counter jump with the discontinuity indicator, accepted without a discard
   send_packets(2, 12);
   sources[2].continuity += 4'd5;
@@ -578,6 +611,7 @@ task automatic test_descriptors();
   int held_sum;
   int lost_before;
   int decodes_before;
+  int churn_packets;
 
   start_up(32'h0000_0FFF);
   minimum_packets = 300;
@@ -678,9 +712,29 @@ task automatic test_descriptors();
     fail($sformatf("program 9 with a cap of 10 holds %0d descriptors after %0d overflows", value[10:0],
                    model.pool_overflows));
 
-  // Pool exhaustion across programs
+  // Pool exhaustion across programs. While the first half of the pool fills, the last program keeps taking
+  // entries and giving them back, since its AUs have no timestamps and leave as soon as they have drained.
+  // Overflow records of several programs then wait at once. Their order between programs is free, so only
+  // each program's own order of events is checked.
+  configure(programs - 1, 1, sources[programs - 1].codec, 0, 0);
+  sources[programs - 1].au_min = 14;
+  sources[programs - 1].au_max = 40;
+  sources[programs - 1].pes_percent = 15;
+  sources[programs - 1].no_timestamp_percent = 100;
+  wait_core(100);
   lost_before = model.pool_overflows;
-  round_robin_traffic(130, 1, 4);
+  churn_packets = 0;
+  while (model.held_total() - model.held(programs - 1) < 640 && churn_packets < 120) begin
+    keep_fed(36);
+    send_packet(1 + churn_packets % 4);
+    send_packet(programs - 1);
+    churn_packets++;
+  end
+  wait_quiet();
+  $display("%0d descriptors held after %0d packets with entries coming back", model.held_total(), churn_packets);
+  if (model.held_total() < 640)
+    fail("the pool never held 640 descriptors while entries came back");
+  round_robin_traffic(churn_packets < 70 ? 130 - churn_packets : 60, 1, 4);
   round_robin_traffic(40, 10, 10);
   wait_quiet();
   held_sum = 0;
@@ -997,7 +1051,54 @@ task automatic test_stc();
     send_packets(p, 2);
   wait_ingress();
 
+  check_stc_steps_alike();
   settle_and_check();
+endtask
+
+// Four STCs loaded at one edge with extension 299 step at the next edge and then every 300 edges, so their
+// core copies always read alike. Reads of STC 1 and of the others in turn, from before the second step to
+// after it, must never go down. The base lies below every DTS still waiting, so no head falls due.
+task automatic check_stc_steps_alike();
+  localparam bit [32:0] BASE = 33'h0_0000_1000;
+  bit [32:0] bases[4];
+  int extensions[4];
+  longint load_edge;
+  bit [31:0] value;
+  bit [31:0] highest;
+  int reads;
+  bit seen_before;
+  bit seen_after;
+
+  bases = '{default: BASE};
+  extensions = '{default: 299};
+  load_stc(4'hF, bases, extensions);
+  load_edge = stc_edges;
+  while (stc_edges < load_edge + 290)
+    @(posedge stc_clk);
+
+  // The load takes effect within eight edges of the write, so the second step falls in this window
+  highest = 0;
+  reads = 0;
+  seen_before = 0;
+  seen_after = 0;
+  while (stc_edges < load_edge + 325) begin
+    int n;
+    n = reads % 2 == 1 ? 1 : reads % 4 == 0 ? 0 : 2 + reads / 4 % 2;
+    read_register(reg_stc_now_low(n), value);
+    if (value < highest)
+      fail($sformatf("STC %0d reads 0x%08h after another STC loaded at the same edge read 0x%08h", n, value,
+                     highest));
+    if (value == BASE[31:0] + 1)
+      seen_before = 1;
+    if (value == BASE[31:0] + 2)
+      seen_after = 1;
+    if (value > highest)
+      highest = value;
+    reads++;
+  end
+  if (!seen_before || !seen_after)
+    fail($sformatf("the STC reads around the second step after the load missed it (last 0x%08h)", value));
+  $display("covered: %0d STC reads across a step", reads);
 endtask
 
 // ---------------------------------------------------------------
@@ -1167,6 +1268,53 @@ task automatic test_reset_core();
   send_packets(8, 6);
   traffic_for(2000, 7, 11);
   wait_ingress();
+  release_all();
+  settle_and_check();
+  check_select_after_core_reset();
+endtask
+
+// The resend after a core reset restores each program's STC select. Every program selects STC 0 or 2, each
+// 0x20000 ticks short of the program's DTS, while STC 1 and 3 already stand 0x20000 ticks past it.
+task automatic check_select_after_core_reset();
+  bit [32:0] bases[4];
+  int extensions[4];
+  int decodes[MAX_PROGRAMS];
+  bit [32:0] due_at[MAX_PROGRAMS];
+
+  for (int p = 0; p < programs; p++)
+    configure(p, 1, sources[p].codec, 2 * (p % 2), 0);
+  core_reset_pulse();
+  wait_resend();
+  wait_stc_arrived();
+  restart_sources(0, programs - 1);
+
+  for (int n = 0; n < 4; n++) begin
+    bases[n] = 33'h0_2000_0000 + 33'(n / 2) * 33'h0_1000_0000 + 33'(n % 2) * 33'h4_0000;
+    extensions[n] = 0;
+  end
+  load_stc(4'hF, bases, extensions);
+  wait_stc_arrived();
+  for (int p = 0; p < programs; p++) begin
+    due_at[p] = bases[2 * (p % 2)] + 33'h2_0000;
+    stage_unit(p, due_at[p]);
+  end
+  wait_quiet();
+  for (int p = 0; p < programs; p++) begin
+    decodes[p] = model.programs[p].decodes;
+    if (decodes[p] != 0)
+      fail($sformatf("program %0d gave a decode-start after the core reset with its own STC short of its DTS", p));
+  end
+
+  // Only STC 0 and 2 move up to the DTS, so each program now gives its one decode-start
+  bases[0] = due_at[0];
+  bases[2] = due_at[1];
+  load_stc(4'b0101, bases, extensions);
+  wait_core(600);
+  wait_quiet();
+  for (int p = 0; p < programs; p++)
+    if (model.programs[p].decodes != decodes[p] + 1)
+      fail($sformatf("program %0d gave %0d decode-starts after the core reset once its own STC reached its DTS",
+                     p, model.programs[p].decodes - decodes[p]));
   release_all();
   settle_and_check();
 endtask
