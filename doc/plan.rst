@@ -708,8 +708,10 @@ reports each pin's advance at both corners. Setup and hold are then repaired, ho
 
 Port registers must lie within 5% of the period (42 ps on ``core_clk``) of their clock's mean arrival,
 which ``flow/check_clock_tree.tcl`` checks at each corner. ``flow/check_clock_slew.tcl`` reads the
-slew at every pin of the trees, in each mode and corner, against the SDC's clock-path limit. These
-stages have no run record yet, so no figure of the built tree is given here.
+slew at every pin of the trees, in each mode and corner, against the SDC's clock-path limit. On the
+frozen layout (``runs/signoff_frozen.rst``) the ``core_clk`` tree reaches 20,052 registers at 495 to
+561 ps at SS, the port registers stand within 39 ps of their mean, and the worst clock-pin slew is
+53.4 ps at SS, at an SRAM clock buffer.
 
 Power grid
 ----------
@@ -896,6 +898,7 @@ level above the block, since the drops of the levels add.
 What has not run
 ----------------
 
-The clock tree, routing and the whole sign-off have no run record yet, and ``signoff/pending`` lists
-clocks, routing, parasitics, DRC, LVS and slack. So routed timing, hold, the clock tree's skew and
-slew, power and IR drop are not yet measured, and no figure here is a routed one.
+The whole sign-off of the frozen layout (``runs/signoff_frozen.rst``) passed every check but two, and
+``signoff/pending`` lists what stays open: the mutant score, global routing that overflows before the
+detailed router closes it, assertions that fire from a random start state, and a backpressure run with
+another seed. The post-route I/O ECO has not started.

@@ -19,3 +19,6 @@ ci-41f5ea6,41f5ea6,detailed route,28.8,0.0,8.3,117,0 router,44781,89433,ci_gates
 route-p13-half,1812223,final,35.4,0.0,4.1,394,0 router (deck not run),44861,not kept,route_p13.rst
 route-p13,1812223,final,28.8,0.0,8.3,117,0 router (deck not run),44781,100288,route_p13.rst
 signoff-p13,1812223,signoff,44.9,0.0,8.0,117,0 router + 0 deck,44781,100288,route_p13.rst
+route-frozen-hold0,1812223,final,30.0,0.0,0.9,99,0 router (deck not run),44854,not kept,ir_grid.rst
+route-frozen,1812223,final,10.5,0.0,8.5,99,0 router (deck not run),44909,90241,ir_grid.rst
+signoff-frozen,1812223,signoff,15.2,0.0,8.4,99,0 router + 0 deck,44909,90241,signoff_frozen.rst

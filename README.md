@@ -7,7 +7,7 @@ across sixteen payload SRAMs, records one descriptor per access unit in a shared
 issues decode-start, underflow and overflow events against four STC counters, and drains the rings to the
 memory writer. It is one flat ASAP7 level, `cpb`, at 1.175 GHz, with 27 SRAMs and 13 programs.
 
-![Routed layout of cpb at 13 programs (runs/route_p13.rst)](runs/route_p13.png)
+![Routed layout of the frozen RTL (runs/signoff_frozen.rst)](runs/route_frozen.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocks, resets, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers and behaviour at the ports). The review of the
@@ -22,35 +22,38 @@ so they are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | sign-off bench, workload run, 41f5ea6 |
-| drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | sign-off bench, workload run, 41f5ea6 |
-| testbench | every run passes | 12 of 12 runs pass in both simulators; sign-off bench 17 of 17 items | `make sim`, `make sim-verilator`, c54a2ae; landing check, 41f5ea6 |
-| mutants | 26 of 30, and 14 of 20 in control | 20 of 30 (open), 19 of 20 in control | landing check, 8c8a840 |
-| coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | landing check, 8c8a840 |
+| ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | whole sign-off, bench, layout of 098366c (`signoff_frozen.rst`) |
+| drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | whole sign-off, bench, 098366c |
+| testbench | every run passes | 12 of 12 runs; sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
+| mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | mutant check of the testbench of b5c4073 (`signoff/pending` names the six survivors) |
+| coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
 | uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
-| placed cells | about 82,000 | 81,772 at 13 programs (89,433 after the trees and repair) | landing check, df9c565 (`programs_sizing.rst` for the choice) |
-| setup at SS, 851 ps, placed | within 5% of the period | +55.0 ps on ideal clocks | landing check, df9c565 |
-| setup at SS, routed and extracted | WNS >= 0 | +28.8 ps (router's own extraction); +40.2 ps by the sign-off on the earlier 12-program layout | landing check, 41f5ea6; `clock_tree_and_routing.rst` (s1), c982f2e |
-| hold at FF, routed | WNS >= 0 | +8.3 ps (router's own extraction, 1,172 hold cells at the tree); +3.9 ps by the sign-off on the 12-program layout | landing check, 41f5ea6; s1, c982f2e |
-| port registers near the mean clock arrival | 42.6 ps | 41.4 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
-| clock-pin slew at typical | 60 ps | 34.3 ps | `clock_tree_and_routing.rst` (s1), c982f2e |
-| SLVT share | at most 35% of cells | 8.4% | `clock_tree_and_routing.rst` (r3), c982f2e |
-| starting utilization | 66% | 65.8% (360.18 x 180.09 um core, 2:1) | landing check, df9c565 |
-| equivalence with the RTL | proved | synthesized and placed netlists proved; routed netlist proved (4,939 of 4,939 compare points) | landing check, df9c565; routed: landing check, 8c8a840 |
-| scan | 16 chains shift | 16 of 16 on the placed and on the routed netlist (20,852 flops) | landing check, df9c565; routed: landing check, 8c8a840 |
-| router rule check, opens, shorts | none | 0 markers, 0 wiring faults; sign-off routing, grid and macros checks pass | landing check, 41f5ea6 and main build |
-| whole sign-off, 13-program layout | SIGNOFF PASS | FAIL on IR drop and mutants only: setup +44.9 ps (SS), hold +8.0 ps (FF), deck DRC, LVS, electrical, clocks (port skew 20.2 ps, slew 29.9 ps) pass; 205.9 mW | `route_p13.rst`, layout of 1812223 |
-| static IR drop | 3% per rail | 4.99% VDD, 5.51% VSS (open) | `route_p13.rst`, layout of 1812223 |
+| placed cells | about 82,000 | 81,772 at 13 programs; 90,241 after the trees and repair | landing check, df9c565 (`programs_sizing.rst`); `signoff_frozen.rst` |
+| setup at SS, 851 ps, placed | within 5% of the period | +35.4 ps on ideal clocks | `ir_grid.rst`, 098366c |
+| setup at SS, routed and extracted | WNS >= 0 | +15.2 ps (func), +437 ps (shift) | whole sign-off, 098366c |
+| hold at FF, routed and extracted | WNS >= 0 | +8.4 ps in both modes | whole sign-off, 098366c |
+| port registers near the mean clock arrival | 42.6 ps on `core_clk` | 39.0 ps | whole sign-off, clocks, 098366c |
+| clock-pin slew | 60 ps | 45.1 ps at TT (sign-off); 53.4 ps at SS (`check_clock_slew`) | whole sign-off and `make checks`, 098366c |
+| `core_clk` insertion delay and spread, SS | reported | 495 to 561 ps (spread 66 ps) | `make checks`, 098366c |
+| SLVT share | at most 35% of cells | 8.5% | `make checks`, 098366c |
+| starting utilization and outline | 66%, 2:1, fixed at RTL freeze | 65.9%; 360.18 x 180.09 um core and die (667 rows) | floorplan of 098366c (`doc/plan.rst`, Utilization and outline) |
+| static IR drop | 3% per rail | 1.53% VDD, 2.00% VSS | whole sign-off, 098366c (`ir_grid.rst`) |
+| power, workload at TT | reported | 206.6 mW | whole sign-off, 098366c |
+| equivalence with the RTL | proved | synthesized and routed netlists proved | whole sign-off, 098366c; landing check (`make equiv-final`), 8c8a840 |
+| scan | 16 chains shift | 16 of 16 on the routed netlist (20,852 flops, 1,529 cycles) | `make scan-shift-final`, 098366c |
+| four-state reset check | control outputs known | known over 4,169 core cycles | `make xcheck`, 098366c |
+| router rules, opens, shorts, deck DRC, LVS | none | 0 markers, 0 opens, 0 shorts; deck (258 rules) and LVS pass | whole sign-off, 098366c |
+| global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open); detailed routing clean | `ir_grid.rst`, 098366c |
+| whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open | `signoff_frozen.rst`, 098366c |
 
 
 ## Status
 
-The block is not signed off. The trial netlist milestone is closed: specification, model check, the whole
-RTL at full size, the testbench, constraints by mode, and the flow through placement on the designed
-floorplan, with placed timing inside 5% of the period and the landing checks below passing. The layout
-has also been taken through clock trees, routing and GDS, and a whole sign-off of the 13-program layout
-(`runs/route_p13.rst`, `runs/signoff.csv`) fails only on static IR drop and the mutant score. The RTL is
-not frozen yet.
+The block is not signed off. The RTL is frozen at 1812223 and the outline with it (360.18 x 180.09 um,
+`doc/plan.rst`). The whole sign-off of the frozen layout (`runs/signoff_frozen.rst`) passed every check
+but two: the IR check failed only on the two pending rows of the old grid's drop, which its pass made
+stale and which were then removed, and the mutant score is open. The figures above are from the layout
+that commit 098366c builds, and the testbench of b5c4073 for the mutant score.
 
 Closed:
 
@@ -58,24 +61,28 @@ Closed:
   every finding of the plan's review and of the second review covered by a run or an assertion.
 - Bank port protocol model-checked in Murphi before its RTL (`make model`: two models pass, and all 18
   broken variants fail their check).
-- RTL of every unit at 13 programs, 27 SRAMs behind wrappers, clock gates and synchronizers behind wrappers.
+- RTL of every unit at 13 programs, 27 SRAMs behind wrappers, clock gates and synchronizers behind
+  wrappers, frozen with the outline.
 - Testbench: 12 of 12 runs pass in both simulators, throughput 1.0 in and out, four-state reset check.
-- Synthesis, floorplan, power grid, scan swap and stitching, placement: early sign-off, floorplan check,
-  scan shift through all 16 chains and equivalence of the placed netlist with the RTL all pass.
+- Layout to GDS: scan, clock trees, routing, fill, and the power grid fed at the bumps (`runs/ir_grid.rst`).
+  Setup, hold, clocks, static drop, DRC, LVS, equivalence and gate-level simulation pass in the whole
+  sign-off.
 - Landing check through detailed routing, with coverage: the routed netlist shifts through all 16 chains
   and is proved equal to the RTL, and coverage reaches 98.9% of lines and 97.4% of branches
   (`runs/ci_gates.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 20 of 30 caught against a bar of 26 (the control draw passes). Ten survivors need directed
-  tests; they are listed in the pending row.
-- IR drop: the whole sign-off of the 13-program layout fails only on static drop (4.99% VDD, 5.51% VSS
-  against 3%) and on mutants; the grid needs more metal or bumps near the small register files.
-- Global routing still overflows 117 gcells before repair, although detailed routing ends clean.
-- RTL freeze with the outline fixed, and the post-route I/O ECO revision.
+- Mutants: 24 of 30 caught against a bar of 26 (the control draw passes). Of the six survivors, two
+  change no output, two are not visible at the ports, one changes an order that the specification
+  leaves free, and one needs a bank state that no run reached.
+- Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
+  although detailed routing ends clean.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
+- The backpressure run fails with `+seed=4` (the bench runs seed 1) on a late flag of program 6; the
+  cause, in the design or in the reference model, is not found yet.
+- The post-route I/O ECO revision has not started.
 
 
 ## Building and testing
@@ -92,7 +99,7 @@ never committed.
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
-| `make signoff` | the whole sign-off run on the final layout (about an hour and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
+| `make signoff` | the whole sign-off run on the final layout (about two hours and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
 | `make model` | the two Murphi models of the bank port (outside CI) |
