@@ -80,9 +80,9 @@ Open (each stands in `signoff/pending` with its figure):
   although detailed routing ends clean.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
-- The backpressure run fails with `+seed=4` (the bench runs seed 1): an underflow that commits just
-  after its AU completes marks the next AU late instead. The RTL needs a fix, and with it a new layout
-  and sign-off.
+- The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
+  the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
+  layout and sign-off.
 - The post-route I/O ECO revision has not started.
 
 
