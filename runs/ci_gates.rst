@@ -128,3 +128,26 @@ tried. The lock check printed N/A in both clones, as before. ``make signoff`` wa
 the sign-off command takes an hour and 36 GB. Its three scripts passed one by one on the copied layout:
 ``make scan-shift-final`` as above, ``make xcheck`` (4,169 core cycles with known control outputs) and
 ``make checks`` (clock slew in both modes and the trees at SS, TT and FF, SLVT share 6.8%).
+
+Landing check of the frozen layout
+----------------------------------
+
+``.ci/run`` on a clean clone of b5b9c3a (the frozen RTL, the new grid and the testbench of b5c4073), with an
+empty HOME, ended ``ci: 10 passed, 0 failed`` in 1,971 s of wall time (about 33 minutes), beside a sign-off
+run of the IR and mutant checks on the main build. The mutant check caught 24 of 30, still open as listed,
+and 19 of 20 in control.
+
+============ =========
+Part (s)     b5b9c3a
+============ =========
+function     1349
+coverage     1400
+mutants      1973
+flow         89
+early        359
+floorplan    41
+route        820
+scan         14
+equivalence  26
+slack        0
+============ =========
