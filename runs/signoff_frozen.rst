@@ -67,4 +67,20 @@ All pass on this layout:
 - ``make scan-shift-final``: all 16 chains shift on the routed netlist, in 1,529 cycles.
 - ``make xcheck``: the control outputs are known over 4,169 core cycles after the resets.
 
+Checks run again
+----------------
+
+With the drop rows removed and the testbench of b5c4073 merged, ``signoff run signoff/cpb.toml --only
+ir,mutants --record`` ran on the same layout (4,046 s on 4 jobs, beside the landing check of a clean clone)::
+
+   OPEN  mutants      1 of 2 items passed, 3647 s
+   PASS  ir           2 of 2 items passed, 4046 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: the checks that ran gave no figure
+
+The IR check now passes both rails with nothing pending (1.534% and 1.9996%), and the mutant check caught
+24 of 30 and 19 of 20 in control. The record check had nothing to renew, since neither check gives one
+of the main figures, so ``runs/signoff.csv`` keeps the whole run's figures. A whole run with no stale
+row has not been made since.
+
 Not run in this record: the ECO revision, which has not started.
