@@ -25,7 +25,7 @@ so they are estimates.
 | ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | whole sign-off, bench, layout of 098366c (`signoff_frozen.rst`) |
 | drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | whole sign-off, bench, 098366c |
 | testbench | every run passes | 12 of 12 runs; sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
-| mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | mutant check of the testbench of b5c4073 (`signoff/pending` names the six survivors) |
+| mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | landing check of b5b9c3a (`ci_gates.rst`) and `signoff_frozen.rst`; `signoff/pending` names the six survivors |
 | coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
 | uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
 | placed cells | about 82,000 | 81,772 at 13 programs; 90,241 after the trees and repair | landing check, df9c565 (`programs_sizing.rst`); `signoff_frozen.rst` |
@@ -44,7 +44,7 @@ so they are estimates.
 | four-state reset check | control outputs known | known over 4,169 core cycles | `make xcheck`, 098366c |
 | router rules, opens, shorts, deck DRC, LVS | none | 0 markers, 0 opens, 0 shorts; deck (258 rules) and LVS pass | whole sign-off, 098366c |
 | global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open); detailed routing clean | `ir_grid.rst`, 098366c |
-| whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open | `signoff_frozen.rst`, 098366c |
+| whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open. Run again after the removal, IR passes 2 of 2 | `signoff_frozen.rst`, 098366c |
 
 
 ## Status
