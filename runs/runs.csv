@@ -22,3 +22,7 @@ signoff-p13,1812223,signoff,44.9,0.0,8.0,117,0 router + 0 deck,44781,100288,rout
 route-frozen-hold0,1812223,final,30.0,0.0,0.9,99,0 router (deck not run),44854,not kept,ir_grid.rst
 route-frozen,1812223,final,10.5,0.0,8.5,99,0 router (deck not run),44909,90241,ir_grid.rst
 signoff-frozen,1812223,signoff,15.2,0.0,8.4,99,0 router + 0 deck,44909,90241,signoff_frozen.rst
+ir-grid-analysis,1812223,grid rebuilt on the routed layout of route-p13,not run,not run,not run,not run,not run,not run,not run,ir_grid.rst
+ci-b5b9c3a,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
+signoff-frozen-ir-mutants,1812223,signoff (ir and mutants only),not run,not run,not run,99,not run,44909,90241,signoff_frozen.rst
+ci-5bca86f,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
