@@ -155,5 +155,5 @@ slack        0
 The same check on a clean clone of 5bca86f, the last commit of these records (only documents and
 ``signoff/pending`` changed since b5b9c3a), with HOME unset, ended ``ci: 10 passed, 0 failed`` in
 2,649 s (about 44 minutes; function 1,914 s, coverage 1,929 s, mutants 2,649 s, route 1,053 s). The
-machine was otherwise idle but for the Verilator builds of the three function parts, which took longer
-than in the run above. The mutant check again caught 24 of 30.
+function parts took longer than in the run above, and the cause was not looked into. The mutant check
+again caught 24 of 30.
