@@ -100,3 +100,8 @@ min = 1.0
 [[goal]]
 figure = "bench_out_beats_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 360.18 x 180.09 um, 2:1, from 66% starting utilization of cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 64865.0
