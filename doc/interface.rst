@@ -419,6 +419,19 @@ core after a core reset, no head of that program is due.
 its last rewind. A discarded AU always starts at or after the end of every complete AU, so a rewind
 never takes back the drained state of a complete AU.
 
+An underflow belongs to the AU that was in progress when the timing manager found it due, and the
+late mark goes to that same AU. The event may then wait for the port while ``evt_ready`` is low, and
+in that time the AU can complete and drain and the next AU can start. The underflow still names the AU
+that fell due, with its S and DTS, and that AU's decode-start carries the late flag. The next AU's
+decode-start carries the flag only if that AU has an underflow of its own. A decode-start never leaves
+ahead of the underflow of its AU.
+
+For example, program 6 selects STC 2. Its decode-start for the AU at 0x9AF is still waiting on the port
+when the AU at 0xC33 (DTS 0x0FFFFFC63) is found due and incomplete with STC 2 at 0x0FFFFFCB8. The AU
+completes at 0x1208 with 1,493 bytes before ``evt_ready`` takes the waiting decode-start. The underflow
+that follows carries S = 0xC33 and DTS 0x0FFFFFC63, the decode-start of the AU at 0xC33 has bit 127
+set, and the decode-start of the AU at 0x1208 has it clear.
+
 A completed AU whose program has no free descriptor, either because the pool holds no free entry or
 because ``PROG_HELD`` has reached the program's cap, keeps its bytes in the ring and on the link. It
 loses only its descriptor, raises an overflow with cause 1 and causes no rewind. The cap is compared
