@@ -508,10 +508,20 @@ module cpb_timing
   assign release_valid = commit && seq_kind == EVT_DECODE;
   assign release_program = seq_program;
   assign release_link = seq_record[122:113];
-  assign late_valid = commit && seq_kind == EVT_UNDERFLOW;
   assign late_program = seq_program;
   assign overflow_clear_valid = commit && seq_kind == EVT_OVERFLOW;
   assign overflow_clear_program = seq_program;
+
+  // The late mark goes out in the first decide cycle, not at the commit. An underflow can
+  // wait there for the event port while its AU completes and the next one starts, and the
+  // mark must land on the AU that the event names.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && ready;
+    end
+  end
 
   // Head loads: the descriptor writer's first descriptor wins over a refill
   always_comb begin
