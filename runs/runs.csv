@@ -26,3 +26,4 @@ ir-grid-analysis,1812223,grid rebuilt on the routed layout of route-p13,not run,
 ci-b5b9c3a,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
 signoff-frozen-ir-mutants,1812223,signoff (ir and mutants only),not run,not run,not run,99,not run,44909,90241,signoff_frozen.rst
 ci-5bca86f,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
+synth-underflow-mark,483625f,synthesis,-3,not run,not run,not run,not run,40590.3,72551,backpressure_seed4.rst
