@@ -80,9 +80,11 @@ Open (each stands in `signoff/pending` with its figure):
   although detailed routing ends clean.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
-- The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
-  the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
-  layout and sign-off.
+- The backpressure run failed with `+seed=4` on the frozen RTL, because an underflow that waited for
+  the event port marked the next AU late. The RTL change at 483625f fixes it (`runs/backpressure_seed4.rst`),
+  and the synthesized netlist is proved equal to the changed RTL, but the layout and sign-off above are
+  of 1812223 and must be run again. With `+seed=20` the run still fails on a ring overflow that the
+  stimulus causes and the run does not expect.
 - The post-route I/O ECO revision has not started.
 
 
