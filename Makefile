@@ -11,6 +11,8 @@ export SYNTH_DIR FLOW_DIR ROUTE_DIR
 # RTL files in the order that design.json gives
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Views first, since tools/views.mk names its folders
+-include flow/views.mk
 include $(wildcard tools/*.mk)
 -include model/model.mk
 -include flow/route.mk
