@@ -12,7 +12,9 @@ memory writer. It is one flat ASAP7 level, `cpb`, at 1.175 GHz, with 27 SRAMs an
 The specification is [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocks, resets, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers and behaviour at the ports). The review of the
 plan and its fixes are in [doc/design_review.rst](doc/design_review.rst). Run records are in
-[runs/](runs/), one table (`runs/runs.csv`) and a short record of each run that decided something.
+[runs/](runs/), one table (`runs/runs.csv`) and a short record of each run that decided something. What chip
+integration needs (pins, budgets, resets, supplies, scan and the hand-off views of each revision) is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -83,7 +85,8 @@ Open (each stands in `signoff/pending` with its figure):
 - The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
   the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
   layout and sign-off.
-- The post-route I/O ECO revision has not started.
+- The post-route I/O ECO revision has not started, so its views have not been built. The base's views pass
+  `make check-views` (`runs/views.rst`).
 
 
 ## Building and testing
@@ -104,6 +107,8 @@ never committed.
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
 | `make model` | the two Murphi models of the bank port (outside CI) |
+| `make views`, `make views REVISION=base` or `REVISION=eco` | the hand-off views of every revision or of one, in `build/views/REVISION` (GDS, LEF abstract, Liberty models at SS and FF, netlist, SPEF and the constraints of each mode and corner), then `make check-views` |
+| `make check-views`, `make check-views-broken` | read the views back against the database and the plan's pin table, and show the check failing on a LEF with two pins swapped |
 
 `.ci/run` runs the bench, coverage and mutant checks in the background, on 2, 2 and 3 cores, while the flow and
 its checks run one by one on 8, and prints one summary line that counts every part.
