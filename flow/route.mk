@@ -5,7 +5,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-ROUTE_CONSTRAINTS := $(wildcard constraints/*.sdc)
+# Named one by one, because the ECO keeps its own constraints in the same folder
+ROUTE_CONSTRAINTS := constraints/cpb_common.sdc constraints/func.sdc constraints/shift.sdc
 CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl
 FINISH_SCRIPTS := flow/settings.tcl flow/finish.tcl
