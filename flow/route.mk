@@ -7,12 +7,12 @@ SIGNOFF_FLAGS ?=
 
 ROUTE_CONSTRAINTS := $(wildcard constraints/*.sdc)
 CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl flow/strip_congestion.tcl
 FINISH_SCRIPTS := flow/settings.tcl flow/finish.tcl
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
 
-.PHONY: cts route final signoff checks
+.PHONY: cts global-route route final signoff checks
 
 cts: $(ROUTE_DIR)/cts.odb
 route: $(ROUTE_DIR)/route.odb
@@ -29,6 +29,10 @@ $(ROUTE_DIR)/final.sha256: $(ROUTE_DIR)/route.odb $(ROUTE_CONSTRAINTS) $(FINISH_
 
 $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sha256
 	$(ROUTER_RUN) flow/cts.tcl 2>&1 | tee $(ROUTE_DIR)/cts.log
+
+# Global routing and its repair alone, with the strip's congestion by layer, to judge a change before detailed routing
+global-route: $(ROUTE_DIR)/cts.odb
+	ROUTE_GLOBAL_ONLY=1 $(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/global_route.log
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sha256
 	$(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log

@@ -77,6 +77,8 @@ set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file $route_dir/reports/congestion.rpt -allow_congestion -verbose
 set overflow [congested_gcells $route_dir/reports/congestion.rpt]
 puts "route: $overflow gcells over capacity after global routing"
+set strip_report $route_dir/reports/strip_congestion.txt
+source flow/strip_congestion.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $route_dir/reports/global_route_summary.txt
 report_tns -max -digits 1 >> $route_dir/reports/global_route_summary.txt
@@ -100,6 +102,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/reports/congestion_repaired.rpt
 set repaired_overflow [congested_gcells $route_dir/reports/congestion_repaired.rpt]
 puts "route: $repaired_overflow gcells over capacity after repair"
+set strip_report $route_dir/reports/strip_congestion_repaired.txt
+source flow/strip_congestion.tcl
 set overflow_report [open $route_dir/reports/overflow.txt w]
 puts $overflow_report "global_route $overflow\nafter_repair $repaired_overflow"
 close $overflow_report
@@ -111,6 +115,12 @@ report_tns -min -digits 1 >> $route_dir/reports/global_route_summary.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $route_dir/reports/global_route_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $route_dir/reports/global_route_hold.txt
+
+# A run of global routing alone stops here, so that a change can be judged before detailed routing
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  write_db $route_dir/global_route.odb
+  exit
+}
 
 # Antennas on the global routes; the kit's LEF states no antenna rules, so this normally finds nothing
 check_antennas -report_file $route_dir/reports/antenna_global.txt
