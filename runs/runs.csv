@@ -26,3 +26,9 @@ ir-grid-analysis,1812223,grid rebuilt on the routed layout of route-p13,not run,
 ci-b5b9c3a,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
 signoff-frozen-ir-mutants,1812223,signoff (ir and mutants only),not run,not run,not run,99,not run,44909,90241,signoff_frozen.rst
 ci-5bca86f,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
+strip-regions-fence,1812223,global route (stopped in repair),-229.7 (placed),-2099.7 (placed),-5.4 (placed),20000,not run,not kept,not kept,global_route_strip.rst
+strip-regions-guide,1812223,global route (stopped),-22.5 (tree),-59.1 (tree),6.1 (tree),not converged,not run,45143,not kept,global_route_strip.rst
+strip-scan-ends,1812223,global route,-47.0,-4031.1,5.3,117,not run,not kept,not kept,global_route_strip.rst
+strip-bus-layers,1812223,global route,-58.5,-823.3,4.5,126,not run,not kept,not kept,global_route_strip.rst
+strip-density,1812223,global route (stopped before repair),-232.6,-16509.2,-7.4,577,not run,not kept,not kept,global_route_strip.rst
+route-strip-final,1812223,final,10.5,0.0,8.5,99,0 router (deck not run),44909,90241,global_route_strip.rst

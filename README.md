@@ -43,7 +43,7 @@ so they are estimates.
 | scan | 16 chains shift | 16 of 16 on the routed netlist (20,852 flops, 1,529 cycles) | `make scan-shift-final`, 098366c |
 | four-state reset check | control outputs known | known over 4,169 core cycles | `make xcheck`, 098366c |
 | router rules, opens, shorts, deck DRC, LVS | none | 0 markers, 0 opens, 0 shorts; deck (258 rules) and LVS pass | whole sign-off, 098366c |
-| global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open); detailed routing clean | `ir_grid.rst`, 098366c |
+| global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open, three attempts missed); detailed routing clean | `global_route_strip.rst`, layout of 098366c rebuilt |
 | whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open. Run again after the removal, IR passes 2 of 2 | `signoff_frozen.rst`, 098366c |
 
 
@@ -77,7 +77,10 @@ Open (each stands in `signoff/pending` with its figure):
   change no output, two are not visible at the ports, one changes an order that the specification
   leaves free, and one needs a bank state that no run reached.
 - Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
-  although detailed routing ends clean.
+  although detailed routing ends clean. The strip's M2, M4 and M6 are about 95% full over the payload
+  block, mostly with bank controller logic that spills out of its channels. Three attempts (placement
+  regions for the controllers, the strip buses on M6 and M7, a density limit on the strip) did not
+  bring it down (`runs/global_route_strip.rst`).
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
 - The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
