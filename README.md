@@ -103,6 +103,7 @@ never committed.
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
+| `make global-route` | global routing and its repair alone, from the clock-tree database, with the strip's usage by layer in `build/route/reports/strip_congestion*.txt` |
 | `make signoff` | the whole sign-off run on the final layout (about two hours and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
