@@ -19,7 +19,7 @@ over capacity by layer, and counts the nets that cross the middle of each segmen
 strip and within 24 um of it, by the register or macro that drives them through logic.
 
 On the frozen layout the horizontal layers of the strip are full over the whole payload block, while
-the vertical layers are half used. Over bank 5, the east bank of column 1::
+the vertical layers are half used. Over bank 5, the east bank of column 1, before repair::
 
    segment      x_from     x_to layer     usage  capacity   used   over  worst
    bank_5       228.18   244.90 M2         9206      9750    94%      7      1
@@ -29,8 +29,8 @@ the vertical layers are half used. Over bank 5, the east bank of column 1::
    bank_5       228.18   244.90 M6         5675      5880    97%      4      1
    bank_5       228.18   244.90 M7         3426      5874    58%      0      0
 
-The overflow sits in columns of gcells just east of the mouths of channels 1 and 2 (x = 228 to 233 um
-and 273 to 276 um) and at the east edge of channel 3 (x = 318 um), on M2 and M4, with M6 full above
+The overflow sits in columns of gcells just east of the channel mouths of columns 1 and 2 (x = 228 to
+233 um and 273 to 276 um) and at the east edge of column 3's channel (x = 318 um), on M2 and M4, with M6 full above
 the banks for about 16 um on each side of the strip. Before repair the die had 23 gcells over on M2,
 35 on M4 and 55 on M6 (6 of them in the strip). After repair the counts were 69, 133 and 150.
 
@@ -59,15 +59,14 @@ the channels, clock buffers and the gather logic included, placed setup fell to 
 routing overflowed over the whole payload block (729,000 tracks on 284,123 gcell edges after its last
 round). As a guide for the global placer only, removed before legalization, the controllers stayed in
 their channels, but the drain FIFO's read logic was drawn about 200 um west to the descriptor column,
-the wire length rose from 1.25 to 1.90 million um, setup after the trees was -22.5 ps, and global
-routing started at 527,633 tracks over and had not converged when it was stopped. Neither form was
+the half-perimeter wire length rose from 1.25 to 1.90 million um, setup after the trees was -22.5 ps, and global
+routing still had 527,633 tracks over after its first rounds and was stopped. Neither form was
 kept.
 
 Attempt 2 held the long nets of write buses A and B and of the rewind word (1,144 nets and buffer
 branches that run more than 40 um east-west) to M6 and M7, to take them off M2 and M4 in the strip. It
 ran together with new scan chain ends (below), so it was compared with the same placement routed without
-the layer range. The buses then ran on M6 in the strip instead of over the banks, and M2 and M4 stayed
-as full as before: 126 gcells over before repair against 117, and 151 after against 140. Setup after
+the layer range. The buses stayed in the strip, now on M6, and M2 and M4 stayed as full as before: 126 gcells over before repair against 117, and 151 after against 140. Setup after
 repair was -58.5 ps against -47.0 ps. Not kept.
 
 Attempt 3 held the strip over the bank pairs to 40% density during global placement, leaving the
@@ -129,22 +128,38 @@ Outcome
 -------
 
 None of the three attempts brought the overflow down, so the flow keeps the frozen layout's placement
-and layers. ``make final`` on this branch rebuilt it exactly (the same DEF as the signed-off layout)
-with 99 gcells over before repair and 311 after, 0 router markers and 0 wiring faults. Its figures are
-in the README and in ``signoff_frozen.rst``.
+and layers. ``make final`` on this branch (run route-strip-final) rebuilt it exactly, to the same final
+DEF as the signed-off layout of ``signoff_frozen.rst``, and its own checks gave:
 
-The cause stands as found: over the payload block the strip's horizontal layers carry about 800
-east-west wires at each bank, of which the write buses, gather and rewind word are about 300 and the
-bank controllers' own logic, spilled out of its channels, is the largest single share. Each placement
-constraint that kept that logic home moved the crowding somewhere else or cost timing, because the
-placer then had no good place for the gather and drain logic that the controllers feed. Moving the
-buses to other layers did not help, since the strip's M6 is as full as its M2 and M4.
+=========================================== ==========================================
+Figure                                      route-strip-final
+=========================================== ==========================================
+Global route overflow, before and after     99 and 311 gcells
+repair
+Router markers, wiring faults               0, 0
+Setup at SS, router's extraction            +10.5 ps
+Hold at FF, router's extraction             +8.5 ps
+SLVT share (``check_cells``)                8.5% of 90,241 cells
+Clock-pin slew (``check_clock_slew``)       53.4 ps at SS, 40.1 ps at TT (limit 60)
+Port registers on ``core_clk`` at SS        0 of 653 over 42.6 ps from the mean
+Scan shift of the routed netlist            16 chains in 1,529 cycles, pass
+=========================================== ==========================================
+
+The sign-off's timing was not run again, since the layout is the one it already read (+15.2 ps setup,
++8.4 ps hold, 39.0 ps port register skew).
+
+The cause stands as found. After repair, 475 nets cross the middle of bank 5 east-west in the strip
+and 464 more cross within 24 um of it. The write buses, gather and rewind word are about 300 of those
+in the strip, and the bank controllers' own logic, spilled out of its channels, is the largest single
+share. Each placement constraint that kept that logic home moved the crowding elsewhere or cost timing
+(attempts 1 and 3). Moving the buses to other layers did not help, since the strip's M6 is as full as
+its M2 and M4.
 
 Open
 ----
 
 The grid's M6 straps in the strip were not changed. Two pairs of 0.288 um straps cross the strip and
-take about 25 of its roughly 190 M6 tracks, so thinner straps there could free about 10% of M6. Any
-such change needs the static IR check, which these runs did not make. A structural fix of the
+take about 22 of its 188 M6 tracks (an estimate from their width and spacing), so thinner straps there
+could free some of them. Any such change needs the static IR check, which these runs did not make. A structural fix of the
 controllers' spill (for example, registering the gather per column) would change the RTL, which is
 frozen. The overflow stays listed in ``signoff/pending``.
