@@ -45,7 +45,7 @@ so they are estimates.
 | scan | 16 chains shift | 16 of 16 on the routed netlist (20,852 flops, 1,529 cycles) | `make scan-shift-final`, 098366c |
 | four-state reset check | control outputs known | known over 4,169 core cycles | `make xcheck`, 098366c |
 | router rules, opens, shorts, deck DRC, LVS | none | 0 markers, 0 opens, 0 shorts; deck (258 rules) and LVS pass | whole sign-off, 098366c |
-| global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open); detailed routing clean | `ir_grid.rst`, 098366c |
+| global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open, three attempts missed); detailed routing clean | `global_route_strip.rst`, layout of 098366c rebuilt |
 | whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open. Run again after the removal, IR passes 2 of 2 | `signoff_frozen.rst`, 098366c |
 
 
@@ -79,7 +79,10 @@ Open (each stands in `signoff/pending` with its figure):
   change no output, two are not visible at the ports, one changes an order that the specification
   leaves free, and one needs a bank state that no run reached.
 - Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
-  although detailed routing ends clean.
+  although detailed routing ends clean. The strip's M2, M4 and M6 are about 95% full over the payload
+  block, mostly with bank controller logic that spills out of its channels. Three attempts (placement
+  regions for the controllers, the strip buses on M6 and M7, a density limit on the strip) did not
+  bring it down (`runs/global_route_strip.rst`).
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
 - The backpressure run failed with `+seed=4` on the frozen RTL, because an underflow that waited for
@@ -105,6 +108,7 @@ never committed.
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
+| `make global-route` | global routing and its repair alone, from the clock-tree database, with the strip's usage by layer in `build/route/reports/strip_congestion*.txt` |
 | `make signoff` | the whole sign-off run on the final layout (about two hours and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
