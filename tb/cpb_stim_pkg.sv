@@ -229,8 +229,8 @@ package cpb_stim_pkg;
         marks[i].position -= count;
     endfunction
 
-    // Next TS packet of this program
-    function void next_packet(output packet_t packet, input int stream_reserve = 400);
+    // Next TS packet of this program, with at most es_limit ES bytes and stuffing for the rest
+    function void next_packet(output packet_t packet, input int stream_reserve = 400, input int es_limit = 184);
       byte unsigned header[$];
       byte unsigned payload[$];
       bit unit_start;
@@ -261,6 +261,8 @@ package cpb_stim_pkg;
       take = alone ? 0 : bytes_to_mark();
       if (take > room)
         take = room;
+      if (take > es_limit)
+        take = es_limit;
       foreach (header[i])
         payload.push_back(header[i]);
       for (int i = 0; i < take; i++)

@@ -915,6 +915,10 @@ module cpb_tb;
       $display("BENCH ERROR: only %0d drain beats, the run needs %0d", model.drain_beats, minimum_drain_beats);
       passed = 0;
     end
+`ifdef CPB_PROBES
+    if (!probes.check(test_name))
+      passed = 0;
+`endif
     if (model.events_seen[KIND_DECODE] < minimum_decodes) begin
       $display("BENCH ERROR: only %0d decode-starts, the run needs %0d", model.events_seen[KIND_DECODE],
                minimum_decodes);
@@ -941,6 +945,10 @@ module cpb_tb;
   end
 
   `include "cpb_tb_tests.svh"
+
+`ifdef CPB_PROBES
+  cpb_probes probes ();
+`endif
 
   initial begin
     longint unsigned seed;

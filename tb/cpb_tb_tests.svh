@@ -1555,8 +1555,103 @@ task automatic test_latency();
   end
   $display("FIGURE ingress_to_drain_cycles %0d", worst);
   $display("ingress to drain from %0d to %0d cycles", best, worst);
+
+  check_bank_staging();
   release_all();
   settle_and_check();
+endtask
+
+// ---------------------------------------------------------------
+// Bank staging under a chain of drain reads at one bank
+// ---------------------------------------------------------------
+
+bit [31:0] planned_offset[MAX_PROGRAMS];
+
+// A packet with at most count ES bytes, stuffed to full length, and the write offset it leads to
+task automatic send_bytes(int p, int count, int gap = 0);
+  packet_t packet;
+  int available;
+  while (sources[p].es.size() < 400)
+    sources[p].add_unit();
+  available = sources[p].es.size();
+  sources[p].next_packet(packet, 400, count);
+  planned_offset[p] += 32'(available - sources[p].es.size());
+  queue_packet(p, packet, gap);
+endtask
+
+// Bring the write offset of program p to one lane of its ring word in a given bank
+task automatic place_offset(int p, int bank, int lane);
+  int distance;
+  distance = int'((32'(16 * bank + lane) - planned_offset[p]) & 32'hFF);
+  while (distance > 0) begin
+    keep_fed(36);
+    send_bytes(p, distance > 184 ? 184 : distance);
+    distance = int'((32'(16 * bank + lane) - planned_offset[p]) & 32'hFF);
+  end
+endtask
+
+task automatic wait_packet_end(int p);
+  do
+    @(posedge core_clk);
+  while (!(in_valid && in_ready && in_eop && in_program == 6'(p)));
+endtask
+
+// Every program leaves an open word in one bank, and the drain is held until its FIFO is full of
+// one-word bursts, with one more word per program waiting behind them. Once the drain runs again it
+// reads those words at that bank in consecutive cycles. Meanwhile the end of a short packet of
+// program 5 and the first beat of program 3's next packet write the bank in two consecutive cycles,
+// so both staging entries fill with entry 0 the older. Twelve cycles later the first beat of
+// program 7 writes the bank again while both are full, which refuses the read, replaces entry 0 and
+// leaves entry 1 the older.
+//
+// The release is timed from the end of program 5's packet. The offsets follow from the packer and
+// drain pipelines and from the round-robin order in which the held drain resumes, which puts
+// program 3 last, so it reads its own word from entry 1 behind the chain.
+localparam int STAGING_FIRST_WRITER = 5;
+localparam int STAGING_SECOND_WRITER = 3;
+localparam int STAGING_THIRD_WRITER = 7;
+localparam int STAGING_RELEASE_DELAY = 16;
+
+task automatic staging_round(int bank);
+  wait_quiet(100);
+  for (int p = 0; p < programs; p++)
+    planned_offset[p] = model.write_offset(p);
+  for (int p = 0; p < programs; p++)
+    place_offset(p, bank, 4);
+  wait_quiet(100);
+
+  // One-word bursts, each read before the next packet arrives, until the held drain stops reading
+  drain_hold = 1;
+  for (int i = 0; i < 20; i++)
+    send_bytes(i % programs, 1, 12);
+  for (int p = 0; p < programs; p++)
+    if (p != STAGING_SECOND_WRITER)
+      send_bytes(p, 1);
+  wait_ingress();
+  wait_core(50);
+
+  // Three writes to the bank, with the drain released under them
+  send_bytes(STAGING_FIRST_WRITER, 2);
+  send_bytes(STAGING_SECOND_WRITER, 184);
+  send_bytes(STAGING_THIRD_WRITER, 184);
+  wait_packet_end(STAGING_FIRST_WRITER);
+  wait_core(STAGING_RELEASE_DELAY);
+  drain_hold = 0;
+endtask
+
+task automatic check_bank_staging();
+  for (int p = 0; p < programs; p++) begin
+    configure(p, 1, sources[p].codec, p % 4, 0);
+    sources[p].pes_percent = 0;
+    sources[p].no_timestamp_percent = 100;
+    sources[p].adaptation_percent = 0;
+    sources[p].au_min = 3000;
+    sources[p].au_max = 3000;
+  end
+  wait_core(100);
+  for (int bank = 0; bank < 16; bank++)
+    staging_round(bank);
+  wait_quiet(100);
 endtask
 
 task automatic run_test();
