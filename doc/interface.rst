@@ -805,7 +805,7 @@ Rates and latencies
      - 1 word per cycle
    * - Uncontended drain latency, from the cycle a drain read is presented to its bank to
        ``drain_valid``, counting both cycles
-     - 5 cycles, required at most 9 and checked by an assertion
+     - 5 cycles, required at most 9, checked by an assertion and measured by the latency run
    * - Wait of a bank read behind staged writes
      - at most 2 cycles
    * - Event rate
@@ -817,8 +817,12 @@ Rates and latencies
    * - STC values at the core after a core or STC reset
      - within 300 ns
 
-"Uncontended" means that no other request is at that bank, the drain FIFO is empty and
-``drain_ready`` is high.
+"Uncontended" means that the bank takes the read in the cycle it is presented, with no write
+arriving at that bank in that cycle, that the drain FIFO holds no word at that time, and that
+``drain_ready`` stays high until the word is offered at the port. The latency run of ``make sim`` prints
+the largest such latency that it saw as ``FIGURE drain_latency_cycles`` and fails above 9. It needs a view
+of the read request inside the block, so the sign-off's own bench, which keeps to the ports, does not
+print it.
 
 Notes for the testbench
 -----------------------

@@ -55,11 +55,110 @@ module cpb_probes;
     return passed;
   endfunction
 
-  // Staging is judged in the latency run, which holds the case for it
-  function automatic bit check(string test_name);
-    if (test_name == "latency")
-      return check_staging();
+  // ---------------------------------------------------------------
+  // Uncontended drain latency
+  // ---------------------------------------------------------------
+
+  // A drain read is uncontended when its bank takes it in the first cycle it is presented, no packer
+  // write reaches that bank in that cycle, the drain FIFO holds no word in its files or spill registers
+  // then, and drain_ready stays high until the word is offered at the port. The latency counts the
+  // cycle of presentation and the first cycle of drain_valid for that word, both included.
+  typedef struct {
+    longint presented;
+    bit uncontended;
+  } read_record_t;
+
+  read_record_t in_flight[$];
+  bit presenting = 0;
+  longint presented_cycle = 0;
+  bit first_cycle_taken = 0;
+  longint ready_low_cycle = 0;
+  bit port_offered = 0;
+  int latency_worst = 0;
+  int latency_best = 1 << 30;
+  int latency_reads = 0;
+  int order_errors = 0;
+
+  logic [BANKS-1:0] write_at;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    assign write_at[b] = cpb_tb.dut.g_bank[b].u_bank.write_arrives;
+  end
+
+  always @(posedge cpb_tb.core_clk) begin
+    if (!cpb_tb.core_rst_n) begin
+      in_flight.delete();
+      presenting = 0;
+      port_offered = 0;
+    end else begin
+      if (!cpb_tb.drain_ready)
+        ready_low_cycle = cycle;
+
+      // Presentation and acceptance of drain reads at the banks
+      if (cpb_tb.dut.u_drain.read_valid != '0 && !presenting) begin
+        presenting = 1;
+        presented_cycle = cycle;
+      end
+      if (cpb_tb.dut.u_drain.request_accept) begin
+        if (!cpb_tb.dut.u_drain.request.rewind) begin
+          read_record_t record;
+          record.presented = presented_cycle;
+          record.uncontended = presented_cycle == cycle &&
+                               (cpb_tb.dut.u_drain.read_valid & write_at) == '0 &&
+                               cpb_tb.dut.u_drain.u_fifo.stored == 0 &&
+                               !cpb_tb.dut.u_drain.u_fifo.spill0_valid && !cpb_tb.dut.u_drain.u_fifo.spill1_valid;
+          in_flight.push_back(record);
+        end
+        presenting = 0;
+      end
+
+      // Words reach the port in the order their reads were taken
+      if (cpb_tb.drain_valid && !port_offered) begin
+        port_offered = 1;
+        if (in_flight.size() == 0) begin
+          order_errors++;
+          $display("BENCH ERROR at cycle %0d: drain word at the port with no read taken for it", cycle);
+        end else if (in_flight[0].uncontended && ready_low_cycle < in_flight[0].presented) begin
+          int latency;
+          latency = int'(cycle - in_flight[0].presented) + 1;
+          latency_reads++;
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency < latency_best)
+            latency_best = latency;
+        end
+      end
+      if (cpb_tb.drain_valid && cpb_tb.drain_ready) begin
+        void'(in_flight.pop_front());
+        port_offered = 0;
+      end
+    end
+  end
+
+  function automatic bit check_latency();
+    $display("FIGURE drain_latency_cycles %0d", latency_worst);
+    $display("uncontended drain latency from %0d to %0d cycles over %0d reads", latency_best, latency_worst,
+             latency_reads);
+    if (latency_reads < 100) begin
+      $display("BENCH ERROR: only %0d uncontended drain reads measured", latency_reads);
+      return 0;
+    end
+    if (latency_worst > 9) begin
+      $display("BENCH ERROR: uncontended drain latency of %0d cycles, above 9", latency_worst);
+      return 0;
+    end
     return 1;
+  endfunction
+
+  // Staging and latency are judged in the latency run, which holds the case for them
+  function automatic bit check(string test_name);
+    bit passed;
+    passed = order_errors == 0;
+    if (test_name == "latency") begin
+      passed &= check_staging();
+      passed &= check_latency();
+    end
+    return passed;
   endfunction
 
 endmodule

@@ -27,7 +27,7 @@ so they are estimates.
 | testbench | every run passes | 12 of 12 runs; sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
 | mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | landing check of b5b9c3a (`ci_gates.rst`) and `signoff_frozen.rst`; `signoff/pending` names the six survivors |
 | coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
-| uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
+| uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 953 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | `make sim-latency` on RTL 1812223 |
 | placed cells | about 82,000 | 81,772 at 13 programs; 90,241 after the trees and repair | landing check, df9c565 (`programs_sizing.rst`); `signoff_frozen.rst` |
 | setup at SS, 851 ps, placed | within 5% of the period | +35.4 ps on ideal clocks | `ir_grid.rst`, 098366c |
 | setup at SS, routed and extracted | WNS >= 0 | +15.2 ps (func), +437 ps (shift) | whole sign-off, 098366c |
