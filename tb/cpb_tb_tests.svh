@@ -1654,6 +1654,146 @@ task automatic check_bank_staging();
   wait_quiet(100);
 endtask
 
+// ---------------------------------------------------------------
+// Late mark of an underflow that waits for the event port
+// ---------------------------------------------------------------
+
+typedef struct {
+  bit [1:0] kind;
+  int program_id;
+  bit [127:0] desc;
+} logged_event_t;
+
+logged_event_t event_log[$];
+
+always @(posedge core_clk)
+  if (core_rst_n && evt_valid && evt_ready)
+    event_log.push_back('{kind: evt_kind, program_id: int'(evt_program), desc: evt_desc});
+
+// Events of one program whose offset S is start
+function automatic int find_event(int p, bit [1:0] kind, bit [31:0] start, output logged_event_t found);
+  foreach (event_log[i])
+    if (event_log[i].program_id == p && event_log[i].kind == kind && event_log[i].desc[31:0] == start) begin
+      found = event_log[i];
+      return i;
+    end
+  return -1;
+endfunction
+
+// Program 6 has AU W late and complete, and its decode-start waits on the port with evt_ready low
+// when AU X, already due, is picked as an underflow. X then completes and drains, and AU Y starts,
+// before evt_ready returns. The underflow must name X and mark X late, so X's decode-start carries
+// the late flag and Y's, once Y is due and complete, does not.
+task automatic test_underflow_mark();
+  localparam int P = 6;
+  bit [32:0] stc_now;
+  bit [31:0] start_w;
+  bit [31:0] start_x;
+  bit [31:0] start_y;
+  bit [32:0] dts_x;
+  logged_event_t found;
+  int decode_w;
+  int underflow_x;
+  int decode_x;
+  int decode_y;
+  packet_t packet;
+
+  start_up(32'(1 << P));
+  minimum_packets = 15;
+  minimum_decodes = 3;
+  minimum_drain_beats = 200;
+
+  // W and X fall due at once, Y only far ahead, and Z completes Y
+  stc_now = stc_origin[P % 4];
+  sources[P].es.delete();
+  sources[P].marks.delete();
+  sources[P].pes_percent = 100;
+  sources[P].no_timestamp_percent = 0;
+  sources[P].pts_only_percent = 0;
+  sources[P].adaptation_percent = 0;
+  sources[P].dts_step = 30;
+  sources[P].next_dts = stc_now - 33'd200;
+  sources[P].add_unit(300);
+  sources[P].add_unit(1500);
+  sources[P].next_dts = stc_now + 33'd100000;
+  sources[P].add_unit(1000);
+  sources[P].add_unit(300);
+
+  // W is late already, with its underflow taken. It completes at X's delimiter, in the third packet,
+  // and X stays open while its own underflow is decided.
+  for (int i = 0; i < 2; i++) begin
+    sources[P].next_packet(packet, 0);
+    queue_packet(P, packet);
+  end
+  wait_ingress();
+  wait_core(400);
+  if (!model.programs[P].units[0].underflow_seen)
+    fail("no underflow for W while it was open");
+  evt_hold = 1;
+  sources[P].next_packet(packet, 0);
+  queue_packet(P, packet);
+  wait_ingress();
+  wait_core(400);
+  if (!evt_valid || evt_kind != KIND_DECODE)
+    fail("the decode-start of W is not waiting on the event port");
+
+  // X completes at Y's delimiter and drains while the underflow still waits
+  for (int i = 0; i < 20 && model.programs[P].units.size() < 3; i++) begin
+    sources[P].next_packet(packet, 0);
+    queue_packet(P, packet);
+    wait_ingress();
+  end
+  wait_core(600);
+  if (model.programs[P].units.size() < 3 || model.programs[P].units[1].state != UNIT_DONE) begin
+    fail("AU X did not complete while the underflow waited");
+    finish_run();
+  end
+  start_w = model.unit_start(P, 0);
+  start_x = model.unit_start(P, 1);
+  start_y = model.unit_start(P, 2);
+  dts_x = model.programs[P].units[1].dts;
+  evt_hold = 0;
+  wait_quiet(200);
+
+  // Z completes Y, and Y falls due with no underflow of its own
+  while (sources[P].es.size() > 0) begin
+    sources[P].next_packet(packet, 0);
+    queue_packet(P, packet);
+  end
+  wait_ingress();
+  wait_core(600);
+  load_one_stc(P % 4, stc_now + 33'd100100, 0);
+  wait_core(600);
+  wait_quiet(200);
+
+  // Which AU the underflow names and marks, and the late flag of each decode-start
+  decode_w = find_event(P, KIND_DECODE, start_w, found);
+  underflow_x = find_event(P, KIND_UNDERFLOW, start_x, found);
+  if (underflow_x < 0)
+    fail($sformatf("no underflow names X at 0x%08h", start_x));
+  else if (found.desc[92:60] != dts_x)
+    fail($sformatf("the underflow of X carries DTS 0x%09h, expected 0x%09h", found.desc[92:60], dts_x));
+  decode_x = find_event(P, KIND_DECODE, start_x, found);
+  if (decode_x < 0)
+    fail($sformatf("no decode-start for X at 0x%08h", start_x));
+  else if (!found.desc[127])
+    fail($sformatf("the decode-start of X at 0x%08h has the late flag clear after its underflow", start_x));
+  else if (decode_x < underflow_x)
+    fail("the decode-start of X left ahead of its underflow");
+  decode_y = find_event(P, KIND_DECODE, start_y, found);
+  if (decode_y < 0)
+    fail($sformatf("no decode-start for Y at 0x%08h", start_y));
+  else if (found.desc[127])
+    fail($sformatf("the decode-start of Y at 0x%08h has the late flag set with no underflow of its own", start_y));
+  if (decode_w < 0 || decode_w > underflow_x)
+    fail("the decode-start of W did not leave ahead of the underflow of X");
+  $display("underflow mark: W at 0x%08h, X at 0x%08h, Y at 0x%08h, events %0d %0d %0d %0d", start_w, start_x,
+           start_y, decode_w, underflow_x, decode_x, decode_y);
+
+  release_all();
+  settle_and_check();
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
@@ -1668,6 +1808,7 @@ task automatic run_test();
     "reset_stc": test_reset_stc();
     "reset_all": test_reset_all();
     "latency": test_latency();
+    "underflow_mark": test_underflow_mark();
     default: fail($sformatf("no test named %s", test_name));
   endcase
 endtask
