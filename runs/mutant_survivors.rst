@@ -1,0 +1,111 @@
+Bank staging, drain latency and the underflow mark in the testbench
+===================================================================
+
+The mutant check of the frozen RTL (1812223) stood at 24 of 30 with six survivors. One of them, bank 2's
+oldest-entry select stuck at 0 (``cpb_bank.sv:63``), lives because no run ever had both staging entries
+of a bank full with entry 1 the older. This is the newest-first forward that the requirements name as a
+risk. The testbench of 2fd0723 adds three things, and the mutant check was run once on it::
+
+   signoff run signoff/cpb.toml --only mutants --out build/signoff-mutants -j 3
+
+   OPEN  mutants      1 of 2 items passed, 2752 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 18 (all): rtl/cpb_packer_align.sv:38: u_packer.u_align.unit_back[0] stuck at 0 ...
+           note: survivor 20 (all): rtl/cpb_sync.sv:12: u_stc.u_core_reset_flags.u_echo.q stuck at 1
+           note: survivor 21 (all): rtl/cpb_timing_arbiter.sv:25: u_timing.u_overflow_pick.previous[2] stuck at 0 ...
+           note: survivor 22 (all): rtl/cpb_drain_arbiter.sv:16: u_drain.u_acked.u_notice_arbiter.request[0] stuck at 0 ...
+           note: survivor 25 (all): rtl/cpb_rf_64x64.sv:12: g_bank[0].u_bank.g_entry[0].u_gate.clk inverted at pin wclk ...
+           note: survivor 100 (control): rtl/cpb_packer_programs.sv:132: bit 0 of a constant inverted ...
+
+Mutant 7, the bank 2 select, is now caught by the latency run, on drained bytes::
+
+   BENCH ERROR at cycle 19276: program 7: decode-start for unit 0 at 0x00000000, 3000 bytes, DTS 0x000000000
+   (no timestamps) before the drain delivered it: byte 550 of 3000 (offset 0x00000226) drained as 0x10, expected 0xb8
+
+Bank staging rounds
+-------------------
+
+A bank flushes its oldest staging entry in every cycle without a read, so both entries stay full only
+while the bank is read in every cycle. Writes reach one bank in two consecutive cycles only at a packet
+boundary, where the open word of one packet end is followed by a word that the next packet's first beat
+fills. So we give the bank a chain of reads. The latency run now ends with sixteen rounds, one per bank.
+In each, every program's write offset is brought into the bank, the drain is held until its FIFO is full
+of one-word bursts, and each program adds one more byte. Once the drain runs again it reads those
+words at that bank in consecutive cycles. Under that chain the end of a short packet of program 5 and
+the first beat of program 3's packet fill both entries with entry 0 the older, the chain's reads of
+those two rows are served from entry 0 and entry 1, and twelve cycles later the first beat of program 7
+refills entry 0, which leaves entry 1 the older. The release is timed from the end of program 5's
+packet. The drained bytes are checked against the reference at every decode-start and at the end, as
+in every run. The packet generator takes a limit on ES bytes for this.
+
+``tb/cpb_probes.sv`` looks inside the block and is compiled only by ``make sim`` (``CPB_PROBES`` in
+``tb/files.f``), since the sign-off's bench must keep to the ports. It counts the four states per bank and
+fails the latency run if any bank misses one. In both simulators every bank showed 12 cycles with both
+entries full and entry 0 the older, one with entry 1 the older, and one drain read served from each
+entry. With the release one cycle early, every bank missed the entry 1 older state and the run failed.
+No rewind read is served from a staging entry in any run (listed in ``signoff/pending``).
+
+Drain latency
+-------------
+
+The same probe follows every drain read from the cycle its bank is first offered it to the first cycle
+of ``drain_valid`` for its word, and keeps those that are uncontended as ``doc/interface.rst`` now
+defines it. The latency run prints::
+
+   FIGURE drain_latency_cycles 5
+   uncontended drain latency from 5 to 5 cycles over 953 reads
+
+and fails above 9 cycles. With the limit set to 4 in a copy of the bench it failed as it should.
+
+Underflow mark
+--------------
+
+The new ``underflow_mark`` run repeats the failing sequence of the backpressure run with ``+seed=4`` on
+the default seed, in program 6 alone. It fails on the frozen RTL and passes with the timing manager of
+the fix, whose ``rtl/`` was copied to a scratch folder and simulated with this testbench::
+
+   BENCH ERROR at cycle 3430: program 6: decode-start late flag 0 after 1 underflows, for unit 1 at 0x0000012c
+   BENCH ERROR at cycle 3729: program 6: decode-start late flag 1 after 0 underflows, for unit 2 at 0x00000708
+   BENCH ERROR at cycle 3729: program 6: decode-start before its DTS 0x1000182b8 is due (STC 2 near 0x0fffffc18)
+   BENCH ERROR at 4374.7 ns: the decode-start of X at 0x0000012c has the late flag clear after its underflow
+   BENCH ERROR at 4374.7 ns: the decode-start of Y at 0x00000708 has the late flag set with no underflow of its own
+
+The sign-off's run list already holds twelve runs, and a run that fails without a mutant would stop the
+mutant check, so ``underflow_mark`` runs in ``make sim`` only until the fix lands.
+
+STC core-reset echo
+-------------------
+
+The echo of ``u_stc.u_core_reset_flags`` carries the STC reset, as the core saw it, back to ``stc_clk``. A
+core reset never reaches it, and clears both halves of the value crossing through the core's own flag,
+so a core reset in each cycle of a value transfer cannot tell the mutant. After an STC reset the mutant
+only lets the counter send before the echo clears. A probe on the core copy of STC 1 in the reset_stc run
+gave the arrival after ``stc_rst_n`` rose:
+
+============================= ===================== =====================
+Arrival of the value 0        Frozen RTL            Echo stuck at 1
+============================= ===================== =====================
+13 STC resets of reset_stc    168.4 to 169.1 ns     94.3 to 95.0 ns, once 205.9 ns
+============================= ===================== =====================
+
+The values are the same, and both sets lie inside the 300 ns that the specification allows, so no check
+at the ports can tell them apart. The reset_stc, reset_core, reset_all and stc runs pass with the mutant.
+
+Results
+-------
+
+================================ ===================== =====================
+Figure                           Testbench of b5c4073  Testbench of 2fd0723
+================================ ===================== =====================
+Mutants, all (bar 26 of 30)      24                    25
+Mutants, control (bar 14 of 20)  19                    19
+Banks reaching entry 1 older     none in six runs      16 of 16
+Uncontended drain latency        not measured          5 cycles (953 reads)
+make sim, simulator              12 of 12              12 of 13, underflow_mark fails
+make sim-verilator               12 of 12              12 of 13, underflow_mark fails, 17.3 s for the 12
+================================ ===================== =====================
+
+With the fix's RTL all 13 runs pass in the simulator, and so does backpressure with ``+seed=4``. Of the five
+survivors of the whole draw, two change no output, one changes an order that the specification leaves
+free, and two are not visible at the ports, so the bar of 26 stays missed. Coverage, gate-level runs and
+the rest of the sign-off were not run on this testbench.

@@ -24,8 +24,8 @@ so they are estimates.
 |---|---|---|---|
 | ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | whole sign-off, bench, layout of 098366c (`signoff_frozen.rst`) |
 | drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | whole sign-off, bench, 098366c |
-| testbench | every run passes | 12 of 12 runs; sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
-| mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | landing check of b5b9c3a (`ci_gates.rst`) and `signoff_frozen.rst`; `signoff/pending` names the six survivors |
+| testbench | every run passes | 12 of 12 runs of the sign-off's list; `make sim` also runs underflow_mark, which fails on the frozen RTL (`mutant_survivors.rst`); sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | mutant check of the testbench of 2fd0723 (`mutant_survivors.rst`); `signoff/pending` names the five survivors |
 | coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 953 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | `make sim-latency` on RTL 1812223 |
 | placed cells | about 82,000 | 81,772 at 13 programs; 90,241 after the trees and repair | landing check, df9c565 (`programs_sizing.rst`); `signoff_frozen.rst` |
@@ -53,7 +53,7 @@ The block is not signed off. The RTL is frozen at 1812223 and the outline with i
 `doc/plan.rst`). The whole sign-off of the frozen layout (`runs/signoff_frozen.rst`) passed every check
 but two: the IR check failed only on the two pending rows of the old grid's drop, which its pass made
 stale and which were then removed, and the mutant score is open. The figures above are from the layout
-that commit 098366c builds, and the testbench of b5c4073 for the mutant score.
+that commit 098366c builds, and the testbench of 2fd0723 for the mutant score.
 
 Closed:
 
@@ -63,7 +63,9 @@ Closed:
   broken variants fail their check).
 - RTL of every unit at 13 programs, 27 SRAMs behind wrappers, clock gates and synchronizers behind
   wrappers, frozen with the outline.
-- Testbench: 12 of 12 runs pass in both simulators, throughput 1.0 in and out, four-state reset check.
+- Testbench: the twelve runs of the sign-off's list pass in both simulators, with throughput 1.0 in and
+  out, every bank's staging entries full in each age order, an uncontended drain latency of 5 cycles,
+  and a four-state reset check.
 - Layout to GDS: scan, clock trees, routing, fill, and the power grid fed at the bumps (`runs/ir_grid.rst`).
   Setup, hold, clocks, static drop, DRC, LVS, equivalence and gate-level simulation pass in the whole
   sign-off.
@@ -73,15 +75,17 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 24 of 30 caught against a bar of 26 (the control draw passes). Of the six survivors, two
-  change no output, two are not visible at the ports, one changes an order that the specification
-  leaves free, and one needs a bank state that no run reached.
+- Mutants: 25 of 30 caught against a bar of 26 (the control draw passes). Of the five survivors, two
+  change no output, two are not visible at the ports, and one changes an order that the specification
+  leaves free.
+- No run serves a rewind read from a bank's staging entries, only drain reads.
 - Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
   although detailed routing ends clean.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
   (`make sim-random-start`); the runs themselves pass.
 - The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
-  the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
+  the drain, an underflow names it but marks the next AU late. The underflow_mark run of `make sim`
+  repeats this on the default seed and fails until the fix lands. The RTL needs a fix, and with it a new
   layout and sign-off.
 - The post-route I/O ECO revision has not started.
 
@@ -97,7 +101,7 @@ never committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, and placed slack against `signoff/pending` |
-| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
+| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list and underflow_mark in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
 | `make signoff` | the whole sign-off run on the final layout (about two hours and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
