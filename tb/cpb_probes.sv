@@ -17,6 +17,7 @@ module cpb_probes;
   int both_entry1_older[BANKS];
   int drain_from_entry[2][BANKS];
   int rewind_from_entry[2][BANKS];
+  int rewind_from_single[2][BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     always @(posedge cpb_tb.core_clk) begin
@@ -35,19 +36,26 @@ module cpb_probes;
             drain_from_entry[cpb_tb.dut.g_bank[b].u_bank.forward_entry][b]++;
         end
       end
+
+      // Rewind reads served from an entry with one entry full
+      if (cpb_tb.core_rst_n && cpb_tb.dut.g_bank[b].u_bank.staged inside {2'b01, 2'b10} &&
+          cpb_tb.dut.g_bank[b].u_bank.read_served && cpb_tb.dut.u_drain.request.rewind &&
+          cpb_tb.dut.g_bank[b].u_bank.forward && !cpb_tb.dut.g_bank[b].u_bank.new_match)
+        rewind_from_single[cpb_tb.dut.g_bank[b].u_bank.forward_entry][b]++;
     end
   end
 
-  // Every bank must reach both entries full in each age order, and serve a drain read from each entry
+  // Every bank must reach both entries full in each age order, serve a drain read from each entry, and
+  // serve a rewind read from entry 0
   function automatic bit check_staging();
     bit passed;
     passed = 1;
     for (int b = 0; b < BANKS; b++) begin
-      $display("cover: bank %0d both full %0d with entry 0 older, %0d with entry 1 older; drain reads from entry 0 %0d, entry 1 %0d; rewind reads from entry 0 %0d, entry 1 %0d",
+      $display("cover: bank %0d both full %0d with entry 0 older, %0d with entry 1 older; drain reads from entry 0 %0d, entry 1 %0d; rewind reads from entry 0 %0d, entry 1 %0d, and with one entry full %0d, %0d",
                b, both_entry0_older[b], both_entry1_older[b], drain_from_entry[0][b], drain_from_entry[1][b],
-               rewind_from_entry[0][b], rewind_from_entry[1][b]);
+               rewind_from_entry[0][b], rewind_from_entry[1][b], rewind_from_single[0][b], rewind_from_single[1][b]);
       if (both_entry0_older[b] == 0 || both_entry1_older[b] == 0 || drain_from_entry[0][b] == 0 ||
-          drain_from_entry[1][b] == 0) begin
+          drain_from_entry[1][b] == 0 || rewind_from_single[0][b] == 0) begin
         $display("BENCH ERROR: bank %0d missed a staging state", b);
         passed = 0;
       end

@@ -1612,7 +1612,7 @@ localparam int STAGING_SECOND_WRITER = 3;
 localparam int STAGING_THIRD_WRITER = 7;
 localparam int STAGING_RELEASE_DELAY = 16;
 
-task automatic staging_round(int bank);
+task automatic staging_round(int bank, bit rewind);
   wait_quiet(100);
   for (int p = 0; p < programs; p++)
     planned_offset[p] = model.write_offset(p);
@@ -1631,12 +1631,36 @@ task automatic staging_round(int bank);
   wait_core(50);
 
   // Three writes to the bank, with the drain released under them
-  send_bytes(STAGING_FIRST_WRITER, 2);
-  send_bytes(STAGING_SECOND_WRITER, 184);
-  send_bytes(STAGING_THIRD_WRITER, 184);
-  wait_packet_end(STAGING_FIRST_WRITER);
+  if (rewind) begin
+    rewind_round(STAGING_SECOND_WRITER);
+    wait_packet_end(STAGING_SECOND_WRITER);
+  end else begin
+    send_bytes(STAGING_FIRST_WRITER, 2);
+    send_bytes(STAGING_SECOND_WRITER, 184);
+    send_bytes(STAGING_THIRD_WRITER, 184);
+    wait_packet_end(STAGING_FIRST_WRITER);
+  end
   wait_core(STAGING_RELEASE_DELAY);
   drain_hold = 0;
+endtask
+
+// The last three bytes of program p's AU and the start of the next fill its word in the bank at the
+// end of one packet, and the next packet breaks the counter, so the AU just started is discarded and
+// its first word is read back while the write still waits in a staging entry. The three bytes reach
+// the drain only from the word rebuilt with that read, because the drain has not read the word yet.
+task automatic rewind_round(int p);
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  repeat (3)
+    sources[p].es.push_back(8'h5A);
+  sources[p].add_unit(3000);
+  send_bytes(p, 14);
+  sources[p].continuity += 4'd3;
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  sources[p].add_unit(3000);
+  send_bytes(p, 184);
+  send_bytes(STAGING_THIRD_WRITER, 184);
 endtask
 
 task automatic check_bank_staging();
@@ -1650,7 +1674,9 @@ task automatic check_bank_staging();
   end
   wait_core(100);
   for (int bank = 0; bank < 16; bank++)
-    staging_round(bank);
+    staging_round(bank, 0);
+  for (int bank = 0; bank < 16; bank++)
+    staging_round(bank, 1);
   wait_quiet(100);
 endtask
 
