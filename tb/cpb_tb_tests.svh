@@ -1630,16 +1630,15 @@ task automatic staging_round(int bank, bit rewind);
   wait_ingress();
   wait_core(50);
 
-  // Three writes to the bank, with the drain released under them
+  // Writes to the bank, with the drain released under them
   if (rewind) begin
-    rewind_round(STAGING_SECOND_WRITER);
-    wait_packet_end(STAGING_SECOND_WRITER);
+    queue_rewind(STAGING_SECOND_WRITER);
   end else begin
     send_bytes(STAGING_FIRST_WRITER, 2);
     send_bytes(STAGING_SECOND_WRITER, 184);
-    send_bytes(STAGING_THIRD_WRITER, 184);
-    wait_packet_end(STAGING_FIRST_WRITER);
   end
+  send_bytes(STAGING_THIRD_WRITER, 184);
+  wait_packet_end(rewind ? STAGING_SECOND_WRITER : STAGING_FIRST_WRITER);
   wait_core(STAGING_RELEASE_DELAY);
   drain_hold = 0;
 endtask
@@ -1648,7 +1647,8 @@ endtask
 // end of one packet, and the next packet breaks the counter, so the AU just started is discarded and
 // its first word is read back while the write still waits in a staging entry. The three bytes reach
 // the drain only from the word rebuilt with that read, because the drain has not read the word yet.
-task automatic rewind_round(int p);
+// The release is timed from the end of the first of these packets.
+task automatic queue_rewind(int p);
   sources[p].es.delete();
   sources[p].marks.delete();
   repeat (3)
@@ -1660,7 +1660,6 @@ task automatic rewind_round(int p);
   sources[p].marks.delete();
   sources[p].add_unit(3000);
   send_bytes(p, 184);
-  send_bytes(STAGING_THIRD_WRITER, 184);
 endtask
 
 task automatic check_bank_staging();
