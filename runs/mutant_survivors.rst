@@ -43,7 +43,18 @@ in every run. The packet generator takes a limit on ES bytes for this.
 fails the latency run if any bank misses one. In both simulators every bank showed 12 cycles with both
 entries full and entry 0 the older, one with entry 1 the older, and one drain read served from each
 entry. With the release one cycle early, every bank missed the entry 1 older state and the run failed.
-No rewind read is served from a staging entry in any run (listed in ``signoff/pending``).
+
+Before these rounds no run served a rewind read from a staging entry. The discontinuity and overflow
+runs make 140 and 73 rewind reads, all from the SRAM, because a rewind reads the word that holds its AU
+start, which was written long before. After the mutant check we added sixteen more rounds (f45ae73). In
+each, program 3's packet ends with the last three bytes of its AU and the start of the next in its word
+of the bank, and its next packet breaks the counter. The AU just started is discarded and its first word
+is read back while the write still waits in entry 0. The drain has not read that word yet, so the three
+bytes leave only from the word rebuilt with the read. Every bank now serves one such rewind read from
+entry 0 with one entry full, and with the rewind data inverted in a copy of the drain all 16 rounds fail
+on those bytes. A rewind read from entry 1, or with both entries full, needs the bank read in every cycle
+for about 14 cycles around two packet ends, which is more than the thirteen programs can give, so no run
+reaches it (listed in ``signoff/pending``). The latency run now simulates 37.7 us instead of 6.1 us.
 
 Drain latency
 -------------
@@ -53,7 +64,7 @@ of ``drain_valid`` for its word, and keeps those that are uncontended as ``doc/i
 defines it. The latency run prints::
 
    FIGURE drain_latency_cycles 5
-   uncontended drain latency from 5 to 5 cycles over 953 reads
+   uncontended drain latency from 5 to 5 cycles over 1514 reads
 
 and fails above 9 cycles. With the limit set to 4 in a copy of the bench it failed as it should.
 
@@ -100,12 +111,14 @@ Figure                           Testbench of b5c4073  Testbench of 2fd0723
 Mutants, all (bar 26 of 30)      24                    25
 Mutants, control (bar 14 of 20)  19                    19
 Banks reaching entry 1 older     none in six runs      16 of 16
-Uncontended drain latency        not measured          5 cycles (953 reads)
+Uncontended drain latency        not measured          5 cycles (1,514 reads)
 make sim, simulator              12 of 12              12 of 13, underflow_mark fails
 make sim-verilator               12 of 12              12 of 13, underflow_mark fails, 17.3 s for the 12
 ================================ ===================== =====================
 
-With the fix's RTL all 13 runs pass in the simulator, and so does backpressure with ``+seed=4``. Of the five
+The mutant figures are for 2fd0723. The later rewind rounds were not put through the mutant check,
+since it was run once, and none of the survivors lies in their path. The other rows hold for f45ae73
+as well. With the fix's RTL all 13 runs pass in the simulator, and so does backpressure with ``+seed=4``. Of the five
 survivors of the whole draw, two change no output, one changes an order that the specification leaves
 free, and two are not visible at the ports, so the bar of 26 stays missed. Coverage, gate-level runs and
 the rest of the sign-off were not run on this testbench.

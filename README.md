@@ -24,10 +24,10 @@ so they are estimates.
 |---|---|---|---|
 | ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | whole sign-off, bench, layout of 098366c (`signoff_frozen.rst`) |
 | drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | whole sign-off, bench, 098366c |
-| testbench | every run passes | 12 of 12 runs of the sign-off's list; `make sim` also runs underflow_mark, which fails on the frozen RTL (`mutant_survivors.rst`); sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
+| testbench | every run passes | 12 of 12 runs of the sign-off's list; `make sim` also runs underflow_mark, which fails on the frozen RTL (`mutant_survivors.rst`); sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; `make sim` and `make sim-verilator` of e4477ff |
 | mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | mutant check of the testbench of 2fd0723 (`mutant_survivors.rst`); `signoff/pending` names the five survivors |
 | coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
-| uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 953 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | `make sim-latency` on RTL 1812223 |
+| uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | `make sim-latency` on RTL 1812223 |
 | placed cells | about 82,000 | 81,772 at 13 programs; 90,241 after the trees and repair | landing check, df9c565 (`programs_sizing.rst`); `signoff_frozen.rst` |
 | setup at SS, 851 ps, placed | within 5% of the period | +35.4 ps on ideal clocks | `ir_grid.rst`, 098366c |
 | setup at SS, routed and extracted | WNS >= 0 | +15.2 ps (func), +437 ps (shift) | whole sign-off, 098366c |
@@ -78,7 +78,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutants: 25 of 30 caught against a bar of 26 (the control draw passes). Of the five survivors, two
   change no output, two are not visible at the ports, and one changes an order that the specification
   leaves free.
-- No run serves a rewind read from a bank's staging entries, only drain reads.
+- No run serves a rewind read from staging entry 1, or with both entries full. Drain reads are served
+  from both entries in either age order, and rewind reads from entry 0 with one entry full.
 - Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
   although detailed routing ends clean.
 - From a random start state the RTL assertions fire before the synchronized reset has acted
