@@ -54,7 +54,8 @@ bytes leave only from the word rebuilt with the read. Every bank now serves one 
 entry 0 with one entry full, and with the rewind data inverted in a copy of the drain all 16 rounds fail
 on those bytes. A rewind read from entry 1, or with both entries full, needs the bank read in every cycle
 for about 14 cycles around two packet ends, which is more than the thirteen programs can give, so no run
-reaches it (listed in ``signoff/pending``). The latency run now simulates 37.7 us instead of 6.1 us.
+reaches it (listed in ``signoff/pending``). The latency run now simulates 37.7 us instead of 6.1 us, and
+Verilator printed the same counts for every bank as the simulator.
 
 Drain latency
 -------------
@@ -113,10 +114,11 @@ Mutants, control (bar 14 of 20)  19                    19
 Banks reaching entry 1 older     none in six runs      16 of 16
 Uncontended drain latency        not measured          5 cycles (1,514 reads)
 make sim, simulator              12 of 12              12 of 13, underflow_mark fails
-make sim-verilator               12 of 12              12 of 13, underflow_mark fails, 17.3 s for the 12
+make sim-verilator               12 of 12              12 of 13, underflow_mark fails, 16.2 s for the 12
 ================================ ===================== =====================
 
-The mutant figures are for 2fd0723. The later rewind rounds were not put through the mutant check,
+The mutant figures are for 2fd0723, and ``make sim-verilator`` ran the testbench of f45ae73 (e4477ff
+only moves one packet's line and gives the same output in the simulator). The later rewind rounds were not put through the mutant check,
 since it was run once, and none of the survivors lies in their path. The other rows hold for f45ae73
 as well. With the fix's RTL all 13 runs pass in the simulator, and so does backpressure with ``+seed=4``. Of the five
 survivors of the whole draw, two change no output, one changes an order that the specification leaves

@@ -24,7 +24,7 @@ so they are estimates.
 |---|---|---|---|
 | ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | whole sign-off, bench, layout of 098366c (`signoff_frozen.rst`) |
 | drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | whole sign-off, bench, 098366c |
-| testbench | every run passes | 12 of 12 runs of the sign-off's list; `make sim` also runs underflow_mark, which fails on the frozen RTL (`mutant_survivors.rst`); sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; `make sim` and `make sim-verilator` of e4477ff |
+| testbench | every run passes | 12 of 12 runs of the sign-off's list; `make sim` also runs underflow_mark, which fails on the frozen RTL (`mutant_survivors.rst`); sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; `make sim` of e4477ff and `make sim-verilator` of f45ae73 |
 | mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | mutant check of the testbench of 2fd0723 (`mutant_survivors.rst`); `signoff/pending` names the five survivors |
 | coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | `make sim-latency` on RTL 1812223 |
