@@ -1555,6 +1555,266 @@ task automatic test_latency();
   end
   $display("FIGURE ingress_to_drain_cycles %0d", worst);
   $display("ingress to drain from %0d to %0d cycles", best, worst);
+
+  check_bank_staging();
+  release_all();
+  settle_and_check();
+endtask
+
+// ---------------------------------------------------------------
+// Bank staging under a chain of drain reads at one bank
+// ---------------------------------------------------------------
+
+bit [31:0] planned_offset[MAX_PROGRAMS];
+
+// A packet with at most count ES bytes, stuffed to full length, and the write offset it leads to
+task automatic send_bytes(int p, int count, int gap = 0);
+  packet_t packet;
+  int available;
+  while (sources[p].es.size() < 400)
+    sources[p].add_unit();
+  available = sources[p].es.size();
+  sources[p].next_packet(packet, 400, count);
+  planned_offset[p] += 32'(available - sources[p].es.size());
+  queue_packet(p, packet, gap);
+endtask
+
+// Bring the write offset of program p to one lane of its ring word in a given bank
+task automatic place_offset(int p, int bank, int lane);
+  int distance;
+  distance = int'((32'(16 * bank + lane) - planned_offset[p]) & 32'hFF);
+  while (distance > 0) begin
+    keep_fed(36);
+    send_bytes(p, distance > 184 ? 184 : distance);
+    distance = int'((32'(16 * bank + lane) - planned_offset[p]) & 32'hFF);
+  end
+endtask
+
+task automatic wait_packet_end(int p);
+  do
+    @(posedge core_clk);
+  while (!(in_valid && in_ready && in_eop && in_program == 6'(p)));
+endtask
+
+// Every program leaves an open word in one bank, and the drain is held until its FIFO is full of
+// one-word bursts, with one more word per program waiting behind them. Once the drain runs again it
+// reads those words at that bank in consecutive cycles. Meanwhile the end of a short packet of
+// program 5 and the first beat of program 3's next packet write the bank in two consecutive cycles,
+// so both staging entries fill with entry 0 the older. Twelve cycles later the first beat of
+// program 7 writes the bank again while both are full, which refuses the read, replaces entry 0 and
+// leaves entry 1 the older.
+//
+// The release is timed from the end of program 5's packet. The offsets follow from the packer and
+// drain pipelines and from the round-robin order in which the held drain resumes, which puts
+// program 3 last, so it reads its own word from entry 1 behind the chain.
+localparam int STAGING_FIRST_WRITER = 5;
+localparam int STAGING_SECOND_WRITER = 3;
+localparam int STAGING_THIRD_WRITER = 7;
+localparam int STAGING_RELEASE_DELAY = 16;
+
+task automatic staging_round(int bank, bit rewind);
+  wait_quiet(100);
+  for (int p = 0; p < programs; p++)
+    planned_offset[p] = model.write_offset(p);
+  for (int p = 0; p < programs; p++)
+    place_offset(p, bank, 4);
+  wait_quiet(100);
+
+  // One-word bursts, each read before the next packet arrives, until the held drain stops reading
+  drain_hold = 1;
+  for (int i = 0; i < 20; i++)
+    send_bytes(i % programs, 1, 12);
+  for (int p = 0; p < programs; p++)
+    if (p != STAGING_SECOND_WRITER)
+      send_bytes(p, 1);
+  wait_ingress();
+  wait_core(50);
+
+  // Writes to the bank, with the drain released under them
+  if (rewind) begin
+    queue_rewind(STAGING_SECOND_WRITER);
+  end else begin
+    send_bytes(STAGING_FIRST_WRITER, 2);
+    send_bytes(STAGING_SECOND_WRITER, 184);
+  end
+  send_bytes(STAGING_THIRD_WRITER, 184);
+  wait_packet_end(rewind ? STAGING_SECOND_WRITER : STAGING_FIRST_WRITER);
+  wait_core(STAGING_RELEASE_DELAY);
+  drain_hold = 0;
+endtask
+
+// The last three bytes of program p's AU and the start of the next fill its word in the bank at the
+// end of one packet, and the next packet breaks the counter, so the AU just started is discarded and
+// its first word is read back while the write still waits in a staging entry. The three bytes reach
+// the drain only from the word rebuilt with that read, because the drain has not read the word yet.
+// The release is timed from the end of the first of these packets.
+task automatic queue_rewind(int p);
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  repeat (3)
+    sources[p].es.push_back(8'h5A);
+  sources[p].add_unit(3000);
+  send_bytes(p, 14);
+  sources[p].continuity += 4'd3;
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  sources[p].add_unit(3000);
+  send_bytes(p, 184);
+endtask
+
+task automatic check_bank_staging();
+  for (int p = 0; p < programs; p++) begin
+    configure(p, 1, sources[p].codec, p % 4, 0);
+    sources[p].pes_percent = 0;
+    sources[p].no_timestamp_percent = 100;
+    sources[p].adaptation_percent = 0;
+    sources[p].au_min = 3000;
+    sources[p].au_max = 3000;
+  end
+  wait_core(100);
+  for (int bank = 0; bank < 16; bank++)
+    staging_round(bank, 0);
+  for (int bank = 0; bank < 16; bank++)
+    staging_round(bank, 1);
+  wait_quiet(100);
+endtask
+
+// ---------------------------------------------------------------
+// Late mark of an underflow that waits for the event port
+// ---------------------------------------------------------------
+
+typedef struct {
+  bit [1:0] kind;
+  int program_id;
+  bit [127:0] desc;
+} logged_event_t;
+
+logged_event_t event_log[$];
+
+always @(posedge core_clk)
+  if (core_rst_n && evt_valid && evt_ready)
+    event_log.push_back('{kind: evt_kind, program_id: int'(evt_program), desc: evt_desc});
+
+// Events of one program whose offset S is start
+function automatic int find_event(int p, bit [1:0] kind, bit [31:0] start, output logged_event_t found);
+  foreach (event_log[i])
+    if (event_log[i].program_id == p && event_log[i].kind == kind && event_log[i].desc[31:0] == start) begin
+      found = event_log[i];
+      return i;
+    end
+  return -1;
+endfunction
+
+// Program 6 has AU W late and complete, and its decode-start waits on the port with evt_ready low
+// when AU X, already due, is picked as an underflow. X then completes and drains, and AU Y starts,
+// before evt_ready returns. The underflow must name X and mark X late, so X's decode-start carries
+// the late flag and Y's, once Y is due and complete, does not.
+task automatic test_underflow_mark();
+  localparam int P = 6;
+  bit [32:0] stc_now;
+  bit [31:0] start_w;
+  bit [31:0] start_x;
+  bit [31:0] start_y;
+  bit [32:0] dts_x;
+  logged_event_t found;
+  int decode_w;
+  int underflow_x;
+  int decode_x;
+  int decode_y;
+  packet_t packet;
+
+  start_up(32'(1 << P));
+  minimum_packets = 15;
+  minimum_decodes = 3;
+  minimum_drain_beats = 200;
+
+  // W and X fall due at once, Y only far ahead, and Z completes Y
+  stc_now = stc_origin[P % 4];
+  sources[P].es.delete();
+  sources[P].marks.delete();
+  sources[P].pes_percent = 100;
+  sources[P].no_timestamp_percent = 0;
+  sources[P].pts_only_percent = 0;
+  sources[P].adaptation_percent = 0;
+  sources[P].dts_step = 30;
+  sources[P].next_dts = stc_now - 33'd200;
+  sources[P].add_unit(300);
+  sources[P].add_unit(1500);
+  sources[P].next_dts = stc_now + 33'd100000;
+  sources[P].add_unit(1000);
+  sources[P].add_unit(300);
+
+  // W is late already, with its underflow taken. It completes at X's delimiter, in the third packet,
+  // and X stays open while its own underflow is decided.
+  for (int i = 0; i < 2; i++) begin
+    sources[P].next_packet(packet, 0);
+    queue_packet(P, packet);
+  end
+  wait_ingress();
+  wait_core(400);
+  if (!model.programs[P].units[0].underflow_seen)
+    fail("no underflow for W while it was open");
+  evt_hold = 1;
+  sources[P].next_packet(packet, 0);
+  queue_packet(P, packet);
+  wait_ingress();
+  wait_core(400);
+  if (!evt_valid || evt_kind != KIND_DECODE)
+    fail("the decode-start of W is not waiting on the event port");
+
+  // X completes at Y's delimiter and drains while the underflow still waits
+  for (int i = 0; i < 20 && model.programs[P].units.size() < 3; i++) begin
+    sources[P].next_packet(packet, 0);
+    queue_packet(P, packet);
+    wait_ingress();
+  end
+  wait_core(600);
+  if (model.programs[P].units.size() < 3 || model.programs[P].units[1].state != UNIT_DONE) begin
+    fail("AU X did not complete while the underflow waited");
+    finish_run();
+  end
+  start_w = model.unit_start(P, 0);
+  start_x = model.unit_start(P, 1);
+  start_y = model.unit_start(P, 2);
+  dts_x = model.programs[P].units[1].dts;
+  evt_hold = 0;
+  wait_quiet(200);
+
+  // Z completes Y, and Y falls due with no underflow of its own
+  while (sources[P].es.size() > 0) begin
+    sources[P].next_packet(packet, 0);
+    queue_packet(P, packet);
+  end
+  wait_ingress();
+  wait_core(600);
+  load_one_stc(P % 4, stc_now + 33'd100100, 0);
+  wait_core(600);
+  wait_quiet(200);
+
+  // Which AU the underflow names and marks, and the late flag of each decode-start
+  decode_w = find_event(P, KIND_DECODE, start_w, found);
+  underflow_x = find_event(P, KIND_UNDERFLOW, start_x, found);
+  if (underflow_x < 0)
+    fail($sformatf("no underflow names X at 0x%08h", start_x));
+  else if (found.desc[92:60] != dts_x)
+    fail($sformatf("the underflow of X carries DTS 0x%09h, expected 0x%09h", found.desc[92:60], dts_x));
+  decode_x = find_event(P, KIND_DECODE, start_x, found);
+  if (decode_x < 0)
+    fail($sformatf("no decode-start for X at 0x%08h", start_x));
+  else if (!found.desc[127])
+    fail($sformatf("the decode-start of X at 0x%08h has the late flag clear after its underflow", start_x));
+  else if (decode_x < underflow_x)
+    fail("the decode-start of X left ahead of its underflow");
+  decode_y = find_event(P, KIND_DECODE, start_y, found);
+  if (decode_y < 0)
+    fail($sformatf("no decode-start for Y at 0x%08h", start_y));
+  else if (found.desc[127])
+    fail($sformatf("the decode-start of Y at 0x%08h has the late flag set with no underflow of its own", start_y));
+  if (decode_w < 0 || decode_w > underflow_x)
+    fail("the decode-start of W did not leave ahead of the underflow of X");
+  $display("underflow mark: W at 0x%08h, X at 0x%08h, Y at 0x%08h, events %0d %0d %0d %0d", start_w, start_x,
+           start_y, decode_w, underflow_x, decode_x, decode_y);
+
   release_all();
   settle_and_check();
 endtask
@@ -1573,6 +1833,7 @@ task automatic run_test();
     "reset_stc": test_reset_stc();
     "reset_all": test_reset_all();
     "latency": test_latency();
+    "underflow_mark": test_underflow_mark();
     default: fail($sformatf("no test named %s", test_name));
   endcase
 endtask

@@ -1,0 +1,172 @@
+// Observations inside the block that the ports cannot show, for the simulator runs of make sim only
+`timescale 1ns / 1ps
+
+module cpb_probes;
+  import cpb_pkg::BANKS;
+
+  longint cycle = 0;
+
+  always @(posedge cpb_tb.core_clk)
+    cycle++;
+
+  // ---------------------------------------------------------------
+  // Bank staging states
+  // ---------------------------------------------------------------
+
+  int both_entry0_older[BANKS];
+  int both_entry1_older[BANKS];
+  int drain_from_entry[2][BANKS];
+  int rewind_from_entry[2][BANKS];
+  int rewind_from_single[2][BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    always @(posedge cpb_tb.core_clk) begin
+      if (cpb_tb.core_rst_n && cpb_tb.dut.g_bank[b].u_bank.staged === 2'b11) begin
+        if (cpb_tb.dut.g_bank[b].u_bank.older)
+          both_entry1_older[b]++;
+        else
+          both_entry0_older[b]++;
+
+        // A served read whose row only the staging entries hold, not the write arriving with it
+        if (cpb_tb.dut.g_bank[b].u_bank.read_served && cpb_tb.dut.g_bank[b].u_bank.forward &&
+            !cpb_tb.dut.g_bank[b].u_bank.new_match) begin
+          if (cpb_tb.dut.u_drain.request.rewind)
+            rewind_from_entry[cpb_tb.dut.g_bank[b].u_bank.forward_entry][b]++;
+          else
+            drain_from_entry[cpb_tb.dut.g_bank[b].u_bank.forward_entry][b]++;
+        end
+      end
+
+      // Rewind reads served from an entry with one entry full
+      if (cpb_tb.core_rst_n && cpb_tb.dut.g_bank[b].u_bank.staged inside {2'b01, 2'b10} &&
+          cpb_tb.dut.g_bank[b].u_bank.read_served && cpb_tb.dut.u_drain.request.rewind &&
+          cpb_tb.dut.g_bank[b].u_bank.forward && !cpb_tb.dut.g_bank[b].u_bank.new_match)
+        rewind_from_single[cpb_tb.dut.g_bank[b].u_bank.forward_entry][b]++;
+    end
+  end
+
+  // Every bank must reach both entries full in each age order, serve a drain read from each entry, and
+  // serve a rewind read from entry 0
+  function automatic bit check_staging();
+    bit passed;
+    passed = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      $display("cover: bank %0d both full %0d with entry 0 older, %0d with entry 1 older; drain reads from entry 0 %0d, entry 1 %0d; rewind reads from entry 0 %0d, entry 1 %0d, and with one entry full %0d, %0d",
+               b, both_entry0_older[b], both_entry1_older[b], drain_from_entry[0][b], drain_from_entry[1][b],
+               rewind_from_entry[0][b], rewind_from_entry[1][b], rewind_from_single[0][b], rewind_from_single[1][b]);
+      if (both_entry0_older[b] == 0 || both_entry1_older[b] == 0 || drain_from_entry[0][b] == 0 ||
+          drain_from_entry[1][b] == 0 || rewind_from_single[0][b] == 0) begin
+        $display("BENCH ERROR: bank %0d missed a staging state", b);
+        passed = 0;
+      end
+    end
+    return passed;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Uncontended drain latency
+  // ---------------------------------------------------------------
+
+  // A drain read is uncontended when its bank takes it in the first cycle it is presented, no packer
+  // write reaches that bank in that cycle, the drain FIFO holds no word in its files or spill registers
+  // then, and drain_ready stays high until the word is offered at the port. The latency counts the
+  // cycle of presentation and the first cycle of drain_valid for that word, both included.
+  typedef struct {
+    longint presented;
+    bit uncontended;
+  } read_record_t;
+
+  read_record_t in_flight[$];
+  bit presenting = 0;
+  longint presented_cycle = 0;
+  bit first_cycle_taken = 0;
+  longint ready_low_cycle = 0;
+  bit port_offered = 0;
+  int latency_worst = 0;
+  int latency_best = 1 << 30;
+  int latency_reads = 0;
+  int order_errors = 0;
+
+  logic [BANKS-1:0] write_at;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    assign write_at[b] = cpb_tb.dut.g_bank[b].u_bank.write_arrives;
+  end
+
+  always @(posedge cpb_tb.core_clk) begin
+    if (!cpb_tb.core_rst_n) begin
+      in_flight.delete();
+      presenting = 0;
+      port_offered = 0;
+    end else begin
+      if (!cpb_tb.drain_ready)
+        ready_low_cycle = cycle;
+
+      // Presentation and acceptance of drain reads at the banks
+      if (cpb_tb.dut.u_drain.read_valid != '0 && !presenting) begin
+        presenting = 1;
+        presented_cycle = cycle;
+      end
+      if (cpb_tb.dut.u_drain.request_accept) begin
+        if (!cpb_tb.dut.u_drain.request.rewind) begin
+          read_record_t record;
+          record.presented = presented_cycle;
+          record.uncontended = presented_cycle == cycle &&
+                               (cpb_tb.dut.u_drain.read_valid & write_at) == '0 &&
+                               cpb_tb.dut.u_drain.u_fifo.stored == 0 &&
+                               !cpb_tb.dut.u_drain.u_fifo.spill0_valid && !cpb_tb.dut.u_drain.u_fifo.spill1_valid;
+          in_flight.push_back(record);
+        end
+        presenting = 0;
+      end
+
+      // Words reach the port in the order their reads were taken
+      if (cpb_tb.drain_valid && !port_offered) begin
+        port_offered = 1;
+        if (in_flight.size() == 0) begin
+          order_errors++;
+          $display("BENCH ERROR at cycle %0d: drain word at the port with no read taken for it", cycle);
+        end else if (in_flight[0].uncontended && ready_low_cycle < in_flight[0].presented) begin
+          int latency;
+          latency = int'(cycle - in_flight[0].presented) + 1;
+          latency_reads++;
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency < latency_best)
+            latency_best = latency;
+        end
+      end
+      if (cpb_tb.drain_valid && cpb_tb.drain_ready) begin
+        void'(in_flight.pop_front());
+        port_offered = 0;
+      end
+    end
+  end
+
+  function automatic bit check_latency();
+    $display("FIGURE drain_latency_cycles %0d", latency_worst);
+    $display("uncontended drain latency from %0d to %0d cycles over %0d reads", latency_best, latency_worst,
+             latency_reads);
+    if (latency_reads < 100) begin
+      $display("BENCH ERROR: only %0d uncontended drain reads measured", latency_reads);
+      return 0;
+    end
+    if (latency_worst > 9) begin
+      $display("BENCH ERROR: uncontended drain latency of %0d cycles, above 9", latency_worst);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Staging and latency are judged in the latency run, which holds the case for them
+  function automatic bit check(string test_name);
+    bit passed;
+    passed = order_errors == 0;
+    if (test_name == "latency") begin
+      passed &= check_staging();
+      passed &= check_latency();
+    end
+    return passed;
+  endfunction
+
+endmodule

@@ -26,10 +26,10 @@ so they are estimates.
 |---|---|---|---|
 | ingress throughput | 1 beat per cycle | 1.0000 (24,000 beats over 24,000 cycles with `in_valid`) | whole sign-off, bench, layout of 098366c (`signoff_frozen.rst`) |
 | drain throughput | 1 beat per cycle | 1.0000 (1,356-beat backlog) | whole sign-off, bench, 098366c |
-| testbench | every run passes | 12 of 12 runs; sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; testbench of b5c4073 in the simulator and Verilator |
-| mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | landing check of b5b9c3a (`ci_gates.rst`) and `signoff_frozen.rst`; `signoff/pending` names the six survivors |
+| testbench | every run passes | 12 of 12 runs of the sign-off's list; `make sim` also runs underflow_mark, which fails on the frozen RTL (`mutant_survivors.rst`); sign-off bench 17 of 17 items, and the netlists pass every run from three random starts and all ones | whole sign-off, 098366c; `make sim` of e4477ff and `make sim-verilator` of f45ae73 |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | mutant check of the testbench of 2fd0723 (`mutant_survivors.rst`); `signoff/pending` names the five survivors |
 | coverage | 90% of lines and of branches | 98.9% of lines (1,865 of 1,886), 97.4% of branches (710 of 729) | whole sign-off, 098366c |
-| uncontended drain latency | at most 9 cycles | 5 cycles by design, 9 asserted in `cpb_drain` | `doc/plan.rst`, drain latency budget |
+| uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | `make sim-latency` on RTL 1812223 |
 | placed cells | about 82,000 | 81,772 at 13 programs; 90,241 after the trees and repair | landing check, df9c565 (`programs_sizing.rst`); `signoff_frozen.rst` |
 | setup at SS, 851 ps, placed | within 5% of the period | +35.4 ps on ideal clocks | `ir_grid.rst`, 098366c |
 | setup at SS, routed and extracted | WNS >= 0 | +15.2 ps (func), +437 ps (shift) | whole sign-off, 098366c |
@@ -55,7 +55,7 @@ The block is not signed off. The RTL is frozen at 1812223 and the outline with i
 `doc/plan.rst`). The whole sign-off of the frozen layout (`runs/signoff_frozen.rst`) passed every check
 but two: the IR check failed only on the two pending rows of the old grid's drop, which its pass made
 stale and which were then removed, and the mutant score is open. The figures above are from the layout
-that commit 098366c builds, and the testbench of b5c4073 for the mutant score.
+that commit 098366c builds, and the testbench of 2fd0723 for the mutant score.
 
 Closed:
 
@@ -65,7 +65,9 @@ Closed:
   broken variants fail their check).
 - RTL of every unit at 13 programs, 27 SRAMs behind wrappers, clock gates and synchronizers behind
   wrappers, frozen with the outline.
-- Testbench: 12 of 12 runs pass in both simulators, throughput 1.0 in and out, four-state reset check.
+- Testbench: the twelve runs of the sign-off's list pass in both simulators, with throughput 1.0 in and
+  out, every bank's staging entries full in each age order, an uncontended drain latency of 5 cycles,
+  and a four-state reset check.
 - Layout to GDS: scan, clock trees, routing, fill, and the power grid fed at the bumps (`runs/ir_grid.rst`).
   Setup, hold, clocks, static drop, DRC, LVS, equivalence and gate-level simulation pass in the whole
   sign-off.
@@ -75,9 +77,11 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 24 of 30 caught against a bar of 26 (the control draw passes). Of the six survivors, two
-  change no output, two are not visible at the ports, one changes an order that the specification
-  leaves free, and one needs a bank state that no run reached.
+- Mutants: 25 of 30 caught against a bar of 26 (the control draw passes). Of the five survivors, two
+  change no output, two are not visible at the ports, and one changes an order that the specification
+  leaves free.
+- No run serves a rewind read from staging entry 1, or with both entries full. Drain reads are served
+  from both entries in either age order, and rewind reads from entry 0 with one entry full.
 - Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
   although detailed routing ends clean. The strip's M2, M4 and M6 are about 95% full over the payload
   block, mostly with bank controller logic that spills out of its channels. Three attempts (placement
@@ -88,7 +92,8 @@ Open (each stands in `signoff/pending` with its figure):
 - The backpressure run failed with `+seed=4` on the frozen RTL, because an underflow that waited for
   the event port marked the next AU late. The RTL change at 483625f fixes it (`runs/backpressure_seed4.rst`),
   and the synthesized netlist is proved equal to the changed RTL, but the layout and sign-off above are
-  of 1812223 and must be run again. With `+seed=20` the run still fails on a ring overflow that the
+  of 1812223 and must be run again. The underflow_mark run of `make sim` repeats the
+  failing sequence on the default seed; it fails on 1812223 and passes on the changed RTL. With `+seed=20` the run still fails on a ring overflow that the
   stimulus causes and the run does not expect.
 - The post-route I/O ECO revision has not started, so its views have not been built. The base's views pass
   `make check-views` (`runs/views.rst`).
@@ -105,7 +110,7 @@ never committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, and placed slack against `signoff/pending` |
-| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
+| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list and underflow_mark in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
 | `make global-route` | global routing and its repair alone, from the clock-tree database, with the strip's usage by layer in `build/route/reports/strip_congestion*.txt` |
