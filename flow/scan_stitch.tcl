@@ -52,6 +52,23 @@ proc u_order {units} {
   return $ordered
 }
 
+# The unit whose first flop lies nearest a port's pin
+proc nearest_unit {units bterm} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach unit $units {
+    lassign [[lindex $unit 0] getLocation] unit_x unit_y
+    set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Instance or port that drives a flop's clock net: its clock gate, or the clock port for an ungated flop
 proc clock_branch {flop} {
   set net [[$flop findITerm CLK] getNet]
@@ -114,15 +131,40 @@ foreach clock [lsort [dict keys $flops_of]] {
   # branch first comes up on it. A hop between two branches is a hold race as wide as their skew, and hopping at every
   # flop by location had taken 8,677 hold cells on the scan inputs.
   for {set slice 0} {$slice < $chains} {incr slice} {
+    set chain [expr {$first_chain + $slice}]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set branches {}
     foreach unit [u_order [dict get $slices $slice]] {
       dict lappend branches [clock_branch [lindex $unit 0]] $unit
     }
-    set order [concat {*}[concat {*}[dict values $branches]]]
-    set chain [expr {$first_chain + $slice}]
+
+    # Ends at the pins
+    # The chain starts at the unit nearest its scan_in pin and ends at the one nearest its scan_out pin, each
+    # with its branch, to keep the port wires short. The snake alone had started chain 13 in the drain FIFO, far
+    # from its pin, and that input path was the worst of the sign-off.
+    set first [nearest_unit [concat {*}[dict values $branches]] $scan_in]
+    set first_branch [clock_branch [lindex $first 0]]
+    set others {}
+    dict for {branch units} $branches {
+      if {$branch ne $first_branch || [llength $branches] == 2} {
+        lappend others {*}[lsearch -all -inline -not -exact $units $first]
+      }
+    }
+    set last [nearest_unit $others $scan_out]
+    set last_branch [clock_branch [lindex $last 0]]
+    set ordered [dict create $first_branch {}]
+    dict for {branch units} $branches {
+      if {$branch ne $last_branch} {
+        dict set ordered $branch $units
+      }
+    }
+    dict set ordered $last_branch [dict get $branches $last_branch]
+    dict set ordered $first_branch [concat [list $first] [lsearch -all -inline -not -exact [dict get $ordered $first_branch] $first]]
+    dict set ordered $last_branch [concat [lsearch -all -inline -not -exact [dict get $ordered $last_branch] $last] [list $last]]
+    set order [concat {*}[concat {*}[dict values $ordered]]]
 
     # scan_in to the first flop, each flop's QN to the next SI, the last QN to scan_out
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {[$scan_in getNet] eq "NULL"} {
       $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
     }
@@ -132,7 +174,6 @@ foreach clock [lsort [dict keys $flops_of]] {
       [$flop findITerm SE] connect $scan_enable
       set net [output_net [$flop findITerm QN]]
     }
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     set driver ""
     foreach iterm [$tied getITerms] {
