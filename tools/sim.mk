@@ -60,3 +60,50 @@ sim-verilator: $(SIM_DIR)/verilator/cpb_tb
 	  test "$$last" = "BENCH PASS" || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Every run on many seeds, three simulations at a time. A run's log is seeds/RUN-SEED.log, and the summary
+# names each failure with its row in tb/pending, if it has one. Not part of the landing check.
+SEEDS ?= $(shell seq 1 20)
+SWEEP_JOBS ?= 3
+SWEEP_THREADS ?= 2
+SEED_DIR := $(SIM_DIR)/seeds
+SEED_LOGS := $(foreach seed,$(SEEDS),$(foreach run,$(SIM_RUNS),$(SEED_DIR)/$(run)-$(seed).log))
+POPPY_SWEEP = poppy sim --threads $(SWEEP_THREADS) --build-threads $(SWEEP_THREADS) $(SIM_MODELS) $(RTL_FILES)
+
+.PHONY: sim-seeds sim-programs
+
+# Pass or FAIL of one log, by the exit status and the last line
+define sweep_verdict
+	status=$$?; last=$$(tail -n 1 $@); \
+	  if test $$status -eq 0 -a "$$last" = "BENCH PASS"; then verdict=pass; else verdict=FAIL; fi; \
+	  echo $$verdict > $(@:.log=.verdict)
+endef
+
+# Counts per run, then every failure, and the target fails on any
+define sweep_summary
+	@cd $(1) && failed=0; \
+	for run in $(SIM_RUNS); do \
+	  total=$$(ls $$run-*.verdict | wc -l); passed=$$(grep -l pass $$run-*.verdict | wc -l); \
+	  printf "%-14s %3d of %3d pass\n" $$run $$passed $$total; \
+	done; \
+	for verdict in $$(grep -L pass *.verdict); do \
+	  name=$${verdict%.verdict}; failed=$$((failed + 1)); \
+	  row=$$(grep -s "^$(2)-$$name " $(CURDIR)/tb/pending > /dev/null && echo "listed in tb/pending" || echo "not listed"); \
+	  printf "FAIL %-22s %s, %s\n" $$name "$$(grep -v 'warning:' $$name.log | grep -m 1 -E 'BENCH ERROR|ERROR|[Ee]rror:' | cut -c 1-100)" "$$row"; \
+	done; \
+	total=$$(ls *.verdict | wc -l); \
+	echo "$(2): $$((total - failed)) of $$total runs pass"; \
+	test $$failed -eq 0
+endef
+
+sim-seeds:
+	@mkdir -p $(SEED_DIR)
+	@rm -f $(SEED_DIR)/*.log $(SEED_DIR)/*.verdict
+	@$(MAKE) --no-print-directory -j $(SWEEP_JOBS) $(SEED_LOGS)
+	$(call sweep_summary,$(SEED_DIR),sim-seeds)
+
+$(SEED_DIR)/%.log: FORCE
+	@run=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
+	$(POPPY_SWEEP) -f tb/files.f --top cpb_tb +test=$$run +seed=$$seed $(SIM_PERIOD) > $@ 2>&1; \
+	$(sweep_verdict); \
+	printf "%-14s seed %-3s %s\n" $$run $$seed $$verdict
