@@ -107,3 +107,22 @@ $(SEED_DIR)/%.log: FORCE
 	$(POPPY_SWEEP) -f tb/files.f --top cpb_tb +test=$$run +seed=$$seed $(SIM_PERIOD) > $@ 2>&1; \
 	$(sweep_verdict); \
 	printf "%-14s seed %-3s %s\n" $$run $$seed $$verdict
+
+# Every run at seed 1 with the block at other sizes. The bench itself never overrides PROGRAMS, so a second top
+# sets it. Not part of the landing check.
+SIM_PROGRAMS ?= 12 32 48
+PROGRAMS_DIR := $(SIM_DIR)/programs
+PROGRAMS_LOGS := $(foreach count,$(SIM_PROGRAMS),$(foreach run,$(SIM_RUNS),$(PROGRAMS_DIR)/$(run)-$(count).log))
+
+sim-programs:
+	@mkdir -p $(PROGRAMS_DIR)
+	@rm -f $(PROGRAMS_DIR)/*.log $(PROGRAMS_DIR)/*.verdict
+	@$(MAKE) --no-print-directory -j $(SWEEP_JOBS) $(PROGRAMS_LOGS)
+	$(call sweep_summary,$(PROGRAMS_DIR),sim-programs)
+
+$(PROGRAMS_DIR)/%.log: FORCE
+	@run=$(word 1,$(subst -, ,$*)); count=$(word 2,$(subst -, ,$*)); \
+	$(POPPY_SWEEP) -f tb/files.f tb/cpb_tb_programs.sv --top cpb_tb --top cpb_tb_programs -G PROGRAMS=$$count \
+	  +test=$$run $(SIM_PERIOD) > $@ 2>&1; \
+	$(sweep_verdict); \
+	printf "%-14s PROGRAMS %-3s %s\n" $$run $$count $$verdict
