@@ -768,7 +768,10 @@ task automatic test_malformed();
 
   junk = new(63, CODEC_H264, 99);
   start_up(32'h0000_078F);
-  minimum_packets = 150;
+
+  // Only 111 packets are sure to be parsed, since the share of disabled program 4 in the last traffic
+  // depends on the seed
+  minimum_packets = 110;
   minimum_decodes = 10;
   minimum_drain_beats = 1000;
   for (int p = 0; p < programs; p++) begin
@@ -782,7 +785,7 @@ task automatic test_malformed();
   // Tags at or above PROGRAMS, and a bad sync byte
   for (int i = 0; i < 3; i++) begin
     junk.next_packet(packet);
-    queue_packet(i == 0 ? programs : i == 1 ? 47 : 63, packet);
+    queue_packet(i == 0 ? programs : i == 1 ? (programs + 63) / 2 : 63, packet);
     send_packets(i, 2);
   end
   for (int i = 0; i < 2; i++) begin
@@ -854,7 +857,8 @@ task automatic test_malformed();
     if (round == 0)
       packet[start] = 8'h01;
     else
-      packet[start + 8] = 8'd9;
+      // One byte short of PTS and DTS (10 bytes), or of PTS alone (5)
+      packet[start + 8] = packet[start + 7][6] ? 8'd9 : 8'd4;
     queue_packet(2, packet);
     send_packets(2, 8);
   end
