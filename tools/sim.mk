@@ -79,28 +79,32 @@ define sweep_verdict
 	  echo $$verdict > $(@:.log=.verdict)
 endef
 
-# Counts per run, then every failure, and the target fails on any
+# Counts per run over this call's logs, then every failure, and the target fails on any
 define sweep_summary
 	@cd $(1) && failed=0; \
 	for run in $(SIM_RUNS); do \
-	  total=$$(ls $$run-*.verdict | wc -l); passed=$$(grep -l pass $$run-*.verdict | wc -l); \
+	  total=0; passed=0; \
+	  for name in $(notdir $(basename $(3))); do \
+	    case $$name in $$run-*) total=$$((total + 1)); grep -q pass $$name.verdict && passed=$$((passed + 1));; esac; \
+	  done; \
 	  printf "%-14s %3d of %3d pass\n" $$run $$passed $$total; \
 	done; \
-	for verdict in $$(grep -L pass *.verdict); do \
-	  name=$${verdict%.verdict}; failed=$$((failed + 1)); \
-	  row=$$(grep -s "^$(2)-$$name " $(CURDIR)/tb/pending > /dev/null && echo "listed in tb/pending" || echo "not listed"); \
+	for name in $(notdir $(basename $(3))); do \
+	  grep -q pass $$name.verdict && continue; \
+	  failed=$$((failed + 1)); \
+	  row=$$(grep -qs "^$(2)-$$name " $(CURDIR)/tb/pending && echo "listed in tb/pending" || echo "not listed"); \
 	  printf "FAIL %-22s %s, %s\n" $$name "$$(grep -v 'warning:' $$name.log | grep -m 1 -E 'BENCH ERROR|ERROR|[Ee]rror:' | cut -c 1-100)" "$$row"; \
 	done; \
-	total=$$(ls *.verdict | wc -l); \
+	total=$(words $(3)); \
 	echo "$(2): $$((total - failed)) of $$total runs pass"; \
 	test $$failed -eq 0
 endef
 
 sim-seeds:
 	@mkdir -p $(SEED_DIR)
-	@rm -f $(SEED_DIR)/*.log $(SEED_DIR)/*.verdict
+	@rm -f $(SEED_LOGS) $(SEED_LOGS:.log=.verdict)
 	@$(MAKE) --no-print-directory -j $(SWEEP_JOBS) $(SEED_LOGS)
-	$(call sweep_summary,$(SEED_DIR),sim-seeds)
+	$(call sweep_summary,$(SEED_DIR),sim-seeds,$(SEED_LOGS))
 
 $(SEED_DIR)/%.log: FORCE
 	@run=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
@@ -116,9 +120,9 @@ PROGRAMS_LOGS := $(foreach count,$(SIM_PROGRAMS),$(foreach run,$(SIM_RUNS),$(PRO
 
 sim-programs:
 	@mkdir -p $(PROGRAMS_DIR)
-	@rm -f $(PROGRAMS_DIR)/*.log $(PROGRAMS_DIR)/*.verdict
+	@rm -f $(PROGRAMS_LOGS) $(PROGRAMS_LOGS:.log=.verdict)
 	@$(MAKE) --no-print-directory -j $(SWEEP_JOBS) $(PROGRAMS_LOGS)
-	$(call sweep_summary,$(PROGRAMS_DIR),sim-programs)
+	$(call sweep_summary,$(PROGRAMS_DIR),sim-programs,$(PROGRAMS_LOGS))
 
 $(PROGRAMS_DIR)/%.log: FORCE
 	@run=$(word 1,$(subst -, ,$*)); count=$(word 2,$(subst -, ,$*)); \
