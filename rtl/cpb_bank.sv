@@ -163,10 +163,21 @@ module cpb_bank
     read_data <= forward_q ? staged_data[forward_entry_q] : ram_read_data;
   end
 
+  // Checks start one cycle after the first synchronized reset, because a random start state is not one the
+  // logic can reach
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    @(posedge clk);
+    checks_armed = 1'b1;
+  end
+
   // The packer never addresses one bank from both buses in a cycle
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(hit_a && hit_b));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(hit_a && hit_b));
 
   // A refused read waits at most two cycles only while writes reach a bank at most twice in three cycles
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_arrives && $past(write_arrives) && $past(write_arrives, 2)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(write_arrives && $past(write_arrives) && $past(write_arrives, 2)));
 
 endmodule

@@ -233,8 +233,19 @@ module cpb_desc_alloc #(
   assign available = queue_count != 3'd0;
   assign entry = queue[queue_read];
 
-  take_needs_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> available);
-  free_is_allocated: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start one cycle after the first synchronized reset, because a random start state is not one the
+  // logic can reach
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    @(posedge clk);
+    checks_armed = 1'b1;
+  end
+
+  take_needs_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) take |-> available);
+  free_is_allocated: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     free_valid |-> !free_map[free_entry[9:5]][free_entry[4:0]]
                    && !(working_row == free_entry[9:5] && working_bits[free_entry[4:0]])
                    && !(spare_row == free_entry[9:5] && spare_bits[free_entry[4:0]]));

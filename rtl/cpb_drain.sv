@@ -762,15 +762,26 @@ module cpb_drain
     assign row_stale = stale;
   end
 
+  // Checks start one cycle after the first synchronized reset, because a random start state is not one the
+  // logic can reach
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    @(posedge clk);
+    checks_armed = 1'b1;
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) rewind_valid |-> wo_update_valid && wo_update_program == rewind_program);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_data_valid != '0) == (stage2_drain || stage2_rewind));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(read_data_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(gather_drain && gather_side.cont && gather_side.first != 4'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) rewind_valid |-> wo_update_valid && wo_update_program == rewind_program);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (read_data_valid != '0) == (stage2_drain || stage2_rewind));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) $onehot0(read_data_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(gather_drain && gather_side.cont && gather_side.first != 4'd0));
 
   // Uncontended latency: a drain read taken with no other word outstanding
   // reaches the port within nine cycles, counting the request cycle as one.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     $past(request_accept && !request.rewind && outstanding == 7'd1, 8)
     |-> drain_valid || $past(drain_valid, 1) || $past(drain_valid, 2) || $past(drain_valid, 3)
         || $past(drain_valid, 4) || $past(drain_valid, 5) || $past(drain_valid, 6) || $past(drain_valid, 7));

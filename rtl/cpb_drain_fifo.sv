@@ -323,9 +323,20 @@ module cpb_drain_fifo #(
   assign drain_last = port_word.side.last;
   assign drain_data = port_word.data;
 
+  // Checks start one cycle after the first synchronized reset, because a random start state is not one the
+  // logic can reach
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    @(posedge clk);
+    checks_armed = 1'b1;
+  end
+
   // Space checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(incoming_valid && held == 2'd3 && !drain_ready));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store && stored == 7'd64));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store && !merge && queue_used == (INDEX_BITS + 1)'(ENTRIES)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(incoming_valid && held == 2'd3 && !drain_ready));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(store && stored == 7'd64));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(store && !merge && queue_used == (INDEX_BITS + 1)'(ENTRIES)));
 
 endmodule

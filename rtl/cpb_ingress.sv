@@ -235,8 +235,19 @@ module cpb_ingress
   assign ingress_beat.index = beat_index;
   assign ingress_beat.data = beat_data;
 
+  // Checks start one cycle after the first synchronized reset, because a random start state is not one the
+  // logic can reach
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    @(posedge clk);
+    checks_armed = 1'b1;
+  end
+
   // FIFO bounds
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill <= 8'd128);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (commit_pointer - read_pointer) <= fill);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) fill <= 8'd128);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (commit_pointer - read_pointer) <= fill);
 
 endmodule

@@ -768,10 +768,21 @@ module cpb_packer
     read_program_q <= memory_read_program;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start one cycle after the first synchronized reset, because a random start state is not one the
+  // logic can reach
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    @(posedge clk);
+    checks_armed = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     rewind_data_valid |-> waiting && !rewind_read_valid);
 
 endmodule
