@@ -27,8 +27,9 @@ xcheck:
 	  status=$$?; grep "XCHECK" $(SIM_DIR)/xcheck.log; \
 	  test $$status -eq 0 && grep -q "XCHECK PASS" $(SIM_DIR)/xcheck.log
 
-# The reset runs again from random start states of the block, in two states
-SIM_RANDOM_SEEDS := 1 2 3
+# The reset runs again from random start states of the block, in two states. Then a bad core state forced after
+# the reset must still fire the checks in cpb_ingress and cpb_drain, so that their hold-off hides nothing.
+SIM_RANDOM_SEEDS := 1 2 3 4 5 6 7 8
 SIM_RESET_RUNS := reset_core reset_ahb reset_stc reset_all
 
 sim-random-start:
@@ -39,9 +40,15 @@ sim-random-start:
 	  $(POPPY_SIM) --two-state=random:$$seed --two-state-module cpb -f tb/files.f --top cpb_tb +test=$$run \
 	    $(SIM_PERIOD) > $$log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 $$log); \
-	  printf "seed %s %-12s %s\n" $$seed $$run "$$last"; \
+	  printf "seed %s %-12s %s, exit %s\n" $$seed $$run "$$last" $$status; \
 	  test $$status -eq 0 -a "$$last" = "BENCH PASS" || failed=1; \
 	done; done; \
+	log=$(SIM_DIR)/random-bad-state.log; \
+	$(POPPY_SIM) --two-state=random:1 --two-state-module cpb -f tb/files.f tests/cases/bad_state_after_reset.sv \
+	  --top cpb_tb --top cpb_tb_bad_state +test=latency $(SIM_PERIOD) > $$log 2>&1; \
+	fired=$$(grep -E -c "cpb_(ingress|drain).sv:[0-9]+: \[ProcAssertFail\]" $$log); \
+	printf "bad state forced after reset: %s checks fired\n" $$fired; \
+	grep -q "cpb_ingress.sv:[0-9]*: \[ProcAssertFail\]" $$log && grep -q "cpb_drain.sv:[0-9]*: \[ProcAssertFail\]" $$log || failed=1; \
 	test $$failed -eq 0
 
 # The bench as the sign-off builds and runs it, with each run's time
