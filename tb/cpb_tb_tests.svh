@@ -82,6 +82,34 @@ task automatic release_all(int ticks = 200000);
   wait_quiet();
 endtask
 
+// With pacing on, a packet of a program waits until its ring has room for it beside the bytes not yet drained and
+// those still queued. The rings shrink as PROGRAMS grows (1,280 bytes at 48), and a slow drain can also leave one
+// program a whole ring behind at 13.
+bit ring_pacing = 0;
+
+function automatic bit ring_has_room(int p);
+  longint backlog;
+  backlog = longint'(model.write_offset(p) - model.drain_next[p]);
+  foreach (beat_queue[i])
+    if (int'(beat_queue[i].tag) == p)
+      backlog += 16;
+  return backlog + 2 * PACKET_BYTES <= 256 * (256 / programs);
+endfunction
+
+// Waits for room, except while the drain is held, where it gives 0 so the caller stops sending
+task automatic wait_ring_room(int p, output bit room);
+  room = 1;
+  if (!ring_pacing)
+    return;
+  while (!ring_has_room(p)) begin
+    if (drain_hold) begin
+      room = 0;
+      return;
+    end
+    @(posedge core_clk);
+  end
+endtask
+
 // Packets from a set of programs at line rate or with gaps, some in bursts of one program
 task automatic mixed_traffic(int packets, int first, int last, int heavy_last = -1, int heavy_percent = 0,
                              int burst_percent = 30, int gap_max = 0);
@@ -97,6 +125,12 @@ task automatic mixed_traffic(int packets, int first, int last, int heavy_last = 
       else
         current = random.range(first, last);
       burst = random.chance(burst_percent) ? random.range(2, 6) : 1;
+    end
+    begin
+      bit room;
+      wait_ring_room(current, room);
+      if (!room)
+        return;
     end
     send_packet(current, gap_max > 0 ? random.range(0, gap_max) : 0);
     burst--;
@@ -262,6 +296,7 @@ task automatic test_backpressure();
 
   drain_ready_percent = 80;
   evt_ready_percent = 40;
+  ring_pacing = 1;
   start_stc_advance(800, 40);
   background_ahb();
   mixed_traffic(250, 2, 11, -1, 0, 30, 6);
@@ -287,7 +322,9 @@ task automatic test_backpressure();
   for (int i = 0; i < 40; i++) begin
     packet_t packet;
     int p;
+    bit room;
     p = random.range(2, 11);
+    wait_ring_room(p, room);
     sources[p].next_packet(packet);
     for (int beat = 0; beat < PACKET_BEATS; beat++) begin
       bit [127:0] data;
@@ -297,6 +334,7 @@ task automatic test_backpressure();
     end
   end
   wait_ingress();
+  ring_pacing = 0;
 
   background_reads = 0;
   drain_ready_percent = 100;
