@@ -1028,6 +1028,26 @@ package cpb_ref_pkg;
       end
     endfunction
 
+    // At the end of a run, the AUs after the last ring overflow that the write offset shows never stored a
+    // byte left no event, because no later event named an AU behind them. Each is taken as discarded while
+    // the record waited when the counter has an overflow to spare, else as started in a dropped beat.
+    function void explain_end(int p, bit [31:0] offset, int counted);
+      program_state state;
+      state = programs[p];
+      for (int i = state.units.size() - 1; i >= 0 && write_offset(p) != offset; i--) begin
+        access_unit unit;
+        unit = state.units[i];
+        if (unit.state inside {UNIT_DISCARDED, UNIT_RELEASED, UNIT_LOST})
+          continue;
+        if (!may_vanish(state, unit))
+          return;
+        if (counted > state.overflows + state.silent_losses + state.silent_discards)
+          discard_silently(state, unit);
+        else
+          vanish(state, unit);
+      end
+    endfunction
+
     // Programs whose head is complete and due, so that only the drain holds its decode-start back
     function int due_heads();
       int count;

@@ -883,6 +883,14 @@ module cpb_tb;
         if (unexplained > 0)
           model.explain_losses(p, unexplained);
       end
+    if (model.allow_ring_overflow)
+      for (int p = 0; p < programs; p++) begin
+        bit [31:0] errors;
+        bit [31:0] offset;
+        read_register(reg_program_errors(p), errors);
+        read_register(reg_program_offset(p), offset);
+        model.explain_end(p, offset, int'(errors[15:8]));
+      end
     model.check_settled(1);
     check_counters();
   endtask
