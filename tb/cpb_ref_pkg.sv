@@ -76,6 +76,7 @@ package cpb_ref_pkg;
     int units_lost;
     int silent_losses;
     int silent_discards;
+    int unsure_discards;
     int pool_events;
     int overflows;
     int underflows;
@@ -101,6 +102,7 @@ package cpb_ref_pkg;
       units_lost = 0;
       silent_losses = 0;
       silent_discards = 0;
+      unsure_discards = 0;
       pool_events = 0;
       overflows = 0;
       underflows = 0;
@@ -864,10 +866,14 @@ package cpb_ref_pkg;
 
       // Units passed over never started, overflowed while an overflow record waited, or lost their
       // descriptor while it waited
+      // Each AU passed over either overflowed while the record waited, which is counted, or had its boundary
+      // in the beat that an overflow dropped, which is not, and the offsets alone cannot tell them apart
       if (silent) begin
         foreach (gone[i])
-          if (gone[i])
+          if (gone[i]) begin
             discard_silently(state, state.units[i]);
+            state.unsure_discards++;
+          end
       end else if (!repeated) begin
         int vanishing;
         vanishing = vanish_count;
@@ -1041,7 +1047,7 @@ package cpb_ref_pkg;
           continue;
         if (!may_vanish(state, unit))
           return;
-        if (counted > state.overflows + state.silent_losses + state.silent_discards)
+        if (counted > state.overflows + state.silent_losses + state.silent_discards - state.unsure_discards)
           discard_silently(state, unit);
         else
           vanish(state, unit);

@@ -845,17 +845,22 @@ module cpb_tb;
       bit [31:0] value;
       int saturated;
       int overflows;
+      int sure;
       state = model.programs[p];
       read_register(reg_program_errors(p), value);
       if (value[7:0] != 8'(state.continuity_errors > 255 ? 255 : state.continuity_errors))
         fail($sformatf("program %0d counts %0d continuity errors, expected %0d", p, value[7:0],
                        state.continuity_errors));
       overflows = state.overflows + state.silent_losses + state.silent_discards;
+      sure = overflows - state.unsure_discards;
       if (overflows > 255)
         overflows = 255;
-      if (model.allow_ring_overflow ? value[15:8] < 8'(overflows) : value[15:8] != 8'(overflows))
-        fail($sformatf("program %0d counts %0d overflows, %0d seen and %0d inferred", p, value[15:8],
-                       state.overflows, state.silent_losses + state.silent_discards));
+      if (sure > 255)
+        sure = 255;
+      if (value[15:8] < 8'(sure) || (!model.allow_ring_overflow && value[15:8] > 8'(overflows)))
+        fail($sformatf("program %0d counts %0d overflows, %0d seen and %0d inferred, %0d of them unsure", p,
+                       value[15:8], state.overflows, state.silent_losses + state.silent_discards,
+                       state.unsure_discards));
       if (value[23:16] != 8'(state.underflows > 255 ? 255 : state.underflows))
         fail($sformatf("program %0d counts %0d underflows, %0d seen", p, value[23:16], state.underflows));
       read_register(reg_program_units(p), value);
