@@ -602,6 +602,18 @@ task automatic test_overflow();
   send_packets(3, 40);
   wait_ingress();
   wait_core(300);
+
+  // Where the discarded AU's start lies within one beat of the ring's end, no AU of that size can end there,
+  // so even shorter AUs follow until a boundary finds the ring full
+  if (model.empty_ring_overflows == 0) begin
+    sources[3].es.delete();
+    sources[3].marks.delete();
+    sources[3].au_min = 4;
+    sources[3].au_max = 10;
+    send_packets(3, 40);
+    wait_ingress();
+    wait_core(300);
+  end
   drain_hold = 0;
   sources[3].au_min = 60;
   sources[3].au_max = 120;
