@@ -700,6 +700,18 @@ package cpb_ref_pkg;
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
           if (kind == KIND_OVERFLOW && !flag_top)
             found = found && !unit.ring_discard;
+
+          // An underflow can name an AU that the bench saw discarded before the event came out. Where the AU
+          // that took its place starts at the same offset with the same DTS, the underflow is that AU's.
+          if (found && kind == KIND_UNDERFLOW && unit.state == UNIT_DISCARDED)
+            for (int j = i + 1; j < state.units.size(); j++) begin
+              if (state.units[j].state == UNIT_DISCARDED)
+                continue;
+              if (state.units[j].state inside {UNIT_OPEN, UNIT_DONE} && state.units[j].has_timestamps == !ts_missing &&
+                  state.units[j].dts == dts && !(vanishing > 0 && may_vanish(state, state.units[j])))
+                return j;
+              break;
+            end
           if (found)
             return i;
           if (!(skippable(unit) || (kind == KIND_OVERFLOW && unit.state == UNIT_DONE) ||
