@@ -699,7 +699,7 @@ package cpb_ref_pkg;
           if (kind == KIND_DECODE)
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
           if (kind == KIND_OVERFLOW && !flag_top)
-            found = found && !unit.ring_discard;
+            found = found && !unit.ring_discard && length <= 28'(unit.bytes.size() + 16);
 
           // An underflow can name an AU that the bench saw discarded before the event came out. Where the AU
           // that took its place starts at the same offset with the same DTS, the underflow is that AU's.
