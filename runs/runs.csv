@@ -26,3 +26,11 @@ ir-grid-analysis,1812223,grid rebuilt on the routed layout of route-p13,not run,
 ci-b5b9c3a,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
 signoff-frozen-ir-mutants,1812223,signoff (ir and mutants only),not run,not run,not run,99,not run,44909,90241,signoff_frozen.rst
 ci-5bca86f,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
+sim-seeds-8a5e110,1812223,simulation: 12 runs on seeds 1 to 20 with the bench of 8a5e110 (223 of 240 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-8a5e110,1812223,simulation: 12 runs at PROGRAMS 12 32 and 48 with the bench of 8a5e110 (33 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-random-start-1812223,1812223,simulation: 4 reset runs from random starts 1 to 8 (20 of 32 pass; checks fire at 556 ps from starts 1 2 and 4),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+synth-cc5fb72,cc5fb72,synthesis (netlist identical to that of 1812223),-10,not run,not run,not run,not run,40630.0,73026,seed_sweep.rst
+sim-random-start-cc5fb72,cc5fb72,simulation: 4 reset runs from random starts 1 to 8 (32 of 32 pass) and a forced bad state (3 checks fire),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-seeds-6b8323b,cc5fb72,simulation: 12 runs on seeds 1 to 20 (232 of 240 pass; the 8 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-6b8323b,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-seeds-wide-6b8323b,cc5fb72,simulation: 12 runs on seeds 21 to 60 (464 of 480 pass; the 16 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst

@@ -1,0 +1,189 @@
+Seed sweep, program counts and random starts
+============================================
+
+Every run of the top-level testbench draws its ES streams, packet gaps, bursts and ready patterns from
+``+seed`` (1 when it is not given), so all twelve runs are randomized. The landing check only ever runs
+seed 1. ``make sim-seeds`` runs each of the twelve on seeds 1 to 20 (``SEEDS`` changes the list), three
+simulations at a time on two threads each, and writes one log per run and seed to
+``build/bench/seeds/RUN-SEED.log``. It prints a pass count per run and one line per failure, says whether
+``tb/pending`` lists the failure, and fails if any run fails. ``make sim-programs`` runs the twelve at
+seed 1 with the top's ``PROGRAMS`` at 12, 32 and 48. The bench must not override a parameter itself, so a
+second top (``tb/cpb_tb_programs.sv``) sets it with a defparam and prints the value. Neither target is
+part of ``make ci``. A sweep of 240 runs took 3 to 5 minutes on six cores.
+
+Results
+-------
+
+The first sweep ran the bench of 8a5e110 on the frozen RTL (1812223). The second ran after the fixes
+below, with the RTL of cc5fb72, whose synthesized logic is that of 1812223.
+
+=============== ==================== ==================== =====================
+Run             seeds 1 to 20 before seeds 1 to 20 after  seeds 21 to 60 after
+=============== ==================== ==================== =====================
+workload        20                   20                   40
+backpressure    11                   12 (8 listed)        26 (14 listed)
+discontinuity   20                   20                   40
+overflow        15                   20                   38 (2 listed)
+descriptors     20                   20                   40
+malformed       17                   20                   40
+stc             20                   20                   40
+reset_core      20                   20                   40
+reset_ahb       20                   20                   40
+reset_stc       20                   20                   40
+reset_all       20                   20                   40
+latency         20                   20                   40
+all runs        223 of 240           232 of 240           464 of 480
+=============== ==================== ==================== =====================
+
+=============== ============ ============
+PROGRAMS        before       after
+=============== ============ ============
+12              12 of 12     12 of 12
+32              11 of 12     12 of 12
+48              10 of 12     12 of 12
+=============== ============ ============
+
+The seeds 21 to 60 were first run part way through the fixes, which is how the last four fixes below
+were found, and the column gives the final bench. On seeds 1 to 20 the failures left are all the known
+underflow fault of the frozen RTL, and each stands in ``tb/pending``::
+
+   FAIL backpressure-4   BENCH ERROR at cycle 7326: program 6: decode-start late flag 0 after 1 underflows,
+                         for unit 3 at 0x00000c33, 1493 bytes, DTS 0x0fffffc63, listed in tb/pending
+   sim-seeds: 232 of 240 runs pass
+
+Backpressure and the known underflow fault
+------------------------------------------
+
+Seeds 4, 6, 7, 8, 10, 11, 18 and 19 fail the same way. While the drain is held, the timing manager sends an
+underflow that names a complete AU waiting for the drain (its S and DTS), although the underflow is
+specified for the AU in progress only. The late mark then lands on the AU in progress. The named AU's
+decode-start carries late 0 and a later AU's carries late 1. We checked each seed with a probe in the
+reference model: the named AU had been complete at the ingress for 230 to 1,500 cycles when its underflow
+came. The RTL is left as it is, since the fix is being made on another branch.
+
+Seed 20 failed differently: program 10 raised a ring overflow in a run that counts every ring overflow
+as an error. A probe on the packer showed a real full ring at cycle 11,436 (write word 930, first unread
+word 627, and a beat that spills into word 931, which is 304 words on). With the drain ready 80% of the
+time and resending partial words, one program can fall a whole ring behind. At 32 and 48 programs the
+rings hold only 2,048 and 1,280 bytes, and the run fills one on its first seed. The bench now paces each
+program's packets in this run to the room left in its ring, counting the bytes not yet drained and those
+still queued, and ends the held-drain traffic early when a ring is out of room. At seed 1 and 13 programs
+the pacing never acts, and the run gives the same 690 packets, 7,674 drain beats and 104 decode-starts as
+before.
+
+Malformed packets
+-----------------
+
+Seeds 3, 11 and 20 missed the second PES header error. The run sets the header length to 9, which is
+short only for a header with PTS and DTS, and these seeds picked a header with PTS alone. The length is
+now one byte short of whatever the header carries (9 or 4). Seed 11 also parsed 149 packets against a
+floor of 150, because the share of the disabled program 4 in the last traffic depends on the seed. Only
+111 packets are sure to be parsed, so the floor is now 110. At 48 programs, tag 47 is a real program, so
+the middle out-of-range tag is now halfway between ``PROGRAMS`` and 63.
+
+Overflow and the reference model
+--------------------------------
+
+The overflow run lets program 7 overflow over and over while events are held, so many AUs leave no
+event of their own. The model infers them from the offsets of later events, and two seeds showed where
+that falls short.
+
+Seeds 2 and 9 ended with program 7's last AU dropped at a boundary while its overflow record waited.
+The specification allows this, but no later event names an AU behind it, so the model kept it as open
+and found its bytes never drained. At the end of such a run the bench now reads ``PROG_OFFSET`` and
+``PROG_ERRORS``, and the trailing AUs that the write offset shows never stored a byte are taken as lost
+(counted when the counter has an overflow to spare). The write offset is still checked after that.
+
+Seeds 10 and 20 counted one overflow fewer than the model inferred (26 against 9 seen and 18 inferred
+at seed 10). Probes on the descriptor writer's unit events and the overflow counter showed the
+difference. Unit 14 had its boundary in the beat that the overflow at cycle 10,177 dropped. That beat
+started no AU and is not counted, while the model had counted unit 14 as an AU discarded while the
+record waited. From the offsets alone the two are the same, so each AU that an event passes over is now
+counted as unsure. The counter must reach the sure count, and where no ring may fill, stay at or below
+the whole count.
+
+A wider sweep (seeds 21 to 60) showed two more faults of the model here. At seed 53 a ring overflow
+named a no-timestamp AU at 0x12b1 with 587 bytes discarded, and the model took it for an earlier
+no-timestamp AU of 393 bytes at the same offset. A ring overflow now matches only an AU that its length
+fits. At seeds 36 and 56, two AUs of equal length (412 bytes at seed 36) lie among those that an overflow
+event passes over. The block kept the earlier one, a no-timestamp AU, and the model kept the later one,
+so the decode-starts that follow find the wrong AU at the head. The offsets cannot tell the two apart,
+and at 4% drain readiness the bytes that could have are not yet drained when the event comes. This stays
+open, and both seeds stand in ``tb/pending`` as faults of the model.
+
+Seed 7 did not reach an overflow at a boundary while dropping, which the run requires. The discarded
+AU's start lay 24 bytes short of the ring's end, so every AU of 8 to 24 bytes overflowed by itself and no
+boundary ever found the ring full. When the small AUs end without that case, AUs of 4 to 10 bytes now
+follow until a boundary finds the ring full. Seed 1 sends the same traffic as before, and its run ends
+about 470 ns later because of the end-of-run register reads.
+
+Other runs on seeds 21 to 60
+----------------------------
+
+Discontinuity seed 43 failed on a duplicate packet of program 3. The block discarded the AU at 0x829
+and the next AU started at the same offset with the same DTS. Its underflow at cycle 5,179 was for the
+AU in progress, as specified, but the model pinned it on the discarded AU, so the later decode-start with
+the late flag looked wrong. An underflow that matches a discarded AU now goes to the AU that replaced
+it, when that one has the same offset and DTS. Underflows that name AUs discarded after the event was
+picked still match as before.
+
+Workload seeds 42 and 48 gave 59 decode-starts against a floor of 60, with every AU released as the
+model expects. The count follows the AU sizes that a seed draws (59 to 78 over seeds 1 to 60, 62 at
+seed 1), so the floor is now 50.
+
+The backpressure failures of seeds 34, 36, 38, 39, 43, 45, 46, 48, 50, 52, 53, 55, 56 and 57 are the
+known fault. Each was probed as above, and each stands in ``tb/pending``.
+
+Random start
+------------
+
+From a random start state (``make sim-random-start``, two-state simulation with random registers in
+``cpb``), the assertions in ``cpb_ingress``, ``cpb_drain`` and ``cpb_packer`` fired at the first
+``core_clk`` edge (556 ps), before the synchronized reset had cleared the state::
+
+   ERROR: rtl/cpb_ingress.sv:239: [ProcAssertFail] concurrent assertion failed
+          Time: 556  Scope: cpb_tb.dut.u_ingress
+
+Every run still ended ``BENCH PASS``, but the simulator's exit status was 1 in 12 of 32 runs (random
+starts 1, 2 and 4, in all four reset runs), with 36 firings in ``cpb_drain``, 12 in ``cpb_ingress`` and 4
+in ``cpb_packer``, all at 556 ps. Each module with assertions
+(``cpb_ingress``, ``cpb_drain``, ``cpb_drain_fifo``, ``cpb_bank``, ``cpb_desc_alloc``, ``cpb_packer``) now
+holds them off with a flag that an initial block sets one cycle after the first edge at which its
+domain's synchronized reset is high. A flag set at that edge itself was not enough, because the
+assertion there still sampled the state from before the reset. Once set, the flag never clears, so
+resets later in a run are covered by ``disable iff`` on the reset as before. Synthesis leaves the
+initial blocks out, and the netlist of cc5fb72 is byte for byte the one of the frozen RTL (73,026 cells,
+20,852 registers).
+
+The target now runs the four reset runs from eight random starts (32 runs) and checks the exit status
+too. All 32 pass. It then forces a bad ingress FIFO fill and drain read-valid pattern 20 cycles after the
+core reset, from a random start, and the checks must fire::
+
+   bad state forced at 1017418
+   ERROR: rtl/cpb_ingress.sv:250: [ProcAssertFail] concurrent assertion failed
+   ERROR: rtl/cpb_drain.sv:778: [ProcAssertFail] concurrent assertion failed
+   ERROR: rtl/cpb_drain.sv:779: [ProcAssertFail] concurrent assertion failed
+
+The ``sim-random-start`` row of ``signoff/pending`` is removed.
+
+Seed 1 and the sign-off bench
+-----------------------------
+
+At seed 1, which the sign-off runs, every run of the final bench gives the same packets, drain beats
+and events as the bench of 8a5e110, and ends at the same time, with two exceptions. The overflow run
+ends 468 ns later because of its end-of-run register reads, and the malformed run sends its middle
+out-of-range tag as 38 rather than 47. The bench built with Verilator, as the sign-off builds it,
+passes all twelve runs in 15.9 s together::
+
+   workload         1354 ms  BENCH PASS
+   reset_core       4287 ms  BENCH PASS
+   latency           307 ms  BENCH PASS
+
+Not run or still open
+---------------------
+
+The sign-off itself was not run, so the mutant and coverage figures were not measured again with the
+new bench. The known underflow fault stays in the RTL, with 22 failing backpressure seeds of 1 to 60
+listed. Overflow seeds 36 and 56 stay open as faults of the reference model. No separate bench of the
+front units exists in this repository, so the top-level runs at 32 programs are all that cover that
+size, and they saw no missing beat. The runs at 12, 32 and 48 programs used seed 1 only.

@@ -64,6 +64,8 @@ Closed:
 - RTL of every unit at 13 programs, 27 SRAMs behind wrappers, clock gates and synchronizers behind
   wrappers, frozen with the outline.
 - Testbench: 12 of 12 runs pass in both simulators, throughput 1.0 in and out, four-state reset check.
+  Every run also passes at 12, 32 and 48 programs, and the reset runs pass from eight random starts
+  (`runs/seed_sweep.rst`).
 - Layout to GDS: scan, clock trees, routing, fill, and the power grid fed at the bumps (`runs/ir_grid.rst`).
   Setup, hold, clocks, static drop, DRC, LVS, equivalence and gate-level simulation pass in the whole
   sign-off.
@@ -78,11 +80,11 @@ Open (each stands in `signoff/pending` with its figure):
   leaves free, and one needs a bank state that no run reached.
 - Global routing overflows 99 gcells before repair and 311 after, in the strip at the channel mouths,
   although detailed routing ends clean.
-- From a random start state the RTL assertions fire before the synchronized reset has acted
-  (`make sim-random-start`); the runs themselves pass.
 - The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
   the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
-  layout and sign-off.
+  layout and sign-off. Over seeds 1 to 20, 232 of 240 runs pass, and the eight failures are this fault
+  on backpressure seeds 4, 6, 7, 8, 10, 11, 18 and 19, each listed in `tb/pending`. Seeds 21 to 60 add 14
+  more backpressure seeds with this fault and two overflow seeds where the reference model is at fault.
 - The post-route I/O ECO revision has not started.
 
 
@@ -98,6 +100,8 @@ never committed.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, and placed slack against `signoff/pending` |
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs in the simulator, one run, and the four-state reset check |
+| `make sim-seeds`, `make sim-programs` | every run on seeds 1 to 20 (`SEEDS`), and every run at 12, 32 and 48 programs (outside CI) |
+| `make sim-random-start` | the reset runs from eight random start states, then a forced bad state that the checks must catch |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
 | `make signoff` | the whole sign-off run on the final layout (about two hours and 36 GB), then the scan shift of the routed netlist, the four-state reset check and the project's own layout checks; each of them runs, and any failure fails the target |
