@@ -43,7 +43,7 @@ PROGRAMS        before       after
 48              10 of 12     12 of 12
 =============== ============ ============
 
-The seeds 21 to 60 were first run part way through the fixes, which is how the last four fixes below
+The seeds 21 to 60 were first run part way through the fixes, which is how the last three fixes below
 were found, and the column gives the final bench. On seeds 1 to 20 the failures left are all the known
 underflow fault of the frozen RTL, and each stands in ``tb/pending``::
 
@@ -59,7 +59,7 @@ underflow that names a complete AU waiting for the drain (its S and DTS), althou
 specified for the AU in progress only. The late mark then lands on the AU in progress. The named AU's
 decode-start carries late 0 and a later AU's carries late 1. We checked each seed with a probe in the
 reference model: the named AU had been complete at the ingress for 230 to 1,500 cycles when its underflow
-came. The RTL is left as it is, since the fix is being made on another branch.
+came. The RTL is not changed here, since its fix needs a new layout and sign-off.
 
 Seed 20 failed differently: program 10 raised a ring overflow in a run that counts every ring overflow
 as an error. A probe on the packer showed a real full ring at cycle 11,436 (write word 930, first unread
@@ -146,10 +146,11 @@ From a random start state (``make sim-random-start``, two-state simulation with 
 
 Every run still ended ``BENCH PASS``, but the simulator's exit status was 1 in 12 of 32 runs (random
 starts 1, 2 and 4, in all four reset runs), with 36 firings in ``cpb_drain``, 12 in ``cpb_ingress`` and 4
-in ``cpb_packer``, all at 556 ps. Each module with assertions
-(``cpb_ingress``, ``cpb_drain``, ``cpb_drain_fifo``, ``cpb_bank``, ``cpb_desc_alloc``, ``cpb_packer``) now
-holds them off with a flag that an initial block sets one cycle after the first edge at which its
-domain's synchronized reset is high. A flag set at that edge itself was not enough, because the
+in ``cpb_packer``, all at 556 ps.
+
+Each module with assertions (``cpb_ingress``, ``cpb_drain``, ``cpb_drain_fifo``, ``cpb_bank``,
+``cpb_desc_alloc``, ``cpb_packer``) now holds them off with a flag that an initial block sets one cycle
+after the first edge at which its domain's synchronized reset is high. A flag set at that edge itself was not enough, because the
 assertion there still sampled the state from before the reset. Once set, the flag never clears, so
 resets later in a run are covered by ``disable iff`` on the reset as before. Synthesis leaves the
 initial blocks out, and the netlist of cc5fb72 is byte for byte the one of the frozen RTL (73,026 cells,
