@@ -45,6 +45,8 @@ package cpb_ref_pkg;
     bit stream_discard = 0;
     bit ring_discard = 0;
     bit underflow_seen = 0;
+    bit unsure = 0;
+    bit passed_over = 0;
   endclass
 
   // Core view of one program's configuration
@@ -653,6 +655,7 @@ package cpb_ref_pkg;
         state.dropping = 1;
       end
       unit.state = UNIT_DISCARDED;
+      unit.passed_over = 1;
       vanished++;
     endfunction
 
@@ -795,6 +798,37 @@ package cpb_ref_pkg;
       return index;
     endfunction
 
+    // The unit in the way of an event changes places with an earlier unit of the same length that an overflow
+    // event passed over, if that one is what the event names and only discarded units lie between them. The
+    // unit in the way is then taken as gone in the same way as the other was.
+    function bit swap_equal(int p, int blocked, bit [32:0] dts, bit ts_missing);
+      program_state state;
+      access_unit kept;
+      state = programs[p];
+      kept = state.units[blocked];
+      if (kept.state != UNIT_DONE || kept.underflow_seen)
+        return 0;
+      for (int i = blocked - 1; i >= 0; i--) begin
+        access_unit other;
+        other = state.units[i];
+        if (other.state != UNIT_DISCARDED)
+          return 0;
+        if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
+            (!other.has_timestamps || other.dts == dts)) begin
+          kept.state = UNIT_DISCARDED;
+          kept.passed_over = 1;
+          kept.ring_discard = other.ring_discard;
+          kept.unsure = other.unsure;
+          other.state = UNIT_DONE;
+          other.passed_over = 0;
+          other.ring_discard = 0;
+          other.unsure = 0;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function bit skippable(access_unit unit);
       return unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST};
     endfunction
@@ -866,6 +900,12 @@ package cpb_ref_pkg;
         index = search_silent(p, start, dts, pts, flag_ts_missing, gone);
         silent = index >= 0;
       end
+      // Two AUs of one length that an overflow event passed over can have been kept the wrong way round
+      if (index < 0 && blocked >= 0 && kind != KIND_OVERFLOW && swap_equal(p, blocked, dts, flag_ts_missing))
+        for (int count = 0; count <= vanish_candidates(state) && index < 0; count++) begin
+          index = search(p, kind, start, dts, pts, flag_ts_missing, flag_top, length, count, blocked);
+          vanish_count = count;
+        end
       if (index < 0) begin
         if (blocked >= 0)
           error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it", p,
@@ -884,6 +924,7 @@ package cpb_ref_pkg;
         foreach (gone[i])
           if (gone[i]) begin
             discard_silently(state, state.units[i]);
+            state.units[i].unsure = 1;
             state.unsure_discards++;
           end
       end else if (!repeated) begin
