@@ -34,3 +34,5 @@ sim-random-start-cc5fb72,cc5fb72,simulation: 4 reset runs from random starts 1 t
 sim-seeds-6b8323b,cc5fb72,simulation: 12 runs on seeds 1 to 20 (232 of 240 pass; the 8 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-programs-6b8323b,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-seeds-wide-6b8323b,cc5fb72,simulation: 12 runs on seeds 21 to 60 (464 of 480 pass; the 16 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-seeds-155a75a,cc5fb72,simulation: 12 runs on seeds 1 to 60 (698 of 720 pass; the 22 failures are the listed backpressure fault),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-155a75a,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst

@@ -23,7 +23,7 @@ Run             seeds 1 to 20 before seeds 1 to 20 after  seeds 21 to 60 after
 workload        20                   20                   40
 backpressure    11                   12 (8 listed)        26 (14 listed)
 discontinuity   20                   20                   40
-overflow        15                   20                   38 (2 listed)
+overflow        15                   20                   40
 descriptors     20                   20                   40
 malformed       17                   20                   40
 stc             20                   20                   40
@@ -32,7 +32,7 @@ reset_ahb       20                   20                   40
 reset_stc       20                   20                   40
 reset_all       20                   20                   40
 latency         20                   20                   40
-all runs        223 of 240           232 of 240           464 of 480
+all runs        223 of 240           232 of 240           466 of 480
 =============== ==================== ==================== =====================
 
 =============== ============ ============
@@ -43,9 +43,14 @@ PROGRAMS        before       after
 48              10 of 12     12 of 12
 =============== ============ ============
 
-The seeds 21 to 60 were first run part way through the fixes, which is how the last three fixes below
-were found, and the column gives the final bench. On seeds 1 to 20 the failures left are all the known
-underflow fault of the frozen RTL, and each stands in ``tb/pending``::
+Seeds 21 to 60 were first run part way through the fixes, which is how the last four fixes below were
+found. The column gives the final bench, which also ran on all 60 seeds in one call::
+
+   overflow        60 of  60 pass
+   sim-seeds: 698 of 720 runs pass
+
+On seeds 1 to 20 the failures left are all the known underflow fault of the frozen RTL, and each stands
+in ``tb/pending``::
 
    FAIL backpressure-4   BENCH ERROR at cycle 7326: program 6: decode-start late flag 0 after 1 underflows,
                          for unit 3 at 0x00000c33, 1493 bytes, DTS 0x0fffffc63, listed in tb/pending
@@ -107,9 +112,11 @@ named a no-timestamp AU at 0x12b1 with 587 bytes discarded, and the model took i
 no-timestamp AU of 393 bytes at the same offset. A ring overflow now matches only an AU that its length
 fits. At seeds 36 and 56, two AUs of equal length (412 bytes at seed 36) lie among those that an overflow
 event passes over. The block kept the earlier one, a no-timestamp AU, and the model kept the later one,
-so the decode-starts that follow find the wrong AU at the head. The offsets cannot tell the two apart,
-and at 4% drain readiness the bytes that could have are not yet drained when the event comes. This stays
-open, and both seeds stand in ``tb/pending`` as faults of the model.
+so the decode-starts that follow found the wrong AU at the head. The offsets cannot tell the two apart,
+and at 4% drain readiness the bytes that could are not yet drained when the event comes. Now, when an
+event finds such an AU in its way, and an earlier AU of the same length that the overflow passed over is
+the one the event names, with only discarded AUs between them, the two change places. The decode-start
+still checks the drained bytes of the AU it names.
 
 Seed 7 did not reach an overflow at a boundary while dropping, which the run requires. The discarded
 AU's start lay 24 bytes short of the ring's end, so every AU of 8 to 24 bytes overflowed by itself and no
@@ -185,6 +192,6 @@ Not run or still open
 
 The sign-off itself was not run, so the mutant and coverage figures were not measured again with the
 new bench. The known underflow fault stays in the RTL, with 22 failing backpressure seeds of 1 to 60
-listed. Overflow seeds 36 and 56 stay open as faults of the reference model. No separate bench of the
+listed. No separate bench of the
 front units exists in this repository, so the top-level runs at 32 programs are all that cover that
 size, and they saw no missing beat. The runs at 12, 32 and 48 programs used seed 1 only.

@@ -84,7 +84,7 @@ Open (each stands in `signoff/pending` with its figure):
   the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
   layout and sign-off. Over seeds 1 to 20, 232 of 240 runs pass, and the eight failures are this fault
   on backpressure seeds 4, 6, 7, 8, 10, 11, 18 and 19, each listed in `tb/pending`. Seeds 21 to 60 add 14
-  more backpressure seeds with this fault and two overflow seeds where the reference model is at fault.
+  more backpressure seeds with this fault and no other failure.
 - The post-route I/O ECO revision has not started.
 
 
