@@ -33,3 +33,13 @@ strip-scan-ends,1812223,global route,-47.0,-4031.1,5.3,117,not run,not kept,not 
 strip-bus-layers,1812223,global route,-58.5,-823.3,4.5,126,not run,not kept,not kept,global_route_strip.rst
 strip-density,1812223,global route (stopped before repair),-232.6,-16509.2,-7.4,577,not run,not kept,not kept,global_route_strip.rst
 route-strip-final,1812223,final,10.5,0.0,8.5,99,0 router (deck not run),44909,90241,global_route_strip.rst
+sim-seeds-8a5e110,1812223,simulation: 12 runs on seeds 1 to 20 with the bench of 8a5e110 (223 of 240 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-8a5e110,1812223,simulation: 12 runs at PROGRAMS 12 32 and 48 with the bench of 8a5e110 (33 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-random-start-1812223,1812223,simulation: 4 reset runs from random starts 1 to 8 (20 of 32 pass; checks fire at 556 ps from starts 1 2 and 4),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+synth-cc5fb72,cc5fb72,synthesis (netlist identical to that of 1812223),-10,not run,not run,not run,not run,40630.0,73026,seed_sweep.rst
+sim-random-start-cc5fb72,cc5fb72,simulation: 4 reset runs from random starts 1 to 8 (32 of 32 pass) and a forced bad state (3 checks fire),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-seeds-6b8323b,cc5fb72,simulation: 12 runs on seeds 1 to 20 (232 of 240 pass; the 8 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-6b8323b,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-seeds-wide-6b8323b,cc5fb72,simulation: 12 runs on seeds 21 to 60 (464 of 480 pass; the 16 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-seeds-155a75a,cc5fb72,simulation: 12 runs on seeds 1 to 60 (698 of 720 pass; the 22 failures are the listed backpressure fault),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-155a75a,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst

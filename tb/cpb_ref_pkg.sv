@@ -45,6 +45,8 @@ package cpb_ref_pkg;
     bit stream_discard = 0;
     bit ring_discard = 0;
     bit underflow_seen = 0;
+    bit unsure = 0;
+    bit passed_over = 0;
   endclass
 
   // Core view of one program's configuration
@@ -76,6 +78,7 @@ package cpb_ref_pkg;
     int units_lost;
     int silent_losses;
     int silent_discards;
+    int unsure_discards;
     int pool_events;
     int overflows;
     int underflows;
@@ -101,6 +104,7 @@ package cpb_ref_pkg;
       units_lost = 0;
       silent_losses = 0;
       silent_discards = 0;
+      unsure_discards = 0;
       pool_events = 0;
       overflows = 0;
       underflows = 0;
@@ -651,6 +655,7 @@ package cpb_ref_pkg;
         state.dropping = 1;
       end
       unit.state = UNIT_DISCARDED;
+      unit.passed_over = 1;
       vanished++;
     endfunction
 
@@ -697,7 +702,19 @@ package cpb_ref_pkg;
           if (kind == KIND_DECODE)
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
           if (kind == KIND_OVERFLOW && !flag_top)
-            found = found && !unit.ring_discard;
+            found = found && !unit.ring_discard && length <= 28'(unit.bytes.size() + 16);
+
+          // An underflow can name an AU that the bench saw discarded before the event came out. Where the AU
+          // that took its place starts at the same offset with the same DTS, the underflow is that AU's.
+          if (found && kind == KIND_UNDERFLOW && unit.state == UNIT_DISCARDED)
+            for (int j = i + 1; j < state.units.size(); j++) begin
+              if (state.units[j].state == UNIT_DISCARDED)
+                continue;
+              if (state.units[j].state inside {UNIT_OPEN, UNIT_DONE} && state.units[j].has_timestamps == !ts_missing &&
+                  state.units[j].dts == dts && !(vanishing > 0 && may_vanish(state, state.units[j])))
+                return j;
+              break;
+            end
           if (found)
             return i;
           if (!(skippable(unit) || (kind == KIND_OVERFLOW && unit.state == UNIT_DONE) ||
@@ -781,6 +798,37 @@ package cpb_ref_pkg;
       return index;
     endfunction
 
+    // The unit in the way of an event changes places with an earlier unit of the same length that an overflow
+    // event passed over, if that one is what the event names and only discarded units lie between them. The
+    // unit in the way is then taken as gone in the same way as the other was.
+    function bit swap_equal(int p, int blocked, bit [32:0] dts, bit ts_missing);
+      program_state state;
+      access_unit kept;
+      state = programs[p];
+      kept = state.units[blocked];
+      if (kept.state != UNIT_DONE || kept.underflow_seen)
+        return 0;
+      for (int i = blocked - 1; i >= 0; i--) begin
+        access_unit other;
+        other = state.units[i];
+        if (other.state != UNIT_DISCARDED)
+          return 0;
+        if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
+            (!other.has_timestamps || other.dts == dts)) begin
+          kept.state = UNIT_DISCARDED;
+          kept.passed_over = 1;
+          kept.ring_discard = other.ring_discard;
+          kept.unsure = other.unsure;
+          other.state = UNIT_DONE;
+          other.passed_over = 0;
+          other.ring_discard = 0;
+          other.unsure = 0;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function bit skippable(access_unit unit);
       return unit.state inside {UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST};
     endfunction
@@ -852,6 +900,12 @@ package cpb_ref_pkg;
         index = search_silent(p, start, dts, pts, flag_ts_missing, gone);
         silent = index >= 0;
       end
+      // Two AUs of one length that an overflow event passed over can have been kept the wrong way round
+      if (index < 0 && blocked >= 0 && kind != KIND_OVERFLOW && swap_equal(p, blocked, dts, flag_ts_missing))
+        for (int count = 0; count <= vanish_candidates(state) && index < 0; count++) begin
+          index = search(p, kind, start, dts, pts, flag_ts_missing, flag_top, length, count, blocked);
+          vanish_count = count;
+        end
       if (index < 0) begin
         if (blocked >= 0)
           error($sformatf("program %0d: %s event (offset 0x%08h, DTS 0x%09h) while %s stands ahead of it", p,
@@ -864,10 +918,15 @@ package cpb_ref_pkg;
 
       // Units passed over never started, overflowed while an overflow record waited, or lost their
       // descriptor while it waited
+      // Each AU passed over either overflowed while the record waited, which is counted, or had its boundary
+      // in the beat that an overflow dropped, which is not, and the offsets alone cannot tell them apart
       if (silent) begin
         foreach (gone[i])
-          if (gone[i])
+          if (gone[i]) begin
             discard_silently(state, state.units[i]);
+            state.units[i].unsure = 1;
+            state.unsure_discards++;
+          end
       end else if (!repeated) begin
         int vanishing;
         vanishing = vanish_count;
@@ -1025,6 +1084,26 @@ package cpb_ref_pkg;
           state.silent_losses++;
           count--;
         end
+      end
+    endfunction
+
+    // At the end of a run, the AUs after the last ring overflow that the write offset shows never stored a
+    // byte left no event, because no later event named an AU behind them. Each is taken as discarded while
+    // the record waited when the counter has an overflow to spare, else as started in a dropped beat.
+    function void explain_end(int p, bit [31:0] offset, int counted);
+      program_state state;
+      state = programs[p];
+      for (int i = state.units.size() - 1; i >= 0 && write_offset(p) != offset; i--) begin
+        access_unit unit;
+        unit = state.units[i];
+        if (unit.state inside {UNIT_DISCARDED, UNIT_RELEASED, UNIT_LOST})
+          continue;
+        if (!may_vanish(state, unit))
+          return;
+        if (counted > state.overflows + state.silent_losses + state.silent_discards - state.unsure_discards)
+          discard_silently(state, unit);
+        else
+          vanish(state, unit);
       end
     endfunction
 

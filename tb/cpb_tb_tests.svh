@@ -82,6 +82,34 @@ task automatic release_all(int ticks = 200000);
   wait_quiet();
 endtask
 
+// With pacing on, a packet of a program waits until its ring has room for it beside the bytes not yet drained and
+// those still queued. The rings shrink as PROGRAMS grows (1,280 bytes at 48), and a slow drain can also leave one
+// program a whole ring behind at 13.
+bit ring_pacing = 0;
+
+function automatic bit ring_has_room(int p);
+  longint backlog;
+  backlog = longint'(model.write_offset(p) - model.drain_next[p]);
+  foreach (beat_queue[i])
+    if (int'(beat_queue[i].tag) == p)
+      backlog += 16;
+  return backlog + 2 * PACKET_BYTES <= 256 * (256 / programs);
+endfunction
+
+// Waits for room, except while the drain is held, where it gives 0 so the caller stops sending
+task automatic wait_ring_room(int p, output bit room);
+  room = 1;
+  if (!ring_pacing)
+    return;
+  while (!ring_has_room(p)) begin
+    if (drain_hold) begin
+      room = 0;
+      return;
+    end
+    @(posedge core_clk);
+  end
+endtask
+
 // Packets from a set of programs at line rate or with gaps, some in bursts of one program
 task automatic mixed_traffic(int packets, int first, int last, int heavy_last = -1, int heavy_percent = 0,
                              int burst_percent = 30, int gap_max = 0);
@@ -97,6 +125,12 @@ task automatic mixed_traffic(int packets, int first, int last, int heavy_last = 
       else
         current = random.range(first, last);
       burst = random.chance(burst_percent) ? random.range(2, 6) : 1;
+    end
+    begin
+      bit room;
+      wait_ring_room(current, room);
+      if (!room)
+        return;
     end
     send_packet(current, gap_max > 0 ? random.range(0, gap_max) : 0);
     burst--;
@@ -174,8 +208,10 @@ task automatic test_workload();
     sources[p].alone_percent = 5;
   end
   minimum_packets = 1990;
-  minimum_decodes = 60;
   minimum_drain_beats = 20000;
+
+  // The AUs that complete depend on the sizes a seed draws, 59 to 78 over seeds 1 to 60
+  minimum_decodes = 50;
 
   // Line rate, with bursts of one program among interleaved packets
   start_stc_advance(1000, 40);
@@ -262,6 +298,7 @@ task automatic test_backpressure();
 
   drain_ready_percent = 80;
   evt_ready_percent = 40;
+  ring_pacing = 1;
   start_stc_advance(800, 40);
   background_ahb();
   mixed_traffic(250, 2, 11, -1, 0, 30, 6);
@@ -287,7 +324,9 @@ task automatic test_backpressure();
   for (int i = 0; i < 40; i++) begin
     packet_t packet;
     int p;
+    bit room;
     p = random.range(2, 11);
+    wait_ring_room(p, room);
     sources[p].next_packet(packet);
     for (int beat = 0; beat < PACKET_BEATS; beat++) begin
       bit [127:0] data;
@@ -297,6 +336,7 @@ task automatic test_backpressure();
     end
   end
   wait_ingress();
+  ring_pacing = 0;
 
   background_reads = 0;
   drain_ready_percent = 100;
@@ -564,6 +604,18 @@ task automatic test_overflow();
   send_packets(3, 40);
   wait_ingress();
   wait_core(300);
+
+  // Where the discarded AU's start lies within one beat of the ring's end, no AU of that size can end there,
+  // so even shorter AUs follow until a boundary finds the ring full
+  if (model.empty_ring_overflows == 0) begin
+    sources[3].es.delete();
+    sources[3].marks.delete();
+    sources[3].au_min = 4;
+    sources[3].au_max = 10;
+    send_packets(3, 40);
+    wait_ingress();
+    wait_core(300);
+  end
   drain_hold = 0;
   sources[3].au_min = 60;
   sources[3].au_max = 120;
@@ -768,7 +820,10 @@ task automatic test_malformed();
 
   junk = new(63, CODEC_H264, 99);
   start_up(32'h0000_078F);
-  minimum_packets = 150;
+
+  // Only 111 packets are sure to be parsed, since the share of disabled program 4 in the last traffic
+  // depends on the seed
+  minimum_packets = 110;
   minimum_decodes = 10;
   minimum_drain_beats = 1000;
   for (int p = 0; p < programs; p++) begin
@@ -782,7 +837,7 @@ task automatic test_malformed();
   // Tags at or above PROGRAMS, and a bad sync byte
   for (int i = 0; i < 3; i++) begin
     junk.next_packet(packet);
-    queue_packet(i == 0 ? programs : i == 1 ? 47 : 63, packet);
+    queue_packet(i == 0 ? programs : i == 1 ? (programs + 63) / 2 : 63, packet);
     send_packets(i, 2);
   end
   for (int i = 0; i < 2; i++) begin
@@ -854,7 +909,8 @@ task automatic test_malformed();
     if (round == 0)
       packet[start] = 8'h01;
     else
-      packet[start + 8] = 8'd9;
+      // One byte short of PTS and DTS (10 bytes), or of PTS alone (5)
+      packet[start + 8] = packet[start + 7][6] ? 8'd9 : 8'd4;
     queue_packet(2, packet);
     send_packets(2, 8);
   end

@@ -68,6 +68,8 @@ Closed:
 - Testbench: the twelve runs of the sign-off's list pass in both simulators, with throughput 1.0 in and
   out, every bank's staging entries full in each age order, an uncontended drain latency of 5 cycles,
   and a four-state reset check.
+  Every run also passes at 12, 32 and 48 programs, and the reset runs pass from eight random starts
+  (`runs/seed_sweep.rst`).
 - Layout to GDS: scan, clock trees, routing, fill, and the power grid fed at the bumps (`runs/ir_grid.rst`).
   Setup, hold, clocks, static drop, DRC, LVS, equivalence and gate-level simulation pass in the whole
   sign-off.
@@ -87,14 +89,11 @@ Open (each stands in `signoff/pending` with its figure):
   block, mostly with bank controller logic that spills out of its channels. Three attempts (placement
   regions for the controllers, the strip buses on M6 and M7, a density limit on the strip) did not
   bring it down (`runs/global_route_strip.rst`).
-- From a random start state the RTL assertions fire before the synchronized reset has acted
-  (`make sim-random-start`); the runs themselves pass.
 - The backpressure run failed with `+seed=4` on the frozen RTL, because an underflow that waited for
   the event port marked the next AU late. The RTL change at 483625f fixes it (`runs/backpressure_seed4.rst`),
   and the synthesized netlist is proved equal to the changed RTL, but the layout and sign-off above are
   of 1812223 and must be run again. The underflow_mark run of `make sim` repeats the
-  failing sequence on the default seed; it fails on 1812223 and passes on the changed RTL. With `+seed=20` the run still fails on a ring overflow that the
-  stimulus causes and the run does not expect.
+  failing sequence on the default seed; it fails on 1812223 and passes on the changed RTL.
 - The post-route I/O ECO revision has not started, so its views have not been built. The base's views pass
   `make check-views` (`runs/views.rst`).
 
@@ -111,6 +110,8 @@ never committed.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, and placed slack against `signoff/pending` |
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list and underflow_mark in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
+| `make sim-seeds`, `make sim-programs` | every run on seeds 1 to 20 (`SEEDS`), and every run at 12, 32 and 48 programs (outside CI) |
+| `make sim-random-start` | the reset runs from eight random start states, then a forced bad state that the checks must catch |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
 | `make global-route` | global routing and its repair alone, from the clock-tree database, with the strip's usage by layer in `build/route/reports/strip_congestion*.txt` |
