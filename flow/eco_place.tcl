@@ -38,8 +38,9 @@ foreach name $drain_order {
 write_db $eco_dir/pins.odb
 
 # Drain paths
-# Each output is followed back through its buffers and inverters to the port register. Those cells and the nets
-# between them are the only ones that repair may touch; the register and everything else stay as routed.
+# Each output is followed back through its buffers and inverters to the port register. Repair may buffer the nets
+# between them and move and size the port buffer, which belongs at the new pin. Every other cell, the register and the
+# inverters behind it too, stays as routed.
 # drain_ready moves only 3 um, round the corner, so its buffer stays and only its wire is routed again.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -50,7 +51,6 @@ proc driver_of {net} {
   return ""
 }
 
-set path_insts {}
 set path_nets {}
 set port_buffers {}
 foreach name $drain_order {
@@ -60,32 +60,31 @@ foreach name $drain_order {
     continue
   }
   set driver [driver_of $net]
-  dict set port_buffers $name $driver
+  dict set port_buffers [$driver getName] $name
   while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
     dict set path_nets [$net getName] 1
-    dict set path_insts [$driver getName] 1
     set net [[$driver findITerm A] getNet]
     set driver [driver_of $net]
   }
 }
 set path_nets [dict keys $path_nets]
-puts [format "eco: %d drain ports, %d cells and %d nets on their paths" [llength $drain_order] [dict size $path_insts] \
-  [llength $path_nets]]
+puts [format "eco: %d drain ports, %d port buffers and %d nets on their paths" [llength $drain_order] \
+  [dict size $port_buffers] [llength $path_nets]]
 
 # Port buffers at their new pins
-# A buffer whose pin lies over a bank is set on the pin and left to the legalizer, which takes it to the nearest row,
-# at the top of a channel or in the east zone.
+# Each port buffer starts on its pin. Repair may place it again when it sizes it, and the legalizer takes a buffer
+# that stands over a bank to the nearest free row, at the top of a channel or in the east zone.
 set row_top [expr {$height - 2 * $row_height}]
-dict for {name inst} $port_buffers {
+dict for {buffer name} $port_buffers {
+  set inst [$block findInst $buffer]
   set pin_box [[$block findBTerm $name] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
   $inst setLocation $x [expr {round($row_top * $dbu)}]
-  dict set path_insts [$inst getName] 1
 }
 
 # Everything off the drain paths is held
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch [expr {![dict exists $path_insts [$inst getName]]}]
+  $inst setDoNotTouch [expr {![dict exists $port_buffers [$inst getName]]}]
 }
 foreach net [$block getNets] {
   $net setDoNotTouch [expr {![$net isSpecial]}]
@@ -99,6 +98,14 @@ foreach name $path_nets {
 }
 
 # Repeaters and sizing
+# The drain wires run 100 to 250 um, mostly on M6 and M7 over the banks, so the estimate takes M6 rather than the
+# platform's mean of all layers. Their slew is held to a fifth of the library's limit, which spaces the repeaters
+# evenly and sizes them for the wire. Both settings, and the cut of the paths from drain_ready, hold in this session
+# alone, which writes no constraints. Those paths read a few ps short on these estimates, though extraction meets them
+# in the base, and repair would stop at them.
+set_wire_rc -signal -layer M6
+set_max_transition $drain_slew [current_design]
+set_false_path -from [get_ports drain_ready]
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -to [get_ports $drain_order] -format full_clock_expanded \
   -fields {slew capacitance fanout} > $eco_dir/reports/place_drain_before.txt
@@ -108,42 +115,58 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_c
   -skip_cell_moves -skip_last_gasp -skip_buffer_removal
 write_db $eco_dir/sized.odb
 
-# Legal placement of the new, moved and resized cells alone
+# Legal placement of the new cells and the port buffers alone
+# Repair shifts a few held neighbours to make room for its buffers. They go back to their base places, and only the
+# new cells and the port buffers are legalized around them.
 set changed {}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $start $name] || [dict get $start $name] ne $now} {
+  if {![dict exists $start $name]} {
     dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[dict exists $port_buffers $name]} {
+    dict set changed $name 1
+    continue
+  }
+  lassign [dict get $start $name] master x y orient
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "eco: $restored held cells put back in their base places"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-puts [format "eco: %d cells added, moved or resized before fill" [dict size $changed]]
+puts [format "eco: %d cells added or moved before fill" [dict size $changed]]
 
 # Wires of every net on a changed cell go, and the route stage routes them again
 set ready_net [[$block findBTerm drain_ready] getNet]
 odb::dbWire_destroy [$ready_net getWire]
-set rerouted 1
+set drain_nets [concat $path_nets [list [$ready_net getName]]]
 foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    lappend drain_nets [$net getName]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
     }
   }
 }
-puts "eco: $rerouted more nets to route again"
+set drain_nets [lsort -unique $drain_nets]
+puts "eco: [llength $drain_nets] nets to route again"
 
 filler_placement $fill_cells
 check_placement
@@ -153,12 +176,11 @@ report_checks -path_delay max -corner slow -to [get_ports $drain_order] -format 
   -fields {slew capacitance fanout} > $eco_dir/reports/place_drain_after.txt
 report_worst_slack -max -digits 1
 
-# The hold on cells and nets is let go, but for the clock nets, which the router must leave as they are
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch [expr {[$net getSigType] eq "CLOCK"}]
+  $net setDoNotTouch 0
 }
 global_connect
 write_db $eco_dir/place.odb

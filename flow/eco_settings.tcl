@@ -18,7 +18,8 @@ set pin_margin 2.0
 
 # Repeaters and sizing on the drain paths
 set repeater_length 170
-set eco_setup_margin 30
+set drain_slew 60
+set eco_setup_margin 40
 
 # Fill as the base route stage places it
 set fill_cells {}
