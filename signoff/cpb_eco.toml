@@ -42,10 +42,10 @@ except = [
   "output347", "output348", "output349", "output350", "output351", "output352", "output353", "output354",
   "output355", "output356", "output357", "output358", "output359", "output360", "output361", "output362",
   "output363", "output364", "output365", "output366", "output367", "output368", "output369", "output370",
-  "output371", "output372", "output373", "output374", "output375", "output376", "output377", "output378",
+  "output371", "output372", "output373", "output375", "output376", "output377", "output378",
   "output379", "output380", "output381",
 ]
-reason = "The drain pins move to the north edge, where the memory writer's new place needs them, so their shapes, edge and order along the edges change. The port buffers of the 171 drain outputs (output211 to output381 in this base) move to the rows nearest their new pins and may be resized."
+reason = "The drain pins move to the north edge, where the memory writer's new place needs them, so their shapes, edge and order along the edges change. The port buffers of the drain outputs (output211 to output381 in this base, all but output374, which repair set back where it stood) move to rows near their new pins and may be resized."
 
 # ECO targets: cells added and moved together at most 3% of the base's 90,268 placed cells (logic, ties and macros)
 [[goal]]
