@@ -895,10 +895,71 @@ sign-off's IR check read 1.53% on VDD and 2.00% on VSS, both worst at the drain 
 the north-east corner. This leaves about a third of the limit for a
 level above the block, since the drops of the levels add.
 
+Drain pin move (ECO)
+--------------------
+
+The top-level floorplan revision that moves the memory writer awaits that neighbour's approval, so the
+block is delivered in two revisions. The ECO revision moves the whole drain link (``drain_valid``,
+``drain_ready``, ``drain_program``, ``drain_offset``, ``drain_first``, ``drain_last``, ``drain_data``)
+from the northern half of the east edge to the eastern half of the north edge (x from 180.09 to
+360.18 um), on M5. The pins keep the order of the pin table: ``drain_valid`` stands 2 um from the
+north-east corner and ``drain_data[127]`` 2 um east of the middle of the edge, so the bus turns round
+the corner. The event pins on the western half of the north edge, every other pin, the macros and the
+outline stay where they are.
+
+Two budgets grow with the memory writer's new place, and every other one keeps its value:
+
+========================= =========== ===========
+Ports                     Base        ECO
+========================= =========== ===========
+Ingress inputs            340 ps      425 ps
+``in_ready``              340 ps      340 ps
+Drain outputs             340 ps      443 ps
+``drain_ready``           340 ps      340 ps
+========================= =========== ===========
+
+``constraints/eco/func.sdc`` reads the base's functional constraints and sets those two delays again,
+and ``constraints/eco/shift.sdc`` is the base's shift mode. The locked port limits are lower bounds on
+the delays, so the ECO is judged under the same limits. Under Stage budget above, the drain outputs
+keep 254 ps from flop to pin and the ingress inputs 334 ps from pin to flop.
+
+The ECO is a script on the routed base database. The RTL and the base's scripts and constraints stay as
+they are, so that ``make`` still rebuilds the base, and ``make eco`` runs the ECO after it, with its
+files in ``build/eco``:
+
+==================== ======================================================================
+Stage                What it does
+==================== ======================================================================
+``eco_place.tcl``    moves the pins; buffers the nets of the drain output paths and moves
+                     and sizes their port buffers, with every other cell and net held;
+                     legalizes the new cells and the port buffers with every other cell
+                     locked; places fill again
+``eco_route.tcl``    routes the nets that lost their wires, with every clock net held as
+                     fixed metal
+``eco_finish.tcl``   writes the final database, DEF, netlist and parasitics, and times them
+==================== ======================================================================
+
+Each stage saves its database, so a stage that fails starts again from the one before it, and the place
+stage also saves the database after the pin move, the repeaters and the sizing.
+
+The clock tree is frozen. No clock buffer or clock gate is added, removed, resized or moved, and no
+clock net is routed again. No flop is added, and cells added and moved together stay within 3% of the
+base's instances. We count against the 90,268 placed cells of the base (89,770 logic cells, 471 tie
+cells and 27 macros), without its 10,828 tap and 121,719 fill cells, which gives 2,708. Fill is taken
+out and placed again around the new cells, and is not counted.
+
+``signoff/cpb_eco.toml`` includes the locked limits and the bump feed, reads the ECO's constraints by
+mode, and holds the layout to the routed base database in its ``[frozen]`` table: ports, logic, clock
+tree, placement, pins, pin order and outline, with the drain pins and the moved port buffers as the
+listed exceptions. Its goal bounds the cells added and moved. The ECO netlist is proved equal to the
+frozen RTL by ``make equiv-eco``. ``make checks-eco`` and ``make scan-shift-eco`` run the project's
+own layout checks and the scan shift on the ECO layout, and ``make eco-report`` lists the touched
+cells, compares the clock tree with the base's and gives the port path slacks.
+
 What has not run
 ----------------
 
 The whole sign-off of the frozen layout (``runs/signoff_frozen.rst``) passed every check but two, and
 ``signoff/pending`` lists what stays open: the mutant score, global routing that overflows before the
 detailed router closes it, assertions that fire from a random start state, and a backpressure run with
-another seed. The post-route I/O ECO has not started.
+another seed. The ECO revision has been tried on the current base layout only (``runs/eco.rst``).
