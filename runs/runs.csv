@@ -26,3 +26,4 @@ ir-grid-analysis,1812223,grid rebuilt on the routed layout of route-p13,not run,
 ci-b5b9c3a,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
 signoff-frozen-ir-mutants,1812223,signoff (ir and mutants only),not run,not run,not run,99,not run,44909,90241,signoff_frozen.rst
 ci-5bca86f,1812223,detailed route,10.5,0.0,8.5,99,0 router,44909,90241,ci_gates.rst
+eco-trial,1812223,ECO detailed route,-14.6,-55.8,8.5,58,0 router,45016,90826,eco.rst

@@ -1,0 +1,166 @@
+Drain pin move, trial on the current base
+=========================================
+
+This is a trial of the ECO revision on today's routed base layout, the one that the base flow of this
+checkout rebuilds (RTL 1812223, the database in ``build/route``, whose input sums match). That base is
+not the final one, because the backpressure fault in ``signoff/pending`` needs an RTL fix and a new
+layout, and the ECO must then run again on it. ``make eco`` moved the 172 drain pins to the eastern half
+of the north edge and rebuilt the drain output paths in about four minutes on 4 threads. The figures
+below come from that run (run ``eco-trial`` in ``runs.csv``), from ``make eco-report``, ``make
+checks-eco``, ``make equiv-eco`` and ``make scan-shift-eco`` on it, and from the two sign-off runs named
+at the end.
+
+First attempts
+--------------
+
+The first run let repair work on the drain paths with the rest held by dont_touch, and routed the
+changed nets with the others' wires in place. The frozen check failed it twice::
+
+   fail clock_tree: 1 changes: clkbuf_5_2__f__024065_ (was ... at 263.412 175.5 R0, is ... at 263.466 175.5 R0)
+   fail placement: 254 changes: _075825_ (was 318.168 130.41 MX, is 318.06 130.41 MX), ...
+
+Repair shifts held neighbours by a site or two to make room for its buffers, a clock buffer among
+them, and the detailed router moved the wires of 30 clock nets to make way for the new ones, so the
+comparison of the clock trees found 34 differences. The place stage now puts every shifted cell back and
+legalizes only the new cells and the port buffers, and the route stage gives each clock net a special
+copy of its own wire, which the router takes as fixed metal, for the length of the route. The copies go
+afterwards, and the router's rules are checked again without them.
+
+The drain outputs then missed by 80.5 ps after extraction, on a chain of nine small buffers that the
+placement estimate had passed. The long drain wires run on M6 and M7 over the banks, so the place
+stage now estimates every signal wire on M6 and bounds the drain slew at 60 ps in its own session,
+which spaces the repeaters evenly. That gave -14.6 ps. Tighter bounds gave more buffers and worse
+slack, as did looser ones, setting the port buffers on their pins before repair, sizing the inverters
+behind the port registers, and double spacing for the drain wires. The last two rows ran in a
+scratch folder after this run:
+
+=================================================== ============ ===============================
+Place stage                                         Cells added  Drain outputs, extracted
+                                                    and moved
+=================================================== ============ ===============================
+platform estimate, inverters sized too, margin 20   348          +12.7 ps, clock tree and
+                                                                 placement changed
+M6 estimate, no slew bound, margin 30               341          -68.4 ps
+platform estimate, margin 40                        524          -80.5 ps
+M6, slew 60 ps, margin 40 (this run)                755          -14.6 ps
+M6, slew 60 ps, double spacing on M5 to M7          755          -341.6 ps, long detours
+M6, slew 60 ps, port buffers fixed at their pins    754          -55.3 ps
+M6, slew 50 ps, margin 70                           955          -51.4 ps
+M6, slew 75 ps, margin 40                           630          -42.4 ps
+M6, slew 60 ps, inverters sized too                 1,349        -78.5 ps
+=================================================== ============ ===============================
+
+Cells touched
+-------------
+
+``eco/touched_cells.py`` compares the components of the two DEFs (``build/eco/report/touched_cells.txt``
+lists every instance)::
+
+   base 222815 instances (90268 logic cells and macros), ECO 223089
+   added    logic  585
+   moved    logic  170
+   resized  logic  155
+   added    fill   572
+   removed  fill   883
+   resized  fill   398
+   logic cells added and moved: 755, 0.84% of the base's logic cells
+   pins moved: 172, 0 of them off the drain link
+
+The 585 new cells are repeaters on the drain output paths. The 170 moved cells are the port buffers of
+the drain outputs, and the 171st, ``output374``, was placed again where it stood. The 155 resized cells
+are port buffers too. No flop, clock cell or macro changed, and 755 cells against a bound of 2,708
+leaves a wide margin. Fill moves with the new cells and is not counted.
+
+Clock tree
+----------
+
+``eco/compare_clock_tree.py`` compares every clock net's pins and wires in the two DEFs, the master and
+place of every cell on a clock net (24,279 of them, registers and macros included), and lists the
+insertion delays that ``flow/check_clock_tree.tcl`` reports at each corner::
+
+   clock nets: base 3402, ECO 3402
+   pins on clock nets: 27687 in the base, 0 nets with other pins in the ECO
+   clock nets with other wires in the ECO: 0
+   cells on clock nets: base 24279, ECO 24279
+   CLOCK TREE UNCHANGED: 0 differences
+
+========= ============================= ============================= ============================
+Corner    core_clk, base (ps)           core_clk, ECO (ps)            hclk and stc_clk
+========= ============================= ============================= ============================
+SS        495.1 to 561.1, mean 520.5    495.6 to 572.7, mean 523.6    equal
+TT        371.1 to 428.6, mean 392.8    371.4 to 433.0, mean 394.9    equal
+FF        298.2 to 357.5, mean 320.8    298.4 to 361.0, mean 322.5    equal
+========= ============================= ============================= ============================
+
+The tree's cells, places, pins and wires are the base's, but its insertion delay is not quite. The new
+drain wires run beside clock wires of the drain FIFO and its gates, whose capacitance grows by up to
+4 fF a net in the extraction, and the latest registers (``u_drain.u_acked.taken_last_byte``) arrive
+12.4 ps later at SS. The port registers still stand within the 42.6 ps bound at every corner (``make
+checks-eco``). The script failed as it should on a copy of the ECO DEF with ``clkbuf_5_2__f__024065_``
+shifted by one site (``CLOCK TREE CHANGED: 1 differences``, exit 1), as it had on the first attempt
+above with 34.
+
+Port path slacks
+----------------
+
+Worst slack in ps, setup at SS and hold at FF in functional mode. The first three columns come from
+``flow/eco_port_slack.tcl`` on the router's extraction of each layout. The last comes from the
+sign-off's own extraction and timing of the ECO layout (``build/signoff-eco-sta``, its ``sta.tsv`` at
+SS and FF):
+
+=============== ================= ================== ================ ==================
+Ports           Base, its budgets Base, ECO budgets  ECO layout       ECO layout, sign-off
+=============== ================= ================== ================ ==================
+Ingress inputs  +201.2 / +22.7    +116.2 / +22.7     +114.2 / +24.4   +114.9 / +23.4
+``in_ready``    +266.4 / +34.8    +266.4 / +34.8     +260.1 / +28.4   +313.2 / +56.2
+Drain outputs   +116.4 / +24.8    +13.4 / +24.8      -14.6 / +68.3    +22.8 / +90.2
+``drain_ready`` +10.7 / +24.8     +10.7 / +24.8      +13.9 / +25.8    +21.0 / +22.9
+=============== ================= ================== ================ ==================
+
+The ingress inputs keep over 110 ps at 425 ps, as the plan intended. On the router's figures the drain
+outputs, which kept 13.4 ps on the east edge under the ECO's 443 ps, miss by 14.6 ps on the north edge,
+and 8 of the 171 are negative. The sign-off passes them with 22.8 ps to spare. The two disagree by
+37 ps there and agree within 1 ps on the ingress inputs. Both sessions take a reference register whose
+clock arrives near 523 ps at SS, and the router's session read -27.2 ps on the drain outputs with the
+sign-off's own parasitics, so the gap lies in how the two time the output delay against that register.
+It was not traced further. The place stage aims its repair through the router's session, so it buys
+margin that the sign-off does not ask for.
+
+The worst drain output on the router's figures runs from ``u_drain.u_fifo.port_word[117]`` through six
+repeaters west along the strip and up the first payload channel to ``drain_data[117]``, with 355 um of
+wire for 256 um between the ends. The rest of the design keeps its slack: the sign-off's worst setup
+slack at SS is +19.3 ps and its worst hold slack at FF +8.5 ps, both off the ports.
+
+Other checks
+------------
+
+========================================= ==================================================================
+Check                                     Result on the ECO layout
+========================================= ==================================================================
+Router rules, wiring, antennas            0 markers, 0 wiring faults, 0 antenna violations
+``make checks-eco``                       clock slew passes in both modes at SS, TT and FF; port registers
+                                          pass at every corner; SLVT 9.2% of cells
+``make equiv-eco``                        EQUIVALENT, 4,939 of 4,939 compare points, in 77 s
+``make scan-shift-eco``                   16 of 16 chains shift, 20,852 flops in 1,529 cycles
+Four-state reset check                    RTL only, so unchanged
+========================================= ==================================================================
+
+Sign-off
+--------
+
+SIGNOFF_PLACEHOLDER
+
+What stays open
+---------------
+
+* The sign-off passes the drain outputs by 22.8 ps, but the router's own timing reads them 14.6 ps short,
+  and the 37 ps between the two is not explained. Repair's repeaters follow the strip and a channel,
+  with 40% more wire than the distance. Placing the repeaters ourselves, at the tops of the channels under
+  the pins and in the east zone, would leave both figures positive with room to spare.
+* The clock arrival near the drain FIFO moves by up to 12.4 ps through coupling to the new wires.
+* The frozen exceptions name the port buffers of this base (``output211`` to ``output381``, less
+  ``output374``). They must be listed again for the final base.
+* Global routing of the ECO reports 58 gcell edges over their adjusted capacity before detailed routing,
+  which closes them, as in the base.
+* No whole sign-off ran. Power, IR, DRC, LVS, electrical and the gate-level bench were not checked on
+  the ECO layout, and no LEF abstract or Liberty model was written for it.

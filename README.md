@@ -44,6 +44,10 @@ so they are estimates.
 | four-state reset check | control outputs known | known over 4,169 core cycles | `make xcheck`, 098366c |
 | router rules, opens, shorts, deck DRC, LVS | none | 0 markers, 0 opens, 0 shorts; deck (258 rules) and LVS pass | whole sign-off, 098366c |
 | global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open); detailed routing clean | `ir_grid.rst`, 098366c |
+| ECO: drain outputs at 443 ps, ingress inputs at 425 ps | WNS >= 0 | sign-off: drain outputs +22.8 ps, ingress inputs +114.9 ps, all setup +19.3 ps and hold +8.5 ps; the router's own timing reads the drain outputs at -14.6 ps (open) | trial of `make eco` on the current base, `--only slack,clocks` (`eco.rst`) |
+| ECO: cells added and moved | at most 3% of the base's 90,268 placed cells | 755 (0.84%): 585 repeaters added, 170 port buffers moved | `eco.rst` |
+| ECO: clock tree frozen, no flop added | no clock cell or wire changes | cells, places, pins and wires of every clock net unchanged; latest core_clk arrival 12.4 ps later at SS through coupling | `eco.rst` |
+| ECO: equivalence and scan | proved, 16 chains shift | EQUIVALENT (4,939 points); 16 of 16 chains | `make equiv-eco`, `make scan-shift-eco` (`eco.rst`) |
 | whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open. Run again after the removal, IR passes 2 of 2 | `signoff_frozen.rst`, 098366c |
 
 
@@ -83,7 +87,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The backpressure run fails with `+seed=4` (the bench runs seed 1): while one AU waits complete for
   the drain, an underflow names it but marks the next AU late. The RTL needs a fix, and with it a new
   layout and sign-off.
-- The post-route I/O ECO revision has not started.
+- The post-route I/O ECO (drain link to the north edge) has run only as a trial on the current base
+  (`runs/eco.rst`). Its slack and frozen checks pass in the sign-off, but the router's own timing reads
+  the drain outputs 14.6 ps short, and no whole sign-off of it has run.
 
 
 ## Building and testing
@@ -104,6 +110,8 @@ never committed.
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
 | `make model` | the two Murphi models of the bank port (outside CI) |
+| `make eco` | the ECO revision on the routed base: drain pins to the north edge, repeaters, routing and final files in `build/eco` |
+| `make checks-eco`, `make equiv-eco`, `make scan-shift-eco`, `make eco-report` | the layout checks, equivalence with the RTL, scan shift and the records of `runs/eco.rst`, on the ECO layout; `signoff/cpb_eco.toml` is its sign-off configuration |
 
 `.ci/run` runs the bench, coverage and mutant checks in the background, on 2, 2 and 3 cores, while the flow and
 its checks run one by one on 8, and prints one summary line that counts every part.
