@@ -148,7 +148,52 @@ Four-state reset check                    RTL only, so unchanged
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+Two partial runs of ``signoff/cpb_eco.toml`` judged this layout, which ``signoff validate`` accepts.
+``--only slack,clocks`` (``build/signoff-eco-sta``, 4 jobs) ended ``SIGNOFF PARTIAL`` with both
+checks passing in 3,832 s::
+
+   PASS  slack        36 of 36 items passed, 1717 s
+   PASS  clocks       22 of 22 items passed, 3832 s
+   figures: period_ns=0.851 setup_slack_ns=0.019295 hold_slack_ns=0.008505
+
+======================================== ====================== ======================
+Figure                                   Base (signoff_frozen)  ECO trial
+======================================== ====================== ======================
+Setup at SS, func                        +15.2 ps               +19.3 ps
+Hold at FF, func                         +8.4 ps                +8.5 ps
+Port registers from the mean, core_clk   39.0 ps (limit 42.6)   41.7 ps (limit 42.6)
+Clock-pin slew at TT                     45.1 ps (limit 60)     45.2 ps (limit 60)
+core_clk mean arrival at SS              not recorded           489.0 ps
+======================================== ====================== ======================
+
+The port registers come 2.7 ps nearer their bound than in the base, through the same coupling that
+moves the clock arrivals near the drain FIFO, and keep only 0.9 ps. The base column is the whole
+sign-off of ``runs/signoff_frozen.rst``, a run of the same layout at an earlier commit.
+
+``--only frozen,placement,goals,sdc,constrained`` (``build/signoff-eco-quick``, 4 jobs)::
+
+   PASS  placement    4 of 4 items passed, 58 s
+   PASS  frozen       8 of 8 items passed, 454 s
+           note: placement: frozen.except allows 170 changes
+           note: pins: frozen.except allows 172 changes
+           note: pin_order: frozen.except allows 172 changes
+
+   PASS  constrained  19 of 19 items passed, 3507 s
+   PASS  sdc          24 of 24 items passed, 3508 s
+           note: the design's flow.sdc names constraints/func.sdc, which the main [[mode]] does not list
+   ERROR goals        2 of 4 items passed, 0 s
+   SIGNOFF FAIL cpb_eco (not signed off): 4 passed; failed: goals
+
+The frozen check's figures are ``cells_added`` 585, ``cells_moved`` 170, ``cells_resized`` 155,
+``cells_removed`` 0 and ``nets_rerouted`` 2,058, so the ECO's goal (``eco_cells_added_and_moved``, 755
+against at most 2,708) passes, as does the outline's. The two goals that fail are the locked
+throughput goals, ``bench_in_beats_per_cycle`` and ``bench_out_beats_per_cycle``, whose figures come
+from the bench check that this run left out. The sdc check read the ECO's budgets as intended (443 ps
+on the drain outputs, 425 ps on the ingress inputs, 340 ps on ``drain_ready`` and ``in_ready``).
+
+The first run of these checks on this layout failed the frozen check on one exception alone, a name
+that matched no change (``fail listed: 1 frozen.except names that match no change: output374``), which
+is why that buffer left the list.
 
 What stays open
 ---------------
