@@ -188,8 +188,9 @@ The frozen check's figures are ``cells_added`` 585, ``cells_moved`` 170, ``cells
 ``cells_removed`` 0 and ``nets_rerouted`` 2,058, so the ECO's goal (``eco_cells_added_and_moved``, 755
 against at most 2,708) passes, as does the outline's. The two goals that fail are the locked
 throughput goals, ``bench_in_beats_per_cycle`` and ``bench_out_beats_per_cycle``, whose figures come
-from the bench check that this run left out. The sdc check read the ECO's budgets as intended (443 ps
-on the drain outputs, 425 ps on the ingress inputs, 340 ps on ``drain_ready`` and ``in_ready``).
+from the bench check that this run left out. The timing runs read the ECO's budgets as intended: their
+``sta.tsv`` holds 443 ps on the drain outputs, 425 ps on the ingress inputs and 340 ps on
+``drain_ready`` and ``in_ready``.
 
 The first run of these checks on this layout failed the frozen check on one exception alone, a name
 that matched no change (``fail listed: 1 frozen.except names that match no change: output374``), which

@@ -46,7 +46,7 @@ so they are estimates.
 | global routing | no overflow before detailed routing | 99 gcells before repair, 311 after (open); detailed routing clean | `ir_grid.rst`, 098366c |
 | ECO: drain outputs at 443 ps, ingress inputs at 425 ps | WNS >= 0 | sign-off: drain outputs +22.8 ps, ingress inputs +114.9 ps, all setup +19.3 ps and hold +8.5 ps; the router's own timing reads the drain outputs at -14.6 ps (open) | trial of `make eco` on the current base, `--only slack,clocks` (`eco.rst`) |
 | ECO: cells added and moved | at most 3% of the base's 90,268 placed cells | 755 (0.84%): 585 repeaters added, 170 port buffers moved | `eco.rst` |
-| ECO: clock tree frozen, no flop added | no clock cell or wire changes | cells, places, pins and wires of every clock net unchanged; latest core_clk arrival 12.4 ps later at SS through coupling | `eco.rst` |
+| ECO: clock tree frozen, no flop added | no clock cell or wire changes | cells, places, pins and wires of every clock net unchanged; latest core_clk arrival 12.4 ps later at SS through coupling, port registers 41.7 ps from the mean (limit 42.6) | `eco.rst` |
 | ECO: equivalence and scan | proved, 16 chains shift | EQUIVALENT (4,939 points); 16 of 16 chains | `make equiv-eco`, `make scan-shift-eco` (`eco.rst`) |
 | whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass; IR failed only on two pending rows its drop no longer needed (since removed), and mutants are open. Run again after the removal, IR passes 2 of 2 | `signoff_frozen.rst`, 098366c |
 
