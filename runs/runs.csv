@@ -43,3 +43,4 @@ sim-programs-6b8323b,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of
 sim-seeds-wide-6b8323b,cc5fb72,simulation: 12 runs on seeds 21 to 60 (464 of 480 pass; the 16 failures listed in tb/pending),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-seeds-155a75a,cc5fb72,simulation: 12 runs on seeds 1 to 60 (698 of 720 pass; the 22 failures are the listed backpressure fault),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-programs-155a75a,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+eco-trial,1812223,ECO detailed route,-14.6,-55.8,8.5,58,0 router,45016,90826,eco.rst
