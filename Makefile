@@ -117,3 +117,7 @@ ci-slack: $(FLOW_DIR)/place.def
 	  grep -q '^cpb:slack ' signoff/pending || { echo "ci-slack: negative setup slack that signoff/pending does not list"; exit 1; }; \
 	  echo "ci-slack: negative setup slack listed in signoff/pending"; \
 	fi
+
+# The ECO's frozen table, written from the cells that the ECO moved in the routed base
+eco-frozen: $(ECO_DIR)/final.def
+	python3 eco/frozen_exceptions.py $(ROUTE_DIR)/final.def $(ECO_DIR)/final.def signoff/eco_frozen.toml
