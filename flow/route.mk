@@ -71,15 +71,36 @@ endef
 checks: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
 	$(run_checks)
 
-# One whole sign-off run at a time, since it took an hour and up to 36 GB here. The project's own scripts run after
-# it even when it fails: the scan shift of the routed netlist, the four-state reset simulation and the layout checks
-# above. Every one runs, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_SCRIPTS := scan-shift-final xcheck checks
+# One whole sign-off run at a time, since each took about two hours and up to 36 GB here: the base revision, then the
+# ECO revision on its frozen copy of the base. The project's own scripts run after each, even when it fails (scan
+# shift of the routed netlist, the four-state reset simulation, the layout checks, and for the ECO its equivalence
+# and records), and the hand-off views of both follow. Every one runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews both revisions' rows of runs/signoff.csv. SIGNOFF_REVISIONS=base runs one.
+SIGNOFF_REVISIONS ?= base eco
+SIGNOFF_CONFIG_base := signoff/cpb.toml
+SIGNOFF_CONFIG_eco := signoff/cpb_eco.toml
+SIGNOFF_OUT_base := $(SIGNOFF_OUT)
+SIGNOFF_OUT_eco := $(BUILD)/signoff/full-eco
+SIGNOFF_SCRIPTS_base := scan-shift-final xcheck checks
+SIGNOFF_SCRIPTS_eco := scan-shift-eco equiv-eco checks-eco eco-report
+SIGNOFF_LAYOUT_base := final
+SIGNOFF_LAYOUT_eco := eco
 
-signoff: final
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  case $$revision in \
+	    base) config=$(SIGNOFF_CONFIG_base); out=$(SIGNOFF_OUT_base); layout="$(SIGNOFF_LAYOUT_base)"; \
+	      scripts="$(SIGNOFF_SCRIPTS_base)";; \
+	    eco) config=$(SIGNOFF_CONFIG_eco); out=$(SIGNOFF_OUT_eco); layout="$(SIGNOFF_LAYOUT_eco)"; \
+	      scripts="$(SIGNOFF_SCRIPTS_eco)";; \
+	    *) echo "signoff: no revision $$revision"; exit 1;; \
+	  esac; \
+	  $(MAKE) --no-print-directory $$layout || { echo "signoff: make $$layout failed"; status=1; continue; }; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $$out || status=1; \
+	  for target in $$scripts; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	  done; \
+	  $(MAKE) --no-print-directory views REVISION=$$revision || { echo "signoff: views of $$revision failed"; status=1; }; \
 	done; \
 	exit $$status

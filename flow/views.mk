@@ -20,7 +20,7 @@ VIEWS_SDC_eco_func := constraints/eco/func.sdc
 VIEWS_SDC_eco_shift := constraints/eco/shift.sdc
 VIEWS_DB_DIR := $(VIEWS_DB_DIR_$(REVISION))
 VIEWS_DB := $(VIEWS_DB_DIR)/final.odb
-VIEWS_SDC_SOURCES := $(wildcard constraints/*.sdc)
+VIEWS_SDC_SOURCES := $(wildcard constraints/*.sdc constraints/eco/*.sdc)
 
 VIEWS_FILES := $(VIEWS_DIR)/cpb.gds $(VIEWS_DIR)/cpb.lef $(VIEWS_DIR)/cpb.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cpb_$(corner).lib $(VIEWS_DIR)/cpb_$(corner).spef) \
