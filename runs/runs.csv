@@ -44,3 +44,5 @@ sim-seeds-wide-6b8323b,cc5fb72,simulation: 12 runs on seeds 21 to 60 (464 of 480
 sim-seeds-155a75a,cc5fb72,simulation: 12 runs on seeds 1 to 60 (698 of 720 pass; the 22 failures are the listed backpressure fault),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-programs-155a75a,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of 36 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 eco-trial,1812223,ECO detailed route,-14.6,-55.8,8.5,58,0 router,45016,90826,eco.rst
+sim-seeds-8f417c7,483625f,simulation: 13 runs on seeds 1 to 60 with the bench of 8f417c7 (780 of 780 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-68a385b,483625f,simulation: 13 runs at PROGRAMS 12 32 and 48 (38 of 39 pass; latency at 12 misses its staging cover),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst

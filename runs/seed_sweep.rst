@@ -187,11 +187,34 @@ passes all twelve runs in 15.9 s together::
    reset_core       4287 ms  BENCH PASS
    latency           307 ms  BENCH PASS
 
+On the fixed RTL
+----------------
+
+With the underflow fix of 483625f, the bank staging rounds, the drain latency figure and the underflow_mark run
+merged (main at 8f417c7), ``make sim-seeds SEEDS="1 ... 60"`` ran all thirteen runs of ``make sim`` on 60 seeds
+each. Every run passed, and the 22 backpressure seeds that failed on the underflow fault pass now, so their rows
+and ``tb/pending`` itself are gone (the sign-off refuses a second list of open items)::
+
+   backpressure    60 of  60 pass
+   underflow_mark  60 of  60 pass
+   sim-seeds: 780 of 780 runs pass
+
+``make sim-programs`` on the same tree (68a385b) passed 38 of 39 runs. The latency run at 12 programs fails the
+staging cover that came with the bank staging rounds: at every bank both entries fill with entry 0 the older,
+but never with entry 1 the older, while every data check of the run passes::
+
+   cover: bank 0 both full 16 with entry 0 older, 0 with entry 1 older; drain reads from entry 0 1, entry 1 2; ...
+   BENCH ERROR: bank 0 missed a staging state
+   sim-programs: 38 of 39 runs pass
+
+The rounds need a chain of one-word reads of every program at one bank, and with 12 programs the chain does
+not reach the second age order. This was not traced further, and it stands in ``signoff/pending``
+(``sim-programs-latency-12``). The signed-off size of 13 programs, and 32 and 48, reach every state.
+
 Not run or still open
 ---------------------
 
 The sign-off itself was not run, so the mutant and coverage figures were not measured again with the
-new bench. The known underflow fault stays in the RTL, with 22 failing backpressure seeds of 1 to 60
-listed. No separate bench of the
+new bench. No separate bench of the
 front units exists in this repository, so the top-level runs at 32 programs are all that cover that
 size, and they saw no missing beat. The runs at 12, 32 and 48 programs used seed 1 only.
