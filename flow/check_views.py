@@ -119,6 +119,7 @@ for (edge, span, _), names in zip(rows, order):
     if places:
         edge_rows.setdefault(edge, []).append((present[0], min(places), max(places)))
 for edge, spans in edge_rows.items():
+    spans = sorted(spans, key=lambda span: span[1])
     for (first, _, end), (second, start, _) in zip(spans, spans[1:]):
         if start <= end:
             failures.append(f"the {edge} edge's group from {second} overlaps the group before it, from {first}")
