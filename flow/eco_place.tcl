@@ -53,6 +53,7 @@ proc driver_of {net} {
 
 set path_nets {}
 set port_buffers {}
+set path_cells {}
 foreach name $drain_order {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -63,6 +64,7 @@ foreach name $drain_order {
   dict set port_buffers [$driver getName] $name
   while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
     dict set path_nets [$net getName] 1
+    dict set path_cells [$driver getName] 1
     set net [[$driver findITerm A] getNet]
     set driver [driver_of $net]
   }
@@ -83,8 +85,10 @@ dict for {buffer name} $port_buffers {
 }
 
 # Everything off the drain paths is held
+# The inverters behind the port registers may be sized too: the routed base drives each long drain wire from an
+# INVx1 there, which the first repeater's load made the slowest stage of the path.
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch [expr {![dict exists $port_buffers [$inst getName]]}]
+  $inst setDoNotTouch [expr {![dict exists $path_cells [$inst getName]]}]
 }
 foreach net [$block getNets] {
   $net setDoNotTouch [expr {![$net isSpecial]}]
@@ -126,9 +130,12 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
     continue
   }
-  if {[dict exists $port_buffers $name]} {
-    dict set changed $name 1
-    continue
+  if {[dict exists $path_cells $name]} {
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start $name] \
+        || [dict exists $port_buffers $name]} {
+      dict set changed $name 1
+      continue
+    }
   }
   lassign [dict get $start $name] master x y orient
   if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
