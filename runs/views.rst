@@ -65,8 +65,8 @@ four items, and passed the other nine::
    check-views: pin places against the pin table (base) FAILS: 1 faults, first in_data[1] does not follow in_data[0] (ascending along the west edge)
    check-views: GDS against the LEF FAILS: 2 faults, first label in_data[0] at ('M4', 0.042, 14.844) is not on its pin (M4 0.0 16.128) ...
 
-The ECO revision
-----------------
+ECO stand-in on the base database
+---------------------------------
 
 ``build/eco`` did not exist, so the ECO's views were built once from the base database as a stand-in
 (``make views REVISION=eco VIEWS_DB_DIR_eco=build/route`` with the base constraints in place of
@@ -100,6 +100,78 @@ hand-off constraints the worst path is inside the block, at the drain's clock ga
 (``u_drain.u_moving_gate``). The constraints without the driving cell, from which the models were written,
 give the same slack at SS.
 
+ECO views
+---------
+
+``make views REVISION=eco`` on the ECO of dede921 built the ECO's views from its own database
+(``build/eco/final.odb``, written by ``make eco`` on the base of 8f417c7) and its own constraints
+(``constraints/eco/func.sdc`` and ``shift.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Size
+     - Contents
+   * - ``cpb.gds``
+     - 166.5 MB
+     - top cell ``cpb`` of 303 cells, 582 pin labels
+   * - ``cpb.lef``
+     - 225.5 kB
+     - 582 pins (580 signal, ``VDD`` and ``VSS``), 360.18 x 180.09 um, obstructions on 15 layers, the drain
+       link on the north edge from x = 358.188 down to 182.076 um
+   * - ``cpb_slow.lib``, ``cpb_fast.lib``
+     - 1.46 and 1.48 MB
+     - 580 pins, 1,145 timing groups each: 209 setup and 206 hold checks, 718 clock-to-output arcs
+   * - ``cpb.v``
+     - 18.0 MB
+     - the routed netlist of the ECO, 580 ports
+   * - ``cpb_slow.spef``, ``cpb_fast.spef``
+     - 194.0 MB
+     - one extraction of 95,551 nets with 1,429,568 coupling capacitors, written under both corners' names
+   * - ``cpb_func_slow.sdc`` and three more
+     - 6.5 to 7.1 kB
+     - 60 plain commands in func and 58 in shift. The two extra commands in func set the longer ingress
+       and drain budgets.
+
+The mean clock arrivals in the ECO's constraints were again the same in both modes::
+
+   slow: core_clk 491.71  hclk 145.73  stc_clk 152.68
+   fast: core_clk 305.14  hclk 88.28   stc_clk 93.47
+
+They differ from the base's above because the base under the ECO is the layout of 8f417c7, whose clock
+trees were built again. The ECO itself changes no clock cell or wire (``make eco-report``).
+
+The first check of these views failed on one item::
+
+   check-views: pin places against the pin table (eco) FAILS: 1 faults, first the north edge's group from evt_valid overlaps the group before it, from drain_valid
+   check-views: 12 passed, 1 failed
+
+The pins were where they should be. The check gathered the groups on each edge in the order of the pin
+table, in which the drain link comes before the event group, and then compared each group with the one
+before it. On the ECO's north edge the event group starts at x = 1.98 um, well before the drain group
+ends at 358.188 um, so the pair read as an overlap. ``flow/check_views.py`` now sorts the groups on an
+edge by where they start along it before looking for overlaps (01c5b72). Run again on the same views, the
+check passed all 13 items::
+
+   check-views: LEF pin order against the pin table passes: 580 signal pins in the table's order
+   check-views: pin places against the pin table (eco) passes: 580 pins on 3 edges, each group in order and on its span and layer
+   check-views: GDS against the LEF passes: top cell cpb of 303 cells, 582 pin labels on their pins
+   ...
+   check-views: 13 passed, 0 failed
+
+=================================== ============================ ============================
+Pin places on the ECO views         Before the change            After the change
+=================================== ============================ ============================
+North edge, event and drain groups  FAILS, 1 overlap reported    passes
+Whole check                         12 of 13                     13 of 13
+=================================== ============================ ============================
+
+The base views were not checked again after the change. On the base every edge but the south one has a
+single group, and the four south groups already stand in table order along the edge, so sorting changes
+nothing there.
+
 Not checked
 -----------
 
@@ -113,4 +185,8 @@ Not checked
   quite repeatable. The views take their own extraction, so that the ECO revision, whose folder holds no
   SPEF, gets the same treatment. The slack above is on this extraction, and matches the router's
   +10.5 ps after the flow (Power grid for static drop, and the frozen layout).
-* The ECO revision's views have not been built from its own database.
+* On the ECO views, ``make check-views-broken`` was not run, the hand-off constraints were not compared
+  with the committed ones in the router, and the GDS has not been through DRC or LVS, since the ECO's
+  whole sign-off has not run.
+* The views of the final base (8f417c7) have not been built. The base views above are from the layout of
+  098366c.
