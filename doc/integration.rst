@@ -296,8 +296,7 @@ the timing above, these checks have run on the ECO of dede921:
      - Run
    * - Cells added and moved
      - 740 (510 buffers added, 230 cells moved), 0.81% of the base's 91,693 logic cells and macros,
-       and 310 cells resized. The goal allows 2,708, which is 3% of an earlier base's count and so a
-       little tighter. No flop was added.
+       and 310 cells resized. The goal allows 2,750, which is 3% of this base. No flop was added.
      - ``make eco-report``, and the goals check of the sign-off slack check of the ECO
    * - Pins moved
      - 172, none of them off the drain link

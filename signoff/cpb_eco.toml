@@ -16,11 +16,11 @@ sdc = ["constraints/eco/func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
-# ECO targets: cells added and moved together at most 3% of the base's 90,268 placed cells (logic, ties and macros)
+# ECO targets: cells added and moved together at most 3% of the base's 91,693 placed cells (logic, ties and macros)
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
-max = 2708
+max = 2750
 
 # SRAMs, each with the project's own model
 [[macro]]
