@@ -46,3 +46,5 @@ sim-programs-155a75a,cc5fb72,simulation: 12 runs at PROGRAMS 12 32 and 48 (36 of
 eco-trial,1812223,ECO detailed route,-14.6,-55.8,8.5,58,0 router,45016,90826,eco.rst
 sim-seeds-8f417c7,483625f,simulation: 13 runs on seeds 1 to 60 with the bench of 8f417c7 (780 of 780 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-programs-68a385b,483625f,simulation: 13 runs at PROGRAMS 12 32 and 48 (38 of 39 pass; latency at 12 misses its staging cover),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+route-fix-snake,483625f,final,-8.5,-8.5,8.2,256,0 router,45050,not counted,route_closure.rst
+route-closure,483625f,final,18.2,0.0,7.4,351,0 router,45042,91666,route_closure.rst
