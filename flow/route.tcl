@@ -89,6 +89,31 @@ report_tns -min -digits 1 >> $route_dir/reports/global_route_summary.txt
 # Slew and load keep a tenth of their limits in hand, because sign-off's extraction put one repaired net 1.5 ps over
 # the slow corner's 320 ps limit, which these estimates had met.
 global_route -start_incremental
+
+# Port buffers held
+# Setup repair can take out a port's buffer and hang the port's logic straight on the pin, as it did to drain_ready
+# on the layout of 8f417c7, and the sign-off wants a buffer at every port. Held alone, the buffer got an inverter
+# pair put in front of it. So the buffers that placement put on the ports, and the nets from the pins to them, are
+# held through the repairs and freed after them.
+set port_buffers {}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend port_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+    }
+  }
+}
+puts "route: [llength $port_buffers] port buffers and [llength $port_nets] port nets held through repair"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired to 2 ps, because the sign-off's extraction read hold up to 0.3 ps worse than these wires, and a
@@ -98,6 +123,12 @@ set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/reports/congestion_repaired.rpt
 set repaired_overflow [congested_gcells $route_dir/reports/congestion_repaired.rpt]
