@@ -48,3 +48,5 @@ sim-seeds-8f417c7,483625f,simulation: 13 runs on seeds 1 to 60 with the bench of
 sim-programs-68a385b,483625f,simulation: 13 runs at PROGRAMS 12 32 and 48 (38 of 39 pass; latency at 12 misses its staging cover),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 route-fix-snake,483625f,final,-8.5,-8.5,8.2,256,0 router,45050,not counted,route_closure.rst
 route-closure,483625f,final,18.2,0.0,7.4,351,0 router,45042,91666,route_closure.rst
+signoff-8f417c7,483625f,whole sign-off (base),23.2,0.0,5.9,351,0 deck,45042,91666,signoff_closure.rst
+route-port-buffers,483625f,final,17.6,0.0,6.1,351,0 router,not counted,not counted,signoff_closure.rst
