@@ -944,8 +944,8 @@ stage also saves the database after the pin move, the repeaters and the sizing.
 
 The clock tree is frozen. No clock buffer or clock gate is added, removed, resized or moved, and no
 clock net is routed again. No flop is added, and cells added and moved together stay within 3% of the
-base's instances. We count against the 91,693 placed cells of the base of 8f417c7 (91,195 logic cells,
-471 tie cells and 27 macros), without its 10,828 tap and 119,887 fill cells, which gives 2,750. Fill is taken
+base's instances. We count against the 91,678 placed cells of the base of 0d5e146 (logic cells, tie
+cells and 27 macros), without its tap and fill cells, which gives 2,750. Fill is taken
 out and placed again around the new cells, and is not counted.
 
 ``signoff/cpb_eco.toml`` includes the locked limits and the bump feed, reads the ECO's constraints by

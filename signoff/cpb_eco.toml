@@ -16,7 +16,7 @@ sdc = ["constraints/eco/func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
-# ECO targets: cells added and moved together at most 3% of the base's 91,693 placed cells (logic, ties and macros)
+# ECO targets: cells added and moved together at most 3% of the base's 91,678 placed cells (0d5e146) (logic, ties and macros)
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
