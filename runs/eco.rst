@@ -210,3 +210,63 @@ What stays open
   which closes them, as in the base.
 * No whole sign-off ran. Power, IR, DRC, LVS, electrical and the gate-level bench were not checked on
   the ECO layout, and no LEF abstract or Liberty model was written for it.
+
+On the base of 0d5e146
+----------------------
+
+The ECO ran again on the base that the closure signs off (``signoff_closure.rst``), from a checkout of
+55fb943 with the base's build copied from a clean checkout of 0d5e146. Two changes came from the trial:
+the inverters and buffers behind the drain port buffers may now be sized and placed too (they were
+held, and an INVx1 driving the first long wire was the slowest stage), and the frozen table is written
+from the cells that the ECO moved (``make eco-frozen``, ``signoff/eco_frozen.toml``), since the port
+buffers' names and moves follow the base.
+
+``make eco-report``::
+
+   base 222150 instances (91678 logic cells and macros), ECO 222446
+   added    logic  519
+   moved    logic  233
+   resized  logic  320
+   logic cells added and moved: 752, 0.82% of the base's logic cells
+   pins moved: 172, 0 of them off the drain link
+   CLOCK TREE UNCHANGED: 0 differences
+
+======================================= ================== ================== ==================
+Port paths, setup at SS / hold at FF    Base, its budgets  Base, ECO budgets  ECO
+(router's timing, ``make eco-report``)
+======================================= ================== ================== ==================
+Ingress inputs                          +182.2 / +26.6 ps  +97.2 / +26.6 ps   +93.9 / +27.1 ps
+``in_ready``                            +272.5 / +36.8 ps  +272.5 / +36.8 ps  +273.5 / +35.4 ps
+Drain outputs                           +106.0 / +28.5 ps  +3.0 / +28.5 ps    -32.1 / +46.5 ps
+``drain_ready``                         +25.4 / +35.2 ps   +25.4 / +35.2 ps   +51.7 / +15.0 ps
+======================================= ================== ================== ==================
+
+The sign-off reads the ECO's drain outputs at +26.2 ps (``drain_data[118]``), against -32.1 ps in the
+router's timing. The gap, 37 ps in the trial, is 58 ps here, and is still not explained.
+``core_clk``'s insertion at SS spans 496.9 to 570.9 ps against 496.6 to 562.0 ps in the base, through
+the coupling of the new drain wires to the clock wires near the drain FIFO; no clock cell or wire moved.
+``make checks-eco`` passes, with the worst clock-pin slew at SS 59.9 ps at ``clkbuf_leaf_414`` against
+the limit of 60 ps, 0.1 ps to spare, and SLVT at 10.0%. ``make equiv-eco`` proves the ECO netlist
+equal to the RTL (4,939 compare points) and ``make scan-shift-eco`` shifts all 16 chains.
+
+``signoff run signoff/cpb_eco.toml --only frozen,placement,goals,macros,grid,routing,electrical,slack,
+clocks,sdc,constrained,exceptions,corners,parasitics,equiv,lvs -j 3``, beside the base's whole run::
+
+   PASS  frozen       8 of 8 items passed, 450 s
+   PASS  lvs          7 of 7 items passed, 630 s
+   PASS  equiv        6 of 6 items passed, 798 s
+   PASS  electrical   13 of 13 items passed, 1308 s
+   PASS  slack        36 of 36 items passed, 1318 s
+   PASS  routing      6 of 6 items passed, 1987 s
+
+============================= ============= ============= =============
+Sign-off slack, ECO           SS            TT            FF
+============================= ============= ============= =============
+Setup, func                   +22.6 ps      +103.4 ps     +146.5 ps
+Hold, func                    +22.4 ps      +15.2 ps      +4.3 ps
+Setup, shift                  +466.9 ps     +586.9 ps     +652.0 ps
+============================= ============= ============= =============
+
+Not run on the ECO: the whole sign-off, and with it the deck DRC, static drop, power, the bench,
+coverage, mutants and the gate-level runs of its netlist. The bench, coverage and mutants read the RTL
+and testbench alone, which the ECO leaves as they are.

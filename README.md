@@ -31,22 +31,22 @@ so they are estimates.
 | mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | same RTL and bench | whole sign-off of 8f417c7; `signoff/pending` names the five survivors |
 | coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | same RTL and bench | whole sign-off of 8f417c7 |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
-| placed cells | about 82,000 | 72,551 from synthesis; 91,666 after the trees and repair | 740 added or moved | `route_closure.rst`; `make eco-report` |
-| setup at SS, routed and extracted | WNS >= 0 | +23.2 ps (func), +457 ps (shift) | +14.9 ps (func); drain outputs +24.2 ps at 443 ps | whole sign-off of 8f417c7; slack check of the ECO of dede921 (`eco.rst`) |
-| hold at FF, routed and extracted | WNS >= 0 | +5.9 ps | +5.9 ps | same runs |
+| placed cells | about 82,000 | 72,551 from synthesis; 91,666 after the trees and repair | 752 added or moved | `route_closure.rst`; `make eco-report` |
+| setup at SS, routed and extracted | WNS >= 0 | +23.2 ps (func), +457 ps (shift) | +22.6 ps (func); drain outputs +26.2 ps at 443 ps | whole sign-off of 8f417c7; layout checks of the ECO over 0d5e146 (`eco.rst`) |
+| hold at FF, routed and extracted | WNS >= 0 | +5.9 ps | +4.3 ps | same runs |
 | port registers near the mean clock arrival | 42.6 ps on `core_clk` | 35.2 ps | within 42.6 ps (`make checks-eco`) | whole sign-off of 8f417c7, clocks |
-| clock-pin slew | 60 ps | 36.2 ps at TT (sign-off); 52.7 ps at SS (`check_clock_slew`) | 58.1 ps at SS (`make checks-eco`) | whole sign-off and `make checks` of 8f417c7 |
-| SLVT share | at most 35% of cells | 9.1% | 9.8% | `make checks`, `make checks-eco` |
+| clock-pin slew | 60 ps | 36.2 ps at TT (sign-off); 52.7 ps at SS (`check_clock_slew`) | 59.9 ps at SS (`make checks-eco`) | whole sign-off and `make checks` of 8f417c7 |
+| SLVT share | at most 35% of cells | 9.1% | 10.0% | `make checks`, `make checks-eco` |
 | outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2, goal at most 64,865), 667 rows | unchanged | whole sign-off of 8f417c7, goals |
 | static IR drop | 3% per rail | 1.54% VDD, 2.01% VSS | not run | whole sign-off of 8f417c7 |
 | power, workload at TT | reported | 208.0 mW | not run | whole sign-off of 8f417c7 |
 | equivalence with the RTL | proved | synthesized and routed netlists proved | ECO netlist proved (4,939 points) | whole sign-off of 8f417c7; `make equiv-eco` |
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,529 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
 | four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` of 8f417c7 |
-| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers; deck and LVS not run | whole sign-off of 8f417c7; `make eco` |
+| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers, LVS and router rules pass; deck not run | whole sign-off of 8f417c7; `make eco` |
 | global routing | no overflow before detailed routing | 351 gcells before repair, 308 after (open) | incremental | `route_closure.rst` |
-| ECO cells added and moved | at most 3% of the base | | 740 of 2,750 (0.81%) | `make eco-report` on dede921 |
-| ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | `make eco-report` on dede921 |
+| ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%) | `make eco-report` over 0d5e146 |
+| ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | `make eco-report` over 0d5e146 |
 | whole sign-off | SIGNOFF PASS | FAIL on one port check (drain_ready without a buffer, fixed at 0d5e146), mutants open; 26 checks pass | not run | `signoff_closure.rst` |
 
 
@@ -56,8 +56,8 @@ The block is not signed off. The last whole sign-off, of the layout that a clean
 builds, passed every check but two: the electrical check found `drain_ready` hanging on logic with no
 buffer, which the route stage's setup repair had taken out, and the mutant score is open. The route
 stage now holds every port buffer through its repairs (0d5e146), and the whole sign-off of that layout
-is the one to record next. The ECO revision has passed its frozen, slack and goals checks on the base
-of 8f417c7, and has had no whole sign-off.
+is the one to record next. The ECO revision over the base of 0d5e146 has passed every layout and timing
+check of the sign-off that it was run on (`runs/eco.rst`), and has had no whole sign-off.
 
 Closed:
 
