@@ -44,7 +44,7 @@ so they are estimates.
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,529 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
 | four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` of 8f417c7 |
 | router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers, LVS and router rules pass; deck not run | whole sign-off of 8f417c7; `make eco` |
-| global routing | no overflow before detailed routing | 351 gcells before repair, 308 after (open) | incremental | `route_closure.rst` |
+| global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental | route stage of 0d5e146 (`route_closure.rst`) |
 | ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%) | `make eco-report` over 0d5e146 |
 | ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | `make eco-report` over 0d5e146 |
 | whole sign-off | SIGNOFF PASS | FAIL on one port check (drain_ready without a buffer, fixed at 0d5e146), mutants open; 26 checks pass | not run | `signoff_closure.rst` |
@@ -84,7 +84,7 @@ Open (each stands in `signoff/pending` with its figure):
 - No run serves a rewind read from staging entry 1, or with both entries full.
 - At 12 programs the latency run misses its staging cover (entry 1 the older never reached); every data
   check passes.
-- Global routing overflows 351 gcells before repair and 308 after on the base, mostly on M6 above the
+- Global routing overflows 351 gcells before repair and 284 after on the base, mostly on M6 above the
   banks, although detailed routing ends clean. Three attempts at the strip's cause did not bring it down
   (`runs/global_route_strip.rst`).
 - The ECO revision's whole sign-off has not run. The router's own timing reads its drain outputs 28 ps
