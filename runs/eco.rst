@@ -258,6 +258,21 @@ clocks,sdc,constrained,exceptions,corners,parasitics,equiv,lvs -j 3``, beside th
    PASS  electrical   13 of 13 items passed, 1308 s
    PASS  slack        36 of 36 items passed, 1318 s
    PASS  routing      6 of 6 items passed, 1987 s
+   FAIL  clocks       21 of 22 items passed, 6026 s
+           fail port_skew/func/SS/core_clk: 0.042955 ns (at most 0.04255), u_drain.u_fifo.spill0_word[138]$_DFF_P_/CLK at 0.5383, mean 0.4954; 1 of 654 port registers over
+   ERROR goals        2 of 4 items passed, 0 s
+   SIGNOFF FAIL cpb_eco (not signed off): 14 passed; failed: clocks, goals
+
+The goals error is the run's own: the two throughput goals read the bench's figures, which ``--only``
+left out, while the ECO's goal (752 cells) and the outline passed. The clocks check is a real miss. One
+port register of the drain FIFO, ``spill0_word[138]``, has its clock 43.0 ps after the mean at SS,
+0.4 ps over the bound, where the base had every port register within 36.8 ps. No clock cell or wire
+moved, so the new drain wires' coupling to the clock wires near the drain FIFO is the cause, as with the
+insertion delay above. ``make checks-eco`` passed the same register, since it times the router's own
+extraction, which reads the coupling lower. The fix would keep the new drain wires off the FIFO's clock
+wires (a spacing rule or a blockage for the drain nets there) and was not tried. The row
+``cpb_eco:clocks:port_skew/func/SS/core_clk`` in ``signoff/pending`` holds it. The whole output is in
+``runs/reports/signoff_eco_0d5e146.txt``.
 
 ============================= ============= ============= =============
 Sign-off slack, ECO           SS            TT            FF

@@ -62,4 +62,9 @@ overflow stays open in ``signoff/pending`` with the three attempts of ``global_r
 ``route_closure.png`` is the picture of this layout (macros and clock wiring), and ``eco_closure.png``
 that of its ECO revision.
 
-Not run here: the sign-off itself, which ``signoff_closure.rst`` records.
+The whole sign-off of this layout (8f417c7) then failed one port check, ``drain_ready`` meeting logic
+with no buffer, because the route stage's setup repair had taken its buffer out. From 0d5e146 the route
+stage holds every port buffer and the nets from the pins to them through its repairs. Its global route
+reads 351 gcells over before repair and 284 after, and the router's extraction setup +17.6 ps and hold
++6.1 ps, and a clean checkout of 0d5e146 rebuilt it with the same ``final.def``. The sign-off of both
+layouts is in ``signoff_closure.rst``.

@@ -50,3 +50,5 @@ route-fix-snake,483625f,final,-8.5,-8.5,8.2,256,0 router,45050,not counted,route
 route-closure,483625f,final,18.2,0.0,7.4,351,0 router,45042,91666,route_closure.rst
 signoff-8f417c7,483625f,whole sign-off (base),23.2,0.0,5.9,351,0 deck,45042,91666,signoff_closure.rst
 route-port-buffers,483625f,final,17.6,0.0,6.1,351,0 router,not counted,not counted,signoff_closure.rst
+signoff-0d5e146,483625f,whole sign-off (base),22.2,0.0,4.4,351,0 deck,45042,91651,signoff_closure.rst
+eco-0d5e146,483625f,ECO sign-off (layout and timing checks only),22.6,0.0,4.3,not run,not run,not counted,752 added and moved,eco.rst

@@ -41,5 +41,46 @@ Wire length                                  1,275,343 um
 Deck DRC, LVS, router rules                  pass
 ============================================ ===================================
 
-Not run in this record: the ECO revision's whole sign-off. Its frozen, slack and goals checks ran on the
-ECO over this base (``eco.rst``).
+Run of 0d5e146
+--------------
+
+A clean checkout of 0d5e146 rebuilt the layout, whose ``final.def`` has the same SHA-256 as the working
+tree's, and ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran on it. The
+sign-off command took 6,849 s and renewed ``runs/signoff.csv``. It ended ``SIGNOFF OPEN``, with the
+mutant score as the only item open and every other check passing::
+
+   PASS  electrical   13 of 13 items passed, 1541 s
+   PASS  slack        36 of 36 items passed, 1554 s
+   PASS  clocks       22 of 22 items passed, 5460 s
+   PASS  power        5 of 5 items passed, 6107 s
+   PASS  drc          3 of 3 items passed, 6131 s
+   PASS  ir           2 of 2 items passed, 6365 s
+   OPEN  mutants      1 of 2 items passed, 6418 s
+   PASS  gatesim      24 of 24 items passed, 6849 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN cpb (not signed off): 27 passed; open: mutants
+
+The project's scripts then ran from the same target and passed: the scan shift of the routed netlist
+(16 chains in 1,529 cycles), the four-state check (4,169 cycles), ``make checks`` (clock slew and port
+registers at SS, TT and FF, SLVT 9.3%), and ``make views REVISION=base`` with its read-back check (13 of
+13). The target exited 0.
+
+============================================ ===================== =====================
+Figure                                       Run of 8f417c7        Run of 0d5e146
+============================================ ===================== =====================
+Setup at SS, func (worst path)               +23.2 ps              +22.2 ps (``scan_in[13]``)
+Setup at SS, shift                           +457.4 ps             +466.9 ps
+Hold at FF                                   +5.9 ps               +4.4 ps (a descriptor SRAM input)
+Port registers on ``core_clk`` at SS         35.2 ps               36.8 ps (limit 42.6)
+Clock-pin slew at TT                         36.2 ps               35.7 ps (limit 60)
+Static drop, VDD and VSS                     1.54% and 2.01%       1.54% and 2.01% (limit 3%)
+Power on the workload run                    208.0 mW              208.1 mW
+Coverage, lines and branches                 99.0% and 97.5%       99.0% and 97.5%
+Mutants, whole draw and control              25 of 30, 19 of 20    25 of 30, 19 of 20
+Placed cells, utilization                    91,666, 69.4%         91,651, 69.5%
+Port buffers (electrical)                    ``drain_ready`` fails pass
+Verdict                                      FAIL                  OPEN (mutants)
+============================================ ===================== =====================
+
+The ECO revision over this base ran the sign-off's layout and timing checks, not the whole sign-off
+(``eco.rst``).

@@ -26,38 +26,40 @@ so they are estimates.
 
 | target | required | base | ECO | run |
 |---|---|---|---|---|
-| ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | same RTL | whole sign-off of 8f417c7, bench (`signoff_closure.rst`) |
-| testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 | gate-level runs not yet run on the ECO netlist | whole sign-off of 8f417c7; `make sim-seeds` of 8f417c7 (`seed_sweep.rst`) |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | same RTL and bench | whole sign-off of 8f417c7; `signoff/pending` names the five survivors |
-| coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | same RTL and bench | whole sign-off of 8f417c7 |
+| ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | same RTL | whole sign-off of 0d5e146, bench (`signoff_closure.rst`) |
+| testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 | gate-level runs not run on the ECO netlist | whole sign-off of 0d5e146; `make sim-seeds` of 8f417c7 (`seed_sweep.rst`) |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | same RTL and bench | whole sign-off of 0d5e146; `signoff/pending` names the five survivors |
+| coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | same RTL and bench | whole sign-off of 0d5e146 |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
-| placed cells | about 82,000 | 72,551 from synthesis; 91,666 after the trees and repair | 752 added or moved | `route_closure.rst`; `make eco-report` |
-| setup at SS, routed and extracted | WNS >= 0 | +23.2 ps (func), +457 ps (shift) | +22.6 ps (func); drain outputs +26.2 ps at 443 ps | whole sign-off of 8f417c7; layout checks of the ECO over 0d5e146 (`eco.rst`) |
-| hold at FF, routed and extracted | WNS >= 0 | +5.9 ps | +4.3 ps | same runs |
-| port registers near the mean clock arrival | 42.6 ps on `core_clk` | 35.2 ps | within 42.6 ps (`make checks-eco`) | whole sign-off of 8f417c7, clocks |
-| clock-pin slew | 60 ps | 36.2 ps at TT (sign-off); 52.7 ps at SS (`check_clock_slew`) | 59.9 ps at SS (`make checks-eco`) | whole sign-off and `make checks` of 8f417c7 |
-| SLVT share | at most 35% of cells | 9.1% | 10.0% | `make checks`, `make checks-eco` |
-| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2, goal at most 64,865), 667 rows | unchanged | whole sign-off of 8f417c7, goals |
-| static IR drop | 3% per rail | 1.54% VDD, 2.01% VSS | not run | whole sign-off of 8f417c7 |
-| power, workload at TT | reported | 208.0 mW | not run | whole sign-off of 8f417c7 |
-| equivalence with the RTL | proved | synthesized and routed netlists proved | ECO netlist proved (4,939 points) | whole sign-off of 8f417c7; `make equiv-eco` |
+| placed cells | about 82,000 | 72,524 from synthesis; 91,651 after the trees and repair | 752 added or moved | whole sign-off of 0d5e146; `make eco-report` |
+| setup at SS, routed and extracted | WNS >= 0 | +22.2 ps (func), +466.9 ps (shift) | +22.6 ps (func); drain outputs +26.2 ps at 443 ps | whole sign-off of 0d5e146; layout checks of the ECO over 0d5e146 (`eco.rst`) |
+| hold at FF, routed and extracted | WNS >= 0 | +4.4 ps | +4.3 ps | same runs |
+| port registers near the mean clock arrival | 42.6 ps on `core_clk` | 36.8 ps | 43.0 ps, 0.4 ps over (open) | same runs, clocks |
+| clock-pin slew | 60 ps | 35.7 ps at TT (sign-off); 52.7 ps at SS (`check_clock_slew`) | sign-off passes at TT; 59.9 ps at SS (`make checks-eco`) | same runs; `make checks`, `make checks-eco` |
+| SLVT share | at most 35% of cells | 9.3% | 10.0% | `make checks`, `make checks-eco` |
+| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2, goal at most 64,865), 667 rows | unchanged | whole sign-off of 0d5e146, goals |
+| static IR drop | 3% per rail | 1.54% VDD, 2.01% VSS | not run | whole sign-off of 0d5e146 |
+| power, workload at TT | reported | 208.1 mW | not run | whole sign-off of 0d5e146 |
+| equivalence with the RTL | proved | synthesized and routed netlists proved | ECO netlist proved (sign-off and `make equiv-eco`) | same runs |
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,529 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
-| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` of 8f417c7 |
-| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers, LVS and router rules pass; deck not run | whole sign-off of 8f417c7; `make eco` |
+| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in `make signoff` of 0d5e146 |
+| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers, router rules and LVS pass; deck not run | whole sign-off of 0d5e146; ECO layout checks |
 | global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental | route stage of 0d5e146 (`route_closure.rst`) |
 | ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%) | `make eco-report` over 0d5e146 |
 | ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | `make eco-report` over 0d5e146 |
-| whole sign-off | SIGNOFF PASS | FAIL on one port check (drain_ready without a buffer, fixed at 0d5e146), mutants open; 26 checks pass | not run | `signoff_closure.rst` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 (ECO over 8f417c7) | `make views` in `make signoff` of 0d5e146; `views.rst` |
+| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | not run; its layout and timing checks pass but for one port register's clock | `signoff_closure.rst`, `runs/reports/` |
 
 
 ## Status
 
-The block is not signed off. The last whole sign-off, of the layout that a clean checkout of 8f417c7
-builds, passed every check but two: the electrical check found `drain_ready` hanging on logic with no
-buffer, which the route stage's setup repair had taken out, and the mutant score is open. The route
-stage now holds every port buffer through its repairs (0d5e146), and the whole sign-off of that layout
-is the one to record next. The ECO revision over the base of 0d5e146 has passed every layout and timing
-check of the sign-off that it was run on (`runs/eco.rst`), and has had no whole sign-off.
+The block is not signed off. The whole sign-off of the base, on the layout that a clean checkout of
+0d5e146 builds, ended SIGNOFF OPEN: every check passed but the mutant score, which is open at 25 of 30
+against 26, and the project's own scripts and the hand-off views passed in the same `make signoff`. The
+ECO revision over that base passed the sign-off's frozen, timing, electrical, routing, LVS and
+equivalence checks, but its clocks check finds one drain FIFO register's clock 0.4 ps past the port
+register bound, and its whole sign-off has not run. Release 1.0 is not declared. The figures above come
+from the runs named in the table, on 0d5e146 unless another commit is named.
 
 Closed:
 
@@ -87,8 +89,11 @@ Open (each stands in `signoff/pending` with its figure):
 - Global routing overflows 351 gcells before repair and 284 after on the base, mostly on M6 above the
   banks, although detailed routing ends clean. Three attempts at the strip's cause did not bring it down
   (`runs/global_route_strip.rst`).
-- The ECO revision's whole sign-off has not run. The router's own timing reads its drain outputs 28 ps
-  short where the sign-off reads +24.2 ps, and that gap is not explained.
+- ECO revision: one port register of the drain FIFO is 43.0 ps from the mean clock arrival at SS, 0.4 ps
+  over its bound, through the coupling of the new drain wires to the clock wires there. Its whole
+  sign-off has not run (deck DRC, static drop, power and the gate-level runs are missing on its
+  layout). The router's own timing reads its drain outputs 32 ps short where the sign-off reads +26.2
+  ps, and that gap is not explained.
 
 
 ## Building and testing
