@@ -15,6 +15,13 @@ the same outline and pins. They will be replaced from ``runs/signoff.csv`` when 
 ECO figures come from the ECO that ``make eco`` builds at dede921 on the final base, called the ECO of
 dede921 below, and from the checks run on it.
 
+The base signed off here is the layout of 0d5e146, whose whole sign-off ended with every check passing
+but the mutant score (``runs/signoff_closure.rst``). Its pins, budgets and clocks are those given below
+for the earlier bases, since neither the outline, the pins nor the constraints changed. The ECO over
+0d5e146 passed the sign-off's layout and timing checks but one: a drain FIFO port register's clock sits
+43.0 ps from the mean at the slow corner, 0.4 ps past the bound (``runs/eco.rst``), so the ECO figures
+below, taken over the base of 8f417c7, stand until that is closed.
+
 Pins
 ----
 

@@ -214,7 +214,7 @@ not reach the second age order. This was not traced further, and it stands in ``
 Not run or still open
 ---------------------
 
-The sign-off itself was not run, so the mutant and coverage figures were not measured again with the
-new bench. No separate bench of the
+The whole sign-off of 0d5e146 ran this bench, with 25 of 30 mutants caught and 99.0% of lines and 97.5%
+of branches covered (``signoff_closure.rst``). No separate bench of the
 front units exists in this repository, so the top-level runs at 32 programs are all that cover that
 size, and they saw no missing beat. The runs at 12, 32 and 48 programs used seed 1 only.
