@@ -88,7 +88,7 @@ proc set_output_delay {args} {
   port_delay set_output_delay -1 $args
 }
 
-# A file of the repository is read in place. The sign-off's helper, which the delays above replace, is not.
+# A file of the repository is read in place. The sign-off's own SDC procedures, which the delays above replace, are not.
 rename source tcl_source
 proc source {path} {
   if {[string match /opt/signoff/* $path]} {
