@@ -157,3 +157,12 @@ The same check on a clean clone of 5bca86f, the last commit of these records (on
 2,649 s (about 44 minutes; function 1,914 s, coverage 1,929 s, mutants 2,649 s, route 1,053 s). The
 function parts took longer than in the run above, and the cause was not looked into. The mutant check
 again caught 24 of 30.
+
+Landing check of 7893502
+------------------------
+
+A clean clone of 7893502, whose code is that of the signed-off base 0d5e146 with only documents,
+``signoff/pending``, the ECO's configuration and a comment in the view scripts changed, ran ``.ci/run``
+with HOME unset and nothing else on the machine. It ended ``ci: 10 passed, 0 failed`` in about 46 minutes
+(function 2,156 s, coverage 2,231 s, mutants 2,769 s, route 1,026 s). An earlier clone of 3d15eaa had its
+routing part killed for lack of memory while a whole sign-off ran beside it, and was stopped.

@@ -59,7 +59,8 @@ against 26, and the project's own scripts and the hand-off views passed in the s
 ECO revision over that base passed the sign-off's frozen, timing, electrical, routing, LVS and
 equivalence checks, but its clocks check finds one drain FIFO register's clock 0.4 ps past the port
 register bound, and its whole sign-off has not run. Release 1.0 is not declared. The figures above come
-from the runs named in the table, on 0d5e146 unless another commit is named.
+from the runs named in the table, on 0d5e146 unless another commit is named. The landing check passed
+10 of 10 on a clean clone of 7893502 (`runs/ci_gates.rst`).
 
 Closed:
 
