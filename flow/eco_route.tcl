@@ -4,6 +4,8 @@ source flow/eco_settings.tcl
 read_corners
 read_db $eco_dir/place.odb
 set block [ord::get_db_block]
+set tech [[$block getDb] getTech]
+set dbu [$block getDefUnits]
 set ::clock_tree_built 1
 read_sdc $eco_func_sdc
 source $platform/setRC.tcl
@@ -16,13 +18,13 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file $eco_dir/reports/congestion.rpt -allow_congestion
 
-set unrouted 0
+set eco_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+    lappend eco_nets $net
   }
 }
-puts "eco: $unrouted nets to route"
+puts "eco: [llength $eco_nets] nets to route"
 
 # Clock wires held
 # The detailed router moves the wires of routed nets to make way for new ones, and neither dont_touch nor fixed wires
@@ -53,6 +55,111 @@ puts "eco: [llength $clock_nets] clock nets held"
 
 # Detailed routing
 detailed_route -output_drc $eco_dir/reports/route_drc_held.rpt -verbose 1
+
+# New wires kept off the clock wires
+# A new wire on the track beside a clock wire adds its coupling to that clock net, and the clock arrives later at the
+# registers below it, though no clock cell or wire moved. Each new net that runs beside a clock wire for at least
+# $clock_neighbour_run um loses its wire, the stretch that it held beside the clock becomes a routing obstruction, and
+# the net is routed again. The obstruction takes only the place where the new wire lay, so no other wire meets it.
+# The obstructions go once the rounds are over.
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
+proc clock_neighbours {eco_nets clock_nets gap run bin} {
+  set index [dict create]
+  foreach net $clock_nets {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+          for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend index "[lindex $rect 0],$bx,$by" $rect
+          }
+        }
+      }
+    }
+  }
+  set hits [dict create]
+  foreach net $eco_nets {
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      set seen {}
+      for {set bx [expr {($x0 - $gap) / $bin}]} {$bx <= ($x1 + $gap) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $gap) / $bin}]} {$by <= ($y1 + $gap) / $bin} {incr by} {
+          if {![dict exists $index "$layer,$bx,$by"]} {
+            continue
+          }
+          foreach clock [dict get $index "$layer,$bx,$by"] {
+            lassign $clock - cx0 cy0 cx1 cy1
+            set overlap_x [expr {min($x1, $cx1) - max($x0, $cx0)}]
+            set overlap_y [expr {min($y1, $cy1) - max($y0, $cy0)}]
+            if {($overlap_x >= $run && $overlap_y < 0 && -$overlap_y <= $gap)
+                || ($overlap_y >= $run && $overlap_x < 0 && -$overlap_x <= $gap)} {
+              if {$rect ni $seen} {
+                lappend seen $rect
+                dict lappend hits $net $rect
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return $hits
+}
+
+set gap [expr {round($clock_neighbour_gap * $dbu)}]
+set run [expr {round($clock_neighbour_run * $dbu)}]
+set obstructions {}
+set neighbour_report [open $eco_dir/reports/clock_neighbours.txt w]
+for {set round 1} {1} {incr round} {
+  set hits [clock_neighbours $eco_nets $clock_nets $gap $run [expr {10 * $dbu}]]
+  set stretches 0
+  dict for {net rects} $hits {
+    incr stretches [llength $rects]
+  }
+  puts $neighbour_report "round $round: [dict size $hits] new nets beside clock wires, $stretches stretches"
+  puts "eco: round $round: [dict size $hits] new nets beside clock wires, $stretches stretches"
+  if {[dict size $hits] == 0 || $round > $clock_neighbour_rounds} {
+    break
+  }
+  global_route -start_incremental
+  dict for {net rects} $hits {
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_round$round.rpt -allow_congestion
+  detailed_route -output_drc $eco_dir/reports/route_drc_round$round.rpt -verbose 1
+}
+dict for {net rects} $hits {
+  foreach rect $rects {
+    puts $neighbour_report "left [$net getName] $rect"
+  }
+}
+close $neighbour_report
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # The copies go, and the rules are checked again on the clock nets' own wires, because the router counts each held
 # via twice against its copy.

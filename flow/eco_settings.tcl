@@ -21,6 +21,12 @@ set repeater_length 170
 set drain_slew 60
 set eco_setup_margin 40
 
+# New wires beside clock wires: a run of this length (um) on the next track (gap in um) is routed again, for at most
+# this many rounds
+set clock_neighbour_gap 0.05
+set clock_neighbour_run 1.0
+set clock_neighbour_rounds 6
+
 # Fill as the base route stage places it
 set fill_cells {}
 foreach vt {R L SL} {
