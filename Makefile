@@ -87,9 +87,10 @@ CI_COVERAGE_JOBS := 2
 CI_MUTANT_JOBS := 3
 FLOW_JOBS := 8
 
-.PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack
+.PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack ci-layout-eco
 
-ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack
+ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack \
+  eco ci-layout-eco checks-eco equiv-eco scan-shift-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
@@ -104,6 +105,11 @@ ci-mutants:
 # configuration names
 ci-layout: $(ROUTE_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna -j $(FLOW_JOBS) --out $(BUILD)/signoff/ci-layout
+
+# The same checks of the ECO layout, and the frozen check of the ECO against the routed base
+ci-layout-eco: $(ECO_DIR)/final.def
+	signoff run signoff/cpb_eco.toml --only frozen,macros,grid,routing,antenna -j $(FLOW_JOBS) \
+	  --out $(BUILD)/signoff/ci-layout-eco
 
 # Negative placed setup slack must stand in signoff/pending. Placed hold is on ideal clocks and is left to
 # the tree stage, whose slack the sign-off judges.
