@@ -285,3 +285,108 @@ Setup, shift                  +466.9 ps     +586.9 ps     +652.0 ps
 Not run on the ECO: the whole sign-off, and with it the deck DRC, static drop, power, the bench,
 coverage, mutants and the gate-level runs of its netlist. The bench, coverage and mutants read the RTL
 and testbench alone, which the ECO leaves as they are.
+
+New wires kept off the clock wires (24f631c)
+--------------------------------------------
+
+The clocks miss above came from coupling, so the route stage now keeps the ECO's new wires off the
+tracks beside clock wires. After the first detailed route, every new net that runs at least 1 um on the
+track next to a clock wire loses its wire, the stretch where it lay becomes a routing obstruction, and the
+net is routed again; this repeats up to six times, and the obstructions go before the rule check. The
+held clock copies stay in place throughout, so no clock wire moves. ``make eco`` on the base of
+0d5e146 (checkout of 316aec0, 5.5 minutes on 4 threads) logged, in ``build/eco/reports/clock_neighbours.txt``::
+
+   round 1: 416 new nets beside clock wires, 1134 stretches
+   round 2: 220 new nets beside clock wires, 419 stretches
+   round 3: 110 new nets beside clock wires, 195 stretches
+   round 4: 52 new nets beside clock wires, 80 stretches
+   round 5: 31 new nets beside clock wires, 49 stretches
+   round 6: 14 new nets beside clock wires, 20 stretches
+   round 7: 11 new nets beside clock wires, 13 stretches
+
+The last line is the check after the sixth reroute; 13 stretches stay. The router's rule check ends
+with 0 markers. Placement is untouched, so the cells (752 added and moved) and ``signoff/eco_frozen.toml``
+are the same as before. On the router's extraction (``final.spef`` of each layout, compared net by net
+with the base's):
+
+======================================== ================== ================== ==================
+Figure                                   Base               ECO before         ECO after
+======================================== ================== ================== ==================
+Capacitance added to clock nets          --                 344 fF             70 fF
+Largest on one clock net                 --                 4.4 fF             1.3 fF
+``core_clk`` insertion at SS             496.6 to 562.0 ps  496.9 to 570.9 ps  496.6 to 563.3 ps
+Worst clock-pin slew at SS (func)        52.7 ps            59.9 ps            55.4 ps
+Drain outputs, router's timing at SS     +3.0 ps (ECO SDC)  -32.1 ps           -23.3 ps
+Clock tree (``make eco-report``)         --                 unchanged          unchanged
+======================================== ================== ================== ==================
+
+The spill0 gate's tree of the drain FIFO, which clocks ``spill0_word[138]``, had gained 2.0 fF on
+``clknet_8_3__f__023863_`` and 1.6 fF on the ``core_clk`` branch above it, from runs of 8 um on M6
+and M7 beside ``drain_data[117]`` and three repeater nets.
+
+Whole sign-off of the ECO (316aec0)
+-----------------------------------
+
+``make signoff SIGNOFF_REVISIONS=eco SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran on a checkout of
+316aec0 whose build folder held the base layout of the clean checkout of 0d5e146 (the base's RTL,
+constraints and flow scripts are the same at both commits, so no base stage ran again) and the ECO
+above. The sign-off command took 7,807 s, and the whole target 135 minutes. Every check passed but the
+mutant score, the same 25 of 30 with the same five survivors as the base's run, and the run ended
+``SIGNOFF FAIL`` rather than ``SIGNOFF OPEN`` because the pending row for the mutants was keyed to the
+base's configuration alone (``cpb:mutants:all``). The row now reads ``cpb*:mutants:all`` (53aa954), and
+the run has not been repeated with it. The output is in ``runs/reports/signoff_eco_316aec0.txt``::
+
+   PASS  frozen       8 of 8 items passed, 549 s
+   PASS  lvs          7 of 7 items passed, 800 s
+   PASS  equiv        6 of 6 items passed, 1998 s
+   PASS  bench        17 of 17 items passed, 2292 s
+   PASS  electrical   13 of 13 items passed, 3229 s
+   PASS  slack        36 of 36 items passed, 3241 s
+   PASS  routing      6 of 6 items passed, 5398 s
+   PASS  gatesim      24 of 24 items passed, 5442 s
+   PASS  drc          3 of 3 items passed, 5680 s
+   FAIL  mutants      1 of 2 items passed, 5824 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  power        5 of 5 items passed, 5959 s
+   PASS  ir           2 of 2 items passed, 6226 s
+   PASS  clocks       22 of 22 items passed, 7806 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL cpb_eco (not signed off): 28 passed; failed: mutants
+
+The clocks check now passes: ``spill0_word[138]`` stands 36.7 ps after the mean at SS, against 43.0 ps
+before the route change and a bound of 42.55 ps, and it is again the farthest port register, as in the
+base (36.8 ps). The project's scripts in the same target passed: ``make scan-shift-eco`` (16 chains in
+1,529 cycles), ``make equiv-eco`` (EQUIVALENT, 4,939 of 4,939 compare points), ``make checks-eco``
+(clock slew and port registers at SS, TT and FF in both modes, SLVT 10.0%), ``make eco-report`` (752
+cells added and moved, clock tree unchanged) and ``make views REVISION=eco`` with its read-back check
+(13 of 13). The target exited 2 on the sign-off's verdict alone. ``eco_closure.png`` is the picture of this
+ECO layout (macros and clock wiring, drawn from ``build/eco/final.def`` by ``flow/final_picture.tcl``).
+
+==================================== =========================== =============================================
+Figure (whole sign-off)              Base, 0d5e146               ECO, 316aec0
+==================================== =========================== =============================================
+Setup at SS, func (worst path)       +22.2 ps (``scan_in[13]``)  +20.9 ps (``spill1_word[149]``)
+Setup at SS, shift                   +466.9 ps                   +466.9 ps
+Hold at FF                           +4.4 ps                     +4.4 ps (a descriptor SRAM input)
+Drain outputs, setup at SS           not read out; budget 340 ps +25.1 ps (``drain_data[118]``); budget 443 ps
+Port registers on ``core_clk`` at SS 36.8 ps                     36.7 ps (limit 42.55)
+Clock-pin slew at TT                 35.7 ps                     34.8 ps (limit 60)
+Static drop, VDD and VSS             1.54% and 2.01%             1.54% and 2.01% (limit 3%)
+Power on the workload run            208.1 mW                    209.2 mW
+Placed cells                         91,651                      92,170
+Wire length                          1,275,360 um                1,296,131 um
+Frozen check                         --                          8 of 8: 519 added, 233 moved, 320 resized, 0 removed, 3,857 nets routed again
+Deck DRC, LVS, router rules          pass                        pass
+Gate-level runs                      24 of 24                    24 of 24
+Mutants, whole draw and control      25 of 30, 19 of 20          25 of 30, 19 of 20
+==================================== =========================== =============================================
+
+The router's timing still reads the drain outputs short (-23.3 ps in ``make eco-report``) where the
+sign-off reads +25.1 ps. The two reports of ``drain_data[118]`` show why: both launch from
+``u_drain.u_fifo.port_word[118]`` at about 534 ps and arrive within 3 ps of each other, but the
+output delay's reference register differs. The sign-off's session resolves ``at_mean_arrival core_clk``
+to ``u_desc.g_program[8].pending_group[21]``, whose clock arrives at 532.6 ps at SS, and the router's
+session to ``g_bank[6].u_bank.g_entry[0].data[72]``, at 457.3 ps with 23.9 ps of reconvergence credit.
+The references differ by 51.4 ps, which is the gap of 48.4 ps within the 3 ps by which the arrivals
+differ. Why the two sessions pick different registers was not traced. The place stage aims its repair at the router's figure, so the ECO buys margin that the sign-off
+does not ask for.
