@@ -8,19 +8,13 @@ carry only the grid, so the chip routes nothing over the block. Two revisions ar
 the layout of the frozen RTL, and the ECO revision moves the drain link to the north edge and widens two
 budgets, with everything else left as it is.
 
-Each figure below names the run that gave it. The final base is the layout of a clean checkout of
-8f417c7, the RTL with the underflow fix. Its whole sign-off has not finished and its views have not been
-built, so the base figures here still come from the frozen layout that commit 098366c builds, which has
-the same outline and pins. They will be replaced from ``runs/signoff.csv`` when that sign-off ends. The
-ECO figures come from the ECO that ``make eco`` builds at dede921 on the final base, called the ECO of
-dede921 below, and from the checks run on it.
-
-The base signed off here is the layout of 0d5e146, whose whole sign-off ended with every check passing
-but the mutant score (``runs/signoff_closure.rst``). Its pins, budgets and clocks are those given below
-for the earlier bases, since neither the outline, the pins nor the constraints changed. The ECO over
-0d5e146 passed the sign-off's layout and timing checks but one: a drain FIFO port register's clock sits
-43.0 ps from the mean at the slow corner, 0.4 ps past the bound (``runs/eco.rst``), so the ECO figures
-below, taken over the base of 8f417c7, stand until that is closed.
+Each figure below names the run that gave it. The base is the layout that a clean checkout of 0d5e146
+builds (RTL 1812223 with the underflow fix of 483625f), and its figures come from that checkout's whole
+``make signoff``, whose sign-off ended with every check passing but the mutant score
+(``runs/signoff_closure.rst``). The ECO revision is the one that ``make eco`` builds on that base at
+316aec0, and its figures come from its whole ``make signoff SIGNOFF_REVISIONS=eco``, in which every
+check passed but the same mutant score (``runs/eco.rst``). The views of both revisions were built and read
+back in those two targets.
 
 Pins
 ----
@@ -28,8 +22,8 @@ Pins
 Pins are 2 um from the corners, spread evenly within their span, and every bus is in ascending bit
 order. The order below is the order of the pins in the LEF abstract, and ``make check-views`` holds the
 layout and the views to it. The positions are those of the base abstract that ``make views
-REVISION=base`` wrote for the layout of 098366c (Hand-off views). In the ECO abstract (``make views
-REVISION=eco`` on the ECO of dede921) every pin off the drain link has the same place and layer.
+REVISION=base`` wrote for the layout of 0d5e146. In the ECO abstract (``make views REVISION=eco`` on the
+ECO of 316aec0) every pin off the drain link has the same place and layer.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +75,7 @@ REVISION=eco`` on the ECO of dede921) every pin off the drain link has the same 
 In the ECO revision the drain link leaves the east edge, which then has no pins, and stands on the east
 half of the north edge on M5, in the same order. The order runs from east to west, so the bus turns
 round the north-east corner. Every other pin keeps its place. From the ECO abstract (``make views
-REVISION=eco`` on the ECO of dede921):
+REVISION=eco`` on the ECO of 316aec0):
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +95,8 @@ REVISION=eco`` on the ECO of dede921):
 
 Neighbouring drain pins stand 0.768 to 1.200 um apart. The event group ends at x = 178.092
 (``evt_desc[127]``), so the two groups on the north edge are each about 2 um from its middle. The view
-check holds these places to the pin table, and it passed all 13 of its items on the ECO views (Hand-off
-views).
+check holds these places to the pin table, and it passed all 13 of its items on the views of both
+revisions.
 
 Clocks and budgets
 ------------------
@@ -113,17 +107,17 @@ The three clocks are asynchronous to each other, and every crossing inside the b
 ============ =========== ============================== ==============================
 Clock        Period      Mean arrival, base (SS, FF)    Mean arrival, ECO (SS, FF)
 ============ =========== ============================== ==============================
-``core_clk`` 851 ps      485.30 ps and 300.19 ps        491.71 ps and 305.14 ps
-``hclk``     2.0 ns      128.78 ps and 78.40 ps         145.73 ps and 88.28 ps
-``stc_clk``  37.037 ns   153.55 ps and 93.62 ps         152.68 ps and 93.47 ps
+``core_clk`` 851 ps      491.70 ps and 305.25 ps        492.17 ps and 305.50 ps
+``hclk``     2.0 ns      145.64 ps and 88.25 ps         145.64 ps and 88.25 ps
+``stc_clk``  37.037 ns   152.86 ps and 93.56 ps         152.86 ps and 93.56 ps
 ============ =========== ============================== ==============================
 
-Both columns give the mean arrival at the block's registers. The base column comes from ``make views
-REVISION=base`` on the layout of 098366c, and the ECO column from ``make views REVISION=eco`` on the ECO
-of dede921. The two differ mainly because the final base was laid out again, with clock trees of its
-own. The ECO keeps every clock cell and wire of that base, and its mean ``core_clk`` arrival at SS is
-2.3 ps later than the base's (``make eco-report``, under ECO checks below). The hand-off constraints of
-each revision carry that revision's own figures.
+Both columns give the mean arrival at the block's registers, from ``make views`` of each revision (base
+of 0d5e146, ECO of 316aec0). The ECO keeps every clock cell and wire of the base. Its mean ``core_clk``
+arrival is 0.5 ps later at SS, through the coupling of the new drain wires to clock wires; the route stage
+keeps new wires off the tracks beside clock wires, which took the latest ``core_clk`` arrival at SS from
+570.9 ps back to 563.3 ps against the base's 562.0 ps (``runs/eco.rst``). The hand-off constraints of each
+revision carry that revision's own figures.
 
 A port budget is the external delay allowed at the pin, counted from the mean clock arrival at the
 block's registers, so the chip must time its side of a port to the clock at the block's registers and
@@ -175,53 +169,43 @@ The ECO's budgets are those of the specification. ``constraints/eco/func.sdc`` s
 ones on top of the base's functional constraints, and every other budget and the shift mode are the
 base's.
 
-In the base, the whole sign-off of the frozen layout of 098366c read setup +15.2 ps at SS and hold
-+8.4 ps at FF in the functional mode, and the port registers stood within 39.0 ps of their clock's mean
-arrival, against 42.6 ps (Whole sign-off of the frozen layout). The worst setup paths are port paths:
-``scan_in[13]`` and ``drain_ready`` into the drain FIFO's spill registers.
+Both revisions were timed by their whole sign-off runs on the sign-off's own extraction with 5% OCV,
+and the slack check passed 36 of 36 items in each, with these worst slacks:
 
-The ECO layout was timed by the sign-off slack check of the ECO (signoff run ``signoff/cpb_eco.toml
---only slack,frozen,goals``) on the sign-off's own extraction with 5% OCV. Its slack check passed 36 of
-36 items, with these worst slacks:
+======= ======== ====================== ======================
+Mode    Corner   Base, setup / hold     ECO, setup / hold
+======= ======== ====================== ======================
+func    SS       +22.2 / +22.4 ps       +20.9 / +22.4 ps
+func    TT       +158.5 / +15.2 ps      +103.1 / +15.2 ps
+func    FF       +221.5 / +4.4 ps       +139.8 / +4.4 ps
+shift   SS       +466.9 / +22.4 ps      +466.9 / +22.4 ps
+shift   TT       +586.9 / +15.2 ps      +586.9 / +15.2 ps
+shift   FF       +652.0 / +4.4 ps       +652.0 / +4.4 ps
+======= ======== ====================== ======================
 
-======= ======== ============ ============
-Mode    Corner   Setup        Hold
-======= ======== ============ ============
-func    SS       +14.9 ps     +23.2 ps
-func    TT       +105.6 ps    +15.2 ps
-func    FF       +142.2 ps    +5.9 ps
-shift   SS       +457.4 ps    +23.2 ps
-shift   TT       +580.6 ps    +15.2 ps
-shift   FF       +647.6 ps    +5.9 ps
-======= ======== ============ ============
+In both, the worst setup path at SS is a port path, ``scan_in[13]`` into the scan input of the drain
+FIFO's ``spill1_word[149]``, which the functional mode times too. The worst
+hold path at FF ends at a descriptor SRAM (``u_desc.write_data[116]`` to ``u_desc.g_ram[2].u_ram.u_macro``).
+The slacks rest on the SRAMs' typical-only views with a 10% derate, so they are estimates. The port
+registers stand within 36.8 ps (base) and 36.7 ps (ECO) of their clock's mean arrival at SS, against
+42.55 ps, both at ``u_drain.u_fifo.spill0_word[138]``.
 
-The worst setup path at SS stays inside the drain's acked-offset table
-(``u_drain.u_acked.taken_program[4]`` to ``u_drain.u_acked.g_program[5].offset[29]``). The worst hold
-path at FF ends at a descriptor SRAM (``u_desc.write_data[23]`` to ``u_desc.g_ram[2].u_ram.u_macro``).
-In both revisions the slacks rest on the SRAMs' typical-only views with a 10% derate, so they are
-estimates.
+The port paths in the functional mode, setup at SS and hold at FF, read from each whole run under each
+revision's own budgets:
 
-The port paths of the ECO, in the functional mode with setup at SS and hold at FF, read as follows in the
-same sign-off run and in the router's own timing of the ECO layout (``make eco-report``):
+================= ====================== ====================== ======================
+Ports             Base                   ECO                    ECO, router's timing
+================= ====================== ====================== ======================
+Ingress inputs    +182.4 / +25.6 ps      +96.1 / +25.6 ps       +96.8 / +26.9 ps
+``in_ready``      +312.8 / +56.4 ps      +314.1 / +56.4 ps      +259.6 / +28.8 ps
+Drain outputs     +161.6 / +59.0 ps      +25.1 / +75.5 ps       -23.3 / +46.4 ps
+``drain_ready``   +33.0 / +43.5 ps       +60.4 / +13.7 ps       +53.4 / +15.8 ps
+================= ====================== ====================== ======================
 
-================= ========= ========================== ==========================
-Ports             Budget    Sign-off, setup / hold     Router, setup / hold
-================= ========= ========================== ==========================
-Ingress inputs    425 ps    +94.4 / +27.7 ps           +94.5 / +27.1 ps
-``in_ready``      340 ps    +316.7 / +54.4 ps          +274.4 / +35.0 ps
-Drain outputs     443 ps    +24.2 / +80.9 ps           -28.1 / +50.2 ps
-``drain_ready``   340 ps    +54.6 / +6.2 ps            +49.8 / +6.8 ps
-================= ========= ========================== ==========================
-
-The worst drain output is ``drain_data[118]`` and the worst ingress input ``in_data[95]``. The two
-timers agree within 1 ps on the ingress inputs, but the router's timing reads the drain outputs 28.1 ps
-short where the sign-off passes them with 24.2 ps. A gap of the same kind (37 ps) showed up in the trial
-on an earlier base (Drain pin move, trial on the current base), and it has not been explained. The ECO is
-judged on the sign-off's figure.
-
-``make checks-eco`` on the ECO of dede921 finds every one of the 655 ``core_clk`` port registers within
-42.6 ps of the mean arrival at SS, TT and FF. That check gives no worst distance, and the sign-off's
-clocks check, which does, has not been run on the ECO.
+The worst drain output of the ECO is ``drain_data[118]`` and the worst ingress input ``in_data[95]``. The
+last column is the router's own timing (``make eco-report``). It reads the drain outputs 48 ps short of
+the sign-off, because its session takes a different register as the outputs' mean-arrival reference, one
+whose clock arrives 51 ps earlier (``runs/eco.rst``). The ECO is judged on the sign-off's figure.
 
 Resets
 ------
@@ -260,14 +244,13 @@ VDD    7.4 + 43.2 i                   2.8 + 43.2 j                   45
 VSS    23.6 + 43.2 i                  24.4 + 43.2 j                  32
 ====== ============================== ============================== =======
 
-Fed that way, the block drops 1.53% (10.7 mV) on VDD and 2.00% (14.0 mV) on VSS at the typical corner,
-worst at the drain FIFO's register file in the north-east corner (Whole sign-off of the frozen layout,
-and Power grid for static drop, and the frozen layout). The limit is 3% per rail for the whole path from
-the bump, so the chip level has 1.47% on VDD and 1.00% on VSS left, since the drops of the levels add.
-The drop rests on the workload's 206.6 mW at the typical corner and on the specification's macro powers
-(3 mW per 256x128 SRAM and 1 mW per smaller one), not on a power model of the macros. These figures are
-from the layout of 098366c. Static drop and power have not been run on the ECO revision, which changes no
-supply shape.
+Fed that way, the base drops 1.54% (10.8 mV) on VDD and 2.01% (14.0 mV) on VSS at the typical corner,
+worst at the drain FIFO's register file in the north-east corner (whole sign-off of 0d5e146), and the
+ECO the same, 1.54% and 2.01% (14.1 mV) at the same place (whole sign-off of 316aec0). The limit is 3%
+per rail for the whole path from the bump, so the chip level has 1.46% on VDD and 0.99% on VSS left,
+since the drops of the levels add. The drop rests on the workload's power at the typical corner
+(208.1 mW in the base, 209.2 mW in the ECO) and on the specification's macro powers (3 mW per 256x128
+SRAM and 1 mW per smaller one), not on a power model of the macros.
 
 Scan
 ----
@@ -283,16 +266,16 @@ func      ``scan_en`` = 0, clocks as above                 as in the table above
 shift     ``scan_en`` = 1, all three clocks at 10 ns       2 ns (20% of the period) on every port
 ========= ================================================ ==================================
 
-On the routed base netlist of 098366c the 20,852 flops shift through all 16 chains in 1,529 cycles
-(``make scan-shift-final``, Whole sign-off of the frozen layout). The ECO adds no flops and keeps the
-base's chains, and its routed netlist shifts all 16 chains in 1,529 cycles as well (``make
-scan-shift-eco`` on the ECO of dede921).
+On the routed base netlist of 0d5e146 the 20,852 flops shift through all 16 chains in 1,529 cycles
+(``make scan-shift-final`` in its ``make signoff``). The ECO adds no flops and keeps the base's chains,
+and its routed netlist shifts all 16 chains in 1,529 cycles as well (``make scan-shift-eco`` in the
+``make signoff`` of 316aec0).
 
 ECO checks
 ----------
 
 The ECO is a script on the routed base database (Plan of the cpb block, section Drain pin move). Besides
-the timing above, these checks have run on the ECO of dede921:
+the timing above, these checks ran on the ECO of 316aec0, all in its ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -302,41 +285,41 @@ the timing above, these checks have run on the ECO of dede921:
      - Result
      - Run
    * - Cells added and moved
-     - 740 (510 buffers added, 230 cells moved), 0.81% of the base's 91,693 logic cells and macros,
-       and 310 cells resized. The goal allows 2,750, which is 3% of this base. No flop was added.
-     - ``make eco-report``, and the goals check of the sign-off slack check of the ECO
+     - 752 (519 cells added, 233 cells moved), 0.82% of the base's 91,678 logic cells and macros,
+       and 320 cells resized. The goal allows 2,750, which is 3% of this base. No flop was added.
+     - ``make eco-report``; the sign-off's frozen check and goals
    * - Pins moved
      - 172, none of them off the drain link
      - ``make eco-report``
    * - Frozen table (ports, logic, clock tree, placement, pins, pin order, outline, listed exceptions)
-     - 8 of 8 pass
-     - sign-off slack check of the ECO
+     - 8 of 8 pass; 3,857 nets routed again
+     - the sign-off's frozen check
    * - Clock tree
      - Unchanged, with 0 differences over 3,666 clock nets, 24,544 cells and 28,216 pins. At SS
-       ``core_clk`` reaches its registers from 494.7 to 567.8 ps (mean 527.0), against 494.7 to
-       562.3 ps (mean 524.7) in the base, through coupling to the new drain wires. ``hclk`` and
-       ``stc_clk`` are equal at every corner.
+       ``core_clk`` reaches its registers from 496.6 to 563.3 ps (mean 527.5) on the router's
+       extraction, against 496.6 to 562.0 ps (mean 527.0) in the base, through coupling to the new
+       drain wires. ``hclk`` and ``stc_clk`` are equal at every corner.
      - ``make eco-report``
    * - Clock-pin slew and port registers
-     - Pass at SS, TT and FF in both modes. The worst clock-pin slew is 58.1 ps at SS, against 60 ps.
-     - ``make checks-eco``
+     - Pass at SS, TT and FF in both modes. The worst clock-pin slew is 55.4 ps at SS (router's
+       extraction) and 34.8 ps at TT (sign-off), against 60 ps. The farthest port register is 36.7 ps
+       from the mean at SS, against 42.55 ps.
+     - ``make checks-eco``; the sign-off's clocks check
    * - SLVT share
-     - 9.8% of cells, against at most 35%
+     - 10.0% of cells, against at most 35%
      - ``make checks-eco``
    * - Equivalence with the RTL
-     - EQUIVALENT, 4,939 of 4,939 compare points
-     - ``make equiv-eco``
+     - EQUIVALENT, 4,939 of 4,939 compare points; the sign-off's equivalence and RTL checks pass
+     - ``make equiv-eco``; the sign-off
    * - Scan shift
      - 16 of 16 chains in 1,529 cycles
      - ``make scan-shift-eco``
-   * - Router rules and antennas
-     - 0 violations, 0 antenna violations
-     - ``make eco``
-
-The ECO's whole sign-off has not run. The sign-off slack check of the ECO ended ``SIGNOFF FAIL`` on its
-goals check alone, because the throughput goals and the die area get their figures from checks that the
-run left out. Static drop, power, electrical checks, the sign-off's clocks check, deck DRC, LVS and the
-gate-level bench have not been run on the ECO layout.
+   * - Router rules, deck DRC, LVS, electrical
+     - 0 router markers, deck DRC with 0 judged markers, LVS and electrical pass
+     - ``make eco``; the sign-off
+   * - Gate-level runs, static drop, power
+     - 24 of 24; 1.54% and 2.01%; 209.2 mW
+     - the sign-off
 
 Views
 -----
@@ -346,9 +329,8 @@ Views
 (``build/route`` or ``build/eco``) and constraints (``constraints/func.sdc`` and ``shift.sdc``, or
 ``constraints/eco/func.sdc`` and ``shift.sdc``), and reruns no layout stage while the database is up to
 date. It ends with ``make check-views``, which reads every view back against the database and the pin
-table. The base views were built on the layout of 098366c and the ECO views on the ECO of dede921, and
-each passed the check with 13 of 13 items (Hand-off views). The views of the final base have not been
-built yet.
+table. The base views were built on the layout of 0d5e146 and the ECO views on the ECO of 316aec0, each
+in its revision's ``make signoff``, and each passed the check with 13 of 13 items.
 
 =========================== ==============================================================================
 File                        Contents

@@ -365,7 +365,7 @@ ECO layout (macros and clock wiring, drawn from ``build/eco/final.def`` by ``flo
 ==================================== =========================== =============================================
 Figure (whole sign-off)              Base, 0d5e146               ECO, 316aec0
 ==================================== =========================== =============================================
-Setup at SS, func (worst path)       +22.2 ps (``scan_in[13]``)  +20.9 ps (``spill1_word[149]``)
+Setup at SS, func (worst path)       +22.2 ps (``scan_in[13]``)  +20.9 ps (``scan_in[13]``)  
 Setup at SS, shift                   +466.9 ps                   +466.9 ps
 Hold at FF                           +4.4 ps                     +4.4 ps (a descriptor SRAM input)
 Drain outputs, setup at SS           not read out; budget 340 ps +25.1 ps (``drain_data[118]``); budget 443 ps
@@ -380,6 +380,23 @@ Deck DRC, LVS, router rules          pass                        pass
 Gate-level runs                      24 of 24                    24 of 24
 Mutants, whole draw and control      25 of 30, 19 of 20          25 of 30, 19 of 20
 ==================================== =========================== =============================================
+
+The port paths in functional mode, read from the ``sta.tsv`` of each whole run (setup at SS, hold at
+FF, worst endpoint of each group), under each revision's own budgets:
+
+================= ================ ======================= ================ =======================
+Ports             Base budget      Base, 0d5e146           ECO budget       ECO, 316aec0
+================= ================ ======================= ================ =======================
+Ingress inputs    340 ps           +182.4 / +25.6 ps       425 ps           +96.1 / +25.6 ps
+``in_ready``      340 ps           +312.8 / +56.4 ps       340 ps           +314.1 / +56.4 ps
+Drain outputs     340 ps           +161.6 / +59.0 ps       443 ps           +25.1 / +75.5 ps
+``drain_ready``   340 ps           +33.0 / +43.5 ps        340 ps           +60.4 / +13.7 ps
+================= ================ ======================= ================ =======================
+
+The ingress inputs give up 86 ps to the 85 ps longer budget and keep 96 ps. The drain outputs
+keep 25.1 ps (``drain_data[118]``) under the 103 ps longer budget.
+``drain_ready`` moved 3 um round the corner and its hold into the drain FIFO's spill registers fell to
+13.7 ps, on wires that the ECO routed again.
 
 The router's timing still reads the drain outputs short (-23.3 ps in ``make eco-report``) where the
 sign-off reads +25.1 ps. The two reports of ``drain_data[118]`` show why: both launch from
