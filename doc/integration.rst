@@ -6,7 +6,9 @@ ingest port. It has 580 signal pins on M4 (west and east edges) and M5 (north an
 supplies come in on the M9 straps from the chip's bumps. Signals use M1 to M7 inside, and M8 and M9
 carry only the grid, so the chip routes nothing over the block. Two revisions are delivered. The base is
 the layout of the frozen RTL, and the ECO revision moves the drain link to the north edge and widens two
-budgets, with everything else left as it is.
+budgets, with everything else left as it is. The ECO revision is there because the top-level floorplan
+revision that moves the memory writer awaits that neighbour's approval (Plan of the cpb block, section
+Drain pin move (ECO)), so the block is delivered for both floorplans.
 
 Each figure below names the run that gave it. The base is the layout that a clean checkout of 0d5e146
 builds (RTL 1812223 with the underflow fix of 483625f), and its figures come from that checkout's whole

@@ -188,5 +188,49 @@ Not checked
 * On the ECO views, ``make check-views-broken`` was not run, the hand-off constraints were not compared
   with the committed ones in the router, and the GDS has not been through DRC or LVS, since the ECO's
   whole sign-off has not run.
-* The views of the final base (8f417c7) have not been built. The base views above are from the layout of
-  098366c.
+* The figures above are from the views of 098366c and of the ECO of dede921. The views of the final
+  revisions are in the section below.
+
+Views of the final revisions
+----------------------------
+
+Each revision's ``make signoff`` ended with ``make views REVISION=...``: the base's in the clean checkout
+of 0d5e146 (``runs/signoff_closure.rst``), and the ECO's in the checkout of 316aec0 (``runs/eco.rst``).
+Both read-back checks passed 13 of 13; the ECO's::
+
+   check-views: LEF pins, shapes and sides against the DEF passes: 582 pins, obstructions on 15 layers
+   check-views: LEF pin order against the pin table passes: 580 signal pins in the table's order
+   check-views: pin places against the pin table (eco) passes: 580 pins on 3 edges, each group in order and on its span and layer
+   check-views: GDS against the LEF passes: top cell cpb of 303 cells, 582 pin labels on their pins
+   check-views: SDC of func at the slow corner passes: 60 commands, 69 port patterns
+   check-views: 13 passed, 0 failed
+
+============================= ====================== ======================
+File                          Base, 0d5e146          ECO, 316aec0
+============================= ====================== ======================
+``cpb.gds``                   164.0 MB               167.2 MB
+``cpb.lef``                   225 kB                 226 kB
+``cpb_slow.lib``              1.45 MB                1.46 MB
+``cpb_fast.lib``              1.46 MB                1.48 MB
+``cpb.v``                     18.0 MB                18.0 MB
+``cpb_slow.spef``             191.6 MB               195.8 MB
+``cpb_func_slow.sdc``         58 commands            60 commands
+============================= ====================== ======================
+
+The mean clock arrivals that the hand-off constraints carry:
+
+========= ================================= =================================
+Corner    Base, 0d5e146 (ps)                ECO, 316aec0 (ps)
+========= ================================= =================================
+slow      core_clk 491.70, hclk 145.64,     core_clk 492.17, hclk 145.64,
+          stc_clk 152.86                    stc_clk 152.86
+fast      core_clk 305.25, hclk 88.25,      core_clk 305.50, hclk 88.25,
+          stc_clk 93.56                     stc_clk 93.56
+========= ================================= =================================
+
+The ECO's functional constraints have two commands more than the base's, the longer ingress and drain
+budgets set again on the same reference. ``make check-views-broken REVISION=eco`` failed the ECO's LEF
+with ``in_data[0]`` and ``in_data[1]`` swapped, as it must, on four items (LEF shapes, LEF order, pin
+places, GDS labels). Not done on these views: that negative run on the final base's views, a read-back
+of the timing models into a timing session, and DRC or LVS of the view GDS beyond the whole sign-off of
+the same layout.
