@@ -166,3 +166,37 @@ A clean clone of 7893502, whose code is that of the signed-off base 0d5e146 with
 with HOME unset and nothing else on the machine. It ended ``ci: 10 passed, 0 failed`` in about 46 minutes
 (function 2,156 s, coverage 2,231 s, mutants 2,769 s, route 1,026 s). An earlier clone of 3d15eaa had its
 routing part killed for lack of memory while a whole sign-off ran beside it, and was stopped.
+
+Landing check of 53aa954, with the ECO
+--------------------------------------
+
+From fa9ac8b the landing check builds the ECO revision on the routed base and checks it: ``make eco``,
+the sign-off's frozen, macros, grid, routing and antenna checks on the ECO layout (``make
+ci-layout-eco``, on ``signoff/cpb_eco.toml``), ``make checks-eco``, ``make equiv-eco`` and ``make
+scan-shift-eco``. A clean clone of 53aa954 ran ``.ci/run`` with HOME unset, while the machine ran nothing
+else but the tail of the ECO's whole sign-off (one single-threaded timing job). It ended ``ci: 15 passed,
+0 failed`` in 3,236 s (54 minutes):
+
+================ =========
+Part (s)         53aa954
+================ =========
+function         2232
+coverage         2265
+mutants          2824
+flow             101
+early            431
+floorplan        52
+route            1086
+scan             24
+equivalence      40
+slack            0
+eco              374
+eco-layout       1018
+eco-checks       45
+eco-equivalence  39
+eco-scan         21
+================ =========
+
+The clone's routed base (``build/route/final.def``) and ECO (``build/eco/final.def``) have the same
+SHA-256 as those of the checkout whose whole sign-offs the README quotes (277fb706... and da0d609c...).
+The commits after 53aa954 change only documents and run records.

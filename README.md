@@ -60,8 +60,9 @@ because the mutant score is 25 of 30 against a bar of 26 on the shared RTL and b
 PASS is signed off. Every other check of both whole runs passed, and the project's own scripts and the
 hand-off views of both revisions passed in the same targets. The base's run ended SIGNOFF OPEN. The ECO's
 run ended SIGNOFF FAIL on that same mutant score, because the pending row was keyed to the base's
-configuration alone; it now covers both (`cpb*:mutants:all`), and the ECO's run has not been repeated
-with it.
+configuration alone; it now covers both (`cpb*:mutants:all`). The landing check, which now builds and
+checks the ECO revision too, passed 15 of 15 on a clean clone of 53aa954 in 54 minutes
+(`runs/ci_gates.rst`); the commits after it change only documents and run records.
 
 Closed:
 
