@@ -90,7 +90,7 @@ FLOW_JOBS := 8
 .PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack ci-layout-eco
 
 ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack \
-  eco ci-layout-eco checks-eco equiv-eco scan-shift-eco
+  eco ci-layout-eco checks-eco equiv-eco scan-shift-eco mutant-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
