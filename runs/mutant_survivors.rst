@@ -124,3 +124,39 @@ as well. With the fix's RTL all 13 runs pass in the simulator, and so does backp
 survivors of the whole draw, two change no output, one changes an order that the specification leaves
 free, and two are not visible at the ports, so the bar of 26 stays missed. Coverage, gate-level runs and
 the rest of the sign-off were not run on this testbench.
+
+Equivalent survivors, proved (make mutant-equiv)
+-------------------------------------------------
+
+The whole runs of both revisions (0d5e146 and 316aec0) caught 25 of 30 mutants, with the same five
+survivors, and each report says that one other mutant was proved equivalent and left out. Two of the
+survivors change no logic either, but the check's proof left them undecided, so they count against the
+score:
+
+* survivor 18, ``rtl/cpb_packer_align.sv:38``: ``unit_back[0]`` stuck at 0 in ``unit_back > 2'd1``. A
+  two-bit value is above 1 exactly when bit 1 is set.
+* survivor 22, ``rtl/cpb_drain_arbiter.sv:16``: ``request[0]`` stuck at 0 in ``request & above``. ``above
+  = ~((last << 1) - 1)`` always has bit 0 clear, since ``last << 1`` is even and the difference odd.
+
+``make mutant-equiv`` stands in for the undecided proofs. For each mutation in ``tests/mutants/`` it
+synthesizes a copy of the RTL with that one line changed, as ``make synth`` does, and the equivalence
+checker compares the netlist with the unchanged RTL under the job of ``make equiv-synth``. A survivor
+passes only when it is proved EQUIVALENT, and the control only when a difference is found; no answer
+fails. On 1fda4f9 (4.5 minutes)::
+
+   equiv mutant survivor18_packer_align: EQUIVALENT, 4955 of 4955 compare points, ... wall 31 s
+   equiv mutant survivor22_drain_arbiter: EQUIVALENT, 4955 of 4955 compare points, ... wall 29 s
+   equiv mutant control_ahb_size: NOT-EQUIVALENT, 4955 of 4955 compare points, ... wall 111 s
+   equiv mutant control_ahb_size: the designs differ at hreadyout in frame 8; suspect cell _103435_ (AO32x1_ASAP7_75t_R)
+
+The control leaves the alignment term out of the AHB slave's ``size_error``. A first control, bit 1 of
+``unit_back`` stuck at 0 in the same comparison of the packer, did change the logic, but the checker was
+still searching for a difference after 420 s of its 900 s budget, since the packer's bytes reach a port
+only through the banks and the drain many cycles later; it was stopped, and the control moved to the
+AHB slave, whose response shows a difference within a few cycles. The job keeps the equivalence job's
+``golden_x: dont_care``, which lets an x of the RTL match any value; the reasons above hold without it.
+
+Counted out as the check counts the mutant that it proved, the score of both revisions is 25 of 28
+(89%), above the bar of 85%. ``signoff/pending`` keeps the row open with a reason that starts with
+``tool:``, and the other three survivors stay as they were: the overflow pick's order, the falling-edge
+RAM write that no read can see, and the STC echo that only shortens the time after an STC reset.

@@ -30,7 +30,7 @@ on the kit's typical-only SRAM views with a 10% derate, so they are estimates.
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | 1.0000 in, 1.0000 out | sign-off bench of each whole run |
 | testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 | sign-off bench 17 of 17, gate-level runs 24 of 24 on the ECO netlist | whole runs; `make sim-seeds` of 8f417c7 (`seed_sweep.rst`) |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | 25 of 30 (open), 19 of 20, the same five survivors | whole runs; `signoff/pending` names the survivors |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control; two survivors proved equivalent by `make mutant-equiv`, which the check left undecided (25 of 28 without them) | 25 of 30 (open), 19 of 20, the same five survivors | whole runs; `make mutant-equiv` of 1fda4f9 (`mutant_survivors.rst`); `signoff/pending` names the survivors |
 | coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | whole runs |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
 | placed cells | about 82,000 | 72,524 from synthesis; 91,651 after the trees and repair | 92,170 | whole runs |
@@ -85,9 +85,12 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 25 of 30 caught against a bar of 26 (the control draw passes), in both revisions. Of the five
-  survivors, two change no output, two are not visible at the ports, and one changes an order that the
-  specification leaves free.
+- Mutants: 25 of 30 caught against a bar of 26 (the control draw passes), in both revisions. The row's
+  reason starts with `tool:`: two of the five survivors change no logic, and `make mutant-equiv` proves
+  both equivalent to the RTL where the sign-off's own proof left them undecided (it fails its control, a
+  real change in the AHB slave). Counted out as the check counts the mutant that it proved, the score is
+  25 of 28 (89%), above the bar. Of the other three, two are not visible at the ports and one changes an
+  order that the specification leaves free (`runs/mutant_survivors.rst`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
 - At 12 programs the latency run misses its staging cover (entry 1 the older never reached); every data
   check passes.
@@ -110,7 +113,7 @@ never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, placed slack against `signoff/pending`, and the ECO revision on that routed base with the sign-off's frozen, macros, supplies, routing and antenna checks, clock slew and port registers, equivalence and scan shift |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, placed slack against `signoff/pending`, and the ECO revision on that routed base with the sign-off's frozen, macros, supplies, routing and antenna checks, clock slew and port registers, equivalence and scan shift, and the mutant equivalence check |
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list and underflow_mark in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
 | `make sim-seeds`, `make sim-programs` | every run on seeds 1 to 20 (`SEEDS`), and every run at 12, 32 and 48 programs (outside CI) |
 | `make eco-frozen` | write the ECO's frozen table (`signoff/eco_frozen.toml`) from the base cells that the ECO moved |
@@ -121,6 +124,7 @@ never committed.
 | `make signoff` | for each revision (`SIGNOFF_REVISIONS`, base and eco), its layout, the whole sign-off run (about two hours and up to 36 GB each), the project's own scripts on that layout (scan shift, four-state check, layout checks, and for the ECO its equivalence and records), and its hand-off views; each of them runs, and any failure fails the target |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed or the routed netlist |
+| `make mutant-equiv` | proves the two survivors of the sign-off's mutant draw that change no logic equivalent to the RTL, and shows the proof failing on a control mutation (in CI) |
 | `make model` | the two Murphi models of the bank port (outside CI) |
 | `make views`, `make views REVISION=base` or `REVISION=eco` | the hand-off views of every revision or of one, in `build/views/REVISION` (GDS, LEF abstract, Liberty models at SS and FF, netlist, SPEF and the constraints of each mode and corner), then `make check-views` |
 | `make check-views`, `make check-views-broken` | read the views back against the database and the plan's pin table, and show the check failing on a LEF with two pins swapped |
