@@ -57,12 +57,14 @@ on the kit's typical-only SRAM views with a 10% derate, so they are estimates.
 Release 1.0 is declared with listed misses: its figures come from 0d5e146 (base) and 316aec0 (ECO), and
 this README and the run records stand at the commit that carries them. Neither revision is signed off,
 because the mutant score is 25 of 30 against a bar of 26 on the shared RTL and bench, and only SIGNOFF
-PASS is signed off. Every other check of both whole runs passed, and the project's own scripts and the
+PASS is signed off. Two of the survivors change no logic, which the project's own proof shows where the
+sign-off's left them undecided, so that row is open as the tool's (below). Every other check of both whole runs passed, and the project's own scripts and the
 hand-off views of both revisions passed in the same targets. The base's run ended SIGNOFF OPEN. The ECO's
 run ended SIGNOFF FAIL on that same mutant score, because the pending row was keyed to the base's
 configuration alone; it now covers both (`cpb*:mutants:all`). The landing check, which now builds and
 checks the ECO revision too, passed 15 of 15 on a clean clone of 53aa954 in 54 minutes
-(`runs/ci_gates.rst`); the commits after it change only documents and run records.
+(`runs/ci_gates.rst`). Since then it has gained the mutant equivalence check, which passed when run
+alone on 1fda4f9; the other commits since change only documents, run records and `signoff/pending`.
 
 Closed:
 
