@@ -206,8 +206,8 @@ Drain outputs     +161.6 / +59.0 ps      +25.1 / +75.5 ps       -23.3 / +46.4 ps
 
 The worst drain output of the ECO is ``drain_data[118]`` and the worst ingress input ``in_data[95]``. The
 last column is the router's own timing (``make eco-report``). It reads the drain outputs 48 ps short of
-the sign-off, because its session takes a different register as the outputs' mean-arrival reference, one
-whose clock arrives 51 ps earlier (``runs/eco.rst``). The ECO is judged on the sign-off's figure.
+the sign-off, because it times the output delay's capture edge at the reference register's early clock
+arrival, where the sign-off takes the late one (``runs/eco.rst``). The ECO is judged on the sign-off's figure.
 
 Resets
 ------

@@ -399,11 +399,12 @@ keep 25.1 ps (``drain_data[118]``) under the 103 ps longer budget.
 13.7 ps, on wires that the ECO routed again.
 
 The router's timing still reads the drain outputs short (-23.3 ps in ``make eco-report``) where the
-sign-off reads +25.1 ps. The two reports of ``drain_data[118]`` show why: both launch from
-``u_drain.u_fifo.port_word[118]`` at about 534 ps and arrive within 3 ps of each other, but the
-output delay's reference register differs. The sign-off's session resolves ``at_mean_arrival core_clk``
-to ``u_desc.g_program[8].pending_group[21]``, whose clock arrives at 532.6 ps at SS, and the router's
-session to ``g_bank[6].u_bank.g_entry[0].data[72]``, at 457.3 ps with 23.9 ps of reconvergence credit.
-The references differ by 51.4 ps, which is the gap of 48.4 ps within the 3 ps by which the arrivals
-differ. Why the two sessions pick different registers was not traced. The place stage aims its repair at the router's figure, so the ECO buys margin that the sign-off
-does not ask for.
+sign-off reads +25.1 ps. The two reports of ``drain_data[118]`` show why. Both launch from
+``u_drain.u_fifo.port_word[118]`` and arrive within 3 ps of each other, and both resolve
+``at_mean_arrival core_clk`` to a register whose late clock arrival at SS is about the mean: the
+router's session to ``g_bank[6].u_bank.g_entry[0].data[72]`` (527.0 ps late), the sign-off's to
+``u_counters.g_program[9].aus_low_full``. The sign-off then takes 529.5 ps for the output delay's capture
+edge, with no reconvergence credit. The router takes its register's early arrival, 457.3 ps under the
+5% derates, and adds 23.9 ps of reconvergence credit, 481.2 ps in all. The 48.3 ps between the two
+capture edges is the gap. The place stage aims its repair at the router's figure, so the ECO buys
+margin that the sign-off does not ask for.

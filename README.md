@@ -101,9 +101,9 @@ Open (each stands in `signoff/pending` with its figure):
   (`runs/global_route_strip.rst`).
 
 Noticed and left: the router's own timing reads the ECO's drain outputs 48 ps worse than the sign-off,
-because its session resolves the output delay's mean-arrival reference to a register whose clock arrives
-51 ps earlier (`runs/eco.rst`); the ECO's place stage repairs against that figure, so it adds more
-repeaters than the sign-off needs.
+because it times the output delay's capture edge at its reference register's early clock arrival, where
+the sign-off takes the late one (`runs/eco.rst`); the ECO's place stage repairs against that figure, so
+it adds more repeaters than the sign-off needs.
 
 ## Building and testing
 
