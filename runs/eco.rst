@@ -408,3 +408,21 @@ edge, with no reconvergence credit. The router takes its register's early arriva
 5% derates, and adds 23.9 ps of reconvergence credit, 481.2 ps in all. The 48.3 ps between the two
 capture edges is the gap. The place stage aims its repair at the router's figure, so the ECO buys
 margin that the sign-off does not ask for.
+
+Second whole run of the ECO (bc5a676)
+-------------------------------------
+
+The same target ran again on a checkout of bc5a676, whose pending row for the mutants covers both
+configurations and whose layout inputs are those of 316aec0 (no stage ran again). The sign-off command
+took 6,994 s, beside other work on the machine, and ended ``SIGNOFF OPEN`` with the mutant score as the
+only open item (``runs/reports/signoff_eco_bc5a676.txt``)::
+
+   OPEN  mutants      1 of 2 items passed, 5857 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  clocks       22 of 22 items passed, 6993 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN cpb_eco (not signed off): 28 passed; open: mutants
+
+Every figure equals the first run's: setup +20.9 ps, hold +4.4 ps, port registers 36.7 ps, clock-pin
+slew 34.8 ps at TT, static drop 2.01%, power 209.2 mW, 752 cells added and moved. The project's
+scripts and the ECO's views passed again, and the target exited 0.

@@ -55,3 +55,4 @@ eco-0d5e146,483625f,ECO sign-off (layout and timing checks only),22.6,0.0,4.3,no
 ci-7893502,483625f,landing check (10 of 10),not run,not run,not run,351,0 router,not counted,not counted,ci_gates.rst
 signoff-eco-316aec0,483625f,whole sign-off (ECO; FAIL on the mutant row's key only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
 ci-53aa954,483625f,landing check with the ECO (15 of 15),not run,not run,not run,351,0 router,not counted,not counted,ci_gates.rst
+signoff-eco-bc5a676,483625f,whole sign-off (ECO; OPEN: mutants only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst

@@ -50,7 +50,7 @@ on the kit's typical-only SRAM views with a 10% derate, so they are estimates.
 | ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%): 519 added, 233 moved, 320 resized | sign-off frozen check and goals; `make eco-report` |
 | ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | sign-off frozen check; `make eco-report` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 | `make views` in each whole run (`views.rst`) |
-| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | FAIL on the mutants alone: 28 checks pass; the mutant row of `signoff/pending` then named only the base's configuration | `signoff_closure.rst`, `eco.rst`, `runs/reports/` |
+| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | OPEN: 28 checks pass, mutants open (second run, on bc5a676; the first, on 316aec0, ended FAIL on the same score while the pending row named only the base) | `signoff_closure.rst`, `eco.rst`, `runs/reports/` |
 
 ## Status
 
@@ -60,8 +60,9 @@ because the mutant score is 25 of 30 against a bar of 26 on the shared RTL and b
 PASS is signed off. Two of the survivors change no logic, which the project's own proof shows where the
 sign-off's left them undecided, so that row is open as the tool's (below). Every other check of both whole runs passed, and the project's own scripts and the
 hand-off views of both revisions passed in the same targets. The base's run ended SIGNOFF OPEN. The ECO's
-run ended SIGNOFF FAIL on that same mutant score, because the pending row was keyed to the base's
-configuration alone; it now covers both (`cpb*:mutants:all`). The landing check, which now builds and
+first run (316aec0) ended SIGNOFF FAIL on that same mutant score, because the pending row was keyed to
+the base's configuration alone; with the row covering both (`cpb*:mutants:all`), its second run on
+bc5a676, with the same layout, ended SIGNOFF OPEN with the same figures. The landing check, which now builds and
 checks the ECO revision too, passed 15 of 15 on a clean clone of 53aa954 in 54 minutes
 (`runs/ci_gates.rst`). Since then it has gained the mutant equivalence check, which passed when run
 alone on 1fda4f9; the other commits since change only documents, run records and `signoff/pending`.
