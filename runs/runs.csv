@@ -56,5 +56,5 @@ ci-7893502,483625f,landing check (10 of 10),not run,not run,not run,351,0 router
 signoff-eco-316aec0,483625f,whole sign-off (ECO; FAIL on the mutant row's key only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
 ci-53aa954,483625f,landing check with the ECO (15 of 15),not run,not run,not run,351,0 router,not counted,not counted,ci_gates.rst
 signoff-eco-bc5a676,483625f,whole sign-off (ECO; OPEN: mutants only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
-eco-clock-neighbours,483625f,ECO route (make eco; new wires kept off clock tracks),-23.3 (router; sign-off +20.9),not run,6.1 (router),66 (ECO global route),0 router,45142,752 added and moved,eco.rst
+eco-clock-neighbours,483625f,ECO route (make eco; new wires kept off clock tracks),-23.3 (router; sign-off +20.9),-171.8 (router),6.1 (router),66 (ECO global route),0 router,45142,752 added and moved,eco.rst
 mutant-equiv-1fda4f9,483625f,mutant equivalence (2 survivors EQUIVALENT; control differs),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
