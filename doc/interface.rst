@@ -530,8 +530,26 @@ A stored descriptor, as the pool holds it, has this format:
 The event channel carries at most one event every 2 cycles, since ``evt_valid`` is low for at least one
 cycle between two events. One sequencer handles one event at a time, and a decode-start takes about
 12 cycles from its pick to the refill of the next head. Events that cannot go out while ``evt_ready``
-is low wait as per-program state, and nothing is dropped. The order between programs is free. Due
-programs are picked round-robin, and a waiting overflow record and a due program take turns.
+is low wait as per-program state, and nothing is dropped.
+
+Waiting overflow records are taken round-robin by program number. The next record taken is that of the
+lowest-numbered program above the program of the last overflow event, or if there is none, that of the
+lowest-numbered program. A record once taken always goes out as an overflow event, so the last overflow
+event on the port is where the next round starts. After a core reset the order starts as if the last
+overflow event had come from program 0, so program 0 comes last in the first round. A disabled
+program's record takes its turn like any other. For example, with the last overflow event from program 4
+and records of programs 0, 1, 2 and 6 waiting, the next four overflow events are for 6, 0, 1 and 2.
+
+The sequencer picks a record once the event ahead of it is in the port register, which can be long
+before ``evt_ready`` takes that event. Every record that waits in the first cycle in which ``evt_valid``
+offers the event ahead takes part in the pick, and one that starts waiting later may miss it. A record
+starts to wait a few cycles after the block has processed the beat that caused it, which can be well
+after that beat's packet entered when the ingress FIFO is full.
+
+Due programs are picked round-robin too, and a waiting overflow record and a due program take turns. A
+pick of a due program can end without an event, for example when its AU has not drained yet, so the
+order between programs of decode-starts and underflows, and where overflow events fall among them, is
+free.
 
 STC counters
 ------------
@@ -777,8 +795,9 @@ Where requests meet
      - One is picked round-robin and masked until its next head is read back. The rest stay due and
        are served in turn, with no duplicate event.
    * - Two events ready in one cycle, or events of different programs
-     - One sequencer sends them one at a time. The order between programs is free, and per program
-       it is the order in which they arose.
+     - One sequencer sends them one at a time, and per program in the order in which they arose.
+       Waiting overflow records go out round-robin by program (see `Events`_). The order between
+       programs is free for the other events.
    * - An overflow while that program's record waits
      - Counted, with no second event.
    * - A completed AU and a freed entry when the pool is empty
