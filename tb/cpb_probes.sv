@@ -3,6 +3,7 @@
 
 module cpb_probes;
   import cpb_pkg::BANKS;
+  import cpb_ref_pkg::RECORD_MARGIN;
 
   longint cycle = 0;
 
@@ -158,10 +159,51 @@ module cpb_probes;
     return 1;
   endfunction
 
+  // ---------------------------------------------------------------
+  // Overflow record wait
+  // ---------------------------------------------------------------
+
+  // The bench's order check takes a record to wait from RECORD_MARGIN cycles after the last packet of its
+  // program that entered before its event left. Each new record is matched here to its event at the port.
+  longint record_from[64][$];
+  longint record_delay_worst = 0;
+  int records_matched = 0;
+
+  always @(posedge cpb_tb.core_clk) begin
+    if (cpb_tb.dut.u_desc.reset) begin
+      foreach (record_from[p])
+        record_from[p].delete();
+    end else if (cpb_tb.dut.u_desc.held_valid && cpb_tb.dut.u_desc.overflow_fresh) begin
+      record_from[cpb_tb.dut.u_desc.held.program_id].push_back(cycle + 1);
+    end
+    if (cpb_tb.core_rst_n && cpb_tb.evt_valid && cpb_tb.evt_ready && cpb_tb.evt_kind == 2 &&
+        record_from[cpb_tb.evt_program].size() > 0) begin
+      longint delay;
+      delay = record_from[cpb_tb.evt_program].pop_front() - cpb_tb.model.packet_cycle[cpb_tb.evt_program];
+      records_matched++;
+      if (delay > record_delay_worst)
+        record_delay_worst = delay;
+    end
+  end
+
+  function automatic bit check_record_delay();
+    if (records_matched == 0)
+      return 1;
+    $display("overflow records: %0d matched to their events, each starting at most %0d cycles after its program's last packet",
+             records_matched, record_delay_worst);
+    if (record_delay_worst > RECORD_MARGIN) begin
+      $display("BENCH ERROR: an overflow record started %0d cycles after its program's last packet, above the margin of %0d",
+               record_delay_worst, RECORD_MARGIN);
+      return 0;
+    end
+    return 1;
+  endfunction
+
   // Staging and latency are judged in the latency run, which holds the case for them
   function automatic bit check(string test_name);
     bit passed;
     passed = order_errors == 0;
+    passed &= check_record_delay();
     if (test_name == "latency") begin
       passed &= check_staging();
       passed &= check_latency();

@@ -14,7 +14,22 @@ package cpb_ref_pkg;
 
   localparam int PTS_NEAR = 1 << 20;
 
+  // Cycles from the entry of a packet at the ingress port to an overflow record that one of its beats causes.
+  // Up to 128 beats in the ingress FIFO and 6 in the stages after it can be ahead of that beat, and the packer
+  // can spend 3 merge passes and a rewind read of about 12 cycles on each, about 134 * 15 cycles in all. The
+  // runs show about 150 cycles at most, and the probes of make sim hold every record to this margin.
+  localparam int RECORD_MARGIN = 2100;
+
   typedef enum {UNIT_OPEN, UNIT_DONE, UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST} unit_state_e;
+
+  // An overflow event as the round-robin pick saw it: the program taken, the program of the overflow event
+  // before it, and the cycle at which the event ahead of it on the port was first offered
+  typedef struct {
+    int program_id;
+    int previous;
+    longint offered;
+    bit contested;
+  } overflow_turn_t;
 
   function automatic bit [32:0] timestamp_at(packet_t packet, int position);
     return {packet[position][3:1], packet[position + 1], packet[position + 2][7:1],
@@ -275,6 +290,14 @@ package cpb_ref_pkg;
 
     bit [31:0] drain_next[MAX_PROGRAMS];
 
+    // Round-robin order of the overflow records
+    longint packet_cycle[MAX_PROGRAMS];
+    overflow_turn_t overflow_turns[$];
+    int overflow_previous = 0;
+    longint event_offered = -1;
+    int order_checked = 0;
+    int order_contested = 0;
+
     // Drain image with the tag (offset bits 31:16), a written flag and the byte, per program and offset
     int unsigned image[MAX_PROGRAMS][IMAGE_BYTES];
 
@@ -305,6 +328,9 @@ package cpb_ref_pkg;
       drop_sync = 0;
       drop_framing = 0;
       drop_disabled = 0;
+      overflow_turns.delete();
+      overflow_previous = 0;
+      event_offered = -1;
       for (int p = 0; p < MAX_PROGRAMS; p++) begin
         programs[p].clear();
         settings[p].enable = 0;
@@ -379,6 +405,8 @@ package cpb_ref_pkg;
     endfunction
 
     function void accept_packet(int tag, packet_t data);
+      if (tag < MAX_PROGRAMS)
+        packet_cycle[tag] = cycle;
       if (tag >= program_count || data[0] != 8'h47)
         return;
       if (!settings[tag].enable) begin
@@ -1064,6 +1092,40 @@ package cpb_ref_pkg;
           end
         end
       endcase
+    endfunction
+
+    // Waiting overflow records are taken round-robin, starting above the program of the last overflow event.
+    // The sequencer picks the next one after the event ahead of it is committed, from the records that wait in
+    // the first cycle in which that event is offered. The record of this event has waited from at most
+    // RECORD_MARGIN cycles after the last packet of its program, so an earlier pick made after that which
+    // passed over this program was out of order.
+    function bit passes_over(int previous, int skipped, int taken);
+      bit [5:0] skipped_after;
+      bit [5:0] taken_after;
+      skipped_after = 6'(skipped - previous - 1);
+      taken_after = 6'(taken - previous - 1);
+      return skipped != previous && skipped_after < taken_after;
+    endfunction
+
+    function void order_event(bit [1:0] kind, int p, longint offered);
+      if (kind == KIND_OVERFLOW && p < MAX_PROGRAMS) begin
+        foreach (overflow_turns[i]) begin
+          if (overflow_turns[i].program_id == p || packet_cycle[p] + RECORD_MARGIN > overflow_turns[i].offered)
+            continue;
+          if (passes_over(overflow_turns[i].previous, p, overflow_turns[i].program_id))
+            error($sformatf("overflow event of program %0d, after one of program %0d, was taken while the record of program %0d waited (its last packet at cycle %0d, the event ahead offered at cycle %0d)",
+                            overflow_turns[i].program_id, overflow_turns[i].previous, p, packet_cycle[p],
+                            overflow_turns[i].offered));
+          else if (!overflow_turns[i].contested) begin
+            overflow_turns[i].contested = 1;
+            order_contested++;
+          end
+        end
+        overflow_turns.push_back('{program_id: p, previous: overflow_previous, offered: event_offered, contested: 0});
+        overflow_previous = p;
+        order_checked++;
+      end
+      event_offered = offered;
     endfunction
 
     // The counter's overflows beyond the events are descriptor losses while the record waited.

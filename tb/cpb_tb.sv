@@ -316,6 +316,8 @@ module cpb_tb;
   logic [3:0] drain_last_last = 0;
   logic [127:0] drain_last_data = 0;
   bit evt_was_waiting = 0;
+  bit evt_was_valid = 0;
+  longint evt_offered = 0;
   logic [1:0] evt_last_kind = 0;
   logic [5:0] evt_last_program = 0;
   logic [127:0] evt_last_desc = 0;
@@ -369,6 +371,9 @@ module cpb_tb;
     drain_last_last = drain_last;
     drain_last_data = drain_data;
     evt_was_waiting = core_rst_n && evt_valid && !evt_ready;
+    if (core_rst_n && evt_valid && !evt_was_valid)
+      evt_offered = core_cycles;
+    evt_was_valid = core_rst_n && evt_valid;
     evt_last_kind = evt_kind;
     evt_last_program = evt_program;
     evt_last_desc = evt_desc;
@@ -388,6 +393,7 @@ module cpb_tb;
                  core_cycles, evt_kind, evt_program, evt_desc[31:0], evt_desc[59:32], evt_desc[92:60],
                  evt_desc[125:93], evt_desc[127], evt_desc[126]);
       model.take_event(evt_kind, int'(evt_program), evt_desc);
+      model.order_event(evt_kind, int'(evt_program), evt_offered);
       evt_last_cycle = core_cycles;
     end
   end
@@ -942,6 +948,8 @@ module cpb_tb;
              model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW]);
     $display("summary: %0d AUs lost without an event of their own, %0d discarded without one, %0d gone with a dropped beat, %0d errors",
              silent_total(), model.silent_discards, model.vanished, bench_errors + model.errors);
+    $display("summary: %0d overflow events checked for the round-robin order, %0d of them taken while another program's record waited",
+             model.order_checked, model.order_contested);
     $display("%s simulated %0.0f ns", test_name, $realtime);
     if (passed)
       $display("BENCH PASS");

@@ -521,7 +521,18 @@ endtask
 // Ring overflow and underflow
 // ---------------------------------------------------------------
 
+// Packets of one program until count more of its AUs are complete
+task automatic complete_units(int p, int count);
+  int target;
+  target = model.held(p) + count;
+  while (model.held(p) < target) begin
+    send_packets(p, 1);
+    wait_ingress();
+  end
+endtask
+
 task automatic test_overflow();
+  int waiting_programs[5] = '{2, 4, 0, 1, 6};
   bit [31:0] value;
   int decodes_before;
   int overflows_before;
@@ -646,8 +657,40 @@ task automatic test_overflow();
   read_register(reg_program_errors(7), value);
   require("overflows counted beyond their events", int'(value[15:8]) - model.programs[7].overflows);
 
+  // Records of several programs waiting at once. After a disable the first packet only starts an AU, and
+  // with a cap of one descriptor, the drain held and AUs that are not due, the second AU to complete loses
+  // its descriptor. The record of program 2 goes out to the held port and that of 4 is taken next. Those of
+  // 0, 1, 6 and 2 again then wait longer than the check's margin, and from 4 the round-robin order is 6, 0,
+  // 1, 2.
+  model.allow_pool_overflow = 1;
+  drain_hold = 1;
+  evt_hold = 1;
+  foreach (waiting_programs[i]) begin
+    int p;
+    p = waiting_programs[i];
+    configure(p, 0, sources[p].codec, p % 4, 0);
+    configure(p, 1, sources[p].codec, p % 4, 1);
+    sources[p].es.delete();
+    sources[p].marks.delete();
+    sources[p].next_dts = model.stc.estimate(p % 4) + 33'd100000;
+    sources[p].au_min = 20;
+    sources[p].au_max = 60;
+    sources[p].pes_percent = 100;
+    sources[p].pts_only_percent = 0;
+    sources[p].no_timestamp_percent = 0;
+    sources[p].alone_percent = 0;
+  end
+  wait_core(50);
+  foreach (waiting_programs[i])
+    complete_units(waiting_programs[i], 2);
+  complete_units(2, 1);
+  wait_core(RECORD_MARGIN + 20);
+  evt_hold = 0;
+  drain_hold = 0;
+
   release_all();
   settle_and_check();
+  require("overflow events taken while another program's record waited", model.order_contested, 3);
   require("overflows at a boundary while dropping", model.empty_ring_overflows);
   require("AUs lost with a dropped beat", model.vanished);
   require("ring overflows", model.ring_overflows, 2);
@@ -766,8 +809,8 @@ task automatic test_descriptors();
 
   // Pool exhaustion across programs. While the first half of the pool fills, the last program keeps taking
   // entries and giving them back, since its AUs have no timestamps and leave as soon as they have drained.
-  // Overflow records of several programs then wait at once. Their order between programs is free, so only
-  // each program's own order of events is checked.
+  // Overflow records then arise, and their events are checked in each program's own order and in the
+  // round-robin order between programs.
   configure(programs - 1, 1, sources[programs - 1].codec, 0, 0);
   sources[programs - 1].au_min = 14;
   sources[programs - 1].au_max = 40;
