@@ -160,3 +160,83 @@ Counted out as the check counts the mutant that it proved, the score of both rev
 (89%), above the bar of 85%. ``signoff/pending`` keeps the row open with a reason that starts with
 ``tool:``, and the other three survivors stay as they were: the overflow pick's order, the falling-edge
 RAM write that no read can see, and the STC echo that only shortens the time after an STC reset.
+
+Overflow pick order
+-------------------
+
+Survivor 21 holds bit 2 of ``previous`` at 0 in ``u_timing.u_overflow_pick``, the round-robin pick among
+waiting overflow records. After an overflow event of program 4 to 7 or 12 it counts the next round from
+a program four lower. ``doc/interface.rst`` left the order between programs free, and in no run did the
+order between two programs' records matter: the overflow run sent its 88 overflow events for programs
+5, 3 and 7 in three separate parts, and the descriptors run its 38 for program 9 and then program 10.
+
+The interface document now gives the order (d0b3d65). The next record is that of the lowest-numbered
+program above the program of the last overflow event, or else of the lowest-numbered one, starting
+above program 0 after a core reset, and every record that waits in the first cycle in which the event
+ahead of it is offered takes part in the pick. The testbench of 3c3afab checks this at the ports. The
+reference model keeps the cycle at which each program's last packet entered, and for each overflow
+event the program of the overflow event before it and the cycle at which the event ahead of it was
+first offered. When an overflow event of program r goes out, its record has waited since at most
+``RECORD_MARGIN`` cycles after r's last packet. An earlier overflow event of program q after one of
+program p, whose event ahead was offered after that, must not have r strictly between p and q in the
+round-robin order. Since the check only counts records that surely waited, it can miss a wrong pick but
+does not flag a right one.
+
+``RECORD_MARGIN`` is 2,100 cycles. Ahead of a beat there can be 128 beats in the ingress FIFO and 6 in
+the stages after it, and the packer spends at most three merge passes and one rewind read of about 12
+cycles on each. We did not prove that bound, so the probes of ``make sim`` match every new record to
+its event and fail the run if the record started later than the margin after its program's last
+packet. They saw at most 135 cycles in the overflow run, 24 in the descriptors run and 153 over seeds
+2 to 7 of the overflow run.
+
+The overflow run gains a part before its final release. Programs 2, 4, 0, 1 and 6 are disabled and
+enabled again with a cap of one descriptor and AUs that are not due. With the drain and the event port
+held, each completes two AUs, and the second one loses its descriptor. Program 2's record goes out to
+the held port, program 4's is taken and waits behind it, and the records of 0, 1, 6 and then 2 again
+wait for 2,120 cycles. From program 4 the round-robin order is 6, 0, 1, 2. Every run prints how often
+the check had something to compare, and the overflow run needs at least three::
+
+   covered: overflow events taken while another program's record waited 3
+   summary: 94 overflow events checked for the round-robin order, 3 of them taken while another program's record waited
+
+The mutation was made by hand in a copy of ``rtl/`` in ``build/mutant-prev2``, whose ``cpb_timing.sv``
+feeds the pick ``{overflow_previous[5:3], 1'b0, overflow_previous[1:0]}``. The overflow run on that
+copy::
+
+   make sim-overflow SIM_DIR=build/mutant-prev2/bench RTL_FILES="<the files of design.json in build/mutant-prev2/rtl>"
+
+   BENCH ERROR at cycle 15696: overflow event of program 1, after one of program 4, was taken while the record of program 6 waited (its last packet at cycle 13521, the event ahead offered at cycle 15659)
+   BENCH ERROR at cycle 15705: overflow event of program 1, after one of program 4, was taken while the record of program 0 waited (its last packet at cycle 13443, the event ahead offered at cycle 15659)
+   BENCH FAIL
+
+That copy sent the records in the order 2, 4, 1, 2, 6, 0. With ``previous`` held at 0 the run fails with
+the same two lines, and with ``previous`` held at 63, which always takes the lowest waiting program, it
+fails once::
+
+   BENCH ERROR at cycle 15705: overflow event of program 0, after one of program 4, was taken while the record of program 6 waited (its last packet at cycle 13521, the event ahead offered at cycle 15659)
+
+======================================= ===================== =====================
+Figure                                  Testbench of 2bbce2b  Testbench of 3c3afab
+======================================= ===================== =====================
+Overflow run, simulated                 13,315 ns             15,457 ns (+16%)
+Overflow run, wall, simulator           1.8 to 2.5 s          2.1 to 2.4 s
+Overflow run, wall, Verilator           0.83 to 1.02 s        0.83 to 0.88 s
+Overflow events in the overflow run     88                    94
+Picks with another record waiting       0                     3
+Overflow run with survivor 21 by hand   BENCH PASS            BENCH FAIL
+make sim, simulator                     13 of 13              13 of 13
+make sim-verilator                      overflow run only     13 of 13
+``signoff run --only bench``            not run               PASS, 17 of 17 items
+======================================= ===================== =====================
+
+The other runs keep their simulated time. The sign-off's own bench passed all 17 items in 1,830 s,
+most of it the build, and its overflow run printed the same summary lines as the simulator::
+
+   signoff run signoff/cpb.toml --only bench -j 2 --out build/signoff-bench
+
+   PASS  bench        17 of 17 items passed, 1830 s
+   SIGNOFF PARTIAL cpb (not signed off): 1 passed; not run: lock, design, coverage, mutants, ...
+
+The sign-off's mutant check was not run on this testbench, so no mutant score is claimed here, and the
+row in ``signoff/pending`` still gives the free order as the reason this survivor lives. The margin is
+checked in the runs of ``make sim`` but not proved for every stream.
