@@ -29,6 +29,7 @@ package cpb_ref_pkg;
     int previous;
     longint offered;
     bit contested;
+    bit previous_waited;
   } overflow_turn_t;
 
   function automatic bit [32:0] timestamp_at(packet_t packet, int position);
@@ -297,6 +298,7 @@ package cpb_ref_pkg;
     longint event_offered = -1;
     int order_checked = 0;
     int order_contested = 0;
+    int order_previous_waited = 0;
 
     // Drain image with the tag (offset bits 31:16), a written flag and the byte, per program and offset
     int unsigned image[MAX_PROGRAMS][IMAGE_BYTES];
@@ -1116,12 +1118,19 @@ package cpb_ref_pkg;
             error($sformatf("overflow event of program %0d, after one of program %0d, was taken while the record of program %0d waited (its last packet at cycle %0d, the event ahead offered at cycle %0d)",
                             overflow_turns[i].program_id, overflow_turns[i].previous, p, packet_cycle[p],
                             overflow_turns[i].offered));
-          else if (!overflow_turns[i].contested) begin
-            overflow_turns[i].contested = 1;
-            order_contested++;
+          else begin
+            if (!overflow_turns[i].contested) begin
+              overflow_turns[i].contested = 1;
+              order_contested++;
+            end
+            if (p == overflow_turns[i].previous && !overflow_turns[i].previous_waited) begin
+              overflow_turns[i].previous_waited = 1;
+              order_previous_waited++;
+            end
           end
         end
-        overflow_turns.push_back('{program_id: p, previous: overflow_previous, offered: event_offered, contested: 0});
+        overflow_turns.push_back('{program_id: p, previous: overflow_previous, offered: event_offered, contested: 0,
+                                   previous_waited: 0});
         overflow_previous = p;
         order_checked++;
       end

@@ -948,8 +948,8 @@ module cpb_tb;
              model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW]);
     $display("summary: %0d AUs lost without an event of their own, %0d discarded without one, %0d gone with a dropped beat, %0d errors",
              silent_total(), model.silent_discards, model.vanished, bench_errors + model.errors);
-    $display("summary: %0d overflow events checked for the round-robin order, %0d of them taken while another program's record waited",
-             model.order_checked, model.order_contested);
+    $display("summary: %0d overflow events checked for the round-robin order, %0d of them taken while another program's record waited, %0d while that of the program before waited again",
+             model.order_checked, model.order_contested, model.order_previous_waited);
     $display("%s simulated %0.0f ns", test_name, $realtime);
     if (passed)
       $display("BENCH PASS");

@@ -531,6 +531,21 @@ task automatic complete_units(int p, int count);
   end
 endtask
 
+// Disable and enable one program with a cap, then send it short AUs that each carry a DTS
+task automatic restart_program(int p, int cap, bit [32:0] dts);
+  configure(p, 0, sources[p].codec, p % 4, 0);
+  configure(p, 1, sources[p].codec, p % 4, cap);
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  sources[p].next_dts = dts;
+  sources[p].au_min = 20;
+  sources[p].au_max = 60;
+  sources[p].pes_percent = 100;
+  sources[p].pts_only_percent = 0;
+  sources[p].no_timestamp_percent = 0;
+  sources[p].alone_percent = 0;
+endtask
+
 task automatic test_overflow();
   int waiting_programs[5] = '{2, 4, 0, 1, 6};
   bit [31:0] value;
@@ -665,21 +680,8 @@ task automatic test_overflow();
   model.allow_pool_overflow = 1;
   drain_hold = 1;
   evt_hold = 1;
-  foreach (waiting_programs[i]) begin
-    int p;
-    p = waiting_programs[i];
-    configure(p, 0, sources[p].codec, p % 4, 0);
-    configure(p, 1, sources[p].codec, p % 4, 1);
-    sources[p].es.delete();
-    sources[p].marks.delete();
-    sources[p].next_dts = model.stc.estimate(p % 4) + 33'd100000;
-    sources[p].au_min = 20;
-    sources[p].au_max = 60;
-    sources[p].pes_percent = 100;
-    sources[p].pts_only_percent = 0;
-    sources[p].no_timestamp_percent = 0;
-    sources[p].alone_percent = 0;
-  end
+  foreach (waiting_programs[i])
+    restart_program(waiting_programs[i], 1, model.stc.estimate(waiting_programs[i] % 4) + 33'd100000);
   wait_core(50);
   foreach (waiting_programs[i])
     complete_units(waiting_programs[i], 2);
@@ -688,9 +690,27 @@ task automatic test_overflow();
   evt_hold = 0;
   drain_hold = 0;
 
+  // A pick just after an overflow event of program 7, while 7 waits again. Program 7's record goes out to the
+  // held port, and then the decode-start of a due AU of program 3 waits for the port in the sequencer. The
+  // records of 5 and 7 that arise meanwhile wait together for longer than the check's margin. From 7 the next
+  // in order is 5, and a pick that counted 7 as above itself would take 7 again.
+  restart_program(7, 1, model.stc.estimate(3) + 33'd100000);
+  restart_program(5, 1, model.stc.estimate(1) + 33'd100000);
+  wait_core(50);
+  evt_hold = 1;
+  complete_units(7, 2);
+  wait_core(20);
+  complete_units(3, 1);
+  wait_core(50);
+  complete_units(5, 2);
+  complete_units(7, 1);
+  wait_core(RECORD_MARGIN + 20);
+  evt_hold = 0;
+
   release_all();
   settle_and_check();
-  require("overflow events taken while another program's record waited", model.order_contested, 3);
+  require("overflow events taken while another program's record waited", model.order_contested, 4);
+  require("overflow events taken while the record of the program before waited again", model.order_previous_waited);
   require("overflows at a boundary while dropping", model.empty_ring_overflows);
   require("AUs lost with a dropped beat", model.vanished);
   require("ring overflows", model.ring_overflows, 2);
