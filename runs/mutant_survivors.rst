@@ -240,3 +240,57 @@ most of it the build, and its overflow run printed the same summary lines as the
 The sign-off's mutant check was not run on this testbench, so no mutant score is claimed here, and the
 row in ``signoff/pending`` still gives the free order as the reason this survivor lives. The margin is
 checked in the runs of ``make sim`` but not proved for every stream.
+
+The sign-off's mutant check of 57aefb6 still kept survivor 21. Its mutation is narrower than the one
+made by hand, because only the compare of program 7 sees bit 2 of ``previous`` held at 0. The check
+gives it as::
+
+   u_timing.u_overflow_pick.previous[2] stuck at 0 in '6'(p) > previous' ... ($gt, pin B, bit 2 of 6)
+
+and its mutated netlist has ``3'h7 > {previous[5:3], previous[2] & ~on[21], previous[1:0]}``. The pick
+changes only when the last overflow event was program 7's, which the mutant sees as program 3. It then
+counts 7 as above and takes program 7 again where a new record of 7 waits beside another program's.
+That case needs the sequencer to be busy from program 7's event until the next pick, since otherwise
+it takes each record as soon as it arises, and no run had it before.
+
+The testbench of ae596cb adds a second part to the overflow run, after the first. Programs 7 and 5 are
+restarted with a cap of one descriptor and AUs that are not due. With the event port held, program 7
+completes two AUs and its record goes out to the port. A due AU of program 3 then completes, and its
+decode-start waits for the port in the sequencer while records of 5 and 7 arise and wait for 2,120
+cycles. After the release the events leave as overflow 7, decode-start 3, overflow 5, overflow 7 and an
+underflow of 3. The reference model now also counts the overflow events taken while the record of the
+program before them waited again, and the overflow run needs one of them and four contested picks::
+
+   covered: overflow events taken while another program's record waited 4
+   covered: overflow events taken while the record of the program before waited again 1
+
+The exact mutant was made in a copy of ``rtl/`` in ``build/mutant-p7``. There ``cpb_timing_arbiter``
+gets a parameter that holds bit 2 of ``previous`` at 0 in the compare of program 7 alone, and only
+``u_overflow_pick`` sets it. The overflow run on that copy::
+
+   BENCH ERROR at cycle 18083: overflow event of program 7, after one of program 7, was taken while the record of program 5 waited (its last packet at cycle 15917, the event ahead offered at cycle 18055)
+   BENCH ERROR at 17499.4 ns: the run exercised overflow events taken while another program's record waited 3 times, it needs 4
+   BENCH ERROR at 17499.4 ns: the run exercised overflow events taken while the record of the program before waited again 0 times, it needs 1
+   BENCH FAIL
+
+The same copy passes the overflow run of the testbench of 57aefb6, and it fails at seeds 2 to 5 of the
+new one with the same order error, while the RTL passes them. The copy in ``build/mutant-prev2`` still
+fails, with the same two errors at cycles 15696 and 15705 as before. In the new part it takes program 5
+after program 7, like the RTL.
+
+======================================= ===================== =====================
+Figure                                  Testbench of 57aefb6  Testbench of ae596cb
+======================================= ===================== =====================
+Overflow run, simulated                 15,457 ns             17,499 ns (+13%)
+Overflow events in the overflow run     94                    97
+Picks with another record waiting       3                     4
+Picks with the last program waiting     not counted           1
+Overflow run with the exact mutant      BENCH PASS            BENCH FAIL
+Overflow run with survivor 21 by hand   BENCH FAIL            BENCH FAIL
+make sim, simulator                     13 of 13              13 of 13
+======================================= ===================== =====================
+
+The other runs keep their simulated time, and the overflow run also passes with ``PROGRAMS`` at 12.
+Neither ``make sim-verilator`` nor the sign-off's bench was run on this testbench, because the Verilator
+build alone takes about 30 minutes. The sign-off's mutant check was not run on it either, so no mutant
+score is claimed.
