@@ -16,8 +16,9 @@ builds (RTL 1812223 with the underflow fix of 483625f), and its figures come fro
 (``runs/signoff_closure.rst``). The ECO revision is the one that ``make eco`` builds on that base at
 316aec0, and its figures come from its whole ``make signoff SIGNOFF_REVISIONS=eco``, in which every
 check passed but the same mutant score; its second run, on bc5a676, ended SIGNOFF OPEN on that score alone
-(``runs/eco.rst``). The views of both revisions were built and read
-back in those two targets.
+(``runs/eco.rst``). The views of both revisions were built and read back in those two targets. A clean
+checkout of 2bbce2b later built and signed off both revisions in one ``make signoff``, with both layouts
+bit-identical to these and every figure the same.
 
 Pins
 ----

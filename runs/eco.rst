@@ -426,3 +426,13 @@ only open item (``runs/reports/signoff_eco_bc5a676.txt``)::
 Every figure equals the first run's: setup +20.9 ps, hold +4.4 ps, port registers 36.7 ps, clock-pin
 slew 34.8 ps at TT, static drop 2.01%, power 209.2 mW, 752 cells added and moved. The project's
 scripts and the ECO's views passed again, and the target exited 0.
+
+Both revisions in one target (2bbce2b)
+--------------------------------------
+
+``make signoff`` of a clean checkout of 2bbce2b built and signed off the base and then the ECO in one
+target (``signoff_closure.rst``). ``make eco`` rebuilt the ECO layout bit-identical to that of 316aec0,
+and the ECO's sign-off ended ``SIGNOFF OPEN`` on the mutant score alone, with every figure as in the two
+runs above (``runs/reports/signoff_eco_2bbce2b.txt``). Its scan shift, ``make equiv-eco`` (EQUIVALENT,
+4,939 of 4,939 compare points), ``make checks-eco`` (SLVT 10.0%), ``make eco-report`` (clock tree
+unchanged, 0 differences) and its views (13 of 13) passed in the same target.

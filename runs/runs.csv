@@ -58,3 +58,6 @@ ci-53aa954,483625f,landing check with the ECO (15 of 15),not run,not run,not run
 signoff-eco-bc5a676,483625f,whole sign-off (ECO; OPEN: mutants only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
 eco-clock-neighbours,483625f,ECO route (make eco; new wires kept off clock tracks),-23.3 (router; sign-off +20.9),-171.8 (router),6.1 (router),66 (ECO global route),0 router,45142,752 added and moved,eco.rst
 mutant-equiv-1fda4f9,483625f,mutant equivalence (2 survivors EQUIVALENT; control differs),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
+signoff-2bbce2b-base,483625f,whole sign-off of both revisions in one make signoff (base; OPEN: mutants only),22.2,0.0,4.4,351,0 deck,45042,91651,signoff_closure.rst
+mutants-57aefb6,483625f,sign-off mutant check alone (FAIL 25 of 30: survivor 21's mutation is program 7's compare alone),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
+signoff-2bbce2b-eco,483625f,whole sign-off of both revisions in one make signoff (ECO; OPEN: mutants only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst

@@ -84,3 +84,36 @@ Verdict                                      FAIL                  OPEN (mutants
 
 The ECO revision over this base ran the sign-off's layout and timing checks, not the whole sign-off
 (``eco.rst``).
+
+Run of 2bbce2b, both revisions
+------------------------------
+
+A clean checkout of 2bbce2b, with an empty build folder, ran ``make signoff SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record``, so both revisions were built and signed off in one target: the base layout,
+its sign-off, scan shift, four-state check, layout checks and views, then ``make eco`` on that layout,
+the ECO's sign-off, scan shift, equivalence, layout checks, records and views. The target exited 0
+after 14,348 s. Both layouts came out bit-identical to the earlier runs (``final.def`` SHA-256
+277fb706... for the base as at 0d5e146, da0d609c... for the ECO as at 316aec0), and ``--record`` left
+``runs/signoff.csv`` unchanged. Each sign-off ended ``SIGNOFF OPEN`` with the mutant score as the only
+open item (``runs/reports/signoff_2bbce2b.txt``, ``runs/reports/signoff_eco_2bbce2b.txt``)::
+
+   SIGNOFF OPEN cpb (not signed off): 27 passed; open: mutants
+   SIGNOFF OPEN cpb_eco (not signed off): 28 passed; open: mutants
+
+=========================================== ========================= =========================
+Figure                                      Base                      ECO
+=========================================== ========================= =========================
+Sign-off command                            6,495 s                   6,704 s
+Setup at SS, func                           +22.2 ps                  +20.9 ps
+Hold at FF                                  +4.4 ps                   +4.4 ps
+Static drop, VDD and VSS                    1.54% and 2.01%           1.54% and 2.01%
+Power on the workload run                   208.1 mW                  209.2 mW
+Mutants, whole draw and control             25 of 30, 19 of 20        25 of 30, 19 of 20
+Scan shift, 16 chains                       1,529 cycles              1,529 cycles
+SLVT share                                  9.3%                      10.0%
+Views read back                             13 of 13                  13 of 13
+ECO equivalence and clock tree              not applicable            EQUIVALENT, 0 differences
+=========================================== ========================= =========================
+
+The mutant draw kept the same five survivors. The testbench has since been given the order of waiting
+overflow records, which catches one of them (``mutant_survivors.rst``).
