@@ -157,9 +157,10 @@ AHB slave, whose response shows a difference within a few cycles. The job keeps 
 ``golden_x: dont_care``, which lets an x of the RTL match any value; the reasons above hold without it.
 
 Counted out as the check counts the mutant that it proved, the score of both revisions is 25 of 28
-(89%), above the bar of 85%. ``signoff/pending`` keeps the row open with a reason that starts with
-``tool:``, and the other three survivors stay as they were: the overflow pick's order, the falling-edge
-RAM write that no read can see, and the STC echo that only shortens the time after an STC reset.
+(89%), above the bar of 85%. ``signoff/pending`` then kept the row open with a reason that started
+with ``tool:``, and the other three survivors stayed as they were: the overflow pick's order, the
+falling-edge RAM write that no read can see, and the STC echo that only shortens the time after an STC
+reset. The row was taken out once the testbench caught the overflow pick (below).
 
 Overflow pick order
 -------------------
@@ -237,9 +238,7 @@ most of it the build, and its overflow run printed the same summary lines as the
    PASS  bench        17 of 17 items passed, 1830 s
    SIGNOFF PARTIAL cpb (not signed off): 1 passed; not run: lock, design, coverage, mutants, ...
 
-The sign-off's mutant check was not run on this testbench, so no mutant score is claimed here, and the
-row in ``signoff/pending`` still gives the free order as the reason this survivor lives. The margin is
-checked in the runs of ``make sim`` but not proved for every stream.
+The margin is checked in the runs of ``make sim`` but not proved for every stream.
 
 The sign-off's mutant check of 57aefb6 still kept survivor 21. Its mutation is narrower than the one
 made by hand, because only the compare of program 7 sees bit 2 of ``previous`` held at 0. The check
@@ -291,6 +290,30 @@ make sim, simulator                     13 of 13              13 of 13
 ======================================= ===================== =====================
 
 The other runs keep their simulated time, and the overflow run also passes with ``PROGRAMS`` at 12.
-Neither ``make sim-verilator`` nor the sign-off's bench was run on this testbench, because the Verilator
-build alone takes about 30 minutes. The sign-off's mutant check was not run on it either, so no mutant
-score is claimed.
+``make sim-verilator`` was not run on this testbench, because its build alone takes about 30 minutes.
+
+Mutant score of 8ba847f
+-----------------------
+
+The sign-off's bench and mutant checks then ran alone on a clean checkout of 8ba847f, with no pending
+row for the mutants (``runs/reports/mutants_8ba847f.txt``)::
+
+   signoff run signoff/cpb.toml --only bench,mutants -j 4 --out build/signoff/mutants
+
+   PASS  bench        17 of 17 items passed, 2063 s
+   PASS  mutants      2 of 2 items passed, 4972 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Survivor 21 is caught by the overflow run, and the draw is otherwise the same as before. The four left
+are the two equivalent mutants (18 and 22, proved by ``make mutant-equiv``), the falling-edge write of
+the partial-word RAM and the STC echo, for the reasons given above. The run shared the machine with the
+ECO's sign-off, so its times are long. A whole ``make signoff`` has not yet run on this testbench.
+
+============================ ===================================== =====================================
+Figure                       57aefb6 (first overflow order part)   8ba847f (both parts)
+============================ ===================================== =====================================
+Mutants, whole draw          25 of 30, FAIL (no pending row)        26 of 30 (86.7%), PASS
+Mutants, control             19 of 20                               19 of 20
+Survivor 21                  survived                               caught by the overflow run
+============================ ===================================== =====================================

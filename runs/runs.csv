@@ -61,3 +61,4 @@ mutant-equiv-1fda4f9,483625f,mutant equivalence (2 survivors EQUIVALENT; control
 signoff-2bbce2b-base,483625f,whole sign-off of both revisions in one make signoff (base; OPEN: mutants only),22.2,0.0,4.4,351,0 deck,45042,91651,signoff_closure.rst
 mutants-57aefb6,483625f,sign-off mutant check alone (FAIL 25 of 30: survivor 21's mutation is program 7's compare alone),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
 signoff-2bbce2b-eco,483625f,whole sign-off of both revisions in one make signoff (ECO; OPEN: mutants only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
+mutants-8ba847f,483625f,sign-off bench and mutant checks alone (PASS: 26 of 30; control 19 of 20),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
