@@ -20,17 +20,19 @@ integration needs (pins, budgets, resets, supplies, scan and the hand-off views 
 
 Two revisions are built from the same RTL (1812223 with the underflow fix of 483625f). The base is the
 layout that `make final` builds, and the ECO revision moves the drain link to the north edge on that
-routed database (`make eco`). The base figures come from the whole `make signoff` of a clean checkout of
-0d5e146 (`runs/signoff_closure.rst`), and the ECO figures from the whole `make signoff
-SIGNOFF_REVISIONS=eco` of 316aec0 over that same base layout (`runs/eco.rst`); the base's RTL,
-constraints and flow scripts are the same at both commits. Timing figures that pass through an SRAM rest
-on the kit's typical-only SRAM views with a 10% derate, so they are estimates.
+routed database (`make eco`). The figures come from one whole `make signoff` of a clean checkout of
+2bbce2b, which built and signed off both revisions in one target (`runs/signoff_closure.rst`,
+`runs/eco.rst`). Both layouts came out bit-identical to those of the earlier whole runs of 0d5e146 (base)
+and 316aec0 and bc5a676 (ECO), with the same figures. The mutant score comes from the sign-off's mutant
+check of 8ba847f, whose testbench checks the order of overflow events (`runs/mutant_survivors.rst`).
+Timing figures that pass through an SRAM rest on the kit's typical-only SRAM views with a 10% derate, so
+they are estimates.
 
-| target | required | base (0d5e146) | ECO (316aec0) | run |
+| target | required | base (2bbce2b) | ECO (2bbce2b) | run |
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | 1.0000 in, 1.0000 out | sign-off bench of each whole run |
 | testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 | sign-off bench 17 of 17, gate-level runs 24 of 24 on the ECO netlist | whole runs; `make sim-seeds` of 8f417c7 (`seed_sweep.rst`) |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), 19 of 20 in control; two survivors proved equivalent by `make mutant-equiv`, which the check left undecided (25 of 28 without them) | 25 of 30 (open), 19 of 20, the same five survivors | whole runs; `make mutant-equiv` of 1fda4f9 (`mutant_survivors.rst`); `signoff/pending` names the survivors |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control, on the testbench of 8ba847f; 25 of 30 in the whole run of 2bbce2b, whose testbench did not yet check the overflow order | same RTL and testbench | sign-off mutant check of 8ba847f (`mutant_survivors.rst`); whole run of 2bbce2b |
 | coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | whole runs |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
 | placed cells | about 82,000 | 72,524 from synthesis; 91,651 after the trees and repair | 92,170 | whole runs |
@@ -44,28 +46,29 @@ on the kit's typical-only SRAM views with a 10% derate, so they are estimates.
 | power, workload at TT | reported | 208.1 mW | 209.2 mW | whole runs |
 | equivalence with the RTL | proved | synthesized and routed netlists proved | ECO netlist proved (sign-off and `make equiv-eco`) | whole runs |
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,529 cycles | 16 of 16, 1,529 cycles | `make scan-shift-final`, `make scan-shift-eco` in the whole runs |
-| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in `make signoff` of 0d5e146 |
+| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in `make signoff` of 2bbce2b |
 | router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers; deck and LVS pass | whole runs |
-| global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental: 66 gcell edges over their adjusted capacity, all with free tracks | route stage of 0d5e146 (`route_closure.rst`); `make eco` |
+| global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental: 66 gcell edges over their adjusted capacity, all with free tracks | route stage of 0d5e146, the same in 2bbce2b (`route_closure.rst`); `make eco` |
 | ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%): 519 added, 233 moved, 320 resized | sign-off frozen check and goals; `make eco-report` |
 | ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | sign-off frozen check; `make eco-report` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 | `make views` in each whole run (`views.rst`) |
-| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | OPEN: 28 checks pass, mutants open (second run, on bc5a676; the first, on 316aec0, ended FAIL on the same score while the pending row named only the base) | `signoff_closure.rst`, `eco.rst`, `runs/reports/` |
+| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open (2bbce2b); the mutant check alone passes on 8ba847f | OPEN: 28 checks pass, mutants open (2bbce2b); same RTL and testbench as the base | `signoff_closure.rst`, `eco.rst`, `runs/reports/` |
 
 ## Status
 
-Release 1.0 is declared with listed misses: its figures come from 0d5e146 (base) and 316aec0 (ECO), and
-this README and the run records stand at the commit that carries them. Neither revision is signed off,
-because the mutant score is 25 of 30 against a bar of 26 on the shared RTL and bench, and only SIGNOFF
-PASS is signed off. Two of the survivors change no logic, which the project's own proof shows where the
-sign-off's left them undecided, so that row is open as the tool's (below). Every other check of both whole runs passed, and the project's own scripts and the
-hand-off views of both revisions passed in the same targets. The base's run ended SIGNOFF OPEN. The ECO's
-first run (316aec0) ended SIGNOFF FAIL on that same mutant score, because the pending row was keyed to
-the base's configuration alone; with the row covering both (`cpb*:mutants:all`), its second run on
-bc5a676, with the same layout, ended SIGNOFF OPEN with the same figures. The landing check, which now builds and
-checks the ECO revision too, passed 15 of 15 on a clean clone of 53aa954 in 54 minutes
-(`runs/ci_gates.rst`). Since then it has gained the mutant equivalence check, which passed when run
-alone on 1fda4f9; the other commits since change only documents, run records and `signoff/pending`.
+Release 1.0 is declared with listed misses. Its layout figures come from the whole `make signoff` of a
+clean checkout of 2bbce2b, which built both revisions and ran every check, the project's own scripts and
+the hand-off views of each in one target, and exited 0 (`runs/signoff_closure.rst`). Both sign-offs
+ended SIGNOFF OPEN with the mutant score, 25 of 30 against a bar of 26, as the only open item. The
+testbench has since been given the round-robin order of waiting overflow records, which the
+specification now states, and the sign-off's bench and mutant checks of 8ba847f pass, with 26 of 30
+(`runs/mutant_survivors.rst`). Since 2bbce2b only the testbench, the interface document, run records and
+`signoff/pending` have changed, so the RTL and layouts are those of that run. Neither revision is signed
+off yet, because no whole run has given SIGNOFF PASS. That needs one more whole `make signoff` (about four
+hours for both revisions) on this testbench.
+
+The landing check passed on the landing of 2bbce2b in 52 minutes. It builds and checks both revisions
+and runs the mutant equivalence check (`runs/ci_gates.rst`).
 
 Closed:
 
@@ -75,9 +78,10 @@ Closed:
 - RTL of every unit at 13 programs, frozen at 1812223 with the outline. One change since, with its
   failing test as the reason: the underflow's late mark now leaves when the underflow is decided
   (483625f, `runs/backpressure_seed4.rst`), and the RTL assertions wait for their domain's reset.
-- Testbench: the twelve runs of the sign-off's list and underflow_mark pass, every run passes on seeds
-  1 to 60 and at 12, 32 and 48 programs but one cover point (below), and the reset runs pass from eight
-  random starts (`runs/seed_sweep.rst`). The bank staging states are reached at every bank, and the
+- Testbench: the twelve runs of the sign-off's list and underflow_mark pass, and the overflow run checks
+  the round-robin order of overflow events (8ba847f). The testbench of 8f417c7 passed every run on seeds
+  1 to 60 and at 12, 32 and 48 programs but one cover point (below), and the reset runs from eight
+  random starts (`runs/seed_sweep.rst`); these sweeps have not been run on the later testbench. The bank staging states are reached at every bank, and the
   drain latency is measured (`runs/mutant_survivors.rst`).
 - Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps.
   The ECO moves the drain link with the clock tree, every flop and every other pin left as they were,
@@ -86,14 +90,8 @@ Closed:
   `runs/views.rst`).
 - CI builds both revisions through detailed routing and checks each (`.ci/run`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure, and none is a sign-off check):
 
-- Mutants: 25 of 30 caught against a bar of 26 (the control draw passes), in both revisions. The row's
-  reason starts with `tool:`: two of the five survivors change no logic, and `make mutant-equiv` proves
-  both equivalent to the RTL where the sign-off's own proof left them undecided (it fails its control, a
-  real change in the AHB slave). Counted out as the check counts the mutant that it proved, the score is
-  25 of 28 (89%), above the bar. Of the other three, two are not visible at the ports and one changes an
-  order that the specification leaves free (`runs/mutant_survivors.rst`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
 - At 12 programs the latency run misses its staging cover (entry 1 the older never reached); every data
   check passes.
