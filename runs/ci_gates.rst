@@ -200,3 +200,33 @@ eco-scan         21
 The clone's routed base (``build/route/final.def``) and ECO (``build/eco/final.def``) have the same
 SHA-256 as those of the checkout whose whole sign-offs the README quotes (277fb706... and da0d609c...).
 The commits after 53aa954 change only documents and run records.
+
+The landing of 2bbce2b, which added ``make mutant-equiv`` to the check, passed in 3,124 s. Once the
+testbench checked the order of overflow events and the pending row for the mutants was taken out, a
+clean clone of b3c5639 ran ``.ci/run`` with HOME unset and nothing else on the machine. It ended ``ci: 16
+passed, 0 failed`` in 3,401 s (57 minutes). The mutant check now passes outright (26 of 30), and
+coverage stays at 99.0% of lines and 97.5% of branches:
+
+================ =========
+Part (s)         b3c5639
+================ =========
+function         2418
+coverage         2503
+mutants          2944
+flow             96
+early            427
+floorplan        52
+route            1035
+scan             20
+equivalence      33
+slack            0
+eco              311
+eco-layout       1021
+eco-checks       84
+eco-equivalence  47
+eco-scan         31
+mutant-equiv     240
+================ =========
+
+Both layouts again have the SHA-256 of the whole run of 2bbce2b (277fb706... and da0d609c...). The
+commits after b3c5639 change only documents and run records.

@@ -67,8 +67,10 @@ specification now states, and the sign-off's bench and mutant checks of 8ba847f 
 off yet, because no whole run has given SIGNOFF PASS. That needs one more whole `make signoff` (about four
 hours for both revisions) on this testbench.
 
-The landing check passed on the landing of 2bbce2b in 52 minutes. It builds and checks both revisions
-and runs the mutant equivalence check (`runs/ci_gates.rst`).
+The landing check builds and checks both revisions and runs the mutant equivalence check. It passed on
+the landing of 2bbce2b, and 16 of 16 on a clean clone of b3c5639 with the new testbench, with the mutant
+check passing outright, in 57 minutes (`runs/ci_gates.rst`). The commits since change only documents and
+run records.
 
 Closed:
 
