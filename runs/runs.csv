@@ -63,3 +63,5 @@ mutants-57aefb6,483625f,sign-off mutant check alone (FAIL 25 of 30: survivor 21'
 signoff-2bbce2b-eco,483625f,whole sign-off of both revisions in one make signoff (ECO; OPEN: mutants only),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
 mutants-8ba847f,483625f,sign-off bench and mutant checks alone (PASS: 26 of 30; control 19 of 20),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
 ci-b3c5639,483625f,landing check with the overflow order check (16 of 16),not run,not run,not run,351,0 router,not counted,not counted,ci_gates.rst
+sim-seeds-b3c5639,483625f,simulation: 13 runs on seeds 1 to 20 with the overflow order check (260 of 260 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-programs-b3c5639,483625f,simulation: 13 runs at PROGRAMS 12 32 and 48 with the overflow order check (38 of 39 pass; latency at 12 misses its staging cover),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst

@@ -218,3 +218,20 @@ The whole sign-off of 0d5e146 ran this bench, with 25 of 30 mutants caught and 9
 of branches covered (``signoff_closure.rst``). No separate bench of the
 front units exists in this repository, so the top-level runs at 32 programs are all that cover that
 size, and they saw no missing beat. The runs at 12, 32 and 48 programs used seed 1 only.
+
+Testbench with the overflow order check
+---------------------------------------
+
+Both sweeps ran again on a clean clone of b3c5639, whose testbench checks the round-robin order of
+overflow events (``mutant_survivors.rst``), with 7 jobs of 2 threads each::
+
+   make sim-seeds SWEEP_JOBS=7 SWEEP_THREADS=2       (2.5 minutes)
+   sim-seeds: 260 of 260 runs pass
+
+   make sim-programs SWEEP_JOBS=7 SWEEP_THREADS=2    (31 s)
+   FAIL latency-12             BENCH ERROR: bank 0 missed a staging state, listed in signoff/pending
+   sim-programs: 38 of 39 runs pass
+
+The overflow run passed on seeds 1 to 20 and at 12, 32 and 48 programs, so the order check raised no
+error on the RTL in any of them. The one miss is the listed staging cover at 12 programs. Seeds 21 to 60
+were not run on this testbench.
