@@ -102,7 +102,10 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
   banks, although detailed routing ends clean. Three attempts at the strip's cause did not bring it down
   (`runs/global_route_strip.rst`).
 
-Noticed and left: the router's own timing reads the ECO's drain outputs 48 ps worse than the sign-off,
+Noticed and left: the testbench's order check of overflow events assumes that a record waits within
+2,100 cycles of its program's last packet. That margin is worked out from the RTL and held by the probes
+of `make sim` in every run, but it is not proved, and the sign-off's bench has no such probe
+(`runs/mutant_survivors.rst`). The router's own timing reads the ECO's drain outputs 48 ps worse than the sign-off,
 because it times the output delay's capture edge at its reference register's early clock arrival, where
 the sign-off takes the late one (`runs/eco.rst`); the ECO's place stage repairs against that figure, so
 it adds more repeaters than the sign-off needs.
