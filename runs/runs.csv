@@ -66,3 +66,5 @@ ci-b3c5639,483625f,landing check with the overflow order check (16 of 16),not ru
 sim-seeds-b3c5639,483625f,simulation: 13 runs on seeds 1 to 20 with the overflow order check (260 of 260 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-programs-b3c5639,483625f,simulation: 13 runs at PROGRAMS 12 32 and 48 with the overflow order check (38 of 39 pass; latency at 12 misses its staging cover),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-mutant21-ae596cb,483625f,simulation: overflow run on RTL copies with survivor 21 (exact and broader) (BENCH FAIL on the order check; the RTL passes),not run,not run,not run,not run,not run,not run,not run,mutant_survivors.rst
+sim-seeds-67f9c02,483625f,simulation: 13 runs on seeds 21 to 60 with the overflow order check (520 of 520 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+sim-verilator-67f9c02,483625f,simulation: 13 runs in Verilator with the overflow order check (13 of 13 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst

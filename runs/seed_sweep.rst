@@ -233,5 +233,16 @@ overflow events (``mutant_survivors.rst``), with 7 jobs of 2 threads each::
    sim-programs: 38 of 39 runs pass
 
 The overflow run passed on seeds 1 to 20 and at 12, 32 and 48 programs, so the order check raised no
-error on the RTL in any of them. The one miss is the listed staging cover at 12 programs. Seeds 21 to 60
-were not run on this testbench.
+error on the RTL in any of them. The one miss is the listed staging cover at 12 programs.
+
+Seeds 21 to 60 then ran on the same testbench, at 67f9c02 (whose testbench and RTL are those of b3c5639),
+with two jobs of one thread each at low priority beside a whole sign-off, followed by the Verilator build
+of the bench::
+
+   make sim-seeds SEEDS="21 ... 60" SWEEP_JOBS=2 SWEEP_THREADS=1      (724 s)
+   sim-seeds: 520 of 520 runs pass
+
+   make sim-verilator                                                  (1,993 s with the build)
+   every one of the thirteen runs ends BENCH PASS
+
+So on this testbench every run passes on seeds 1 to 60 (780 of 780), the overflow run included.

@@ -31,7 +31,7 @@ they are estimates.
 | target | required | base (2bbce2b) | ECO (2bbce2b) | run |
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | 1.0000 in, 1.0000 out | sign-off bench of each whole run |
-| testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 | sign-off bench 17 of 17, gate-level runs 24 of 24 on the ECO netlist | whole runs; `make sim-seeds` of 8f417c7 (`seed_sweep.rst`) |
+| testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 with the overflow order check | sign-off bench 17 of 17, gate-level runs 24 of 24 on the ECO netlist | whole runs; `make sim-seeds` of b3c5639 and 67f9c02 (`seed_sweep.rst`) |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control, on the testbench of 8ba847f; 25 of 30 in the whole run of 2bbce2b, whose testbench did not yet check the overflow order | same RTL and testbench | sign-off mutant check of 8ba847f (`mutant_survivors.rst`); whole run of 2bbce2b |
 | coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | whole runs |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
@@ -83,8 +83,8 @@ Closed:
 - Testbench: the twelve runs of the sign-off's list and underflow_mark pass, and the overflow run checks
   the round-robin order of overflow events (8ba847f). The testbench of 8f417c7 passed every run on seeds
   1 to 60 and at 12, 32 and 48 programs but one cover point (below), and the reset runs from eight
-  random starts (`runs/seed_sweep.rst`). On the testbench of b3c5639 every run passes on seeds 1 to 20,
-  and at 12, 32 and 48 programs but the same cover point. The bank staging states are reached at every bank, and the
+  random starts (`runs/seed_sweep.rst`). On the testbench of b3c5639 every run passes on seeds 1 to 60
+  (780 of 780) and in Verilator, and at 12, 32 and 48 programs but the same cover point. The bank staging states are reached at every bank, and the
   drain latency is measured (`runs/mutant_survivors.rst`).
 - Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps.
   The ECO moves the drain link with the clock tree, every flop and every other pin left as they were,
