@@ -18,7 +18,10 @@ builds (RTL 1812223 with the underflow fix of 483625f), and its figures come fro
 check passed but the same mutant score; its second run, on bc5a676, ended SIGNOFF OPEN on that score alone
 (``runs/eco.rst``). The views of both revisions were built and read back in those two targets. A clean
 checkout of 2bbce2b later built and signed off both revisions in one ``make signoff``, with both layouts
-bit-identical to these and every figure the same.
+bit-identical to these and every figure the same. The whole ``make signoff`` of a clean checkout of
+67f9c02, whose testbench also checks the order of overflow events, rebuilt both layouts bit-identical
+again and ended SIGNOFF PASS for both revisions, with every figure below unchanged; these are the
+layouts of release 1.0.
 
 Pins
 ----

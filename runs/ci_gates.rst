@@ -230,3 +230,6 @@ mutant-equiv     240
 
 Both layouts again have the SHA-256 of the whole run of 2bbce2b (277fb706... and da0d609c...). The
 commits after b3c5639 change only documents and run records.
+
+The landing check of 67f9c02, which adds only documents and run records to b3c5639, passed in 3,671 s.
+Its output was not kept, so only the verdict and the time are on record.

@@ -436,3 +436,16 @@ and the ECO's sign-off ended ``SIGNOFF OPEN`` on the mutant score alone, with ev
 runs above (``runs/reports/signoff_eco_2bbce2b.txt``). Its scan shift, ``make equiv-eco`` (EQUIVALENT,
 4,939 of 4,939 compare points), ``make checks-eco`` (SLVT 10.0%), ``make eco-report`` (clock tree
 unchanged, 0 differences) and its views (13 of 13) passed in the same target.
+
+Both revisions in one target, signed off (67f9c02)
+--------------------------------------------------
+
+``make signoff`` of a clean checkout of 67f9c02, whose testbench checks the order of waiting overflow
+records, built and signed off the base and then the ECO in one target (``signoff_closure.rst``).
+``make eco`` rebuilt the ECO layout bit-identical again (da0d609c...), and the ECO's sign-off ended
+``SIGNOFF PASS cpb_eco: 29 passed``, the frozen check with 0 changes in each of its eight items and the
+goal of 752 cells added and moved (at most 2,750) among them (``runs/reports/signoff_eco_67f9c02.txt``).
+Setup +20.9 ps, hold +4.4 ps, static drop 2.01%, power 209.2 mW, mutants 26 of 30. In the same target
+its scan shift (16 of 16 chains, 1,529 cycles), ``make equiv-eco`` (EQUIVALENT, 4,939 of 4,939 compare
+points), ``make checks-eco`` (SLVT 10.0%), ``make eco-report`` (519 added, 233 moved, 320 resized logic
+cells; clock tree unchanged, 0 differences) and its views (13 of 13) passed.

@@ -308,7 +308,8 @@ row for the mutants (``runs/reports/mutants_8ba847f.txt``)::
 Survivor 21 is caught by the overflow run, and the draw is otherwise the same as before. The four left
 are the two equivalent mutants (18 and 22, proved by ``make mutant-equiv``), the falling-edge write of
 the partial-word RAM and the STC echo, for the reasons given above. The run shared the machine with the
-ECO's sign-off, so its times are long. A whole ``make signoff`` has not yet run on this testbench.
+ECO's sign-off, so its times are long. The whole ``make signoff`` of 67f9c02, on this testbench, gave
+the same draw in both revisions: 26 of 30 and 19 of 20, PASS (``signoff_closure.rst``).
 
 ============================ ===================================== =====================================
 Figure                       57aefb6 (first overflow order part)   8ba847f (both parts)

@@ -68,3 +68,6 @@ sim-programs-b3c5639,483625f,simulation: 13 runs at PROGRAMS 12 32 and 48 with t
 sim-mutant21-ae596cb,483625f,simulation: overflow run on RTL copies with survivor 21 (exact and broader) (BENCH FAIL on the order check; the RTL passes),not run,not run,not run,not run,not run,not run,not run,mutant_survivors.rst
 sim-seeds-67f9c02,483625f,simulation: 13 runs on seeds 21 to 60 with the overflow order check (520 of 520 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
 sim-verilator-67f9c02,483625f,simulation: 13 runs in Verilator with the overflow order check (13 of 13 pass),not run,not run,not run,not run,not run,not run,not run,seed_sweep.rst
+signoff-67f9c02-base,483625f,whole sign-off of both revisions in one make signoff (base; SIGNOFF PASS),22.2,0.0,4.4,351,0 deck,45042,91651,signoff_closure.rst
+signoff-67f9c02-eco,483625f,whole sign-off of both revisions in one make signoff (ECO; SIGNOFF PASS),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
+ci-67f9c02,483625f,landing check (passed in 3671 s; output not kept),not run,not run,not run,not run,not run,not counted,not counted,ci_gates.rst

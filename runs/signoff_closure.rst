@@ -117,3 +117,43 @@ ECO equivalence and clock tree              not applicable            EQUIVALENT
 
 The mutant draw kept the same five survivors. The testbench has since been given the order of waiting
 overflow records, which catches one of them (``mutant_survivors.rst``).
+
+Run of 67f9c02, both revisions: SIGNOFF PASS
+--------------------------------------------
+
+A clean checkout of 67f9c02, with an empty build folder, ran the same target, ``make signoff
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``. Its RTL, constraints and flow are those of 2bbce2b; its
+testbench checks the round-robin order of waiting overflow records (``mutant_survivors.rst``). The
+target exited 0 after 14,655 s. Both layouts came out bit-identical again (``final.def`` SHA-256
+277fb706... for the base, da0d609c... for the ECO), ``--record`` left ``runs/signoff.csv`` unchanged,
+and both sign-offs passed every check (``runs/reports/signoff_67f9c02.txt``,
+``runs/reports/signoff_eco_67f9c02.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 6485 s
+   SIGNOFF PASS cpb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 6130 s
+   SIGNOFF PASS cpb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================== ========================= =========================
+Figure                                      Base                      ECO
+=========================================== ========================= =========================
+Sign-off command                            6,756 s                   6,780 s
+Setup at SS, func                           +22.2 ps                  +20.9 ps
+Hold at FF                                  +4.4 ps                   +4.4 ps
+Static drop, VDD and VSS                    1.54% and 2.01%           1.54% and 2.01%
+Power on the workload run                   208.1 mW                  209.2 mW
+Coverage, lines and branches                99.0% and 97.5%           99.0% and 97.5%
+Mutants, whole draw and control             26 of 30, 19 of 20        26 of 30, 19 of 20
+Scan shift, 16 chains                       1,529 cycles              1,529 cycles
+Four-state reset check                      4,169 core cycles known   same RTL
+SLVT share                                  9.3%                      10.0%
+Views read back                             13 of 13                  13 of 13
+ECO equivalence and clock tree              not applicable            EQUIVALENT, 0 differences
+=========================================== ========================= =========================
+
+The mutant draw left survivors 18, 20, 22 and 25 in the whole draw and 100 in control; survivor 21 is
+caught by the overflow run. The project's own scripts passed on both layouts in the same target: scan
+shift through all 16 chains, the four-state check, ``make checks`` and ``make checks-eco`` (clock slew,
+clock tree at each corner, port registers, SLVT share), ``make equiv-eco`` (4,939 of 4,939 compare
+points), ``make eco-report`` (0 clock-tree differences) and ``make views`` with ``make check-views`` for
+each revision. This is the run that signs off release 1.0.

@@ -21,18 +21,17 @@ integration needs (pins, budgets, resets, supplies, scan and the hand-off views 
 Two revisions are built from the same RTL (1812223 with the underflow fix of 483625f). The base is the
 layout that `make final` builds, and the ECO revision moves the drain link to the north edge on that
 routed database (`make eco`). The figures come from one whole `make signoff` of a clean checkout of
-2bbce2b, which built and signed off both revisions in one target (`runs/signoff_closure.rst`,
-`runs/eco.rst`). Both layouts came out bit-identical to those of the earlier whole runs of 0d5e146 (base)
-and 316aec0 and bc5a676 (ECO), with the same figures. The mutant score comes from the sign-off's mutant
-check of 8ba847f, whose testbench checks the order of overflow events (`runs/mutant_survivors.rst`).
+67f9c02, which built both revisions and signed off each with SIGNOFF PASS in one target
+(`runs/signoff_closure.rst`, `runs/eco.rst`). Both layouts came out bit-identical to those of the earlier
+whole runs of 0d5e146 (base), 316aec0 and bc5a676 (ECO) and 2bbce2b (both), with the same figures.
 Timing figures that pass through an SRAM rest on the kit's typical-only SRAM views with a 10% derate, so
 they are estimates.
 
-| target | required | base (2bbce2b) | ECO (2bbce2b) | run |
+| target | required | base (67f9c02) | ECO (67f9c02) | run |
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | 1.0000 in, 1.0000 out | sign-off bench of each whole run |
 | testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 with the overflow order check | sign-off bench 17 of 17, gate-level runs 24 of 24 on the ECO netlist | whole runs; `make sim-seeds` of b3c5639 and 67f9c02 (`seed_sweep.rst`) |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control, on the testbench of 8ba847f; 25 of 30 in the whole run of 2bbce2b, whose testbench did not yet check the overflow order | same RTL and testbench | sign-off mutant check of 8ba847f (`mutant_survivors.rst`); whole run of 2bbce2b |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | 26 of 30, 19 of 20 in control | whole runs (`mutant_survivors.rst`) |
 | coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | whole runs |
 | uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
 | placed cells | about 82,000 | 72,524 from synthesis; 91,651 after the trees and repair | 92,170 | whole runs |
@@ -46,31 +45,28 @@ they are estimates.
 | power, workload at TT | reported | 208.1 mW | 209.2 mW | whole runs |
 | equivalence with the RTL | proved | synthesized and routed netlists proved | ECO netlist proved (sign-off and `make equiv-eco`) | whole runs |
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,529 cycles | 16 of 16, 1,529 cycles | `make scan-shift-final`, `make scan-shift-eco` in the whole runs |
-| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in `make signoff` of 2bbce2b |
+| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in `make signoff` of 67f9c02 |
 | router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers; deck and LVS pass | whole runs |
-| global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental: 66 gcell edges over their adjusted capacity, all with free tracks | route stage of 0d5e146, the same in 2bbce2b (`route_closure.rst`); `make eco` |
+| global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental: 66 gcell edges over their adjusted capacity, all with free tracks | route stage of 0d5e146, the same in 2bbce2b and 67f9c02 (`route_closure.rst`); `make eco` |
 | ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%): 519 added, 233 moved, 320 resized | sign-off frozen check and goals; `make eco-report` |
 | ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | sign-off frozen check; `make eco-report` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 | `make views` in each whole run (`views.rst`) |
-| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open (2bbce2b); the mutant check alone passes on 8ba847f | OPEN: 28 checks pass, mutants open (2bbce2b); same RTL and testbench as the base | `signoff_closure.rst`, `eco.rst`, `runs/reports/` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass (the frozen check too) | `signoff_closure.rst`, `eco.rst`, `runs/reports/signoff_67f9c02.txt`, `signoff_eco_67f9c02.txt` |
 
 ## Status
 
-Release 1.0 is declared with listed misses. Its layout figures come from the whole `make signoff` of a
-clean checkout of 2bbce2b, which built both revisions and ran every check, the project's own scripts and
-the hand-off views of each in one target, and exited 0 (`runs/signoff_closure.rst`). Both sign-offs
-ended SIGNOFF OPEN with the mutant score, 25 of 30 against a bar of 26, as the only open item. The
-testbench has since been given the round-robin order of waiting overflow records, which the
-specification now states, and the sign-off's bench and mutant checks of 8ba847f pass, with 26 of 30
-(`runs/mutant_survivors.rst`). Since 2bbce2b only the testbench, the interface document, run records and
-`signoff/pending` have changed, so the RTL and layouts are those of that run. Neither revision is signed
-off yet, because no whole run has given SIGNOFF PASS. That needs one more whole `make signoff` (about four
-hours for both revisions) on this testbench.
+Release 1.0 is signed off at 67f9c02. A whole `make signoff` of a clean checkout of 67f9c02 built both
+revisions, ran every sign-off check, the project's own scripts and the hand-off views of each in one
+target, and exited 0 after 14,655 s. The base ended `SIGNOFF PASS cpb: 28 passed` and the ECO
+`SIGNOFF PASS cpb_eco: 29 passed`; scan shift (16 of 16 chains), the four-state check, the layout checks,
+the ECO's equivalence and clock-tree records and the views (13 of 13 each) passed on both layouts
+(`runs/signoff_closure.rst`, `runs/eco.rst`). The commits after 67f9c02 change only documents and run
+records. Three items stay open in `signoff/pending`; none of them is a sign-off check.
 
 The landing check builds and checks both revisions and runs the mutant equivalence check. It passed on
-the landing of 2bbce2b, and 16 of 16 on a clean clone of b3c5639 with the new testbench, with the mutant
-check passing outright, in 57 minutes (`runs/ci_gates.rst`). The commits since change only documents and
-run records.
+the landing of 2bbce2b, and 16 of 16 on a clean clone of b3c5639 with the current testbench, with the
+mutant check passing outright, in 57 minutes (`runs/ci_gates.rst`). The RTL, constraints, flow and
+testbench of b3c5639 are those of 67f9c02, and the landing check of 67f9c02 itself passed in 3,671 s.
 
 Closed:
 
@@ -91,6 +87,7 @@ Closed:
   and keeps its new wires off the tracks beside clock wires, which closed its port register bound
   (`runs/eco.rst`). Hand-off views of both revisions are built and read back (`make views`,
   `runs/views.rst`).
+- Sign-off: SIGNOFF PASS for both revisions in one whole `make signoff` of 67f9c02.
 - CI builds both revisions through detailed routing and checks each (`.ci/run`).
 
 Open (each stands in `signoff/pending` with its figure, and none is a sign-off check):
