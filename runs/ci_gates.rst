@@ -233,3 +233,7 @@ commits after b3c5639 change only documents and run records.
 
 The landing check of 67f9c02, which adds only documents and run records to b3c5639, passed in 3,671 s.
 Its output was not kept, so only the verdict and the time are on record.
+
+A clean clone of b3dcf82, which records the whole run of 67f9c02, ran ``.ci/run`` with HOME unset and
+passed 16 of 16 in 3,227 s (``ci: 16 passed, 0 failed``), the mutant check and ``make mutant-equiv``
+included.

@@ -71,3 +71,4 @@ sim-verilator-67f9c02,483625f,simulation: 13 runs in Verilator with the overflow
 signoff-67f9c02-base,483625f,whole sign-off of both revisions in one make signoff (base; SIGNOFF PASS),22.2,0.0,4.4,351,0 deck,45042,91651,signoff_closure.rst
 signoff-67f9c02-eco,483625f,whole sign-off of both revisions in one make signoff (ECO; SIGNOFF PASS),20.9,0.0,4.4,66 (ECO global route),0 deck,45142,92170 (752 added and moved),eco.rst
 ci-67f9c02,483625f,landing check (passed in 3671 s; output not kept),not run,not run,not run,not run,not run,not counted,not counted,ci_gates.rst
+ci-b3dcf82,483625f,landing check on the records of the signed-off run (16 of 16 in 3227 s),not run,not run,not run,351,0 router,not counted,not counted,ci_gates.rst

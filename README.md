@@ -67,6 +67,7 @@ The landing check builds and checks both revisions and runs the mutant equivalen
 the landing of 2bbce2b, and 16 of 16 on a clean clone of b3c5639 with the current testbench, with the
 mutant check passing outright, in 57 minutes (`runs/ci_gates.rst`). The RTL, constraints, flow and
 testbench of b3c5639 are those of 67f9c02, and the landing check of 67f9c02 itself passed in 3,671 s.
+A clean clone of b3dcf82, which records the signed-off run, passed it 16 of 16 in 3,227 s.
 
 Closed:
 
