@@ -156,4 +156,6 @@ caught by the overflow run. The project's own scripts passed on both layouts in 
 shift through all 16 chains, the four-state check, ``make checks`` and ``make checks-eco`` (clock slew,
 clock tree at each corner, port registers, SLVT share), ``make equiv-eco`` (4,939 of 4,939 compare
 points), ``make eco-report`` (0 clock-tree differences) and ``make views`` with ``make check-views`` for
-each revision. This is the run that signs off release 1.0.
+each revision. This is the run that signs off release 1.0. Since both ``final.def`` files are the same
+bytes as before, the layout pictures ``runs/route_closure.png`` (base) and ``runs/eco_closure.png`` (ECO)
+show these layouts.
