@@ -33,28 +33,40 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Pins of a clock's tree: the source net, and every net behind a buffer, inverter or gate of the tree, down to the
-# clock pins of registers and macros
+# The kit's integrated clock gates are sequential cells, so the walk asks the library whether a sequential
+# master gates the clock and goes on through its output if it does
+proc clock_gate {master} {
+  set cell [sta::find_liberty_cell [$master getName]]
+  return [expr {$cell ne "" && $cell ne "NULL" && [get_property $cell is_clock_gate]}]
+}
+
+# Pins of a clock's tree: the source net, and every net behind a buffer, inverter, mux or clock gate of the tree,
+# down to the clock pins of registers and macros. Each pin comes with a flag that is set behind a clock gate.
 proc tree_pins {port} {
   set pins {}
   set seen {}
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set pending [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gated
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
-      lappend pins [sta::db_to_sta_pin $iterm]
       set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
+      set sink [expr {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![clock_gate $master]))}]
+      lappend pins [list [sta::db_to_sta_pin $iterm] $gated $sink]
+      if {![$iterm isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      set gate [clock_gate $master]
+      if {[$master isSequential] && !$gate} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] [expr {$gated || $gate}]]
         }
       }
     }
@@ -75,22 +87,36 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   set limit [dict get $limits $clock]
   set worst 0.0
   set worst_pin ""
+  set sinks 0
+  set gated_count 0
+  set gated_worst 0.0
+  set gated_pin "none"
   set over {}
-  foreach pin $pins {
+  foreach item $pins {
+    lassign $item pin gated sink
+    incr sinks $sink
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
+    if {$gated} {
+      incr gated_count
+      if {$slew > $gated_worst} {
+        set gated_worst $slew
+        set gated_pin [get_full_name $pin]
+      }
+    }
     if {$slew > $limit} {
-      lappend over [list $slew [get_full_name $pin]]
+      lappend over [list $slew [get_full_name $pin] [expr {$gated ? "behind a clock gate" : ""}]]
     }
   }
   set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
-  lappend lines [format "%s %s: %d pins, worst %.1f ps at %s, limit %.1f ps, %d over" $verdict $clock \
-    [llength $pins] $worst $worst_pin $limit [llength $over]]
+  lappend lines [format "%s %s: %d pins (%d register and macro clock pins), worst %.1f ps at %s, limit %.1f ps, %d over" \
+    $verdict $clock [llength $pins] $sinks $worst $worst_pin $limit [llength $over]]
+  lappend lines [format "  behind clock gates: %d pins, worst %.1f ps at %s" $gated_count $gated_worst $gated_pin]
   foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-    lappend lines [format "  %7.1f ps  %s" {*}$item]
+    lappend lines [format "  %7.1f ps  %s  %s" {*}$item]
   }
   if {[llength $over]} {
     incr failed

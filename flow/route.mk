@@ -71,6 +71,16 @@ endef
 checks: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
 	$(run_checks)
 
+# The slew check with its limit lowered below the worst pin behind a clock gate (tests/cases/clock_slew_limit.sdc)
+# must fail on gated pins
+.PHONY: check-clock-slew-limit
+check-clock-slew-limit: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
+	@log=$(ROUTE_DIR)/check_clock_slew_limit.log; \
+	CHECK_MODE=func CHECK_CORNER=TT CHECK_SDC=tests/cases/clock_slew_limit.sdc $(ROUTER_RUN) flow/check_clock_slew.tcl \
+	  > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|behind a clock gate" $$log; \
+	test $$status -ne 0 && grep -q "ps  .*behind a clock gate" $$log
+
 # One whole sign-off run at a time, since each took about two hours and up to 36 GB here: the base revision, then the
 # ECO revision on its frozen copy of the base. The project's own scripts run after each, even when it fails (scan
 # shift of the routed netlist, the four-state reset simulation, the layout checks, and for the ECO its equivalence
