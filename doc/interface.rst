@@ -222,13 +222,16 @@ has one 16-bit saturating counter for the whole block.
      - Framing errors, at most one per beat: a start beat while a packet is open, a start beat that
        also carries ``in_eop``, a beat whose ``in_eop`` disagrees with it being beat 11, and a run of
        beats without ``in_sop`` while no packet is open. Such a run counts once, and not at all when it
-       follows a framing error that closed a packet.
+       follows a framing error that closed a packet. A start beat with ``in_eop`` counts as such an
+       error.
    * - ``DROP_DISABLED``
      - Packets that passed the framing checks but whose program has its enable bit at 0. They are
        counted when the parser reads their beat 0.
 
 A framing error drops the open packet. A start beat that causes one starts a new packet, which is
-checked as usual, unless it also carries ``in_eop``. So one packet can count in ``DROP_FRAMING`` and in ``DROP_TAG`` or ``DROP_SYNC``.
+checked as usual, unless it also carries ``in_eop``, which starts no packet, though its tag and sync
+byte still count in ``DROP_TAG`` or ``DROP_SYNC``. So one packet can count in ``DROP_FRAMING`` and in
+``DROP_TAG`` or ``DROP_SYNC``.
 For example, a packet cut short after five beats by the next ``in_sop`` counts one framing error, and
 the next packet goes through if it is whole.
 
@@ -334,9 +337,9 @@ on the same lanes, and the codec bit is read for every beat.
 
 PES timestamps are held per program as pending timestamps until an AU binds them. The first boundary
 after a PES header, in the same beat or later, binds them to the AU it starts and clears them. A PES
-header without timestamps clears the pending ones, and a discard leaves them as they are. An AU that
-starts with nothing pending has no timestamps. Its descriptor holds DTS 0 and PTS 0 with the
-``ts_missing`` flag set.
+header without timestamps clears the pending ones, and a discard leaves them as they are. A bad
+header leaves them as they are. An AU that starts with nothing pending has no timestamps. Its
+descriptor holds DTS 0 and PTS 0 with the ``ts_missing`` flag set.
 
 ES storage and rings
 --------------------
@@ -405,7 +408,8 @@ core after a core reset, no head of that program is due.
      - The head is complete, the program is enabled, every byte of the AU has been taken on the drain
        link, and the head is due, carries the late flag or has no timestamps. An AU without
        timestamps is thus released as soon as it is complete, drained and at the head. The
-       descriptor entry returns to the pool when ``evt_ready`` takes the event.
+       descriptor is released when its decode-start enters the port register, and its entry returns
+       to the pool when ``evt_ready`` takes the event.
    * - underflow
      - The head is the AU in progress, it has timestamps, the program is enabled, and it falls due
        before it is complete. It is sent once, and the AU is marked late. When the AU completes and
@@ -671,9 +675,10 @@ clears only on a core reset, and every counter saturates.
      - core
      - [31:0] write offset WO
 
-Every register resets to 0 in its own domain, except ``ID`` and ``PROGRAMS``. The overflow counter
-counts every overflow, with or without an event. The underflow counter counts underflow events as
-they are issued. A status counter changes within a few core cycles of its cause.
+Bits outside the listed fields read 0 and ignore writes. Every register resets to 0 in its own
+domain, except ``ID`` and ``PROGRAMS``. The overflow counter counts every overflow, with or without
+an event. The underflow counter counts underflow events as they are issued. A status counter changes
+within a few core cycles of its cause.
 
 A ``PROG_CFG`` write updates the hclk copy when it completes, then crosses to the core. The core uses
 it a few cycles later, and ``STATUS[2]`` reads 0 once the core has acknowledged it. ``PROG_CFG`` reads
@@ -690,7 +695,8 @@ Wait states are:
      - Wait states
    * - Read of an hclk register (``ID``, ``PROGRAMS``, ``STATUS``, ``STC_BASE``, ``PROG_CFG``,
        ``STC_LOAD``, unmapped)
-     - 0, or 1 when its address phase is the data phase of a write
+     - 0, or 1 when its address phase is the data phase of a write to ``STC_BASE``, ``PROG_CFG`` or
+       ``STC_LOAD`` that completes with OKAY
    * - Write of ``STC_BASE``
      - 0, or until the load in flight is acknowledged, about 150 ns after its ``STC_LOAD`` write
    * - Write of ``PROG_CFG``
@@ -711,7 +717,8 @@ are:
   is in reset as seen on hclk
 * a ``PROG_CFG`` write while the core is in reset (reads stay OKAY)
 * any access to ``STC_LOAD`` while the STC domain is in reset as seen on hclk
-* an access that waits for a domain that goes into reset while it waits
+* an access that waits for a domain that goes into reset while it waits, except such an ``STC_BASE``
+  write
 
 A write that gets ERROR changes nothing.
 
@@ -808,7 +815,8 @@ Where requests meet
        and the core copies end equal to the hclk copies.
    * - ``STC_BASE`` write while a load is in flight
      - It waits until the load is acknowledged, so the load uses the words as they were when
-       ``STC_LOAD`` was written.
+       ``STC_LOAD`` was written. If the STC domain resets meanwhile, the load is lost and the write
+       completes with OKAY.
    * - ``STC_LOAD`` while a load is in flight
      - It waits until the first load is acknowledged.
    * - A load and a base step in one ``stc_clk`` cycle

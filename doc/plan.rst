@@ -678,7 +678,7 @@ Port registers are kept beside their pins by placement regions, found by tracing
 buffers to its flop (``flow/regions.tcl``, ``runs/port_regions.rst``): the ingress registers in the
 10 um band at the west edge, the event registers in a 20 um band along the north edge of the west
 zone, and the drain registers in the northern half of the east zone. The drain corner carries a
-placement blockage of 50% density for global placement only, to leave room for the buffers of the pin
+placement blockage of 25% density for global placement only, to leave room for the buffers of the pin
 move. With regions the drain registers lie 28.3 um from their pins on average, against 99.4 um
 without.
 
