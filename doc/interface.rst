@@ -574,7 +574,8 @@ Registers
 Only 32-bit accesses are supported: ``hsize`` must be 2 and ``haddr[1:0]`` must be 0, or the access
 gets ERROR. A burst is taken as a sequence of single accesses. Addresses not listed read 0 and ignore
 writes with OKAY, and so do ``PROG_CFG`` and the ``PROG_*`` status words of programs at or above
-``PROGRAMS``. Writes to read-only registers are ignored with OKAY. Every register of the core domain
+``PROGRAMS``, which take the wait states of an unmapped address and never ERROR, also while the core is
+in reset. Writes to read-only registers are ignored with OKAY. Every register of the core domain
 clears only on a core reset, and every counter saturates.
 
 .. list-table::
@@ -821,7 +822,7 @@ Where requests meet
      - It waits until the first load is acknowledged.
    * - A load and a base step in one ``stc_clk`` cycle
      - The load wins, and the loaded value is sent to the core.
-   * - A read right after a write of the same hclk register
+   * - A read right after an OKAY write of the same ``STC_BASE`` or ``PROG_CFG`` word
      - One wait state, and the read returns the new value.
    * - A domain reset during an AHB access to that domain
      - ERROR, and a write that gets ERROR changes nothing.
