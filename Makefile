@@ -90,7 +90,7 @@ FLOW_JOBS := 8
 .PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack ci-layout-eco
 
 ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack \
-  eco ci-layout-eco checks-eco equiv-eco scan-shift-eco mutant-equiv
+  routed-slack eco ci-layout-eco routed-slack-eco checks-eco equiv-eco scan-shift-eco mutant-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
@@ -111,8 +111,8 @@ ci-layout-eco: $(ECO_DIR)/final.def
 	signoff run signoff/cpb_eco.toml --only frozen,macros,grid,routing,antenna -j $(FLOW_JOBS) \
 	  --out $(BUILD)/signoff/ci-layout-eco
 
-# Negative placed setup slack must stand in signoff/pending. Placed hold is on ideal clocks and is left to
-# the tree stage, whose slack the sign-off judges.
+# Negative placed setup slack must stand in signoff/pending. Placed hold is on ideal clocks, so hold is judged
+# on the routed layouts (routed-slack, routed-slack-eco).
 ci-slack: $(FLOW_DIR)/place.def
 	@summary=$(FLOW_DIR)/reports/place_summary.txt; \
 	setup=$$(awk '/^worst slack max/ {print $$4}' $$summary); \
@@ -123,6 +123,64 @@ ci-slack: $(FLOW_DIR)/place.def
 	  grep -q '^cpb:slack ' signoff/pending || { echo "ci-slack: negative setup slack that signoff/pending does not list"; exit 1; }; \
 	  echo "ci-slack: negative setup slack listed in signoff/pending"; \
 	fi
+
+# Routed setup at SS and hold at FF in both modes, each corner in a session of its own, on the base and on the ECO.
+# A negative figure must stand in signoff/pending under the check's own key (routed-slack, routed-slack-eco), which
+# has no colon because the sign-off's own slack check reads its own rows.
+SLACK_MODES := func shift
+SLACK_CORNERS := SS FF
+
+# $(1) folder of the slack summaries, $(2) the key of the check
+define judge_slack
+	@status=0; \
+	for mode in $(SLACK_MODES); do for corner in $(SLACK_CORNERS); do \
+	  summary=$(1)/slack_$${mode}_$$corner.txt; \
+	  worst=$$(awk '/^worst slack (max|min)/ {print $$4}' $$summary 2>/dev/null); \
+	  check=$$([ $$corner = SS ] && echo setup || echo hold); \
+	  if ! awk -v s="$$worst" 'BEGIN {exit !(s ~ /^-?[0-9]+(\.[0-9]+)?$$/)}'; then \
+	    echo "slack: $(2) $$mode $$check at $$corner: no figure in $$summary"; status=1; continue; \
+	  fi; \
+	  echo "slack: $(2) $$mode $$check at $$corner: worst $$worst ps"; \
+	  if awk -v s=$$worst 'BEGIN {exit !(s < 0)}'; then \
+	    if grep -Eq '^$(2)[[:space:]]' signoff/pending; then \
+	      echo "slack: negative $$check slack listed in signoff/pending"; \
+	    else \
+	      echo "slack: negative $$check slack that signoff/pending does not list"; status=1; \
+	    fi; \
+	  fi; \
+	done; done; \
+	exit $$status
+endef
+
+# $(1) database folder, $(2) constraints folder
+define routed_slack
+	@status=0; \
+	for mode in $(SLACK_MODES); do for corner in $(SLACK_CORNERS); do \
+	  ROUTE_DIR=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC_DIR=$(2) $(ROUTER_RUN) flow/check_slack.tcl \
+	    > $(1)/checks/slack_$${mode}_$$corner.log 2>&1 || { echo "slack: $$mode $$corner session failed"; status=1; }; \
+	done; done; \
+	exit $$status
+endef
+
+.PHONY: routed-slack routed-slack-eco routed-slack-negative
+
+routed-slack: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
+	@mkdir -p $(ROUTE_DIR)/checks
+	$(call routed_slack,$(ROUTE_DIR),constraints)
+	$(call judge_slack,$(ROUTE_DIR)/checks,routed-slack)
+
+routed-slack-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef
+	@mkdir -p $(ECO_DIR)/checks
+	$(call routed_slack,$(ECO_DIR),constraints/eco)
+	$(call judge_slack,$(ECO_DIR)/checks,routed-slack-eco)
+
+# The judgement on summaries with one negative hold figure (tests/cases/slack_negative) must fail
+routed-slack-negative:
+	@! $(MAKE) --no-print-directory judge-slack-cases
+
+.PHONY: judge-slack-cases
+judge-slack-cases:
+	$(call judge_slack,tests/cases/slack_negative,routed-slack)
 
 # The ECO's frozen table, written from the cells that the ECO moved in the routed base
 eco-frozen: $(ECO_DIR)/final.def
