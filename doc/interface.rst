@@ -442,10 +442,12 @@ record. That leaves 1,024 - 2 * ``PROGRAMS`` descriptors, 998 at 13 programs, he
 together. A freed entry can be allocated again about four cycles after its decode-start is taken.
 
 An overflow record waits in its entry until its event is taken, and while it waits that program gets
-no other event, so each program's events leave in the order they arose. An overflow that arises while
-the program's record still waits is counted in ``PROG_ERRORS`` but makes no second event, so with
-``evt_ready`` held low the event count can fall short of the counter. Its AU is discarded all the
-same, and the next event of the program can name an AU further on.
+no other event. A program's overflow events thus leave in the order they arose, and an underflow whose
+AU fell due before the record arose, but which the sequencer had not yet decided, follows the record's
+event. An overflow that arises while the program's record still waits is counted in ``PROG_ERRORS``
+but makes no second event, so with ``evt_ready`` held low the event count can fall short of the
+counter. Its AU is discarded all the same, and the next event of the program can name an AU further
+on.
 
 The length of a ring overflow is the number of the AU's bytes that were stored and then discarded
 (WO - S at the discard), including any still in the open partial word. A beat that holds a boundary
@@ -795,7 +797,8 @@ Where requests meet
      - One is picked round-robin and masked until its next head is read back. The rest stay due and
        are served in turn, with no duplicate event.
    * - Two events ready in one cycle, or events of different programs
-     - One sequencer sends them one at a time, and per program in the order in which they arose.
+     - One sequencer sends them one at a time, and per program in the order in which they arose,
+       except that an underflow not yet decided waits behind a later overflow record.
        Waiting overflow records go out round-robin by program (see `Events`_). The order between
        programs is free for the other events.
    * - An overflow while that program's record waits

@@ -1,8 +1,9 @@
 // Timing manager. Every cycle each program's head DTS is compared against its selected
-// STC, and one actionable program is picked round-robin and masked until its new head
-// is known. A sequencer then reads the head descriptor, checks it against the STC and
-// the drain, and issues decode-start, underflow or a waiting overflow record on the
-// event port, one event at a time. The AU end, the PTS and the drain check are
+// STC, an AU in progress found due there owes its program an underflow, and one
+// actionable program is picked round-robin and masked until its new head is known. A
+// sequencer then reads the head descriptor, checks it against the STC and the drain,
+// and issues decode-start, underflow or a waiting overflow record on the event port,
+// one event at a time. The AU end, the PTS and the drain check are
 // worked out in parts of about 11 bits over the steps after the descriptor is read,
 // and the decision is made in the drain step and registered for the next.
 module cpb_timing
@@ -125,6 +126,13 @@ module cpb_timing
   logic [PROGRAMS-1:0] wait_drain;
   logic [PROGRAMS-1:0] candidate;
 
+  // Underflow owed to the AU that fell due in progress
+  logic [PROGRAMS-1:0] unit_change;
+  logic [PROGRAMS-1:0] unit_changed;
+  logic [PROGRAMS-1:0] marking;
+  logic [PROGRAMS-1:0] open_timed;
+  logic [PROGRAMS-1:0] underflow_owed;
+
   logic       pick_found;
   logic [5:0] pick_choice;
   logic       pick_valid;
@@ -158,6 +166,8 @@ module cpb_timing
   logic         seq_ready;
   logic         seq_changed;
   logic         seq_moved;
+  logic         seq_listed;
+  logic         seq_marked;
 
   logic         take_overflow;
   logic         take_pick;
@@ -167,6 +177,8 @@ module cpb_timing
   logic         seq_pending;
   logic         seq_multiple;
   logic         seq_due;
+  logic         seq_owed;
+  logic         seq_late;
   logic         seq_nonempty;
   logic         seq_active;
   logic [9:0]   seq_head;
@@ -230,6 +242,9 @@ module cpb_timing
       due_high_sign[p] <= high_sign[p];
       due_high_sign_carried[p] <= high_sign_carried[p];
       arrived[p] <= |(stc_arrived & stc_choice[p]);
+      open_timed[p] <= !list_nonempty[p] && au_active[p] && au_timed[p] && !au_late[p] && cfg_enable[p]
+                       && !unit_change[p] && !marking[p];
+      unit_changed[p] <= unit_change[p];
     end
   end
 
@@ -237,13 +252,43 @@ module cpb_timing
   assign upper_borrow_out = (middle_borrow_out & due_upper_borrow_carried) | (~middle_borrow_out & due_upper_borrow);
   assign due = ~((upper_borrow_out & due_high_sign_carried) | (~upper_borrow_out & due_high_sign));
 
+  // AU changes and late marks by program
+  always_comb begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      unit_change[p] = au_change_valid && au_change_program == 6'(p);
+      marking[p] = seq_select[p] && (late_valid || (step == DRAIN && seq_kind == EVT_UNDERFLOW));
+    end
+  end
+
+  // An AU in progress that falls due owes an underflow from then on, whatever the
+  // sequencer, the mask or an overflow record are doing. The open state is registered
+  // beside the compare, and a cycle with an AU change or a late mark on its way sets
+  // nothing, so a set always names an unserved AU and can win over the commit's clear.
+  // A completed AU stays the list head while it is owed, and one discarded or left
+  // without a descriptor leaves the list empty after its change, which clears the debt.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        underflow_owed[p] <= 1'b0;
+      end else if (open_timed[p] && due[p] && arrived[p]) begin
+        underflow_owed[p] <= 1'b1;
+      end else if (commit && seq_kind == EVT_UNDERFLOW && seq_select[p]) begin
+        underflow_owed[p] <= 1'b0;
+      end else if (unit_changed[p] && !list_nonempty[p]) begin
+        underflow_owed[p] <= 1'b0;
+      end
+    end
+  end
+
   // Stage 2: actionable heads and the round-robin pick
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      if (list_nonempty[p]) begin
+      if (underflow_owed[p]) begin
+        candidate[p] = 1'b1;
+      end else if (list_nonempty[p]) begin
         candidate[p] = !wait_drain[p] && (!head_timed[p] || head_late[p] || (due[p] && arrived[p]));
       end else begin
-        candidate[p] = au_active[p] && au_timed[p] && !au_late[p] && due[p] && arrived[p];
+        candidate[p] = 1'b0;
       end
       candidate[p] = candidate[p] && cfg_enable[p] && !mask[p] && !overflow_pending[p];
     end
@@ -324,6 +369,8 @@ module cpb_timing
     seq_pending = 1'b0;
     seq_multiple = 1'b0;
     seq_due = 1'b0;
+    seq_owed = 1'b0;
+    seq_late = 1'b0;
     seq_nonempty = 1'b0;
     seq_active = 1'b0;
     seq_head = '0;
@@ -334,6 +381,8 @@ module cpb_timing
         seq_pending = overflow_pending[p];
         seq_multiple = list_multiple[p];
         seq_due = due[p] && arrived[p];
+        seq_owed = underflow_owed[p];
+        seq_late = head_late[p];
         seq_nonempty = list_nonempty[p];
         seq_active = au_active[p];
         seq_head = list_head[10*p +: 10];
@@ -352,9 +401,9 @@ module cpb_timing
   assign take_overflow = step == IDLE && overflow_pick_valid && (!pick_valid || prefer_overflow);
   assign take_pick = step == IDLE && pick_valid && !take_overflow;
 
-  // The due bit of stage 1 serves the sequencer too. During a transaction the head DTS
-  // that stage 1 compares is the one in the sequencer, because only the sequencer moves
-  // a list head and an AU change aborts an underflow.
+  // The due bit of stage 1 serves the sequencer's decode check too. During a transaction
+  // the head DTS that stage 1 compares is the one in the sequencer, because only the
+  // sequencer moves a list head.
 
   // Drained when the acked offset is at or past the AU end, in a window of 2^31. The
   // acked offset is sampled once, in the carry step, and compared with the AU end
@@ -365,15 +414,17 @@ module cpb_timing
 
   // A program with a waiting overflow record gets no timing event, so its events leave
   // in the order they arose. The decision is taken in the drain step, with the AU
-  // changes seen up to then, and acted on in the next.
+  // changes seen up to then, and acted on in the next. An underflow of the AU in
+  // progress that meets an AU change is tried again, from the list head if the AU
+  // completed, since the program still owes it.
   always_comb begin
     case (seq_kind)
       EVT_DECODE: begin
-        ready = seq_enable && !seq_pending && drained && (seq_record[123] || seq_record[124] || seq_due);
+        ready = seq_enable && !seq_pending && !seq_owed && drained
+                && (seq_record[123] || seq_record[124] || seq_marked || seq_due);
       end
       EVT_UNDERFLOW: begin
-        ready = seq_enable && !seq_pending && !(seq_changed || change_hit) && !seq_record[123]
-                && !seq_record[124] && seq_due;
+        ready = seq_enable && !seq_pending && seq_owed && (seq_listed || !(seq_changed || change_hit));
       end
       default: ready = 1'b1;
     endcase
@@ -401,7 +452,7 @@ module cpb_timing
         SNAP: begin
           if (seq_nonempty) begin
             step <= READ;
-          end else if (seq_active) begin
+          end else if (seq_owed && seq_active) begin
             step <= CALC;
           end else begin
             step <= FINISH;
@@ -420,6 +471,8 @@ module cpb_timing
         DECIDE: begin
           if (commit && seq_kind == EVT_DECODE && seq_multiple) begin
             step <= REFILL_READ;
+          end else if (commit && seq_kind == EVT_UNDERFLOW && seq_listed) begin
+            step <= REFILL_LOAD;
           end else if (commit || abort) begin
             step <= FINISH;
           end
@@ -455,11 +508,15 @@ module cpb_timing
         end
       end
       SNAP: begin
-        seq_kind <= seq_nonempty ? EVT_DECODE : EVT_UNDERFLOW;
+        seq_kind <= seq_owed ? EVT_UNDERFLOW : EVT_DECODE;
+        seq_listed <= seq_nonempty;
         seq_entry <= seq_head;
         seq_record <= seq_snapshot;
       end
-      CAPTURE: seq_record <= read_data;
+      CAPTURE: begin
+        seq_record <= read_data;
+        seq_marked <= seq_kind == EVT_DECODE && seq_late;
+      end
       CALC: begin
         {seq_end_carry, seq_end[10:0]} <= {1'b0, seq_record[10:0]} + {1'b0, seq_record[42:32]};
         {seq_pts_carry, seq_pts[10:0]} <= {1'b0, seq_record[70:60]} + {1'b0, seq_record[103:93]};
@@ -482,6 +539,9 @@ module cpb_timing
       DECIDE: begin
         if (commit) begin
           seq_entry <= seq_record[122:113];
+        end
+        if (commit && seq_kind == EVT_UNDERFLOW) begin
+          seq_record[124] <= 1'b1;
         end
       end
       REFILL_CAPTURE: seq_record <= read_data;
@@ -512,14 +572,16 @@ module cpb_timing
   assign overflow_clear_valid = commit && seq_kind == EVT_OVERFLOW;
   assign overflow_clear_program = seq_program;
 
-  // The late mark goes out in the first decide cycle, not at the commit. An underflow can
-  // wait there for the event port while its AU completes and the next one starts, and the
-  // mark must land on the AU that the event names.
+  // The late mark of an AU in progress goes out in the first decide cycle, not at the
+  // commit. An underflow can wait there for the event port while its AU completes and the
+  // next one starts, and the mark must land on the AU that the event names. An AU that
+  // completed first has its descriptor stored already, so its mark goes to the head flag
+  // instead, by a head load after the commit.
   always_ff @(posedge clk) begin
     if (reset) begin
       late_valid <= 1'b0;
     end else begin
-      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && ready;
+      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && !seq_listed && ready;
     end
   end
 
@@ -572,10 +634,12 @@ module cpb_timing
   always_ff @(posedge evt_clk) begin
     evt_kind <= seq_kind;
     evt_program <= seq_program;
-    evt_desc[92:0] <= seq_record[92:0];
+    evt_desc[31:0] <= seq_record[31:0];
+    evt_desc[59:32] <= seq_kind == EVT_UNDERFLOW ? '0 : seq_record[59:32];
+    evt_desc[92:60] <= seq_record[92:60];
     evt_desc[125:93] <= seq_pts;
     evt_desc[126] <= seq_record[123];
-    evt_desc[127] <= seq_kind == EVT_UNDERFLOW || seq_record[124];
+    evt_desc[127] <= seq_kind == EVT_UNDERFLOW || seq_record[124] || seq_marked;
     evt_frees <= seq_kind == EVT_DECODE;
     evt_entry <= seq_entry;
   end
