@@ -731,8 +731,11 @@ package cpb_ref_pkg;
                   (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0);
           if (kind == KIND_DECODE)
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
+          // A ring overflow of length 0 comes from the boundary of a later AU, whose packet the bench parsed
+          // before the block saw it, so the AU it names is never the last one in the list
           if (kind == KIND_OVERFLOW && !flag_top)
-            found = found && !unit.ring_discard && length <= 28'(unit.bytes.size() + 16);
+            found = found && !unit.ring_discard && length <= 28'(unit.bytes.size() + 16) &&
+                    (length != 0 || i + 1 < state.units.size());
 
           // An underflow can name an AU that the bench saw discarded before the event came out. Where the AU
           // that took its place starts at the same offset with the same DTS, the underflow is that AU's.
@@ -762,9 +765,10 @@ package cpb_ref_pkg;
     // Search for an overflow event in which any AU after the last ring overflow may be gone, because
     // the AUs that overflowed while the program's record waited left no event. The offsets reachable
     // before each unit are kept, and the gone set is traced back from the match, keeping a unit where
-    // both choices reach the offset.
+    // both choices reach the offset. Several gone sets can reach one offset, so a unit is matched only
+    // where its length and place fit the event, as in search.
     function int search_silent(int p, bit [31:0] start, bit [32:0] dts, bit [32:0] pts, bit ts_missing,
-                               output bit gone[$]);
+                               bit [27:0] length, output bit gone[$]);
       program_state state;
       bit reach[longint];
       longint level[$];
@@ -786,6 +790,7 @@ package cpb_ref_pkg;
         size = unit.bytes.size();
         optional = may_vanish(state, unit);
         if (reach.exists((longint'(i) << 32) | target) && unit.state != UNIT_RELEASED && !unit.ring_discard &&
+            length <= 28'(size + 16) && (length != 0 || i + 1 < state.units.size()) &&
             unit.has_timestamps == !ts_missing && (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0)) begin
           index = i;
           break;
@@ -927,7 +932,7 @@ package cpb_ref_pkg;
           end
       silent = 0;
       if (index < 0 && kind == KIND_OVERFLOW && !flag_top) begin
-        index = search_silent(p, start, dts, pts, flag_ts_missing, gone);
+        index = search_silent(p, start, dts, pts, flag_ts_missing, length, gone);
         silent = index >= 0;
       end
       // Two AUs of one length that an overflow event passed over can have been kept the wrong way round
