@@ -3,8 +3,9 @@
 // bus B at every packet end. Idle programs keep their open word and AU start
 // in the partial-word memory, while the program in the merge stage keeps them
 // in registers, so back-to-back packets of one program never read an older
-// copy. A discard rewinds WO to the AU start, reads back the word that holds
-// it and drops bytes up to the next boundary.
+// copy. A discard rewinds WO to the AU start and drops bytes up to the next
+// boundary. The word that holds the AU start is read back beside the merge,
+// which waits for it only when the next AU's first bytes come before it.
 module cpb_packer
   import cpb_pkg::*;
 #(
@@ -124,7 +125,7 @@ module cpb_packer
     pass_control.full = fill_sum >= 6'd16;
     pass_control.overflow = bytes && ring_full;
     pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
-    pass_control.merge_hold = discard_now || (two_word && !pass_control.overflow);
+    pass_control.merge_hold = (discard_now && kept_count != 5'd0) || (two_word && !pass_control.overflow);
   endfunction
 
   // Front hold and skid entry
@@ -206,6 +207,8 @@ module cpb_packer
   logic [63:0]  memory_read_data [3];
   logic [63:0]  memory_write_data [3];
   logic         writeback;
+  logic [127:0] memory_word;
+  logic [5:0]   memory_write_program;
   logic         read_clean;
   logic         read_clean_q;
   logic [5:0]   read_program_q;
@@ -219,6 +222,7 @@ module cpb_packer
   logic                merge_active;
   logic                merge_done;
   logic                waiting;
+  logic [127:0]        context_word;
   logic [31:0]         ctx_wo;
   logic [31:0]         ctx_committed;
   logic                ctx_discarding;
@@ -263,6 +267,32 @@ module cpb_packer
   logic [31:0]         next_committed;
   logic                block_write;
 
+  // Rewind reads: two waiting, one in flight, and the word returned
+  logic                request_valid;
+  logic [5:0]          request_program;
+  logic [3:0]          request_bank;
+  logic [7:0]          request_row;
+  logic                queued_valid;
+  logic [5:0]          queued_program;
+  logic [3:0]          queued_bank;
+  logic [7:0]          queued_row;
+  logic                request_taken;
+  logic                request_load;
+  logic                queued_load;
+  logic                queue_full;
+  logic                flight_valid;
+  logic [5:0]          flight_program;
+  logic                rebuilt_valid;
+  logic [5:0]          rebuilt_program;
+  logic [127:0]        rebuilt_word;
+  logic                rebuilt_clk;
+  logic                stage_awaiting;
+  logic                stage_rebuilt;
+  logic                rebuilt_used;
+  logic                rebuilt_live;
+  logic                rebuilt_written;
+  logic                rebuilt_flush;
+
   // Output staging
   bank_write_t write_a_next;
   bank_write_t write_b_next;
@@ -294,6 +324,10 @@ module cpb_packer
     assign incoming[i] = skid_select[i % 4] ? skid_beat[i] : scan_beat[i];
   end
 
+  // The merge stage waits only for a program whose word is still being read
+  // back when its next AU's bytes arrive, or, with two reads waiting, for a beat
+  // that could rewind once more.
+  assign waiting = stage_valid && ((stage_awaiting && stage_kept_count != 5'd0) || (queue_full && !ctx_discarding));
   assign merge_active = stage_valid && !waiting;
   assign merge_done = merge_active && !merge_hold;
   assign stage_load = incoming_valid && (!stage_valid || merge_done);
@@ -404,9 +438,12 @@ module cpb_packer
   assign memory_read_program = stage_valid && !merge_active ? stage_program : incoming.program_id;
   assign memory_read = stage_valid && !merge_active ? !stage_bypass : incoming_valid && !incoming_bypass;
 
-  assign memory_write_data[0] = live_word[63:0];
-  assign memory_write_data[1] = live_word[127:64];
+  // A rebuilt word goes to memory in place of the live copy, which is stale
+  assign memory_word = rebuilt_flush || rebuilt_written ? rebuilt_word : live_word;
+  assign memory_write_data[0] = memory_word[63:0];
+  assign memory_write_data[1] = memory_word[127:64];
   assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
+  assign memory_write_program = rebuilt_flush ? rebuilt_program : live_program;
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
     cpb_rf_64x64 u_ram (
@@ -414,8 +451,8 @@ module cpb_packer
       .read_enable(memory_read),
       .read_address(memory_read_program),
       .read_data(memory_read_data[k]),
-      .write_enable(writeback),
-      .write_address(live_program),
+      .write_enable(k < 2 ? writeback || rebuilt_flush : writeback),
+      .write_address(memory_write_program),
       .write_data(memory_write_data[k])
     );
   end
@@ -434,8 +471,11 @@ module cpb_packer
     assign merge_context[i] = bypass_select[i % 4] ? live_context[i] : idle_context[i];
   end
 
-  assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
+  assign {context_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
           ctx_start_behind} = merge_context;
+
+  // A word read back after a rewind stands in for the program's own copy until it is used or stored
+  assign ctx_word = stage_rebuilt ? rebuilt_word : context_word;
 
   // Byte count and decisions of this pass. A beat that discards the AU in
   // progress is merged again after the discard, and a beat whose restored
@@ -534,8 +574,10 @@ module cpb_packer
     end
   end
 
-  // The open word goes to its bank at a packet end unless it is still being read back
-  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !read_back;
+  // The open word goes to its bank at a packet end unless it is still being read
+  // back. The bank already holds its bytes below S, and the drain's committed
+  // offset is back at S, so nothing is lost.
+  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !read_back && !stage_awaiting;
   assign next_committed = block_write ? next_wo : committed_middle;
 
   // Bus words and stream events of this pass
@@ -661,35 +703,78 @@ module cpb_packer
     rewind_offset <= ctx_s;
   end
 
-  // Rewind read, held until the drain takes it, then a wait for its word
+  // Rewind reads go to the drain one at a time, after the last word returned
+  // has been used or stored
+  assign queue_full = request_valid && queued_valid;
+  assign rewind_read_valid = request_valid && !flight_valid && !rebuilt_valid;
+  assign rewind_read_bank = request_bank;
+  assign rewind_read_row = request_row;
+  assign request_taken = rewind_read_valid && rewind_read_ready;
+  assign request_load = merge_active && read_back && (!request_valid || (request_taken && !queued_valid));
+  assign queued_load = merge_active && read_back && !request_load;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      rewind_read_valid <= 1'b0;
-      waiting <= 1'b0;
+      request_valid <= 1'b0;
+      queued_valid <= 1'b0;
+      flight_valid <= 1'b0;
+      rebuilt_valid <= 1'b0;
     end else begin
-      if (merge_active && read_back) begin
-        rewind_read_valid <= 1'b1;
-        waiting <= 1'b1;
-      end else begin
-        if (rewind_read_ready) begin
-          rewind_read_valid <= 1'b0;
-        end
-        if (rewind_data_valid) begin
-          waiting <= 1'b0;
-        end
-      end
+      request_valid <= request_load || queued_valid || (request_valid && !request_taken);
+      queued_valid <= queued_load || (queued_valid && !request_taken);
+      flight_valid <= request_taken || (flight_valid && !rewind_data_valid);
+      rebuilt_valid <= rewind_data_valid || (rebuilt_valid && !rebuilt_used && !rebuilt_live && !rebuilt_written
+                                             && !rebuilt_flush);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_active && read_back) begin
-      rewind_read_bank <= ctx_s[7:4];
-      rewind_read_row <= row_start;
+    if (request_load) begin
+      request_program <= stage_program;
+      request_bank <= ctx_s[7:4];
+      request_row <= row_start;
+    end else if (request_taken) begin
+      request_program <= queued_program;
+      request_bank <= queued_bank;
+      request_row <= queued_row;
+    end
+    if (queued_load) begin
+      queued_program <= stage_program;
+      queued_bank <= ctx_s[7:4];
+      queued_row <= row_start;
+    end
+    if (request_taken) begin
+      flight_program <= request_program;
     end
   end
 
+  // Returned word, until the program's next pass uses it, the live registers
+  // take it, or it goes to the partial-word memory with the program idle
+  cpb_clock_gate u_rebuilt_gate (
+    .clk(clk),
+    .enable(rewind_data_valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(rebuilt_clk)
+  );
+
+  always_ff @(posedge rebuilt_clk) begin
+    rebuilt_word <= rewind_data;
+    rebuilt_program <= flight_program;
+  end
+
+  assign stage_awaiting = (request_valid && request_program == stage_program)
+                          || (queued_valid && queued_program == stage_program)
+                          || (flight_valid && flight_program == stage_program);
+  assign stage_rebuilt = rebuilt_valid && rebuilt_program == stage_program;
+  assign rebuilt_used = merge_active && stage_rebuilt;
+  assign rebuilt_live = rebuilt_valid && live_valid && live_program == rebuilt_program && !merge_active;
+  assign rebuilt_written = rebuilt_valid && writeback && live_program == rebuilt_program;
+  assign rebuilt_flush = rebuilt_valid && !(live_valid && live_program == rebuilt_program) && !rebuilt_used
+                         && !writeback && !(memory_read && memory_read_program == rebuilt_program);
+
   // Live program registers
-  assign live_update = merge_active || (waiting && rewind_data_valid);
+  assign live_update = merge_active || rebuilt_live;
 
   cpb_clock_gate u_live_gate (
     .clk(clk),
@@ -710,7 +795,7 @@ module cpb_packer
       live_s_row <= next_s_row;
       live_wo_row <= next_wo_row;
     end else begin
-      live_word <= rewind_data;
+      live_word <= rebuilt_word;
     end
   end
 
@@ -761,7 +846,7 @@ module cpb_packer
   // Memory data is used only when it was read the cycle before, for this
   // program, with no write to the same word in that cycle. This holds while
   // packets of another program between two of one program last two beats or more.
-  assign read_clean = memory_read && !(writeback && live_program == memory_read_program);
+  assign read_clean = memory_read && !((writeback || rebuilt_flush) && memory_write_program == memory_read_program);
 
   always_ff @(posedge clk) begin
     read_clean_q <= read_clean;
@@ -783,6 +868,9 @@ module cpb_packer
     merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    rewind_data_valid |-> waiting && !rewind_read_valid);
+    rewind_data_valid |-> flight_valid && !rebuilt_valid);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && read_back |-> !queue_full && !stage_awaiting && !stage_rebuilt);
 
 endmodule
