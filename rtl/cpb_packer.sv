@@ -253,6 +253,8 @@ module cpb_packer
   logic                overflow;
   logic                rewind;
   logic                read_back;
+  logic [9:0]          start_distance;
+  logic                start_released;
   logic                final_pass;
   logic [31:0]         boundary_offset;
   logic signed [6:0]   boundary_lane;
@@ -499,7 +501,12 @@ module cpb_packer
     .high_word(high_word)
   );
 
-  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split;
+  // The bytes below S matter only while the drain has still to read them. Once
+  // it has released the word holding S, the open word's lanes below S are never
+  // sent again, so that word need not be read back.
+  assign start_distance = ctx_released - ctx_s[13:4];
+  assign start_released = start_distance != 10'd0 && !start_distance[9];
+  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
   assign final_pass = !merge_hold;
 
   // Index of the open word and of its neighbours, from the context alone, so
