@@ -46,11 +46,12 @@ Packer (``u_packer``)
    The packer merges a beat's ES bytes into the program's open word with a byte rotator, sends a word
    that fills on write bus A and the open word on write bus B at every packet end. The program in the
    merge stage keeps its open word and AU start in registers, and idle programs keep them in the
-   partial-word memory. A discard rewinds the write offset WO to the AU start S and reads back the
-   word that holds S through the bank port. The packer owns ``front_advance``, a flop that holds the
-   ingress read and the parser and scanner registers around a rewind or a beat that needs two words,
-   and one skid entry takes the beat already in flight. Pipeline: alignment, merge stage register,
-   write-bus registers.
+   partial-word memory. A discard rewinds the write offset WO to the AU start S in the same pass. If
+   the drain has still to read the bytes below S, the word that holds S is read back through the
+   bank port while merging goes on, and it is needed only when that program's next AU begins. The
+   packer owns ``front_advance``, a flop that holds the ingress read and the parser and scanner
+   registers while the merge stage waits, and one skid entry takes the beat already in flight.
+   Pipeline: alignment, merge stage register, write-bus registers.
 
 Bank controllers (``g_bank[b].u_bank``, sixteen)
    Each controller owns one payload bank's single port. It stages up to two writes and forwards the
@@ -378,17 +379,32 @@ these:
   One cycle after the rewind the packer pulls its released word back to the word holding S, together
   with any release already on its way. Until then the released word can lie ahead of the open word,
   which ring full reads as a negative count and never as full.
-* The word holding S is read back through the bank port only when S is not word-aligned and the open
-  word has moved past S. When the open word still holds S, the bytes below S are in the packer's own
-  registers and may never have been written to the bank, because an overflow can come in the very
-  word where the AU started.
+* A discontinuity beat with no unit start rewinds and finishes in one pass, and its event carries the
+  discard together with any PES timestamps, which the descriptor writer applies in that order. A
+  beat with a unit start takes a second pass, which merges its kept bytes at S.
+* The word holding S is read back through the bank port only when S is not word-aligned, the open
+  word has moved past S, and the drain has not released that word. When the open word still holds S,
+  the bytes below S are in the packer's own registers and may never have been written to the bank,
+  because an overflow can come in the very word where the AU started. Once the drain has released
+  the word, the bytes below S have been captured and are never sent again, so the open word keeps
+  whatever it holds in those lanes.
 * A rewind read goes ahead of every drain read, and only a refused drain read already in the request
   register can delay it. In the cycle model its data reaches the packer 5 cycles after the cycle in
   which the packer decides the rewind, or 6 behind a refused read. The RTL holds the rewind read in
   one more register on its way into the drain, so it takes a cycle longer.
-* While the read is open the packer stops merging. ``front_advance`` is a flop, so the scanner moves one
-  more beat, which waits in the skid entry, and the front stays held while that entry is full. A
-  packet end that came in the beat of an overflow waits for the read and then writes the open word.
+* The merge stage goes on while the read is open. A pass of that program that keeps no bytes goes
+  ahead, and at a packet end it skips the write of the open word, because the bank already holds the
+  bytes below S and the committed offset is back at S. Only the pass that brings the next AU's first
+  bytes waits for the word. ``front_advance`` is a flop, so the scanner moves one more beat, which
+  waits in the skid entry, and the front stays held while that entry is full.
+* The packer sends one rewind read at a time, after the last returned word has been placed, and up to
+  two more wait behind it. With two waiting, a beat of a program that is not dropping bytes waits,
+  since it could rewind once more. Each read-back rewind needs a packet of its own program, so at
+  most two come in any twelve cycles, and the queue does not fill at line rate.
+* The returned word waits in a register beside the context mux and stands in for the program's own
+  copy at its next pass. The live registers take it when the program is live and no pass runs, a
+  program switch writes it into the partial-word memory in place of the stale live copy, and the
+  entry of an idle program gets it when the write port is free and no read of that entry meets it.
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 
@@ -412,8 +428,9 @@ them (``model/model.mk``, outside CI), with rumur and its C compiled by ``gcc -O
 ``model/bank_pipeline.m``
    One program's bank pipeline cycle by cycle, with the design's registers: both write buses, the
    staging entries and the forward choice of two banks, the grant, the drain's request register and
-   the stages behind it up to the gather register, the release register, the rewind read, the skid
-   entry and ``front_advance``. A ring of four words lies in two banks of two rows, and one slot,
+   the stages behind it up to the gather register, the release register, the rewind read, the merge
+   stage holding a boundary that waits for it, the skid entry, the scanner register and
+   ``front_advance``. A ring of four words lies in two banks of two rows, and one slot,
    shared by words 0 and 4, is tracked with a shadow of its newest write. Other programs appear as
    reads that take the tracked bank's port. It checks that a read returns the newest write of its own
    word, that staging and the skid entry never overflow, that a read is refused at most twice in a
@@ -439,17 +456,19 @@ rewind. Both models ended with no error and every cover hit (``make model``, fou
    * - ``bank_messages``
      - ring of 4 words of 2 bytes, stream up to 17 bytes, AUs up to 10, one drain read and one FIFO
        word in flight
-     - 7,316,590
-     - 26,346,120
-     - 79
+     - 7,369,806
+     - 26,495,466
+     - 76
    * - ``bank_pipeline``
      - 2 banks of 2 rows, 2 entries each, stream up to 13 bytes, AUs up to 9
-     - 2,016,900
-     - 54,490,467
-     - 129
+     - 7,442,531
+     - 93,772,482
+     - 209
 
 ``make model-variants`` breaks one rule at a time and requires each variant of ``model/variants.txt``
-to fail on its named check, so no check is vacuous. All 18 failed as required:
+to fail on its named check, so no check is vacuous. The 18 variants below failed as required before
+the rewind read stopped holding the merge stage, and variant 9 of ``bank_messages`` was run on its
+own since then:
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +500,7 @@ to fail on its named check, so no check is vacuous. All 18 failed as required:
      - released word ahead of the open word
    * - bank_messages
      - 6
-     - the packer goes on without waiting for the rewind data
+     - a boundary goes ahead without waiting for the rewind data
      - unexpected message
    * - bank_messages
      - 7
@@ -491,6 +510,10 @@ to fail on its named check, so no check is vacuous. All 18 failed as required:
      - 8
      - ring full one word late
      - ownership
+   * - bank_messages
+     - 9
+     - the word holding S is never read back
+     - acked passes a stale byte
    * - bank_pipeline
      - 1
      - the older entry is forwarded first
@@ -563,7 +586,8 @@ Each counterexample is a testbench case:
    * - A discontinuity, a boundary, bytes and a packet end in consecutive beats, so that a WO update
        and a rewind share a cycle.
      - ``discontinuity``
-   * - A discard whose rewind read is open while the scanner has a beat in flight.
+   * - A discard whose rewind read is open while the scanner has a beat in flight, and a boundary
+       of that program before the word is back.
      - ``discontinuity``
    * - Packet ends of two programs on one bank while the drain reads it, so a read is refused twice.
      - ``workload``

@@ -281,6 +281,17 @@ begin
     open_word := word_of(start);
     undefine open_byte;
     packer_state := DROPPING;
+  elsif VARIANT = 9 | word_ahead(released, word_of(start)) then
+    -- The drain has released the word holding the start, so its bytes below
+    -- the start are never sent again and the open word keeps whatever it holds.
+    cover "read-back skipped after the drain released the word" true;
+    open_word := word_of(start);
+    if word_of(tracked) = open_word & offset_ahead(start, tracked) then
+      open_byte := STALE;
+    else
+      undefine open_byte;
+    end;
+    packer_state := DROPPING;
   else
     open_word := word_of(start);
     undefine open_byte;
@@ -415,6 +426,8 @@ begin
   cover "flush skipped on a full ring" true;
 end;
 
+-- While the word holding the start is read back, the packer drops bytes, skips
+-- the packet-end write and holds a boundary until the word is back.
 rule "unit boundary"
   packer_state != REWIND_WAIT & (packer_state = DROPPING | unit_start != packed)
 ==>

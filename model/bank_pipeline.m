@@ -77,7 +77,8 @@ var
   rewound_word : word_t;
   arrival_allowed : boolean;
   skid : beat_t;
-  held_packet_end : boolean;
+  stage : beat_t;
+  scanner : beat_t;
   front_advance : boolean;
   write_bus : array [bank_t] of write_t;
   wo_update_valid : boolean;
@@ -342,7 +343,7 @@ begin
 end;
 
 -- Discard the unit in progress. The word holding its start is read back only
--- when the open word has moved past it.
+-- when the open word has moved past it and the drain has not released it.
 procedure rewind();
 var
   start : offset_t;
@@ -357,6 +358,10 @@ begin
   if open_word = word_of(start) then
     packer_state := DROPPING;
   elsif start % WORD_BYTES = 0 then
+    open_word := word_of(start);
+    packer_state := DROPPING;
+  elsif word_ahead(released, word_of(start)) then
+    cover "read-back skipped after the drain released the word" true;
     open_word := word_of(start);
     packer_state := DROPPING;
   else
@@ -411,8 +416,7 @@ begin
           rewind();
           count := 0;
           if packer_state = REWIND_WAIT then
-            -- The packet end waits for the rewind data.
-            held_packet_end := beat.packet_end;
+            -- The beat is dropped whole, its packet end too.
             done := true;
           end;
         end;
@@ -420,7 +424,10 @@ begin
     end;
   end;
 
-  if !done & beat.packet_end & packed % WORD_BYTES != 0 & written != packed then
+  if !done & beat.packet_end & packer_state = REWIND_WAIT then
+    cover "packet end while the word holding S is read back" true;
+  end;
+  if !done & beat.packet_end & packer_state != REWIND_WAIT & packed % WORD_BYTES != 0 & written != packed then
     if fits(open_word) then
       issue_write(open_word, packed);
       cover "packet end writes the open word" true;
@@ -441,6 +448,7 @@ var
   old_release_word : word_t;
   arrival : beat_t;
   beat : beat_t;
+  word_open : boolean;
   last : offset_t;
 begin
   -- Banks
@@ -575,48 +583,56 @@ begin
     undefine rewound_word;
   end;
 
-  if arrival_allowed & offered.valid then
+  -- A beat the packer did not take stays in the scanner register, which loads
+  -- again only after a cycle with front_advance high.
+  if scanner.valid then
+    arrival := scanner;
+    clear_beat(scanner);
+  elsif arrival_allowed & offered.valid then
     arrival := offered;
   else
     clear_beat(arrival);
   end;
 
-  clear_beat(beat);
+  -- The word read back can be merged from the cycle after it arrives
+  word_open := packer_state = REWIND_WAIT;
   if rewind_data then
     assert packer_state = REWIND_WAIT "rewind data while no rewind is waiting";
     packer_state := DROPPING;
     undefine rewind_wait;
-    if arrival.valid then
-      assert !skid.valid "skid entry overflows";
-      skid := arrival;
-    end;
   elsif packer_state = REWIND_WAIT then
     assert rewind_wait < REWIND_BOUND "rewind read takes too long";
     rewind_wait := rewind_wait + 1;
-    if arrival.valid then
-      assert !skid.valid "skid entry overflows";
-      skid := arrival;
-    end;
-  elsif held_packet_end then
-    cover "packet end held behind a rewind read" true;
-    beat.valid := true;
-    beat.discontinuity := false;
-    beat.boundary := false;
-    beat.bytes := 0;
-    beat.packet_end := true;
-    held_packet_end := false;
-    if arrival.valid then
-      assert !skid.valid "skid entry overflows";
-      skid := arrival;
-    end;
+  end;
+
+  -- The merge stage takes its waiting beat first, then the skid entry, then
+  -- the new beat, and a beat it cannot take goes into the skid entry.
+  clear_beat(beat);
+  if stage.valid then
+    beat := stage;
+    clear_beat(stage);
   elsif skid.valid then
     beat := skid;
     clear_beat(skid);
-    if arrival.valid then
-      skid := arrival;
-    end;
   elsif arrival.valid then
     beat := arrival;
+    clear_beat(arrival);
+  end;
+  if arrival.valid then
+    if !skid.valid then
+      skid := arrival;
+    else
+      assert !front_advance "skid entry overflows";
+      cover "beat held in the scanner register" true;
+      scanner := arrival;
+    end;
+  end;
+
+  -- A boundary waits while the word holding S is read back
+  if beat.valid & beat.boundary & word_open then
+    cover "boundary waits for the rewind data" true;
+    stage := beat;
+    clear_beat(beat);
   end;
   if beat.valid then
     packer_beat(beat);
@@ -656,9 +672,9 @@ begin
   -- The scanner register loads only while front_advance is high, so the
   -- next cycle brings a beat only if it is high now.
   arrival_allowed := front_advance;
-  -- Hold the front while a rewind read is open or the skid entry is in use,
-  -- so that the one beat in flight always finds the skid entry free.
-  front_advance := packer_state != REWIND_WAIT & (!skid.valid | VARIANT = 5);
+  -- Hold the front while the skid entry is in use, so that the one beat in
+  -- flight always finds it free.
+  front_advance := !skid.valid | VARIANT = 5;
 end;
 
 -- Reset. The tracked slot is bank 0 row 0, which words 0 and 4 share, so it is
@@ -680,7 +696,8 @@ ruleset bank : 0..0; row : 0..0 do
     undefine rewound_word;
     arrival_allowed := false;
     clear_beat(skid);
-    held_packet_end := false;
+    clear_beat(stage);
+    clear_beat(scanner);
     front_advance := true;
     for b : bank_t do
       clear_write(write_bus[b]);
@@ -717,12 +734,21 @@ ruleset bank : 0..0; row : 0..0 do
 end;
 
 -- Bytes the packer has still to take, counted against the model's bounds
-function pending_bytes() : 0..2*WORD_BYTES;
+function pending_bytes() : 0..3*WORD_BYTES;
+var
+  count : 0..3*WORD_BYTES;
 begin
+  count := 0;
   if skid.valid then
-    return skid.bytes;
+    count := count + skid.bytes;
   end;
-  return 0;
+  if stage.valid then
+    count := count + stage.bytes;
+  end;
+  if scanner.valid then
+    count := count + scanner.bytes;
+  end;
+  return count;
 end;
 
 function bytes_allowed(bytes : byte_count_t) : boolean;
