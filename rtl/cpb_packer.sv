@@ -60,6 +60,7 @@ module cpb_packer
   typedef struct packed {
     logic [3:0] fill_low;
     logic       full;
+    logic       double;
     logic       overflow;
     logic       rewind;
     logic       merge_hold;
@@ -80,7 +81,6 @@ module cpb_packer
   );
     logic       discard_now;
     logic [5:0] kept_sum;
-    logic [5:0] back_sum;
     logic [5:0] all_sum;
     logic       two_word;
     logic       bytes;
@@ -93,13 +93,9 @@ module cpb_packer
     // choice of count comes after the sums
     discard_now = discontinuity && !discarding;
     kept_sum = 6'(fill) + 6'(kept_count);
-    back_sum = 6'(fill) + 6'(unit_back);
     all_sum = 6'(fill) + 6'(all_count);
     two_word = discarding && unit_back != 2'd0 && kept_sum >= 6'd32;
-    if (discarding && two_word) begin
-      fill_sum = back_sum;
-      bytes = 1'b1;
-    end else if (discarding) begin
+    if (discarding) begin
       fill_sum = kept_sum;
       bytes = kept_count != 5'd0;
     end else if (discard_now) begin
@@ -114,18 +110,19 @@ module cpb_packer
     used = word - released;
     ring_full = !used[9] && (spills ? used >= 10'(RING_WORDS - 1) : used >= 10'(RING_WORDS));
 
-    // The start-code pass of a split beat is checked on the beat's last byte,
-    // up to two words on, so that a beat that cannot be stored is dropped whole
-    // and none of its bytes reach a bank ahead of the overflow.
+    // A beat whose restored start code makes it reach a third word fills two
+    // words at once. It is checked on its last byte, up to two words on, so
+    // that a beat that cannot be stored is dropped whole.
     if (two_word) begin
       ring_full = !used[9] && (kept_sum > 6'd32 ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
     end
 
     pass_control.fill_low = fill_sum[3:0];
     pass_control.full = fill_sum >= 6'd16;
+    pass_control.double = two_word;
     pass_control.overflow = bytes && ring_full;
     pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
-    pass_control.merge_hold = (discard_now && kept_count != 5'd0) || (two_word && !pass_control.overflow);
+    pass_control.merge_hold = discard_now && kept_count != 5'd0;
   endfunction
 
   // Front hold and skid entry
@@ -242,6 +239,10 @@ module cpb_packer
   logic [151:0]        merge_bytes;
   logic [127:0]        low_word;
   logic [127:0]        high_word;
+  logic [15:0]         third_bytes;
+  logic                double;
+  logic [27:0]         word_second;
+  logic [7:0]          row_second;
   logic [27:0]         word_here;
   logic [27:0]         word_after;
   logic [27:0]         word_before;
@@ -491,6 +492,7 @@ module cpb_packer
   assign overflow = control.overflow;
   assign rewind = control.rewind;
   assign merge_hold = control.merge_hold;
+  assign double = control.double && !overflow;
   assign merge_bytes = ctx_discarding ? stage_kept_bytes : {24'd0, stage_all_bytes};
 
   cpb_packer_merge u_merge (
@@ -498,7 +500,8 @@ module cpb_packer
     .fill(fill),
     .bytes(merge_bytes),
     .low_word(low_word),
-    .high_word(high_word)
+    .high_word(high_word),
+    .third_bytes(third_bytes)
   );
 
   // The bytes below S matter only while the drain has still to read them. Once
@@ -514,7 +517,17 @@ module cpb_packer
   assign word_here = ctx_wo[31:4];
   assign word_after = ctx_wo[31:4] + 28'd1;
   assign word_before = ctx_wo[31:4] - 28'd1;
-  assign offset_sum = {full ? word_after : word_here, control.fill_low};
+  assign word_second = ctx_wo[31:4] + 28'd2;
+
+  always_comb begin
+    if (control.double) begin
+      offset_sum = {word_second, control.fill_low};
+    end else if (full) begin
+      offset_sum = {word_after, control.fill_low};
+    end else begin
+      offset_sum = {word_here, control.fill_low};
+    end
+  end
 
   // Boundary offset and the ring row of its word. The boundary lies from three
   // bytes before the open word to the end of the word after it.
@@ -548,7 +561,8 @@ module cpb_packer
   assign row_here = ctx_wo_row;
   assign row_after = next_row(ctx_wo_row, stage_row_base, stage_row_last);
   assign row_start = ctx_s_row;
-  assign row_turns = !rewind && !overflow && full && ctx_wo[7:4] == 4'd15;
+  assign row_turns = !rewind && !overflow && full && (ctx_wo[7:4] == 4'd15 || (control.double && ctx_wo[7:4] == 4'd14));
+  assign row_second = ctx_wo[7:4] == 4'd15 ? row_after : row_here;
 
   // Next state of the program
   always_comb begin
@@ -574,9 +588,14 @@ module cpb_packer
         next_s = boundary_offset;
         next_s_row = boundary_row;
       end
-      next_word = full ? high_word : low_word;
-      if (full) begin
+      if (control.double) begin
+        next_word = {112'd0, third_bytes};
+        committed_middle = {word_second, 4'd0};
+      end else if (full) begin
+        next_word = high_word;
         committed_middle = {word_after, 4'd0};
+      end else begin
+        next_word = low_word;
       end
     end
   end
@@ -594,16 +613,24 @@ module cpb_packer
     write_a_next.row = row_here;
     write_a_next.data = low_word;
 
-    write_b_next.valid = merge_active && block_write;
-    write_b_next.bank = next_wo[7:4];
-    if (rewind) begin
-      write_b_next.row = row_start;
-    end else if (row_turns) begin
-      write_b_next.row = row_after;
+    // A beat that fills two words sends the second on bus B, to the next bank.
+    // It never ends a packet, whose last beat holds at most 12 bytes.
+    write_b_next.valid = merge_active && (block_write || double);
+    if (double) begin
+      write_b_next.bank = ctx_wo[7:4] + 4'd1;
+      write_b_next.row = row_second;
+      write_b_next.data = high_word;
     end else begin
-      write_b_next.row = row_here;
+      write_b_next.bank = next_wo[7:4];
+      if (rewind) begin
+        write_b_next.row = row_start;
+      end else if (row_turns) begin
+        write_b_next.row = row_after;
+      end else begin
+        write_b_next.row = row_here;
+      end
+      write_b_next.data = next_word;
     end
-    write_b_next.data = next_word;
 
     event_next.valid = merge_active && (rewind || overflow || (final_pass && (stage_pes_start || stage_unit_start)));
     event_next.program_id = stage_program;
@@ -619,7 +646,7 @@ module cpb_packer
     event_next.boundary_offset = boundary_offset;
   end
 
-  assign update_next = merge_active && (rewind || write_a_next.valid || block_write);
+  assign update_next = merge_active && (rewind || write_a_next.valid || write_b_next.valid);
   assign rewind_next = merge_active && rewind;
 
   // Output registers
@@ -879,5 +906,8 @@ module cpb_packer
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     merge_active && read_back |-> !queue_full && !stage_awaiting && !stage_rebuilt);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && control.double |-> !stage_last);
 
 endmodule
