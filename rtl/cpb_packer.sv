@@ -83,6 +83,8 @@ module cpb_packer
     logic [5:0] kept_sum;
     logic [5:0] all_sum;
     logic       two_word;
+    logic       third_word;
+    logic       third_spill;
     logic       bytes;
     logic [5:0] fill_sum;
     logic       spills;
@@ -94,7 +96,12 @@ module cpb_packer
     discard_now = discontinuity && !discarding;
     kept_sum = 6'(fill) + 6'(kept_count);
     all_sum = 6'(fill) + 6'(all_count);
-    two_word = discarding && unit_back != 2'd0 && kept_sum >= 6'd32;
+    // Only the last three lanes can reach a third word, so these tests compare
+    // the byte count alone and leave the sum out
+    third_word = (fill == 4'd13 && kept_count >= 5'd19) || (fill == 4'd14 && kept_count >= 5'd18)
+                 || (fill == 4'd15 && kept_count >= 5'd17);
+    third_spill = (fill == 4'd14 && kept_count >= 5'd19) || (fill == 4'd15 && kept_count >= 5'd18);
+    two_word = discarding && unit_back != 2'd0 && third_word;
     if (discarding) begin
       fill_sum = kept_sum;
       bytes = kept_count != 5'd0;
@@ -114,7 +121,7 @@ module cpb_packer
     // words at once. It is checked on its last byte, up to two words on, so
     // that a beat that cannot be stored is dropped whole.
     if (two_word) begin
-      ring_full = !used[9] && (kept_sum > 6'd32 ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
+      ring_full = !used[9] && (third_spill ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
     end
 
     pass_control.fill_low = fill_sum[3:0];
@@ -600,10 +607,12 @@ module cpb_packer
     end
   end
 
-  // The open word goes to its bank at a packet end unless it is still being read
-  // back. The bank already holds its bytes below S, and the drain's committed
-  // offset is back at S, so nothing is lost.
-  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !read_back && !stage_awaiting;
+  // The open word goes to its bank at a packet end, except after a rewind to
+  // another word or while that word is read back. The bank already holds the
+  // bytes below S, and the drain's committed offset is back at S, so nothing is
+  // lost. The test leaves out the drain's released word, which is late here.
+  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !(rewind && ctx_start_split)
+                       && !stage_awaiting;
   assign next_committed = block_write ? next_wo : committed_middle;
 
   // Bus words and stream events of this pass
