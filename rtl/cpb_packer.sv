@@ -63,6 +63,7 @@ module cpb_packer
     logic       double;
     logic       overflow;
     logic       rewind;
+    logic       restart;
     logic       merge_hold;
   } pass_control_t;
 
@@ -77,9 +78,13 @@ module cpb_packer
     input logic       discontinuity,
     input logic [1:0] unit_back,
     input logic [4:0] kept_count,
-    input logic [4:0] all_count
+    input logic [4:0] all_count,
+    input logic       restart_beat,
+    input logic       start_ready
   );
     logic       discard_now;
+    logic       restart;
+    logic       keeping;
     logic [5:0] kept_sum;
     logic [5:0] all_sum;
     logic       two_word;
@@ -91,9 +96,18 @@ module cpb_packer
     logic [9:0] used;
     logic       ring_full;
 
+    // A discard whose beat starts the next AU takes its bytes at S in the same
+    // pass, with the fill at S. It needs the bytes below S in the open word, or
+    // none that are still to be sent, and room for two words beyond the open
+    // one, which is more than the bytes at S can reach. Otherwise the beat is
+    // merged again after the discard.
+    used = word - released;
+    discard_now = discontinuity && !discarding;
+    restart = discard_now && restart_beat && start_ready && (used[9] || used < 10'(RING_WORDS - 2));
+    keeping = discarding || restart;
+
     // The fill plus each byte count a pass can take, side by side, so that the
     // choice of count comes after the sums
-    discard_now = discontinuity && !discarding;
     kept_sum = 6'(fill) + 6'(kept_count);
     all_sum = 6'(fill) + 6'(all_count);
     // Only the last three lanes can reach a third word, so these tests compare
@@ -101,8 +115,8 @@ module cpb_packer
     third_word = (fill == 4'd13 && kept_count >= 5'd19) || (fill == 4'd14 && kept_count >= 5'd18)
                  || (fill == 4'd15 && kept_count >= 5'd17);
     third_spill = (fill == 4'd14 && kept_count >= 5'd19) || (fill == 4'd15 && kept_count >= 5'd18);
-    two_word = discarding && unit_back != 2'd0 && third_word;
-    if (discarding) begin
+    two_word = keeping && unit_back != 2'd0 && third_word;
+    if (keeping) begin
       fill_sum = kept_sum;
       bytes = kept_count != 5'd0;
     end else if (discard_now) begin
@@ -114,7 +128,6 @@ module cpb_packer
     end
 
     spills = fill_sum > 6'd16;
-    used = word - released;
     ring_full = !used[9] && (spills ? used >= 10'(RING_WORDS - 1) : used >= 10'(RING_WORDS));
 
     // A beat whose restored start code makes it reach a third word fills two
@@ -127,9 +140,10 @@ module cpb_packer
     pass_control.fill_low = fill_sum[3:0];
     pass_control.full = fill_sum >= 6'd16;
     pass_control.double = two_word;
-    pass_control.overflow = bytes && ring_full;
+    pass_control.overflow = bytes && ring_full && !restart;
     pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
-    pass_control.merge_hold = discard_now && kept_count != 5'd0;
+    pass_control.restart = restart;
+    pass_control.merge_hold = discard_now && kept_count != 5'd0 && !restart;
   endfunction
 
   // Front hold and skid entry
@@ -175,6 +189,10 @@ module cpb_packer
   logic [31:0]         stage_wo;
   logic                stage_discarding;
   logic                stage_stored;
+  logic [3:0]          stage_fill;
+  logic                stage_start_ready;
+  logic                stage_restart;
+  logic                restart_incoming;
 
   // Alignment of the incoming beat
   logic [127:0] align_all_bytes;
@@ -185,6 +203,8 @@ module cpb_packer
   logic [31:0]  fetch_offset;
   logic         fetch_discarding;
   logic         fetch_stored;
+  logic [3:0]   fetch_start_lane;
+  logic         fetch_start_ready;
 
   // Live program: the last one merged
   logic                live_valid;
@@ -241,6 +261,19 @@ module cpb_packer
   // Merge results
   pass_control_t       control;
   logic [3:0]          fill;
+  logic [3:0]          live_fill;
+  logic                start_ready;
+  logic                live_start_ready;
+  logic [9:0]          live_start_distance;
+  logic                restart;
+  logic [3:0]          open_bank;
+  logic [ROW_BITS-1:0] open_row;
+  logic [ROW_BITS-1:0] open_row_after;
+  logic [ROW_BITS-1:0] open_row_second;
+  logic [27:0]         start_after;
+  logic [27:0]         start_second;
+  logic                start_turns;
+  logic [31:0]         restart_sum;
   logic                merge_hold;
   logic                full;
   logic [151:0]        merge_bytes;
@@ -249,7 +282,6 @@ module cpb_packer
   logic [15:0]         third_bytes;
   logic                double;
   logic [27:0]         word_second;
-  logic [7:0]          row_second;
   logic [27:0]         word_here;
   logic [27:0]         word_after;
   logic [27:0]         word_before;
@@ -422,7 +454,11 @@ module cpb_packer
     stage_wo <= fetch_offset;
     stage_discarding <= fetch_discarding;
     stage_stored <= fetch_stored;
+    stage_fill <= restart_incoming && !fetch_discarding ? fetch_start_lane : fetch_offset[3:0];
+    stage_start_ready <= fetch_start_ready;
   end
+
+  assign restart_incoming = incoming.discontinuity && incoming.unit_start;
 
   // A beat held for another pass belongs to the live program by then
   always_ff @(posedge clk) begin
@@ -430,10 +466,12 @@ module cpb_packer
       stage_bypass <= incoming_bypass;
       bypass_select <= {4{incoming_bypass}};
       stage_replay <= 1'b0;
+      stage_restart <= restart_incoming;
     end else if (merge_active) begin
       stage_bypass <= 1'b1;
       bypass_select <= '1;
       stage_replay <= 1'b1;
+      stage_restart <= 1'b0;
     end
   end
 
@@ -448,8 +486,9 @@ module cpb_packer
   assign memory_read_program = stage_valid && !merge_active ? stage_program : incoming.program_id;
   assign memory_read = stage_valid && !merge_active ? !stage_bypass : incoming_valid && !incoming_bypass;
 
-  // A rebuilt word goes to memory in place of the live copy, which is stale
-  assign memory_word = rebuilt_flush || rebuilt_written ? rebuilt_word : live_word;
+  // A rebuilt word goes to memory in place of the live copy, which is stale.
+  // The choice uses no late signal, since the flush cannot meet a writeback.
+  assign memory_word = rebuilt_valid && (rebuilt_flush || live_program == rebuilt_program) ? rebuilt_word : live_word;
   assign memory_write_data[0] = memory_word[63:0];
   assign memory_write_data[1] = memory_word[127:64];
   assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
@@ -487,20 +526,31 @@ module cpb_packer
   // A word read back after a rewind stands in for the program's own copy until it is used or stored
   assign ctx_word = stage_rebuilt ? rebuilt_word : context_word;
 
-  // Byte count and decisions of this pass. A beat that discards the AU in
-  // progress is merged again after the discard, and a beat whose restored
-  // start code would fill two words takes the start code in a pass of its own.
-  assign control = pass_control(ctx_wo[3:0], ctx_discarding, ctx_wo[13:4], ctx_released,
-                                stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
-                                stage_all_count);
+  // Fill of this pass: the AU start's lane in a discard that starts the next AU,
+  // else the write offset's. The idle program's choice was made at the stage
+  // load, so only the live program's adds a mux ahead of the context select.
+  assign live_fill = stage_restart && !live_discarding ? live_s[3:0] : live_wo[3:0];
 
-  assign fill = ctx_wo[3:0];
+  for (genvar i = 0; i < 4; i++) begin : g_fill
+    assign fill[i] = bypass_select[i] ? live_fill[i] : stage_fill[i];
+  end
+
+  assign start_ready = bypass_select[0] ? live_start_ready : stage_start_ready;
+  assign live_start_distance = ctx_released - live_s[13:4];
+  assign live_start_ready = live_s[3:0] == 4'd0 || !live_start_split
+                            || (live_start_distance != 10'd0 && !live_start_distance[9]);
+
+  // Byte count and decisions of this pass
+  assign control = pass_control(fill, ctx_discarding, ctx_wo[13:4], ctx_released,
+                                stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
+                                stage_all_count, stage_restart, start_ready);
+  assign restart = control.restart;
   assign full = control.full;
   assign overflow = control.overflow;
   assign rewind = control.rewind;
   assign merge_hold = control.merge_hold;
   assign double = control.double && !overflow;
-  assign merge_bytes = ctx_discarding ? stage_kept_bytes : {24'd0, stage_all_bytes};
+  assign merge_bytes = ctx_discarding || stage_restart ? stage_kept_bytes : {24'd0, stage_all_bytes};
 
   cpb_packer_merge u_merge (
     .open_word(ctx_word),
@@ -516,7 +566,7 @@ module cpb_packer
   // sent again, so that word need not be read back.
   assign start_distance = ctx_released - ctx_s[13:4];
   assign start_released = start_distance != 10'd0 && !start_distance[9];
-  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
+  assign read_back = rewind && !restart && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
   assign final_pass = !merge_hold;
 
   // Index of the open word and of its neighbours, from the context alone, so
@@ -543,6 +593,8 @@ module cpb_packer
   always_comb begin
     if (ctx_discarding) begin
       boundary_offset = ctx_wo;
+    end else if (restart) begin
+      boundary_offset = ctx_s;
     end else if (boundary_lane >= 7'sd16) begin
       boundary_offset = {word_after, boundary_lane[3:0]};
     end else if (boundary_lane < 7'sd0) begin
@@ -555,6 +607,8 @@ module cpb_packer
   always_comb begin
     if (ctx_discarding) begin
       boundary_row = ctx_wo_row;
+    end else if (restart) begin
+      boundary_row = ctx_s_row;
     end else if (boundary_lane >= 7'sd16 && ctx_wo[7:4] == 4'd15) begin
       boundary_row = next_row(ctx_wo_row, stage_row_base, stage_row_last);
     end else if (boundary_lane < 7'sd0 && ctx_wo[7:4] == 4'd0) begin
@@ -569,7 +623,26 @@ module cpb_packer
   assign row_after = next_row(ctx_wo_row, stage_row_base, stage_row_last);
   assign row_start = ctx_s_row;
   assign row_turns = !rewind && !overflow && full && (ctx_wo[7:4] == 4'd15 || (control.double && ctx_wo[7:4] == 4'd14));
-  assign row_second = ctx_wo[7:4] == 4'd15 ? row_after : row_here;
+
+  // Words, banks and rows from the AU start, for a discard that starts the next AU in the same pass
+  assign start_after = ctx_s[31:4] + 28'd1;
+  assign start_second = ctx_s[31:4] + 28'd2;
+  assign start_turns = full && (ctx_s[7:4] == 4'd15 || (control.double && ctx_s[7:4] == 4'd14));
+
+  always_comb begin
+    if (control.double) begin
+      restart_sum = {start_second, control.fill_low};
+    end else if (full) begin
+      restart_sum = {start_after, control.fill_low};
+    end else begin
+      restart_sum = {ctx_s[31:4], control.fill_low};
+    end
+  end
+
+  assign open_bank = restart ? ctx_s[7:4] : ctx_wo[7:4];
+  assign open_row = restart ? ctx_s_row : ctx_wo_row;
+  assign open_row_after = next_row(open_row, stage_row_base, stage_row_last);
+  assign open_row_second = open_bank == 4'd15 ? open_row_after : open_row;
 
   // Next state of the program
   always_comb begin
@@ -580,7 +653,21 @@ module cpb_packer
     next_s_row = ctx_s_row;
     next_word = ctx_word;
     committed_middle = ctx_committed;
-    if (rewind) begin
+    if (restart) begin
+      next_wo = restart_sum;
+      next_wo_row = start_turns ? open_row_after : ctx_s_row;
+      next_discarding = 1'b0;
+      committed_middle = ctx_start_behind ? ctx_s : ctx_committed;
+      if (control.double) begin
+        next_word = {112'd0, third_bytes};
+        committed_middle = {start_second, 4'd0};
+      end else if (full) begin
+        next_word = high_word;
+        committed_middle = {start_after, 4'd0};
+      end else begin
+        next_word = low_word;
+      end
+    end else if (rewind) begin
       next_wo = ctx_s;
       next_wo_row = ctx_s_row;
       next_discarding = 1'b1;
@@ -618,16 +705,16 @@ module cpb_packer
   // Bus words and stream events of this pass
   always_comb begin
     write_a_next.valid = merge_active && full && !overflow;
-    write_a_next.bank = ctx_wo[7:4];
-    write_a_next.row = row_here;
+    write_a_next.bank = open_bank;
+    write_a_next.row = open_row;
     write_a_next.data = low_word;
 
     // A beat that fills two words sends the second on bus B, to the next bank.
     // It never ends a packet, whose last beat holds at most 12 bytes.
     write_b_next.valid = merge_active && (block_write || double);
     if (double) begin
-      write_b_next.bank = ctx_wo[7:4] + 4'd1;
-      write_b_next.row = row_second;
+      write_b_next.bank = open_bank + 4'd1;
+      write_b_next.row = open_row_second;
       write_b_next.data = high_word;
     end else begin
       write_b_next.bank = next_wo[7:4];
@@ -813,8 +900,14 @@ module cpb_packer
   assign rebuilt_used = merge_active && stage_rebuilt;
   assign rebuilt_live = rebuilt_valid && live_valid && live_program == rebuilt_program && !merge_active;
   assign rebuilt_written = rebuilt_valid && writeback && live_program == rebuilt_program;
-  assign rebuilt_flush = rebuilt_valid && !(live_valid && live_program == rebuilt_program) && !rebuilt_used
-                         && !writeback && !(memory_read && memory_read_program == rebuilt_program);
+
+  // An idle program's rebuilt word is written in a cycle that can bring no
+  // writeback and no read of that program's entry. Both are judged from the
+  // stage and incoming beats alone, so that the write data need no late select.
+  assign rebuilt_flush = rebuilt_valid && !(live_valid && live_program == rebuilt_program)
+                         && (!stage_valid || stage_bypass || waiting)
+                         && !(stage_valid && stage_program == rebuilt_program)
+                         && !(incoming_valid && incoming.program_id == rebuilt_program);
 
   // Live program registers
   assign live_update = merge_active || rebuilt_live;
@@ -868,6 +961,9 @@ module cpb_packer
     .update_discarding(live_discarding),
     .store_valid(writeback),
     .store_program(live_program),
+    .store_start_lane(live_s[3:0]),
+    .store_start_word(live_s[13:4]),
+    .store_start_split(live_start_split),
     .release_valid(release_valid),
     .release_program(release_program),
     .release_word(release_word),
@@ -878,6 +974,8 @@ module cpb_packer
     .fetch_offset(fetch_offset),
     .fetch_discarding(fetch_discarding),
     .fetch_stored(fetch_stored),
+    .fetch_start_lane(fetch_start_lane),
+    .fetch_start_ready(fetch_start_ready),
     .released_load(stage_load),
     .released_incoming(incoming.program_id),
     .released_held(stage_program),
@@ -917,6 +1015,14 @@ module cpb_packer
     merge_active && read_back |-> !queue_full && !stage_awaiting && !stage_rebuilt);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    !(rebuilt_flush && writeback));
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     merge_active && control.double |-> !stage_last);
+
+  // A discard that starts the next AU comes on a packet's first beat, and the
+  // AU start lane kept in flops for idle programs matches the memory's copy
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && restart |-> !stage_last && fill == ctx_s[3:0]);
 
 endmodule
