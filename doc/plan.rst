@@ -149,7 +149,8 @@ other 998 serve descriptors at 13 programs.
 The partial-word memory holds 192 bits per idle program at address p: the open word and the packing
 state with the AU start and their ring rows. It is written when another program takes the merge
 stage, and read only when no write of the same program meets the read, which every 12-beat packet
-of another program in between guarantees.
+of another program in between guarantees. The two word macros also take the word read back after a
+discard for an idle program (see `Bank port protocol`_).
 
 The FIFO macros hold 128-bit words only. The ingress FIFO's 128 beats carry the program tag in place
 of the checked sync byte, and the beat index is kept by counting. The drain FIFO's 64 words keep
@@ -358,7 +359,11 @@ and the only entry written is the one that the arriving write was named for.
 The packer never sends both buses to one bank in a cycle, and it writes a bank at most twice in any
 three cycles. Within a packet bus A writes consecutive banks, at most one word a cycle, and at a packet
 end bus B writes the bank that the program's next word will fill, so only the first beat of the next
-packet can write that bank again. A read is therefore refused at most twice in a row. The drain holds
+packet can write that bank again. The first beat of an AU after a discard can put back a start code
+that makes it reach a third word. It then fills two words in one pass, bus A writing the first and
+bus B the second to the next bank. Such a beat never ends a packet, whose last beat holds at most 12
+bytes, and the next bank was last written a lap of the ring earlier. A read is therefore refused at
+most twice in a row. The drain holds
 a refused read in its request register and takes the next request into a second register behind it.
 
 Ring full is computed from the occupancy itself, the write word less the released drain word, never
@@ -379,9 +384,14 @@ these:
   One cycle after the rewind the packer pulls its released word back to the word holding S, together
   with any release already on its way. Until then the released word can lie ahead of the open word,
   which ring full reads as a negative count and never as full.
-* A discontinuity beat with no unit start rewinds and finishes in one pass, and its event carries the
-  discard together with any PES timestamps, which the descriptor writer applies in that order. A
-  beat with a unit start takes a second pass, which merges its kept bytes at S.
+* A discontinuity beat rewinds in one pass, and its event carries the discard together with any PES
+  timestamps and boundary, which the descriptor writer applies in that order. A beat that starts the
+  next AU also merges that AU's bytes at S in the same pass. This needs the bytes below S in the open
+  word, or none still to be sent (S is word-aligned, S is in the open word, or the drain has released
+  S's word), and room in the ring for two words past the open one. Otherwise the beat takes a second
+  pass for those bytes. Because the rotator needs the fill at S early, per-program flops keep each
+  idle program's S lane and that condition, set when the program is written back. The condition
+  stays true while the program is idle, because the released word only moves on.
 * The word holding S is read back through the bank port only when S is not word-aligned, the open
   word has moved past S, and the drain has not released that word. When the open word still holds S,
   the bytes below S are in the packer's own registers and may never have been written to the bank,
@@ -393,10 +403,13 @@ these:
   which the packer decides the rewind, or 6 behind a refused read. The RTL holds the rewind read in
   one more register on its way into the drain, so it takes a cycle longer.
 * The merge stage goes on while the read is open. A pass of that program that keeps no bytes goes
-  ahead, and at a packet end it skips the write of the open word, because the bank already holds the
-  bytes below S and the committed offset is back at S. Only the pass that brings the next AU's first
-  bytes waits for the word. ``front_advance`` is a flop, so the scanner moves one more beat, which
-  waits in the skid entry, and the front stays held while that entry is full.
+  ahead. A packet end skips the write of the open word in a pass that rewinds to another word and
+  while that word is read back, because the bank already holds the bytes below S and the committed
+  offset is back at S. Only the pass that brings the next AU's first bytes waits for the word. That
+  happens only when the drain had not yet read S's word, which with ``drain_ready`` high means that S
+  was written within about ten cycles of the discard, and the next AU starts in the same packet.
+  ``front_advance`` is a flop, so the scanner moves one more beat, which waits in the skid entry, and
+  the front stays held while that entry is full.
 * The packer sends one rewind read at a time, after the last returned word has been placed, and up to
   two more wait behind it. With two waiting, a beat of a program that is not dropping bytes waits,
   since it could rewind once more. Each read-back rewind needs a packet of its own program, so at
@@ -404,7 +417,8 @@ these:
 * The returned word waits in a register beside the context mux and stands in for the program's own
   copy at its next pass. The live registers take it when the program is live and no pass runs, a
   program switch writes it into the partial-word memory in place of the stale live copy, and the
-  entry of an idle program gets it when the write port is free and no read of that entry meets it.
+  entry of an idle program gets it in a cycle whose stage beat cannot write back and whose stage and
+  incoming beats belong to other programs, so that no writeback or read of that entry meets it.
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 
@@ -562,7 +576,8 @@ bytes when an overflow came in the word where the AU started. Variant 7 shows th
 rests on the packer's write rule, which an assertion at the banks' write inputs is to check. That
 assertion is not in the RTL yet. The models leave out more
 than one program's ring, byte values (only good and stale copies are told apart), the descriptors and
-the timing manager, and the two-word beat after a discard. The cycle model tracks one bank slot, since
+the timing manager, the two-word beat after a discard, and a discontinuity beat that starts the next
+AU. The cycle model tracks one bank slot, since
 the others differ only by a shift of the stream, and stops at the gather register.
 
 Each counterexample is a testbench case:
