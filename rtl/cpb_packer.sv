@@ -83,7 +83,7 @@ module cpb_packer
     input logic       start_ready
   );
     logic       discard_now;
-    logic       restart;
+    logic       restarting;
     logic       keeping;
     logic [5:0] kept_sum;
     logic [5:0] all_sum;
@@ -103,8 +103,8 @@ module cpb_packer
     // merged again after the discard.
     used = word - released;
     discard_now = discontinuity && !discarding;
-    restart = discard_now && restart_beat && start_ready && (used[9] || used < 10'(RING_WORDS - 2));
-    keeping = discarding || restart;
+    restarting = discard_now && restart_beat && start_ready && (used[9] || used < 10'(RING_WORDS - 2));
+    keeping = discarding || restarting;
 
     // The fill plus each byte count a pass can take, side by side, so that the
     // choice of count comes after the sums
@@ -140,10 +140,10 @@ module cpb_packer
     pass_control.fill_low = fill_sum[3:0];
     pass_control.full = fill_sum >= 6'd16;
     pass_control.double = two_word;
-    pass_control.overflow = bytes && ring_full && !restart;
+    pass_control.overflow = bytes && ring_full && !restarting;
     pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
-    pass_control.restart = restart;
-    pass_control.merge_hold = discard_now && kept_count != 5'd0 && !restart;
+    pass_control.restart = restarting;
+    pass_control.merge_hold = discard_now && kept_count != 5'd0 && !restarting;
   endfunction
 
   // Front hold and skid entry
@@ -369,7 +369,8 @@ module cpb_packer
   // The merge stage waits only for a program whose word is still being read
   // back when its next AU's bytes arrive, or, with two reads waiting, for a beat
   // that could rewind once more.
-  assign waiting = stage_valid && ((stage_awaiting && stage_kept_count != 5'd0) || (queue_full && !ctx_discarding));
+  assign waiting = stage_valid && ((stage_awaiting && stage_kept_count != 5'd0)
+                                   || (queue_full && !ctx_discarding));
   assign merge_active = stage_valid && !waiting;
   assign merge_done = merge_active && !merge_hold;
   assign stage_load = incoming_valid && (!stage_valid || merge_done);
@@ -488,7 +489,8 @@ module cpb_packer
 
   // A rebuilt word goes to memory in place of the live copy, which is stale.
   // The choice uses no late signal, since the flush cannot meet a writeback.
-  assign memory_word = rebuilt_valid && (rebuilt_flush || live_program == rebuilt_program) ? rebuilt_word : live_word;
+  assign memory_word = rebuilt_valid && (rebuilt_flush || live_program == rebuilt_program) ? rebuilt_word
+                                                                                           : live_word;
   assign memory_write_data[0] = memory_word[63:0];
   assign memory_write_data[1] = memory_word[127:64];
   assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
@@ -622,7 +624,8 @@ module cpb_packer
   assign row_here = ctx_wo_row;
   assign row_after = next_row(ctx_wo_row, stage_row_base, stage_row_last);
   assign row_start = ctx_s_row;
-  assign row_turns = !rewind && !overflow && full && (ctx_wo[7:4] == 4'd15 || (control.double && ctx_wo[7:4] == 4'd14));
+  assign row_turns = !rewind && !overflow && full
+                     && (ctx_wo[7:4] == 4'd15 || (control.double && ctx_wo[7:4] == 4'd14));
 
   // Words, banks and rows from the AU start, for a discard that starts the next AU in the same pass
   assign start_after = ctx_s[31:4] + 28'd1;
@@ -987,7 +990,8 @@ module cpb_packer
   // Memory data is used only when it was read the cycle before, for this
   // program, with no write to the same word in that cycle. This holds while
   // packets of another program between two of one program last two beats or more.
-  assign read_clean = memory_read && !((writeback || rebuilt_flush) && memory_write_program == memory_read_program);
+  assign read_clean = memory_read
+                      && !((writeback || rebuilt_flush) && memory_write_program == memory_read_program);
 
   always_ff @(posedge clk) begin
     read_clean_q <= read_clean;

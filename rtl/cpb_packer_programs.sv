@@ -110,7 +110,8 @@ module cpb_packer_programs #(
   end
 
   assign store_distance = store_released - store_start_word;
-  assign store_ready = store_start_lane == 4'd0 || !store_start_split || (store_distance != 10'd0 && !store_distance[9]);
+  assign store_ready = store_start_lane == 4'd0 || !store_start_split
+                       || (store_distance != 10'd0 && !store_distance[9]);
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PROGRAMS; p++) begin
