@@ -472,17 +472,15 @@ rewind. Both models ended with no error and every cover hit (``make model``, fou
        word in flight
      - 7,369,806
      - 26,495,466
-     - 76
+     - 67
    * - ``bank_pipeline``
      - 2 banks of 2 rows, 2 entries each, stream up to 13 bytes, AUs up to 9
      - 7,442,531
      - 93,772,482
-     - 209
+     - 218
 
 ``make model-variants`` breaks one rule at a time and requires each variant of ``model/variants.txt``
-to fail on its named check, so no check is vacuous. The 18 variants below failed as required before
-the rewind read stopped holding the merge stage, and variant 9 of ``bank_messages`` was run on its
-own since then:
+to fail on its named check, so no check is vacuous. All 19 failed as required:
 
 .. list-table::
    :header-rows: 1
