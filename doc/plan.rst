@@ -46,11 +46,12 @@ Packer (``u_packer``)
    The packer merges a beat's ES bytes into the program's open word with a byte rotator, sends a word
    that fills on write bus A and the open word on write bus B at every packet end. The program in the
    merge stage keeps its open word and AU start in registers, and idle programs keep them in the
-   partial-word memory. A discard rewinds the write offset WO to the AU start S and reads back the
-   word that holds S through the bank port. The packer owns ``front_advance``, a flop that holds the
-   ingress read and the parser and scanner registers around a rewind or a beat that needs two words,
-   and one skid entry takes the beat already in flight. Pipeline: alignment, merge stage register,
-   write-bus registers.
+   partial-word memory. A discard rewinds the write offset WO to the AU start S in the same pass. If
+   the drain has still to read the bytes below S, the word that holds S is read back through the
+   bank port while merging goes on, and it is needed only when that program's next AU begins. The
+   packer owns ``front_advance``, a flop that holds the ingress read and the parser and scanner
+   registers while the merge stage waits, and one skid entry takes the beat already in flight.
+   Pipeline: alignment, merge stage register, write-bus registers.
 
 Bank controllers (``g_bank[b].u_bank``, sixteen)
    Each controller owns one payload bank's single port. It stages up to two writes and forwards the
@@ -148,7 +149,8 @@ other 998 serve descriptors at 13 programs.
 The partial-word memory holds 192 bits per idle program at address p: the open word and the packing
 state with the AU start and their ring rows. It is written when another program takes the merge
 stage, and read only when no write of the same program meets the read, which every 12-beat packet
-of another program in between guarantees.
+of another program in between guarantees. The two word macros also take the word read back after a
+discard for an idle program (see `Bank port protocol`_).
 
 The FIFO macros hold 128-bit words only. The ingress FIFO's 128 beats carry the program tag in place
 of the checked sync byte, and the beat index is kept by counting. The drain FIFO's 64 words keep
@@ -357,7 +359,11 @@ and the only entry written is the one that the arriving write was named for.
 The packer never sends both buses to one bank in a cycle, and it writes a bank at most twice in any
 three cycles. Within a packet bus A writes consecutive banks, at most one word a cycle, and at a packet
 end bus B writes the bank that the program's next word will fill, so only the first beat of the next
-packet can write that bank again. A read is therefore refused at most twice in a row. The drain holds
+packet can write that bank again. The first beat of an AU after a discard can put back a start code
+that makes it reach a third word. It then fills two words in one pass, bus A writing the first and
+bus B the second to the next bank. Such a beat never ends a packet, whose last beat holds at most 12
+bytes, and the next bank was last written a lap of the ring earlier. A read is therefore refused at
+most twice in a row. The drain holds
 a refused read in its request register and takes the next request into a second register behind it.
 
 Ring full is computed from the occupancy itself, the write word less the released drain word, never
@@ -378,17 +384,41 @@ these:
   One cycle after the rewind the packer pulls its released word back to the word holding S, together
   with any release already on its way. Until then the released word can lie ahead of the open word,
   which ring full reads as a negative count and never as full.
-* The word holding S is read back through the bank port only when S is not word-aligned and the open
-  word has moved past S. When the open word still holds S, the bytes below S are in the packer's own
-  registers and may never have been written to the bank, because an overflow can come in the very
-  word where the AU started.
+* A discontinuity beat rewinds in one pass, and its event carries the discard together with any PES
+  timestamps and boundary, which the descriptor writer applies in that order. A beat that starts the
+  next AU also merges that AU's bytes at S in the same pass. This needs the bytes below S in the open
+  word, or none still to be sent (S is word-aligned, S is in the open word, or the drain has released
+  S's word), and room in the ring for two words past the open one. Otherwise the beat takes a second
+  pass for those bytes. Because the rotator needs the fill at S early, per-program flops keep each
+  idle program's S lane and that condition, set when the program is written back. The condition
+  stays true while the program is idle, because the released word only moves on.
+* The word holding S is read back through the bank port only when S is not word-aligned, the open
+  word has moved past S, and the drain has not released that word. When the open word still holds S,
+  the bytes below S are in the packer's own registers and may never have been written to the bank,
+  because an overflow can come in the very word where the AU started. Once the drain has released
+  the word, the bytes below S have been captured and are never sent again, so the open word keeps
+  whatever it holds in those lanes.
 * A rewind read goes ahead of every drain read, and only a refused drain read already in the request
   register can delay it. In the cycle model its data reaches the packer 5 cycles after the cycle in
   which the packer decides the rewind, or 6 behind a refused read. The RTL holds the rewind read in
   one more register on its way into the drain, so it takes a cycle longer.
-* While the read is open the packer stops merging. ``front_advance`` is a flop, so the scanner moves one
-  more beat, which waits in the skid entry, and the front stays held while that entry is full. A
-  packet end that came in the beat of an overflow waits for the read and then writes the open word.
+* The merge stage goes on while the read is open. A pass of that program that keeps no bytes goes
+  ahead. A packet end skips the write of the open word in a pass that rewinds to another word and
+  while that word is read back, because the bank already holds the bytes below S and the committed
+  offset is back at S. Only the pass that brings the next AU's first bytes waits for the word. That
+  happens only when the drain had not yet read S's word, which with ``drain_ready`` high means that S
+  was written within about ten cycles of the discard, and the next AU starts in the same packet.
+  ``front_advance`` is a flop, so the scanner moves one more beat, which waits in the skid entry, and
+  the front stays held while that entry is full.
+* The packer sends one rewind read at a time, after the last returned word has been placed, and up to
+  two more wait behind it. With two waiting, a beat of a program that is not dropping bytes waits,
+  since it could rewind once more. Each read-back rewind needs a packet of its own program, so at
+  most two come in any twelve cycles, and the queue does not fill at line rate.
+* The returned word waits in a register beside the context mux and stands in for the program's own
+  copy at its next pass. The live registers take it when the program is live and no pass runs, a
+  program switch writes it into the partial-word memory in place of the stale live copy, and the
+  entry of an idle program gets it in a cycle whose stage beat cannot write back and whose stage and
+  incoming beats belong to other programs, so that no writeback or read of that entry meets it.
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 
@@ -412,8 +442,9 @@ them (``model/model.mk``, outside CI), with rumur and its C compiled by ``gcc -O
 ``model/bank_pipeline.m``
    One program's bank pipeline cycle by cycle, with the design's registers: both write buses, the
    staging entries and the forward choice of two banks, the grant, the drain's request register and
-   the stages behind it up to the gather register, the release register, the rewind read, the skid
-   entry and ``front_advance``. A ring of four words lies in two banks of two rows, and one slot,
+   the stages behind it up to the gather register, the release register, the rewind read, the merge
+   stage holding a boundary that waits for it, the skid entry, the scanner register and
+   ``front_advance``. A ring of four words lies in two banks of two rows, and one slot,
    shared by words 0 and 4, is tracked with a shadow of its newest write. Other programs appear as
    reads that take the tracked bank's port. It checks that a read returns the newest write of its own
    word, that staging and the skid entry never overflow, that a read is refused at most twice in a
@@ -439,17 +470,17 @@ rewind. Both models ended with no error and every cover hit (``make model``, fou
    * - ``bank_messages``
      - ring of 4 words of 2 bytes, stream up to 17 bytes, AUs up to 10, one drain read and one FIFO
        word in flight
-     - 7,316,590
-     - 26,346,120
-     - 79
+     - 7,369,806
+     - 26,495,466
+     - 67
    * - ``bank_pipeline``
      - 2 banks of 2 rows, 2 entries each, stream up to 13 bytes, AUs up to 9
-     - 2,016,900
-     - 54,490,467
-     - 129
+     - 7,442,531
+     - 93,772,482
+     - 218
 
 ``make model-variants`` breaks one rule at a time and requires each variant of ``model/variants.txt``
-to fail on its named check, so no check is vacuous. All 18 failed as required:
+to fail on its named check, so no check is vacuous. All 19 failed as required:
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +512,7 @@ to fail on its named check, so no check is vacuous. All 18 failed as required:
      - released word ahead of the open word
    * - bank_messages
      - 6
-     - the packer goes on without waiting for the rewind data
+     - a boundary goes ahead without waiting for the rewind data
      - unexpected message
    * - bank_messages
      - 7
@@ -491,6 +522,10 @@ to fail on its named check, so no check is vacuous. All 18 failed as required:
      - 8
      - ring full one word late
      - ownership
+   * - bank_messages
+     - 9
+     - the word holding S is never read back
+     - acked passes a stale byte
    * - bank_pipeline
      - 1
      - the older entry is forwarded first
@@ -539,7 +574,8 @@ bytes when an overflow came in the word where the AU started. Variant 7 shows th
 rests on the packer's write rule, which an assertion at the banks' write inputs is to check. That
 assertion is not in the RTL yet. The models leave out more
 than one program's ring, byte values (only good and stale copies are told apart), the descriptors and
-the timing manager, and the two-word beat after a discard. The cycle model tracks one bank slot, since
+the timing manager, the two-word beat after a discard, and a discontinuity beat that starts the next
+AU. The cycle model tracks one bank slot, since
 the others differ only by a shift of the stream, and stops at the gather register.
 
 Each counterexample is a testbench case:
@@ -563,7 +599,8 @@ Each counterexample is a testbench case:
    * - A discontinuity, a boundary, bytes and a packet end in consecutive beats, so that a WO update
        and a rewind share a cycle.
      - ``discontinuity``
-   * - A discard whose rewind read is open while the scanner has a beat in flight.
+   * - A discard whose rewind read is open while the scanner has a beat in flight, and a boundary
+       of that program before the word is back.
      - ``discontinuity``
    * - Packet ends of two programs on one bank while the drain reads it, so a read is refused twice.
      - ``workload``

@@ -3,8 +3,9 @@
 // bus B at every packet end. Idle programs keep their open word and AU start
 // in the partial-word memory, while the program in the merge stage keeps them
 // in registers, so back-to-back packets of one program never read an older
-// copy. A discard rewinds WO to the AU start, reads back the word that holds
-// it and drops bytes up to the next boundary.
+// copy. A discard rewinds WO to the AU start and drops bytes up to the next
+// boundary. The word that holds the AU start is read back beside the merge,
+// which waits for it only when the next AU's first bytes come before it.
 module cpb_packer
   import cpb_pkg::*;
 #(
@@ -59,8 +60,10 @@ module cpb_packer
   typedef struct packed {
     logic [3:0] fill_low;
     logic       full;
+    logic       double;
     logic       overflow;
     logic       rewind;
+    logic       restart;
     logic       merge_hold;
   } pass_control_t;
 
@@ -75,30 +78,45 @@ module cpb_packer
     input logic       discontinuity,
     input logic [1:0] unit_back,
     input logic [4:0] kept_count,
-    input logic [4:0] all_count
+    input logic [4:0] all_count,
+    input logic       restart_beat,
+    input logic       start_ready
   );
     logic       discard_now;
+    logic       restarting;
+    logic       keeping;
     logic [5:0] kept_sum;
-    logic [5:0] back_sum;
     logic [5:0] all_sum;
     logic       two_word;
+    logic       third_word;
+    logic       third_spill;
     logic       bytes;
     logic [5:0] fill_sum;
     logic       spills;
     logic [9:0] used;
     logic       ring_full;
 
+    // A discard whose beat starts the next AU takes its bytes at S in the same
+    // pass, with the fill at S. It needs the bytes below S in the open word, or
+    // none that are still to be sent, and room for two words beyond the open
+    // one, which is more than the bytes at S can reach. Otherwise the beat is
+    // merged again after the discard.
+    used = word - released;
+    discard_now = discontinuity && !discarding;
+    restarting = discard_now && restart_beat && start_ready && (used[9] || used < 10'(RING_WORDS - 2));
+    keeping = discarding || restarting;
+
     // The fill plus each byte count a pass can take, side by side, so that the
     // choice of count comes after the sums
-    discard_now = discontinuity && !discarding;
     kept_sum = 6'(fill) + 6'(kept_count);
-    back_sum = 6'(fill) + 6'(unit_back);
     all_sum = 6'(fill) + 6'(all_count);
-    two_word = discarding && unit_back != 2'd0 && kept_sum >= 6'd32;
-    if (discarding && two_word) begin
-      fill_sum = back_sum;
-      bytes = 1'b1;
-    end else if (discarding) begin
+    // Only the last three lanes can reach a third word, so these tests compare
+    // the byte count alone and leave the sum out
+    third_word = (fill == 4'd13 && kept_count >= 5'd19) || (fill == 4'd14 && kept_count >= 5'd18)
+                 || (fill == 4'd15 && kept_count >= 5'd17);
+    third_spill = (fill == 4'd14 && kept_count >= 5'd19) || (fill == 4'd15 && kept_count >= 5'd18);
+    two_word = keeping && unit_back != 2'd0 && third_word;
+    if (keeping) begin
       fill_sum = kept_sum;
       bytes = kept_count != 5'd0;
     end else if (discard_now) begin
@@ -110,21 +128,22 @@ module cpb_packer
     end
 
     spills = fill_sum > 6'd16;
-    used = word - released;
     ring_full = !used[9] && (spills ? used >= 10'(RING_WORDS - 1) : used >= 10'(RING_WORDS));
 
-    // The start-code pass of a split beat is checked on the beat's last byte,
-    // up to two words on, so that a beat that cannot be stored is dropped whole
-    // and none of its bytes reach a bank ahead of the overflow.
+    // A beat whose restored start code makes it reach a third word fills two
+    // words at once. It is checked on its last byte, up to two words on, so
+    // that a beat that cannot be stored is dropped whole.
     if (two_word) begin
-      ring_full = !used[9] && (kept_sum > 6'd32 ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
+      ring_full = !used[9] && (third_spill ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
     end
 
     pass_control.fill_low = fill_sum[3:0];
     pass_control.full = fill_sum >= 6'd16;
-    pass_control.overflow = bytes && ring_full;
+    pass_control.double = two_word;
+    pass_control.overflow = bytes && ring_full && !restarting;
     pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
-    pass_control.merge_hold = discard_now || (two_word && !pass_control.overflow);
+    pass_control.restart = restarting;
+    pass_control.merge_hold = discard_now && kept_count != 5'd0 && !restarting;
   endfunction
 
   // Front hold and skid entry
@@ -170,6 +189,10 @@ module cpb_packer
   logic [31:0]         stage_wo;
   logic                stage_discarding;
   logic                stage_stored;
+  logic [3:0]          stage_fill;
+  logic                stage_start_ready;
+  logic                stage_restart;
+  logic                restart_incoming;
 
   // Alignment of the incoming beat
   logic [127:0] align_all_bytes;
@@ -180,6 +203,8 @@ module cpb_packer
   logic [31:0]  fetch_offset;
   logic         fetch_discarding;
   logic         fetch_stored;
+  logic [3:0]   fetch_start_lane;
+  logic         fetch_start_ready;
 
   // Live program: the last one merged
   logic                live_valid;
@@ -206,6 +231,8 @@ module cpb_packer
   logic [63:0]  memory_read_data [3];
   logic [63:0]  memory_write_data [3];
   logic         writeback;
+  logic [127:0] memory_word;
+  logic [5:0]   memory_write_program;
   logic         read_clean;
   logic         read_clean_q;
   logic [5:0]   read_program_q;
@@ -219,6 +246,7 @@ module cpb_packer
   logic                merge_active;
   logic                merge_done;
   logic                waiting;
+  logic [127:0]        context_word;
   logic [31:0]         ctx_wo;
   logic [31:0]         ctx_committed;
   logic                ctx_discarding;
@@ -233,11 +261,27 @@ module cpb_packer
   // Merge results
   pass_control_t       control;
   logic [3:0]          fill;
+  logic [3:0]          live_fill;
+  logic                start_ready;
+  logic                live_start_ready;
+  logic [9:0]          live_start_distance;
+  logic                restart;
+  logic [3:0]          open_bank;
+  logic [ROW_BITS-1:0] open_row;
+  logic [ROW_BITS-1:0] open_row_after;
+  logic [ROW_BITS-1:0] open_row_second;
+  logic [27:0]         start_after;
+  logic [27:0]         start_second;
+  logic                start_turns;
+  logic [31:0]         restart_sum;
   logic                merge_hold;
   logic                full;
   logic [151:0]        merge_bytes;
   logic [127:0]        low_word;
   logic [127:0]        high_word;
+  logic [15:0]         third_bytes;
+  logic                double;
+  logic [27:0]         word_second;
   logic [27:0]         word_here;
   logic [27:0]         word_after;
   logic [27:0]         word_before;
@@ -249,6 +293,8 @@ module cpb_packer
   logic                overflow;
   logic                rewind;
   logic                read_back;
+  logic [9:0]          start_distance;
+  logic                start_released;
   logic                final_pass;
   logic [31:0]         boundary_offset;
   logic signed [6:0]   boundary_lane;
@@ -262,6 +308,32 @@ module cpb_packer
   logic [31:0]         committed_middle;
   logic [31:0]         next_committed;
   logic                block_write;
+
+  // Rewind reads: two waiting, one in flight, and the word returned
+  logic                request_valid;
+  logic [5:0]          request_program;
+  logic [3:0]          request_bank;
+  logic [7:0]          request_row;
+  logic                queued_valid;
+  logic [5:0]          queued_program;
+  logic [3:0]          queued_bank;
+  logic [7:0]          queued_row;
+  logic                request_taken;
+  logic                request_load;
+  logic                queued_load;
+  logic                queue_full;
+  logic                flight_valid;
+  logic [5:0]          flight_program;
+  logic                rebuilt_valid;
+  logic [5:0]          rebuilt_program;
+  logic [127:0]        rebuilt_word;
+  logic                rebuilt_clk;
+  logic                stage_awaiting;
+  logic                stage_rebuilt;
+  logic                rebuilt_used;
+  logic                rebuilt_live;
+  logic                rebuilt_written;
+  logic                rebuilt_flush;
 
   // Output staging
   bank_write_t write_a_next;
@@ -294,6 +366,11 @@ module cpb_packer
     assign incoming[i] = skid_select[i % 4] ? skid_beat[i] : scan_beat[i];
   end
 
+  // The merge stage waits only for a program whose word is still being read
+  // back when its next AU's bytes arrive, or, with two reads waiting, for a beat
+  // that could rewind once more.
+  assign waiting = stage_valid && ((stage_awaiting && stage_kept_count != 5'd0)
+                                   || (queue_full && !ctx_discarding));
   assign merge_active = stage_valid && !waiting;
   assign merge_done = merge_active && !merge_hold;
   assign stage_load = incoming_valid && (!stage_valid || merge_done);
@@ -378,7 +455,11 @@ module cpb_packer
     stage_wo <= fetch_offset;
     stage_discarding <= fetch_discarding;
     stage_stored <= fetch_stored;
+    stage_fill <= restart_incoming && !fetch_discarding ? fetch_start_lane : fetch_offset[3:0];
+    stage_start_ready <= fetch_start_ready;
   end
+
+  assign restart_incoming = incoming.discontinuity && incoming.unit_start;
 
   // A beat held for another pass belongs to the live program by then
   always_ff @(posedge clk) begin
@@ -386,10 +467,12 @@ module cpb_packer
       stage_bypass <= incoming_bypass;
       bypass_select <= {4{incoming_bypass}};
       stage_replay <= 1'b0;
+      stage_restart <= restart_incoming;
     end else if (merge_active) begin
       stage_bypass <= 1'b1;
       bypass_select <= '1;
       stage_replay <= 1'b1;
+      stage_restart <= 1'b0;
     end
   end
 
@@ -404,9 +487,14 @@ module cpb_packer
   assign memory_read_program = stage_valid && !merge_active ? stage_program : incoming.program_id;
   assign memory_read = stage_valid && !merge_active ? !stage_bypass : incoming_valid && !incoming_bypass;
 
-  assign memory_write_data[0] = live_word[63:0];
-  assign memory_write_data[1] = live_word[127:64];
+  // A rebuilt word goes to memory in place of the live copy, which is stale.
+  // The choice uses no late signal, since the flush cannot meet a writeback.
+  assign memory_word = rebuilt_valid && (rebuilt_flush || live_program == rebuilt_program) ? rebuilt_word
+                                                                                           : live_word;
+  assign memory_write_data[0] = memory_word[63:0];
+  assign memory_write_data[1] = memory_word[127:64];
   assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
+  assign memory_write_program = rebuilt_flush ? rebuilt_program : live_program;
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
     cpb_rf_64x64 u_ram (
@@ -414,8 +502,8 @@ module cpb_packer
       .read_enable(memory_read),
       .read_address(memory_read_program),
       .read_data(memory_read_data[k]),
-      .write_enable(writeback),
-      .write_address(live_program),
+      .write_enable(k < 2 ? writeback || rebuilt_flush : writeback),
+      .write_address(memory_write_program),
       .write_data(memory_write_data[k])
     );
   end
@@ -434,32 +522,53 @@ module cpb_packer
     assign merge_context[i] = bypass_select[i % 4] ? live_context[i] : idle_context[i];
   end
 
-  assign {ctx_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
+  assign {context_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
           ctx_start_behind} = merge_context;
 
-  // Byte count and decisions of this pass. A beat that discards the AU in
-  // progress is merged again after the discard, and a beat whose restored
-  // start code would fill two words takes the start code in a pass of its own.
-  assign control = pass_control(ctx_wo[3:0], ctx_discarding, ctx_wo[13:4], ctx_released,
-                                stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
-                                stage_all_count);
+  // A word read back after a rewind stands in for the program's own copy until it is used or stored
+  assign ctx_word = stage_rebuilt ? rebuilt_word : context_word;
 
-  assign fill = ctx_wo[3:0];
+  // Fill of this pass: the AU start's lane in a discard that starts the next AU,
+  // else the write offset's. The idle program's choice was made at the stage
+  // load, so only the live program's adds a mux ahead of the context select.
+  assign live_fill = stage_restart && !live_discarding ? live_s[3:0] : live_wo[3:0];
+
+  for (genvar i = 0; i < 4; i++) begin : g_fill
+    assign fill[i] = bypass_select[i] ? live_fill[i] : stage_fill[i];
+  end
+
+  assign start_ready = bypass_select[0] ? live_start_ready : stage_start_ready;
+  assign live_start_distance = ctx_released - live_s[13:4];
+  assign live_start_ready = live_s[3:0] == 4'd0 || !live_start_split
+                            || (live_start_distance != 10'd0 && !live_start_distance[9]);
+
+  // Byte count and decisions of this pass
+  assign control = pass_control(fill, ctx_discarding, ctx_wo[13:4], ctx_released,
+                                stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
+                                stage_all_count, stage_restart, start_ready);
+  assign restart = control.restart;
   assign full = control.full;
   assign overflow = control.overflow;
   assign rewind = control.rewind;
   assign merge_hold = control.merge_hold;
-  assign merge_bytes = ctx_discarding ? stage_kept_bytes : {24'd0, stage_all_bytes};
+  assign double = control.double && !overflow;
+  assign merge_bytes = ctx_discarding || stage_restart ? stage_kept_bytes : {24'd0, stage_all_bytes};
 
   cpb_packer_merge u_merge (
     .open_word(ctx_word),
     .fill(fill),
     .bytes(merge_bytes),
     .low_word(low_word),
-    .high_word(high_word)
+    .high_word(high_word),
+    .third_bytes(third_bytes)
   );
 
-  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split;
+  // The bytes below S matter only while the drain has still to read them. Once
+  // it has released the word holding S, the open word's lanes below S are never
+  // sent again, so that word need not be read back.
+  assign start_distance = ctx_released - ctx_s[13:4];
+  assign start_released = start_distance != 10'd0 && !start_distance[9];
+  assign read_back = rewind && !restart && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
   assign final_pass = !merge_hold;
 
   // Index of the open word and of its neighbours, from the context alone, so
@@ -467,7 +576,17 @@ module cpb_packer
   assign word_here = ctx_wo[31:4];
   assign word_after = ctx_wo[31:4] + 28'd1;
   assign word_before = ctx_wo[31:4] - 28'd1;
-  assign offset_sum = {full ? word_after : word_here, control.fill_low};
+  assign word_second = ctx_wo[31:4] + 28'd2;
+
+  always_comb begin
+    if (control.double) begin
+      offset_sum = {word_second, control.fill_low};
+    end else if (full) begin
+      offset_sum = {word_after, control.fill_low};
+    end else begin
+      offset_sum = {word_here, control.fill_low};
+    end
+  end
 
   // Boundary offset and the ring row of its word. The boundary lies from three
   // bytes before the open word to the end of the word after it.
@@ -476,6 +595,8 @@ module cpb_packer
   always_comb begin
     if (ctx_discarding) begin
       boundary_offset = ctx_wo;
+    end else if (restart) begin
+      boundary_offset = ctx_s;
     end else if (boundary_lane >= 7'sd16) begin
       boundary_offset = {word_after, boundary_lane[3:0]};
     end else if (boundary_lane < 7'sd0) begin
@@ -488,6 +609,8 @@ module cpb_packer
   always_comb begin
     if (ctx_discarding) begin
       boundary_row = ctx_wo_row;
+    end else if (restart) begin
+      boundary_row = ctx_s_row;
     end else if (boundary_lane >= 7'sd16 && ctx_wo[7:4] == 4'd15) begin
       boundary_row = next_row(ctx_wo_row, stage_row_base, stage_row_last);
     end else if (boundary_lane < 7'sd0 && ctx_wo[7:4] == 4'd0) begin
@@ -501,7 +624,28 @@ module cpb_packer
   assign row_here = ctx_wo_row;
   assign row_after = next_row(ctx_wo_row, stage_row_base, stage_row_last);
   assign row_start = ctx_s_row;
-  assign row_turns = !rewind && !overflow && full && ctx_wo[7:4] == 4'd15;
+  assign row_turns = !rewind && !overflow && full
+                     && (ctx_wo[7:4] == 4'd15 || (control.double && ctx_wo[7:4] == 4'd14));
+
+  // Words, banks and rows from the AU start, for a discard that starts the next AU in the same pass
+  assign start_after = ctx_s[31:4] + 28'd1;
+  assign start_second = ctx_s[31:4] + 28'd2;
+  assign start_turns = full && (ctx_s[7:4] == 4'd15 || (control.double && ctx_s[7:4] == 4'd14));
+
+  always_comb begin
+    if (control.double) begin
+      restart_sum = {start_second, control.fill_low};
+    end else if (full) begin
+      restart_sum = {start_after, control.fill_low};
+    end else begin
+      restart_sum = {ctx_s[31:4], control.fill_low};
+    end
+  end
+
+  assign open_bank = restart ? ctx_s[7:4] : ctx_wo[7:4];
+  assign open_row = restart ? ctx_s_row : ctx_wo_row;
+  assign open_row_after = next_row(open_row, stage_row_base, stage_row_last);
+  assign open_row_second = open_bank == 4'd15 ? open_row_after : open_row;
 
   // Next state of the program
   always_comb begin
@@ -512,7 +656,21 @@ module cpb_packer
     next_s_row = ctx_s_row;
     next_word = ctx_word;
     committed_middle = ctx_committed;
-    if (rewind) begin
+    if (restart) begin
+      next_wo = restart_sum;
+      next_wo_row = start_turns ? open_row_after : ctx_s_row;
+      next_discarding = 1'b0;
+      committed_middle = ctx_start_behind ? ctx_s : ctx_committed;
+      if (control.double) begin
+        next_word = {112'd0, third_bytes};
+        committed_middle = {start_second, 4'd0};
+      end else if (full) begin
+        next_word = high_word;
+        committed_middle = {start_after, 4'd0};
+      end else begin
+        next_word = low_word;
+      end
+    end else if (rewind) begin
       next_wo = ctx_s;
       next_wo_row = ctx_s_row;
       next_discarding = 1'b1;
@@ -527,34 +685,51 @@ module cpb_packer
         next_s = boundary_offset;
         next_s_row = boundary_row;
       end
-      next_word = full ? high_word : low_word;
-      if (full) begin
+      if (control.double) begin
+        next_word = {112'd0, third_bytes};
+        committed_middle = {word_second, 4'd0};
+      end else if (full) begin
+        next_word = high_word;
         committed_middle = {word_after, 4'd0};
+      end else begin
+        next_word = low_word;
       end
     end
   end
 
-  // The open word goes to its bank at a packet end unless it is still being read back
-  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !read_back;
+  // The open word goes to its bank at a packet end, except after a rewind to
+  // another word or while that word is read back. The bank already holds the
+  // bytes below S, and the drain's committed offset is back at S, so nothing is
+  // lost. The test leaves out the drain's released word, which is late here.
+  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !(rewind && ctx_start_split)
+                       && !stage_awaiting;
   assign next_committed = block_write ? next_wo : committed_middle;
 
   // Bus words and stream events of this pass
   always_comb begin
     write_a_next.valid = merge_active && full && !overflow;
-    write_a_next.bank = ctx_wo[7:4];
-    write_a_next.row = row_here;
+    write_a_next.bank = open_bank;
+    write_a_next.row = open_row;
     write_a_next.data = low_word;
 
-    write_b_next.valid = merge_active && block_write;
-    write_b_next.bank = next_wo[7:4];
-    if (rewind) begin
-      write_b_next.row = row_start;
-    end else if (row_turns) begin
-      write_b_next.row = row_after;
+    // A beat that fills two words sends the second on bus B, to the next bank.
+    // It never ends a packet, whose last beat holds at most 12 bytes.
+    write_b_next.valid = merge_active && (block_write || double);
+    if (double) begin
+      write_b_next.bank = open_bank + 4'd1;
+      write_b_next.row = open_row_second;
+      write_b_next.data = high_word;
     end else begin
-      write_b_next.row = row_here;
+      write_b_next.bank = next_wo[7:4];
+      if (rewind) begin
+        write_b_next.row = row_start;
+      end else if (row_turns) begin
+        write_b_next.row = row_after;
+      end else begin
+        write_b_next.row = row_here;
+      end
+      write_b_next.data = next_word;
     end
-    write_b_next.data = next_word;
 
     event_next.valid = merge_active && (rewind || overflow || (final_pass && (stage_pes_start || stage_unit_start)));
     event_next.program_id = stage_program;
@@ -570,7 +745,7 @@ module cpb_packer
     event_next.boundary_offset = boundary_offset;
   end
 
-  assign update_next = merge_active && (rewind || write_a_next.valid || block_write);
+  assign update_next = merge_active && (rewind || write_a_next.valid || write_b_next.valid);
   assign rewind_next = merge_active && rewind;
 
   // Output registers
@@ -661,35 +836,84 @@ module cpb_packer
     rewind_offset <= ctx_s;
   end
 
-  // Rewind read, held until the drain takes it, then a wait for its word
+  // Rewind reads go to the drain one at a time, after the last word returned
+  // has been used or stored
+  assign queue_full = request_valid && queued_valid;
+  assign rewind_read_valid = request_valid && !flight_valid && !rebuilt_valid;
+  assign rewind_read_bank = request_bank;
+  assign rewind_read_row = request_row;
+  assign request_taken = rewind_read_valid && rewind_read_ready;
+  assign request_load = merge_active && read_back && (!request_valid || (request_taken && !queued_valid));
+  assign queued_load = merge_active && read_back && !request_load;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      rewind_read_valid <= 1'b0;
-      waiting <= 1'b0;
+      request_valid <= 1'b0;
+      queued_valid <= 1'b0;
+      flight_valid <= 1'b0;
+      rebuilt_valid <= 1'b0;
     end else begin
-      if (merge_active && read_back) begin
-        rewind_read_valid <= 1'b1;
-        waiting <= 1'b1;
-      end else begin
-        if (rewind_read_ready) begin
-          rewind_read_valid <= 1'b0;
-        end
-        if (rewind_data_valid) begin
-          waiting <= 1'b0;
-        end
-      end
+      request_valid <= request_load || queued_valid || (request_valid && !request_taken);
+      queued_valid <= queued_load || (queued_valid && !request_taken);
+      flight_valid <= request_taken || (flight_valid && !rewind_data_valid);
+      rebuilt_valid <= rewind_data_valid || (rebuilt_valid && !rebuilt_used && !rebuilt_live && !rebuilt_written
+                                             && !rebuilt_flush);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_active && read_back) begin
-      rewind_read_bank <= ctx_s[7:4];
-      rewind_read_row <= row_start;
+    if (request_load) begin
+      request_program <= stage_program;
+      request_bank <= ctx_s[7:4];
+      request_row <= row_start;
+    end else if (request_taken) begin
+      request_program <= queued_program;
+      request_bank <= queued_bank;
+      request_row <= queued_row;
+    end
+    if (queued_load) begin
+      queued_program <= stage_program;
+      queued_bank <= ctx_s[7:4];
+      queued_row <= row_start;
+    end
+    if (request_taken) begin
+      flight_program <= request_program;
     end
   end
 
+  // Returned word, until the program's next pass uses it, the live registers
+  // take it, or it goes to the partial-word memory with the program idle
+  cpb_clock_gate u_rebuilt_gate (
+    .clk(clk),
+    .enable(rewind_data_valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(rebuilt_clk)
+  );
+
+  always_ff @(posedge rebuilt_clk) begin
+    rebuilt_word <= rewind_data;
+    rebuilt_program <= flight_program;
+  end
+
+  assign stage_awaiting = (request_valid && request_program == stage_program)
+                          || (queued_valid && queued_program == stage_program)
+                          || (flight_valid && flight_program == stage_program);
+  assign stage_rebuilt = rebuilt_valid && rebuilt_program == stage_program;
+  assign rebuilt_used = merge_active && stage_rebuilt;
+  assign rebuilt_live = rebuilt_valid && live_valid && live_program == rebuilt_program && !merge_active;
+  assign rebuilt_written = rebuilt_valid && writeback && live_program == rebuilt_program;
+
+  // An idle program's rebuilt word is written in a cycle that can bring no
+  // writeback and no read of that program's entry. Both are judged from the
+  // stage and incoming beats alone, so that the write data need no late select.
+  assign rebuilt_flush = rebuilt_valid && !(live_valid && live_program == rebuilt_program)
+                         && (!stage_valid || stage_bypass || waiting)
+                         && !(stage_valid && stage_program == rebuilt_program)
+                         && !(incoming_valid && incoming.program_id == rebuilt_program);
+
   // Live program registers
-  assign live_update = merge_active || (waiting && rewind_data_valid);
+  assign live_update = merge_active || rebuilt_live;
 
   cpb_clock_gate u_live_gate (
     .clk(clk),
@@ -710,7 +934,7 @@ module cpb_packer
       live_s_row <= next_s_row;
       live_wo_row <= next_wo_row;
     end else begin
-      live_word <= rewind_data;
+      live_word <= rebuilt_word;
     end
   end
 
@@ -740,6 +964,9 @@ module cpb_packer
     .update_discarding(live_discarding),
     .store_valid(writeback),
     .store_program(live_program),
+    .store_start_lane(live_s[3:0]),
+    .store_start_word(live_s[13:4]),
+    .store_start_split(live_start_split),
     .release_valid(release_valid),
     .release_program(release_program),
     .release_word(release_word),
@@ -750,6 +977,8 @@ module cpb_packer
     .fetch_offset(fetch_offset),
     .fetch_discarding(fetch_discarding),
     .fetch_stored(fetch_stored),
+    .fetch_start_lane(fetch_start_lane),
+    .fetch_start_ready(fetch_start_ready),
     .released_load(stage_load),
     .released_incoming(incoming.program_id),
     .released_held(stage_program),
@@ -761,7 +990,8 @@ module cpb_packer
   // Memory data is used only when it was read the cycle before, for this
   // program, with no write to the same word in that cycle. This holds while
   // packets of another program between two of one program last two beats or more.
-  assign read_clean = memory_read && !(writeback && live_program == memory_read_program);
+  assign read_clean = memory_read
+                      && !((writeback || rebuilt_flush) && memory_write_program == memory_read_program);
 
   always_ff @(posedge clk) begin
     read_clean_q <= read_clean;
@@ -783,6 +1013,20 @@ module cpb_packer
     merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    rewind_data_valid |-> waiting && !rewind_read_valid);
+    rewind_data_valid |-> flight_valid && !rebuilt_valid);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && read_back |-> !queue_full && !stage_awaiting && !stage_rebuilt);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    !(rebuilt_flush && writeback));
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && control.double |-> !stage_last);
+
+  // A discard that starts the next AU comes on a packet's first beat, and the
+  // AU start lane kept in flops for idle programs matches the memory's copy
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && restart |-> !stage_last && fill == ctx_s[3:0]);
 
 endmodule
