@@ -20,6 +20,14 @@ package cpb_ref_pkg;
   // runs show about 150 cycles at most, and the probes of make sim hold every record to this margin.
   localparam int RECORD_MARGIN = 2100;
 
+  // An AU that was the head in progress, enabled and surely due for a while before it completed must have had an
+  // underflow. The model sees a packet when its last beat enters, so its view of an AU leads the block's by up to
+  // a full ingress FIFO, and the margins below cover that lead, the refill of the head after a release and the
+  // crossing of the STC copy.
+  localparam int UNDERFLOW_OPEN_CYCLES = 600;
+  localparam int UNDERFLOW_HEAD_CYCLES = 300;
+  localparam int UNDERFLOW_DUE_EDGES = 16;
+
   typedef enum {UNIT_OPEN, UNIT_DONE, UNIT_RELEASED, UNIT_DISCARDED, UNIT_LOST} unit_state_e;
 
   // An overflow event as the round-robin pick saw it: the program taken, the program of the overflow event
@@ -61,6 +69,8 @@ package cpb_ref_pkg;
     bit stream_discard = 0;
     bit ring_discard = 0;
     bit underflow_seen = 0;
+    bit underflow_owed = 0;
+    longint start_cycle = 0;
     bit unsure = 0;
     bit passed_over = 0;
   endclass
@@ -85,6 +95,8 @@ package cpb_ref_pkg;
     access_unit units[$];
     bit [31:0] front_offset;
     int serials;
+    longint release_cycle;
+    longint config_cycle;
 
     // After a ring overflow, AUs whose boundary fell in a dropped beat never start
     int vanish_after;
@@ -114,6 +126,8 @@ package cpb_ref_pkg;
       units.delete();
       front_offset = 0;
       serials = 0;
+      release_cycle = 0;
+      config_cycle = 0;
       vanish_after = -1;
       continuity_errors = 0;
       units_done = 0;
@@ -205,9 +219,9 @@ package cpb_ref_pkg;
       return 0;
     endfunction
 
-    function bit surely_due(int n, bit [32:0] dts);
+    function bit surely_due(int n, bit [32:0] dts, int lag = 8);
       stc_range_t ranges[$];
-      candidates(n, 8, ranges);
+      candidates(n, lag, ranges);
       if (ranges.size() == 0)
         return 0;
       foreach (ranges[i]) begin
@@ -321,6 +335,14 @@ package cpb_ref_pkg;
         $display("BENCH ERROR at cycle %0d: %s", cycle, message);
     endfunction
 
+    // Broken rules of the interface, which the bench repeats as $error lines at the end of the run
+    string rule_failures[$];
+
+    function void rule_error(string message);
+      error(message);
+      rule_failures.push_back($sformatf("cycle %0d: %s", cycle, message));
+    endfunction
+
     // A core reset starts the streams, counters, descriptors and drain image again
     function void reset_core();
       packet_open = 0;
@@ -353,6 +375,8 @@ package cpb_ref_pkg;
 
     // The core's copy of a program's configuration. A disabled program forgets its counter.
     function void apply_settings(int p, program_config_t value);
+      if (value.enable != settings[p].enable || value.stc_select != settings[p].stc_select)
+        programs[p].config_cycle = cycle;
       settings[p] = value;
       if (!value.enable)
         programs[p].continuity_known = 0;
@@ -448,6 +472,7 @@ package cpb_ref_pkg;
       if (!state.dropping && state.open_unit != null) begin
         repeat (3)
           void'(state.open_unit.bytes.pop_back());
+        state.open_unit.underflow_owed = owes_underflow(p, state.open_unit);
         state.open_unit.state = UNIT_DONE;
         state.units_done++;
       end
@@ -456,6 +481,7 @@ package cpb_ref_pkg;
       unit = new();
       unit.program_id = p;
       unit.serial = state.serials++;
+      unit.start_cycle = cycle;
       unit.state = UNIT_OPEN;
       unit.bytes.push_back(8'h00);
       unit.bytes.push_back(8'h00);
@@ -470,6 +496,26 @@ package cpb_ref_pkg;
       state.pending = 0;
       state.open_unit = unit;
       state.units.push_back(unit);
+    endfunction
+
+    // At the completion of an AU. Only a program whose earlier AUs have all been released or discarded by the
+    // stream counts, because the AU is then surely its head.
+    function bit owes_underflow(int p, access_unit unit);
+      program_state state;
+      state = programs[p];
+      if (!unit.has_timestamps || !settings[p].enable || state.vanish_after >= 0 || state.pool_events > 0)
+        return 0;
+      if (cycle - unit.start_cycle < UNDERFLOW_OPEN_CYCLES || cycle - state.release_cycle < UNDERFLOW_HEAD_CYCLES ||
+          cycle - state.config_cycle < UNDERFLOW_HEAD_CYCLES)
+        return 0;
+      foreach (state.units[i]) begin
+        if (state.units[i] == unit)
+          break;
+        if (!(state.units[i].state == UNIT_RELEASED ||
+              (state.units[i].state == UNIT_DISCARDED && state.units[i].stream_discard && !state.units[i].ring_discard)))
+          return 0;
+      end
+      return stc.surely_due(settings[p].stc_select, unit.dts, UNDERFLOW_DUE_EDGES);
     endfunction
 
     function void parse_packet(int p, packet_t data);
@@ -993,6 +1039,9 @@ package cpb_ref_pkg;
           if (flag_top != unit.underflow_seen)
             error($sformatf("program %0d: decode-start late flag %0d after %0d underflows, for %s", p, flag_top,
                             unit.underflow_seen, describe(p, index)));
+          if (unit.underflow_owed && !unit.underflow_seen)
+            rule_error($sformatf("program %0d: underflow rule broken: decode-start for %s with no underflow ahead of it, although it was the head in progress, enabled and due for at least %0d cycles before it completed",
+                            p, describe(p, index), UNDERFLOW_HEAD_CYCLES));
           if (unit.has_timestamps && !unit.underflow_seen && !stc.may_be_due(settings[p].stc_select, unit.dts))
             error($sformatf("program %0d: decode-start before its DTS 0x%09h is due (STC %0d near 0x%09h)", p,
                             unit.dts, settings[p].stc_select, stc.estimate(settings[p].stc_select)));
@@ -1000,6 +1049,7 @@ package cpb_ref_pkg;
             error($sformatf("program %0d: decode-start for %s before the drain delivered it: %s", p,
                             describe(p, index), reason));
           unit.state = UNIT_RELEASED;
+          state.release_cycle = cycle;
           state.decodes++;
           if (unit.bytes.size() > longest_decoded)
             longest_decoded = unit.bytes.size();

@@ -165,6 +165,14 @@ module cpb_tb;
       $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
   endfunction
 
+  // A broken rule of the interface, reported now and as an $error at the end of the run
+  string rule_failures[$];
+
+  function automatic void rule_failed(string message);
+    fail(message);
+    rule_failures.push_back($sformatf("%0.1f ns: %s", $realtime, message));
+  endfunction
+
   // ---------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------
@@ -951,6 +959,12 @@ module cpb_tb;
     $display("summary: %0d overflow events checked for the round-robin order, %0d of them taken while another program's record waited, %0d while that of the program before waited again",
              model.order_checked, model.order_contested, model.order_previous_waited);
     $display("%s simulated %0.0f ns", test_name, $realtime);
+
+    // Verilator stops at the first $error, so these come after the summary
+    foreach (rule_failures[i])
+      $error("%s", rule_failures[i]);
+    foreach (model.rule_failures[i])
+      $error("%s", model.rule_failures[i]);
     if (passed)
       $display("BENCH PASS");
     else

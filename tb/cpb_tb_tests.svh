@@ -1172,6 +1172,8 @@ task automatic test_stc();
 
   check_stc_steps_alike();
   settle_and_check();
+  check_underflow_with_port_held();
+  check_underflow_among_due();
 endtask
 
 // Four STCs loaded at one edge with extension 299 step at the next edge and then every 300 edges, so their
@@ -1935,6 +1937,256 @@ task automatic test_underflow_mark();
            start_y, decode_w, underflow_x, decode_x, decode_y);
 
   release_all();
+  settle_and_check();
+endtask
+
+// ---------------------------------------------------------------
+// Underflow of an AU that falls due in progress
+// ---------------------------------------------------------------
+
+// Events of one program from a given entry of the log on, by kind and offset S
+function automatic int find_event_from(int from, int p, bit [1:0] kind, bit [31:0] start,
+                                       output logged_event_t found);
+  for (int i = from; i < event_log.size(); i++)
+    if (event_log[i].program_id == p && event_log[i].kind == kind && event_log[i].desc[31:0] == start) begin
+      found = event_log[i];
+      return i;
+    end
+  return -1;
+endfunction
+
+// A source that sends exactly the AUs the test adds, each with its own PES header carrying PTS and DTS
+task automatic plain_source(int p, bit [32:0] dts);
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  sources[p].pes_percent = 100;
+  sources[p].pts_only_percent = 0;
+  sources[p].no_timestamp_percent = 0;
+  sources[p].adaptation_percent = 0;
+  sources[p].four_byte_percent = 0;
+  sources[p].alone_percent = 0;
+  sources[p].dts_step = 0;
+  sources[p].next_dts = dts;
+endtask
+
+task automatic queue_source(int p, int gap = 0);
+  while (sources[p].es.size() > 0) begin
+    packet_t packet;
+    sources[p].next_packet(packet, 0);
+    queue_packet(p, packet, gap);
+    gap = 0;
+  end
+endtask
+
+// Index of the open AU of program p in the model, or -1
+function automatic int open_index(int p);
+  foreach (model.programs[p].units[i])
+    if (model.programs[p].units[i] == model.programs[p].open_unit)
+      return i;
+  return -1;
+endfunction
+
+// The underflow of an AU and its decode-start, both naming S and its DTS, the late flag set in both and the
+// underflow first
+function automatic void expect_late_pair(int from, int p, bit [31:0] start, bit [32:0] dts, string scene);
+  logged_event_t underflow;
+  logged_event_t decode;
+  int underflow_at;
+  int decode_at;
+  underflow_at = find_event_from(from, p, KIND_UNDERFLOW, start, underflow);
+  decode_at = find_event_from(from, p, KIND_DECODE, start, decode);
+  if (underflow_at < 0)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, AU at 0x%08h with DTS 0x%09h fell due in progress and got no underflow",
+                          scene, p, start, dts));
+  else if (underflow.desc[92:60] != dts || !underflow.desc[127])
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, underflow at 0x%08h carries DTS 0x%09h and late flag %0d, expected DTS 0x%09h and 1",
+                          scene, p, start, underflow.desc[92:60], underflow.desc[127], dts));
+  if (decode_at < 0)
+    fail($sformatf("%s: program %0d, no decode-start for the AU at 0x%08h", scene, p, start));
+  else if (!decode.desc[127])
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, decode-start of the AU at 0x%08h has the late flag clear",
+                          scene, p, start));
+  else if (underflow_at >= 0 && decode_at < underflow_at)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, decode-start of the AU at 0x%08h left ahead of its underflow",
+                          scene, p, start));
+endfunction
+
+// Three programs on STC 0 each start an AU at S = 0 that is due from its first byte, with evt_ready held low.
+// The underflow of the first goes to the port register and the second waits in its program's state. The third
+// AU completes and drains before evt_ready rises, and must still get its underflow, then a late decode-start.
+task automatic check_underflow_with_port_held();
+  int chosen[3];
+  bit [32:0] bases[4];
+  int extensions[4];
+  bit [32:0] dts;
+  bit [31:0] value;
+  int from;
+  int c;
+
+  core_reset_pulse();
+  wait_resend();
+  wait_stc_arrived();
+  restart_sources(0, programs - 1);
+  for (int i = 0; i < 3; i++) begin
+    bit taken;
+    do begin
+      chosen[i] = random.below(programs);
+      taken = 0;
+      for (int j = 0; j < i; j++)
+        taken |= chosen[j] == chosen[i];
+    end while (taken);
+  end
+  c = chosen[2];
+  for (int n = 0; n < 4; n++) begin
+    bases[n] = 33'h0_2000_0000 + 33'(n * 1000);
+    extensions[n] = 0;
+  end
+  load_stc(4'hF, bases, extensions);
+  wait_stc_arrived();
+  for (int i = 0; i < 3; i++)
+    configure(chosen[i], 1, sources[chosen[i]].codec, 0, 0);
+  wait_resend();
+  wait_core(100);
+
+  evt_hold = 1;
+  from = event_log.size();
+  dts = model.stc.estimate(0) - 33'd3;
+  for (int i = 0; i < 3; i++) begin
+    plain_source(chosen[i], dts);
+    sources[chosen[i]].add_unit(150);
+    queue_source(chosen[i], i == 0 ? 0 : random.below(301));
+  end
+  wait_ingress();
+
+  // A new AU without timestamps completes the one at 0, and a PES header with a DTS well ahead follows
+  wait_core(1500);
+  sources[c].pes_percent = 0;
+  sources[c].add_unit(100);
+  queue_source(c);
+  sources[c].pes_percent = 100;
+  sources[c].next_dts = dts + 33'd1003;
+  sources[c].add_unit(150);
+  queue_source(c);
+  wait_ingress();
+  wait_core(600);
+  if (model.programs[c].units.size() < 2 || model.programs[c].units[0].state != UNIT_DONE)
+    fail($sformatf("port held: the AU at 0 of program %0d did not complete", c));
+  evt_hold = 0;
+  wait_quiet(300);
+
+  for (int i = 0; i < 3; i++) begin
+    logged_event_t found;
+    if (find_event_from(from, chosen[i], KIND_UNDERFLOW, 0, found) < 0 && i < 2)
+      rule_failed($sformatf("underflow rule broken (port held): program %0d, open AU at 0 due from its first byte got no underflow",
+                            chosen[i]));
+    read_register(reg_program_errors(chosen[i]), value);
+    if (value[23:16] != 1)
+      rule_failed($sformatf("underflow rule broken (port held): program %0d counts %0d underflows in PROG_ERRORS[23:16], expected 1",
+                            chosen[i], value[23:16]));
+  end
+  expect_late_pair(from, c, 0, dts, "port held");
+  $display("port held: programs %0d and %0d stay open, program %0d completes its AU at 0 with DTS 0x%09h", chosen[0],
+           chosen[1], c, dts);
+  settle_and_check();
+endtask
+
+// Every program but c holds 3 to 12 complete and drained AUs and c holds one AU in progress, all with DTS D on
+// STC 0. One load sets STC 0 to D + 1, so every head falls due at once and the other programs' decode-starts
+// keep the sequencer busy. The packet that completes c's AU is queued 15 to 130 cycles after the new value reads
+// back in STC_NOW, so the AU completes about 30 to 150 cycles after it, and c must still get its underflow.
+localparam int DUE_TRIALS = 8;
+
+task automatic check_underflow_among_due();
+  bit [32:0] dts;
+  int counts[MAX_PROGRAMS];
+  int decodes[MAX_PROGRAMS];
+  int previous;
+
+  core_reset_pulse();
+  wait_resend();
+  wait_stc_arrived();
+  restart_sources(0, programs - 1);
+  load_one_stc(0, 33'h0_3000_0000, 0);
+  wait_stc_arrived();
+  for (int p = 0; p < programs; p++)
+    configure(p, 1, sources[p].codec, 0, 0);
+  wait_resend();
+  wait_core(100);
+
+  // Each program starts one AU with the first trial's DTS
+  dts = 33'h0_3000_0000 + 33'd50000;
+  for (int p = 0; p < programs; p++) begin
+    plain_source(p, dts);
+    sources[p].add_unit(random.range(40, 150));
+    queue_source(p);
+  end
+  wait_quiet(200);
+
+  previous = -1;
+  for (int trial = 0; trial < DUE_TRIALS; trial++) begin
+    bit [32:0] next_dts;
+    bit [31:0] value;
+    bit [31:0] start;
+    int c;
+    int delay;
+    int from;
+    int tries;
+
+    do
+      c = random.below(programs);
+    while (c == previous);
+    previous = c;
+    next_dts = dts + 33'd100000;
+
+    // The others complete their open AU and more with the same DTS, and start one well ahead
+    for (int p = 0; p < programs; p++)
+      if (p != c) begin
+        counts[p] = random.range(3, 12);
+        sources[p].next_dts = dts;
+        for (int i = 1; i < counts[p]; i++)
+          sources[p].add_unit(random.range(40, 150));
+        sources[p].next_dts = next_dts;
+        sources[p].add_unit(random.range(40, 150));
+        queue_source(p);
+      end
+    wait_quiet(200);
+    for (int p = 0; p < programs; p++)
+      decodes[p] = model.programs[p].decodes;
+    if (open_index(c) < 0) begin
+      fail($sformatf("all due: program %0d has no AU in progress", c));
+      return;
+    end
+    start = model.unit_start(c, open_index(c));
+
+    from = event_log.size();
+    load_one_stc(0, dts + 33'd1, 0);
+    tries = 0;
+    do begin
+      read_register(reg_stc_now_low(0), value);
+      tries++;
+    end while (value != 32'(dts + 33'd1) && tries < 200);
+    if (tries >= 200)
+      fail("all due: STC 0 never read back its new value");
+    delay = 15 + trial * (115 / (DUE_TRIALS - 1)) + random.below(10);
+    if (delay > 130)
+      delay = 130;
+    wait_core(delay);
+    sources[c].next_dts = next_dts;
+    sources[c].add_unit(random.range(40, 150));
+    queue_source(c);
+    wait_ingress();
+    wait_quiet(300);
+
+    for (int p = 0; p < programs; p++)
+      if (p != c && model.programs[p].decodes != decodes[p] + counts[p])
+        fail($sformatf("all due: program %0d gave %0d decode-starts for %0d due AUs", p,
+                       model.programs[p].decodes - decodes[p], counts[p]));
+    expect_late_pair(from, c, start, dts, $sformatf("all due, trial %0d, completion queued %0d cycles after the read-back",
+                                                    trial, delay));
+    $display("all due: trial %0d, program %0d with its AU at 0x%08h, completion queued %0d cycles after the read-back",
+             trial, c, start, delay);
+    dts = next_dts;
+  end
   settle_and_check();
 endtask
 
