@@ -248,11 +248,171 @@ task automatic test_workload();
     fail($sformatf("drain delivered %0d beats in %0d cycles", backlog_beats, backlog_last - backlog_first + 1));
 
   release_all();
+  check_discards_at_line_rate();
+  check_full_rings_at_line_rate();
+  release_all();
   settle_and_check();
   require("packets right behind one of the same program", back_to_back_same, 100);
   require("packets right behind one of another program", back_to_back_other, 100);
   require("bytes in the longest AU released, three rings' worth", model.longest_decoded,
           3 * 256 * (256 / programs));
+endtask
+
+// ---------------------------------------------------------------
+// Line rate through discards and full rings
+// ---------------------------------------------------------------
+
+// Cycles of in_valid, beats taken and cycles in which a beat on offer was refused
+bit ingress_watch = 0;
+longint watch_valid = 0;
+longint watch_accepted = 0;
+longint watch_refused = 0;
+
+always @(posedge core_clk)
+  if (ingress_watch && core_rst_n && in_valid) begin
+    watch_valid++;
+    if (in_ready)
+      watch_accepted++;
+    else
+      watch_refused++;
+  end
+
+task automatic start_watch();
+  watch_valid = 0;
+  watch_accepted = 0;
+  watch_refused = 0;
+  ingress_watch = 1;
+endtask
+
+// The block takes one beat a cycle with no gap, and a discard or an overflow drops data, never a beat
+function automatic void expect_line_rate(string scene);
+  real rate;
+  rate = watch_valid > 0 ? real'(watch_accepted) / real'(watch_valid) : 0.0;
+  $display("%s: %0d beats taken in %0d cycles of in_valid, %0d refused, %0.4f beats per cycle", scene,
+           watch_accepted, watch_valid, watch_refused, rate);
+  if (watch_refused > 0)
+    rule_failed($sformatf("ingress rate rule broken (%s): in_ready low in %0d of %0d cycles of in_valid at line rate, %0.4f beats per cycle where the block must take one beat a cycle with no gap",
+                          scene, watch_refused, watch_valid, rate));
+endfunction
+
+// Short AUs without timestamps leave as soon as they have drained, so the pool never fills
+task automatic line_rate_source(int p);
+  sources[p].au_min = 300;
+  sources[p].au_max = 1500;
+  sources[p].pes_percent = 80;
+  sources[p].alone_percent = 0;
+  sources[p].no_timestamp_percent = 100;
+endtask
+
+// Two programs back to back at line rate, with one packet in 20 a discontinuity of one kind: a counter that
+// skips, TEI set, or a PES header without its prefix
+localparam int DISCARD_PACKETS = 500;
+localparam int DISCARD_SKIP = 0;
+localparam int DISCARD_TEI = 1;
+localparam int DISCARD_HEADER = 2;
+
+longint discard_valid = 0;
+longint discard_accepted = 0;
+
+task automatic discards_at_line_rate(int kind, string scene);
+  int first;
+  int second;
+  int broken;
+  int discards_before;
+
+  first = random.range(4, programs - 1);
+  do
+    second = random.range(4, programs - 1);
+  while (second == first);
+  line_rate_source(first);
+  line_rate_source(second);
+  discards_before = model.stream_discards;
+  broken = 0;
+  send_packet(first);
+  send_packet(second);
+  start_watch();
+  for (int i = 0; i < DISCARD_PACKETS; i++) begin
+    packet_t packet;
+    int p;
+    keep_fed(36);
+    p = random.chance(50) ? first : second;
+    if (kind == DISCARD_SKIP && random.chance(5)) begin
+      sources[p].continuity += 4'd1;
+      broken++;
+    end
+    sources[p].next_packet(packet);
+    if (kind == DISCARD_TEI && random.chance(5)) begin
+      packet[1][7] = 1'b1;
+      broken++;
+    end
+    if (kind == DISCARD_HEADER && packet[1][6] && broken * 20 < i + 1) begin
+      packet[payload_start(packet) + 2] = 8'h02;
+      broken++;
+    end
+    queue_packet(p, packet);
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  expect_line_rate(scene);
+  discard_valid += watch_valid;
+  discard_accepted += watch_accepted;
+  $display("%s: programs %0d and %0d, %0d broken packets, %0d discontinuities", scene, first, second, broken,
+           model.stream_discards - discards_before);
+  require($sformatf("discontinuities at line rate (%s)", scene), model.stream_discards - discards_before, 20);
+  wait_quiet(200);
+endtask
+
+task automatic check_discards_at_line_rate();
+  discard_valid = 0;
+  discard_accepted = 0;
+  discards_at_line_rate(DISCARD_SKIP, "continuity skips");
+  discards_at_line_rate(DISCARD_TEI, "TEI packets");
+  discards_at_line_rate(DISCARD_HEADER, "bad PES headers");
+  $display("FIGURE in_beats_per_cycle_discards %0.4f", real'(discard_accepted) / real'(discard_valid));
+endtask
+
+// One to three programs with clean streams at line rate, with drain_ready held low for the first half, so the
+// rings fill and their AUs are discarded as ring overflows
+localparam int FULL_RING_CYCLES = 8000;
+
+task automatic check_full_rings_at_line_rate();
+  int chosen[3];
+  int count;
+  int overflows_before;
+  longint stop;
+
+  count = random.range(2, 3);
+  for (int i = 0; i < count; i++) begin
+    bit taken;
+    do begin
+      chosen[i] = random.range(4, programs - 1);
+      taken = 0;
+      for (int j = 0; j < i; j++)
+        taken |= chosen[j] == chosen[i];
+    end while (taken);
+    line_rate_source(chosen[i]);
+  end
+  model.allow_ring_overflow = 1;
+  overflows_before = model.ring_overflows;
+  for (int i = 0; i < count; i++)
+    send_packet(chosen[i]);
+  drain_hold = 1;
+  start_watch();
+  stop = core_cycles + FULL_RING_CYCLES;
+  while (core_cycles < stop) begin
+    if (core_cycles >= stop - FULL_RING_CYCLES / 2)
+      drain_hold = 0;
+    keep_fed(36);
+    send_packet(chosen[random.below(count)]);
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  drain_hold = 0;
+  expect_line_rate("full rings");
+  $display("FIGURE in_beats_per_cycle_full_rings %0.4f", real'(watch_accepted) / real'(watch_valid));
+  wait_quiet(300);
+  $display("full rings: %0d programs, %0d ring overflows", count, model.ring_overflows - overflows_before);
+  require("ring overflows at line rate", model.ring_overflows - overflows_before, 5);
 endtask
 
 // ---------------------------------------------------------------
