@@ -199,9 +199,81 @@ module cpb_probes;
     return 1;
   endfunction
 
+  // ---------------------------------------------------------------
+  // Parser start after a packet's last beat
+  // ---------------------------------------------------------------
+
+  // From the edge that takes a packet's last beat at the port to the parser's read of its beat 0, less one
+  // cycle for each beat held ahead of it at that edge: the committed beats not yet read out of the FIFO and
+  // a beat in its output register. Only packets that the ingress keeps are followed, and a core reset
+  // forgets those in flight.
+  typedef struct {
+    longint taken;
+    int ahead;
+  } packet_record_t;
+
+  packet_record_t parser_waiting[$];
+  bit port_open = 0;
+  bit port_good = 0;
+  int port_beats = 0;
+  int parser_start_worst = 0;
+  int parser_start_packets = 0;
+  int parser_start_unmatched = 0;
+
+  always @(posedge cpb_tb.core_clk) begin
+    if (cpb_tb.dut.u_ingress.reset) begin
+      parser_waiting.delete();
+      port_open = 0;
+    end else begin
+      if (cpb_tb.dut.u_parser.first_beat) begin
+        if (parser_waiting.size() == 0) begin
+          parser_start_unmatched++;
+        end else begin
+          packet_record_t record;
+          int cycles;
+          record = parser_waiting.pop_front();
+          cycles = int'(cycle - record.taken) - record.ahead;
+          parser_start_packets++;
+          if (cycles > parser_start_worst)
+            parser_start_worst = cycles;
+        end
+      end
+
+      // Framing at the port, as the ingress checks it
+      if (cpb_tb.in_valid && cpb_tb.in_ready) begin
+        if (cpb_tb.in_sop) begin
+          port_open = !cpb_tb.in_eop;
+          port_good = int'(cpb_tb.in_program) < cpb_tb.dut.PROGRAMS && cpb_tb.in_data[7:0] == 8'h47;
+          port_beats = 1;
+        end else if (port_open) begin
+          port_beats++;
+          if (cpb_tb.in_eop != (port_beats == 12)) begin
+            port_open = 0;
+          end else if (cpb_tb.in_eop) begin
+            port_open = 0;
+            if (port_good)
+              parser_waiting.push_back('{taken: cycle,
+                                         ahead: int'(8'(cpb_tb.dut.u_ingress.commit_pointer -
+                                                        cpb_tb.dut.u_ingress.read_pointer)) +
+                                                int'(cpb_tb.dut.u_ingress.beat_valid)});
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void report_parser_start();
+    if (parser_start_packets == 0)
+      return;
+    $display("FIGURE parser_start_cycles %0d", parser_start_worst);
+    $display("parser start: at most %0d cycles beyond the beats ahead, over %0d packets (%0d reads of a beat 0 matched no packet)",
+             parser_start_worst, parser_start_packets, parser_start_unmatched);
+  endfunction
+
   // Staging and latency are judged in the latency run, which holds the case for them
   function automatic bit check(string test_name);
     bit passed;
+    report_parser_start();
     passed = order_errors == 0;
     passed &= check_record_delay();
     if (test_name == "latency") begin
