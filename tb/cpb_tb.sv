@@ -960,7 +960,7 @@ module cpb_tb;
              model.order_checked, model.order_contested, model.order_previous_waited);
     $display("%s simulated %0.0f ns", test_name, $realtime);
 
-    // Verilator stops at the first $error, so these come after the summary
+    // The $error lines come after the summary, since Verilator stops at the first one
     foreach (rule_failures[i])
       $error("%s", rule_failures[i]);
     foreach (model.rule_failures[i])
