@@ -295,18 +295,23 @@ function automatic void expect_line_rate(string scene);
                           scene, watch_refused, watch_valid, rate));
 endfunction
 
-// Short AUs without timestamps leave as soon as they have drained, so the pool never fills
-task automatic line_rate_source(int p);
+// Short AUs without timestamps leave as soon as they have drained, so the pool never fills. Where rings overflow
+// they carry timestamps instead, one DTS each and well ahead, since an overflow while the program's record waits
+// has no event and only the DTS then tells apart two AUs that start at one offset.
+task automatic line_rate_source(int p, bit timestamps = 0);
   sources[p].au_min = 300;
   sources[p].au_max = 1500;
-  sources[p].pes_percent = 80;
+  sources[p].pes_percent = timestamps ? 100 : 80;
   sources[p].alone_percent = 0;
-  sources[p].no_timestamp_percent = 100;
+  sources[p].no_timestamp_percent = timestamps ? 0 : 100;
+  sources[p].pts_only_percent = 0;
+  sources[p].dts_step = 1;
+  sources[p].next_dts = model.stc.estimate(p % 4) + 33'd100000;
 endtask
 
 // Two programs back to back at line rate, with one packet in 20 a discontinuity of one kind: a counter that
 // skips, TEI set, or a PES header without its prefix
-localparam int DISCARD_PACKETS = 500;
+localparam int DISCARD_PACKETS = 1000;
 localparam int DISCARD_SKIP = 0;
 localparam int DISCARD_TEI = 1;
 localparam int DISCARD_HEADER = 2;
@@ -390,7 +395,7 @@ task automatic check_full_rings_at_line_rate();
       for (int j = 0; j < i; j++)
         taken |= chosen[j] == chosen[i];
     end while (taken);
-    line_rate_source(chosen[i]);
+    line_rate_source(chosen[i], 1);
   end
   model.allow_ring_overflow = 1;
   overflows_before = model.ring_overflows;
