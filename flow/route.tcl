@@ -123,6 +123,10 @@ set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
+
+# Setup again after hold, because the hold buffers on drain_ready into the drain FIFO's spill registers left
+# that path 0.7 ps short at SS on the repaired RTL
+repair_timing -setup -setup_margin $setup_margin
 foreach inst $port_buffers {
   $inst setDoNotTouch 0
 }
