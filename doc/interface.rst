@@ -852,6 +852,10 @@ Rates and latencies
      - 5 cycles, required at most 9, checked by an assertion and measured by the latency run
    * - Wait of a bank read behind staged writes
      - at most 2 cycles
+   * - From the edge that takes a packet's last beat to the parser's read of its beat 0, where its
+       enable bit and codec are read
+     - at most 5 cycles, plus one for each beat held ahead of it in the ingress FIFO and for each
+       cycle that the packer holds its front
    * - Event rate
      - at most 1 every 2 cycles
    * - Minimum reset length, each domain
@@ -867,6 +871,11 @@ arriving at that bank in that cycle, that the drain FIFO holds no word at that t
 the largest such latency that it saw as ``FIGURE drain_latency_cycles`` and fails above 9. It needs a view
 of the read request inside the block, so the sign-off's own bench, which keeps to the ports, does not
 print it.
+
+The packer holds its front only while a pass that starts an AU waits for a rewind read (plan, Bank
+port protocol), so at line rate with ``drain_ready`` high a packet sees the configuration that stands 5
+cycles after its last beat plus the beats ahead of it. ``make sim`` prints the largest excess over
+the beats ahead as ``FIGURE parser_start_cycles``.
 
 Notes for the testbench
 -----------------------
