@@ -104,12 +104,14 @@ foreach name $path_nets {
 # Repeaters and sizing
 # The drain wires run 100 to 250 um, mostly on M6 and M7 over the banks, so the estimate takes M6 rather than the
 # platform's mean of all layers. Their slew is held to a fifth of the library's limit, which spaces the repeaters
-# evenly and sizes them for the wire. Both settings, and the cut of the paths from drain_ready, hold in this session
-# alone, which writes no constraints. Those paths read a few ps short on these estimates, though extraction meets them
-# in the base, and repair would stop at them.
+# evenly and sizes them for the wire. Both settings, and the cut of the paths from drain_ready and of hold into
+# registers, hold in this session alone, which writes no constraints. Those paths read a few ps short on these
+# estimates, though extraction meets them in the base, and repair would stop at them, or take its setup repair back
+# whole when it cost hold slack at a register.
 set_wire_rc -signal -layer M6
 set_max_transition $drain_slew [current_design]
 set_false_path -from [get_ports drain_ready]
+set_false_path -hold -to [all_registers -data_pins]
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -to [get_ports $drain_order] -format full_clock_expanded \
   -fields {slew capacitance fanout} > $eco_dir/reports/place_drain_before.txt

@@ -3,14 +3,16 @@
 start = "build/route/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "drain_*", "_075357_", "_075359_", "_075363_", "_076719_", "_076725_", "_078387_", "_078391_",
-  "_078392_", "_078393_", "_078703_", "_078706_", "_079067_", "_079069_", "_079072_", "_079882_",
-  "_079883_", "_081341_", "_081346_", "_081833_", "_081939_", "_081940_", "_081941_", "_081943_",
-  "_082679_", "_082683_", "_083807_", "_083808_", "_083809_", "_083811_", "_084495_", "_084496_",
-  "_084497_", "_084498_", "_084601_", "_084868_", "_085402_", "_085953_", "_085954_", "_085957_",
-  "_086115_", "_086117_", "_086217_", "_087355_", "_089251_", "_089364_", "_089365_", "_089367_",
-  "_089410_", "_089412_", "_089414_", "_090264_", "_091083_", "_091084_", "_091085_", "_091086_",
-  "_091087_", "_091339_", "_091341_", "_091342_", "output211", "output212", "output213", "output214",
+  "drain_*", "_076454_", "_076459_", "_076460_", "_077130_", "_077131_", "_077136_", "_078119_",
+  "_078123_", "_078874_", "_078875_", "_078879_", "_079992_", "_079995_", "_081090_", "_081091_",
+  "_081092_", "_081093_", "_082062_", "_082063_", "_082065_", "_082368_", "_082369_", "_082370_",
+  "_082371_", "_082831_", "_082835_", "_083789_", "_083790_", "_083791_", "_084132_", "_084135_",
+  "_084710_", "_084711_", "_084915_", "_084916_", "_085571_", "_085572_", "_086770_", "_086771_",
+  "_086976_", "_086977_", "_086978_", "_088313_", "_088314_", "_089394_", "_089395_", "_089396_",
+  "_089571_", "_089574_", "_089575_", "_089576_", "_089694_", "_089695_", "_089696_", "_089697_",
+  "_089698_", "_089967_", "_089968_", "_089969_", "_091703_", "_091704_", "_091705_", "_091706_",
+  "_091708_", "_092133_", "_092135_", "_092136_", "_092137_", "_092138_", "_092139_", "_092342_",
+  "_092344_", "_092345_", "_092346_", "_092348_", "output211", "output212", "output213", "output214",
   "output215", "output216", "output217", "output218", "output219", "output220", "output221", "output222",
   "output223", "output224", "output225", "output226", "output227", "output228", "output229", "output230",
   "output231", "output232", "output233", "output234", "output235", "output236", "output237", "output238",
@@ -31,7 +33,7 @@ except = [
   "output351", "output352", "output353", "output354", "output355", "output356", "output357", "output358",
   "output359", "output360", "output361", "output362", "output363", "output364", "output365", "output366",
   "output367", "output368", "output369", "output370", "output371", "output372", "output373", "output374",
-  "output375", "output376", "output377", "output378", "output379", "output380", "output381", "rebuffer16570",
-  "rebuffer19525", "load_slew13774",
+  "output375", "output376", "output377", "output378", "output379", "output380", "output381", "rebuffer1346",
+  "rebuffer16672", "load_slew12813",
 ]
 reason = "The drain pins move to the north edge, where the memory writer's new place needs them, so their shapes, edge and order along the edges change. The base cells listed are the port buffers of the drain outputs, which move to rows near their new pins and may be resized; repeaters that the ECO adds count under the goal on cells added and moved."
