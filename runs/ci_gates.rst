@@ -237,3 +237,31 @@ Its output was not kept, so only the verdict and the time are on record.
 A clean clone of b3dcf82, which records the whole run of 67f9c02, ran ``.ci/run`` with HOME unset and
 passed 16 of 16 in 3,227 s (``ci: 16 passed, 0 failed``), the mutant check and ``make mutant-equiv``
 included.
+
+Routed slack in the landing check
+---------------------------------
+
+Until f8c0103 the only slack the landing check judged was placed setup on ideal clocks (``make
+ci-slack``), so a landing that drove routed setup at SS or hold at FF negative passed every part.
+``make routed-slack`` and ``make routed-slack-eco`` now read both modes on the final layouts and their
+extraction (``flow/check_slack.tcl``), setup with the SS library alone and hold with the FF library
+alone, one corner a session. With both corners in one session the cells link to the slow library and
+the fast corner's RVT XOR2 and XNOR2 arcs are passed by (STA-1122 in ``build/route/finish.log``), so
+hold at FF is never read from such a session. A negative or missing figure fails the part unless
+``signoff/pending`` lists the check under its own key. On the released layouts of 67f9c02::
+
+   slack: routed-slack func setup at SS: worst 19.7 ps
+   slack: routed-slack func hold at FF: worst 6.1 ps
+   slack: routed-slack shift setup at SS: worst 462.2 ps
+   slack: routed-slack shift hold at FF: worst 6.1 ps
+   slack: routed-slack-eco func setup at SS: worst -30.5 ps
+   slack: negative setup slack that signoff/pending does not list
+
+The ECO's figure is the router's reading of the drain outputs, whose output delay it takes at the
+reference register's early arrival with reconvergence credit, where the sign-off reads +20.9 ps on the
+same layout (``runs/eco.rst``). It stands in ``signoff/pending`` as ``routed-slack-eco``.
+``make routed-slack-negative`` runs the judgement on copies of the base's summaries with hold at FF set
+to -0.7 ps (``tests/cases/slack_negative``), and it failed as it should::
+
+   slack: routed-slack func hold at FF: worst -0.7 ps
+   slack: negative hold slack that signoff/pending does not list

@@ -1,0 +1,75 @@
+Ingress stalls at discards
+==========================
+
+At line rate every discard cost the ingress about seven cycles, so ``in_ready`` fell although the
+interface promises one beat a cycle with no gap. A discarding beat took a second merge pass, and when the
+word holding the AU start S had to be read back, the merge stage stopped for the rewind read's round trip
+through the drain's request register and the bank. Nothing behind the ingress FIFO runs faster than a
+beat a cycle, so these cycles were never won back, and after about twenty discards the FIFO reached its
+mark.
+
+The workload run now ends with four line-rate scenes and requires ``in_ready`` high in every cycle that
+``in_valid`` is high: two programs back to back with one packet in 20 carrying a skipped continuity
+counter, TEI or a broken PES header prefix (1,000 packets each, AUs of 300 to 1,500 bytes), and two or
+three clean programs with ``drain_ready`` low for the first 4,000 of 8,000 cycles, so that full rings
+discard AUs. On the released RTL (67f9c02) with that testbench, seed 1::
+
+   FIGURE in_beats_per_cycle 1.0000
+   FIGURE in_beats_per_cycle_discards 0.9863
+   FIGURE in_beats_per_cycle_full_rings 0.9786
+
+========================== ========= ======================== ==================
+Scene                      Discards  ``in_ready`` low, 67f9c02 Repaired RTL
+========================== ========= ======================== ==================
+continuity skips           43        122 of 12,146 cycles     0
+TEI packets                109       173 of 12,197            0
+bad PES headers            50        207 of 12,231            0
+full rings, two programs   47        172 of 8,056             0
+========================== ========= ======================== ==================
+
+All four scenes failed on seeds 1 to 5 of the released RTL and on 12 and 48 programs, with no other
+error.
+
+Fix
+---
+
+The packer (``rtl/cpb_packer.sv``, ``rtl/cpb_packer_programs.sv``) now handles a discard in one pass
+and keeps the merge stage running while a rewind read is open (plan, Bank port protocol):
+
+* A discontinuity beat rewinds WO to S in one pass, and its unit event carries the discard, the
+  timestamps and any boundary together, which the descriptor writer applies in that order.
+* A discard whose beat starts the next AU merges that AU's bytes at S in the same pass when S is
+  word-aligned, S is in the open word, or the drain has released S's word, and the ring has two
+  words of room.
+* The word holding S is read back only when the drain has not released it. The read is queued, its
+  word is held beside the context mux, and only a pass that brings the next AU's first bytes waits
+  for it.
+* A restored start code that reaches a third word fills two words in one pass, on both write buses.
+
+A probe outside the repository replayed the failing case on the RTL before and after:
+
+============================== ========================= ============== ==============
+Case                           ``in_ready`` low, before  Waiting cycles Extra passes
+============================== ========================= ============== ==============
+CC 5%, 13 programs             312 -> 0                  354 -> 0       68 -> 0
+CC 5%, 48 programs             279 -> 0                  330 -> 0       59 -> 0
+TEI 5%, 13 / 48 programs       214 / 241 -> 0            270 / 294 -> 0 54 / 57 -> 0
+bad PES header, 13 programs    248 -> 0                  300 -> 0       58 -> 0
+full rings, 1 / 2 / 3 programs 217 / 172 / 155 -> 0      324 / 282 / 264 -> 0  3 / 0 / 1 -> 0
+============================== ========================= ============== ==============
+
+On the merged RTL and testbench (2256b54) ``make sim`` passed 13 of 13 with
+``in_beats_per_cycle_discards`` and ``in_beats_per_cycle_full_rings`` at 1.0000. ``make model`` passed
+with the models changed to let beats pass an open read, and every model variant failed on its named
+check. The trial synthesis grew from 72,551 to 73,751 cells.
+
+What is left
+------------
+
+The merge still waits when the drain has not read S's word and the next AU starts before the read
+returns, up to about seven cycles. The probe's harsher stream (AUs of 60 to 200 bytes, 15% continuity
+errors) lost 248 cycles over 218 discards against 1,338 on the released RTL, and ``in_ready`` fell for
+138 cycles against 1,228. A discard whose beat starts the next AU takes a second pass when none of the
+three conditions holds, and a third read-back waiting in the queue holds a beat of a program that is
+not dropping. Removing the first wait would need the read started from the parser, with each program's
+S bank and row kept in flops. These cases stand in ``signoff/pending`` as ``ingress-discard-waits``.
