@@ -76,13 +76,29 @@ Descriptor writer (``u_desc``)
    allocator's row search, row move and claim beside them.
 
 Timing manager (``u_timing``)
-   Stage 1 compares every program's head DTS against its selected STC, with the 33-bit difference
-   cut into three 11-bit parts. Stage 2 chains the borrows and picks one actionable program
-   round-robin, which stays masked until its new head is known. A sequencer then reads the head
-   descriptor, checks it against the STC and the drain's acked offset, and sends decode-start,
-   underflow or a waiting overflow record. The AU end and the PTS are summed over two and three steps,
-   and the decision is registered before it acts. A decode-start takes about 12 cycles from pick to
-   the refill of the next head.
+   Stage 1 compares every program's head DTS against its selected STC, with the sign of the 33-bit
+   difference cut into parts of 8, 8, 8 and 9 bits. Stage 2 chains the borrows and picks one
+   actionable program round-robin, which stays masked until its transaction ends. A sequencer then
+   reads the head, checks a decode-start against the STC and the drain's acked offset, and sends
+   decode-start, underflow or a waiting overflow record. The AU end and the PTS are each summed in
+   three steps, and the decision is registered before it acts. A decode-start takes about 12 cycles
+   from pick to the refill of the next head.
+
+   An underflow is owed per program, in the flag ``underflow_owed``. Stage 2 sets it when its
+   compare finds the AU in progress due while the program's list is empty, the AU has timestamps and
+   no late mark, and the program is enabled. A cycle in which an AU change or a late mark of that
+   program is on its way sets nothing. The set does not wait for the sequencer, the mask or an
+   overflow record, and it wins over a clear in the same cycle. The flag clears when the underflow
+   is committed to the event port register, and one cycle after an AU change that leaves the list
+   empty, which is a discard or a completion that lost its descriptor. An owed program is a candidate
+   for the pick, no decode-start of it is decided while the flag stands, and the underflow is not
+   checked against the STC again. If the AU is still in progress, S, DTS and PTS come from a snapshot
+   of the descriptor writer's AU registers. The late mark then goes to that writer's ``unit_late``
+   flag in the cycle after the decision, and the descriptor takes it when the AU completes. If the
+   AU has completed meanwhile, it is the list head, and S, DTS and PTS are read from its stored
+   descriptor. Its late mark is then the timing manager's ``head_late`` flag, set by a head load after
+   the commit, while the stored descriptor keeps its late bit clear, and the decode-start reads the
+   mark from that flag.
 
 AHB slave, register file and counters (``u_ahb``, ``u_regs``, ``u_counters``)
    The AHB address phase is decoded straight into the data-phase state, so ``hreadyout``, ``hresp``
