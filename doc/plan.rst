@@ -832,7 +832,7 @@ Total                                      19,794
 ``make scan-shift`` traces every chain from its ``scan_out`` back to its ``scan_in`` and shifts random
 bits through all 16 chains in the simulator for 1,454 cycles of 10 ns. It passed on that database.
 The landing check and ``make signoff`` run the same check on the routed database (``make scan-shift-final``),
-where the 20,852 flops of the 13-program layout shift in 1,529 cycles.
+where the 20,852 flops of the frozen RTL's layout shifted in 1,529 cycles.
 
 Sizes and margins
 -----------------
@@ -840,9 +840,12 @@ Sizes and margins
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit 1812223, and the outline with it. The scan-mapped netlist of the frozen RTL
-(20,852 flops counted as ``SDFH``) holds 12,934.3 um2 of standard cells, and the 27 macros hold
-29,821.8 um2. At 66% starting utilization and a 2:1 aspect:
+The outline was fixed at the RTL freeze (commit 1812223) and stays at 360.18 x 180.09 um. The RTL has
+changed since then for failing cases of the underflow and of the ingress stalls at discards, and each
+commit gives the reason for its change. Figures said to be of the frozen RTL were measured before the
+owed underflow and the discard changes, and have not been measured again. The outline was derived
+from the scan-mapped netlist of the frozen RTL (20,852 flops counted as ``SDFH``), with 12,934.3 um2
+of standard cells, and the 29,821.8 um2 of the 27 macros. At 66% starting utilization and a 2:1 aspect:
 
 =========================================== ==========================
 Figure                                      Value
@@ -857,8 +860,8 @@ Starting utilization                        65.9%
 
 ``flow/floorplan.tcl`` still derives the row count from the netlist and prints it, but builds the fixed
 667 rows, so that an ECO netlist keeps the outline. The plan's 12,100 um2 of cells would have given
-356 x 178 um. Placement, the trees and repair add buffers, and the routed layout holds about 69% of the
-core (``runs/ir_grid.rst``). Its cells are about 9% SLVT, within the 35% bound.
+356 x 178 um. Placement, the trees and repair add buffers, and the routed layout of the frozen RTL holds
+about 69% of the core (``runs/ir_grid.rst``). Its cells are about 9% SLVT, within the 35% bound.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -997,15 +1000,15 @@ stage also saves the database after the pin move, the repeaters and the sizing.
 
 The clock tree is frozen. No clock buffer or clock gate is added, removed, resized or moved, and no
 clock net is routed again. No flop is added, and cells added and moved together stay within 3% of the
-base's instances. We count against the 91,678 placed cells of the base of 0d5e146 (logic cells, tie
-cells and 27 macros), without its tap and fill cells, which gives 2,750. Fill is taken
+base's instances. The bound of 2,750 is 3% of the 91,678 placed cells (logic cells, tie cells and 27
+macros, without tap and fill cells) of the base of 0d5e146, a figure of the frozen RTL. Fill is taken
 out and placed again around the new cells, and is not counted.
 
 ``signoff/cpb_eco.toml`` includes the locked limits and the bump feed, reads the ECO's constraints by
 mode, and holds the layout to the routed base database in its ``[frozen]`` table: ports, logic, clock
 tree, placement, pins, pin order and outline, with the drain pins and the moved port buffers as the
 listed exceptions. Its goal bounds the cells added and moved. The ECO netlist is proved equal to the
-frozen RTL by ``make equiv-eco``. ``make checks-eco`` and ``make scan-shift-eco`` run the project's
+RTL by ``make equiv-eco``. ``make checks-eco`` and ``make scan-shift-eco`` run the project's
 own layout checks and the scan shift on the ECO layout, and ``make eco-report`` lists the touched
 cells, compares the clock tree with the base's and gives the port path slacks.
 
