@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who worked
-concrete cases through it. Rows R1 to R12 are their findings. A second review of the plan, before
-the RTL was written, gave cases C1 to C6, and rows N1 to N13 are faults found while the RTL, the
-interface specification and the bank port models were written. Each row names the testbench run
-(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench that carry the fix
-for N6, at 13 programs, all twelve testbench runs were made in the simulator (``make sim``) and in
+The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete
+cases through it. Rows R1 to R12 are their findings. A second review of the plan, before the RTL was
+written, gave cases C1 to C6, and rows N1 to N13 are faults found while the RTL, the interface
+specification and the bank port models were written. A review of the packer's discards and of the owed
+underflow, worked from the requirements, the plan and the interface alone, gave rows F1 to F11, and no
+testbench run of the RTL with those changes merged is recorded yet. Each row names the testbench run
+(``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench that carry the fix for
+N6, at 13 programs, all twelve testbench runs were made in the simulator (``make sim``) and in
 Verilator (``make sim-verilator``), and every one ends in BENCH PASS. ``make xcheck`` passed (4,169
 core cycles with known control outputs). ``make model`` and ``make model-variants`` passed on commit
 0f8993c and were not run again, because they read neither the RTL nor the testbench. A run named here
@@ -270,3 +272,101 @@ row by row.
      - None yet, because the estimate meets the limit and rests on an assumed sheet resistance. If the
        routed IR run fails, each net's bumps go on every strap of the net in three rows.
      - not yet covered (static IR of the routed grid)
+   * - F1
+     - The plan's sequencer decided an underflow by its own STC check, so with ``evt_ready`` low an AU
+       that fell due in progress and completed before its program was picked got a decode-start and no
+       underflow. The plan had no owed state, and no outcome for an owed AU that completes in the cycle
+       it falls due, is discarded, has its program disabled or meets an STC loaded backwards.
+     - high
+     - The plan's timing manager describes the flag ``underflow_owed``, which stage 2 sets from the
+       compare of the AU in progress and which the underflow's commit or an AU change that empties the
+       list clears. It says where the late mark lives and where S, DTS and PTS come from. The interface
+       gives each case's outcome under Where requests meet. A discard or a lost descriptor before the
+       decision cancels the underflow, which the interface's rules that an underflow is sent once and
+       that nothing is dropped do not yet allow for.
+     - ``stc`` (an AU that falls due in progress and completes and drains before ``evt_ready`` rises,
+       and one STC load that makes every head due while an AU is open), ``underflow_mark``, and the
+       reference model's underflow rule in every run. The same-cycle completion, the discard, the
+       disable and the backward load of an owed AU have no directed check yet.
+   * - F2
+     - With ``evt_ready`` low, AU A1 of a program falls due in progress, is discarded by a continuity
+       error, and the next AU B starts at the same S and falls due. One owed slot per program either
+       lost A1's DTS and PTS or lost B's underflow.
+     - medium
+     - The flag holds no fields. S, DTS and PTS are read when the sequencer takes the program, from the
+       AU in progress or the list head, which stays the owed AU until its underflow is committed. A
+       discard before the decision cancels A1's underflow, and one decided earlier still goes out with
+       A1's fields. B's own compare sets the flag again and A1's commit does not clear it, so B gets its
+       underflow with the same S and its own DTS and PTS, then its decode-start with the late flag. The
+       interface states both outcomes.
+     - not yet covered by a directed run
+   * - F3
+     - Three rewind reads can come within 11 cycles (two overflows of one program around a two-word
+       pass, then a continuity error of another program on the next packet's beat 0), and reads sent
+       one at a time take at least 7 cycles each. The queue then fills or a pass waits, against the
+       plan's bound of two reads in any twelve cycles.
+     - high
+     - open: being checked against the RTL
+     - open: being checked against the RTL
+   * - F4
+     - The plan says that the pass starting the next AU waits only when S was written within about
+       ten cycles of the discard and the next AU starts in the same packet. It also waits after an
+       overflow on beat 11 followed by the program's next packet with an AUD in beat 0, behind a read
+       still queued, and while the drain's round-robin leaves S's word unread for about 96 cycles. A
+       duplicate packet repeats its AUD in the same beat.
+     - medium
+     - open: being checked against the RTL
+     - open: being checked against the RTL
+   * - F5
+     - The one-pass condition that S is in the open word also holds after any read-back rewind,
+       because WO is then S, so a discontinuity beat with a boundary while that read is still out would
+       merge over stale lanes below S.
+     - medium
+     - open: being checked against the RTL
+     - open: being checked against the RTL
+   * - F6
+     - If a held program-switch beat counts as able to write back in every held cycle, a returned word
+       for an idle program is never placed. The next read is then never sent, and the held pass waits
+       forever.
+     - medium
+     - open: being checked against the RTL
+     - open: being checked against the RTL
+   * - F7
+     - The plan starts the two-word pass when a beat reaches a third word, but at fill 13 a 19-byte beat
+       fills two words exactly and reaches none. The packer summary still says that bus B carries only
+       the open word at packet ends.
+     - low
+     - open: being checked against the RTL. The packer's test already takes a 19-byte beat at fill 13, so the RTL's rule is a fill
+       and byte count of at least 32.
+     - open: being checked against the RTL
+   * - F8
+     - The plan derives the two-in-three write bound from the next bank having been written a lap of
+       the ring earlier, which is false when the drain has released S's word. The bound still holds,
+       because the beat before a two-word pass is a dropped beat of the same program.
+     - low
+     - open: being checked against the RTL
+     - open: being checked against the RTL
+   * - F9
+     - Neither Murphi model has the one-pass discontinuity merge, the two-word beat, the read queue of
+       several programs or the returned-word register.
+     - medium
+     - open: being checked against the RTL. The plan lists the two-word beat and the discontinuity beat that starts the next AU
+       among what the models leave out.
+     - open: being checked against the RTL
+   * - F10
+     - The discard and underflow changes came after the plan's statement that the RTL was frozen at
+       commit 1812223 with the outline, so its flop count, scan figures, ECO cell base and ECO
+       equivalence target read as current, though they rest on the earlier RTL.
+     - medium
+     - The plan says that the outline stays at 360.18 x 180.09 um, that the RTL has changed since the
+       freeze with each reason in its commit, and marks the flop count, the scan shift, the routed
+       utilization and the ECO's cell base as figures of the frozen RTL. The ECO netlist is proved
+       equal to the RTL in the tree.
+     - not covered, because no synthesis, layout or sign-off of the changed RTL is recorded yet
+   * - F11
+     - When a discontinuity beat takes a second pass, the plan does not say which pass carries its
+       boundary to the descriptor writer. If that pass overflows, the event names an AU discarded by
+       the discontinuity with length 0, while the interface says that AU was discarded by an overflow.
+     - low
+     - open: being checked against the RTL
+     - open: being checked against the RTL
