@@ -16,11 +16,12 @@ sdc = ["constraints/eco/func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
-# ECO targets: cells added and moved together at most 3% of the base's 91,678 placed cells (0d5e146) (logic, ties and macros)
+# ECO targets: cells added and moved together at most 3% of the base's 90,544 placed cells (004152b) (logic, ties and
+# macros, the components of its final.def less fill, decap and tap cells)
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
-max = 2750
+max = 2716
 
 # SRAMs, each with the project's own model
 [[macro]]
