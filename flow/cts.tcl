@@ -280,6 +280,10 @@ close $advance_report
 detailed_placement
 estimate_parasitics -placement
 
+# Scan chain ends
+source flow/scan_common.tcl
+source flow/scan_ends.tcl
+
 # Timing repair at both corners
 # Hold repair may use the kit's delay cells, which the placement's list of unused cells bars with the other small
 # cells. Most hold misses here are scan hops between flops on different gated branches, and one delay cell there

@@ -7,7 +7,7 @@ SIGNOFF_FLAGS ?=
 
 # Named one by one, because the ECO keeps its own constraints in the same folder
 ROUTE_CONSTRAINTS := constraints/cpb_common.sdc constraints/func.sdc constraints/shift.sdc
-CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl flow/scan_ends.tcl flow/scan_common.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl flow/strip_congestion.tcl
 FINISH_SCRIPTS := flow/settings.tcl flow/finish.tcl
 CHECK_CORNERS := SS TT FF
