@@ -44,7 +44,8 @@ Start-code scanner (``u_scanner``)
 
 Packer (``u_packer``)
    The packer merges a beat's ES bytes into the program's open word with a byte rotator, sends a word
-   that fills on write bus A and the open word on write bus B at every packet end. The program in the
+   that fills on write bus A and the open word on write bus B at every packet end. A beat that fills
+   two words sends the second on bus B. The program in the
    merge stage keeps its open word and AU start in registers, and idle programs keep them in the
    partial-word memory. A discard rewinds the write offset WO to the AU start S in the same pass. If
    the drain has still to read the bytes below S, the word that holds S is read back through the
@@ -359,12 +360,15 @@ and the only entry written is the one that the arriving write was named for.
 The packer never sends both buses to one bank in a cycle, and it writes a bank at most twice in any
 three cycles. Within a packet bus A writes consecutive banks, at most one word a cycle, and at a packet
 end bus B writes the bank that the program's next word will fill, so only the first beat of the next
-packet can write that bank again. The first beat of an AU after a discard can put back a start code
-that makes it reach a third word. It then fills two words in one pass, bus A writing the first and
-bus B the second to the next bank. Such a beat never ends a packet, whose last beat holds at most 12
-bytes, and the next bank was last written a lap of the ring earlier. A read is therefore refused at
-most twice in a row. The drain holds
-a refused read in its request register and takes the next request into a second register behind it.
+packet can write that bank again. The boundary beat of a program that is dropping bytes puts back the
+start-code bytes that came in earlier beats, so it can carry up to 19 bytes. When the fill plus those
+bytes is 32 or more, it fills two words in one pass, bus A writing the first and bus B the second to
+the next bank. For example, at fill 13 a beat of 19 bytes fills both words exactly and leaves an
+empty open word. Such a beat never ends a packet, whose last beat holds at most 12 bytes. The
+program's beat before it was dropped, so it wrote nothing, or at a packet end only its open word on
+bus B, to the bank that bus A writes next. A read is therefore refused at most twice in a row. The
+drain holds a refused read in its request register and takes the next request into a second register
+behind it.
 
 Ring full is computed from the occupancy itself, the write word less the released drain word, never
 from a registered flag. "Over-Constraint and Vacuity", lesson F3.2, shows the one-cycle lag that a
