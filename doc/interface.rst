@@ -462,7 +462,9 @@ before any of it is written.
 
 An overflow at a boundary while the program is already dropping bytes stores nothing of the new AU,
 so it reports length 0, with S, DTS and PTS of the last AU that the program started. That AU has
-already been discarded, by an overflow with its own event or by one that came while the record waited.
+already been discarded, by a discontinuity, by an overflow with its own event or by one that came
+while the record waited. A discontinuity beat whose boundary takes a second pass is such a case when
+that pass finds the ring full.
 For example, with the record of program 7 waiting, AU A starts at 0x12EE and overflows without an
 event. Once the record is taken, the next boundary finds the ring still full and reports an overflow
 at 0x12EE of length 0 with the DTS of A.

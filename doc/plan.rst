@@ -393,9 +393,14 @@ these:
   next AU also merges that AU's bytes at S in the same pass. This needs the bytes below S in the open
   word, or none still to be sent (S is word-aligned, S is in the open word, or the drain has released
   S's word), and room in the ring for two words past the open one. Otherwise the beat takes a second
-  pass for those bytes. Because the rotator needs the fill at S early, per-program flops keep each
-  idle program's S lane and that condition, set when the program is written back. The condition
-  stays true while the program is idle, because the released word only moves on.
+  pass for those bytes. The first pass then carries the discard, and the second the timestamps and
+  the boundary. If the second pass finds the ring full, the boundary is dropped and the event is an
+  overflow of length 0 at S of the discarded AU. A program whose word is still being read back is
+  already dropping bytes, so its discontinuity beat is no new discard and never takes this one-pass
+  merge. Its boundary waits for the word as given below. Because the rotator needs the fill at S
+  early, per-program flops keep each idle program's S lane and that condition, set when the program
+  is written back. The condition stays true while the program is idle, because the released word
+  only moves on.
 * The word holding S is read back through the bank port only when S is not word-aligned, the open
   word has moved past S, and the drain has not released that word. When the open word still holds S,
   the bytes below S are in the packer's own registers and may never have been written to the bank,
