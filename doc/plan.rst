@@ -414,20 +414,40 @@ these:
 * The merge stage goes on while the read is open. A pass of that program that keeps no bytes goes
   ahead. A packet end skips the write of the open word in a pass that rewinds to another word and
   while that word is read back, because the bank already holds the bytes below S and the committed
-  offset is back at S. Only the pass that brings the next AU's first bytes waits for the word. That
-  happens only when the drain had not yet read S's word, which with ``drain_ready`` high means that S
-  was written within about ten cycles of the discard, and the next AU starts in the same packet.
+  offset is back at S. Only a pass that brings the next AU's first bytes waits for the word, which
+  comes back 7 cycles after the discard when no other read is ahead of it. It waits whenever the next
+  AU starts before then, and the drain's round robin or a low ``drain_ready`` can leave S's word
+  unread for far longer than a packet. Typical cases are an overflow late in a packet followed by the
+  same program's next packet with an AUD in its first beats (a wait of up to 6 cycles), and a
+  duplicated packet, whose repeated continuity counter is a discontinuity and whose AUD lies where the
+  first copy put it, about 12 cycles after S was written.
   ``front_advance`` is a flop, so the scanner moves one more beat, which waits in the skid entry, and
   the front stays held while that entry is full.
 * The packer sends one rewind read at a time, after the last returned word has been placed, and up to
   two more wait behind it. With two waiting, a beat of a program that is not dropping bytes waits,
-  since it could rewind once more. Each read-back rewind needs a packet of its own program, so at
-  most two come in any twelve cycles, and the queue does not fill at line rate.
+  since it could rewind once more. A read takes 7 cycles from its request to the placed word, so a
+  pass that waits for its word behind k other reads waits up to 7 more cycles for each. One packet
+  can bring two read-back rewinds of its program, when the ring is full and the AUs are short: an
+  overflow, a boundary that restarts at S with the returned word, and a second overflow. A
+  discontinuity of the next packet's program then adds a third, so three reads can come within 11
+  cycles (for example in cycles 2, 10 and 12 of a packet and the next). The reads themselves keep
+  up, but the boundaries that wait behind them hold the front. Two read-backs in every packet need
+  14 cycles of reads per 12-cycle packet, and the boundary early in each packet waits about 4 cycles
+  for the read of the packet before, so after some 30 such packets the ingress FIFO is full and
+  ``in_ready`` falls. If the next packet's program also starts an AU in its first beat, that pass
+  waits about 11 cycles. Two read-backs in one packet need a ring that stays full, so a held drain,
+  and AUs shorter than a packet.
 * The returned word waits in a register beside the context mux and stands in for the program's own
   copy at its next pass. The live registers take it when the program is live and no pass runs, a
   program switch writes it into the partial-word memory in place of the stale live copy, and the
   entry of an idle program gets it in a cycle whose stage beat cannot write back and whose stage and
-  incoming beats belong to other programs, so that no writeback or read of that entry meets it.
+  incoming beats belong to other programs, so that no writeback or read of that entry meets it. A
+  beat writes back only in its first pass that runs, so a waiting beat and a second pass leave the
+  memory's write port free. The returned word of an idle program is therefore placed within a cycle
+  or two, except while the stage waits and the incoming beat belongs to that program. That would need
+  the stage beat to wait behind the read of the program whose packet comes next, a read decided
+  before the waiting packet began. Reads return 7 cycles after they are sent, and we know of no
+  sequence that reaches this.
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 
