@@ -603,9 +603,10 @@ bytes when an overflow came in the word where the AU started. Variant 7 shows th
 rests on the packer's write rule, which an assertion at the banks' write inputs is to check. That
 assertion is not in the RTL yet. The models leave out more
 than one program's ring, byte values (only good and stale copies are told apart), the descriptors and
-the timing manager, the two-word beat after a discard, and a discontinuity beat that starts the next
-AU. The cycle model tracks one bank slot, since
-the others differ only by a shift of the stream, and stops at the gather register.
+the timing manager, the two-word beat after a discard, a discontinuity beat that starts the next
+AU, the queue of read-backs of several programs and the placement of a returned word. The cycle
+model tracks one bank slot, since the others differ only by a shift of the stream, and stops at the
+gather register.
 
 Each counterexample is a testbench case:
 
