@@ -44,7 +44,8 @@ Start-code scanner (``u_scanner``)
 
 Packer (``u_packer``)
    The packer merges a beat's ES bytes into the program's open word with a byte rotator, sends a word
-   that fills on write bus A and the open word on write bus B at every packet end. The program in the
+   that fills on write bus A and the open word on write bus B at every packet end. A beat that fills
+   two words sends the second on bus B. The program in the
    merge stage keeps its open word and AU start in registers, and idle programs keep them in the
    partial-word memory. A discard rewinds the write offset WO to the AU start S in the same pass. If
    the drain has still to read the bytes below S, the word that holds S is read back through the
@@ -375,12 +376,15 @@ and the only entry written is the one that the arriving write was named for.
 The packer never sends both buses to one bank in a cycle, and it writes a bank at most twice in any
 three cycles. Within a packet bus A writes consecutive banks, at most one word a cycle, and at a packet
 end bus B writes the bank that the program's next word will fill, so only the first beat of the next
-packet can write that bank again. The first beat of an AU after a discard can put back a start code
-that makes it reach a third word. It then fills two words in one pass, bus A writing the first and
-bus B the second to the next bank. Such a beat never ends a packet, whose last beat holds at most 12
-bytes, and the next bank was last written a lap of the ring earlier. A read is therefore refused at
-most twice in a row. The drain holds
-a refused read in its request register and takes the next request into a second register behind it.
+packet can write that bank again. The boundary beat of a program that is dropping bytes puts back the
+start-code bytes that came in earlier beats, so it can carry up to 19 bytes. When the fill plus those
+bytes is 32 or more, it fills two words in one pass, bus A writing the first and bus B the second to
+the next bank. For example, at fill 13 a beat of 19 bytes fills both words exactly and leaves an
+empty open word. Such a beat never ends a packet, whose last beat holds at most 12 bytes. The
+program's beat before it was dropped, so it wrote nothing, or at a packet end only its open word on
+bus B, to the bank that bus A writes next. A read is therefore refused at most twice in a row. The
+drain holds a refused read in its request register and takes the next request into a second register
+behind it.
 
 Ring full is computed from the occupancy itself, the write word less the released drain word, never
 from a registered flag. "Over-Constraint and Vacuity", lesson F3.2, shows the one-cycle lag that a
@@ -405,9 +409,14 @@ these:
   next AU also merges that AU's bytes at S in the same pass. This needs the bytes below S in the open
   word, or none still to be sent (S is word-aligned, S is in the open word, or the drain has released
   S's word), and room in the ring for two words past the open one. Otherwise the beat takes a second
-  pass for those bytes. Because the rotator needs the fill at S early, per-program flops keep each
-  idle program's S lane and that condition, set when the program is written back. The condition
-  stays true while the program is idle, because the released word only moves on.
+  pass for those bytes. The first pass then carries the discard, and the second the timestamps and
+  the boundary. If the second pass finds the ring full, the boundary is dropped and the event is an
+  overflow of length 0 at S of the discarded AU. A program whose word is still being read back is
+  already dropping bytes, so its discontinuity beat is no new discard and never takes this one-pass
+  merge. Its boundary waits for the word as given below. Because the rotator needs the fill at S
+  early, per-program flops keep each idle program's S lane and that condition, set when the program
+  is written back. The condition stays true while the program is idle, because the released word
+  only moves on.
 * The word holding S is read back through the bank port only when S is not word-aligned, the open
   word has moved past S, and the drain has not released that word. When the open word still holds S,
   the bytes below S are in the packer's own registers and may never have been written to the bank,
@@ -421,20 +430,40 @@ these:
 * The merge stage goes on while the read is open. A pass of that program that keeps no bytes goes
   ahead. A packet end skips the write of the open word in a pass that rewinds to another word and
   while that word is read back, because the bank already holds the bytes below S and the committed
-  offset is back at S. Only the pass that brings the next AU's first bytes waits for the word. That
-  happens only when the drain had not yet read S's word, which with ``drain_ready`` high means that S
-  was written within about ten cycles of the discard, and the next AU starts in the same packet.
+  offset is back at S. Only a pass that brings the next AU's first bytes waits for the word, which
+  comes back 7 cycles after the discard when no other read is ahead of it. It waits whenever the next
+  AU starts before then, and the drain's round robin or a low ``drain_ready`` can leave S's word
+  unread for far longer than a packet. Typical cases are an overflow late in a packet followed by the
+  same program's next packet with an AUD in its first beats (a wait of up to 6 cycles), and a
+  duplicated packet, whose repeated continuity counter is a discontinuity and whose AUD lies where the
+  first copy put it, about 12 cycles after S was written.
   ``front_advance`` is a flop, so the scanner moves one more beat, which waits in the skid entry, and
   the front stays held while that entry is full.
 * The packer sends one rewind read at a time, after the last returned word has been placed, and up to
   two more wait behind it. With two waiting, a beat of a program that is not dropping bytes waits,
-  since it could rewind once more. Each read-back rewind needs a packet of its own program, so at
-  most two come in any twelve cycles, and the queue does not fill at line rate.
+  since it could rewind once more. A read takes 7 cycles from its request to the placed word, so a
+  pass that waits for its word behind k other reads waits up to 7 more cycles for each. One packet
+  can bring two read-back rewinds of its program, when the ring is full and the AUs are short: an
+  overflow, a boundary that restarts at S with the returned word, and a second overflow. A
+  discontinuity of the next packet's program then adds a third, so three reads can come within 11
+  cycles (for example in cycles 2, 10 and 12 of a packet and the next). The reads themselves keep
+  up, but the boundaries that wait behind them hold the front. Two read-backs in every packet need
+  14 cycles of reads per 12-cycle packet, and the boundary early in each packet waits about 4 cycles
+  for the read of the packet before, so after some 30 such packets the ingress FIFO is full and
+  ``in_ready`` falls. If the next packet's program also starts an AU in its first beat, that pass
+  waits about 11 cycles. Two read-backs in one packet need a ring that stays full, so a held drain,
+  and AUs shorter than a packet.
 * The returned word waits in a register beside the context mux and stands in for the program's own
   copy at its next pass. The live registers take it when the program is live and no pass runs, a
   program switch writes it into the partial-word memory in place of the stale live copy, and the
   entry of an idle program gets it in a cycle whose stage beat cannot write back and whose stage and
-  incoming beats belong to other programs, so that no writeback or read of that entry meets it.
+  incoming beats belong to other programs, so that no writeback or read of that entry meets it. A
+  beat writes back only in its first pass that runs, so a waiting beat and a second pass leave the
+  memory's write port free. The returned word of an idle program is therefore placed within a cycle
+  or two, except while the stage waits and the incoming beat belongs to that program. That would need
+  the stage beat to wait behind the read of the program whose packet comes next, a read decided
+  before the waiting packet began. Reads return 7 cycles after they are sent, and we know of no
+  sequence that reaches this.
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 
@@ -590,9 +619,10 @@ bytes when an overflow came in the word where the AU started. Variant 7 shows th
 rests on the packer's write rule, which an assertion at the banks' write inputs is to check. That
 assertion is not in the RTL yet. The models leave out more
 than one program's ring, byte values (only good and stale copies are told apart), the descriptors and
-the timing manager, the two-word beat after a discard, and a discontinuity beat that starts the next
-AU. The cycle model tracks one bank slot, since
-the others differ only by a shift of the stream, and stops at the gather register.
+the timing manager, the two-word beat after a discard, a discontinuity beat that starts the next
+AU, the queue of read-backs of several programs and the placement of a returned word. The cycle
+model tracks one bank slot, since the others differ only by a shift of the stream, and stops at the
+gather register.
 
 Each counterexample is a testbench case:
 
