@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 cases through it. Rows R1 to R12 are their findings. A second review of the plan, before the RTL was
 written, gave cases C1 to C6, and rows N1 to N13 are faults found while the RTL, the interface
 specification and the bank port models were written. A review of the packer's discards and of the owed
-underflow, worked from the requirements, the plan and the interface alone, gave rows F1 to F11, and no
-testbench run of the RTL with those changes merged is recorded yet. Each row names the testbench run
+underflow, worked from the requirements, the plan and the interface alone, gave rows F1 to F11. On the
+RTL with those changes merged (2256b54) the thirteen runs of ``make sim`` pass. Each row names the testbench run
 (``+test=NAME``), model or flow run meant to cover it. On the RTL and testbench that carry the fix for
 N6, at 13 programs, all twelve testbench runs were made in the simulator (``make sim``) and in
 Verilator (``make sim-verilator``), and every one ends in BENCH PASS. ``make xcheck`` passed (4,169
@@ -306,8 +306,12 @@ row by row.
        one at a time take at least 7 cycles each. The queue then fills or a pass waits, against the
        plan's bound of two reads in any twelve cycles.
      - high
-     - open: being checked against the RTL
-     - open: being checked against the RTL
+     - Real in the RTL: reads go one at a time, each about 7 cycles to the placed word. The plan now
+       states the true rate and cost. A packer-level probe read three reads in 11 cycles with the
+       other program's second pass waiting 11 cycles, and the pattern repeated 60 times held
+       ``in_ready`` low for 533 of 1,440 beats. Reads sent back to back with a returned-word register
+       for each queue slot would mend it, and are not done.
+     - open: no testbench run; listed in ``signoff/pending`` (``ingress-discard-waits``)
    * - F4
      - The plan says that the pass starting the next AU waits only when S was written within about
        ten cycles of the discard and the next AU starts in the same packet. It also waits after an
@@ -315,44 +319,61 @@ row by row.
        still queued, and while the drain's round-robin leaves S's word unread for about 96 cycles. A
        duplicate packet repeats its AUD in the same beat.
      - medium
-     - open: being checked against the RTL
-     - open: being checked against the RTL
+     - Real in the RTL: any pass that keeps bytes waits while its program's read is out. The plan now
+       gives that condition and its cost (6 cycles after an overflow on beat 11, 2 for a duplicate
+       packet at the probe). A full-chip scene with ``drain_ready`` low, one word taken every 48
+       cycles and 15% duplicate packets refused 295 of 9,295 beats (0.9683 beats per cycle).
+     - open: the scene is not in the testbench yet; listed in ``signoff/pending``
+       (``ingress-discard-waits``)
    * - F5
      - The one-pass condition that S is in the open word also holds after any read-back rewind,
        because WO is then S, so a discontinuity beat with a boundary while that read is still out would
        merge over stale lanes below S.
      - medium
-     - open: being checked against the RTL
-     - open: being checked against the RTL
+     - Not a fault of the RTL: a read-back rewind always leaves the program dropping, so it never takes
+       the one-pass merge, and its boundary waits for the word. The plan now says so. A probe that
+       started a read-back on beat 11 and sent a discontinuity with an AU start in the next beat 0 kept
+       the lanes below S equal to the bank's copy.
+     - a full-chip scene with 80 continuity skips and 333 overflows passed every byte check; it is not
+       in the testbench yet
    * - F6
      - If a held program-switch beat counts as able to write back in every held cycle, a returned word
        for an idle program is never placed. The next read is then never sent, and the held pass waits
        forever.
      - medium
-     - open: being checked against the RTL
-     - open: being checked against the RTL
+     - Not a fault of the RTL as described: a held beat or a second pass leaves the partial-word write
+       port free. One guard still refuses to place a returned word while the incoming beat belongs to
+       that program, which could hold it only if the stage's last beat waited behind a read of the
+       program whose packet comes next. No case was found, and the plan states the rule.
+     - three random packer-level probe runs (26,000 packets with full rings and frequent discards)
+       never reached the state; a full-chip scene of two programs passed its deadlock bound. Neither is
+       in the testbench yet
    * - F7
      - The plan starts the two-word pass when a beat reaches a third word, but at fill 13 a 19-byte beat
        fills two words exactly and reaches none. The packer summary still says that bus B carries only
        the open word at packet ends.
      - low
-     - open: being checked against the RTL. The packer's test already takes a 19-byte beat at fill 13, so the RTL's rule is a fill
-       and byte count of at least 32.
-     - open: being checked against the RTL
+     - The RTL's rule is a fill and byte count of at least 32 (``third_word``). The plan now says so,
+       and its packer summary names the second word on bus B.
+     - plan text; the discontinuity and overflow runs
    * - F8
      - The plan derives the two-in-three write bound from the next bank having been written a lap of
        the ring earlier, which is false when the drain has released S's word. The bound still holds,
        because the beat before a two-word pass is a dropped beat of the same program.
      - low
-     - open: being checked against the RTL
-     - open: being checked against the RTL
+     - The plan now rests the bound on the program's previous beat having been dropped, which the RTL's
+       two-word condition (a dropping program with start-code bytes carried from earlier beats)
+       requires.
+     - plan text
    * - F9
      - Neither Murphi model has the one-pass discontinuity merge, the two-word beat, the read queue of
        several programs or the returned-word register.
      - medium
-     - open: being checked against the RTL. The plan lists the two-word beat and the discontinuity beat that starts the next AU
-       among what the models leave out.
-     - open: being checked against the RTL
+     - Open. The plan lists the two-word beat, the discontinuity beat that starts the next AU, the read
+       queue of several programs and the returned-word placement among what the models leave out. In
+       the message model a discontinuity followed at once by a boundary already stands for the
+       one-pass merge, and its variant 6 is the hazard of F5.
+     - not covered by the models
    * - F10
      - The discard and underflow changes came after the plan's statement that the RTL was frozen at
        commit 1812223 with the outline, so its flop count, scan figures, ECO cell base and ECO
@@ -368,5 +389,8 @@ row by row.
        boundary to the descriptor writer. If that pass overflows, the event names an AU discarded by
        the discontinuity with length 0, while the interface says that AU was discarded by an overflow.
      - low
-     - open: being checked against the RTL
-     - open: being checked against the RTL
+     - The discontinuity beat's first pass carries the discard and its second the timestamps and the
+       boundary. An overflow in the second pass reports length 0 for the AU that the discontinuity
+       discarded. The plan says so, and the interface's sentence names a discard by a discontinuity or
+       an overflow.
+     - plan and interface text; the discontinuity run
