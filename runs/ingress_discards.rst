@@ -18,14 +18,14 @@ discard AUs. On the released RTL (67f9c02) with that testbench, seed 1::
    FIGURE in_beats_per_cycle_discards 0.9863
    FIGURE in_beats_per_cycle_full_rings 0.9786
 
-========================== ========= ======================== ==================
-Scene                      Discards  ``in_ready`` low, 67f9c02 Repaired RTL
-========================== ========= ======================== ==================
-continuity skips           43        122 of 12,146 cycles     0
-TEI packets                109       173 of 12,197            0
-bad PES headers            50        207 of 12,231            0
-full rings, two programs   47        172 of 8,056             0
-========================== ========= ======================== ==================
+======================== ======== ========================= ============
+Scene                    Discards ``in_ready`` low, 67f9c02 Repaired RTL
+======================== ======== ========================= ============
+continuity skips         43       122 of 12,146 cycles      0
+TEI packets              109      173 of 12,197             0
+bad PES headers          50       207 of 12,231             0
+full rings, two programs 47       172 of 8,056              0
+======================== ======== ========================= ============
 
 All four scenes failed on seeds 1 to 5 of the released RTL and on 12 and 48 programs, with no other
 error.
@@ -48,15 +48,15 @@ and keeps the merge stage running while a rewind read is open (plan, Bank port p
 
 A probe outside the repository replayed the failing case on the RTL before and after:
 
-============================== ========================= ============== ==============
-Case                           ``in_ready`` low, before  Waiting cycles Extra passes
-============================== ========================= ============== ==============
-CC 5%, 13 programs             312 -> 0                  354 -> 0       68 -> 0
-CC 5%, 48 programs             279 -> 0                  330 -> 0       59 -> 0
-TEI 5%, 13 / 48 programs       214 / 241 -> 0            270 / 294 -> 0 54 / 57 -> 0
-bad PES header, 13 programs    248 -> 0                  300 -> 0       58 -> 0
-full rings, 1 / 2 / 3 programs 217 / 172 / 155 -> 0      324 / 282 / 264 -> 0  3 / 0 / 1 -> 0
-============================== ========================= ============== ==============
+============================== ================================= ==================== ==============
+Case                           ``in_ready`` low, before -> after Waiting cycles       Extra passes
+============================== ================================= ==================== ==============
+CC 5%, 13 programs             312 -> 0                          354 -> 0             68 -> 0
+CC 5%, 48 programs             279 -> 0                          330 -> 0             59 -> 0
+TEI 5%, 13 / 48 programs       214 / 241 -> 0                    270 / 294 -> 0       54 / 57 -> 0
+bad PES header, 13 programs    248 -> 0                          300 -> 0             58 -> 0
+full rings, 1 / 2 / 3 programs 217 / 172 / 155 -> 0              324 / 282 / 264 -> 0 3 / 0 / 1 -> 0
+============================== ================================= ==================== ==============
 
 On the merged RTL and testbench (2256b54) ``make sim`` passed 13 of 13 with
 ``in_beats_per_cycle_discards`` and ``in_beats_per_cycle_full_rings`` at 1.0000. ``make model`` passed
@@ -66,10 +66,22 @@ check. The trial synthesis grew from 72,551 to 73,751 cells.
 What is left
 ------------
 
-The merge still waits when the drain has not read S's word and the next AU starts before the read
-returns, up to about seven cycles. The probe's harsher stream (AUs of 60 to 200 bytes, 15% continuity
-errors) lost 248 cycles over 218 discards against 1,338 on the released RTL, and ``in_ready`` fell for
-138 cycles against 1,228. A discard whose beat starts the next AU takes a second pass when none of the
-three conditions holds, and a third read-back waiting in the queue holds a beat of a program that is
-not dropping. Removing the first wait would need the read started from the parser, with each program's
-S bank and row kept in flops. These cases stand in ``signoff/pending`` as ``ingress-discard-waits``.
+A pass that keeps bytes still waits while its program's rewind read is out, up to about seven cycles
+and longer behind queued reads, because reads go one at a time. A discard whose beat starts the next AU
+takes a second pass when S is unaligned, past the open word and not released, or the ring is within
+two words of full, and a third queued read-back holds a beat of a program that is not dropping. The
+design review's cases F3 and F4 (``doc/design_review.rst``) measured these:
+
+================================================================================ ===============================================
+Case                                                                             ``in_ready`` low
+================================================================================ ===============================================
+AUs of 60 to 200 bytes, 15% continuity errors (packer probe)                     138 cycles over 218 discards (1,228 on 67f9c02)
+three reads in 11 cycles, repeated 60 times (packer probe)                       533 of 1,440 beats
+15% duplicate packets, ``drain_ready`` low, one word every 48 cycles (full chip) 295 of 9,295 beats (0.9683 beats per cycle)
+================================================================================ ===============================================
+
+The full-chip scene also raised 18 reference-model errors after the overflows, and a scene of two
+programs with continuity errors 31 byte mismatches, and neither was traced to the model or the RTL.
+Sending the reads back to back, with a returned-word register for each queue slot, would remove the
+queue's share; removing the wait itself needs the read started from the parser, with each program's S
+bank and row kept in flops. These cases stand in ``signoff/pending`` as ``ingress-discard-waits``.
