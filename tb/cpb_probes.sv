@@ -270,6 +270,37 @@ module cpb_probes;
              parser_start_worst, parser_start_packets, parser_start_unmatched);
   endfunction
 
+  // ---------------------------------------------------------------
+  // Rewind reads and front holds
+  // ---------------------------------------------------------------
+
+  // Rewind reads taken by the banks, the most in any 12 cycles, and cycles with the packer's front held
+  longint rewind_taken[$];
+  int rewind_reads = 0;
+  int rewind_most = 0;
+  int front_held = 0;
+
+  always @(posedge cpb_tb.core_clk)
+    if (cpb_tb.core_rst_n) begin
+      if (cpb_tb.dut.u_drain.request_accept && cpb_tb.dut.u_drain.request.rewind) begin
+        rewind_taken.push_back(cycle);
+        rewind_reads++;
+      end
+      while (rewind_taken.size() > 0 && rewind_taken[0] + 12 <= cycle)
+        void'(rewind_taken.pop_front());
+      if (rewind_taken.size() > rewind_most)
+        rewind_most = rewind_taken.size();
+      if (!cpb_tb.dut.u_packer.front_advance)
+        front_held++;
+    end
+
+  function automatic void clear_rewinds();
+    rewind_taken.delete();
+    rewind_reads = 0;
+    rewind_most = 0;
+    front_held = 0;
+  endfunction
+
   // Staging and latency are judged in the latency run, which holds the case for them
   function automatic bit check(string test_name);
     bit passed;

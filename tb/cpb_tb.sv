@@ -311,6 +311,9 @@ module cpb_tb;
   int evt_ready_percent = 100;
   bit evt_hold = 0;
 
+  // With the drain held, take one word every so many cycles
+  int drain_pulse_period = 0;
+
   // A memory writer that pauses once at the first word of one program that goes back, as after a rewind
   int drain_pause_program = -1;
   int drain_pause_cycles = 0;
@@ -416,6 +419,8 @@ module cpb_tb;
       drain_ready = !drain_ready;
     else
       drain_ready = !drain_hold && random.chance(drain_ready_percent);
+    if (drain_hold && drain_pulse_period > 0 && core_cycles % drain_pulse_period == 0)
+      drain_ready = 1;
     if (core_cycles < drain_pause_until)
       drain_ready = 0;
     evt_ready = !evt_hold && random.chance(evt_ready_percent);

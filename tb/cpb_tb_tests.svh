@@ -250,6 +250,7 @@ task automatic test_workload();
   release_all();
   check_discards_at_line_rate();
   check_full_rings_at_line_rate();
+  check_delimiter_after_overflow();
   release_all();
   settle_and_check();
   require("packets right behind one of the same program", back_to_back_same, 100);
@@ -418,6 +419,203 @@ task automatic check_full_rings_at_line_rate();
   wait_quiet(300);
   $display("full rings: %0d programs, %0d ring overflows", count, model.ring_overflows - overflows_before);
   require("ring overflows at line rate", model.ring_overflows - overflows_before, 5);
+endtask
+
+// ---------------------------------------------------------------
+// Rewind reads at line rate in full rings
+// ---------------------------------------------------------------
+
+// A packet of program p whose ES holds a delimiter at each of the given packet bytes and no zero byte elsewhere, so
+// no other start code forms, also across packets. With a timestamp it begins a PES header with that PTS, and
+// its ES starts at byte 18.
+localparam int HEADER_ES_START = 18;
+
+function automatic void delimiter_packet(int p, int positions[$], output packet_t packet, input bit stamped = 0,
+                                         input bit [32:0] pts = 0);
+  byte unsigned filler[$];
+  byte unsigned header[$];
+  pes_mark_t mark;
+  sources[p].continuity += 4'd1;
+  packet[0] = 8'h47;
+  packet[1] = {1'b0, stamped, 1'b0, 5'((p + 256) >> 8)};
+  packet[2] = 8'(p + 16'h100);
+  packet[3] = {2'b00, 2'b01, sources[p].continuity};
+  sources[p].push_filler(filler, PACKET_BYTES - 4);
+  for (int i = 4; i < PACKET_BYTES; i++)
+    packet[i] = filler[i - 4] == 0 ? 8'h80 : filler[i - 4];
+  if (stamped) begin
+    mark.has_pts = 1;
+    mark.has_dts = 0;
+    mark.pts = pts;
+    mark.dts = pts;
+    mark.stuffing = 0;
+    pes_header(header, mark);
+    foreach (header[i])
+      packet[4 + i] = header[i];
+  end
+  foreach (positions[i]) begin
+    packet[positions[i]] = 8'h00;
+    packet[positions[i] + 1] = 8'h00;
+    packet[positions[i] + 2] = 8'h01;
+    packet[positions[i] + 3] = sources[p].delimiter_byte();
+  end
+endfunction
+
+// Settings of one full-ring scene. Packets of the scene's programs alternate, and each program's packets take
+// turns between the two delimiter lists, the first with a PES header whose PTS the next AU takes.
+typedef struct {
+  string name;
+  int first;
+  int second;
+  int stamped_positions[$];
+  int plain_positions[$];
+  int packets;
+  int duplicate_percent;
+  int skip_percent;
+} rewind_scene_t;
+
+// After the stimulus the drain runs again, and within this many cycles every beat must be in, every word out
+// and the events quiet for 300 cycles. The rings of two programs hold at most 608 words.
+localparam int SETTLE_BOUND = 5000;
+
+// Both rings stay full with the drain held, while it takes one word every DRAIN_PULSE cycles. The room left
+// behind each discarded AU's start so grows by a word at a time, and the overflow steps through every beat of
+// a packet, each step for about four packets. Packets of the scene's programs alternate back to back at line
+// rate. Every AU carries its own PTS well ahead, since several AUs discarded at one offset are told apart by it.
+// A repeat of a plain packet carries its counter and delimiters again, and with skip_percent a plain packet of the
+// last program breaks its counter, right after one of the first where there are two.
+localparam int DRAIN_PULSE = 48;
+
+// Programs for a scene, from the enabled range
+function automatic int scene_program(int low, int high, int other = -1);
+  int p;
+  do
+    p = random.range(low, high);
+  while (p == other);
+  return p;
+endfunction
+
+task automatic rewind_scene(rewind_scene_t setting);
+  int chosen[2];
+  int count;
+  int duplicates;
+  int skips;
+  int overflows_before;
+  int discards_before;
+  longint stimulus_end;
+  longint waited;
+
+  count = setting.second >= 0 ? 2 : 1;
+  chosen[0] = setting.first;
+  chosen[1] = setting.second;
+  wait_quiet(100);
+  model.allow_ring_overflow = 1;
+  overflows_before = model.ring_overflows;
+  discards_before = model.stream_discards;
+  duplicates = 0;
+  skips = 0;
+`ifdef CPB_PROBES
+  probes.clear_rewinds();
+`endif
+
+  // Rings filled and then kept full
+  drain_hold = 1;
+  drain_pulse_period = DRAIN_PULSE;
+  start_watch();
+  for (int i = 0; i < setting.packets; i++) begin
+    packet_t packet;
+    int p;
+    bit stamped;
+    p = chosen[i % count];
+    stamped = (i / count) % 2 == 0;
+    keep_fed(36);
+    if (!stamped && p == chosen[count - 1] && i > 60 && random.chance(setting.skip_percent)) begin
+      sources[p].continuity += 4'd1;
+      skips++;
+    end
+    if (stamped)
+      delimiter_packet(p, setting.stamped_positions, packet, 1, model.stc.estimate(p % 4) + 33'd100000 + 33'(i));
+    else
+      delimiter_packet(p, setting.plain_positions, packet);
+    queue_packet(p, packet);
+    if (!stamped && i > 60 && random.chance(setting.duplicate_percent)) begin
+      queue_packet(p, packet);
+      duplicates++;
+    end
+  end
+  stimulus_end = core_cycles;
+  wait_ingress();
+  ingress_watch = 0;
+  expect_line_rate(setting.name);
+
+  // Every packet's data drains and every event leaves within the bound
+  drain_hold = 0;
+  drain_pulse_period = 0;
+  waited = 0;
+  while (core_cycles - drain_last_cycle < 300 || core_cycles - evt_last_cycle < 300) begin
+    @(posedge core_clk);
+    if (core_cycles - stimulus_end > SETTLE_BOUND) begin
+      rule_failed($sformatf("progress rule broken (%s): drain or events still moving %0d cycles after the stimulus ended",
+                            setting.name, SETTLE_BOUND));
+      break;
+    end
+  end
+  model.check_settled(0);
+  $display("%s: programs %0d and %0d, %0d packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities, quiet %0d cycles after the stimulus",
+           setting.name, setting.first, setting.second, setting.packets, duplicates, skips,
+           model.ring_overflows - overflows_before, model.stream_discards - discards_before,
+           core_cycles - stimulus_end);
+`ifdef CPB_PROBES
+  $display("%s: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", setting.name,
+           probes.rewind_reads, probes.rewind_most, probes.front_held);
+`endif
+  require($sformatf("ring overflows (%s)", setting.name), model.ring_overflows - overflows_before, 50);
+endtask
+
+// One program whose every other packet starts an AU at byte 4 of beat 0, right behind a packet that holds only
+// that AU's PES header and bytes of the AU before. As the room steps up, overflows fall on every beat, beat 11
+// of the header packet among them, and some plain packets come twice with the same counter and delimiter.
+task automatic check_delimiter_after_overflow();
+  rewind_scene_t setting;
+  setting.name = "delimiter after an overflow";
+  setting.first = scene_program(4, programs - 1);
+  setting.second = -1;
+  setting.stamped_positions = '{};
+  setting.plain_positions = '{4};
+  setting.packets = 700;
+  setting.duplicate_percent = 15;
+  setting.skip_percent = 0;
+  rewind_scene(setting);
+endtask
+
+// As above with counter skips, so a discontinuity beat starts the next AU while the rewind read of the overflow
+// before it is still out. The bytes below S in that word belong to the last complete AU and must drain as sent.
+task automatic check_discontinuity_after_overflow();
+  rewind_scene_t setting;
+  setting.name = "discontinuity after an overflow";
+  setting.first = scene_program(0, 8);
+  setting.second = -1;
+  setting.stamped_positions = '{};
+  setting.plain_positions = '{4};
+  setting.packets = 700;
+  setting.duplicate_percent = 0;
+  setting.skip_percent = 20;
+  rewind_scene(setting);
+endtask
+
+// Two programs alternate, each packet with a delimiter in beat 0 or 1, so both rings discard an AU nearly every
+// packet, and the second program breaks its counter right after a packet of the first
+task automatic check_two_rewinds_a_packet();
+  rewind_scene_t setting;
+  setting.name = "two rewinds a packet";
+  setting.first = scene_program(0, 7);
+  setting.second = scene_program(0, 7, setting.first);
+  setting.stamped_positions = '{HEADER_ES_START};
+  setting.plain_positions = '{4};
+  setting.packets = 800;
+  setting.duplicate_percent = 0;
+  setting.skip_percent = 15;
+  rewind_scene(setting);
 endtask
 
 // ---------------------------------------------------------------
@@ -674,6 +872,8 @@ task automatic test_discontinuity();
   mixed_traffic(150, 0, 7);
   wait_ingress();
   release_all();
+  check_discontinuity_after_overflow();
+  release_all();
   settle_and_check();
   require("stream discards", model.stream_discards, 8);
   require("continuity jumps with the discontinuity indicator", model.continuity_jumps_accepted);
@@ -872,6 +1072,8 @@ task automatic test_overflow();
   wait_core(RECORD_MARGIN + 20);
   evt_hold = 0;
 
+  release_all();
+  check_two_rewinds_a_packet();
   release_all();
   settle_and_check();
   require("overflow events taken while another program's record waited", model.order_contested, 4);
