@@ -250,7 +250,6 @@ task automatic test_workload();
   release_all();
   check_discards_at_line_rate();
   check_full_rings_at_line_rate();
-  check_delimiter_after_overflow();
   release_all();
   settle_and_check();
   require("packets right behind one of the same program", back_to_back_same, 100);
@@ -580,7 +579,7 @@ task automatic check_delimiter_after_overflow();
   setting.name = "delimiter after an overflow";
   setting.first = scene_program(4, programs - 1);
   setting.second = -1;
-  setting.stamped_positions = '{};
+  setting.stamped_positions = {};
   setting.plain_positions = '{4};
   setting.packets = 700;
   setting.duplicate_percent = 15;
@@ -595,7 +594,7 @@ task automatic check_discontinuity_after_overflow();
   setting.name = "discontinuity after an overflow";
   setting.first = scene_program(0, 8);
   setting.second = -1;
-  setting.stamped_positions = '{};
+  setting.stamped_positions = {};
   setting.plain_positions = '{4};
   setting.packets = 700;
   setting.duplicate_percent = 0;
@@ -616,6 +615,21 @@ task automatic check_two_rewinds_a_packet();
   setting.duplicate_percent = 0;
   setting.skip_percent = 15;
   rewind_scene(setting);
+endtask
+
+// Every program enabled, and each scene starts after a release, as it did beside the other runs
+task automatic test_rewind();
+  start_up('1);
+  minimum_packets = 2200;
+
+  release_all();
+  check_delimiter_after_overflow();
+  release_all();
+  check_discontinuity_after_overflow();
+  release_all();
+  check_two_rewinds_a_packet();
+  release_all();
+  settle_and_check();
 endtask
 
 // ---------------------------------------------------------------
@@ -872,8 +886,6 @@ task automatic test_discontinuity();
   mixed_traffic(150, 0, 7);
   wait_ingress();
   release_all();
-  check_discontinuity_after_overflow();
-  release_all();
   settle_and_check();
   require("stream discards", model.stream_discards, 8);
   require("continuity jumps with the discontinuity indicator", model.continuity_jumps_accepted);
@@ -1072,8 +1084,6 @@ task automatic test_overflow();
   wait_core(RECORD_MARGIN + 20);
   evt_hold = 0;
 
-  release_all();
-  check_two_rewinds_a_packet();
   release_all();
   settle_and_check();
   require("overflow events taken while another program's record waited", model.order_contested, 4);
@@ -2572,6 +2582,7 @@ task automatic run_test();
     "reset_all": test_reset_all();
     "latency": test_latency();
     "underflow_mark": test_underflow_mark();
+    "rewind": test_rewind();
     default: fail($sformatf("no test named %s", test_name));
   endcase
 endtask
