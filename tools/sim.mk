@@ -53,6 +53,7 @@ sim-random-start:
 
 # The bench as the sign-off builds and runs it, with each run's time
 $(SIM_DIR)/verilator/cpb_tb: $(SIM_SOURCES) tb/cpb_tb_tests.svh tb/files.f
+	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module cpb_tb \
 	  -Mdir $(SIM_DIR)/verilator -o cpb_tb $(SIM_MODELS) $(RTL_FILES) -f tb/files.f > $(SIM_DIR)/verilator.log 2>&1
 
