@@ -3,7 +3,7 @@
 SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
-  reset_stc reset_all latency underflow_mark
+  reset_stc reset_all latency underflow_mark rewind
 SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/models/fake*.sv)
 SIM_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(shell grep '^tb/' tb/files.f)
 SIM_PERIOD := +period_ns=0.851
@@ -53,6 +53,7 @@ sim-random-start:
 
 # The bench as the sign-off builds and runs it, with each run's time
 $(SIM_DIR)/verilator/cpb_tb: $(SIM_SOURCES) tb/cpb_tb_tests.svh tb/files.f
+	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module cpb_tb \
 	  -Mdir $(SIM_DIR)/verilator -o cpb_tb $(SIM_MODELS) $(RTL_FILES) -f tb/files.f > $(SIM_DIR)/verilator.log 2>&1
 
