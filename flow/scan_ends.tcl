@@ -28,27 +28,47 @@ proc net_driver {net} {
   return ""
 }
 
-# Flops of a chain from scan_in to scan_out, each with the load on its QN net that carries the chain on (the next
-# flop's SI, a buffer's input or the port itself). Buffers on the scan path are passed.
+# Flops of a chain from scan_in to scan_out. Each comes with the load that carries the chain on from it (the next
+# flop's SI, a buffer's input or the port itself) and the net that the load sits on, which is the QN net or a copy
+# of it behind buffers that repair shares with functional loads. Buffers that serve the scan path alone go with the
+# load. A path with any other cell than a buffer is not moved.
 proc chain_flops {chain} {
   global block
   set flops {}
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
-  set from [list bterm $port]
+  set load [list bterm $port]
+  set load_net $net
+  set fixed 0
+  set movable 1
   while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
     set driver [net_driver $net]
     if {$driver eq ""} {
       error "scan_ends: chain $chain breaks at net [$net getName]"
     }
     set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set flops [linsert $flops 0 [list $inst $from]]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set flops [linsert $flops 0 [list $inst $load $load_net $movable]]
       set input [$inst findITerm SI]
+      set load [list iterm $input]
+      set load_net [$input getNet]
+      set fixed 0
+      set movable 1
     } else {
+      if {![string match BUF* $master]} {
+        set movable 0
+      }
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads != 1} {
+        set fixed 1
+      }
       set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      if {!$fixed} {
+        set load [list iterm $input]
+        set load_net [$input getNet]
+      }
     }
-    set from [list iterm $input]
     set net [$input getNet]
   }
   return $flops
@@ -75,21 +95,22 @@ proc mean_arrival {clock} {
 }
 
 # Two flops of a chain change places: their SI pins swap nets, and so do the loads that carry the chain on from
-# their QN nets. Neighbours are left alone, since the swap would close a loop.
+# them. Neighbours are left alone, since the swap would close a loop.
 proc swap_in_chain {chain_list first_index second_index} {
   if {abs($first_index - $second_index) < 2} {
     return 0
   }
-  lassign [lindex $chain_list $first_index] first first_load
-  lassign [lindex $chain_list $second_index] second second_load
+  lassign [lindex $chain_list $first_index] first first_load first_net first_movable
+  lassign [lindex $chain_list $second_index] second second_load second_net second_movable
+  if {!$first_movable || !$second_movable} {
+    return 0
+  }
   set si_first [[$first findITerm SI] getNet]
   set si_second [[$second findITerm SI] getNet]
-  set qn_first [[$first findITerm QN] getNet]
-  set qn_second [[$second findITerm QN] getNet]
   move_load [list iterm [$first findITerm SI]] $si_second
   move_load [list iterm [$second findITerm SI]] $si_first
-  move_load $first_load $qn_second
-  move_load $second_load $qn_first
+  move_load $first_load $second_net
+  move_load $second_load $first_net
   return 1
 }
 
@@ -115,7 +136,8 @@ foreach clock {core_clk hclk stc_clk} {
       set near {}
       for {set index 2} {$index < [llength $chain_list] - 2} {incr index} {
         set candidate [lindex $chain_list $index 0]
-        if {[is_first_stage [$candidate getName]] || [string match *stage* [$candidate getName]]} {
+        if {[is_first_stage [$candidate getName]] || [string match *stage* [$candidate getName]]
+            || ![lindex $chain_list $index 3]} {
           continue
         }
         lassign [$candidate getLocation] x y
