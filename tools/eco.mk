@@ -14,7 +14,7 @@ ECO_SETTINGS := flow/settings.tcl flow/eco_settings.tcl $(wildcard constraints/e
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.spef $(ECO_DIR)/final.v
 
 # Three stages, each on the database that the one before saved
-$(ECO_DIR)/place.sha256: $(ECO_BASE) $(ECO_SETTINGS) flow/eco_place.tcl FORCE
+$(ECO_DIR)/place.sha256: $(ECO_BASE) $(ECO_SETTINGS) flow/eco_place.tcl $(wildcard tools/hooks/eco_*.tcl) FORCE
 	$(input_sums)
 
 $(ECO_DIR)/route.sha256: $(ECO_DIR)/place.odb $(ECO_SETTINGS) flow/eco_route.tcl $(wildcard tools/hooks/route_*.tcl) FORCE
