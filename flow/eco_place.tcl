@@ -117,6 +117,7 @@ report_checks -path_delay max -corner slow -to [get_ports $drain_order] -format 
   -fields {slew capacitance fanout} > $eco_dir/reports/place_drain_before.txt
 repair_design -max_wire_length $repeater_length -slew_margin 10 -cap_margin 10
 write_db $eco_dir/repeaters.odb
+source_hook eco_repair
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
   -skip_cell_moves -skip_last_gasp -skip_buffer_removal
 write_db $eco_dir/sized.odb
