@@ -10,18 +10,15 @@ budgets, with everything else left as it is. The ECO revision is there because t
 revision that moves the memory writer awaits that neighbour's approval (Plan of the cpb block, section
 Drain pin move (ECO)), so the block is delivered for both floorplans.
 
-Each figure below names the run that gave it. The base is the layout that a clean checkout of 0d5e146
-builds (RTL 1812223 with the underflow fix of 483625f), and its figures come from that checkout's whole
-``make signoff``, whose sign-off ended with every check passing but the mutant score
-(``runs/signoff_closure.rst``). The ECO revision is the one that ``make eco`` builds on that base at
-316aec0, and its figures come from its whole ``make signoff SIGNOFF_REVISIONS=eco``, in which every
-check passed but the same mutant score; its second run, on bc5a676, ended SIGNOFF OPEN on that score alone
-(``runs/eco.rst``). The views of both revisions were built and read back in those two targets. A clean
-checkout of 2bbce2b later built and signed off both revisions in one ``make signoff``, with both layouts
-bit-identical to these and every figure the same. The whole ``make signoff`` of a clean checkout of
-67f9c02, whose testbench also checks the order of overflow events, rebuilt both layouts bit-identical
-again and ended SIGNOFF PASS for both revisions, with every figure below unchanged; these are the
-layouts of release 1.0.
+Each figure below names the run that gave it. The figures of release 1.0 come from the whole ``make
+signoff`` of a clean checkout of 67f9c02, which signed off both revisions (``runs/signoff_closure.rst``).
+The RTL has been repaired since for two failing cases at the ports (an underflow lost when its AU
+completed before the timing manager reached it, and the ingress stalls at discards), and both revisions
+were laid out again at 433f590. The repairs move no pin, budget, supply, clock or reset, and the outline
+and the pin script are unchanged, so the pin table and budgets below hold for the repaired layouts too.
+Their timing views, the ECO's cell counts and the signed-off state do not carry over: the README and
+``runs/signoff_closure.rst`` give the figures of the repaired layouts and what of their sign-off is
+still open.
 
 Pins
 ----

@@ -449,3 +449,31 @@ Setup +20.9 ps, hold +4.4 ps, static drop 2.01%, power 209.2 mW, mutants 26 of 3
 its scan shift (16 of 16 chains, 1,529 cycles), ``make equiv-eco`` (EQUIVALENT, 4,939 of 4,939 compare
 points), ``make checks-eco`` (SLVT 10.0%), ``make eco-report`` (519 added, 233 moved, 320 resized logic
 cells; clock tree unchanged, 0 differences) and its views (13 of 13) passed.
+
+ECO on the repaired base (433f590)
+----------------------------------
+
+The ECO script ran unchanged on the base rebuilt from the repaired RTL and read the drain outputs 182 ps
+short in the router's timing. Its setup repair had been taken back whole: on the session's M6 estimates
+it cost hold slack at ``u_drain.gather_data[32]`` (-3.2 ps there before any repair). With hold into
+registers cut in that session alone, as the paths from ``drain_ready`` already were, the repair stood,
+but on the base with the scan-end change it stopped at +3 ps on its estimates because further steps
+gained less than the area they cost, and the sign-off's slack check read -20.2 ps at ``drain_data[122]``.
+A repair hook now lets the ECO trade more area for slack (``tools/hooks/eco_repair.tcl``), and the
+repair meets its 40 ps margin:
+
+============================================ =========== =========== =============
+ECO on the base of                           004152b     5b69869     5b69869, hook
+============================================ =========== =========== =============
+Router's setup at SS (make routed-slack-eco) -14.1 ps    -62.8 ps    +5.6 ps
+Sign-off setup at SS (--only slack)          +9.7 ps     -20.2 ps    +9.8 ps
+Sign-off hold at FF                          +7.9 ps     +7.8 ps     +7.8 ps
+Cells added and moved (bound 2,716)          not counted not counted 763 (0.84%)
+============================================ =========== =========== =============
+
+The frozen table was written again for each base (``make eco-frozen``, 248 changed base cells excepted
+on the last), and the cell bound is now 3% of the new base's 90,544 placed cells. ``make eco-report``
+reads 515 cells added, 248 moved and 331 resized, 172 pins moved and none off the drain link, and every
+clock net and clock pin as in the base. ``make checks-eco`` passes (clock slew 57.9 ps at SS over 26,417
+pins, port registers 0 of 653 over 42.6 ps at SS, SLVT 9.5%), and so do ``make equiv-eco`` (4,942 of 4,942)
+and ``make scan-shift-eco``.

@@ -159,3 +159,68 @@ points), ``make eco-report`` (0 clock-tree differences) and ``make views`` with 
 each revision. This is the run that signs off release 1.0. Since both ``final.def`` files are the same
 bytes as before, the layout pictures ``runs/route_closure.png`` (base) and ``runs/eco_closure.png`` (ECO)
 show these layouts.
+
+Repaired RTL: whole run of the base of 004152b
+----------------------------------------------
+
+The RTL was repaired after release 1.0 for two failing cases (``runs/underflow_owed.rst``,
+``runs/ingress_discards.rst``), and the route stage gained a second setup repair after hold. A clean
+checkout of 004152b ran ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+and exited 2 after 5,194 s. The sign-off command passed every check
+(``runs/reports/signoff_004152b.txt``)::
+
+   PASS  bench        17 of 17 items passed, 4311 s
+   PASS  mutants      2 of 2 items passed, 4751 s
+   PASS  clocks       22 of 22 items passed, 4959 s
+   SIGNOFF PASS cpb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+but the project's clock-tree script failed at SS on one port register, the last flop of scan chain 8::
+
+   FAIL core_clk: 653 port registers, 1 more than 42.6 from the mean
+        45.6  g_bank[0].u_bank.g_entry[0].data[1]$_DFF_P_/CLK (scan_out[8])
+
+The sign-off's own clocks check read the port registers within 41.8 ps of its mean, under its bound of
+42.55 ps, so the two measures differ by a few ps at that register. The flop sits behind bank 0's staging
+entry 0 gate, whose branch comes out 36 ps later than entry 1's. Stitching had picked it by place before
+the tree existed. ``flow/scan_ends.tcl`` now runs on the built trees and swaps such an end with a flop of
+its own chain near the pin whose arrival lies near the mean (here ``g_entry[1].data[0]``). Its first
+version moved a buffer that repair shares with functional loads, and equivalence of the routed netlist
+then ended inconclusive with 0 of 4,942 points proved; the version in the tree moves only the scan
+path's own load, and equivalence is proved again (4,942 of 4,942).
+
+Final layouts of 433f590
+------------------------
+
+These layouts differ from 004152b only by that chain end, the routing around it and, on the ECO, the
+repair effort (``runs/eco.rst``). The RTL and the sign-off bench are the same, so the bench, coverage,
+mutant and RTL checks of the whole run above stand for them. On the final base the sign-off ran
+slack, electrical, equiv and routing; its clocks check was stopped for lack of memory while the ECO's
+whole run and a landing check ran beside it, and the deck DRC, LVS, static drop, power and gate-level
+runs were not run again. On the final base (``final.def`` SHA-256
+e4cd7451...):
+
+=========================================== =========================== ======================================
+Figure                                      Base of 004152b (whole run) Final base (433f590)
+=========================================== =========================== ======================================
+Sign-off                                    SIGNOFF PASS, 28 checks     slack, electrical, equiv, routing pass
+Setup at SS, func (sign-off)                +8.1 ps                     +8.3 ps
+Hold at FF (sign-off)                       +7.9 ps                     +7.8 ps
+Port registers from the mean (sign-off)     41.8 ps (bound 42.55)       not run
+Router's setup and hold (make routed-slack) +9.5 ps, +7.7 ps            +7.0 ps, +7.4 ps
+Clock tree check at SS (make checks)        FAIL, 45.6 ps (chain 8)     PASS, 0 of 653 over
+Clock slew at SS, every pin                 57.4 ps (26,417 pins)       57.3 ps (26,417 pins)
+Clock slew at SS, behind gates              46.1 ps (22,661 pins)       46.2 ps (22,661 pins)
+Static drop, worst rail                     2.00%                       not run
+Power on the workload run                   204.7 mW                    not run
+Coverage, lines and branches                98.6% and 97.2%             same RTL and bench
+Mutants, whole draw and control             26 of 30, 19 of 20          same RTL and bench
+Scan shift, 16 chains                       1,549 cycles                1,549 cycles
+Four-state reset check                      4,169 core cycles known     same RTL
+Equivalence of the routed netlist           proved (sign-off)           proved (sign-off, make equiv-final)
+SLVT share                                  8.4%                        8.9%
+Global routing, before and after repair     136 and 332 gcells          131 and 298 gcells
+Views read back                             13 of 13                    not run
+=========================================== =========================== ======================================
+
+The mutant draw left survivors 18, 20, 22 and 25 in the whole draw and 101 in control, with two
+control mutants hung. The synthesized netlist has 73,625 cells, against 72,524 in release 1.0.
