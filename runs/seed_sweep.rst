@@ -246,3 +246,19 @@ of the bench::
    every one of the thirteen runs ends BENCH PASS
 
 So on this testbench every run passes on seeds 1 to 60 (780 of 780), the overflow run included.
+
+Repaired RTL (deadc9e)
+----------------------
+
+``make sim-seeds`` on seeds 1 to 20 of the repaired RTL and its testbench passed 260 of 260 runs of
+the thirteen runs that were there before, and failed all 20 of the new rewind run (1 minute 41 s)::
+
+   workload        20 of  20 pass
+   stc             20 of  20 pass
+   underflow_mark  20 of  20 pass
+   rewind           0 of  20 pass
+
+Seventeen rewind runs fail first on the ingress rate rule in the scene of duplicate packets after
+overflows, and three on a reference-model overflow event ahead of it, as ``signoff/pending`` lists
+under ``sim-rewind``. Seeds 21 to 60, ``make sim-programs`` and ``make sim-verilator`` were not run on
+this RTL.
