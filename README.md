@@ -18,95 +18,107 @@ integration needs (pins, budgets, resets, supplies, scan and the hand-off views 
 
 ## Targets and results
 
-Two revisions are built from the same RTL (1812223 with the underflow fix of 483625f). The base is the
-layout that `make final` builds, and the ECO revision moves the drain link to the north edge on that
-routed database (`make eco`). The figures come from one whole `make signoff` of a clean checkout of
-67f9c02, which built both revisions and signed off each with SIGNOFF PASS in one target
-(`runs/signoff_closure.rst`, `runs/eco.rst`). Both layouts came out bit-identical to those of the earlier
-whole runs of 0d5e146 (base), 316aec0 and bc5a676 (ECO) and 2bbce2b (both), with the same figures.
+Two revisions are built from the same RTL. The base is the layout that `make final` builds, and the ECO
+revision moves the drain link to the north edge on that routed database (`make eco`). Release 1.0
+(67f9c02) was signed off for both revisions, but its RTL lost underflows of AUs that completed before
+the timing manager reached them and stalled the ingress at every discard. The RTL was repaired for those
+failing cases (merged at 2256b54 and unchanged since), and both revisions were laid out again. The table
+gives the figures of the repaired design and names the run of each. Three runs give them:
+
+* the whole `make signoff SIGNOFF_REVISIONS=base` of a clean checkout of 004152b (repaired RTL), whose
+  sign-off ended `SIGNOFF PASS cpb: 28 passed` but whose clock-tree script failed on one port register
+  (`runs/reports/signoff_004152b.txt`);
+* the final layouts of 433f590, which change only the scan chain ends after the tree and the ECO's
+  repair effort, with the sign-off's checks named in the run column and the project's scripts;
+* the whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 (`runs/eco.rst`).
+
 Timing figures that pass through an SRAM rest on the kit's typical-only SRAM views with a 10% derate, so
 they are estimates.
 
-| target | required | base (67f9c02) | ECO (67f9c02) | run |
+| target | required | base | ECO | run |
 |---|---|---|---|---|
-| ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out | 1.0000 in, 1.0000 out | sign-off bench of each whole run |
-| testbench | every run passes | sign-off bench 17 of 17 items, gate-level runs 24 of 24; `make sim` 13 of 13; 780 of 780 runs on seeds 1 to 60 with the overflow order check | sign-off bench 17 of 17, gate-level runs 24 of 24 on the ECO netlist | whole runs; `make sim-seeds` of b3c5639 and 67f9c02 (`seed_sweep.rst`) |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | 26 of 30, 19 of 20 in control | whole runs (`mutant_survivors.rst`) |
-| coverage | 90% of lines and of branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | whole runs |
-| uncontended drain latency | at most 9 cycles | 5 cycles, the largest of 1,514 uncontended reads (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
-| placed cells | about 82,000 | 72,524 from synthesis; 91,651 after the trees and repair | 92,170 | whole runs |
-| setup at SS, routed and extracted | WNS >= 0 | +22.2 ps (func), +466.9 ps (shift) | +20.9 ps (func), +466.9 ps (shift); drain outputs +25.1 ps at 443 ps | whole runs |
-| hold at FF, routed and extracted | WNS >= 0 | +4.4 ps | +4.4 ps | whole runs |
-| port registers near the mean clock arrival | 42.55 ps on `core_clk` | 36.8 ps | 36.7 ps | whole runs, clocks |
-| clock-pin slew | 60 ps | 35.7 ps at TT (sign-off); 52.7 ps at SS (`check_clock_slew`) | 34.8 ps at TT (sign-off); 55.4 ps at SS (`make checks-eco`) | whole runs; `make checks`, `make checks-eco` |
-| SLVT share | at most 35% of cells | 9.3% | 10.0% | `make checks`, `make checks-eco` in the whole runs |
-| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2, goal at most 64,865), 667 rows | unchanged (frozen check) | whole runs, goals |
-| static IR drop | 3% per rail | 1.54% VDD, 2.01% VSS | 1.54% VDD, 2.01% VSS | whole runs |
-| power, workload at TT | reported | 208.1 mW | 209.2 mW | whole runs |
-| equivalence with the RTL | proved | synthesized and routed netlists proved | ECO netlist proved (sign-off and `make equiv-eco`) | whole runs |
-| scan | 16 chains shift | 16 of 16 on the routed netlist, 1,529 cycles | 16 of 16, 1,529 cycles | `make scan-shift-final`, `make scan-shift-eco` in the whole runs |
-| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in `make signoff` of 67f9c02 |
-| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass | 0 markers; deck and LVS pass | whole runs |
-| global routing | no overflow before detailed routing | 351 gcells before repair, 284 after (open) | incremental: 66 gcell edges over their adjusted capacity, all with free tracks | route stage of 0d5e146, the same in 2bbce2b and 67f9c02 (`route_closure.rst`); `make eco` |
-| ECO cells added and moved | at most 3% of the base | | 752 of 2,750 (0.82%): 519 added, 233 moved, 320 resized | sign-off frozen check and goals; `make eco-report` |
-| ECO clock tree | frozen, no flop added | | every clock cell, place, pin and wire unchanged | sign-off frozen check; `make eco-report` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 | `make views` in each whole run (`views.rst`) |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass (the frozen check too) | `signoff_closure.rst`, `eco.rst`, `runs/reports/signoff_67f9c02.txt`, `signoff_eco_67f9c02.txt` |
+| ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same RTL | sign-off bench of 004152b (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
+| ingress at discards of the review's cases | 1 beat per cycle | 0.9767 on duplicate packets after overflows (open) | same RTL | `make sim-rewind` (`runs/ingress_discards.rst`) |
+| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 13 of 14 (rewind fails, listed) | gate-level runs on the ECO netlist in its whole run | whole run of 004152b; `make sim` of deadc9e |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | same RTL | whole run of 004152b (`mutant_survivors.rst`) |
+| coverage | 90% of lines and of branches | 98.6% of lines, 97.2% of branches | same RTL | whole run of 004152b |
+| uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7; drain unchanged since |
+| placed cells | about 82,000 | 73,625 from synthesis; 90,544 after the trees and repair | 91,059 | whole run of 004152b; final layouts of 433f590 |
+| setup at SS, routed and extracted | WNS >= 0 | +8.3 ps (func), +455.8 ps (shift) | +9.8 ps (func) | sign-off `--only slack` on the final layouts of 433f590 |
+| hold at FF, routed and extracted | WNS >= 0 | +7.8 ps | +7.8 ps | the same runs |
+| routed slack in the router's timing | WNS >= 0 | +7.0 ps setup, +7.4 ps hold | +5.6 ps, +7.4 ps | `make routed-slack`, `make routed-slack-eco` |
+| port registers near the mean clock arrival | 42.55 ps on `core_clk` | 0 of 653 over 42.6 ps at SS, TT and FF (`make checks`); 41.8 ps in the sign-off on 004152b | 0 of 653 over (`make checks-eco`) | `runs/signoff_closure.rst` |
+| clock-pin slew, every pin of the tree behind the gates too | 60 ps | 57.3 ps at SS on 26,417 pins (46.2 ps behind gates) | 57.9 ps at SS | `make checks`, `make checks-eco` (`runs/clock_slew_walk.rst`) |
+| SLVT share | at most 35% of cells | 8.9% | 9.5% | `make checks`, `make checks-eco` |
+| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows | unchanged (frozen check) | whole run of 004152b, goals; frozen check of the ECO |
+| static IR drop | 3% per rail | 2.00% on the worst rail | ECO_IR | whole run of 004152b |
+| power, workload at TT | reported | 204.7 mW | ECO_POWER | whole run of 004152b |
+| equivalence with the RTL | proved | routed netlist proved (sign-off, `make equiv-final`) | ECO netlist proved (sign-off, `make equiv-eco`) | final layouts of 433f590 |
+| scan | 16 chains shift | 16 of 16 on the routed netlist, 1,549 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
+| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in the whole run of 004152b |
+| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass on 004152b | ECO_DRC | whole run of 004152b; route stage of 433f590 |
+| global routing | no overflow before detailed routing | 131 gcells before repair, 298 after (open) | incremental, closed by detailed routing | route stage of 433f590 |
+| ECO cells added and moved | at most 3% of the base | | 763 of 2,716 (0.84%): 515 added, 248 moved, 331 resized | `make eco-report`; sign-off goals |
+| ECO clock tree | frozen, no flop added | | every clock net and clock pin unchanged | sign-off frozen check; `make eco-report` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 on 004152b | ECO_VIEWS | `make views` in the whole runs |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on 004152b; the final base's own whole run is open | ECO_WHOLE | `runs/reports/signoff_004152b.txt`, `runs/eco.rst` |
 
 ## Status
 
-Release 1.0 is signed off at 67f9c02. A whole `make signoff` of a clean checkout of 67f9c02 built both
-revisions, ran every sign-off check, the project's own scripts and the hand-off views of each in one
-target, and exited 0 after 14,655 s. The base ended `SIGNOFF PASS cpb: 28 passed` and the ECO
-`SIGNOFF PASS cpb_eco: 29 passed`; scan shift (16 of 16 chains), the four-state check, the layout checks,
-the ECO's equivalence and clock-tree records and the views (13 of 13 each) passed on both layouts
-(`runs/signoff_closure.rst`, `runs/eco.rst`). The commits after 67f9c02 change only documents and run
-records. Three items stay open in `signoff/pending`; none of them is a sign-off check.
+The repaired design is not signed off yet. Release 1.0 (67f9c02) ended SIGNOFF PASS for both revisions,
+but its RTL broke two rules of the interface: an AU that fell due in progress got no underflow when it
+completed before the timing manager reached it, and every discard cost the ingress about seven cycles.
+Both are mended (`runs/underflow_owed.rst`, `runs/ingress_discards.rst`). The project's clock-slew check
+now follows the tree through the clock gates, CI judges routed setup at SS and hold at FF on both
+revisions, and the locked limits of the 32-program derivative stand in `signoff/`.
 
-The landing check builds and checks both revisions and runs the mutant equivalence check. It passed on
-the landing of 2bbce2b, and 16 of 16 on a clean clone of b3c5639 with the current testbench, with the
-mutant check passing outright, in 57 minutes (`runs/ci_gates.rst`). The RTL, constraints, flow and
-testbench of b3c5639 are those of 67f9c02, and the landing check of 67f9c02 itself passed in 3,671 s.
-A clean clone of b3dcf82, which records the signed-off run, passed it 16 of 16 in 3,227 s.
+A whole `make signoff SIGNOFF_REVISIONS=base` of a clean checkout of 004152b, on the repaired RTL, ended
+`SIGNOFF PASS cpb: 28 passed`, but its clock-tree script failed on the port register at the end of scan
+chain 8 (45.6 ps from the mean against 42.6). The chain ends are now chosen again on the built trees,
+which cleared it. The final layouts of 433f590 pass the sign-off's slack, electrical, equivalence and
+routing checks (base) and its slack, frozen and goal checks (ECO), and every script of the project on
+both. ECO_STATUS
+
+The landing check of 433f590 ran on a clean clone with HOME unset while the sign-off ran beside it.
+CI_STATUS
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`) and
-  integration notes (`doc/integration.rst`).
-- Bank port protocol model-checked in Murphi before its RTL (`make model`).
-- RTL of every unit at 13 programs, frozen at 1812223 with the outline. One change since, with its
-  failing test as the reason: the underflow's late mark now leaves when the underflow is decided
-  (483625f, `runs/backpressure_seed4.rst`), and the RTL assertions wait for their domain's reset.
-- Testbench: the twelve runs of the sign-off's list and underflow_mark pass, and the overflow run checks
-  the round-robin order of overflow events (8ba847f). The testbench of 8f417c7 passed every run on seeds
-  1 to 60 and at 12, 32 and 48 programs but one cover point (below), and the reset runs from eight
-  random starts (`runs/seed_sweep.rst`). On the testbench of b3c5639 every run passes on seeds 1 to 60
-  (780 of 780) and in Verilator, and at 12, 32 and 48 programs but the same cover point. The bank staging states are reached at every bank, and the
-  drain latency is measured (`runs/mutant_survivors.rst`).
+- Specification (`doc/plan.rst`, `doc/interface.rst`), review table with the review of the discard and
+  underflow changes (`doc/design_review.rst`, rows F1 to F11) and integration notes
+  (`doc/integration.rst`).
+- Bank port protocol model-checked in Murphi before its RTL (`make model`); the models leave out the
+  read-back queue, the two-word pass and the one-pass restart (design review F9).
+- RTL of every unit at 13 programs. The outline was fixed at the RTL freeze (1812223); since then the RTL
+  changed for three failing cases, each named in its commit: the underflow's late mark (483625f), the
+  owed underflow and the stall-free discards (merged at 2256b54).
+- Testbench: the twelve runs of the sign-off's list and underflow_mark pass, with the new checks of the
+  owed underflow (stc) and of line-rate discards and full rings (workload).
 - Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps.
-  The ECO moves the drain link with the clock tree, every flop and every other pin left as they were,
-  and keeps its new wires off the tracks beside clock wires, which closed its port register bound
-  (`runs/eco.rst`). Hand-off views of both revisions are built and read back (`make views`,
-  `runs/views.rst`).
-- Sign-off: SIGNOFF PASS for both revisions in one whole `make signoff` of 67f9c02.
-- CI builds both revisions through detailed routing and checks each (`.ci/run`).
+- CI builds both revisions through detailed routing and judges routed slack on each (`.ci/run`).
 
 Open (each stands in `signoff/pending` with its figure, and none is a sign-off check):
 
+- The final base has no whole sign-off run of its own, and its sign-off clocks check was cut short;
+  deck DRC, LVS, static drop, power and gate-level runs of the final base rest on 004152b.
+- A discard still costs ingress cycles where a pass that keeps bytes finds its program's rewind read
+  out, which the rewind run shows on duplicate packets after overflows (212 of 9,092 beats refused).
+  Reads go one at a time (`ingress-discard-waits`, design review F3 and F4).
+- An owed underflow is cancelled when its AU is discarded before the underflow is decided
+  (`underflow-cancelled-by-discard`).
+- The rewind run also raises reference-model errors after the overflows that are not traced to the model
+  or the RTL (`sim-rewind`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
-- At 12 programs the latency run misses its staging cover (entry 1 the older never reached); every data
-  check passes.
-- Global routing overflows 351 gcells before repair and 284 after on the base, mostly on M6 above the
-  banks, although detailed routing ends clean. Three attempts at the strip's cause did not bring it down
-  (`runs/global_route_strip.rst`).
+- At 12 programs the latency run misses its staging cover; every data check passes.
+- Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
+  payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
-Noticed and left: the testbench's order check of overflow events assumes that a record waits within
-2,100 cycles of its program's last packet. That margin is worked out from the RTL and held by the probes
-of `make sim` in every run, but it is not proved, and the sign-off's bench has no such probe
-(`runs/mutant_survivors.rst`). The router's own timing reads the ECO's drain outputs 48 ps worse than the sign-off,
-because it times the output delay's capture edge at its reference register's early clock arrival, where
-the sign-off takes the late one (`runs/eco.rst`); the ECO's place stage repairs against that figure, so
-it adds more repeaters than the sign-off needs.
+Noticed and left: the reference model fails the overflow run at 48 programs on seed 9, where two sets of
+silently discarded AUs reach the same offset (`runs/underflow_owed.rst`); the RTL's events follow the
+interface there. The testbench's order check of overflow events assumes that a record waits within 2,100
+cycles of its program's last packet, which is reasoned from the RTL and held by the probes of `make
+sim`, not proved. The router's timing reads the ECO's drain outputs about 4 ps worse than the sign-off.
+
 
 ## Building and testing
 
@@ -118,13 +130,14 @@ never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, placed slack against `signoff/pending`, and the ECO revision on that routed base with the sign-off's frozen, macros, supplies, routing and antenna checks, clock slew and port registers, equivalence and scan shift, and the mutant equivalence check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, placed slack and routed setup at SS and hold at FF in both modes against `signoff/pending`, and the ECO revision on that routed base with the sign-off's frozen, macros, supplies, routing and antenna checks, clock slew and port registers, equivalence and scan shift, and the mutant equivalence check |
 | `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list, underflow_mark and rewind in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
 | `make sim-seeds`, `make sim-programs` | every run on seeds 1 to 20 (`SEEDS`), and every run at 12, 32 and 48 programs (outside CI) |
 | `make eco-frozen` | write the ECO's frozen table (`signoff/eco_frozen.toml`) from the base cells that the ECO moved |
 | `make sim-random-start` | the reset runs from eight random start states, then a forced bad state that the checks must catch |
 | `make synth floorplan place` | synthesis, floorplan with power grid and scan swap, placement with scan stitching |
 | `make cts route final checks` | clock trees, routing, the final layout and GDS, and the project's own layout checks |
+| `make routed-slack`, `make routed-slack-eco` | routed setup at SS and hold at FF of each mode, each corner alone, against `signoff/pending` (in CI); `make routed-slack-negative` and `make check-clock-slew-limit` show the slack judgement and the clock-slew check failing on bad inputs |
 | `make global-route` | global routing and its repair alone, from the clock-tree database, with the strip's usage by layer in `build/route/reports/strip_congestion*.txt` |
 | `make signoff` | for each revision (`SIGNOFF_REVISIONS`, base and eco), its layout, the whole sign-off run (about two hours and up to 36 GB each), the project's own scripts on that layout (scan shift, four-state check, layout checks, and for the ECO its equivalence and records), and its hand-off views; each of them runs, and any failure fails the target |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed or routed netlist with the RTL |
