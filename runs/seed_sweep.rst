@@ -260,8 +260,7 @@ the thirteen runs that were there before, and failed all 20 of the new rewind ru
 
 Seventeen rewind runs fail first on the ingress rate rule in the scene of duplicate packets after
 overflows, and three on a reference-model overflow event ahead of it, as ``signoff/pending`` lists
-under ``sim-rewind``. Seeds 21 to 60, ``make sim-programs`` and ``make sim-verilator`` were not run on
-this RTL.
+under ``sim-rewind``. Seeds 21 to 60 and ``make sim-verilator`` were not run on this RTL.
 
 ``make sim-programs`` on the same commit passed 38 of 42 runs at 12, 32 and 48 programs. The misses are
 the latency run's staging cover at 12 programs, as before, and the rewind run at all three sizes, each
