@@ -265,3 +265,26 @@ to -0.7 ps (``tests/cases/slack_negative``), and it failed as it should::
 
    slack: routed-slack func hold at FF: worst -0.7 ps
    slack: negative hold slack that signoff/pending does not list
+
+Landing check of 433f590
+------------------------
+
+A clean clone of 433f590 ran ``.ci/run`` with HOME unset while a whole ECO sign-off and a partial base
+sign-off ran beside it, which the landing check never has to share the machine with. Every part of the
+flow passed but one, whose routing check was killed for lack of memory::
+
+   === ci: flow: PASS (73 s)
+   === ci: route: PASS (605 s)
+   === ci: routed-slack: PASS (15 s)
+   === ci: eco: PASS (133 s)
+   === ci: eco-layout: FAIL (444 s)
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 59 STEP 3042 ;; ...
+   === ci: eco-slack: PASS (12 s)
+   === ci: mutant-equiv: PASS (125 s)
+
+With four bench builds of about 10 GB each under way and 1 GB left, the check was stopped before its
+function, coverage and mutant parts ended. ``make ci-layout-eco`` then ran alone in the same clone and
+passed (frozen, macros, grid and routing, 7 minutes). The function, coverage and mutant parts run the
+sign-off's bench, coverage and mutants checks, which the whole runs of ``runs/signoff_closure.rst`` and
+``runs/eco.rst`` run on the same RTL and testbench. No landing check of the repaired design has run
+whole.
