@@ -472,7 +472,8 @@ Cells added and moved (bound 2,716)          not counted not counted 763 (0.84%)
 ============================================ =========== =========== =============
 
 The frozen table was written again for each base (``make eco-frozen``, 248 changed base cells excepted
-on the last), and the cell bound is now 3% of the new base's 90,544 placed cells. ``make eco-report``
+on the last), and the cell bound is 2,716, 3% of the 90,544 placed cells of the base of 004152b and under the 2,722
+that 3% of the final base's 90,744 would allow. ``make eco-report``
 reads 515 cells added, 248 moved and 331 resized, 172 pins moved and none off the drain link, and every
 clock net and clock pin as in the base. ``make checks-eco`` passes (clock slew 57.9 ps at SS over 26,417
 pins, port registers 0 of 653 over 42.6 ps at SS, SLVT 9.5%), and so do ``make equiv-eco`` (4,942 of 4,942)

@@ -73,5 +73,5 @@ signoff-67f9c02-eco,483625f,whole sign-off of both revisions in one make signoff
 ci-67f9c02,483625f,landing check (passed in 3671 s; output not kept),not run,not run,not run,not run,not run,not counted,not counted,ci_gates.rst
 ci-b3dcf82,483625f,landing check on the records of the signed-off run (16 of 16 in 3227 s),not run,not run,not run,351,0 router,not counted,not counted,ci_gates.rst
 signoff-004152b-base,2256b54,whole make signoff of the base (SIGNOFF PASS 28 checks; clock-tree script failed on chain 8's end),8.1,0.0,7.9,332,0 deck,45037,not counted,signoff_closure.rst
-final-433f590-base,2256b54,final base with chain ends swapped after the tree (sign-off slack electrical equiv routing),8.3,0.0,7.8,298,0 router,45035,90544,signoff_closure.rst
-eco-433f590,2256b54,ECO on the final base with the repair hook (sign-off slack frozen goals),9.8,0.0,7.8,not counted,0 router,45132,91059 (763 added and moved),eco.rst
+final-433f590-base,2256b54,final base with chain ends swapped after the tree (sign-off slack electrical equiv routing),8.3,0.0,7.8,298,0 router,45035,90744,signoff_closure.rst
+eco-433f590,2256b54,ECO on the final base with the repair hook (sign-off slack frozen goals),9.8,0.0,7.8,not counted,0 router,45132,91259 (763 added and moved),eco.rst

@@ -16,8 +16,9 @@ sdc = ["constraints/eco/func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
-# ECO targets: cells added and moved together at most 3% of the base's 90,544 placed cells (004152b) (logic, ties and
-# macros, the components of its final.def less fill, decap and tap cells)
+# ECO targets: cells added and moved together at most 3% of the base's placed cells (logic, ties and macros, the
+# components of its final.def less fill, decap and tap cells): 3% of 90,544 on 004152b, under the 2,722 of the
+# final base's 90,744
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
