@@ -43,7 +43,7 @@ they are estimates.
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | same RTL | whole run of 004152b (`mutant_survivors.rst`) |
 | coverage | 90% of lines and of branches | 98.6% of lines, 97.2% of branches | same RTL | whole run of 004152b |
 | uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7; drain unchanged since |
-| placed cells | about 82,000 | 73,625 from synthesis; 90,544 after the trees and repair | 91,059 | whole run of 004152b; final layouts of 433f590 |
+| placed cells | about 82,000 | 73,625 from synthesis; 90,744 after the trees and repair | 91,259 | whole run of 004152b; final layouts of 433f590 |
 | setup at SS, routed and extracted | WNS >= 0 | +8.3 ps (func), +455.8 ps (shift) | +9.8 ps (func) | sign-off `--only slack` on the final layouts of 433f590 |
 | hold at FF, routed and extracted | WNS >= 0 | +7.8 ps | +7.8 ps | the same runs |
 | routed slack in the router's timing | WNS >= 0 | +7.0 ps setup, +7.4 ps hold | +5.6 ps, +7.4 ps | `make routed-slack`, `make routed-slack-eco` |
@@ -51,24 +51,25 @@ they are estimates.
 | clock-pin slew, every pin of the tree behind the gates too | 60 ps | 57.3 ps at SS on 26,417 pins (46.2 ps behind gates) | 57.9 ps at SS | `make checks`, `make checks-eco` (`runs/clock_slew_walk.rst`) |
 | SLVT share | at most 35% of cells | 8.9% | 9.5% | `make checks`, `make checks-eco` |
 | outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows | unchanged (frozen check) | whole run of 004152b, goals; frozen check of the ECO |
-| static IR drop | 3% per rail | 2.00% on the worst rail | ECO_IR | whole run of 004152b |
-| power, workload at TT | reported | 204.7 mW | ECO_POWER | whole run of 004152b |
+| static IR drop | 3% per rail | 2.00% on the worst rail | not run on the ECO | whole run of 004152b |
+| power, workload at TT | reported | 204.7 mW | not run on the ECO | whole run of 004152b |
 | equivalence with the RTL | proved | routed netlist proved (sign-off, `make equiv-final`) | ECO netlist proved (sign-off, `make equiv-eco`) | final layouts of 433f590 |
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,549 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
 | four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in the whole run of 004152b |
-| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass on 004152b | ECO_DRC | whole run of 004152b; route stage of 433f590 |
+| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass on 004152b | 0 router markers; deck and LVS not run on the ECO | whole run of 004152b; route stage of 433f590 |
 | global routing | no overflow before detailed routing | 131 gcells before repair, 298 after (open) | incremental, closed by detailed routing | route stage of 433f590 |
 | ECO cells added and moved | at most 3% of the base | | 763 of 2,716 (0.84%): 515 added, 248 moved, 331 resized | `make eco-report`; sign-off goals |
 | ECO clock tree | frozen, no flop added | | every clock net and clock pin unchanged | sign-off frozen check; `make eco-report` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 on 004152b | ECO_VIEWS | `make views` in the whole runs |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on 004152b; the final base's own whole run is open | ECO_WHOLE | `runs/reports/signoff_004152b.txt`, `runs/eco.rst` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 on 004152b | not built | `make views` in the whole runs |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on 004152b; the final base's own whole run is open | slack and frozen checks pass, 763 cells of 2,716; whole run not ended | `runs/reports/signoff_004152b.txt`, `runs/eco.rst` |
 
 ## Status
 
 The repaired design is not signed off yet. Release 1.0 (67f9c02) ended SIGNOFF PASS for both revisions,
 but its RTL broke two rules of the interface: an AU that fell due in progress got no underflow when it
 completed before the timing manager reached it, and every discard cost the ingress about seven cycles.
-Both are mended (`runs/underflow_owed.rst`, `runs/ingress_discards.rst`). The project's clock-slew check
+Both are mended for the cases filed (`runs/underflow_owed.rst`, `runs/ingress_discards.rst`), and
+narrower cases of each stay open (below). The project's clock-slew check
 now follows the tree through the clock gates, CI judges routed setup at SS and hold at FF on both
 revisions, and the locked limits of the 32-program derivative stand in `signoff/`.
 
@@ -76,11 +77,14 @@ A whole `make signoff SIGNOFF_REVISIONS=base` of a clean checkout of 004152b, on
 `SIGNOFF PASS cpb: 28 passed`, but its clock-tree script failed on the port register at the end of scan
 chain 8 (45.6 ps from the mean against 42.6). The chain ends are now chosen again on the built trees,
 which cleared it. The final layouts of 433f590 pass the sign-off's slack, electrical, equivalence and
-routing checks (base) and its slack, frozen and goal checks (ECO), and every script of the project on
-both. ECO_STATUS
+routing checks (base) and its slack and frozen checks with the ECO's cell count of 763 against 2,716
+(ECO), and every script of the project on both. The whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 had not ended at this
+commit.
 
 The landing check of 433f590 ran on a clean clone with HOME unset while the sign-off ran beside it.
-CI_STATUS
+Every part of the flow passed but the ECO's layout check, whose routing check was killed for lack of
+memory and passed when run again alone; the bench, coverage and mutant parts were stopped before they
+ended (`runs/ci_gates.rst`). No landing check of the repaired design has run whole.
 
 Closed:
 
