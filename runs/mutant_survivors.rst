@@ -318,3 +318,18 @@ Mutants, whole draw          25 of 30, FAIL (no pending row)        26 of 30 (86
 Mutants, control             19 of 20                               19 of 20
 Survivor 21                  survived                               caught by the overflow run
 ============================ ===================================== =====================================
+
+Repaired RTL (004152b)
+----------------------
+
+The whole base run of 004152b drew from the repaired RTL and passed: 26 of 30 in the whole draw
+(86.7%, mutant 2 proved equivalent) and 19 of 20 in control, two of them by hanging their run
+(``runs/reports/signoff_004152b.txt``). The whole-draw survivors are 18, 20, 22 and 25 as before. The
+control survivor is new, because the packer's per-program flops changed::
+
+   101,control,survived,,"rtl/cpb_packer_programs.sv:181: bit 0 of a constant inverted in 'if (fetch_program == 6'(p)) begin', in the logic of u_packer.u_programs.fetch_discarding"
+
+It makes program p's beat fetch the discarding flag of program p with bit 0 flipped. That flag matters
+only for a beat whose program is not the live one, in the cycle it enters the merge stage. No run yet
+starts a packet of one program while the program next to it in number is dropping bytes and the other
+is not, so the mutant survives. It has no test yet.

@@ -117,7 +117,9 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
-Noticed and left: the reference model fails the overflow run at 48 programs on seed 9, where two sets of
+Noticed and left: the control mutant 101 of the sign-off's draw, which reads the discarding flag of the
+program next in number, survives on the repaired RTL and has no test yet (`runs/mutant_survivors.rst`).
+The reference model fails the overflow run at 48 programs on seed 9, where two sets of
 silently discarded AUs reach the same offset (`runs/underflow_owed.rst`); the RTL's events follow the
 interface there. The testbench's order check of overflow events assumes that a record waits within 2,100
 cycles of its program's last packet, which is reasoned from the RTL and held by the probes of `make
