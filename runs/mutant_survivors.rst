@@ -329,7 +329,7 @@ control survivor is new, because the packer's per-program flops changed::
 
    101,control,survived,,"rtl/cpb_packer_programs.sv:181: bit 0 of a constant inverted in 'if (fetch_program == 6'(p)) begin', in the logic of u_packer.u_programs.fetch_discarding"
 
-It makes program p's beat fetch the discarding flag of program p with bit 0 flipped. That flag matters
-only for a beat whose program is not the live one, in the cycle it enters the merge stage. No run yet
-starts a packet of one program while the program next to it in number is dropping bytes and the other
-is not, so the mutant survives. It has no test yet.
+It makes program p's beat fetch the discarding flag of program p with bit 0 flipped. That flag is read
+only for a beat whose program is not the live one, as it enters the merge stage, so a run would need a
+packet of one program to start while the program next to it in number is dropping bytes and it is not.
+That reading of the RTL was not traced in a run, and the mutant has no test yet.
