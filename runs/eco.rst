@@ -478,3 +478,21 @@ reads 515 cells added, 248 moved and 331 resized, 172 pins moved and none off th
 clock net and clock pin as in the base. ``make checks-eco`` passes (clock slew 57.9 ps at SS over 26,417
 pins, port registers 0 of 653 over 42.6 ps at SS, SLVT 9.5%), and so do ``make equiv-eco`` (4,942 of 4,942)
 and ``make scan-shift-eco``.
+
+A whole ``make signoff SIGNOFF_REVISIONS=eco SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` of a clean checkout
+of 433f590 rebuilt the base and the ECO and ran the ECO's sign-off beside other work. After 9,227 s it
+had passed 24 checks and found nothing failing, with its gate-level runs, mutants and goals still
+running when this record was written::
+
+   PASS  frozen       8 of 8 items passed, 302 s
+   PASS  equiv        6 of 6 items passed, 384 s
+   PASS  lvs          7 of 7 items passed, 463 s
+   PASS  slack        36 of 36 items passed, 3409 s
+   PASS  clocks       22 of 22 items passed, 6510 s
+   PASS  coverage     3 of 3 items passed, 8127 s
+   PASS  bench        17 of 17 items passed, 8497 s
+   PASS  ir           2 of 2 items passed, 8736 s
+   PASS  drc          3 of 3 items passed, 9227 s
+
+Its static drop reads 1.53% on VDD and 2.00% on VSS. The run's verdict, the ECO's scripts and views in
+the same target, and its figures in ``runs/signoff.csv`` are not on record.
