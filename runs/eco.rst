@@ -480,9 +480,8 @@ pins, port registers 0 of 653 over 42.6 ps at SS, SLVT 9.5%), and so do ``make e
 and ``make scan-shift-eco``.
 
 A whole ``make signoff SIGNOFF_REVISIONS=eco SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` of a clean checkout
-of 433f590 rebuilt the base and the ECO and ran the ECO's sign-off beside other work. After 9,227 s it
-had passed 24 checks and found nothing failing, with its gate-level runs, mutants and goals still
-running when this record was written::
+of 433f590 rebuilt the base and the ECO and ran the ECO's sign-off beside other work. It passed every
+check (``runs/reports/signoff_eco_433f590.txt``)::
 
    PASS  frozen       8 of 8 items passed, 302 s
    PASS  equiv        6 of 6 items passed, 384 s
@@ -493,6 +492,13 @@ running when this record was written::
    PASS  bench        17 of 17 items passed, 8497 s
    PASS  ir           2 of 2 items passed, 8736 s
    PASS  drc          3 of 3 items passed, 9227 s
+   PASS  mutants      2 of 2 items passed, 9508 s
+   PASS  gatesim      24 of 24 items passed, 9668 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS cpb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its static drop reads 1.53% on VDD and 2.00% on VSS. The run's verdict, the ECO's scripts and views in
-the same target, and its figures in ``runs/signoff.csv`` are not on record.
+Setup reads +9.8 ps, hold +7.8 ps, static drop 1.53% on VDD and 2.00% on VSS, power 205.9 mW, and 763
+cells are added and moved. The survivors of the mutant draw are 18, 20, 22 and 25, as on the base. The
+ECO's scripts and views in the same target were still running when this record was written, so their
+results and the run's rows of ``runs/signoff.csv`` are not on record; the same scripts passed on the
+same layout run by hand (above).

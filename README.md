@@ -39,7 +39,7 @@ they are estimates.
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same RTL | sign-off bench of 004152b (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
 | ingress at discards of the review's cases | 1 beat per cycle | 0.9767 on duplicate packets after overflows (open) | same RTL | `make sim-rewind` (`runs/ingress_discards.rst`) |
-| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 13 of 14 (rewind fails, listed) | sign-off bench 17 of 17 on 433f590; gate-level runs had not ended | whole run of 004152b; `make sim` of deadc9e |
+| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 13 of 14 (rewind fails, listed) | sign-off bench 17 of 17 and gate-level runs 24 of 24 on 433f590 | whole run of 004152b; `make sim` of deadc9e |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | same RTL | whole run of 004152b (`mutant_survivors.rst`) |
 | coverage | 90% of lines and of branches | 98.6% of lines, 97.2% of branches | same RTL | whole run of 004152b |
 | uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7; drain unchanged since |
@@ -52,7 +52,7 @@ they are estimates.
 | SLVT share | at most 35% of cells | 8.9% | 9.5% | `make checks`, `make checks-eco` |
 | outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows | unchanged (frozen check) | whole run of 004152b, goals; frozen check of the ECO |
 | static IR drop | 3% per rail | 2.00% on the worst rail | 1.53% VDD, 2.00% VSS (ECO's whole run) | whole run of 004152b |
-| power, workload at TT | reported | 204.7 mW | check passes (ECO's whole run); figure not yet read | whole run of 004152b |
+| power, workload at TT | reported | 204.7 mW | 205.9 mW (ECO's whole run) | whole run of 004152b |
 | equivalence with the RTL | proved | routed netlist proved (sign-off, `make equiv-final`) | ECO netlist proved (sign-off, `make equiv-eco`) | final layouts of 433f590 |
 | scan | 16 chains shift | 16 of 16 on the routed netlist, 1,549 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
 | four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in the whole run of 004152b |
@@ -61,7 +61,7 @@ they are estimates.
 | ECO cells added and moved | at most 3% of the base | | 763 of 2,716 (0.84%): 515 added, 248 moved, 331 resized | `make eco-report`; sign-off goals |
 | ECO clock tree | frozen, no flop added | | every clock net and clock pin unchanged | sign-off frozen check; `make eco-report` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 on 004152b | not built | `make views` in the whole runs |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on 004152b; the final base's own whole run is open | 24 checks of its whole run passed; gate-level runs, mutants and goals had not ended | `runs/reports/signoff_004152b.txt`, `runs/eco.rst` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on 004152b; the final base's own whole run is open | SIGNOFF PASS, 29 checks, on 433f590 (ECO's own scripts and views of that target not on record) | `runs/reports/signoff_004152b.txt`, `runs/eco.rst` |
 
 ## Status
 
@@ -79,9 +79,9 @@ chain 8 (45.6 ps from the mean against 42.6). The chain ends are now chosen agai
 which cleared it. The final layouts of 433f590 pass the sign-off's slack, electrical, equivalence and
 routing checks (base) and its slack and frozen checks with the ECO's cell count of 763 against 2,716
 (ECO), and every script of the project on both. The whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 had not ended at this
-commit. By then 24 of its checks had passed, among them frozen, equivalence, LVS, slack, clocks,
-coverage, bench (17 of 17), power, static drop, routing and deck DRC, and its gate-level runs, mutants
-and goals were still running (`runs/eco.rst`).
+commit's records began, and it ended `SIGNOFF PASS cpb_eco: 29 passed` (frozen, goals and mutants
+included, `runs/reports/signoff_eco_433f590.txt`); its scripts and views in the same target were still
+running when these records were written.
 
 The landing check of 433f590 ran on a clean clone with HOME unset while the sign-off ran beside it.
 Every part of the flow passed but the ECO's layout check, whose routing check was killed for lack of
