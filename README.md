@@ -78,8 +78,8 @@ A whole `make signoff SIGNOFF_REVISIONS=base` of a clean checkout of 004152b, on
 chain 8 (45.6 ps from the mean against 42.6). The chain ends are now chosen again on the built trees,
 which cleared it. The final layouts of 433f590 pass the sign-off's slack, electrical, equivalence and
 routing checks (base) and its slack and frozen checks with the ECO's cell count of 763 against 2,716
-(ECO), and every script of the project on both. The whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 had not ended at this
-commit's records began, and it ended `SIGNOFF PASS cpb_eco: 29 passed` (frozen, goals and mutants
+(ECO), and every script of the project on both. The whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 ended
+`SIGNOFF PASS cpb_eco: 29 passed` (frozen, goals and mutants
 included, `runs/reports/signoff_eco_433f590.txt`); its scripts and views in the same target were still
 running when these records were written.
 
