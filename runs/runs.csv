@@ -75,3 +75,6 @@ ci-b3dcf82,483625f,landing check on the records of the signed-off run (16 of 16 
 signoff-004152b-base,2256b54,whole make signoff of the base (SIGNOFF PASS 28 checks; clock-tree script failed on chain 8's end),8.1,0.0,7.9,332,0 deck,45037,not counted,signoff_closure.rst
 final-433f590-base,2256b54,final base with chain ends swapped after the tree (sign-off slack electrical equiv routing),8.3,0.0,7.8,298,0 router,45035,90744,signoff_closure.rst
 eco-433f590,2256b54,ECO on the final base with the repair hook (sign-off slack frozen goals),9.8,0.0,7.8,not counted,0 router,45132,91259 (763 added and moved),eco.rst
+signoff-433f590-eco,2256b54,whole make signoff of the ECO (SIGNOFF PASS 29 checks; its scripts and views not on record),9.8,0.0,7.8,not counted,0 deck,45132,91259 (763 added and moved),eco.rst
+ci-433f590,2256b54,landing check rehearsal beside two sign-off runs (flow parts pass; eco-layout killed for memory and passed alone; bench coverage mutants stopped),not run,not run,not run,298,0 router,not counted,not counted,ci_gates.rst
+sim-seeds-deadc9e,2256b54,make sim-seeds seeds 1 to 20 (260 of 260 earlier runs; rewind 0 of 20) and make sim-programs (38 of 42),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
