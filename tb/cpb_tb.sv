@@ -1006,7 +1006,6 @@ module cpb_tb;
     trace_drain = $test$plusargs("trace_drain");
     $display("test %s", test_name);
     run_test();
-    finish_run();
   end
 
 endmodule

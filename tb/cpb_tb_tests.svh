@@ -2567,22 +2567,44 @@ task automatic check_underflow_among_due();
   settle_and_check();
 endtask
 
+// We give each test an initial block of its own, started by run_test, so that each one is a C++ function of its own
+// in Verilator's model. One block that called every test compiled for longer than the bench check allows.
+bit test_started;
+
+`define CPB_TEST(NAME, TEST) \
+  initial begin \
+    wait (test_started); \
+    if (test_name == NAME) begin \
+      TEST(); \
+      finish_run(); \
+    end \
+  end
+
+`CPB_TEST("workload", test_workload)
+`CPB_TEST("backpressure", test_backpressure)
+`CPB_TEST("discontinuity", test_discontinuity)
+`CPB_TEST("overflow", test_overflow)
+`CPB_TEST("descriptors", test_descriptors)
+`CPB_TEST("malformed", test_malformed)
+`CPB_TEST("stc", test_stc)
+`CPB_TEST("reset_core", test_reset_core)
+`CPB_TEST("reset_ahb", test_reset_ahb)
+`CPB_TEST("reset_stc", test_reset_stc)
+`CPB_TEST("reset_all", test_reset_all)
+`CPB_TEST("latency", test_latency)
+`CPB_TEST("underflow_mark", test_underflow_mark)
+`CPB_TEST("rewind", test_rewind)
+
+`undef CPB_TEST
+
 task automatic run_test();
   case (test_name)
-    "workload": test_workload();
-    "backpressure": test_backpressure();
-    "discontinuity": test_discontinuity();
-    "overflow": test_overflow();
-    "descriptors": test_descriptors();
-    "malformed": test_malformed();
-    "stc": test_stc();
-    "reset_core": test_reset_core();
-    "reset_ahb": test_reset_ahb();
-    "reset_stc": test_reset_stc();
-    "reset_all": test_reset_all();
-    "latency": test_latency();
-    "underflow_mark": test_underflow_mark();
-    "rewind": test_rewind();
-    default: fail($sformatf("no test named %s", test_name));
+    "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
+      "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind":
+      test_started = 1;
+    default: begin
+      fail($sformatf("no test named %s", test_name));
+      finish_run();
+    end
   endcase
 endtask
