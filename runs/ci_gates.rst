@@ -288,3 +288,35 @@ passed (frozen, macros, grid and routing, 7 minutes). The function, coverage and
 sign-off's bench, coverage and mutants checks, which the whole runs of ``runs/signoff_closure.rst`` and
 ``runs/eco.rst`` run on the same RTL and testbench. No landing check of the repaired design has run
 whole.
+
+Landing check of 700d1c3: the bench build outran its time-out
+-------------------------------------------------------------
+
+The landing check of 700d1c3 failed after 3,665 s. Every part of the flow passed (15 of 18), and the
+function, coverage and mutant parts each stopped at the sign-off's 60-minute time-out while compiling
+the Verilator model of the testbench::
+
+   ERROR bench        0 of 1 items passed, 3625 s
+           error run: make had not finished after 60 minutes (patience = 3 triples every time-out); see
+           build/signoff/ci-function/bench/compile.log
+   ERROR coverage     1 of 2 items passed, 3624 s
+   ERROR mutants      0 of 1 items passed, 3653 s
+
+Verilator inlines every task, so the one initial block that called each test through ``run_test``
+became one C++ coroutine of 292,756 lines (``Vbench_cpb_tb__0.cpp``, 21 MB). In the whole sign-off run
+of 004152b that file alone compiled for 34 minutes in the bench and 55 in the mutant bench, and with
+three such builds beside the flow the landing check went past the hour. From 021ee6b each test has an
+initial block of its own, which ``run_test`` starts, so each test is a function of its own:
+
+=========================================  ==================  ==================
+bench model, sign-off's build              700d1c3             021ee6b
+=========================================  ==================  ==================
+largest C++ function                       292,756 lines       52,368 lines
+largest file                               21.0 MB             3.8 MB
+``make -j 4`` at -O1, wall time            34 min (whole run)  2 min 41 s
+peak memory of the build                   about 10 GB         1.6 GB
+=========================================  ==================  ==================
+
+The 021ee6b figures come from the sign-off's own Verilator command line, repeated by hand on an idle
+machine. ``make sim`` gives the same output for all 14 runs on both commits, and an unknown test name
+still ends ``BENCH FAIL``.
