@@ -502,3 +502,11 @@ cells are added and moved. The survivors of the mutant draw are 18, 20, 22 and 2
 ECO's scripts and views in the same target were still running when this record was written, so their
 results and the run's rows of ``runs/signoff.csv`` are not on record; the same scripts passed on the
 same layout run by hand (above).
+
+The whole ``make signoff`` of both revisions on a clean checkout of 021ee6b then built the same ECO layout
+(``final.def`` SHA-256 38c77735..., as on 433f590) on the same base, and ended ``SIGNOFF PASS cpb_eco: 29
+passed`` with the same figures, after the base's ``SIGNOFF PASS cpb`` (``runs/signoff_closure.rst``,
+``runs/reports/signoff_021ee6b.txt``). In that target ``make scan-shift-eco``, ``make equiv-eco``
+(4,942 of 4,942), ``make checks-eco``, ``make eco-report`` (763 added and moved, clock tree unchanged)
+and the ECO's views (13 of 13 read back) all passed, and ``--record`` wrote the ECO's rows of
+``runs/signoff.csv``.

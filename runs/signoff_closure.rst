@@ -224,3 +224,48 @@ Views read back                             13 of 13                    not run
 
 The mutant draw left survivors 18, 20, 22 and 25 in the whole draw and 101 in control, with two
 control mutants hung. The synthesized netlist has 73,625 cells, against 72,524 in release 1.0.
+
+Whole run of both revisions on 021ee6b: SIGNOFF PASS
+----------------------------------------------------
+
+A clean checkout of 021ee6b, with an empty build folder, ran ``make signoff SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record``: the base, its sign-off, scripts and views, then the ECO on that base, with its
+own. Its RTL, constraints and flow are those of 433f590, and its testbench gives each run an initial block
+of its own (``runs/ci_gates.rst``), which brought the sign-off's bench build from 34 minutes to under
+three. The target exited 0 after 5,544 s. Both layouts came out bit-identical to those of 433f590
+(``final.def`` SHA-256 e4cd7451... for the base, 38c77735... for the ECO), and both sign-offs passed
+every check (``runs/reports/signoff_021ee6b.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 2412 s
+   SIGNOFF PASS cpb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS cpb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================== ========================= =========================
+Figure                                      Base                      ECO
+=========================================== ========================= =========================
+Sign-off command                            2,538 s                   2,395 s
+Setup at SS, func and shift                 +8.3 ps, +455.8 ps        +9.8 ps (func)
+Hold at FF                                  +7.8 ps                   +7.8 ps
+Port registers from the mean (sign-off)     33.5 ps (bound 42.55)     34.1 ps
+Static drop, VDD and VSS                    1.53% and 2.00%           1.53% and 2.00%
+Power on the workload run                   204.8 mW                  205.9 mW
+Placed cells (sign-off's count)             90,717                    91,232
+Bench and gate-level runs                   17 of 17, 24 of 24        17 of 17, 24 of 24
+Coverage, lines and branches                98.6% and 97.2%           98.6% and 97.2%
+Mutants, whole draw and control             26 of 30, 19 of 20        26 of 30, 19 of 20
+ECO cells added and moved                   not applicable            763 (bound 2,716)
+Scan shift, 16 chains                       1,549 cycles              1,549 cycles
+Four-state reset check                      4,169 core cycles known   same RTL
+Clock slew and clock tree (make checks)     pass at SS, TT and FF     pass at SS, TT and FF
+SLVT share                                  8.9%                      9.5%
+ECO equivalence and clock tree              not applicable            EQUIVALENT (4,942 of 4,942), 0 differences
+Views read back                             13 of 13                  13 of 13
+=========================================== ========================= =========================
+
+The project's own scripts all passed in the same target: ``make scan-shift-final``, ``make xcheck`` and
+``make checks`` on the base, and ``make scan-shift-eco``, ``make equiv-eco``, ``make checks-eco`` and
+``make eco-report`` (515 cells added and 248 moved, 0.84% of the base's logic cells, clock tree
+unchanged) on the ECO, then ``make views`` and ``make check-views`` for each. The mutant draw left
+survivors 18, 20, 22 and 25 in the whole draw and 101 in control (``mutant_survivors.rst``). This run
+signs off the repaired design for both revisions.
