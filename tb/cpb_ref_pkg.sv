@@ -73,6 +73,11 @@ package cpb_ref_pkg;
     longint start_cycle = 0;
     bit unsure = 0;
     bit passed_over = 0;
+
+    // No PES header came between the boundary before this AU's and its own, so the AU bound what that
+    // boundary left pending
+    bit inherits = 0;
+    bit never_started = 0;
   endclass
 
   // Core view of one program's configuration
@@ -89,6 +94,7 @@ package cpb_ref_pkg;
     bit pending;
     bit [32:0] pending_pts;
     bit [32:0] pending_dts;
+    bit header_seen;
     byte unsigned carry[$];
     bit dropping;
     access_unit open_unit;
@@ -120,6 +126,7 @@ package cpb_ref_pkg;
       continuity_known = 0;
       continuity = 0;
       pending = 0;
+      header_seen = 0;
       carry.delete();
       dropping = 1;
       open_unit = null;
@@ -489,6 +496,8 @@ package cpb_ref_pkg;
       unit.has_timestamps = state.pending;
       unit.pts = state.pending_pts;
       unit.dts = state.pending_dts;
+      unit.inherits = !state.header_seen;
+      state.header_seen = 0;
       if (!state.pending)
         units_without_timestamps++;
       else if (33'(unit.pts - unit.dts) >= PTS_NEAR)
@@ -590,6 +599,7 @@ package cpb_ref_pkg;
           return;
         end
         state.carry.delete();
+        state.header_seen = 1;
         state.pending = flags[1];
         if (flags[1]) begin
           state.pending_pts = timestamp_at(data, payload_start + 9);
@@ -735,6 +745,34 @@ package cpb_ref_pkg;
       vanished++;
     endfunction
 
+    // A boundary in a beat that a ring overflow dropped starts no AU and binds nothing, so the timestamps
+    // that the model gave that AU stay pending for the next boundary, unless a PES header came first
+    function void never_started(program_state state, access_unit unit);
+      int index;
+      vanish(state, unit);
+      unit.never_started = 1;
+      index = -1;
+      foreach (state.units[i])
+        if (state.units[i] == unit)
+          index = i;
+      for (int i = index + 1; i < state.units.size(); i++) begin
+        access_unit next;
+        next = state.units[i];
+        if (!next.inherits)
+          return;
+        next.has_timestamps = unit.has_timestamps;
+        next.pts = unit.pts;
+        next.dts = unit.dts;
+        if (!next.never_started)
+          return;
+      end
+      if (!state.header_seen) begin
+        state.pending = unit.has_timestamps;
+        state.pending_pts = unit.pts;
+        state.pending_dts = unit.dts;
+      end
+    endfunction
+
     // A ring overflow while the program's overflow record waits has no event of its own
     function void discard_silently(program_state state, access_unit unit);
       vanish(state, unit);
@@ -760,10 +798,14 @@ package cpb_ref_pkg;
       program_state state;
       bit [31:0] offset;
       int vanishing;
+      bit carried;
+      bit timestamps;
+      bit [32:0] unit_dts;
       state = programs[p];
       offset = state.front_offset;
       vanishing = vanish_count;
       blocked = -1;
+      carried = 0;
       for (int i = 0; i < state.units.size(); i++) begin
         access_unit unit;
         bit found;
@@ -772,9 +814,16 @@ package cpb_ref_pkg;
         gone = vanishing > 0 && may_vanish(state, unit);
         if (gone)
           vanishing--;
+
+        // Timestamps as never_started would leave them, with the units taken as gone
+        if (!(carried && unit.inherits)) begin
+          timestamps = unit.has_timestamps;
+          unit_dts = unit.dts;
+        end
+        carried = gone || unit.never_started;
+
         if (unit.state != UNIT_RELEASED && !gone) begin
-          found = offset == start && unit.has_timestamps == !ts_missing &&
-                  (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0);
+          found = offset == start && timestamps == !ts_missing && (timestamps ? unit_dts == dts : dts == 0 && pts == 0);
           if (kind == KIND_DECODE)
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
           // A ring overflow of length 0 comes from the boundary of a later AU, whose packet the bench parsed
@@ -966,9 +1015,10 @@ package cpb_ref_pkg;
         vanish_count = count;
       end
 
-      // An overflow at a boundary while dropping names the last AU started again
+      // An overflow at a boundary while dropping names the last AU started again. It stores nothing, so an
+      // event that discards bytes names an AU of its own, if need be one found by search_silent.
       repeated = 0;
-      if (index < 0 && kind == KIND_OVERFLOW && !flag_top)
+      if (index < 0 && kind == KIND_OVERFLOW && !flag_top && length == 0)
         for (int i = 0; i < state.units.size(); i++)
           if (state.units[i].ring_discard && unit_start(p, i) == start &&
               state.units[i].has_timestamps == !flag_ts_missing &&
@@ -1015,7 +1065,7 @@ package cpb_ref_pkg;
           access_unit unit;
           unit = state.units[i];
           if (vanishing > 0 && may_vanish(state, unit)) begin
-            vanish(state, unit);
+            never_started(state, unit);
             vanishing--;
           end else if (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow &&
                        state.pool_events > 0) begin
@@ -1104,7 +1154,7 @@ package cpb_ref_pkg;
             end
             foreach (state.units[i])
               if (may_vanish(state, state.units[i])) begin
-                vanish(state, state.units[i]);
+                never_started(state, state.units[i]);
                 state.vanish_after = state.units[i].serial;
                 break;
               end
