@@ -945,18 +945,49 @@ package cpb_ref_pkg;
           return 0;
         if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
             (!other.has_timestamps || other.dts == dts)) begin
-          kept.state = UNIT_DISCARDED;
-          kept.passed_over = 1;
-          kept.ring_discard = other.ring_discard;
-          kept.unsure = other.unsure;
-          other.state = UNIT_DONE;
-          other.passed_over = 0;
-          other.ring_discard = 0;
-          other.unsure = 0;
+          exchange_places(kept, other);
           return 1;
         end
       end
       return 0;
+    endfunction
+
+    function void exchange_places(access_unit kept, access_unit other);
+      kept.state = UNIT_DISCARDED;
+      kept.passed_over = 1;
+      kept.ring_discard = other.ring_discard;
+      kept.unsure = other.unsure;
+      kept.never_started = other.never_started;
+      other.state = UNIT_DONE;
+      other.passed_over = 0;
+      other.ring_discard = 0;
+      other.unsure = 0;
+      other.never_started = 0;
+    endfunction
+
+    // An overflow search can keep the later of two units of one length and the same timestamps with only
+    // discarded units between them, since both reach the same offsets. By its decode-start the drain has
+    // delivered the AU, so where the image holds the earlier unit and not the later, the two change places.
+    function int swap_drained(int p, int index, bit [31:0] start, bit [32:0] dts, bit ts_missing);
+      program_state state;
+      access_unit kept;
+      string reason;
+      state = programs[p];
+      kept = state.units[index];
+      if (kept.state != UNIT_DONE || kept.underflow_seen || image_holds(p, start, kept, reason))
+        return index;
+      for (int i = index - 1; i >= 0; i--) begin
+        access_unit other;
+        other = state.units[i];
+        if (other.state != UNIT_DISCARDED)
+          return index;
+        if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
+            (!other.has_timestamps || other.dts == dts) && image_holds(p, start, other, reason)) begin
+          exchange_places(kept, other);
+          return i;
+        end
+      end
+      return index;
     endfunction
 
     function bit skippable(access_unit unit);
@@ -1083,6 +1114,7 @@ package cpb_ref_pkg;
       case (kind)
         KIND_DECODE: begin
           access_unit unit;
+          index = swap_drained(p, index, start, dts, flag_ts_missing);
           unit = state.units[index];
           if (unit.state != UNIT_DONE)
             error($sformatf("program %0d: decode-start for %s, which is not complete", p, describe(p, index)));
