@@ -75,9 +75,12 @@ package cpb_ref_pkg;
     bit passed_over = 0;
 
     // No PES header came between the boundary before this AU's and its own, so the AU bound what that
-    // boundary left pending
+    // boundary left pending. Where the AUs just before it were passed over as gone, that is nothing if one of
+    // them started, or the timestamps that they would have bound if none did, which the alternative holds.
     bit inherits = 0;
-    bit never_started = 0;
+    bit alternative = 0;
+    bit [32:0] alternative_pts = 0;
+    bit [32:0] alternative_dts = 0;
   endclass
 
   // Core view of one program's configuration
@@ -95,6 +98,9 @@ package cpb_ref_pkg;
     bit [32:0] pending_pts;
     bit [32:0] pending_dts;
     bit header_seen;
+    bit alternative;
+    bit [32:0] alternative_pts;
+    bit [32:0] alternative_dts;
     byte unsigned carry[$];
     bit dropping;
     access_unit open_unit;
@@ -127,6 +133,7 @@ package cpb_ref_pkg;
       continuity = 0;
       pending = 0;
       header_seen = 0;
+      alternative = 0;
       carry.delete();
       dropping = 1;
       open_unit = null;
@@ -497,7 +504,13 @@ package cpb_ref_pkg;
       unit.pts = state.pending_pts;
       unit.dts = state.pending_dts;
       unit.inherits = !state.header_seen;
+      if (unit.inherits && state.alternative) begin
+        unit.alternative = 1;
+        unit.alternative_pts = state.alternative_pts;
+        unit.alternative_dts = state.alternative_dts;
+      end
       state.header_seen = 0;
+      state.alternative = 0;
       if (!state.pending)
         units_without_timestamps++;
       else if (33'(unit.pts - unit.dts) >= PTS_NEAR)
@@ -600,6 +613,7 @@ package cpb_ref_pkg;
         end
         state.carry.delete();
         state.header_seen = 1;
+        state.alternative = 0;
         state.pending = flags[1];
         if (flags[1]) begin
           state.pending_pts = timestamp_at(data, payload_start + 9);
@@ -745,12 +759,28 @@ package cpb_ref_pkg;
       vanished++;
     endfunction
 
-    // A boundary in a beat that a ring overflow dropped starts no AU and binds nothing, so the timestamps
-    // that the model gave that AU stay pending for the next boundary, unless a PES header came first
-    function void never_started(program_state state, access_unit unit);
+    // Timestamps that a unit passed over would have left pending, had its boundary fallen in a dropped beat
+    function bit handed_on(access_unit unit, output bit [32:0] pts, output bit [32:0] dts);
+      if (unit.has_timestamps) begin
+        pts = unit.pts;
+        dts = unit.dts;
+        return 1;
+      end
+      pts = unit.alternative_pts;
+      dts = unit.alternative_dts;
+      return unit.alternative;
+    endfunction
+
+    // A boundary in a beat that a ring overflow dropped starts no AU and binds nothing, so its PES timestamps
+    // stay pending for the next boundary, while an AU that started and overflowed while the record waited
+    // bound them. A unit passed over can be either, so the units after it without a PES header of their
+    // own get what it would have left as their alternative.
+    function void offer_timestamps(program_state state, access_unit unit);
+      bit [32:0] pts;
+      bit [32:0] dts;
       int index;
-      vanish(state, unit);
-      unit.never_started = 1;
+      if (!handed_on(unit, pts, dts))
+        return;
       index = -1;
       foreach (state.units[i])
         if (state.units[i] == unit)
@@ -760,17 +790,37 @@ package cpb_ref_pkg;
         next = state.units[i];
         if (!next.inherits)
           return;
-        next.has_timestamps = unit.has_timestamps;
-        next.pts = unit.pts;
-        next.dts = unit.dts;
-        if (!next.never_started)
+        next.alternative = 1;
+        next.alternative_pts = pts;
+        next.alternative_dts = dts;
+        if (!(next.state == UNIT_DISCARDED && next.passed_over))
           return;
       end
       if (!state.header_seen) begin
-        state.pending = unit.has_timestamps;
-        state.pending_pts = unit.pts;
-        state.pending_dts = unit.dts;
+        state.alternative = 1;
+        state.alternative_pts = pts;
+        state.alternative_dts = dts;
       end
+    endfunction
+
+    // The event's timestamps are those the unit bound, its alternative, or those carried from units taken as
+    // gone just before it
+    function bit binds(access_unit unit, bit ts_missing, bit [32:0] dts, bit [32:0] pts, bit carried,
+                       bit [32:0] carried_dts);
+      if (ts_missing)
+        return !unit.has_timestamps && dts == 0 && pts == 0;
+      return (unit.has_timestamps && unit.dts == dts) || (unit.alternative && unit.alternative_dts == dts) ||
+             (carried && carried_dts == dts);
+    endfunction
+
+    // An event that names a unit shows which of its bindings holds
+    function void settle_timestamps(access_unit unit, bit ts_missing, bit [32:0] dts);
+      if (unit.alternative && !ts_missing && !(unit.has_timestamps && unit.dts == dts)) begin
+        unit.has_timestamps = 1;
+        unit.pts = unit.alternative_pts;
+        unit.dts = unit.alternative_dts;
+      end
+      unit.alternative = 0;
     endfunction
 
     // A ring overflow while the program's overflow record waits has no event of its own
@@ -799,8 +849,9 @@ package cpb_ref_pkg;
       bit [31:0] offset;
       int vanishing;
       bit carried;
-      bit timestamps;
-      bit [32:0] unit_dts;
+      bit carried_valid;
+      bit [32:0] carried_pts;
+      bit [32:0] carried_dts;
       state = programs[p];
       offset = state.front_offset;
       vanishing = vanish_count;
@@ -815,15 +866,9 @@ package cpb_ref_pkg;
         if (gone)
           vanishing--;
 
-        // Timestamps as never_started would leave them, with the units taken as gone
-        if (!(carried && unit.inherits)) begin
-          timestamps = unit.has_timestamps;
-          unit_dts = unit.dts;
-        end
-        carried = gone || unit.never_started;
-
         if (unit.state != UNIT_RELEASED && !gone) begin
-          found = offset == start && timestamps == !ts_missing && (timestamps ? unit_dts == dts : dts == 0 && pts == 0);
+          found = offset == start &&
+                  binds(unit, ts_missing, dts, pts, carried && carried_valid && unit.inherits, carried_dts);
           if (kind == KIND_DECODE)
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
           // A ring overflow of length 0 comes from the boundary of a later AU, whose packet the bench parsed
@@ -853,6 +898,11 @@ package cpb_ref_pkg;
         end
         if (!gone && unit.state != UNIT_DISCARDED)
           offset += 32'(unit.bytes.size());
+
+        // What the units taken as gone would have left pending, had none of them started
+        if (gone && !(carried && unit.inherits))
+          carried_valid = handed_on(unit, carried_pts, carried_dts);
+        carried = gone;
       end
       return -1;
     endfunction
@@ -869,8 +919,13 @@ package cpb_ref_pkg;
       longint level[$];
       longint target;
       int index;
+      bit carried;
+      bit carried_valid;
+      bit [32:0] carried_pts;
+      bit [32:0] carried_dts;
       state = programs[p];
       target = longint'(32'(start - state.front_offset));
+      carried = 0;
       gone.delete();
       index = -1;
       reach[0] = 1;
@@ -886,10 +941,15 @@ package cpb_ref_pkg;
         optional = may_vanish(state, unit);
         if (reach.exists((longint'(i) << 32) | target) && unit.state != UNIT_RELEASED && !unit.ring_discard &&
             length <= 28'(size + 16) && (length != 0 || i + 1 < state.units.size()) &&
-            unit.has_timestamps == !ts_missing && (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0)) begin
+            binds(unit, ts_missing, dts, pts, carried && carried_valid && unit.inherits, carried_dts)) begin
           index = i;
           break;
         end
+
+        // The units just before the match may all be gone
+        if (!(carried && unit.inherits))
+          carried_valid = handed_on(unit, carried_pts, carried_dts);
+        carried = optional || (unit.state == UNIT_DISCARDED && unit.passed_over);
         if (unit.state == UNIT_OPEN && !optional)
           break;
         foreach (level[k]) begin
@@ -957,12 +1017,10 @@ package cpb_ref_pkg;
       kept.passed_over = 1;
       kept.ring_discard = other.ring_discard;
       kept.unsure = other.unsure;
-      kept.never_started = other.never_started;
       other.state = UNIT_DONE;
       other.passed_over = 0;
       other.ring_discard = 0;
       other.unsure = 0;
-      other.never_started = 0;
     endfunction
 
     // An overflow search can keep the later of two units of one length and the same timestamps with only
@@ -1086,6 +1144,7 @@ package cpb_ref_pkg;
         foreach (gone[i])
           if (gone[i]) begin
             discard_silently(state, state.units[i]);
+            offer_timestamps(state, state.units[i]);
             state.units[i].unsure = 1;
             state.unsure_discards++;
           end
@@ -1096,7 +1155,8 @@ package cpb_ref_pkg;
           access_unit unit;
           unit = state.units[i];
           if (vanishing > 0 && may_vanish(state, unit)) begin
-            never_started(state, unit);
+            vanish(state, unit);
+            offer_timestamps(state, unit);
             vanishing--;
           end else if (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow &&
                        state.pool_events > 0) begin
@@ -1106,6 +1166,8 @@ package cpb_ref_pkg;
           end
         end
       end
+
+      settle_timestamps(state.units[index], flag_ts_missing, dts);
 
       // AUs after the one named can still have overflowed while the record waited, before it was taken
       if (kind != KIND_OVERFLOW && state.vanish_after >= 0 && state.units[index].serial > state.vanish_after)
@@ -1186,7 +1248,8 @@ package cpb_ref_pkg;
             end
             foreach (state.units[i])
               if (may_vanish(state, state.units[i])) begin
-                never_started(state, state.units[i]);
+                vanish(state, state.units[i]);
+                offer_timestamps(state, state.units[i]);
                 state.vanish_after = state.units[i].serial;
                 break;
               end
