@@ -78,3 +78,4 @@ eco-433f590,2256b54,ECO on the final base with the repair hook (sign-off slack f
 signoff-433f590-eco,2256b54,whole make signoff of the ECO (SIGNOFF PASS 29 checks; its scripts and views not on record),9.8,0.0,7.8,not counted,0 deck,45132,91259 (763 added and moved),eco.rst
 ci-433f590,2256b54,landing check rehearsal beside two sign-off runs (flow parts pass; eco-layout killed for memory and passed alone; bench coverage mutants stopped),not run,not run,not run,298,0 router,not counted,not counted,ci_gates.rst
 sim-seeds-deadc9e,2256b54,make sim-seeds seeds 1 to 20 (260 of 260 earlier runs; rewind 0 of 20) and make sim-programs (38 of 42),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
+sim-seeds-1efc07f,2256b54,make sim-seeds seeds 1 to 60 after the model mends of the overflow run (780 of 840 with rewind 0 of 60; 778 before) and the overflow run at 48 programs on seeds 1 to 60 (57 of 60),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst

@@ -265,3 +265,75 @@ under ``sim-rewind``. Seeds 21 to 60 and ``make sim-verilator`` were not run on 
 ``make sim-programs`` on the same commit passed 38 of 42 runs at 12, 32 and 48 programs. The misses are
 the latency run's staging cover at 12 programs, as before, and the rewind run at all three sizes, each
 first on a reference-model overflow event (``sim-rewind``).
+
+Overflow seeds 44 and 52 on the repaired RTL
+--------------------------------------------
+
+The overflow run of the repaired RTL failed on seeds 44 and 52 of 1 to 60, and both were faults of the
+reference model. We traced them with ``+trace``, a probe on the packer's unit events and on the event held
+in the descriptor writer, and prints in the model, none of which were kept.
+
+At seed 44 the beat of program 7 that held a PES header with DTS 0x0fffffc2e and the boundary of the next
+AU found the ring full at cycle 11,745. Its unit event carried the discard and the timestamps but no
+boundary, so the descriptor writer made the timestamps pending, and the boundary at 0x1273 at cycle 11,780
+bound them::
+
+   11745: packer event discard 1 overflow 1 end 0x000013fc ts 1 dts_valid 1 dts 0x0fffffc2e boundary 0
+   11747: desc held discard 1 boundary 0 held.timestamps 1 pending_valid 0 pending_dts 0x0fffffc2d
+   11780: packer event discard 0 overflow 0 end 0x00001273 ts 0 dts_valid 0 dts 0x1bc4009c0 boundary 1
+   11782: desc held discard 0 boundary 1 held.timestamps 0 pending_valid 1 pending_dts 0x0fffffc2e
+
+That is what the interface asks. The beat is dropped whole with its boundary, a discard leaves the pending
+timestamps as they are, and the first boundary that starts an AU binds them. The model had given them to
+the AU whose boundary fell in the dropped beat, so its unit 42 had none::
+
+   BENCH ERROR at cycle 12448: program 7: decode-start event (offset 0x00001273, DTS 0x0fffffc2e) while
+   unit 42 at 0x00001273, 536 bytes, DTS 0x0fffffc2e (no timestamps) stands ahead of it
+
+An AU that an overflow event passes over either had its boundary in a dropped beat or started and
+overflowed while the record waited, and the offsets cannot tell which. Our first mend handed the
+timestamps on in every case, and the sweep then failed seeds 40, 54, 56 and 60, where the AUs passed over
+had started. At seed 40 the packer started each of them at 0x11f6, the last at cycle 10,921, so the AU that
+the block kept there has no timestamps. So the next AU without a PES header of its own now keeps its own binding and gets the other as
+an alternative, and the first event that names it settles which one holds. A ring overflow that discards
+bytes is also no longer matched to an AU that was discarded before at the same offset, since only an
+overflow of length 0 can name one.
+
+At seed 52 the block kept program 7's unit 12 at 0x113f (314 bytes, boundary at cycle 10,931, complete at
+10,952), and the AUs after it overflowed while the record waited. The model's search over the silently
+discarded AUs kept unit 34 instead, which also has 314 bytes and no timestamps, so both choices reach the
+next overflow event at 0x1279. The decode-start then found the bytes of unit 12 drained::
+
+   BENCH ERROR at cycle 13318: program 7: decode-start for unit 34 at 0x0000113f, 314 bytes, DTS 0x0fffffc2b
+   (no timestamps) before the drain delivered it: byte 3 of 314 (offset 0x00001142) drained as 0x49,
+   expected 0x09
+
+A decode-start comes only after the drain has delivered its AU, so where the image holds the earlier of two
+such units and not the later, the model now swaps them before its checks. The image check still applies
+to the AU named. The RTL is unchanged.
+
+``make sim-seeds`` on seeds 1 to 60 ran with two jobs of two threads each, before on the testbench of
+021ee6b and after on that of 1efc07f (12 and 11 minutes):
+
+=============== ============ ============
+Run             before       after
+=============== ============ ============
+overflow        58 of 60     60 of 60
+rewind          0 of 60      0 of 60
+other twelve    720 of 720   720 of 720
+all runs        778 of 840   780 of 840
+=============== ============ ============
+
+Apart from those of overflow seeds 44 and 52, the 780 logs of the runs other than rewind are the same before and
+after, line for line, less the simulated time. The rewind runs fail first on the same line on all 60 seeds,
+and the model reports fewer errors after the first on 33 of them and more on none (at seed 1 the errors
+around program 10's unit 335 stay). ``make sim`` after passes 13 of 14, with rewind failing as listed.
+
+The overflow run at 48 programs now passes on seed 9, on the testbench before as well as after. Its
+failure was seen when the owed underflow came in (``underflow_owed.rst``), and we did not look for the
+change that removed it. After, the run at 48 programs passes 57 of seeds 1 to 60 and fails 19, 20 and 32,
+which fail the same way before (of seeds 13 to 60, only these three ran before). At seed 19 the block kept
+the AU at 0x345 with DTS 0x0fffffc1e (309 bytes), while the silent search kept a later one of 345 bytes
+and a different set of AUs after it that reaches the same offset. Seeds 20 and 32 fail on the same kind of
+event and were not traced. The other runs at 48 programs, ``make sim-programs`` and ``make sim-verilator``
+were not run.
