@@ -121,11 +121,11 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
 
 Noticed and left: the control mutant 101 of the sign-off's draw, which reads the discarding flag of the
 program next in number, survives on the repaired RTL and has no test yet (`runs/mutant_survivors.rst`).
-The reference model fails the overflow run at 48 programs on seed 9, where two sets of
-silently discarded AUs reach the same offset (`runs/underflow_owed.rst`); the RTL's events follow the
-interface there. The testbench's order check of overflow events assumes that a record waits within 2,100
-cycles of its program's last packet, which is reasoned from the RTL and held by the probes of `make
-sim`, not proved. The router's timing reads the ECO's drain outputs about 4 ps worse than the sign-off.
+The reference model fails the overflow run at 48 programs on seeds 19, 20 and 32 of 1 to 60. At seed 19
+it keeps a different set of silently discarded AUs than the block, one that reaches the same offset
+(`runs/seed_sweep.rst`). The testbench's order check of overflow events assumes that a record waits
+within 2,100 cycles of its program's last packet, which is reasoned from the RTL and held by the probes
+of `make sim`, not proved. The router's timing reads the ECO's drain outputs about 4 ps worse than the sign-off.
 
 
 ## Building and testing
