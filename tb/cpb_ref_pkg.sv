@@ -81,6 +81,9 @@ package cpb_ref_pkg;
     bit alternative = 0;
     bit [32:0] alternative_pts = 0;
     bit [32:0] alternative_dts = 0;
+    // Bytes stored ahead of the beat that holds the next boundary, -1 until that boundary is seen
+    int before_next_beat = -1;
+    bit boundary_dropped = 0;
   endclass
 
   // Core view of one program's configuration
@@ -475,7 +478,7 @@ package cpb_ref_pkg;
       state.carry.delete();
     endfunction
 
-    function void boundary(int p, int back, bit across_packet);
+    function void boundary(int p, int back, bit across_packet, int in_beat);
       program_state state;
       access_unit unit;
       state = programs[p];
@@ -484,6 +487,7 @@ package cpb_ref_pkg;
         boundaries_across_packets++;
 
       if (!state.dropping && state.open_unit != null) begin
+        state.open_unit.before_next_beat = state.open_unit.bytes.size() - in_beat;
         repeat (3)
           void'(state.open_unit.bytes.pop_back());
         state.open_unit.underflow_owed = owes_underflow(p, state.open_unit);
@@ -646,7 +650,7 @@ package cpb_ref_pkg;
               int back;
               found = 1;
               back = in_beat < 3 ? 3 - in_beat : 0;
-              boundary(p, back, position - es_start < 3 && carry_from_packet >= 3 - (position - es_start));
+              boundary(p, back, position - es_start < 3 && carry_from_packet >= 3 - (position - es_start), in_beat);
               if (unit_start && position - es_start == 3)
                 pes_with_delimiter++;
             end
@@ -801,6 +805,44 @@ package cpb_ref_pkg;
         state.alternative_pts = pts;
         state.alternative_dts = dts;
       end
+    endfunction
+
+    // The block dropped the beat of this boundary, which the bench had seen discarded by the stream. The
+    // offsets stay as they are, but the AU never started, so what it bound goes on to the AU after it.
+    function void drop_boundary(program_state state, access_unit unit);
+      int index;
+      if (!(unit.state == UNIT_DISCARDED && unit.stream_discard && !unit.ring_discard && !unit.passed_over))
+        return;
+      unit.passed_over = 1;
+      unit.boundary_dropped = 1;
+      vanished++;
+
+      index = -1;
+      foreach (state.units[i])
+        if (state.units[i] == unit)
+          index = i;
+      if (index + 1 < state.units.size()) begin
+        access_unit next;
+        next = state.units[index + 1];
+        if (next.inherits)
+          hand_over(unit, next);
+      end else if (!state.header_seen) begin
+        state.pending = unit.has_timestamps;
+        state.pending_pts = unit.pts;
+        state.pending_dts = unit.dts;
+        state.alternative = unit.alternative;
+        state.alternative_pts = unit.alternative_pts;
+        state.alternative_dts = unit.alternative_dts;
+      end
+    endfunction
+
+    function void hand_over(access_unit unit, access_unit next);
+      next.has_timestamps = unit.has_timestamps;
+      next.pts = unit.pts;
+      next.dts = unit.dts;
+      next.alternative = unit.alternative;
+      next.alternative_pts = unit.alternative_pts;
+      next.alternative_dts = unit.alternative_dts;
     endfunction
 
     // The event's timestamps are those the unit bound, its alternative, or those carried from units taken as
@@ -1003,7 +1045,8 @@ package cpb_ref_pkg;
         other = state.units[i];
         if (other.state != UNIT_DISCARDED)
           return 0;
-        if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
+        if (other.passed_over && !other.boundary_dropped && other.bytes.size() == kept.bytes.size() &&
+            other.has_timestamps == !ts_missing &&
             (!other.has_timestamps || other.dts == dts)) begin
           exchange_places(kept, other);
           return 1;
@@ -1039,7 +1082,8 @@ package cpb_ref_pkg;
         other = state.units[i];
         if (other.state != UNIT_DISCARDED)
           return index;
-        if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
+        if (other.passed_over && !other.boundary_dropped && other.bytes.size() == kept.bytes.size() &&
+            other.has_timestamps == !ts_missing &&
             (!other.has_timestamps || other.dts == dts) && image_holds(p, start, other, reason)) begin
           exchange_places(kept, other);
           return i;
@@ -1276,6 +1320,10 @@ package cpb_ref_pkg;
             end
             unit.ring_discard = 1;
             state.vanish_after = unit.serial;
+
+            // Where the bytes discarded end at the beat of the next boundary, that beat was the one dropped
+            if (unit.before_next_beat >= 0 && length == 28'(unit.before_next_beat) && index + 1 < state.units.size())
+              drop_boundary(state, state.units[index + 1]);
           end else begin
             pool_overflows++;
             state.units_lost++;
