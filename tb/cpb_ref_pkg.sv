@@ -894,11 +894,13 @@ package cpb_ref_pkg;
       bit carried_valid;
       bit [32:0] carried_pts;
       bit [32:0] carried_dts;
+      int passed_match;
       state = programs[p];
       offset = state.front_offset;
       vanishing = vanish_count;
       blocked = -1;
       carried = 0;
+      passed_match = -1;
       for (int i = 0; i < state.units.size(); i++) begin
         access_unit unit;
         bit found;
@@ -930,10 +932,18 @@ package cpb_ref_pkg;
                 return j;
               break;
             end
+          // A unit passed over handed its timestamps to the next one, which starts at the same offset. Where
+          // that one fits the event as well, the event is its own.
+          if (found && unit.passed_over && !unit.ring_discard && passed_match < 0) begin
+            passed_match = i;
+            found = 0;
+          end
           if (found)
             return i;
           if (!(skippable(unit) || (kind == KIND_OVERFLOW && unit.state == UNIT_DONE) ||
                 (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow && state.pool_events > 0))) begin
+            if (passed_match >= 0)
+              return passed_match;
             blocked = i;
             return -1;
           end
@@ -946,7 +956,7 @@ package cpb_ref_pkg;
           carried_valid = handed_on(unit, carried_pts, carried_dts);
         carried = gone;
       end
-      return -1;
+      return passed_match;
     endfunction
 
     // Search for an overflow event in which any AU after the last ring overflow may be gone, because
