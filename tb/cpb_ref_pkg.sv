@@ -807,15 +807,20 @@ package cpb_ref_pkg;
       end
     endfunction
 
-    // The block dropped the beat of this boundary, which the bench had seen discarded by the stream. The
-    // offsets stay as they are, but the AU never started, so what it bound goes on to the AU after it.
+    // The block dropped the beat of this boundary, so the AU never started and what it bound goes on to the
+    // AU after it. Where the bench had already seen the AU discarded by the stream, the offsets stay as they
+    // are.
     function void drop_boundary(program_state state, access_unit unit);
       int index;
-      if (!(unit.state == UNIT_DISCARDED && unit.stream_discard && !unit.ring_discard && !unit.passed_over))
+      if (unit.state inside {UNIT_OPEN, UNIT_DONE}) begin
+        vanish(state, unit);
+      end else if (unit.state == UNIT_DISCARDED && unit.stream_discard && !unit.ring_discard && !unit.passed_over) begin
+        unit.passed_over = 1;
+        vanished++;
+      end else begin
         return;
-      unit.passed_over = 1;
+      end
       unit.boundary_dropped = 1;
-      vanished++;
 
       index = -1;
       foreach (state.units[i])

@@ -109,11 +109,11 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
   deck DRC, LVS, static drop, power and gate-level runs of the final base rest on 004152b.
 - A discard still costs ingress cycles where a pass that keeps bytes finds its program's rewind read
   out, which the rewind run shows on duplicate packets after overflows (212 of 9,092 beats refused).
-  Reads go one at a time (`ingress-discard-waits`, design review F3 and F4).
+  Reads go one at a time (`ingress-discard-waits`, design review F3 and F4). This is the rewind run's
+  only failure since the reference model stopped binding timestamps at dropped boundaries
+  (`sim-rewind`, `runs/rewind_timestamps.rst`).
 - An owed underflow is cancelled when its AU is discarded before the underflow is decided
   (`underflow-cancelled-by-discard`).
-- The rewind run also raises reference-model errors after the overflows that are not traced to the model
-  or the RTL (`sim-rewind`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
 - At 12 programs the latency run misses its staging cover; every data check passes.
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
