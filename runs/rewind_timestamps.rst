@@ -54,34 +54,45 @@ that an overflow event passes over offers its timestamps to the AUs after it as 
 which the first event that names one of them settles (``seed_sweep.rst``). Two cases of the rewind run
 were still missing from ``tb/cpb_ref_pkg.sv``, and both are now in.
 
-A ring overflow whose length ends exactly at the beat of the next boundary drops that boundary. Where
-the model had already seen that AU discarded by the stream, as in the repeat of packet 634, it now
-marks the AU as never started and hands its timestamps to the AU after it, or to the program's pending
-ones if no later boundary has been parsed yet. Such an AU is never swapped back in as one that started.
+A ring overflow whose length ends exactly at the beat of the next boundary drops that boundary. The
+model now takes that AU out as never started and hands its timestamps to the AU after it outright, or
+to the program's pending ones if no later boundary has been parsed yet. This also holds where the model
+had already seen the AU discarded by the stream, as in the repeat of packet 634, and such an AU is never
+swapped back in as one that started. Without the outright hand-over, the scene of duplicate packets
+left several AUs of one offset to the overflow search, which named each one an AU early (seed 17,
+program 2, event of 184 bytes at 0x1620 with DTS 0x1000AAB87 given to the 170-byte AU that bound it,
+not to the 184-byte AU after it).
 
 An AU passed over and the AU after it start at the same offset. Where an event fits both, it now goes
 to the later one, which is how program 7's overflow of 28 bytes with DTS 0x1000AAEB1 finds the AU that
 took that DTS. No check was removed or widened.
 
-Runs of the rewind run on seeds 1 to 60, each of whose logs raises the ingress rate rule error of
-``ingress-discard-waits`` first:
+The rewind run on seeds 1 to 60 raises the ingress rate rule error of ``ingress-discard-waits`` on
+every seed. The table counts the logs that also hold reference-model errors, and those in which a model
+error comes first:
 
-============================== ======================= =======================
-Testbench                      Also model errors        First error
-============================== ======================= =======================
-021ee6b (before either mend)   51 of 60                 model on 15
-1efc07f (overflow mends)       BEFORE_OVF               rate rule on 60
-this branch                    0 of 60                  rate rule on 60
-============================== ======================= =======================
+============================== ================== ===================
+Testbench                      Also model errors  Model error first
+============================== ================== ===================
+021ee6b (before either mend)   51                 15
+1efc07f (overflow mends)       42                 15
+1eb6ee8                        0                  0
+============================== ================== ===================
 
 With the model of 021ee6b, 24 overflow events found no unit, on seeds 4, 5, 17, 21, 24, 26, 28, 31 to
 33, 35, 42, 54, 58 and 59. Every other error that names an AU, except one, names an AU that the model held
 without timestamps, and the rest are the descriptor, underflow and AU counts read at the end of the run.
 
-On this branch, at 2256b54's RTL, with two jobs of two threads each::
+On the testbench of 1eb6ee8, at 2256b54's RTL, with two jobs of two threads each::
 
    make sim                                              13 of 14 pass, rewind on the rate rule alone
-   SWEEP_RESULT
+   make sim-seeds SEEDS="$(seq 1 60)"                    780 of 840 runs pass, rewind 0 of 60
+
+In the sweep the overflow run passes 60 of 60 and the other twelve runs 720 of 720. Each of the 60
+rewind logs holds the rate rule error and nothing else. The row of 1efc07f comes from the rewind run
+alone on seeds 1 to 60 with that testbench, two at a time. Its first model errors are overflow events of
+354 bytes that found no unit (seeds 4, 5, 17, 21 and others) and, at seed 1, the decode-starts held up
+by program 10's unit 335.
 
 Not checked: an AU that takes its timestamps only after it completed keeps the underflow duty the model
 worked out at its completion without them, so the underflow rule is not applied to it. ``make

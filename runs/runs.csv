@@ -79,3 +79,4 @@ signoff-433f590-eco,2256b54,whole make signoff of the ECO (SIGNOFF PASS 29 check
 ci-433f590,2256b54,landing check rehearsal beside two sign-off runs (flow parts pass; eco-layout killed for memory and passed alone; bench coverage mutants stopped),not run,not run,not run,298,0 router,not counted,not counted,ci_gates.rst
 sim-seeds-deadc9e,2256b54,make sim-seeds seeds 1 to 20 (260 of 260 earlier runs; rewind 0 of 20) and make sim-programs (38 of 42),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
 sim-seeds-1efc07f,2256b54,make sim-seeds seeds 1 to 60 after the model mends of the overflow run (780 of 840 with rewind 0 of 60; 778 before) and the overflow run at 48 programs on seeds 1 to 60 (57 of 60),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
+sim-rewind-1eb6ee8,2256b54,rewind run seeds 1 to 60 on the rate rule alone after the dropped-boundary mends on top of the overflow mends; make sim 13 of 14; make sim-seeds seeds 1 to 60 (780 of 840; overflow 60 of 60; rewind 0 of 60),not run,not run,not run,not run,not run,not counted,not counted,rewind_timestamps.rst
