@@ -73,6 +73,17 @@ package cpb_ref_pkg;
     longint start_cycle = 0;
     bit unsure = 0;
     bit passed_over = 0;
+
+    // No PES header came between the boundary before this AU's and its own, so the AU bound what that
+    // boundary left pending. Where the AUs just before it were passed over as gone, that is nothing if one of
+    // them started, or the timestamps that they would have bound if none did, which the alternative holds.
+    bit inherits = 0;
+    bit alternative = 0;
+    bit [32:0] alternative_pts = 0;
+    bit [32:0] alternative_dts = 0;
+    // Bytes stored ahead of the beat that holds the next boundary, -1 until that boundary is seen
+    int before_next_beat = -1;
+    bit boundary_dropped = 0;
   endclass
 
   // Core view of one program's configuration
@@ -89,6 +100,10 @@ package cpb_ref_pkg;
     bit pending;
     bit [32:0] pending_pts;
     bit [32:0] pending_dts;
+    bit header_seen;
+    bit alternative;
+    bit [32:0] alternative_pts;
+    bit [32:0] alternative_dts;
     byte unsigned carry[$];
     bit dropping;
     access_unit open_unit;
@@ -120,6 +135,8 @@ package cpb_ref_pkg;
       continuity_known = 0;
       continuity = 0;
       pending = 0;
+      header_seen = 0;
+      alternative = 0;
       carry.delete();
       dropping = 1;
       open_unit = null;
@@ -461,7 +478,7 @@ package cpb_ref_pkg;
       state.carry.delete();
     endfunction
 
-    function void boundary(int p, int back, bit across_packet);
+    function void boundary(int p, int back, bit across_packet, int in_beat);
       program_state state;
       access_unit unit;
       state = programs[p];
@@ -470,6 +487,7 @@ package cpb_ref_pkg;
         boundaries_across_packets++;
 
       if (!state.dropping && state.open_unit != null) begin
+        state.open_unit.before_next_beat = state.open_unit.bytes.size() - in_beat;
         repeat (3)
           void'(state.open_unit.bytes.pop_back());
         state.open_unit.underflow_owed = owes_underflow(p, state.open_unit);
@@ -489,6 +507,14 @@ package cpb_ref_pkg;
       unit.has_timestamps = state.pending;
       unit.pts = state.pending_pts;
       unit.dts = state.pending_dts;
+      unit.inherits = !state.header_seen;
+      if (unit.inherits && state.alternative) begin
+        unit.alternative = 1;
+        unit.alternative_pts = state.alternative_pts;
+        unit.alternative_dts = state.alternative_dts;
+      end
+      state.header_seen = 0;
+      state.alternative = 0;
       if (!state.pending)
         units_without_timestamps++;
       else if (33'(unit.pts - unit.dts) >= PTS_NEAR)
@@ -590,6 +616,8 @@ package cpb_ref_pkg;
           return;
         end
         state.carry.delete();
+        state.header_seen = 1;
+        state.alternative = 0;
         state.pending = flags[1];
         if (flags[1]) begin
           state.pending_pts = timestamp_at(data, payload_start + 9);
@@ -622,7 +650,7 @@ package cpb_ref_pkg;
               int back;
               found = 1;
               back = in_beat < 3 ? 3 - in_beat : 0;
-              boundary(p, back, position - es_start < 3 && carry_from_packet >= 3 - (position - es_start));
+              boundary(p, back, position - es_start < 3 && carry_from_packet >= 3 - (position - es_start), in_beat);
               if (unit_start && position - es_start == 3)
                 pes_with_delimiter++;
             end
@@ -735,6 +763,113 @@ package cpb_ref_pkg;
       vanished++;
     endfunction
 
+    // Timestamps that a unit passed over would have left pending, had its boundary fallen in a dropped beat
+    function bit handed_on(access_unit unit, output bit [32:0] pts, output bit [32:0] dts);
+      if (unit.has_timestamps) begin
+        pts = unit.pts;
+        dts = unit.dts;
+        return 1;
+      end
+      pts = unit.alternative_pts;
+      dts = unit.alternative_dts;
+      return unit.alternative;
+    endfunction
+
+    // A boundary in a beat that a ring overflow dropped starts no AU and binds nothing, so its PES timestamps
+    // stay pending for the next boundary, while an AU that started and overflowed while the record waited
+    // bound them. A unit passed over can be either, so the units after it without a PES header of their
+    // own get what it would have left as their alternative.
+    function void offer_timestamps(program_state state, access_unit unit);
+      bit [32:0] pts;
+      bit [32:0] dts;
+      int index;
+      if (!handed_on(unit, pts, dts))
+        return;
+      index = -1;
+      foreach (state.units[i])
+        if (state.units[i] == unit)
+          index = i;
+      for (int i = index + 1; i < state.units.size(); i++) begin
+        access_unit next;
+        next = state.units[i];
+        if (!next.inherits)
+          return;
+        next.alternative = 1;
+        next.alternative_pts = pts;
+        next.alternative_dts = dts;
+        if (!(next.state == UNIT_DISCARDED && next.passed_over))
+          return;
+      end
+      if (!state.header_seen) begin
+        state.alternative = 1;
+        state.alternative_pts = pts;
+        state.alternative_dts = dts;
+      end
+    endfunction
+
+    // The block dropped the beat of this boundary, so the AU never started and what it bound goes on to the
+    // AU after it. Where the bench had already seen the AU discarded by the stream, the offsets stay as they
+    // are.
+    function void drop_boundary(program_state state, access_unit unit);
+      int index;
+      if (unit.state inside {UNIT_OPEN, UNIT_DONE}) begin
+        vanish(state, unit);
+      end else if (unit.state == UNIT_DISCARDED && unit.stream_discard && !unit.ring_discard && !unit.passed_over) begin
+        unit.passed_over = 1;
+        vanished++;
+      end else begin
+        return;
+      end
+      unit.boundary_dropped = 1;
+
+      index = -1;
+      foreach (state.units[i])
+        if (state.units[i] == unit)
+          index = i;
+      if (index + 1 < state.units.size()) begin
+        access_unit next;
+        next = state.units[index + 1];
+        if (next.inherits)
+          hand_over(unit, next);
+      end else if (!state.header_seen) begin
+        state.pending = unit.has_timestamps;
+        state.pending_pts = unit.pts;
+        state.pending_dts = unit.dts;
+        state.alternative = unit.alternative;
+        state.alternative_pts = unit.alternative_pts;
+        state.alternative_dts = unit.alternative_dts;
+      end
+    endfunction
+
+    function void hand_over(access_unit unit, access_unit next);
+      next.has_timestamps = unit.has_timestamps;
+      next.pts = unit.pts;
+      next.dts = unit.dts;
+      next.alternative = unit.alternative;
+      next.alternative_pts = unit.alternative_pts;
+      next.alternative_dts = unit.alternative_dts;
+    endfunction
+
+    // The event's timestamps are those the unit bound, its alternative, or those carried from units taken as
+    // gone just before it
+    function bit binds(access_unit unit, bit ts_missing, bit [32:0] dts, bit [32:0] pts, bit carried,
+                       bit [32:0] carried_dts);
+      if (ts_missing)
+        return !unit.has_timestamps && dts == 0 && pts == 0;
+      return (unit.has_timestamps && unit.dts == dts) || (unit.alternative && unit.alternative_dts == dts) ||
+             (carried && carried_dts == dts);
+    endfunction
+
+    // An event that names a unit shows which of its bindings holds
+    function void settle_timestamps(access_unit unit, bit ts_missing, bit [32:0] dts);
+      if (unit.alternative && !ts_missing && !(unit.has_timestamps && unit.dts == dts)) begin
+        unit.has_timestamps = 1;
+        unit.pts = unit.alternative_pts;
+        unit.dts = unit.alternative_dts;
+      end
+      unit.alternative = 0;
+    endfunction
+
     // A ring overflow while the program's overflow record waits has no event of its own
     function void discard_silently(program_state state, access_unit unit);
       vanish(state, unit);
@@ -760,10 +895,17 @@ package cpb_ref_pkg;
       program_state state;
       bit [31:0] offset;
       int vanishing;
+      bit carried;
+      bit carried_valid;
+      bit [32:0] carried_pts;
+      bit [32:0] carried_dts;
+      int passed_match;
       state = programs[p];
       offset = state.front_offset;
       vanishing = vanish_count;
       blocked = -1;
+      carried = 0;
+      passed_match = -1;
       for (int i = 0; i < state.units.size(); i++) begin
         access_unit unit;
         bit found;
@@ -772,9 +914,10 @@ package cpb_ref_pkg;
         gone = vanishing > 0 && may_vanish(state, unit);
         if (gone)
           vanishing--;
+
         if (unit.state != UNIT_RELEASED && !gone) begin
-          found = offset == start && unit.has_timestamps == !ts_missing &&
-                  (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0);
+          found = offset == start &&
+                  binds(unit, ts_missing, dts, pts, carried && carried_valid && unit.inherits, carried_dts);
           if (kind == KIND_DECODE)
             found = found && unit.state != UNIT_DISCARDED && unit.state != UNIT_LOST;
           // A ring overflow of length 0 comes from the boundary of a later AU, whose packet the bench parsed
@@ -794,18 +937,31 @@ package cpb_ref_pkg;
                 return j;
               break;
             end
+          // A unit passed over handed its timestamps to the next one, which starts at the same offset. Where
+          // that one fits the event as well, the event is its own.
+          if (found && unit.passed_over && !unit.ring_discard && passed_match < 0) begin
+            passed_match = i;
+            found = 0;
+          end
           if (found)
             return i;
           if (!(skippable(unit) || (kind == KIND_OVERFLOW && unit.state == UNIT_DONE) ||
                 (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow && state.pool_events > 0))) begin
+            if (passed_match >= 0)
+              return passed_match;
             blocked = i;
             return -1;
           end
         end
         if (!gone && unit.state != UNIT_DISCARDED)
           offset += 32'(unit.bytes.size());
+
+        // What the units taken as gone would have left pending, had none of them started
+        if (gone && !(carried && unit.inherits))
+          carried_valid = handed_on(unit, carried_pts, carried_dts);
+        carried = gone;
       end
-      return -1;
+      return passed_match;
     endfunction
 
     // Search for an overflow event in which any AU after the last ring overflow may be gone, because
@@ -820,8 +976,13 @@ package cpb_ref_pkg;
       longint level[$];
       longint target;
       int index;
+      bit carried;
+      bit carried_valid;
+      bit [32:0] carried_pts;
+      bit [32:0] carried_dts;
       state = programs[p];
       target = longint'(32'(start - state.front_offset));
+      carried = 0;
       gone.delete();
       index = -1;
       reach[0] = 1;
@@ -837,10 +998,15 @@ package cpb_ref_pkg;
         optional = may_vanish(state, unit);
         if (reach.exists((longint'(i) << 32) | target) && unit.state != UNIT_RELEASED && !unit.ring_discard &&
             length <= 28'(size + 16) && (length != 0 || i + 1 < state.units.size()) &&
-            unit.has_timestamps == !ts_missing && (unit.has_timestamps ? unit.dts == dts : dts == 0 && pts == 0)) begin
+            binds(unit, ts_missing, dts, pts, carried && carried_valid && unit.inherits, carried_dts)) begin
           index = i;
           break;
         end
+
+        // The units just before the match may all be gone
+        if (!(carried && unit.inherits))
+          carried_valid = handed_on(unit, carried_pts, carried_dts);
+        carried = optional || (unit.state == UNIT_DISCARDED && unit.passed_over);
         if (unit.state == UNIT_OPEN && !optional)
           break;
         foreach (level[k]) begin
@@ -894,20 +1060,51 @@ package cpb_ref_pkg;
         other = state.units[i];
         if (other.state != UNIT_DISCARDED)
           return 0;
-        if (other.passed_over && other.bytes.size() == kept.bytes.size() && other.has_timestamps == !ts_missing &&
+        if (other.passed_over && !other.boundary_dropped && other.bytes.size() == kept.bytes.size() &&
+            other.has_timestamps == !ts_missing &&
             (!other.has_timestamps || other.dts == dts)) begin
-          kept.state = UNIT_DISCARDED;
-          kept.passed_over = 1;
-          kept.ring_discard = other.ring_discard;
-          kept.unsure = other.unsure;
-          other.state = UNIT_DONE;
-          other.passed_over = 0;
-          other.ring_discard = 0;
-          other.unsure = 0;
+          exchange_places(kept, other);
           return 1;
         end
       end
       return 0;
+    endfunction
+
+    function void exchange_places(access_unit kept, access_unit other);
+      kept.state = UNIT_DISCARDED;
+      kept.passed_over = 1;
+      kept.ring_discard = other.ring_discard;
+      kept.unsure = other.unsure;
+      other.state = UNIT_DONE;
+      other.passed_over = 0;
+      other.ring_discard = 0;
+      other.unsure = 0;
+    endfunction
+
+    // An overflow search can keep the later of two units of one length and the same timestamps with only
+    // discarded units between them, since both reach the same offsets. By its decode-start the drain has
+    // delivered the AU, so where the image holds the earlier unit and not the later, the two change places.
+    function int swap_drained(int p, int index, bit [31:0] start, bit [32:0] dts, bit ts_missing);
+      program_state state;
+      access_unit kept;
+      string reason;
+      state = programs[p];
+      kept = state.units[index];
+      if (kept.state != UNIT_DONE || kept.underflow_seen || image_holds(p, start, kept, reason))
+        return index;
+      for (int i = index - 1; i >= 0; i--) begin
+        access_unit other;
+        other = state.units[i];
+        if (other.state != UNIT_DISCARDED)
+          return index;
+        if (other.passed_over && !other.boundary_dropped && other.bytes.size() == kept.bytes.size() &&
+            other.has_timestamps == !ts_missing &&
+            (!other.has_timestamps || other.dts == dts) && image_holds(p, start, other, reason)) begin
+          exchange_places(kept, other);
+          return i;
+        end
+      end
+      return index;
     endfunction
 
     function bit skippable(access_unit unit);
@@ -966,9 +1163,10 @@ package cpb_ref_pkg;
         vanish_count = count;
       end
 
-      // An overflow at a boundary while dropping names the last AU started again
+      // An overflow at a boundary while dropping names the last AU started again. It stores nothing, so an
+      // event that discards bytes names an AU of its own, if need be one found by search_silent.
       repeated = 0;
-      if (index < 0 && kind == KIND_OVERFLOW && !flag_top)
+      if (index < 0 && kind == KIND_OVERFLOW && !flag_top && length == 0)
         for (int i = 0; i < state.units.size(); i++)
           if (state.units[i].ring_discard && unit_start(p, i) == start &&
               state.units[i].has_timestamps == !flag_ts_missing &&
@@ -1005,6 +1203,7 @@ package cpb_ref_pkg;
         foreach (gone[i])
           if (gone[i]) begin
             discard_silently(state, state.units[i]);
+            offer_timestamps(state, state.units[i]);
             state.units[i].unsure = 1;
             state.unsure_discards++;
           end
@@ -1016,6 +1215,7 @@ package cpb_ref_pkg;
           unit = state.units[i];
           if (vanishing > 0 && may_vanish(state, unit)) begin
             vanish(state, unit);
+            offer_timestamps(state, unit);
             vanishing--;
           end else if (kind != KIND_OVERFLOW && unit.state == UNIT_DONE && allow_pool_overflow &&
                        state.pool_events > 0) begin
@@ -1026,6 +1226,8 @@ package cpb_ref_pkg;
         end
       end
 
+      settle_timestamps(state.units[index], flag_ts_missing, dts);
+
       // AUs after the one named can still have overflowed while the record waited, before it was taken
       if (kind != KIND_OVERFLOW && state.vanish_after >= 0 && state.units[index].serial > state.vanish_after)
         state.vanish_after = state.units[index].serial;
@@ -1033,6 +1235,7 @@ package cpb_ref_pkg;
       case (kind)
         KIND_DECODE: begin
           access_unit unit;
+          index = swap_drained(p, index, start, dts, flag_ts_missing);
           unit = state.units[index];
           if (unit.state != UNIT_DONE)
             error($sformatf("program %0d: decode-start for %s, which is not complete", p, describe(p, index)));
@@ -1105,6 +1308,7 @@ package cpb_ref_pkg;
             foreach (state.units[i])
               if (may_vanish(state, state.units[i])) begin
                 vanish(state, state.units[i]);
+                offer_timestamps(state, state.units[i]);
                 state.vanish_after = state.units[i].serial;
                 break;
               end
@@ -1131,6 +1335,10 @@ package cpb_ref_pkg;
             end
             unit.ring_discard = 1;
             state.vanish_after = unit.serial;
+
+            // Where the bytes discarded end at the beat of the next boundary, that beat was the one dropped
+            if (unit.before_next_beat >= 0 && length == 28'(unit.before_next_beat) && index + 1 < state.units.size())
+              drop_boundary(state, state.units[index + 1]);
           end else begin
             pool_overflows++;
             state.units_lost++;
