@@ -5,6 +5,8 @@
 MUTANT_DIR := $(BUILD)/mutant-equiv
 MUTANTS_EQUIVALENT := survivor18_packer_align survivor22_drain_arbiter
 MUTANTS_DIFFERENT := control_ahb_size
+# survivor101_packer_programs is in neither list: eqcheck gave no answer for it, with and without the resets named
+# and scan_en held at 0 (runs/mutant_survivors.rst). Its target runs with MUTANT_EXPECT given on the command line.
 MUTANT_LIBERTY_LIST = $(EQUIV_LIBERTY_LIST)
 export MUTANT_LIBERTY_LIST EQUIV_THREADS EQUIV_WALL_S
 
