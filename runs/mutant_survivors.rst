@@ -329,7 +329,101 @@ control survivor is new, because the packer's per-program flops changed::
 
    101,control,survived,,"rtl/cpb_packer_programs.sv:181: bit 0 of a constant inverted in 'if (fetch_program == 6'(p)) begin', in the logic of u_packer.u_programs.fetch_discarding"
 
-It makes program p's beat fetch the discarding flag of program p with bit 0 flipped. That flag is read
-only for a beat whose program is not the live one, as it enters the merge stage, so a run would need a
-packet of one program to start while the program next to it in number is dropping bytes and it is not.
-That reading of the RTL was not traced in a run, and the mutant has no test yet.
+The mutated netlist shows that it changes the lookup's default and no compare of a program, so no
+run can catch it (next section).
+
+Control survivor 101
+--------------------
+
+The mutated netlist that the mutant check of 004152b wrote builds ``fetch_discarding`` as a chain of
+13 two-way muxes, one per program, with program 12 outermost. Each mux takes ``discarding[p]`` when
+``fetch_program`` equals p. Mutant 101 sits at the inner end of the chain, in the value that is left
+when no compare matches::
+
+   assign _17642_ = ! { _16553_, _16552_, _16550_, _16548_, _16547_, _16546_ };
+   assign _09446_ = 1'h1 ^ _09500_[101];
+   assign _06299_ = _17642_ ? _03384_ : _09446_;
+
+``_17642_`` is the compare with program 0 (its six bits are the skid select of ``incoming.program_id``)
+and ``_03384_`` is program 0's flag. The compares of programs 1 to 12 keep their constants, from
+``== 1'h1`` to ``== 4'hc``, and the outer end of the chain feeds ``stage_discarding`` (mutant 107, which
+is caught) and the fill select. The check names line 181 because the mux came from that ``if``. So
+the mutant turns the default of line 176 from 1 to 0, and it matters only for a tag of 13 or more.
+
+No such tag reaches the lookup while ``scan_en`` is 0. The lookup is taken into ``stage_discarding``
+and ``stage_fill`` at ``stage_load``, which needs a valid incoming beat, and the merge stage reads
+them only on the first pass of a beat of an idle program. A valid beat always has a tag below 13:
+
+* The ingress writes nothing of a packet whose start beat has a tag of ``PROGRAMS`` or more
+  (``tag_bad`` in ``rtl/cpb_ingress.sv``), and the reader takes the tag only from entry 0 of each
+  12-entry packet.
+* The parser lets a beat into its second stage only with ``packet_enabled``, and the enable of a tag
+  above 12 is 0, because ``program_select`` has no bit for it. This holds whatever the FIFO returns.
+* The scanner and the packer's skid entry copy the tag together with the valid bit, through clock
+  gates that open only with it.
+
+Reset does not help either. The stage's clock gate is open during reset, so both registers may take
+the default for whatever tag the front holds then, but the same reset clears ``stage_valid``, and the
+next ``stage_load`` writes them again before the stage is valid. A bypassed beat takes the live
+registers instead. The idle context of a program that was never stored reads that program's own
+flag, which resets to 1, and not the default.
+
+Only ``scan_en`` can bring such a tag through, because it opens every clock gate and lets the front's
+data registers move without their valid bits. ``doc/interface.rst`` requires it to be 0 in
+functional operation, and the testbench holds it there. No directed scene can catch the mutant, and
+none was added.
+
+Equivalence
+~~~~~~~~~~~
+
+The mutation is ``tests/mutants/survivor101_packer_programs.sed`` and was checked as ``make
+mutant-equiv`` checks survivors 18 and 22, with 4 threads for synthesis and the checker::
+
+   SYNTH_THREADS=4 EQUIV_THREADS=4 make MUTANT_EXPECT=equivalent build/mutant-equiv/survivor101_packer_programs/passed
+
+   equiv mutant survivor101_packer_programs: INCONCLUSIVE, 0 of 4958 compare points, state elements 21452 (RTL) and 21400 (netlist), wall 769 s, cpu 3108 s, peak memory 3.1 GB
+   equiv mutant survivor101_packer_programs: no answer within the budget: the search for a relation used up its share at 768 s; no relation between the registers was found
+
+The checker added that its runs made paired registers differ with no port showing it, and that
+naming the reset might help. That job claims equivalence from every power-up state with ``scan_en``
+free, and under that claim the mutant is in fact different, since a power-up state or a cycle with
+``scan_en`` high can put a tag of 13 or more into a valid beat. We ran the same inputs once more by
+hand, with the job's own lines plus the three resets held for 16 cycles and ``scan_en`` held at 0::
+
+   equiv mutant survivor101_packer_programs, reset and scan_en 0: INCONCLUSIVE, 0 of 4958 compare points, state elements 21452 (RTL) and 21400 (netlist), wall 687 s, cpu 1474 s, peak memory 4.1 GB
+
+Neither run proves anything, so the mutation is in neither list of ``tools/mutants.mk``.
+
+Property check of the front
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reasoning above was then checked with SymbiYosys, by hand in ``build/formal101`` (the harness is
+not in the repository). The harness holds the ingress, the parser and the scanner at 13 programs with
+``scan_en`` at 0. Every input is free, including ``front_advance``, the enables and codecs, and the
+FIFO's read data, which stands in for the macro. Reset is held for the first edges and free after
+that. The goal is that a valid ``scan_beat`` has a tag below 13, with these helper assertions:
+
+* a valid ingress beat past index 0, or an empty beat register with the reader past index 0, holds
+  the tag of the parser's first stage,
+* such a state, or a valid first parser stage, comes after a first beat into the parser since the
+  last reset (a flag of the harness),
+* after that first beat, ``packet_enabled`` means a first-stage tag below 13,
+* a valid second parser stage, and a valid first scanner stage, have a tag below 13.
+
+========================================================= =================================
+Run                                                       Result
+========================================================= =================================
+k-induction, depth 6                                      proved, in under 1 s
+Cover of a second valid beat at the scanner's output      reached at step 47
+Parser's second stage not gated by ``packet_enabled``     induction fails on the goal
+``scan_en`` free, goal alone, bounded to 80 steps         fails at step 47 (tag above 12)
+========================================================= =================================
+
+A step is half a clock cycle. Without the helpers, k-induction to depth 40 failed, and the PDR
+engine was stopped after about 10 minutes with no answer. The packer's skid entry and stage register
+are not in the harness, so the last step, from ``scan_beat`` to the lookup, rests on reading the RTL.
+
+Survivor 101 therefore cannot change the ports in functional operation. It stays a survivor of the
+control draw, which passes at 19 of 20 (95%, at least 70). A proof that counts it out would need an
+equivalence claim from reset with ``scan_en`` at 0 that also finds the front's invariant, and the
+checker found neither in its budget.

@@ -119,8 +119,9 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
-Noticed and left: the control mutant 101 of the sign-off's draw, which reads the discarding flag of the
-program next in number, survives on the repaired RTL and has no test yet (`runs/mutant_survivors.rst`).
+Noticed and left: the control mutant 101 of the sign-off's draw survives on the repaired RTL. It changes
+the packer's dropping flag for a tag that names no program, which no beat carries while `scan_en` is 0, so
+no run can catch it, and the equivalence check gave no answer for it (`runs/mutant_survivors.rst`).
 The reference model fails the overflow run at 48 programs on seeds 19, 20 and 32 of 1 to 60. At seed 19
 it keeps a different set of silently discarded AUs than the block, one that reaches the same offset
 (`runs/seed_sweep.rst`). The testbench's order check of overflow events assumes that a record waits
