@@ -377,9 +377,10 @@ Equivalence
 ~~~~~~~~~~~
 
 The mutation is ``tests/mutants/survivor101_packer_programs.sed`` and was checked as ``make
-mutant-equiv`` checks survivors 18 and 22, with 4 threads for synthesis and the checker::
+mutant-equiv`` checks survivors 18 and 22, with 4 threads for the checker (and 4 for synthesis, by a
+local change of its thread count that is not kept in the tree)::
 
-   SYNTH_THREADS=4 EQUIV_THREADS=4 make MUTANT_EXPECT=equivalent build/mutant-equiv/survivor101_packer_programs/passed
+   EQUIV_THREADS=4 make MUTANT_EXPECT=equivalent build/mutant-equiv/survivor101_packer_programs/passed
 
    equiv mutant survivor101_packer_programs: INCONCLUSIVE, 0 of 4958 compare points, state elements 21452 (RTL) and 21400 (netlist), wall 769 s, cpu 3108 s, peak memory 3.1 GB
    equiv mutant survivor101_packer_programs: no answer within the budget: the search for a relation used up its share at 768 s; no relation between the registers was found
