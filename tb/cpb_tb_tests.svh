@@ -2567,6 +2567,128 @@ task automatic check_underflow_among_due();
   settle_and_check();
 endtask
 
+// ---------------------------------------------------------------
+// Owed underflow of an AU discarded before the sequencer reaches it
+// ---------------------------------------------------------------
+
+// A packet of payload bytes only, with no PES header and no start code
+function automatic void filler_packet(int p, output packet_t packet);
+  sources[p].es.delete();
+  sources[p].marks.delete();
+  sources[p].push_filler(sources[p].es, 100);
+  sources[p].next_packet(packet, 0);
+endfunction
+
+// With evt_ready held low, programs a and b on STC 0 start AUs at 0 that are due from their first byte. a's
+// underflow takes the port register and b's holds the sequencer at its decide step, so c's AU at 0, due behind
+// them, owes its underflow while no pick can reach c. A counter skip or a packet with the transport error
+// indicator then discards c's AU. Once evt_ready rises, c's underflow must go out once with S 0 and its DTS.
+localparam int DISCARD_GAP = 200;
+
+task automatic check_underflow_discarded(bit error_indicator);
+  string scene;
+  int chosen[3];
+  bit [32:0] bases[4];
+  int extensions[4];
+  bit [32:0] dts;
+  packet_t packet;
+  logged_event_t found;
+  int underflows;
+  int from;
+  int c;
+
+  scene = error_indicator ? "transport error" : "counter skip";
+  core_reset_pulse();
+  wait_resend();
+  wait_stc_arrived();
+  restart_sources(0, programs - 1);
+  for (int i = 0; i < 3; i++) begin
+    bit taken;
+    do begin
+      chosen[i] = random.below(programs);
+      taken = 0;
+      for (int j = 0; j < i; j++)
+        taken |= chosen[j] == chosen[i];
+    end while (taken);
+  end
+  c = chosen[2];
+  for (int n = 0; n < 4; n++) begin
+    bases[n] = 33'h0_2000_0000 + 33'(n * 1000);
+    extensions[n] = 0;
+  end
+  load_stc(4'hF, bases, extensions);
+  wait_stc_arrived();
+  for (int i = 0; i < 3; i++)
+    configure(chosen[i], 1, sources[chosen[i]].codec, 0, 0);
+  wait_resend();
+  wait_core(100);
+
+  // The gaps keep the order of the picks a, b, c whatever the program numbers
+  evt_hold = 1;
+  from = event_log.size();
+  dts = model.stc.estimate(0) - 33'd3;
+  for (int i = 0; i < 3; i++) begin
+    plain_source(chosen[i], dts);
+    sources[chosen[i]].add_unit(150);
+    queue_source(chosen[i], i == 0 ? 0 : DISCARD_GAP);
+  end
+  wait_ingress();
+  wait_core(600);
+
+`ifdef CPB_PROBES
+  if (!dut.u_timing.underflow_owed[c] || !evt_valid || dut.u_timing.seq_program != 6'(chosen[1]))
+    fail($sformatf("%s: scene not built, program %0d owes %0d, evt_valid %0b, sequencer on program %0d, expected 1, 1 and %0d",
+                   scene, c, dut.u_timing.underflow_owed[c], evt_valid, dut.u_timing.seq_program, chosen[1]));
+  else
+    $display("%s: before the discard program %0d owes its underflow, program %0d waits on the port, the sequencer holds program %0d",
+             scene, c, chosen[0], chosen[1]);
+`endif
+
+  // Discard c's AU in progress
+  if (!error_indicator)
+    sources[c].continuity += 4'd4;
+  filler_packet(c, packet);
+  if (error_indicator)
+    packet[1][7] = 1'b1;
+  queue_packet(c, packet);
+  wait_ingress();
+  wait_core(100);
+`ifdef CPB_PROBES
+  $display("%s: after the discard program %0d owes %0d (underflow_owed in the timing manager)", scene, c,
+           dut.u_timing.underflow_owed[c]);
+`endif
+  evt_hold = 0;
+  wait_quiet(300);
+
+  for (int i = 0; i < 2; i++)
+    if (find_event_from(from, chosen[i], KIND_UNDERFLOW, 0, found) < 0)
+      fail($sformatf("%s: program %0d, open AU at 0 due from its first byte got no underflow", scene, chosen[i]));
+  underflows = 0;
+  for (int i = from; i < event_log.size(); i++)
+    if (event_log[i].program_id == c && event_log[i].kind == KIND_UNDERFLOW) begin
+      found = event_log[i];
+      underflows++;
+    end
+  if (underflows == 0)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, AU at 0x00000000 with DTS 0x%09h fell due in progress and was discarded before the sequencer reached it, and no underflow names it",
+                          scene, c, dts));
+  else if (underflows > 1)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for the AU at 0x00000000, expected 1",
+                          scene, c, underflows));
+  else if (found.desc[31:0] != 0 || found.desc[92:60] != dts || !found.desc[127])
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, underflow with S 0x%08h, DTS 0x%09h and late flag %0d, expected 0x00000000, 0x%09h and 1",
+                          scene, c, found.desc[31:0], found.desc[92:60], found.desc[127], dts));
+  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its discarded AU with DTS 0x%09h",
+           scene, chosen[0], chosen[1], c, underflows, dts);
+  settle_and_check();
+endtask
+
+task automatic test_underflow_discard();
+  start_up('0);
+  check_underflow_discarded(0);
+  check_underflow_discarded(1);
+endtask
+
 // We give each test an initial block of its own, started by run_test, so that each one is a C++ function of its own
 // in Verilator's model. One block that called every test compiled for longer than the bench check allows.
 bit test_started;
@@ -2594,13 +2716,14 @@ bit test_started;
 `CPB_TEST("latency", test_latency)
 `CPB_TEST("underflow_mark", test_underflow_mark)
 `CPB_TEST("rewind", test_rewind)
+`CPB_TEST("underflow_discard", test_underflow_discard)
 
 `undef CPB_TEST
 
 task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
-      "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind":
+      "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
