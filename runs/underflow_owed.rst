@@ -46,3 +46,61 @@ alone: it now bounds the match by the event's length and never matches a length-
 AU it knows. Seeds 1 to 8 at 48 programs then passed. Seed 9 at 48 programs still fails in the model,
 where two different sets of silently discarded AUs reach the same offset and pass the length bound;
 the RTL's events follow the interface there. Seeds 13 and up at 48 programs were not run.
+
+Owed underflows of AUs discarded before the sequencer reaches them
+------------------------------------------------------------------
+
+The fix above still clears ``underflow_owed`` when the owed AU is discarded or loses its descriptor
+before the sequencer decides its underflow (``rtl/cpb_timing.sv``, lines 277 and 278, on the AU change
+of ``rtl/cpb_desc.sv`` line 608 that leaves the list empty). With ``evt_ready`` low that underflow never
+goes out. The Events section requires an underflow, sent once, for every AU in progress that falls due
+with timestamps while its program is enabled, and says that nothing is dropped while ``evt_ready`` is
+low. The row of Where requests meet for this case describes the outcome of the RTL instead. The fault
+stands in ``signoff/pending`` as underflow-cancelled-by-discard.
+
+The underflow_discard run builds the scene of the port-held case in the stc run. Three programs a, b and
+c on STC 0 are enabled with no cap, ``evt_ready`` is held low and ``drain_ready`` stays high. Each
+starts an AU at S = 0 with a DTS three ticks behind the STC, 200 cycles apart, so a's underflow takes the
+port register, b's holds the sequencer at its decide step, and c's AU is owed while no pick can reach c.
+A packet of c with payload and no start code then discards the AU, in the first trial by a counter skip
+of 4 and in the second by the transport error indicator. ``evt_ready`` rises 100 cycles later, and the
+run checks at the event port that c gets exactly one underflow with S 0, its DTS and bit 127 set. With
+``make sim``, the probes print ``underflow_owed`` of c before and after the discard.
+
+On 39cd4c0, seed 1, both trials fail for the listed fault and for no other reason::
+
+   counter skip: before the discard program 5 owes its underflow, program 9 waits on the port, the sequencer holds program 11
+   counter skip: after the discard program 5 owes 0 (underflow_owed in the timing manager)
+   BENCH ERROR at 4748.8 ns: underflow rule broken (counter skip): program 5, AU at 0x00000000 with DTS 0x01ffffffd fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+   transport error: after the discard program 3 owes 0 (underflow_owed in the timing manager)
+   BENCH ERROR at 8875.0 ns: underflow rule broken (transport error): program 3, AU at 0x00000000 with DTS 0x01ffffffd fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+
+A watch on the timing manager showed ``underflow_owed`` of program 5 set at 3895.9 ns, with the
+sequencer at its decide step on program 11 and ``evt_valid`` high, and cleared at 4415.6 ns, after the AU change of the discard, while the sequencer was still on
+program 11. Neither the commit nor the reset could clear it there, so it was the clear of lines 277
+and 278. Programs a and b got their underflows, and ``PROG_ERRORS`` agreed with
+the events. Seeds 2 to 8 failed the same way in both trials, with the scene built every time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Trial
+     - Event port on the RTL
+     - Required by the Events section
+   * - Counter skip on c
+     - no underflow of c
+     - one underflow of c, S 0, DTS 0x01ffffffd, bit 127 set
+   * - Transport error packet on c
+     - no underflow of c
+     - one underflow of c, S 0, DTS 0x01ffffffd, bit 127 set
+
+The reference model raised no error of its own in either trial. It accepts an underflow that names a
+discarded AU but does not require one, so it has nothing to report here, and its checks were left as
+they are. The RTL was not changed. Keeping the underflow needs the owed AU's S, DTS and PTS kept per
+program after the discard, since the AU's fields in progress are gone by the time the sequencer reaches
+the program. The run stays in ``make sim`` as a listed failure (sim-underflow-discard in
+``signoff/pending``) and is not in the sign-off's bench list. ``make sim`` on 39cd4c0 passed 13 of 15
+runs, where rewind failed as listed (sim-rewind) and underflow_discard failed as above. The bench as the sign-off
+compiles it, without the probes, was run in the simulator and fails the same way. The run was not
+built in Verilator.

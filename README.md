@@ -139,7 +139,7 @@ never committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, placed slack and routed setup at SS and hold at FF in both modes against `signoff/pending`, and the ECO revision on that routed base with the sign-off's frozen, macros, supplies, routing and antenna checks, clock slew and port registers, equivalence and scan shift, and the mutant equivalence check |
-| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list, underflow_mark and rewind in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
+| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list, underflow_mark, rewind and underflow_discard in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
 | `make sim-seeds`, `make sim-programs` | every run on seeds 1 to 20 (`SEEDS`), and every run at 12, 32 and 48 programs (outside CI) |
 | `make eco-frozen` | write the ECO's frozen table (`signoff/eco_frozen.toml`) from the base cells that the ECO moved |
 | `make sim-random-start` | the reset runs from eight random start states, then a forced bad state that the checks must catch |
