@@ -337,3 +337,43 @@ the AU at 0x345 with DTS 0x0fffffc1e (309 bytes), while the silent search kept a
 and a different set of AUs after it that reaches the same offset. Seeds 20 and 32 fail on the same kind of
 event and were not traced. The other runs at 48 programs, ``make sim-programs`` and ``make sim-verilator``
 were not run.
+
+Testbench of 6e80fe2
+--------------------
+
+The testbench of 6e80fe2 holds both mends of the reference model (``rewind_timestamps.rst``) and the new
+underflow_discard run (``underflow_owed.rst``), on the RTL of 2256b54. We ran every sweep once more on
+it, with two jobs of two threads each while the landing check's rehearsal ran beside them::
+
+   make sim-seeds SEEDS="1 ... 60" SWEEP_JOBS=2 SWEEP_THREADS=2      (11 minutes)
+   sim-seeds: 780 of 900 runs pass
+
+   make sim-programs SWEEP_JOBS=2 SWEEP_THREADS=2                   (45 s)
+   sim-programs: 38 of 45 runs pass
+
+   make sim-verilator SIM_THREADS=2                                  (9 minutes with the build)
+
+=================================== =============== ================= ====================
+Run                                 seeds 1 to 60   12, 32 and 48     Verilator, seed 1
+                                                    programs, seed 1
+=================================== =============== ================= ====================
+the twelve of the sign-off's list   720 of 720      35 of 36          12 of 12
+underflow_mark                      60 of 60        3 of 3            pass
+rewind                              0 of 60         0 of 3            fail
+underflow_discard                   0 of 60         0 of 3            fail
+=================================== =============== ================= ====================
+
+Every rewind log holds one error, the ingress rate rule in the scene of duplicate packets after
+overflows (``sim-rewind``), and every underflow_discard log holds two, one for each trial
+(``sim-underflow-discard``). The miss at 12 programs is the listed staging cover of the latency run.
+Under Verilator the rewind run refuses 167 of 9,035 beats where the simulator refuses 212 of 9,092. We
+did not trace why the two builds differ there.
+
+The overflow run at 48 programs, alone on seeds 1 to 60 with the second top of ``make sim-programs``,
+passes 58 and fails seeds 19 and 32 in the reference model (``sim-overflow-48-silent-sets``). Seed 20,
+which failed on 1efc07f, passes::
+
+   BENCH ERROR at cycle 11430: program 7: decode-start event (offset 0x00000345, DTS 0x0fffffc1e) while
+   unit 14 at 0x00000345, 345 bytes, DTS 0x0fffffc24 (no timestamps) stands ahead of it
+   BENCH ERROR at cycle 11465: program 7: decode-start event (offset 0x000004a4, DTS 0x0fffffc31) while
+   unit 8 at 0x000004a4, 467 bytes, DTS 0x0fffffc1e stands ahead of it
