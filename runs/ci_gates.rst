@@ -320,3 +320,24 @@ peak memory of the build                   about 10 GB         1.6 GB
 The 021ee6b figures come from the sign-off's own Verilator command line, repeated by hand on an idle
 machine. ``make sim`` gives the same output for all 14 runs on both commits, and an unknown test name
 still ends ``BENCH FAIL``.
+
+Landing check of 6e80fe2
+------------------------
+
+A clean clone of 6e80fe2 ran ``.ci/run`` with HOME unset, alone on the machine, and passed 18 of 18 in
+1,843 s. The function, coverage and mutant parts, which timed out on 700d1c3, ended while the ECO's
+checks were still running::
+
+   === ci: route: PASS (584 s)
+   === ci: routed-slack: PASS (10 s)
+   === ci: eco-layout: PASS (556 s)
+   === ci: mutant-equiv: PASS (129 s)
+   === ci: function: PASS (370 s)
+   === ci: coverage: PASS (400 s)
+   === ci: mutants: PASS (756 s)
+   ci: 18 passed, 0 failed
+
+The bench passed 17 of 17, coverage read 98.6% of lines and 97.2% of branches, and the mutant check 26
+of 30 with 19 of 20 in control (survivors 18, 20, 22, 25 and 101), the same figures as the whole run of
+021ee6b on the testbench before the model mends. The router's routed slack read +7.0 ps setup and
++7.4 ps hold on the base and +5.6 ps and +7.4 ps on the ECO, as on 433f590.

@@ -20,73 +20,61 @@ integration needs (pins, budgets, resets, supplies, scan and the hand-off views 
 
 Two revisions are built from the same RTL. The base is the layout that `make final` builds, and the ECO
 revision moves the drain link to the north edge on that routed database (`make eco`). Release 1.0
-(67f9c02) was signed off for both revisions, but its RTL lost underflows of AUs that completed before
-the timing manager reached them and stalled the ingress at every discard. The RTL was repaired for those
-failing cases (merged at 2256b54 and unchanged since), and both revisions were laid out again. The table
-gives the figures of the repaired design and names the run of each. Three runs give them:
-
-* the whole `make signoff SIGNOFF_REVISIONS=base` of a clean checkout of 004152b (repaired RTL), whose
-  sign-off ended `SIGNOFF PASS cpb: 28 passed` but whose clock-tree script failed on one port register
-  (`runs/reports/signoff_004152b.txt`);
-* the final layouts of 433f590, which change only the scan chain ends after the tree and the ECO's
-  repair effort, with the sign-off's checks named in the run column and the project's scripts;
-* the whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 (`runs/eco.rst`).
+(67f9c02) lost underflows of AUs that completed before the timing manager reached them and stalled the
+ingress at every discard. The RTL was repaired for those failing cases (merged at 2256b54 and unchanged
+since), and both revisions were laid out again. One whole `make signoff` of both revisions, on a clean
+checkout of 021ee6b, gives the figures below unless the run column names another run
+(`runs/signoff_closure.rst`, `runs/reports/signoff_021ee6b.txt`). Its layouts are the same bytes as
+those of 433f590, on which some of the project's scripts were run by hand.
 
 Timing figures that pass through an SRAM rest on the kit's typical-only SRAM views with a 10% derate, so
 they are estimates.
 
 | target | required | base | ECO | run |
 |---|---|---|---|---|
-| ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same RTL | sign-off bench of 004152b (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
+| ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same | sign-off bench (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
 | ingress at discards of the review's cases | 1 beat per cycle | 0.9767 on duplicate packets after overflows (open) | same RTL | `make sim-rewind` (`runs/ingress_discards.rst`) |
-| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 13 of 14 (rewind fails, listed) | sign-off bench 17 of 17 and gate-level runs 24 of 24 on 433f590 | whole run of 004152b; `make sim` of deadc9e |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | same RTL | whole run of 004152b (`mutant_survivors.rst`) |
-| coverage | 90% of lines and of branches | 98.6% of lines, 97.2% of branches | same RTL | whole run of 004152b |
+| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 13 of 15 (rewind and underflow_discard fail, listed) | sign-off bench 17 of 17, gate-level runs 24 of 24 | whole run; `make sim` of 6e80fe2 |
+| seeds and sizes | every run passes | the thirteen passing runs 780 of 780 on seeds 1 to 60; 38 of 45 at 12, 32 and 48 programs (listed misses) | same RTL | `make sim-seeds`, `make sim-programs` of 6e80fe2 (`runs/seed_sweep.rst`) |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | 26 of 30, 19 of 20 | whole run (`runs/mutant_survivors.rst`) |
+| coverage | 90% of lines and of branches | 98.6% of lines, 97.2% of branches | same | whole run |
 | uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7; drain unchanged since |
-| placed cells | about 82,000 | 73,625 from synthesis; 90,744 after the trees and repair | 91,259 | whole run of 004152b; final layouts of 433f590 |
-| setup at SS, routed and extracted | WNS >= 0 | +8.3 ps (func), +455.8 ps (shift) | +9.8 ps (func) | sign-off `--only slack` on the final layouts of 433f590 |
-| hold at FF, routed and extracted | WNS >= 0 | +7.8 ps | +7.8 ps | the same runs |
-| routed slack in the router's timing | WNS >= 0 | +7.0 ps setup, +7.4 ps hold | +5.6 ps, +7.4 ps | `make routed-slack`, `make routed-slack-eco` |
-| port registers near the mean clock arrival | 42.55 ps on `core_clk` | 0 of 653 over 42.6 ps at SS, TT and FF (`make checks`); 41.8 ps in the sign-off on 004152b | 0 of 653 over (`make checks-eco`) | `runs/signoff_closure.rst` |
-| clock-pin slew, every pin of the tree behind the gates too | 60 ps | 57.3 ps at SS on 26,417 pins (46.2 ps behind gates) | 57.9 ps at SS | `make checks`, `make checks-eco` (`runs/clock_slew_walk.rst`) |
-| SLVT share | at most 35% of cells | 8.9% | 9.5% | `make checks`, `make checks-eco` |
-| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows | unchanged (frozen check) | whole run of 004152b, goals; frozen check of the ECO |
-| static IR drop | 3% per rail | 2.00% on the worst rail | 1.53% VDD, 2.00% VSS (ECO's whole run) | whole run of 004152b |
-| power, workload at TT | reported | 204.7 mW | 205.9 mW (ECO's whole run) | whole run of 004152b |
-| equivalence with the RTL | proved | routed netlist proved (sign-off, `make equiv-final`) | ECO netlist proved (sign-off, `make equiv-eco`) | final layouts of 433f590 |
-| scan | 16 chains shift | 16 of 16 on the routed netlist, 1,549 cycles | 16 of 16 | `make scan-shift-final`, `make scan-shift-eco` |
-| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | `make xcheck` in the whole run of 004152b |
-| router rules, deck DRC, LVS | none | 0 markers; deck and LVS pass on 004152b | 0 router markers; deck and LVS pass | whole run of 004152b; route stage of 433f590 |
-| global routing | no overflow before detailed routing | 131 gcells before repair, 298 after (open) | incremental, closed by detailed routing | route stage of 433f590 |
-| ECO cells added and moved | at most 3% of the base | | 763 of 2,716 (0.84%): 515 added, 248 moved, 331 resized | `make eco-report`; sign-off goals |
-| ECO clock tree | frozen, no flop added | | every clock net and clock pin unchanged | sign-off frozen check; `make eco-report` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 on 004152b | not built | `make views` in the whole runs |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on 004152b; the final base's own whole run is open | SIGNOFF PASS, 29 checks, on 433f590 (ECO's own scripts and views of that target not on record) | `runs/reports/signoff_004152b.txt`, `runs/eco.rst` |
+| placed cells | about 82,000 | 73,625 from synthesis; 90,717 placed | 91,232 | whole run |
+| setup at SS, routed and extracted | WNS >= 0 | +8.3 ps (func), +455.8 ps (shift) | +9.8 ps (func) | whole run |
+| hold at FF, routed and extracted | WNS >= 0 | +7.8 ps | +7.8 ps | whole run |
+| routed slack in the router's timing | WNS >= 0 | +7.0 ps setup, +7.4 ps hold | +5.6 ps, +7.4 ps | `make routed-slack`, `make routed-slack-eco` in the landing check of 6e80fe2 |
+| port registers near the mean clock arrival | 42.55 ps on `core_clk` | 33.5 ps in the sign-off; 0 of 653 over in `make checks` | 34.1 ps; 0 of 653 over in `make checks-eco` | whole run |
+| clock-pin slew, every pin of the tree behind the gates too | 60 ps | 57.3 ps at SS on 26,417 pins (46.2 ps behind gates) | 57.9 ps at SS | `make checks`, `make checks-eco` on the layouts of 433f590, passing again in the whole run (`runs/clock_slew_walk.rst`) |
+| SLVT share | at most 35% of cells | 8.9% | 9.5% | whole run |
+| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows | unchanged (frozen check) | whole run, goals and frozen |
+| static IR drop | 3% per rail | 1.53% VDD, 2.00% VSS | 1.53% VDD, 2.00% VSS | whole run |
+| power, workload at TT | reported | 204.8 mW | 205.9 mW | whole run |
+| equivalence with the RTL | proved | routed netlist proved (sign-off) | ECO netlist proved (sign-off, `make equiv-eco`, 4,942 of 4,942) | whole run |
+| scan | 16 chains shift | 16 of 16 on the routed netlist, 1,549 cycles | 16 of 16, 1,549 cycles | whole run |
+| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | whole run |
+| router rules, deck DRC, LVS | none | 0 router markers; deck DRC and LVS pass | same | whole run |
+| global routing | no overflow before detailed routing | 131 gcells before repair, 298 after (open) | incremental, closed by detailed routing | route stage of the whole run |
+| ECO cells added and moved | at most 3% of the base | | 763 of 2,716 (0.84%): 515 added, 248 moved, 331 resized | whole run, goals and `make eco-report` |
+| ECO clock tree | frozen, no flop added | | every clock net and clock pin unchanged | whole run, frozen and `make eco-report` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 | whole run, `make views` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS cpb, 28 checks | SIGNOFF PASS cpb_eco, 29 checks | whole run, 5,544 s for both |
 
 ## Status
 
-The repaired design is not signed off yet. Release 1.0 (67f9c02) ended SIGNOFF PASS for both revisions,
-but its RTL broke two rules of the interface: an AU that fell due in progress got no underflow when it
-completed before the timing manager reached it, and every discard cost the ingress about seven cycles.
-Both are mended for the cases filed (`runs/underflow_owed.rst`, `runs/ingress_discards.rst`), and
-narrower cases of each stay open (below). The project's clock-slew check
-now follows the tree through the clock gates, CI judges routed setup at SS and hold at FF on both
+The repaired design is signed off for both revisions. One whole `make signoff` of a clean checkout of
+021ee6b built the base and ended `SIGNOFF PASS cpb: 28 passed`, then built the ECO on it and ended
+`SIGNOFF PASS cpb_eco: 29 passed`, with every script of the project and both revisions' views passing
+in the same target. Release 1.0's two faults are mended for the cases filed (`runs/underflow_owed.rst`,
+`runs/ingress_discards.rst`), and narrower cases of each stay open (below). The clock-slew check follows
+the tree through the clock gates, the landing check judges routed setup at SS and hold at FF on both
 revisions, and the locked limits of the 32-program derivative stand in `signoff/`.
 
-A whole `make signoff SIGNOFF_REVISIONS=base` of a clean checkout of 004152b, on the repaired RTL, ended
-`SIGNOFF PASS cpb: 28 passed`, but its clock-tree script failed on the port register at the end of scan
-chain 8 (45.6 ps from the mean against 42.6). The chain ends are now chosen again on the built trees,
-which cleared it. The final layouts of 433f590 pass the sign-off's slack, electrical, equivalence and
-routing checks (base) and its slack and frozen checks with the ECO's cell count of 763 against 2,716
-(ECO), and every script of the project on both. The whole `make signoff SIGNOFF_REVISIONS=eco` of a clean checkout of 433f590 ended
-`SIGNOFF PASS cpb_eco: 29 passed` (frozen, goals and mutants
-included, `runs/reports/signoff_eco_433f590.txt`); its scripts and views in the same target were still
-running when these records were written.
-
-The landing check of 433f590 ran on a clean clone with HOME unset while the sign-off ran beside it.
-Every part of the flow passed but the ECO's layout check, whose routing check was killed for lack of
-memory and passed when run again alone; the bench, coverage and mutant parts were stopped before they
-ended (`runs/ci_gates.rst`). No landing check of the repaired design has run whole.
+The commits after 021ee6b change no RTL, constraint or flow file. They mend the testbench's reference
+model where it bound PES timestamps to AU boundaries that the block drops with an overflowing beat
+(`runs/seed_sweep.rst`, `runs/rewind_timestamps.rst`), add the underflow_discard run, which shows a
+listed RTL fault and is not in the sign-off's bench list (`runs/underflow_owed.rst`), and change
+documents and run records. The landing check of 6e80fe2, on a clean clone with HOME
+unset, passed 18 of 18 parts in 1,843 s (`runs/ci_gates.rst`).
 
 Closed:
 
@@ -98,36 +86,35 @@ Closed:
 - RTL of every unit at 13 programs. The outline was fixed at the RTL freeze (1812223); since then the RTL
   changed for three failing cases, each named in its commit: the underflow's late mark (483625f), the
   owed underflow and the stall-free discards (merged at 2256b54).
-- Testbench: the twelve runs of the sign-off's list and underflow_mark pass, with the new checks of the
-  owed underflow (stc) and of line-rate discards and full rings (workload).
-- Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps.
+- Testbench: the twelve runs of the sign-off's list and underflow_mark pass on seeds 1 to 60, with the
+  checks of the owed underflow (stc) and of line-rate discards and full rings (workload). Each test is an
+  initial block of its own, so the sign-off builds the bench in minutes (`runs/ci_gates.rst`).
+- Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps,
+  signed off in one whole run.
 - CI builds both revisions through detailed routing and judges routed slack on each (`.ci/run`).
 
 Open (each stands in `signoff/pending` with its figure, and none is a sign-off check):
 
-- The final base has no whole sign-off run of its own, and its sign-off clocks check was cut short;
-  deck DRC, LVS, static drop, power and gate-level runs of the final base rest on 004152b.
 - A discard still costs ingress cycles where a pass that keeps bytes finds its program's rewind read
-  out, which the rewind run shows on duplicate packets after overflows (212 of 9,092 beats refused).
-  Reads go one at a time (`ingress-discard-waits`, design review F3 and F4). This is the rewind run's
-  only failure since the reference model stopped binding timestamps at dropped boundaries
-  (`sim-rewind`, `runs/rewind_timestamps.rst`).
-- An owed underflow is cancelled when its AU is discarded before the underflow is decided
-  (`underflow-cancelled-by-discard`).
+  out, which the rewind run shows on duplicate packets after overflows (212 of 9,092 beats refused, its
+  only error on seeds 1 to 60). Reads go one at a time (`ingress-discard-waits`, design review F3 and F4).
+- An owed underflow is cancelled when its AU is discarded before the underflow is decided, which breaks
+  "nothing is dropped" of the interface's Events section. The underflow_discard run shows it in both its
+  trials, a continuity skip and a TEI packet, on every seed (`underflow-cancelled-by-discard`,
+  `sim-underflow-discard`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
 - At 12 programs the latency run misses its staging cover; every data check passes.
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
-Noticed and left: the control mutant 101 of the sign-off's draw survives on the repaired RTL. It changes
-the packer's dropping flag for a tag that names no program, which no beat carries while `scan_en` is 0, so
-no run can catch it, and the equivalence check gave no answer for it (`runs/mutant_survivors.rst`).
-The reference model fails the overflow run at 48 programs on seeds 19, 20 and 32 of 1 to 60. At seed 19
-it keeps a different set of silently discarded AUs than the block, one that reaches the same offset
-(`runs/seed_sweep.rst`). The testbench's order check of overflow events assumes that a record waits
-within 2,100 cycles of its program's last packet, which is reasoned from the RTL and held by the probes
-of `make sim`, not proved. The router's timing reads the ECO's drain outputs about 4 ps worse than the sign-off.
-
+Noticed and left: the control mutant 101 of the sign-off's draw survives. It changes the packer's
+dropping flag for a tag that names no program, which no beat carries while `scan_en` is 0, so no run
+can catch it, and the equivalence check gave no answer for it (`runs/mutant_survivors.rst`). The
+reference model fails the overflow run at 48 programs on seeds 19 and 32 of 1 to 60, where it keeps
+a different set of silently discarded AUs than the block (`runs/seed_sweep.rst`). The testbench's order
+check of overflow events assumes that a record waits within 2,100 cycles of its program's last packet,
+which is reasoned from the RTL and held by the probes of `make sim`, not proved. The router's timing
+reads the ECO's drain outputs about 4 ps worse than the sign-off.
 
 ## Building and testing
 
