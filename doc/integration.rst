@@ -14,11 +14,11 @@ Each figure below names the run that gave it. The figures of release 1.0 come fr
 signoff`` of a clean checkout of 67f9c02, which signed off both revisions (``runs/signoff_closure.rst``).
 The RTL has been repaired since for two failing cases at the ports (an underflow lost when its AU
 completed before the timing manager reached it, and the ingress stalls at discards), and both revisions
-were laid out again at 433f590. The repairs move no pin, budget, supply, clock or reset, and the outline
-and the pin script are unchanged, so the pin table and budgets below hold for the repaired layouts too.
-Their timing views, the ECO's cell counts and the signed-off state do not carry over: the README and
-``runs/signoff_closure.rst`` give the figures of the repaired layouts and what of their sign-off is
-still open.
+were laid out again. One whole ``make signoff`` of a clean checkout of 021ee6b signed off both repaired
+revisions and wrote and read back their views. The repairs move no pin, budget, supply, clock or reset,
+and the outline and the pin script are unchanged, so the pin table and budgets below hold for the
+repaired layouts too. The README and ``runs/signoff_closure.rst`` give the figures of the repaired
+layouts, which replace those of release 1.0 where they differ.
 
 Pins
 ----
