@@ -2105,12 +2105,21 @@ endtask
 // The release is timed from the end of program 5's packet. The offsets follow from the packer and
 // drain pipelines and from the round-robin order in which the held drain resumes, which puts
 // program 3 last, so it reads its own word from entry 1 behind the chain.
-localparam int STAGING_FIRST_WRITER = 5;
+//
+// The bank must be read in every cycle from program 3's write to program 7's, twelve cycles, which is
+// one packet time on the ingress. Program 0 is the only program with a word when the held drain takes
+// it, so the drain's pick still names program 0 after its read and the chain loses a cycle there. The
+// rest of the chain then gives one read fewer than the programs, too few below 13 programs. There,
+// program 0 sends the short packet instead of program 5. Its word is then read a second time, from
+// entry 0, when the round-robin wraps just before program 3, which adds the missing read.
 localparam int STAGING_SECOND_WRITER = 3;
 localparam int STAGING_THIRD_WRITER = 7;
 localparam int STAGING_RELEASE_DELAY = 16;
 
 task automatic staging_round(int bank, bit rewind);
+  int first_writer;
+
+  first_writer = programs > 12 ? 5 : 0;
   wait_quiet(100);
   for (int p = 0; p < programs; p++)
     planned_offset[p] = model.write_offset(p);
@@ -2132,11 +2141,11 @@ task automatic staging_round(int bank, bit rewind);
   if (rewind) begin
     queue_rewind(STAGING_SECOND_WRITER);
   end else begin
-    send_bytes(STAGING_FIRST_WRITER, 2);
+    send_bytes(first_writer, 2);
     send_bytes(STAGING_SECOND_WRITER, 184);
   end
   send_bytes(STAGING_THIRD_WRITER, 184);
-  wait_packet_end(rewind ? STAGING_SECOND_WRITER : STAGING_FIRST_WRITER);
+  wait_packet_end(rewind ? STAGING_SECOND_WRITER : first_writer);
   wait_core(STAGING_RELEASE_DELAY);
   drain_hold = 0;
 endtask
