@@ -36,7 +36,8 @@ the first beat of program 3's packet fill both entries with entry 0 the older, t
 those two rows are served from entry 0 and entry 1, and twelve cycles later the first beat of program 7
 refills entry 0, which leaves entry 1 the older. The release is timed from the end of program 5's
 packet. The drained bytes are checked against the reference at every decode-start and at the end, as
-in every run. The packet generator takes a limit on ES bytes for this.
+in every run. The packet generator takes a limit on ES bytes for this. Below 13 programs the chain is one
+read short, so program 0 sends the short packet instead (``seed_sweep.rst``, Staging cover at 12 programs).
 
 ``tb/cpb_probes.sv`` looks inside the block and is compiled only by ``make sim`` (``CPB_PROBES`` in
 ``tb/files.f``), since the sign-off's bench must keep to the ports. It counts the four states per bank and

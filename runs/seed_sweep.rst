@@ -377,3 +377,62 @@ which failed on 1efc07f, passes::
    unit 14 at 0x00000345, 345 bytes, DTS 0x0fffffc24 (no timestamps) stands ahead of it
    BENCH ERROR at cycle 11465: program 7: decode-start event (offset 0x000004a4, DTS 0x0fffffc31) while
    unit 8 at 0x000004a4, 467 bytes, DTS 0x0fffffc1e stands ahead of it
+
+Staging cover at 12 programs
+----------------------------
+
+In each staging round of the latency run (``mutant_survivors.rst``, Bank staging rounds) the end of
+program 5's short packet and the first beat of program 3's packet fill both entries of the bank with entry
+0 the older, and program 7's first beat writes the bank again one ingress packet later, twelve cycles after
+program 3's. Entry 1 becomes the older only if the bank is read in every one of those twelve cycles, so
+that both entries are still full when program 7's word arrives. The chain of one-word reads that does this
+has one word per program, but it loses a cycle after its first read. That read is program 0's, and
+program 0 was the only program with a word when the held drain took it, so the drain's pick register
+still names program 0 afterwards. The rest of the chain gives one read fewer than the programs, which is
+12 at 13 programs and 11 at 12. At 12 programs the last read (program 3's word, from entry 1) came two
+cycles before program 7's write, and the cycle between flushed entry 0. Bank 0 in the first round, before::
+
+   cycle 6568  staged 11  older 0  read of row 63 served
+   cycle 6569  staged 11  older 0  no read, entry 0 flushed
+   cycle 6570  staged 10           write of row 147 (program 7)
+   cycle 6571  staged 01           entry 1 flushed, program 7's word in entry 0
+
+Below 13 programs, program 0 now sends the short packet in place of program 5. Its word has already been
+read at the start of the chain, so the two new bytes make it eligible again, and the round-robin wraps to
+it just before program 3 and reads it from entry 0. That adds the missing read::
+
+   cycle 6568  staged 11  older 0  read of row 2 (program 0) from entry 0
+   cycle 6569  staged 11  older 0  read of row 63 (program 3) from entry 1
+   cycle 6570  staged 11  older 0  write of row 147, read refused
+   cycle 6571  staged 11  older 1
+
+At 13 programs and more the rounds keep program 5, and the latency logs at 13, 32 and 48 programs are
+the same before and after, line for line, less the simulated time. The release timing, the rewind rounds
+and the drained-byte and rewind data checks are unchanged. Per bank (every bank prints the same counts):
+
+=============== ============ ============ ============= ============= ================
+Programs        entry 0      entry 1      drain read    drain read    rewind read,
+                older        older        from entry 0  from entry 1  one entry full
+=============== ============ ============ ============= ============= ================
+12, before      16           0            1             2             1
+12, after       17           1            1             2             1
+13              18           1            1             2             1
+32              24           34           1             2             1
+48              24           66           1             2             1
+=============== ============ ============ ============= ============= ================
+
+We ran, with two jobs of two threads each::
+
+   make sim-programs SWEEP_JOBS=2 SWEEP_THREADS=2
+   sim-programs: 39 of 45 runs pass
+
+   make sim
+   13 of 15 pass, rewind and underflow_discard fail as listed
+
+   make sim-seeds SEEDS="1 ... 20" SWEEP_JOBS=2 SWEEP_THREADS=2
+   sim-seeds: 260 of 300 runs pass
+
+The latency run passes at 12, 32 and 48 programs and on seeds 1 to 20 at 13, and the only failures are
+the rewind and underflow_discard runs at every size and seed (``sim-rewind``, ``sim-underflow-discard``).
+The latency run at 12 programs also passes alone on seeds 1 to 20. ``make sim-verilator`` was not run, and
+the rounds were not tried below 12 programs, where the chain is shorter still.

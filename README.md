@@ -115,7 +115,6 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
 - An owed underflow is cancelled when its AU is discarded before the underflow is decided
   (`underflow-cancelled-by-discard`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
-- At 12 programs the latency run misses its staging cover; every data check passes.
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
