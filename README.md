@@ -103,7 +103,6 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
   trials, a continuity skip and a TEI packet, on every seed (`underflow-cancelled-by-discard`,
   `sim-underflow-discard`).
 - No run serves a rewind read from staging entry 1, or with both entries full.
-- At 12 programs the latency run misses its staging cover; every data check passes.
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
