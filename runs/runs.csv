@@ -83,3 +83,4 @@ signoff-021ee6b-eco,2256b54,whole make signoff of both revisions: the ECO (SIGNO
 sim-seeds-1efc07f,2256b54,make sim-seeds seeds 1 to 60 after the model mends of the overflow run (780 of 840 with rewind 0 of 60; 778 before) and the overflow run at 48 programs on seeds 1 to 60 (57 of 60),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
 sim-rewind-1eb6ee8,2256b54,rewind run seeds 1 to 60 on the rate rule alone after the dropped-boundary mends on top of the overflow mends; make sim 13 of 14; make sim-seeds seeds 1 to 60 (780 of 840; overflow 60 of 60; rewind 0 of 60),not run,not run,not run,not run,not run,not counted,not counted,rewind_timestamps.rst
 sim-seeds-6e80fe2,2256b54,make sim-seeds seeds 1 to 60 (780 of 900: rewind and underflow_discard 0 of 60 as listed) make sim-programs (38 of 45) make sim-verilator (13 of 15) and overflow at 48 programs on seeds 1 to 60 (58 of 60),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
+sim-overflow-48-19-32,2256b54,trace of overflow at 48 programs seeds 19 and 32 (model faults); a trial silent search weighted by the drain image passed 60 of 60 with make sim-seeds seeds 1 to 60 (780 of 900) make sim (13 of 15) and make sim-programs (38 of 45) unchanged but was not kept (seed 19 passed on chance matches),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst

@@ -377,3 +377,48 @@ which failed on 1efc07f, passes::
    unit 14 at 0x00000345, 345 bytes, DTS 0x0fffffc24 (no timestamps) stands ahead of it
    BENCH ERROR at cycle 11465: program 7: decode-start event (offset 0x000004a4, DTS 0x0fffffc31) while
    unit 8 at 0x000004a4, 467 bytes, DTS 0x0fffffc1e stands ahead of it
+
+Overflow seeds 19 and 32 at 48 programs
+---------------------------------------
+
+Both failures were faults of the reference model. We traced them with ``+trace``, ``+trace_drain`` and
+prints of program 7's unit list at each of its events, none of which were kept.
+
+At seed 19 program 7 had an overflow event for unit 3 at 0x345 (435 bytes, cycle 10,437), and its next
+one came at cycle 11,259, at 0x778 with 136 bytes and no timestamps. Of the 31 units in between, none
+had an event of its own. The block kept units 7, 33 and 34 (309 + 451 + 315 = 1,075 bytes), and the
+136 bytes were those of unit 35. The model's silent search took the first set that reached 0x778, units
+14, 27 and 29 (345 + 318 + 412 = 1,075 bytes), and gave the event to unit 34, which also has no
+timestamps. From there on its view agreed with every overflow
+event and none of the decode-starts::
+
+   11259: event 2 program 7 start 0x00000778 length 136 DTS 0x000000000 PTS 0x000000000 flags 01
+   11430: event 0 program 7 start 0x00000345 length 309 DTS 0x0fffffc1e PTS 0x0fffffc1f flags 00
+   BENCH ERROR at cycle 11430: program 7: decode-start event (offset 0x00000345, DTS 0x0fffffc1e) while
+   unit 14 at 0x00000345, 345 bytes, DTS 0x0fffffc24 (no timestamps) stands ahead of it
+
+Seed 32 is the same case. The block kept units 33, 34 and 35 (587 + 381 + 353 = 1,321 bytes) ahead of
+the overflow at 0x9cd at cycle 11,262, while the model kept units 8, 17 and 19 (467 + 333 + 521 =
+1,321 bytes). The later decode-starts at 0x4a4, 0x6ef, 0x86c and 0x9cd carry the DTS of units 33, 34,
+35 and 40.
+
+The block is right by the interface specification (Events, on overflows while a record waits). Every
+AU that overflows while the record waits is counted and discarded without an event, and the next event
+can name an AU further on. Which AUs fit depends on how much the drain has freed, and the model does
+not follow ring space, so the offsets alone cannot choose between two sets of the same length.
+
+At seed 32 the drain image can choose. When the overflow at 0x9cd arrived, it already held the first 28
+bytes of unit 33 at 0x4a4, while the model's unit 8 agrees there only in its start code. At seed 19 it
+cannot. The bytes that it held at 0x345 then belong to neither set, and unit 7 and unit 14 each agree
+with them in scattered bytes only (15 and 10 of them). There, only the decode-start at
+cycle 11,430 tells the sets apart, so the model must revisit a choice made 171 cycles before, with the
+overflow event at 0x778 given to unit 35 in place of unit 34.
+
+We tried a silent search that carries, for each reachable offset, the most bytes that the image agrees
+with over the units kept on the way, with ties going to the earlier match as before. It passed the
+overflow run at 48 programs on all of seeds 1 to 60, and left every other log of ``make sim-seeds``
+(seeds 1 to 60, 780 of 900), ``make sim`` (13 of 15) and ``make sim-programs`` (38 of 45) the same as
+before, line for line, less the simulated time. We did not keep it, because at seed 19 it chose the
+right set on those 15 against 10 chance matches. A count of matching bytes from the start of each unit
+would decide seed 32 on the same evidence and leave seed 19 failing. It was not run through the sweeps.
+The RTL and the testbench are unchanged, and the miss stays listed (``sim-overflow-48-silent-sets``).
