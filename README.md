@@ -122,9 +122,9 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
 Noticed and left: the control mutant 101 of the sign-off's draw survives on the repaired RTL. It changes
 the packer's dropping flag for a tag that names no program, which no beat carries while `scan_en` is 0, so
 no run can catch it, and the equivalence check gave no answer for it (`runs/mutant_survivors.rst`).
-The reference model fails the overflow run at 48 programs on seeds 19, 20 and 32 of 1 to 60. At seed 19
-it keeps a different set of silently discarded AUs than the block, one that reaches the same offset
-(`runs/seed_sweep.rst`). The testbench's order check of overflow events assumes that a record waits
+The reference model fails the overflow run at 48 programs on seeds 19 and 32 of 1 to 60. On both it
+keeps a different set of silently discarded AUs than the block, one of the same length, and at seed 19
+only a later decode-start tells the two apart (`runs/seed_sweep.rst`). The testbench's order check of overflow events assumes that a record waits
 within 2,100 cycles of its program's last packet, which is reasoned from the RTL and held by the probes
 of `make sim`, not proved. The router's timing reads the ECO's drain outputs about 4 ps worse than the sign-off.
 
