@@ -408,7 +408,7 @@ can name an AU further on. Which AUs fit depends on how much the drain has freed
 not follow ring space, so the offsets alone cannot choose between two sets of the same length.
 
 At seed 32 the drain image can choose. When the overflow at 0x9cd arrived, it already held the first 28
-bytes of unit 33 at 0x4a4, while the model's unit 8 agrees there only in its start code. At seed 19 it
+bytes of unit 33 at 0x4a4, while the model's unit 8 agrees there in 4 bytes, three of them its start code. At seed 19 it
 cannot. The bytes that it held at 0x345 then belong to neither set, and unit 7 and unit 14 each agree
 with them in scattered bytes only (15 and 10 of them). There, only the decode-start at
 cycle 11,430 tells the sets apart, so the model must revisit a choice made 171 cycles before, with the
