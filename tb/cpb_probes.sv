@@ -47,7 +47,9 @@ module cpb_probes;
   end
 
   // Every bank must reach both entries full in each age order, serve a drain read from each entry, and
-  // serve a rewind read from entry 0
+  // serve a rewind read from entry 0. From 13 programs on it must also serve a rewind read from entry 1,
+  // and above 13 that read must come with both entries full. The chain of reads is too short for these
+  // below 13 programs, and at 13 it ends one cycle before the read-back.
   function automatic bit check_staging();
     bit passed;
     passed = 1;
@@ -58,6 +60,11 @@ module cpb_probes;
       if (both_entry0_older[b] == 0 || both_entry1_older[b] == 0 || drain_from_entry[0][b] == 0 ||
           drain_from_entry[1][b] == 0 || rewind_from_single[0][b] == 0) begin
         $display("BENCH ERROR: bank %0d missed a staging state", b);
+        passed = 0;
+      end
+      if ((cpb_tb.dut.PROGRAMS >= 13 && rewind_from_entry[1][b] == 0 && rewind_from_single[1][b] == 0) ||
+          (cpb_tb.dut.PROGRAMS > 13 && rewind_from_entry[1][b] == 0)) begin
+        $display("BENCH ERROR: bank %0d served no rewind read from staging entry 1", b);
         passed = 0;
       end
     end

@@ -2116,7 +2116,11 @@ localparam int STAGING_SECOND_WRITER = 3;
 localparam int STAGING_THIRD_WRITER = 7;
 localparam int STAGING_RELEASE_DELAY = 16;
 
-task automatic staging_round(int bank, bit rewind);
+localparam int ROUND_PLAIN = 0;
+localparam int ROUND_REWIND = 1;
+localparam int ROUND_REWIND_LATE = 2;
+
+task automatic staging_round(int bank, int kind);
   int first_writer;
 
   first_writer = programs > 12 ? 5 : 0;
@@ -2138,14 +2142,27 @@ task automatic staging_round(int bank, bit rewind);
   wait_core(50);
 
   // Writes to the bank, with the drain released under them
-  if (rewind) begin
-    queue_rewind(STAGING_SECOND_WRITER);
-  end else begin
-    send_bytes(first_writer, 2);
-    send_bytes(STAGING_SECOND_WRITER, 184);
-  end
+  case (kind)
+    ROUND_PLAIN: begin
+      send_bytes(first_writer, 2);
+      send_bytes(STAGING_SECOND_WRITER, 184);
+    end
+    ROUND_REWIND:
+      queue_rewind(STAGING_SECOND_WRITER, 14);
+    default: begin
+      send_bytes(0, 2);
+      queue_rewind(STAGING_SECOND_WRITER, 184);
+    end
+  endcase
   send_bytes(STAGING_THIRD_WRITER, 184);
-  wait_packet_end(rewind ? STAGING_SECOND_WRITER : first_writer);
+  case (kind)
+    ROUND_PLAIN:
+      wait_packet_end(first_writer);
+    ROUND_REWIND:
+      wait_packet_end(STAGING_SECOND_WRITER);
+    default:
+      wait_packet_end(0);
+  endcase
   wait_core(STAGING_RELEASE_DELAY);
   drain_hold = 0;
 endtask
@@ -2155,13 +2172,20 @@ endtask
 // its first word is read back while the write still waits in a staging entry. The three bytes reach
 // the drain only from the word rebuilt with that read, because the drain has not read the word yet.
 // The release is timed from the end of the first of these packets.
-task automatic queue_rewind(int p);
+//
+// In the late round program 0's short packet ends in the bank first, and program 3's first packet carries
+// 184 bytes, so its first beat fills the word holding S in the next cycle while the chain reads the
+// bank. That word lands in entry 1 behind program 0's. The discard comes one packet later, when the
+// chain has a single gap left, which flushes entry 0, so the read-back is served from entry 1. Only the
+// longer chains of 32 programs and more keep both entries full up to it. The release is timed from the
+// end of program 0's packet.
+task automatic queue_rewind(int p, int first_bytes);
   sources[p].es.delete();
   sources[p].marks.delete();
   repeat (3)
     sources[p].es.push_back(8'h5A);
   sources[p].add_unit(3000);
-  send_bytes(p, 14);
+  send_bytes(p, first_bytes);
   sources[p].continuity += 4'd3;
   sources[p].es.delete();
   sources[p].marks.delete();
@@ -2180,9 +2204,11 @@ task automatic check_bank_staging();
   end
   wait_core(100);
   for (int bank = 0; bank < 16; bank++)
-    staging_round(bank, 0);
+    staging_round(bank, ROUND_PLAIN);
   for (int bank = 0; bank < 16; bank++)
-    staging_round(bank, 1);
+    staging_round(bank, ROUND_REWIND);
+  for (int bank = 0; bank < 16; bank++)
+    staging_round(bank, ROUND_REWIND_LATE);
   wait_quiet(100);
 endtask
 
