@@ -46,6 +46,65 @@ module cpb_probes;
     end
   end
 
+  // Every read the bank serves must return the newest word written to its row. The shadow holds each
+  // row's last write, and a core reset forgets it, because the reset drops staged words unwritten.
+  logic [127:0] newest[BANKS][256];
+  bit written[BANKS][256];
+  int read_mismatches = 0;
+  int rewind_entry1_checked = 0;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_shadow
+    typedef struct {
+      bit known;
+      bit rewind_entry1;
+      logic [127:0] word;
+    } expected_t;
+
+    expected_t expected[$];
+
+    always @(posedge cpb_tb.core_clk) begin
+      if (!cpb_tb.core_rst_n) begin
+        expected.delete();
+        foreach (written[b][row])
+          written[b][row] = 0;
+      end else begin
+        // Read data two cycles after the read is served
+        if (cpb_tb.dut.g_bank[b].u_bank.read_data_valid && expected.size() > 0) begin
+          expected_t check;
+          check = expected.pop_front();
+          if (check.known && cpb_tb.dut.g_bank[b].u_bank.read_data !== check.word) begin
+            read_mismatches++;
+            $display("BENCH ERROR at cycle %0d: bank %0d returned %h, the newest word of its row is %h", cycle, b,
+                     cpb_tb.dut.g_bank[b].u_bank.read_data, check.word);
+          end else if (check.known && check.rewind_entry1) begin
+            rewind_entry1_checked++;
+          end
+        end
+
+        if (cpb_tb.dut.g_bank[b].u_bank.read_served) begin
+          expected_t next;
+          logic [7:0] row;
+          row = cpb_tb.dut.g_bank[b].u_bank.read_row;
+          next.rewind_entry1 = cpb_tb.dut.u_drain.request.rewind && cpb_tb.dut.g_bank[b].u_bank.forward &&
+                               !cpb_tb.dut.g_bank[b].u_bank.new_match && cpb_tb.dut.g_bank[b].u_bank.forward_entry;
+          if (cpb_tb.dut.g_bank[b].u_bank.new_match) begin
+            next.known = 1;
+            next.word = cpb_tb.dut.g_bank[b].u_bank.write_data;
+          end else begin
+            next.known = written[b][row];
+            next.word = newest[b][row];
+          end
+          expected.push_back(next);
+        end
+
+        if (cpb_tb.dut.g_bank[b].u_bank.write_arrives) begin
+          newest[b][cpb_tb.dut.g_bank[b].u_bank.write_row] = cpb_tb.dut.g_bank[b].u_bank.write_data;
+          written[b][cpb_tb.dut.g_bank[b].u_bank.write_row] = 1;
+        end
+      end
+    end
+  end
+
   // Every bank must reach both entries full in each age order, serve a drain read from each entry, and
   // serve a rewind read from entry 0. From 13 programs on it must also serve a rewind read from entry 1,
   // and above 13 that read must come with both entries full. The chain of reads is too short for these
@@ -68,6 +127,10 @@ module cpb_probes;
         passed = 0;
       end
     end
+    $display("bank reads: %0d returned a word other than the newest of their row, %0d rewind reads from entry 1 checked",
+             read_mismatches, rewind_entry1_checked);
+    if (read_mismatches != 0)
+      passed = 0;
     return passed;
   endfunction
 
