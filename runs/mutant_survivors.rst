@@ -58,6 +58,73 @@ for about 14 cycles around two packet ends, which is more than the thirteen prog
 reaches it (listed in ``signoff/pending``). The latency run now simulates 37.7 us instead of 6.1 us, and
 Verilator printed the same counts for every bank as the simulator.
 
+Rewind reads from staging entry 1
+---------------------------------
+
+A read-back lands in entry 1 only if its word is written while entry 0 is full and the bank is read in
+that cycle, and it is still there at the read-back only if the bank is read in every cycle between. The
+latency run now ends with a third set of sixteen rounds for this (a374bee). Each is a rewind round with
+two changes. Program 0's short packet goes first, and program 3's first packet carries 184 bytes
+instead of 14, so its first beat fills the word holding S one cycle after program 0's word reaches the
+bank. The chain is reading the bank then, so the word holding S goes to entry 1 with entry 0 the older.
+Program 3's next packet breaks the counter and the AU is discarded one packet later. The chain gains
+two reads on the way, program 0's second read of its word and program 3's read of its own, and at 13
+programs its one gap falls a cycle before the read-back. That gap flushes entry 0, so the read-back is
+served from entry 1 with one entry full. Bank 0 in the first of these rounds at 13 programs::
+
+   cycle 43338  staged 00           write of row 6 (program 0), no read
+   cycle 43339  staged 01           write of row 72 (program 3, the word holding S), read served
+   cycle 43340  staged 11  older 0  chain reads in every cycle up to 43351
+   cycle 43350  staged 11  older 0  read of row 6 (program 0) from entry 0
+   cycle 43351  staged 11  older 0  read of row 72 (program 3) from entry 1
+   cycle 43352  staged 11  older 0  no read, entry 0 flushed
+   cycle 43353  staged 10           rewind read of row 72 from entry 1
+
+At 32 and 48 programs the chain has no gap there, and the read-back is served from entry 1 with both
+entries full (row 26 of bank 0 at cycle 59416 at 32 programs). The release is timed from the end of
+program 0's packet, 16 cycles as in the other rounds. Of the delays from 8 to 24 cycles only 16 reaches
+entry 1 at 13 programs, and 17 serves the read-back from entry 0. With program 5 as the first writer no
+delay reached it, and at 12 programs none from 10 to 22 did.
+
+The probes now fail the latency run when a bank serves no rewind read from entry 1 at 13 programs or
+more, or none with both entries full above 13. With the release one cycle late, and again with the new
+rounds left out, all 16 banks failed::
+
+   BENCH ERROR: bank 0 served no rewind read from staging entry 1
+
+At 13 programs the drain reads the word holding S two cycles before the read-back, so the rebuilt word's
+lanes below S are never sent again, and the drained bytes do not depend on the entry 1 data. In a copy
+of the drain with the rewind data inverted from 36.8 us on, past the earlier rewind rounds, the run still
+passed, while the same copy inverting from the start failed the 16 earlier rewind rounds. At 32 programs
+the read-back comes first, and with the data inverted from 50 us on all 16 new rounds failed on the
+three bytes below S::
+
+   BENCH ERROR at cycle 59463: program 3: decode-start for unit 33 at 0x000020f8, 272 bytes, DTS 0x000000000
+   (no timestamps) before the drain delivered it: byte 269 of 272 (offset 0x00002205) drained as 0xa5, expected 0x5a
+
+For the default size the probes also compare every read a bank serves in the latency run with the
+newest word written to its row (4d9f9fc). In a copy of the bank that always forwards entry 0 that check
+failed 91 reads, 62 of them after cycle 43000, where the new rounds begin, and the 16 rewind reads from
+entry 1 of the unchanged RTL all matched. Per bank (every bank prints the same counts):
+
+=========== ============== ============== ============== ==============
+Programs    rewind read,   rewind read,   rewind read,   rewind read,
+            entry 0, one   entry 1, one   entry 0, both  entry 1, both
+            entry full     entry full     full           full
+=========== ============== ============== ============== ==============
+12          1              0              0              0
+13          1              1              0              0
+32          1              0              0              1
+48          1              0              0              1
+=========== ============== ============== ============== ==============
+
+A rewind read from entry 0 with both entries full is still reached by no run, and at 13 programs none
+comes with both full. The latency run simulates 53.5 us instead of 37.7 us. On 4d9f9fc ``make sim``
+passed 13 of 15 and ``make sim-programs`` 39 of 45, with rewind and underflow_discard failing at every
+size for the faults of ``sim-rewind`` and ``sim-underflow-discard`` in ``signoff/pending``. ``make
+sim-seeds`` on seeds 1 to 20 passed 260 of 300, the latency run 20 of 20 with bank 0 printing the same
+counts on every seed. Verilator was not run on this bench.
+
 Drain latency
 -------------
 

@@ -102,7 +102,9 @@ Open (each stands in `signoff/pending` with its figure, and none is a sign-off c
   "nothing is dropped" of the interface's Events section. The underflow_discard run shows it in both its
   trials, a continuity skip and a TEI packet, on every seed (`underflow-cancelled-by-discard`,
   `sim-underflow-discard`).
-- No run serves a rewind read from staging entry 1, or with both entries full.
+- At the default 13 programs no run serves a rewind read with both staging entries full, and at no size
+  one from entry 0 with both full. From 13 programs on every bank serves one from entry 1
+  (`bank-staging-rewind`).
 - Global routing overflows 131 gcells before repair and 298 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`runs/global_route_strip.rst`).
 
