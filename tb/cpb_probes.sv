@@ -108,7 +108,7 @@ module cpb_probes;
   // Every bank must reach both entries full in each age order, serve a drain read from each entry, and
   // serve a rewind read from entry 0. From 13 programs on it must also serve a rewind read from entry 1,
   // and above 13 that read must come with both entries full. The chain of reads is too short for these
-  // below 13 programs, and at 13 it ends one cycle before the read-back.
+  // below 13 programs, and at 13 its one gap falls a cycle before the read-back.
   function automatic bit check_staging();
     bit passed;
     passed = 1;
