@@ -89,7 +89,7 @@ Closed:
 - Testbench: the twelve runs of the sign-off's list and underflow_mark pass on seeds 1 to 60, with the
   checks of the owed underflow (stc) and of line-rate discards and full rings (workload). The latency
   run's staging rounds reach both age orders at 12 programs too, and serve a rewind read from staging
-  entry 1 at every bank (`runs/mutant_survivors.rst`). Each test is an initial block of its own, so the
+  entry 1 at every bank from 13 programs up (`runs/mutant_survivors.rst`). Each test is an initial block of its own, so the
   sign-off builds the bench in minutes (`runs/ci_gates.rst`).
 - Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps,
   signed off in one whole run.
