@@ -70,7 +70,8 @@ sim-verilator: $(SIM_DIR)/verilator/cpb_tb
 	test $$failed -eq 0
 
 # Every run on many seeds, three simulations at a time. A run's log is seeds/RUN-SEED.log, and the summary
-# names each failure with its row in signoff/pending, if it has one. Not part of the landing check.
+# names each failure with its row in signoff/pending, if it has one: a row for that log (sim-seeds-RUN-SEED) or
+# for every seed of the run (sim-RUN, with hyphens for underscores). Not part of the landing check.
 SEEDS ?= $(shell seq 1 20)
 SWEEP_JOBS ?= 3
 SWEEP_THREADS ?= 2
@@ -100,7 +101,9 @@ define sweep_summary
 	for name in $(notdir $(basename $(3))); do \
 	  grep -q pass $$name.verdict && continue; \
 	  failed=$$((failed + 1)); \
-	  row=$$(grep -qs "^$(2)-$$name " $(CURDIR)/signoff/pending && echo "listed in signoff/pending" || echo "not listed"); \
+	  key=sim-$$(echo $${name%-*} | tr _ -); \
+	  row=$$(grep -qs -e "^$(2)-$$name " -e "^$$key " $(CURDIR)/signoff/pending && echo "listed in signoff/pending" || \
+	    echo "not listed"); \
 	  printf "FAIL %-22s %s, %s\n" $$name "$$(grep -v 'warning:' $$name.log | grep -m 1 -E 'BENCH ERROR|ERROR|[Ee]rror:' | cut -c 1-100)" "$$row"; \
 	done; \
 	total=$(words $(3)); \
