@@ -341,3 +341,19 @@ The bench passed 17 of 17, coverage read 98.6% of lines and 97.2% of branches, a
 of 30 with 19 of 20 in control (survivors 18, 20, 22, 25 and 101), the same figures as the whole run of
 021ee6b on the testbench before the model mends. The router's routed slack read +7.0 ps setup and
 +7.4 ps hold on the base and +5.6 ps and +7.4 ps on the ECO, as on 433f590.
+
+The testbench then changed twice more (the latency run's staging rounds and their covers, and the
+48-program trace's records), and the landing check ran again on clean clones with HOME unset, each
+alone but for simulator sweeps of two to four threads beside it:
+
+=========  ===========  =========  ========  ======  =====================  ==================
+commit     parts        wall time  bench     mutants coverage               router's slack
+=========  ===========  =========  ========  ======  =====================  ==================
+aced48d    18 of 18     2,206 s    17 of 17  26/30   98.6% and 97.2%        +7.0 and +7.4 ps
+bb1b5b7    18 of 18     2,343 s    17 of 17  26/30   98.6% and 97.2%        +7.0 and +7.4 ps
+=========  ===========  =========  ========  ======  =====================  ==================
+
+The mutant figures are the whole draw, with 19 of 20 in control on both, and the router's slack is the
+base's setup at SS and hold at FF (the ECO's read +5.6 and +7.4 ps on both). The commits after bb1b5b7
+change the simulator sweep's summary in ``tools/sim.mk``, which the landing check does not run, and
+documents.

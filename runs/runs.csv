@@ -87,3 +87,6 @@ ci-6e80fe2,2256b54,landing check rehearsal alone on a clean clone with HOME unse
 sim-programs-staging-12,2256b54,latency run at 12 programs reaches both staging age orders at every bank (program 0 sends the short packet below 13 programs); make sim-programs 39 of 45 (38 before) make sim 13 of 15 make sim-seeds seeds 1 to 20 (260 of 300; latency 20 of 20),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
 sim-overflow-48-19-32,2256b54,trace of overflow at 48 programs seeds 19 and 32 (model faults); a trial silent search weighted by the drain image passed 60 of 60 with make sim-seeds seeds 1 to 60 (780 of 900) make sim (13 of 15) and make sim-programs (38 of 45) unchanged but was not kept (seed 19 passed on chance matches),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
 sim-staging-rewind-entry1,4d9f9fc,latency run serves a read-back from staging entry 1 at every bank (one entry full at 13 programs; both full at 32 and 48; none at 12) and compares every bank read with its row's newest write; make sim 13 of 15 make sim-programs 39 of 45 make sim-seeds seeds 1 to 20 (260 of 300; latency 20 of 20),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
+ci-aced48d,2256b54,landing check rehearsal on a clean clone with HOME unset (18 of 18 in 2206 s),7.0,not run,7.4,298,0 router,not counted,not counted,ci_gates.rst
+ci-bb1b5b7,2256b54,landing check rehearsal on a clean clone with HOME unset (18 of 18 in 2343 s; bench 17 of 17; coverage 98.6 and 97.2; mutants 26 of 30 and 19 of 20),7.0,not run,7.4,298,0 router,not counted,not counted,ci_gates.rst
+sim-seeds-bb1b5b7,2256b54,make sim-seeds seeds 1 to 60 (780 of 900: rewind and underflow_discard 0 of 60 as listed; latency 60 of 60) and make sim-verilator (13 of 15),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst

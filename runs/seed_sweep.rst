@@ -481,3 +481,23 @@ before, line for line, less the simulated time. We did not keep it, because at s
 right set on those 15 against 10 chance matches. A count of matching bytes from the start of each unit
 would decide seed 32 on the same evidence and leave seed 19 failing. It was not run through the sweeps.
 The RTL and the testbench are unchanged, and the miss stays listed (``sim-overflow-48-silent-sets``).
+
+Testbench of bb1b5b7
+--------------------
+
+With the staging rounds of the two sections above in the latency run, the sweeps ran once more on
+bb1b5b7, with two jobs of two threads each beside the landing check::
+
+   make sim-seeds SEEDS="1 ... 60" SWEEP_JOBS=2 SWEEP_THREADS=2      (15.5 minutes)
+   latency         60 of  60 pass
+   rewind           0 of  60 pass
+   underflow_discard   0 of  60 pass
+   sim-seeds: 780 of 900 runs pass
+
+   make sim-verilator SIM_THREADS=2                                  (11 minutes with the build)
+
+The twelve runs of the sign-off's list and underflow_mark passed on every seed, and under Verilator,
+where rewind and underflow_discard fail as listed. Since 95ab252 the sweep's summary finds a run's own
+row in ``signoff/pending`` (``sim-rewind``, ``sim-underflow-discard``), so those misses print as listed.
+With the ``sim-underflow-discard`` row taken out of a copy of the file, that run's miss printed as not
+listed.

@@ -72,9 +72,11 @@ revisions, and the locked limits of the 32-program derivative stand in `signoff/
 The commits after 021ee6b change no RTL, constraint or flow file. They mend the testbench's reference
 model where it bound PES timestamps to AU boundaries that the block drops with an overflowing beat
 (`runs/seed_sweep.rst`, `runs/rewind_timestamps.rst`), add the underflow_discard run, which shows a
-listed RTL fault and is not in the sign-off's bench list (`runs/underflow_owed.rst`), and change
-documents and run records. The landing check of 6e80fe2, on a clean clone with HOME
-unset, passed 18 of 18 parts in 1,843 s (`runs/ci_gates.rst`).
+listed RTL fault and is not in the sign-off's bench list (`runs/underflow_owed.rst`), add staging rounds
+and covers to the latency run (`runs/mutant_survivors.rst`), and change the sweep summary, documents and
+run records. The sign-off's bench, coverage and mutant checks ran again on that testbench in the landing
+check of bb1b5b7, on a clean clone with HOME unset, which passed 18 of 18 parts in 2,343 s with the same
+figures as the whole run (`runs/ci_gates.rst`).
 
 Closed:
 
