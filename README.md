@@ -35,7 +35,7 @@ they are estimates.
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same | sign-off bench (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
 | ingress at discards of the review's cases | 1 beat per cycle | 0.9767 on duplicate packets after overflows (open) | same RTL | `make sim-rewind` (`runs/ingress_discards.rst`) |
 | testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 13 of 15 (rewind and underflow_discard fail, listed) | sign-off bench 17 of 17, gate-level runs 24 of 24 | whole run; `make sim` of 6e80fe2 |
-| seeds and sizes | every run passes | the thirteen passing runs 780 of 780 on seeds 1 to 60 (6e80fe2); 39 of 45 at 12, 32 and 48 programs, rewind and underflow_discard failing as listed | same RTL | `make sim-seeds` of 6e80fe2, `make sim-programs` of 4d9f9fc (`runs/seed_sweep.rst`, `runs/mutant_survivors.rst`) |
+| seeds and sizes | every run passes | the thirteen passing runs 780 of 780 on seeds 1 to 60 (bb1b5b7); 39 of 45 at 12, 32 and 48 programs, rewind and underflow_discard failing as listed | same RTL | `make sim-seeds` of bb1b5b7, `make sim-programs` of 4d9f9fc (`runs/seed_sweep.rst`, `runs/mutant_survivors.rst`) |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control | 26 of 30, 19 of 20 | whole run (`runs/mutant_survivors.rst`) |
 | coverage | 90% of lines and of branches | 98.6% of lines, 97.2% of branches | same | whole run |
 | uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7; drain unchanged since |
