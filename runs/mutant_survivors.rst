@@ -470,7 +470,7 @@ The reasoning above was then checked with SymbiYosys, by hand in ``build/formal1
 not in the repository). The harness holds the ingress, the parser and the scanner at 13 programs with
 ``scan_en`` at 0. Every input is free, including ``front_advance``, the enables and codecs, and the
 FIFO's read data, which stands in for the macro. Reset is held for the first edges and free after
-that. The goal is that a valid ``scan_beat`` has a tag below 13, with these helper assertions:
+that. The goal is that a valid ``scan_beat`` has a tag below 13, with these auxiliary assertions:
 
 * a valid ingress beat past index 0, or an empty beat register with the reader past index 0, holds
   the tag of the parser's first stage,
@@ -488,7 +488,7 @@ Parser's second stage not gated by ``packet_enabled``     induction fails on the
 ``scan_en`` free, goal alone, bounded to 80 steps         fails at step 47 (tag above 12)
 ========================================================= =================================
 
-A step is half a clock cycle. Without the helpers, k-induction to depth 40 failed, and the PDR
+A step is half a clock cycle. Without the auxiliary assertions, k-induction to depth 40 failed, and the PDR
 engine was stopped after about 10 minutes with no answer. The packer's skid entry and stage register
 are not in the harness, so the last step, from ``scan_beat`` to the lookup, rests on reading the RTL.
 
