@@ -90,3 +90,5 @@ sim-staging-rewind-entry1,4d9f9fc,latency run serves a read-back from staging en
 ci-aced48d,2256b54,landing check rehearsal on a clean clone with HOME unset (18 of 18 in 2206 s),7.0,not run,7.4,298,0 router,not counted,not counted,ci_gates.rst
 ci-bb1b5b7,2256b54,landing check rehearsal on a clean clone with HOME unset (18 of 18 in 2343 s; bench 17 of 17; coverage 98.6 and 97.2; mutants 26 of 30 and 19 of 20),7.0,not run,7.4,298,0 router,not counted,not counted,ci_gates.rst
 sim-seeds-bb1b5b7,2256b54,make sim-seeds seeds 1 to 60 (780 of 900: rewind and underflow_discard 0 of 60 as listed; latency 60 of 60) and make sim-verilator (13 of 15),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
+ci-700d1c3,2256b54,landing check (failed: bench coverage and mutant parts timed out at 60 minutes compiling one C++ function of 292756 lines; 15 of 18 passed),not run,not run,not run,298,0 router,not counted,not counted,ci_gates.rst
+bench-build-021ee6b,2256b54,sign-off's Verilator bench build with each test in its own initial block (largest function 52368 lines; 2 min 41 s at make -j 4 -O1; 1.6 GB),not run,not run,not run,not run,not run,not counted,not counted,ci_gates.rst

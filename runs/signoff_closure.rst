@@ -268,4 +268,6 @@ The project's own scripts all passed in the same target: ``make scan-shift-final
 ``make eco-report`` (515 cells added and 248 moved, 0.84% of the base's logic cells, clock tree
 unchanged) on the ECO, then ``make views`` and ``make check-views`` for each. The mutant draw left
 survivors 18, 20, 22 and 25 in the whole draw and 101 in control (``mutant_survivors.rst``). This run
-signs off the repaired design for both revisions.
+signs off the repaired design for both revisions. Since both ``final.def`` files are the same bytes as those of 433f590, the
+pictures ``runs/route_closure.png`` (base) and ``runs/eco_closure.png`` (ECO), drawn from those layouts,
+show the signed-off layouts.
