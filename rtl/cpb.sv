@@ -287,6 +287,7 @@ module cpb #(
   logic [PROGRAMS-1:0]    overflow_pending;
   logic                   au_change_valid;
   logic [5:0]             au_change_program;
+  logic [85:0]            changed_unit;
   logic                   head_load_valid;
   logic [5:0]             head_load_program;
   logic [32:0]            head_load_dts;
@@ -337,6 +338,7 @@ module cpb #(
     .overflow_pending(overflow_pending),
     .au_change_valid(au_change_valid),
     .au_change_program(au_change_program),
+    .changed_unit(changed_unit),
     .head_load_valid(head_load_valid),
     .head_load_program(head_load_program),
     .head_load_dts(head_load_dts),
@@ -395,6 +397,7 @@ module cpb #(
     .overflow_pending(overflow_pending),
     .au_change_valid(au_change_valid),
     .au_change_program(au_change_program),
+    .changed_unit(changed_unit),
     .head_load_valid(head_load_valid),
     .head_load_program(head_load_program),
     .head_load_dts(head_load_dts),

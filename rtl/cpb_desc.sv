@@ -35,6 +35,7 @@ module cpb_desc
   output logic [PROGRAMS-1:0]    overflow_pending,
   output logic                   au_change_valid,
   output logic [5:0]             au_change_program,
+  output logic [85:0]            changed_unit,
   output logic                   head_load_valid,
   output logic [5:0]             head_load_program,
   output logic [32:0]            head_load_dts,
@@ -607,6 +608,10 @@ module cpb_desc
 
   assign au_change_valid = held_valid && (held.boundary || held.discard);
   assign au_change_program = held.program_id;
+
+  // S, DTS, PTS offset and far flag of the AU that the last change ended, from the write register, which takes
+  // them at every event
+  assign changed_unit = {write_data[125], write_data[112:93], write_data[92:60], write_data[31:0]};
 
   always_ff @(posedge clk) begin
     held_query_value <= '0;

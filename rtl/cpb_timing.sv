@@ -1,6 +1,8 @@
 // Timing manager. Every cycle each program's head DTS is compared against its selected
 // STC, an AU in progress found due there owes its program an underflow, and one
-// actionable program is picked round-robin and masked until its new head is known. A
+// actionable program is picked round-robin and masked until its new head is known. An
+// owed AU that is discarded or loses its descriptor before its underflow is decided
+// leaves its S, DTS and PTS in a kept slot of its program, which the underflow is sent from. A
 // sequencer then reads the head descriptor, checks it against the STC and the drain,
 // and issues decode-start, underflow or a waiting overflow record on the event port,
 // one event at a time. The AU end, the PTS and the drain check are
@@ -49,6 +51,7 @@ module cpb_timing
   input  logic [PROGRAMS-1:0]    overflow_pending,
   input  logic                   au_change_valid,
   input  logic [5:0]             au_change_program,
+  input  logic [85:0]            changed_unit,
   input  logic                   head_load_valid,
   input  logic [5:0]             head_load_program,
   input  logic [32:0]            head_load_dts,
@@ -133,6 +136,13 @@ module cpb_timing
   logic [PROGRAMS-1:0] open_timed;
   logic [PROGRAMS-1:0] underflow_owed;
 
+  // Underflow kept for an owed AU that was discarded or lost its descriptor
+  logic [PROGRAMS-1:0] kept_valid;
+  logic [PROGRAMS-1:0] kept_load;
+  logic [PROGRAMS-1:0] kept_clk;
+  logic [85:0]         kept_unit [PROGRAMS];
+  logic [PROGRAMS-1:0] decided;
+
   logic       pick_found;
   logic [5:0] pick_choice;
   logic       pick_valid;
@@ -168,6 +178,7 @@ module cpb_timing
   logic         seq_moved;
   logic         seq_listed;
   logic         seq_marked;
+  logic         seq_kept;
 
   logic         take_overflow;
   logic         take_pick;
@@ -178,11 +189,13 @@ module cpb_timing
   logic         seq_multiple;
   logic         seq_due;
   logic         seq_owed;
+  logic         seq_held;
   logic         seq_late;
   logic         seq_nonempty;
   logic         seq_active;
   logic [9:0]   seq_head;
   logic [127:0] seq_snapshot;
+  logic [127:0] kept_snapshot;
   // Only the borrow and the sign of the wrapped difference are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0]  middle_acked_difference;
@@ -272,7 +285,7 @@ module cpb_timing
         underflow_owed[p] <= 1'b0;
       end else if (open_timed[p] && due[p] && arrived[p]) begin
         underflow_owed[p] <= 1'b1;
-      end else if (commit && seq_kind == EVT_UNDERFLOW && seq_select[p]) begin
+      end else if (commit && seq_kind == EVT_UNDERFLOW && !seq_kept && seq_select[p]) begin
         underflow_owed[p] <= 1'b0;
       end else if (unit_changed[p] && !list_nonempty[p]) begin
         underflow_owed[p] <= 1'b0;
@@ -280,10 +293,47 @@ module cpb_timing
     end
   end
 
+  // The change that clears a debt above hands it to the kept slot, unless the underflow is
+  // already decided and waits at the decide step with the fields it read at its pick. A
+  // slot that commits in the same cycle can take the next one.
+  always_comb begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      decided[p] = step == DECIDE && seq_ready && seq_kind == EVT_UNDERFLOW && !seq_kept && seq_select[p];
+      kept_load[p] = unit_changed[p] && !list_nonempty[p] && underflow_owed[p] && !decided[p]
+                     && (!kept_valid[p] || (commit && seq_kept && seq_select[p]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        kept_valid[p] <= 1'b0;
+      end else if (kept_load[p]) begin
+        kept_valid[p] <= 1'b1;
+      end else if (commit && seq_kept && seq_select[p]) begin
+        kept_valid[p] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PROGRAMS; p++) begin : g_kept
+    cpb_clock_gate u_gate (
+      .clk(clk),
+      .enable(kept_load[p]),
+      .scan_en(scan_en),
+      .in_reset(reset),
+      .gated_clk(kept_clk[p])
+    );
+
+    always_ff @(posedge kept_clk[p]) begin
+      kept_unit[p] <= changed_unit;
+    end
+  end
+
   // Stage 2: actionable heads and the round-robin pick
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      if (underflow_owed[p]) begin
+      if (underflow_owed[p] || kept_valid[p]) begin
         candidate[p] = 1'b1;
       end else if (list_nonempty[p]) begin
         candidate[p] = !wait_drain[p] && (!head_timed[p] || head_late[p] || (due[p] && arrived[p]));
@@ -370,11 +420,13 @@ module cpb_timing
     seq_multiple = 1'b0;
     seq_due = 1'b0;
     seq_owed = 1'b0;
+    seq_held = 1'b0;
     seq_late = 1'b0;
     seq_nonempty = 1'b0;
     seq_active = 1'b0;
     seq_head = '0;
     seq_snapshot = '0;
+    kept_snapshot = '0;
     for (int p = 0; p < PROGRAMS; p++) begin
       if (seq_select[p]) begin
         seq_enable = cfg_enable[p];
@@ -382,6 +434,7 @@ module cpb_timing
         seq_multiple = list_multiple[p];
         seq_due = due[p] && arrived[p];
         seq_owed = underflow_owed[p];
+        seq_held = kept_valid[p];
         seq_late = head_late[p];
         seq_nonempty = list_nonempty[p];
         seq_active = au_active[p];
@@ -392,6 +445,10 @@ module cpb_timing
         seq_snapshot[123] = !au_timed[p];
         seq_snapshot[124] = au_late[p];
         seq_snapshot[125] = au_far[p];
+        kept_snapshot[31:0] = kept_unit[p][31:0];
+        kept_snapshot[92:60] = kept_unit[p][64:32];
+        kept_snapshot[112:93] = kept_unit[p][84:65];
+        kept_snapshot[125] = kept_unit[p][85];
       end
     end
   end
@@ -424,7 +481,8 @@ module cpb_timing
                 && (seq_record[123] || seq_record[124] || seq_marked || seq_due);
       end
       EVT_UNDERFLOW: begin
-        ready = seq_enable && !seq_pending && seq_owed && (seq_listed || !(seq_changed || change_hit));
+        ready = seq_enable && !seq_pending
+                && (seq_kept || (seq_owed && (seq_listed || !(seq_changed || change_hit))));
       end
       default: ready = 1'b1;
     endcase
@@ -450,7 +508,9 @@ module cpb_timing
           end
         end
         SNAP: begin
-          if (seq_nonempty) begin
+          if (seq_held) begin
+            step <= CALC;
+          end else if (seq_nonempty) begin
             step <= READ;
           end else if (seq_owed && seq_active) begin
             step <= CALC;
@@ -496,6 +556,7 @@ module cpb_timing
   always_ff @(posedge clk) begin
     case (step)
       IDLE: begin
+        seq_kept <= 1'b0;
         if (take_overflow) begin
           seq_kind <= EVT_OVERFLOW;
           seq_program <= overflow_pick_program;
@@ -508,10 +569,11 @@ module cpb_timing
         end
       end
       SNAP: begin
-        seq_kind <= seq_owed ? EVT_UNDERFLOW : EVT_DECODE;
-        seq_listed <= seq_nonempty;
+        seq_kind <= seq_owed || seq_held ? EVT_UNDERFLOW : EVT_DECODE;
+        seq_kept <= seq_held;
+        seq_listed <= seq_nonempty && !seq_held;
         seq_entry <= seq_head;
-        seq_record <= seq_snapshot;
+        seq_record <= seq_held ? kept_snapshot : seq_snapshot;
       end
       CAPTURE: begin
         seq_record <= read_data;
@@ -581,7 +643,7 @@ module cpb_timing
     if (reset) begin
       late_valid <= 1'b0;
     end else begin
-      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && !seq_listed && ready;
+      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && !seq_listed && !seq_kept && ready;
     end
   end
 
