@@ -282,12 +282,12 @@ row by row.
        compare of the AU in progress and which the underflow's commit or an AU change that empties the
        list clears. It says where the late mark lives and where S, DTS and PTS come from. The interface
        gives each case's outcome under Where requests meet. A discard or a lost descriptor before the
-       decision cancels the underflow, which the interface's rules that an underflow is sent once and
-       that nothing is dropped do not yet allow for.
+       decision moves the debt, with the AU's S, DTS and PTS, to a kept slot of the program, one deep.
      - ``stc`` (an AU that falls due in progress and completes and drains before ``evt_ready`` rises,
        and one STC load that makes every head due while an AU is open), ``underflow_mark``, and the
-       reference model's underflow rule in every run. The same-cycle completion, the discard, the
-       disable and the backward load of an owed AU have no directed check yet.
+       reference model's underflow rule in every run, and ``underflow_discard`` for the discard of an
+       owed AU. The same-cycle completion, the disable and the backward load of an owed AU have no
+       directed check yet.
    * - F2
      - With ``evt_ready`` low, AU A1 of a program falls due in progress, is discarded by a continuity
        error, and the next AU B starts at the same S and falls due. One owed slot per program either
@@ -295,10 +295,11 @@ row by row.
      - medium
      - The flag holds no fields. S, DTS and PTS are read when the sequencer takes the program, from the
        AU in progress or the list head, which stays the owed AU until its underflow is committed. A
-       discard before the decision cancels A1's underflow, and one decided earlier still goes out with
-       A1's fields. B's own compare sets the flag again and A1's commit does not clear it, so B gets its
-       underflow with the same S and its own DTS and PTS, then its decode-start with the late flag. The
-       interface states both outcomes.
+       discard before the decision leaves A1's fields in the program's kept slot, and one decided
+       earlier goes out with the fields it read. B's own compare sets the flag again and A1's commit does
+       not clear it, so B gets its underflow with the same S and its own DTS and PTS, then its
+       decode-start with the late flag. A second owed AU discarded while A1's kept underflow waits gets
+       none, which the interface states.
      - not yet covered by a directed run
    * - F3
      - Three rewind reads can come within 11 cycles (two overflows of one program around a two-word

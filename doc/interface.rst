@@ -821,21 +821,24 @@ Where requests meet
        stored descriptor, and the decode-start has the late flag set. Neither cycle is seen at the
        ports, so near the due time either outcome is correct.
    * - An AU whose underflow is owed is discarded, or completes and loses its descriptor
-     - The sequencer decides an underflow a few cycles after it takes the program, and the event may
-       then wait for the port. A discard or a lost descriptor before that decision cancels the
-       underflow, and no underflow names the AU. The AU's overflow event then names it (cause 0 for a
-       full ring, cause 1 for a lost descriptor), unless the program's record is already waiting. A
-       discontinuity makes no event, and a continuity error is only counted in ``PROG_ERRORS``. An
-       underflow decided before the discard still goes out with that AU's S, DTS and PTS, ahead of
-       any overflow event of the AU. The AU never gets a decode-start.
+     - The underflow still goes out once, with that AU's S, DTS and PTS and bit 127 set, and the AU
+       never gets a decode-start. The program keeps the AU's fields for it. An underflow decided
+       before the discard goes out ahead of any overflow event of the AU. One not yet decided follows
+       the AU's overflow event (cause 0 for a full ring, cause 1 for a lost descriptor), and so does
+       any other overflow record that the program has waiting. A discontinuity makes no event of its
+       own, and a continuity error is only counted in ``PROG_ERRORS``.
+   * - A second owed AU of the program is discarded, or loses its descriptor, while the kept
+       underflow of the first still waits
+     - A program keeps one such underflow. The second AU's underflow is not sent and not counted, so
+       with ``evt_ready`` held low the port can show fewer underflows than AUs that fell due. The
+       first AU's underflow goes out as above.
    * - A program is disabled while its underflow is owed, or while its AU in progress falls due
      - A disabled program gets no underflow and no decode-start, though an event already decided
        still goes out. An owed underflow stays owed, and an AU in progress at the head that fell due
        during the disable is owed from the first compare after the enable. After the enable the
-       underflow goes out, unless the AU in progress is discarded before the sequencer decides it,
-       which cancels it as above. The first packet with payload after the enable is such a
-       discontinuity. An owed AU that had completed is not discarded, so its underflow and then its
-       decode-start go out.
+       underflow goes out, also when the AU in progress is discarded before the sequencer decides it,
+       as above. The first packet with payload after the enable is such a discontinuity. An owed AU
+       that had completed is not discarded, so its underflow and then its decode-start go out.
    * - The STC is loaded backwards, or the program's STC select changes, after the compare found its
        AU in progress due
      - The underflow stays owed and goes out, because it is not checked against the STC again. The
@@ -844,11 +847,11 @@ Where requests meet
        the cycle in which the AU falls due.
    * - With ``evt_ready`` low, an AU A whose underflow is owed is discarded, and the next AU B starts
        at the same S and falls due
-     - A's underflow goes out only if it was decided before the discard, with A's S, DTS and PTS. B
-       owes an underflow of its own from its own compare, and the commit of A's underflow does not
-       clear it. B's underflow carries the same S with B's DTS and PTS, whether B is still in progress
-       or has completed by then. The port thus shows A's underflow and then B's, or B's alone, and
-       B's decode-start follows with the late flag set once B is complete and drained.
+     - A's underflow goes out first, with A's S, DTS and PTS. B owes an underflow of its own from its
+       own compare, and the commit of A's underflow does not clear it. B's underflow carries the same
+       S with B's DTS and PTS, whether B is still in progress or has completed by then. The port thus
+       shows A's underflow and then B's, and B's decode-start follows with the late flag set once B is
+       complete and drained.
    * - A completed AU and a freed entry when the pool is empty
      - The entry returns about four cycles after its decode-start is taken. A completion before that
        loses its descriptor.

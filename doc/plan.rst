@@ -91,7 +91,14 @@ Timing manager (``u_timing``)
    program is on its way sets nothing. The set does not wait for the sequencer, the mask or an
    overflow record, and it wins over a clear in the same cycle. The flag clears when the underflow
    is committed to the event port register, and one cycle after an AU change that leaves the list
-   empty, which is a discard or a completion that lost its descriptor. An owed program is a candidate
+   empty, which is a discard or a completion that lost its descriptor. In that cycle the debt moves to
+   the program's kept slot, which takes the AU's S, DTS, PTS offset and far flag from the descriptor
+   writer's write register (it holds the fields of the AU that each event ended, one cycle on). An
+   underflow already decided and waiting at the decide step keeps the fields it read instead and
+   leaves the slot alone. When the sequencer takes a program with a kept underflow, that underflow
+   goes first, needs no late mark because its AU is gone, and waits behind an overflow record like any
+   underflow not yet decided. The slot is one deep, and its commit frees it for a change in the same
+   cycle. An owed program is a candidate
    for the pick, no decode-start of it is decided while the flag stands, and the underflow is not
    checked against the STC again. If the AU is still in progress, S, DTS and PTS come from a snapshot
    of the descriptor writer's AU registers. The late mark then goes to that writer's ``unit_late``
