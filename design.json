@@ -62,7 +62,9 @@
       "+test=reset_ahb",
       "+test=reset_stc",
       "+test=reset_all",
-      "+test=latency"
+      "+test=latency",
+      "+test=underflow_mark",
+      "+test=underflow_discard"
     ],
     "timescale": "1ns/1ps"
   },
