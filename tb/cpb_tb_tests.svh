@@ -2616,23 +2616,17 @@ endfunction
 
 // With evt_ready held low, programs a and b on STC 0 start AUs at 0 that are due from their first byte. a's
 // underflow takes the port register and b's holds the sequencer at its decide step, so c's AU at 0, due behind
-// them, owes its underflow while no pick can reach c. A counter skip or a packet with the transport error
-// indicator then discards c's AU. Once evt_ready rises, c's underflow must go out once with S 0 and its DTS.
+// them, owes its underflow while no pick can reach c. Each trial then ends c's AU in its own way, and once
+// evt_ready rises, c's underflow must go out once with S 0 and its DTS.
 localparam int DISCARD_GAP = 200;
+localparam int OWED_BYTES = 150;
 
-task automatic check_underflow_discarded(bit error_indicator);
-  string scene;
-  int chosen[3];
+task automatic hold_port_and_sequencer(string scene, output int chosen[3], output bit [32:0] dts,
+                                       output int from);
   bit [32:0] bases[4];
   int extensions[4];
-  bit [32:0] dts;
-  packet_t packet;
-  logged_event_t found;
-  int underflows;
-  int from;
   int c;
 
-  scene = error_indicator ? "transport error" : "counter skip";
   core_reset_pulse();
   wait_resend();
   wait_stc_arrived();
@@ -2664,7 +2658,7 @@ task automatic check_underflow_discarded(bit error_indicator);
   dts = model.stc.estimate(0) - 33'd3;
   for (int i = 0; i < 3; i++) begin
     plain_source(chosen[i], dts);
-    sources[chosen[i]].add_unit(150);
+    sources[chosen[i]].add_unit(OWED_BYTES);
     queue_source(chosen[i], i == 0 ? 0 : DISCARD_GAP);
   end
   wait_ingress();
@@ -2675,53 +2669,293 @@ task automatic check_underflow_discarded(bit error_indicator);
     fail($sformatf("%s: scene not built, program %0d owes %0d, evt_valid %0b, sequencer on program %0d, expected 1, 1 and %0d",
                    scene, c, dut.u_timing.underflow_owed[c], evt_valid, dut.u_timing.seq_program, chosen[1]));
   else
-    $display("%s: before the discard program %0d owes its underflow, program %0d waits on the port, the sequencer holds program %0d",
+    $display("%s: program %0d owes its underflow, program %0d waits on the port, the sequencer holds program %0d",
              scene, c, chosen[0], chosen[1]);
 `endif
+endtask
 
-  // Discard c's AU in progress
+// Discard the AU in progress of program p by a counter skip or a packet with the transport error indicator
+task automatic discard_open_unit(int p, bit error_indicator);
+  packet_t packet;
   if (!error_indicator)
-    sources[c].continuity += 4'd4;
-  filler_packet(c, packet);
+    sources[p].continuity += 4'd4;
+  filler_packet(p, packet);
   if (error_indicator)
     packet[1][7] = 1'b1;
-  queue_packet(c, packet);
+  queue_packet(p, packet);
   wait_ingress();
   wait_core(100);
-`ifdef CPB_PROBES
-  $display("%s: after the discard program %0d owes %0d (underflow_owed in the timing manager)", scene, c,
-           dut.u_timing.underflow_owed[c]);
-`endif
-  evt_hold = 0;
-  wait_quiet(300);
+endtask
 
+task automatic show_owed_state(string scene, int c);
+`ifdef CPB_PROBES
+  $display("%s: program %0d owes %0d and keeps %0d (underflow_owed and kept_valid in the timing manager)", scene, c,
+           dut.u_timing.underflow_owed[c], dut.u_timing.kept_valid[c]);
+`endif
+endtask
+
+// Events of one kind of program p from index from on, and the index of the first
+function automatic int count_events(int from, int p, bit [1:0] kind, output int first);
+  int count;
+  count = 0;
+  first = -1;
+  for (int i = from; i < event_log.size(); i++)
+    if (event_log[i].program_id == p && event_log[i].kind == kind) begin
+      if (count == 0)
+        first = i;
+      count++;
+    end
+  return count;
+endfunction
+
+// a and b got their underflows, c got exactly one underflow of its AU at 0 and no decode-start. Gives the
+// index of c's underflow, or -1.
+function automatic int check_owed_underflow(string scene, int chosen[3], bit [32:0] dts, int from);
+  logged_event_t found;
+  int underflows;
+  int first;
+  int decode;
+  int c;
+  c = chosen[2];
   for (int i = 0; i < 2; i++)
     if (find_event_from(from, chosen[i], KIND_UNDERFLOW, 0, found) < 0)
       fail($sformatf("%s: program %0d, open AU at 0 due from its first byte got no underflow", scene, chosen[i]));
-  underflows = 0;
-  for (int i = from; i < event_log.size(); i++)
-    if (event_log[i].program_id == c && event_log[i].kind == KIND_UNDERFLOW) begin
-      found = event_log[i];
-      underflows++;
-    end
-  if (underflows == 0)
-    rule_failed($sformatf("underflow rule broken (%s): program %0d, AU at 0x00000000 with DTS 0x%09h fell due in progress and was discarded before the sequencer reached it, and no underflow names it",
+  underflows = count_events(from, c, KIND_UNDERFLOW, first);
+  if (underflows == 0) begin
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, AU at 0x00000000 with DTS 0x%09h fell due in progress and ended before the sequencer reached it, and no underflow names it",
                           scene, c, dts));
-  else if (underflows > 1)
+    return -1;
+  end
+  found = event_log[first];
+  if (underflows > 1)
     rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for the AU at 0x00000000, expected 1",
                           scene, c, underflows));
   else if (found.desc[31:0] != 0 || found.desc[92:60] != dts || !found.desc[127])
     rule_failed($sformatf("underflow rule broken (%s): program %0d, underflow with S 0x%08h, DTS 0x%09h and late flag %0d, expected 0x00000000, 0x%09h and 1",
                           scene, c, found.desc[31:0], found.desc[92:60], found.desc[127], dts));
-  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its discarded AU with DTS 0x%09h",
+  if (count_events(from, c, KIND_DECODE, decode) > 0)
+    fail($sformatf("%s: program %0d, decode-start after its AU at 0 ended without a descriptor", scene, c));
+  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its owed AU with DTS 0x%09h",
            scene, chosen[0], chosen[1], c, underflows, dts);
+  return first;
+endfunction
+
+// c's one overflow event, with its cause, S 0 and the DTS, and ahead of c's underflow, since an underflow not
+// yet decided waits behind a later overflow record
+function automatic void check_overflow_first(string scene, int c, bit cause, bit [32:0] dts, int low, int high,
+                                             int from, int underflow_index);
+  logged_event_t found;
+  int overflows;
+  int first;
+  int length;
+  overflows = count_events(from, c, KIND_OVERFLOW, first);
+  if (overflows != 1) begin
+    fail($sformatf("%s: program %0d gave %0d overflow events, expected 1", scene, c, overflows));
+    if (overflows == 0)
+      return;
+  end
+  found = event_log[first];
+  length = int'(found.desc[59:32]);
+  if (found.desc[127] != cause || found.desc[31:0] != 0 || found.desc[92:60] != dts || length < low || length > high)
+    fail($sformatf("%s: program %0d, overflow with cause %0d, S 0x%08h, DTS 0x%09h and length %0d, expected %0d, 0x00000000, 0x%09h and %0d to %0d",
+                   scene, c, found.desc[127], found.desc[31:0], found.desc[92:60], length, cause, dts, low, high));
+  if (underflow_index >= 0 && underflow_index < first)
+    rule_failed($sformatf("event order broken (%s): program %0d, the underflow of its AU at 0 left ahead of the later overflow record",
+                          scene, c));
+  $display("%s: program %0d gave its overflow event with cause %0d and length %0d, %s", scene, c, found.desc[127],
+           length, underflow_index < 0 ? "and no underflow" : underflow_index > first ? "then its underflow" :
+           "after its underflow");
+endfunction
+
+task automatic check_underflow_discarded(bit error_indicator);
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int from;
+
+  scene = error_indicator ? "transport error" : "counter skip";
+  hold_port_and_sequencer(scene, chosen, dts, from);
+  discard_open_unit(chosen[2], error_indicator);
+  show_owed_state({scene, ": after the discard"}, chosen[2]);
+  evt_hold = 0;
+  wait_quiet(300);
+  void'(check_owed_underflow(scene, chosen, dts, from));
   settle_and_check();
+endtask
+
+// c's owed AU completes with the pool empty. A fourth program d first takes every free descriptor with AUs of
+// 20 bytes, one boundary a beat, behind a head that is not due, so d is never picked. The AU then loses its
+// descriptor, and c gets its overflow event with cause 1 and then its underflow.
+localparam int FILL_BYTES = 20;
+
+task automatic check_underflow_lost_descriptor();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  bit [31:0] value;
+  int free_entries;
+  int from;
+  int first;
+  int c;
+  int d;
+  bit taken;
+
+  scene = "lost descriptor";
+  model.allow_pool_overflow = 1;
+  hold_port_and_sequencer(scene, chosen, dts, from);
+  c = chosen[2];
+  do begin
+    d = random.below(programs);
+    taken = 0;
+    foreach (chosen[i])
+      taken |= chosen[i] == d;
+  end while (taken);
+  configure(d, 1, sources[d].codec, 0, 0);
+  wait_resend();
+
+  // Every free entry, and one more boundary to end the last AU
+  free_entries = POOL_ENTRIES - 2 * programs;
+  plain_source(d, model.stc.estimate(0) + 33'd1000000);
+  sources[d].other_nal_percent = 0;
+  sources[d].add_unit(FILL_BYTES);
+  sources[d].pes_percent = 0;
+  for (int i = 0; i < free_entries; i++)
+    sources[d].add_unit(FILL_BYTES);
+  queue_source(d);
+  wait_ingress();
+  wait_core(200);
+  read_register(reg_program_held(d), value);
+  if (value[10:0] != 11'(free_entries) || model.held(d) != free_entries)
+    fail($sformatf("%s: program %0d holds %0d descriptors, %0d in the model, expected %0d", scene, d, value[10:0],
+                   model.held(d), free_entries));
+
+  // The next boundary of c ends its owed AU, and the AU after it has no timestamps
+  sources[c].pes_percent = 0;
+  sources[c].add_unit(40);
+  queue_source(c);
+  wait_ingress();
+  wait_core(100);
+  show_owed_state({scene, ": after the completion"}, c);
+  evt_hold = 0;
+  wait_quiet(300);
+
+  first = check_owed_underflow(scene, chosen, dts, from);
+  check_overflow_first(scene, c, 1, dts, OWED_BYTES, OWED_BYTES, from, first);
+  settle_and_check();
+  model.allow_pool_overflow = 0;
+endtask
+
+// c's owed AU grows past its ring with the drain held, and the ring overflow discards it. c gets its overflow
+// event with cause 0 and then its underflow.
+task automatic check_underflow_ring_full();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int ring_bytes;
+  int from;
+  int first;
+  int c;
+
+  scene = "ring full";
+  model.allow_ring_overflow = 1;
+  drain_hold = 1;
+  hold_port_and_sequencer(scene, chosen, dts, from);
+  c = chosen[2];
+
+  // The ring and the whole drain FIFO, and some more
+  ring_bytes = 256 * (256 / programs);
+  sources[c].es.delete();
+  sources[c].marks.delete();
+  sources[c].push_filler(sources[c].es, ring_bytes + 64 * 16 + 400);
+  queue_source(c);
+  wait_ingress();
+  wait_core(100);
+  show_owed_state({scene, ": after the overflow"}, c);
+  drain_hold = 0;
+  wait_core(100);
+  evt_hold = 0;
+  wait_quiet(300);
+
+  first = check_owed_underflow(scene, chosen, dts, from);
+  check_overflow_first(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
+  settle_and_check();
+  model.allow_ring_overflow = 0;
 endtask
 
 task automatic test_underflow_discard();
   start_up('0);
   check_underflow_discarded(0);
   check_underflow_discarded(1);
+  check_underflow_lost_descriptor();
+  check_underflow_ring_full();
+endtask
+
+// Two owed AUs of c in a row while evt_ready stays low. A is discarded by a counter skip, the next AU B of c
+// starts with its own PES header, falls due at once and is discarded the same way. Both must get their
+// underflow, A's and then B's. The timing manager keeps one such underflow a program, so B's is lost there.
+task automatic test_underflow_two_discards();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  logged_event_t found;
+  int underflows;
+  int from;
+  int first;
+  int c;
+
+  start_up('0);
+  scene = "two discards";
+  hold_port_and_sequencer(scene, chosen, dts, from);
+  c = chosen[2];
+  discard_open_unit(c, 0);
+  show_owed_state({scene, ": after the discard of A"}, c);
+
+  plain_source(c, dts + 33'd1);
+  sources[c].add_unit(OWED_BYTES);
+  queue_source(c);
+  wait_ingress();
+  wait_core(100);
+`ifdef CPB_PROBES
+  if (!dut.u_timing.underflow_owed[c] || !dut.u_timing.kept_valid[c] || dut.u_timing.seq_program != 6'(chosen[1]))
+    fail($sformatf("%s: scene not built, program %0d owes %0d and keeps %0d with the sequencer on program %0d, expected 1, 1 and %0d",
+                   scene, c, dut.u_timing.underflow_owed[c], dut.u_timing.kept_valid[c], dut.u_timing.seq_program,
+                   chosen[1]));
+  else
+    $display("%s: B owes its underflow while A's is kept, the sequencer still holds program %0d", scene, chosen[1]);
+`endif
+  discard_open_unit(c, 0);
+  show_owed_state({scene, ": after the discard of B"}, c);
+  evt_hold = 0;
+  wait_quiet(300);
+
+  for (int i = 0; i < 2; i++)
+    if (find_event_from(from, chosen[i], KIND_UNDERFLOW, 0, found) < 0)
+      fail($sformatf("%s: program %0d, open AU at 0 due from its first byte got no underflow", scene, chosen[i]));
+  underflows = count_events(from, c, KIND_UNDERFLOW, first);
+  for (int n = 0; n < 2; n++) begin
+    bit [32:0] expected;
+    string name;
+    name = n == 0 ? "A" : "B";
+    expected = dts + 33'(n);
+    if (n >= underflows) begin
+      rule_failed($sformatf("underflow rule broken (%s): program %0d, AU %s at 0x00000000 with DTS 0x%09h fell due in progress and was discarded before the sequencer reached it, and no underflow names it",
+                            scene, c, name, expected));
+      continue;
+    end
+    found = event_log[first];
+    if (found.desc[31:0] != 0 || found.desc[92:60] != expected || !found.desc[127])
+      rule_failed($sformatf("underflow rule broken (%s): program %0d, underflow %0d with S 0x%08h, DTS 0x%09h and late flag %0d, expected 0x00000000, 0x%09h and 1 for AU %s",
+                            scene, c, n + 1, found.desc[31:0], found.desc[92:60], found.desc[127], expected, name));
+    do
+      first++;
+    while (first < event_log.size() && !(event_log[first].program_id == c && event_log[first].kind == KIND_UNDERFLOW));
+  end
+  if (underflows > 2)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for AUs A and B, expected 2",
+                          scene, c, underflows));
+  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its two discarded AUs",
+           scene, chosen[0], chosen[1], c, underflows);
+  settle_and_check();
 endtask
 
 // We give each test an initial block of its own, started by run_test, so that each one is a C++ function of its own
@@ -2752,13 +2986,15 @@ bit test_started;
 `CPB_TEST("underflow_mark", test_underflow_mark)
 `CPB_TEST("rewind", test_rewind)
 `CPB_TEST("underflow_discard", test_underflow_discard)
+`CPB_TEST("underflow_two_discards", test_underflow_two_discards)
 
 `undef CPB_TEST
 
 task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
-      "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard":
+      "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard",
+      "underflow_two_discards":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
