@@ -104,3 +104,94 @@ the program. The run stays in ``make sim`` as a listed failure (sim-underflow-di
 runs, where rewind failed as listed (sim-rewind) and underflow_discard failed as above. The bench as the sign-off
 compiles it, without the probes, was run in the simulator and fails the same way. The run was not
 built in Verilator.
+
+Owed underflows of AUs that lose their descriptor or overflow their ring
+------------------------------------------------------------------------
+
+The kept slot of be10cd6 holds the S, DTS and PTS of an owed AU that is discarded or loses its
+descriptor before the sequencer decides its underflow. The underflow_discard run of 09d028a adds two
+trials to the counter skip and the transport error, in the same scene of a and b holding the event port
+and the sequencer while c's AU at 0 is owed.
+
+In the lost descriptor trial the AU completes with the pool empty. The cap cannot make an owed AU lose
+its descriptor, because the AU in progress is the head only while the program's list is empty, so
+``PROG_HELD`` is 0 at its completion and a cap of 0 means none. A fourth program d therefore takes
+every free entry first (998 at 13 programs) with AUs of 20 bytes, one boundary a beat, behind a first AU
+whose DTS is far ahead, so d is never picked. The run checks ``PROG_HELD`` of d, then the next boundary
+of c ends the owed AU of 150 bytes. In the ring full trial the drain is held and c's owed AU grows by
+the ring size, the 64 words of the drain FIFO and 400 bytes more, so the ring overflow discards it.
+
+Both trials check at the event port that c gives exactly one overflow event with S 0 and the AU's DTS
+(cause 1 and length 150, or cause 0 and a length from the ring size less 16 to the ring size plus the
+FIFO), exactly one underflow with S 0, the DTS and bit 127, and no decode-start. The underflow must
+not leave ahead of the overflow event, since an underflow not yet decided waits behind a later overflow
+record (Where requests meet). The probes print ``underflow_owed`` and ``kept_valid`` of c once the AU
+has ended.
+
+The new run underflow_two_discards discards c's owed AU A by a counter skip, then starts B at the
+rewound offset 0 with its own PES header and a DTS one tick later, so B is due at once, and discards B
+the same way, all before ``evt_ready`` rises. The probes check that B is owed while A's underflow is
+kept. The Events section asks for both underflows, but the slot is one deep, so only A's goes out::
+
+   two discards: after the discard of B: program 1 owes 0 and keeps 1 (underflow_owed and kept_valid in the timing manager)
+   BENCH ERROR at 4948.1 ns: underflow rule broken (two discards): program 1, AU B at 0x00000000 with DTS 0x01ffffffe fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+
+That is the run's only error on every seed and size below. The run is in ``SIM_RUNS`` of
+``tools/sim.mk`` (6634497) as a failing run, so that underflow_discard stays a passing one.
+
+Results on 09d028a and 6634497, in the simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Command
+     - underflow_discard
+     - underflow_two_discards
+   * - ``make sim``
+     - pass, 20,635 ns simulated
+     - fails, B's underflow only, 5,957 ns
+   * - ``make sim-seeds``, seeds 1 to 8, these two runs
+     - 8 of 8
+     - 0 of 8, B's underflow only
+   * - ``make sim-programs``, 12, 32 and 48 programs, these two runs
+     - 3 of 3
+     - 0 of 3, B's underflow only
+   * - bench without the probes, seed 1
+     - pass
+     - fails, B's underflow only
+
+``make sim`` passed 14 of 16. Rewind failed as listed (sim-rewind), and underflow_two_discards as
+above. Across the sweeps the ring full trial reported lengths of 5,546 bytes at 13 programs, 6,050 at
+12, 2,726 at 32 and 1,962 at 48. The reference model raised no error of its own in any of these runs
+and was not changed. It accepts an underflow for an AU that it saw discarded or lost, and it also
+accepts its absence, so only the bench's checks in the trials see a missing underflow.
+
+Each new check was made to fail once on a bad input, with copies of the RTL or the bench under build/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result of underflow_discard
+   * - ``kept_load`` held at 0 in ``rtl/cpb_timing.sv``
+     - all four trials fail with no underflow for c's AU, and both overflow events still go out
+   * - a kept underflow that ignores a waiting overflow record (candidate, ``take_overflow`` and ready of the
+       sequencer)
+     - lost descriptor and ring full fail with the underflow ahead of the overflow event
+   * - pool filled one entry short
+     - lost descriptor fails with no overflow event and a decode-start of c's AU
+   * - c's AU 1,000 bytes short of its ring
+     - ring full fails with no overflow event
+
+For example, with ``kept_load`` held at 0::
+
+   BENCH ERROR at 14334.6 ns: underflow rule broken (lost descriptor): program 8, AU at 0x00000000 with DTS 0x01ffffffd fell due in progress and ended before the sequencer reached it, and no underflow names it
+   lost descriptor: program 8 gave its overflow event with cause 1 and length 150, and no underflow
+
+The checks of the overflow event's cause, S, DTS and length, of ``PROG_HELD`` of d and of the
+underflow's fields were not made to fail on their own. The runs were not built in Verilator and no
+sign-off was run. The row of Where requests meet for this case still says that the discard or the lost
+descriptor cancels the underflow, which be10cd6 no longer does. Two owed AUs in a row need a second
+kept slot or a queue per program, and the run stays in ``make sim`` as a failing run until then.
