@@ -10,7 +10,7 @@ foreach lib [corner_libraries SS] {
 foreach lib [corner_libraries FF] {
   read_liberty -corner fast $lib
 }
-read_db $route_dir/route.odb
+read_db $route_dir/route_fixed.odb
 global_connect
 
 # Layout files, written before extraction

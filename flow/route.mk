@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 ROUTE_CONSTRAINTS := constraints/cpb_common.sdc constraints/func.sdc constraints/shift.sdc
 CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl flow/scan_ends.tcl flow/scan_common.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl flow/strip_congestion.tcl
+FIX_SCRIPTS := flow/settings.tcl flow/route_fix.tcl
 FINISH_SCRIPTS := flow/settings.tcl flow/finish.tcl
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
@@ -25,7 +26,10 @@ $(ROUTE_DIR)/cts.sha256: $(FLOW_DIR)/place.odb $(ROUTE_CONSTRAINTS) $(CTS_SCRIPT
 $(ROUTE_DIR)/route.sha256: $(ROUTE_DIR)/cts.odb $(ROUTE_CONSTRAINTS) $(ROUTE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/route_*.tcl) FORCE
 	$(input_sums)
 
-$(ROUTE_DIR)/final.sha256: $(ROUTE_DIR)/route.odb $(ROUTE_CONSTRAINTS) $(FINISH_SCRIPTS) FORCE
+$(ROUTE_DIR)/route_fixed.sha256: $(ROUTE_DIR)/route.odb $(ROUTE_CONSTRAINTS) $(FIX_SCRIPTS) $(wildcard $(FLOW_HOOKS)/route_*.tcl) FORCE
+	$(input_sums)
+
+$(ROUTE_DIR)/final.sha256: $(ROUTE_DIR)/route_fixed.odb $(ROUTE_CONSTRAINTS) $(FINISH_SCRIPTS) FORCE
 	$(input_sums)
 
 $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sha256
@@ -37,6 +41,10 @@ global-route: $(ROUTE_DIR)/cts.odb
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sha256
 	$(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+# Last setup misses on extracted wires, by the delay cells that hold no longer needs
+$(ROUTE_DIR)/route_fixed.odb: $(ROUTE_DIR)/route_fixed.sha256
+	$(ROUTER_RUN) flow/route_fix.tcl 2>&1 | tee $(ROUTE_DIR)/route_fix.log
 
 $(ROUTE_DIR)/final.def: $(ROUTE_DIR)/final.sha256
 	$(ROUTER_RUN) flow/finish.tcl 2>&1 | tee $(ROUTE_DIR)/finish.log

@@ -1,0 +1,117 @@
+# Last setup misses of the routed layout, on extracted wires
+source flow/settings.tcl
+set route_dir [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/route"}]
+file mkdir $route_dir/reports
+
+define_corners slow fast
+foreach lib [corner_libraries SS] {
+  read_liberty -corner slow $lib
+}
+foreach lib [corner_libraries FF] {
+  read_liberty -corner fast $lib
+}
+read_db $route_dir/route.odb
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $route_dir/route_fix_before.spef
+read_spef -corner slow $route_dir/route_fix_before.spef
+read_spef -corner fast $route_dir/route_fix_before.spef
+
+# Constraints read after the wires, as the final timing reads them, because the port budgets count from the register
+# nearest the mean clock arrival, and that register is chosen on the wires loaded when the constraints are read
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+report_worst_slack -max -digits 1 > $route_dir/reports/route_fix_summary.txt
+report_worst_slack -min -digits 1 >> $route_dir/reports/route_fix_summary.txt
+
+# Hold buffers that the extracted wires no longer need
+# Hold is repaired on estimated wires, at the tree stage and again at global routing. On the scan inputs the
+# extracted wires then leave chains of delay cells with 40 to 70 ps of hold slack at FF, where setup at SS is short
+# (scan_in[8], -12.9 ps with four delay cells and 66.5 ps of hold slack). A delay cell on a path short of
+# $fix_setup_margin ps of setup goes when the hold slack behind it, less its own delay at FF, stays above
+# $fix_hold_keep ps. The slowest cells go first, and each removal is charged to the hold slack of the cells left
+# on its path.
+set fix_setup_margin 5.0
+set fix_hold_keep 15.0
+set candidates {}
+foreach inst [get_cells hold*] {
+  if {![string match HB* [get_property $inst ref_name]]} {
+    continue
+  }
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set input [get_pins -of_objects $inst -filter "direction == input"]
+  set setup [get_property $output slack_max]
+  if {$setup >= $fix_setup_margin} {
+    continue
+  }
+  set hold [get_property $output slack_min]
+  set fast_delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  set slow_delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  lappend candidates [list $slow_delay $fast_delay $hold $setup [get_full_name $inst]]
+}
+
+set fix_report [open $route_dir/reports/route_fix.txt w]
+puts $fix_report [format "%-16s %9s %9s %9s %9s %s" cell setup_ps hold_ps fast_ps slow_ps action]
+set removed {}
+set spent [dict create]
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate slow_delay fast_delay hold setup name
+  # Cells on one path share their setup slack, so that slack names the path
+  set path [format %.3f $setup]
+  set used [expr {[dict exists $spent $path] ? [dict get $spent $path] : 0.0}]
+  if {$hold - $used - $fast_delay > $fix_hold_keep} {
+    dict set spent $path [expr {$used + $fast_delay}]
+    lappend removed $name
+    set action removed
+  } else {
+    set action kept
+  }
+  puts $fix_report [format "%-16s %9.1f %9.1f %9.1f %9.1f %s" $name $setup $hold $fast_delay $slow_delay $action]
+}
+close $fix_report
+puts "route fix: [llength $candidates] delay cells on paths under $fix_setup_margin ps of setup, [llength $removed] removed"
+
+# The nets on both sides of each removed cell lose their wires, and the router routes them again
+if {[llength $removed]} {
+  set touched {}
+  foreach name $removed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  remove_buffers {*}$removed
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # Fill the sites that the removed cells leave, as the route stage fills the rest
+  set fill_cells {}
+  foreach vt {R L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+      DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -congestion_report_file $route_dir/reports/congestion_fix.rpt -allow_congestion
+  detailed_route -output_drc $route_dir/reports/route_fix_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "route fix: $markers markers of the router's rule check left"
+  set route_report [open $route_dir/reports/route_summary.txt w]
+  puts $route_report "markers $markers"
+  close $route_report
+  source_hook route_end
+}
+
+write_db $route_dir/route_fixed.odb
