@@ -85,3 +85,55 @@ programs with continuity errors 31 byte mismatches, and neither was traced to th
 Sending the reads back to back, with a returned-word register for each queue slot, would remove the
 queue's share; removing the wait itself needs the read started from the parser, with each program's S
 bank and row kept in flops. These cases stand in ``signoff/pending`` as ``ingress-discard-waits``.
+
+Read-back slots, tried and not kept
+-----------------------------------
+
+A change of the packer alone removed the rewind run's wait in simulation, and could not be laid out.
+Each read-back took one of three slots, which held the program, S, its row, a lane mask and a copy
+of the word holding S. A pass merged at once and copied its result into the slot while the open word
+was still S's word. The returned lanes below S were patched into that copy, which went to the
+program's context, the live registers or the partial-word memory, or to the bank on bus B in a free
+cycle if the word had filled first. While a slot was held, the program's WO updates carried S, so the
+drain never read lanes that the bank did not yet hold. Reads went to the drain back to back. The
+change is kept as ``runs/patches/packer_readback_slots.patch`` (``git diff`` of the RTL, the cycle
+model and the plan from bab11f7, apply with ``git apply``).
+
+In the simulator, on the RTL of bab11f7 with the patch:
+
+============================================ ==================== ====================
+Check                                        bab11f7              with the slots
+============================================ ==================== ====================
+rewind run, ``in_ready`` low at line rate    212 of 9,092 cycles  0 of 8,964
+merge stage waiting in the rewind run        342 cycles           0
+``make sim``                                 13 of 15             14 of 15
+``make sim-seeds``, seeds 1 to 20            260 of 300           279 of 300
+``make sim-programs``                        39 of 45             42 of 45
+``make model``, ``make model-variants``      pass, 19 of 19 fail  pass, 20 of 20 fail
+============================================ ==================== ====================
+
+The misses with the slots were underflow_discard (mended separately in the timing manager) and the
+discontinuity run on seed 10, which drained 4,926 words against its floor of 5,000 (5,041 on
+bab11f7) with no data error and no AU lost. Holding a program's updates at S let the same bytes
+leave in fewer and fuller words, which was not traced further. The message model
+(``model/bank_messages.m``) was not changed to the slots.
+
+Laid out on top of the kept-slot RTL (build of 22ab9b0, flow of 1bd938c), synthesis gave 80,316 cells
+and 22,768 registers, against 75,475 and 22,250 without the slots, with the latest path from
+``u_packer.slot_head`` to ``u_packer.slot_word[1][31]``. The layout did not route:
+
+=================================== ========================= =========================
+Route stage                         kept-slot RTL (be10cd6)   with the read-back slots
+=================================== ========================= =========================
+global-route overflow, before       375 gcells                10,181 gcells
+global-route overflow, after repair 529 gcells                10,244 gcells
+setup after repair, global routes   -50.7 ps                  -273.7 ps
+hold cells of the tree stage        1,749                     3,965
+router markers after detailed route 0                         5,630
+=================================== ========================= =========================
+
+Extraction then stopped on 1,693 shorts. The slots' three 128-bit words and their patch and place
+selects sit between the merge stage, the live registers and the partial-word memory, which are already
+the packer's densest wiring. A version that keeps the returned lanes in the partial-word memory alone,
+or that starts the read from the parser a few beats early with each program's S bank and row in flops,
+would need its own floorplan work. The rewind run therefore still fails on the RTL, as listed.
