@@ -94,3 +94,4 @@ ci-700d1c3,2256b54,landing check (failed: bench coverage and mutant parts timed 
 bench-build-021ee6b,2256b54,sign-off's Verilator bench build with each test in its own initial block (largest function 52368 lines; 2 min 41 s at make -j 4 -O1; 1.6 GB),not run,not run,not run,not run,not run,not counted,not counted,ci_gates.rst
 route-fix-be10cd6,be10cd6,final timing of the flow on a trial build without and then with the fix stage (-12.9 then +10.8 setup; sign-off macros grid routing pass after it),10.8,0.0,3.1,529,0 router,46009,not counted,route_fix.rst
 pack-slots-22ab9b0,22ab9b0,read-back slots in the packer on the kept-slot RTL: route stage only (did not route; extraction stopped on 1693 shorts),-273.7,-2077.4,2.2,10244,5630 router,46655,80316 from synthesis,ingress_discards.rst
+sim-seeds-be10cd6,be10cd6,make sim-seeds seeds 1 to 60 (840 of 960: rewind and underflow_two_discards 0 of 60 as listed; the fourteen runs of the bench list 840 of 840) and make sim-verilator (14 of 16),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst

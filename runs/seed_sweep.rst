@@ -501,3 +501,24 @@ where rewind and underflow_discard fail as listed. Since 95ab252 the sweep's sum
 row in ``signoff/pending`` (``sim-rewind``, ``sim-underflow-discard``), so those misses print as listed.
 With the ``sim-underflow-discard`` row taken out of a copy of the file, that run's miss printed as not
 listed.
+
+RTL with the kept underflow slot
+--------------------------------
+
+On the RTL of be10cd6 and the testbench of 15acbf8 (underflow_discard with its lost descriptor and
+ring full trials, and the new underflow_two_discards run), with two jobs of two threads beside layout
+runs::
+
+   make sim-seeds SEEDS="1 ... 60" SWEEP_JOBS=2 SWEEP_THREADS=2      (14.3 minutes)
+   underflow_mark  60 of  60 pass
+   rewind           0 of  60 pass
+   underflow_discard  60 of  60 pass
+   underflow_two_discards   0 of  60 pass
+   sim-seeds: 840 of 960 runs pass
+
+   make sim-verilator SIM_THREADS=4
+
+The fourteen runs of the sign-off's list, which now has underflow_mark and underflow_discard too,
+passed on every seed and under Verilator (16.1 s together there). rewind and underflow_two_discards
+fail on every seed, for their listed faults (``sim-rewind``, ``sim-underflow-two-discards``), and the
+summary printed each of those misses as listed. ``make sim-programs`` was not run on this RTL.
