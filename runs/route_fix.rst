@@ -61,3 +61,14 @@ worst hold, FF           +3.1 ps       +3.1 ps
 The stage does not move the tree or hold repair to the final reference register. Reading the
 constraints again after the wires at the tree and route stages would be the fix at the cause, and was
 not tried, because it changes every repair of the layout.
+
+Registers behind clock gates in shift mode
+------------------------------------------
+
+With ``scan_en`` held at 1 in shift mode, every clock gate's test enable is 1. A stock timer passes
+no rising edge through such a gate and leaves its registers untimed, while the sign-off times them. On
+the trial layout of be10cd6 the router's timer, with ``constraints/shift.sdc`` at SS, found a clock on
+the CLK pin of all 21,131 registers, the same count as in functional mode, and timed the gated
+register ``u_timing.g_head[0].head_group[0]`` through ``u_timing.g_head[0].u_gate.u_icg/GCLK``
+(setup and hold reports of that endpoint). So ``make routed-slack`` in shift mode judges the gated
+registers too, and the flow needs no change for it.
