@@ -67,7 +67,7 @@ Registers behind clock gates in shift mode
 
 With ``scan_en`` held at 1 in shift mode, every clock gate's test enable is 1. A stock timer passes
 no rising edge through such a gate and leaves its registers untimed, while the sign-off times them. On
-the trial layout of be10cd6 the router's timer, with ``constraints/shift.sdc`` at SS, found a clock on
+the signed-off base layout of 433f590 the router's timer, with ``constraints/shift.sdc`` at SS, found a clock on
 the CLK pin of all 21,131 registers, the same count as in functional mode, and timed the gated
 register ``u_timing.g_head[0].head_group[0]`` through ``u_timing.g_head[0].u_gate.u_icg/GCLK``
 (setup and hold reports of that endpoint). So ``make routed-slack`` in shift mode judges the gated
