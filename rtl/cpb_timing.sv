@@ -325,9 +325,13 @@ module cpb_timing
       .gated_clk(kept_clk[p])
     );
 
+    logic [85:0] kept_group;
+
     always_ff @(posedge kept_clk[p]) begin
-      kept_unit[p] <= changed_unit;
+      kept_group <= changed_unit;
     end
+
+    assign kept_unit[p] = kept_group;
   end
 
   // Stage 2: actionable heads and the round-robin pick
