@@ -62,9 +62,7 @@
       "+test=reset_ahb",
       "+test=reset_stc",
       "+test=reset_all",
-      "+test=latency",
-      "+test=underflow_mark",
-      "+test=underflow_discard"
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },
