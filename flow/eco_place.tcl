@@ -115,6 +115,7 @@ set_false_path -hold -to [all_registers -data_pins]
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -to [get_ports $drain_order] -format full_clock_expanded \
   -fields {slew capacitance fanout} > $eco_dir/reports/place_drain_before.txt
+source_hook eco_layers
 repair_design -max_wire_length $repeater_length -slew_margin 10 -cap_margin 10
 write_db $eco_dir/repeaters.odb
 source_hook eco_repair

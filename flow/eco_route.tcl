@@ -26,6 +26,33 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $eco_nets] nets to route"
 
+# Base wires with little slack give way last
+# The detailed router moves routed wires to make way for new ones. With the drain paths held to M4 to M7 it took a
+# bank's output net from 41 to 105 um, and that path lost 113 ps in the sign-off. Every base net whose driver has
+# less than $eco_first_slack ps of setup slack on the global routes goes to the first detailed route as a first net.
+# The rounds below route only new nets again, and with the first nets given there too one round ran over 27 minutes.
+set eco_first_slack 100.0
+estimate_parasitics -global_routing
+set eco_set [dict create]
+foreach net $eco_nets {
+  dict set eco_set [$net getName] 1
+}
+set first_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $eco_set [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
+  if {$slack < $eco_first_slack} {
+    lappend first_nets [$net getName]
+  }
+}
+puts "eco: [llength $first_nets] base nets under $eco_first_slack ps of setup slack give way last"
+
 # Clock wires held
 # The detailed router moves the wires of routed nets to make way for new ones, and neither dont_touch nor fixed wires
 # stop it. So each clock net is made special for the route, with a special copy of every shape of its wire, which the
@@ -54,7 +81,7 @@ foreach net [$block getNets] {
 puts "eco: [llength $clock_nets] clock nets held"
 
 # Detailed routing
-detailed_route -output_drc $eco_dir/reports/route_drc_held.rpt -verbose 1
+detailed_route -output_drc $eco_dir/reports/route_drc_held.rpt -verbose 1 -first_nets $first_nets
 
 # New wires kept off the clock wires
 # A new wire on the track beside a clock wire adds its coupling to that clock net, and the clock arrives later at the
