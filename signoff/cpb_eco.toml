@@ -17,12 +17,11 @@ name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
 # ECO targets: cells added and moved together at most 3% of the base's placed cells (logic, ties and macros, the
-# components of its final.def less fill, decap and tap cells): 3% of 90,544 on 004152b, under the 2,722 of the
-# final base's 90,744
+# components of its final.def less fill, decap and tap cells): 3% of the 96,019 of the base of the kept-slot RTL
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
-max = 2716
+max = 2880
 
 # SRAMs, each with the project's own model
 [[macro]]
