@@ -288,6 +288,7 @@ source flow/scan_ends.tcl
 # Hold repair may use the kit's delay cells, which the placement's list of unused cells bars with the other small
 # cells. Most hold misses here are scan hops between flops on different gated branches, and one delay cell there
 # does the work of three or four BUFx2.
+set held [hold_port_buffers $block]
 repair_timing -setup -setup_margin $setup_margin
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 unset_dont_use $delay_cells
@@ -295,6 +296,7 @@ set before [llength [$block getInsts]]
 repair_timing -hold
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 set_dont_use $delay_cells
+free_held $held
 puts "cts: hold repair added $hold_buffers cells"
 detailed_placement
 check_placement

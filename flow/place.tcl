@@ -43,10 +43,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 estimate_parasitics -placement
+set held [hold_port_buffers $block]
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+free_held $held
 detailed_placement
 
 check_placement

@@ -71,6 +71,36 @@ set chain_of_clock(stc_clk) {15 15}
 set place_density 0.70
 set setup_margin 0
 
+# Port buffers held through a stage's repairs
+# Repair can fold a port's buffer into the logic behind it, as the place stage did to drain_ready on the layout of
+# e1b06d3, and the sign-off wants a buffer at every port. The buffers on the port nets, and those nets, are held
+# while the stage repairs, and free_held frees what this call held.
+proc hold_port_buffers {block} {
+  set held {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  return $held
+}
+
+proc free_held {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
 # Steps that a tool adds of its own stand in FLOW_HOOKS/NAME.tcl, sourced where the stage names them
 proc source_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
