@@ -192,6 +192,37 @@ For example, with ``kept_load`` held at 0::
 
 The checks of the overflow event's cause, S, DTS and length, of ``PROG_HELD`` of d and of the
 underflow's fields were not made to fail on their own. The runs were not built in Verilator and no
-sign-off was run. The row of Where requests meet for this case still says that the discard or the lost
-descriptor cancels the underflow, which be10cd6 no longer does. Two owed AUs in a row need a second
-kept slot or a queue per program, and the run stays in ``make sim`` as a failing run until then.
+sign-off was run. Two owed AUs in a row need a second kept slot or a queue per program, and the run
+stays in ``make sim`` as a failing run until then.
+
+Kept slot
+---------
+
+``rtl/cpb_timing.sv`` (be10cd6, and 28ebdc5 for the form of its registers) now keeps, for each
+program, the S, DTS, PTS offset and far flag of an owed AU that is discarded or loses its descriptor
+before its underflow is decided. The descriptor writer's write register holds those fields of the AU
+that each event ended, one cycle after the event, and the timing manager loads them into the
+program's slot in the cycle in which the AU change clears ``underflow_owed``. An underflow already
+decided, waiting at the decide step with the fields it read at its pick, leaves the slot alone. When
+the sequencer takes a program whose slot is full, the kept underflow goes first, with no late mark
+since its AU is gone, and waits behind an overflow record like any underflow not yet decided. Its
+commit frees the slot. The slot is one deep, so the second of two such AUs gets no underflow, which
+``doc/interface.rst`` (Where requests meet) states and ``signoff/pending`` lists
+(``underflow-kept-one-deep``, ``sim-underflow-two-discards``). At 13 programs the slots hold 1,105
+registers, which synthesis turned into 75,448 cells (73,652 before).
+
+========================== ============================ ===============================
+Run (simulator)            Owed flag alone (bab11f7)    Kept slot (be10cd6)
+========================== ============================ ===============================
+underflow_discard          fails, both trials of then   passes, all four trials
+underflow_two_discards     not in the testbench         fails on B's underflow only
+``make sim``               13 of 15                     14 of 16
+``make sim-seeds`` 1 to 60 780 of 900 (bb1b5b7)         840 of 960
+========================== ============================ ===============================
+
+The first form of the slot, an array written on thirteen gated clocks, read in the sign-off's RTL
+reader as one memory with a write port a clock, which its memory mapping left unmapped (``these cells
+are in no Liberty file and no [[macro]]: $mem_v2``), so the rtl check stopped. Each slot is now a
+register of its own generate block, as the list heads are, and the same reading leaves no memory.
+underflow_mark and underflow_discard stay in ``make sim``, because the sign-off's bench list allows
+at most twelve runs (design check: ``bench/runs: 14 runs (at most 12)``).
