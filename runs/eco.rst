@@ -510,3 +510,41 @@ passed`` with the same figures, after the base's ``SIGNOFF PASS cpb`` (``runs/si
 (4,942 of 4,942), ``make checks-eco``, ``make eco-report`` (763 added and moved, clock tree unchanged)
 and the ECO's views (13 of 13 read back) all passed, and ``--record`` wrote the ECO's rows of
 ``runs/signoff.csv``.
+
+ECO on the base of the kept-slot RTL
+------------------------------------
+
+The ECO script as it stood (1bd938c) ran on a trial base of the kept-slot RTL (be10cd6 with the fix
+stage). Its place stage met its estimates as before (drain outputs +21.0 ps after legalization, the
+repair held at its worst end ``u_drain.request[48]`` with +38.6 ps against its 40 ps margin), but the
+sign-off's slack check of the routed ECO read the drain outputs 15.2 ps short on 8 of 359 endpoints.
+The worst, ``drain_data[123]``, runs from the drain FIFO in the east zone west along the strip between
+the tiers to the far end of the pin row, and the router had put 60 um of its longest net on M2 and M3
+(``net24774``, 117 um for an 80 um span). On that base the strip is fuller on M4 and M6 over banks 1
+and 2 (93% against 83 to 88% on the base of 433f590), where the timing manager's new registers sit
+beside it.
+
+Each attempt below ran the ECO's route on the same place stage where it could, and was judged by
+``signoff run signoff/cpb_eco.toml --only slack``:
+
+======================================== ========================== ====================================
+ECO route                                Sign-off setup at SS       Cause read from the reports
+======================================== ========================== ====================================
+as at 1bd938c                            -15.2 ps, 8 drain outputs  drain nets on M2 and M3 in the strip
+drain path nets held to M4 to M7         -55.7 ps, 3 bank outputs   the router moved ``_061292_`` from
+                                         (outputs met)              41 to 105 um to make room
+held layers, every base net first, every -28.4 ps, 1 bank output;   base wires held, drain nets longer
+round                                    -23.4 ps, 3 drain outputs
+held layers, base nets under 100 ps of   stopped                    one round ran over 27 minutes
+slack first, every round
+held layers and more area for slack      stopped                    the place stage came out the same
+(``-area_per_period 60``) or closing     (+21.0 and +21.3 ps)
+reachable ends
+======================================== ========================== ====================================
+
+The ECO now holds the drain path nets to M4 to M7 (hook ``eco_layers``, set before the repeaters so that
+the nets behind them take it over), and its first detailed route takes every base net whose driver has
+less than 100 ps of setup slack on the global routes as a first net, which gives way last. The rounds
+that move new wires off the clock wires route without them. The router's own final timing of these
+ECOs read the drain outputs 60 to 90 ps short, far more than the sign-off, so the ECO is judged by the
+sign-off's figures.
