@@ -1023,12 +1023,13 @@ files in ``build/eco``:
 ==================== ======================================================================
 Stage                What it does
 ==================== ======================================================================
-``eco_place.tcl``    moves the pins; buffers the nets of the drain output paths and moves
-                     and sizes their port buffers, with every other cell and net held;
+``eco_place.tcl``    moves the pins; holds the drain path nets to M4 to M7; buffers them and
+                     moves and sizes their port buffers, with every other cell and net held;
                      legalizes the new cells and the port buffers with every other cell
                      locked; places fill again
 ``eco_route.tcl``    routes the nets that lost their wires, with every clock net held as
-                     fixed metal
+                     fixed metal and the base nets with under 100 ps of setup slack giving
+                     way last
 ``eco_finish.tcl``   writes the final database, DEF, netlist and parasitics, and times them
 ==================== ======================================================================
 
@@ -1037,9 +1038,9 @@ stage also saves the database after the pin move, the repeaters and the sizing.
 
 The clock tree is frozen. No clock buffer or clock gate is added, removed, resized or moved, and no
 clock net is routed again. No flop is added, and cells added and moved together stay within 3% of the
-base's instances. The bound of 2,750 is 3% of the 91,678 placed cells (logic cells, tie cells and 27
-macros, without tap and fill cells) of the base of 0d5e146, a figure of the frozen RTL. Fill is taken
-out and placed again around the new cells, and is not counted.
+base's instances. The bound of 2,874 is 3% of the 95,800 placed cells (logic cells, tie cells and 27
+macros, without tap and fill cells) of the base of the kept-slot RTL. Fill is taken out and placed
+again around the new cells, and is not counted.
 
 ``signoff/cpb_eco.toml`` includes the locked limits and the bump feed, reads the ECO's constraints by
 mode, and holds the layout to the routed base database in its ``[frozen]`` table: ports, logic, clock
@@ -1049,10 +1050,8 @@ RTL by ``make equiv-eco``. ``make checks-eco`` and ``make scan-shift-eco`` run t
 own layout checks and the scan shift on the ECO layout, and ``make eco-report`` lists the touched
 cells, compares the clock tree with the base's and gives the port path slacks.
 
-What has not run
-----------------
+What stays open
+---------------
 
-The whole sign-off of the frozen layout (``runs/signoff_frozen.rst``) passed every check but two, and
-``signoff/pending`` lists what stays open: the mutant score, global routing that overflows before the
-detailed router closes it, assertions that fire from a random start state, and a backpressure run with
-another seed. The ECO revision has been tried on the current base layout only (``runs/eco.rst``).
+``signoff/pending`` lists what stays open, each with its figure, and the README gives the state of the
+sign-off of each revision.
