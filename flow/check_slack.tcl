@@ -16,9 +16,12 @@ foreach lib [corner_libraries $corner] {
   read_liberty $lib
 }
 read_db $database
+read_spef $parasitics
+
+# Constraints after the wires, as the final timing reads them: the port budgets count from the register nearest the
+# mean clock arrival, which is chosen on the wires loaded when the constraints are read
 set ::clock_tree_built 1
 read_sdc $constraints
-read_spef $parasitics
 
 report_worst_slack -$check -digits 1 > $out.txt
 report_tns -$check -digits 1 >> $out.txt
