@@ -87,10 +87,10 @@ CI_COVERAGE_JOBS := 2
 CI_MUTANT_JOBS := 3
 FLOW_JOBS := 8
 
-.PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack ci-layout-eco
+.PHONY: ci ci-function ci-coverage ci-mutants ci-layout ci-slack ci-layout-eco ci-checks-eco
 
 ci: ci-function ci-coverage ci-mutants place early check-floorplan ci-layout scan-shift-final equiv-final ci-slack \
-  routed-slack eco ci-layout-eco routed-slack-eco checks-eco equiv-eco scan-shift-eco mutant-equiv
+  routed-slack eco ci-layout-eco routed-slack-eco ci-checks-eco equiv-eco scan-shift-eco mutant-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci-function
@@ -105,6 +105,13 @@ ci-mutants:
 # configuration names
 ci-layout: $(ROUTE_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna -j $(FLOW_JOBS) --out $(BUILD)/signoff/ci-layout
+
+# The ECO layout's own checks, as make checks-eco runs them, with measured misses judged against signoff/pending
+ci-checks-eco: ROUTE_DIR = $(ECO_DIR)
+ci-checks-eco:
+	@test -f $(ECO_DIR)/final.odb -a -f $(ECO_DIR)/final.spef || { echo "ci-checks-eco: run make eco first"; exit 1; }
+	-$(run_checks)
+	$(call judge_checks,$(ECO_DIR),checks-eco)
 
 # The same checks of the ECO layout, and the frozen check of the ECO against the routed base
 ci-layout-eco: $(ECO_DIR)/final.def

@@ -59,20 +59,46 @@ $(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.def flow/final_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(VIEWER_RUN) flow/final_picture.tcl
 
 # The project's own checks of the final layout: clock slew in each mode at each corner, the trees' skew and port
-# registers at each corner, and the cell shares. Every one runs, and any failure fails the target.
+# registers at each corner, and the cell shares. Every one runs, and any failure fails the target. Each check that
+# measured a miss is named in checks_failed.txt, and one that ended otherwise is named with -error.
+define record_check
+{ status=1; tail -n 1 $(2) | grep -Eq '(FAILS|^FAIL.*)$$' && echo $(1) >> $(ROUTE_DIR)/checks_failed.txt \
+  || echo $(1)-error >> $(ROUTE_DIR)/checks_failed.txt; }
+endef
+
 define run_checks
-	@status=0; \
+	@status=0; rm -f $(ROUTE_DIR)/checks_failed.txt; \
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(ROUTER_RUN) flow/check_clock_slew.tcl \
-	    > $(ROUTE_DIR)/check_clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
-	  tail -n 1 $(ROUTE_DIR)/check_clock_slew_$${mode}_$$corner.log; \
+	  log=$(ROUTE_DIR)/check_clock_slew_$${mode}_$$corner.log; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(ROUTER_RUN) flow/check_clock_slew.tcl > $$log 2>&1 \
+	    || $(call record_check,clock-slew,$$log); \
+	  tail -n 1 $$log; \
 	done; done; \
 	for corner in $(CHECK_CORNERS); do \
-	  CHECK_CORNER=$$corner $(ROUTER_RUN) flow/check_clock_tree.tcl > $(ROUTE_DIR)/check_clock_tree_$$corner.log 2>&1 || status=1; \
-	  tail -n 1 $(ROUTE_DIR)/check_clock_tree_$$corner.log; \
+	  log=$(ROUTE_DIR)/check_clock_tree_$$corner.log; \
+	  CHECK_CORNER=$$corner $(ROUTER_RUN) flow/check_clock_tree.tcl > $$log 2>&1 || $(call record_check,clock-tree,$$log); \
+	  tail -n 1 $$log; \
 	done; \
-	$(ROUTER_RUN) flow/check_cells.tcl > $(ROUTE_DIR)/check_cells.log 2>&1 || status=1; \
-	tail -n 1 $(ROUTE_DIR)/check_cells.log; \
+	log=$(ROUTE_DIR)/check_cells.log; \
+	$(ROUTER_RUN) flow/check_cells.tcl > $$log 2>&1 || $(call record_check,cells,$$log); \
+	tail -n 1 $$log; \
+	exit $$status
+endef
+
+# The landing check's judgement of those checks: a measured miss passes where signoff/pending lists it under the
+# layout's key and the check's name (checks-eco-clock-slew, for example), and a check that did not end in a
+# figure never does. make checks and make checks-eco, which make signoff runs, take no row.
+PENDING ?= signoff/pending
+
+define judge_checks
+	@status=0; \
+	for name in $$(sort -u $(1)/checks_failed.txt 2>/dev/null); do \
+	  if grep -Eq "^$(2)-$$name[[:space:]]" $(PENDING); then \
+	    echo "checks: $(2) $$name misses, listed in $(PENDING)"; \
+	  else \
+	    echo "checks: $(2) $$name misses, and $(PENDING) does not list it"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 endef
 
