@@ -271,3 +271,52 @@ survivors 18, 20, 22 and 25 in the whole draw and 101 in control (``mutant_survi
 signs off the repaired design for both revisions. Since both ``final.def`` files are the same bytes as those of 433f590, the
 pictures ``runs/route_closure.png`` (base) and ``runs/eco_closure.png`` (ECO), drawn from those layouts,
 show the signed-off layouts.
+
+Base of the kept-slot RTL (a8f17e1)
+-----------------------------------
+
+The first base sign-off of the kept-slot RTL (0590ce1) stopped on two findings. The design check allows
+at most twelve runs in the bench list (``bench/runs: 14 runs (at most 12)``), so underflow_mark and
+underflow_discard went back to ``make sim``. The rtl check could not read the RTL, because the kept
+slot array was taken as a memory with a write port on each of thirteen gated clocks
+(``$mem_v2``), and 28ebdc5 gives each slot a register of its own. The next run (e1b06d3) passed 27
+checks and failed electrical, ``ports meet logic with no buffer or pad between: drain_ready``: the place
+stage's setup repair had folded that port's buffer into the logic behind it. a8f17e1 holds the port
+buffers and port nets through the repairs of the place and tree stages, as the route stage already
+did.
+
+On the files of a8f17e1 the flow's final timing read +8.9 ps setup and +2.9 ps hold, with 0 router
+markers, and ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a
+checkout of d393ac6 (same files, layout already built by ``make ci-layout``) ended after 3,044 s
+(``runs/reports/signoff_d393ac6.txt``)::
+
+   PASS  electrical   13 of 13 items passed, 798 s
+   PASS  slack        36 of 36 items passed, 815 s
+   PASS  bench        17 of 17 items passed, 1426 s
+   PASS  gatesim      24 of 24 items passed, 2043 s
+   PASS  mutants      2 of 2 items passed, 2454 s
+   SIGNOFF PASS cpb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ============= ================
+Figure                          433f590       a8f17e1
+=============================== ============= ================
+setup at SS, func / shift       +8.3 / +455.8 +18.5 / +476.1 ps
+hold at FF                      +7.8 ps       +1.4 ps
+port skew (sign-off)            33.5 ps       37.9 ps
+static drop VDD / VSS           1.53 / 2.00%  1.53 / 2.00%
+power, workload at TT           204.8 mW      206.2 mW
+synthesized / placed cells      73,625/90,717 75,448 / 95,773
+coverage, lines / branches      98.6 / 97.2%  98.6 / 97.2%
+mutants, all / control          26/30, 19/20  26/30, 19/20
+=============================== ============= ================
+
+In the same target the scan shift (16 of 16 chains in 1,629 cycles), the four-state check and the
+views (13 of 13) passed, and ``make checks`` failed at SS. The clock-slew walk read 62.8 ps at the
+clock inputs of the drain FIFO register file's clock buffers and 61.1 ps at
+``clkbuf_leaf_252_core_clk_tree15809/A``, 3 of 28,880 pins over 60 ps, and the port register check
+read ``u_drain.u_fifo.current_valid`` 44.9 ps and ``u_drain.u_fifo.port_valid`` 43.0 ps from the mean,
+against 42.6 ps. TT and FF passed both. The sign-off's own clocks check passed. The target therefore
+exited 1, and the base is not signed off. Both misses are listed in ``signoff/pending``
+(``checks-clock-slew``, ``checks-clock-tree``). The tree stage picks each SRAM clock feed where the
+feeding net stays under 50 ps on placement estimates, and the routed wires of the north-east corner
+added up to 13 ps. Mending that needs a new tree, layout and ECO.
