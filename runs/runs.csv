@@ -95,3 +95,6 @@ bench-build-021ee6b,2256b54,sign-off's Verilator bench build with each test in i
 route-fix-be10cd6,be10cd6,final timing of the flow on a trial build without and then with the fix stage (-12.9 then +10.8 setup; sign-off macros grid routing pass after it),10.8,0.0,3.1,529,0 router,46009,not counted,route_fix.rst
 pack-slots-22ab9b0,22ab9b0,read-back slots in the packer on the kept-slot RTL: route stage only (did not route; extraction stopped on 1693 shorts),-273.7,-2077.4,2.2,10244,5630 router,46655,80316 from synthesis,ingress_discards.rst
 sim-seeds-be10cd6,be10cd6,make sim-seeds seeds 1 to 60 (840 of 960: rewind and underflow_two_discards 0 of 60 as listed; the fourteen runs of the bench list 840 of 840) and make sim-verilator (14 of 16),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
+signoff-base-0590ce1,be10cd6,base sign-off stopped (design: 14 bench runs of at most 12; rtl: kept slot read as a memory $mem_v2),not run,not run,not run,529,0 router,not counted,not counted,signoff_closure.rst
+signoff-base-e1b06d3,28ebdc5,base sign-off (27 passed; electrical failed: drain_ready port buffer folded into logic by the place stage repair),18.5,0.0,1.4,529,0 router,not counted,96019,signoff_closure.rst
+signoff-base-a8f17e1,28ebdc5,base sign-off in make signoff SIGNOFF_REVISIONS=base (SIGNOFF PASS cpb 28 passed; make checks failed at SS: clock slew 62.8 ps 3 pins over and 2 port registers over 42.6 ps),18.5,0.0,1.4,760,0 router,15764,95773,signoff_closure.rst
