@@ -548,3 +548,24 @@ less than 100 ps of setup slack on the global routes as a first net, which gives
 that move new wires off the clock wires route without them. The router's own final timing of these
 ECOs read the drain outputs 60 to 90 ps short, far more than the sign-off, so the ECO is judged by the
 sign-off's figures.
+
+With those settings ``make eco`` ran on the base of a8f17e1 (782 cells added and moved of 2,874, the
+frozen table written again by ``make eco-frozen`` with 236 changed base cells), and ``make signoff
+SIGNOFF_REVISIONS=eco SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a checkout of f8164b4 ran its sign-off
+in 3,431 s (``runs/reports/signoff_eco_f8164b4.txt``)::
+
+   FAIL  electrical   11 of 13 items passed, 1124 s
+         fail slew/func/SS: 9 pins over; worst g_bank[4].u_bank.read_data[126]$_DFF_P_/D 0.3682 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 1140 s
+         fail setup/func/SS: -0.012135 ns (at least 0), g_bank[8].u_bank.read_data_valid$_SDFF_PP0_/QN to u_drain.gather_data[67]$_DFF_P_/D; 1 of 48069 endpoints miss
+   SIGNOFF FAIL cpb_eco (not signed off): 27 passed; failed: slack, electrical
+
+The drain outputs met, and the frozen check, equivalence (4,981 of 4,981), scan shift, DRC, LVS, static
+drop (1.54% and 2.00%), power (207.5 mW), mutants and gate-level runs passed. Both misses are on base
+nets of the banks' outputs that pass in the base's sign-off and that the ECO's detailed route moved to
+make room for the drain nets held to M4 to M7. The first nets covered base nets under 100 ps of slack on
+the global routes, which these paths had passed on those estimates. ``make checks-eco`` failed at SS as
+on the base, with 65.0 ps of clock slew (6 pins over) and 3 port registers over 42.6 ps, and
+``make eco-report`` read the clock tree unchanged. The ECO is not signed off, and the misses stand in
+``signoff/pending``. Holding every base wire, or routing the drain nets only where they leave room, is
+the next step, and was not tried.
