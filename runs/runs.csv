@@ -96,5 +96,6 @@ route-fix-be10cd6,be10cd6,final timing of the flow on a trial build without and 
 pack-slots-22ab9b0,22ab9b0,read-back slots in the packer on the kept-slot RTL: route stage only (did not route; extraction stopped on 1693 shorts),-273.7,-2077.4,2.2,10244,5630 router,46655,80316 from synthesis,ingress_discards.rst
 sim-seeds-be10cd6,be10cd6,make sim-seeds seeds 1 to 60 (840 of 960: rewind and underflow_two_discards 0 of 60 as listed; the fourteen runs of the bench list 840 of 840) and make sim-verilator (14 of 16),not run,not run,not run,not run,not run,not counted,not counted,seed_sweep.rst
 signoff-base-0590ce1,be10cd6,base sign-off stopped (design: 14 bench runs of at most 12; rtl: kept slot read as a memory $mem_v2),not run,not run,not run,529,0 router,not counted,not counted,signoff_closure.rst
-signoff-base-e1b06d3,28ebdc5,base sign-off (27 passed; electrical failed: drain_ready port buffer folded into logic by the place stage repair),18.5,0.0,1.4,529,0 router,not counted,96019,signoff_closure.rst
+signoff-base-e1b06d3,28ebdc5,base sign-off (27 passed; electrical failed: drain_ready port buffer folded into logic by the place stage repair),11.7,0.0,2.1,529,0 router,not counted,96019,signoff_closure.rst
 signoff-base-a8f17e1,28ebdc5,base sign-off in make signoff SIGNOFF_REVISIONS=base (SIGNOFF PASS cpb 28 passed; make checks failed at SS: clock slew 62.8 ps 3 pins over and 2 port registers over 42.6 ps),18.5,0.0,1.4,760,0 router,15764,95773,signoff_closure.rst
+signoff-eco-f8164b4,28ebdc5,ECO sign-off in make signoff SIGNOFF_REVISIONS=eco (SIGNOFF FAIL cpb_eco 27 passed; slack -12.1 ps on one bank path and electrical 9 slew pins over on bank nets moved by the ECO route; drain outputs pass; make checks-eco failed at SS),-12.1,-12.1,1.7,not counted,0 router,15866,96319 (782 added and moved),eco.rst
