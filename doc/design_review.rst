@@ -384,8 +384,9 @@ row by row.
        freeze with each reason in its commit, and marks the flop count, the scan shift, the routed
        utilization and the ECO's cell base as figures of the frozen RTL. The ECO netlist is proved
        equal to the RTL in the tree.
-     - the changed RTL was synthesized and laid out at the fixed outline, and one whole run of 021ee6b
-       signed off both revisions (``runs/signoff_closure.rst``)
+     - the changed RTL was synthesized and laid out at the fixed outline; the sign-off runs of the
+       kept-slot RTL are in ``runs/signoff_closure.rst`` and ``runs/eco.rst``, and neither revision is
+       signed off
    * - F11
      - When a discontinuity beat takes a second pass, the plan does not say which pass carries its
        boundary to the descriptor writer. If that pass overflows, the event names an AU discarded by

@@ -14,8 +14,10 @@ Each figure below names the run that gave it. The figures of release 1.0 come fr
 signoff`` of a clean checkout of 67f9c02, which signed off both revisions (``runs/signoff_closure.rst``).
 The RTL has been repaired since for two failing cases at the ports (an underflow lost when its AU
 completed before the timing manager reached it, and the ingress stalls at discards), and both revisions
-were laid out again. One whole ``make signoff`` of a clean checkout of 021ee6b signed off both repaired
-revisions and wrote and read back their views. The repairs move no pin, budget, supply, clock or reset,
+were laid out again. The timing manager now also keeps the underflow of an owed AU that is discarded,
+and the layouts of that RTL (base of a8f17e1 and its ECO) are not signed off: the sign-off passed the base
+and failed the ECO on two bank paths, and the project's clock-slew and port-register checks miss at SS
+on both (README). Their views were written and read back. The repairs move no pin, budget, supply, clock or reset,
 and the outline and the pin script are unchanged, so the pin table and budgets below hold for the
 repaired layouts too. The README and ``runs/signoff_closure.rst`` give the figures of the repaired
 layouts, which replace those of release 1.0 where they differ.
