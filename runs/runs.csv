@@ -100,3 +100,6 @@ signoff-base-e1b06d3,28ebdc5,base sign-off (27 passed; electrical failed: drain_
 signoff-base-a8f17e1,28ebdc5,base sign-off in make signoff SIGNOFF_REVISIONS=base (SIGNOFF PASS cpb 28 passed; make checks failed at SS: clock slew 62.8 ps 3 pins over and 2 port registers over 42.6 ps),18.5,0.0,1.4,760,0 router,15764,95773,signoff_closure.rst
 signoff-eco-f8164b4,28ebdc5,ECO sign-off in make signoff SIGNOFF_REVISIONS=eco (SIGNOFF FAIL cpb_eco 27 passed; slack -12.1 ps on one bank path and electrical 9 slew pins over on bank nets moved by the ECO route; drain outputs pass; make checks-eco failed at SS),-12.1,-12.1,1.7,not counted,0 router,15866,96319 (782 added and moved),eco.rst
 ci-a588b19,28ebdc5,landing check rehearsal on a clean clone with HOME unset (17 of 18 in 5215 s; floorplan failed on starting utilization 67.0% and is listed since c33f42f),8.9,not run,3.1,760,0 router,not counted,not counted,ci_gates.rst
+eco-try-be10cd6-plain,be10cd6,ECO as at 1bd938c on the trial base (sign-off --only slack: drain outputs -15.2 ps on 8 endpoints; router -85.3),-15.2,not run,2.1,not counted,0 router,not counted,not counted,eco.rst
+eco-try-be10cd6-layers,be10cd6,ECO with drain nets held to M4-M7 (sign-off --only slack: outputs met; bank output path -55.7 ps after the router moved _061292_ from 41 to 105 um),-55.7,not run,2.1,not counted,0 router,not counted,not counted,eco.rst
+eco-try-be10cd6-allfirst,be10cd6,ECO with held layers and every base net first in every round (sign-off --only slack: -28.4 ps bank path and -23.4 ps drain outputs); the try with nets under 100 ps first in every round and the area and reachable-end tries were stopped,-28.4,not run,2.1,not counted,0 router,not counted,not counted,eco.rst
