@@ -2890,41 +2890,46 @@ task automatic test_underflow_discard();
   check_underflow_ring_full();
 endtask
 
-// Two owed AUs of c in a row while evt_ready stays low. A is discarded by a counter skip, the next AU B of c
-// starts with its own PES header, falls due at once and is discarded the same way. Both must get their
-// underflow, A's and then B's. The timing manager keeps one such underflow a program, so B's is lost there.
-task automatic test_underflow_two_discards();
+// Owed AUs of c in a row while evt_ready stays low. A is discarded by a counter skip, and each next AU starts at
+// the rewound offset 0 with its own PES header and a DTS one tick later, falls due at once and is discarded the
+// same way. Every one must get its underflow, in the order A, B, C, and PROG_ERRORS[23:16] must count them all.
+// The timing manager keeps one such underflow a program, so only A's goes out there.
+task automatic check_owed_discards_in_row(int count);
+  string names[3] = '{"A", "B", "C"};
   string scene;
   int chosen[3];
   bit [32:0] dts;
+  bit [31:0] value;
   logged_event_t found;
   int underflows;
   int from;
   int first;
   int c;
 
-  start_up('0);
-  scene = "two discards";
+  scene = count == 2 ? "two discards" : "three discards";
   hold_port_and_sequencer(scene, chosen, dts, from);
   c = chosen[2];
   discard_open_unit(c, 0);
   show_owed_state({scene, ": after the discard of A"}, c);
 
-  plain_source(c, dts + 33'd1);
-  sources[c].add_unit(OWED_BYTES);
-  queue_source(c);
-  wait_ingress();
-  wait_core(100);
+  for (int n = 1; n < count; n++) begin
+    plain_source(c, dts + 33'(n));
+    sources[c].add_unit(OWED_BYTES);
+    queue_source(c);
+    wait_ingress();
+    wait_core(100);
 `ifdef CPB_PROBES
-  if (!dut.u_timing.underflow_owed[c] || !dut.u_timing.kept_valid[c] || dut.u_timing.seq_program != 6'(chosen[1]))
-    fail($sformatf("%s: scene not built, program %0d owes %0d and keeps %0d with the sequencer on program %0d, expected 1, 1 and %0d",
-                   scene, c, dut.u_timing.underflow_owed[c], dut.u_timing.kept_valid[c], dut.u_timing.seq_program,
-                   chosen[1]));
-  else
-    $display("%s: B owes its underflow while A's is kept, the sequencer still holds program %0d", scene, chosen[1]);
+    if (!dut.u_timing.underflow_owed[c] || !dut.u_timing.kept_valid[c] || dut.u_timing.seq_program != 6'(chosen[1]))
+      fail($sformatf("%s: scene not built, program %0d owes %0d and keeps %0d with the sequencer on program %0d, expected 1, 1 and %0d",
+                     scene, c, dut.u_timing.underflow_owed[c], dut.u_timing.kept_valid[c], dut.u_timing.seq_program,
+                     chosen[1]));
+    else
+      $display("%s: %s owes its underflow while A's is kept, the sequencer still holds program %0d", scene, names[n],
+               chosen[1]);
 `endif
-  discard_open_unit(c, 0);
-  show_owed_state({scene, ": after the discard of B"}, c);
+    discard_open_unit(c, 0);
+    show_owed_state({scene, ": after the discard of ", names[n]}, c);
+  end
   evt_hold = 0;
   wait_quiet(300);
 
@@ -2932,30 +2937,40 @@ task automatic test_underflow_two_discards();
     if (find_event_from(from, chosen[i], KIND_UNDERFLOW, 0, found) < 0)
       fail($sformatf("%s: program %0d, open AU at 0 due from its first byte got no underflow", scene, chosen[i]));
   underflows = count_events(from, c, KIND_UNDERFLOW, first);
-  for (int n = 0; n < 2; n++) begin
+  for (int n = 0; n < count; n++) begin
     bit [32:0] expected;
-    string name;
-    name = n == 0 ? "A" : "B";
     expected = dts + 33'(n);
     if (n >= underflows) begin
       rule_failed($sformatf("underflow rule broken (%s): program %0d, AU %s at 0x00000000 with DTS 0x%09h fell due in progress and was discarded before the sequencer reached it, and no underflow names it",
-                            scene, c, name, expected));
+                            scene, c, names[n], expected));
       continue;
     end
     found = event_log[first];
     if (found.desc[31:0] != 0 || found.desc[92:60] != expected || !found.desc[127])
       rule_failed($sformatf("underflow rule broken (%s): program %0d, underflow %0d with S 0x%08h, DTS 0x%09h and late flag %0d, expected 0x00000000, 0x%09h and 1 for AU %s",
-                            scene, c, n + 1, found.desc[31:0], found.desc[92:60], found.desc[127], expected, name));
+                            scene, c, n + 1, found.desc[31:0], found.desc[92:60], found.desc[127], expected, names[n]));
     do
       first++;
     while (first < event_log.size() && !(event_log[first].program_id == c && event_log[first].kind == KIND_UNDERFLOW));
   end
-  if (underflows > 2)
-    rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for AUs A and B, expected 2",
-                          scene, c, underflows));
-  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its two discarded AUs",
-           scene, chosen[0], chosen[1], c, underflows);
+  if (underflows > count)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for %0d discarded AUs, expected %0d",
+                          scene, c, underflows, count, count));
+
+  // The counter counts underflow events as they are issued
+  read_register(reg_program_errors(c), value);
+  if (value[23:16] != 8'(count))
+    rule_failed($sformatf("underflow rule broken (%s): program %0d counts %0d underflows in PROG_ERRORS[23:16], expected %0d",
+                          scene, c, value[23:16], count));
+  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its %0d discarded AUs and counts %0d",
+           scene, chosen[0], chosen[1], c, underflows, count, value[23:16]);
   settle_and_check();
+endtask
+
+task automatic test_underflow_two_discards();
+  start_up('0);
+  check_owed_discards_in_row(2);
+  check_owed_discards_in_row(3);
 endtask
 
 // We give each test an initial block of its own, started by run_test, so that each one is a C++ function of its own
