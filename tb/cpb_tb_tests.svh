@@ -2973,6 +2973,168 @@ task automatic test_underflow_two_discards();
   check_owed_discards_in_row(3);
 endtask
 
+// ---------------------------------------------------------------
+// Line rate with duplicate packets
+// ---------------------------------------------------------------
+
+// Every packet is one AU of 184 bytes with its delimiter at byte 4 and no PES header. A repeat right behind it
+// with the same counter is a discontinuity, which discards the AU that the first copy started, and the repeat's
+// delimiter starts it again at S. Each program sends only while its ring has room for its AUs, so the repeats
+// are the only discards.
+localparam int DUPLICATE_CYCLES = 3000;
+
+task automatic check_duplicates_at_line_rate();
+  int ring_bytes;
+  int kept[MAX_PROGRAMS];
+  int decodes[MAX_PROGRAMS];
+  int duplicates;
+  int discards_before;
+  longint stop;
+
+  ring_bytes = 256 * (256 / programs);
+  for (int p = 0; p < programs; p++) begin
+    kept[p] = 0;
+    decodes[p] = model.programs[p].decodes;
+  end
+  duplicates = 0;
+  discards_before = model.stream_discards;
+`ifdef CPB_PROBES
+  probes.clear_rewinds();
+`endif
+
+  drain_hold = 1;
+  start_watch();
+  stop = core_cycles + DUPLICATE_CYCLES;
+  while (core_cycles < stop) begin
+    packet_t packet;
+    int p;
+    keep_fed(36);
+    do
+      p = random.below(programs);
+    while ((kept[p] + 1) * (PACKET_BYTES - 4) + 2 * PACKET_BYTES > ring_bytes);
+    delimiter_packet(p, '{4}, packet);
+    queue_packet(p, packet);
+    kept[p]++;
+    if (random.below(3) == 0) begin
+      queue_packet(p, packet);
+      duplicates++;
+    end
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  expect_line_rate("duplicates");
+  $display("FIGURE in_beats_per_cycle_duplicates %0.4f", real'(watch_accepted) / real'(watch_valid));
+`ifdef CPB_PROBES
+  $display("duplicates: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", probes.rewind_reads,
+           probes.rewind_most, probes.front_held);
+`endif
+
+  // One more AU a program ends the last one sent, then every AU must drain and get its decode-start, and the
+  // model compares its bytes with the drain image at that event
+  for (int p = 0; p < programs; p++)
+    if (kept[p] > 0) begin
+      packet_t packet;
+      delimiter_packet(p, '{4}, packet);
+      queue_packet(p, packet);
+    end
+  wait_ingress();
+  drain_hold = 0;
+  wait_quiet(300);
+  for (int p = 0; p < programs; p++)
+    if (model.programs[p].decodes - decodes[p] != kept[p])
+      fail($sformatf("duplicates: program %0d gave %0d decode-starts for the %0d AUs it sent", p,
+                     model.programs[p].decodes - decodes[p], kept[p]));
+  $display("duplicates: %0d packets, %0d of them repeated, %0d discontinuities", watch_accepted / PACKET_BEATS,
+           duplicates, model.stream_discards - discards_before);
+  require("repeated packets at line rate", duplicates, 50);
+  require("discontinuities of repeated packets", model.stream_discards - discards_before, duplicates);
+endtask
+
+// Two programs with timestamps fill their rings while the drain is held for the first half, and the others
+// send clean streams, repeated packets or counter skips without timestamps, while their rings have room
+localparam int MIXED_CYCLES = 4500;
+localparam int ROLE_CLEAN = 0;
+localparam int ROLE_DUPLICATES = 1;
+localparam int ROLE_SKIPS = 2;
+localparam int ROLE_FULL = 3;
+
+task automatic check_mixed_at_line_rate();
+  int roles[MAX_PROGRAMS];
+  int full[2];
+  int counts[4];
+  int overflows_before;
+  int discards_before;
+  int next_role;
+  longint stop;
+
+  full[0] = random.range(4, programs - 1);
+  do
+    full[1] = random.range(4, programs - 1);
+  while (full[1] == full[0]);
+  next_role = random.below(3);
+  for (int p = 0; p < programs; p++) begin
+    if (p == full[0] || p == full[1]) begin
+      roles[p] = ROLE_FULL;
+      line_rate_source(p, 1);
+    end else begin
+      roles[p] = next_role;
+      next_role = (next_role + 1) % 3;
+      line_rate_source(p);
+    end
+  end
+  counts = '{default: 0};
+  model.allow_ring_overflow = 1;
+  overflows_before = model.ring_overflows;
+  discards_before = model.stream_discards;
+
+  drain_hold = 1;
+  start_watch();
+  stop = core_cycles + MIXED_CYCLES;
+  while (core_cycles < stop) begin
+    packet_t packet;
+    int p;
+    if (core_cycles >= stop - MIXED_CYCLES / 2)
+      drain_hold = 0;
+    keep_fed(36);
+    p = random.chance(60) ? full[random.below(2)] : random.below(programs);
+    if (roles[p] != ROLE_FULL && !ring_has_room(p))
+      p = full[random.below(2)];
+    if (roles[p] == ROLE_SKIPS && random.chance(25)) begin
+      sources[p].continuity += 4'd1;
+      counts[ROLE_SKIPS]++;
+    end
+    sources[p].next_packet(packet);
+    queue_packet(p, packet);
+    if (roles[p] == ROLE_DUPLICATES && random.chance(50)) begin
+      queue_packet(p, packet);
+      counts[ROLE_DUPLICATES]++;
+    end
+    if (roles[p] == ROLE_CLEAN || roles[p] == ROLE_FULL)
+      counts[roles[p]]++;
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  drain_hold = 0;
+  expect_line_rate("mixed");
+  $display("FIGURE in_beats_per_cycle_mixed %0.4f", real'(watch_accepted) / real'(watch_valid));
+  wait_quiet(300);
+  $display("mixed: programs %0d and %0d fill their rings, %0d clean packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities",
+           full[0], full[1], counts[ROLE_CLEAN], counts[ROLE_DUPLICATES], counts[ROLE_SKIPS],
+           model.ring_overflows - overflows_before, model.stream_discards - discards_before);
+  require("clean packets in the mixed scene", counts[ROLE_CLEAN], 20);
+  require("repeated packets in the mixed scene", counts[ROLE_DUPLICATES], 10);
+  require("counter skips in the mixed scene", counts[ROLE_SKIPS], 5);
+  require("ring overflows in the mixed scene", model.ring_overflows - overflows_before, 5);
+endtask
+
+task automatic test_duplicates();
+  start_up('1);
+  check_duplicates_at_line_rate();
+  check_mixed_at_line_rate();
+  release_all();
+  settle_and_check();
+endtask
+
 // We give each test an initial block of its own, started by run_test, so that each one is a C++ function of its own
 // in Verilator's model. One block that called every test compiled for longer than the bench check allows.
 bit test_started;
@@ -3002,6 +3164,7 @@ bit test_started;
 `CPB_TEST("rewind", test_rewind)
 `CPB_TEST("underflow_discard", test_underflow_discard)
 `CPB_TEST("underflow_two_discards", test_underflow_two_discards)
+`CPB_TEST("duplicates", test_duplicates)
 
 `undef CPB_TEST
 
@@ -3009,7 +3172,7 @@ task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
       "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard",
-      "underflow_two_discards":
+      "underflow_two_discards", "duplicates":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
