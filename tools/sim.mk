@@ -3,10 +3,10 @@
 SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
-# A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores, as
-# rewind and underflow_two_discards are
+# A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores. Rewind,
+# underflow_two_discards and duplicates fail on the current RTL.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
-  reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards
+  reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards duplicates
 SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/models/fake*.sv)
 SIM_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(shell grep '^tb/' tb/files.f)
 SIM_PERIOD := +period_ns=0.851
