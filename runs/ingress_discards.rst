@@ -137,3 +137,51 @@ selects sit between the merge stage, the live registers and the partial-word mem
 the packer's densest wiring. A version that keeps the returned lanes in the partial-word memory alone,
 or that starts the read from the parser a few beats early with each program's S bank and row in flops,
 would need its own floorplan work. The rewind run therefore still fails on the RTL, as listed.
+
+Duplicate packets at line rate
+------------------------------
+
+The duplicates run (b9f1d83, in ``make sim`` from 8eb0b22) sends a packet every 12 cycles, back to back
+with ``in_valid`` high in every cycle, to a random program, with every program enabled, ``drain_ready``
+low and ``evt_ready`` high. Each packet is one AU of 184 ES bytes, with 00 00 01 and the delimiter at its
+first payload byte, no PES header and no other zero byte. About a third are sent twice, the copy right
+behind with the same counter. The copy is a continuity error, so it discards the AU that the first copy
+started, and its delimiter starts the AU again at S. Sending stops after 3,000 cycles, with every ring
+kept below its size less two packets. One more packet a program then ends the last AU, the drain runs
+again, and every AU must get its decode-start, at which the reference compares its bytes with the drain
+image. ``in_ready`` must stay high in every cycle with ``in_valid`` high.
+
+A second scene of 4,500 cycles at line rate mixes two programs with timestamps that fill their rings
+while ``drain_ready`` is low for the first half, and the other programs, each sending clean packets,
+repeating half of its packets or skipping the counter in a quarter of them, while its ring has room.
+
+On the current RTL the first scene fails on ``in_ready`` alone, and the mixed scene passes:
+
+============ ===================================== ================== ==============
+Seed         ``in_ready`` low, repeats scene       duplicates figure  mixed figure
+============ ===================================== ================== ==============
+1            79 of 3,079 cycles (64 repeats)       0.9743             1.0000
+2            114 of 3,078 (66 repeats)             0.9630             1.0000
+3            65 of 3,053 (62 repeats)              0.9787             1.0000
+4            72 of 3,060 (60 repeats)              0.9765             1.0000
+============ ===================================== ================== ==============
+
+::
+
+   BENCH ERROR at 4353.4 ns: ingress rate rule broken (duplicates): in_ready low in 79 of 3079 cycles of in_valid at line rate, 0.9743 beats per cycle where the block must take one beat a cycle with no gap
+   duplicates: 27 rewind reads, at most 1 in 12 cycles, packer front held 189 cycles
+
+This is the wait listed as ``ingress-discard-waits``. S is a multiple of 184, so it is unaligned for
+every other AU, and with the drain held the word holding S is never released. The discarding beat then
+cannot restart at S in its own pass (``start_ready`` in ``rtl/cpb_packer.sv``, lines 540 to 543, and
+the restart test at line 106), so it takes a second pass (line 146) behind the rewind read of that word
+(line 571). The run simulates about 13.4 us.
+
+Because the run has not yet passed on any RTL, its checks were also tried on bench copies under
+build/. Without the repeats the whole run passes, with both figures at 1.0000 and no rewind read. With
+the expected decode-starts one higher, the count check fails for every program.
+
+``make sim`` on 8eb0b22 passed 14 of 17 runs, with rewind, underflow_two_discards and duplicates failing
+as listed. ``make sim-seeds`` on seeds 1 to 4 failed duplicates on every seed, each time on the first
+scene's ``in_ready`` alone. ``make sim-programs``, the bench in Verilator and the sign-off were not run,
+and the sign-off's bench list was not changed.

@@ -226,3 +226,61 @@ are in no Liberty file and no [[macro]]: $mem_v2``), so the rtl check stopped. E
 register of its own generate block, as the list heads are, and the same reading leaves no memory.
 underflow_mark and underflow_discard stay in ``make sim``, because the sign-off's bench list allows
 at most twelve runs (design check: ``bench/runs: 14 runs (at most 12)``).
+
+Three owed AUs in a row
+-----------------------
+
+The underflow_two_discards run (3ac2611) now has a second trial in which c's owed AUs A, B and C each
+start at S = 0 with a PES header of their own, B and C with a DTS one tick after the AU before, and each
+is discarded by a counter skip while a's underflow holds the port and b's the sequencer. Both trials
+also read c's ``PROG_ERRORS[23:16]``, which counts underflow events as they are issued (Registers). The
+checks follow the Events section as before: c must give one underflow per AU, in the order the AUs fell
+due, each with S 0, that AU's DTS and bit 127, and the counter must read 2 and then 3. The first trial's
+existing checks agreed with that and were kept. The row of Where requests meet for a second owed AU
+describes the one-deep slot instead, which stays listed as ``underflow-kept-one-deep``.
+
+On the current RTL both trials fail at the second underflow and for no other reason, seed 1::
+
+   BENCH ERROR at 4948.1 ns: underflow rule broken (two discards): program 1, AU B at 0x00000000 with DTS 0x01ffffffe fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+   BENCH ERROR at 4967.4 ns: underflow rule broken (two discards): program 1 counts 1 underflows in PROG_ERRORS[23:16], expected 2
+   BENCH ERROR at 9485.0 ns: underflow rule broken (three discards): program 12, AU C at 0x00000000 with DTS 0x01fffffff fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+   BENCH ERROR at 9503.4 ns: underflow rule broken (three discards): program 12 counts 1 underflows in PROG_ERRORS[23:16], expected 3
+
+The three discards trial also reports B as missing. The run simulates 10,511 ns. Because no RTL gives
+the required events yet, each new check was made to fail once on a bench copy under build/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bench copy
+     - Result
+   * - one owed AU only (A)
+     - passes, one underflow and the counter at 1
+   * - one owed AU, counter expected one higher
+     - fails on ``PROG_ERRORS[23:16]`` alone
+   * - every expected DTS one tick later
+     - fails on the fields of A's underflow in both trials, then on the missing B and C
+
+Event order at a ring overflow of an owed AU
+--------------------------------------------
+
+We looked at a run that would require c's underflow to leave ahead of its own overflow event, when c's
+AU is owed from its first compare and then overflows its ring with a's underflow in the port register
+and b's at the sequencer's decide step. It was not added, because the interface requires the other
+order in that scene. The row of Where requests meet for two events of a program says that an underflow
+not yet decided waits behind a later overflow record, the row for an owed AU that is discarded or loses
+its descriptor says that such an underflow follows the AU's overflow event (cause 0 or 1), and the
+Events section says the same of a waiting record. With b held at the decide step, c's underflow is not
+decided when the ring overflows. The underflow_discard run already checks this order in its ring full
+and lost descriptor trials, and it passes on the current RTL::
+
+   ring full: program 12 gave its overflow event with cause 0 and length 5546, then its underflow
+
+A run requiring the opposite order would fail on every RTL that passes underflow_discard, so the
+interface has to change before such a run can go in. As noted above, the cap cannot make an owed AU
+lose its descriptor, so a lost descriptor trial would have to empty the pool, as underflow_discard does.
+
+``make sim`` on 8eb0b22 passed 14 of 17 runs. Rewind, underflow_two_discards and duplicates failed, each
+for its own listed reason. ``make sim-seeds`` with seeds 1 to 4 failed underflow_two_discards on every
+seed, in the same way. ``make sim-programs``, the bench in Verilator and the sign-off were not run.
