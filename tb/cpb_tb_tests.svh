@@ -2740,9 +2740,8 @@ function automatic int check_owed_underflow(string scene, int chosen[3], bit [32
   return first;
 endfunction
 
-// c's one overflow event, with its cause, S 0 and the DTS, and ahead of c's underflow, since an underflow not
-// yet decided waits behind a later overflow record
-function automatic void check_overflow_first(string scene, int c, bit cause, bit [32:0] dts, int low, int high,
+// c's one overflow event, with its cause, S 0 and the DTS, behind c's underflow
+function automatic void check_owed_overflow(string scene, int c, bit cause, bit [32:0] dts, int low, int high,
                                              int from, int underflow_index);
   logged_event_t found;
   int overflows;
@@ -2759,8 +2758,8 @@ function automatic void check_overflow_first(string scene, int c, bit cause, bit
   if (found.desc[127] != cause || found.desc[31:0] != 0 || found.desc[92:60] != dts || length < low || length > high)
     fail($sformatf("%s: program %0d, overflow with cause %0d, S 0x%08h, DTS 0x%09h and length %0d, expected %0d, 0x00000000, 0x%09h and %0d to %0d",
                    scene, c, found.desc[127], found.desc[31:0], found.desc[92:60], length, cause, dts, low, high));
-  if (underflow_index >= 0 && underflow_index < first)
-    rule_failed($sformatf("event order broken (%s): program %0d, the underflow of its AU at 0 left ahead of the later overflow record",
+  if (underflow_index > first)
+    rule_failed($sformatf("event order broken (%s): program %0d, the overflow event of its AU left ahead of the underflow owed before the overflow record arose",
                           scene, c));
   $display("%s: program %0d gave its overflow event with cause %0d and length %0d, %s", scene, c, found.desc[127],
            length, underflow_index < 0 ? "and no underflow" : underflow_index > first ? "then its underflow" :
@@ -2785,7 +2784,7 @@ endtask
 
 // c's owed AU completes with the pool empty. A fourth program d first takes every free descriptor with AUs of
 // 20 bytes, one boundary a beat, behind a head that is not due, so d is never picked. The AU then loses its
-// descriptor, and c gets its overflow event with cause 1 and then its underflow.
+// descriptor, and c gets its underflow and then its overflow event with cause 1.
 localparam int FILL_BYTES = 20;
 
 task automatic check_underflow_lost_descriptor();
@@ -2840,13 +2839,13 @@ task automatic check_underflow_lost_descriptor();
   wait_quiet(300);
 
   first = check_owed_underflow(scene, chosen, dts, from);
-  check_overflow_first(scene, c, 1, dts, OWED_BYTES, OWED_BYTES, from, first);
+  check_owed_overflow(scene, c, 1, dts, OWED_BYTES, OWED_BYTES, from, first);
   settle_and_check();
   model.allow_pool_overflow = 0;
 endtask
 
-// c's owed AU grows past its ring with the drain held, and the ring overflow discards it. c gets its overflow
-// event with cause 0 and then its underflow.
+// c's owed AU grows past its ring with the drain held, and the ring overflow discards it. c gets its underflow
+// and then its overflow event with cause 0.
 task automatic check_underflow_ring_full();
   string scene;
   int chosen[3];
@@ -2877,7 +2876,7 @@ task automatic check_underflow_ring_full();
   wait_quiet(300);
 
   first = check_owed_underflow(scene, chosen, dts, from);
-  check_overflow_first(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
+  check_owed_overflow(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
   settle_and_check();
   model.allow_ring_overflow = 0;
 endtask
