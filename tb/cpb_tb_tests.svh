@@ -2621,11 +2621,10 @@ endfunction
 localparam int DISCARD_GAP = 200;
 localparam int OWED_BYTES = 150;
 
-task automatic hold_port_and_sequencer(string scene, output int chosen[3], output bit [32:0] dts,
-                                       output int from);
+// Three programs a, b and c on STC 0, enabled with no cap after a core reset, and evt_ready held low
+task automatic enable_three(output int chosen[3], output bit [32:0] dts, output int from);
   bit [32:0] bases[4];
   int extensions[4];
-  int c;
 
   core_reset_pulse();
   wait_resend();
@@ -2640,7 +2639,6 @@ task automatic hold_port_and_sequencer(string scene, output int chosen[3], outpu
         taken |= chosen[j] == chosen[i];
     end while (taken);
   end
-  c = chosen[2];
   for (int n = 0; n < 4; n++) begin
     bases[n] = 33'h0_2000_0000 + 33'(n * 1000);
     extensions[n] = 0;
@@ -2651,11 +2649,19 @@ task automatic hold_port_and_sequencer(string scene, output int chosen[3], outpu
     configure(chosen[i], 1, sources[chosen[i]].codec, 0, 0);
   wait_resend();
   wait_core(100);
-
-  // The gaps keep the order of the picks a, b, c whatever the program numbers
   evt_hold = 1;
   from = event_log.size();
   dts = model.stc.estimate(0) - 33'd3;
+endtask
+
+task automatic hold_port_and_sequencer(string scene, output int chosen[3], output bit [32:0] dts,
+                                       output int from);
+  int c;
+
+  enable_three(chosen, dts, from);
+  c = chosen[2];
+
+  // The gaps keep the order of the picks a, b, c whatever the program numbers
   for (int i = 0; i < 3; i++) begin
     plain_source(chosen[i], dts);
     sources[chosen[i]].add_unit(OWED_BYTES);
@@ -2787,22 +2793,12 @@ endtask
 // descriptor, and c gets its underflow and then its overflow event with cause 1.
 localparam int FILL_BYTES = 20;
 
-task automatic check_underflow_lost_descriptor();
-  string scene;
-  int chosen[3];
-  bit [32:0] dts;
+// A fourth program d takes every free entry, and one more boundary ends its last AU
+task automatic take_free_entries(string scene, int chosen[3], output int d);
   bit [31:0] value;
   int free_entries;
-  int from;
-  int first;
-  int c;
-  int d;
   bit taken;
 
-  scene = "lost descriptor";
-  model.allow_pool_overflow = 1;
-  hold_port_and_sequencer(scene, chosen, dts, from);
-  c = chosen[2];
   do begin
     d = random.below(programs);
     taken = 0;
@@ -2811,8 +2807,6 @@ task automatic check_underflow_lost_descriptor();
   end while (taken);
   configure(d, 1, sources[d].codec, 0, 0);
   wait_resend();
-
-  // Every free entry, and one more boundary to end the last AU
   free_entries = POOL_ENTRIES - 2 * programs;
   plain_source(d, model.stc.estimate(0) + 33'd1000000);
   sources[d].other_nal_percent = 0;
@@ -2827,6 +2821,22 @@ task automatic check_underflow_lost_descriptor();
   if (value[10:0] != 11'(free_entries) || model.held(d) != free_entries)
     fail($sformatf("%s: program %0d holds %0d descriptors, %0d in the model, expected %0d", scene, d, value[10:0],
                    model.held(d), free_entries));
+endtask
+
+task automatic check_underflow_lost_descriptor();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int from;
+  int first;
+  int c;
+  int d;
+
+  scene = "lost descriptor";
+  model.allow_pool_overflow = 1;
+  hold_port_and_sequencer(scene, chosen, dts, from);
+  c = chosen[2];
+  take_free_entries(scene, chosen, d);
 
   // The next boundary of c ends its owed AU, and the AU after it has no timestamps
   sources[c].pes_percent = 0;
@@ -2970,6 +2980,156 @@ task automatic test_underflow_two_discards();
   start_up('0);
   check_owed_discards_in_row(2);
   check_owed_discards_in_row(3);
+endtask
+
+// ---------------------------------------------------------------
+// Event order of an owed underflow and its AU's overflow
+// ---------------------------------------------------------------
+
+// ES bytes of program c's AU past the ring, more than the whole drain FIFO holds
+localparam int ORDER_EXTRA_BYTES = 2448;
+localparam int ORDER_LOST_BYTES = 600;
+
+// Offsets in the ES stream at which the beats of one packet end, for every beat that carries ES bytes
+function automatic void add_beat_ends(packet_t packet, ref int total, ref int ends[$]);
+  int start;
+  start = packet[3][5] ? 5 + int'(packet[4]) : 4;
+  if (packet[1][6])
+    start += 9 + int'(packet[start + 8]);
+  for (int beat = 0; beat < PACKET_BEATS; beat++) begin
+    int first;
+    int last;
+    first = 16 * beat > start ? 16 * beat : start;
+    last = beat == PACKET_BEATS - 1 ? PACKET_BYTES - 1 : 16 * beat + 15;
+    if (last >= first) begin
+      total += last - first + 1;
+      ends.push_back(total);
+    end
+  end
+endfunction
+
+task automatic show_order_state(string scene, int chosen[3]);
+`ifdef CPB_PROBES
+  int c;
+  c = chosen[2];
+  if (!dut.u_timing.kept_valid[c] || !dut.u_timing.overflow_pending[c] || !evt_valid ||
+      dut.u_timing.seq_program != 6'(chosen[1]))
+    fail($sformatf("%s: scene not built, program %0d keeps %0d with its overflow record waiting %0d, evt_valid %0b, sequencer on program %0d, expected 1, 1, 1 and %0d",
+                   scene, c, dut.u_timing.kept_valid[c], dut.u_timing.overflow_pending[c], evt_valid,
+                   dut.u_timing.seq_program, chosen[1]));
+  else
+    $display("%s: program %0d keeps its owed underflow and its overflow record waits, program %0d waits on the port, the sequencer holds program %0d",
+             scene, c, chosen[0], chosen[1]);
+`endif
+endtask
+
+// a and b start AUs at 0 that are due at once, so a's underflow takes the port register and b's holds the
+// sequencer. c then sends one AU back to back, due from its first compare and far past its ring with the drain
+// held, so the ring overflow discards it while its underflow is owed. That underflow must leave ahead of the
+// overflow event.
+task automatic check_order_ring_full();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int ends[$];
+  int stored;
+  int ring_bytes;
+  int length;
+  int from;
+  int first;
+  int gap;
+  int c;
+
+  scene = "ring full";
+  model.allow_ring_overflow = 1;
+  drain_hold = 1;
+  enable_three(chosen, dts, from);
+  c = chosen[2];
+  for (int i = 0; i < 2; i++) begin
+    plain_source(chosen[i], dts);
+    sources[chosen[i]].add_unit(OWED_BYTES);
+    queue_source(chosen[i], i == 0 ? 0 : DISCARD_GAP);
+  end
+
+  ring_bytes = 256 * (256 / programs);
+  plain_source(c, dts);
+  sources[c].add_unit(ring_bytes + ORDER_EXTRA_BYTES);
+  stored = 0;
+  gap = DISCARD_GAP;
+  while (sources[c].es.size() > 0) begin
+    packet_t packet;
+    sources[c].next_packet(packet, 0);
+    add_beat_ends(packet, stored, ends);
+    queue_packet(c, packet, gap);
+    gap = 0;
+  end
+  wait_ingress();
+  wait_core(600);
+  show_order_state(scene, chosen);
+  evt_hold = 0;
+  wait_core(300);
+  drain_hold = 0;
+  wait_quiet(300);
+
+  first = check_owed_underflow(scene, chosen, dts, from);
+  check_owed_overflow(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
+
+  // A beat is stored whole or not at all
+  if (count_events(from, c, KIND_OVERFLOW, first) > 0) begin
+    length = int'(event_log[first].desc[59:32]);
+    if (!(length inside {ends}))
+      fail($sformatf("%s: program %0d, overflow length %0d ends no beat of its AU of %0d bytes", scene, c, length,
+                     stored));
+  end
+  settle_and_check();
+  model.allow_ring_overflow = 0;
+endtask
+
+// d takes every free entry first. c's AU, due from its first compare, is followed at once by the boundary of an
+// AU without timestamps, so it completes while b holds the sequencer and loses its descriptor. Its underflow
+// must leave ahead of the overflow event with cause 1.
+task automatic check_order_lost_descriptor();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int from;
+  int first;
+  int c;
+  int d;
+
+  scene = "lost descriptor";
+  model.allow_pool_overflow = 1;
+  enable_three(chosen, dts, from);
+  c = chosen[2];
+  take_free_entries(scene, chosen, d);
+
+  from = event_log.size();
+  for (int i = 0; i < 2; i++) begin
+    plain_source(chosen[i], dts);
+    sources[chosen[i]].add_unit(OWED_BYTES);
+    queue_source(chosen[i], i == 0 ? 0 : DISCARD_GAP);
+  end
+  plain_source(c, dts);
+  sources[c].add_unit(ORDER_LOST_BYTES);
+  sources[c].pes_percent = 0;
+  sources[c].add_unit(40);
+  queue_source(c, DISCARD_GAP);
+  wait_ingress();
+  wait_core(600);
+  show_order_state(scene, chosen);
+  evt_hold = 0;
+  wait_quiet(300);
+
+  first = check_owed_underflow(scene, chosen, dts, from);
+  check_owed_overflow(scene, c, 1, dts, ORDER_LOST_BYTES, ORDER_LOST_BYTES, from, first);
+  settle_and_check();
+  model.allow_pool_overflow = 0;
+endtask
+
+task automatic test_underflow_order();
+  start_up('0);
+  check_order_ring_full();
+  check_order_lost_descriptor();
 endtask
 
 // ---------------------------------------------------------------
@@ -3163,6 +3323,7 @@ bit test_started;
 `CPB_TEST("rewind", test_rewind)
 `CPB_TEST("underflow_discard", test_underflow_discard)
 `CPB_TEST("underflow_two_discards", test_underflow_two_discards)
+`CPB_TEST("underflow_order", test_underflow_order)
 `CPB_TEST("duplicates", test_duplicates)
 
 `undef CPB_TEST
@@ -3171,7 +3332,7 @@ task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
       "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard",
-      "underflow_two_discards", "duplicates":
+      "underflow_two_discards", "underflow_order", "duplicates":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
