@@ -4,9 +4,11 @@ SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
 # A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores. Rewind,
-# underflow_two_discards and duplicates fail on the current RTL.
+# underflow_two_discards and duplicates fail on the current RTL. Underflow_discard and underflow_order fail there
+# only because the overflow event of an owed AU leaves ahead of its underflow.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
-  reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards duplicates
+  reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
+  duplicates
 SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/models/fake*.sv)
 SIM_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(shell grep '^tb/' tb/files.f)
 SIM_PERIOD := +period_ns=0.851
