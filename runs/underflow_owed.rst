@@ -284,3 +284,94 @@ lose its descriptor, so a lost descriptor trial would have to empty the pool, as
 ``make sim`` on 8eb0b22 passed 14 of 17 runs. Rewind, underflow_two_discards and duplicates failed, each
 for its own listed reason. ``make sim-seeds`` with seeds 1 to 4 failed underflow_two_discards on every
 seed, in the same way. ``make sim-programs``, the bench in Verilator and the sign-off were not run.
+
+Owed underflows ahead of their AU's overflow event
+--------------------------------------------------
+
+The order above was the wrong way round. A program's events leave in the order in which they arose
+(Where requests meet), and while its overflow record waits, the program gets no other event (Events).
+An underflow arises when its AU falls due, not when the sequencer decides it. So an underflow owed
+before its AU's overflow record arises must go out ahead of that overflow event, whether or not the
+sequencer had decided it, and only an underflow that arises after a record follows the record's event.
+In the other order the scheduler would get an underflow naming an S that the next AU, started at the
+rewound offset, already holds. The three sentences of ``doc/interface.rst`` that put an undecided
+underflow behind a later overflow record (two in Where requests meet, one in Events) are being taken
+out of the specification. ``doc/interface.rst`` here still holds them.
+
+The underflow_order run (fe2075b, in ``make sim`` from 9148ce6) holds ``evt_ready`` and
+``drain_ready`` low with programs a, b and c enabled on STC 0 and no cap. a and b each send one packet
+with an AU of 150 bytes that is due at once, so a's underflow fills the port register and b's waits at
+the sequencer's decide step. c then sends one PES packet stream back to back, with PTS and DTS three
+ticks behind STC 0 and one AU of R x 256 + 2,448 bytes (7,312 at 13 programs). The AU is owed from its
+first compare and overflows its ring. Once ``evt_ready`` rises, c must give its underflow (S 0, its
+DTS, bit 127 set) and then its overflow event with cause 0, S 0 and a length that ends one of the AU's
+beats. In a second trial a fourth program d first takes every free descriptor, as in underflow_discard.
+c's owed AU of 600 bytes is followed at once by the next boundary, completes while b holds the
+sequencer and loses its descriptor, and its underflow must come before the overflow event with cause 1.
+The lost descriptor and ring full trials of underflow_discard (3c77d9f) now check the same order, and
+its other two trials are unchanged.
+
+On the current RTL both runs fail on the event order and on nothing else, seed 1::
+
+   BENCH ERROR at 5358.8 ns: event order broken (ring full): program 11, the overflow event of its AU left ahead of the underflow owed before the overflow record arose
+   ring full: program 11 gave its overflow event with cause 0 and length 5561, then its underflow
+   BENCH ERROR at 11227.4 ns: event order broken (lost descriptor): program 6, the overflow event of its AU left ahead of the underflow owed before the overflow record arose
+   lost descriptor: program 6 gave its overflow event with cause 1 and length 600, then its underflow
+
+The cause is in ``rtl/cpb_timing.sv``. A program whose overflow record waits is no candidate for a pick
+(line 347), the record pick takes every waiting record (line 405), and the sequencer's ready for an
+underflow requires that no record waits (line 488). The first and the last hold back the kept
+underflow of the AU that the record names, and the second lets the record go, so the record always
+leaves first. The RTL was not changed. To check that nothing else fails, we ran both runs on a copy of
+the timing manager under build/ whose kept underflow goes ahead of a waiting record of its program, at
+those three lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Current RTL (9148ce6)
+     - Timing manager copy
+   * - underflow_order, ``make sim``
+     - fails, order in both trials
+     - passes
+   * - underflow_discard, ``make sim``
+     - fails, order in lost descriptor and ring full
+     - passes
+   * - seeds 1 to 4, both runs (``make sim-seeds`` on the RTL)
+     - 0 of 8, order alone
+     - 8 of 8
+   * - ``make sim-programs``, 12, 32 and 48 programs, both runs
+     - 0 of 6, order alone
+     - not run
+   * - bench without the probes, seed 1, both runs
+     - fail, order alone
+     - not run
+
+``make sim`` on 9148ce6 passed 13 of 18 runs. Rewind, underflow_two_discards and duplicates failed for
+their listed reasons, and underflow_discard and underflow_order as above. The ring full trial of
+underflow_order reported 5,561 bytes at 13 programs (5,560 on seed 3), 6,065 at 12, 2,741 at 32 and
+1,977 at 48.
+
+Since the current RTL already fires the order check, the other new checks were made to fail on bad
+inputs built under build/ with the timing manager copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result of underflow_order
+   * - none
+     - passes, seeds 1 to 4
+   * - beat ends counted one byte late in every beat
+     - ring full fails on the length alone (``overflow length 5561 ends no beat of its AU of 7789
+       bytes``)
+   * - a and b not sent
+     - both trials fail the scene check (``scene not built, program 11 keeps 0 with its overflow
+       record waiting 1``) and on a's and b's missing underflows
+
+The runs were not built in Verilator, and the sign-off was not run. Neither run is in the sign-off's
+bench list in ``design.json``, which holds its limit of twelve runs. No run yet checks the other half
+of the rule, an underflow that arises while its program's record waits and goes out after it.
