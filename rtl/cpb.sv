@@ -281,10 +281,18 @@ module cpb #(
   logic [32*PROGRAMS-1:0] au_start;
   logic [33*PROGRAMS-1:0] au_dts;
   logic [20*PROGRAMS-1:0] au_pts_offset;
+  logic [PROGRAMS-1:0]    change_next;
   logic [PROGRAMS-1:0]    list_nonempty;
+  logic [PROGRAMS-1:0]    list_complete;
   logic [PROGRAMS-1:0]    list_multiple;
   logic [10*PROGRAMS-1:0] list_head;
   logic [PROGRAMS-1:0]    overflow_pending;
+  logic [PROGRAMS-1:0]    record_epoch;
+  logic [PROGRAMS-1:0]    owed_open;
+  logic [PROGRAMS-1:0]    kept_busy;
+  logic                   keep_valid;
+  logic [5:0]             keep_program;
+  logic                   keep_epoch;
   logic                   au_change_valid;
   logic [5:0]             au_change_program;
   logic [85:0]            changed_unit;
@@ -293,6 +301,8 @@ module cpb #(
   logic [32:0]            head_load_dts;
   logic                   head_load_late;
   logic                   head_load_timed;
+  logic                   head_load_marker;
+  logic                   head_load_epoch;
   logic                   overflow_notice_valid;
   logic [5:0]             overflow_notice_program;
   logic                   release_head_valid;
@@ -332,10 +342,18 @@ module cpb #(
     .au_start(au_start),
     .au_dts(au_dts),
     .au_pts_offset(au_pts_offset),
+    .change_next(change_next),
     .list_nonempty(list_nonempty),
+    .list_complete(list_complete),
     .list_multiple(list_multiple),
     .list_head(list_head),
     .overflow_pending(overflow_pending),
+    .record_epoch(record_epoch),
+    .owed_open(owed_open),
+    .kept_busy(kept_busy),
+    .keep_valid(keep_valid),
+    .keep_program(keep_program),
+    .keep_epoch(keep_epoch),
     .au_change_valid(au_change_valid),
     .au_change_program(au_change_program),
     .changed_unit(changed_unit),
@@ -344,6 +362,8 @@ module cpb #(
     .head_load_dts(head_load_dts),
     .head_load_late(head_load_late),
     .head_load_timed(head_load_timed),
+    .head_load_marker(head_load_marker),
+    .head_load_epoch(head_load_epoch),
     .overflow_notice_valid(overflow_notice_valid),
     .overflow_notice_program(overflow_notice_program),
     .release_valid(release_head_valid),
@@ -391,10 +411,18 @@ module cpb #(
     .au_start(au_start),
     .au_dts(au_dts),
     .au_pts_offset(au_pts_offset),
+    .change_next(change_next),
     .list_nonempty(list_nonempty),
+    .list_complete(list_complete),
     .list_multiple(list_multiple),
     .list_head(list_head),
     .overflow_pending(overflow_pending),
+    .record_epoch(record_epoch),
+    .owed_open(owed_open),
+    .kept_busy(kept_busy),
+    .keep_valid(keep_valid),
+    .keep_program(keep_program),
+    .keep_epoch(keep_epoch),
     .au_change_valid(au_change_valid),
     .au_change_program(au_change_program),
     .changed_unit(changed_unit),
@@ -403,6 +431,8 @@ module cpb #(
     .head_load_dts(head_load_dts),
     .head_load_late(head_load_late),
     .head_load_timed(head_load_timed),
+    .head_load_marker(head_load_marker),
+    .head_load_epoch(head_load_epoch),
     .overflow_notice_valid(overflow_notice_valid),
     .overflow_notice_program(overflow_notice_program),
     .release_valid(release_head_valid),

@@ -1,7 +1,9 @@
 // Descriptor writer. Each program keeps its pending PES timestamps, its AU in progress
 // and a linked list of descriptors in a shared pool of 1,024 entries. At an AU end the
 // descriptor goes to the entry reserved one AU ahead, with a link to a newly allocated
-// entry, so no entry is written twice. A unit event waits one cycle in an arrival
+// entry, so no entry is written twice. An AU that owes an underflow and ends without a
+// descriptor leaves its underflow in the timing manager's kept slot, in the list as an
+// underflow entry, or in its overflow record. A unit event waits one cycle in an arrival
 // register, where the PTS offset is begun and the AU start of its program is picked,
 // and is applied in the next. The timing manager reads entries back through a port
 // that yields to writes bank by bank.
@@ -29,10 +31,18 @@ module cpb_desc
   output logic [32*PROGRAMS-1:0] au_start,
   output logic [33*PROGRAMS-1:0] au_dts,
   output logic [20*PROGRAMS-1:0] au_pts_offset,
+  output logic [PROGRAMS-1:0]    change_next,
   output logic [PROGRAMS-1:0]    list_nonempty,
+  output logic [PROGRAMS-1:0]    list_complete,
   output logic [PROGRAMS-1:0]    list_multiple,
   output logic [10*PROGRAMS-1:0] list_head,
   output logic [PROGRAMS-1:0]    overflow_pending,
+  output logic [PROGRAMS-1:0]    record_epoch,
+  input  logic [PROGRAMS-1:0]    owed_open,
+  input  logic [PROGRAMS-1:0]    kept_busy,
+  output logic                   keep_valid,
+  output logic [5:0]             keep_program,
+  output logic                   keep_epoch,
   output logic                   au_change_valid,
   output logic [5:0]             au_change_program,
   output logic [85:0]            changed_unit,
@@ -41,6 +51,8 @@ module cpb_desc
   output logic [32:0]            head_load_dts,
   output logic                   head_load_late,
   output logic                   head_load_timed,
+  output logic                   head_load_marker,
+  output logic                   head_load_epoch,
   output logic                   overflow_notice_valid,
   output logic [5:0]             overflow_notice_program,
 
@@ -161,7 +173,9 @@ module cpb_desc
   logic [10:0] count [PROGRAMS];
   logic        nonempty [PROGRAMS];
   logic        single [PROGRAMS];
+  logic        tail_marker [PROGRAMS];
   logic        overflow_valid [PROGRAMS];
+  logic        epoch [PROGRAMS];
 
   logic [PROGRAMS-1:0] event_hit;
   logic [PROGRAMS-1:0] release_hit;
@@ -189,6 +203,9 @@ module cpb_desc
   logic        current_released;
   logic        current_marked;
   logic        current_cleared;
+  logic        current_owed;
+  logic        current_kept;
+  logic        current_epoch;
 
   // Unit event decode
   logic        discard;
@@ -197,6 +214,10 @@ module cpb_desc
   logic        room;
   logic        store;
   logic        lost;
+  logic        owed_end;
+  logic        keep;
+  logic        mark;
+  logic        put;
   logic        overflow_new;
   logic        overflow_fresh;
   logic        bind_timed;
@@ -293,7 +314,7 @@ module cpb_desc
       arrival_cap = arrival_cap | (cfg_cap[11*p +: 11] & {11{arrival_hit[p]}});
       arrival_released = arrival_released | (release_hit[p] && arrival_hit[p]);
     end
-    arrival_stored = store && held.program_id == arrival.program_id;
+    arrival_stored = put && held.program_id == arrival.program_id;
     if (arrival_cap == '0) begin
       arrival_below_cap = 1'b1;
     end else if (arrival_stored && !arrival_released) begin
@@ -387,6 +408,9 @@ module cpb_desc
     current_released = 1'b0;
     current_marked = 1'b0;
     current_cleared = 1'b0;
+    current_owed = 1'b0;
+    current_kept = 1'b0;
+    current_epoch = 1'b0;
     for (int p = 0; p < PROGRAMS; p++) begin
       current_pending_valid = current_pending_valid | (pending_valid[p] && event_hit[p]);
       current_pending_dts = current_pending_dts | (pending_dts[p] & {33{event_hit[p]}});
@@ -405,6 +429,9 @@ module cpb_desc
       current_overflow = current_overflow | (overflow_valid[p] && held_select[p]);
       current_released = current_released | (release_hit[p] && held_select[p]);
       current_cleared = current_cleared | (clear_hit[p] && held_select[p]);
+      current_owed = current_owed | (owed_open[p] && held_select[p]);
+      current_kept = current_kept | (kept_busy[p] && held_select[p]);
+      current_epoch = current_epoch | (epoch[p] && event_hit[p]);
     end
     current_start = held.start;
   end
@@ -434,6 +461,17 @@ module cpb_desc
     lost = complete && !room;
     overflow_new = (discard && held.discard_overflow) || lost;
     overflow_fresh = overflow_new && (!current_overflow || current_cleared);
+  end
+
+  // Underflow of an owed AU that ends without a descriptor. It goes into the program's
+  // overflow record if the same end makes one, else into the kept slot while that and
+  // the list are empty, else into the list as an underflow entry. Underflow entries
+  // ignore the cap. With the slot taken and the pool empty the underflow is lost.
+  always_comb begin
+    owed_end = (discard || lost) && current_active && current_owed;
+    keep = owed_end && !overflow_fresh && !current_kept && !current_nonempty;
+    mark = owed_end && !overflow_fresh && !keep && alloc_available;
+    put = store || mark;
   end
 
   // Length of the completed or discarded AU, saturated at 28 bits
@@ -518,23 +556,33 @@ module cpb_desc
         if (release_hit[p]) begin
           head[p] <= release_link;
         end
-        if (event_hit[p] && store) begin
+        if (event_hit[p] && put) begin
           tail[p] <= alloc_entry;
         end
-        if (event_hit[p] && store && !release_hit[p]) begin
+        if (event_hit[p] && put && !release_hit[p]) begin
           count[p] <= 11'(increment(13'(count[p])));
-        end else if (release_hit[p] && !(event_hit[p] && store)) begin
+        end else if (release_hit[p] && !(event_hit[p] && put)) begin
           count[p] <= 11'(decrement(13'(count[p])));
         end
       end
     end
 
-    // A store always leaves a descriptor, and a release empties the list only from one
+    // A store always leaves a descriptor, and a release empties the list only from one.
+    // Underflow entries come only while the list holds no complete AU, so they always
+    // lead it, and the last entry written tells whether a complete AU is listed.
     always_ff @(posedge clk) begin
       if (reset) begin
         nonempty[p] <= 1'b0;
+        tail_marker[p] <= 1'b0;
+        epoch[p] <= 1'b0;
       end else begin
-        nonempty[p] <= (event_hit[p] && store) || (nonempty[p] && !(single[p] && release_hit[p]));
+        nonempty[p] <= (event_hit[p] && put) || (nonempty[p] && !(single[p] && release_hit[p]));
+        if (event_hit[p] && put) begin
+          tail_marker[p] <= mark;
+        end
+        if (event_hit[p] && overflow_fresh) begin
+          epoch[p] <= !epoch[p];
+        end
       end
     end
 
@@ -547,10 +595,13 @@ module cpb_desc
     assign au_start[32*p +: 32] = unit_start[p];
     assign au_dts[33*p +: 33] = unit_dts[p];
     assign au_pts_offset[20*p +: 20] = unit_offset[p];
+    assign change_next[p] = arrival_hit[p] && (arrival.discard || arrival.boundary);
     assign list_nonempty[p] = nonempty[p];
+    assign list_complete[p] = nonempty[p] && !tail_marker[p];
     assign list_multiple[p] = nonempty[p] && !single[p];
     assign list_head[10*p +: 10] = head[p];
     assign overflow_pending[p] = overflow_valid[p];
+    assign record_epoch[p] = epoch[p];
   end
 
   cpb_desc_alloc #(
@@ -561,40 +612,43 @@ module cpb_desc
     .scan_en(scan_en),
     .free_valid(free_valid),
     .free_entry(free_entry),
-    .take(store),
+    .take(put),
     .available(alloc_available),
     .entry(alloc_entry)
   );
 
-  // Descriptor or overflow record to its entry. Entry PROGRAMS + p holds the overflow
-  // record of program p until it is sent, and an overflow that arises while it waits is
-  // counted and announced but leaves the record as it is.
+  // Descriptor, underflow entry or overflow record to its entry. Entry PROGRAMS + p holds
+  // the overflow record of program p until it is sent, and an overflow that arises while
+  // it waits is counted and announced but leaves the record as it is.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= store || overflow_fresh;
+      write_valid <= put || overflow_fresh;
     end
-    write_entry <= store ? current_tail : 10'(PROGRAMS) + 10'(held.program_id);
+    write_entry <= put ? current_tail : 10'(PROGRAMS) + 10'(held.program_id);
     write_data[31:0] <= current_start;
-    write_data[59:32] <= stored_length;
+    write_data[59:32] <= mark ? '0 : stored_length;
     write_data[92:60] <= current_dts;
     write_data[112:93] <= current_offset;
-    write_data[122:113] <= store ? alloc_entry : '0;
+    write_data[122:113] <= put ? alloc_entry : '0;
     write_data[123] <= !current_timed;
-    write_data[124] <= store ? current_late || current_marked : lost;
+    write_data[124] <= store ? current_late || current_marked : lost && !mark;
     write_data[125] <= current_far;
-    write_data[127:126] <= '0;
+    write_data[126] <= owed_end && (mark || overflow_fresh);
+    write_data[127] <= mark && current_epoch;
   end
 
   // Notices to the timing manager and the counters
   always_ff @(posedge clk) begin
     if (reset) begin
       head_load_valid <= 1'b0;
+      keep_valid <= 1'b0;
       au_done_valid <= 1'b0;
       overflow_notice_valid <= 1'b0;
     end else begin
-      head_load_valid <= store && (current_released ? current_single : !current_nonempty);
+      head_load_valid <= put && (current_released ? current_single : !current_nonempty);
+      keep_valid <= keep;
       au_done_valid <= store;
       overflow_notice_valid <= overflow_new;
     end
@@ -602,6 +656,10 @@ module cpb_desc
     head_load_dts <= current_dts;
     head_load_late <= current_late || current_marked;
     head_load_timed <= current_timed;
+    head_load_marker <= mark;
+    head_load_epoch <= current_epoch;
+    keep_program <= held.program_id;
+    keep_epoch <= current_epoch;
     au_done_program <= held.program_id;
     overflow_notice_program <= held.program_id;
   end

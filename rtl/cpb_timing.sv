@@ -2,7 +2,8 @@
 // STC, an AU in progress found due there owes its program an underflow, and one
 // actionable program is picked round-robin and masked until its new head is known. An
 // owed AU that is discarded or loses its descriptor before its underflow is decided
-// leaves its S, DTS and PTS in a kept slot of its program, which the underflow is sent from. A
+// leaves its S, DTS and PTS in a kept slot of its program, in an underflow entry at the
+// front of its list or in its overflow record, and the underflow is sent from there. A
 // sequencer then reads the head descriptor, checks it against the STC and the drain,
 // and issues decode-start, underflow or a waiting overflow record on the event port,
 // one event at a time. The AU end, the PTS and the drain check are
@@ -45,10 +46,18 @@ module cpb_timing
   input  logic [32*PROGRAMS-1:0] au_start,
   input  logic [33*PROGRAMS-1:0] au_dts,
   input  logic [20*PROGRAMS-1:0] au_pts_offset,
+  input  logic [PROGRAMS-1:0]    change_next,
   input  logic [PROGRAMS-1:0]    list_nonempty,
+  input  logic [PROGRAMS-1:0]    list_complete,
   input  logic [PROGRAMS-1:0]    list_multiple,
   input  logic [10*PROGRAMS-1:0] list_head,
   input  logic [PROGRAMS-1:0]    overflow_pending,
+  input  logic [PROGRAMS-1:0]    record_epoch,
+  output logic [PROGRAMS-1:0]    owed_open,
+  output logic [PROGRAMS-1:0]    kept_busy,
+  input  logic                   keep_valid,
+  input  logic [5:0]             keep_program,
+  input  logic                   keep_epoch,
   input  logic                   au_change_valid,
   input  logic [5:0]             au_change_program,
   input  logic [85:0]            changed_unit,
@@ -57,6 +66,8 @@ module cpb_timing
   input  logic [32:0]            head_load_dts,
   input  logic                   head_load_late,
   input  logic                   head_load_timed,
+  input  logic                   head_load_marker,
+  input  logic                   head_load_epoch,
   input  logic                   overflow_notice_valid,
   input  logic [5:0]             overflow_notice_program,
 
@@ -95,6 +106,8 @@ module cpb_timing
   logic [32:0] head_dts [PROGRAMS];
   logic        head_late [PROGRAMS];
   logic        head_timed [PROGRAMS];
+  logic        head_marker [PROGRAMS];
+  logic        head_epoch [PROGRAMS];
   logic [PROGRAMS-1:0] head_clk;
 
   logic        list_write_valid;
@@ -102,6 +115,8 @@ module cpb_timing
   logic [32:0] list_write_dts;
   logic        list_write_late;
   logic        list_write_timed;
+  logic        list_write_marker;
+  logic        list_write_epoch;
 
   // Compare and pick
   logic [32:0] stc_value [4];
@@ -140,8 +155,14 @@ module cpb_timing
   logic [PROGRAMS-1:0] kept_valid;
   logic [PROGRAMS-1:0] kept_load;
   logic [PROGRAMS-1:0] kept_clk;
-  logic [85:0]         kept_unit [PROGRAMS];
+  logic [86:0]         kept_unit [PROGRAMS];
   logic [PROGRAMS-1:0] decided;
+
+  // Overflow records held back behind the underflows that arose before them
+  logic [PROGRAMS-1:0] owed_ahead;
+  logic [PROGRAMS-1:0] blocked;
+  logic [PROGRAMS-1:0] record_waited;
+  logic [PROGRAMS-1:0] record_ready;
 
   logic       pick_found;
   logic [5:0] pick_choice;
@@ -179,6 +200,9 @@ module cpb_timing
   logic         seq_listed;
   logic         seq_marked;
   logic         seq_kept;
+  logic         seq_marker;
+  logic         seq_recorded;
+  logic         seq_flagged;
 
   logic         take_overflow;
   logic         take_pick;
@@ -193,6 +217,10 @@ module cpb_timing
   logic         seq_late;
   logic         seq_nonempty;
   logic         seq_active;
+  logic         seq_epoch;
+  logic         seq_owed_ahead;
+  logic         seq_head_marker;
+  logic         seq_ahead;
   logic [9:0]   seq_head;
   logic [127:0] seq_snapshot;
   logic [127:0] kept_snapshot;
@@ -234,7 +262,7 @@ module cpb_timing
       for (int s = 0; s < 4; s++) begin
         stc = stc | (stc_value[s] & {33{stc_choice[p][s]}});
       end
-      compare_dts[p] = list_nonempty[p] ? head_dts[p] : au_dts[33*p +: 33];
+      compare_dts[p] = list_complete[p] ? head_dts[p] : au_dts[33*p +: 33];
       low_borrow[p] = stc[7:0] < compare_dts[p][7:0];
       middle_borrow[p] = stc[15:8] < compare_dts[p][15:8];
       middle_borrow_carried[p] = stc[15:8] <= compare_dts[p][15:8];
@@ -255,8 +283,8 @@ module cpb_timing
       due_high_sign[p] <= high_sign[p];
       due_high_sign_carried[p] <= high_sign_carried[p];
       arrived[p] <= |(stc_arrived & stc_choice[p]);
-      open_timed[p] <= !list_nonempty[p] && au_active[p] && au_timed[p] && !au_late[p] && cfg_enable[p]
-                       && !unit_change[p] && !marking[p];
+      open_timed[p] <= !list_complete[p] && au_active[p] && au_timed[p] && !au_late[p] && cfg_enable[p]
+                       && !unit_change[p] && !change_next[p] && !marking[p];
       unit_changed[p] <= unit_change[p];
     end
   end
@@ -277,30 +305,33 @@ module cpb_timing
   // sequencer, the mask or an overflow record are doing. The open state is registered
   // beside the compare, and a cycle with an AU change or a late mark on its way sets
   // nothing, so a set always names an unserved AU and can win over the commit's clear.
-  // A completed AU stays the list head while it is owed, and one discarded or left
-  // without a descriptor leaves the list empty after its change, which clears the debt.
+  // No set lands in the cycle in which the descriptor writer applies a change either,
+  // so that the writer can see at that change whether the AU it ends is owed. A
+  // completed AU stays the list head while it is owed, and one discarded or left
+  // without a descriptor leaves no complete AU listed after its change, which clears the debt.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PROGRAMS; p++) begin
       if (reset) begin
         underflow_owed[p] <= 1'b0;
       end else if (open_timed[p] && due[p] && arrived[p]) begin
         underflow_owed[p] <= 1'b1;
-      end else if (commit && seq_kind == EVT_UNDERFLOW && !seq_kept && seq_select[p]) begin
+      end else if (commit && seq_kind == EVT_UNDERFLOW && seq_flagged && seq_select[p]) begin
         underflow_owed[p] <= 1'b0;
-      end else if (unit_changed[p] && !list_nonempty[p]) begin
+      end else if (unit_changed[p] && !list_complete[p]) begin
         underflow_owed[p] <= 1'b0;
       end
     end
   end
 
-  // The change that clears a debt above hands it to the kept slot, unless the underflow is
-  // already decided and waits at the decide step with the fields it read at its pick. A
-  // slot that commits in the same cycle can take the next one.
+  // The descriptor writer moves the debt of an owed AU that it ends without a descriptor,
+  // unless the underflow is already decided and waits at the decide step with the fields
+  // it read at its pick. It names the kept slot one cycle after the change.
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      decided[p] = step == DECIDE && seq_ready && seq_kind == EVT_UNDERFLOW && !seq_kept && seq_select[p];
-      kept_load[p] = unit_changed[p] && !list_nonempty[p] && underflow_owed[p] && !decided[p]
-                     && (!kept_valid[p] || (commit && seq_kept && seq_select[p]));
+      decided[p] = step == DECIDE && seq_ready && seq_kind == EVT_UNDERFLOW && seq_flagged && seq_select[p];
+      owed_open[p] = underflow_owed[p] && !unit_changed[p] && !decided[p] && !list_complete[p];
+      kept_load[p] = keep_valid && keep_program == 6'(p);
+      kept_busy[p] = kept_valid[p] || kept_load[p];
     end
   end
 
@@ -325,10 +356,10 @@ module cpb_timing
       .gated_clk(kept_clk[p])
     );
 
-    logic [85:0] kept_group;
+    logic [86:0] kept_group;
 
     always_ff @(posedge kept_clk[p]) begin
-      kept_group <= changed_unit;
+      kept_group <= {keep_epoch, changed_unit};
     end
 
     assign kept_unit[p] = kept_group;
@@ -337,14 +368,14 @@ module cpb_timing
   // Stage 2: actionable heads and the round-robin pick
   always_comb begin
     for (int p = 0; p < PROGRAMS; p++) begin
-      if (underflow_owed[p] || kept_valid[p]) begin
+      if (underflow_owed[p] || kept_valid[p] || (list_nonempty[p] && head_marker[p])) begin
         candidate[p] = 1'b1;
       end else if (list_nonempty[p]) begin
         candidate[p] = !wait_drain[p] && (!head_timed[p] || head_late[p] || (due[p] && arrived[p]));
       end else begin
         candidate[p] = 1'b0;
       end
-      candidate[p] = candidate[p] && cfg_enable[p] && !mask[p] && !overflow_pending[p];
+      candidate[p] = candidate[p] && cfg_enable[p] && !mask[p] && (!overflow_pending[p] || blocked[p]);
     end
   end
 
@@ -379,7 +410,7 @@ module cpb_timing
         mask[p] <= 1'b0;
       end else if (!pick_valid && pick_found && pick_choice == 6'(p)) begin
         mask[p] <= 1'b1;
-      end else if (step == FINISH && seq_kind != EVT_OVERFLOW && seq_select[p]) begin
+      end else if (step == FINISH && !seq_recorded && seq_select[p]) begin
         mask[p] <= 1'b0;
       end
     end
@@ -392,8 +423,39 @@ module cpb_timing
         wait_drain[p] <= 1'b0;
       end else if (acked_valid && acked_program == 6'(p)) begin
         wait_drain[p] <= 1'b0;
-      end else if (abort && seq_kind == EVT_DECODE && !seq_drained && !seq_moved && seq_select[p]) begin
+      end else if (abort && seq_kind == EVT_DECODE && !seq_marker && !seq_drained && !seq_moved && seq_select[p]) begin
         wait_drain[p] <= 1'b1;
+      end
+    end
+  end
+
+  // A waiting overflow record goes out after the program's underflows that arose before
+  // it: an owed AU listed complete at the time, and the kept slot and underflow entries
+  // written before the record, which carry the record epoch of their program from
+  // before its toggle. Underflows that arise later carry the new epoch and follow the
+  // record. The record's own underflow, if any, goes out with it.
+  always_comb begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      blocked[p] = owed_ahead[p] || (kept_valid[p] && kept_unit[p][86] != record_epoch[p])
+                   || (list_nonempty[p] && head_marker[p] && head_epoch[p] != record_epoch[p]);
+    end
+  end
+
+  // The kept slot and the list head are loaded a cycle or two after the change that
+  // makes a record, so a record joins the pick only from its second cycle, and a
+  // committed one leaves it at once.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        owed_ahead[p] <= 1'b0;
+        record_waited[p] <= 1'b0;
+        record_ready[p] <= 1'b0;
+      end else begin
+        owed_ahead[p] <= underflow_owed[p]
+                         && (owed_ahead[p] || (overflow_pending[p] && !record_waited[p] && list_complete[p]));
+        record_waited[p] <= overflow_pending[p];
+        record_ready[p] <= overflow_pending[p] && record_waited[p] && !blocked[p]
+                           && !(overflow_clear_valid && seq_select[p]);
       end
     end
   end
@@ -402,7 +464,7 @@ module cpb_timing
   cpb_timing_arbiter #(
     .WIDTH(PROGRAMS)
   ) u_overflow_pick (
-    .request(overflow_pending),
+    .request(record_ready),
     .previous(overflow_previous),
     .found(overflow_found),
     .choice(overflow_choice)
@@ -428,6 +490,9 @@ module cpb_timing
     seq_late = 1'b0;
     seq_nonempty = 1'b0;
     seq_active = 1'b0;
+    seq_epoch = 1'b0;
+    seq_owed_ahead = 1'b0;
+    seq_head_marker = 1'b0;
     seq_head = '0;
     seq_snapshot = '0;
     kept_snapshot = '0;
@@ -442,6 +507,9 @@ module cpb_timing
         seq_late = head_late[p];
         seq_nonempty = list_nonempty[p];
         seq_active = au_active[p];
+        seq_epoch = record_epoch[p];
+        seq_owed_ahead = owed_ahead[p];
+        seq_head_marker = list_nonempty[p] && head_marker[p];
         seq_head = list_head[10*p +: 10];
         seq_snapshot[31:0] = au_start[32*p +: 32];
         seq_snapshot[92:60] = au_dts[33*p +: 33];
@@ -453,6 +521,7 @@ module cpb_timing
         kept_snapshot[92:60] = kept_unit[p][64:32];
         kept_snapshot[112:93] = kept_unit[p][84:65];
         kept_snapshot[125] = kept_unit[p][85];
+        kept_snapshot[127] = kept_unit[p][86];
       end
     end
   end
@@ -473,20 +542,24 @@ module cpb_timing
   assign high_acked_difference = seq_acked[31:22] - seq_end[31:22] - 10'(seq_acked_borrow);
   assign drained = !high_acked_difference[9];
 
-  // A program with a waiting overflow record gets no timing event, so its events leave
-  // in the order they arose. The decision is taken in the drain step, with the AU
-  // changes seen up to then, and acted on in the next. An underflow of the AU in
-  // progress that meets an AU change is tried again, from the list head if the AU
-  // completed, since the program still owes it.
+  // A program with a waiting overflow record gets only the underflows that arose before
+  // the record, so its events leave in the order they arose. The decision is taken in
+  // the drain step, with the AU changes seen up to then, and acted on in the next. An
+  // underflow of the AU in progress that meets an AU change is tried again, from the
+  // list head if the AU completed, since the program still owes it.
+  assign seq_flagged = !seq_kept && !seq_marker && !seq_recorded;
+  assign seq_ahead = seq_kept || seq_marker ? seq_record[127] != seq_epoch : seq_owed_ahead;
+
   always_comb begin
     case (seq_kind)
       EVT_DECODE: begin
-        ready = seq_enable && !seq_pending && !seq_owed && drained
+        ready = seq_enable && !seq_pending && !seq_owed && !seq_marker && drained
                 && (seq_record[123] || seq_record[124] || seq_marked || seq_due);
       end
       EVT_UNDERFLOW: begin
-        ready = seq_enable && !seq_pending
-                && (seq_kept || (seq_owed && (seq_listed || !(seq_changed || change_hit))));
+        ready = seq_recorded
+                || (seq_enable && (!seq_pending || seq_ahead)
+                    && (seq_kept || seq_marker || (seq_owed && (seq_listed || !(seq_changed || change_hit)))));
       end
       default: ready = 1'b1;
     endcase
@@ -533,10 +606,12 @@ module cpb_timing
         TOP: step <= DRAIN;
         DRAIN: step <= DECIDE;
         DECIDE: begin
-          if (commit && seq_kind == EVT_DECODE && seq_multiple) begin
+          if (commit && (seq_kind == EVT_DECODE || seq_marker) && seq_multiple) begin
             step <= REFILL_READ;
-          end else if (commit && seq_kind == EVT_UNDERFLOW && seq_listed) begin
+          end else if (commit && seq_kind == EVT_UNDERFLOW && seq_listed && !seq_marker) begin
             step <= REFILL_LOAD;
+          end else if (commit && seq_kind == EVT_UNDERFLOW && seq_recorded) begin
+            step <= DECIDE;
           end else if (commit || abort) begin
             step <= FINISH;
           end
@@ -561,6 +636,9 @@ module cpb_timing
     case (step)
       IDLE: begin
         seq_kept <= 1'b0;
+        seq_listed <= 1'b0;
+        seq_marker <= 1'b0;
+        seq_recorded <= take_overflow;
         if (take_overflow) begin
           seq_kind <= EVT_OVERFLOW;
           seq_program <= overflow_pick_program;
@@ -573,15 +651,20 @@ module cpb_timing
         end
       end
       SNAP: begin
-        seq_kind <= seq_owed || seq_held ? EVT_UNDERFLOW : EVT_DECODE;
+        seq_kind <= seq_owed || seq_held || seq_head_marker ? EVT_UNDERFLOW : EVT_DECODE;
         seq_kept <= seq_held;
         seq_listed <= seq_nonempty && !seq_held;
         seq_entry <= seq_head;
         seq_record <= seq_held ? kept_snapshot : seq_snapshot;
       end
+      // An overflow record that holds its AU's underflow sends that first
       CAPTURE: begin
         seq_record <= read_data;
         seq_marked <= seq_kind == EVT_DECODE && seq_late;
+        seq_marker <= seq_listed && read_data[126];
+        if (seq_recorded && read_data[126]) begin
+          seq_kind <= EVT_UNDERFLOW;
+        end
       end
       CALC: begin
         {seq_end_carry, seq_end[10:0]} <= {1'b0, seq_record[10:0]} + {1'b0, seq_record[42:32]};
@@ -606,8 +689,11 @@ module cpb_timing
         if (commit) begin
           seq_entry <= seq_record[122:113];
         end
-        if (commit && seq_kind == EVT_UNDERFLOW) begin
+        if (commit && seq_kind == EVT_UNDERFLOW && seq_flagged) begin
           seq_record[124] <= 1'b1;
+        end
+        if (commit && seq_kind == EVT_UNDERFLOW && seq_recorded) begin
+          seq_kind <= EVT_OVERFLOW;
         end
       end
       REFILL_CAPTURE: seq_record <= read_data;
@@ -631,7 +717,7 @@ module cpb_timing
   assign read_entry = seq_entry;
 
   // Commit to the descriptor writer
-  assign release_valid = commit && seq_kind == EVT_DECODE;
+  assign release_valid = commit && (seq_kind == EVT_DECODE || seq_marker);
   assign release_program = seq_program;
   assign release_link = seq_record[122:113];
   assign late_program = seq_program;
@@ -647,7 +733,7 @@ module cpb_timing
     if (reset) begin
       late_valid <= 1'b0;
     end else begin
-      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && !seq_listed && !seq_kept && ready;
+      late_valid <= step == DRAIN && seq_kind == EVT_UNDERFLOW && seq_flagged && !seq_listed && ready;
     end
   end
 
@@ -658,6 +744,8 @@ module cpb_timing
     list_write_dts = head_load_valid ? head_load_dts : seq_record[92:60];
     list_write_late = head_load_valid ? head_load_late : seq_record[124];
     list_write_timed = head_load_valid ? head_load_timed : !seq_record[123];
+    list_write_marker = head_load_valid ? head_load_marker : seq_record[126];
+    list_write_epoch = head_load_valid ? head_load_epoch : seq_record[127];
   end
 
   for (genvar p = 0; p < PROGRAMS; p++) begin : g_head
@@ -669,13 +757,13 @@ module cpb_timing
       .gated_clk(head_clk[p])
     );
 
-    logic [34:0] head_group;
+    logic [36:0] head_group;
 
     always_ff @(posedge head_clk[p]) begin
-      head_group <= {list_write_dts, list_write_late, list_write_timed};
+      head_group <= {list_write_dts, list_write_late, list_write_timed, list_write_marker, list_write_epoch};
     end
 
-    assign {head_dts[p], head_late[p], head_timed[p]} = head_group;
+    assign {head_dts[p], head_late[p], head_timed[p], head_marker[p], head_epoch[p]} = head_group;
   end
 
   // Event port
@@ -706,7 +794,7 @@ module cpb_timing
     evt_desc[125:93] <= seq_pts;
     evt_desc[126] <= seq_record[123];
     evt_desc[127] <= seq_kind == EVT_UNDERFLOW || seq_record[124] || seq_marked;
-    evt_frees <= seq_kind == EVT_DECODE;
+    evt_frees <= seq_kind == EVT_DECODE || seq_marker;
     evt_entry <= seq_entry;
   end
 
