@@ -282,7 +282,8 @@ row by row.
        compare of the AU in progress and which the underflow's commit or an AU change that empties the
        list clears. It says where the late mark lives and where S, DTS and PTS come from. The interface
        gives each case's outcome under Where requests meet. A discard or a lost descriptor before the
-       decision moves the debt, with the AU's S, DTS and PTS, to a kept slot of the program, one deep.
+       decision moves the debt, with the AU's S, DTS and PTS, to the program's kept slot, to an
+       underflow entry at the front of its list, or to the overflow record of the same change.
      - ``stc`` (an AU that falls due in progress and completes and drains before ``evt_ready`` rises,
        and one STC load that makes every head due while an AU is open), ``underflow_mark``, and the
        reference model's underflow rule in every run, and ``underflow_discard`` for the discard of an
@@ -298,8 +299,8 @@ row by row.
        discard before the decision leaves A1's fields in the program's kept slot, and one decided
        earlier goes out with the fields it read. B's own compare sets the flag again and A1's commit does
        not clear it, so B gets its underflow with the same S and its own DTS and PTS, then its
-       decode-start with the late flag. A second owed AU discarded while A1's kept underflow waits gets
-       none, which the interface states.
+       decode-start with the late flag. A second owed AU discarded while A1's kept underflow waits
+       leaves its underflow in an underflow entry of the pool, behind A1's.
      - not yet covered by a directed run
    * - F3
      - Three rewind reads can come within 11 cycles (two overflows of one program around a two-word

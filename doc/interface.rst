@@ -417,7 +417,7 @@ core after a core reset, no head of that program is due.
    * - overflow
      - An AU was discarded because its ring was full, or a completed AU lost its descriptor because the
        pool was empty or the program's cap was reached. Overflow events are sent whether or not the
-       program is enabled.
+       program is enabled, but never ahead of an underflow of the program that arose earlier.
 
 "Drained" means the drain link has accepted a word that reaches the AU's last byte at S + L - 1 after
 its last rewind. A discarded AU always starts at or after the end of every complete AU, so a rewind
@@ -445,13 +445,34 @@ descriptor, and entries ``PROGRAMS`` to 2 * ``PROGRAMS`` - 1 each hold one progr
 record. That leaves 1,024 - 2 * ``PROGRAMS`` descriptors, 998 at 13 programs, held by all programs
 together. A freed entry can be allocated again about four cycles after its decode-start is taken.
 
-An overflow record waits in its entry until its event is taken, and while it waits that program gets
-no other event. A program's overflow events thus leave in the order they arose, and an underflow whose
-AU fell due before the record arose, but which the sequencer had not yet decided, follows the record's
-event. An overflow that arises while the program's record still waits is counted in ``PROG_ERRORS``
-but makes no second event, so with ``evt_ready`` held low the event count can fall short of the
-counter. Its AU is discarded all the same, and the next event of the program can name an AU further
-on.
+An AU whose underflow is owed but not yet decided can end without a descriptor, by a discard or by a
+completion that finds no free descriptor. Its underflow then waits in one of three places, chosen in
+this order:
+
+* the program's overflow record, if the same end makes one. The underflow goes out just ahead of the
+  record's overflow event.
+* the program's kept slot in the timing manager, which holds one underflow, if the slot is free and the
+  program's list holds no underflow entry.
+* an underflow entry in the pool. It is written like a descriptor into the program's reserved entry,
+  with L = 0 and bit 126 set, and links to a newly allocated entry.
+
+An owed AU exists only while the program's list holds no complete AU, so underflow entries always
+lead the list, and they go out in list order, after the kept slot. An underflow entry is released when
+its underflow enters the port register, and its entry returns to the pool when ``evt_ready`` takes the
+event. It needs a free entry of the pool but is not refused by the cap, since that would drop an event.
+It counts in ``PROG_HELD`` and against the cap all the same, because it holds a pool entry. For
+example, with a cap of 4 and three underflow entries waiting, the next AU of the program to complete
+keeps its descriptor, and the one after it loses its descriptor with cause 1 unless an entry was
+released meanwhile. If the slot is taken and the pool has no free entry, the underflow is lost. It is
+not sent and not counted, like a descriptor that the pool could not hold.
+
+An overflow record waits in its entry until its event is taken. Events of one program leave in the
+order in which they arose, so the record goes out after every underflow of the program that arose
+before it, and ahead of every later event of the program. While the record waits, the program gets
+only those earlier underflows. An underflow arises when its AU falls due. An overflow that arises while
+the program's record still waits is counted in ``PROG_ERRORS`` but makes no second event, so with
+``evt_ready`` held low the event count can fall short of the counter. Its AU is discarded all the same,
+and the next event of the program can name an AU further on.
 
 The length of a ring overflow is the number of the AU's bytes that were stored and then discarded
 (WO - S at the discard), including any still in the open partial word. A beat that holds a boundary
@@ -529,16 +550,21 @@ A stored descriptor, as the pool holds it, has this format:
    * - [123]
      - ``ts_missing``
    * - [124]
-     - late in a descriptor, cause in an overflow record
+     - late in a descriptor, cause in an overflow record, 0 in an underflow entry
    * - [125]
      - ``pts_far``: PTS - DTS is 2^20 or more, or the AU has no timestamps
-   * - [127:126]
-     - 0
+   * - [126]
+     - 1 in an underflow entry, and in an overflow record whose AU's underflow goes out with it
+   * - [127]
+     - In an underflow entry, the program's record epoch when the entry was written, else 0. The
+       epoch toggles each time an overflow record of the program is made, so an entry written before
+       the waiting record has the old value.
 
 The event channel carries at most one event every 2 cycles, since ``evt_valid`` is low for at least one
 cycle between two events. One sequencer handles one event at a time, and a decode-start takes about
 12 cycles from its pick to the refill of the next head. Events that cannot go out while ``evt_ready``
-is low wait as per-program state, and nothing is dropped.
+is low wait as per-program state or in the pool, and nothing is dropped while the pool has a free
+entry.
 
 Waiting overflow records are taken round-robin by program number. The next record taken is that of the
 lowest-numbered program above the program of the last overflow event, or if there is none, that of the
@@ -552,7 +578,8 @@ The sequencer picks a record once the event ahead of it is in the port register,
 before ``evt_ready`` takes that event. Every record that waits in the first cycle in which ``evt_valid``
 offers the event ahead takes part in the pick, and one that starts waiting later may miss it. A record
 starts to wait a few cycles after the block has processed the beat that caused it, which can be well
-after that beat's packet entered when the ingress FIFO is full.
+after that beat's packet entered when the ingress FIFO is full. A record held back behind earlier
+underflows of its program starts to wait about two cycles after the last of them is committed.
 
 Due programs are picked round-robin too, and a waiting overflow record and a due program take turns. A
 pick of a due program can end without an event, for example when its AU has not drained yet, so the
@@ -673,7 +700,7 @@ clears only on a core reset, and every counter saturates.
      - ``PROG_HELD`` p
      - RO
      - core
-     - [10:0] descriptors written and not yet released
+     - [10:0] descriptors and underflow entries written and not yet released
    * - 0x40C + 16p
      - ``PROG_OFFSET`` p
      - RO
@@ -807,38 +834,36 @@ Where requests meet
      - One is picked round-robin and masked until its next head is read back. The rest stay due and
        are served in turn, with no duplicate event.
    * - Two events ready in one cycle, or events of different programs
-     - One sequencer sends them one at a time, and per program in the order in which they arose,
-       except that an underflow not yet decided waits behind a later overflow record.
+     - One sequencer sends them one at a time, and per program in the order in which they arose.
        Waiting overflow records go out round-robin by program (see `Events`_). The order between
        programs is free for the other events.
    * - An overflow while that program's record waits
      - Counted, with no second event.
    * - An AU in progress completes in the cycle in which it falls due
      - The heads are compared once a cycle, and an AU counts as complete from the cycle in which the
-       descriptor writer applies its end. If that is the cycle of the first compare that finds it due,
-       the AU gets no underflow, and its decode-start has the late flag clear. If that compare came a
-       cycle or more earlier, the underflow is owed. It goes out first, with the S, DTS and PTS of the
-       stored descriptor, and the decode-start has the late flag set. Neither cycle is seen at the
-       ports, so near the due time either outcome is correct.
+       descriptor writer applies its end. If the first compare that finds it due comes in that cycle
+       or in the one before, the AU gets no underflow, and its decode-start has the late flag clear. If
+       that compare came two cycles or more earlier, the underflow is owed. It goes out first, with
+       the S, DTS and PTS of the stored descriptor, and the decode-start has the late flag set. None of
+       these cycles is seen at the ports, so near the due time either outcome is correct. A discard
+       near the due time is decided the same way.
    * - An AU whose underflow is owed is discarded, or completes and loses its descriptor
      - The underflow still goes out once, with that AU's S, DTS and PTS and bit 127 set, and the AU
-       never gets a decode-start. The program keeps the AU's fields for it. An underflow decided
-       before the discard goes out ahead of any overflow event of the AU. One not yet decided follows
-       the AU's overflow event (cause 0 for a full ring, cause 1 for a lost descriptor), and so does
-       any other overflow record that the program has waiting. A discontinuity makes no event of its
+       never gets a decode-start. The program keeps the AU's fields for it (see `Events`_). The
+       underflow goes out ahead of the AU's overflow event (cause 0 for a full ring, cause 1 for a
+       lost descriptor), whether or not it was decided before the discard. An overflow record that
+       the program already had waiting goes out ahead of it. A discontinuity makes no event of its
        own, and a continuity error is only counted in ``PROG_ERRORS``.
-   * - A second owed AU of the program is discarded, or loses its descriptor, while the kept
-       underflow of the first still waits
-     - A program keeps one such underflow. The second AU's underflow is not sent and not counted, so
-       with ``evt_ready`` held low the port can show fewer underflows than AUs that fell due. The
-       first AU's underflow goes out as above.
    * - A program is disabled while its underflow is owed, or while its AU in progress falls due
      - A disabled program gets no underflow and no decode-start, though an event already decided
        still goes out. An owed underflow stays owed, and an AU in progress at the head that fell due
        during the disable is owed from the first compare after the enable. After the enable the
        underflow goes out, also when the AU in progress is discarded before the sequencer decides it,
        as above. The first packet with payload after the enable is such a discontinuity. An owed AU
-       that had completed is not discarded, so its underflow and then its decode-start go out.
+       that had completed is not discarded, so its underflow and then its decode-start go out. An
+       overflow record of the program that arose after such an underflow waits for it, so it too goes
+       out only after the enable, except for an underflow held in the record itself, which goes out
+       with the record.
    * - The STC is loaded backwards, or the program's STC select changes, after the compare found its
        AU in progress due
      - The underflow stays owed and goes out, because it is not checked against the STC again. The

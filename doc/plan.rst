@@ -86,27 +86,59 @@ Timing manager (``u_timing``)
    from pick to the refill of the next head.
 
    An underflow is owed per program, in the flag ``underflow_owed``. Stage 2 sets it when its
-   compare finds the AU in progress due while the program's list is empty, the AU has timestamps and
-   no late mark, and the program is enabled. A cycle in which an AU change or a late mark of that
-   program is on its way sets nothing. The set does not wait for the sequencer, the mask or an
-   overflow record, and it wins over a clear in the same cycle. The flag clears when the underflow
-   is committed to the event port register, and one cycle after an AU change that leaves the list
-   empty, which is a discard or a completion that lost its descriptor. In that cycle the debt moves to
-   the program's kept slot, which takes the AU's S, DTS, PTS offset and far flag from the descriptor
-   writer's write register (it holds the fields of the AU that each event ended, one cycle on). An
-   underflow already decided and waiting at the decide step keeps the fields it read instead and
-   leaves the slot alone. When the sequencer takes a program with a kept underflow, that underflow
-   goes first, needs no late mark because its AU is gone, and waits behind an overflow record like any
-   underflow not yet decided. The slot is one deep, and its commit frees it for a change in the same
-   cycle. An owed program is a candidate
-   for the pick, no decode-start of it is decided while the flag stands, and the underflow is not
-   checked against the STC again. If the AU is still in progress, S, DTS and PTS come from a snapshot
-   of the descriptor writer's AU registers. The late mark then goes to that writer's ``unit_late``
-   flag in the cycle after the decision, and the descriptor takes it when the AU completes. If the
-   AU has completed meanwhile, it is the list head, and S, DTS and PTS are read from its stored
-   descriptor. Its late mark is then the timing manager's ``head_late`` flag, set by a head load after
-   the commit, while the stored descriptor keeps its late bit clear, and the decode-start reads the
-   mark from that flag.
+   compare finds the AU in progress due while the program's list holds no complete AU, the AU has
+   timestamps and no late mark, and the program is enabled. A cycle in which an AU change or a late
+   mark of that program is on its way sets nothing, and neither does the cycle in which the
+   descriptor writer applies a change (its arrival register tells the timing manager one cycle
+   ahead). The set does not wait for the sequencer, the mask or an overflow record, and it wins over
+   a clear in the same cycle. The flag clears when the underflow is committed to the event port
+   register, and one cycle after an AU change that leaves no complete AU listed, which is a discard
+   or a completion that lost its descriptor. An owed program is a candidate for the pick, no
+   decode-start of it is decided while the flag stands, and the underflow is not checked against the
+   STC again. If the AU is still in progress, S, DTS and PTS come from a snapshot of the descriptor
+   writer's AU registers. The late mark then goes to that writer's ``unit_late`` flag in the cycle
+   after the decision, and the descriptor takes it when the AU completes. If the AU has completed
+   meanwhile, it is the list head, and S, DTS and PTS are read from its stored descriptor. Its late
+   mark is then the timing manager's ``head_late`` flag, set by a head load after the commit, while
+   the stored descriptor keeps its late bit clear, and the decode-start reads the mark from that flag.
+
+   When an owed AU ends without a descriptor, the descriptor writer moves its debt in the cycle of
+   the change. The timing manager gives it ``owed_open`` per program, the flag without a change in
+   the previous cycle, without a complete AU listed and without an underflow decided and waiting at
+   the decide step (that one keeps the fields it read and goes out first). All of these come from
+   flops, so the writer can act on them in the same cycle as a store. The writer then puts the
+   underflow in one of three places:
+
+   * the program's overflow record, when the same change makes a fresh one. Bit 126 of the record
+     tells the sequencer to send an underflow from the record's S, DTS and PTS, and then, from the
+     same read and the same decide step, the overflow event. The record's write takes the write
+     port, so the underflow cannot also be written as an entry.
+   * the kept slot, if it is free and the list holds no entry. The writer names the program one cycle
+     later, and the slot takes the AU's S, DTS, PTS offset and far flag from the write register (it
+     holds the fields of the AU that each event ended, one cycle on).
+   * an underflow entry, written to the reserved tail like a descriptor with L = 0 and bit 126 set,
+     and linked to a newly allocated entry. It takes a free entry but ignores the cap. With no free
+     entry the underflow is lost.
+
+   Since an owed AU needs a list without a complete AU, underflow entries always lead the list, and
+   the flag ``tail_marker`` of the writer (the last entry written was an underflow entry) gives
+   ``list_complete``. The compare, the owed set and the debt's clear use ``list_complete`` rather
+   than ``list_nonempty``, so an AU in progress behind underflow entries is still compared and can
+   owe its own underflow. The kept slot is always older than the entries, so the sequencer takes it
+   first, then the list head. A head with bit 126 (the head flag ``head_marker``) is a candidate at
+   once. Its underflow needs no late mark, its commit releases the entry as a decode-start does, and
+   the entry is freed when the event is taken. Underflow entries count in ``count`` like
+   descriptors, so ``PROG_HELD`` and the cap include them.
+
+   A waiting overflow record goes out after every underflow of its program that arose before it.
+   Each program has a record epoch bit in the writer, which toggles when a fresh record is made, and
+   the kept slot and every underflow entry take the epoch of their time. The timing manager holds a
+   record back (``blocked``) while the kept slot or an underflow entry at the head carries the old
+   epoch, or while ``owed_ahead`` stands, which is set when the record arises while an owed AU is
+   listed complete and cleared with that AU's debt. A held-back program stays a candidate, and the
+   sequencer then sends only underflows older than the record. The record joins the overflow pick
+   through ``record_ready``, a flop set from the record's second cycle on, because the slot and the
+   head flags settle a cycle or two after the change that made the record.
 
 AHB slave, register file and counters (``u_ahb``, ``u_regs``, ``u_counters``)
    The AHB address phase is decoded straight into the data-phase state, so ``hreadyout``, ``hresp``
