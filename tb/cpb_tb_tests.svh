@@ -3012,14 +3012,14 @@ task automatic show_order_state(string scene, int chosen[3]);
 `ifdef CPB_PROBES
   int c;
   c = chosen[2];
-  if (!dut.u_timing.kept_valid[c] || !dut.u_timing.overflow_pending[c] || !evt_valid ||
-      dut.u_timing.seq_program != 6'(chosen[1]))
-    fail($sformatf("%s: scene not built, program %0d keeps %0d with its overflow record waiting %0d, evt_valid %0b, sequencer on program %0d, expected 1, 1, 1 and %0d",
-                   scene, c, dut.u_timing.kept_valid[c], dut.u_timing.overflow_pending[c], evt_valid,
-                   dut.u_timing.seq_program, chosen[1]));
+  // The owed underflow may wait in the kept slot or inside the overflow record itself, so only the record, the
+  // port and the sequencer are probed here. The order check that follows finds a lost underflow.
+  if (!dut.u_timing.overflow_pending[c] || !evt_valid || dut.u_timing.seq_program != 6'(chosen[1]))
+    fail($sformatf("%s: scene not built, program %0d with its overflow record waiting %0d, evt_valid %0b, sequencer on program %0d, expected 1, 1 and %0d",
+                   scene, c, dut.u_timing.overflow_pending[c], evt_valid, dut.u_timing.seq_program, chosen[1]));
   else
-    $display("%s: program %0d keeps its owed underflow and its overflow record waits, program %0d waits on the port, the sequencer holds program %0d",
-             scene, c, chosen[0], chosen[1]);
+    $display("%s: program %0d has its overflow record waiting (kept slot %0d), program %0d waits on the port, the sequencer holds program %0d",
+             scene, c, dut.u_timing.kept_valid[c], chosen[0], chosen[1]);
 `endif
 endtask
 
