@@ -226,3 +226,152 @@ are in no Liberty file and no [[macro]]: $mem_v2``), so the rtl check stopped. E
 register of its own generate block, as the list heads are, and the same reading leaves no memory.
 underflow_mark and underflow_discard stay in ``make sim``, because the sign-off's bench list allows
 at most twelve runs (design check: ``bench/runs: 14 runs (at most 12)``).
+
+Three owed AUs in a row
+-----------------------
+
+The underflow_two_discards run (3ac2611) now has a second trial in which c's owed AUs A, B and C each
+start at S = 0 with a PES header of their own, B and C with a DTS one tick after the AU before, and each
+is discarded by a counter skip while a's underflow holds the port and b's the sequencer. Both trials
+also read c's ``PROG_ERRORS[23:16]``, which counts underflow events as they are issued (Registers). The
+checks follow the Events section as before: c must give one underflow per AU, in the order the AUs fell
+due, each with S 0, that AU's DTS and bit 127, and the counter must read 2 and then 3. The first trial's
+existing checks agreed with that and were kept. The row of Where requests meet for a second owed AU
+describes the one-deep slot instead, which stays listed as ``underflow-kept-one-deep``.
+
+On the current RTL both trials fail at the second underflow and for no other reason, seed 1::
+
+   BENCH ERROR at 4948.1 ns: underflow rule broken (two discards): program 1, AU B at 0x00000000 with DTS 0x01ffffffe fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+   BENCH ERROR at 4967.4 ns: underflow rule broken (two discards): program 1 counts 1 underflows in PROG_ERRORS[23:16], expected 2
+   BENCH ERROR at 9485.0 ns: underflow rule broken (three discards): program 12, AU C at 0x00000000 with DTS 0x01fffffff fell due in progress and was discarded before the sequencer reached it, and no underflow names it
+   BENCH ERROR at 9503.4 ns: underflow rule broken (three discards): program 12 counts 1 underflows in PROG_ERRORS[23:16], expected 3
+
+The three discards trial also reports B as missing. The run simulates 10,511 ns. Because no RTL gives
+the required events yet, each new check was made to fail once on a bench copy under build/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bench copy
+     - Result
+   * - one owed AU only (A)
+     - passes, one underflow and the counter at 1
+   * - one owed AU, counter expected one higher
+     - fails on ``PROG_ERRORS[23:16]`` alone
+   * - every expected DTS one tick later
+     - fails on the fields of A's underflow in both trials, then on the missing B and C
+
+Event order at a ring overflow of an owed AU
+--------------------------------------------
+
+We looked at a run that would require c's underflow to leave ahead of its own overflow event, when c's
+AU is owed from its first compare and then overflows its ring with a's underflow in the port register
+and b's at the sequencer's decide step. It was not added, because the interface requires the other
+order in that scene. The row of Where requests meet for two events of a program says that an underflow
+not yet decided waits behind a later overflow record, the row for an owed AU that is discarded or loses
+its descriptor says that such an underflow follows the AU's overflow event (cause 0 or 1), and the
+Events section says the same of a waiting record. With b held at the decide step, c's underflow is not
+decided when the ring overflows. The underflow_discard run already checks this order in its ring full
+and lost descriptor trials, and it passes on the current RTL::
+
+   ring full: program 12 gave its overflow event with cause 0 and length 5546, then its underflow
+
+A run requiring the opposite order would fail on every RTL that passes underflow_discard, so the
+interface has to change before such a run can go in. As noted above, the cap cannot make an owed AU
+lose its descriptor, so a lost descriptor trial would have to empty the pool, as underflow_discard does.
+
+``make sim`` on 8eb0b22 passed 14 of 17 runs. Rewind, underflow_two_discards and duplicates failed, each
+for its own listed reason. ``make sim-seeds`` with seeds 1 to 4 failed underflow_two_discards on every
+seed, in the same way. ``make sim-programs``, the bench in Verilator and the sign-off were not run.
+
+Owed underflows ahead of their AU's overflow event
+--------------------------------------------------
+
+The order above was the wrong way round. A program's events leave in the order in which they arose
+(Where requests meet), and while its overflow record waits, the program gets no other event (Events).
+An underflow arises when its AU falls due, not when the sequencer decides it. So an underflow owed
+before its AU's overflow record arises must go out ahead of that overflow event, whether or not the
+sequencer had decided it, and only an underflow that arises after a record follows the record's event.
+In the other order the scheduler would get an underflow naming an S that the next AU, started at the
+rewound offset, already holds. The three sentences of ``doc/interface.rst`` that put an undecided
+underflow behind a later overflow record (two in Where requests meet, one in Events) are being taken
+out of the specification. ``doc/interface.rst`` here still holds them.
+
+The underflow_order run (fe2075b, in ``make sim`` from 9148ce6) holds ``evt_ready`` and
+``drain_ready`` low with programs a, b and c enabled on STC 0 and no cap. a and b each send one packet
+with an AU of 150 bytes that is due at once, so a's underflow fills the port register and b's waits at
+the sequencer's decide step. c then sends one PES packet stream back to back, with PTS and DTS three
+ticks behind STC 0 and one AU of R x 256 + 2,448 bytes (7,312 at 13 programs). The AU is owed from its
+first compare and overflows its ring. Once ``evt_ready`` rises, c must give its underflow (S 0, its
+DTS, bit 127 set) and then its overflow event with cause 0, S 0 and a length that ends one of the AU's
+beats. In a second trial a fourth program d first takes every free descriptor, as in underflow_discard.
+c's owed AU of 600 bytes is followed at once by the next boundary, completes while b holds the
+sequencer and loses its descriptor, and its underflow must come before the overflow event with cause 1.
+The lost descriptor and ring full trials of underflow_discard (3c77d9f) now check the same order, and
+its other two trials are unchanged.
+
+On the current RTL both runs fail on the event order and on nothing else, seed 1::
+
+   BENCH ERROR at 5358.8 ns: event order broken (ring full): program 11, the overflow event of its AU left ahead of the underflow owed before the overflow record arose
+   ring full: program 11 gave its overflow event with cause 0 and length 5561, then its underflow
+   BENCH ERROR at 11227.4 ns: event order broken (lost descriptor): program 6, the overflow event of its AU left ahead of the underflow owed before the overflow record arose
+   lost descriptor: program 6 gave its overflow event with cause 1 and length 600, then its underflow
+
+The cause is in ``rtl/cpb_timing.sv``. A program whose overflow record waits is no candidate for a pick
+(line 347), the record pick takes every waiting record (line 405), and the sequencer's ready for an
+underflow requires that no record waits (line 488). The first and the last hold back the kept
+underflow of the AU that the record names, and the second lets the record go, so the record always
+leaves first. The RTL was not changed. To check that nothing else fails, we ran both runs on a copy of
+the timing manager under build/ whose kept underflow goes ahead of a waiting record of its program, at
+those three lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Current RTL (9148ce6)
+     - Timing manager copy
+   * - underflow_order, ``make sim``
+     - fails, order in both trials
+     - passes
+   * - underflow_discard, ``make sim``
+     - fails, order in lost descriptor and ring full
+     - passes
+   * - seeds 1 to 4, both runs (``make sim-seeds`` on the RTL)
+     - 0 of 8, order alone
+     - 8 of 8
+   * - ``make sim-programs``, 12, 32 and 48 programs, both runs
+     - 0 of 6, order alone
+     - not run
+   * - bench without the probes, seed 1, both runs
+     - fail, order alone
+     - not run
+
+``make sim`` on 9148ce6 passed 13 of 18 runs. Rewind, underflow_two_discards and duplicates failed for
+their listed reasons, and underflow_discard and underflow_order as above. The ring full trial of
+underflow_order reported 5,561 bytes at 13 programs (5,560 on seed 3), 6,065 at 12, 2,741 at 32 and
+1,977 at 48.
+
+Since the current RTL already fires the order check, the other new checks were made to fail on bad
+inputs built under build/ with the timing manager copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result of underflow_order
+   * - none
+     - passes, seeds 1 to 4
+   * - beat ends counted one byte late in every beat
+     - ring full fails on the length alone (``overflow length 5561 ends no beat of its AU of 7789
+       bytes``)
+   * - a and b not sent
+     - both trials fail the scene check (``scene not built, program 11 keeps 0 with its overflow
+       record waiting 1``) and on a's and b's missing underflows
+
+The runs were not built in Verilator, and the sign-off was not run. Neither run is in the sign-off's
+bench list in ``design.json``, which holds its limit of twelve runs. No run yet checks the other half
+of the rule, an underflow that arises while its program's record waits and goes out after it.

@@ -2621,11 +2621,10 @@ endfunction
 localparam int DISCARD_GAP = 200;
 localparam int OWED_BYTES = 150;
 
-task automatic hold_port_and_sequencer(string scene, output int chosen[3], output bit [32:0] dts,
-                                       output int from);
+// Three programs a, b and c on STC 0, enabled with no cap after a core reset, and evt_ready held low
+task automatic enable_three(output int chosen[3], output bit [32:0] dts, output int from);
   bit [32:0] bases[4];
   int extensions[4];
-  int c;
 
   core_reset_pulse();
   wait_resend();
@@ -2640,7 +2639,6 @@ task automatic hold_port_and_sequencer(string scene, output int chosen[3], outpu
         taken |= chosen[j] == chosen[i];
     end while (taken);
   end
-  c = chosen[2];
   for (int n = 0; n < 4; n++) begin
     bases[n] = 33'h0_2000_0000 + 33'(n * 1000);
     extensions[n] = 0;
@@ -2651,11 +2649,19 @@ task automatic hold_port_and_sequencer(string scene, output int chosen[3], outpu
     configure(chosen[i], 1, sources[chosen[i]].codec, 0, 0);
   wait_resend();
   wait_core(100);
-
-  // The gaps keep the order of the picks a, b, c whatever the program numbers
   evt_hold = 1;
   from = event_log.size();
   dts = model.stc.estimate(0) - 33'd3;
+endtask
+
+task automatic hold_port_and_sequencer(string scene, output int chosen[3], output bit [32:0] dts,
+                                       output int from);
+  int c;
+
+  enable_three(chosen, dts, from);
+  c = chosen[2];
+
+  // The gaps keep the order of the picks a, b, c whatever the program numbers
   for (int i = 0; i < 3; i++) begin
     plain_source(chosen[i], dts);
     sources[chosen[i]].add_unit(OWED_BYTES);
@@ -2740,9 +2746,8 @@ function automatic int check_owed_underflow(string scene, int chosen[3], bit [32
   return first;
 endfunction
 
-// c's one overflow event, with its cause, S 0 and the DTS, and ahead of c's underflow, since an underflow not
-// yet decided waits behind a later overflow record
-function automatic void check_overflow_first(string scene, int c, bit cause, bit [32:0] dts, int low, int high,
+// c's one overflow event, with its cause, S 0 and the DTS, behind c's underflow
+function automatic void check_owed_overflow(string scene, int c, bit cause, bit [32:0] dts, int low, int high,
                                              int from, int underflow_index);
   logged_event_t found;
   int overflows;
@@ -2759,8 +2764,8 @@ function automatic void check_overflow_first(string scene, int c, bit cause, bit
   if (found.desc[127] != cause || found.desc[31:0] != 0 || found.desc[92:60] != dts || length < low || length > high)
     fail($sformatf("%s: program %0d, overflow with cause %0d, S 0x%08h, DTS 0x%09h and length %0d, expected %0d, 0x00000000, 0x%09h and %0d to %0d",
                    scene, c, found.desc[127], found.desc[31:0], found.desc[92:60], length, cause, dts, low, high));
-  if (underflow_index >= 0 && underflow_index < first)
-    rule_failed($sformatf("event order broken (%s): program %0d, the underflow of its AU at 0 left ahead of the later overflow record",
+  if (underflow_index > first)
+    rule_failed($sformatf("event order broken (%s): program %0d, the overflow event of its AU left ahead of the underflow owed before the overflow record arose",
                           scene, c));
   $display("%s: program %0d gave its overflow event with cause %0d and length %0d, %s", scene, c, found.desc[127],
            length, underflow_index < 0 ? "and no underflow" : underflow_index > first ? "then its underflow" :
@@ -2785,25 +2790,15 @@ endtask
 
 // c's owed AU completes with the pool empty. A fourth program d first takes every free descriptor with AUs of
 // 20 bytes, one boundary a beat, behind a head that is not due, so d is never picked. The AU then loses its
-// descriptor, and c gets its overflow event with cause 1 and then its underflow.
+// descriptor, and c gets its underflow and then its overflow event with cause 1.
 localparam int FILL_BYTES = 20;
 
-task automatic check_underflow_lost_descriptor();
-  string scene;
-  int chosen[3];
-  bit [32:0] dts;
+// A fourth program d takes every free entry, and one more boundary ends its last AU
+task automatic take_free_entries(string scene, int chosen[3], output int d);
   bit [31:0] value;
   int free_entries;
-  int from;
-  int first;
-  int c;
-  int d;
   bit taken;
 
-  scene = "lost descriptor";
-  model.allow_pool_overflow = 1;
-  hold_port_and_sequencer(scene, chosen, dts, from);
-  c = chosen[2];
   do begin
     d = random.below(programs);
     taken = 0;
@@ -2812,8 +2807,6 @@ task automatic check_underflow_lost_descriptor();
   end while (taken);
   configure(d, 1, sources[d].codec, 0, 0);
   wait_resend();
-
-  // Every free entry, and one more boundary to end the last AU
   free_entries = POOL_ENTRIES - 2 * programs;
   plain_source(d, model.stc.estimate(0) + 33'd1000000);
   sources[d].other_nal_percent = 0;
@@ -2828,6 +2821,22 @@ task automatic check_underflow_lost_descriptor();
   if (value[10:0] != 11'(free_entries) || model.held(d) != free_entries)
     fail($sformatf("%s: program %0d holds %0d descriptors, %0d in the model, expected %0d", scene, d, value[10:0],
                    model.held(d), free_entries));
+endtask
+
+task automatic check_underflow_lost_descriptor();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int from;
+  int first;
+  int c;
+  int d;
+
+  scene = "lost descriptor";
+  model.allow_pool_overflow = 1;
+  hold_port_and_sequencer(scene, chosen, dts, from);
+  c = chosen[2];
+  take_free_entries(scene, chosen, d);
 
   // The next boundary of c ends its owed AU, and the AU after it has no timestamps
   sources[c].pes_percent = 0;
@@ -2840,13 +2849,13 @@ task automatic check_underflow_lost_descriptor();
   wait_quiet(300);
 
   first = check_owed_underflow(scene, chosen, dts, from);
-  check_overflow_first(scene, c, 1, dts, OWED_BYTES, OWED_BYTES, from, first);
+  check_owed_overflow(scene, c, 1, dts, OWED_BYTES, OWED_BYTES, from, first);
   settle_and_check();
   model.allow_pool_overflow = 0;
 endtask
 
-// c's owed AU grows past its ring with the drain held, and the ring overflow discards it. c gets its overflow
-// event with cause 0 and then its underflow.
+// c's owed AU grows past its ring with the drain held, and the ring overflow discards it. c gets its underflow
+// and then its overflow event with cause 0.
 task automatic check_underflow_ring_full();
   string scene;
   int chosen[3];
@@ -2877,7 +2886,7 @@ task automatic check_underflow_ring_full();
   wait_quiet(300);
 
   first = check_owed_underflow(scene, chosen, dts, from);
-  check_overflow_first(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
+  check_owed_overflow(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
   settle_and_check();
   model.allow_ring_overflow = 0;
 endtask
@@ -2890,41 +2899,46 @@ task automatic test_underflow_discard();
   check_underflow_ring_full();
 endtask
 
-// Two owed AUs of c in a row while evt_ready stays low. A is discarded by a counter skip, the next AU B of c
-// starts with its own PES header, falls due at once and is discarded the same way. Both must get their
-// underflow, A's and then B's. The timing manager keeps one such underflow a program, so B's is lost there.
-task automatic test_underflow_two_discards();
+// Owed AUs of c in a row while evt_ready stays low. A is discarded by a counter skip, and each next AU starts at
+// the rewound offset 0 with its own PES header and a DTS one tick later, falls due at once and is discarded the
+// same way. Every one must get its underflow, in the order A, B, C, and PROG_ERRORS[23:16] must count them all.
+// The timing manager keeps one such underflow a program, so only A's goes out there.
+task automatic check_owed_discards_in_row(int count);
+  string names[3] = '{"A", "B", "C"};
   string scene;
   int chosen[3];
   bit [32:0] dts;
+  bit [31:0] value;
   logged_event_t found;
   int underflows;
   int from;
   int first;
   int c;
 
-  start_up('0);
-  scene = "two discards";
+  scene = count == 2 ? "two discards" : "three discards";
   hold_port_and_sequencer(scene, chosen, dts, from);
   c = chosen[2];
   discard_open_unit(c, 0);
   show_owed_state({scene, ": after the discard of A"}, c);
 
-  plain_source(c, dts + 33'd1);
-  sources[c].add_unit(OWED_BYTES);
-  queue_source(c);
-  wait_ingress();
-  wait_core(100);
+  for (int n = 1; n < count; n++) begin
+    plain_source(c, dts + 33'(n));
+    sources[c].add_unit(OWED_BYTES);
+    queue_source(c);
+    wait_ingress();
+    wait_core(100);
 `ifdef CPB_PROBES
-  if (!dut.u_timing.underflow_owed[c] || !dut.u_timing.kept_valid[c] || dut.u_timing.seq_program != 6'(chosen[1]))
-    fail($sformatf("%s: scene not built, program %0d owes %0d and keeps %0d with the sequencer on program %0d, expected 1, 1 and %0d",
-                   scene, c, dut.u_timing.underflow_owed[c], dut.u_timing.kept_valid[c], dut.u_timing.seq_program,
-                   chosen[1]));
-  else
-    $display("%s: B owes its underflow while A's is kept, the sequencer still holds program %0d", scene, chosen[1]);
+    if (!dut.u_timing.underflow_owed[c] || !dut.u_timing.kept_valid[c] || dut.u_timing.seq_program != 6'(chosen[1]))
+      fail($sformatf("%s: scene not built, program %0d owes %0d and keeps %0d with the sequencer on program %0d, expected 1, 1 and %0d",
+                     scene, c, dut.u_timing.underflow_owed[c], dut.u_timing.kept_valid[c], dut.u_timing.seq_program,
+                     chosen[1]));
+    else
+      $display("%s: %s owes its underflow while A's is kept, the sequencer still holds program %0d", scene, names[n],
+               chosen[1]);
 `endif
-  discard_open_unit(c, 0);
-  show_owed_state({scene, ": after the discard of B"}, c);
+    discard_open_unit(c, 0);
+    show_owed_state({scene, ": after the discard of ", names[n]}, c);
+  end
   evt_hold = 0;
   wait_quiet(300);
 
@@ -2932,29 +2946,351 @@ task automatic test_underflow_two_discards();
     if (find_event_from(from, chosen[i], KIND_UNDERFLOW, 0, found) < 0)
       fail($sformatf("%s: program %0d, open AU at 0 due from its first byte got no underflow", scene, chosen[i]));
   underflows = count_events(from, c, KIND_UNDERFLOW, first);
-  for (int n = 0; n < 2; n++) begin
+  for (int n = 0; n < count; n++) begin
     bit [32:0] expected;
-    string name;
-    name = n == 0 ? "A" : "B";
     expected = dts + 33'(n);
     if (n >= underflows) begin
       rule_failed($sformatf("underflow rule broken (%s): program %0d, AU %s at 0x00000000 with DTS 0x%09h fell due in progress and was discarded before the sequencer reached it, and no underflow names it",
-                            scene, c, name, expected));
+                            scene, c, names[n], expected));
       continue;
     end
     found = event_log[first];
     if (found.desc[31:0] != 0 || found.desc[92:60] != expected || !found.desc[127])
       rule_failed($sformatf("underflow rule broken (%s): program %0d, underflow %0d with S 0x%08h, DTS 0x%09h and late flag %0d, expected 0x00000000, 0x%09h and 1 for AU %s",
-                            scene, c, n + 1, found.desc[31:0], found.desc[92:60], found.desc[127], expected, name));
+                            scene, c, n + 1, found.desc[31:0], found.desc[92:60], found.desc[127], expected, names[n]));
     do
       first++;
     while (first < event_log.size() && !(event_log[first].program_id == c && event_log[first].kind == KIND_UNDERFLOW));
   end
-  if (underflows > 2)
-    rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for AUs A and B, expected 2",
-                          scene, c, underflows));
-  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its two discarded AUs",
-           scene, chosen[0], chosen[1], c, underflows);
+  if (underflows > count)
+    rule_failed($sformatf("underflow rule broken (%s): program %0d, %0d underflows for %0d discarded AUs, expected %0d",
+                          scene, c, underflows, count, count));
+
+  // The counter counts underflow events as they are issued
+  read_register(reg_program_errors(c), value);
+  if (value[23:16] != 8'(count))
+    rule_failed($sformatf("underflow rule broken (%s): program %0d counts %0d underflows in PROG_ERRORS[23:16], expected %0d",
+                          scene, c, value[23:16], count));
+  $display("%s: programs %0d and %0d hold the port and the sequencer, program %0d gave %0d underflows for its %0d discarded AUs and counts %0d",
+           scene, chosen[0], chosen[1], c, underflows, count, value[23:16]);
+  settle_and_check();
+endtask
+
+task automatic test_underflow_two_discards();
+  start_up('0);
+  check_owed_discards_in_row(2);
+  check_owed_discards_in_row(3);
+endtask
+
+// ---------------------------------------------------------------
+// Event order of an owed underflow and its AU's overflow
+// ---------------------------------------------------------------
+
+// ES bytes of program c's AU past the ring, more than the whole drain FIFO holds
+localparam int ORDER_EXTRA_BYTES = 2448;
+localparam int ORDER_LOST_BYTES = 600;
+
+// Offsets in the ES stream at which the beats of one packet end, for every beat that carries ES bytes
+function automatic void add_beat_ends(packet_t packet, ref int total, ref int ends[$]);
+  int start;
+  start = packet[3][5] ? 5 + int'(packet[4]) : 4;
+  if (packet[1][6])
+    start += 9 + int'(packet[start + 8]);
+  for (int beat = 0; beat < PACKET_BEATS; beat++) begin
+    int first;
+    int last;
+    first = 16 * beat > start ? 16 * beat : start;
+    last = beat == PACKET_BEATS - 1 ? PACKET_BYTES - 1 : 16 * beat + 15;
+    if (last >= first) begin
+      total += last - first + 1;
+      ends.push_back(total);
+    end
+  end
+endfunction
+
+task automatic show_order_state(string scene, int chosen[3]);
+`ifdef CPB_PROBES
+  int c;
+  c = chosen[2];
+  // The owed underflow may wait in the kept slot or inside the overflow record itself, so only the record, the
+  // port and the sequencer are probed here. The order check that follows finds a lost underflow.
+  if (!dut.u_timing.overflow_pending[c] || !evt_valid || dut.u_timing.seq_program != 6'(chosen[1]))
+    fail($sformatf("%s: scene not built, program %0d with its overflow record waiting %0d, evt_valid %0b, sequencer on program %0d, expected 1, 1 and %0d",
+                   scene, c, dut.u_timing.overflow_pending[c], evt_valid, dut.u_timing.seq_program, chosen[1]));
+  else
+    $display("%s: program %0d has its overflow record waiting (kept slot %0d), program %0d waits on the port, the sequencer holds program %0d",
+             scene, c, dut.u_timing.kept_valid[c], chosen[0], chosen[1]);
+`endif
+endtask
+
+// a and b start AUs at 0 that are due at once, so a's underflow takes the port register and b's holds the
+// sequencer. c then sends one AU back to back, due from its first compare and far past its ring with the drain
+// held, so the ring overflow discards it while its underflow is owed. That underflow must leave ahead of the
+// overflow event.
+task automatic check_order_ring_full();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int ends[$];
+  int stored;
+  int ring_bytes;
+  int length;
+  int from;
+  int first;
+  int gap;
+  int c;
+
+  scene = "ring full";
+  model.allow_ring_overflow = 1;
+  drain_hold = 1;
+  enable_three(chosen, dts, from);
+  c = chosen[2];
+  for (int i = 0; i < 2; i++) begin
+    plain_source(chosen[i], dts);
+    sources[chosen[i]].add_unit(OWED_BYTES);
+    queue_source(chosen[i], i == 0 ? 0 : DISCARD_GAP);
+  end
+
+  ring_bytes = 256 * (256 / programs);
+  plain_source(c, dts);
+  sources[c].add_unit(ring_bytes + ORDER_EXTRA_BYTES);
+  stored = 0;
+  gap = DISCARD_GAP;
+  while (sources[c].es.size() > 0) begin
+    packet_t packet;
+    sources[c].next_packet(packet, 0);
+    add_beat_ends(packet, stored, ends);
+    queue_packet(c, packet, gap);
+    gap = 0;
+  end
+  wait_ingress();
+  wait_core(600);
+  show_order_state(scene, chosen);
+  evt_hold = 0;
+  wait_core(300);
+  drain_hold = 0;
+  wait_quiet(300);
+
+  first = check_owed_underflow(scene, chosen, dts, from);
+  check_owed_overflow(scene, c, 0, dts, ring_bytes - 16, ring_bytes + 64 * 16, from, first);
+
+  // A beat is stored whole or not at all
+  if (count_events(from, c, KIND_OVERFLOW, first) > 0) begin
+    length = int'(event_log[first].desc[59:32]);
+    if (!(length inside {ends}))
+      fail($sformatf("%s: program %0d, overflow length %0d ends no beat of its AU of %0d bytes", scene, c, length,
+                     stored));
+  end
+  settle_and_check();
+  model.allow_ring_overflow = 0;
+endtask
+
+// d takes every free entry first. c's AU, due from its first compare, is followed at once by the boundary of an
+// AU without timestamps, so it completes while b holds the sequencer and loses its descriptor. Its underflow
+// must leave ahead of the overflow event with cause 1.
+task automatic check_order_lost_descriptor();
+  string scene;
+  int chosen[3];
+  bit [32:0] dts;
+  int from;
+  int first;
+  int c;
+  int d;
+
+  scene = "lost descriptor";
+  model.allow_pool_overflow = 1;
+  enable_three(chosen, dts, from);
+  c = chosen[2];
+  take_free_entries(scene, chosen, d);
+
+  from = event_log.size();
+  for (int i = 0; i < 2; i++) begin
+    plain_source(chosen[i], dts);
+    sources[chosen[i]].add_unit(OWED_BYTES);
+    queue_source(chosen[i], i == 0 ? 0 : DISCARD_GAP);
+  end
+  plain_source(c, dts);
+  sources[c].add_unit(ORDER_LOST_BYTES);
+  sources[c].pes_percent = 0;
+  sources[c].add_unit(40);
+  queue_source(c, DISCARD_GAP);
+  wait_ingress();
+  wait_core(600);
+  show_order_state(scene, chosen);
+  evt_hold = 0;
+  wait_quiet(300);
+
+  first = check_owed_underflow(scene, chosen, dts, from);
+  check_owed_overflow(scene, c, 1, dts, ORDER_LOST_BYTES, ORDER_LOST_BYTES, from, first);
+  settle_and_check();
+  model.allow_pool_overflow = 0;
+endtask
+
+task automatic test_underflow_order();
+  start_up('0);
+  check_order_ring_full();
+  check_order_lost_descriptor();
+endtask
+
+// ---------------------------------------------------------------
+// Line rate with duplicate packets
+// ---------------------------------------------------------------
+
+// Every packet is one AU of 184 bytes with its delimiter at byte 4 and no PES header. A repeat right behind it
+// with the same counter is a discontinuity, which discards the AU that the first copy started, and the repeat's
+// delimiter starts it again at S. Each program sends only while its ring has room for its AUs, so the repeats
+// are the only discards.
+localparam int DUPLICATE_CYCLES = 3000;
+
+task automatic check_duplicates_at_line_rate();
+  int ring_bytes;
+  int kept[MAX_PROGRAMS];
+  int decodes[MAX_PROGRAMS];
+  int duplicates;
+  int discards_before;
+  longint stop;
+
+  ring_bytes = 256 * (256 / programs);
+  for (int p = 0; p < programs; p++) begin
+    kept[p] = 0;
+    decodes[p] = model.programs[p].decodes;
+  end
+  duplicates = 0;
+  discards_before = model.stream_discards;
+`ifdef CPB_PROBES
+  probes.clear_rewinds();
+`endif
+
+  drain_hold = 1;
+  start_watch();
+  stop = core_cycles + DUPLICATE_CYCLES;
+  while (core_cycles < stop) begin
+    packet_t packet;
+    int p;
+    keep_fed(36);
+    do
+      p = random.below(programs);
+    while ((kept[p] + 1) * (PACKET_BYTES - 4) + 2 * PACKET_BYTES > ring_bytes);
+    delimiter_packet(p, '{4}, packet);
+    queue_packet(p, packet);
+    kept[p]++;
+    if (random.below(3) == 0) begin
+      queue_packet(p, packet);
+      duplicates++;
+    end
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  expect_line_rate("duplicates");
+  $display("FIGURE in_beats_per_cycle_duplicates %0.4f", real'(watch_accepted) / real'(watch_valid));
+`ifdef CPB_PROBES
+  $display("duplicates: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", probes.rewind_reads,
+           probes.rewind_most, probes.front_held);
+`endif
+
+  // One more AU a program ends the last one sent, then every AU must drain and get its decode-start, and the
+  // model compares its bytes with the drain image at that event
+  for (int p = 0; p < programs; p++)
+    if (kept[p] > 0) begin
+      packet_t packet;
+      delimiter_packet(p, '{4}, packet);
+      queue_packet(p, packet);
+    end
+  wait_ingress();
+  drain_hold = 0;
+  wait_quiet(300);
+  for (int p = 0; p < programs; p++)
+    if (model.programs[p].decodes - decodes[p] != kept[p])
+      fail($sformatf("duplicates: program %0d gave %0d decode-starts for the %0d AUs it sent", p,
+                     model.programs[p].decodes - decodes[p], kept[p]));
+  $display("duplicates: %0d packets, %0d of them repeated, %0d discontinuities", watch_accepted / PACKET_BEATS,
+           duplicates, model.stream_discards - discards_before);
+  require("repeated packets at line rate", duplicates, 50);
+  require("discontinuities of repeated packets", model.stream_discards - discards_before, duplicates);
+endtask
+
+// Two programs with timestamps fill their rings while the drain is held for the first half, and the others
+// send clean streams, repeated packets or counter skips without timestamps, while their rings have room
+localparam int MIXED_CYCLES = 4500;
+localparam int ROLE_CLEAN = 0;
+localparam int ROLE_DUPLICATES = 1;
+localparam int ROLE_SKIPS = 2;
+localparam int ROLE_FULL = 3;
+
+task automatic check_mixed_at_line_rate();
+  int roles[MAX_PROGRAMS];
+  int full[2];
+  int counts[4];
+  int overflows_before;
+  int discards_before;
+  int next_role;
+  longint stop;
+
+  full[0] = random.range(4, programs - 1);
+  do
+    full[1] = random.range(4, programs - 1);
+  while (full[1] == full[0]);
+  next_role = random.below(3);
+  for (int p = 0; p < programs; p++) begin
+    if (p == full[0] || p == full[1]) begin
+      roles[p] = ROLE_FULL;
+      line_rate_source(p, 1);
+    end else begin
+      roles[p] = next_role;
+      next_role = (next_role + 1) % 3;
+      line_rate_source(p);
+    end
+  end
+  counts = '{default: 0};
+  model.allow_ring_overflow = 1;
+  overflows_before = model.ring_overflows;
+  discards_before = model.stream_discards;
+
+  drain_hold = 1;
+  start_watch();
+  stop = core_cycles + MIXED_CYCLES;
+  while (core_cycles < stop) begin
+    packet_t packet;
+    int p;
+    if (core_cycles >= stop - MIXED_CYCLES / 2)
+      drain_hold = 0;
+    keep_fed(36);
+    p = random.chance(60) ? full[random.below(2)] : random.below(programs);
+    if (roles[p] != ROLE_FULL && !ring_has_room(p))
+      p = full[random.below(2)];
+    if (roles[p] == ROLE_SKIPS && random.chance(25)) begin
+      sources[p].continuity += 4'd1;
+      counts[ROLE_SKIPS]++;
+    end
+    sources[p].next_packet(packet);
+    queue_packet(p, packet);
+    if (roles[p] == ROLE_DUPLICATES && random.chance(50)) begin
+      queue_packet(p, packet);
+      counts[ROLE_DUPLICATES]++;
+    end
+    if (roles[p] == ROLE_CLEAN || roles[p] == ROLE_FULL)
+      counts[roles[p]]++;
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  drain_hold = 0;
+  expect_line_rate("mixed");
+  $display("FIGURE in_beats_per_cycle_mixed %0.4f", real'(watch_accepted) / real'(watch_valid));
+  wait_quiet(300);
+  $display("mixed: programs %0d and %0d fill their rings, %0d clean packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities",
+           full[0], full[1], counts[ROLE_CLEAN], counts[ROLE_DUPLICATES], counts[ROLE_SKIPS],
+           model.ring_overflows - overflows_before, model.stream_discards - discards_before);
+  require("clean packets in the mixed scene", counts[ROLE_CLEAN], 20);
+  require("repeated packets in the mixed scene", counts[ROLE_DUPLICATES], 10);
+  require("counter skips in the mixed scene", counts[ROLE_SKIPS], 5);
+  require("ring overflows in the mixed scene", model.ring_overflows - overflows_before, 5);
+endtask
+
+task automatic test_duplicates();
+  start_up('1);
+  check_duplicates_at_line_rate();
+  check_mixed_at_line_rate();
+  release_all();
   settle_and_check();
 endtask
 
@@ -2987,6 +3323,8 @@ bit test_started;
 `CPB_TEST("rewind", test_rewind)
 `CPB_TEST("underflow_discard", test_underflow_discard)
 `CPB_TEST("underflow_two_discards", test_underflow_two_discards)
+`CPB_TEST("underflow_order", test_underflow_order)
+`CPB_TEST("duplicates", test_duplicates)
 
 `undef CPB_TEST
 
@@ -2994,7 +3332,7 @@ task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
       "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard",
-      "underflow_two_discards":
+      "underflow_two_discards", "underflow_order", "duplicates":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
