@@ -301,7 +301,11 @@ row by row.
        not clear it, so B gets its underflow with the same S and its own DTS and PTS, then its
        decode-start with the late flag. A second owed AU discarded while A1's kept underflow waits
        leaves its underflow in an underflow entry of the pool, behind A1's.
-     - not yet covered by a directed run
+     - ``underflow_two_discards`` (two and then three owed AUs of one program discarded in a row with
+       ``evt_ready`` low, each underflow with its own S and DTS, and ``PROG_ERRORS[23:16]``), and
+       ``underflow_order`` and ``underflow_discard`` for the order of an owed underflow and the overflow
+       event of its AU. An underflow lost with the kept slot taken and the pool empty has no directed
+       check.
    * - F3
      - Three rewind reads can come within 11 cycles (two overflows of one program around a two-word
        pass, then a continuity error of another program on the next packet's beat 0), and reads sent
