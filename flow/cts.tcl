@@ -108,7 +108,9 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set tree_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# BUFx6f and BUFx4f are left out. Their delay follows the routed wire more than the stronger cells' does, and the
+# drain corner's branch, a chain of them, came out 43 ps later than the mean of the tree on the routed layout.
+set tree_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The registers' edges are aimed at 35 ps and no tree wire runs over 40 um, so that every pin of the tree, the buffers'
 # inputs too, stays under 60 ps at the slow corner. Only the root levels get the wider spacing: at half of the levels,
 # the rule's tracks alone made up a third of the global-route overflow in the payload channels.
@@ -270,6 +272,18 @@ foreach item $sram_clock_pins {
   set net [lindex $best 1]
   $input disconnect
   $input connect $net
+
+  # A feed whose driver stands beyond the reach gets a repeater halfway. Placement estimates put such a feed under
+  # 50 ps, and its routed wire reached 63 ps at the drain corner's register files, 107 um from the feed's driver.
+  set hang_place [beside $iterm 4.0]
+  lassign [centre [[[$net getFirstOutput] getInst] getBBox]] feed_x feed_y
+  if {[distance [list $feed_x $feed_y] $hang_place] > $hang_reach} {
+    lassign $hang_place hang_x hang_y
+    insert_buffer -load_pins [sta::db_to_sta_pin $input] -buffer_cell $hang_cell \
+      -location [list [expr {($feed_x + $hang_x) / 2.0}] [expr {($feed_y + $hang_y) / 2.0}]] \
+      -buffer_name ${label}_feed -net_name ${label}_feed
+    puts "cts: $name fed from [$net getName] through a repeater"
+  }
   estimate_parasitics -placement
   set slow_clock [get_property $clock_pin arrival_max_rise]
   set fast_clock [get_property $clock_pin arrival_min_rise]
@@ -279,6 +293,7 @@ foreach item $sram_clock_pins {
 close $advance_report
 detailed_placement
 estimate_parasitics -placement
+
 
 # Scan chain ends
 source flow/scan_common.tcl

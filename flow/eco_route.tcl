@@ -26,42 +26,17 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $eco_nets] nets to route"
 
-# Base wires with little slack give way last
-# The detailed router moves routed wires to make way for new ones. With the drain paths held to M4 to M7 it took a
-# bank's output net from 41 to 105 um, and that path lost 113 ps in the sign-off. Every base net whose driver has
-# less than $eco_first_slack ps of setup slack on the global routes goes to the first detailed route as a first net.
-# The rounds below route only new nets again, and with the first nets given there too one round ran over 27 minutes.
-set eco_first_slack 100.0
-estimate_parasitics -global_routing
-set eco_set [dict create]
-foreach net $eco_nets {
-  dict set eco_set [$net getName] 1
-}
-set first_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $eco_set [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
-  if {$slack < $eco_first_slack} {
-    lappend first_nets [$net getName]
-  }
-}
-puts "eco: [llength $first_nets] base nets under $eco_first_slack ps of setup slack give way last"
-
-# Clock wires held
+# Base wires held
 # The detailed router moves the wires of routed nets to make way for new ones, and neither dont_touch nor fixed wires
-# stop it. So each clock net is made special for the route, with a special copy of every shape of its wire, which the
-# router takes as fixed metal of that net. It leaves the wire of a special net alone, and the copy goes afterwards.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
+# stop it. Given the base's critical nets as first nets it still took a bank's output net from 41 to 105 um, and the
+# sign-off then failed that path's setup and nine bank outputs' slew. So every clock net, and every base signal net
+# whose driver has less than $eco_held_slack ps of setup slack on the global routes or whose loads see more than
+# $eco_held_slew ps, is made special for the route, with a special copy of every shape of its wire, which the router
+# takes as fixed metal of that net. It leaves the wire of a special net alone, and the copy goes afterwards.
+set eco_held_slack 150.0
+set eco_held_slew 150.0
+estimate_parasitics -global_routing
+proc hold_wire {net} {
   set copy [odb::dbSWire_create $net ROUTED]
   set shapes [odb::dbWireShapeItr]
   $shapes begin [$net getWire]
@@ -76,12 +51,41 @@ foreach net [$block getNets] {
     }
   }
   $net setSpecial
-  lappend clock_nets $net
 }
-puts "eco: [llength $clock_nets] clock nets held"
+
+set clock_nets {}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+    continue
+  }
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst_slew 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {[get_property [sta::db_to_sta_pin $driver] slack_max] < $eco_held_slack || $worst_slew > $eco_held_slew} {
+    lappend held_nets $net
+  }
+}
+foreach net [concat $clock_nets $held_nets] {
+  hold_wire $net
+}
+puts "eco: [llength $clock_nets] clock nets and [llength $held_nets] base signal nets held"
 
 # Detailed routing
-detailed_route -output_drc $eco_dir/reports/route_drc_held.rpt -verbose 1 -first_nets $first_nets
+detailed_route -output_drc $eco_dir/reports/route_drc_held.rpt -verbose 1
 
 # New wires kept off the clock wires
 # A new wire on the track beside a clock wire adds its coupling to that clock net, and the clock arrives later at the
@@ -188,9 +192,9 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
-# The copies go, and the rules are checked again on the clock nets' own wires, because the router counts each held
+# The copies go, and the rules are checked again on the held nets' own wires, because the router counts each held
 # via twice against its copy.
-foreach net $clock_nets {
+foreach net [concat $clock_nets $held_nets] {
   foreach copy [$net getSWires] {
     odb::dbSWire_destroy $copy
   }

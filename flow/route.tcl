@@ -178,6 +178,44 @@ check_placement
 detailed_route -output_drc $route_dir/reports/route_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
 puts "route: $markers markers of the router's rule check left"
+
+# Markers that the router's own passes give up on are cleared by routing their nets again from fresh guides, for at
+# most three rounds. One short on M6 between a scan output's wire and a signal net at the south edge stayed through
+# every pass of one run.
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return $names
+}
+for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+  set nets {}
+  foreach name [marker_nets $route_dir/reports/route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} {
+    break
+  }
+  puts "route: round $round routes [llength $nets] nets with markers again"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $route_dir/reports/route_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "route: $markers markers of the router's rule check left after round $round"
+}
 set route_report [open $route_dir/reports/route_summary.txt w]
 puts $route_report "markers $markers"
 close $route_report
