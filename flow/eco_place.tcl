@@ -38,7 +38,7 @@ foreach name $drain_order {
 write_db $eco_dir/pins.odb
 
 # Drain paths
-# Each output is followed back through its buffers and inverters to the port register. Repair may buffer the nets
+# Each output is followed back through its buffers, hold buffers and inverters to the port register. Repair may buffer the nets
 # between them and move and size the port buffer, which belongs at the new pin. Every other cell, the register and the
 # inverters behind it too, stays as routed.
 # drain_ready moves only 3 um, round the corner, so its buffer stays and only its wire is routed again.
@@ -62,7 +62,7 @@ foreach name $drain_order {
   }
   set driver [driver_of $net]
   dict set port_buffers [$driver getName] $name
-  while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  while {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
     dict set path_nets [$net getName] 1
     dict set path_cells [$driver getName] 1
     set net [[$driver findITerm A] getNet]
