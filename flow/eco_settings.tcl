@@ -19,7 +19,7 @@ set pin_margin 2.0
 # Repeaters and sizing on the drain paths
 set repeater_length 170
 set drain_slew 60
-set eco_setup_margin 40
+set eco_setup_margin 90
 
 # New wires beside clock wires: a run of this length (um) on the next track (gap in um) is routed again, for at most
 # this many rounds
