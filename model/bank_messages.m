@@ -49,22 +49,11 @@ var
   packer_state : packer_state_t;
   packed : offset_t;
   written : offset_t;
-  committed : offset_t;
   unit_start : offset_t;
   open_word : word_t;
   open_byte : copy_t;
   released : word_t;
   packer_epoch : boolean;
-
-  -- repair of the word holding S: the read is out while repair is true, and
-  -- held says that the word filled before its data came back
-  repair : boolean;
-  repair_word : word_t;
-  repair_start : offset_t;
-  held : boolean;
-  held_byte : copy_t;
-  read_queued : boolean;
-  queued_start : offset_t;
 
   -- bank slot of the tracked byte's word
   slot_word : word_t;
@@ -246,9 +235,6 @@ begin
   if !isundefined(writer_byte) then
     writer_byte := STALE;
   end;
-  if !isundefined(held_byte) then
-    held_byte := STALE;
-  end;
 end;
 
 -- Packer
@@ -268,20 +254,10 @@ begin
       slot_byte := STALE;
     end;
   end;
-  -- While a held word waits, the drain sees no offset past its AU start.
-  committed := limit;
-  if written != limit & (!held | VARIANT = 10) then
+  if written != limit then
     written := limit;
     send_to_drain(WO_UPDATE, limit);
   end;
-end;
-
-procedure start_repair(start : offset_t);
-begin
-  send_to_drain(REWIND_READ, start);
-  repair := true;
-  repair_word := word_of(start);
-  repair_start := start;
 end;
 
 -- Discard the unit in progress: the write offset goes back to its start.
@@ -316,23 +292,17 @@ begin
       undefine open_byte;
     end;
     packer_state := DROPPING;
-  elsif repair | held then
-    -- A second read waits until the held word is in the bank, and a boundary
-    -- waits with it.
-    cover "read-back queued behind a held word" true;
-    open_word := word_of(start);
-    undefine open_byte;
-    read_queued := true;
-    queued_start := start;
-    packer_state := REWIND_WAIT;
   else
     open_word := word_of(start);
     undefine open_byte;
-    start_repair(start);
-    packer_state := DROPPING;
+    send_to_drain(REWIND_READ, start);
+    if VARIANT = 6 then
+      packer_state := DROPPING;
+    else
+      packer_state := REWIND_WAIT;
+    end;
   end;
   written := offset_min(written, start);
-  committed := offset_min(committed, start);
   packed := start;
   packer_epoch := !packer_epoch;
   if VARIANT != 4 then
@@ -371,19 +341,11 @@ ruleset choice : 8..9 do
     packer_state := DROPPING;
     packed := 0;
     written := 0;
-    committed := 0;
     unit_start := 0;
     open_word := 0;
     undefine open_byte;
     released := 0;
     packer_epoch := false;
-    repair := false;
-    undefine repair_word;
-    undefine repair_start;
-    held := false;
-    undefine held_byte;
-    read_queued := false;
-    undefine queued_start;
     undefine slot_word;
     undefine slot_byte;
     undefine to_drain;
@@ -434,20 +396,7 @@ begin
   end;
   if packed % WORD_BYTES = 0 then
     if fits(open_word) then
-      if repair & open_word = repair_word & VARIANT != 11 then
-        -- The word holding S filled before its data came back, so it stays in
-        -- the packer until it is whole.
-        cover "word holding S fills before its data is back" true;
-        held := true;
-        if word_of(tracked) = open_word then
-          held_byte := open_byte;
-        else
-          undefine held_byte;
-        end;
-        committed := packed;
-      else
-        write_word(open_word, packed);
-      end;
+      write_word(open_word, packed);
       open_word := (open_word + 1) % WORDS;
       undefine open_byte;
     else
@@ -457,8 +406,7 @@ begin
 end;
 
 rule "packet end"
-  packer_state != REWIND_WAIT & packed % WORD_BYTES != 0 & committed != packed
-  & !(repair & open_word = repair_word)
+  packer_state != REWIND_WAIT & packed % WORD_BYTES != 0 & written != packed
   & link_free() & (fits(open_word) | packer_state = IN_UNIT)
 ==>
 begin
@@ -471,26 +419,19 @@ end;
 
 -- Outside a unit a full ring skips the flush, and the bytes stay in the open word.
 rule "packet end, flush skipped"
-  packer_state = DROPPING & packed % WORD_BYTES != 0 & committed != packed
+  packer_state = DROPPING & packed % WORD_BYTES != 0 & written != packed
   & !fits(open_word)
 ==>
 begin
   cover "flush skipped on a full ring" true;
 end;
 
--- While the word holding the start is read back, a boundary goes ahead and the
--- packet end skips the write of that word. A read queued behind a held word
--- holds the boundary.
+-- While the word holding the start is read back, the packer drops bytes, skips
+-- the packet-end write and holds a boundary until the word is back.
 rule "unit boundary"
   packer_state != REWIND_WAIT & (packer_state = DROPPING | unit_start != packed)
 ==>
 begin
-  if repair then
-    cover "boundary before the rewind data" true;
-    if VARIANT = 6 then
-      repair := false;
-    end;
-  end;
   if packer_state = IN_UNIT & tracked_packed then
     if in_range(tracked, unit_start, previous_offset(packed)) then
       tracked_done := true;
@@ -519,15 +460,10 @@ rule "packer takes the rewind data"
   rewind_data_valid
 ==>
 begin
-  assert repair "rewind data while no rewind is waiting";
-  if word_of(tracked) = repair_word & offset_ahead(repair_start, tracked) & tracked_packed then
+  assert packer_state = REWIND_WAIT "rewind data while no rewind is waiting";
+  if word_of(tracked) = open_word & offset_ahead(packed, tracked) & tracked_packed then
     assert !isundefined(rewind_data) "rewind read misses the tracked byte";
-    if held then
-      held_byte := rewind_data;
-      cover "rewind data patches a held word" true;
-    elsif open_word = repair_word then
-      open_byte := rewind_data;
-    end;
+    open_byte := rewind_data;
     if rewind_data = GOOD then
       cover "rewind read returns the tracked byte" true;
     else
@@ -536,35 +472,7 @@ begin
   end;
   rewind_data_valid := false;
   undefine rewind_data;
-  repair := false;
-end;
-
--- The held word goes to the bank once whole, then the drain gets the offset it
--- was kept from, and a queued read goes out.
-rule "held word written"
-  held & !repair & link_free()
-==>
-begin
-  if same_slot(repair_word, word_of(tracked)) then
-    slot_word := repair_word;
-    if repair_word = word_of(tracked) & !isundefined(held_byte) then
-      slot_byte := held_byte;
-    else
-      slot_byte := STALE;
-    end;
-  end;
-  held := false;
-  undefine held_byte;
-  if written != committed then
-    written := committed;
-    send_to_drain(WO_UPDATE, committed);
-  end;
-  if read_queued then
-    start_repair(queued_start);
-    read_queued := false;
-    undefine queued_start;
-    packer_state := DROPPING;
-  end;
+  packer_state := DROPPING;
 end;
 
 -- Drain engine
@@ -586,6 +494,7 @@ begin
     assert !offset_ahead(wo_seen, message.value) "write offset update moves back";
     wo_seen := message.value;
   case REWIND:
+    assert !rewind_pending & !rewind_data_valid "rewind while a rewind read is open";
     drain_epoch := !drain_epoch;
     wo_seen := offset_min(wo_seen, message.value);
     acked := offset_min(acked, message.value);
@@ -722,7 +631,7 @@ invariant "drain never ahead of the written bytes"
   | (!offset_ahead(drain_offset, wo_seen) & !offset_ahead(wo_seen, written));
 
 liveness "rewind completes"
-  packer_state != REWIND_WAIT & !repair & !held;
+  packer_state != REWIND_WAIT;
 
 liveness "drain catches up"
   acked = written & in_flight() = 0;

@@ -70,7 +70,6 @@ var
   packer_state : packer_state_t;
   packed : offset_t;
   written : offset_t;
-  committed : offset_t;
   unit_start : offset_t;
   open_word : word_t;
   released : word_t;
@@ -89,17 +88,6 @@ var
   rewind_read : read_t;
   recent_writes : array [bank_t] of array [0..1] of boolean;
   rewind_wait : 0..REWIND_BOUND;
-
-  -- repair of the word holding S: the read is out while repair is true, and
-  -- held says that the word filled before its data came back
-  repair : boolean;
-  repair_word : word_t;
-  repair_start : offset_t;
-  held : boolean;
-  read_queued : boolean;
-  queued_start : offset_t;
-  held_bus : array [bank_t] of boolean;
-  held_recent : array [bank_t] of array [0..1] of boolean;
 
   -- banks
   staged : array [bank_t] of array [0..1] of entry_t;
@@ -350,30 +338,12 @@ begin
   if tracked_word(w) then
     next_write_bus[bank_of(w)].word := w;
   end;
-  -- While a held word waits, the update carries no offset past its AU start.
-  committed := limit;
-  if !held then
-    written := limit;
-  end;
+  written := limit;
   next_wo_update := true;
 end;
 
-procedure start_repair(start : offset_t);
-begin
-  next_rewind_read.valid := true;
-  next_rewind_read.tag := REWIND_TAG;
-  next_rewind_read.word := word_of(start);
-  undefine next_rewind_read.full;
-  next_rewind_read.stale := false;
-  repair := true;
-  repair_word := word_of(start);
-  repair_start := start;
-  rewind_wait := 0;
-end;
-
 -- Discard the unit in progress. The word holding its start is read back only
--- when the open word has moved past it and the drain has not released it, and
--- only one read is out at a time.
+-- when the open word has moved past it and the drain has not released it.
 procedure rewind();
 var
   start : offset_t;
@@ -394,19 +364,17 @@ begin
     cover "read-back skipped after the drain released the word" true;
     open_word := word_of(start);
     packer_state := DROPPING;
-  elsif repair | held then
-    cover "read-back queued behind a held word" true;
-    open_word := word_of(start);
-    read_queued := true;
-    queued_start := start;
-    packer_state := REWIND_WAIT;
   else
     open_word := word_of(start);
-    start_repair(start);
-    packer_state := DROPPING;
+    next_rewind_read.valid := true;
+    next_rewind_read.tag := REWIND_TAG;
+    next_rewind_read.word := word_of(start);
+    undefine next_rewind_read.full;
+    next_rewind_read.stale := false;
+    packer_state := REWIND_WAIT;
+    rewind_wait := 0;
   end;
   written := offset_min(written, start);
-  committed := offset_min(committed, start);
   packed := start;
   rewound := true;
   rewound_word := word_of(start);
@@ -440,14 +408,7 @@ begin
         cover "unit longer than the ring" true;
       end;
       if packed % WORD_BYTES = 0 then
-        if fits(open_word) & repair & open_word = repair_word then
-          -- The word holding S filled before its data came back and stays in
-          -- the packer until it is whole.
-          cover "word holding S fills before its data is back" true;
-          held := true;
-          committed := packed;
-          open_word := (open_word + 1) % WORDS;
-        elsif fits(open_word) then
+        if fits(open_word) then
           issue_write(open_word, packed);
           open_word := (open_word + 1) % WORDS;
         else
@@ -463,11 +424,10 @@ begin
     end;
   end;
 
-  if !done & beat.packet_end & (packer_state = REWIND_WAIT | repair & open_word = repair_word) then
+  if !done & beat.packet_end & packer_state = REWIND_WAIT then
     cover "packet end while the word holding S is read back" true;
   end;
-  if !done & beat.packet_end & packer_state != REWIND_WAIT & !(repair & open_word = repair_word)
-     & packed % WORD_BYTES != 0 & committed != packed then
+  if !done & beat.packet_end & packer_state != REWIND_WAIT & packed % WORD_BYTES != 0 & written != packed then
     if fits(open_word) then
       issue_write(open_word, packed);
       cover "packet end writes the open word" true;
@@ -482,8 +442,6 @@ end;
 -- while front_advance is high, and says whether the drain FIFO has room.
 procedure cycle(offered : beat_t; drain_room : boolean; other : boolean);
 var
-  end_next : boolean;
-  held_bank : bank_t;
   refused : boolean;
   rewind_data : boolean;
   old_release_valid : boolean;
@@ -554,12 +512,6 @@ begin
   if rewind_read.valid then
     assert !rewind_request.valid "second rewind read";
     rewind_request := rewind_read;
-    -- A read that waited behind a held word follows its rewind by some cycles.
-    -- The drain cannot have passed its word, since the offsets it was sent
-    -- stopped at the held word's AU start.
-    if isundefined(rewind_needed) then
-      rewind_needed := true;
-    end;
   end;
 
   -- Read pipeline: grant on the drain's request register, which also
@@ -612,8 +564,6 @@ begin
   for b : bank_t do
     recent_writes[b][1] := recent_writes[b][0];
     recent_writes[b][0] := write_bus[b].valid;
-    held_recent[b][1] := held_recent[b][0];
-    held_recent[b][0] := held_bus[b];
     clear_write(next_write_bus[b]);
   end;
   next_wo_update := false;
@@ -644,14 +594,13 @@ begin
     clear_beat(arrival);
   end;
 
-  -- The word read back is placed in the cycle after it arrives. Only a read
-  -- queued behind a held word holds a boundary.
+  -- The word read back can be merged from the cycle after it arrives
   word_open := packer_state = REWIND_WAIT;
   if rewind_data then
-    assert repair "rewind data while no rewind is waiting";
-    repair := false;
+    assert packer_state = REWIND_WAIT "rewind data while no rewind is waiting";
+    packer_state := DROPPING;
     undefine rewind_wait;
-  elsif repair then
+  elsif packer_state = REWIND_WAIT then
     assert rewind_wait < REWIND_BOUND "rewind read takes too long";
     rewind_wait := rewind_wait + 1;
   end;
@@ -687,39 +636,6 @@ begin
   end;
   if beat.valid then
     packer_beat(beat);
-  end;
-
-  -- A whole held word goes out in a cycle that neither ends a packet nor comes
-  -- right before one, with no write to its bank now or arriving now. Then the
-  -- update carries the offset it held back, and a queued read goes out.
-  end_next := stage.valid & stage.packet_end | skid.valid & skid.packet_end
-    | scanner.valid & scanner.packet_end | arrival_allowed & offered.valid & offered.packet_end;
-  for b : bank_t do
-    held_bus[b] := false;
-  end;
-  if held & !repair & !rewind_data then
-    held_bank := bank_of(repair_word);
-    if VARIANT = 11
-       | !(beat.valid & beat.packet_end) & !end_next
-         & !next_write_bus[held_bank].valid & !recent_writes[held_bank][0] then
-      assert !next_write_bus[held_bank].valid "two writes to one bank in a cycle";
-      next_write_bus[held_bank].valid := true;
-      next_write_bus[held_bank].row := row_of(repair_word);
-      if tracked_word(repair_word) then
-        next_write_bus[held_bank].word := repair_word;
-      end;
-      held_bus[held_bank] := true;
-      held := false;
-      written := committed;
-      next_wo_update := true;
-      cover "held word written" true;
-      if read_queued then
-        start_repair(queued_start);
-        read_queued := false;
-        undefine queued_start;
-        packer_state := DROPPING;
-      end;
-    end;
   end;
 
   for b : bank_t do
@@ -773,13 +689,6 @@ ruleset bank : 0..0; row : 0..0 do
     packer_state := DROPPING;
     packed := 0;
     written := 0;
-    committed := 0;
-    repair := false;
-    undefine repair_word;
-    undefine repair_start;
-    held := false;
-    read_queued := false;
-    undefine queued_start;
     unit_start := 0;
     open_word := 0;
     released := 0;
@@ -794,9 +703,6 @@ ruleset bank : 0..0; row : 0..0 do
       clear_write(write_bus[b]);
       recent_writes[b][0] := false;
       recent_writes[b][1] := false;
-      held_bus[b] := false;
-      held_recent[b][0] := false;
-      held_recent[b][1] := false;
       clear_entry(staged[b][0]);
       clear_entry(staged[b][1]);
     end;
@@ -885,18 +791,10 @@ ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolea
   end;
 end;
 
--- Environment: the packer writes a bank at most twice in any three cycles. The
--- merge's own writes are assumed to keep this, and a held word must keep it.
+-- Environment: the packer writes a bank at most twice in any three cycles.
 assume "at most two writes to a bank in three cycles"
   VARIANT = 7
   | forall b : bank_t do
       !(write_bus[b].valid & recent_writes[b][0] & recent_writes[b][1])
-      | held_bus[b] | held_recent[b][0] | held_recent[b][1]
     end;
-
-invariant "held word makes three writes to a bank in three cycles"
-  forall b : bank_t do
-    !(write_bus[b].valid & recent_writes[b][0] & recent_writes[b][1]
-      & (held_bus[b] | held_recent[b][0] | held_recent[b][1]))
-  end;
 

@@ -4,9 +4,8 @@
 // in the partial-word memory, while the program in the merge stage keeps them
 // in registers, so back-to-back packets of one program never read an older
 // copy. A discard rewinds WO to the AU start and drops bytes up to the next
-// boundary. When the word that holds the AU start must be read back, merging
-// goes on, and the returned lanes below S are patched into the packer's copy
-// of that word, which is held back from the bank until then.
+// boundary. The word that holds the AU start is read back beside the merge,
+// which waits for it only when the next AU's first bytes come before it.
 module cpb_packer
   import cpb_pkg::*;
 #(
@@ -310,53 +309,31 @@ module cpb_packer
   logic [31:0]         next_committed;
   logic                block_write;
 
-  // Rewind reads: the repair in progress and two waiting behind it
-  logic                repair_valid;
-  logic [5:0]          repair_program;
-  logic [13:0]         repair_start;
-  logic [7:0]          repair_row;
-  logic                repair_sent;
-  logic                repair_deferred;
-  logic                repair_free;
-  logic                repair_done;
-  logic                repair_direct;
-  logic                repair_promote;
+  // Rewind reads: two waiting, one in flight, and the word returned
   logic                request_valid;
   logic [5:0]          request_program;
-  logic [13:0]         request_start;
+  logic [3:0]          request_bank;
   logic [7:0]          request_row;
   logic                queued_valid;
   logic [5:0]          queued_program;
-  logic [13:0]         queued_start;
+  logic [3:0]          queued_bank;
   logic [7:0]          queued_row;
-  logic                request_shifted;
+  logic                request_taken;
   logic                request_load;
   logic                queued_load;
   logic                queue_full;
+  logic                flight_valid;
+  logic [5:0]          flight_program;
   logic                rebuilt_valid;
-  logic                rebuilt_ready;
+  logic [5:0]          rebuilt_program;
   logic [127:0]        rebuilt_word;
-  logic                stage_queued;
-  logic                stage_repair;
+  logic                rebuilt_clk;
+  logic                stage_awaiting;
   logic                stage_rebuilt;
   logic                rebuilt_used;
   logic                rebuilt_live;
   logic                rebuilt_written;
   logic                rebuilt_flush;
-  logic                start_track;
-  logic                track_match;
-  logic                capture;
-  logic                capture_late;
-  logic                defer_now;
-  logic                defer_late;
-  logic                defer_go;
-  logic [3:0]          defer_bank;
-  logic                clamp;
-  logic [31:0]         clamp_start;
-  logic                owed_valid;
-  logic [5:0]          owed_program;
-  logic [31:0]         owed_offset;
-  logic                owed_go;
 
   // Output staging
   bank_write_t write_a_next;
@@ -389,14 +366,11 @@ module cpb_packer
     assign incoming[i] = skid_select[i % 4] ? skid_beat[i] : scan_beat[i];
   end
 
-  // The merge stage waits only for a program whose read waits behind another
-  // program's repair when its next AU's bytes arrive, or, with two reads
-  // waiting, for a beat that could rewind once more. A pass of the repair's
-  // program also waits a cycle while another program's committed offset is
-  // owed, which that cycle sends.
-  assign waiting = stage_valid && ((stage_queued && stage_kept_count != 5'd0)
-                                   || (queue_full && !ctx_discarding)
-                                   || (stage_repair && owed_valid && owed_program != stage_program));
+  // The merge stage waits only for a program whose word is still being read
+  // back when its next AU's bytes arrive, or, with two reads waiting, for a beat
+  // that could rewind once more.
+  assign waiting = stage_valid && ((stage_awaiting && stage_kept_count != 5'd0)
+                                   || (queue_full && !ctx_discarding));
   assign merge_active = stage_valid && !waiting;
   assign merge_done = merge_active && !merge_hold;
   assign stage_load = incoming_valid && (!stage_valid || merge_done);
@@ -515,12 +489,12 @@ module cpb_packer
 
   // A rebuilt word goes to memory in place of the live copy, which is stale.
   // The choice uses no late signal, since the flush cannot meet a writeback.
-  assign memory_word = rebuilt_ready && !repair_deferred && (rebuilt_flush || live_program == repair_program)
-                       ? rebuilt_word : live_word;
+  assign memory_word = rebuilt_valid && (rebuilt_flush || live_program == rebuilt_program) ? rebuilt_word
+                                                                                           : live_word;
   assign memory_write_data[0] = memory_word[63:0];
   assign memory_write_data[1] = memory_word[127:64];
   assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
-  assign memory_write_program = rebuilt_flush ? repair_program : live_program;
+  assign memory_write_program = rebuilt_flush ? rebuilt_program : live_program;
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
     cpb_rf_64x64 u_ram (
@@ -551,13 +525,8 @@ module cpb_packer
   assign {context_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
           ctx_start_behind} = merge_context;
 
-  // A repaired word stands in for the program's own copy until it is used or
-  // stored. In the cycle after a pass that merged into it, its upper lanes are
-  // still on their way, and the live registers hold them.
-  for (genvar lane = 0; lane < 16; lane++) begin : g_context_word
-    assign ctx_word[8*lane +: 8] = stage_rebuilt && (4'(lane) < repair_start[3:0] || !capture_late)
-                                   ? rebuilt_word[8*lane +: 8] : context_word[8*lane +: 8];
-  end
+  // A word read back after a rewind stands in for the program's own copy until it is used or stored
+  assign ctx_word = stage_rebuilt ? rebuilt_word : context_word;
 
   // Fill of this pass: the AU start's lane in a discard that starts the next AU,
   // else the write offset's. The idle program's choice was made at the stage
@@ -576,7 +545,7 @@ module cpb_packer
   // Byte count and decisions of this pass
   assign control = pass_control(fill, ctx_discarding, ctx_wo[13:4], ctx_released,
                                 stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
-                                stage_all_count, stage_restart, start_ready || repair_free);
+                                stage_all_count, stage_restart, start_ready);
   assign restart = control.restart;
   assign full = control.full;
   assign overflow = control.overflow;
@@ -599,7 +568,7 @@ module cpb_packer
   // sent again, so that word need not be read back.
   assign start_distance = ctx_released - ctx_s[13:4];
   assign start_released = start_distance != 10'd0 && !start_distance[9];
-  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
+  assign read_back = rewind && !restart && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
   assign final_pass = !merge_hold;
 
   // Index of the open word and of its neighbours, from the context alone, so
@@ -692,18 +661,12 @@ module cpb_packer
       next_wo_row = start_turns ? open_row_after : ctx_s_row;
       next_discarding = 1'b0;
       committed_middle = ctx_start_behind ? ctx_s : ctx_committed;
-      // A word that fills before its read-back returns is held, so the
-      // committed offset stays at S
       if (control.double) begin
         next_word = {112'd0, third_bytes};
-        if (start_ready) begin
-          committed_middle = {start_second, 4'd0};
-        end
+        committed_middle = {start_second, 4'd0};
       end else if (full) begin
         next_word = high_word;
-        if (start_ready) begin
-          committed_middle = {start_after, 4'd0};
-        end
+        committed_middle = {start_after, 4'd0};
       end else begin
         next_word = low_word;
       end
@@ -735,29 +698,24 @@ module cpb_packer
   end
 
   // The open word goes to its bank at a packet end, except after a rewind to
-  // another word, while the program's read waits, or while the open word is
-  // the one under repair. The bank already holds the bytes below S, and the
-  // drain's committed offset is back at S, so nothing is lost. The test leaves
-  // out the drain's released word, which is late here.
+  // another word or while that word is read back. The bank already holds the
+  // bytes below S, and the drain's committed offset is back at S, so nothing is
+  // lost. The test leaves out the drain's released word, which is late here.
   assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !(rewind && ctx_start_split)
-                       && !stage_queued && !(stage_repair && !rebuilt_valid && !repair_deferred && !defer_now);
+                       && !stage_awaiting;
   assign next_committed = block_write ? next_wo : committed_middle;
 
   // Bus words and stream events of this pass
   always_comb begin
-    write_a_next.valid = merge_active && full && !overflow && !defer_now;
+    write_a_next.valid = merge_active && full && !overflow;
     write_a_next.bank = open_bank;
     write_a_next.row = open_row;
     write_a_next.data = low_word;
 
     // A beat that fills two words sends the second on bus B, to the next bank.
     // It never ends a packet, whose last beat holds at most 12 bytes.
-    write_b_next.valid = (merge_active && (block_write || double)) || defer_go;
-    if (defer_go) begin
-      write_b_next.bank = defer_bank;
-      write_b_next.row = repair_row;
-      write_b_next.data = rebuilt_word;
-    end else if (double) begin
+    write_b_next.valid = merge_active && (block_write || double);
+    if (double) begin
       write_b_next.bank = open_bank + 4'd1;
       write_b_next.row = open_row_second;
       write_b_next.data = high_word;
@@ -802,15 +760,14 @@ module cpb_packer
       write_a_valid <= write_a_next.valid;
       write_b_valid <= write_b_next.valid;
       event_valid <= event_next.valid;
-      wo_update_valid <= update_next || owed_go;
+      wo_update_valid <= update_next;
       rewind_valid <= rewind_next;
     end
   end
 
-  // A held word is loaded too, for the rebuilt word to copy
   cpb_clock_gate u_write_a_gate (
     .clk(clk),
-    .enable(write_a_next.valid || defer_now),
+    .enable(write_a_next.valid),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(write_a_clk)
@@ -855,20 +812,15 @@ module cpb_packer
 
   cpb_clock_gate u_update_gate (
     .clk(clk),
-    .enable(update_next || owed_go),
+    .enable(update_next),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(update_clk)
   );
 
   always_ff @(posedge update_clk) begin
-    if (update_next) begin
-      wo_update_program <= stage_program;
-      wo_update_offset <= clamp ? clamp_start : next_committed;
-    end else begin
-      wo_update_program <= owed_program;
-      wo_update_offset <= owed_offset;
-    end
+    wo_update_program <= stage_program;
+    wo_update_offset <= next_committed;
   end
 
   cpb_clock_gate u_rewind_gate (
@@ -884,193 +836,81 @@ module cpb_packer
     rewind_offset <= ctx_s;
   end
 
-  // Rewind reads go to the drain one at a time, and the oldest open one is the
-  // repair. Until its word returns, each pass of its program that merges into
-  // the word holding S copies the merged word into the rebuilt register, and
-  // the returned lanes below S land beside those copies. A repaired word that
-  // filled before its return is held off bus A and written on bus B later,
-  // and the drain sees the program's committed offset as S until then.
-  assign repair_free = !repair_valid && !request_valid;
+  // Rewind reads go to the drain one at a time, after the last word returned
+  // has been used or stored
   assign queue_full = request_valid && queued_valid;
-  assign rewind_read_valid = repair_valid && !repair_sent;
-  assign rewind_read_bank = repair_start[7:4];
-  assign rewind_read_row = repair_row;
-
-  assign stage_repair = repair_valid && repair_program == stage_program;
-  assign stage_queued = (request_valid && request_program == stage_program)
-                        || (queued_valid && queued_program == stage_program);
-  assign stage_rebuilt = stage_repair && rebuilt_valid && !repair_deferred;
-
-  // Passes that merge into the word under repair. A discard that starts the
-  // next AU while no read is open may take the repair in its own pass. The
-  // test leaves out the pass's own decisions, so it also takes passes that
-  // merge nothing there, whose lanes at or above WO are never used.
-  assign start_track = stage_restart && !ctx_discarding && repair_free && !start_ready;
-  assign track_match = (stage_restart && !ctx_discarding ? ctx_s[13:4] : ctx_wo[13:4]) == repair_start[13:4];
-  assign capture = merge_active && !rebuilt_valid
-                   && (start_track || (stage_repair && !repair_deferred && !stage_queued && track_match));
-  assign defer_now = capture && full && !overflow && (restart || !rewind);
-
-  // Until the word is whole in the bank, the program's updates carry S. Its
-  // committed offset is at least S here, so this never moves it forward. The
-  // reads keep the low 14 bits of S, and WO lies less than a ring ahead of S,
-  // so the high bits come from WO.
-  assign clamp = stage_repair && (repair_deferred || !rebuilt_valid);
-  assign clamp_start = {ctx_wo[31:14] - 18'(repair_start > ctx_wo[13:0]), repair_start};
-
-  // A held word goes out on bus B in a cycle that leaves bus B and its bank to
-  // no other word and is neither a packet end nor right before one. Its bank
-  // then takes at most two writes in any three cycles, because only a packet
-  // end and the next packet's first beat write one bank in two cycles running.
-  // The stage beat is judged before its pass decides anything, so that the bus
-  // select needs no late signal. A beat of a program that drops bytes writes
-  // bus A only from a boundary on.
-  assign defer_bank = repair_start[7:4];
-  assign defer_go = rebuilt_ready && repair_deferred
-                    && !(merge_active && (stage_last || stage_restart
-                                          || (ctx_wo[7:4] == defer_bank && !(ctx_discarding && !stage_unit_start))
-                                          || (stage_unit_back != 2'd0 && stage_kept_count >= 5'd17)))
-                    && !(incoming_valid && incoming.index == LAST_BEAT)
-                    && !(write_a_valid && write_a_word.bank == defer_bank)
-                    && !(write_b_valid && write_b_word.bank == defer_bank);
-
-  // Read order. A read becomes the repair at once when nothing is open, else
-  // it waits, and it moves up once the repair is placed.
-  assign repair_done = repair_deferred ? defer_go
-                                        : rebuilt_used || rebuilt_live || rebuilt_written || rebuilt_flush;
-  assign repair_direct = merge_active && read_back && repair_free;
-  assign repair_promote = !repair_valid && request_valid;
-  assign request_shifted = repair_promote ? queued_valid : request_valid;
-  assign request_load = merge_active && read_back && !repair_direct && !request_shifted;
-  assign queued_load = merge_active && read_back && !repair_direct && request_shifted;
+  assign rewind_read_valid = request_valid && !flight_valid && !rebuilt_valid;
+  assign rewind_read_bank = request_bank;
+  assign rewind_read_row = request_row;
+  assign request_taken = rewind_read_valid && rewind_read_ready;
+  assign request_load = merge_active && read_back && (!request_valid || (request_taken && !queued_valid));
+  assign queued_load = merge_active && read_back && !request_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      repair_valid <= 1'b0;
-      repair_sent <= 1'b0;
-      repair_deferred <= 1'b0;
       request_valid <= 1'b0;
       queued_valid <= 1'b0;
+      flight_valid <= 1'b0;
       rebuilt_valid <= 1'b0;
     end else begin
-      repair_valid <= repair_direct || repair_promote || (repair_valid && !repair_done);
-      if (repair_direct || repair_promote) begin
-        repair_sent <= 1'b0;
-        repair_deferred <= defer_now;
-      end else begin
-        repair_sent <= repair_sent || (rewind_read_valid && rewind_read_ready);
-        repair_deferred <= (repair_deferred || defer_now) && !repair_done;
-      end
-      request_valid <= request_load || request_shifted;
-      queued_valid <= queued_load || (queued_valid && !repair_promote);
-      rebuilt_valid <= rewind_data_valid || (rebuilt_valid && !repair_done);
+      request_valid <= request_load || queued_valid || (request_valid && !request_taken);
+      queued_valid <= queued_load || (queued_valid && !request_taken);
+      flight_valid <= request_taken || (flight_valid && !rewind_data_valid);
+      rebuilt_valid <= rewind_data_valid || (rebuilt_valid && !rebuilt_used && !rebuilt_live && !rebuilt_written
+                                             && !rebuilt_flush);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (repair_direct) begin
-      repair_program <= stage_program;
-      repair_start <= ctx_s[13:0];
-      repair_row <= row_start;
-    end else if (repair_promote) begin
-      repair_program <= request_program;
-      repair_start <= request_start;
-      repair_row <= request_row;
-    end
     if (request_load) begin
       request_program <= stage_program;
-      request_start <= ctx_s[13:0];
+      request_bank <= ctx_s[7:4];
       request_row <= row_start;
-    end else if (repair_promote) begin
+    end else if (request_taken) begin
       request_program <= queued_program;
-      request_start <= queued_start;
+      request_bank <= queued_bank;
       request_row <= queued_row;
     end
     if (queued_load) begin
       queued_program <= stage_program;
-      queued_start <= ctx_s[13:0];
+      queued_bank <= ctx_s[7:4];
       queued_row <= row_start;
     end
-  end
-
-  // Rebuilt word, one gate a lane. Lanes below S come from the returned word,
-  // the others a cycle after each pass that merges into the word, from the
-  // bus A register if it filled and else from the live registers. Copying from
-  // registers keeps the rotator's outputs off this word. Until that copy is in,
-  // the word is not ready, except for a pass that takes its upper lanes from
-  // the live registers.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      capture_late <= 1'b0;
-    end else begin
-      capture_late <= capture;
-    end
-    defer_late <= defer_now;
-  end
-
-  assign rebuilt_ready = rebuilt_valid && !capture_late;
-
-  for (genvar lane = 0; lane < 16; lane++) begin : g_rebuilt
-    logic returned;
-    logic lane_clk;
-
-    assign returned = 4'(lane) < repair_start[3:0];
-
-    cpb_clock_gate u_gate (
-      .clk(clk),
-      .enable(returned ? rewind_data_valid : capture_late),
-      .scan_en(scan_en),
-      .in_reset(reset),
-      .gated_clk(lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      if (returned) begin
-        rebuilt_word[8*lane +: 8] <= rewind_data[8*lane +: 8];
-      end else if (defer_late) begin
-        rebuilt_word[8*lane +: 8] <= write_a_word.data[8*lane +: 8];
-      end else begin
-        rebuilt_word[8*lane +: 8] <= live_word[8*lane +: 8];
-      end
+    if (request_taken) begin
+      flight_program <= request_program;
     end
   end
 
-  // Committed offset owed to the drain after a held word is written. It goes
-  // out in the first cycle whose pass sends no update of its own.
-  assign owed_go = owed_valid && !update_next
-                   && !(repair_valid && repair_deferred && repair_program == owed_program);
+  // Returned word, until the program's next pass uses it, the live registers
+  // take it, or it goes to the partial-word memory with the program idle
+  cpb_clock_gate u_rebuilt_gate (
+    .clk(clk),
+    .enable(rewind_data_valid),
+    .scan_en(scan_en),
+    .in_reset(reset),
+    .gated_clk(rebuilt_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      owed_valid <= 1'b0;
-    end else if (update_next && clamp) begin
-      owed_valid <= 1'b1;
-    end else if ((update_next && stage_program == owed_program) || owed_go) begin
-      owed_valid <= 1'b0;
-    end
+  always_ff @(posedge rebuilt_clk) begin
+    rebuilt_word <= rewind_data;
+    rebuilt_program <= flight_program;
   end
 
-  always_ff @(posedge clk) begin
-    if (update_next && clamp) begin
-      owed_program <= stage_program;
-      owed_offset <= next_committed;
-    end
-  end
-
-  // A repaired word that is still the open word is used by the program's next
-  // pass, taken by the live registers, or written to the partial-word memory
+  assign stage_awaiting = (request_valid && request_program == stage_program)
+                          || (queued_valid && queued_program == stage_program)
+                          || (flight_valid && flight_program == stage_program);
+  assign stage_rebuilt = rebuilt_valid && rebuilt_program == stage_program;
   assign rebuilt_used = merge_active && stage_rebuilt;
-  assign rebuilt_live = rebuilt_ready && !repair_deferred && live_valid && live_program == repair_program
-                        && !merge_active;
-  assign rebuilt_written = rebuilt_ready && !repair_deferred && writeback && live_program == repair_program;
+  assign rebuilt_live = rebuilt_valid && live_valid && live_program == rebuilt_program && !merge_active;
+  assign rebuilt_written = rebuilt_valid && writeback && live_program == rebuilt_program;
 
   // An idle program's rebuilt word is written in a cycle that can bring no
   // writeback and no read of that program's entry. Both are judged from the
   // stage and incoming beats alone, so that the write data need no late select.
-  assign rebuilt_flush = rebuilt_ready && !repair_deferred && !(live_valid && live_program == repair_program)
+  assign rebuilt_flush = rebuilt_valid && !(live_valid && live_program == rebuilt_program)
                          && (!stage_valid || stage_bypass || waiting)
-                         && !(stage_valid && stage_program == repair_program)
-                         && !(incoming_valid && incoming.program_id == repair_program);
+                         && !(stage_valid && stage_program == rebuilt_program)
+                         && !(incoming_valid && incoming.program_id == rebuilt_program);
 
   // Live program registers
   assign live_update = merge_active || rebuilt_live;
@@ -1173,16 +1013,10 @@ module cpb_packer
     merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    rewind_data_valid |-> repair_valid && repair_sent && !rebuilt_valid);
+    rewind_data_valid |-> flight_valid && !rebuilt_valid);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    merge_active && read_back |-> !queue_full && !stage_queued && !stage_rebuilt);
-
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    update_next && clamp |-> !owed_valid || owed_program == stage_program);
-
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    update_next && clamp |-> 32'(next_committed - clamp_start) < 32'h8000_0000);
+    merge_active && read_back |-> !queue_full && !stage_awaiting && !stage_rebuilt);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(rebuilt_flush && writeback));
