@@ -302,6 +302,7 @@ package cpb_ref_pkg;
     int silent_discards = 0;
     int empty_ring_overflows = 0;
     int longest_decoded = 0;
+    longint decoded_bytes = 0;
     bit allow_ring_overflow = 0;
     bit allow_pool_overflow = 0;
     int held_floor = 0;
@@ -1259,6 +1260,7 @@ package cpb_ref_pkg;
           unit.state = UNIT_RELEASED;
           state.release_cycle = cycle;
           state.decodes++;
+          decoded_bytes += unit.bytes.size();
           if (unit.bytes.size() > longest_decoded)
             longest_decoded = unit.bytes.size();
           retire_before(p, index + 1);

@@ -925,6 +925,7 @@ module cpb_tb;
 
   int minimum_decodes = 0;
   int minimum_drain_beats = 0;
+  longint minimum_decoded_bytes = 0;
   int minimum_packets = 0;
   real watchdog_ns = 400000.0;
 
@@ -947,6 +948,11 @@ module cpb_tb;
       $display("BENCH ERROR: only %0d drain beats, the run needs %0d", model.drain_beats, minimum_drain_beats);
       passed = 0;
     end
+    if (model.decoded_bytes < minimum_decoded_bytes) begin
+      $display("BENCH ERROR: only %0d bytes of AUs checked at their decode-starts, the run needs %0d",
+               model.decoded_bytes, minimum_decoded_bytes);
+      passed = 0;
+    end
 `ifdef CPB_PROBES
     if (!probes.check(test_name))
       passed = 0;
@@ -959,6 +965,7 @@ module cpb_tb;
     $display("summary: %0d packets parsed, %0d drain beats, %0d decode-starts, %0d underflows, %0d overflows",
              model.packets_parsed, model.drain_beats, model.events_seen[KIND_DECODE],
              model.events_seen[KIND_UNDERFLOW], model.events_seen[KIND_OVERFLOW]);
+    $display("summary: %0d bytes of AUs checked against the drain image at their decode-starts", model.decoded_bytes);
     $display("summary: %0d AUs lost without an event of their own, %0d discarded without one, %0d gone with a dropped beat, %0d errors",
              silent_total(), model.silent_discards, model.vanished, bench_errors + model.errors);
     $display("summary: %0d overflow events checked for the round-robin order, %0d of them taken while another program's record waited, %0d while that of the program before waited again",

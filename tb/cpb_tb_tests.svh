@@ -756,7 +756,10 @@ task automatic test_discontinuity();
   end
   minimum_packets = 700;
   minimum_decodes = 20;
-  minimum_drain_beats = 5000;
+
+  // We count the bytes of AUs compared with the drain image, not drain words. The number of words also counts
+  // partial words sent again and bytes of AUs discarded later, and it falls whenever the packer resends less.
+  minimum_decoded_bytes = 40000;
   start_stc_advance(1000, 60);
 
   // Lost packet in mid-AU with the drain ahead of the AU start
