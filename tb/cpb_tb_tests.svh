@@ -3213,21 +3213,36 @@ task automatic check_duplicates_at_line_rate();
 endtask
 
 // Two programs with timestamps fill their rings while the drain is held for the first half, and the others
-// send clean streams, repeated packets or counter skips without timestamps, while their rings have room
+// send clean streams, repeated packets or counter skips without timestamps, while their rings have room. The
+// scene runs on past its planned length until every kind of packet has reached its need.
 localparam int MIXED_CYCLES = 4500;
+localparam int MIXED_BOUND = 3 * MIXED_CYCLES;
 localparam int ROLE_CLEAN = 0;
 localparam int ROLE_DUPLICATES = 1;
 localparam int ROLE_SKIPS = 2;
 localparam int ROLE_FULL = 3;
 
+localparam int MIXED_CLEAN = 0;
+localparam int MIXED_REPEAT = 1;
+localparam int MIXED_SKIP = 2;
+localparam int MIXED_NEEDS[3] = '{20, 10, 5};
+localparam string MIXED_NAMES[3] = '{"clean packets", "repeated packets", "counter skips"};
+
+function automatic bit mixed_short(int counts[3]);
+  foreach (counts[kind])
+    if (counts[kind] < MIXED_NEEDS[kind])
+      return 1;
+  return 0;
+endfunction
+
 task automatic check_mixed_at_line_rate();
   int roles[MAX_PROGRAMS];
   int full[2];
-  int counts[4];
+  int counts[3];
   int overflows_before;
   int discards_before;
   int next_role;
-  longint stop;
+  longint start;
 
   full[0] = random.range(4, programs - 1);
   do
@@ -3251,11 +3266,11 @@ task automatic check_mixed_at_line_rate();
 
   drain_hold = 1;
   start_watch();
-  stop = core_cycles + MIXED_CYCLES;
-  while (core_cycles < stop) begin
+  start = core_cycles;
+  while (core_cycles < start + MIXED_CYCLES || (mixed_short(counts) && core_cycles < start + MIXED_BOUND)) begin
     packet_t packet;
     int p;
-    if (core_cycles >= stop - MIXED_CYCLES / 2)
+    if (core_cycles >= start + MIXED_CYCLES / 2)
       drain_hold = 0;
     keep_fed(36);
     p = random.chance(60) ? full[random.below(2)] : random.below(programs);
@@ -3263,16 +3278,16 @@ task automatic check_mixed_at_line_rate();
       p = full[random.below(2)];
     if (roles[p] == ROLE_SKIPS && random.chance(25)) begin
       sources[p].continuity += 4'd1;
-      counts[ROLE_SKIPS]++;
+      counts[MIXED_SKIP]++;
     end
     sources[p].next_packet(packet);
     queue_packet(p, packet);
     if (roles[p] == ROLE_DUPLICATES && random.chance(50)) begin
       queue_packet(p, packet);
-      counts[ROLE_DUPLICATES]++;
+      counts[MIXED_REPEAT]++;
     end
-    if (roles[p] == ROLE_CLEAN || roles[p] == ROLE_FULL)
-      counts[roles[p]]++;
+    if (roles[p] == ROLE_CLEAN)
+      counts[MIXED_CLEAN]++;
   end
   wait_ingress();
   ingress_watch = 0;
@@ -3280,12 +3295,11 @@ task automatic check_mixed_at_line_rate();
   expect_line_rate("mixed");
   $display("FIGURE in_beats_per_cycle_mixed %0.4f", real'(watch_accepted) / real'(watch_valid));
   wait_quiet(300);
-  $display("mixed: programs %0d and %0d fill their rings, %0d clean packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities",
-           full[0], full[1], counts[ROLE_CLEAN], counts[ROLE_DUPLICATES], counts[ROLE_SKIPS],
+  $display("mixed: programs %0d and %0d fill their rings, %0d cycles, %0d clean packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities",
+           full[0], full[1], watch_valid, counts[MIXED_CLEAN], counts[MIXED_REPEAT], counts[MIXED_SKIP],
            model.ring_overflows - overflows_before, model.stream_discards - discards_before);
-  require("clean packets in the mixed scene", counts[ROLE_CLEAN], 20);
-  require("repeated packets in the mixed scene", counts[ROLE_DUPLICATES], 10);
-  require("counter skips in the mixed scene", counts[ROLE_SKIPS], 5);
+  foreach (counts[kind])
+    require({MIXED_NAMES[kind], " in the mixed scene"}, counts[kind], MIXED_NEEDS[kind]);
   require("ring overflows in the mixed scene", model.ring_overflows - overflows_before, 5);
 endtask
 
