@@ -371,6 +371,98 @@ module cpb_probes;
     front_held = 0;
   endfunction
 
+  // ---------------------------------------------------------------
+  // Read-backs decided by the packer
+  // ---------------------------------------------------------------
+
+  // These counts tell whether a scene of the rewind_paths run built its case, whatever the packer then does with
+  // it. They look only at the pass that decides a read-back and at the stage beat, and they measure distances in
+  // beats, numbered as they enter the merge stage, so that a packer that holds its front sees the same scene. At
+  // line rate a beat is a cycle, and a read is taken as open for the 6 beats after its decision, as in the plan's
+  // cycle model.
+  longint stage_number = 0;
+  longint next_number = 0;
+  longint decided_number[$];
+  int decided_program[$];
+  longint triple_number = -100;
+  int triple_programs[3];
+  int readbacks = 0;
+  int readbacks_behind = 0;
+  int readback_triples = 0;
+  int restarts_behind_read = 0;
+  int restarts_near_full = 0;
+  int clean_after_triple = 0;
+  longint clean_counted = -1;
+
+  wire       packer_pass = cpb_tb.dut.u_packer.merge_active;
+  wire       packer_read_back = packer_pass && cpb_tb.dut.u_packer.read_back;
+  wire [5:0] packer_program = cpb_tb.dut.u_packer.stage_program;
+  wire       packer_restart_beat = packer_pass && cpb_tb.dut.u_packer.stage_discontinuity &&
+                                   !cpb_tb.dut.u_packer.stage_replay && cpb_tb.dut.u_packer.stage_unit_start &&
+                                   !cpb_tb.dut.u_packer.ctx_discarding;
+  wire [9:0] packer_used = cpb_tb.dut.u_packer.ctx_wo[13:4] - cpb_tb.dut.u_packer.ctx_released;
+
+  always @(posedge cpb_tb.core_clk)
+    if (!cpb_tb.core_rst_n) begin
+      decided_number.delete();
+      decided_program.delete();
+    end else begin
+      bit other_open;
+      while (decided_number.size() > 0 && decided_number[0] + 11 <= stage_number) begin
+        void'(decided_number.pop_front());
+        void'(decided_program.pop_front());
+      end
+      other_open = 0;
+      foreach (decided_number[i])
+        if (decided_number[i] + 6 >= stage_number && decided_program[i] != int'(packer_program))
+          other_open = 1;
+
+      // A discontinuity beat that starts the next AU, with the bytes below S still to come back while another
+      // program's read is open, or with the ring within two words of full
+      if (packer_restart_beat && packer_read_back && other_open)
+        restarts_behind_read++;
+      if (packer_restart_beat && !packer_used[9] && packer_used >= 10'(16 * (256 / cpb_tb.dut.PROGRAMS) - 2))
+        restarts_near_full++;
+
+      // A beat of a program that is not dropping and owns none of three reads, within 6 beats of the third
+      if (cpb_tb.dut.u_packer.stage_valid && stage_number <= triple_number + 6 && stage_number != clean_counted &&
+          !cpb_tb.dut.u_packer.ctx_discarding && !(int'(packer_program) inside {triple_programs})) begin
+        clean_after_triple++;
+        clean_counted = stage_number;
+      end
+
+      if (packer_read_back) begin
+        readbacks++;
+        foreach (decided_number[i])
+          if (decided_number[i] + 10 >= stage_number && decided_program[i] != int'(packer_program)) begin
+            readbacks_behind++;
+            break;
+          end
+        decided_number.push_back(stage_number);
+        decided_program.push_back(int'(packer_program));
+        if (decided_number.size() >= 3) begin
+          readback_triples++;
+          triple_number = stage_number;
+          for (int i = 0; i < 3; i++)
+            triple_programs[i] = decided_program[decided_program.size() - 3 + i];
+        end
+      end
+
+      if (cpb_tb.dut.u_packer.stage_load) begin
+        stage_number = next_number;
+        next_number++;
+      end
+    end
+
+  function automatic void clear_readbacks();
+    readbacks = 0;
+    readbacks_behind = 0;
+    readback_triples = 0;
+    restarts_behind_read = 0;
+    restarts_near_full = 0;
+    clean_after_triple = 0;
+  endfunction
+
   // Staging and latency are judged in the latency run, which holds the case for them
   function automatic bit check(string test_name);
     bit passed;

@@ -426,22 +426,32 @@ endtask
 
 // A packet of program p whose ES holds a delimiter at each of the given packet bytes and no zero byte elsewhere, so
 // no other start code forms, also across packets. With a timestamp it begins a PES header with that PTS, and
-// its ES starts at byte 18.
+// its ES starts at byte 18. An adaptation field of the given length moves the payload and its header back by that
+// length plus one.
 localparam int HEADER_ES_START = 18;
 
 function automatic void delimiter_packet(int p, int positions[$], output packet_t packet, input bit stamped = 0,
-                                         input bit [32:0] pts = 0);
+                                         input bit [32:0] pts = 0, input int adaptation = 0);
   byte unsigned filler[$];
   byte unsigned header[$];
   pes_mark_t mark;
+  int payload;
   sources[p].continuity += 4'd1;
   packet[0] = 8'h47;
   packet[1] = {1'b0, stamped, 1'b0, 5'((p + 256) >> 8)};
   packet[2] = 8'(p + 16'h100);
-  packet[3] = {2'b00, 2'b01, sources[p].continuity};
+  packet[3] = {2'b00, adaptation > 0 ? 2'b11 : 2'b01, sources[p].continuity};
   sources[p].push_filler(filler, PACKET_BYTES - 4);
   for (int i = 4; i < PACKET_BYTES; i++)
     packet[i] = filler[i - 4] == 0 ? 8'h80 : filler[i - 4];
+  payload = 4;
+  if (adaptation > 0) begin
+    packet[4] = 8'(adaptation);
+    packet[5] = 8'h00;
+    for (int i = 6; i < 5 + adaptation; i++)
+      packet[i] = 8'hFF;
+    payload = 5 + adaptation;
+  end
   if (stamped) begin
     mark.has_pts = 1;
     mark.has_dts = 0;
@@ -450,7 +460,7 @@ function automatic void delimiter_packet(int p, int positions[$], output packet_
     mark.stuffing = 0;
     pes_header(header, mark);
     foreach (header[i])
-      packet[4 + i] = header[i];
+      packet[payload + i] = header[i];
   end
   foreach (positions[i]) begin
     packet[positions[i]] = 8'h00;
@@ -3311,6 +3321,284 @@ task automatic test_duplicates();
   settle_and_check();
 endtask
 
+// ---------------------------------------------------------------
+// Rewind paths at line rate
+// ---------------------------------------------------------------
+
+// One packet of a scene's pattern: a delimiter at each listed byte, a PES header with its own PTS when stamped, a
+// skipped counter when broken, a PES header without its prefix when bad, and an adaptation field of the given
+// length. A bad header drops the packet's payload, and its discard comes with the packet's last beat.
+typedef struct {
+  int positions[$];
+  bit stamped;
+  bit broken;
+  bit bad;
+  int adaptation;
+} path_packet_t;
+
+function automatic path_packet_t path_packet(int positions[$], bit stamped = 0, bit broken = 0, bit bad = 0,
+                                             int adaptation = 0);
+  path_packet_t packet;
+  packet.positions = positions;
+  packet.stamped = stamped || bad;
+  packet.broken = broken;
+  packet.bad = bad;
+  packet.adaptation = adaptation;
+  return packet;
+endfunction
+
+// Packets of the scenes. Every AU that a ring overflow can discard carries its own PTS, since the model tells
+// apart several AUs discarded at one offset by it. A restart takes the PTS that a header alone left pending.
+function automatic path_packet_t short_start();
+  return path_packet('{169}, 1, 0, 0, 150);
+endfunction
+
+function automatic path_packet_t header_alone();
+  return path_packet('{}, 1, 0, 0, 159);
+endfunction
+
+function automatic path_packet_t restart();
+  return path_packet('{5}, 0, 1);
+endfunction
+
+function automatic path_packet_t bad_header();
+  return path_packet('{}, 0, 0, 1);
+endfunction
+
+function automatic path_packet_t plain_start();
+  return path_packet('{5});
+endfunction
+
+task automatic queue_path_packet(int p, path_packet_t setting, int index);
+  packet_t packet;
+  if (setting.broken)
+    sources[p].continuity += 4'd1;
+  delimiter_packet(p, setting.positions, packet, setting.stamped,
+                   model.stc.estimate(p % 4) + 33'd100000 + 33'(index), setting.adaptation);
+  if (setting.bad)
+    packet[6] = 8'h02;
+  queue_packet(p, packet);
+endtask
+
+// Two programs take turns at line rate, each cycling through its own pattern. A packet of one of the other
+// programs leads or ends each round with the drain running, and in every round where clean is PATH_CLEAN_ALWAYS.
+// Those programs never drop bytes, and each sends few enough packets that its ring keeps room. For the first
+// rounds the drain is held, and the program named by fill_first (the first or the second) sends an AU a packet,
+// each with its PTS, so that its ring fills, while the other sends plain AUs for 12 rounds and then headers alone.
+// The other programs' backlog then keeps the drain busy, so that with drain_ready high it still reads each
+// program's words some way behind their writes.
+typedef struct {
+  string name;
+  path_packet_t first[$];
+  path_packet_t second[$];
+  int clean;
+  bit clean_lead;
+  bit fill_first;
+  int rounds;
+} path_scene_t;
+
+localparam int PATH_HELD = 0;
+localparam int PATH_READY = 1;
+
+localparam int PATH_CLEAN_READY = 0;
+localparam int PATH_CLEAN_ALWAYS = 1;
+
+// Packets of one round: a clean packet if the scene has them, and one packet of each of the two programs
+task automatic queue_path_round(path_scene_t setting, int drain, int chosen[2], path_packet_t packets[2], int round,
+                                ref int clean_next);
+  bit clean;
+  clean = setting.clean == PATH_CLEAN_ALWAYS || (setting.clean == PATH_CLEAN_READY && drain == PATH_READY);
+  if (clean) begin
+    do
+      clean_next = (clean_next + 1) % programs;
+    while (clean_next == chosen[0] || clean_next == chosen[1]);
+  end
+  if (clean && setting.clean_lead)
+    queue_path_packet(clean_next, plain_start(), 0);
+  for (int k = 0; k < 2; k++)
+    queue_path_packet(chosen[k], packets[k], 2 * round + k);
+  if (clean && !setting.clean_lead)
+    queue_path_packet(clean_next, plain_start(), 0);
+endtask
+
+// The block must take every beat, and once the drain runs again every word must leave and the events go quiet
+// within SETTLE_BOUND cycles. The model compares each AU's bytes with the drain image at its decode-start.
+task automatic path_scene(path_scene_t setting, int drain, output string name);
+  int chosen[2];
+  int clean_next;
+  int fill;
+  int overflows_before;
+  int discards_before;
+  longint stimulus_end;
+
+  name = {setting.name, drain == PATH_HELD ? "_held" : "_ready"};
+  chosen[0] = scene_program(0, programs - 1);
+  chosen[1] = scene_program(0, programs - 1, chosen[0]);
+  clean_next = 0;
+  wait_quiet(100);
+  model.allow_ring_overflow = 1;
+  overflows_before = model.ring_overflows;
+  discards_before = model.stream_discards;
+
+  // Fill with the drain held, then a pause in which the ingress FIFO empties
+  drain_hold = 1;
+  fill = 256 * (256 / programs) / 170 + 6;
+  for (int round = 0; round < fill; round++) begin
+    path_packet_t packets[2];
+    int full;
+    full = setting.fill_first ? 0 : 1;
+    packets[full] = path_packet('{HEADER_ES_START}, 1);
+    packets[1 - full] = round < 12 ? plain_start() : header_alone();
+    keep_fed(36);
+    queue_path_round(setting, drain, chosen, packets, round, clean_next);
+  end
+  wait_ingress();
+  wait_core(200);
+
+  // The scene itself
+`ifdef CPB_PROBES
+  probes.clear_readbacks();
+  probes.clear_rewinds();
+`endif
+  drain_hold = drain == PATH_HELD;
+  drain_pulse_period = drain == PATH_HELD ? DRAIN_PULSE : 0;
+  start_watch();
+  for (int round = 0; round < setting.rounds; round++) begin
+    path_packet_t packets[2];
+    packets[0] = setting.first[round % setting.first.size()];
+    packets[1] = setting.second[round % setting.second.size()];
+    keep_fed(36);
+    queue_path_round(setting, drain, chosen, packets, fill + round, clean_next);
+  end
+  stimulus_end = core_cycles;
+  wait_ingress();
+  ingress_watch = 0;
+  expect_line_rate(name);
+  $display("FIGURE in_beats_per_cycle_%s %0.4f", name, real'(watch_accepted) / real'(watch_valid));
+`ifdef CPB_PROBES
+  $display("%s: %0d read-backs, %0d within 10 beats of another program's, %0d third in 11 beats, %0d restarts behind an open read, %0d restarts within two words of full, %0d clean beats behind three reads, packer front held %0d cycles",
+           name, probes.readbacks, probes.readbacks_behind, probes.readback_triples, probes.restarts_behind_read,
+           probes.restarts_near_full, probes.clean_after_triple, probes.front_held);
+`endif
+
+  // Every word leaves and the events go quiet
+  drain_hold = 0;
+  drain_pulse_period = 0;
+  while (core_cycles - drain_last_cycle < 300 || core_cycles - evt_last_cycle < 300) begin
+    @(posedge core_clk);
+    if (core_cycles - stimulus_end > SETTLE_BOUND) begin
+      rule_failed($sformatf("progress rule broken (%s): drain or events still moving %0d cycles after the stimulus ended",
+                            name, SETTLE_BOUND));
+      break;
+    end
+  end
+
+  // One more AU start for each program ends its open AU, and every AU is then due, so that the decode-starts that
+  // follow an AU which a ring overflow took without an event of its own tell the model which one it was
+  foreach (chosen[k])
+    queue_path_packet(chosen[k], plain_start(), 0);
+  wait_quiet(300);
+  release_all();
+  model.check_settled(0);
+  $display("%s: programs %0d and %0d, %0d rounds after %0d to fill, %0d ring overflows, %0d discontinuities", name,
+           chosen[0], chosen[1], setting.rounds, fill, model.ring_overflows - overflows_before,
+           model.stream_discards - discards_before);
+endtask
+
+// Counts that the probes must see in a scene, so that a scene that no longer builds its case fails
+typedef struct {
+  int restarts_behind;
+  int restarts_full;
+  int behind;
+  int triples;
+  int clean;
+  int readbacks;
+} path_needs_t;
+
+task automatic run_path_scene(path_scene_t setting, path_needs_t needs[2]);
+  for (int drain = PATH_HELD; drain <= PATH_READY; drain++) begin
+    string name;
+    release_all();
+    path_scene(setting, drain, name);
+`ifdef CPB_PROBES
+    require($sformatf("read-backs (%s)", name), probes.readbacks, needs[drain].readbacks);
+    require($sformatf("restarts behind another program's open read (%s)", name), probes.restarts_behind_read,
+            needs[drain].restarts_behind);
+    require($sformatf("restarts within two words of full (%s)", name), probes.restarts_near_full,
+            needs[drain].restarts_full);
+    require($sformatf("read-backs within 10 beats of another program's (%s)", name), probes.readbacks_behind,
+            needs[drain].behind);
+    require($sformatf("three read-backs in 11 beats (%s)", name), probes.readback_triples, needs[drain].triples);
+    require($sformatf("clean beats behind three read-backs (%s)", name), probes.clean_after_triple,
+            needs[drain].clean);
+`endif
+  end
+endtask
+
+// A discontinuity beat that starts the next AU takes a second pass in the plan's design when the bytes below S
+// must come back while another read is open, or when the ring is within two words of full. The restart program's
+// ring is full, and each of its AUs begins with a short AU and a header alone before the packet that breaks its
+// counter. The other program's bad header discards its own short AU on the beat right before that restart.
+task automatic check_second_pass();
+  path_scene_t setting;
+  path_needs_t needs[2];
+  setting.name = "second_pass";
+  setting.first = '{short_start(), header_alone(), bad_header()};
+  setting.second = '{short_start(), header_alone(), restart()};
+  setting.clean = PATH_CLEAN_READY;
+  setting.clean_lead = 1;
+  setting.fill_first = 0;
+  setting.rounds = 400;
+  needs[PATH_HELD] = '{restarts_behind: 40, restarts_full: 4, behind: 0, triples: 0, clean: 0, readbacks: 100};
+  needs[PATH_READY] = '{restarts_behind: 3, restarts_full: 0, behind: 0, triples: 0, clean: 0, readbacks: 10};
+  run_path_scene(setting, needs);
+endtask
+
+// As above, with a packet of a clean program after each pair. The bad header's read, the restart's read and a read
+// of the restarted AU's overflow come within 11 beats, and the clean program's beat follows them.
+task automatic check_queued_reads();
+  path_scene_t setting;
+  path_needs_t needs[2];
+  setting.name = "queued_reads";
+  setting.first = '{short_start(), header_alone(), bad_header()};
+  setting.second = '{short_start(), header_alone(), restart()};
+  setting.clean = PATH_CLEAN_ALWAYS;
+  setting.clean_lead = 0;
+  setting.fill_first = 0;
+  setting.rounds = 300;
+  needs[PATH_HELD] = '{restarts_behind: 0, restarts_full: 0, behind: 40, triples: 15, clean: 5, readbacks: 100};
+  needs[PATH_READY] = '{restarts_behind: 0, restarts_full: 0, behind: 3, triples: 0, clean: 0, readbacks: 10};
+  run_path_scene(setting, needs);
+endtask
+
+// A full ring whose packets alternate between an AU that starts at byte 181 and one at byte 100, each with its
+// PTS, so that the second packet overflows the AU from the first and then its own. The other program's restart
+// follows it and makes the third read-back.
+task automatic check_three_reads();
+  path_scene_t setting;
+  path_needs_t needs[2];
+  setting.name = "three_reads";
+  setting.first = '{path_packet('{181}, 1), path_packet('{100}, 1)};
+  setting.second = '{header_alone(), restart(), header_alone(), restart(), header_alone(), plain_start()};
+  setting.clean = PATH_CLEAN_READY;
+  setting.clean_lead = 1;
+  setting.fill_first = 1;
+  setting.rounds = 160;
+  needs[PATH_HELD] = '{restarts_behind: 0, restarts_full: 0, behind: 20, triples: 8, clean: 0, readbacks: 100};
+  needs[PATH_READY] = '{restarts_behind: 0, restarts_full: 0, behind: 0, triples: 0, clean: 0, readbacks: 10};
+  run_path_scene(setting, needs);
+endtask
+
+task automatic test_rewind_paths();
+  start_up('1);
+  minimum_packets = 4500;
+  check_second_pass();
+  check_queued_reads();
+  check_three_reads();
+  release_all();
+  settle_and_check();
+endtask
+
 // We give each test an initial block of its own, started by run_test, so that each one is a C++ function of its own
 // in Verilator's model. One block that called every test compiled for longer than the bench check allows.
 bit test_started;
@@ -3342,6 +3630,7 @@ bit test_started;
 `CPB_TEST("underflow_two_discards", test_underflow_two_discards)
 `CPB_TEST("underflow_order", test_underflow_order)
 `CPB_TEST("duplicates", test_duplicates)
+`CPB_TEST("rewind_paths", test_rewind_paths)
 
 `undef CPB_TEST
 
@@ -3349,7 +3638,7 @@ task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
       "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard",
-      "underflow_two_discards", "underflow_order", "duplicates":
+      "underflow_two_discards", "underflow_order", "duplicates", "rewind_paths":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
