@@ -3,12 +3,12 @@
 SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
-# A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores. Rewind,
-# underflow_two_discards and duplicates fail on the current RTL. Underflow_discard and underflow_order fail there
-# only because the overflow event of an owed AU leaves ahead of its underflow.
+# A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores.
+# Rewind_paths fails on the current RTL (7bbca6b): in_ready falls in each of its scenes with drain_ready held low,
+# and with it high the drain delivers stale bytes at the start of AUs that a discontinuity beat restarted.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
   reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
-  duplicates
+  duplicates rewind_paths
 SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/models/fake*.sv)
 SIM_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(shell grep '^tb/' tb/files.f)
 SIM_PERIOD := +period_ns=0.851
