@@ -3223,22 +3223,26 @@ task automatic check_duplicates_at_line_rate();
 endtask
 
 // Two programs with timestamps fill their rings while the drain is held for the first half, and the others
-// send clean streams, repeated packets or counter skips without timestamps, while their rings have room. The
-// scene runs on past its planned length until every kind of packet has reached its need.
+// send clean streams, repeated packets or broken packets without timestamps, while their rings have room. A
+// broken packet skips its counter, carries TEI or has a PES header without its prefix, in turn. The scene runs on
+// past its planned length until every kind of packet has reached its need.
 localparam int MIXED_CYCLES = 4500;
 localparam int MIXED_BOUND = 3 * MIXED_CYCLES;
 localparam int ROLE_CLEAN = 0;
 localparam int ROLE_DUPLICATES = 1;
-localparam int ROLE_SKIPS = 2;
+localparam int ROLE_BREAKS = 2;
 localparam int ROLE_FULL = 3;
 
 localparam int MIXED_CLEAN = 0;
 localparam int MIXED_REPEAT = 1;
 localparam int MIXED_SKIP = 2;
-localparam int MIXED_NEEDS[3] = '{20, 10, 5};
-localparam string MIXED_NAMES[3] = '{"clean packets", "repeated packets", "counter skips"};
+localparam int MIXED_TEI = 3;
+localparam int MIXED_HEADER = 4;
+localparam int MIXED_NEEDS[5] = '{20, 10, 5, 3, 3};
+localparam string MIXED_NAMES[5] = '{"clean packets", "repeated packets", "counter skips", "TEI packets",
+                                     "bad PES headers"};
 
-function automatic bit mixed_short(int counts[3]);
+function automatic bit mixed_short(int counts[5]);
   foreach (counts[kind])
     if (counts[kind] < MIXED_NEEDS[kind])
       return 1;
@@ -3248,7 +3252,9 @@ endfunction
 task automatic check_mixed_at_line_rate();
   int roles[MAX_PROGRAMS];
   int full[2];
-  int counts[3];
+  int counts[5];
+  bit header_owed[MAX_PROGRAMS];
+  int break_turn;
   int overflows_before;
   int discards_before;
   int next_role;
@@ -3270,9 +3276,14 @@ task automatic check_mixed_at_line_rate();
     end
   end
   counts = '{default: 0};
+  header_owed = '{default: 0};
+  break_turn = 0;
   model.allow_ring_overflow = 1;
   overflows_before = model.ring_overflows;
   discards_before = model.stream_discards;
+`ifdef CPB_PROBES
+  probes.clear_rewinds();
+`endif
 
   drain_hold = 1;
   start_watch();
@@ -3280,17 +3291,36 @@ task automatic check_mixed_at_line_rate();
   while (core_cycles < start + MIXED_CYCLES || (mixed_short(counts) && core_cycles < start + MIXED_BOUND)) begin
     packet_t packet;
     int p;
+    int broken;
     if (core_cycles >= start + MIXED_CYCLES / 2)
       drain_hold = 0;
     keep_fed(36);
     p = random.chance(60) ? full[random.below(2)] : random.below(programs);
     if (roles[p] != ROLE_FULL && !ring_has_room(p))
       p = full[random.below(2)];
-    if (roles[p] == ROLE_SKIPS && random.chance(25)) begin
-      sources[p].continuity += 4'd1;
-      counts[MIXED_SKIP]++;
+    broken = -1;
+    if (roles[p] == ROLE_BREAKS && random.chance(50)) begin
+      broken = MIXED_SKIP + break_turn;
+      break_turn = (break_turn + 1) % 3;
     end
+    if (broken == MIXED_SKIP)
+      sources[p].continuity += 4'd1;
     sources[p].next_packet(packet);
+    if (broken == MIXED_TEI)
+      packet[1][7] = 1'b1;
+
+    // A header break waits for the program's next packet that starts a PES packet
+    if (broken == MIXED_HEADER) begin
+      header_owed[p] = 1;
+      broken = -1;
+    end
+    if (broken < 0 && header_owed[p] && packet[1][6]) begin
+      packet[payload_start(packet) + 2] = 8'h02;
+      header_owed[p] = 0;
+      broken = MIXED_HEADER;
+    end
+    if (broken >= 0)
+      counts[broken]++;
     queue_packet(p, packet);
     if (roles[p] == ROLE_DUPLICATES && random.chance(50)) begin
       queue_packet(p, packet);
@@ -3304,10 +3334,15 @@ task automatic check_mixed_at_line_rate();
   drain_hold = 0;
   expect_line_rate("mixed");
   $display("FIGURE in_beats_per_cycle_mixed %0.4f", real'(watch_accepted) / real'(watch_valid));
+`ifdef CPB_PROBES
+  $display("mixed: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", probes.rewind_reads,
+           probes.rewind_most, probes.front_held);
+`endif
   wait_quiet(300);
-  $display("mixed: programs %0d and %0d fill their rings, %0d cycles, %0d clean packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities",
+  $display("mixed: programs %0d and %0d fill their rings, %0d cycles, %0d clean packets, %0d repeated, %0d counter skips, %0d TEI, %0d bad PES headers, %0d ring overflows, %0d discontinuities",
            full[0], full[1], watch_valid, counts[MIXED_CLEAN], counts[MIXED_REPEAT], counts[MIXED_SKIP],
-           model.ring_overflows - overflows_before, model.stream_discards - discards_before);
+           counts[MIXED_TEI], counts[MIXED_HEADER], model.ring_overflows - overflows_before,
+           model.stream_discards - discards_before);
   foreach (counts[kind])
     require({MIXED_NAMES[kind], " in the mixed scene"}, counts[kind], MIXED_NEEDS[kind]);
   require("ring overflows in the mixed scene", model.ring_overflows - overflows_before, 5);
