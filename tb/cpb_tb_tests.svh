@@ -3180,7 +3180,15 @@ task automatic check_duplicates_at_line_rate();
   while (core_cycles < stop) begin
     packet_t packet;
     int p;
+    bit room;
     keep_fed(36);
+
+    // At 48 programs every ring can run out of room before the scene's time is up
+    room = 0;
+    for (int q = 0; q < programs; q++)
+      room |= (kept[q] + 1) * (PACKET_BYTES - 4) + 2 * PACKET_BYTES <= ring_bytes;
+    if (!room)
+      break;
     do
       p = random.below(programs);
     while ((kept[p] + 1) * (PACKET_BYTES - 4) + 2 * PACKET_BYTES > ring_bytes);
