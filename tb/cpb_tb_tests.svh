@@ -3438,6 +3438,7 @@ typedef struct {
   bit clean_lead;
   bit fill_first;
   int rounds;
+  int pulse;
 } path_scene_t;
 
 localparam int PATH_HELD = 0;
@@ -3504,7 +3505,7 @@ task automatic path_scene(path_scene_t setting, int drain, output string name);
   probes.clear_rewinds();
 `endif
   drain_hold = drain == PATH_HELD;
-  drain_pulse_period = drain == PATH_HELD ? DRAIN_PULSE : 0;
+  drain_pulse_period = drain == PATH_HELD ? setting.pulse : 0;
   start_watch();
   for (int round = 0; round < setting.rounds; round++) begin
     path_packet_t packets[2];
@@ -3592,6 +3593,7 @@ task automatic check_second_pass();
   setting.clean_lead = 1;
   setting.fill_first = 0;
   setting.rounds = 400;
+  setting.pulse = DRAIN_PULSE;
   needs[PATH_HELD] = '{restarts_behind: 40, restarts_full: 4, behind: 0, triples: 0, clean: 0, readbacks: 100};
   needs[PATH_READY] = '{restarts_behind: 3, restarts_full: 0, behind: 0, triples: 0, clean: 0, readbacks: 10};
   run_path_scene(setting, needs);
@@ -3609,6 +3611,7 @@ task automatic check_queued_reads();
   setting.clean_lead = 0;
   setting.fill_first = 0;
   setting.rounds = 300;
+  setting.pulse = DRAIN_PULSE;
   needs[PATH_HELD] = '{restarts_behind: 0, restarts_full: 0, behind: 40, triples: 15, clean: 5, readbacks: 100};
   needs[PATH_READY] = '{restarts_behind: 0, restarts_full: 0, behind: 3, triples: 0, clean: 0, readbacks: 10};
   run_path_scene(setting, needs);
@@ -3616,17 +3619,19 @@ endtask
 
 // A full ring whose packets alternate between an AU that starts at byte 181 and one at byte 100, each with its
 // PTS, so that the second packet overflows the AU from the first and then its own. The other program's restart
-// follows it and makes the third read-back.
+// follows it and makes the third read-back. The held drain takes a word every 24 cycles, since at 48 the full
+// ring's room often stays inside the word holding S, which needs no read-back.
 task automatic check_three_reads();
   path_scene_t setting;
   path_needs_t needs[2];
   setting.name = "three_reads";
   setting.first = '{path_packet('{181}, 1), path_packet('{100}, 1)};
-  setting.second = '{header_alone(), restart(), header_alone(), restart(), header_alone(), plain_start()};
+  setting.second = '{header_alone(), restart(), header_alone(), restart(), header_alone(), path_packet('{6})};
   setting.clean = PATH_CLEAN_READY;
   setting.clean_lead = 1;
   setting.fill_first = 1;
   setting.rounds = 160;
+  setting.pulse = DRAIN_PULSE / 2;
   needs[PATH_HELD] = '{restarts_behind: 0, restarts_full: 0, behind: 20, triples: 8, clean: 0, readbacks: 100};
   needs[PATH_READY] = '{restarts_behind: 0, restarts_full: 0, behind: 0, triples: 0, clean: 0, readbacks: 10};
   run_path_scene(setting, needs);
