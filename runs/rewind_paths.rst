@@ -1,0 +1,102 @@
+Rewind paths at line rate
+=========================
+
+The rewind_paths run of ``make sim`` (from 4b271f6, with the scene settings of ad34da5) holds ``in_valid``
+high in every cycle while it builds the cases in which the plan's packer must read the word holding S back
+or merge a discard in a second pass. Each scene runs once with ``drain_ready`` held low, taking one word every
+48 cycles (24 in three_reads), and once with ``drain_ready`` high. Before each scene the drain is held while
+one program's ring fills, and the ingress FIFO is then left to empty, so that a scene starts with no backlog
+at the port. A scene passes when ``in_ready`` is high in every cycle with ``in_valid``, every AU's bytes match
+the drain image at its decode-start, and the drain and events go quiet within 5,000 cycles.
+
+============ ================================================================================================
+Scene        What it builds
+============ ================================================================================================
+second_pass  A discontinuity beat that starts the next AU at an unaligned S behind the open word, while
+             another program's read-back is still open, or with its ring within two words of full. The
+             other program's bad PES header discards its own short AU on beat 11, right before the restart.
+queued_reads The same pair with a clean program's packet after each round, so that the bad header's read,
+             the restart's read and the read of the restarted AU's overflow come within 11 beats, and a
+             beat of a program that is not dropping follows them.
+three_reads  A full ring whose packets alternate between AUs starting at bytes 181 and 100, so that one
+             packet overflows two AUs, and the next packet restarts another program's AU (design review F3).
+============ ================================================================================================
+
+Every AU that a ring overflow can discard carries its own PTS, because the model tells apart AUs discarded at
+one offset by it. A restart beat takes the PTS that a packet holding only a PES header left pending, and those
+packets carry an adaptation field so that they add only 10 ES bytes.
+
+The probes confirm each case from the pass that decides a read-back and from the stage beat. They number
+beats as they enter the merge stage, so a packer that holds its front sees the same distances, and they take a
+read as open for the 6 beats after its decision, as the plan's cycle model does. Each scene has needs on these
+counts and fails the run when it no longer builds its case. Seed 1 on 7bbca6b::
+
+   second_pass_held: 369 read-backs, 210 within 10 beats of another program's, 85 third in 11 beats, 113 restarts behind an open read, 16 restarts within two words of full, 0 clean beats behind three reads, packer front held 904 cycles
+   queued_reads_held: 310 read-backs, 185 within 10 beats of another program's, 82 third in 11 beats, 98 restarts behind an open read, 40 restarts within two words of full, 48 clean beats behind three reads, packer front held 777 cycles
+   three_reads_held: 161 read-backs, 41 within 10 beats of another program's, 26 third in 11 beats, 37 restarts behind an open read, 0 restarts within two words of full, 0 clean beats behind three reads, packer front held 312 cycles
+
+Results
+-------
+
+Both RTLs ran with the bench of ad34da5, seeds 1 to 20 at 13 programs. The figures are cycles with ``in_ready``
+low out of cycles with ``in_valid`` on seed 1, then the number of seeds on which the check failed.
+
+=================== ================================ =============================
+Scene               51188bd                          7bbca6b
+=================== ================================ =============================
+second_pass_held    1,333 of 10,933, 20 seeds        794 of 10,394, 20 seeds
+second_pass_ready   none, 9 seeds (3 cycles each)    none, no seed
+queued_reads_held   1,164 of 11,964, 20 seeds        666 of 11,466, 20 seeds
+queued_reads_ready  9 of 10,809, 18 seeds            none, no seed
+three_reads_held    488 of 4,328, 20 seeds           200 of 4,040, 20 seeds
+three_reads_ready   none, no seed                    none, no seed
+stale AU bytes      none, no seed                    2 to 5 AUs a seed, 20 seeds
+=================== ================================ =============================
+
+On 7bbca6b three_reads_held lost 148 to 229 cycles over the 20 seeds, and the other scenes the same count on
+every seed. ``make sim-programs`` on 7bbca6b failed rewind_paths at 12, 32 and 48 programs on the held
+scenes (786, 714 and 811 cycles in second_pass_held). At 32 and 48 programs some scenes miss their needs: the
+clean beat behind three reads in queued_reads_held, and at 48 the read-backs of the three scenes with the
+drain running, because the rings of 2,048 and 1,280 bytes hold fewer of the scenes' AUs.
+
+Stale bytes of restarted AUs
+----------------------------
+
+With ``drain_ready`` high, 7bbca6b lets the memory writer keep bytes of a discarded AU at the start of the AU
+that replaced it::
+
+   BENCH ERROR at cycle 34660: program 2: decode-start for unit 59 at 0x00001bd6, 183 bytes, DTS 0x1000aab08 before the drain delivered it: byte 3 of 183 (offset 0x00001bd9) drained as 0x49, expected 0x09
+
+Byte 3 is the NAL header byte of the delimiter, which differs between the two copies. We traced one case with
+a display added to a copy of the RTL under ``build/``. The restart pass of program 8 at S = 0xb8 found the
+drain's released word already at 0x0c, so ``read_back`` was low, but ``start_ready`` came from the stage
+register, loaded before the release arrived, and was still low::
+
+   PK 10054000 p8 wo 0000016f s 000000b8 rel 00c disc 0 sdisc 1 ustart 1 restart 1 rewind 1 ovf 0 sr 0 hold 0 rb 0 last 0 kept 11 fill 8
+        ... capt 1 defer 1 A 0
+
+The pass therefore started a repair (``capture``) and held the filled word off bus A (``defer_now``), while no
+read-back was queued, since ``repair_direct`` needs ``read_back``. The held word is never written, the committed
+offset moves on, and the drain reads the bank's old copy of word 0x0b. On seed 2 the same display marked such a
+pass at the S of each of the four stale AUs, and at one restart more whose AU raised no error. c3378ed, whose
+packer has no held word, kept every byte of seeds 1 and 2 and failed only the held scenes, as 51188bd does. The
+RTL is not changed here.
+
+Checks seen to fail
+-------------------
+
+* ``in_ready``: every held scene fails on 51188bd and on 7bbca6b. three_reads_ready passes on both, so a bench
+  copy under ``build/`` forced ``u_packer.front_advance`` low for 150 cycles in mid-scene, and on 51188bd it
+  then failed every scene, three_reads_ready with 123 of 5,883 cycles.
+* Bytes: the drain-running scenes fail on 7bbca6b, as above.
+* Scene needs: in a bench copy whose restart packets kept their counter, seed 1 failed eight needs, among them
+  ``restarts behind another program's open read (second_pass_held) 0 times, it needs 40``.
+
+What was not run
+----------------
+
+The bench was built in Verilator up to its C++ compile, which was stopped after 30 minutes, so ``make
+sim-verilator`` was not run. The sign-off's bench list is unchanged. Two ways of holding the scenes were
+dropped because the model lost track, not the block: two AUs a packet without a PTS for the second, and
+matching the block's offset register at the end of a scene while ring overflows took AUs without an event
+(``model.explain_end``), which at 255 overflows no longer counts them.
