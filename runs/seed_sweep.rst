@@ -522,3 +522,52 @@ The fourteen runs of the sign-off's list, which now has underflow_mark and under
 passed on every seed and under Verilator (16.1 s together there). rewind and underflow_two_discards
 fail on every seed, for their listed faults (``sim-rewind``, ``sim-underflow-two-discards``), and the
 summary printed each of those misses as listed. ``make sim-programs`` was not run on this RTL.
+
+Packer with the repaired read-back (7bbca6b)
+--------------------------------------------
+
+On 7bbca6b with its own bench, ``make sim-seeds SWEEP_JOBS=2 SWEEP_THREADS=2`` passed 355 of 360 runs. The
+five failures were needs of the bench, not rules of the block::
+
+   FAIL duplicates-7      BENCH ERROR at 11218.0 ns: the run exercised counter skips in the mixed scene 3 times, it needs 5
+   FAIL discontinuity-10  BENCH ERROR: only 4924 drain beats, the run needs 5000
+
+Seeds 9, 13 and 19 of duplicates failed like seed 7. The mixed scene chose its skips at random, 25% of the
+packets of the programs given that role, and on those seeds its 4,500 cycles held 3 or 4. It now keeps sending
+at line rate with the drain running until every kind of packet has reached its need, at most three times its
+planned length (4de7a2b), so the needs are unchanged.
+
+The drain count of discontinuity seed 10 fell from 5,041 words on c3378ed to 4,924. A run's packets are not the
+same on two RTLs, though, because the bench draws its idle noise, ready patterns and STC extensions from the
+generator that also chooses packets, so the number of cycles the block takes shifts the stream. We therefore
+ran a bench copy under ``build/`` whose per-cycle draws use a second generator, with ``+trace_drain`` on both
+RTLs, and counted the words per program. For seed 10:
+
+============================================ ============ ============
+Figure (seed 10, same packets)               c3378ed      7bbca6b
+============================================ ============ ============
+drain words                                  4,980        4,912
+bytes in those words                         76,619       75,628
+partial words                                407          391
+decode-starts                                70           70
+bytes of AUs checked at their decode-starts  43,905       43,905
+============================================ ============ ============
+
+All 68 fewer words belong to program 8, which breaks its counter in each of 262 packets. Its words that the
+rewinds took back carried 12,513 bytes on c3378ed and 11,522 on 7bbca6b, exactly the 991 bytes of the
+difference, because the new packer holds the program's committed offset at S while a repaired word is held and
+so lets the drain read less of an AU that is discarded next. Over seeds 1 to 20 with the same packets on both
+RTLs, 7bbca6b sent 32 to 115 fewer words and 9 to 24 fewer partial words, with the same decode-starts and the
+same checked bytes on every seed. The block delivers what it must, and the word count measured resends.
+
+The run now needs 40,000 bytes of AUs compared with the drain image at their decode-starts (fe7a5a3). The
+model counts them and the summary prints them. 7bbca6b checked 43,116 bytes or more on seeds 1 to 60
+(discontinuity seed 26 had also fallen to 4,910 words), and c3378ed 42,226 or more on seeds 1 to 20. With the
+need set at 100,000 in a bench copy, seed 1 failed with ``only 50807 bytes of AUs checked at their
+decode-starts, the run needs 100000``. The need is 5% under the lowest figure seen, so a seed of a later RTL
+can still fall below it without a fault.
+
+With these changes and the rewind_paths run, ``make sim-seeds SWEEP_JOBS=2 SWEEP_THREADS=1`` on 7bbca6b and
+the bench of ad34da5 passed every seed of the 18 earlier runs (360 of 380, rewind_paths failing on all 20 as
+listed). The duplicates run also looped without end at 48 programs on the bench of 7bbca6b, where its repeats
+scene ran out of rings with room, and now ends that scene early (bfe9d32).
