@@ -313,7 +313,8 @@ row by row.
        other program's second pass waiting 11 cycles, and the pattern repeated 60 times held
        ``in_ready`` low for 533 of 1,440 beats. Reads sent back to back with a returned-word register
        for each queue slot would mend it, and are not done.
-     - open: no testbench run; listed in ``signoff/pending`` (``ingress-discard-waits``)
+     - open: ``rewind_paths`` (three_reads and queued_reads, drain held) fails on it; listed in
+       ``signoff/pending`` (``ingress-discard-waits``, ``sim-rewind-paths``)
    * - F4
      - The plan says that the pass starting the next AU waits only when S was written within about
        ten cycles of the discard and the next AU starts in the same packet. It also waits after an
