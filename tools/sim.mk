@@ -4,8 +4,8 @@ SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
 # A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores.
-# Rewind_paths fails on the current RTL (7bbca6b): in_ready falls in each of its scenes with drain_ready held low,
-# and with it high the drain delivers stale bytes at the start of AUs that a discontinuity beat restarted.
+# Rewind, duplicates and rewind_paths fail on the current RTL (ce9dd13) for in_ready alone, where a pass waits for
+# a rewind read-back at line rate.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
   reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
   duplicates rewind_paths
