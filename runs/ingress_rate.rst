@@ -4,8 +4,8 @@ Ingress rate
 The block must take one 16-byte beat a cycle with no gap. We measure this in ``make sim`` as the beats taken
 over the cycles with ``in_valid`` high, with ``in_valid`` held high through each scene, and each scene prints
 it as ``FIGURE in_beats_per_cycle_<scene>``. A scene also fails when ``in_ready`` is low in any such cycle, so a
-figure under 1.0000 is always a failing run. All figures below are from the RTL of 7bbca6b (main, whose RTL
-equals that of 981319e) and the bench of ad34da5.
+figure under 1.0000 is always a failing run. The figures come from two RTLs, each named
+with its table.
 
 The workload that mixes everything is the duplicates run's mixed scene. Two programs with timestamps fill
 their rings while ``drain_ready`` is low for the first 2,250 cycles, and every other program sends clean
@@ -26,8 +26,40 @@ discontinuities                      36 to 75
 rewind reads taken by the banks      9 to 25
 ==================================== ============
 
-Results
--------
+Results on the RTL of ce9dd13
+-----------------------------
+
+The packer of 7bbca6b patched read-backs into its own copy of the word, and its figures follow below. It drained
+stale bytes in the rewind_paths run (``runs/rewind_paths.rst``), so ce9dd13 went back to the packer that sends
+one rewind read at a time and waits for it, which is the RTL of the signed-off layouts. On ce9dd13, with the
+bench of d4d860f, ``make sim-seeds`` (seeds 1 to 20 at 13 programs) and ``make sim-programs`` (seed 1) read:
+
+=========================================== ================ =========== =========== ===========
+Figure (run)                                13, seeds 1-20   12, seed 1  32, seed 1  48, seed 1
+=========================================== ================ =========== =========== ===========
+in_beats_per_cycle (workload)               1.0000           1.0000      1.0000      1.0000
+in_beats_per_cycle_discards (workload)      1.0000           1.0000      1.0000      1.0000
+in_beats_per_cycle_full_rings (workload)    1.0000           1.0000      1.0000      1.0000
+in_beats_per_cycle_duplicates (duplicates)  0.9514 to 0.9833 0.9719      0.9833      0.9810
+in_beats_per_cycle_mixed (duplicates)       1.0000           1.0000      1.0000      1.0000
+second_pass_held (rewind_paths)             0.8781           0.8886      0.8796      0.8786
+second_pass_ready (rewind_paths)            0.9998 to 1.0000 0.9990      1.0000      1.0000
+queued_reads_held (rewind_paths)            0.9027 to 0.9037 0.9037      0.9037      0.9027
+queued_reads_ready (rewind_paths)           0.9992 to 1.0000 0.9980      1.0000      1.0000
+three_reads_held (rewind_paths)             0.8753 to 0.8897 0.8759      0.9481      0.9670
+three_reads_ready (rewind_paths)            1.0000           1.0000      1.0000      1.0000
+=========================================== ================ =========== =========== ===========
+
+The sweeps ended 320 of 380 and 48 of 57. Rewind, duplicates and rewind_paths failed on every seed and size,
+for ``in_ready`` alone, and every other run passed. No byte was wrong in any run. The mixed scene keeps line
+rate here too, since its repeats and skips come far enough apart for each read-back to return before the next
+AU of the program starts, but a repeated packet right behind its copy costs 1.7 to 4.9% of the beats with the
+drain held, and the rewind_paths scenes up to 12%.
+
+Results on the RTL of 7bbca6b
+-----------------------------
+
+These were taken with the bench of ad34da5.
 
 =========================================== ================ =========== =========== ===========
 Figure (run)                                13, seeds 1-20   12, seed 1  32, seed 1  48, seed 1
@@ -62,10 +94,14 @@ Commands
    make sim-seeds SWEEP_JOBS=2 SWEEP_THREADS=1                (360 of 380, 5.8 minutes)
    make sim-programs SWEEP_JOBS=2 SWEEP_THREADS=1             (54 of 57, 1.0 minute)
 
+On ce9dd13 the same two sweeps ended 320 of 380 and 48 of 57.
+
 What failed or was not run
 --------------------------
 
-rewind_paths failed on every seed and size, as listed, and also with stale bytes of restarted AUs when the
-drain runs. Before bfe9d32 the duplicates run did not finish at 48 programs. The figures were not taken in
+On 7bbca6b rewind_paths failed on every seed and size, as listed, and also with stale bytes of restarted AUs
+when the drain runs. On ce9dd13 rewind, duplicates and rewind_paths failed for ``in_ready`` alone, and at 32 and
+48 programs rewind_paths also missed some of its scene needs (read-backs with the drain running, and the clean
+beat behind three reads). Before bfe9d32 the duplicates run did not finish at 48 programs. The figures were not taken in
 Verilator, nor by the sign-off's bench, whose list holds neither duplicates nor rewind_paths. No seed beyond 20
 and no size but 12, 13, 32 and 48 was run.

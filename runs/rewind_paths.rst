@@ -82,6 +82,17 @@ pass at the S of each of the four stale AUs, and at one restart more whose AU ra
 packer has no held word, kept every byte of seeds 1 and 2 and failed only the held scenes, as 51188bd does. The
 RTL is not changed here.
 
+On the RTL of ce9dd13
+--------------------
+
+ce9dd13 took the packer of 7bbca6b back out for its stale bytes, so main's RTL holds the packer that sends one
+rewind read at a time and waits for it, as 51188bd does. With the bench of d4d860f, seeds 1 to 20 at 13
+programs read second_pass_held 0.8781 beats per cycle on every seed (1,333 of 10,933 cycles lost on seed 1),
+queued_reads_held 0.9027 to 0.9037, queued_reads_ready 0.9992 to 1.0000, second_pass_ready 0.9998 to 1.0000
+and three_reads_held 0.8753 to 0.8897. three_reads_ready kept line rate. No byte was wrong on any seed or at 12,
+32 and 48 programs, where the held scenes lost about as many cycles and some scene needs were missed at 32 and
+48 (``runs/ingress_rate.rst``).
+
 Checks seen to fail
 -------------------
 
