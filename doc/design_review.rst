@@ -330,8 +330,8 @@ row by row.
        gives that condition and its cost (6 cycles after an overflow on beat 11, 2 for a duplicate
        packet at the probe). A full-chip scene with ``drain_ready`` low, one word taken every 48
        cycles and 15% duplicate packets refused 295 of 9,295 beats (0.9683 beats per cycle).
-     - open: the scene is not in the testbench yet; listed in ``signoff/pending``
-       (``ingress-discard-waits``)
+     - open: ``duplicates`` (its repeats scene, drain held) and ``rewind`` fail on it; listed in
+       ``signoff/pending`` (``ingress-discard-waits``, ``sim-duplicates``, ``sim-rewind``)
    * - F5
      - The one-pass condition that S is in the open word also holds after any read-back rewind,
        because WO is then S, so a discontinuity beat with a boundary while that read is still out would
