@@ -17,11 +17,11 @@ name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
 # ECO targets: cells added and moved together at most 3% of the base's placed cells (logic, ties and macros, the
-# components of its final.def less fill, decap and tap cells): 3% of the 95,800 of the base of the kept-slot RTL
+# components of its final.def less fill, decap and tap cells): 3% of the 95,134 of the base of ce9dd13
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
-max = 2874
+max = 2854
 
 # SRAMs, each with the project's own model
 [[macro]]
