@@ -4,7 +4,7 @@ SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
 # A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores.
-# Rewind, duplicates and rewind_paths fail on the current RTL (ce9dd13) for in_ready alone, where a pass waits for
+# Rewind, duplicates and rewind_paths fail on the current RTL (89f7945) for in_ready alone, where a pass waits for
 # a rewind read-back at line rate.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
   reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
