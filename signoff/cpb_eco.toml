@@ -17,7 +17,7 @@ name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
 # ECO targets: cells added and moved together at most 3% of the base's placed cells (logic, ties and macros, the
-# components of its final.def less fill, decap and tap cells): 3% of the 95,134 of the base of ce9dd13
+# components of its final.def less fill, decap and tap cells): 3% of the 95,134 of the base of 89f7945
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
