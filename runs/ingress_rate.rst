@@ -26,12 +26,12 @@ discontinuities                      36 to 75
 rewind reads taken by the banks      9 to 25
 ==================================== ============
 
-Results on the RTL of ce9dd13
+Results on the RTL of 89f7945
 -----------------------------
 
 The packer of 7bbca6b patched read-backs into its own copy of the word, and its figures follow below. It drained
-stale bytes in the rewind_paths run (``runs/rewind_paths.rst``), so ce9dd13 went back to the packer that sends
-one rewind read at a time and waits for it, which is the RTL of the signed-off layouts. On ce9dd13, with the
+stale bytes in the rewind_paths run (``runs/rewind_paths.rst``), so 89f7945 went back to the packer that sends
+one rewind read at a time and waits for it, which is the RTL of the signed-off layouts. On 89f7945, with the
 bench of d4d860f, ``make sim-seeds`` (seeds 1 to 20 at 13 programs) and ``make sim-programs`` (seed 1) read:
 
 =========================================== ================ =========== =========== ===========
@@ -94,13 +94,13 @@ Commands
    make sim-seeds SWEEP_JOBS=2 SWEEP_THREADS=1                (360 of 380, 5.8 minutes)
    make sim-programs SWEEP_JOBS=2 SWEEP_THREADS=1             (54 of 57, 1.0 minute)
 
-On ce9dd13 the same two sweeps ended 320 of 380 and 48 of 57.
+On 89f7945 the same two sweeps ended 320 of 380 and 48 of 57.
 
 What failed or was not run
 --------------------------
 
 On 7bbca6b rewind_paths failed on every seed and size, as listed, and also with stale bytes of restarted AUs
-when the drain runs. On ce9dd13 rewind, duplicates and rewind_paths failed for ``in_ready`` alone, and at 32 and
+when the drain runs. On 89f7945 rewind, duplicates and rewind_paths failed for ``in_ready`` alone, and at 32 and
 48 programs rewind_paths also missed some of its scene needs (read-backs with the drain running, and the clean
 beat behind three reads). Before bfe9d32 the duplicates run did not finish at 48 programs. The figures were not taken in
 Verilator, nor by the sign-off's bench, whose list holds neither duplicates nor rewind_paths. No seed beyond 20

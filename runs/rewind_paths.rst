@@ -82,16 +82,25 @@ pass at the S of each of the four stale AUs, and at one restart more whose AU ra
 packer has no held word, kept every byte of seeds 1 and 2 and failed only the held scenes, as 51188bd does. The
 RTL is not changed here.
 
-On the RTL of ce9dd13
+On the RTL of 89f7945
 --------------------
 
-ce9dd13 took the packer of 7bbca6b back out for its stale bytes, so main's RTL holds the packer that sends one
+89f7945 took the packer of 7bbca6b back out for its stale bytes, so main's RTL holds the packer that sends one
 rewind read at a time and waits for it, as 51188bd does. With the bench of d4d860f, seeds 1 to 20 at 13
 programs read second_pass_held 0.8781 beats per cycle on every seed (1,333 of 10,933 cycles lost on seed 1),
 queued_reads_held 0.9027 to 0.9037, queued_reads_ready 0.9992 to 1.0000, second_pass_ready 0.9998 to 1.0000
 and three_reads_held 0.8753 to 0.8897. three_reads_ready kept line rate. No byte was wrong on any seed or at 12,
 32 and 48 programs, where the held scenes lost about as many cycles and some scene needs were missed at 32 and
 48 (``runs/ingress_rate.rst``).
+
+A further packer change aims at every path of this run: reads take one of four slots and go to the drain
+back to back, the returned lanes are patched into the program's open word wherever it is, and a
+discontinuity beat that starts the next AU always merges in one pass. It stands as
+``runs/patches/packer_rewind_slots.patch`` (``git diff 89f7945`` of ``rtl/`` and ``model/`` at its branch's
+last commit). By its own commit message it passed the 18 runs of the bench before rewind_paths, seeds 1 to 4
+of them and ``make xcheck``, and synthesized to 77,918 cells with the layout estimate 25 ps short of the
+clock. It was not run with rewind_paths, whose probes name packer signals that it removes, and it was not
+laid out.
 
 Checks seen to fail
 -------------------

@@ -103,3 +103,9 @@ ci-a588b19,28ebdc5,landing check rehearsal on a clean clone with HOME unset (17 
 eco-try-be10cd6-plain,be10cd6,ECO as at 1bd938c on the trial base (sign-off --only slack: drain outputs -15.2 ps on 8 endpoints; router -85.3),-15.2,not run,2.1,not counted,0 router,not counted,not counted,eco.rst
 eco-try-be10cd6-layers,be10cd6,ECO with drain nets held to M4-M7 (sign-off --only slack: outputs met; bank output path -55.7 ps after the router moved _061292_ from 41 to 105 um),-55.7,not run,2.1,not counted,0 router,not counted,not counted,eco.rst
 eco-try-be10cd6-allfirst,be10cd6,ECO with held layers and every base net first in every round (sign-off --only slack: -28.4 ps bank path and -23.4 ps drain outputs); the try with nets under 100 ps first in every round and the area and reachable-end tries were stopped,-28.4,not run,2.1,not counted,0 router,not counted,not counted,eco.rst
+layout-7bbca6b-trial,7bbca6b,base layout with the flow of 981319e (router's routed timing; sign-off --only slack and electrical passed at +42.0 ps setup and +3.5 ps hold; make checks passed),34.1,0.0,3.4,58,0 router,45952,96411,layout_89f7945.rst
+eco-7bbca6b-margin40,7bbca6b,ECO with the walk through delay cells (router -35.7 ps on drain outputs; sign-off --only slack electrical frozen passed at +21.5 ps setup and +3.6 ps hold),-35.7,not run,3.3,not counted,0 router,not counted,911 added and moved before fill,layout_89f7945.rst
+eco-7bbca6b-margin90,7bbca6b,ECO with the drain repair margin at 90 ps (router -21.2 ps on drain outputs; not given to the sign-off),-21.2,not run,3.2,not counted,0 router,not counted,914 added and moved before fill,layout_89f7945.rst
+layout-89f7945,89f7945,base layout with the flow of 0d2b392 (router's routed timing; make checks passed),10.7,0.0,6.6,1797,0 router,45853,95134,layout_89f7945.rst
+signoff-89f7945,89f7945,base sign-off in make signoff at 4a6c88d (SIGNOFF FAIL cpb 27 passed; electrical 1 pin at 320.2 ps),12.7,not counted,6.1,not counted,0 router; deck DRC and LVS pass,15715.9,95134,layout_89f7945.rst
+signoff-eco-89f7945,89f7945,ECO sign-off in make signoff SIGNOFF_REVISIONS=eco at cf4e7d1 (SIGNOFF OPEN cpb_eco 28 passed; electrical open on 3 pins up to 331.7 ps; drain outputs +20.6 ps),13.8,not counted,6.1,not counted,0 router; deck DRC and LVS pass,15805.2,95639,layout_89f7945.rst
