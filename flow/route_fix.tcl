@@ -72,10 +72,96 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 close $fix_report
 puts "route fix: [llength $candidates] delay cells on paths under $fix_setup_margin ps of setup, [llength $removed] removed"
 
-# The nets on both sides of each removed cell lose their wires, and the router routes them again
-if {[llength $removed]} {
+# Drivers over the slew limit at SS
+# Hold repair puts delay cells, all of xp67 drive, on estimated wires, and a few of them end up driving long wires to
+# the macro pins (hold23379, 39 um to a bank's wd_in[96], 323.0 ps on the extracted wires of the base of 89f7945
+# against the 320 ps limit). A driver with any pin of its net over $fix_slew_limit ps is swapped for the smallest
+# cell of the same function, family and threshold voltage (a delay cell for a buffer) that brings the net under that
+# figure and leaves $fix_hold_keep ps of hold at FF. The swapped cells are wider, so placement is legalized again
+# and every cell that moved has its nets routed again.
+set fix_slew_limit 300.0
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc stronger_cells {master} {
+  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?)_ASAP7_75t_([A-Z]+)$} $master -> stem size vt]} {
+    return {}
+  }
+  set family [expr {[string match HB* $stem] ? "BUF" : $stem}]
+  set current [get_property [lindex [get_lib_cells */$master] 0] area]
+  set cells {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set area [get_property $cell area]
+    if {$area > $current || ($family ne $stem && $area >= $current)} {
+      lappend cells [list $area [get_name $cell]]
+    }
+  }
+  return [lmap cell [lsort -real -index 0 -unique $cells] {lindex $cell 1}]
+}
+
+set slew_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net]
+  if {$slew > $fix_slew_limit} {
+    lappend slew_nets [list $slew $net]
+  }
+}
+set swapped {}
+foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
+  lassign $entry slew net
+  set inst [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set action kept
+  if {![$inst isDoNotTouch] && $name ni $removed} {
+    foreach cell [stronger_cells $master] {
+      replace_cell $name $cell
+      set new_slew [net_slew $net]
+      set hold [get_property $output slack_min]
+      if {$new_slew <= $fix_slew_limit && $hold > $fix_hold_keep} {
+        set action "$cell [format %.1f $new_slew] ps, hold [format %.1f $hold] ps"
+        lappend swapped $name
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  puts "route fix: $name ($master) drives [$net getName] at [format %.1f $slew] ps, $action"
+}
+puts "route fix: [llength $slew_nets] nets over $fix_slew_limit ps of slew at SS, [llength $swapped] drivers swapped"
+
+# Cells moved by the legalization of the swapped ones, with their places before it
+set moved {}
+if {[llength $swapped]} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  puts "route fix: legalization moved [llength $moved] cells"
+}
+
+# The nets of each removed, swapped or moved cell lose their wires, and the router routes them again
+set changed [concat $swapped $moved]
+if {[llength $removed] || [llength $changed]} {
   set touched {}
-  foreach name $removed {
+  foreach name [concat $removed $changed] {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -84,7 +170,9 @@ if {[llength $removed]} {
       }
     }
   }
-  remove_buffers {*}$removed
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
