@@ -76,9 +76,11 @@ puts "route fix: [llength $candidates] delay cells on paths under $fix_setup_mar
 # Hold repair puts delay cells, all of xp67 drive, on estimated wires, and a few of them end up driving long wires to
 # the macro pins (hold23379, 39 um to a bank's wd_in[96], 323.0 ps on the extracted wires of the base of 89f7945
 # against the 320 ps limit). A driver with any pin of its net over $fix_slew_limit ps is swapped for the smallest
-# cell of the same function, family and threshold voltage (a delay cell for a buffer) that brings the net under that
-# figure and leaves $fix_hold_keep ps of hold at FF. The swapped cells are wider, so placement is legalized again
-# and every cell that moved has its nets routed again.
+# cell of the same function, family and threshold voltage (a buffer for a delay cell) that brings the net under that
+# figure, leaves $fix_hold_keep ps of hold at FF and costs the worst setup slack nothing below $fix_setup_margin ps.
+# The swapped cells are wider, so placement is legalized again and every cell that moved has its nets routed again.
+# Note that the nets routed again can come out longer: with the figure at 225 ps, 74 swaps and 44 moved cells left
+# net10515 at 267 um and 356 ps, so the figure stays close to the limit.
 set fix_slew_limit 300.0
 proc net_slew {net} {
   set worst 0.0
@@ -123,11 +125,12 @@ foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
   set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set action kept
   if {![$inst isDoNotTouch] && $name ni $removed} {
+    set setup_floor [expr {min([sta::worst_slack -max], $fix_setup_margin)}]
     foreach cell [stronger_cells $master] {
       replace_cell $name $cell
       set new_slew [net_slew $net]
       set hold [get_property $output slack_min]
-      if {$new_slew <= $fix_slew_limit && $hold > $fix_hold_keep} {
+      if {$new_slew <= $fix_slew_limit && $hold > $fix_hold_keep && [sta::worst_slack -max] >= $setup_floor} {
         set action "$cell [format %.1f $new_slew] ps, hold [format %.1f $hold] ps"
         lappend swapped $name
         break
@@ -137,6 +140,7 @@ foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
   }
   puts "route fix: $name ($master) drives [$net getName] at [format %.1f $slew] ps, $action"
 }
+report_worst_slack -max -digits 1 >> $route_dir/reports/route_fix_summary.txt
 puts "route fix: [llength $slew_nets] nets over $fix_slew_limit ps of slew at SS, [llength $swapped] drivers swapped"
 
 # Cells moved by the legalization of the swapped ones, with their places before it
