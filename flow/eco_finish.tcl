@@ -3,21 +3,176 @@ source flow/eco_settings.tcl
 
 read_corners
 read_db $eco_dir/route.odb
+set block [ord::get_db_block]
 global_connect
+
+# Timing in functional mode under the ECO's budgets, on the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/route.spef
+read_spef -corner slow $eco_dir/route.spef
+read_spef -corner fast $eco_dir/route.spef
+set ::clock_tree_built 1
+read_sdc $eco_func_sdc
+
+# Drivers over the slew limit at SS
+# The new drain wires add coupling to base nets that stay in place, and a few base nets are routed again the long
+# way round: on the base of 89f7945 rebuffer22000 (INVx1) went from 248.5 to 338.3 ps on the same 96 um wire, and
+# _001351_ from 33 to 118 um. As in the base's fix stage, a combinational driver with any pin of its net over
+# $eco_slew_limit ps is swapped for the smallest stronger cell of its family and threshold voltage that brings the
+# net under that figure, keeps $eco_hold_keep ps of hold at FF and costs the worst setup slack nothing below
+# $eco_setup_floor ps. Registers and clock cells are left alone, since the clock tree is frozen.
+set eco_slew_limit 300.0
+set eco_hold_keep 15.0
+set eco_setup_floor 5.0
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc stronger_cells {master} {
+  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?)_ASAP7_75t_([A-Z]+)$} $master -> stem size vt]} {
+    return {}
+  }
+  set family [expr {[string match HB* $stem] ? "BUF" : $stem}]
+  set current [get_property [lindex [get_lib_cells */$master] 0] area]
+  set cells {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set area [get_property $cell area]
+    if {$area > $current || ($family ne $stem && $area >= $current)} {
+      lappend cells [list $area [get_name $cell]]
+    }
+  }
+  return [lmap cell [lsort -real -index 0 -unique $cells] {lindex $cell 1}]
+}
+
+set slew_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net]
+  if {$slew > $eco_slew_limit} {
+    lappend slew_nets [list $slew $net]
+  }
+}
+set swapped {}
+foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
+  lassign $entry slew net
+  set inst [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set width [[$inst getMaster] getWidth]
+  set action kept
+  if {![$inst isDoNotTouch] && ![[$inst getMaster] isSequential]} {
+    set setup_floor [expr {min([sta::worst_slack -max], $eco_setup_floor)}]
+    foreach cell [stronger_cells $master] {
+      replace_cell $name $cell
+      set new_slew [net_slew $net]
+      set hold [get_property $output slack_min]
+      if {$new_slew <= $eco_slew_limit && $hold > $eco_hold_keep && [sta::worst_slack -max] >= $setup_floor} {
+        set action "$cell [format %.1f $new_slew] ps, hold [format %.1f $hold] ps"
+        lappend swapped [list $name $master $width]
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  puts "eco: $name ($master) drives [$net getName] at [format %.1f $slew] ps, $action"
+}
+puts "eco: [llength $slew_nets] nets over $eco_slew_limit ps of slew at SS, [llength $swapped] drivers swapped"
+
+# The swapped cells are wider, and each takes the fill or decap sites beside it
+# Legalizing the whole layout again moved cells of the ECO's own placement by up to 49 um, so a swapped cell keeps
+# its place, or moves left by its growth, where only fill and decap cells lie in the way. Those go, the cell's nets
+# are routed again, and the sites left over are filled again. A cell with no such room gets its old master back.
+proc overlapping {block inst x0 y0 x1 y1} {
+  set found {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+set touched {}
+foreach entry $swapped {
+  lassign $entry name master old_width
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  lassign [$inst getLocation] x y
+  set room 0
+  foreach shift [list 0 [expr {$old_width - $width}]] {
+    set x0 [expr {[$box xMin] + $shift}]
+    set blockers [overlapping $block $inst $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
+    set cells [lmap blocker $blockers {
+      set blocker_master [$blocker getMaster]
+      if {[$blocker_master getType] eq "CORE_SPACER" || [string match DECAP* [$blocker_master getName]]} continue
+      set blocker
+    }]
+    if {[llength $cells] == 0} {
+      foreach blocker $blockers {
+        odb::dbInst_destroy $blocker
+      }
+      $inst setLocation [expr {$x + $shift}] $y
+      set room 1
+      break
+    }
+  }
+  if {!$room} {
+    replace_cell $name $master
+    puts "eco: $name has no fill beside it and keeps $master"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend touched [$net getName]
+    }
+  }
+}
+puts "eco: [llength $touched] nets of the swapped cells to route again"
+
+if {[llength $touched]} {
+  set fill_cells {}
+  foreach vt {R L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+      DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -congestion_report_file $eco_dir/reports/congestion_fix.rpt -allow_congestion
+  detailed_route -output_drc $eco_dir/reports/route_fix_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "eco: $markers markers of the router's rule check left after the swaps"
+  set route_report [open $eco_dir/reports/route_summary.txt a]
+  puts $route_report "markers_after_swaps $markers"
+  close $route_report
+}
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
-define_process_corner -ext_model_index 0 X
+# Timing in functional mode under the ECO's budgets, on the final wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/final.spef
 read_spef -corner slow $eco_dir/final.spef
 read_spef -corner fast $eco_dir/final.spef
-
-# Timing in functional mode under the ECO's budgets
-set ::clock_tree_built 1
-read_sdc $eco_func_sdc
 set summary $eco_dir/reports/final_summary.txt
 report_worst_slack -max -digits 1 > $summary
 report_tns -max -digits 1 >> $summary

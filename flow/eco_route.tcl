@@ -30,8 +30,8 @@ puts "eco: [llength $eco_nets] nets to route"
 # The detailed router moves the wires of routed nets to make way for new ones, and neither dont_touch nor fixed wires
 # stop it. Given the base's critical nets as first nets it still took a bank's output net from 41 to 105 um, and the
 # sign-off then failed that path's setup and nine bank outputs' slew. So every clock net, and every base signal net
-# whose driver has less than $eco_held_slack ps of setup slack on the global routes or whose loads see more than
-# $eco_held_slew ps, is made special for the route, with a special copy of every shape of its wire, which the router
+# whose driver has less than $eco_held_slack ps of setup slack or whose loads see more than $eco_held_slew ps on the
+# global routes, is made special for the route, with a special copy of every shape of its wire, which the router
 # takes as fixed metal of that net. It leaves the wire of a special net alone, and the copy goes afterwards.
 set eco_held_slack 150.0
 set eco_held_slew 150.0
@@ -53,8 +53,18 @@ proc hold_wire {net} {
   $net setSpecial
 }
 
+proc worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 set clock_nets {}
 set held_nets {}
+set free_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -70,19 +80,94 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} {
     continue
   }
-  set worst_slew 0.0
-  foreach iterm [$net getITerms] {
-    set pin [sta::db_to_sta_pin $iterm]
-    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  if {[get_property [sta::db_to_sta_pin $driver] slack_max] < $eco_held_slack || $worst_slew > $eco_held_slew} {
+  if {[get_property [sta::db_to_sta_pin $driver] slack_max] < $eco_held_slack || [worst_slew $net] > $eco_held_slew} {
     lappend held_nets $net
+  } else {
+    lappend free_nets $net
   }
 }
+
+# Base nets held for their slew on the extracted wires
+# The global-route estimate reads some long bank nets far under their extracted slew. On the base of 89f7945 three
+# of them read under both figures above, were routed again around the drain wires and ended over the 320 ps limit
+# (up to 331.7 ps in the sign-off). So the base's own extracted wires are read over the estimate, and a free net
+# whose loads see more than $eco_held_slew_extracted ps on them is held too, unless one of its shapes on M1 to M3
+# lies within $eco_pin_room um of a pin of a net to route. Such a wire, held, shut in the input of a new repeater
+# (load_slew26135/A), so that the router found no access point for it and stopped.
+set eco_held_slew_extracted 200.0
+set eco_pin_room 0.3
+set base_spef [file rootname $::env(ECO_BASE)].spef
+read_spef -corner slow $base_spef
+read_spef -corner fast $base_spef
+
+set room [expr {round($eco_pin_room * $dbu)}]
+set bin [expr {2 * $dbu}]
+set pin_boxes [dict create]
+foreach net $eco_nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $room}]
+    set y0 [expr {[$box yMin] - $room}]
+    set x1 [expr {[$box xMax] + $room}]
+    set y1 [expr {[$box yMax] + $room}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend pin_boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+proc near_pin {net pin_boxes bin} {
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {M1 M2 M3}} {
+      continue
+    }
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $pin_boxes "$bx,$by"]} {
+          continue
+        }
+        foreach box [dict get $pin_boxes "$bx,$by"] {
+          lassign $box px0 py0 px1 py1
+          if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set slew_held 0
+set slew_free 0
+foreach net $free_nets {
+  if {[worst_slew $net] > $eco_held_slew_extracted} {
+    if {[near_pin $net $pin_boxes $bin]} {
+      incr slew_free
+    } else {
+      lappend held_nets $net
+      incr slew_held
+    }
+  }
+}
+
 foreach net [concat $clock_nets $held_nets] {
   hold_wire $net
 }
-puts "eco: [llength $clock_nets] clock nets and [llength $held_nets] base signal nets held"
+puts "eco: [llength $clock_nets] clock nets and [llength $held_nets] base signal nets held, $slew_held of them for their\
+  extracted slew ($slew_free more left free at the pins of the nets to route)"
 
 # Detailed routing
 detailed_route -output_drc $eco_dir/reports/route_drc_held.rpt -verbose 1
