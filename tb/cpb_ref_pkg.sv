@@ -116,6 +116,10 @@ package cpb_ref_pkg;
     // After a ring overflow, AUs whose boundary fell in a dropped beat never start
     int vanish_after;
 
+    // Last overflow event of the program, until which its record waited
+    longint overflow_taken_cycle;
+    int overflow_taken_serial;
+
     int continuity_errors;
     int units_done;
     int units_lost;
@@ -146,6 +150,8 @@ package cpb_ref_pkg;
       release_cycle = 0;
       config_cycle = 0;
       vanish_after = -1;
+      overflow_taken_cycle = -1;
+      overflow_taken_serial = -1;
       continuity_errors = 0;
       units_done = 0;
       units_lost = 0;
@@ -1291,6 +1297,8 @@ package cpb_ref_pkg;
           access_unit unit;
           unit = state.units[index];
           state.overflows++;
+          state.overflow_taken_cycle = cycle;
+          state.overflow_taken_serial = unit.serial;
           if (unit.has_timestamps && pts != unit.pts && pts != expected_pts(unit))
             error($sformatf("program %0d: overflow PTS 0x%09h for %s", p, pts, describe(p, index)));
           // A ring overflow of length 0 is one at a boundary while dropping. It names the last AU started,
@@ -1441,6 +1449,103 @@ package cpb_ref_pkg;
         else
           vanish(state, unit);
       end
+    endfunction
+
+    // A ring overflow while the program's record waits is counted with no event, and the next AU starts at the
+    // same S. Where no later event names an AU, as with the open AU that ends a scene, only the write offset and
+    // the counter show it. Complete units after the last overflow event that the offset leaves out are taken as
+    // such overflows, and each must have started before that event was taken. Of several sets that fit the
+    // offset, the first whose followers the drain image holds is taken.
+    function void explain_waiting(int p, bit [31:0] offset, int counted);
+      program_state state;
+      int candidates[$];
+      int excess;
+      int chosen;
+      int sure;
+      state = programs[p];
+      excess = int'(write_offset(p) - offset);
+      if (excess <= 0)
+        return;
+      waiting_candidates(p, candidates);
+
+      chosen = 0;
+      for (int mask = 1; mask < (1 << candidates.size()); mask++) begin
+        int total;
+        total = 0;
+        foreach (candidates[k])
+          if (mask[k])
+            total += state.units[candidates[k]].bytes.size();
+        if (total != excess)
+          continue;
+        if (chosen == 0)
+          chosen = mask;
+        if (image_holds_without(p, candidates, mask)) begin
+          chosen = mask;
+          break;
+        end
+      end
+      if (chosen == 0)
+        return;
+
+      // The record of the last overflow event must still have waited when each unit could overflow, which is no
+      // earlier than the entry of the beat that holds its boundary
+      foreach (candidates[k]) begin
+        access_unit unit;
+        if (!chosen[k])
+          continue;
+        unit = state.units[candidates[k]];
+        if (state.overflow_taken_cycle < unit.start_cycle - (PACKET_BEATS - 1))
+          error($sformatf("program %0d: %s is missing from the write offset 0x%08h, but no overflow record of the program waited after it started (last overflow event taken at cycle %0d, its packet in at cycle %0d)",
+                          p, describe(p, candidates[k]), offset, state.overflow_taken_cycle, unit.start_cycle));
+        discard_silently(state, unit);
+
+        // Only an AU behind one passed over may have had its boundary in that one's overflow beat, counted once
+        if (candidates[k] > 0 && state.units[candidates[k] - 1].passed_over) begin
+          unit.unsure = 1;
+          state.unsure_discards++;
+          offer_timestamps(state, unit);
+        end
+      end
+
+      sure = state.overflows + state.silent_losses + state.silent_discards - state.unsure_discards;
+      if (counted < 255 && counted < sure)
+        error($sformatf("program %0d: PROG_ERRORS counts %0d overflows, but %0d are sure with the AUs discarded while the record waited",
+                        p, counted, sure));
+    endfunction
+
+    // Complete units after the last overflow event that no event has named, at most 12 of them
+    function void waiting_candidates(int p, ref int candidates[$]);
+      program_state state;
+      state = programs[p];
+      candidates.delete();
+      foreach (state.units[i])
+        if (state.units[i].state == UNIT_DONE && may_vanish(state, state.units[i]) &&
+            state.units[i].serial > state.overflow_taken_serial && !state.units[i].underflow_seen)
+          candidates.push_back(i);
+      while (candidates.size() > 12)
+        void'(candidates.pop_front());
+    endfunction
+
+    // Every unit from the first candidate on that the mask keeps is in the image at the offset it then has
+    function bit image_holds_without(int p, int candidates[$], int mask);
+      bit [31:0] offset;
+      string reason;
+      offset = unit_start(p, candidates[0]);
+      for (int i = candidates[0]; i < programs[p].units.size(); i++) begin
+        access_unit unit;
+        bit dropped;
+        unit = programs[p].units[i];
+        dropped = 0;
+        foreach (candidates[k])
+          if (candidates[k] == i && mask[k])
+            dropped = 1;
+        if (dropped || unit.state == UNIT_DISCARDED)
+          continue;
+        if (unit.state != UNIT_RELEASED && !image_holds(p, offset, unit, reason))
+          return 0;
+        offset += 32'(unit.bytes.size());
+      end
+      return 1;
     endfunction
 
     // Programs whose head is complete and due, so that only the drain holds its decode-start back

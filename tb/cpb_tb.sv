@@ -896,6 +896,24 @@ module cpb_tb;
     end
   endtask
 
+  // Ring overflows of the given programs that came while their records waited, from the offset and counter.
+  // The registers are read only where the model has a unit to explain, so that other scenes keep their timing.
+  task automatic explain_waiting_overflows(int chosen[2]);
+    foreach (chosen[k]) begin
+      bit [31:0] errors;
+      bit [31:0] offset;
+      int candidates[$];
+      if (chosen[k] < 0)
+        continue;
+      model.waiting_candidates(chosen[k], candidates);
+      if (candidates.size() == 0)
+        continue;
+      read_register(reg_program_errors(chosen[k]), errors);
+      read_register(reg_program_offset(chosen[k]), offset);
+      model.explain_waiting(chosen[k], offset, int'(errors[15:8]));
+    end
+  endtask
+
   // On a quiet block, descriptor losses without events first, then the settled streams, then every register
   task automatic settle_and_check();
     if (model.allow_pool_overflow && !model.allow_ring_overflow)

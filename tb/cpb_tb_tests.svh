@@ -569,6 +569,7 @@ task automatic rewind_scene(rewind_scene_t setting);
       break;
     end
   end
+  explain_waiting_overflows(chosen);
   model.check_settled(0);
   $display("%s: programs %0d and %0d, %0d packets, %0d repeated, %0d counter skips, %0d ring overflows, %0d discontinuities, quiet %0d cycles after the stimulus",
            setting.name, setting.first, setting.second, setting.packets, duplicates, skips,
@@ -3538,11 +3539,13 @@ task automatic path_scene(path_scene_t setting, int drain, output string name);
   end
 
   // One more AU start for each program ends its open AU, and every AU is then due, so that the decode-starts that
-  // follow an AU which a ring overflow took without an event of its own tell the model which one it was
+  // follow an AU which a ring overflow took without an event of its own tell the model which one it was. The
+  // closing AU stays open, so an AU just before it that went that way shows only in the offset and counter.
   foreach (chosen[k])
     queue_path_packet(chosen[k], plain_start(), 0);
   wait_quiet(300);
   release_all();
+  explain_waiting_overflows(chosen);
   model.check_settled(0);
   $display("%s: programs %0d and %0d, %0d rounds after %0d to fill, %0d ring overflows, %0d discontinuities", name,
            chosen[0], chosen[1], setting.rounds, fill, model.ring_overflows - overflows_before,
