@@ -1497,6 +1497,8 @@ package cpb_ref_pkg;
         if (state.overflow_taken_cycle < unit.start_cycle - (PACKET_BEATS - 1))
           error($sformatf("program %0d: %s is missing from the write offset 0x%08h, but no overflow record of the program waited after it started (last overflow event taken at cycle %0d, its packet in at cycle %0d)",
                           p, describe(p, candidates[k]), offset, state.overflow_taken_cycle, unit.start_cycle));
+        $display("program %0d: %s taken as discarded while the record waited (write offset 0x%08h, %0d overflows counted)",
+                 p, describe(p, candidates[k]), offset, counted);
         discard_silently(state, unit);
 
         // Only an AU behind one passed over may have had its boundary in that one's overflow beat, counted once
@@ -1524,6 +1526,13 @@ package cpb_ref_pkg;
           candidates.push_back(i);
       while (candidates.size() > 12)
         void'(candidates.pop_front());
+    endfunction
+
+    // The drain image leaves out a unit from the first candidate on, so the registers must tell what went
+    function bit waiting_suspect(int p);
+      int candidates[$];
+      waiting_candidates(p, candidates);
+      return candidates.size() > 0 && !image_holds_without(p, candidates, 0);
     endfunction
 
     // Every unit from the first candidate on that the mask keeps is in the image at the offset it then has

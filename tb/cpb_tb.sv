@@ -897,16 +897,13 @@ module cpb_tb;
   endtask
 
   // Ring overflows of the given programs that came while their records waited, from the offset and counter.
-  // The registers are read only where the model has a unit to explain, so that other scenes keep their timing.
+  // The registers are read only where the drain image leaves out a unit that no event has named, because the
+  // reads move the timing of every later scene.
   task automatic explain_waiting_overflows(int chosen[2]);
     foreach (chosen[k]) begin
       bit [31:0] errors;
       bit [31:0] offset;
-      int candidates[$];
-      if (chosen[k] < 0)
-        continue;
-      model.waiting_candidates(chosen[k], candidates);
-      if (candidates.size() == 0)
+      if (chosen[k] < 0 || !model.waiting_suspect(chosen[k]))
         continue;
       read_register(reg_program_errors(chosen[k]), errors);
       read_register(reg_program_offset(chosen[k]), offset);
