@@ -102,6 +102,84 @@ of them and ``make xcheck``, and synthesized to 77,918 cells with the layout est
 clock. It was not run with rewind_paths, whose probes name packer signals that it removes, and it was not
 laid out.
 
+Overflows while the record waits
+--------------------------------
+
+The packer with four read slots at 225dd87 keeps ``in_ready`` high in every scene. With the bench of c041197,
+rewind_paths then failed at the end of three_reads_held on 9 of seeds 1 to 10, seed 1 here::
+
+   BENCH ERROR at cycle 78869: program 9: unit 292 at 0x00005fd7, 89 bytes, DTS 0x1001cf798 not drained after the traffic ended: byte 3 of 89 (offset 0x00005fda) drained as 0x46, expected 0x47
+   BENCH ERROR at cycle 78869: program 9: unit 293 at 0x00006030, 183 bytes, DTS 0x1001cf798 (no timestamps) not drained after the traffic ended: byte 0 of 183 (offset 0x00006030) drained as 0xd8, expected 0x00
+
+The fault was in the model. In every round the packet with an AU at byte 100 overflows the AU of the round
+before and then its own. At line rate the second overflow reaches the descriptor writer 5 cycles after the
+first (cycles 76076 and 76081 on seed 1, by a display on the descriptor writer that we did not repeat), while
+the first one's record still waits for the port. The block counts it and makes no event, as *Interface of the
+cpb block* (Events) asks, and the scene's closing AU starts at the same S. The drained image at 0x5fd7 holds
+that closing AU exactly. In earlier rounds a later overflow event names an AU further on and the model passes
+over the one that went, but the closing AU stays open, so after the last round no event of the program follows.
+The model kept unit 292 as complete and expected the closing AU 89 bytes further on. The packer of 89f7945
+holds its front for the read, so there the second overflow mostly comes after the record was taken and has an
+event of its own.
+
+At the end of each rewind and path scene the model now looks for complete units after the program's last
+overflow event that no event has named. Where the drain image leaves one of them out, the bench reads
+``PROG_ERRORS`` and ``PROG_OFFSET`` of the program, and the model takes the units that the write offset leaves
+out as discarded while the record waited. Each counts as an overflow. The run fails when such a unit's last
+packet entered more than 11 cycles after the program's last overflow event was taken, since its boundary beat
+then entered after the record had gone, or when the counter holds fewer overflows than the model is sure of. On
+seed 1 of 225dd87::
+
+   program 9: unit 292 at 0x00005fd7, 89 bytes, DTS 0x1001cf798 taken as discarded while the record waited (write offset 0x0000608e, 139 overflows counted)
+
+The bench of 1a84dc7 read the registers wherever such units were left, with or without a gap in the image. The
+reads move every later scene in time, and seed 9 of the rewind run on 89f7945 then took other programs in "two
+rewinds a packet" and failed there::
+
+   BENCH ERROR at cycle 34149: program 0: unit 399 at 0x00001ad4, 184 bytes, DTS 0x1000aa5c8 (no timestamps) not drained after the traffic ended: byte 0 of 184 (offset 0x00001ad4) never drained
+
+The block was right. Its last overflow event of program 0 (0x1ad4, 140 bytes, no timestamps) discarded the open
+AU, but the scene's plain packets start AUs without timestamps, all at 0x1ad4 once the ring is full, and the
+model had matched such events to the AU of the round before. The reads are now made only where the image
+has a gap, and the logs of the 19 runs of ``make sim`` on 89f7945 are the same as with the bench of c041197.
+
+Each new check failed on a bad input in a copy of the bench under ``build/``, on seed 1 of rewind_paths on
+225dd87:
+
+======================== ============================================ ==========================================
+Check                    Bad input                                    Result
+======================== ============================================ ==========================================
+Record still waiting     last overflow event noted 3,000 cycles       unit 292 "is missing from the write offset
+                         before it was taken                          0x0000608e, but no overflow record of the
+                                                                      program waited after it started", with the
+                                                                      event at 73088 and its packet at 76059
+Overflow counter         ``PROG_ERRORS[15:8]`` read as 86, then as 0  "PROG_ERRORS counts 86 overflows, but 87
+                                                                      are sure with the AUs discarded while the
+                                                                      record waited"
+Bytes of the kept AU     byte 5 of the closing AU changed in the      unit 293 at 0x5fd7, "byte 5 of 183 (offset
+                         image after the units were taken             0x00005fdc) drained as 0xd3, expected 0xd2"
+======================== ============================================ ==========================================
+
+The results below use the bench of 84c6638. On 225dd87 the bench copy keeps that branch's own probe of the
+restart beat, since its packer has no ``stage_replay``.
+
+====================================== ================================== ==================================
+Run                                    89f7945                            225dd87
+====================================== ================================== ==================================
+``make sim``, bench of c041197         16 of 19, in_ready alone           rewind_paths alone, fails
+``make sim``, bench of 84c6638         16 of 19, in_ready alone, logs     19 of 19
+                                       unchanged
+rewind_paths seeds 1 to 10, c041197    not run again                      9 fail, seed 7 passes
+Every run, seeds 1 to 10, 84c6638      160 of 190, in_ready alone         190 of 190
+====================================== ================================== ==================================
+
+On 89f7945 rewind, duplicates and rewind_paths fail on every seed, only on the ingress rate (second_pass_held
+0.8781, queued_reads_held 0.9027, queued_reads_ready 0.9992 and three_reads_held 0.8872 beats per cycle on seed
+1). On 225dd87 every scene of the three runs read 1.0000 on seed 1, and on the 9 seeds that failed before the
+model took exactly one unit each as discarded while the record waited, always an 89-byte AU at the S of the
+closing AU. The counter read 255 on seed 2, where the count can no longer be checked, and 132 to 147 on the
+others.
+
 Checks seen to fail
 -------------------
 
@@ -111,6 +189,8 @@ Checks seen to fail
 * Bytes: the drain-running scenes fail on 7bbca6b, as above.
 * Scene needs: in a bench copy whose restart packets kept their counter, seed 1 failed eight needs, among them
   ``restarts behind another program's open read (second_pass_held) 0 times, it needs 40``.
+* Overflows while the record waits: the record, counter and byte checks fail on the bad inputs in the table
+  above.
 
 What was not run
 ----------------
@@ -120,3 +200,11 @@ sim-verilator`` was not run. The sign-off's bench list is unchanged. Two ways of
 dropped because the model lost track, not the block: two AUs a packet without a PTS for the second, and
 matching the block's offset register at the end of a scene while ring overflows took AUs without an event
 (``model.explain_end``), which at 255 overflows no longer counts them.
+
+For the overflows while the record waits, seeds 11 to 20, ``make sim-programs``, ``make xcheck`` and ``make
+sim-random-start`` were not run with the bench of 84c6638. Two weaknesses of the model remain. An AU that a
+later event passes over in mid-scene is still taken as gone with a dropped beat, which is not counted and is
+not held to a waiting record, so there a block that drops an AU with no record waiting would pass, and the
+counter is only a lower bound (on seed 1 of 225dd87 program 9 counted 139 overflows where the model was sure of
+87). In the rewind scenes the model can match an overflow event to the wrong one of several AUs without
+timestamps at one offset, as on seed 9 above.
