@@ -106,7 +106,7 @@ Overflows while the record waits
 --------------------------------
 
 The packer with four read slots at 225dd87 keeps ``in_ready`` high in every scene. With the bench of c041197,
-rewind_paths then failed at the end of three_reads_held on 9 of seeds 1 to 10, seed 1 here::
+rewind_paths then failed at the end of three_reads_held on 18 of seeds 1 to 20, seed 1 here::
 
    BENCH ERROR at cycle 78869: program 9: unit 292 at 0x00005fd7, 89 bytes, DTS 0x1001cf798 not drained after the traffic ended: byte 3 of 89 (offset 0x00005fda) drained as 0x46, expected 0x47
    BENCH ERROR at cycle 78869: program 9: unit 293 at 0x00006030, 183 bytes, DTS 0x1001cf798 (no timestamps) not drained after the traffic ended: byte 0 of 183 (offset 0x00006030) drained as 0xd8, expected 0x00
@@ -169,16 +169,17 @@ Run                                    89f7945                            225dd8
 ``make sim``, bench of c041197         16 of 19, in_ready alone           rewind_paths alone, fails
 ``make sim``, bench of 84c6638         16 of 19, in_ready alone, logs     19 of 19
                                        unchanged
-rewind_paths seeds 1 to 10, c041197    not run again                      9 fail, seed 7 passes
+rewind_paths seeds 1 to 20, c041197    not run again                      18 fail, seeds 7 and 19 pass
 Every run, seeds 1 to 10, 84c6638      160 of 190, in_ready alone         190 of 190
+Every run, seeds 11 to 20, 84c6638     160 of 190, in_ready alone         190 of 190
 ====================================== ================================== ==================================
 
 On 89f7945 rewind, duplicates and rewind_paths fail on every seed, only on the ingress rate (second_pass_held
 0.8781, queued_reads_held 0.9027, queued_reads_ready 0.9992 and three_reads_held 0.8872 beats per cycle on seed
-1). On 225dd87 every scene of the three runs read 1.0000 on seed 1, and on the 9 seeds that failed before the
+1). On 225dd87 every scene of the three runs read 1.0000 on seed 1, and on the 18 seeds that failed before the
 model took exactly one unit each as discarded while the record waited, always an 89-byte AU at the S of the
-closing AU. The counter read 255 on seed 2, where the count can no longer be checked, and 132 to 147 on the
-others.
+closing AU. The counter read 255 on seeds 2 and 16, where the count can no longer be checked, and 132 to 247 on
+the others.
 
 Checks seen to fail
 -------------------
@@ -201,10 +202,11 @@ dropped because the model lost track, not the block: two AUs a packet without a 
 matching the block's offset register at the end of a scene while ring overflows took AUs without an event
 (``model.explain_end``), which at 255 overflows no longer counts them.
 
-For the overflows while the record waits, seeds 11 to 20, ``make sim-programs``, ``make xcheck`` and ``make
-sim-random-start`` were not run with the bench of 84c6638. Two weaknesses of the model remain. An AU that a
-later event passes over in mid-scene is still taken as gone with a dropped beat, which is not counted and is
-not held to a waiting record, so there a block that drops an AU with no record waiting would pass, and the
-counter is only a lower bound (on seed 1 of 225dd87 program 9 counted 139 overflows where the model was sure of
-87). In the rewind scenes the model can match an overflow event to the wrong one of several AUs without
-timestamps at one offset, as on seed 9 above.
+For the overflows while the record waits, ``make sim-programs``, ``make xcheck`` and ``make sim-random-start``
+were not run with the bench of 84c6638. Verilator's lint of it (``--lint-only``) passed with the 38 warnings of
+the bench of c041197, and it was not built there. Two weaknesses of the model remain. An AU that a later event
+passes over in mid-scene is still taken as gone with a dropped beat, which is not counted and is not held to a
+waiting record, so there a block that drops an AU with no record waiting would pass, and the counter is only a
+lower bound (on seed 1 of 225dd87 program 9 counted 139 overflows where the model was sure of 87). In the
+rewind scenes the model can match an overflow event to the wrong one of several AUs without timestamps at one
+offset, as on seed 9 above.
