@@ -1454,8 +1454,8 @@ package cpb_ref_pkg;
     // A ring overflow while the program's record waits is counted with no event, and the next AU starts at the
     // same S. Where no later event names an AU, as with the open AU that ends a scene, only the write offset and
     // the counter show it. Complete units after the last overflow event that the offset leaves out are taken as
-    // such overflows, and each must have started before that event was taken. Of several sets that fit the
-    // offset, the first whose followers the drain image holds is taken.
+    // such overflows. Of several sets that fit the offset, the first whose followers the drain image holds is
+    // taken.
     function void explain_waiting(int p, bit [31:0] offset, int counted);
       program_state state;
       int candidates[$];
@@ -1487,22 +1487,28 @@ package cpb_ref_pkg;
       if (chosen == 0)
         return;
 
-      // The record of the last overflow event must still have waited when each unit could overflow, which is no
-      // earlier than the entry of the beat that holds its boundary
+      // A unit behind one that completed or that an overflow event named surely started, or its boundary beat
+      // overflowed, and either is counted. It went while the record of the last overflow event waited, which
+      // cannot end before the entry of the beat that holds its boundary. Behind a discontinuity or a unit passed
+      // over, its boundary may have been dropped with no count, so it is only a possible overflow.
       foreach (candidates[k]) begin
         access_unit unit;
+        access_unit previous;
+        bit started;
         if (!chosen[k])
           continue;
         unit = state.units[candidates[k]];
-        if (state.overflow_taken_cycle < unit.start_cycle - (PACKET_BEATS - 1))
+        previous = candidates[k] > 0 ? state.units[candidates[k] - 1] : null;
+        started = previous != null &&
+                  (previous.state inside {UNIT_RELEASED, UNIT_LOST, UNIT_DONE} ||
+                   (previous.state == UNIT_DISCARDED && previous.ring_discard && !previous.passed_over));
+        if (started && state.overflow_taken_cycle < unit.start_cycle - (PACKET_BEATS - 1))
           error($sformatf("program %0d: %s is missing from the write offset 0x%08h, but no overflow record of the program waited after it started (last overflow event taken at cycle %0d, its packet in at cycle %0d)",
                           p, describe(p, candidates[k]), offset, state.overflow_taken_cycle, unit.start_cycle));
-        $display("program %0d: %s taken as discarded while the record waited (write offset 0x%08h, %0d overflows counted)",
-                 p, describe(p, candidates[k]), offset, counted);
+        $display("program %0d: %s taken as discarded while the record waited%s (write offset 0x%08h, %0d overflows counted)",
+                 p, describe(p, candidates[k]), started ? "" : " or as started in a dropped beat", offset, counted);
         discard_silently(state, unit);
-
-        // Only an AU behind one passed over may have had its boundary in that one's overflow beat, counted once
-        if (candidates[k] > 0 && state.units[candidates[k] - 1].passed_over) begin
+        if (!started) begin
           unit.unsure = 1;
           state.unsure_discards++;
           offer_timestamps(state, unit);
