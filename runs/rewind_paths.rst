@@ -125,10 +125,12 @@ event of its own.
 At the end of each rewind and path scene the model now looks for complete units after the program's last
 overflow event that no event has named. Where the drain image leaves one of them out, the bench reads
 ``PROG_ERRORS`` and ``PROG_OFFSET`` of the program, and the model takes the units that the write offset leaves
-out as discarded while the record waited. Each counts as an overflow. The run fails when such a unit's last
-packet entered more than 11 cycles after the program's last overflow event was taken, since its boundary beat
-then entered after the record had gone, or when the counter holds fewer overflows than the model is sure of. On
-seed 1 of 225dd87::
+out as discarded while the record waited. A unit behind one that completed or that an overflow event named
+surely started, or its boundary beat overflowed, and either is counted. For such a unit the run fails when its
+last packet entered more than 11 cycles after the program's last overflow event was taken, since its boundary
+beat then entered after the record had gone, or when the counter holds fewer overflows than the model is sure
+of. A unit behind a discontinuity or behind a unit passed over is taken as an unsure overflow, which may also
+have started in a dropped beat. On seed 1 of 225dd87::
 
    program 9: unit 292 at 0x00005fd7, 89 bytes, DTS 0x1001cf798 taken as discarded while the record waited (write offset 0x0000608e, 139 overflows counted)
 
@@ -143,8 +145,16 @@ AU, but the scene's plain packets start AUs without timestamps, all at 0x1ad4 on
 model had matched such events to the AU of the round before. The reads are now made only where the image
 has a gap, and the logs of the 19 runs of ``make sim`` on 89f7945 are the same as with the bench of c041197.
 
-Each new check failed on a bad input in a copy of the bench under ``build/``, on seed 1 of rewind_paths on
-225dd87:
+The unsure case comes from a trial in a bench copy that counted, in mid-scene, every AU passed over behind a
+discontinuity as an overflow. On 225dd87 it failed seed 4 of the rewind run with "program 0 counts 190
+overflows, 190 seen and 25 inferred". In "two rewinds a packet" an AU started by a discontinuity beat at a full
+ring went with neither an event nor a count, each time ahead of an overflow event of the next AU at the same S.
+The bench of 8cea04f therefore holds only units that surely started to the record and the counter. On 89f7945
+the same trial passed seeds 1 to 5 of every run apart from the ingress rate, and met the case once in seeds 1
+to 4 of the rewind run.
+
+Each new check failed on a bad input in a copy of the bench of 8cea04f under ``build/``, on seed 1 of
+rewind_paths on 225dd87:
 
 ======================== ============================================ ==========================================
 Check                    Bad input                                    Result
@@ -160,26 +170,26 @@ Bytes of the kept AU     byte 5 of the closing AU changed in the      unit 293 a
                          image after the units were taken             0x00005fdc) drained as 0xd3, expected 0xd2"
 ======================== ============================================ ==========================================
 
-The results below use the bench of 84c6638. On 225dd87 the bench copy keeps that branch's own probe of the
+The results below use the bench of 8cea04f. On 225dd87 the bench copy keeps that branch's own probe of the
 restart beat, since its packer has no ``stage_replay``.
 
 ====================================== ================================== ==================================
 Run                                    89f7945                            225dd87
 ====================================== ================================== ==================================
 ``make sim``, bench of c041197         16 of 19, in_ready alone           rewind_paths alone, fails
-``make sim``, bench of 84c6638         16 of 19, in_ready alone, logs     19 of 19
+``make sim``, bench of 8cea04f         16 of 19, in_ready alone, logs     19 of 19
                                        unchanged
 rewind_paths seeds 1 to 20, c041197    not run again                      18 fail, seeds 7 and 19 pass
-Every run, seeds 1 to 10, 84c6638      160 of 190, in_ready alone         190 of 190
-Every run, seeds 11 to 20, 84c6638     160 of 190, in_ready alone         190 of 190
+Every run, seeds 1 to 20, 8cea04f      320 of 380, in_ready alone         380 of 380
 ====================================== ================================== ==================================
 
 On 89f7945 rewind, duplicates and rewind_paths fail on every seed, only on the ingress rate (second_pass_held
 0.8781, queued_reads_held 0.9027, queued_reads_ready 0.9992 and three_reads_held 0.8872 beats per cycle on seed
 1). On 225dd87 every scene of the three runs read 1.0000 on seed 1, and on the 18 seeds that failed before the
 model took exactly one unit each as discarded while the record waited, always an 89-byte AU at the S of the
-closing AU. The counter read 255 on seeds 2 and 16, where the count can no longer be checked, and 132 to 247 on
-the others.
+closing AU and always one that surely started. The counter read 255 on seeds 2 and 16, where
+the count can no longer be checked, and 132 to 247 on the others. The benches of 1a84dc7 and 84c6638 gave the
+same results on both RTLs over seeds 1 to 10 (84c6638 also over 11 to 20), apart from seed 9 of rewind above.
 
 Checks seen to fail
 -------------------
@@ -203,10 +213,12 @@ matching the block's offset register at the end of a scene while ring overflows 
 (``model.explain_end``), which at 255 overflows no longer counts them.
 
 For the overflows while the record waits, ``make sim-programs``, ``make xcheck`` and ``make sim-random-start``
-were not run with the bench of 84c6638. Verilator's lint of it (``--lint-only``) passed with the 38 warnings of
-the bench of c041197, and it was not built there. Two weaknesses of the model remain. An AU that a later event
-passes over in mid-scene is still taken as gone with a dropped beat, which is not counted and is not held to a
-waiting record, so there a block that drops an AU with no record waiting would pass, and the counter is only a
-lower bound (on seed 1 of 225dd87 program 9 counted 139 overflows where the model was sure of 87). In the
-rewind scenes the model can match an overflow event to the wrong one of several AUs without timestamps at one
-offset, as on seed 9 above.
+were not run with the bench of 8cea04f. Verilator's lint of it (``--lint-only``) passed with the 38 warnings of
+the bench of c041197, and it was not built there. Three weaknesses of the model remain. An AU that a later
+event passes over in mid-scene is still taken as gone with a dropped beat, which is not counted and is not held
+to a waiting record, so there a block that drops an AU with no record waiting would pass, and the counter is
+only a lower bound (on seed 1 of 225dd87 program 9 counted 139 overflows where the model was sure of 87). A
+unit behind a discontinuity is not held to a record at a scene's end either. In the rewind scenes the model can
+match an overflow event to the wrong one of several AUs without timestamps at one offset, as on seed 9 above.
+Whether *Interface of the cpb block* (Events) allows the AU of a discontinuity beat at a full ring to go with
+no count, as it did on seed 4 of the rewind run on 225dd87, was not settled.
