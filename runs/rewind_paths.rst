@@ -93,14 +93,39 @@ and three_reads_held 0.8753 to 0.8897. three_reads_ready kept line rate. No byte
 32 and 48 programs, where the held scenes lost about as many cycles and some scene needs were missed at 32 and
 48 (``runs/ingress_rate.rst``).
 
-A further packer change aims at every path of this run: reads take one of four slots and go to the drain
-back to back, the returned lanes are patched into the program's open word wherever it is, and a
-discontinuity beat that starts the next AU always merges in one pass. It stands as
-``runs/patches/packer_rewind_slots.patch`` (``git diff 89f7945`` of ``rtl/`` and ``model/`` at its branch's
-last commit). By its own commit message it passed the 18 runs of the bench before rewind_paths, seeds 1 to 4
-of them and ``make xcheck``, and synthesized to 77,918 cells with the layout estimate 25 ps short of the
-clock. It was not run with rewind_paths, whose probes name packer signals that it removes, and it was not
-laid out.
+Packer with read slots, kept as a patch
+---------------------------------------
+
+A packer that mends every path of this run stands as ``runs/patches/packer_rewind_slots.patch``, the
+difference of ``rtl/``, ``model/``, ``doc/`` and ``tb/cpb_probes.sv`` from cf4e7d1 at its branch's commit 4d73bdb
+(RTL of 225dd87). Reads take one of four slots and go to the drain back to back, the returned lanes are
+patched into the program's open word wherever it is, and a discontinuity beat that starts the next AU merges
+in one pass. The probe of a restart beat drops its ``stage_replay`` term, since that packer has no replay
+pass. It is not in the RTL because it has not been laid out or signed off.
+
+Its first form (06d4eba) drained stale bytes in the overflow run on seed 15 of 1 to 20::
+
+   BENCH ERROR at cycle 8751: program 3: decode-start for unit 125 at 0x0000166e, 9 bytes, DTS 0x0fffffc99 before the drain delivered it: byte 2 of 9 (offset 0x00001670) drained as 0xff, expected 0x01
+
+An overflow rewound program 3 from WO 0x1680 to S = 0x1677 and sent a read-back of word 0x167. The packet's
+last beat then brought a boundary that overflowed while the program dropped bytes, its kept bytes filled a
+word, and the packer wrote the open word at the packet end. That word was still the copy of word 0x168, and
+it landed over word 0x167 before the read. Since 225dd87 a packet end skips that write unless the pass held the
+filled word in the rebuilt register. By reading the RTL the same write could follow a restart and then an
+overflow within the word holding S, which no run reached.
+
+On 225dd87 ``make sim`` passed 19 of 19 and every run passed seeds 1 to 20 (380 of 380) with the bench of
+8cea04f (below), ``make model`` passed both models at 254 and 278 s of their 300 s limit, and ``make xcheck``
+and ``make sim-random-start`` passed with the bench before it. Every scene of rewind_paths, duplicates and
+rewind read 1.0000 beats per cycle on seeds 1 to 20. The front was still held once, for 2 cycles, in
+three_reads_held on 17 of the 20 seeds: a discontinuity beat of another program that starts an AU met the
+rebuilt register holding a filled word, and the ingress FIFO took up both cycles. A returned word that finds
+that register taken is read again (248 times in seed 1 of rewind_paths), and the wait with all four slots
+taken was reached by no run. At 12, 32 and 48 programs rewind_paths missed some scene needs, among them
+restarts within two words of full in second_pass_held at 12 and 32 programs. Synthesis with four threads gave
+77,906 cells and met the clock by 3 ps on the layout estimate, where the same script gave 76,294 cells and 0 ps
+on cf4e7d1. ``make sim-verilator``, ``make model-variants``, the mutants, equivalence, layout and sign-off
+were not run on it.
 
 Overflows while the record waits
 --------------------------------
