@@ -124,8 +124,8 @@ that register taken is read again (248 times in seed 1 of rewind_paths), and the
 taken was reached by no run. At 12, 32 and 48 programs rewind_paths missed some scene needs, among them
 restarts within two words of full in second_pass_held at 12 and 32 programs. Synthesis with four threads gave
 77,906 cells and met the clock by 3 ps on the layout estimate, where the same script gave 76,294 cells and 0 ps
-on cf4e7d1. ``make sim-verilator``, ``make model-variants``, the mutants, equivalence, layout and sign-off
-were not run on it.
+on cf4e7d1. Applied to f164ce3, whose bench is that of 8cea04f, the patch passed ``make sim`` 19 of 19 at two threads.
+``make sim-verilator``, ``make model-variants``, the mutants, equivalence, layout and sign-off were not run on it.
 
 Overflows while the record waits
 --------------------------------
