@@ -312,13 +312,18 @@ row by row.
        one at a time take at least 7 cycles each. The queue then fills or a pass waits, against the
        plan's bound of two reads in any twelve cycles.
      - high
-     - Real in the RTL: reads go one at a time, each about 7 cycles to the placed word. The plan now
-       states the true rate and cost. A packer-level probe read three reads in 11 cycles with the
-       other program's second pass waiting 11 cycles, and the pattern repeated 60 times held
-       ``in_ready`` low for 533 of 1,440 beats. Reads sent back to back with a returned-word register
-       for each queue slot would mend it, and are not done.
-     - open: ``rewind_paths`` (three_reads and queued_reads, drain held) fails on it; listed in
-       ``signoff/pending`` (``ingress-discard-waits``, ``sim-rewind-paths``)
+     - Mended in the slot packer. A read-back takes one
+       of four slots and the drain takes the reads back to back. The returned lanes below S are
+       patched into the program's open word wherever it is, and a word that fills before they return
+       waits in the rebuilt register and then goes out on bus B. Three reads in 11 cycles no longer hold a pass. A pass still waits while
+       that register holds a filled word and the beat could fill another word with lanes out or
+       restarts at another word's S, and while all four slots are taken (plan, Bank port protocol).
+       The rewind_paths run met the first for 2 cycles once on seeds 2 to 4 and never took all four
+       slots.
+     - ``rewind_paths``: every scene keeps ``in_ready`` high on seeds 1 to 20 and at 12, 32 and 48
+       programs. The run still fails at the end of three_reads_held, because the model keeps the
+       scene's last AU as complete after a ring overflow took it while the overflow record waited
+       (``runs/rewind_paths.rst``). Listed in ``signoff/pending`` (``sim-rewind-paths``)
    * - F4
      - The plan says that the pass starting the next AU waits only when S was written within about
        ten cycles of the discard and the next AU starts in the same packet. It also waits after an
@@ -326,12 +331,11 @@ row by row.
        still queued, and while the drain's round-robin leaves S's word unread for about 96 cycles. A
        duplicate packet repeats its AUD in the same beat.
      - medium
-     - Real in the RTL: any pass that keeps bytes waits while its program's read is out. The plan now
-       gives that condition and its cost (6 cycles after an overflow on beat 11, 2 for a duplicate
-       packet at the probe). A full-chip scene with ``drain_ready`` low, one word taken every 48
-       cycles and 15% duplicate packets refused 295 of 9,295 beats (0.9683 beats per cycle).
-     - open: ``duplicates`` (its repeats scene, drain held) and ``rewind`` fail on it; listed in
-       ``signoff/pending`` (``ingress-discard-waits``, ``sim-duplicates``, ``sim-rewind``)
+     - Mended in the slot packer. A pass that keeps bytes no longer waits for its
+       program's read. It merges at S, and the lanes below S are patched in when they return or the
+       filled word waits in the rebuilt register, as in F3.
+     - ``duplicates`` (its repeats scene, drain held) and ``rewind`` keep ``in_ready`` high and pass
+       on seeds 1 to 20
    * - F5
      - The one-pass condition that S is in the open word also holds after any read-back rewind,
        because WO is then S, so a discontinuity beat with a boundary while that read is still out would

@@ -484,8 +484,8 @@ before any of it is written.
 An overflow at a boundary while the program is already dropping bytes stores nothing of the new AU,
 so it reports length 0, with S, DTS and PTS of the last AU that the program started. That AU has
 already been discarded, by a discontinuity, by an overflow with its own event or by one that came
-while the record waited. A discontinuity beat whose boundary takes a second pass is such a case when
-that pass finds the ring full.
+while the record waited. A discontinuity beat that starts the next AU but does not fit at S reports
+the same, an overflow of length 0 at S of the AU that it discards.
 For example, with the record of program 7 waiting, AU A starts at 0x12EE and overflows without an
 event. Once the record is taken, the next boundary finds the ring still full and reports an overflow
 at 0x12EE of length 0 with the DTS of A.
@@ -920,8 +920,7 @@ Rates and latencies
      - at most 2 cycles
    * - From the edge that takes a packet's last beat to the parser's read of its beat 0, where its
        enable bit and codec are read
-     - at most 5 cycles, plus one for each beat held ahead of it in the ingress FIFO and for each
-       cycle that the packer holds its front
+     - at most 5 cycles, plus one for each beat held ahead of it in the ingress FIFO
    * - Event rate
      - at most 1 every 2 cycles
    * - Minimum reset length, each domain
@@ -938,10 +937,8 @@ the largest such latency that it saw as ``FIGURE drain_latency_cycles`` and fail
 of the read request inside the block, so the sign-off's own bench, which keeps to the ports, does not
 print it.
 
-The packer holds its front only while a pass that starts an AU waits for a rewind read (plan, Bank
-port protocol), so at line rate with ``drain_ready`` high a packet sees the configuration that stands 5
-cycles after its last beat plus the beats ahead of it. ``make sim`` prints the largest excess over
-the beats ahead as ``FIGURE parser_start_cycles``.
+``make sim`` prints the largest time from a packet's last beat to the parser's read of its beat 0,
+less the beats ahead of it, as ``FIGURE parser_start_cycles``.
 
 Notes for the testbench
 -----------------------

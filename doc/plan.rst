@@ -49,9 +49,10 @@ Packer (``u_packer``)
    merge stage keeps its open word and AU start in registers, and idle programs keep them in the
    partial-word memory. A discard rewinds the write offset WO to the AU start S in the same pass. If
    the drain has still to read the bytes below S, the word that holds S is read back through the
-   bank port while merging goes on, and it is needed only when that program's next AU begins. The
-   packer owns ``front_advance``, a flop that holds the ingress read and the parser and scanner
-   registers while the merge stage waits, and one skid entry takes the beat already in flight.
+   bank port while merging goes on, and its lanes below S are patched into the program's open word
+   when it returns. The packer owns ``front_advance``, a flop that holds the ingress read and the
+   parser and scanner registers while the merge stage waits, and one skid entry takes the beat
+   already in flight.
    Pipeline: alignment, merge stage register, write-bus registers.
 
 Bank controllers (``g_bank[b].u_bank``, sixteen)
@@ -445,17 +446,13 @@ these:
   which ring full reads as a negative count and never as full.
 * A discontinuity beat rewinds in one pass, and its event carries the discard together with any PES
   timestamps and boundary, which the descriptor writer applies in that order. A beat that starts the
-  next AU also merges that AU's bytes at S in the same pass. This needs the bytes below S in the open
-  word, or none still to be sent (S is word-aligned, S is in the open word, or the drain has released
-  S's word), and room in the ring for two words past the open one. Otherwise the beat takes a second
-  pass for those bytes. The first pass then carries the discard, and the second the timestamps and
-  the boundary. If the second pass finds the ring full, the boundary is dropped and the event is an
-  overflow of length 0 at S of the discarded AU. A program whose word is still being read back is
-  already dropping bytes, so its discontinuity beat is no new discard and never takes this one-pass
-  merge. Its boundary waits for the word as given below. Because the rotator needs the fill at S
-  early, per-program flops keep each idle program's S lane and that condition, set when the program
-  is written back. The condition stays true while the program is idle, because the released word
-  only moves on.
+  next AU also merges that AU's bytes at S in the same pass, with the fill at S, and its ring check is
+  made from the word of S. If the beat does not fit there, it is dropped whole and the event is an
+  overflow of length 0 at S of the discarded AU. Where S's word must be read back, its lanes below S
+  come back later, as for any other read-back. The rotator needs the fill at S early, so per-program
+  flops keep the low 14 bits of each idle program's S, written when the program is written back. A
+  discontinuity beat of a program that is already dropping bytes is no new discard, and its boundary
+  merges at WO, which is S.
 * The word holding S is read back through the bank port only when S is not word-aligned, the open
   word has moved past S, and the drain has not released that word. When the open word still holds S,
   the bytes below S are in the packer's own registers and may never have been written to the bank,
@@ -466,43 +463,34 @@ these:
   register can delay it. In the cycle model its data reaches the packer 5 cycles after the cycle in
   which the packer decides the rewind, or 6 behind a refused read. The RTL holds the rewind read in
   one more register on its way into the drain, so it takes a cycle longer.
-* The merge stage goes on while the read is open. A pass of that program that keeps no bytes goes
-  ahead. A packet end skips the write of the open word in a pass that rewinds to another word and
-  while that word is read back, because the bank already holds the bytes below S and the committed
-  offset is back at S. Only a pass that brings the next AU's first bytes waits for the word, which
-  comes back 7 cycles after the discard when no other read is ahead of it. It waits whenever the next
-  AU starts before then, and the drain's round robin or a low ``drain_ready`` can leave S's word
-  unread for far longer than a packet. Typical cases are an overflow late in a packet followed by the
-  same program's next packet with an AUD in its first beats (a wait of up to 6 cycles), and a
-  duplicated packet, whose repeated continuity counter is a discontinuity and whose AUD lies where the
-  first copy put it, about 12 cycles after S was written.
-  ``front_advance`` is a flop, so the scanner moves one more beat, which waits in the skid entry, and
-  the front stays held while that entry is full.
-* The packer sends one rewind read at a time, after the last returned word has been placed, and up to
-  two more wait behind it. With two waiting, a beat of a program that is not dropping bytes waits,
-  since it could rewind once more. A read takes 7 cycles from its request to the placed word, so a
-  pass that waits for its word behind k other reads waits up to 7 more cycles for each. One packet
-  can bring two read-back rewinds of its program, when the ring is full and the AUs are short: an
-  overflow, a boundary that restarts at S with the returned word, and a second overflow. A
-  discontinuity of the next packet's program then adds a third, so three reads can come within 11
-  cycles (for example in cycles 2, 10 and 12 of a packet and the next). The reads themselves keep
-  up, but the boundaries that wait behind them hold the front. Two read-backs in every packet need
-  14 cycles of reads per 12-cycle packet, and the boundary early in each packet waits about 4 cycles
-  for the read of the packet before, so after some 30 such packets the ingress FIFO is full and
-  ``in_ready`` falls. If the next packet's program also starts an AU in its first beat, that pass
-  waits about 11 cycles. Two read-backs in one packet need a ring that stays full, so a held drain,
-  and AUs shorter than a packet.
-* The returned word waits in a register beside the context mux and stands in for the program's own
-  copy at its next pass. The live registers take it when the program is live and no pass runs, a
-  program switch writes it into the partial-word memory in place of the stale live copy, and the
-  entry of an idle program gets it in a cycle whose stage beat cannot write back and whose stage and
-  incoming beats belong to other programs, so that no writeback or read of that entry meets it. A
-  beat writes back only in its first pass that runs, so a waiting beat and a second pass leave the
-  memory's write port free. The returned word of an idle program is therefore placed within a cycle
-  or two, except while the stage waits and the incoming beat belongs to that program. That would need
-  the stage beat to wait behind the read of the program whose packet comes next, a read decided
-  before the waiting packet began. Reads return 7 cycles after they are sent, and we know of no
-  sequence that reaches this.
+* Each read-back takes one of four slots, which holds its program, S and the row of S's word until the
+  returned lanes are placed. The drain takes the slots' reads back to back, and the packer keeps the
+  order in which they were sent, so it knows the slot of each word that returns. Merging goes on
+  meanwhile. A packet end skips the write of the open word in a pass that rewinds to another word, and
+  while the open word's lanes below S are still out, because the bank already holds those bytes and
+  the committed offset is back at S.
+* A returned word goes into the rebuilt register, and its lanes below S are patched into the
+  program's open word wherever that word is. That is the merge stage's copy when the program's beat is
+  in the stage, the live registers when the program is live and no pass runs, the partial-word memory
+  in place of the live copy when another program takes the stage, and otherwise the idle program's
+  memory entry, under a byte mask, in a cycle whose stage and incoming beats belong to other programs.
+  A word that returns while the register is taken is dropped and read again.
+* A pass that fills the open word before its lanes below S are back does not send the word on bus A.
+  The rebuilt register holds it, taking the lanes at and above S from the bus A register a cycle later
+  and the lanes below S when the read returns. The whole word then goes out on bus B in a cycle that
+  brings its bank no other write and is neither a packet end nor the cycle before one, or in any cycle
+  free of other writes to its bank while the merge stage waits. Until then the
+  drain reads nothing of that program. A rewind to the S of the held word makes it the open word again,
+  and the register keeps only its lanes below S, as a returned word.
+* The merge stage waits in three cases. While the register holds a filled word, a beat waits that
+  keeps bytes while its program has another read out, or that starts an AU after a discontinuity at
+  another word's S. While all four slots are taken, a beat of a program that is not dropping bytes
+  waits, since its pass could rewind once more. After a held word or a returned word is placed during
+  such a wait, the beat waits one more cycle if its pass could meet that write. Each test is made on
+  the stage beat before its pass decides anything. ``front_advance`` is a flop, so the scanner moves
+  one more beat, which waits in the skid entry, and the front stays held while that entry is full. Over
+  seeds 1 to 20 the rewind_paths run met the first case once in three_reads_held on 17 seeds, for 2
+  cycles each, and never took all four slots (``runs/rewind_paths.rst``).
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 

@@ -10,8 +10,8 @@ const
   WORDS : 16;
   HALF_OFFSETS : 16;
   HALF_WORDS : 8;
-  MAX_UNIT : 10;
-  STREAM_END : 17;
+  MAX_UNIT : 9;
+  STREAM_END : 11;
   LINK_DEPTH : 3;
   CHECK_WINDOW : 8;
 
@@ -22,8 +22,8 @@ type
   offset_t : 0..OFFSETS-1;
   word_t : 0..WORDS-1;
   copy_t : enum { GOOD, STALE };
-  packer_state_t : enum { DROPPING, IN_UNIT, REWIND_WAIT };
-  message_kind_t : enum { WO_UPDATE, REWIND, REWIND_READ };
+  packer_state_t : enum { DROPPING, IN_UNIT };
+  message_kind_t : enum { WO_UPDATE, REWIND, REWIND_READ, WORD_HOLD, WORD_FREE };
   message_t : record
     kind : message_kind_t;
     value : offset_t;
@@ -49,11 +49,23 @@ var
   packer_state : packer_state_t;
   packed : offset_t;
   written : offset_t;
+  committed : offset_t;
   unit_start : offset_t;
   open_word : word_t;
   open_byte : copy_t;
   released : word_t;
   packer_epoch : boolean;
+
+  -- read of the word holding S, out while repair is true. held says that the
+  -- word filled before its data came back, and held_back that its data is in.
+  repair : boolean;
+  repair_word : word_t;
+  repair_start : offset_t;
+  held : boolean;
+  held_word : word_t;
+  held_start : offset_t;
+  held_back : boolean;
+  held_byte : copy_t;
 
   -- bank slot of the tracked byte's word
   slot_word : word_t;
@@ -74,6 +86,7 @@ var
   read : read_t;
   captured_word : word_t;
   hold : boolean;
+  word_hold : boolean;
   queued : send_t;
   queued_valid : boolean;
   acked : offset_t;
@@ -235,6 +248,9 @@ begin
   if !isundefined(writer_byte) then
     writer_byte := STALE;
   end;
+  if !isundefined(held_byte) then
+    held_byte := STALE;
+  end;
 end;
 
 -- Packer
@@ -254,11 +270,27 @@ begin
       slot_byte := STALE;
     end;
   end;
+  committed := limit;
   if written != limit then
     written := limit;
     send_to_drain(WO_UPDATE, limit);
   end;
 end;
+
+-- A read is open for word w
+function read_open(w : word_t) : boolean;
+begin
+  return repair & repair_word = w;
+end;
+
+procedure start_repair(start : offset_t);
+begin
+  send_to_drain(REWIND_READ, start);
+  repair := true;
+  repair_word := word_of(start);
+  repair_start := start;
+end;
+
 
 -- Discard the unit in progress: the write offset goes back to its start.
 procedure rewind();
@@ -292,17 +324,34 @@ begin
       undefine open_byte;
     end;
     packer_state := DROPPING;
+  elsif held & held_start = start then
+    -- A rewind to the start of the held word makes it the open word again.
+    -- Its bytes at and past the start are discarded, and the bytes below it,
+    -- which are back, go to the open word.
+    cover "rewind to the start of the held word" true;
+    open_word := word_of(start);
+    if held_back & word_of(tracked) = open_word & offset_ahead(start, tracked) & !isundefined(held_byte) then
+      open_byte := held_byte;
+    else
+      undefine open_byte;
+    end;
+    assert held_back "rewind to a held word before its data";
+    held := false;
+    held_back := false;
+    undefine held_word;
+    undefine held_start;
+    undefine held_byte;
+    send_to_drain(WORD_FREE, start);
+    packer_state := DROPPING;
   else
     open_word := word_of(start);
     undefine open_byte;
-    send_to_drain(REWIND_READ, start);
-    if VARIANT = 6 then
-      packer_state := DROPPING;
-    else
-      packer_state := REWIND_WAIT;
-    end;
+    assert !repair "second read";
+    start_repair(start);
+    packer_state := DROPPING;
   end;
   written := offset_min(written, start);
+  committed := offset_min(committed, start);
   packed := start;
   packer_epoch := !packer_epoch;
   if VARIANT != 4 then
@@ -341,11 +390,20 @@ ruleset choice : 8..9 do
     packer_state := DROPPING;
     packed := 0;
     written := 0;
+    committed := 0;
     unit_start := 0;
     open_word := 0;
     undefine open_byte;
     released := 0;
     packer_epoch := false;
+    repair := false;
+    undefine repair_word;
+    undefine repair_start;
+    held := false;
+    undefine held_word;
+    undefine held_start;
+    held_back := false;
+    undefine held_byte;
     undefine slot_word;
     undefine slot_byte;
     undefine to_drain;
@@ -367,6 +425,7 @@ ruleset choice : 8..9 do
       undefine captured_word;
     end;
     hold := false;
+    word_hold := false;
     undefine queued;
     queued_valid := false;
     acked := 0;
@@ -379,6 +438,8 @@ end;
 rule "byte"
   packer_state = IN_UNIT & packed < STREAM_END
   & offset_distance(packed, unit_start) < MAX_UNIT & link_free()
+  & (!repair | (packed + 1) % WORD_BYTES != 0 | fits(open_word))
+  & (!held | !read_open(open_word) | (packed + 1) % WORD_BYTES != 0)
 ==>
 begin
   if packed = tracked then
@@ -396,7 +457,27 @@ begin
   end;
   if packed % WORD_BYTES = 0 then
     if fits(open_word) then
-      write_word(open_word, packed);
+      if read_open(open_word) & VARIANT != 11 then
+        -- The word holding S filled before its data came back, so it stays in
+        -- the packer until it is whole, and the drain reads nothing of the
+        -- program until then. The hold reaches the drain with the first update
+        -- beyond the word.
+        cover "word holding S fills before its data is back" true;
+        held := true;
+        held_word := open_word;
+        held_start := repair_start;
+        held_back := false;
+        if word_of(tracked) = open_word & !isundefined(open_byte) then
+          held_byte := open_byte;
+        else
+          undefine held_byte;
+        end;
+        committed := packed;
+        written := packed;
+        send_to_drain(WORD_HOLD, packed);
+      else
+        write_word(open_word, packed);
+      end;
       open_word := (open_word + 1) % WORDS;
       undefine open_byte;
     else
@@ -406,8 +487,8 @@ begin
 end;
 
 rule "packet end"
-  packer_state != REWIND_WAIT & packed % WORD_BYTES != 0 & written != packed
-  & link_free() & (fits(open_word) | packer_state = IN_UNIT)
+  packed % WORD_BYTES != 0 & committed != packed & !read_open(open_word)
+  & link_free() & (fits(open_word) | packer_state = IN_UNIT & !repair)
 ==>
 begin
   if fits(open_word) then
@@ -419,19 +500,25 @@ end;
 
 -- Outside a unit a full ring skips the flush, and the bytes stay in the open word.
 rule "packet end, flush skipped"
-  packer_state = DROPPING & packed % WORD_BYTES != 0 & written != packed
+  packer_state = DROPPING & packed % WORD_BYTES != 0 & committed != packed
   & !fits(open_word)
 ==>
 begin
   cover "flush skipped on a full ring" true;
 end;
 
--- While the word holding the start is read back, the packer drops bytes, skips
--- the packet-end write and holds a boundary until the word is back.
+-- While the word holding the start is read back, a boundary goes ahead and the
+-- packet end skips the write of that word.
 rule "unit boundary"
-  packer_state != REWIND_WAIT & (packer_state = DROPPING | unit_start != packed)
+  packer_state = DROPPING | unit_start != packed
 ==>
 begin
+  if repair then
+    cover "boundary before the rewind data" true;
+    if VARIANT = 6 then
+      repair := false;
+    end;
+  end;
   if packer_state = IN_UNIT & tracked_packed then
     if in_range(tracked, unit_start, previous_offset(packed)) then
       tracked_done := true;
@@ -442,7 +529,7 @@ begin
 end;
 
 rule "discontinuity"
-  packer_state = IN_UNIT & link_free()
+  packer_state = IN_UNIT & link_free() & !repair
 ==>
 begin
   rewind();
@@ -456,14 +543,24 @@ begin
   released := release_value();
 end;
 
+-- The returned lanes below S go to the held word if it is the word read,
+-- else to the open word, wherever the packer keeps it.
 rule "packer takes the rewind data"
   rewind_data_valid
 ==>
 begin
-  assert packer_state = REWIND_WAIT "rewind data while no rewind is waiting";
-  if word_of(tracked) = open_word & offset_ahead(packed, tracked) & tracked_packed then
+  assert repair "rewind data while no rewind is waiting";
+  if held & held_word = repair_word & !held_back then
+    held_back := true;
+  end;
+  if word_of(tracked) = repair_word & offset_ahead(repair_start, tracked) & tracked_packed then
     assert !isundefined(rewind_data) "rewind read misses the tracked byte";
-    open_byte := rewind_data;
+    if held & held_word = repair_word then
+      held_byte := rewind_data;
+      cover "rewind data patches a held word" true;
+    elsif open_word = repair_word then
+      open_byte := rewind_data;
+    end;
     if rewind_data = GOOD then
       cover "rewind read returns the tracked byte" true;
     else
@@ -472,7 +569,32 @@ begin
   end;
   rewind_data_valid := false;
   undefine rewind_data;
-  packer_state := DROPPING;
+  repair := false;
+  undefine repair_word;
+  undefine repair_start;
+end;
+
+-- The held word goes to the bank once whole, and then the drain may read the
+-- program again. A read that waited for the word goes out.
+rule "held word written"
+  held & held_back & link_free()
+==>
+begin
+  if same_slot(held_word, word_of(tracked)) then
+    slot_word := held_word;
+    if held_word = word_of(tracked) & !isundefined(held_byte) then
+      slot_byte := held_byte;
+    else
+      slot_byte := STALE;
+    end;
+  end;
+  cover "held word written" true;
+  held := false;
+  held_back := false;
+  undefine held_word;
+  undefine held_start;
+  undefine held_byte;
+  send_to_drain(WORD_FREE, committed);
 end;
 
 -- Drain engine
@@ -494,7 +616,6 @@ begin
     assert !offset_ahead(wo_seen, message.value) "write offset update moves back";
     wo_seen := message.value;
   case REWIND:
-    assert !rewind_pending & !rewind_data_valid "rewind while a rewind read is open";
     drain_epoch := !drain_epoch;
     wo_seen := offset_min(wo_seen, message.value);
     acked := offset_min(acked, message.value);
@@ -513,6 +634,13 @@ begin
     assert !rewind_pending & !rewind_data_valid "second rewind read";
     rewind_pending := true;
     rewind_limit := message.value;
+  case WORD_HOLD:
+    -- an update that also says that the program's word is held
+    assert !offset_ahead(wo_seen, message.value) "write offset update moves back";
+    wo_seen := message.value;
+    word_hold := VARIANT != 10;
+  case WORD_FREE:
+    word_hold := false;
   end;
 end;
 
@@ -540,7 +668,7 @@ begin
 end;
 
 rule "drain issues a read"
-  !rewind_pending & !hold & !read.valid & offset_ahead(wo_seen, drain_offset)
+  !rewind_pending & !hold & !word_hold & !read.valid & offset_ahead(wo_seen, drain_offset)
 ==>
 var
   last : offset_t;
@@ -631,7 +759,7 @@ invariant "drain never ahead of the written bytes"
   | (!offset_ahead(drain_offset, wo_seen) & !offset_ahead(wo_seen, written));
 
 liveness "rewind completes"
-  packer_state != REWIND_WAIT;
+  !repair & !held;
 
 liveness "drain catches up"
   acked = written & in_flight() = 0;

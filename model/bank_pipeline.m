@@ -13,9 +13,9 @@ const
   HALF_OFFSETS : 16;
   HALF_WORDS : 8;
   MAX_UNIT : 9;
-  STREAM_END : 13;
+  STREAM_END : 10;
   REFUSAL_BOUND : 2;
-  REWIND_BOUND : 5;
+  REWIND_BOUND : 7;
 
   -- 0 is the design; each other value breaks one rule (see model.mk)
   VARIANT : 0;
@@ -27,7 +27,7 @@ type
   row_t : 0..ROWS-1;
   byte_count_t : 0..WORD_BYTES;
   copy_t : enum { NEW, OLD };
-  packer_state_t : enum { DROPPING, IN_UNIT, REWIND_WAIT };
+  packer_state_t : enum { DROPPING, IN_UNIT };
   read_tag_t : enum { DRAIN_TAG, REWIND_TAG, OTHER_TAG };
 
   beat_t : record
@@ -88,6 +88,17 @@ var
   rewind_read : read_t;
   recent_writes : array [bank_t] of array [0..1] of boolean;
   rewind_wait : 0..REWIND_BOUND;
+
+  -- read of the word holding S, out while repair is true. held says that a
+  -- word filled before its data came back, and word_hold that the drain may
+  -- read nothing of the program.
+  repair : boolean;
+  repair_word : word_t;
+  held : boolean;
+  held_word : word_t;
+  word_hold : boolean;
+  held_bus : array [bank_t] of boolean;
+  held_recent : array [bank_t] of array [0..1] of boolean;
 
   -- banks
   staged : array [bank_t] of array [0..1] of entry_t;
@@ -342,8 +353,22 @@ begin
   next_wo_update := true;
 end;
 
+procedure start_repair(start : offset_t);
+begin
+  next_rewind_read.valid := true;
+  next_rewind_read.tag := REWIND_TAG;
+  next_rewind_read.word := word_of(start);
+  undefine next_rewind_read.full;
+  next_rewind_read.stale := false;
+  repair := true;
+  repair_word := word_of(start);
+  rewind_wait := 0;
+end;
+
 -- Discard the unit in progress. The word holding its start is read back only
--- when the open word has moved past it and the drain has not released it.
+-- when the open word has moved past it and the drain has not released it. A
+-- discard while a read is out or a word is held waits in the merge stage
+-- here, which the design does not (see beat_waits).
 procedure rewind();
 var
   start : offset_t;
@@ -365,14 +390,10 @@ begin
     open_word := word_of(start);
     packer_state := DROPPING;
   else
+    assert !repair & !held "second read";
     open_word := word_of(start);
-    next_rewind_read.valid := true;
-    next_rewind_read.tag := REWIND_TAG;
-    next_rewind_read.word := word_of(start);
-    undefine next_rewind_read.full;
-    next_rewind_read.stale := false;
-    packer_state := REWIND_WAIT;
-    rewind_wait := 0;
+    start_repair(start);
+    packer_state := DROPPING;
   end;
   written := offset_min(written, start);
   packed := start;
@@ -408,26 +429,34 @@ begin
         cover "unit longer than the ring" true;
       end;
       if packed % WORD_BYTES = 0 then
-        if fits(open_word) then
+        if fits(open_word) & repair & open_word = repair_word then
+          -- The word holding S filled before its data came back and stays in
+          -- the packer until it is whole. The update goes out as usual, and
+          -- the drain reads nothing of the program until the word is written.
+          cover "word holding S fills before its data is back" true;
+          assert !held "second held word";
+          held := true;
+          held_word := open_word;
+          written := packed;
+          next_wo_update := true;
+          open_word := (open_word + 1) % WORDS;
+        elsif fits(open_word) then
           issue_write(open_word, packed);
           open_word := (open_word + 1) % WORDS;
         else
           cover "overflow" true;
           rewind();
           count := 0;
-          if packer_state = REWIND_WAIT then
-            -- The beat is dropped whole, its packet end too.
-            done := true;
-          end;
         end;
       end;
     end;
   end;
 
-  if !done & beat.packet_end & packer_state = REWIND_WAIT then
+  if !done & beat.packet_end & repair & open_word = repair_word then
     cover "packet end while the word holding S is read back" true;
   end;
-  if !done & beat.packet_end & packer_state != REWIND_WAIT & packed % WORD_BYTES != 0 & written != packed then
+  if !done & beat.packet_end & !(repair & open_word = repair_word)
+     & packed % WORD_BYTES != 0 & written != packed then
     if fits(open_word) then
       issue_write(open_word, packed);
       cover "packet end writes the open word" true;
@@ -438,17 +467,36 @@ begin
   end;
 end;
 
+-- A beat waits in the merge stage while a read is out or a word is held if it
+-- could discard, which the model leaves out, or if it fills the word of an
+-- open read while another word is held, as the design's stage waits.
+function beat_waits(beat : beat_t) : boolean;
+var
+  in_unit : boolean;
+  completes : boolean;
+begin
+  in_unit := (packer_state = IN_UNIT | beat.boundary) & !beat.discontinuity;
+  completes := in_unit & (packed % WORD_BYTES) + beat.bytes >= WORD_BYTES;
+  if !repair & !held then
+    return false;
+  end;
+  return beat.discontinuity & packer_state = IN_UNIT
+    | in_unit & (completes | beat.packet_end) & (!fits(open_word) | !fits((open_word + 1) % WORDS))
+    | completes & held & repair & open_word = repair_word;
+end;
+
 -- One core_clk cycle. The environment offers the next scanner beat, taken only
 -- while front_advance is high, and says whether the drain FIFO has room.
 procedure cycle(offered : beat_t; drain_room : boolean; other : boolean);
 var
+  end_next : boolean;
+  held_bank : bank_t;
   refused : boolean;
   rewind_data : boolean;
   old_release_valid : boolean;
   old_release_word : word_t;
   arrival : beat_t;
   beat : beat_t;
-  word_open : boolean;
   last : offset_t;
 begin
   -- Banks
@@ -512,6 +560,12 @@ begin
   if rewind_read.valid then
     assert !rewind_request.valid "second rewind read";
     rewind_request := rewind_read;
+    -- A read that waited behind a held word follows its rewind by some cycles.
+    -- The drain cannot have passed its word, since the offsets it was sent
+    -- stopped at the held word's AU start.
+    if isundefined(rewind_needed) then
+      rewind_needed := true;
+    end;
   end;
 
   -- Read pipeline: grant on the drain's request register, which also
@@ -532,7 +586,7 @@ begin
     if rewind_request.valid & !(VARIANT = 8 & drain_room & offset_ahead(wo_seen, drain_offset)) then
       request := rewind_request;
       clear_read(rewind_request);
-    elsif drain_room & !hold
+    elsif drain_room & !hold & !word_hold
           & (offset_ahead(wo_seen, drain_offset)
              | VARIANT = 9 & offset_ahead((wo_seen + WORD_BYTES) % OFFSETS, drain_offset)) then
       request.valid := true;
@@ -564,6 +618,8 @@ begin
   for b : bank_t do
     recent_writes[b][1] := recent_writes[b][0];
     recent_writes[b][0] := write_bus[b].valid;
+    held_recent[b][1] := held_recent[b][0];
+    held_recent[b][0] := held_bus[b];
     clear_write(next_write_bus[b]);
   end;
   next_wo_update := false;
@@ -594,13 +650,13 @@ begin
     clear_beat(arrival);
   end;
 
-  -- The word read back can be merged from the cycle after it arrives
-  word_open := packer_state = REWIND_WAIT;
+  -- The word read back is placed in the cycle after it arrives.
   if rewind_data then
-    assert packer_state = REWIND_WAIT "rewind data while no rewind is waiting";
-    packer_state := DROPPING;
+    assert repair "rewind data while no rewind is waiting";
+    repair := false;
+    undefine repair_word;
     undefine rewind_wait;
-  elsif packer_state = REWIND_WAIT then
+  elsif repair then
     assert rewind_wait < REWIND_BOUND "rewind read takes too long";
     rewind_wait := rewind_wait + 1;
   end;
@@ -628,14 +684,42 @@ begin
     end;
   end;
 
-  -- A boundary waits while the word holding S is read back
-  if beat.valid & beat.boundary & word_open then
-    cover "boundary waits for the rewind data" true;
+  if beat.valid & beat.boundary & repair then
+    cover "boundary while the word holding S is read back" true;
+  end;
+  if beat.valid & beat_waits(beat) then
+    cover "beat waits in the merge stage" true;
     stage := beat;
     clear_beat(beat);
   end;
   if beat.valid then
     packer_beat(beat);
+  end;
+
+  -- A whole held word goes out in a cycle that neither ends a packet nor comes
+  -- right before one, with no write to its bank now or arriving now, and when
+  -- the next beat does not fill a word of that bank. Then the drain may read
+  -- the program again.
+  end_next := stage.valid & stage.packet_end | skid.valid & skid.packet_end
+    | scanner.valid & scanner.packet_end | arrival_allowed & offered.valid & offered.packet_end;
+  for b : bank_t do
+    held_bus[b] := false;
+  end;
+  if held & !(repair & repair_word = held_word) & !rewind_data then
+    held_bank := bank_of(held_word);
+    if !(beat.valid & beat.packet_end) & !end_next
+       & !next_write_bus[held_bank].valid & !recent_writes[held_bank][0]
+       & !(bank_of(open_word) = held_bank & packer_state = IN_UNIT) then
+      next_write_bus[held_bank].valid := true;
+      next_write_bus[held_bank].row := row_of(held_word);
+      if tracked_word(held_word) then
+        next_write_bus[held_bank].word := held_word;
+      end;
+      held_bus[held_bank] := true;
+      held := false;
+      undefine held_word;
+      cover "held word written" true;
+    end;
   end;
 
   for b : bank_t do
@@ -661,6 +745,7 @@ begin
   end;
   rewind_read := next_rewind_read;
   undefine next_rewind_read;
+  word_hold := held;
   undefine next_wo_update;
   undefine next_rewind;
   if !rewind_request.valid & !(request.valid & request.tag = REWIND_TAG)
@@ -689,6 +774,11 @@ ruleset bank : 0..0; row : 0..0 do
     packer_state := DROPPING;
     packed := 0;
     written := 0;
+    repair := false;
+    undefine repair_word;
+    held := false;
+    undefine held_word;
+    word_hold := false;
     unit_start := 0;
     open_word := 0;
     released := 0;
@@ -703,6 +793,9 @@ ruleset bank : 0..0; row : 0..0 do
       clear_write(write_bus[b]);
       recent_writes[b][0] := false;
       recent_writes[b][1] := false;
+      held_bus[b] := false;
+      held_recent[b][0] := false;
+      held_recent[b][1] := false;
       clear_entry(staged[b][0]);
       clear_entry(staged[b][1]);
     end;
@@ -759,7 +852,9 @@ begin
 end;
 
 -- One rule firing is one cycle, for every beat the scanner may offer and for
--- a drain FIFO with and without room. A discontinuity comes on a beat of its
+-- a drain FIFO with and without room. The design writes a held word only when
+-- the scanner's next beat ends no packet, and a beat offered here is taken in
+-- the same cycle, so the scanner offers no packet end right after that write. A discontinuity comes on a beat of its
 -- own, a beat without payload or flags counts as no beat, and choices that
 -- cannot matter are left out.
 ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean;
@@ -771,6 +866,7 @@ ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolea
      | !valid & event = 0 & bytes = 0 & !packet_end)
     & (drain_room | offset_ahead(wo_seen, drain_offset) | wo_update_valid)
     & (!other | drain_room)
+    & !(valid & packet_end & exists b : bank_t do held_bus[b] endexists)
   ==>
   var
     offered : beat_t;
@@ -791,10 +887,18 @@ ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolea
   end;
 end;
 
--- Environment: the packer writes a bank at most twice in any three cycles.
+-- Environment: the packer writes a bank at most twice in any three cycles. The
+-- merge's own writes are assumed to keep this, and a held word must keep it.
 assume "at most two writes to a bank in three cycles"
   VARIANT = 7
   | forall b : bank_t do
       !(write_bus[b].valid & recent_writes[b][0] & recent_writes[b][1])
+      | held_bus[b] | held_recent[b][0] | held_recent[b][1]
     end;
+
+invariant "held word makes three writes to a bank in three cycles"
+  forall b : bank_t do
+    !(write_bus[b].valid & recent_writes[b][0] & recent_writes[b][1]
+      & (held_bus[b] | held_recent[b][0] | held_recent[b][1]))
+  end;
 

@@ -164,6 +164,8 @@ module cpb #(
   logic          rewind_read_ready;
   logic          rewind_data_valid;
   logic [127:0]  rewind_data;
+  logic          word_hold_valid;
+  logic [5:0]    word_hold_program;
   logic          release_valid;
   logic [5:0]    release_program;
   logic [9:0]    release_word;
@@ -192,6 +194,8 @@ module cpb #(
     .rewind_read_ready(rewind_read_ready),
     .rewind_data_valid(rewind_data_valid),
     .rewind_data(rewind_data),
+    .word_hold_valid(word_hold_valid),
+    .word_hold_program(word_hold_program),
     .release_valid(release_valid),
     .release_program(release_program),
     .release_word(release_word),
@@ -248,6 +252,8 @@ module cpb #(
     .rewind_read_ready(rewind_read_ready),
     .rewind_data_valid(rewind_data_valid),
     .rewind_data(rewind_data),
+    .word_hold_valid(word_hold_valid),
+    .word_hold_program(word_hold_program),
     .release_valid(release_valid),
     .release_program(release_program),
     .release_word(release_word),

@@ -27,6 +27,8 @@ module cpb_drain
   output logic                    rewind_read_ready,
   output logic                    rewind_data_valid,
   output logic [127:0]            rewind_data,
+  input  logic                    word_hold_valid,
+  input  logic [5:0]              word_hold_program,
   output logic                    release_valid,
   output logic [5:0]              release_program,
   output logic [9:0]              release_word,
@@ -114,6 +116,7 @@ module cpb_drain
   logic [PROGRAMS-1:0] same_word;
   logic [PROGRAMS-1:0] eligible;
   logic [PROGRAMS-1:0] held;
+  logic [PROGRAMS-1:0] blocked;
   logic [PROGRAMS-1:0] hold_end;
   logic [PROGRAMS-1:0] row_stale;
   logic [PROGRAMS-1:0] move_hit;
@@ -219,7 +222,8 @@ module cpb_drain
 
     // Bytes to send: WO beyond D, and D known to be final
     assign same_word[p] = write_offset[p][31:4] == read_offset[p][31:4];
-    assign eligible[p] = !(same_word[p] && write_offset[p][3:0] == read_offset[p][3:0]) && !held[p] && !row_stale[p];
+    assign eligible[p] = !(same_word[p] && write_offset[p][3:0] == read_offset[p][3:0]) && !blocked[p]
+                         && !row_stale[p];
   end
 
   // Hold after a rewind that moved D back, until the port has taken every
@@ -237,6 +241,19 @@ module cpb_drain
       end
       if (move_hit[p]) begin
         hold_until[p] <= issue_count;
+      end
+    end
+  end
+
+  // A program issues nothing while it is held, nor while the packer holds a
+  // word of it that filled before its lanes below S came back. The packer's
+  // hold arrives here together with the first WO update beyond that word.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROGRAMS; p++) begin
+      if (reset) begin
+        blocked[p] <= 1'b0;
+      end else begin
+        blocked[p] <= move_hit[p] || (held[p] && !hold_end[p]) || (word_hold_valid && word_hold_program == 6'(p));
       end
     end
   end
@@ -673,7 +690,8 @@ module cpb_drain
       .read_data(ram_read_data[k*64 +: 64]),
       .write_enable(ram_write_enable),
       .write_address(ram_write_address),
-      .write_data(ram_write_data[k*64 +: 64])
+      .write_data(ram_write_data[k*64 +: 64]),
+      .write_mask({64{1'b1}})
     );
   end
 

@@ -4,8 +4,10 @@
 // in the partial-word memory, while the program in the merge stage keeps them
 // in registers, so back-to-back packets of one program never read an older
 // copy. A discard rewinds WO to the AU start and drops bytes up to the next
-// boundary. The word that holds the AU start is read back beside the merge,
-// which waits for it only when the next AU's first bytes come before it.
+// boundary. When the word that holds the AU start must be read back, merging
+// goes on at one pass a cycle, and the returned lanes below S are patched into
+// the program's copy of that word wherever it is, or into the word itself if
+// it filled meanwhile and is held back from the bank.
 module cpb_packer
   import cpb_pkg::*;
 #(
@@ -30,6 +32,8 @@ module cpb_packer
   input  logic         rewind_read_ready,
   input  logic         rewind_data_valid,
   input  logic [127:0] rewind_data,
+  output logic         word_hold_valid,
+  output logic [5:0]   word_hold_program,
   input  logic         release_valid,
   input  logic [5:0]   release_program,
   input  logic [9:0]   release_word,
@@ -64,7 +68,7 @@ module cpb_packer
     logic       overflow;
     logic       rewind;
     logic       restart;
-    logic       merge_hold;
+    logic       restart_overflow;
   } pass_control_t;
 
   // Ring full is checked on the word of the pass's last byte. The released
@@ -74,13 +78,13 @@ module cpb_packer
     input logic [3:0] fill,
     input logic       discarding,
     input logic [9:0] word,
+    input logic [9:0] start_word,
     input logic [9:0] released,
     input logic       discontinuity,
     input logic [1:0] unit_back,
     input logic [4:0] kept_count,
     input logic [4:0] all_count,
-    input logic       restart_beat,
-    input logic       start_ready
+    input logic       restart_beat
   );
     logic       discard_now;
     logic       restarting;
@@ -93,18 +97,21 @@ module cpb_packer
     logic       bytes;
     logic [5:0] fill_sum;
     logic       spills;
-    logic [9:0] used;
+    logic [9:0] used_open;
+    logic [9:0] used_start;
     logic       ring_full;
+    logic       start_full;
+    logic       start_overflow;
 
     // A discard whose beat starts the next AU takes its bytes at S in the same
-    // pass, with the fill at S. It needs the bytes below S in the open word, or
-    // none that are still to be sent, and room for two words beyond the open
-    // one, which is more than the bytes at S can reach. Otherwise the beat is
-    // merged again after the discard.
-    used = word - released;
+    // pass, with the fill at S, so its ring check is made on the word of S.
+    // If the beat does not fit there, it is dropped and the discard is
+    // reported as an overflow of length 0 at S.
     discard_now = discontinuity && !discarding;
-    restarting = discard_now && restart_beat && start_ready && (used[9] || used < 10'(RING_WORDS - 2));
+    restarting = discard_now && restart_beat;
     keeping = discarding || restarting;
+    used_open = word - released;
+    used_start = start_word - released;
 
     // The fill plus each byte count a pass can take, side by side, so that the
     // choice of count comes after the sums
@@ -128,22 +135,35 @@ module cpb_packer
     end
 
     spills = fill_sum > 6'd16;
-    ring_full = !used[9] && (spills ? used >= 10'(RING_WORDS - 1) : used >= 10'(RING_WORDS));
+    ring_full = !used_open[9] && (spills ? used_open >= 10'(RING_WORDS - 1) : used_open >= 10'(RING_WORDS));
 
     // A beat whose restored start code makes it reach a third word fills two
     // words at once. It is checked on its last byte, up to two words on, so
     // that a beat that cannot be stored is dropped whole.
     if (two_word) begin
-      ring_full = !used[9] && (third_spill ? used >= 10'(RING_WORDS - 2) : used >= 10'(RING_WORDS - 1));
+      ring_full = !used_open[9]
+                  && (third_spill ? used_open >= 10'(RING_WORDS - 2) : used_open >= 10'(RING_WORDS - 1));
     end
 
-    pass_control.fill_low = fill_sum[3:0];
-    pass_control.full = fill_sum >= 6'd16;
-    pass_control.double = two_word;
-    pass_control.overflow = bytes && ring_full && !restarting;
+    // The same check from S, with the kept bytes, made beside the other so
+    // that the choice between them comes last
+    if (unit_back != 2'd0 && third_word) begin
+      start_full = !used_start[9]
+                   && (third_spill ? used_start >= 10'(RING_WORDS - 2) : used_start >= 10'(RING_WORDS - 1));
+    end else begin
+      start_full = !used_start[9]
+                   && (kept_sum > 6'd16 ? used_start >= 10'(RING_WORDS - 1) : used_start >= 10'(RING_WORDS));
+    end
+    start_overflow = kept_count != 5'd0 && start_full;
+
+    // A beat that does not fit at S stores nothing, so the pass leaves WO at S
+    pass_control.fill_low = restarting && start_overflow ? fill : fill_sum[3:0];
+    pass_control.full = fill_sum >= 6'd16 && !(restarting && start_overflow);
+    pass_control.double = two_word && !(restarting && start_overflow);
+    pass_control.overflow = restarting ? start_overflow : bytes && ring_full;
     pass_control.rewind = discard_now || (pass_control.overflow && !discarding);
     pass_control.restart = restarting;
-    pass_control.merge_hold = discard_now && kept_count != 5'd0 && !restarting;
+    pass_control.restart_overflow = restarting && start_overflow;
   endfunction
 
   // Front hold and skid entry
@@ -168,7 +188,6 @@ module cpb_packer
   logic                stage_clk;
   logic                stage_bypass;
   logic [3:0]          bypass_select;
-  logic                stage_replay;
   logic [5:0]          stage_program;
   logic                stage_last;
   logic                stage_discontinuity;
@@ -190,7 +209,8 @@ module cpb_packer
   logic                stage_discarding;
   logic                stage_stored;
   logic [3:0]          stage_fill;
-  logic                stage_start_ready;
+  logic [9:0]          stage_start_word;
+  logic [9:0]          start_word;
   logic                stage_restart;
   logic                restart_incoming;
 
@@ -203,8 +223,7 @@ module cpb_packer
   logic [31:0]  fetch_offset;
   logic         fetch_discarding;
   logic         fetch_stored;
-  logic [3:0]   fetch_start_lane;
-  logic         fetch_start_ready;
+  logic [13:0]  fetch_start;
 
   // Live program: the last one merged
   logic                live_valid;
@@ -232,6 +251,7 @@ module cpb_packer
   logic [63:0]  memory_write_data [3];
   logic         writeback;
   logic [127:0] memory_word;
+  logic [127:0] memory_mask;
   logic [5:0]   memory_write_program;
   logic         read_clean;
   logic         read_clean_q;
@@ -244,7 +264,6 @@ module cpb_packer
   logic [CONTEXT_BITS-1:0] merge_context;
   logic [ROW_BITS-1:0]     idle_row;
   logic                merge_active;
-  logic                merge_done;
   logic                waiting;
   logic [127:0]        context_word;
   logic [31:0]         ctx_wo;
@@ -262,9 +281,6 @@ module cpb_packer
   pass_control_t       control;
   logic [3:0]          fill;
   logic [3:0]          live_fill;
-  logic                start_ready;
-  logic                live_start_ready;
-  logic [9:0]          live_start_distance;
   logic                restart;
   logic [3:0]          open_bank;
   logic [ROW_BITS-1:0] open_row;
@@ -274,7 +290,6 @@ module cpb_packer
   logic [27:0]         start_second;
   logic                start_turns;
   logic [31:0]         restart_sum;
-  logic                merge_hold;
   logic                full;
   logic [151:0]        merge_bytes;
   logic [127:0]        low_word;
@@ -295,7 +310,6 @@ module cpb_packer
   logic                read_back;
   logic [9:0]          start_distance;
   logic                start_released;
-  logic                final_pass;
   logic [31:0]         boundary_offset;
   logic signed [6:0]   boundary_lane;
   logic [ROW_BITS-1:0] boundary_row;
@@ -309,31 +323,78 @@ module cpb_packer
   logic [31:0]         next_committed;
   logic                block_write;
 
-  // Rewind reads: two waiting, one in flight, and the word returned
-  logic                request_valid;
-  logic [5:0]          request_program;
-  logic [3:0]          request_bank;
-  logic [7:0]          request_row;
-  logic                queued_valid;
-  logic [5:0]          queued_program;
-  logic [3:0]          queued_bank;
-  logic [7:0]          queued_row;
-  logic                request_taken;
-  logic                request_load;
-  logic                queued_load;
-  logic                queue_full;
-  logic                flight_valid;
-  logic [5:0]          flight_program;
-  logic                rebuilt_valid;
-  logic [5:0]          rebuilt_program;
+  // Read-backs. A slot holds a read from its rewind until its word is
+  // placed, and the rebuilt register takes one returned word, or one word
+  // that filled before its read came back.
+  localparam int SLOTS = 4;
+
+  logic [SLOTS-1:0]    slot_valid;
+  logic [SLOTS-1:0]    slot_sent;
+  logic [5:0]          slot_program [SLOTS];
+  logic [13:0]         slot_start [SLOTS];
+  logic [7:0]          slot_row [SLOTS];
+  logic [SLOTS-1:0]    slot_tied;
+  logic [SLOTS-1:0]    slot_blocked;
+  logic [SLOTS-1:0]    slot_ready;
+  logic [SLOTS-1:0]    slot_stage;
+  logic [SLOTS-1:0]    slot_target;
+  logic                slots_full;
+  logic [1:0]          free_slot;
+  logic [1:0]          send_slot;
+  logic [1:0]          target_slot;
+  logic                target_hit;
+  logic                send;
+  logic [1:0]          flight_slot [SLOTS];
+  logic [1:0]          flight_head;
+  logic [1:0]          next_head;
+  logic [1:0]          flight_tail;
+  logic [1:0]          return_slot;
+  logic                allocate;
+  logic [1:0]          allocate_slot;
+  logic                allocate_sent;
+  logic                own;
+  logic                convert;
+
+  logic                rebuilt_landed;
+  logic                rebuilt_deferred;
+  logic [1:0]          rebuilt_slot;
+  logic [5:0]          held_program;
+  logic [13:0]         held_start;
+  logic [7:0]          held_row;
+  logic [5:0]          landing_program;
+  logic [3:0]          landing_lane;
+  logic [3:0]          split_lane;
   logic [127:0]        rebuilt_word;
-  logic                rebuilt_clk;
-  logic                stage_awaiting;
+  logic                rebuilt_ready;
+  logic                rebuilt_landing;
   logic                stage_rebuilt;
   logic                rebuilt_used;
   logic                rebuilt_live;
   logic                rebuilt_written;
   logic                rebuilt_flush;
+  logic                flush_ready;
+  logic                slots_wait;
+  logic                landing_placed;
+  logic                landing_dropped;
+  logic                land_own;
+  logic                land_new;
+  logic                land;
+  logic                return_tied;
+  logic [3:0]          return_lane;
+  logic                pass_pending;
+  logic                open_pending;
+  logic [1:0]          defer_slot;
+  logic                defer_now;
+  logic                capture_late;
+  logic                defer_go;
+  logic [3:0]          defer_bank;
+  logic                stage_slot_pending;
+  logic                may_fill;
+  logic                own_early;
+  logic [13:0]         start_early;
+  logic                restart_early;
+  logic                settle;
+  logic                held_wait;
 
   // Output staging
   bank_write_t write_a_next;
@@ -366,14 +427,24 @@ module cpb_packer
     assign incoming[i] = skid_select[i % 4] ? skid_beat[i] : scan_beat[i];
   end
 
-  // The merge stage waits only for a program whose word is still being read
-  // back when its next AU's bytes arrive, or, with two reads waiting, for a beat
-  // that could rewind once more.
-  assign waiting = stage_valid && ((stage_awaiting && stage_kept_count != 5'd0)
-                                   || (queue_full && !ctx_discarding));
+  // The merge stage waits only while the rebuilt register holds a word that
+  // filled early and a pass could fill another such word, while every read
+  // slot is taken and a pass could rewind, and for the cycle after a held
+  // word or a returned word is placed during such a wait. Each test is made on
+  // the stage beat alone, before the pass decides anything, so
+  // it takes in more passes than need it. A discard that starts the next AU
+  // at the S of its own held word reuses the register. For an idle program
+  // the fill of such a beat is the lane of S.
+  assign stage_slot_pending = (slot_stage & ~slot_tied) != '0;
+  assign slots_wait = stage_valid && slots_full && !ctx_discarding;
+  assign restart_early = stage_restart && stage_discontinuity && !ctx_discarding;
+  assign may_fill = stage_kept_count != 5'd0 || (!ctx_discarding && stage_all_count != 5'd0);
+  assign start_early = stage_bypass ? live_s[13:0] : {stage_start_word, stage_fill};
+  assign own_early = stage_program == held_program && start_early == held_start;
+  assign held_wait = rebuilt_deferred && may_fill && (stage_slot_pending || (restart_early && !own_early));
+  assign waiting = stage_valid && (held_wait || slots_wait || settle);
   assign merge_active = stage_valid && !waiting;
-  assign merge_done = merge_active && !merge_hold;
-  assign stage_load = incoming_valid && (!stage_valid || merge_done);
+  assign stage_load = incoming_valid && (!stage_valid || merge_active);
   assign skid_load = !skid_valid && scan_available && front_advance && !stage_load;
   assign skid_valid_next = skid_valid ? !stage_load : skid_load;
 
@@ -389,7 +460,7 @@ module cpb_packer
       skid_select <= {4{skid_valid_next}};
       scan_taken <= !front_advance && (scan_taken || (scan_available && !skid_valid && stage_load));
       front_advance <= !skid_valid_next;
-      stage_valid <= stage_load || (stage_valid && !merge_done);
+      stage_valid <= stage_load || (stage_valid && !merge_active);
     end
   end
 
@@ -455,24 +526,17 @@ module cpb_packer
     stage_wo <= fetch_offset;
     stage_discarding <= fetch_discarding;
     stage_stored <= fetch_stored;
-    stage_fill <= restart_incoming && !fetch_discarding ? fetch_start_lane : fetch_offset[3:0];
-    stage_start_ready <= fetch_start_ready;
+    stage_fill <= restart_incoming && !fetch_discarding ? fetch_start[3:0] : fetch_offset[3:0];
+    stage_start_word <= fetch_start[13:4];
   end
 
   assign restart_incoming = incoming.discontinuity && incoming.unit_start;
 
-  // A beat held for another pass belongs to the live program by then
   always_ff @(posedge clk) begin
     if (stage_load) begin
       stage_bypass <= incoming_bypass;
       bypass_select <= {4{incoming_bypass}};
-      stage_replay <= 1'b0;
       stage_restart <= restart_incoming;
-    end else if (merge_active) begin
-      stage_bypass <= 1'b1;
-      bypass_select <= '1;
-      stage_replay <= 1'b1;
-      stage_restart <= 1'b0;
     end
   end
 
@@ -487,14 +551,22 @@ module cpb_packer
   assign memory_read_program = stage_valid && !merge_active ? stage_program : incoming.program_id;
   assign memory_read = stage_valid && !merge_active ? !stage_bypass : incoming_valid && !incoming_bypass;
 
-  // A rebuilt word goes to memory in place of the live copy, which is stale.
-  // The choice uses no late signal, since the flush cannot meet a writeback.
-  assign memory_word = rebuilt_valid && (rebuilt_flush || live_program == rebuilt_program) ? rebuilt_word
-                                                                                           : live_word;
+  // Returned lanes go to memory in place of the live copy's, which are stale.
+  // An idle program's entry takes them alone, under the write mask. The choice
+  // uses no late signal, since the flush cannot meet a writeback.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_memory_word
+    logic patched;
+
+    assign patched = rebuilt_landing && 4'(lane) < landing_lane
+                     && (flush_ready || live_program == landing_program);
+    assign memory_word[8*lane +: 8] = patched ? rebuilt_word[8*lane +: 8] : live_word[8*lane +: 8];
+    assign memory_mask[8*lane +: 8] = {8{!flush_ready || 4'(lane) < landing_lane}};
+  end
+
   assign memory_write_data[0] = memory_word[63:0];
   assign memory_write_data[1] = memory_word[127:64];
   assign memory_write_data[2] = {14'd0, live_start_split, live_start_behind, live_wo_row, live_s_row, live_s};
-  assign memory_write_program = rebuilt_flush ? rebuilt_program : live_program;
+  assign memory_write_program = flush_ready ? landing_program : live_program;
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
     cpb_rf_64x64 u_ram (
@@ -504,7 +576,8 @@ module cpb_packer
       .read_data(memory_read_data[k]),
       .write_enable(k < 2 ? writeback || rebuilt_flush : writeback),
       .write_address(memory_write_program),
-      .write_data(memory_write_data[k])
+      .write_data(memory_write_data[k]),
+      .write_mask(k < 2 ? memory_mask[64 * (k % 2) +: 64] : {64{1'b1}})
     );
   end
 
@@ -525,8 +598,12 @@ module cpb_packer
   assign {context_word, ctx_s, ctx_wo, ctx_committed, ctx_discarding, ctx_s_row, ctx_wo_row, ctx_start_split,
           ctx_start_behind} = merge_context;
 
-  // A word read back after a rewind stands in for the program's own copy until it is used or stored
-  assign ctx_word = stage_rebuilt ? rebuilt_word : context_word;
+  // Returned lanes stand in for the program's own copy below S until they
+  // are placed
+  for (genvar lane = 0; lane < 16; lane++) begin : g_context_word
+    assign ctx_word[8*lane +: 8] = stage_rebuilt && 4'(lane) < landing_lane
+                                   ? rebuilt_word[8*lane +: 8] : context_word[8*lane +: 8];
+  end
 
   // Fill of this pass: the AU start's lane in a discard that starts the next AU,
   // else the write offset's. The idle program's choice was made at the stage
@@ -537,20 +614,16 @@ module cpb_packer
     assign fill[i] = bypass_select[i] ? live_fill[i] : stage_fill[i];
   end
 
-  assign start_ready = bypass_select[0] ? live_start_ready : stage_start_ready;
-  assign live_start_distance = ctx_released - live_s[13:4];
-  assign live_start_ready = live_s[3:0] == 4'd0 || !live_start_split
-                            || (live_start_distance != 10'd0 && !live_start_distance[9]);
-
   // Byte count and decisions of this pass
-  assign control = pass_control(fill, ctx_discarding, ctx_wo[13:4], ctx_released,
-                                stage_discontinuity && !stage_replay, stage_unit_back, stage_kept_count,
-                                stage_all_count, stage_restart, start_ready);
+  // The word of S comes from flops, because the memory's copy arrives too late
+  // for the ring check behind it
+  assign start_word = bypass_select[1] ? live_s[13:4] : stage_start_word;
+  assign control = pass_control(fill, ctx_discarding, ctx_wo[13:4], start_word, ctx_released, stage_discontinuity,
+                                stage_unit_back, stage_kept_count, stage_all_count, stage_restart);
   assign restart = control.restart;
   assign full = control.full;
   assign overflow = control.overflow;
   assign rewind = control.rewind;
-  assign merge_hold = control.merge_hold;
   assign double = control.double && !overflow;
   assign merge_bytes = ctx_discarding || stage_restart ? stage_kept_bytes : {24'd0, stage_all_bytes};
 
@@ -568,8 +641,7 @@ module cpb_packer
   // sent again, so that word need not be read back.
   assign start_distance = ctx_released - ctx_s[13:4];
   assign start_released = start_distance != 10'd0 && !start_distance[9];
-  assign read_back = rewind && !restart && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
-  assign final_pass = !merge_hold;
+  assign read_back = rewind && ctx_s[3:0] != 4'd0 && ctx_start_split && !start_released;
 
   // Index of the open word and of its neighbours, from the context alone, so
   // that the offsets of a pass only pick among them
@@ -659,7 +731,7 @@ module cpb_packer
     if (restart) begin
       next_wo = restart_sum;
       next_wo_row = start_turns ? open_row_after : ctx_s_row;
-      next_discarding = 1'b0;
+      next_discarding = control.restart_overflow;
       committed_middle = ctx_start_behind ? ctx_s : ctx_committed;
       if (control.double) begin
         next_word = {112'd0, third_bytes};
@@ -698,24 +770,28 @@ module cpb_packer
   end
 
   // The open word goes to its bank at a packet end, except after a rewind to
-  // another word or while that word is read back. The bank already holds the
-  // bytes below S, and the drain's committed offset is back at S, so nothing is
-  // lost. The test leaves out the drain's released word, which is late here.
-  assign block_write = final_pass && stage_last && next_wo[3:0] != 4'd0 && !(rewind && ctx_start_split)
-                       && !stage_awaiting;
+  // another word and while its lanes below S are still to come back. The bank
+  // already holds the bytes below S, and the drain's committed offset is back
+  // at S, so nothing is lost. The test leaves out the drain's released word,
+  // which is late here.
+  assign block_write = stage_last && next_wo[3:0] != 4'd0 && !(rewind && ctx_start_split) && !open_pending;
   assign next_committed = block_write ? next_wo : committed_middle;
 
   // Bus words and stream events of this pass
   always_comb begin
-    write_a_next.valid = merge_active && full && !overflow;
+    write_a_next.valid = merge_active && full && !overflow && !defer_now;
     write_a_next.bank = open_bank;
     write_a_next.row = open_row;
     write_a_next.data = low_word;
 
     // A beat that fills two words sends the second on bus B, to the next bank.
     // It never ends a packet, whose last beat holds at most 12 bytes.
-    write_b_next.valid = merge_active && (block_write || double);
-    if (double) begin
+    write_b_next.valid = (merge_active && (block_write || double)) || defer_go;
+    if (defer_go) begin
+      write_b_next.bank = defer_bank;
+      write_b_next.row = held_row;
+      write_b_next.data = rebuilt_word;
+    end else if (double) begin
       write_b_next.bank = open_bank + 4'd1;
       write_b_next.row = open_row_second;
       write_b_next.data = high_word;
@@ -731,21 +807,21 @@ module cpb_packer
       write_b_next.data = next_word;
     end
 
-    event_next.valid = merge_active && (rewind || overflow || (final_pass && (stage_pes_start || stage_unit_start)));
+    event_next.valid = merge_active && (rewind || overflow || stage_pes_start || stage_unit_start);
     event_next.program_id = stage_program;
     event_next.discard = rewind || overflow;
     event_next.discard_overflow = overflow;
-    event_next.discard_end = ctx_wo;
-    event_next.timestamps = final_pass && stage_pes_start;
+    event_next.discard_end = control.restart_overflow ? ctx_s : ctx_wo;
+    event_next.timestamps = stage_pes_start;
     event_next.pts_valid = stage_pts_valid;
     event_next.pts = stage_pts;
     event_next.dts_valid = stage_dts_valid;
     event_next.dts = stage_dts;
-    event_next.boundary = final_pass && !overflow && stage_unit_start;
+    event_next.boundary = !overflow && stage_unit_start;
     event_next.boundary_offset = boundary_offset;
   end
 
-  assign update_next = merge_active && (rewind || write_a_next.valid || write_b_next.valid);
+  assign update_next = merge_active && (rewind || write_a_next.valid || block_write || double);
   assign rewind_next = merge_active && rewind;
 
   // Output registers
@@ -765,9 +841,12 @@ module cpb_packer
     end
   end
 
+  // The output registers load on every pass that could send, so that their
+  // gates need none of the pass's late decisions. The valid flops alone say
+  // what was sent. A held word is loaded too, for the rebuilt word to copy.
   cpb_clock_gate u_write_a_gate (
     .clk(clk),
-    .enable(write_a_next.valid),
+    .enable(merge_active && full),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(write_a_clk)
@@ -779,7 +858,7 @@ module cpb_packer
 
   cpb_clock_gate u_write_b_gate (
     .clk(clk),
-    .enable(write_b_next.valid),
+    .enable((merge_active && (stage_last || stage_unit_back != 2'd0)) || defer_go),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(write_b_clk)
@@ -791,7 +870,7 @@ module cpb_packer
 
   cpb_clock_gate u_event_gate (
     .clk(clk),
-    .enable(event_next.valid),
+    .enable(merge_active),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(event_clk)
@@ -812,7 +891,7 @@ module cpb_packer
 
   cpb_clock_gate u_update_gate (
     .clk(clk),
-    .enable(update_next),
+    .enable(merge_active),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(update_clk)
@@ -825,7 +904,7 @@ module cpb_packer
 
   cpb_clock_gate u_rewind_gate (
     .clk(clk),
-    .enable(rewind_next),
+    .enable(merge_active),
     .scan_en(scan_en),
     .in_reset(reset),
     .gated_clk(rewind_clk)
@@ -836,81 +915,257 @@ module cpb_packer
     rewind_offset <= ctx_s;
   end
 
-  // Rewind reads go to the drain one at a time, after the last word returned
-  // has been used or stored
-  assign queue_full = request_valid && queued_valid;
-  assign rewind_read_valid = request_valid && !flight_valid && !rebuilt_valid;
-  assign rewind_read_bank = request_bank;
-  assign rewind_read_row = request_row;
-  assign request_taken = rewind_read_valid && rewind_read_ready;
-  assign request_load = merge_active && read_back && (!request_valid || (request_taken && !queued_valid));
-  assign queued_load = merge_active && read_back && !request_load;
+  // Read-backs. Every rewind that needs the word holding S takes a slot, and
+  // slots go to the drain as it takes them, so several reads can be out. A
+  // returned word lands in the rebuilt register, and its lanes below S are
+  // patched into the program's open word wherever that is: the live
+  // registers, the merge's copy, or the partial-word memory under its write
+  // mask. A word that fills before its lanes come back is held there instead
+  // and goes out on bus B once whole, while the drain holds that program. A
+  // word that returns while the register is taken is read again later.
+  for (genvar r = 0; r < SLOTS; r++) begin : g_slot_match
+    assign slot_tied[r] = rebuilt_deferred && !rebuilt_landed && rebuilt_slot == 2'(r);
+    assign slot_stage[r] = slot_valid[r] && slot_program[r] == stage_program;
+    assign slot_target[r] = slot_stage[r] && !slot_tied[r];
+    assign slot_blocked[r] = rebuilt_deferred && !slot_tied[r] && held_program == slot_program[r]
+                             && held_start[13:4] == slot_start[r][13:4];
+    assign slot_ready[r] = slot_valid[r] && !slot_sent[r] && !slot_blocked[r];
+  end
 
+  assign slots_full = slot_valid == '1;
+
+  always_comb begin
+    free_slot = '0;
+    for (int r = SLOTS - 1; r >= 0; r--) begin
+      if (!slot_valid[r]) begin
+        free_slot = 2'(r);
+      end
+    end
+    send_slot = '0;
+    for (int r = SLOTS - 1; r >= 0; r--) begin
+      if (slot_ready[r]) begin
+        send_slot = 2'(r);
+      end
+    end
+    target_slot = '0;
+    for (int r = SLOTS - 1; r >= 0; r--) begin
+      if (slot_target[r]) begin
+        target_slot = 2'(r);
+      end
+    end
+  end
+
+  assign rewind_read_valid = slot_ready != '0;
+  assign rewind_read_bank = slot_start[send_slot][7:4];
+  assign rewind_read_row = slot_row[send_slot];
+  assign send = rewind_read_valid && rewind_read_ready;
+
+  // Passes over a word whose lanes below S are still out: the open word of a
+  // program with a read not yet placed, or the word of S in a discard that
+  // starts the next AU and reads that word back. A read that is neither
+  // placed nor held with its word is always for the program's open word, so
+  // the test needs no word compare. A discard whose S lies in another word
+  // never writes at the packet end.
+  assign target_hit = slot_target != '0;
+  assign pass_pending = (target_hit && !stage_rebuilt) || (restart && read_back);
+  // The open word keeps its lanes below S out unless the pass fills it and
+  // holds it. A pass that fills it but overflows leaves it open, so its packet
+  // end must not write it over the bank's copy.
+  assign open_pending = target_hit && !stage_rebuilt && !defer_now;
+  assign defer_now = merge_active && pass_pending && full && !overflow && (restart || !rewind);
+  assign defer_slot = convert ? rebuilt_slot : (target_hit ? target_slot : free_slot);
+
+  // A rewind to the S of the word held in the register makes that word the
+  // open word again. Its lanes at and above S belong to the discarded AU, so
+  // the register keeps only the lanes below S, if they are back, as a
+  // returned word, unless the same pass fills the word again and holds it.
+  assign own = rebuilt_deferred && held_program == stage_program && held_start == ctx_s[13:0];
+  assign convert = merge_active && rewind && own;
+  assign allocate = merge_active && read_back && !(convert && (!rebuilt_landed || defer_now));
+  assign allocate_slot = free_slot;
+  assign allocate_sent = convert && !defer_go;
+
+  // Returned words
+  assign rebuilt_ready = rebuilt_landed && !capture_late;
+  assign rebuilt_landing = rebuilt_ready && !rebuilt_deferred;
+  assign landing_program = slot_program[rebuilt_slot];
+  assign landing_lane = slot_start[rebuilt_slot][3:0];
+  assign stage_rebuilt = rebuilt_landing && stage_program == landing_program;
+  assign rebuilt_used = merge_active && stage_rebuilt;
+  assign rebuilt_live = rebuilt_landing && live_valid && live_program == landing_program && !merge_active;
+  assign rebuilt_written = rebuilt_landing && writeback && live_program == landing_program;
+
+  // An idle program's lanes are written in a cycle that can bring no writeback
+  // and no read of that program's entry. Both are judged from the stage and
+  // incoming beats alone, so that the write data and mask need no late
+  // select. While the stage waits for a slot it reads only its own program's
+  // entry, and it waits one more cycle after a write to that entry.
+  assign flush_ready = rebuilt_landing && !(live_valid && live_program == landing_program)
+                       && (!stage_valid || stage_bypass || slots_wait);
+  assign rebuilt_flush = flush_ready && (slots_wait
+                                         || (!(stage_valid && stage_program == landing_program)
+                                             && !(incoming_valid && incoming.program_id == landing_program)));
+  assign landing_placed = rebuilt_used || rebuilt_live || rebuilt_written || rebuilt_flush;
+  assign landing_dropped = rebuilt_landing && !landing_placed && defer_now;
+
+  // The register takes a returned word for the word it holds, or when it
+  // holds nothing. The test uses registers alone, because it opens the lane
+  // gates. A word that lands in the cycle that another word fills early gives
+  // way and is read again.
+  assign return_tied = slot_tied[return_slot];
+  assign land = rewind_data_valid && (return_tied || !(rebuilt_deferred || rebuilt_landed));
+  assign land_own = land && ((return_tied && (!convert || defer_now)) || (!return_tied && defer_now
+                                                                          && defer_slot == return_slot));
+  assign land_new = land && !defer_now && (!return_tied || convert);
+  assign split_lane = capture_late ? held_start[3:0] : return_lane;
+  assign return_lane = slot_start[return_slot][3:0];
+
+  // A held word goes out on bus B in a cycle that leaves bus B and its bank to
+  // no other word and is neither a packet end nor right before one. Its bank
+  // then takes at most two writes in any three cycles, because only a packet
+  // end and the next packet's first beat write one bank in two cycles running.
+  // The stage beat is judged before its pass decides anything, so that the bus
+  // select needs no late signal. A beat of a program that drops bytes writes
+  // bus A only from a boundary on. While the stage waits, the word may go at
+  // any such free cycle, and the stage waits one more cycle after it if its
+  // pass could write that bank or end a packet.
+  assign defer_bank = held_start[7:4];
+  assign defer_go = rebuilt_deferred && rebuilt_ready
+                    && !(write_a_valid && write_a_word.bank == defer_bank)
+                    && !(write_b_valid && write_b_word.bank == defer_bank)
+                    && (waiting
+                        || (!(stage_valid && (stage_last || stage_restart
+                                              || (ctx_wo[7:4] == defer_bank && !(ctx_discarding && !stage_unit_start))
+                                              || (stage_unit_back != 2'd0 && stage_kept_count >= 5'd17)))
+                            && !(incoming_valid && incoming.index == LAST_BEAT)));
+
+  // Slots and the order of reads in the drain. A free slot takes the pass's
+  // program and S on every pass, and only its valid flag waits for the
+  // pass's decision.
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_valid <= 1'b0;
-      queued_valid <= 1'b0;
-      flight_valid <= 1'b0;
-      rebuilt_valid <= 1'b0;
+      slot_valid <= '0;
+      slot_sent <= '0;
+      flight_head <= '0;
+      flight_tail <= '0;
+      return_slot <= '0;
     end else begin
-      request_valid <= request_load || queued_valid || (request_valid && !request_taken);
-      queued_valid <= queued_load || (queued_valid && !request_taken);
-      flight_valid <= request_taken || (flight_valid && !rewind_data_valid);
-      rebuilt_valid <= rewind_data_valid || (rebuilt_valid && !rebuilt_used && !rebuilt_live && !rebuilt_written
-                                             && !rebuilt_flush);
+      for (int r = 0; r < SLOTS; r++) begin
+        if (allocate && allocate_slot == 2'(r)) begin
+          slot_valid[r] <= 1'b1;
+          slot_sent[r] <= allocate_sent;
+        end else begin
+          if ((land_own && return_slot == 2'(r))
+              || (rebuilt_slot == 2'(r) && rebuilt_landing && landing_placed)) begin
+            slot_valid[r] <= 1'b0;
+          end
+          if (send && send_slot == 2'(r)) begin
+            slot_sent[r] <= 1'b1;
+          end else if ((rewind_data_valid && !land_own && !land_new && return_slot == 2'(r))
+                       || (landing_dropped && rebuilt_slot == 2'(r))) begin
+            slot_sent[r] <= 1'b0;
+          end
+        end
+      end
+      if (send) begin
+        flight_tail <= flight_tail + 2'd1;
+      end
+      if (rewind_data_valid) begin
+        flight_head <= flight_head + 2'd1;
+      end
+      return_slot <= send && flight_tail == next_head ? send_slot : flight_slot[next_head];
     end
   end
+
+  // The slot of the next word to return is kept in a flop of its own, because
+  // it steers the lane gates of the rebuilt register
+  assign next_head = flight_head + 2'(rewind_data_valid);
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      request_program <= stage_program;
-      request_bank <= ctx_s[7:4];
-      request_row <= row_start;
-    end else if (request_taken) begin
-      request_program <= queued_program;
-      request_bank <= queued_bank;
-      request_row <= queued_row;
+    if (merge_active && !slots_full) begin
+      slot_program[free_slot] <= stage_program;
+      slot_start[free_slot] <= ctx_s[13:0];
+      slot_row[free_slot] <= row_start;
     end
-    if (queued_load) begin
-      queued_program <= stage_program;
-      queued_bank <= ctx_s[7:4];
-      queued_row <= row_start;
-    end
-    if (request_taken) begin
-      flight_program <= request_program;
+    if (send) begin
+      flight_slot[flight_tail] <= send_slot;
     end
   end
 
-  // Returned word, until the program's next pass uses it, the live registers
-  // take it, or it goes to the partial-word memory with the program idle
-  cpb_clock_gate u_rebuilt_gate (
-    .clk(clk),
-    .enable(rewind_data_valid),
-    .scan_en(scan_en),
-    .in_reset(reset),
-    .gated_clk(rebuilt_clk)
-  );
-
-  always_ff @(posedge rebuilt_clk) begin
-    rebuilt_word <= rewind_data;
-    rebuilt_program <= flight_program;
+  // Rebuilt register state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rebuilt_landed <= 1'b0;
+      rebuilt_deferred <= 1'b0;
+      capture_late <= 1'b0;
+      settle <= 1'b0;
+    end else begin
+      if (defer_now) begin
+        rebuilt_deferred <= 1'b1;
+        rebuilt_landed <= land_own || (convert && rebuilt_landed);
+      end else if (land_own || land_new) begin
+        rebuilt_landed <= 1'b1;
+        rebuilt_deferred <= rebuilt_deferred && !convert;
+      end else begin
+        rebuilt_landed <= rebuilt_landed && !defer_go && !(rebuilt_landing && (landing_placed || landing_dropped))
+                          && !(convert && !allocate);
+        rebuilt_deferred <= rebuilt_deferred && !defer_go && !convert;
+      end
+      capture_late <= defer_now;
+      settle <= waiting && ((defer_go && (stage_last || stage_restart || stage_unit_back != 2'd0
+                                          || ctx_wo[7:4] == defer_bank))
+                            || (rebuilt_flush && stage_valid && stage_program == landing_program));
+    end
   end
 
-  assign stage_awaiting = (request_valid && request_program == stage_program)
-                          || (queued_valid && queued_program == stage_program)
-                          || (flight_valid && flight_program == stage_program);
-  assign stage_rebuilt = rebuilt_valid && rebuilt_program == stage_program;
-  assign rebuilt_used = merge_active && stage_rebuilt;
-  assign rebuilt_live = rebuilt_valid && live_valid && live_program == rebuilt_program && !merge_active;
-  assign rebuilt_written = rebuilt_valid && writeback && live_program == rebuilt_program;
+  // The word of a held read and its place are taken on every pass while no
+  // word is held, so that the choice leaves out the pass's late decisions. A
+  // returned word that waits to be placed is named by its slot.
+  always_ff @(posedge clk) begin
+    if (merge_active && !rebuilt_deferred) begin
+      held_program <= stage_program;
+      held_start <= target_hit ? slot_start[target_slot] : ctx_s[13:0];
+      held_row <= target_hit ? slot_row[target_slot] : row_start;
+    end
+    if (defer_now) begin
+      rebuilt_slot <= defer_slot;
+    end else if (land_new) begin
+      rebuilt_slot <= return_slot;
+    end else if (convert) begin
+      rebuilt_slot <= allocate_slot;
+    end
+  end
 
-  // An idle program's rebuilt word is written in a cycle that can bring no
-  // writeback and no read of that program's entry. Both are judged from the
-  // stage and incoming beats alone, so that the write data need no late select.
-  assign rebuilt_flush = rebuilt_valid && !(live_valid && live_program == rebuilt_program)
-                         && (!stage_valid || stage_bypass || waiting)
-                         && !(stage_valid && stage_program == rebuilt_program)
-                         && !(incoming_valid && incoming.program_id == rebuilt_program);
+  // The drain reads nothing of a program whose word is held
+  assign word_hold_valid = rebuilt_deferred;
+  assign word_hold_program = held_program;
+
+  // Rebuilt word, one gate a lane. Lanes below S come from the returned word,
+  // the others from the bus A register in the cycle after a word that filled
+  // early was loaded there. Copying from a register keeps the rotator's
+  // outputs off this word.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_rebuilt
+    logic returned;
+    logic lane_clk;
+
+    assign returned = 4'(lane) < split_lane;
+
+    cpb_clock_gate u_gate (
+      .clk(clk),
+      .enable(returned ? land : capture_late),
+      .scan_en(scan_en),
+      .in_reset(reset),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (returned) begin
+        rebuilt_word[8*lane +: 8] <= rewind_data[8*lane +: 8];
+      end else begin
+        rebuilt_word[8*lane +: 8] <= write_a_word.data[8*lane +: 8];
+      end
+    end
+  end
 
   // Live program registers
   assign live_update = merge_active || rebuilt_live;
@@ -934,7 +1189,11 @@ module cpb_packer
       live_s_row <= next_s_row;
       live_wo_row <= next_wo_row;
     end else begin
-      live_word <= rebuilt_word;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (4'(lane) < landing_lane) begin
+          live_word[8*lane +: 8] <= rebuilt_word[8*lane +: 8];
+        end
+      end
     end
   end
 
@@ -964,9 +1223,7 @@ module cpb_packer
     .update_discarding(live_discarding),
     .store_valid(writeback),
     .store_program(live_program),
-    .store_start_lane(live_s[3:0]),
-    .store_start_word(live_s[13:4]),
-    .store_start_split(live_start_split),
+    .store_start(live_s[13:0]),
     .release_valid(release_valid),
     .release_program(release_program),
     .release_word(release_word),
@@ -977,8 +1234,7 @@ module cpb_packer
     .fetch_offset(fetch_offset),
     .fetch_discarding(fetch_discarding),
     .fetch_stored(fetch_stored),
-    .fetch_start_lane(fetch_start_lane),
-    .fetch_start_ready(fetch_start_ready),
+    .fetch_start(fetch_start),
     .released_load(stage_load),
     .released_incoming(incoming.program_id),
     .released_held(stage_program),
@@ -1013,10 +1269,19 @@ module cpb_packer
     merge_active && !stage_bypass |-> read_clean_q && read_program_q == stage_program);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    rewind_data_valid |-> flight_valid && !rebuilt_valid);
+    rewind_data_valid |-> slot_valid[return_slot] && slot_sent[return_slot]);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    merge_active && read_back |-> !queue_full && !stage_awaiting && !stage_rebuilt);
+    allocate |-> !slots_full);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    defer_now |-> !rebuilt_deferred || convert);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active |-> $onehot0(slot_target));
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    merge_active && target_hit |-> slot_start[target_slot][13:4] == ctx_wo[13:4]);
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(rebuilt_flush && writeback));

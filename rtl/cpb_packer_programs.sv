@@ -11,9 +11,7 @@ module cpb_packer_programs #(
   input  logic        update_discarding,
   input  logic        store_valid,
   input  logic [5:0]  store_program,
-  input  logic [3:0]  store_start_lane,
-  input  logic [9:0]  store_start_word,
-  input  logic        store_start_split,
+  input  logic [13:0] store_start,
   input  logic        release_valid,
   input  logic [5:0]  release_program,
   input  logic [9:0]  release_word,
@@ -24,8 +22,7 @@ module cpb_packer_programs #(
   output logic [31:0] fetch_offset,
   output logic        fetch_discarding,
   output logic        fetch_stored,
-  output logic [3:0]  fetch_start_lane,
-  output logic        fetch_start_ready,
+  output logic [13:0] fetch_start,
   input  logic        released_load,
   input  logic [5:0]  released_incoming,
   input  logic [5:0]  released_held,
@@ -37,11 +34,7 @@ module cpb_packer_programs #(
   logic [32*PROGRAMS-1:0] offset;
   logic [PROGRAMS-1:0]    discarding;
   logic [PROGRAMS-1:0]    stored;
-  logic [3:0]             start_lane [PROGRAMS];
-  logic [PROGRAMS-1:0]    start_ready;
-  logic [9:0]             store_released;
-  logic [9:0]             store_distance;
-  logic                   store_ready;
+  logic [13:0]            start [PROGRAMS];
   logic [9:0]             released [PROGRAMS];
   logic [9:0]             released_next [PROGRAMS];
   logic [9:0]             rewound_held;
@@ -96,38 +89,13 @@ module cpb_packer_programs #(
     end
   end
 
-  // AU start lane of an idle program, and whether its open word may take new
-  // bytes at S without the word holding S: S is word-aligned, that word is the
-  // open word, or the drain has released it. The released word only moves on
-  // while the program is idle, so the flag stays true until its next pass.
-  always_comb begin
-    store_released = '0;
-    for (int p = 0; p < PROGRAMS; p++) begin
-      if (store_program == 6'(p)) begin
-        store_released = released[p];
-      end
-    end
-  end
-
-  assign store_distance = store_released - store_start_word;
-  assign store_ready = store_start_lane == 4'd0 || !store_start_split
-                       || (store_distance != 10'd0 && !store_distance[9]);
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PROGRAMS; p++) begin
-      if (reset) begin
-        start_ready[p] <= 1'b0;
-      end else if (store_valid && store_program == 6'(p)) begin
-        start_ready[p] <= store_ready;
-      end
-    end
-  end
-
+  // Low bits of an idle program's AU start, for the fill and the ring check
+  // of a discard that starts the next AU
   always_ff @(posedge clk) begin
     if (store_valid) begin
       for (int p = 0; p < PROGRAMS; p++) begin
         if (store_program == 6'(p)) begin
-          start_lane[p] <= store_start_lane;
+          start[p] <= store_start;
         end
       end
     end
@@ -175,15 +143,13 @@ module cpb_packer_programs #(
     fetch_offset = '0;
     fetch_discarding = 1'b1;
     fetch_stored = 1'b0;
-    fetch_start_lane = '0;
-    fetch_start_ready = 1'b0;
+    fetch_start = '0;
     for (int p = 0; p < PROGRAMS; p++) begin
       if (fetch_program == 6'(p)) begin
         fetch_offset = offset[32*p +: 32];
         fetch_discarding = discarding[p];
         fetch_stored = stored[p];
-        fetch_start_lane = start_lane[p];
-        fetch_start_ready = start_ready[p];
+        fetch_start = start[p];
       end
     end
   end

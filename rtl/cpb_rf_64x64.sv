@@ -6,7 +6,8 @@ module cpb_rf_64x64 (
   output logic [63:0] read_data,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
-  input  logic [63:0] write_data
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
 );
 
   fakeregfile_64x64 u_macro (
@@ -18,7 +19,7 @@ module cpb_rf_64x64 (
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
-    .wmask_in({64{1'b1}})
+    .wmask_in(write_mask)
   );
 
 endmodule

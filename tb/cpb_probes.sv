@@ -398,8 +398,7 @@ module cpb_probes;
   wire       packer_read_back = packer_pass && cpb_tb.dut.u_packer.read_back;
   wire [5:0] packer_program = cpb_tb.dut.u_packer.stage_program;
   wire       packer_restart_beat = packer_pass && cpb_tb.dut.u_packer.stage_discontinuity &&
-                                   !cpb_tb.dut.u_packer.stage_replay && cpb_tb.dut.u_packer.stage_unit_start &&
-                                   !cpb_tb.dut.u_packer.ctx_discarding;
+                                   cpb_tb.dut.u_packer.stage_unit_start && !cpb_tb.dut.u_packer.ctx_discarding;
   wire [9:0] packer_used = cpb_tb.dut.u_packer.ctx_wo[13:4] - cpb_tb.dut.u_packer.ctx_released;
 
   always @(posedge cpb_tb.core_clk)
