@@ -72,10 +72,64 @@ routing. The ECO leaves three pins of base bank nets over the limit, worst ``g_b
 ``layout_89f7945_base.png`` and ``layout_89f7945_eco.png`` are pictures of the two layouts (macros and clock
 wiring).
 
+Slew repairs after routing
+--------------------------
+
+The fix stage after routing (``flow/route_fix.tcl``) now reads slew at SS on the extracted wires and swaps the
+driver of any net with a pin over 300 ps for the smallest stronger cell of its family and threshold voltage,
+a buffer in place of a delay cell, where the net then reads under 300 ps, hold keeps 15 ps at FF and the worst
+setup slack stays above 5 ps. The wider cell is legalized in place and its nets are routed again. On the base of
+89f7945 it swapped two drivers, with 0 router markers after::
+
+   route fix: _103942_ (OR3x1_ASAP7_75t_R) drives _050285_ at 370.6 ps, OR3x2_ASAP7_75t_R 193.3 ps, hold 66.2 ps
+   route fix: hold23379 (HB1xp67_ASAP7_75t_R) drives net21033 at 323.0 ps, BUFx2_ASAP7_75t_R 113.7 ps, hold 22.2 ps
+
+``_103942_`` drives a bank's ``ce_in`` at 282.6 ps and was not over the limit of its own pin. A try with the
+figure at 225 ps swapped 74 drivers and moved 44 cells, and ``net10515``, routed again at 267 um, then read
+340.3 ps in the sign-off (``--only slack,electrical``), so the figure stays at 300 ps.
+
+The ECO's base wires were held by their global-route estimate. Taking the held set on the base's extracted wires
+alone stopped the route before it began (no access point for ``load_slew26135/A``), and keeping held wires
+0.3 um from the pins to route left 1,160 router markers after seven rounds. The held set is now the estimate's,
+plus the free nets over 200 ps on the base's extracted wires that lie clear of the pins to route (2 of 4
+nets). The ECO's finish then swaps combinational drivers over 300 ps where fill or decap cells lie beside
+them, which took ``_056782_`` from 320.0 to 172.0 ps. It found no room beside ``rebuffer22000`` and
+``rebuffer15204``, and it leaves registers alone, so three base nets stay over the limit in the router's own
+report: ``_001351_``, which the ECO route took from 33 to 118 um (395.4 ps at ``_101881_/A2``),
+``net19780`` (248.5 ps in the base, 338.3 ps on the same 96 um wire with the drain wires beside it) and
+``net15204`` (277.4 to 332.0 ps).
+
+Both layouts with these repairs went through one ``make signoff SIGNOFF_FLAGS=--record`` in the checkout of
+e74a30a (``runs/reports/signoff_89f7945.txt``):
+
+===================================== ==========================================================
+Figure                                89f7945 with the flow of 0948f7d
+===================================== ==========================================================
+base verdict                          SIGNOFF PASS cpb, 28 passed
+base setup / hold, sign-off           +14.9 / +6.1 ps
+base setup / hold, router             +9.4 / +6.6 ps
+base power, IR drop                   206.9 mW; 1.53% VDD, 2.00% VSS
+base port skew                        28.7 ps
+base scripts                          scan shift 16 chains in 1,637 cycles, four-state check over
+                                      4,169 cycles, make checks (clock slew 51.5 ps at SS, 0 of
+                                      28,054 pins over; 0 of 655 port registers over 42.6 ps; SLVT
+                                      9.2%), views 13 of 13
+ECO checks seen passing               frozen 8 of 8, equiv, lvs, slack 36 of 36, corners, rtl, macros
+ECO electrical                        open (listed): 7 pins over 320 ps, worst _101881_/A2 375.0 ps
+ECO setup / hold, sign-off            +3.8 / +6.1 ps (runs/signoff.csv, written by the run)
+ECO power, cells added and moved      208.1 mW; 777 of 2,854 (runs/signoff.csv)
+ECO setup on drain outputs, router    -52.4 ps at drain_data[66] (listed, routed-slack-eco)
+===================================== ==========================================================
+
+The ECO's part of that run was still going when the session ended, and the machine's build folder was lost
+with it, so its last line and its scripts were not recorded; the figures it wrote with ``--record`` into
+``runs/signoff.csv`` stand in the table. Its excerpt
+``runs/reports/signoff_eco_89f7945.txt`` is still the earlier ECO's, on the base without the slew swaps.
+
 What failed or was not run
 --------------------------
 
-The base's sign-off ended FAIL on the one slew pin, and its pending row was written after the run started.
-The first ``make eco`` of this base and the one inside ``make signoff`` ran at the same time in one build
-folder, so the second was stopped, and the ECO's whole sign-off ran as ``make signoff SIGNOFF_REVISIONS=eco``
-on the finished layout. No mend of the slew misses was tried on a layout.
+The first base sign-off (checkout of 4a6c88d) ended FAIL on the one slew pin; the fix stage's swaps then
+passed. The ECO keeps three base nets over the limit (``cpb_eco:electrical:slew/*``): a buffer on
+``_001351_`` and room or a buffer for ``rebuffer22000`` and ``rebuffer15204`` were not tried. The ECO's
+whole sign-off on the repaired base was not seen to its end (above).

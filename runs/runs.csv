@@ -109,3 +109,10 @@ eco-7bbca6b-margin90,7bbca6b,ECO with the drain repair margin at 90 ps (router -
 layout-89f7945,89f7945,base layout with the flow of 0d2b392 (router's routed timing; make checks passed),10.7,0.0,6.6,1797,0 router,45853,95134,layout_89f7945.rst
 signoff-89f7945,89f7945,base sign-off in make signoff at 4a6c88d (SIGNOFF FAIL cpb 27 passed; electrical 1 pin at 320.2 ps),12.7,not counted,6.1,not counted,0 router; deck DRC and LVS pass,15715.9,95134,layout_89f7945.rst
 signoff-eco-89f7945,89f7945,ECO sign-off in make signoff SIGNOFF_REVISIONS=eco at cf4e7d1 (SIGNOFF OPEN cpb_eco 28 passed; electrical open on 3 pins up to 331.7 ps; drain outputs +20.6 ps),13.8,not counted,6.1,not counted,0 router; deck DRC and LVS pass,15805.2,95639,layout_89f7945.rst
+fix300-89f7945,89f7945,base fix stage with slew swaps over 300 ps (2 swapped; router's routed timing; sign-off --only slack and electrical passed at +14.9 ps setup and +6.1 ps hold),9.4,0.0,6.6,1797,0 router,not counted,95134,layout_89f7945.rst
+fix225-89f7945,89f7945,base fix stage with slew swaps over 225 ps (74 swapped and 44 moved; sign-off --only electrical failed on _110053_/A2 at 340.3 ps after net10515 was routed again at 267 um; setup +13.7 ps),7.3,0.0,6.6,1797,0 router,not counted,not counted,layout_89f7945.rst
+eco-extracted-89f7945,89f7945,ECO with the held set taken on the base's extracted wires alone (stopped before routing: no access point for load_slew26135/A),not run,not run,not run,not counted,not run,not counted,not counted,layout_89f7945.rst
+eco-pinroom-89f7945,89f7945,ECO with the held set on extracted wires and held wires kept 0.3 um from the pins to route (1160 router markers after 7 rounds),not run,not run,not run,not counted,1160 router,not counted,not counted,layout_89f7945.rst
+eco-fix300-try1,89f7945,ECO on the base fix300 with nets over 200 ps on extracted wires held as well (router's final report: 7 pins over 320 ps up to 395.4 ps; _001351_ rerouted from 33 to 118 um),not run,not run,not run,not counted,0 router,not counted,not counted,layout_89f7945.rst
+signoff-fix300-89f7945,89f7945,base sign-off in make signoff SIGNOFF_FLAGS=--record at e74a30a with the flow of 0948f7d (SIGNOFF PASS cpb 28 passed; scan shift; four-state check; make checks and views pass),14.9,not counted,6.1,1797,0 router; deck DRC and LVS pass,15716.0,95134,layout_89f7945.rst
+signoff-eco-fix300-89f7945,89f7945,ECO sign-off in the same make signoff at e74a30a (electrical open on 7 pins up to 375.0 ps; frozen; equiv; slack 36 of 36; last line and scripts not recorded; figures from runs/signoff.csv),3.8,not counted,6.1,not counted,not recorded,15805.3,not counted,layout_89f7945.rst
