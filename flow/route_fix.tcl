@@ -143,6 +143,25 @@ foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
 report_worst_slack -max -digits 1 >> $route_dir/reports/route_fix_summary.txt
 puts "route fix: [llength $slew_nets] nets over $fix_slew_limit ps of slew at SS, [llength $swapped] drivers swapped"
 
+# Clock nets routed the long way round
+# The detailed router can take a clock net far round the crowded strip between the bank rows. On the base of
+# 95b88a7 two nets from the bank staging gates ran 130 and 112 um for a span of about 25 um, and their far buffers
+# read 76.3 and 64.4 ps at SS against the 60 ps limit. Routed again alone, they took 51 and 55 um and read 22.6 ps.
+# A clock net with any pin over $fix_clock_slew ps at SS loses its wire and is routed again with the nets below.
+set fix_clock_slew 55.0
+set rerouted_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net]
+  if {$slew > $fix_clock_slew} {
+    lappend rerouted_clocks [$net getName]
+    puts "route fix: clock net [$net getName] at [format %.1f $slew] ps, routed again"
+  }
+}
+puts "route fix: [llength $rerouted_clocks] clock nets over $fix_clock_slew ps at SS routed again"
+
 # Cells moved by the legalization of the swapped ones, with their places before it
 set moved {}
 if {[llength $swapped]} {
@@ -163,8 +182,8 @@ if {[llength $swapped]} {
 
 # The nets of each removed, swapped or moved cell lose their wires, and the router routes them again
 set changed [concat $swapped $moved]
-if {[llength $removed] || [llength $changed]} {
-  set touched {}
+if {[llength $removed] || [llength $changed] || [llength $rerouted_clocks]} {
+  set touched $rerouted_clocks
   foreach name [concat $removed $changed] {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
