@@ -350,6 +350,25 @@ module cpb_probes;
   int rewind_most = 0;
   int front_held = 0;
 
+  // Merge stage waits by case. A cycle that meets several cases counts in the first of them: a filled word in
+  // the rebuilt register, every read slot taken, then the cycle after a held or returned word is placed.
+  localparam int WAIT_HELD = 0;
+  localparam int WAIT_SLOTS = 1;
+  localparam int WAIT_SETTLE = 2;
+
+  int scene_waits[3] = '{default: 0};
+  int run_waits[3] = '{default: 0};
+  int run_front_held = 0;
+  int run_refused = 0;
+
+  function automatic int wait_case();
+    if (cpb_tb.dut.u_packer.held_wait)
+      return WAIT_HELD;
+    if (cpb_tb.dut.u_packer.slots_wait)
+      return WAIT_SLOTS;
+    return WAIT_SETTLE;
+  endfunction
+
   always @(posedge cpb_tb.core_clk)
     if (cpb_tb.core_rst_n) begin
       if (cpb_tb.dut.u_drain.request_accept && cpb_tb.dut.u_drain.request.rewind) begin
@@ -360,8 +379,16 @@ module cpb_probes;
         void'(rewind_taken.pop_front());
       if (rewind_taken.size() > rewind_most)
         rewind_most = rewind_taken.size();
-      if (!cpb_tb.dut.u_packer.front_advance)
+      if (!cpb_tb.dut.u_packer.front_advance) begin
         front_held++;
+        run_front_held++;
+      end
+      if (cpb_tb.dut.u_packer.waiting === 1'b1) begin
+        scene_waits[wait_case()]++;
+        run_waits[wait_case()]++;
+      end
+      if (!cpb_tb.dut.u_ingress.reset && cpb_tb.in_valid && !cpb_tb.in_ready)
+        run_refused++;
     end
 
   function automatic void clear_rewinds();
@@ -369,6 +396,17 @@ module cpb_probes;
     rewind_reads = 0;
     rewind_most = 0;
     front_held = 0;
+    scene_waits = '{default: 0};
+  endfunction
+
+  function automatic string wait_counts();
+    return $sformatf("merge stage waited %0d cycles on a held word, %0d on full slots, %0d after a placement",
+                     scene_waits[WAIT_HELD], scene_waits[WAIT_SLOTS], scene_waits[WAIT_SETTLE]);
+  endfunction
+
+  function automatic void report_waits();
+    $display("packer waits: %0d cycles on a held word, %0d on full slots, %0d after a placement, front held %0d cycles, in_ready low in %0d cycles of in_valid outside reset",
+             run_waits[WAIT_HELD], run_waits[WAIT_SLOTS], run_waits[WAIT_SETTLE], run_front_held, run_refused);
   endfunction
 
   // ---------------------------------------------------------------
@@ -466,6 +504,7 @@ module cpb_probes;
   function automatic bit check(string test_name);
     bit passed;
     report_parser_start();
+    report_waits();
     passed = order_errors == 0;
     passed &= check_record_delay();
     if (test_name == "latency") begin

@@ -267,9 +267,14 @@ bit ingress_watch = 0;
 longint watch_valid = 0;
 longint watch_accepted = 0;
 longint watch_refused = 0;
+longint watch_first = 0;
+longint watch_last = 0;
 
 always @(posedge core_clk)
   if (ingress_watch && core_rst_n && in_valid) begin
+    if (watch_valid == 0)
+      watch_first = core_cycles;
+    watch_last = core_cycles;
     watch_valid++;
     if (in_ready)
       watch_accepted++;
@@ -576,8 +581,8 @@ task automatic rewind_scene(rewind_scene_t setting);
            model.ring_overflows - overflows_before, model.stream_discards - discards_before,
            core_cycles - stimulus_end);
 `ifdef CPB_PROBES
-  $display("%s: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", setting.name,
-           probes.rewind_reads, probes.rewind_most, probes.front_held);
+  $display("%s: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles, %s", setting.name,
+           probes.rewind_reads, probes.rewind_most, probes.front_held, probes.wait_counts());
 `endif
   require($sformatf("ring overflows (%s)", setting.name), model.ring_overflows - overflows_before, 50);
 endtask
@@ -3206,8 +3211,8 @@ task automatic check_duplicates_at_line_rate();
   expect_line_rate("duplicates");
   $display("FIGURE in_beats_per_cycle_duplicates %0.4f", real'(watch_accepted) / real'(watch_valid));
 `ifdef CPB_PROBES
-  $display("duplicates: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", probes.rewind_reads,
-           probes.rewind_most, probes.front_held);
+  $display("duplicates: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles, %s",
+           probes.rewind_reads, probes.rewind_most, probes.front_held, probes.wait_counts());
 `endif
 
   // One more AU a program ends the last one sent, then every AU must drain and get its decode-start, and the
@@ -3344,8 +3349,8 @@ task automatic check_mixed_at_line_rate();
   expect_line_rate("mixed");
   $display("FIGURE in_beats_per_cycle_mixed %0.4f", real'(watch_accepted) / real'(watch_valid));
 `ifdef CPB_PROBES
-  $display("mixed: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles", probes.rewind_reads,
-           probes.rewind_most, probes.front_held);
+  $display("mixed: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles, %s", probes.rewind_reads,
+           probes.rewind_most, probes.front_held, probes.wait_counts());
 `endif
   wait_quiet(300);
   $display("mixed: programs %0d and %0d fill their rings, %0d cycles, %0d clean packets, %0d repeated, %0d counter skips, %0d TEI, %0d bad PES headers, %0d ring overflows, %0d discontinuities",
@@ -3361,6 +3366,90 @@ task automatic test_duplicates();
   start_up('1);
   check_duplicates_at_line_rate();
   check_mixed_at_line_rate();
+  release_all();
+  settle_and_check();
+endtask
+
+// Every program in turn sends one AU a packet, 184 ES bytes behind a delimiter at the first payload byte, and every
+// third packet comes twice with the same counter. The drain is held for the first THIRD_HELD_CYCLES and then runs
+// while the stream goes on, and in_valid must be high and taken in every cycle of both parts.
+localparam int THIRD_HELD_CYCLES = 3000;
+localparam int THIRD_RELEASED_CYCLES = 1200;
+
+task automatic check_third_repeated();
+  int kept[MAX_PROGRAMS];
+  int decodes[MAX_PROGRAMS];
+  int repeats;
+  int p;
+  int sent;
+  int discards_before;
+  longint start;
+  longint gaps;
+
+  for (int q = 0; q < programs; q++) begin
+    kept[q] = 0;
+    decodes[q] = model.programs[q].decodes;
+  end
+  repeats = 0;
+  sent = 0;
+  p = 0;
+  discards_before = model.stream_discards;
+`ifdef CPB_PROBES
+  probes.clear_rewinds();
+`endif
+
+  drain_hold = 1;
+  start_watch();
+  start = core_cycles;
+  while (core_cycles < start + THIRD_HELD_CYCLES + THIRD_RELEASED_CYCLES) begin
+    packet_t packet;
+    if (core_cycles >= start + THIRD_HELD_CYCLES)
+      drain_hold = 0;
+    keep_fed(36);
+    delimiter_packet(p, '{4}, packet);
+    queue_packet(p, packet);
+    kept[p]++;
+    sent++;
+    if (sent % 3 == 0) begin
+      queue_packet(p, packet);
+      repeats++;
+    end
+    p = (p + 1) % programs;
+  end
+  wait_ingress();
+  ingress_watch = 0;
+  drain_hold = 0;
+  expect_line_rate("third_repeated");
+  $display("FIGURE in_beats_per_cycle_third_repeated %0.4f", real'(watch_accepted) / real'(watch_valid));
+  gaps = watch_last - watch_first + 1 - watch_valid;
+  if (gaps > 0)
+    fail($sformatf("third_repeated: in_valid low in %0d of %0d cycles", gaps, watch_last - watch_first + 1));
+`ifdef CPB_PROBES
+  $display("third_repeated: %0d rewind reads, at most %0d in 12 cycles, packer front held %0d cycles, %s",
+           probes.rewind_reads, probes.rewind_most, probes.front_held, probes.wait_counts());
+`endif
+
+  // One more AU a program ends the last one sent, then every AU must get its decode-start
+  for (int q = 0; q < programs; q++) begin
+    packet_t packet;
+    delimiter_packet(q, '{4}, packet);
+    queue_packet(q, packet);
+  end
+  wait_quiet(300);
+  for (int q = 0; q < programs; q++)
+    if (model.programs[q].decodes - decodes[q] != kept[q])
+      fail($sformatf("third_repeated: program %0d gave %0d decode-starts for the %0d AUs it sent", q,
+                     model.programs[q].decodes - decodes[q], kept[q]));
+  $display("third_repeated: %0d packets in %0d cycles, %0d of them repeated, %0d discontinuities, drain held for %0d cycles",
+           watch_accepted / PACKET_BEATS, watch_valid, repeats, model.stream_discards - discards_before,
+           THIRD_HELD_CYCLES);
+  require("repeated packets in third_repeated", repeats, THIRD_HELD_CYCLES / (3 * PACKET_BEATS));
+  require("discontinuities of repeated packets in third_repeated", model.stream_discards - discards_before, repeats);
+endtask
+
+task automatic test_third_repeated();
+  start_up('1);
+  check_third_repeated();
   release_all();
   settle_and_check();
 endtask
@@ -3521,9 +3610,9 @@ task automatic path_scene(path_scene_t setting, int drain, output string name);
   expect_line_rate(name);
   $display("FIGURE in_beats_per_cycle_%s %0.4f", name, real'(watch_accepted) / real'(watch_valid));
 `ifdef CPB_PROBES
-  $display("%s: %0d read-backs, %0d within 10 beats of another program's, %0d third in 11 beats, %0d restarts behind an open read, %0d restarts within two words of full, %0d clean beats behind three reads, packer front held %0d cycles",
+  $display("%s: %0d read-backs, %0d within 10 beats of another program's, %0d third in 11 beats, %0d restarts behind an open read, %0d restarts within two words of full, %0d clean beats behind three reads, packer front held %0d cycles, %s",
            name, probes.readbacks, probes.readbacks_behind, probes.readback_triples, probes.restarts_behind_read,
-           probes.restarts_near_full, probes.clean_after_triple, probes.front_held);
+           probes.restarts_near_full, probes.clean_after_triple, probes.front_held, probes.wait_counts());
 `endif
 
   // Every word leaves and the events go quiet
@@ -3682,6 +3771,7 @@ bit test_started;
 `CPB_TEST("underflow_order", test_underflow_order)
 `CPB_TEST("duplicates", test_duplicates)
 `CPB_TEST("rewind_paths", test_rewind_paths)
+`CPB_TEST("third_repeated", test_third_repeated)
 
 `undef CPB_TEST
 
@@ -3689,7 +3779,7 @@ task automatic run_test();
   case (test_name)
     "workload", "backpressure", "discontinuity", "overflow", "descriptors", "malformed", "stc", "reset_core",
       "reset_ahb", "reset_stc", "reset_all", "latency", "underflow_mark", "rewind", "underflow_discard",
-      "underflow_two_discards", "underflow_order", "duplicates", "rewind_paths":
+      "underflow_two_discards", "underflow_order", "duplicates", "rewind_paths", "third_repeated":
       test_started = 1;
     default: begin
       fail($sformatf("no test named %s", test_name));
