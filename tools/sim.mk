@@ -8,7 +8,7 @@ SIM_THREADS ?= 4
 # a rewind read-back at line rate.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
   reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
-  duplicates rewind_paths
+  duplicates rewind_paths third_repeated
 SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/models/fake*.sv)
 SIM_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(shell grep '^tb/' tb/files.f)
 SIM_PERIOD := +period_ns=0.851
