@@ -360,6 +360,7 @@ module cpb_probes;
   int run_waits[3] = '{default: 0};
   int run_front_held = 0;
   int run_refused = 0;
+  bit ingress_was_reset = 1;
 
   function automatic int wait_case();
     if (cpb_tb.dut.u_packer.held_wait)
@@ -381,15 +382,20 @@ module cpb_probes;
         rewind_most = rewind_taken.size();
       if (!cpb_tb.dut.u_packer.front_advance) begin
         front_held++;
-        run_front_held++;
+        if (!cpb_tb.dut.u_ingress.reset && !ingress_was_reset)
+          run_front_held++;
       end
       if (cpb_tb.dut.u_packer.waiting === 1'b1) begin
         scene_waits[wait_case()]++;
         run_waits[wait_case()]++;
       end
-      if (!cpb_tb.dut.u_ingress.reset && cpb_tb.in_valid && !cpb_tb.in_ready)
+      if (!cpb_tb.dut.u_ingress.reset && !ingress_was_reset && cpb_tb.in_valid && !cpb_tb.in_ready)
         run_refused++;
     end
+
+  // in_ready and front_advance are flops that reset clears, so they rise one cycle after the core leaves reset
+  always @(posedge cpb_tb.core_clk)
+    ingress_was_reset <= cpb_tb.dut.u_ingress.reset !== 1'b0;
 
   function automatic void clear_rewinds();
     rewind_taken.delete();
@@ -405,7 +411,7 @@ module cpb_probes;
   endfunction
 
   function automatic void report_waits();
-    $display("packer waits: %0d cycles on a held word, %0d on full slots, %0d after a placement, front held %0d cycles, in_ready low in %0d cycles of in_valid outside reset",
+    $display("packer waits: %0d cycles on a held word, %0d on full slots, %0d after a placement, front held %0d cycles and in_ready low in %0d cycles of in_valid, outside reset and the cycle after it",
              run_waits[WAIT_HELD], run_waits[WAIT_SLOTS], run_waits[WAIT_SETTLE], run_front_held, run_refused);
   endfunction
 
