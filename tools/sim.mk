@@ -4,8 +4,8 @@ SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
 # A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores.
-# Rewind, duplicates and rewind_paths fail on the current RTL (89f7945) for in_ready alone, where a pass waits for
-# a rewind read-back at line rate.
+# On the RTL of 95b88a7 every run passes seeds 1 to 20, and rewind_paths misses some of its scene needs at 12, 32
+# and 48 programs.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
   reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
   duplicates rewind_paths third_repeated
