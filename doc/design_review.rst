@@ -312,18 +312,15 @@ row by row.
        one at a time take at least 7 cycles each. The queue then fills or a pass waits, against the
        plan's bound of two reads in any twelve cycles.
      - high
-     - Mended in the slot packer. A read-back takes one
-       of four slots and the drain takes the reads back to back. The returned lanes below S are
-       patched into the program's open word wherever it is, and a word that fills before they return
-       waits in the rebuilt register and then goes out on bus B. Three reads in 11 cycles no longer hold a pass. A pass still waits while
-       that register holds a filled word and the beat could fill another word with lanes out or
-       restarts at another word's S, and while all four slots are taken (plan, Bank port protocol).
-       The rewind_paths run met the first for 2 cycles once on seeds 2 to 4 and never took all four
-       slots.
-     - ``rewind_paths``: every scene keeps ``in_ready`` high on seeds 1 to 20 and at 12, 32 and 48
-       programs. The run still fails at the end of three_reads_held, because the model keeps the
-       scene's last AU as complete after a ring overflow took it while the overflow record waited
-       (``runs/rewind_paths.rst``). Listed in ``signoff/pending`` (``sim-rewind-paths``)
+     - A read-back takes one of four slots, and the drain takes the slots' reads back to back. The
+       returned lanes below S are patched into the program's open word wherever it is, and a word
+       that fills before they return waits in the rebuilt register and goes out on bus B. Merging goes
+       on meanwhile, so the merge stage waits only in the three cases of the plan (Bank port
+       protocol).
+     - ``rewind_paths`` on 95b88a7: every scene keeps ``in_ready`` high on seeds 1 to 20 and at 12,
+       32 and 48 programs, and the run passes seeds 1 to 20. At 12, 32 and 48 programs it misses some
+       of its scene needs, listed in ``signoff/pending`` (``sim-rewind-paths``,
+       ``runs/ingress_rate.rst``)
    * - F4
      - The plan says that the pass starting the next AU waits only when S was written within about
        ten cycles of the discard and the next AU starts in the same packet. It also waits after an
@@ -331,11 +328,11 @@ row by row.
        still queued, and while the drain's round-robin leaves S's word unread for about 96 cycles. A
        duplicate packet repeats its AUD in the same beat.
      - medium
-     - Mended in the slot packer. A pass that keeps bytes no longer waits for its
-       program's read. It merges at S, and the lanes below S are patched in when they return or the
-       filled word waits in the rebuilt register, as in F3.
-     - ``duplicates`` (its repeats scene, drain held) and ``rewind`` keep ``in_ready`` high and pass
-       on seeds 1 to 20
+     - A pass that keeps bytes merges at S while its program's read is out. The lanes below S are
+       patched in when they return, or the filled word waits in the rebuilt register, as in F3.
+     - ``duplicates`` (its repeats scene, drain held), ``rewind`` and ``third_repeated`` (every third
+       packet repeated right behind its copy, drain held for 3,000 cycles) keep ``in_ready`` high and
+       pass on seeds 1 to 20 and at 12, 32 and 48 programs on 95b88a7
    * - F5
      - The one-pass condition that S is in the open word also holds after any read-back rewind,
        because WO is then S, so a discontinuity beat with a boundary while that read is still out would

@@ -488,9 +488,12 @@ these:
   waits, since its pass could rewind once more. After a held word or a returned word is placed during
   such a wait, the beat waits one more cycle if its pass could meet that write. Each test is made on
   the stage beat before its pass decides anything. ``front_advance`` is a flop, so the scanner moves
-  one more beat, which waits in the skid entry, and the front stays held while that entry is full. Over
-  seeds 1 to 20 the rewind_paths run met the first case once in three_reads_held on 17 seeds, for 2
-  cycles each, and never took all four slots (``runs/rewind_paths.rst``).
+  one more beat, which waits in the skid entry, and the front stays held while that entry is full.
+  Each held cycle leaves one more beat in the ingress FIFO while ``in_valid`` stays high, and
+  ``in_ready`` falls only once 126 beats are held. In ``make sim-seeds`` (seeds 1 to 20) and ``make
+  sim-programs`` on 95b88a7 the stage waited only in three_reads_held of the rewind_paths run, on 17
+  seeds, each time one cycle of the first case and one of the third. No run took all four slots, and
+  ``in_ready`` never fell (``runs/ingress_rate.rst``).
 * A packet end that finds the ring full while the program is dropping bytes skips its bank write and
   raises no overflow, and the bytes stay in the open word.
 
