@@ -216,6 +216,27 @@ closing AU and always one that surely started. The counter read 255 on seeds 2 a
 the count can no longer be checked, and 132 to 247 on the others. The benches of 1a84dc7 and 84c6638 gave the
 same results on both RTLs over seeds 1 to 10 (84c6638 also over 11 to 20), apart from seed 9 of rewind above.
 
+On the RTL of 95b88a7
+---------------------
+
+95b88a7 merged the slot packer of the patch above into the RTL. With the bench of 81cf9e8, rewind_paths
+passed seeds 1 to 20 at 13 programs, and every scene read 1.0000 beats per cycle on every seed and at 12, 32
+and 48 programs, with no byte wrong. The only waits of the merge stage were in three_reads_held, one cycle
+with a filled word in the rebuilt register and one after its placement, on 17 of the 20 seeds, which the
+ingress FIFO took up (``runs/ingress_rate.rst``). On 18 seeds (all but 7 and 19) the model took one 89-byte
+unit of three_reads_held as discarded while the record waited, as on 225dd87. At 12, 32 and 48 programs the run
+failed on scene needs alone (``signoff/pending``, ``sim-rewind-paths``).
+
+``make sim-verilator`` built the bench of 95b88a7 in 24.5 minutes on two threads and passed 19 of 19 runs,
+rewind_paths in 4.4 s, and the bench of 81cf9e8 in 29 minutes, passing 20 of 20. ``make xcheck`` passed
+(4,169 core cycles with known control outputs) and ``make sim-random-start`` passed 32 of 32 with 3 checks
+fired by the forced bad state. ``make model`` failed, because each model ran past its 300 s limit on four
+threads, on a machine shared with a layout run. With the limit raised both passed with every cover hit,
+``bank_messages`` in 341 s (17,659,476 states) and ``bank_pipeline`` in 428 s (7,710,659 states).
+``make model-variants`` stopped at variant 7 of ``bank_messages``, whose liveness failure comes only after the
+whole state space. With the limit raised it failed as required after 330 s, and so did the other 19 variants
+(``signoff/pending``, ``model-time``). The models were not cut down.
+
 Checks seen to fail
 -------------------
 

@@ -109,3 +109,8 @@ eco-7bbca6b-margin90,7bbca6b,ECO with the drain repair margin at 90 ps (router -
 layout-89f7945,89f7945,base layout with the flow of 0d2b392 (router's routed timing; make checks passed),10.7,0.0,6.6,1797,0 router,45853,95134,layout_89f7945.rst
 signoff-89f7945,89f7945,base sign-off in make signoff at 4a6c88d (SIGNOFF FAIL cpb 27 passed; electrical 1 pin at 320.2 ps),12.7,not counted,6.1,not counted,0 router; deck DRC and LVS pass,15715.9,95134,layout_89f7945.rst
 signoff-eco-89f7945,89f7945,ECO sign-off in make signoff SIGNOFF_REVISIONS=eco at cf4e7d1 (SIGNOFF OPEN cpb_eco 28 passed; electrical open on 3 pins up to 331.7 ps; drain outputs +20.6 ps),13.8,not counted,6.1,not counted,0 router; deck DRC and LVS pass,15805.2,95639,layout_89f7945.rst
+sim-95b88a7,95b88a7,make sim with the bench of 95b88a7 (19 of 19) and with the bench of 81cf9e8 (20 of 20 with third_repeated); make xcheck (4169 core cycles known) and make sim-random-start (32 of 32; 3 checks fire on the forced bad state),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+sim-seeds-81cf9e8,95b88a7,make sim-seeds seeds 1 to 20 (400 of 400) and make sim-programs (57 of 60; rewind_paths at 12 32 and 48 on scene needs alone); every scene 1.0000 beats per cycle and in_ready never low,not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
+sim-verilator-95b88a7,95b88a7,make sim-verilator with the bench of 95b88a7 (19 of 19; build 24.5 minutes on 2 threads) and of 81cf9e8 (20 of 20; build 29 minutes),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+sim-third-repeated-e74a30a,e74a30a,third_repeated run of the bench of 1ebce9c without probes on the packer that waits (BENCH FAIL: in_ready low in 163 of 4255 cycles at 13 programs and 135 of 4275 at 48),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
+model-95b88a7,95b88a7,make model (FAIL: both models past the 300 s limit; with it raised bank_messages passes in 341 s and bank_pipeline in 428 s) and make model-variants (stops at variant 7 of bank_messages at 300 s; with the limit raised 20 of 20 fail as required and variant 7 in 330 s),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
