@@ -531,7 +531,8 @@ discontinuity on a beat of its own in the cycle model, and the packer's two writ
 cycles. Covers show that the constrained behaviour still happens, among them an AU longer than the ring
 and one at the length bound, an overflow with S in the open word, a bank written in consecutive
 cycles, a read refused twice in a row, a rewind behind reads in flight and a stale word sent after a
-rewind. Both models ended with no error and every cover hit (``make model``, four threads):
+rewind. On 95b88a7 both models ended with no error and every cover hit (``make model``, four threads),
+with its 300 s limit raised, because both run past it (``signoff/pending``, ``model-time``):
 
 .. list-table::
    :header-rows: 1
@@ -545,17 +546,18 @@ rewind. Both models ended with no error and every cover hit (``make model``, fou
    * - ``bank_messages``
      - ring of 4 words of 2 bytes, stream up to 17 bytes, AUs up to 10, one drain read and one FIFO
        word in flight
-     - 7,369,806
-     - 26,495,466
-     - 67
+     - 17,659,476
+     - 68,204,958
+     - 341
    * - ``bank_pipeline``
      - 2 banks of 2 rows, 2 entries each, stream up to 13 bytes, AUs up to 9
-     - 7,442,531
-     - 93,772,482
-     - 218
+     - 7,710,659
+     - 99,125,950
+     - 428
 
 ``make model-variants`` breaks one rule at a time and requires each variant of ``model/variants.txt``
-to fail on its named check, so no check is vacuous. All 19 failed as required:
+to fail on its named check, so no check is vacuous. On 95b88a7 all 20 failed as required, variant 7
+of ``bank_messages`` only after 330 s, with the time limit raised:
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +602,10 @@ to fail on its named check, so no check is vacuous. All 19 failed as required:
    * - bank_messages
      - 9
      - the word holding S is never read back
+     - acked passes a stale byte
+   * - bank_messages
+     - 10
+     - the drain reads on while the packer holds the word of S back
      - acked passes a stale byte
    * - bank_pipeline
      - 1
