@@ -33,9 +33,9 @@ they are estimates.
 | target | required | base | ECO | run |
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same | sign-off bench (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
-| ingress at discards, workload of clean streams, duplicates, discontinuities and full rings | 1 beat per cycle | 1.0000 in the mixed scene on seeds 1 to 20; 0.9514 to 0.9833 with every third packet repeated and the drain held, 0.8753 to 0.9037 in the held rewind_paths scenes (open) | same RTL | `make sim-seeds`, `make sim-programs` on 89f7945 (`runs/ingress_rate.rst`) |
-| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 16 of 19, rewind, duplicates and rewind_paths failing on `in_ready` alone (listed) | sign-off bench 17 of 17, gate-level runs 24 of 24 | sign-off runs; `make sim` of 89f7945 |
-| seeds and sizes | every run passes | 320 of 380 on seeds 1 to 20, 48 of 57 at 12, 32 and 48 programs; the sixteen other runs pass every seed and size | same RTL | `make sim-seeds`, `make sim-programs` on 89f7945 |
+| ingress at discards, workload of clean streams, duplicates, discontinuities and full rings | 1 beat per cycle | 1.0000 in every scene on seeds 1 to 20 and at 12, 32 and 48 programs, the mixed scene, third_repeated and the held rewind_paths scenes included, with `in_ready` never low; on 89f7945 0.9514 to 0.9833 with every third packet repeated and the drain held | same RTL | `make sim-seeds`, `make sim-programs` on 95b88a7 (`runs/ingress_rate.rst`) |
+| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 20 of 20 and `make sim-verilator` 20 of 20 on 95b88a7 | sign-off bench 17 of 17, gate-level runs 24 of 24 | sign-off runs; `make sim`, `make sim-verilator` on 95b88a7 |
+| seeds and sizes | every run passes | 400 of 400 on seeds 1 to 20, 57 of 60 at 12, 32 and 48 programs, rewind_paths missing scene needs at each of those sizes (listed) | same RTL | `make sim-seeds`, `make sim-programs` on 95b88a7 |
 | owed underflows | every one sent, in the order it arose | underflow_two_discards, underflow_discard and underflow_order pass on seeds 1 to 20 and at 12, 32 and 48 programs | same RTL | `make sim-seeds`, `make sim-programs` |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 26 of 30, 18 of 20 | sign-off runs (`runs/mutant_survivors.rst`) |
 | coverage | 90% of lines and of branches | 98.4% of lines, 96.8% of branches | same | sign-off runs |
@@ -74,10 +74,9 @@ layout of both revisions, which did not fit in this session.
 
 The RTL holds the timing manager's mend of the owed underflows: every owed underflow is kept
 (kept slot, underflow entries of the pool, or the overflow record itself) and goes out before a later
-overflow event of its program (fdaf783). The ingress still loses cycles where a pass waits for a rewind
-read-back at line rate. A packer that patched the returned lanes into its own copy of the word (ac1b688)
-kept line rate on duplicate packets, but the rewind_paths run caught it draining stale bytes, so it was
-taken back out (89f7945) and the layouts hold the packer that waits.
+overflow event of its program (fdaf783). Its packer takes each rewind read-back into one of four slots and
+merges on while the read is out, so the ingress keeps line rate through discards (95b88a7,
+`runs/ingress_rate.rst`). The layouts above hold the packer of 89f7945, which waits for each read-back.
 
 Closed:
 
@@ -92,9 +91,9 @@ Closed:
   AU (be10cd6, 28ebdc5), and every owed underflow kept and sent in the order it arose (fdaf783, merged at
   8b5ab02), which underflow_two_discards, underflow_discard and underflow_order check
   (`runs/underflow_owed.rst`).
-- Testbench: sixteen of the nineteen runs of `make sim` pass on seeds 1 to 20 and at 12, 32 and 48
-  programs. The sign-off's bench list holds at most twelve runs, so the other seven run in `make sim` and
-  the sweeps.
+- Testbench: the twenty runs of `make sim` pass on seeds 1 to 20, and all but rewind_paths at 12, 32 and
+  48 programs. The sign-off's bench list holds at most twelve runs, so the other eight run in `make sim`
+  and the sweeps.
 - Clock trees: the clock-slew walk goes through every gate, and the tree meets 60 ps at SS, TT and FF in
   both modes on both revisions, with every port register within the bound (`runs/layout_89f7945.rst`).
 - Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps.
@@ -105,13 +104,10 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - The slew misses of the base and the ECO (above).
-- A discard still costs ingress cycles where a pass finds its program's rewind read out: with the drain
-  held, duplicate packets right behind their copy lose 1.7 to 4.9% of the beats, and the rewind_paths
-  scenes (a restart's second pass, queued reads and three reads in 11 cycles) up to 12%
-  (`ingress-discard-waits`, `sim-rewind`, `sim-duplicates`, `sim-rewind-paths`, design review F3 and F4).
-  The mixed workload keeps line rate. The packer of ac1b688, which mends the duplicate path but drains
-  stale bytes of restarted AUs, is in the history at that commit (`runs/rewind_paths.rst`), and the older
-  read-back slots are kept as `runs/patches/packer_readback_slots.patch` (`runs/ingress_discards.rst`).
+- At 12, 32 and 48 programs the rewind_paths run misses some of its scene needs, although every scene
+  keeps `in_ready` high (`sim-rewind-paths`).
+- `make model` runs past its 300 s limit on both models (341 and 428 s), which pass with the limit raised
+  (`model-time`).
 - The starting utilization is 67.1% against the 66% of the RTL freeze, because the outline stays fixed
   and the owed underflow stores added registers (`check-floorplan-utilization`).
 - At the default 13 programs no run serves a rewind read with both staging entries full, and at no size
@@ -131,7 +127,7 @@ on seeds 19 and 32 of 1 to 60 on an earlier testbench (`runs/seed_sweep.rst`). T
 of overflow events assumes that a record waits within 2,100 cycles of its program's last packet, which is
 reasoned from the RTL and held by the probes of `make sim`, not proved. A seed's packets depend on the
 RTL's timing, because the bench's per-cycle draws share the generator that picks packets, so counts
-compared across RTL versions mix both effects. `make sim-verilator` was not run on this testbench.
+compared across RTL versions mix both effects.
 
 ## Building and testing
 
@@ -144,7 +140,7 @@ never committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow at full size through detailed routing, the early sign-off on the placed layout, the floorplan and scan checks, macros, supplies, routing and antennas of the routed layout, the scan shift through all 16 chains and equivalence with the RTL, both on the routed netlist, placed slack and routed setup at SS and hold at FF in both modes against `signoff/pending`, and the ECO revision on that routed base with the sign-off's frozen, macros, supplies, routing and antenna checks, clock slew and port registers against `signoff/pending` (`make ci-checks-eco`), equivalence and scan shift, and the mutant equivalence check |
-| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list, underflow_mark, rewind, underflow_discard, underflow_two_discards, underflow_order, duplicates and rewind_paths in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
+| `make sim`, `make sim-RUN`, `make xcheck` | the twelve testbench runs of the sign-off's list, underflow_mark, rewind, underflow_discard, underflow_two_discards, underflow_order, duplicates, rewind_paths and third_repeated in the simulator, one run, and the four-state reset check; `make sim` also compiles `tb/cpb_probes.sv`, which looks inside the block for the bank staging states and the drain latency |
 | `make sim-seeds`, `make sim-programs` | every run on seeds 1 to 20 (`SEEDS`), and every run at 12, 32 and 48 programs (outside CI) |
 | `make eco-frozen` | write the ECO's frozen table (`signoff/eco_frozen.toml`) from the base cells that the ECO moved |
 | `make sim-random-start` | the reset runs from eight random start states, then a forced bad state that the checks must catch |
