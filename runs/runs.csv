@@ -116,3 +116,8 @@ eco-pinroom-89f7945,89f7945,ECO with the held set on extracted wires and held wi
 eco-fix300-try1,89f7945,ECO on the base fix300 with nets over 200 ps on extracted wires held as well (router's final report: 7 pins over 320 ps up to 395.4 ps; _001351_ rerouted from 33 to 118 um),not run,not run,not run,not counted,0 router,not counted,not counted,layout_89f7945.rst
 signoff-fix300-89f7945,89f7945,base sign-off in make signoff SIGNOFF_FLAGS=--record at e74a30a with the flow of 0948f7d (SIGNOFF PASS cpb 28 passed; scan shift; four-state check; make checks and views pass),14.9,not counted,6.1,1797,0 router; deck DRC and LVS pass,15716.0,95134,layout_89f7945.rst
 signoff-eco-fix300-89f7945,89f7945,ECO sign-off in the same make signoff at e74a30a (electrical open on 7 pins up to 375.0 ps; frozen; equiv; slack 36 of 36; last line and scripts not recorded; figures from runs/signoff.csv),3.8,not counted,6.1,not counted,not recorded,15805.3,not counted,layout_89f7945.rst
+sim-95b88a7,95b88a7,make sim with the bench of 95b88a7 (19 of 19) and with the bench of 81cf9e8 (20 of 20 with third_repeated); make xcheck (4169 core cycles known) and make sim-random-start (32 of 32; 3 checks fire on the forced bad state),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+sim-seeds-81cf9e8,95b88a7,make sim-seeds seeds 1 to 20 (400 of 400) and make sim-programs (57 of 60; rewind_paths at 12 32 and 48 on scene needs alone); every scene 1.0000 beats per cycle and in_ready never low,not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
+sim-verilator-95b88a7,95b88a7,make sim-verilator with the bench of 95b88a7 (19 of 19; build 24.5 minutes on 2 threads) and of 81cf9e8 (20 of 20; build 29 minutes),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+sim-third-repeated-e74a30a,e74a30a,third_repeated run of the bench of 1ebce9c without probes on the packer that waits (BENCH FAIL: in_ready low in 163 of 4255 cycles at 13 programs and 135 of 4275 at 48),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
+model-95b88a7,95b88a7,make model (FAIL: both models past the 300 s limit; with it raised bank_messages passes in 341 s and bank_pipeline in 428 s) and make model-variants (stops at variant 7 of bank_messages at 300 s; with the limit raised 20 of 20 fail as required and variant 7 in 330 s),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst

@@ -350,6 +350,26 @@ module cpb_probes;
   int rewind_most = 0;
   int front_held = 0;
 
+  // Merge stage waits by case. A cycle that meets several cases counts in the first of them: a filled word in
+  // the rebuilt register, every read slot taken, then the cycle after a held or returned word is placed.
+  localparam int WAIT_HELD = 0;
+  localparam int WAIT_SLOTS = 1;
+  localparam int WAIT_SETTLE = 2;
+
+  int scene_waits[3] = '{default: 0};
+  int run_waits[3] = '{default: 0};
+  int run_front_held = 0;
+  int run_refused = 0;
+  bit ingress_was_reset = 1;
+
+  function automatic int wait_case();
+    if (cpb_tb.dut.u_packer.held_wait)
+      return WAIT_HELD;
+    if (cpb_tb.dut.u_packer.slots_wait)
+      return WAIT_SLOTS;
+    return WAIT_SETTLE;
+  endfunction
+
   always @(posedge cpb_tb.core_clk)
     if (cpb_tb.core_rst_n) begin
       if (cpb_tb.dut.u_drain.request_accept && cpb_tb.dut.u_drain.request.rewind) begin
@@ -360,15 +380,39 @@ module cpb_probes;
         void'(rewind_taken.pop_front());
       if (rewind_taken.size() > rewind_most)
         rewind_most = rewind_taken.size();
-      if (!cpb_tb.dut.u_packer.front_advance)
+      if (!cpb_tb.dut.u_packer.front_advance) begin
         front_held++;
+        if (!cpb_tb.dut.u_ingress.reset && !ingress_was_reset)
+          run_front_held++;
+      end
+      if (cpb_tb.dut.u_packer.waiting === 1'b1) begin
+        scene_waits[wait_case()]++;
+        run_waits[wait_case()]++;
+      end
+      if (!cpb_tb.dut.u_ingress.reset && !ingress_was_reset && cpb_tb.in_valid && !cpb_tb.in_ready)
+        run_refused++;
     end
+
+  // in_ready and front_advance are flops that reset clears, so they rise one cycle after the core leaves reset
+  always @(posedge cpb_tb.core_clk)
+    ingress_was_reset <= cpb_tb.dut.u_ingress.reset !== 1'b0;
 
   function automatic void clear_rewinds();
     rewind_taken.delete();
     rewind_reads = 0;
     rewind_most = 0;
     front_held = 0;
+    scene_waits = '{default: 0};
+  endfunction
+
+  function automatic string wait_counts();
+    return $sformatf("merge stage waited %0d cycles on a held word, %0d on full slots, %0d after a placement",
+                     scene_waits[WAIT_HELD], scene_waits[WAIT_SLOTS], scene_waits[WAIT_SETTLE]);
+  endfunction
+
+  function automatic void report_waits();
+    $display("packer waits: %0d cycles on a held word, %0d on full slots, %0d after a placement, front held %0d cycles and in_ready low in %0d cycles of in_valid, outside reset and the cycle after it",
+             run_waits[WAIT_HELD], run_waits[WAIT_SLOTS], run_waits[WAIT_SETTLE], run_front_held, run_refused);
   endfunction
 
   // ---------------------------------------------------------------
@@ -466,6 +510,7 @@ module cpb_probes;
   function automatic bit check(string test_name);
     bit passed;
     report_parser_start();
+    report_waits();
     passed = order_errors == 0;
     passed &= check_record_delay();
     if (test_name == "latency") begin
