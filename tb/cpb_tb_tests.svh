@@ -3517,9 +3517,9 @@ endtask
 // programs leads or ends each round with the drain running, and in every round where clean is PATH_CLEAN_ALWAYS.
 // Those programs never drop bytes, and each sends few enough packets that its ring keeps room. For the first
 // rounds the drain is held, and the program named by fill_first (the first or the second) sends an AU a packet,
-// each with its PTS, so that its ring fills, while the other sends plain AUs for 12 rounds and then headers alone.
-// The other programs' backlog then keeps the drain busy, so that with drain_ready high it still reads each
-// program's words some way behind their writes.
+// each with its PTS, so that its ring fills, while the other sends plain AUs into four ninths of its ring (12 at
+// 13 programs) and then headers alone. The other programs' backlog then keeps the drain busy, so that with
+// drain_ready high it still reads each program's words some way behind their writes.
 typedef struct {
   string name;
   path_packet_t first[$];
@@ -3536,6 +3536,17 @@ localparam int PATH_READY = 1;
 
 localparam int PATH_CLEAN_READY = 0;
 localparam int PATH_CLEAN_ALWAYS = 1;
+
+// With the drain running, the other programs hold at least this many packets when a scene starts, the backlog
+// that the fill leaves at 13 programs. Smaller rings fill in fewer rounds, and the drain would otherwise catch up
+// within a few rounds at 48 programs.
+localparam int PATH_BACKLOG = 34;
+
+// A full ring's room at the restarts stays where the fill left it until the drain comes round to the program,
+// and a few words more or less decide whether the scene builds its case. A scene that misses its needs is
+// built again with the fill's AUs cut by PATH_TRIM bytes more each time, up to PATH_TRIES times.
+localparam int PATH_TRIES = 8;
+localparam int PATH_TRIM = 7;
 
 // Packets of one round: a clean packet if the scene has them, and one packet of each of the two programs
 task automatic queue_path_round(path_scene_t setting, int drain, int chosen[2], path_packet_t packets[2], int round,
@@ -3557,10 +3568,11 @@ endtask
 
 // The block must take every beat, and once the drain runs again every word must leave and the events go quiet
 // within SETTLE_BOUND cycles. The model compares each AU's bytes with the drain image at its decode-start.
-task automatic path_scene(path_scene_t setting, int drain, output string name);
+task automatic path_scene(path_scene_t setting, int drain, int trim, output string name);
   int chosen[2];
   int clean_next;
   int fill;
+  int plain_units;
   int overflows_before;
   int discards_before;
   longint stimulus_end;
@@ -3577,15 +3589,29 @@ task automatic path_scene(path_scene_t setting, int drain, output string name);
   // Fill with the drain held, then a pause in which the ingress FIFO empties
   drain_hold = 1;
   fill = 256 * (256 / programs) / 170 + 6;
+  plain_units = 256 * (256 / programs) * 4 / 9 / 179;
   for (int round = 0; round < fill; round++) begin
     path_packet_t packets[2];
     int full;
     full = setting.fill_first ? 0 : 1;
-    packets[full] = path_packet('{HEADER_ES_START}, 1);
-    packets[1 - full] = round < 12 ? plain_start() : header_alone();
+    if (trim == 0)
+      packets[full] = path_packet('{HEADER_ES_START}, 1);
+    else
+      packets[full] = path_packet('{HEADER_ES_START + trim}, 1, 0, 0, trim - 1);
+    packets[1 - full] = round < plain_units ? plain_start() : header_alone();
     keep_fed(36);
     queue_path_round(setting, drain, chosen, packets, round, clean_next);
   end
+
+  // Backlog of the other programs
+  if (drain == PATH_READY)
+    for (int packet = fill; packet < PATH_BACKLOG; packet++) begin
+      do
+        clean_next = (clean_next + 1) % programs;
+      while (clean_next == chosen[0] || clean_next == chosen[1]);
+      keep_fed(36);
+      queue_path_packet(clean_next, plain_start(), 0);
+    end
   wait_ingress();
   wait_core(200);
 
@@ -3636,8 +3662,8 @@ task automatic path_scene(path_scene_t setting, int drain, output string name);
   release_all();
   explain_waiting_overflows(chosen);
   model.check_settled(0);
-  $display("%s: programs %0d and %0d, %0d rounds after %0d to fill, %0d ring overflows, %0d discontinuities", name,
-           chosen[0], chosen[1], setting.rounds, fill, model.ring_overflows - overflows_before,
+  $display("%s: programs %0d and %0d, %0d rounds after %0d to fill with AUs cut by %0d bytes, %0d ring overflows, %0d discontinuities",
+           name, chosen[0], chosen[1], setting.rounds, fill, trim, model.ring_overflows - overflows_before,
            model.stream_discards - discards_before);
 endtask
 
@@ -3651,11 +3677,28 @@ typedef struct {
   int readbacks;
 } path_needs_t;
 
+function automatic bit path_needs_met(path_needs_t need);
+`ifdef CPB_PROBES
+  return probes.readbacks >= need.readbacks && probes.restarts_behind_read >= need.restarts_behind &&
+         probes.restarts_near_full >= need.restarts_full && probes.readbacks_behind >= need.behind &&
+         probes.readback_triples >= need.triples && probes.clean_after_triple >= need.clean;
+`else
+  return 1;
+`endif
+endfunction
+
 task automatic run_path_scene(path_scene_t setting, path_needs_t needs[2]);
   for (int drain = PATH_HELD; drain <= PATH_READY; drain++) begin
     string name;
-    release_all();
-    path_scene(setting, drain, name);
+    for (int attempt = 0; attempt < PATH_TRIES; attempt++) begin
+      release_all();
+      path_scene(setting, drain, PATH_TRIM * attempt, name);
+      if (path_needs_met(needs[drain]))
+        break;
+      if (attempt < PATH_TRIES - 1)
+        $display("%s: scene needs missed with the fill's AUs cut by %0d bytes, built again", name,
+                 PATH_TRIM * attempt);
+    end
 `ifdef CPB_PROBES
     require($sformatf("read-backs (%s)", name), probes.readbacks, needs[drain].readbacks);
     require($sformatf("restarts behind another program's open read (%s)", name), probes.restarts_behind_read,
