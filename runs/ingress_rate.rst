@@ -89,6 +89,13 @@ All 34 cycles fell in three_reads_held, one of the first case and one of the thi
 but 1, 6 and 10). Each pair held the front for 2 cycles, which the ingress FIFO took up, so no beat was
 refused. No other scene or run waited, and no run took all four slots.
 
+With the bench of 1f9e467, whose rewind_paths scenes build their cases at every size
+(``runs/rewind_paths.rst``, Scenes at other sizes), ``make sim`` passed 20 of 20, ``make sim-seeds`` 400 of 400
+and ``make sim-programs`` 60 of 60. Every figure of the table above read 1.0000 again, on every seed and size,
+and ``in_ready`` was never low outside reset. On seeds 1 to 20 the merge stage waited in the same 34 cycles as
+above. At 12, 32 and 48 programs it waited 2 cycles, both in three_reads_ready at 32 programs, one on a filled
+word in the rebuilt register and one after its placement, with the front held for 2 cycles and no beat refused.
+
 Results on the RTL of 89f7945
 -----------------------------
 
@@ -163,13 +170,19 @@ On 89f7945 the same two sweeps ended 320 of 380 and 48 of 57. On 95b88a7 with th
    make sim-seeds SWEEP_JOBS=2 SWEEP_THREADS=2                (400 of 400, 13.7 minutes)
    make sim-programs SWEEP_JOBS=2 SWEEP_THREADS=2             (57 of 60, 2.9 minutes)
 
+With the bench of 1f9e467 on the same RTL::
+
+   make -j3 sim SIM_THREADS=2                                 (20 of 20 pass, 31 s)
+   make sim-programs SWEEP_JOBS=3 SWEEP_THREADS=2             (60 of 60, 2.0 minutes)
+   make sim-seeds SWEEP_JOBS=3 SWEEP_THREADS=2                (400 of 400, 9.0 minutes)
+
 What failed or was not run
 --------------------------
 
-On 95b88a7 rewind_paths failed at 12, 32 and 48 programs on scene needs alone (``signoff/pending``,
-``sim-rewind-paths``), and every other run passed every seed and size. The Verilator results of that RTL are
-in ``runs/rewind_paths.rst``. The sign-off's bench was not run on it, and no seed beyond 20 nor size but 12, 13,
-32 and 48.
+On 95b88a7 with the bench of 81cf9e8 rewind_paths failed at 12, 32 and 48 programs on scene needs alone, and
+every other run passed every seed and size. With the bench of 1f9e467 every run passed every seed and size, but
+that bench was not run in Verilator. The Verilator results of that RTL are in ``runs/rewind_paths.rst``. The
+sign-off's bench was not run on it, and no seed beyond 20 nor size but 12, 13, 32 and 48.
 
 On 7bbca6b rewind_paths failed on every seed and size, as listed, and also with stale bytes of restarted AUs
 when the drain runs. On 89f7945 rewind, duplicates and rewind_paths failed for ``in_ready`` alone, and at 32 and

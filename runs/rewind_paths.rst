@@ -225,7 +225,7 @@ and 48 programs, with no byte wrong. The only waits of the merge stage were in t
 with a filled word in the rebuilt register and one after its placement, on 17 of the 20 seeds, which the
 ingress FIFO took up (``runs/ingress_rate.rst``). On 18 seeds (all but 7 and 19) the model took one 89-byte
 unit of three_reads_held as discarded while the record waited, as on 225dd87. At 12, 32 and 48 programs the run
-failed on scene needs alone (``signoff/pending``, ``sim-rewind-paths``).
+failed on scene needs alone, which the next section mends.
 
 ``make sim-verilator`` built the bench of 95b88a7 in 24.5 minutes on two threads and passed 19 of 19 runs,
 rewind_paths in 4.4 s, and the bench of 81cf9e8 in 29 minutes, passing 20 of 20. ``make xcheck`` passed
@@ -236,6 +236,80 @@ threads, on a machine shared with a layout run. With the limit raised both passe
 ``make model-variants`` stopped at variant 7 of ``bank_messages``, whose liveness failure comes only after the
 whole state space. With the limit raised it failed as required after 330 s, and so did the other 19 variants
 (``signoff/pending``, ``model-time``). The models were not cut down.
+
+Scenes at other sizes
+---------------------
+
+The scenes were tuned at 13 programs, and with the bench of 81cf9e8 on 95b88a7 ``make sim-programs`` failed
+rewind_paths at 12, 32 and 48 programs on scene needs alone (seed 1)::
+
+   rewind_paths-32  BENCH ERROR at 44679.4 ns: the run exercised three read-backs in 11 beats (queued_reads_held) 0 times, it needs 15
+
+We traced the misses with a copy of the probes that displayed the used words of the program at each read-back
+and restart, which was not kept. There were three causes.
+
+* The other program of a scene sent 12 plain AUs of 179 bytes in the fill, 44% of its ring at 13 programs but
+  more than the whole ring of 2,048 and 1,280 bytes at 32 and 48 programs, so there it started the scenes with a
+  full ring too.
+* With the drain running, the other programs' packets of the fill, one a round, keep the drain behind the two
+  programs. The fill takes 34 rounds at 13 programs and 13 at 48, so at 48 the drain caught up within the first
+  rounds, and the read-backs stopped. On seed 1 the restart program's ring went from 60 used words at its first
+  restart to none at its fifth.
+* With the drain held, a full ring's room at the restarts stays where the fill left it until the drain's
+  round-robin comes to the program. At 13 programs the restarts of queued_reads_held found 300 of 304 words
+  used, and the restarted AU's overflow read came 6 beats after the restart. At 32 every restart found 118 of
+  128 words used, and that read came 11 beats after, one too late for three reads in 11 beats. At 48 it came 5
+  beats after, and the clean program's first beat fell just outside the 6 beats behind it. At 12 the first 81
+  of the 123 restarts of second_pass_held found 326 of 336 words used, and only 2 came within two words of full.
+
+The room that the fill leaves depends on the ring size and the length of the fill's AUs in no simple way. In
+trials with the fill's AUs shortened by 10 to 60 bytes, queued_reads_held at 32 programs passed with some lengths
+and missed with others, and the set moved with every other change to the bench. At 48 one length of the six
+passed. Drain pulses of 40 to 72 cycles in place of 48 left queued_reads_held at 32 with no three reads in 11
+beats.
+
+The bench of 1f9e467 therefore makes three changes, and leaves every need as it was:
+
+* The other program's plain AUs in the fill take four ninths of its ring at 179 bytes each, which gives 12 at 13
+  programs, 13 at 12, 5 at 32 and 3 at 48.
+* With the drain running, the other programs hold at least 34 packets when a scene starts, the backlog of the fill
+  at 13 programs. At 32 and 48 programs 16 and 21 more packets follow the fill.
+* A scene that misses a need is built again from its fill, with new programs and the fill's AUs cut by 7 bytes
+  more each time (by an adaptation field), up to 8 times. The checks then take the counts of the last try.
+  Every try keeps the checks of ``in_ready``, bytes and settling. With a step of 10 bytes, queued_reads_held at 32
+  needed up to 6 tries on seeds 2 to 7. With 7 bytes no scene needed more than 4 tries at 12, 32 and 48 programs
+  on seeds 1 to 7.
+
+At 13 programs the first try of each scene is the scene as before, and on seeds 1 to 20 no scene was built
+again. Seed 1 of ``make sim-programs`` gave:
+
+======== ================================================= ==================================================
+Programs Bench of 81cf9e8                                  Bench of 1f9e467
+======== ================================================= ==================================================
+12       fails: 2 restarts within two words of full in     passes: second_pass_held on its third try (AUs cut
+         second_pass_held, it needs 4                      by 14 bytes) with 91 such restarts
+13       passes                                            passes, every scene at the first try
+32       fails: 2 restarts within two words of full in     passes: second_pass_held at the first try with 5
+         second_pass_held, and no three reads in 11 beats  such restarts, queued_reads_held on its fourth try
+         (needs 15) or clean beat behind them (needs 5) in (21 bytes) with 99 of each
+         queued_reads_held
+48       fails: 3, 4 and 8 read-backs with the drain       passes: 14, 16 and 21 read-backs, 4 restarts behind
+         running (needs 10), no restart behind an open     an open read and 7 read-backs near another
+         read (second_pass_ready) or read-back within 10   program's, all at the first try, and
+         beats of another program's (queued_reads_ready),  queued_reads_held on its second try (7 bytes) with
+         no clean beat behind three reads                  294 clean beats
+         (queued_reads_held)
+======== ================================================= ==================================================
+
+Every scene kept ``in_ready`` high at every size. The only waits of the merge stage at 12, 32 and 48 programs
+were in three_reads_ready at 32, one cycle on a held word and one after its placement, which the ingress FIFO
+took up.
+
+With the bench of 1f9e467 on the RTL of 95b88a7, ``make -j3 sim SIM_THREADS=2`` passed 20 of 20 runs in 31 s,
+``make sim-programs SWEEP_JOBS=3 SWEEP_THREADS=2`` 60 of 60 in 2.0 minutes, and ``make sim-seeds SWEEP_JOBS=3
+SWEEP_THREADS=2`` (seeds 1 to 20 at 13 programs) 400 of 400 in 9.0 minutes. rewind_paths took 80 to 124 us of
+its 400 us watchdog. Verilator's lint of the bench (``--lint-only``), with the probes and without them, passed
+with 39 warnings, none in the changed lines.
 
 Checks seen to fail
 -------------------
@@ -248,6 +322,11 @@ Checks seen to fail
   ``restarts behind another program's open read (second_pass_held) 0 times, it needs 40``.
 * Overflows while the record waits: the record, counter and byte checks fail on the bad inputs in the table
   above.
+* Tries of a scene: in a copy of the bench of 1f9e467 under ``build/`` whose restart packets kept their counter,
+  seed 1 at 13 programs built second_pass_held, second_pass_ready and queued_reads_held 8 times each, missing
+  their needs every time, and then failed them, the first with ``the run exercised restarts behind another
+  program's open read (second_pass_held) 0 times, it needs 40``. The watchdog ended the run at 400,000 ns in
+  the second try of queued_reads_ready, with ``BENCH FAIL``.
 
 What was not run
 ----------------
@@ -268,3 +347,9 @@ unit behind a discontinuity is not held to a record at a scene's end either. In 
 match an overflow event to the wrong one of several AUs without timestamps at one offset, as on seed 9 above.
 Whether *Interface of the cpb block* (Events) allows the AU of a discontinuity beat at a full ring to go with
 no count, as it did on seed 4 of the rewind run on 225dd87, was not settled.
+
+For the scenes at other sizes, ``make sim-verilator``, ``make xcheck``, ``make sim-random-start`` and the
+sign-off's bench were not run with the bench of 1f9e467. Without the probes a scene is built once, as before.
+rewind_paths was run at 12, 32 and 48 programs on seeds 1 to 7 only, and at no size but 12, 13, 32 and 48. A
+change of the packer's or the drain's timing can move the room that the fill leaves, and a scene whose eight
+tries all miss a need fails the run.

@@ -121,3 +121,7 @@ sim-seeds-81cf9e8,95b88a7,make sim-seeds seeds 1 to 20 (400 of 400) and make sim
 sim-verilator-95b88a7,95b88a7,make sim-verilator with the bench of 95b88a7 (19 of 19; build 24.5 minutes on 2 threads) and of 81cf9e8 (20 of 20; build 29 minutes),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
 sim-third-repeated-e74a30a,e74a30a,third_repeated run of the bench of 1ebce9c without probes on the packer that waits (BENCH FAIL: in_ready low in 163 of 4255 cycles at 13 programs and 135 of 4275 at 48),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
 model-95b88a7,95b88a7,make model (FAIL: both models past the 300 s limit; with it raised bank_messages passes in 341 s and bank_pipeline in 428 s) and make model-variants (stops at variant 7 of bank_messages at 300 s; with the limit raised 20 of 20 fail as required and variant 7 in 330 s),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+sim-1f9e467,95b88a7,make sim with the bench of 1f9e467 (20 of 20 in 31 s; rewind_paths every scene at its first try),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+sim-programs-1f9e467,95b88a7,make sim-programs with the bench of 1f9e467 (60 of 60 in 2.0 minutes; rewind_paths passes at 12 32 and 48 with at most 4 tries a scene; every scene 1.0000 beats per cycle and in_ready never low),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
+sim-seeds-1f9e467,95b88a7,make sim-seeds seeds 1 to 20 with the bench of 1f9e467 (400 of 400 in 9.0 minutes; no rewind_paths scene built again; every scene 1.0000 beats per cycle and in_ready never low),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
+sim-rewind-paths-bad-restart,95b88a7,rewind_paths seed 1 at 13 programs in a bench copy of 1f9e467 whose restart packets keep their counter (BENCH FAIL: three scenes miss their needs on all 8 tries; watchdog at 400000 ns),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
