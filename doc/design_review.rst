@@ -317,9 +317,8 @@ row by row.
        that fills before they return waits in the rebuilt register and goes out on bus B. Merging goes
        on meanwhile, so the merge stage waits only in the three cases of the plan (Bank port
        protocol).
-     - ``rewind_paths`` on 95b88a7: every scene keeps ``in_ready`` high on seeds 1 to 20 and at 12,
-       32 and 48 programs, and the run passes seeds 1 to 20. At 12, 32 and 48 programs it misses some
-       of its scene needs, listed in ``signoff/pending`` (``sim-rewind-paths``,
+     - ``rewind_paths`` on 95b88a7: every scene keeps ``in_ready`` high and builds its case on seeds
+       1 to 20 and at 12, 32 and 48 programs, where the run passes (``runs/rewind_paths.rst``,
        ``runs/ingress_rate.rst``)
    * - F4
      - The plan says that the pass starting the next AU waits only when S was written within about
