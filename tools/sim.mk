@@ -4,8 +4,7 @@ SIM_DIR := $(BUILD)/bench
 SIM_THREADS ?= 4
 
 # A run of this list that fails is listed in signoff/pending under sim-RUN, with hyphens for underscores.
-# On the RTL of 95b88a7 every run passes seeds 1 to 20, and rewind_paths misses some of its scene needs at 12, 32
-# and 48 programs.
+# On the RTL of 95b88a7 with the bench of 1f9e467 every run passes seeds 1 to 20 and 12, 32 and 48 programs.
 SIM_RUNS := workload backpressure discontinuity overflow descriptors malformed stc reset_core reset_ahb \
   reset_stc reset_all latency underflow_mark rewind underflow_discard underflow_two_discards underflow_order \
   duplicates rewind_paths third_repeated
