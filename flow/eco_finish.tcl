@@ -60,6 +60,7 @@ foreach net [$block getNets] {
   }
 }
 set swapped {}
+set unmended {}
 foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
   lassign $entry slew net
   set inst [[$net getFirstOutput] getInst]
@@ -68,6 +69,7 @@ foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
   set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set width [[$inst getMaster] getWidth]
   set action kept
+  lappend unmended $net
   if {![$inst isDoNotTouch] && ![[$inst getMaster] isSequential]} {
     set setup_floor [expr {min([sta::worst_slack -max], $eco_setup_floor)}]
     foreach cell [stronger_cells $master] {
@@ -76,7 +78,8 @@ foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
       set hold [get_property $output slack_min]
       if {$new_slew <= $eco_slew_limit && $hold > $eco_hold_keep && [sta::worst_slack -max] >= $setup_floor} {
         set action "$cell [format %.1f $new_slew] ps, hold [format %.1f $hold] ps"
-        lappend swapped [list $name $master $width]
+        lappend swapped [list $name $master $width $net]
+        set unmended [lrange $unmended 0 end-1]
         break
       }
       replace_cell $name $master
@@ -105,7 +108,7 @@ proc overlapping {block inst x0 y0 x1 y1} {
 }
 set touched {}
 foreach entry $swapped {
-  lassign $entry name master old_width
+  lassign $entry name master old_width net
   set inst [$block findInst $name]
   set box [$inst getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
@@ -131,6 +134,7 @@ foreach entry $swapped {
   if {!$room} {
     replace_cell $name $master
     puts "eco: $name has no fill beside it and keeps $master"
+    lappend unmended $net
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -141,7 +145,98 @@ foreach entry $swapped {
     }
   }
 }
-puts "eco: [llength $touched] nets of the swapped cells to route again"
+
+# A net still over the limit gets a buffer after its driver
+# Registers stay as they are and a swap may find no room, so the buffer goes into the nearest run of fill or
+# decap sites within $eco_buffer_reach um of the driver and takes every load of the net. On the base of 89f7945
+# that case held _001351_ (a bank register's output, routed again at 118 um) and two inverters without room.
+set eco_buffer_cell BUFx4f_ASAP7_75t_L
+set eco_buffer_reach 20.0
+set buffer_master [[ord::get_db] findMaster $eco_buffer_cell]
+set buffer_width [$buffer_master getWidth]
+set dbu [$block getDbUnitsPerMicron]
+proc fill_runs {block x y reach} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER" && ![string match DECAP* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $x) < $reach && abs([$box yMin] - $y) < $reach} {
+      lappend found [list [$box yMin] [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set runs {}
+  set run {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {
+    lassign $entry row x0 x1 inst
+    if {[llength $run] && [lindex $run 0] == $row && [lindex $run 2] == $x0} {
+      lset run 2 $x1
+      lset run 3 [concat [lindex $run 3] [list $inst]]
+    } else {
+      if {[llength $run]} {
+        lappend runs $run
+      }
+      set run [list $row $x0 $x1 [list $inst]]
+    }
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $runs]]
+}
+set buffered 0
+foreach net $unmended {
+  set net_name [$net getName]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set best {}
+  set best_distance 0
+  foreach run [fill_runs $block $driver_x $driver_y [expr {round($eco_buffer_reach * $dbu)}]] {
+    lassign $run row x0 x1 cells
+    if {$x1 - $x0 < $buffer_width} {
+      continue
+    }
+    set distance [expr {abs($x0 - $driver_x) + abs($row - $driver_y)}]
+    if {![llength $best] || $distance < $best_distance} {
+      set best $run
+      set best_distance $distance
+    }
+  }
+  if {![llength $best]} {
+    puts "eco: no fill within $eco_buffer_reach um of [$driver getName], $net_name stays over the limit"
+    continue
+  }
+  lassign $best row x0 x1 cells
+  set orient [[lindex $cells 0] getOrient]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    if {[$box xMin] < $x0 + $buffer_width} {
+      odb::dbInst_destroy $cell
+    }
+  }
+  set buffer_name eco_slew_buffer_$buffered
+  set buffer_net eco_slew_net_$buffered
+  insert_buffer -net $net_name -buffer_cell $eco_buffer_cell -buffer_name $buffer_name -net_name $buffer_net \
+    -location [list [expr {double($x0) / $dbu}] [expr {double($row) / $dbu}]]
+  set buffer [$block findInst $buffer_name]
+  $buffer setOrient $orient
+  $buffer setLocation $x0 $row
+  $buffer setPlacementStatus PLACED
+  foreach name [list $net_name $buffer_net] {
+    set wire_net [$block findNet $name]
+    if {$wire_net ne "NULL" && [$wire_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$wire_net getWire]
+    }
+    lappend touched $name
+  }
+  puts "eco: $buffer_name ($eco_buffer_cell) after [$driver getName] on $net_name at\
+    ([format %.2f [expr {double($x0) / $dbu}]], [format %.2f [expr {double($row) / $dbu}]]) um"
+  incr buffered
+}
+puts "eco: [llength $unmended] nets left over the limit by the swaps, $buffered buffered"
+puts "eco: [llength $touched] nets of the swapped and buffered cells to route again"
 
 if {[llength $touched]} {
   set fill_cells {}
