@@ -54,7 +54,6 @@ var
   open_word : word_t;
   open_byte : copy_t;
   released : word_t;
-  packer_epoch : boolean;
 
   -- read of the word holding S, out while repair is true. held says that the
   -- word filled before its data came back, and held_back that its data is in.
@@ -78,7 +77,6 @@ var
   -- drain engine
   drain_offset : offset_t;
   wo_seen : offset_t;
-  drain_epoch : boolean;
   rewind_pending : boolean;
   rewind_limit : offset_t;
   rewind_data_valid : boolean;
@@ -353,7 +351,6 @@ begin
   written := offset_min(written, start);
   committed := offset_min(committed, start);
   packed := start;
-  packer_epoch := !packer_epoch;
   if VARIANT != 4 then
     released := word_min(released, word_of(start));
   end;
@@ -395,7 +392,6 @@ ruleset choice : 8..9 do
     open_word := 0;
     undefine open_byte;
     released := 0;
-    packer_epoch := false;
     repair := false;
     undefine repair_word;
     undefine repair_start;
@@ -410,7 +406,6 @@ ruleset choice : 8..9 do
     to_drain_count := 0;
     drain_offset := 0;
     wo_seen := 0;
-    drain_epoch := false;
     rewind_pending := false;
     undefine rewind_limit;
     rewind_data_valid := false;
@@ -536,8 +531,10 @@ begin
 end;
 
 -- A release made before the drain took the packer's last rewind is stale.
+-- Such a rewind is still in the link, since only the drain removes it, so the
+-- link itself stands in for a rewind count on each side.
 rule "packer takes the release"
-  released != release_value() & (VARIANT = 5 | packer_epoch = drain_epoch)
+  released != release_value() & (VARIANT = 5 | !rewind_in_link())
 ==>
 begin
   released := release_value();
@@ -616,7 +613,6 @@ begin
     assert !offset_ahead(wo_seen, message.value) "write offset update moves back";
     wo_seen := message.value;
   case REWIND:
-    drain_epoch := !drain_epoch;
     wo_seen := offset_min(wo_seen, message.value);
     acked := offset_min(acked, message.value);
     if offset_ahead(drain_offset, message.value) then
