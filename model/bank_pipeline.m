@@ -213,12 +213,15 @@ begin
   undefine read.stale;
 end;
 
-procedure mark_stale(var read : read_t; start : offset_t);
+-- Only the grant looks at stale, so a read past its grant keeps no mark.
+procedure mark_stale(var read : read_t; start : offset_t; granted : boolean);
 begin
   if read.valid then
     if read.tag = DRAIN_TAG
        & !offset_ahead(start, (read.word * WORD_BYTES) % OFFSETS) then
-      read.stale := true;
+      if !granted then
+        read.stale := true;
+      end;
       cover "stale read in flight at a rewind" true;
     end;
   end;
@@ -322,14 +325,18 @@ begin
   if write_bus[b].valid then
     if !staged[b][0].valid then
       staged[b][0].valid := true;
-      staged[b][0].row := write_bus[b].row;
+      if b = tracked_bank then
+        staged[b][0].row := write_bus[b].row;
+      end;
       if b = tracked_bank & write_bus[b].row = tracked_row then
         staged[b][0].data := NEW;
       end;
     else
       assert !staged[b][1].valid "staging overflows";
       staged[b][1].valid := true;
-      staged[b][1].row := write_bus[b].row;
+      if b = tracked_bank then
+        staged[b][1].row := write_bus[b].row;
+      end;
       if b = tracked_bank & write_bus[b].row = tracked_row then
         staged[b][1].data := NEW;
       end;
@@ -345,7 +352,10 @@ procedure issue_write(w : word_t; limit : offset_t);
 begin
   assert !next_write_bus[bank_of(w)].valid "two writes to one bank in a cycle";
   next_write_bus[bank_of(w)].valid := true;
-  next_write_bus[bank_of(w)].row := row_of(w);
+  -- Only the tracked bank compares rows, so the other bank's stay undefined.
+  if bank_of(w) = tracked_bank then
+    next_write_bus[bank_of(w)].row := row_of(w);
+  end;
   if tracked_word(w) then
     next_write_bus[bank_of(w)].word := w;
   end;
@@ -376,10 +386,10 @@ begin
   start := unit_start;
   next_rewind := true;
   rewind_value := start;
-  mark_stale(request, start);
-  mark_stale(bank_stage, start);
-  mark_stale(sram_stage, start);
-  mark_stale(output_stage, start);
+  mark_stale(request, start, false);
+  mark_stale(bank_stage, start, true);
+  mark_stale(sram_stage, start, true);
+  mark_stale(output_stage, start, true);
   if open_word = word_of(start) then
     packer_state := DROPPING;
   elsif start % WORD_BYTES = 0 then
@@ -575,7 +585,12 @@ begin
   sram_stage := bank_stage;
   -- Another program's read ends at its grant here, since nothing checks its data.
   if request.valid & !refused & request.tag != OTHER_TAG then
+    -- Past the grant only a drain read's word and full are read.
     bank_stage := request;
+    undefine bank_stage.stale;
+    if request.tag = REWIND_TAG then
+      undefine bank_stage.word;
+    end;
   else
     clear_read(bank_stage);
   end;
@@ -711,7 +726,9 @@ begin
        & !next_write_bus[held_bank].valid & !recent_writes[held_bank][0]
        & !(bank_of(open_word) = held_bank & packer_state = IN_UNIT) then
       next_write_bus[held_bank].valid := true;
-      next_write_bus[held_bank].row := row_of(held_word);
+      if held_bank = tracked_bank then
+        next_write_bus[held_bank].row := row_of(held_word);
+      end;
       if tracked_word(held_word) then
         next_write_bus[held_bank].word := held_word;
       end;
@@ -731,6 +748,19 @@ begin
   -- Registers the packer drives into the next cycle
   write_bus := next_write_bus;
   undefine next_write_bus;
+
+  -- The write history matters only behind two writes in a row to a bank, where
+  -- the write-rate checks read it, so it is cleared elsewhere to merge states.
+  for b : bank_t do
+    if !write_bus[b].valid then
+      recent_writes[b][0] := false;
+    end;
+    if !(write_bus[b].valid & recent_writes[b][0]) then
+      recent_writes[b][1] := false;
+      held_recent[b][0] := false;
+      held_recent[b][1] := false;
+    end;
+  end;
   -- The update carries the write offset at the end of the cycle, after any
   -- rewind, and the drain applies a rewind of the same cycle first.
   wo_update_valid := next_wo_update | next_rewind;
@@ -856,7 +886,9 @@ end;
 -- the scanner's next beat ends no packet, and a beat offered here is taken in
 -- the same cycle, so the scanner offers no packet end right after that write. A discontinuity comes on a beat of its
 -- own, a beat without payload or flags counts as no beat, and choices that
--- cannot matter are left out.
+-- cannot matter are left out. A read of another program is offered only where
+-- it meets a staged or arriving write at the tracked bank, since elsewhere it is
+-- granted and changes nothing.
 ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean;
         other : boolean do
   rule "cycle"
@@ -865,7 +897,7 @@ ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolea
        & (event != 0 | bytes > 0 | packet_end)
      | !valid & event = 0 & bytes = 0 & !packet_end)
     & (drain_room | offset_ahead(wo_seen, drain_offset) | wo_update_valid)
-    & (!other | drain_room)
+    & (!other | drain_room & (staged[tracked_bank][0].valid | write_bus[tracked_bank].valid))
     & !(valid & packet_end & exists b : bank_t do held_bus[b] endexists)
   ==>
   var
