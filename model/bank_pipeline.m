@@ -888,7 +888,10 @@ end;
 -- own, a beat without payload or flags counts as no beat, and choices that
 -- cannot matter are left out. A read of another program is offered only where
 -- it meets a staged or arriving write at the tracked bank, since elsewhere it is
--- granted and changes nothing.
+-- granted and changes nothing. It is also left out while a read-back is out, a
+-- word is held or the drain is held after a rewind, to keep the run short. A
+-- rewind read still meets a refused read in the request register, one of this
+-- program or one of another program issued just before the discard.
 ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolean; drain_room : boolean;
         other : boolean do
   rule "cycle"
@@ -897,7 +900,8 @@ ruleset valid : boolean; event : 0..2; bytes : byte_count_t; packet_end : boolea
        & (event != 0 | bytes > 0 | packet_end)
      | !valid & event = 0 & bytes = 0 & !packet_end)
     & (drain_room | offset_ahead(wo_seen, drain_offset) | wo_update_valid)
-    & (!other | drain_room & (staged[tracked_bank][0].valid | write_bus[tracked_bank].valid))
+    & (!other | drain_room & !repair & !held & !hold
+                & (staged[tracked_bank][0].valid | write_bus[tracked_bank].valid))
     & !(valid & packet_end & exists b : bank_t do held_bus[b] endexists)
   ==>
   var
