@@ -121,3 +121,4 @@ sim-seeds-81cf9e8,95b88a7,make sim-seeds seeds 1 to 20 (400 of 400) and make sim
 sim-verilator-95b88a7,95b88a7,make sim-verilator with the bench of 95b88a7 (19 of 19; build 24.5 minutes on 2 threads) and of 81cf9e8 (20 of 20; build 29 minutes),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
 sim-third-repeated-e74a30a,e74a30a,third_repeated run of the bench of 1ebce9c without probes on the packer that waits (BENCH FAIL: in_ready low in 163 of 4255 cycles at 13 programs and 135 of 4275 at 48),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
 model-95b88a7,95b88a7,make model (FAIL: both models past the 300 s limit; with it raised bank_messages passes in 341 s and bank_pipeline in 428 s) and make model-variants (stops at variant 7 of bank_messages at 300 s; with the limit raised 20 of 20 fail as required and variant 7 in 330 s),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+model-cut-a9c8046,95b88a7,make model on a9c8046 (PASS: bank_messages 8829738 states in 135 s and bank_pipeline 1923061 states in 86 s on four threads with every cover hit) and make model-variants (20 of 20 fail as required within the 300 s limit; variant 7 of bank_messages in 138 s),not run,not run,not run,not run,not run,not counted,not counted,model_cut.rst
