@@ -125,3 +125,4 @@ sim-1f9e467,95b88a7,make sim with the bench of 1f9e467 (20 of 20 in 31 s; rewind
 sim-programs-1f9e467,95b88a7,make sim-programs with the bench of 1f9e467 (60 of 60 in 2.0 minutes; rewind_paths passes at 12 32 and 48 with at most 4 tries a scene; every scene 1.0000 beats per cycle and in_ready never low),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
 sim-seeds-1f9e467,95b88a7,make sim-seeds seeds 1 to 20 with the bench of 1f9e467 (400 of 400 in 9.0 minutes; no rewind_paths scene built again; every scene 1.0000 beats per cycle and in_ready never low),not run,not run,not run,not run,not run,not counted,not counted,ingress_rate.rst
 sim-rewind-paths-bad-restart,95b88a7,rewind_paths seed 1 at 13 programs in a bench copy of 1f9e467 whose restart packets keep their counter (BENCH FAIL: three scenes miss their needs on all 8 tries; watchdog at 400000 ns),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
+model-cut-a9c8046,95b88a7,make model on a9c8046 (PASS: bank_messages 8829738 states in 135 s and bank_pipeline 1923061 states in 86 s on four threads with every cover hit) and make model-variants (20 of 20 fail as required within the 300 s limit; variant 7 of bank_messages in 138 s),not run,not run,not run,not run,not run,not counted,not counted,model_cut.rst
