@@ -6,6 +6,49 @@ read_db $eco_dir/route.odb
 set block [ord::get_db_block]
 global_connect
 
+# Markers left by the ECO route
+# Once the held copies go, the rule check can find shorts that the held wires hid from the router: on the base of
+# 95b88a7, 84 markers (30 M6 shorts) at the pins on the west edge of g_bank[7]'s SRAM. Their signal nets lose their
+# wires and are routed again, for at most three rounds. Clock nets and the grid keep theirs.
+proc marker_nets {block report} {
+  set nets {}
+  set file [open $report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
+        && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $file
+  return $nets
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+set summary_file [open $eco_dir/reports/route_summary.txt]
+regexp -line {^markers (\d+)$} [read $summary_file] - markers
+close $summary_file
+set marker_report $eco_dir/reports/route_drc.rpt
+for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+  set nets [marker_nets $block $marker_report]
+  if {![llength $nets]} {
+    break
+  }
+  puts "eco: round $round routes [llength $nets] nets with markers again"
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -congestion_report_file $eco_dir/reports/congestion_markers$round.rpt -allow_congestion
+  set marker_report $eco_dir/reports/route_drc_markers$round.rpt
+  detailed_route -output_drc $marker_report -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "eco: $markers markers of the router's rule check left after round $round"
+}
+set route_report [open $eco_dir/reports/route_summary.txt a]
+puts $route_report "markers_after_repair $markers"
+close $route_report
+
 # Timing in functional mode under the ECO's budgets, on the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -89,6 +132,64 @@ foreach entry [lsort -real -decreasing -index 0 $slew_nets] {
 }
 puts "eco: [llength $slew_nets] nets over $eco_slew_limit ps of slew at SS, [llength $swapped] drivers swapped"
 
+# Register paths short of setup
+# The drain wires add coupling to base paths along the strip: on the base of 95b88a7 the path from g_bank[15]'s
+# read_data_valid to u_drain.gather_data[50] went from +30.1 to -15.0 ps at SS with the same cells and wire lengths,
+# each net a few ps slower. On the worst path to each endpoint under $eco_setup_target ps, drivers are swapped for
+# stronger cells of their family one at a time, where the endpoint gains and hold keeps $eco_hold_keep ps, until it
+# reaches that figure. Drain outputs are left out, because this session takes another budget reference register for
+# them than the sign-off does (signoff/pending, routed-slack-eco).
+set eco_setup_target 5.0
+proc endpoint_slack {name} {
+  return [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $name] 0] slack]
+}
+set setup_swaps 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $eco_setup_target] {
+  set endpoint [get_property $path_end endpoint]
+  if {[get_property $endpoint is_port]} {
+    continue
+  }
+  set endpoint_name [get_full_name $endpoint]
+  set slack [get_property $path_end slack]
+  set start_slack $slack
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [get_property $pin full_name]
+    }
+  }
+  foreach driver $drivers {
+    if {$slack >= $eco_setup_target} {
+      break
+    }
+    set name [file dirname $driver]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential] || $name in [lmap entry $swapped {lindex $entry 0}]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set width [[$inst getMaster] getWidth]
+    set output [get_pins $driver]
+    foreach cell [stronger_cells $master] {
+      replace_cell $name $cell
+      set new_slack [endpoint_slack $endpoint_name]
+      set hold [get_property $output slack_min]
+      if {$new_slack > $slack + 1.0 && $hold > $eco_hold_keep} {
+        puts "eco: $name ($master) on the path to $endpoint_name, $cell, [format %.1f $slack] to [format %.1f $new_slack] ps"
+        lappend swapped [list $name $master $width {}]
+        set slack $new_slack
+        incr setup_swaps
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  puts "eco: $endpoint_name from [format %.1f $start_slack] to [format %.1f $slack] ps of setup at SS"
+}
+puts "eco: $setup_swaps drivers swapped for setup"
+
 # The swapped cells are wider, and each takes the fill or decap sites beside it
 # Legalizing the whole layout again moved cells of the ECO's own placement by up to 49 um, so a swapped cell keeps
 # its place, or moves left by its growth, where only fill and decap cells lie in the way. Those go, the cell's nets
@@ -134,7 +235,9 @@ foreach entry $swapped {
   if {!$room} {
     replace_cell $name $master
     puts "eco: $name has no fill beside it and keeps $master"
-    lappend unmended $net
+    if {$net ne ""} {
+      lappend unmended $net
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -216,11 +319,11 @@ foreach net $unmended {
       odb::dbInst_destroy $cell
     }
   }
-  set buffer_name eco_slew_buffer_$buffered
-  set buffer_net eco_slew_net_$buffered
-  insert_buffer -net $net_name -buffer_cell $eco_buffer_cell -buffer_name $buffer_name -net_name $buffer_net \
-    -location [list [expr {double($x0) / $dbu}] [expr {double($row) / $dbu}]]
-  set buffer [$block findInst $buffer_name]
+  set buffer [sta::sta_to_db_inst [insert_buffer -net $net_name -buffer_cell $eco_buffer_cell \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net \
+    -location [list [expr {double($x0) / $dbu}] [expr {double($row) / $dbu}]]]]
+  set buffer_name [$buffer getName]
+  set buffer_net [[[$buffer findITerm A] getNet] getName]
   $buffer setOrient $orient
   $buffer setLocation $x0 $row
   $buffer setPlacementStatus PLACED
