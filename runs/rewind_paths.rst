@@ -93,15 +93,16 @@ and three_reads_held 0.8753 to 0.8897. three_reads_ready kept line rate. No byte
 32 and 48 programs, where the held scenes lost about as many cycles and some scene needs were missed at 32 and
 48 (``runs/ingress_rate.rst``).
 
-Packer with read slots, kept as a patch
----------------------------------------
+Packer with read slots
+---------------------
 
-A packer that mends every path of this run stands as ``runs/patches/packer_rewind_slots.patch``, the
+A packer that mends every path of this run was kept as ``runs/patches/packer_rewind_slots.patch``, the
 difference of ``rtl/``, ``model/``, ``doc/`` and ``tb/cpb_probes.sv`` from cf4e7d1 at its branch's commit 4d73bdb
 (RTL of 225dd87). Reads take one of four slots and go to the drain back to back, the returned lanes are
 patched into the program's open word wherever it is, and a discontinuity beat that starts the next AU merges
 in one pass. The probe of a restart beat drops its ``stage_replay`` term, since that packer has no replay
-pass. It is not in the RTL because it has not been laid out or signed off.
+pass. The patch applies to f164ce3 and was merged into the RTL at 95b88a7, which the layouts of
+``runs/layout_95b88a7.rst`` hold.
 
 Its first form (06d4eba) drained stale bytes in the overflow run on seed 15 of 1 to 20::
 
@@ -235,7 +236,8 @@ threads, on a machine shared with a layout run. With the limit raised both passe
 ``bank_messages`` in 341 s (17,659,476 states) and ``bank_pipeline`` in 428 s (7,710,659 states).
 ``make model-variants`` stopped at variant 7 of ``bank_messages``, whose liveness failure comes only after the
 whole state space. With the limit raised it failed as required after 330 s, and so did the other 19 variants
-(``signoff/pending``, ``model-time``). The models were not cut down.
+The models were then cut down to 135 and 86 s, and every variant fails within the limit
+(``runs/model_cut.rst``).
 
 Scenes at other sizes
 ---------------------
