@@ -760,6 +760,83 @@ task automatic lose_before_header(int p);
   send_raw(p, packets[packets.size() - 1]);
 endtask
 
+// A ring overflow in beat 8, 9 or 10 of a packet discards an AU that starts at lane 14, and a start code in beat 11
+// fills the word of S while its lanes below S are still coming back from the bank. The next packet breaks the other
+// program's counter, and its start code fills that program's own word of S at lane 14 at once. The drain is held
+// with its FIFO full of other programs' words, so that it reads neither word of S and the ring limit stays put.
+task automatic overflow_then_restart(int first, int second);
+  localparam int LAST_BEAT_START = 177;
+  packet_t packet;
+  bit [31:0] offset;
+  int limit;
+  int target;
+  int shift;
+  int packets;
+  int stored;
+  int lane_gap;
+
+  wait_quiet(100);
+  model.allow_ring_overflow = 1;
+  offset = model.write_offset(first);
+  drain_hold = 1;
+  for (int p = 2; p < 8; p++)
+    send_packets(p, 2);
+  wait_ingress();
+  wait_core(200);
+`ifdef CPB_PROBES
+  probes.clear_rewinds();
+`endif
+
+  // The second program's AU at lane 14
+  delimiter_packet(second, '{5}, packet);
+  send_raw(second, packet);
+  wait_ingress();
+  wait_core(50);
+  lane_gap = (30 - int'(model.write_offset(second) % 16)) % 16;
+  delimiter_packet(second, '{20 + lane_gap}, packet);
+  send_raw(second, packet);
+
+  // ES bytes of the first program up to the middle of beat 9 of the last packet, with the first packet cut by an
+  // adaptation field to fit. The ring ends 16 * floor(256 / programs) words past the first word that the drain has
+  // not read, and the drain has read the word holding the offset if it is partly written.
+  limit = 16 * (16 * (256 / programs) + int'((offset + 32'd15) / 16)) - int'(offset);
+  target = 147;
+  shift = ((target - limit) % 184 + 184) % 184;
+  if (shift == 1) begin
+    target -= 1;
+    shift = 0;
+  end else if (shift > 179) begin
+    target += 184 - shift;
+    shift = 0;
+  end
+  packets = (limit - target + shift) / 184;
+  if (shift == 0)
+    delimiter_packet(first, '{4}, packet);
+  else
+    delimiter_packet(first, '{4 + shift}, packet, 0, 0, shift - 1);
+  send_raw(first, packet);
+  for (int i = 1; i < packets; i++) begin
+    delimiter_packet(first, '{}, packet);
+    send_raw(first, packet);
+  end
+  stored = 184 * packets - shift;
+  lane_gap = (14 - int'((offset + 32'(stored) + 32'd20) % 16) + 16) % 16;
+  delimiter_packet(first, '{24 + lane_gap, LAST_BEAT_START}, packet);
+  send_raw(first, packet);
+
+  sources[second].continuity += 4'd1;
+  delimiter_packet(second, '{5}, packet);
+  send_raw(second, packet);
+  wait_ingress();
+  wait_core(200);
+`ifdef CPB_PROBES
+  require("merge stage waits on a held word after a ring overflow", probes.scene_waits[0]);
+`endif
+  drain_hold = 0;
+  wait_quiet(100);
+  model.allow_ring_overflow = 0;
+endtask
+
 task automatic test_discontinuity();
   packet_t packet;
   int start;
@@ -900,6 +977,9 @@ task automatic test_discontinuity();
     sources[8].continuity += 4'd1;
     send_packet(8);
   end
+
+  // Ring overflow, then a discard that starts the next AU right behind it
+  overflow_then_restart(0, 1);
 
   // Background of interleaved traffic while the rewinds settle
   mixed_traffic(150, 0, 7);
