@@ -496,3 +496,88 @@ Survivor 101 therefore cannot change the ports in functional operation. It stays
 control draw, which passes at 19 of 20 (95%, at least 70). A proof that counts it out would need an
 equivalence claim from reset with ``scan_en`` at 0 that also finds the front's invariant, and the
 checker found neither in its budget.
+
+Read-back slots of 95b88a7
+--------------------------
+
+The whole sign-off of the RTL of 95b88a7 caught 24 of 30 mutants of the whole draw, below the bar of 26::
+
+   FAIL mutants 1 of 2 items passed: fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+Survivors 18, 20, 22 and 25 are the ones described above. Survivors 3 and 16 are new with the packer's
+read-back slots. Both mutations were first made by hand in copies of ``rtl/`` (``build/mutant3/rtl``
+with ``restart_early`` tied to 0, and ``build/mutant16/rtl`` with ``if (1'b1)`` in place of ``if
+(store_valid)``), and every one of the 20 runs of ``make sim`` passed on each copy::
+
+   make -k -j2 sim SIM_THREADS=1 SIM_DIR=build/mutant3/bench RTL_FILES="<design.json files in build/mutant3/rtl>"
+
+Held word and a discard behind it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 3 holds ``stage_restart`` at 0 in ``restart_early`` (``rtl/cpb_packer.sv:440``). When the
+rebuilt register holds a word of S that filled before its lanes below S came back, a discard of
+another program that starts the next AU must wait in the merge stage, because its own word of S can
+fill at once and would need the same register. The mutant lets that pass go on. It then holds its word
+while the first one is still held, which the packer's assertion on ``defer_now`` forbids, and one of
+the two words reaches its bank with the wrong lanes below S. No run had ever waited on a held word:
+the probes of ``make sim`` counted 0 such cycles in all 20 runs, on the RTL and on both copies.
+
+The wait is reached only if the first word is still held on the next packet's first beat. A counter
+break discards on a packet's first beat, and the read-back of the word of S comes back 5 to 6 cycles
+later, with the drain held or running, so two counter breaks in consecutive packets never meet. A
+first try with two of them, each filling its word of S at lane 12, passed with the mutant as well.
+A ring overflow can discard later in the packet, and that is what the discontinuity run now does
+(5fe1a61). With the drain held and its FIFO full of other programs' words, program 0 sends ES bytes
+until beat 9 of a packet overflows its ring. The AU it discards starts at lane 14, and a start code in
+beat 11 fills the word of S before its lanes below S are back. The next packet breaks program 1's
+counter with a start code at byte 5, and that program's own AU also starts at lane 14. The ring limit
+is reckoned from the drain offset as ``doc/interface.rst`` gives it (ES storage and rings), and the
+first packet is shortened by an adaptation field to put the overflow in beat 9. The drained bytes and
+the events are checked by the reference model as in every run, and with ``make sim`` the probes also
+require a wait on a held word in this part.
+
+The discontinuity run on the copy of survivor 3, in the simulator with the sign-off's files (no
+probes)::
+
+   BENCH ERROR at cycle 11931: program 0: decode-start for unit 4 at 0x00001df8, 4758 bytes, DTS 0x0fffff560
+   (no timestamps) before the drain delivered it: byte 4744 of 4758 (offset 0x00003080) drained as 0x8c, expected 0x80
+   BENCH FAIL
+
+It failed the same way at seeds 2 and 3 and at 12 and 48 programs, and with the probes it also failed
+the cover and the assertion at ``cpb_packer.sv:1277``. The RTL passes at seeds 1 to 6 and at 12, 32 and
+48 programs, waiting 4 or 5 cycles on the held word, with ``in_ready`` high throughout.
+
+Start lane of the live program
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 16 holds the enable of ``start`` at 1 (``rtl/cpb_packer_programs.sv:96``), so the live
+program's copy is written in every cycle instead of at its write-back. The two copies differ only
+while the program is live, and an idle program's copy is read only when a beat is loaded into the
+stage without the bypass. For the live program that needs a single beat of another program between
+two of its own, and the parser passes all 12 beats of every enabled packet. A probe counted 14,610
+stage loads without the bypass in the 20 runs of ``make sim`` on the RTL, none of them of the live
+program. We judge this mutant not visible at the ports. It is not in ``tests/mutants/`` yet, because
+``make mutant-equiv`` synthesizes each copy and was not run here.
+
+Results
+~~~~~~~
+
+============================== ===================== =====================
+Figure                         Testbench of 1f9e467  Testbench of 5fe1a61
+============================== ===================== =====================
+Discontinuity run, simulated   12,295 ns             13,533 ns (+10%)
+Waits on a held word           0 cycles in 20 runs   4 cycles (discontinuity run)
+Survivor 3 by hand             BENCH PASS            BENCH FAIL
+Survivor 16 by hand            BENCH PASS            BENCH PASS
+make sim, simulator            20 of 20              20 of 20 (65 s)
+make sim-verilator             not run               20 of 20
+Mutants, whole draw            24 of 30              not run yet
+============================== ===================== =====================
+
+In Verilator (``make sim-verilator``, build 24 minutes on 2 threads) the discontinuity run took 1.0 s
+and printed the same wait counts as the simulator. The twelve runs of the sign-off's list took 23.4 s
+together, with the probes compiled in.
+
+Once survivor 3 is caught, the other five of the whole draw are two equivalent mutants, two that are
+not visible at the ports and survivor 16, so 25 of 30 is the most this testbench can reach. The bar of
+26 stays missed until one of them is counted out.
