@@ -571,8 +571,23 @@ Survivor 3 by hand             BENCH PASS            BENCH FAIL
 Survivor 16 by hand            BENCH PASS            BENCH PASS
 make sim, simulator            20 of 20              20 of 20 (65 s)
 make sim-verilator             not run               20 of 20
-Mutants, whole draw            24 of 30              not run yet
+Mutants, whole draw            24 of 30 (80%)        25 of 30 (83.3%)
+Mutants, control               18 of 20              18 of 20 (90%)
 ============================== ===================== =====================
+
+The sign-off's mutant check was then run once on 5fe1a61 (``runs/reports/mutants_5fe1a61.txt``)::
+
+   signoff run signoff/cpb.toml --only mutants -j 3 --out build/signoff/mutants
+
+   FAIL  mutants      1 of 2 items passed, 1426 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 16 (all): rtl/cpb_packer_programs.sv:96: u_packer.g_ram[2].u_ram.write_enable stuck at 1 ...
+
+It caught survivor 3 in the discontinuity run with the same line as above (byte 4744 of 4758 drained
+as 0x8c, expected 0x80). The survivors of the whole draw are 16, 18, 20, 22 and 25. Control passed
+with 18 of 20, its survivors being 96 (``u_desc.put`` in the count) and 102 (a constant in the lookup of
+``fetch_discarding``). Its bench took 35.9 s for the twelve runs on the shared machine, 1.1 s of it
+the discontinuity run.
 
 In Verilator (``make sim-verilator``, build 24 minutes on 2 threads) the discontinuity run took 1.0 s
 and printed the same wait counts as the simulator. The twelve runs of the sign-off's list took 23.4 s

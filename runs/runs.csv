@@ -127,3 +127,4 @@ sim-seeds-1f9e467,95b88a7,make sim-seeds seeds 1 to 20 with the bench of 1f9e467
 sim-rewind-paths-bad-restart,95b88a7,rewind_paths seed 1 at 13 programs in a bench copy of 1f9e467 whose restart packets keep their counter (BENCH FAIL: three scenes miss their needs on all 8 tries; watchdog at 400000 ns),not run,not run,not run,not run,not run,not counted,not counted,rewind_paths.rst
 model-cut-a9c8046,95b88a7,make model on a9c8046 (PASS: bank_messages 8829738 states in 135 s and bank_pipeline 1923061 states in 86 s on four threads with every cover hit) and make model-variants (20 of 20 fail as required within the 300 s limit; variant 7 of bank_messages in 138 s),not run,not run,not run,not run,not run,not counted,not counted,model_cut.rst
 sim-5fe1a61,95b88a7,make sim (20 of 20 in 65 s; discontinuity run waits 4 cycles on a held word) and make sim-verilator (20 of 20; the sign-off's twelve runs 23.4 s) with the bench of 5fe1a61; discontinuity run on copies of the RTL with survivor 3 (BENCH FAIL on drained bytes at seeds 1 to 3 and 12 and 48 programs) and survivor 16 (BENCH PASS),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
+mutants-5fe1a61,95b88a7,signoff run signoff/cpb.toml --only mutants -j 3 on the bench of 5fe1a61 (FAIL in 1426 s: all 25 of 30 with survivor 3 caught by the discontinuity run and 16 18 20 22 25 left; control 18 of 20),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
