@@ -128,3 +128,7 @@ sim-rewind-paths-bad-restart,95b88a7,rewind_paths seed 1 at 13 programs in a ben
 model-cut-a9c8046,95b88a7,make model on a9c8046 (PASS: bank_messages 8829738 states in 135 s and bank_pipeline 1923061 states in 86 s on four threads with every cover hit) and make model-variants (20 of 20 fail as required within the 300 s limit; variant 7 of bank_messages in 138 s),not run,not run,not run,not run,not run,not counted,not counted,model_cut.rst
 sim-5fe1a61,95b88a7,make sim (20 of 20 in 65 s; discontinuity run waits 4 cycles on a held word) and make sim-verilator (20 of 20; the sign-off's twelve runs 23.4 s) with the bench of 5fe1a61; discontinuity run on copies of the RTL with survivor 3 (BENCH FAIL on drained bytes at seeds 1 to 3 and 12 and 48 programs) and survivor 16 (BENCH PASS),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
 mutants-5fe1a61,95b88a7,signoff run signoff/cpb.toml --only mutants -j 3 on the bench of 5fe1a61 (FAIL in 1426 s: all 25 of 30 with survivor 3 caught by the discontinuity run and 16 18 20 22 25 left; control 18 of 20),not run,not run,not run,not run,not run,not counted,not counted,mutant_survivors.rst
+layout-95b88a7,95b88a7,base layout with the flow of b7ca57a (router's routed timing; make checks passed after the fix stage routed 3 clock nets again),10.6,0.0,8.1,412,0 router,46060,97082,layout_95b88a7.rst
+eco-95b88a7,95b88a7,ECO with the finish of d8cd996 (84 markers cleared in one round; 6 slew and 6 setup swaps; 3 slew buffers; router's timing -26.3 ps on drain outputs only),-26.3,not counted,8.1,not counted,0 router,not counted,97618,layout_95b88a7.rst
+signoff-95b88a7,95b88a7,base sign-off in make signoff SIGNOFF_FLAGS=--record started at 4741d54 (SIGNOFF FAIL cpb 27 passed; mutants 24 of 30; scan shift; four-state check; make checks and views pass),14.3,not counted,7.5,412,0 router; deck DRC and LVS pass,15922,97082,layout_95b88a7.rst
+signoff-eco-95b88a7,95b88a7,ECO sign-off in the same make signoff with the files of 702cdd5 (SIGNOFF FAIL cpb_eco 28 passed; mutants 24 of 30; scan shift; equivalence; checks-eco and views pass; eco-report fails on 35 clock wires),8.0,not counted,5.7,not counted,0 router; deck DRC and LVS pass,16021,97618,layout_95b88a7.rst

@@ -7,7 +7,9 @@ across sixteen payload SRAMs, records one descriptor per access unit in a shared
 issues decode-start, underflow and overflow events against four STC counters, and drains the rings to the
 memory writer. It is one flat ASAP7 level, `cpb`, at 1.175 GHz, with 27 SRAMs and 13 programs.
 
-![Routed layout of the base revision of 89f7945, macros and clock wiring (runs/layout_89f7945.rst)](runs/layout_89f7945_base.png)
+
+![Routed layout of the base revision of 95b88a7, macros and clock wiring (runs/layout_95b88a7.rst)](runs/layout_95b88a7_base.png)
+
 
 The specification is [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocks, resets, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers and behaviour at the ports). The review of the
@@ -20,12 +22,10 @@ integration needs (pins, budgets, resets, supplies, scan and the hand-off views 
 
 Two revisions are built from the same RTL. The base is the layout that `make final` builds, and the ECO
 revision moves the drain link to the north edge on that routed database (`make eco`). Both were laid out
-from the RTL of 89f7945, with the flow of 0d2b392, and signed off in one `make signoff
-SIGNOFF_FLAGS=--record`: the base in the checkout of 4a6c88d (`runs/reports/signoff_89f7945.txt`), and
-the ECO, after that target's own `make eco` had met a second build of the same ECO and was stopped, with
-`make signoff SIGNOFF_REVISIONS=eco` in the checkout of cf4e7d1 (`runs/reports/signoff_eco_89f7945.txt`).
-The record of both layouts is `runs/layout_89f7945.rst`. The figures below come from those runs unless
-the run column names another.
+from the RTL of 95b88a7 with the flow of d8cd996, and signed off in one `make signoff
+SIGNOFF_FLAGS=--record` in the checkout of 4741d54, whose ECO part read the finish stage, frozen table and pending list of 702cdd5 (`runs/reports/signoff_95b88a7.txt`,
+`runs/reports/signoff_eco_95b88a7.txt`). The record of both layouts is `runs/layout_95b88a7.rst`. The
+figures below come from those runs unless the run column names another.
 
 Timing figures that pass through an SRAM rest on the kit's typical-only SRAM views with a 10% derate, so
 they are estimates.
@@ -33,101 +33,113 @@ they are estimates.
 | target | required | base | ECO | run |
 |---|---|---|---|---|
 | ingress and drain throughput | 1 beat per cycle | 1.0000 in, 1.0000 out; 1.0000 through discards and through full rings | same | sign-off bench (`bench_in_beats_per_cycle_discards`, `_full_rings`) |
-| ingress at discards, workload of clean streams, duplicates, discontinuities and full rings | 1 beat per cycle | 1.0000 in every scene on seeds 1 to 20 and at 12, 32 and 48 programs, the mixed scene, third_repeated and the held rewind_paths scenes included, with `in_ready` never low; on 89f7945 0.9514 to 0.9833 with every third packet repeated and the drain held | same RTL | `make sim-seeds`, `make sim-programs` on 95b88a7 (`runs/ingress_rate.rst`) |
-| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 20 of 20 and `make sim-verilator` 20 of 20 on 95b88a7 | sign-off bench 17 of 17, gate-level runs 24 of 24 | sign-off runs; `make sim`, `make sim-verilator` on 95b88a7 |
-| seeds and sizes | every run passes | 400 of 400 on seeds 1 to 20, 57 of 60 at 12, 32 and 48 programs, rewind_paths missing scene needs at each of those sizes (listed) | same RTL | `make sim-seeds`, `make sim-programs` on 95b88a7 |
+| ingress at discards, workload of clean streams, duplicates, discontinuities and full rings | 1 beat per cycle | 1.0000 in every scene on seeds 1 to 20 and at 12, 32 and 48 programs, the mixed scene, third_repeated and the held rewind_paths scenes included, with `in_ready` never low | same RTL | `make sim-seeds`, `make sim-programs` on 95b88a7 with the bench of 1f9e467 (`runs/ingress_rate.rst`) |
+| testbench | every run passes | sign-off bench 17 of 17, gate-level runs 24 of 24; `make sim` 20 of 20 and `make sim-verilator` 20 of 20 | sign-off bench 17 of 17, gate-level runs 24 of 24 | sign-off runs; `make sim`, `make sim-verilator` on 95b88a7 with the bench of 1f9e467 |
+| seeds and sizes | every run passes | 400 of 400 on seeds 1 to 20, 60 of 60 at 12, 32 and 48 programs | same RTL | `make sim-seeds`, `make sim-programs` on 95b88a7 with the bench of 1f9e467 |
 | owed underflows | every one sent, in the order it arose | underflow_two_discards, underflow_discard and underflow_order pass on seeds 1 to 20 and at 12, 32 and 48 programs | same RTL | `make sim-seeds`, `make sim-programs` |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 26 of 30, 18 of 20 | sign-off runs (`runs/mutant_survivors.rst`) |
-| coverage | 90% of lines and of branches | 98.4% of lines, 96.8% of branches | same | sign-off runs |
-| uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7; drain unchanged since |
-| placed cells | about 82,000 | 76,267 from synthesis; 95,134 placed | 95,639 placed | sign-off runs |
-| setup at SS, routed and extracted | WNS >= 0 | +12.7 ps (func) | +13.8 ps (func); drain outputs +20.6 ps | sign-off runs |
-| hold at FF, routed and extracted | WNS >= 0 | +6.1 ps | +6.1 ps | sign-off runs |
-| routed slack in the router's timing | WNS >= 0 | +10.7 ps setup, +6.6 ps hold | -35.0 ps setup on drain outputs (listed), +6.6 ps hold | `make routed-slack`, `make routed-slack-eco` |
-| port registers near the mean clock arrival | 42.55 ps on `core_clk` | 28.7 ps in the sign-off; 0 of 655 over in `make checks` | 29.6 ps in the sign-off; 0 of 655 over in `make checks-eco` | sign-off runs, `make checks`, `make checks-eco` |
-| clock-pin slew, every pin of the tree behind the gates too | 60 ps | 51.5 ps at SS, 0 of 28,054 pins over | 51.8 ps at SS, 0 pins over | `make checks`, `make checks-eco` |
-| signal slew | 320 ps | 320.2 ps at hold23379/Y, 1 pin over (listed) | 331.7 ps at g_bank[10].u_bank.read_data[30]/D, 3 pins over (listed) | sign-off runs |
-| SLVT share | at most 35% of cells | 9.2% | 9.8% | `make checks`, `make checks-eco` |
-| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows; 67.1% at start on this RTL (listed) | unchanged (frozen check) | sign-off runs, `make check-floorplan` |
-| static IR drop | 3% per rail | 1.53% VDD, 2.00% VSS | 1.54% VDD, 2.00% VSS | sign-off runs |
-| power, workload at TT | reported | 206.9 mW | 208.1 mW | sign-off runs |
-| equivalence with the RTL | proved | routed netlist proved (sign-off) | ECO netlist proved (sign-off, `make equiv-eco`, 4,981 of 4,981) | sign-off runs |
-| scan | 16 chains shift | 16 of 16 on the routed netlist, 1,637 cycles | 16 of 16, 1,637 cycles | sign-off runs |
-| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | base run |
+| bank port protocol model | passes within 300 s | bank_messages 135 s, bank_pipeline 86 s; 20 of 20 variants fail as required | same RTL | `make model`, `make model-variants` on a9c8046 (`runs/model_cut.rst`) |
+| mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (80%, listed), 18 of 20 in control | 24 of 30 (listed), 18 of 20 | sign-off runs (`runs/mutant_survivors.rst`) |
+| coverage | 90% of lines and of branches | 98.6% of lines, 96.6% of branches | same | sign-off runs |
+| uncontended drain latency | at most 9 cycles | 5 cycles (`FIGURE drain_latency_cycles`); 9 also asserted in `cpb_drain` | same RTL | `make sim` of 8f417c7 |
+| placed cells | about 82,000 | 77,906 from synthesis; 97,082 placed | 97,618 placed | sign-off runs |
+| setup at SS, routed and extracted | WNS >= 0 | +14.3 ps (func) | +8.0 ps (func) | sign-off runs |
+| hold at FF, routed and extracted | WNS >= 0 | +7.5 ps | +5.7 ps | sign-off runs |
+| routed slack in the router's timing | WNS >= 0 | +10.6 ps setup, +8.1 ps hold | -26.3 ps setup on drain outputs (listed), +8.1 ps hold | `make routed-slack`, `make routed-slack-eco` |
+| port registers near the mean clock arrival | 42.55 ps on `core_clk` | 30.4 ps in the sign-off; 0 of 656 over in `make checks` | 31.7 ps in the sign-off; 0 of 656 over in `make checks-eco` | sign-off runs, `make checks`, `make checks-eco` |
+| clock-pin slew, every pin of the tree behind the gates too | 60 ps | 54.2 ps at SS, 0 of 28,244 pins over | 54.2 ps at SS, 0 pins over | `make checks`, `make checks-eco` |
+| signal slew | 320 ps | electrical passes | electrical passes | sign-off runs |
+| SLVT share | at most 35% of cells | 9.6% | 10.3% | `make checks`, `make checks-eco` |
+| outline | 66% at start, 2:1, fixed at RTL freeze | 360.18 x 180.09 um (64,864.8 um2), 667 rows; 67.5% at start on this RTL (listed) | unchanged (frozen check) | sign-off runs, `make check-floorplan` |
+| static IR drop | 3% per rail | 1.59% VDD, 2.00% VSS | 1.57% VDD, 2.00% VSS | sign-off runs |
+| power, workload at TT | reported | 210.1 mW | 211.4 mW | sign-off runs |
+| equivalence with the RTL | proved | routed netlist proved (sign-off) | ECO netlist proved (sign-off, `make equiv-eco`, 5,026 of 5,026) | sign-off runs |
+| scan | 16 chains shift | 16 of 16 on the routed netlist, 1,655 cycles | 16 of 16, 1,655 cycles | sign-off runs |
+| four-state reset check | control outputs known | known over 4,169 core cycles | same RTL | sign-off runs |
 | router rules, deck DRC, LVS | none | 0 router markers; deck DRC and LVS pass | 0 router markers; deck DRC and LVS pass | sign-off runs |
-| global routing | no overflow before detailed routing | 1,797 gcells before repair, 1,591 after (open) | incremental, closed by detailed routing | route stage of the base |
-| ECO cells added and moved | at most 3% of the base | | 776 of 2,854 (0.82%) | ECO run, goals and `make eco-report` |
-| ECO clock tree | frozen, no flop added | | every clock net and clock pin unchanged | ECO run, frozen and `make eco-report` |
+| global routing | no overflow before detailed routing | 412 gcells before repair, 498 after (open) | incremental, closed by detailed routing | route stage of the base |
+| ECO cells added and moved | at most 3% of the base | | 806 (0.83% of the base), within the bound of 2,854 | ECO run, goals and `make eco-report` |
+| ECO clock tree | frozen, no flop added | | cells, places and sinks unchanged (frozen check); 35 clock nets routed differently, which `make eco-report` fails on (listed) | ECO run, frozen and `make eco-report` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back 13 of 13 | built, read back 13 of 13 | sign-off runs, `make views` |
-| whole sign-off | SIGNOFF PASS and the project's scripts pass | SIGNOFF FAIL cpb, 27 passed, electrical failing on one pin (listed since); scan shift, four-state check, `make checks` and views pass | SIGNOFF OPEN cpb_eco, 28 passed, electrical open on 3 pins (listed); scan shift, equivalence, `make checks-eco` and views pass | sign-off runs |
+| whole sign-off | SIGNOFF PASS and the project's scripts pass | SIGNOFF FAIL cpb, 27 passed, mutants failing at 24 of 30 (listed); scan shift, four-state check, `make checks` and views pass | SIGNOFF FAIL cpb_eco, 28 passed, mutants failing at 24 of 30 (listed); scan shift, equivalence, `make checks-eco` and views pass, `make eco-report` fails (listed) | sign-off runs |
 
 ## Status
 
-Neither revision is signed off. The base's sign-off run ended `SIGNOFF FAIL cpb: 27 passed` on one
-pin over the 320 ps slew limit: hold23379/Y, a delay cell that drives a 39 um wire to a bank SRAM's data
-input, read 320.2 ps. Every other check of the sign-off passed, and so did the project's scripts on the
-base (scan shift, four-state check, `make checks` with the clock-slew walk through the gates and the
-port-register bound, and the views). The ECO's run ended `SIGNOFF OPEN cpb_eco: 28 passed`, with electrical open on three pins of base bank nets that its route moved (worst 331.7 ps), and its scripts passed. Both misses stand in `signoff/pending`
-(`cpb:electrical:slew/*`, `cpb_eco:electrical:slew/*`), and mending them needs a buffer after that delay
-cell in the fix stage after routing and a held set for the ECO route taken on extracted wires, then a new
-layout of both revisions, which did not fit in this session.
+Neither revision is signed off. Both whole runs of the layouts of 95b88a7 failed on one check alone, the
+mutant check, which caught 24 of 30 mutants of the whole draw against the bar of 26 (18 of 20 in control
+pass). Every other check passed on both revisions, slack, electrical, DRC, LVS, equivalence, IR drop and the
+gate-level runs included, and so did the project's scripts, except the ECO's own record `make eco-report`,
+which finds 35 clock nets routed differently from the base. A scene added to the discontinuity run since
+then catches survivor 3, and the mutant check alone reads 25 of 30 on it (`runs/mutant_survivors.rst`).
+Of the five survivors left, two change no logic (`make mutant-equiv`) and three are not visible at the
+ports, so the bar stays missed (`cpb:mutants:all`).
 
-The RTL holds the timing manager's mend of the owed underflows: every owed underflow is kept
-(kept slot, underflow entries of the pool, or the overflow record itself) and goes out before a later
-overflow event of its program (fdaf783). Its packer takes each rewind read-back into one of four slots and
-merges on while the read is out, so the ingress keeps line rate through discards (95b88a7,
-`runs/ingress_rate.rst`). The layouts above hold the packer of 89f7945, which waits for each read-back.
+The RTL keeps every owed underflow (kept slot, underflow entries of the pool, or the overflow record itself)
+and sends it before a later overflow event of its program. Its packer takes each rewind read-back into one
+of four slots and merges on while the read is out, so the ingress keeps line rate through duplicate packets,
+discontinuities and full rings (`runs/ingress_rate.rst`, `runs/rewind_paths.rst`). The merge stage still
+holds its front in three cases, a filled word in the rebuilt register, every slot taken, and the cycle after
+a placed word. Over every run of the sweeps it held it 34 cycles, in pairs that the ingress FIFO absorbed,
+and `in_ready` never fell (design review F3).
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table with the review of the discard and
   underflow changes (`doc/design_review.rst`, rows F1 to F11) and integration notes
   (`doc/integration.rst`).
-- Bank port protocol model-checked in Murphi before its RTL (`make model`); the models leave out the
-  read-back queue, the two-word pass and the one-pass restart (design review F9).
+- Bank port protocol model-checked in Murphi before its RTL (`make model`), both models within the 300 s
+  limit. What they leave out is in `doc/plan.rst` and `runs/model_cut.rst`.
 - RTL of every unit at 13 programs. The outline was fixed at the RTL freeze (1812223); since then the RTL
   changed for failing cases, each named in its commit: the underflow's late mark (483625f), the owed
   underflow and the stall-free discards (merged at 2256b54), the kept underflow of a discarded or lost owed
-  AU (be10cd6, 28ebdc5), and every owed underflow kept and sent in the order it arose (fdaf783, merged at
-  8b5ab02), which underflow_two_discards, underflow_discard and underflow_order check
-  (`runs/underflow_owed.rst`).
-- Testbench: the twenty runs of `make sim` pass on seeds 1 to 20, and all but rewind_paths at 12, 32 and
-  48 programs. The sign-off's bench list holds at most twelve runs, so the other eight run in `make sim`
-  and the sweeps.
+  AU (be10cd6, 28ebdc5), every owed underflow kept and sent in the order it arose (fdaf783, merged at
+  8b5ab02), and the packer's four read-back slots (95b88a7), for the duplicates, rewind and rewind_paths
+  runs that failed on `in_ready`.
+- Testbench: the twenty runs of `make sim` pass on seeds 1 to 20 and at 12, 32 and 48 programs, and
+  third_repeated fails on the packer that waits (e74a30a). The sign-off's bench list holds at most twelve
+  runs, so the other eight run in `make sim` and the sweeps.
 - Clock trees: the clock-slew walk goes through every gate, and the tree meets 60 ps at SS, TT and FF in
-  both modes on both revisions, with every port register within the bound (`runs/layout_89f7945.rst`).
+  both modes on both revisions, with every port register within the bound. The fix stage routes again a
+  clock net that the router took the long way round (`runs/layout_95b88a7.rst`).
 - Layout to GDS of both revisions, with scan, clock trees, routing, fill and the grid fed at the bumps.
-  A fix stage after routing removes delay cells that hold no longer needs (`runs/route_fix.rst`).
+  The fix stage after routing removes delay cells that hold no longer needs and swaps drivers of nets
+  over 300 ps of slew. The ECO's finish clears the route's markers, swaps or buffers base nets over
+  300 ps, and swaps drivers on register paths that the drain wires slowed (`runs/layout_95b88a7.rst`).
 - CI builds both revisions through detailed routing and judges routed slack and the ECO's own layout
   checks against `signoff/pending` (`.ci/run`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The slew misses of the base and the ECO (above).
-- At 12, 32 and 48 programs the rewind_paths run misses some of its scene needs, although every scene
-  keeps `in_ready` high (`sim-rewind-paths`).
-- `make model` runs past its 300 s limit on both models (341 and 428 s), which pass with the limit raised
-  (`model-time`).
-- The starting utilization is 67.1% against the 66% of the RTL freeze, because the outline stays fixed
-  and the owed underflow stores added registers (`check-floorplan-utilization`).
+- The mutant check misses its bar on both revisions, 24 of 30 in the whole runs and 25 of 30 with the
+  discontinuity scene of 5fe1a61 (`cpb:mutants:all`, `cpb_eco:mutants:all`).
+- `make eco-report` finds 35 of the ECO's clock nets routed differently from the base, though the
+  sign-off's frozen check passes (`eco-report-clock-wires`).
+- The starting utilization is 67.5% against the 66% of the RTL freeze, because the outline stays fixed
+  and the owed underflow stores and read-back slots added registers (`check-floorplan-utilization`).
 - At the default 13 programs no run serves a rewind read with both staging entries full, and at no size
   one from entry 0 with both full (`bank-staging-rewind`).
-- Global routing overflows 1,797 gcells before repair and 1,591 after on the base, in the strip over the
+- Global routing overflows 412 gcells before repair and 498 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`global-route-overflow`,
   `runs/global_route_strip.rst`).
 - The router's timing reads the ECO's drain outputs about 57 ps worse than the sign-off, because its
-  session takes an earlier budget reference register (`routed-slack-eco`).
+  session takes an earlier budget reference register (`routed-slack-eco`, -26.3 ps).
+
+Earlier layouts and patches stay in the tree outside the build and CI. The layouts of 89f7945 and their
+sign-off runs are recorded in `runs/layout_89f7945.rst` (the base signed off at e74a30a with the flow of
+0948f7d). `runs/patches/packer_rewind_slots.patch` is the read-slot packer as it applied to f164ce3 before
+its merge at 95b88a7, and `runs/patches/packer_readback_slots.patch` an earlier three-slot packer that
+applies to bab11f7 and did not route (`runs/ingress_discards.rst`).
 
 Noticed and left: an owed underflow is lost, neither sent nor counted, when the program's kept slot is
 taken and the pool has no free entry (`doc/interface.rst`, Events), which no run builds. The control
-mutant 101 of the sign-off's draw survives. It changes the packer's dropping flag for a tag that names no
+mutant 101 of an earlier sign-off draw changes the packer's dropping flag for a tag that names no
 program, which no beat carries while `scan_en` is 0, so no run can catch it, and the equivalence check gave
 no answer for it (`runs/mutant_survivors.rst`). The reference model fails the overflow run at 48 programs
 on seeds 19 and 32 of 1 to 60 on an earlier testbench (`runs/seed_sweep.rst`). The testbench's order check
 of overflow events assumes that a record waits within 2,100 cycles of its program's last packet, which is
 reasoned from the RTL and held by the probes of `make sim`, not proved. A seed's packets depend on the
 RTL's timing, because the bench's per-cycle draws share the generator that picks packets, so counts
-compared across RTL versions mix both effects.
+compared across RTL versions mix both effects. The rewind_paths scenes at 12, 32 and 48 programs were run
+on seeds 1 to 7 only, and sizes other than 12, 13, 32 and 48 were not run.
 
 ## Building and testing
 
@@ -161,4 +173,4 @@ never committed.
 `.ci/run` runs the bench, coverage and mutant checks in the background, on 2, 2 and 3 cores, while the flow and
 its checks, then the ECO and its checks, run one by one on 8, and prints one summary line that counts every part.
 The whole sign-off of either revision (deck DRC, static drop, power, clocks and the gate-level runs) is left
-to `make signoff`, since each takes about an hour (67 minutes for the base of 89f7945 with its scripts and views).
+to `make signoff`, since each takes about an hour (about 80 minutes for each revision of 95b88a7, on a machine shared with other runs).
