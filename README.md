@@ -22,7 +22,7 @@ integration needs (pins, budgets, resets, supplies, scan and the hand-off views 
 
 Two revisions are built from the same RTL. The base is the layout that `make final` builds, and the ECO
 revision moves the drain link to the north edge on that routed database (`make eco`). Both were laid out
-from the RTL of 95b88a7 with the flow of d8cd996, and signed off in one `make signoff
+from the RTL of 95b88a7 with the flow of d8cd996, and put through one `make signoff
 SIGNOFF_FLAGS=--record` in the checkout of 4741d54, whose ECO part read the finish stage, frozen table and pending list of 702cdd5 (`runs/reports/signoff_95b88a7.txt`,
 `runs/reports/signoff_eco_95b88a7.txt`). The record of both layouts is `runs/layout_95b88a7.rst`. The
 figures below come from those runs unless the run column names another.
