@@ -132,3 +132,6 @@ layout-95b88a7,95b88a7,base layout with the flow of b7ca57a (router's routed tim
 eco-95b88a7,95b88a7,ECO with the finish of d8cd996 (84 markers cleared in one round; 6 slew and 6 setup swaps; 3 slew buffers; router's timing -26.3 ps on drain outputs only),-26.3,not counted,8.1,not counted,0 router,not counted,97618,layout_95b88a7.rst
 signoff-95b88a7,95b88a7,base sign-off in make signoff SIGNOFF_FLAGS=--record started at 4741d54 (SIGNOFF FAIL cpb 27 passed; mutants 24 of 30; scan shift; four-state check; make checks and views pass),14.3,not counted,7.5,412,0 router; deck DRC and LVS pass,15922,97082,layout_95b88a7.rst
 signoff-eco-95b88a7,95b88a7,ECO sign-off in the same make signoff with the files of 702cdd5 (SIGNOFF FAIL cpb_eco 28 passed; mutants 24 of 30; scan shift; equivalence; checks-eco and views pass; eco-report fails on 35 clock wires),8.0,not counted,5.7,not counted,0 router; deck DRC and LVS pass,16021,97618,layout_95b88a7.rst
+clock-reroute-trial-95b88a7,95b88a7,the two long clock nets of the first base routed again alone on route_fixed.odb (51 and 55 um; 22.6 ps at SS; 0 markers; led to the fix stage's clock reroute),not counted,not counted,not counted,not counted,0 router,not counted,not counted,layout_95b88a7.rst
+signoff-try-base-95b88a7,95b88a7,signoff run of the base alone at b7ca57a before the whole run (stopped at 66 minutes to free the machine; every check that ran passed with slack 36 of 36 and electrical 13 of 13; DRC and mutants not reached),not counted,not counted,not counted,not counted,not run,not counted,not counted,layout_95b88a7.rst
+signoff-try-eco-95b88a7,95b88a7,signoff run --only frozen slack electrical of the ECO with the finish of d8cd996 (frozen 8 of 8; slack 36 of 36; electrical failed only on the listed slew row that nothing failed under; led to its removal),not counted,not counted,not counted,not counted,not run,not counted,not counted,layout_95b88a7.rst

@@ -120,6 +120,10 @@ Open (each stands in `signoff/pending` with its figure):
 - Global routing overflows 412 gcells before repair and 498 after on the base, in the strip over the
   payload block, although detailed routing ends clean (`global-route-overflow`,
   `runs/global_route_strip.rst`).
+- The latency run reaches a rewind read from staging entry 1 only at one release delay, so a timing change
+  can lose that state without the sign-off's bench seeing it (`latency-entry1-release`).
+- Control mutant 101 of an earlier draw and the reference model's choice at 48 programs on two seeds stay
+  listed with their reasons (`mutant-control-101`, `sim-overflow-48-silent-sets`).
 - The router's timing reads the ECO's drain outputs about 57 ps worse than the sign-off, because its
   session takes an earlier budget reference register (`routed-slack-eco`, -26.3 ps).
 
